@@ -1,0 +1,16 @@
+// ============================================================================
+// kribi_pkg.sv : sizing parameter and derived constants
+// ============================================================================
+package kribi_pkg;
+
+  // combiner lanes per engine, 3 to 10
+  localparam int LANES = 8;
+
+  // lane cycles per subband and per block
+  localparam int SUB_CYCLES   = 4 * ((120 + LANES - 1) / LANES);
+  localparam int BLOCK_CYCLES = 16 * SUB_CYCLES;
+
+  // merge start after a block's last bin, at the ports
+  localparam int MERGE_OFFSET = 129 + ((BLOCK_CYCLES > 1024) ? (BLOCK_CYCLES - 1024) : 0);
+
+endpackage
