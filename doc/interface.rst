@@ -1,0 +1,394 @@
+===================================
+Kribi-IRC Interface Specification
+===================================
+
+1 Interfaces
+============
+
+Kribi-IRC has one input stream from the FFT and one output stream to the
+demapper, both on ``clk``, a 32-bit AHB-Lite slave on ``hclk`` for its
+registers, and scan ports. Each of its four engines (``kribi_engine``) has its
+own port set towards the top. This document gives what is seen at these ports
+and registers. The arithmetic behind the data is given in the Kribi-IRC
+Specification, section 4, and the timing rules in its section 5.
+
+
+2 Top ports
+===========
+
+The ports of ``kribi`` are listed below. The input stream, AHB-Lite, clock,
+reset and scan inputs are on the west edge, the output stream and scan outputs
+on the east edge.
+
+================  ===  =====  ======  ==============================================
+port              dir  width  clock   function
+================  ===  =====  ======  ==============================================
+``clk``           in   1              core clock, 740.7 ps
+``rst_n``         in   1      async   core reset, active low
+``in_valid``      in   1      clk     ``in_data`` holds a bin vector
+``in_start``      in   1      clk     with ``in_valid``: bin 0 of a block
+``in_data``       in   96     clk     bin vector (layout below)
+``out_valid``     out  1      clk     ``out_data`` holds an output vector
+``out_start``     out  1      clk     with ``out_valid``: bin 0 of a block
+``out_data``      out  96     clk     output vector y
+``hclk``          in   1              AHB clock, 2.5 ns, asynchronous to ``clk``
+``hresetn``       in   1      hclk    AHB reset, active low, synchronous
+``hsel``          in   1      hclk    slave select
+``haddr``         in   12     hclk    byte address
+``htrans``        in   2      hclk    transfer type
+``hwrite``        in   1      hclk    write
+``hsize``         in   3      hclk    transfer size, 2 (word) only
+``hwdata``        in   32     hclk    write data
+``hready``        in   1      hclk    previous transfer complete
+``hrdata``        out  32     hclk    read data
+``hreadyout``     out  1      hclk    transfer complete
+``hresp``         out  1      hclk    0 OKAY, 1 ERROR
+``scan_en``       in   1              scan shift enable
+``scan_in``       in   9              chain inputs (chain 8 on ``hclk``)
+``scan_out``      out  9              chain outputs
+================  ===  =====  ======  ==============================================
+
+A vector word carries stream s in bits 24s+23 to 24s, with I in bits 24s+11 to
+24s and Q in bits 24s+23 to 24s+12, two's complement.
+
+
+3 Streams
+=========
+
+3.1 Input
+---------
+
+A block starts in a cycle with ``in_valid`` and ``in_start`` both high, and
+the block's bins are the vectors of the following ``in_valid`` cycles,
+counted 0 to 1023. The rules below apply.
+
+* ``in_valid`` may be low in any cycle inside or between blocks. Every
+  ``in_valid`` cycle carries the next bin.
+* ``in_start`` without ``in_valid`` is ignored.
+* ``in_valid`` before the first block start after ``rst_n`` is ignored.
+* At 8 lanes the block starts of complete blocks are at least 1,024 cycles
+  apart, which one vector a cycle gives by itself. Below 8 lanes a block must
+  take at least ``BLOCK_CYCLES`` cycles (Kribi-IRC Specification, section 5.2).
+* An ``in_start`` at a bin count other than 0 abandons the block in progress,
+  sets ``STATUS.framing`` and starts a new block. An abandoned block gives no
+  output and updates no power register.
+* A block may be abandoned only if it is a data block and only before its bin
+  975 has arrived. After a complete block the next ``in_valid`` must carry ``in_start``.
+  Other input is undefined (Kribi-IRC Specification, section 9.3).
+
+3.2 Output
+----------
+
+For each complete data block ``out_valid`` and ``out_start`` rise exactly
+``MERGE_OFFSET`` (129) cycles after the cycle in which the block's bin 1023 is
+driven on ``in_*``. ``out_valid`` then stays high for 1,024 consecutive cycles
+with the bins in order, and ``out_start`` is high with bin 0 only. Quiet
+blocks, dropped quiet blocks and abandoned blocks give no output. Between
+output blocks ``out_valid`` is low and ``out_data`` is not specified.
+
+3.3 Port timing
+---------------
+
+The port budgets are listed below. They count from the mean clock arrival at
+the block's port registers, so the FFT's launching registers and the
+demapper's capturing registers must be clocked at that arrival.
+
+=========================  ========  ================  ===================
+interface                  clock     budget outside    mode
+=========================  ========  ================  ===================
+``in_*``                   clk       300 ps input      func
+``out_*``                  clk       330 ps output     func
+AHB-Lite inputs            hclk      1.25 ns input     func
+AHB-Lite outputs           hclk      1.25 ns output    func
+``scan_in``, ``scan_out``  clk       3 ns each way     shift (10 ns clock)
+=========================  ========  ================  ===================
+
+The clock arrival at the port registers and its window are given below.
+
+=========================  =====================  ======================
+port registers             mean arrival           window (min to max)
+=========================  =====================  ======================
+input stream (west)        measured at sign-off   measured at sign-off
+output stream (east)       measured at sign-off   measured at sign-off
+AHB-Lite (west, hclk)      measured at sign-off   measured at sign-off
+=========================  =====================  ======================
+
+
+4 Registers
+===========
+
+4.1 Transfers
+-------------
+
+The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]``
+(NONSEQ or SEQ) are high. IDLE and BUSY transfers get a zero-wait OKAY. Each
+access is passed to the ``clk`` domain by a handshake, and ``hreadyout`` stays
+low until it has completed there. The number of wait states depends on the
+phase of the two clocks and is not fixed. A read returns ``hrdata`` in the
+cycle in which ``hreadyout`` rises.
+
+The slave answers ERROR, with the usual two-cycle response (``hreadyout`` low
+and ``hresp`` high, then both high), and performs nothing, for:
+
+* an ``hsize`` other than 2 (word),
+* any access while the core is in reset (``rst_n`` low, or released but not
+  yet seen by the slave through its synchronizer).
+
+Addresses outside the map read 0 and ignore writes, with OKAY. The response to
+a word access with ``haddr[1:0]`` not 0 is not specified.
+
+4.2 Register map
+----------------
+
+The registers are listed below. All are on ``clk`` and reset by ``rst_n``
+alone, so ``hresetn`` changes none of them. Bits not listed read 0.
+
+=======  ================  =======  ====================================================
+address  name              access   fields (reset value)
+=======  ================  =======  ====================================================
+0x000    ``ID``            RO       0x4B524943
+0x004    ``CTRL``          RW       [0] seq_en (0), [1] lms_en (1), [3:2] qam (0)
+0x008    ``QUIET``         RW       [2:0] phase (0)
+0x00C    ``LAMBDA``        RW       [3:0] m (5), writes clamped to 3 to 10
+0x010    ``MU``            RW       [3:0] m (6)
+0x014    ``STATUS``        RO, W1C  sticky: [0] overflow, [1] late, [2] pivot,
+                                    [3] framing, [4] quiet_drop, [5] sm_late (0).
+                                    live: [8] quiet_busy, [9] phase_pending
+0x018    ``QUIET_DROPS``   RO       [15:0] dropped quiet blocks (0)
+0x01C    ``BLOCKS``        RO       [31:0] blocks completed (0)
+0x020    ``GAIN_0``        RW       [11:0] gI (1024), [27:16] gQ (0)
+0x024    ``GAIN_1``        RW       as ``GAIN_0``
+0x028    ``GAIN_2``        RW       as ``GAIN_0``
+0x02C    ``GAIN_3``        RW       as ``GAIN_0``
+0x030    ``PWR_DATA_0``    RO       [23:0] power of stream 0, last data block (0)
+0x034    ``PWR_DATA_1``    RO       as ``PWR_DATA_0`` for stream 1
+0x038    ``PWR_DATA_2``    RO       as ``PWR_DATA_0`` for stream 2
+0x03C    ``PWR_DATA_3``    RO       as ``PWR_DATA_0`` for stream 3
+0x040    ``PWR_QUIET_0``   RO       [23:0] power of stream 0, last quiet block (0)
+0x044    ``PWR_QUIET_1``   RO       as ``PWR_QUIET_0`` for stream 1
+0x048    ``PWR_QUIET_2``   RO       as ``PWR_QUIET_0`` for stream 2
+0x04C    ``PWR_QUIET_3``   RO       as ``PWR_QUIET_0`` for stream 3
+0x050    ``G_ADDR``        RW       [7:0] word, [9:8] engine (0)
+0x054    ``G_DATA``        WO       [15:0] I, [31:16] Q of the G word; reads 0
+=======  ================  =======  ====================================================
+
+4.3 Fields
+----------
+
+``CTRL.seq_en`` and ``QUIET.phase`` are held after a write and take effect at
+the first block start at which no engine's quiet slot is held (Kribi-IRC
+Specification, section 5.5). Both read back the written value.
+``STATUS.phase_pending`` is high while either written value differs from the
+active one.
+
+``CTRL.lms_en``, ``CTRL.qam`` and ``MU`` are sampled by each engine when its
+lanes start a block, which is when the engine has received the block's 256th
+vector. ``LAMBDA`` is sampled when a quiet block is complete at the engine.
+
+A write of 1 to a sticky ``STATUS`` bit clears it. Writes to bits 8 and 9
+have no effect. ``STATUS.quiet_busy`` is high while any engine reports
+``sts_quiet_busy``.
+
+``QUIET_DROPS`` stops at 65,535. ``BLOCKS`` counts every block whose 1,024
+bins have arrived (data, quiet and dropped quiet) and wraps at 2^32.
+
+A ``PWR_*`` register holds the mean of x.I^2 + x.Q^2 of its stream over the
+last complete block of its kind, in units of 2^-22 (Kribi-IRC Specification,
+section 4.1). A dropped quiet block updates ``PWR_QUIET``.
+
+A write to ``G_DATA`` sends its value to word ``G_ADDR[7:0]`` of the G memory
+of engine ``G_ADDR[9:8]`` (word address 16j + 4i + k for element G_ik of local
+subband j, which is global subband 4j + engine). The request is held until the
+engine acknowledges it, within 64 ``clk`` cycles of the request or of the end
+of the engine's memory initialisation, whichever is later. A further ``G_DATA`` write is not passed on before
+that acknowledgement. Whether the bus access itself waits for it is free.
+``G_ADDR`` does not advance.
+
+4.4 Resets
+----------
+
+With ``rst_n`` low the core is reset and every access ends with ERROR.
+``hresetn`` resets only the slave, which accepts a transfer in the first
+``hclk`` cycle after ``hresetn`` is released. An access in flight when either
+reset is asserted is either completed before the reset takes effect or not
+performed at all. It is never performed after the reset. The minimum reset
+lengths are given in the Kribi-IRC Specification, section 6.
+
+
+5 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one register, memory or slot is
+listed below. Where the order is free, the testbench must accept either
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - resource
+     - requests
+     - outcome
+   * - ``STATUS`` sticky bit
+     - W1C write and a new event in one cycle
+     - The event wins and the bit stays set.
+   * - ``BLOCKS``, ``QUIET_DROPS``, ``PWR_*``
+     - read in the cycle of an update
+     - Either the old or the new value, never a mix of the two.
+   * - ``STATUS`` live bits
+     - read
+     - The value in the ``clk`` cycle in which the read is sampled.
+   * - ``QUIET``, ``CTRL.seq_en``
+     - write while a quiet slot is held
+     - Held. The last written value applies at the first block start with every quiet slot free.
+   * - ``QUIET``, ``CTRL.seq_en``
+     - write in the cycle of a block start
+     - Order free: it applies at that start or at the next free one.
+   * - quiet slot
+     - quiet block start while a slot is held
+     - The block is dropped and counted.
+   * - ``CTRL.lms_en``, ``CTRL.qam``, ``MU``
+     - write as the lanes start a block
+     - Order free: that block uses the old or the new value.
+   * - ``LAMBDA``
+     - write as a quiet block completes
+     - Order free: the old or the new m.
+   * - ``GAIN_s``
+     - write during input
+     - Order free within the access. Vectors before the change use the old gain and all later ones the new gain.
+   * - G word
+     - ``G_DATA`` and the LMS write-back of the same subband
+     - Order free, the later write stands. Load G with ``lms_en`` = 0.
+   * - G word
+     - ``G_DATA`` and the lanes' prefetch of that subband
+     - Order free: the block in progress uses the old or the new G. Load G while the lanes are idle.
+   * - G word
+     - ``G_DATA`` during memory initialisation
+     - Held until the initialisation is done, then written.
+   * - W words
+     - refresh burst and the lanes' prefetch of the same subband
+     - A burst never splits a prefetch. The lanes read the current half and the refresh writes the other half.
+   * - W bank bits
+     - commit and a block in the lanes
+     - The block keeps its copy of B. W changes only at a commit.
+   * - W bank bits
+     - commit before the refresh has ended
+     - ``sts_sm_late``. Refreshed subbands are committed, the rest at the next commit point.
+   * - output buffer slot
+     - merge read and lane write
+     - Never the same slot in the same cycle, because the merge reads at a fixed offset.
+   * - input buffer slot
+     - block start and lane read
+     - Different slots. With no free slot the lanes' slot is overwritten and ``STATUS.overflow`` set (unreachable at 8 lanes).
+   * - input stream
+     - ``in_start`` at a bin count other than 0
+     - The block is abandoned and ``STATUS.framing`` set.
+   * - AHB access
+     - ``rst_n`` asserted, or released but not yet seen by the slave
+     - ERROR, nothing performed.
+   * - AHB access
+     - reset of either domain during the access
+     - Completed before the reset or not performed, never performed later.
+
+
+6 Engine ports
+==============
+
+6.1 Port list
+-------------
+
+Every port of ``kribi_engine`` is registered at its pin inside the engine. The
+ports are listed below.
+
+==================  ===  =====  ==========================================================
+port                dir  width  function
+==================  ===  =====  ==========================================================
+``clk``             in   1      core clock
+``rst_n``           in   1      synchronous reset, active low, from a top register
+``in_valid``        in   1      vector for this engine
+``in_start``        in   1      with ``in_valid``: first vector of a block for this engine
+``in_quiet``        in   1      with ``in_start``: the block is quiet
+``in_data``         in   96     vector word (gained x)
+``out_pop``         in   1      the merge reads the next vector of the oldest output slot
+``out_valid``       out  1      ``out_data`` holds a popped vector, exactly 4 cycles after
+                                ``out_pop`` at the pins
+``out_data``        out  96     popped vector
+``cfg_lambda``      in   4      m of lambda = 1 - 2^-m (3 to 10)
+``cfg_mu``          in   4      LMS shift m
+``cfg_qam``         in   2      slicer order
+``cfg_lms_en``      in   1      LMS on
+``cfg_g_wr``        in   1      G write request, level, held until ``sts_g_ack``
+``cfg_g_addr``      in   8      G word address
+``cfg_g_data``      in   32     G word {Q, I}
+``sts_g_ack``       out  1      one-cycle pulse: G write done
+``sts_sub_done``    out  1      pulse: a subband's 16 outputs are in the output buffer
+``sts_overflow``    out  1      pulse: a block started with no free input slot
+``sts_pivot``       out  1      pulse: refresh pivot fault
+``sts_sm_late``     out  1      pulse: commit point reached before the refresh ended
+``sts_quiet_busy``  out  1      level: quiet slot held
+``scan_en``         in   1      scan shift enable
+``scan_in``         in   8      chain inputs
+``scan_out``        out  8      chain outputs
+==================  ===  =====  ==========================================================
+
+6.2 Protocol
+------------
+
+Engine e receives the vectors of bins 16e to 16e+15 of every 64, with
+``in_start`` on bin 16e. A dropped quiet block is not sent at all, so an
+engine sees a block start only for the blocks that reach its first bin. An
+engine block is complete after 256 valid vectors since its ``in_start``, and
+an ``in_start`` before that abandons the partial block, whose slot is reused.
+Vectors before the first ``in_start`` after reset are ignored.
+
+The output buffer has two slots, written in turn by data blocks. Each
+``out_pop`` reads the next vector of the oldest slot in address order, and 256
+pops finish a slot. The data appears on ``out_data`` with ``out_valid`` exactly
+4 cycles after ``out_pop`` at the pins.
+
+``cfg_g_wr`` stays high with a fixed address and data until ``sts_g_ack``,
+which comes within 64 cycles once the memory initialisation is done (256
+cycles after ``rst_n`` is released). The top lowers ``cfg_g_wr`` in the cycle
+after the acknowledgement. The ``cfg_`` inputs are otherwise quasi-static and
+are sampled as given in section 4.3. ``sts_`` pulses last one cycle.
+``sts_quiet_busy`` is high from the quiet block's start at the engine until its
+updates and refresh writes are all done. The scan ports are declared in the
+RTL and stitched by the flow.
+
+6.3 Port budgets
+----------------
+
+On every engine input and output the engine takes 25% of the clock period
+(185 ps) and the top 75% (556 ps), counted from the engine's clock pin. The
+top's side carries at least 30 ps of minimum delay, so that hold is repaired
+in the top. Because all four placements use the same engine, these budgets
+hold for each of them.
+
+
+7 Test case files
+=================
+
+Each case is a folder ``tests/cases/NAME`` written by the reference model's
+case generator. Cycle 0 is the first ``clk`` cycle after both resets end. The
+files are listed below.
+
+===============  ====================================================================
+file             content, one line per item, hexadecimal
+===============  ====================================================================
+``stim.hex``     one line per cycle, 25 digits: bit 97 ``in_start``, bit 96
+                 ``in_valid``, bits 95 to 0 ``in_data``
+``ahb.hex``      one line per register write, 24 digits: {cycle, address, data},
+                 32 bits each. The testbench starts the write in that cycle.
+``expect.hex``   one line per output vector, 24 digits (``out_data``), in order
+``blocks.hex``   one line per output block, 8 digits: the cycle in which its bin
+                 1023 is driven. ``out_start`` must rise ``MERGE_OFFSET`` cycles
+                 later.
+``final.hex``    one line per read, 16 digits: {address, expected value}
+``info.txt``     the command that wrote the case, its content and figures
+===============  ====================================================================
+
+Writes are at least 96 cycles apart, with at least 32 idle input cycles
+before each write and 128 after the last write of a group, so that each write
+has completed before the next input and applies to everything after its gap.
+The final reads start after the last line of ``stim.hex``, which lies at least
+200 cycles after the last output vector.

@@ -1,0 +1,662 @@
+==========================
+Kribi-IRC Specification
+==========================
+
+1 Design
+========
+
+Kribi-IRC is the co-channel interference-rejection combiner and 4x4 MIMO
+equalizer of one sector of an E-band line-of-sight backhaul hub. It takes one
+frequency-domain bin vector a cycle from the upstream 1,024-bin FFT, whitens it
+against the interference measured in quiet blocks, equalizes it and sends it on
+in bin order to the demapper. Every eighth block is quiet: no hub link
+transmits, so the block holds interference and noise alone.
+
+The block is built on ASAP7 for a core clock of 1.35 GHz (``clk``, 740.7 ps)
+with an AHB-Lite register port on ``hclk`` (2.5 ns, asynchronous to ``clk``).
+It has one top level, ``kribi``, and four copies of one hardened engine,
+``kribi_engine``, placed as ``u_engine0`` (north-west), ``u_engine1``
+(south-west), ``u_engine2`` (north-east) and ``u_engine3`` (south-east).
+
+The sizing parameter ``LANES`` (package ``kribi_pkg``) sets the number of
+combiner lanes in each engine. It is 8 in this design and the top never
+overrides it. The derived constants are listed below.
+
+==================  ===============================================  ==========
+constant            definition                                       at 8 lanes
+==================  ===============================================  ==========
+``SUB_CYCLES``      lane cycles a subband, 4 x ceil(120 / LANES)     60
+``BLOCK_CYCLES``    lane cycles a block, 16 x ``SUB_CYCLES``         960
+``MERGE_OFFSET``    129 + max(0, ``BLOCK_CYCLES`` - 1024)            129
+==================  ===============================================  ==========
+
+
+2 Data flow and pipeline
+========================
+
+2.1 Input and distribution
+--------------------------
+
+A block is 1,024 bins. A bin vector holds four complex samples (streams 0 to
+3) of 12-bit I and Q. The west end of the top registers the input, applies a
+complex gain to each stream, measures the mean power of each stream and runs
+the quiet-block sequencer. Subband k (bins 16k to 16k+15) goes to engine
+k mod 4, so each engine receives a 16-bin burst every 64 bins and holds 16
+subbands of 16 bins. In engine e, bin b has the local subband j = b >> 6 and
+the local address a = 16j + (b & 15), 0 to 255.
+
+The distributor drives a 101-bit broadcast bus (96 data bits, valid, block
+start, quiet flag and a two-bit engine select) east along the spine,
+registered at the west end, at the centre and at the east pair. An engine sees
+a block start with the first vector of the block that is addressed to it (bin
+16e for engine e).
+
+2.2 Engine
+----------
+
+Every engine port is registered at the pin. The engine contains the units
+below.
+
+==================  ======================================================
+unit                function
+==================  ======================================================
+input buffer        three slots of 256 x 96 bits. A quiet block keeps its
+                    slot until its update and refresh are done, and data
+                    blocks use the other two slots in turn.
+Sherman-Morrison    folds each quiet bin into its subband's 4x4 inverse
+                    covariance P with a forgetting factor
+Cholesky refresh    factors each subband's final P as P = W^H W and writes
+                    the upper triangular W to the factor memory
+combiner lanes      ``LANES`` complex multiply-accumulate lanes computing
+                    z = W x and y = G z
+LMS                 decision-directed update of G on vectors 0, 4, 8 and 12
+                    of each subband, written back at the subband's end
+output buffer       two slots of 256 x 96 bits, read by the merge
+control             memory initialisation, port registers, commit of W,
+                    status pulses
+==================  ======================================================
+
+A data block is processed while the next block arrives. Processing starts when
+the block's 256th vector is in the input buffer. The lanes take the subbands
+in order 0 to 15, spend ``SUB_CYCLES`` cycles on each and start the next at
+once, because the next subband's W and G are prefetched. Each subband's 16
+outputs are in the output buffer within ``SUB_CYCLES`` + 40 cycles of its
+start, and the engine then pulses ``sts_sub_done``.
+
+A quiet block stays in its slot. When it is complete the Sherman-Morrison unit
+applies the update of section 4.4 to each of its bins, and after each
+subband's last update the refresh of section 4.6 computes that subband's new
+W. The refresh writes only W and only the LMS writes G.
+
+2.3 Merge
+---------
+
+The merge at the east end reads a data block a fixed time after its last bin
+was sampled at the input: 16 vectors from engine 0, then 16 from engine 1 and
+so on, one vector a cycle, and drives ``out_*`` in bin order. The engines'
+``sts_sub_done`` pulses are a check only. A subband whose pulse has not
+arrived when the merge reads it sets ``STATUS.late``, and its data is read
+anyway. Quiet blocks give no output.
+
+
+3 Number formats
+================
+
+All quantities are two's complement integers with the value int x 2^-f. The
+formats are listed below.
+
+===============================  =====  ==  =================================
+quantity                         bits   f   range of the value
+===============================  =====  ==  =================================
+input and gained vector x        12     11  -1 to 1 - 2^-11
+gain g (I and Q)                 12     10  -2 to 2 - 2^-10
+inverse covariance P (word)      34     18  -32768 to 32768 - 2^-18
+whitening factor W (word)        17     9   -128 to 128 - 2^-9
+whitened vector z                16     12  -8 to 8 - 2^-12
+equalizer G (I and Q)            16     11  -16 to 16 - 2^-11
+output y                         12     9   -4 to 4 - 2^-9
+error e = d - y                  13     9   -8 to 8 - 2^-9
+power (``PWR_*``)                24     22  mean of I^2 + Q^2 of x
+===============================  =====  ==  =================================
+
+A vector word carries stream s in bits 24s+23 to 24s, with I in the low 12
+bits and Q in the high 12 bits. The same layout is used on ``in_data``,
+``out_data``, every 96-bit bus and every buffer word. A buffer word is kept as
+bits 63 to 0 in a 256x64 SRAM and bits 95 to 64 in a 256x32 SRAM.
+
+P and W are stored as 16 words a subband at addresses 16j + idx. Words 0 to 3
+hold the real diagonal elements 00, 11, 22 and 33. Words 4 to 15 hold the
+real and imaginary parts of elements 01, 02, 03, 12, 13 and 23 in that order
+(word 4 is the real part of element 01, word 5 its imaginary part, word 6 the
+real part of element 02 and so on). P is Hermitian, so P_ji = conj(P_ij), and
+W is upper triangular with a real diagonal. Each 34-bit W word holds two
+17-bit copies, half 0 in bits 16 to 0 and half 1 in bits 33 to 17, and a bank
+bit B_j for each subband selects the current half (section 5.4). G is stored
+with element G_ik (row i, column k) at address 16j + 4i + k as
+{Q[15:0], I[15:0]}.
+
+
+4 Arithmetic
+============
+
+Every step below is exact integer arithmetic. ``>>>`` is an arithmetic shift
+right (floor), sat_n clamps to the n-bit signed range, and a complex product is
+(a + jb)(c + jd) = (ac - bd) + j(ad + bc). The reference model implements
+these steps and nothing else.
+
+4.1 Gain and power
+------------------
+
+Register ``GAIN_s`` holds gI and gQ of stream s. Each input sample (xI, xQ) of
+stream s becomes::
+
+    re  = gI*xI - gQ*xQ
+    im  = gI*xQ + gQ*xI
+    x.I = sat12((re + 512) >>> 10)
+    x.Q = sat12((im + 512) >>> 10)
+
+Both engines and power measurement use the gained x. For each stream, the sum
+of x.I^2 + x.Q^2 over the 1,024 bins of a block (34 bits, exact) is shifted
+right by 10 when the block completes and written to ``PWR_QUIET_s`` if the
+block was quiet, dropped or not, and to ``PWR_DATA_s`` otherwise. A block that
+is abandoned updates neither.
+
+4.2 Lanes
+---------
+
+For each vector x of local subband j, with W the current half of subband j and
+G its equalizer::
+
+    z_i = sat16((sum over k >= i of W_ik * x_k + 2^7) >>> 8)     i = 0..3
+    y_i = sat12((sum over k of G_ik * z_k + 2^13) >>> 14)
+
+Sums are complex and exact, and the rounding and saturation act on each rail.
+
+4.3 LMS and slicer
+------------------
+
+With ``CTRL.lms_en`` set, the vectors 0, 4, 8 and 12 of each subband (vector
+number = bin & 15) feed the update. Each rail r of y_i is sliced for the QAM
+order q of ``CTRL.qam`` (0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM)::
+
+    u   = 2^(9-q)
+    s   = 10 - q
+    lim = (2^(q+1) - 1) * u
+    d   = clamp(((r >>> s) << s) + u, -lim, lim)
+
+The error e_i = d_i - y_i is accumulated as A_ik += e_i * conj(z_k) for
+i, k = 0..3 over the four vectors. After the subband's 16th vector, with m the
+value of ``MU``::
+
+    G_ik = sat16(G_ik + ((A_ik + 2^(9+m)) >>> (10+m)))     on each rail
+
+G is written back and A cleared. All 16 vectors of a subband use the G that
+was current at its start. ``MU``, ``CTRL.qam`` and ``CTRL.lms_en`` are sampled
+once a block, when the lanes start it. With ``lms_en`` clear nothing is
+accumulated or written.
+
+4.4 Sherman-Morrison update
+---------------------------
+
+For each quiet bin of subband j, in bin order, with x the gained vector and m
+the value of ``LAMBDA`` latched when the quiet block completes::
+
+    1  k_i  = sum over c of P_ic * x_c                   (complex, exact)
+    2  M    = max over the 8 rails v of k of (v >= 0 ? v : ~v)
+       sh   = max(0, bitlen(M) - 17)
+       kn   = k >>> sh                                   (each rail, 18 bits)
+    3  sn   = sum over i of (x_i.re * kn_i.re + x_i.im * kn_i.im)
+    4  LAM  = 2^40 - 2^(40-m)
+       D    = (LAM >> sh) + sn,  D = 1 if D < 1
+    5  e    = bitlen(D) - 18
+       Dm   = e >= 0 ? D >> e : D << -e                  (2^17 <= Dm < 2^18)
+       rm   = floor(2^35 / Dm)
+    6  for each stored element, i <= c:
+         q   = kn_i * conj(kn_c)                         (|kn_i|^2 for i = c)
+         p   = (q >>> 17) * rm                           (each rail)
+         t   = sh - e - 18
+         cor = t >= 0 ? p << t : (p + 2^(-t-1)) >>> -t
+         cor = clamp(cor, -2^35, 2^35 - 1)
+    7  Pp   = P - cor                                    (each word, exact)
+    8  Ps   = Pp + (Pp >>> m) + (Pp >>> 2m)              (each word)
+    9  P    = Pp if any diagonal word of Ps > 2^33 - 1, else Ps
+   10  P    = sat34(P)
+
+bitlen(0) is 0 and bitlen(v) is the number of bits of v >= 0. Subbands are
+independent, so their interleaving in the unit does not change the result.
+Steps 4 and 8 give the forgetting factor lambda = 1 - 2^-m. The range of m and
+the resulting memory of the estimate are listed below.
+
+===  ===============  ======================================
+m    lambda           memory (1 / (1 - lambda)), quiet bins
+===  ===============  ======================================
+3    0.875            8
+4    0.9375           16
+5    0.96875          32 (reset value)
+6    0.984375         64
+7    0.9921875        128
+8    0.99609375       256
+9    0.998046875      512
+10   0.9990234375     1,024
+===  ===============  ======================================
+
+Writes to ``LAMBDA`` are clamped to 3 to 10.
+
+4.5 Ceiling of P
+----------------
+
+A direction that the quiet bins never excite grows by 1/lambda at every
+update. Step 9 stops this: when any diagonal word of the scaled result would
+exceed 2^33 - 1, the update keeps the unscaled Pp for all 16 words. Because the
+rank-one downdate of a positive definite P is positive definite and the
+scaling is dropped for the whole matrix, P stays positive definite where a
+rule that held back only the diagonal at the ceiling would not (section 10.2).
+From the reset value, a subband with no quiet power reaches the ceiling in the
+5th quiet block at m = 3, the 21st at m = 5 and the 666th at m = 10.
+
+4.6 Cholesky refresh
+--------------------
+
+After a subband's last update of a quiet block, its W is computed from P::
+
+    for i = 0..3:
+      a = P_ii - sum over k < i of (W_ki.re^2 + W_ki.im^2)
+      if a < 1: pivot fault
+      W_ii = min(isqrt(a), 65535)
+      for c = i+1..3:
+        num  = P_ic - sum over k < i of conj(W_ki) * W_kc
+        W_ic = clamp(trunc(num / W_ii), -65536, 65535)      each rail
+
+isqrt is the floor square root and trunc rounds toward zero. On a pivot fault
+the subband keeps its old W (nothing is written, B_j and the pending bit are
+unchanged) and the engine pulses ``sts_pivot``, which sets ``STATUS.pivot``.
+Otherwise the 16 words are written into half !B_j of the subband with the other
+half kept, and the subband's pending bit is set.
+
+4.7 Memory contents after reset
+-------------------------------
+
+Each engine initialises its memories in the 256 cycles after its reset ends.
+The contents are listed below.
+
+======  ===============================================================
+memory  contents after initialisation
+======  ===============================================================
+P       2^18 (1.0) on the diagonal words, 0 elsewhere
+W       512 (1.0) on the diagonal words in both halves, 0 elsewhere, so
+        W is the factor of the initial P. B_j = 0, pending = 0.
+G       2048 (1.0) on the diagonal, 0 elsewhere
+======  ===============================================================
+
+
+5 Timing
+========
+
+5.1 Latency
+-----------
+
+For a data block, ``out_start`` and ``out_valid`` rise with output bin 0
+exactly ``MERGE_OFFSET`` = 129 cycles after the cycle in which the block's bin
+1023 is driven on ``in_*``, and 1,024 vectors follow on consecutive cycles. With
+gapless input, bin 0 leaves 1,152 cycles (1.56 us) after it entered. Gaps in
+the input move the output with bin 1023 and never split an output block.
+
+5.2 Throughput
+--------------
+
+A vector costs 30 complex multiply-accumulates (10 for W, 16 for G, and 16 for
+the LMS on one vector in four), so four engines of L lanes accept
+min(1, 4L/30) vectors a cycle. At 8 lanes a subband needs 60 lane cycles
+against 64 cycles of input, so the block takes one vector every cycle, 1.35 G
+vectors/s. The rounding of ``SUB_CYCLES`` sets the figures for other sizes,
+which are listed below. Below 8 lanes the upstream must spread a block over at
+least ``BLOCK_CYCLES`` cycles.
+
+=====  ============  ==============  ==============  ===================
+LANES  SUB_CYCLES    BLOCK_CYCLES    MERGE_OFFSET    vectors a cycle
+=====  ============  ==============  ==============  ===================
+3      160           2,560           1,665           0.400
+4      120           1,920           1,025           0.533
+5      96            1,536           641             0.667
+6      80            1,280           385             0.800
+7      72            1,152           257             0.889
+8      60            960             129             1
+9      56            896             129             1
+10     48            768             129             1
+=====  ============  ==============  ==============  ===================
+
+5.3 Quiet-block schedule
+------------------------
+
+Every update of a subband depends on the one before it. The unit therefore
+holds the P of two subbands in two working register sets, issues one update
+every 24 cycles to them in turn and writes each P back once. The loop of one
+update, from reading the working P to writing the corrected P, is at most 48
+cycles. The planned figures below hold until they are measured on the RTL.
+
+========================================================  ============
+step                                                      cycles
+========================================================  ============
+update issue interval                                     24
+one update, working P read to corrected P written         48 or less
+256 updates of a quiet block                              6,144
+write-back and load between subband pairs                 about 34
+update and refresh of a quiet block, planned              about 6,500
+limit, from the quiet block's last bin at the engine      7,000
+next quiet block with gapless input, from that last bin   7,169
+========================================================  ============
+
+The engine's quiet slot is held (``sts_quiet_busy``) from the quiet block's
+start until its updates and refresh writes are all done.
+
+5.4 Commit of W
+---------------
+
+A refresh writes the inactive half of W, so the lanes never see a part-written
+factor. The new W becomes current for all subbands with a pending bit at one of
+two commit points, whichever comes first:
+
+* the start (at the engine) of the 8th block that the engine receives after
+  the quiet block, counting quiet and data blocks, or
+* the start of the next quiet block at the engine.
+
+At the commit B_j ^= pending_j and every pending bit is cleared. The lanes
+take a copy of B when they start a block, so a block in progress never changes
+W. With gapless input the commit falls at the next quiet block, 8,192 cycles
+after the quiet block's start, and the data blocks of that period use the W of
+the quiet block before. A commit point reached before the refresh has ended
+pulses ``sts_sm_late`` (``STATUS.sm_late``). The subbands refreshed by then
+are committed, the rest at the next commit point. Because the engine counts
+every block that it receives, short abandoned blocks bring the 8th block
+forward, and the engines can reach it at different times (section 9.3).
+
+5.5 Quiet-block sequencer
+-------------------------
+
+The top counts blocks n from 0 at the first block start after reset, every
+started block included. Block n is quiet when ``CTRL.seq_en`` is set and
+n mod 8 equals the active phase. No block is quiet until the sequencer is
+enabled. A write to ``QUIET`` or to ``CTRL.seq_en`` is held and takes effect at
+the first block start at which no engine reports ``sts_quiet_busy``, and that
+block's quiet decision uses the new values. A quiet block that starts while any
+engine's quiet slot is held is dropped: it is not sent to the engines and gives
+no output, ``QUIET_DROPS`` counts it and ``STATUS.quiet_drop`` is set. With
+gapless input the slot is free again before the next quiet block, so drops
+only follow short abandoned blocks.
+
+
+6 Resets
+========
+
+``rst_n`` resets the ``clk`` domain. It is asynchronous at the port and enters
+a two-stage synchronizer. It clears the input framing, the block counter and
+sequencer, the merge, the configuration and status registers and every engine
+(through a register near each engine, which drives the engine's synchronous
+``rst_n``). Each engine then reinitialises its memories (section 4.7) and
+ignores input vectors until its first block start. While the core is in reset
+the AHB slave answers every access with ERROR.
+
+``hresetn`` resets the ``hclk`` domain, which is the AHB slave alone. It is a
+synchronous input of that domain and follows the AHB convention, so the slave
+accepts a transfer in the first ``hclk`` cycle after its release. The
+configuration and the core's traffic are not affected.
+
+Each reset is also synchronized into the other domain and clears that side of
+the access handshake. An access in flight at a reset of either domain is
+therefore neither performed later nor left waiting. The minimum lengths that
+clear every clock, pipeline and handshake are listed below.
+
+===========  ======================================  =========
+reset        minimum asserted length                 basis
+===========  ======================================  =========
+``rst_n``    16 ``hclk`` cycles                      see 7.4
+``hresetn``  4 ``hclk`` cycles and 8 ``clk`` cycles  see 7.4
+===========  ======================================  =========
+
+
+7 Floorplan and clocking
+========================
+
+7.1 Floorplan
+-------------
+
+The block is a strip of about 4:1 between the LDPC decoder array to the north
+and the next sector's combiner to the south, so no pin stands on those edges.
+Input, AHB-Lite, clock, reset and scan inputs are on the west edge, and the
+output and scan outputs on the east edge. The first estimate, to be corrected
+from the first synthesis, is a die of about 710 x 176 um. The four engines
+stand in two mirrored pairs about a spine along the long axis. Each engine is
+about 320 x 82 um (26,000 um2: 6,370 um2 of SRAM and 9,800 um2 of cells at
+62% utilization), and engines 1 and 3 are mirrored about the spine (MX), so
+one outline and one pin set serve all four. The spine and the channel between
+the pairs are at most 12 um wide. The west and east ends hold the top's logic.
+
+Engine pins stand on the spine edge on M5 and M3, the input group at the west
+part of that edge, the output group at the east part and the clock pin at its
+centre. Inside an engine the SRAMs stand in R0 and MY pairs along the outer
+edge, each pair facing a shared pin channel. The input buffer group is at the
+west end, the coefficient memories in the middle beside the Sherman-Morrison
+and refresh units, and the output buffer group at the east end, with the lanes
+between them and the pins. The spine carries about 230 bits (the input bus of
+101 bits, the output bus of 97 bits, configuration, status, reset and scan)
+east-west on M4 and M6, which is under half of the 250 M4 and 187 M6 tracks
+of a 12 um spine. The output bus is on M6 for its lower resistance. Each bus
+hop is at most about 350 um.
+
+7.2 Clock
+---------
+
+``clk`` enters on the west edge. A trunk runs along the spine to the block's
+centre and splits equally to the two pairs, so the four engine clock pins see
+the same arrival. Top registers at the west end are reached by a branch
+delayed to the engines' register latency. Every flip-flop and SRAM is on
+``clk`` except the AHB slave and its handshake, which are on ``hclk``. The
+latency budget at the slow corner is listed below. It holds in every engine
+placement because the engine's tree is the same in all four.
+
+==========================================================  ==================
+segment                                                     budget
+==========================================================  ==================
+``clk`` port to each engine clock pin                       300 ps, the four
+                                                            within 20 ps
+engine clock pin to its registers and SRAM clock pins       230 to 290 ps,
+                                                            skew 60 ps or less
+``clk`` port to top registers                               engine pin arrival
+                                                            + 230 to 290 ps
+longest insertion delay (required 650 ps or less)           600 ps or less
+skew across the hierarchy                                   120 ps or less
+==========================================================  ==================
+
+The measured arrivals at each engine pin and SRAM group are kept in the
+latency table of the sign-off records.
+
+7.3 Power grid
+--------------
+
+Engines route signals on M1 to M6 and end their grid with M6 straps, which
+are the engine's supply pins. The top routes signals up to M7, joins the
+engines' M6 pins with M7 straps and carries its mesh on M8 and M9, fed at
+bumps on a 50 um pitch for each rail, each modelled as its pad footprint on
+the M9 straps. The static IR-drop limit of 3% of each rail is shared out as
+0.5% inside the engine and 2.5% in the top, because the drops of the two
+levels add. The analysis counts 1.5 mW for each 256x64 SRAM and 0.9 mW for
+each other SRAM (estimates). The SRAM groups alone reach 1.6 W/mm2.
+
+7.4 Reset synchronization
+-------------------------
+
+``rst_n`` passes a two-stage synchronizer into ``clk`` and a registered copy
+drives each engine. The core's reset state is synchronized into ``hclk`` for
+the slave, so that it answers ERROR while the core is in reset. ``hresetn`` is
+synchronized into ``clk`` to clear the ``clk`` side of the access handshake.
+The minimum lengths of section 6 cover two synchronizer stages and one
+handshake register in the receiving domain, with margin for the slower clock.
+
+
+8 Memories
+==========
+
+Each engine has 13 single-port SRAMs of the kit and the block 52. None stands
+at the top. Every SRAM is used through a wrapper module. They are listed below.
+
+==========================  ===================  ==========  ==============
+use                         kit macro            per engine  size (um)
+==========================  ===================  ==========  ==============
+input buffer, wide part     ``fakeram_256x64``   3           16.72 x 42.0
+input buffer, narrow part   ``fakeram7_256x32``  3           8.36 x 42.0
+output buffer, wide part    ``fakeram_256x64``   2           16.72 x 42.0
+output buffer, narrow part  ``fakeram7_256x32``  2           8.36 x 42.0
+equalizer G                 ``fakeram7_256x32``  1           8.36 x 42.0
+inverse covariance P        ``fakeram7_256x34``  1           8.93 x 42.0
+whitening factor W          ``fakeram7_256x34``  1           8.93 x 42.0
+==========================  ===================  ==========  ==============
+
+The SRAMs have a typical view only (read data 218 ps after the clock, 50 ps
+setup and hold), so sign-off derates them by 10% and every SRAM timing figure
+is an estimate. Every read is registered before any arithmetic.
+
+
+9 Errors and limits
+===================
+
+9.1 Status events
+-----------------
+
+The sticky bits of ``STATUS`` record the events below.
+
+=============  ================================================================
+bit            event
+=============  ================================================================
+overflow       a block started at an engine with no free input slot. The slot
+               being read by the lanes is overwritten and the output is
+               undefined until reset.
+late           a subband's ``sts_sub_done`` had not arrived when the merge read
+               it
+pivot          a refresh met a pivot fault and kept the old W of that subband
+framing        ``in_start`` came at a bin count other than 0 and abandoned the
+               block in progress
+quiet_drop     a quiet block was dropped because a quiet slot was held
+sm_late        a commit point came before the refresh had ended
+=============  ================================================================
+
+9.2 Overflow and late at 8 lanes
+--------------------------------
+
+A complete block takes 1,024 input cycles, so an engine completes blocks at
+least 1,024 cycles apart, while the lanes release a data slot within 1,000
+cycles. An abandoned block reuses its own slot and a quiet block never meets a
+held quiet slot at an engine, because the top drops it. Overflow therefore
+cannot occur at 8 lanes with input that keeps the rules of the Kribi-IRC
+Interface Specification, section 3. For the same reason, and because each
+subband is written within ``SUB_CYCLES`` + 40 cycles of its start, ``late``
+cannot occur. Both bits remain as checks.
+
+9.3 Undefined input
+-------------------
+
+The outcome of the inputs below is not specified, and the output may stay
+undefined until ``rst_n``:
+
+* abandoning a quiet block (an ``in_start`` before its bin 1023),
+* abandoning a data block after bin 975, when engine 0 has already completed
+  its part and the engines' output slots would fall out of step,
+* a valid vector without ``in_start`` after a complete block,
+* a ``G_DATA`` write while the lanes are processing a block, whose order
+  against the lanes is free (Kribi-IRC Interface Specification, section 5).
+
+9.4 Numerical limits
+--------------------
+
+The ceiling rule bounds P, but two limits of the fixed-point formats remain.
+First, when P's largest and smallest eigenvalues differ by about 10^4 or more,
+the integer factor W cannot represent the small direction and the refresh
+meets a pivot fault, which keeps the last good W. Second, the shifts of step 8
+round toward minus infinity, which removes about one unit from P in each
+update along a strongly excited direction. At m = 8 and above, with quiet bins
+near full scale in one direction, this exceeds the growth by 1/lambda and P
+loses definiteness after some tens of quiet blocks. Interference that leaves
+noise in every direction, as in operation, shows neither effect (section
+10.2).
+
+
+10 Reference model and test cases
+=================================
+
+10.1 Test cases
+---------------
+
+The reference model (``model/kribi_model.py``) implements sections 4 and 5
+bit-exactly and is cycle-level where this specification makes the result
+depend on time: block starts, gaps, register writes, output timing and the
+commit points. It takes the quiet slot as released 7,000 cycles after the
+quiet block's last bin, and the case generator keeps every decision that
+depends on it (a quiet block start, a held phase change, a commit point, the
+final ``STATUS`` read) outside the window from 5,500 to 7,100 cycles after
+that bin. The cases are listed below (cycles counted from the end of reset, to
+the first final register read).
+
+==============  =======  ======  ====================================================
+case            cycles   output  content
+                         blocks
+==============  =======  ======  ====================================================
+workload        20,423   16      18 gapless blocks, quiet blocks 2 and 10, LMS with
+                                 QPSK, an interferer in 24 subbands, a silent
+                                 subband, stream gains
+gaps            8,204    3       vectors before the first start, ``in_valid`` holes
+                                 inside and between blocks, two abandoned blocks,
+                                 a gain write inside a block, 16-QAM
+quiet_phase     13,148   3       a ``QUIET`` write in every block of a quiet period,
+                                 a dropped quiet block, the held phase applied at
+                                 the first free start, ``LAMBDA`` clamped,
+                                 ``STATUS.quiet_drop`` cleared
+gload           8,167    2       ``lms_en`` = 0, 23 G words loaded through
+                                 ``G_ADDR`` and ``G_DATA``, writes to a read-only
+                                 and an unmapped address, then data
+ceiling_pivot   44,012   1       m = 3, five quiet blocks, a silent subband reaching
+                                 the ceiling and a subband excited in one direction
+                                 meeting a pivot fault, committed by the 8th block
+==============  =======  ======  ====================================================
+
+The model runs the workload in 0.4 s. No case is given for overflow, which
+cannot occur at 8 lanes (section 9.2), or for ``sm_late``, whose W is
+undefined between the two commit points.
+
+10.2 Ceiling and definiteness
+-----------------------------
+
+The model's own check (``kribi_model.py ceiling``) follows one subband over
+many quiet blocks of 16 identical-source updates, tests P for positive
+definiteness with exact rational elimination and records the first quiet
+block at which the ceiling, a pivot fault or a loss of definiteness occurs.
+Its results are listed below.
+
+===========================  ==  ======  =======  =====  ======
+quiet bins                   m   blocks  ceiling  pivot  not PD
+===========================  ==  ======  =======  =====  ======
+zero power                   3   40      5        none   none
+zero power                   5   40      21       none   none
+(1, 1, 1, 1) at 0.75         3   40      6        5      none
+(1, 1, 0, 0) at 0.34         3   200     5        none   none
+(1, 1, 0, 0) at 0.34         8   200     167      95     none
+(1, 1, 0, 0) at 0.34         10  200     none     88     110
+(1, 1, 0, 0) at 1.0          5   200     21       15     none
+(1, 1, 0, 0) at 1.0          8   200     167      21     45
+(1, 1, 0, 0) at 1.0          10  200     none     21     30
+interferer 0.5, noise 0.03   5   200     none     none   none
+interferer 0.5, noise 0.03   10  200     none     none   none
+===========================  ==  ======  =======  =====  ======
+
+A second check starts from P = [[1, 0.99], [0.99, 1]] on streams 0 and 1
+(identity elsewhere) and applies x = (a, -a, 0, 0) 2,000 times at m = 6, so
+that the direction (1, 1) winds up to the ceiling. Its results are listed
+below.
+
+=============================  ======  ============  ==========  ==========
+ceiling rule                   a       ceiling met   min pivot   definite
+                                       at update
+=============================  ======  ============  ==========  ==========
+scaling dropped for all words  1.0     661           0.0027      yes
+scaling dropped for all words  0.125   661           0.027       yes
+scaling dropped for that       1.0     661           -32768      no
+diagonal only
+=============================  ======  ============  ==========  ==========

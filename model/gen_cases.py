@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes the testbench cases under tests/cases
+# ============================================================================
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kribi_model as km
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+WRITE_LEAD    = 32
+WRITE_SPACING = 96
+WRITE_TAIL    = 128
+
+
+# ----------------------------------------------------------------------------
+# Stimulus builder
+# ----------------------------------------------------------------------------
+class Stimulus:
+
+    def __init__(self):
+        self.lines = []
+        self.writes = []
+
+    def idle(self, cycles):
+        self.lines.extend([(0, 0, 0)] * cycles)
+
+    # writes are WRITE_SPACING apart, the last WRITE_TAIL before any input
+    def gap(self, writes=(), cycles=0):
+        used = WRITE_LEAD
+        self.idle(WRITE_LEAD)
+        for n, (address, data) in enumerate(writes):
+            self.writes.append((len(self.lines), address, data))
+            step = WRITE_TAIL if n == len(writes) - 1 else WRITE_SPACING
+            self.idle(step)
+            used += step
+        self.idle(max(0, cycles - used))
+
+    def idle_until(self, cycle):
+        self.idle(max(0, cycle - len(self.lines)))
+
+    # One block of vectors. holes maps a bin to the idle cycles before it,
+    # stop ends the block early (the next in_start abandons it).
+    def block(self, words, holes=None, stop=None, hole_writes=None):
+        holes = holes or {}
+        hole_writes = hole_writes or {}
+        count = len(words) if stop is None else stop
+        for b in range(count):
+            if b in hole_writes:
+                self.gap(hole_writes[b], holes.get(b, 0))
+            elif holes.get(b):
+                self.idle(holes[b])
+            self.lines.append((1 if b == 0 else 0, 1, words[b]))
+        return len(self.lines) - 1
+
+    def raw(self, words):
+        for word in words:
+            self.lines.append((0, 1, word))
+
+
+def random_holes(rng, rate, longest, first=1):
+    return {b: rng.randint(1, longest) for b in range(first, km.BINS) if rng.random() < rate}
+
+
+# ----------------------------------------------------------------------------
+# Signals
+# ----------------------------------------------------------------------------
+def quantize(value):
+    return (km.clamp(int(round(value.real * 2048)), -2048, 2047),
+            km.clamp(int(round(value.imag * 2048)), -2048, 2047))
+
+
+def pack(samples):
+    return km.pack_vector([quantize(v) for v in samples])
+
+
+def gaussian(rng, sigma):
+    return complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+
+
+def unit_vector(rng):
+    v = [gaussian(rng, 1.0) for _ in range(4)]
+    norm = math.sqrt(sum(abs(a) ** 2 for a in v))
+    return [a / norm for a in v]
+
+
+def symbol(rng, qam):
+    levels = 1 << (qam + 1)
+    scale = 1.0 / (levels - 1)
+    rail = lambda: (2 * rng.randrange(levels) - levels + 1) * scale
+    return complex(rail(), rail())
+
+
+class Scene:
+    """Channel, interferer and noise of one sector, per subband."""
+
+    def __init__(self, seed, amplitude=0.3, mixing=0.15, interferer=0.4,
+                 interfered=(), silent=(), noise=0.03, qam=0):
+        rng = random.Random(seed)
+        self.rng = rng
+        self.amplitude = amplitude
+        self.noise = noise
+        self.qam = qam
+        self.silent = set(silent)
+        self.channel = []
+        self.signature = []
+        base = [[gaussian(rng, mixing) for _ in range(4)] for _ in range(4)]
+        for k in range(64):
+            turn = cmath.exp(2j * math.pi * k / 64)
+            H = [[(1.0 if r == c else 0.0) + base[r][c] * (turn if (r + c) % 2 else turn.conjugate())
+                  for c in range(4)] for r in range(4)]
+            self.channel.append(H)
+            self.signature.append([interferer * a for a in unit_vector(rng)]
+                                  if k in interfered else None)
+
+    def vector(self, b, quiet):
+        rng = self.rng
+        k = b >> 4
+        out = [gaussian(rng, self.noise) for _ in range(4)]
+        if self.signature[k] is not None:
+            s = gaussian(rng, math.sqrt(0.5))
+            out = [o + s * v for o, v in zip(out, self.signature[k])]
+        if quiet:
+            if k in self.silent:
+                return pack([0j] * 4)
+            return pack(out)
+        data = [self.amplitude * symbol(rng, self.qam) for _ in range(4)]
+        H = self.channel[k]
+        for r in range(4):
+            out[r] += sum(H[r][c] * data[c] for c in range(4))
+        return pack(out)
+
+    def block(self, quiet):
+        return [self.vector(b, quiet) for b in range(km.BINS)]
+
+
+def gain_word(gain):
+    gi = km.clamp(int(round(gain.real * 1024)), -2048, 2047)
+    gq = km.clamp(int(round(gain.imag * 1024)), -2048, 2047)
+    return ((gq & 0xFFF) << 16) | (gi & 0xFFF)
+
+
+def ctrl_word(seq_en, lms_en, qam):
+    return seq_en | (lms_en << 1) | (qam << 2)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def case_workload():
+    scene = Scene(1, interfered=set(range(8, 24)) | set(range(40, 48)), silent={5})
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 0)),
+              (km.REG_QUIET, 2),
+              (km.REG_LAMBDA, 5),
+              (km.REG_MU, 4),
+              (km.REG_GAIN + 4, gain_word(0.96 - 0.06j)),
+              (km.REG_GAIN + 12, gain_word(1.05 + 0.04j))])
+    for n in range(18):
+        stim.block(scene.block(n % 8 == 2))
+    text = ("Sustained workload: 18 gapless blocks, quiet blocks 2 and 10 (phase 2),\n"
+            "LMS on with QPSK, an interferer in subbands 8-23 and 40-47, subband 5\n"
+            "silent in quiet blocks, gain on streams 1 and 3.\n")
+    return stim, text
+
+
+def case_gaps():
+    rng = random.Random(2)
+    scene = Scene(2, amplitude=0.45, interfered=set(range(20, 28)), qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(0, 1, 1)), (km.REG_MU, 5)])
+    stim.raw(scene.block(False)[:40])
+    stim.idle(100)
+
+    holes = random_holes(rng, 0.25, 6)
+    holes[512] = 200
+    stim.block(scene.block(False), holes, hole_writes={512: [(km.REG_GAIN, gain_word(0.9 + 0.1j))]})
+    stim.idle(300)
+    stim.block(scene.block(False), random_holes(rng, 0.1, 3), stop=300)
+    stim.block(scene.block(False), random_holes(rng, 0.3, 9))
+    stim.block(scene.block(False), stop=20)
+    stim.block(scene.block(False))
+    text = ("Input gaps: vectors before the first in_start, random in_valid holes\n"
+            "inside blocks, a 200-cycle hole with a GAIN_0 write in block 0, a gap\n"
+            "between blocks, block 1 abandoned at bin 300 and block 3 at bin 20\n"
+            "(framing), 16-QAM with LMS.\n")
+    return stim, text
+
+
+def case_quiet_phase():
+    scene = Scene(3, interfered=set(range(0, 16)), noise=0.05)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 0)), (km.REG_QUIET, 1), (km.REG_LAMBDA, 2)])
+    stim.block(scene.block(False))
+
+    # phase writes in every block of the quiet period, all held
+    stim.block(scene.block(True), {600: 200}, hole_writes={600: [(km.REG_QUIET, 4)]})
+    quiet_end = len(stim.lines) - 1
+    stim.idle(200)
+    stim.block(scene.block(False), {300: 200}, hole_writes={300: [(km.REG_QUIET, 5)]})
+    for phase in (6, 7, 0, 3, 5, 6):
+        stim.block(scene.block(False), {60: 200}, stop=120,
+                   hole_writes={60: [(km.REG_QUIET, phase)]})
+    stim.gap([(km.REG_QUIET, 0)], 200)
+
+    # block 9 is quiet under the old phase and finds the slot held
+    stim.block(scene.block(True), {500: 200}, hole_writes={500: [(km.REG_QUIET, 2)]})
+    stim.gap([(km.REG_STATUS, km.ST_QUIET_DROP)])
+    stim.idle_until(quiet_end + km.QUIET_FREE + 50)
+
+    # phase 2 applies at block 10, which is then quiet
+    stim.block(scene.block(True))
+    stim.block(scene.block(False))
+    text = ("Quiet phase: phase 1 (quiet block 1, lambda written as 2, read 3), a\n"
+            "QUIET write in every block of its quiet period (blocks 3-8 abandoned\n"
+            "at bin 120), block 9 quiet and dropped, the last written phase (2)\n"
+            "applied at block 10, the first start with the slot free, which is quiet.\n"
+            "STATUS.quiet_drop is cleared by a write before block 10.\n")
+    return stim, text
+
+
+def case_gload():
+    rng = random.Random(6)
+    scene = Scene(6, amplitude=0.35, mixing=0.05)
+    stim = Stimulus()
+    writes = [(km.REG_CTRL, ctrl_word(0, 0, 0)), (km.REG_BLOCKS, 0x1234), (0x7FC, 1)]
+    loads = []
+    # engine 0 subband 0: swap streams 0 and 1
+    for i, j, value in ((0, 0, 0), (0, 1, 2048), (1, 0, 2048), (1, 1, 0)):
+        loads.append((0, 4 * i + j, value & 0xFFFF))
+    # engine 2 subband 14 (local 3): diag(1, -1, j, 0.5)
+    for i, value in ((1, (-2048) & 0xFFFF), (2, 2048 << 16), (3, 1024)):
+        loads.append((2, 48 + 5 * i, value))
+    # engine 3 subband 63 (local 15): a full random matrix
+    for idx in range(16):
+        gi = rng.randint(-3000, 3000)
+        gq = rng.randint(-3000, 3000)
+        loads.append((3, 240 + idx, ((gq & 0xFFFF) << 16) | (gi & 0xFFFF)))
+    for engine, address, data in loads:
+        writes.append((km.REG_G_ADDR, (engine << 8) | address))
+        writes.append((km.REG_G_DATA, data))
+    stim.gap(writes)
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    text = ("Equalizer load: LMS off, 23 G words written through G_ADDR and G_DATA\n"
+            "(engine 0 subband 0 swaps streams 0 and 1, engine 2 subband 14 is\n"
+            "diag(1, -1, j, 0.5), engine 3 subband 63 random), then two data blocks.\n"
+            "Writes to BLOCKS and to the unmapped address 0x7FC are ignored.\n")
+    return stim, text
+
+
+def case_ceiling_pivot():
+    ones = [0.25 + 0j] * 4
+    scene = Scene(5, noise=0.02, silent={5})
+    stim = Stimulus()
+    stim.gap([(km.REG_LAMBDA, 3), (km.REG_CTRL, ctrl_word(1, 0, 0)), (km.REG_QUIET, 0)])
+
+    def quiet_block():
+        words = scene.block(True)
+        rng = random.Random(len(stim.lines))
+        for b in range(16 * 21, 16 * 22):
+            s = rng.choice((1, -1, 1j, -1j)) * 3.0
+            words[b] = pack([s * v for v in ones])
+        return words
+
+    for number in range(QUIET_FOR_PIVOT):
+        stim.block(quiet_block())
+        last = len(stim.lines) - 1
+        if number + 1 < QUIET_FOR_PIVOT:
+            stim.gap([(km.REG_QUIET, number + 1)])
+        else:
+            stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 0))])
+        stim.idle_until(last + km.QUIET_FREE + 50)
+
+    # seven short blocks with the sequencer off, so the data block is the
+    # eighth after the last quiet block and commits its W
+    for _ in range(7):
+        stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False))
+    text = ("Ceiling and pivot: lambda m = 3, %d quiet blocks one after the other\n"
+            "(each phase write moves the quiet block to the next block), subband 5\n"
+            "silent and subband 21 excited along (1, 1, 1, 1) only. Subband 5 reaches\n"
+            "the ceiling and subband 21 meets a pivot fault in the last quiet block.\n"
+            "The sequencer is then switched off and seven blocks abandoned at bin\n"
+            "60 follow, so the final data block is the eighth after the last quiet\n"
+            "block and uses the new W of subband 5 and the old W of subband 21.\n"
+            % QUIET_FOR_PIVOT)
+    return stim, text
+
+
+QUIET_FOR_PIVOT = 5
+
+CASE_LIST = {
+    "workload":      case_workload,
+    "gaps":          case_gaps,
+    "quiet_phase":   case_quiet_phase,
+    "gload":         case_gload,
+    "ceiling_pivot": case_ceiling_pivot,
+}
+
+
+# ----------------------------------------------------------------------------
+# Writing a case
+# ----------------------------------------------------------------------------
+def write_case(name, stim, text):
+    model = km.Kribi()
+    began = time.time()
+    end, reads = model.run(stim.lines, stim.writes)
+    seconds = time.time() - began
+    stim.idle_until(end)
+
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stim.hex"), "w") as handle:
+        for start, valid, word in stim.lines:
+            handle.write("%025x\n" % ((start << 97) | (valid << 96) | word))
+    with open(os.path.join(folder, "ahb.hex"), "w") as handle:
+        for cycle, address, data in stim.writes:
+            handle.write("%08x%08x%08x\n" % (cycle, address, data))
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        for word in model.out_vectors:
+            handle.write("%024x\n" % word)
+    with open(os.path.join(folder, "blocks.hex"), "w") as handle:
+        for cycle in model.out_blocks:
+            handle.write("%08x\n" % cycle)
+    with open(os.path.join(folder, "final.hex"), "w") as handle:
+        for address, value in reads:
+            handle.write("%08x%08x\n" % (address, value))
+
+    pivots = sum(engine.pivots for engine in model.engines)
+    ceiling = sum(engine.ceiling_hits for engine in model.engines)
+    kinds = " ".join("%d:%s" % (n, kind) for n, kind in enumerate(model.kinds))
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write("Generated by `python3 model/gen_cases.py %s` from the repository\n"
+                     "root. Do not edit: change the generator and run it again.\n\n" % name)
+        handle.write(text)
+        handle.write("\nblocks started   %s\n" % kinds)
+        handle.write("stim cycles      %d\n" % len(stim.lines))
+        handle.write("register writes  %d\n" % len(stim.writes))
+        handle.write("output blocks    %d\n" % len(model.out_blocks))
+        handle.write("final reads at   cycle %d or later\n" % end)
+        handle.write("ceiling updates  %d\n" % ceiling)
+        handle.write("pivot faults     %d\n" % pivots)
+    print("%-14s %6d cycles %3d outputs %2d writes  pivots %3d  ceiling %4d  model %.1f s"
+          % (name, len(stim.lines), len(model.out_blocks), len(stim.writes),
+             pivots, ceiling, seconds))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args()
+    for name in args.names or CASE_LIST:
+        stim, text = CASE_LIST[name]()
+        write_case(name, stim, text)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,799 @@
+#!/usr/bin/env python3
+# ============================================================================
+# kribi_model.py : bit-exact reference model of Kribi-IRC
+# ============================================================================
+import argparse
+import math
+import sys
+import time
+from fractions import Fraction
+
+# ----------------------------------------------------------------------------
+# Sizes and timing
+# ----------------------------------------------------------------------------
+LANES        = 8
+SUB_CYCLES   = 4 * -(-120 // LANES)
+MERGE_OFFSET = 129 + max(0, 16 * SUB_CYCLES - 1024)
+BINS         = 1024
+ENGINES      = 4
+SUBBANDS     = 16
+
+# The quiet slot is taken as released exactly QUIET_END cycles after the quiet
+# block's last bin. Decisions that fall between QUIET_SURE and QUIET_FREE could
+# go either way in the design, so the model refuses them.
+QUIET_END    = 7000
+QUIET_SURE   = 5500
+QUIET_FREE   = 7100
+
+# lanes hold a data slot this long after the block is complete at the engine
+LANE_BUSY    = 1000
+FINAL_WAIT   = 200
+READ_SPAN    = 1000
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+ID_VALUE    = 0x4B524943
+REG_ID      = 0x000
+REG_CTRL    = 0x004
+REG_QUIET   = 0x008
+REG_LAMBDA  = 0x00C
+REG_MU      = 0x010
+REG_STATUS  = 0x014
+REG_DROPS   = 0x018
+REG_BLOCKS  = 0x01C
+REG_GAIN    = 0x020
+REG_PWR_D   = 0x030
+REG_PWR_Q   = 0x040
+REG_G_ADDR  = 0x050
+REG_G_DATA  = 0x054
+
+ST_OVERFLOW   = 1 << 0
+ST_LATE       = 1 << 1
+ST_PIVOT      = 1 << 2
+ST_FRAMING    = 1 << 3
+ST_QUIET_DROP = 1 << 4
+ST_SM_LATE    = 1 << 5
+ST_QUIET_BUSY = 1 << 8
+ST_PENDING    = 1 << 9
+
+
+class Undefined(Exception):
+    """Stimulus whose outcome the design leaves open."""
+
+
+# ----------------------------------------------------------------------------
+# Integer arithmetic
+# ----------------------------------------------------------------------------
+def clamp(value, low, high):
+    return low if value < low else high if value > high else value
+
+
+def sat(value, bits):
+    top = 1 << (bits - 1)
+    return clamp(value, -top, top - 1)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def trunc_div(num, den):
+    quotient = abs(num) // abs(den)
+    return -quotient if (num < 0) != (den < 0) else quotient
+
+
+def unpack_vector(word):
+    out = []
+    for s in range(4):
+        lane = word >> (24 * s)
+        out.append((signed(lane, 12), signed(lane >> 12, 12)))
+    return out
+
+
+def pack_vector(vector):
+    word = 0
+    for s, (re, im) in enumerate(vector):
+        word |= ((re & 0xFFF) | ((im & 0xFFF) << 12)) << (24 * s)
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Matrix word layout (P and W)
+# ----------------------------------------------------------------------------
+PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
+PAIR_INDEX = {pair: 4 + 2 * n for n, pair in enumerate(PAIRS)}
+
+
+def element(words, i, k):
+    if i == k:
+        return words[i], 0
+    if i < k:
+        n = PAIR_INDEX[(i, k)]
+        return words[n], words[n + 1]
+    n = PAIR_INDEX[(k, i)]
+    return words[n], -words[n + 1]
+
+
+def identity_words(diagonal):
+    return [diagonal] * 4 + [0] * 12
+
+
+# ----------------------------------------------------------------------------
+# Sherman-Morrison update of one subband
+# ----------------------------------------------------------------------------
+P_CEILING = (1 << 33) - 1
+
+
+def sm_downdate(P, x, m):
+    gain = []
+    for i in range(4):
+        re = 0
+        im = 0
+        for c in range(4):
+            pr, pi = element(P, i, c)
+            xr, xi = x[c]
+            re += pr * xr - pi * xi
+            im += pr * xi + pi * xr
+        gain.append((re, im))
+
+    largest = max((v if v >= 0 else ~v) for pair in gain for v in pair)
+    sh = max(0, largest.bit_length() - 17)
+    kn = [(re >> sh, im >> sh) for re, im in gain]
+
+    sn = 0
+    for (xr, xi), (kr, ki) in zip(x, kn):
+        sn += xr * kr + xi * ki
+
+    lam = (1 << 40) - (1 << (40 - m))
+    D = (lam >> sh) + sn
+    if D < 1:
+        D = 1
+    e = D.bit_length() - 18
+    Dm = D >> e if e >= 0 else D << -e
+    rm = (1 << 35) // Dm
+    t = sh - e - 18
+
+    def correction(q):
+        p = (q >> 17) * rm
+        if t >= 0:
+            c = p << t
+        else:
+            c = (p + (1 << (-t - 1))) >> -t
+        return clamp(c, -(1 << 35), (1 << 35) - 1)
+
+    Pp = [0] * 16
+    for i in range(4):
+        kr, ki = kn[i]
+        Pp[i] = P[i] - correction(kr * kr + ki * ki)
+    for (i, c), idx in PAIR_INDEX.items():
+        ar, ai = kn[i]
+        br, bi = kn[c]
+        Pp[idx] = P[idx] - correction(ar * br + ai * bi)
+        Pp[idx + 1] = P[idx + 1] - correction(ai * br - ar * bi)
+
+    return Pp
+
+
+def forget(Pp, m):
+    return [v + (v >> m) + (v >> (2 * m)) for v in Pp]
+
+
+def sm_update(P, x, m):
+    Pp = sm_downdate(P, x, m)
+    Ps = forget(Pp, m)
+    at_ceiling = any(Ps[i] > P_CEILING for i in range(4))
+    chosen = Pp if at_ceiling else Ps
+    return [sat(v, 34) for v in chosen], at_ceiling
+
+
+# ----------------------------------------------------------------------------
+# Cholesky refresh of one subband
+# ----------------------------------------------------------------------------
+def refresh(P):
+    W = [[(0, 0)] * 4 for _ in range(4)]
+    for i in range(4):
+        a = P[i]
+        for k in range(i):
+            wr, wi = W[k][i]
+            a -= wr * wr + wi * wi
+        if a < 1:
+            return None
+        diag = min(math.isqrt(a), 65535)
+        W[i][i] = (diag, 0)
+        for j in range(i + 1, 4):
+            nr, ni = element(P, i, j)
+            for k in range(i):
+                ar, ai = W[k][i]
+                br, bi = W[k][j]
+                nr -= ar * br + ai * bi
+                ni -= ar * bi - ai * br
+            W[i][j] = (clamp(trunc_div(nr, diag), -65536, 65535),
+                       clamp(trunc_div(ni, diag), -65536, 65535))
+
+    words = [0] * 16
+    for i in range(4):
+        words[i] = W[i][i][0]
+    for (i, j), idx in PAIR_INDEX.items():
+        words[idx], words[idx + 1] = W[i][j]
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Slicer
+# ----------------------------------------------------------------------------
+def slice_rail(r, qam):
+    unit = 1 << (9 - qam)
+    shift = 10 - qam
+    limit = ((1 << (qam + 1)) - 1) * unit
+    return clamp(((r >> shift) << shift) + unit, -limit, limit)
+
+
+# ----------------------------------------------------------------------------
+# Engine
+# ----------------------------------------------------------------------------
+class Engine:
+
+    def __init__(self, index, top):
+        self.index = index
+        self.top = top
+        self.P = [identity_words(1 << 18) for _ in range(SUBBANDS)]
+        self.W = [[[w, w] for w in identity_words(512)] for _ in range(SUBBANDS)]
+        self.bank = [0] * SUBBANDS
+        self.pending = [0] * SUBBANDS
+        self.G = [[(2048, 0) if n % 5 == 0 else (0, 0) for n in range(16)]
+                  for _ in range(SUBBANDS)]
+        self.slot = None
+        self.slot_quiet = False
+        self.quiet_block = None
+        self.since_quiet = None
+        self.unsure_w = False
+        self.lanes_free = 0
+        self.outputs = []
+        self.ceiling_hits = 0
+        self.pivots = 0
+
+    # block start at the engine
+    def block_start(self, cycle, quiet, block):
+        if quiet:
+            self.commit(cycle)
+            self.since_quiet = 0
+            self.quiet_block = block
+        elif self.since_quiet is not None:
+            self.since_quiet += 1
+            if self.since_quiet == 8:
+                self.commit(cycle)
+                self.since_quiet = None
+        self.slot = []
+        self.slot_quiet = quiet
+
+    def commit(self, cycle):
+        late = False
+        if self.quiet_block is not None and self.quiet_block.last_bin is not None:
+            distance = cycle - self.quiet_block.last_bin
+            if QUIET_SURE <= distance < QUIET_FREE:
+                raise Undefined("engine %d commit %d cycles after quiet block %d"
+                                % (self.index, distance, self.quiet_block.number))
+            late = distance < QUIET_SURE
+        if late:
+            # Which subbands the design commits here depends on its refresh
+            # order, so W stays unknown until the next commit point.
+            self.top.sticky |= ST_SM_LATE
+            self.unsure_w = True
+            return
+        for j in range(SUBBANDS):
+            self.bank[j] ^= self.pending[j]
+            self.pending[j] = 0
+        self.unsure_w = False
+
+    def vector(self, cycle, x):
+        self.slot.append(x)
+        if len(self.slot) == 256:
+            if self.slot_quiet:
+                self.quiet_complete()
+            else:
+                self.data_complete(cycle)
+            self.slot = None
+
+    # quiet block: Sherman-Morrison and refresh
+    def quiet_complete(self):
+        m = self.top.lambda_m
+        for j in range(SUBBANDS):
+            P = self.P[j]
+            for n in range(16):
+                P, at_ceiling = sm_update(P, self.slot[16 * j + n], m)
+                self.ceiling_hits += at_ceiling
+            self.P[j] = P
+            words = refresh(P)
+            if words is None:
+                self.pivots += 1
+                self.top.sticky |= ST_PIVOT
+                continue
+            half = self.bank[j] ^ 1
+            for idx in range(16):
+                self.W[j][idx][half] = words[idx]
+            self.pending[j] = 1
+
+    # data block: lanes and LMS
+    def data_complete(self, cycle):
+        if cycle < self.lanes_free:
+            raise Undefined("engine %d completes a block while its lanes are busy"
+                            % self.index)
+        if self.unsure_w:
+            raise Undefined("engine %d uses W after a late commit" % self.index)
+        self.lanes_free = cycle + LANE_BUSY
+        top = self.top
+        mu = top.mu
+        qam = top.qam
+        lms = top.lms_en
+        result = []
+        for j in range(SUBBANDS):
+            half = self.bank[j]
+            Wj = [pair[half] for pair in self.W[j]]
+            Gj = self.G[j]
+            W = [[element(Wj, i, k) if k >= i else (0, 0) for k in range(4)]
+                 for i in range(4)]
+            A = [[0, 0] for _ in range(16)]
+            for n in range(16):
+                x = self.slot[16 * j + n]
+                z = []
+                for i in range(4):
+                    re = 0
+                    im = 0
+                    for k in range(i, 4):
+                        wr, wi = W[i][k]
+                        xr, xi = x[k]
+                        re += wr * xr - wi * xi
+                        im += wr * xi + wi * xr
+                    z.append((sat((re + 128) >> 8, 16), sat((im + 128) >> 8, 16)))
+                y = []
+                for i in range(4):
+                    re = 0
+                    im = 0
+                    for k in range(4):
+                        gr, gi = Gj[4 * i + k]
+                        zr, zi = z[k]
+                        re += gr * zr - gi * zi
+                        im += gr * zi + gi * zr
+                    y.append((sat((re + 8192) >> 14, 12), sat((im + 8192) >> 14, 12)))
+                result.append(y)
+
+                if lms and n % 4 == 0:
+                    for i in range(4):
+                        er = slice_rail(y[i][0], qam) - y[i][0]
+                        ei = slice_rail(y[i][1], qam) - y[i][1]
+                        for k in range(4):
+                            zr, zi = z[k]
+                            acc = A[4 * i + k]
+                            acc[0] += er * zr + ei * zi
+                            acc[1] += ei * zr - er * zi
+
+            if lms:
+                shift = 10 + mu
+                half_lsb = 1 << (9 + mu)
+                self.G[j] = [(sat(g[0] + ((a[0] + half_lsb) >> shift), 16),
+                              sat(g[1] + ((a[1] + half_lsb) >> shift), 16))
+                             for g, a in zip(Gj, A)]
+        self.outputs.append(result)
+
+    def g_write(self, cycle, address, data):
+        if cycle < self.lanes_free:
+            raise Undefined("G write to engine %d while its lanes run" % self.index)
+        self.G[address >> 4][address & 15] = (signed(data, 16), signed(data >> 16, 16))
+
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+class Block:
+
+    def __init__(self, number, kind):
+        self.number = number
+        self.kind = kind
+        self.count = 0
+        self.power = [0] * 4
+        self.last_bin = None
+
+
+class Kribi:
+
+    def __init__(self):
+        self.engines = [Engine(e, self) for e in range(ENGINES)]
+        self.seq_en_written = 0
+        self.seq_en = 0
+        self.lms_en = 1
+        self.qam = 0
+        self.phase_written = 0
+        self.phase = 0
+        self.lambda_m = 5
+        self.mu = 6
+        self.gain = [(1024, 0)] * 4
+        self.gain_word = [1024] * 4
+        self.g_addr = 0
+        self.sticky = 0
+        self.drops = 0
+        self.blocks_done = 0
+        self.pwr_data = [0] * 4
+        self.pwr_quiet = [0] * 4
+        self.started = 0
+        self.block = None
+        self.quiet_sent = None
+        self.out_blocks = []
+        self.out_vectors = []
+        self.kinds = []
+
+    # configuration
+    def pending(self):
+        return (self.seq_en_written != self.seq_en) or (self.phase_written != self.phase)
+
+    def write(self, cycle, address, data):
+        data &= 0xFFFFFFFF
+        if address == REG_CTRL:
+            self.seq_en_written = data & 1
+            self.lms_en = (data >> 1) & 1
+            self.qam = (data >> 2) & 3
+        elif address == REG_QUIET:
+            self.phase_written = data & 7
+        elif address == REG_LAMBDA:
+            self.lambda_m = clamp(data & 15, 3, 10)
+        elif address == REG_MU:
+            self.mu = data & 15
+        elif address == REG_STATUS:
+            self.sticky &= ~(data & 0x3F)
+        elif REG_GAIN <= address < REG_GAIN + 16 and address % 4 == 0:
+            s = (address - REG_GAIN) >> 2
+            self.gain_word[s] = data & 0x0FFF0FFF
+            self.gain[s] = (signed(data, 12), signed(data >> 16, 12))
+        elif address == REG_G_ADDR:
+            self.g_addr = data & 0x3FF
+        elif address == REG_G_DATA:
+            self.engines[self.g_addr >> 8].g_write(cycle, self.g_addr & 0xFF, data)
+
+    def read(self, address, cycle):
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_CTRL:
+            return self.seq_en_written | (self.lms_en << 1) | (self.qam << 2)
+        if address == REG_QUIET:
+            return self.phase_written
+        if address == REG_LAMBDA:
+            return self.lambda_m
+        if address == REG_MU:
+            return self.mu
+        if address == REG_STATUS:
+            busy, unsure = self.quiet_busy(cycle)
+            later, unsure_later = self.quiet_busy(cycle + READ_SPAN)
+            if unsure or unsure_later or busy != later:
+                raise Undefined("STATUS read %d cycles after a quiet block"
+                                % (cycle - self.quiet_sent.last_bin))
+            return self.sticky | (ST_QUIET_BUSY if busy else 0) | (ST_PENDING if self.pending() else 0)
+        if address == REG_DROPS:
+            return self.drops
+        if address == REG_BLOCKS:
+            return self.blocks_done
+        if REG_GAIN <= address < REG_GAIN + 16:
+            return self.gain_word[(address - REG_GAIN) >> 2]
+        if REG_PWR_D <= address < REG_PWR_D + 16:
+            return self.pwr_data[(address - REG_PWR_D) >> 2]
+        if REG_PWR_Q <= address < REG_PWR_Q + 16:
+            return self.pwr_quiet[(address - REG_PWR_Q) >> 2]
+        if address == REG_G_ADDR:
+            return self.g_addr
+        return 0
+
+    # quiet slot held, as seen at a block start
+    def quiet_busy(self, cycle):
+        quiet = self.quiet_sent
+        if quiet is None:
+            return False, False
+        if quiet.last_bin is None:
+            return True, False
+        distance = cycle - quiet.last_bin
+        return distance < QUIET_END, QUIET_SURE <= distance < QUIET_FREE
+
+    # input stream, one cycle
+    def cycle(self, cycle, start, valid, word):
+        if not valid:
+            return
+        if start:
+            self.start_block(cycle)
+        elif self.block is None:
+            if self.started:
+                raise Undefined("vector without in_start after a complete block")
+            return
+
+        block = self.block
+        raw = unpack_vector(word)
+        x = []
+        for s in range(4):
+            gi, gq = self.gain[s]
+            xi, xq = raw[s]
+            re = gi * xi - gq * xq
+            im = gi * xq + gq * xi
+            x.append((sat((re + 512) >> 10, 12), sat((im + 512) >> 10, 12)))
+            block.power[s] += x[s][0] * x[s][0] + x[s][1] * x[s][1]
+
+        bin_number = block.count
+        block.count += 1
+        if block.kind != "dropped":
+            engine = self.engines[(bin_number >> 4) & 3]
+            if bin_number == 16 * engine.index:
+                engine.block_start(cycle, block.kind == "quiet", block)
+            engine.vector(cycle, x)
+
+        if block.count == BINS:
+            self.finish_block(cycle)
+
+    def start_block(self, cycle):
+        if self.block is not None:
+            old = self.block
+            self.sticky |= ST_FRAMING
+            if old.kind == "quiet":
+                raise Undefined("quiet block %d abandoned" % old.number)
+            if old.kind == "data" and old.count >= 976:
+                raise Undefined("block %d abandoned after an engine completed it"
+                                % old.number)
+
+        number = self.started
+        self.started += 1
+        busy, unsure = self.quiet_busy(cycle)
+        if self.pending():
+            if unsure:
+                raise Undefined("phase change at block %d depends on the quiet slot" % number)
+            if not busy:
+                self.seq_en = self.seq_en_written
+                self.phase = self.phase_written
+        quiet = self.seq_en and number % 8 == self.phase
+        kind = "data"
+        if quiet:
+            if unsure:
+                raise Undefined("quiet block %d may or may not be dropped" % number)
+            if busy:
+                kind = "dropped"
+                self.drops = min(self.drops + 1, 0xFFFF)
+                self.sticky |= ST_QUIET_DROP
+            else:
+                kind = "quiet"
+        self.block = Block(number, kind)
+        if kind == "quiet":
+            self.quiet_sent = self.block
+        self.kinds.append(kind)
+
+    def finish_block(self, cycle):
+        block = self.block
+        block.last_bin = cycle
+        self.blocks_done = (self.blocks_done + 1) & 0xFFFFFFFF
+        power = [acc >> 10 for acc in block.power]
+        if block.kind == "data":
+            self.pwr_data = power
+            self.merge(block, cycle)
+        else:
+            self.pwr_quiet = power
+        self.block = None
+
+    # merge: engine k serves bins 16k..16k+15 of every 64
+    def merge(self, block, cycle):
+        parts = [engine.outputs.pop(0) for engine in self.engines]
+        for b in range(BINS):
+            local = 16 * (b >> 6) + (b & 15)
+            self.out_vectors.append(pack_vector(parts[(b >> 4) & 3][local]))
+        self.out_blocks.append(cycle)
+
+    # whole run
+    def run(self, stim, writes, reads=None):
+        writes = sorted(writes, key=lambda w: w[0])
+        pointer = 0
+        for cycle, (start, valid, word) in enumerate(stim):
+            while pointer < len(writes) and writes[pointer][0] <= cycle:
+                self.write(cycle, writes[pointer][1], writes[pointer][2])
+                pointer += 1
+            self.cycle(cycle, start, valid, word)
+        while pointer < len(writes):
+            self.write(writes[pointer][0], writes[pointer][1], writes[pointer][2])
+            pointer += 1
+        end = self.final_cycle(len(stim))
+        reads = reads if reads is not None else FINAL_READS
+        return end, [(address, self.read(address, end)) for address in reads]
+
+    def final_cycle(self, stim_length):
+        last_output = self.out_blocks[-1] + MERGE_OFFSET + BINS - 1 if self.out_blocks else 0
+        return max(stim_length, last_output + FINAL_WAIT)
+
+
+FINAL_READS = ([REG_ID, REG_CTRL, REG_QUIET, REG_LAMBDA, REG_MU, REG_STATUS,
+                REG_DROPS, REG_BLOCKS]
+               + [REG_GAIN + 4 * s for s in range(4)]
+               + [REG_PWR_D + 4 * s for s in range(4)]
+               + [REG_PWR_Q + 4 * s for s in range(4)]
+               + [REG_G_ADDR, REG_G_DATA])
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+def read_case(folder):
+    stim = []
+    with open(folder + "/stim.hex") as handle:
+        for line in handle:
+            value = int(line, 16)
+            stim.append(((value >> 97) & 1, (value >> 96) & 1, value & ((1 << 96) - 1)))
+    writes = []
+    with open(folder + "/ahb.hex") as handle:
+        for line in handle:
+            value = int(line, 16)
+            writes.append((value >> 64, (value >> 32) & 0xFFFFFFFF, value & 0xFFFFFFFF))
+    return stim, writes
+
+
+def check_case(folder):
+    stim, writes = read_case(folder)
+    with open(folder + "/final.hex") as handle:
+        final = [(int(line[:8], 16), int(line[8:16], 16)) for line in handle]
+    model = Kribi()
+    _, reads = model.run(stim, writes, [address for address, _ in final])
+    with open(folder + "/expect.hex") as handle:
+        expect = [int(line, 16) for line in handle]
+    with open(folder + "/blocks.hex") as handle:
+        blocks = [int(line, 16) for line in handle]
+    faults = 0
+    if expect != model.out_vectors:
+        faults += 1
+        print("%s: output differs" % folder)
+    if blocks != model.out_blocks:
+        faults += 1
+        print("%s: block timing differs" % folder)
+    if reads != final:
+        faults += 1
+        print("%s: final registers differ" % folder)
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Ceiling and definiteness checks (model only)
+# ----------------------------------------------------------------------------
+def hermitian(words):
+    return [[element(words, i, k) for k in range(4)] for i in range(4)]
+
+
+def definite(words):
+    # leading pivots of exact Gaussian elimination on the Hermitian matrix
+    size = 4
+    A = [[(Fraction(re), Fraction(im)) for re, im in row] for row in hermitian(words)]
+    smallest = None
+    for i in range(size):
+        pivot = A[i][i][0]
+        smallest = pivot if smallest is None else min(smallest, pivot)
+        if pivot <= 0:
+            return False, pivot
+        for r in range(i + 1, size):
+            fr, fi = A[r][i]
+            # row r -= (A[r][i] / pivot) * row i
+            for c in range(i, size):
+                ar, ai = A[i][c]
+                A[r][c] = (A[r][c][0] - (fr * ar - fi * ai) / pivot,
+                           A[r][c][1] - (fr * ai + fi * ar) / pivot)
+    return True, smallest
+
+
+def words_from_real(matrix):
+    words = [0] * 16
+    for i in range(4):
+        words[i] = matrix[i][i]
+    for (i, j), idx in PAIR_INDEX.items():
+        words[idx] = matrix[i][j]
+    return words
+
+
+def diagonal_only_rule(P, x, m):
+    # rejected alternative: only a diagonal over the ceiling skips 1/lambda
+    Pp = sm_downdate(P, x, m)
+    Ps = forget(Pp, m)
+    out = [Pp[i] if i < 4 and Ps[i] > P_CEILING else Ps[i] for i in range(16)]
+    return [sat(v, 34) for v in out]
+
+
+def wind_up(x_of, m, blocks, test_every=1):
+    P = identity_words(1 << 18)
+    ceiling = pivot = lost = None
+    for block in range(1, blocks + 1):
+        for n in range(16):
+            P, hit = sm_update(P, x_of(block, n), m)
+            if hit and ceiling is None:
+                ceiling = block
+        if refresh(P) is None and pivot is None:
+            pivot = block
+        if lost is None and block % test_every == 0 and not definite(P)[0]:
+            lost = block
+    return ceiling, pivot, lost, max(P[:4])
+
+
+def ceiling_check():
+    mark = lambda value: "-" if value is None else str(value)
+    print("Subband wind-up, 16 updates a quiet block (first quiet block at which")
+    print("the ceiling is met, the refresh meets a pivot fault, P is not definite)")
+    print("%-30s %3s %7s %8s %7s %6s %12s" % ("quiet bins", "m", "blocks", "ceiling",
+                                              "pivot", "not PD", "max diag"))
+    rng = __import__("random").Random(7)
+    signature = [(rng.gauss(0, 0.2), rng.gauss(0, 0.2)) for _ in range(4)]
+
+    def interferer(block, n):
+        s = (rng.gauss(0, 0.7), rng.gauss(0, 0.7))
+        out = []
+        for vr, vi in signature:
+            re = (s[0] * vr - s[1] * vi + rng.gauss(0, 0.03)) * 2048
+            im = (s[0] * vi + s[1] * vr + rng.gauss(0, 0.03)) * 2048
+            out.append((clamp(round(re), -2048, 2047), clamp(round(im), -2048, 2047)))
+        return out
+
+    rows = [("zero power", lambda b, n: [(0, 0)] * 4, (3, 5, 10), 40),
+            ("(1,1,1,1) x 1536", lambda b, n: [(1536, 0)] * 4, (3,), 40),
+            ("(1,1,0,0) x 700", lambda b, n: [(700, 0), (700, 0), (0, 0), (0, 0)],
+             (3, 5, 8, 10), 200),
+            ("(1,1,0,0) x 2047", lambda b, n: [(2047, 0), (2047, 0), (0, 0), (0, 0)],
+             (3, 5, 8, 10), 200),
+            ("interferer 0.5 + noise 0.03", interferer, (5, 10), 200)]
+    for name, source, lambdas, blocks in rows:
+        for m in lambdas:
+            ceiling, pivot, lost, top = wind_up(source, m, blocks, 5)
+            print("%-30s %3d %7d %8s %7s %6s %12d" % (name, m, blocks, mark(ceiling),
+                                                     mark(pivot), mark(lost), top))
+
+    print()
+    print("P = [[1, 0.99], [0.99, 1]] on streams 0 and 1, x = (a, -a), m = 6,")
+    print("2,000 updates (update at which the ceiling is first met)")
+    print("%-24s %5s %8s %12s %12s %7s" % ("ceiling rule", "a", "ceiling", "max diag",
+                                           "min pivot", "PD"))
+    one = 1 << 18
+    near = round(0.99 * one)
+    start = words_from_real([[one, near, 0, 0], [near, one, 0, 0],
+                             [0, 0, one, 0], [0, 0, 0, one]])
+    for rule in ("all 16 words", "that diagonal only"):
+        for amplitude in (2047, 256):
+            P = list(start)
+            first = None
+            smallest = None
+            kept = True
+            x = [(amplitude, 0), (-amplitude, 0), (0, 0), (0, 0)]
+            for step in range(1, 2001):
+                if rule == "all 16 words":
+                    P, hit = sm_update(P, x, 6)
+                else:
+                    before = P
+                    P = diagonal_only_rule(P, x, 6)
+                    hit = any(forget(sm_downdate(before, x, 6), 6)[i] > P_CEILING
+                              for i in range(4))
+                if hit and first is None:
+                    first = step
+                if step % 20 == 0 or (first is not None and step - first < 40):
+                    ok, pivot = definite(P)
+                    kept = kept and ok
+                    smallest = pivot if smallest is None else min(smallest, pivot)
+            print("%-24s %5d %8s %12d %12.4g %7s"
+                  % (rule, amplitude, mark(first), max(P[:4]), float(smallest) / one,
+                     "yes" if kept else "no"))
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Kribi-IRC reference model")
+    sub = parser.add_subparsers(dest="command", required=True)
+    check = sub.add_parser("check", help="rerun cases and compare with their files")
+    check.add_argument("folders", nargs="+")
+    sub.add_parser("ceiling", help="wind-up and definiteness figures")
+    args = parser.parse_args()
+
+    if args.command == "check":
+        faults = 0
+        for folder in args.folders:
+            began = time.time()
+            faults += check_case(folder.rstrip("/"))
+            print("%-32s %.1f s" % (folder, time.time() - began))
+        sys.exit(1 if faults else 0)
+    ceiling_check()
+
+
+if __name__ == "__main__":
+    main()
