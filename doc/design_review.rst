@@ -1,0 +1,193 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their cover
+.. ============================================================================
+
+==========================
+Kribi-IRC design review
+==========================
+
+1 Scope
+=======
+
+The implementation plan was reviewed before design work, from the
+requirements and the plan alone, by reviewers who took no part in the plan.
+They worked concrete cases through it and reported only faults they could
+show. A second set of cases against the plan followed later. The plan and the
+specification were corrected for each finding. The table in section 2 gives
+each finding with its severity, the fix and the test or run that covers it.
+
+2 Findings
+==========
+
+The findings below are numbered R1 to R20. A cover marked *planned* has not
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With the merge started by the engines' completion reports, engine 3
+       reads its last subband of block n while its lanes already write block
+       n+2 into the same single-port output slot once the lanes use more than
+       64 - r of their 64 cycles.
+     - serious
+     - The merge starts each block a fixed offset (MERGE_OFFSET, 129 cycles
+       at LANES = 8) after the block's last bin. Every subband finishes within
+       its lane allowance. Completion reports only set the sticky late bit.
+     - Bench workload run: exact out_start timing against blocks.hex and
+       STATUS.late read as 0. The engine shell's slot assertion.
+   * - R2
+     - With two working sets the write-back and next load of a subband pair
+       cannot overlap its updates, which adds about 34 cycles a pair.
+     - minor
+     - The specification states about 6,500 cycles a quiet block and bounds
+       the whole quiet block at 7,000 cycles, under the 7,168 cycles to the
+       commit point.
+     - Sherman-Morrison unit test (cycle count); workload run (W commit
+       against the model).
+   * - R3
+     - A refresh that wrote G between the lanes' prefetch and the LMS
+       write-back would be overwritten.
+     - minor
+     - The refresh writes only W. Only the LMS and the G_DATA register write
+       G.
+     - Workload run across two quiet periods against the model.
+   * - R4
+     - With the register file on hclk, an hresetn pulse returned the
+       configuration to reset values in mid-traffic.
+     - serious
+     - Configuration and status registers are on clk, reset by rst_n alone.
+       The AHB slave passes each access by handshake.
+     - Bench resets run: hresetn pulse in mid-traffic, output compared and
+       configuration read back.
+   * - R5
+     - Behind a synchronizer, a write in the first cycle after hresetn was
+       answered OKAY and dropped.
+     - serious
+     - hresetn is a synchronous input of the hclk domain, timed with the AHB
+       budget, and the slave accepts a transfer in the first cycle after it.
+     - Bench resets run: write and read in the first hclk cycle after
+       hresetn.
+   * - R6
+     - After rst_n the block count restarted while the quiet phase kept its
+       value, and a phase write while a quiet slot was held let a third slot
+       be claimed.
+     - serious
+     - No block is quiet until the sequencer is enabled. A phase change
+       applies at a block start with every quiet slot free. A quiet block
+       that finds its slot held is dropped and counted.
+     - Bench quiet_phase run: a phase write in each block of a quiet period
+       and a drop.
+   * - R7
+     - A direction that quiet bins never excite grows by 1/lambda an update
+       and wraps 34 bits within about 47 quiet blocks.
+     - serious
+     - P has a stated scaled format and lambda a stated range (m from 3 to
+       10). An update whose scaled diagonal would pass the ceiling is applied
+       without the 1/lambda factor. A refresh with a pivot that is not
+       positive keeps the old W and sets STATUS.pivot.
+     - Model run with a zero-power subband at m = 3; Sherman-Morrison unit
+       test at the ceiling and with a negative pivot.
+   * - R8
+     - Below LANES = 8 the lanes have no spare cycles, and data is
+       overwritten after about 80 blocks.
+     - serious
+     - Coefficient prefetch costs no lane cycle. Below 8 lanes the upstream
+       paces blocks over 16 S_L cycles and the merge offset grows. A block
+       start with no free slot sets STATUS.overflow.
+     - Lanes unit test at LANES = 3, 8 and 10; synthesis note of the
+       smallest and largest LANES used.
+   * - R9
+     - W did not start as the factor of the initial P.
+     - minor
+     - P starts as 1.0 times the identity and both halves of W as its
+       factor, 1.0 times the identity.
+     - Workload run: the first data blocks against the model.
+   * - R10
+     - With scan_en held at 1 in the flow's SDC, shift hold through a clock
+       gate's test enable is not repaired.
+     - minor
+     - The flow's SDC leaves scan_en free. Only the sign-off modes hold it.
+     - Sign-off shift mode hold slack; scan shift simulation (planned).
+   * - R11
+     - A write whose request stayed raised while the core was reset was
+       performed after the reset.
+     - minor
+     - Each reset is synchronized into the other domain and clears that
+       side of the handshake.
+     - Bench resets run: each reset in each cycle of an AHB access.
+   * - R12
+     - The top's IR-drop share could not be met with one source point a
+       bump.
+     - serious
+     - The 3% budget is split 0.5% engine and 2.5% top. Bumps are modelled
+       as their pad footprint on the M9 straps.
+     - Sign-off ir at both levels (planned).
+   * - R13
+     - The unit estimates summed to 68,000 engine cells, 63.4% in the
+       planned outline.
+     - minor
+     - Lane estimate 35,000, sum 65,000. The outline is set from the first
+       synthesis for 62%.
+     - First synthesis cell count and the floorplan check's utilization.
+   * - R14
+     - Interpolated from measured multiplier blocks, about 30% SLVT would
+       be needed at 740.7 ps.
+     - minor
+     - Multipliers are pipelined so that LVT carries the design.
+     - SLVT share on the placed and final netlists.
+   * - R15
+     - With a 45/55 port split the top's output hop (about 330 um) needed
+       311 ps of its 333 ps.
+     - minor
+     - Every engine port is registered at its pin. The engine takes 25% of
+       the period and the top 75%. The output bus runs on M6.
+     - Engine port budgets in its own sign-off; flat timing of the spine
+       hops (planned).
+   * - R16
+     - The spine carries at least 198 bits, about 230 with configuration,
+       status, reset and scan, not 192.
+     - minor
+     - The plan states about 230 bits.
+     - Global-route congestion over the spine (planned).
+   * - R17
+     - With the ceiling rule applied to the diagonal alone, P = [1, 0.99;
+       0.99, 1] fed with x = (1, -1) keeps its diagonal and scales its
+       off-diagonal to 1.0103, so P loses positive definiteness and every
+       later refresh keeps the old W.
+     - serious
+     - An update whose scaled diagonal would pass the ceiling omits 1/lambda
+       from all 16 words of that subband's P.
+     - Model check of the case; Sherman-Morrison unit test at the ceiling.
+   * - R18
+     - A refresh changes W under an unchanged G. After a fourfold rise in
+       interference power the equalizer sees half the level, and the LMS
+       can lock to a wrong gain.
+     - serious
+     - Not fixed yet. The proposed fix replaces G by G W_old W_new^-1 at each
+       commit, in the same commit as W. It is listed as open.
+     - None yet.
+   * - R19
+     - The equalizer starts at the identity and only the decision-directed
+       LMS writes it, so a line-of-sight channel with equal-magnitude
+       columns is never separated into its streams.
+     - serious
+     - G_ADDR and G_DATA write any G word through an indirect register
+       path, and CTRL.lms_en holds the LMS off until the initial equalizer is
+       loaded.
+     - Bench gload run.
+   * - R20
+     - The stream port delays had no clock reference, and the planned clock
+       latency makes the readings disagree by about 560 ps.
+     - serious
+     - Port budgets count from the mean clock arrival at the port
+       registers. The interface specification states that the FFT and
+       demapper registers are clocked at that arrival, with the window
+       measured at sign-off.
+     - Sign-off sdc and clocks checks; latency table (planned).
