@@ -1,0 +1,395 @@
+// ============================================================================
+// kribi_chol.sv : Cholesky refresh of W from a subband's final P
+// ============================================================================
+module kribi_chol (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         block_start,
+  input  logic [4:0]   ready_count,
+  output logic         rd_req,
+  output logic [7:0]   rd_addr,
+  input  logic         rd_gnt,
+  input  logic [33:0]  rd_data,
+  output logic         w_req,
+  output logic [3:0]   w_sub,
+  output logic [271:0] w_data,
+  input  logic         w_ack,
+  output logic         pivot,
+  output logic         all_done
+);
+
+  localparam logic [3:0] C_IDLE   = 4'd0;
+  localparam logic [3:0] C_DREAD  = 4'd1;
+  localparam logic [3:0] C_DMUL   = 4'd2;
+  localparam logic [3:0] C_DWAIT  = 4'd3;
+  localparam logic [3:0] C_DCHECK = 4'd4;
+  localparam logic [3:0] C_RREAD  = 4'd5;
+  localparam logic [3:0] C_RMUL   = 4'd6;
+  localparam logic [3:0] C_RWAIT  = 4'd7;
+  localparam logic [3:0] C_RSTART = 4'd8;
+  localparam logic [3:0] C_RDRAIN = 4'd9;
+  localparam logic [3:0] C_LAST   = 4'd10;
+  localparam logic [3:0] C_FINISH = 4'd11;
+
+  // word of the real part of element (a, b), a < b
+  function automatic logic [3:0] off_word(input logic [1:0] a, input logic [1:0] b);
+    case ({a, b})
+      4'b0001: off_word = 4'd4;
+      4'b0010: off_word = 4'd6;
+      4'b0011: off_word = 4'd8;
+      4'b0110: off_word = 4'd10;
+      4'b0111: off_word = 4'd12;
+      default: off_word = 4'd14;
+    endcase
+  endfunction
+
+  logic [3:0]         state;
+  logic [3:0]         sub;
+  logic [4:0]         processed;
+  logic [1:0]         row;
+  logic [1:0]         col;
+  logic [1:0]         mul_k;
+  logic [1:0]         mul_phase;
+  logic               wait_long;
+  logic               rail;
+  logic signed [16:0] w_work [0:15];
+  logic signed [35:0] acc [0:1];
+
+  // ===========================================================================
+  // Multiplier operands
+  // ===========================================================================
+  // diagonal:  a -= W_ki.re^2 + W_ki.im^2
+  // element:   num -= conj(W_ki) W_kj, with W_ki = a + jb, W_kj = c + jd
+  //            re: a(-c), b(-d)    im: a(-d), b(c)
+  logic [3:0]         word_ki;
+  logic [3:0]         word_kj;
+  logic               mul_issue;
+  logic               mul_tag;
+  logic signed [16:0] mul_a;
+  logic signed [17:0] mul_b;
+  logic               mul_last;
+
+  assign word_ki = off_word(mul_k, row);
+  assign word_kj = off_word(mul_k, col);
+
+  always_comb begin
+    mul_issue = 1'b0;
+    mul_tag   = 1'b0;
+    mul_a     = '0;
+    mul_b     = '0;
+    mul_last  = 1'b0;
+    if (state == C_DMUL) begin
+      mul_issue = 1'b1;
+      mul_a     = w_work[word_ki + 4'(mul_phase[0])];
+      mul_b     = -18'(w_work[word_ki + 4'(mul_phase[0])]);
+      mul_last  = (mul_k == row - 2'd1) && mul_phase[0];
+    end else if (state == C_RMUL) begin
+      mul_issue = 1'b1;
+      mul_tag   = mul_phase[1];
+      mul_a     = w_work[word_ki + 4'(mul_phase[0])];
+      case (mul_phase)
+        2'd0:    mul_b = -18'(w_work[word_kj]);
+        2'd1:    mul_b = -18'(w_work[word_kj + 4'd1]);
+        2'd2:    mul_b = -18'(w_work[word_kj + 4'd1]);
+        default: mul_b = 18'(w_work[word_kj]);
+      endcase
+      mul_last  = (mul_k == row - 2'd1) && (mul_phase == 2'd3);
+    end
+  end
+
+  logic        prod_valid;
+  logic        prod_tag;
+  logic [35:0] prod_sum;
+  logic [35:0] prod_carry;
+
+  kribi_chol_mult u_mult (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .issue     (mul_issue),
+    .tag       (mul_tag),
+    .a         (mul_a),
+    .b         (mul_b),
+    .valid     (prod_valid),
+    .valid_tag (prod_tag),
+    .sum       (prod_sum),
+    .carry     (prod_carry)
+  );
+
+  // ===========================================================================
+  // P reads into the accumulators
+  // ===========================================================================
+  logic load_valid;
+  logic load_dest;
+
+  always_comb begin
+    rd_req  = 1'b0;
+    rd_addr = {sub, 4'd0};
+    if (state == C_DREAD) begin
+      rd_req  = 1'b1;
+      rd_addr = {sub, 2'b00, row};
+    end else if (state == C_RREAD) begin
+      rd_req  = 1'b1;
+      rd_addr = {sub, off_word(row, col) + 4'(rail)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= rd_req & rd_gnt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_req && rd_gnt) begin
+      load_dest <= (state == C_RREAD) ? rail : 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (load_valid && load_dest == r[0]) begin
+        acc[r] <= 36'(signed'(rd_data));
+      end else if (prod_valid && prod_tag == r[0]) begin
+        acc[r] <= acc[r] + prod_sum + prod_carry;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Square root and the two dividers
+  // ===========================================================================
+  logic        sq_start;
+  logic        sq_busy;
+  logic        sq_done;
+  logic [15:0] sq_root;
+  logic [1:0]  sq_row;
+  logic        div_start;
+  logic        div_busy;
+  logic        div_done;
+  logic [3:0]  div_word;
+  logic signed [16:0] quo_re;
+  logic signed [16:0] quo_im;
+  logic        pivot_fault;
+  logic        root_full;
+
+  assign pivot_fault = (state == C_DCHECK) && (acc[0] < 36'sd1);
+  assign root_full   = (acc[0] >= 36'sh1_0000_0000);
+  assign sq_start    = (state == C_DCHECK) && !pivot_fault && !root_full;
+  // the root lands in w_work in the cycle of sq_done
+  assign div_start   = (state == C_RSTART) && !sq_busy && !sq_done && !div_busy;
+
+  kribi_isqrt u_isqrt (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (sq_start),
+    .value (acc[0][31:0]),
+    .busy  (sq_busy),
+    .done  (sq_done),
+    .root  (sq_root)
+  );
+
+  kribi_divider u_div_re (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (div_start),
+    .num      (acc[0]),
+    .den      (w_work[{2'b00, row}][15:0]),
+    .busy     (div_busy),
+    .done     (div_done),
+    .quotient (quo_re)
+  );
+
+  kribi_divider u_div_im (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (div_start),
+    .num      (acc[1]),
+    .den      (w_work[{2'b00, row}][15:0]),
+    .busy     (),
+    .done     (),
+    .quotient (quo_im)
+  );
+
+  always_ff @(posedge clk) begin
+    if (sq_start) begin
+      sq_row <= row;
+    end
+    if (div_start) begin
+      div_word <= off_word(row, col);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == C_DCHECK && !pivot_fault && root_full) begin
+      w_work[{2'b00, row}] <= 17'sd65535;
+    end
+    if (sq_done) begin
+      w_work[{2'b00, sq_row}] <= 17'(signed'({1'b0, sq_root}));
+    end
+    if (div_done) begin
+      w_work[div_word]        <= quo_re;
+      w_work[div_word + 4'd1] <= quo_im;
+    end
+  end
+
+  // ===========================================================================
+  // Sequence
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state     <= C_IDLE;
+      sub       <= '0;
+      processed <= '0;
+      row       <= '0;
+      col       <= '0;
+      mul_k     <= '0;
+      mul_phase <= '0;
+      wait_long <= 1'b0;
+      rail      <= 1'b0;
+      pivot     <= 1'b0;
+      w_req     <= 1'b0;
+      w_sub     <= '0;
+    end else begin
+      pivot <= 1'b0;
+      if (w_ack) begin
+        w_req <= 1'b0;
+      end
+
+      if (block_start) begin
+        state     <= C_IDLE;
+        sub       <= '0;
+        processed <= '0;
+      end else begin
+        case (state)
+          C_IDLE: begin
+            if (processed != 5'd16 && processed < ready_count) begin
+              row   <= '0;
+              state <= C_DREAD;
+            end
+          end
+
+          C_DREAD: begin
+            if (rd_gnt) begin
+              mul_k     <= '0;
+              mul_phase <= '0;
+              wait_long <= 1'b0;
+              state     <= (row == 2'd0) ? C_DWAIT : C_DMUL;
+            end
+          end
+
+          C_DMUL: begin
+            mul_phase <= mul_phase + 2'd1;
+            if (mul_phase[0]) begin
+              mul_phase <= '0;
+              mul_k     <= mul_k + 2'd1;
+            end
+            if (mul_last) begin
+              wait_long <= 1'b1;
+              state     <= C_DWAIT;
+            end
+          end
+
+          C_DWAIT: begin
+            wait_long <= 1'b0;
+            if (!wait_long) begin
+              state <= C_DCHECK;
+            end
+          end
+
+          C_DCHECK: begin
+            if (pivot_fault) begin
+              pivot     <= 1'b1;
+              sub       <= sub + 4'd1;
+              processed <= processed + 5'd1;
+              state     <= C_IDLE;
+            end else if (row == 2'd3) begin
+              state <= C_LAST;
+            end else begin
+              col   <= row + 2'd1;
+              rail  <= 1'b0;
+              state <= C_RREAD;
+            end
+          end
+
+          C_RREAD: begin
+            if (rd_gnt) begin
+              rail <= 1'b1;
+              if (rail) begin
+                mul_k     <= '0;
+                mul_phase <= '0;
+                wait_long <= 1'b0;
+                state     <= (row == 2'd0) ? C_RWAIT : C_RMUL;
+              end
+            end
+          end
+
+          C_RMUL: begin
+            mul_phase <= mul_phase + 2'd1;
+            if (mul_phase == 2'd3) begin
+              mul_k <= mul_k + 2'd1;
+            end
+            if (mul_last) begin
+              wait_long <= 1'b1;
+              state     <= C_RWAIT;
+            end
+          end
+
+          C_RWAIT: begin
+            wait_long <= 1'b0;
+            if (!wait_long) begin
+              state <= C_RSTART;
+            end
+          end
+
+          C_RSTART: begin
+            if (div_start) begin
+              if (col == 2'd3) begin
+                state <= C_RDRAIN;
+              end else begin
+                col   <= col + 2'd1;
+                rail  <= 1'b0;
+                state <= C_RREAD;
+              end
+            end
+          end
+
+          C_RDRAIN: begin
+            if (!div_busy && !div_start) begin
+              row   <= row + 2'd1;
+              state <= C_DREAD;
+            end
+          end
+
+          C_LAST: begin
+            if (!sq_busy) begin
+              state <= C_FINISH;
+            end
+          end
+
+          default: begin
+            if (!w_req) begin
+              w_req     <= 1'b1;
+              w_sub     <= sub;
+              sub       <= sub + 4'd1;
+              processed <= processed + 5'd1;
+              state     <= C_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == C_FINISH && !w_req) begin
+      for (int w = 0; w < 16; w++) begin
+        w_data[17*w +: 17] <= w_work[w];
+      end
+    end
+  end
+
+  assign all_done = (processed == 5'd16) && (state == C_IDLE) && !w_req;
+
+endmodule

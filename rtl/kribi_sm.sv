@@ -1,0 +1,1017 @@
+// ============================================================================
+// kribi_sm.sv : Sherman-Morrison update of P and refresh control
+// ============================================================================
+module kribi_sm (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         init_done,
+  input  logic         start,
+  input  logic [3:0]   lambda_m,
+  output logic         busy,
+  output logic         x_rd,
+  output logic [7:0]   x_addr,
+  input  logic [95:0]  x_data,
+  output logic         w_req,
+  output logic [3:0]   w_sub,
+  output logic [271:0] w_data,
+  input  logic         w_ack,
+  output logic         pivot
+);
+
+  // ===========================================================================
+  // Schedule
+  // ===========================================================================
+  // One update is issued every 24 cycles (a half), set 0 and set 1 in turn.
+  // Every step of an update sits at a fixed offset from its issue, 0 to 46,
+  // so two updates are in flight: ctx0 (issued in this half, offset = slot)
+  // and ctx1 (issued in the half before, offset = slot + 24).
+  //
+  //   offset  0..9    step 1, k = P x, six lanes
+  //   offset  4..12   lane sums gathered into k
+  //   offset 13       shift sh
+  //   offset 14       kn, LAM >> sh
+  //   offset 15..16   sn, lanes 0 1 3 4
+  //   offset 16..23   q = kn_i conj(kn_j), q' captured at 20..26
+  //   offset 19..21   D, e, Dm, t
+  //   offset 22..30   reciprocal rm
+  //   offset 32..39   p = q' rm, lanes 2 and 5
+  //   offset 35..46   tails: c, Pp, Ps, ceiling, write to the working set
+  //
+  // Operand codes of the lane table
+  localparam logic [5:0] A_KN = 6'd16;
+  localparam logic [5:0] A_QP = 6'd32;
+  localparam logic [5:0] B_NX = 6'd8;
+  localparam logic [5:0] B_KN = 6'd16;
+  localparam logic [5:0] B_NK = 6'd24;
+  localparam logic [5:0] B_RM = 6'd32;
+  localparam logic [1:0] M_KEEP = 2'd0;
+  localparam logic [1:0] M_ZERO = 2'd1;
+  localparam logic [1:0] M_INIT = 2'd2;
+
+  // {valid, mode[1:0], b[5:0], a[5:0]}
+  function automatic logic [14:0] op(input logic [5:0] a, input logic [5:0] b, input logic [1:0] mode);
+    op = {1'b1, mode, b, a};
+  endfunction
+
+  function automatic logic [14:0] lane_op(input int lane, input logic [5:0] offset);
+    lane_op = '0;
+    case (lane)
+      0: begin
+        case (offset)
+          // step 1: P01, P00
+          6'd0:  lane_op = op(6'd4, 6'd2, M_ZERO);
+          6'd1:  lane_op = op(6'd5, B_NX + 6'd3, M_KEEP);
+          6'd2:  lane_op = op(6'd0, 6'd0, M_KEEP);
+          6'd3:  lane_op = op(6'd4, 6'd3, M_ZERO);
+          6'd4:  lane_op = op(6'd5, 6'd2, M_KEEP);
+          6'd5:  lane_op = op(6'd0, 6'd1, M_KEEP);
+          6'd6:  lane_op = op(6'd4, 6'd0, M_ZERO);
+          6'd7:  lane_op = op(6'd5, 6'd1, M_KEEP);
+          6'd8:  lane_op = op(6'd4, 6'd1, M_ZERO);
+          6'd9:  lane_op = op(6'd5, B_NX + 6'd0, M_KEEP);
+          // sn, row 0
+          6'd15: lane_op = op(A_KN + 6'd0, 6'd0, M_INIT);
+          6'd16: lane_op = op(A_KN + 6'd1, 6'd1, M_KEEP);
+          // q of words 0 and 4
+          6'd17: lane_op = op(A_KN + 6'd0, B_KN + 6'd0, M_ZERO);
+          6'd18: lane_op = op(A_KN + 6'd1, B_KN + 6'd1, M_KEEP);
+          6'd19: lane_op = op(A_KN + 6'd0, B_KN + 6'd2, M_ZERO);
+          6'd20: lane_op = op(A_KN + 6'd1, B_KN + 6'd3, M_KEEP);
+          default: lane_op = '0;
+        endcase
+      end
+      1: begin
+        case (offset)
+          // step 1: P23, P22
+          6'd0:  lane_op = op(6'd14, 6'd6, M_ZERO);
+          6'd1:  lane_op = op(6'd15, B_NX + 6'd7, M_KEEP);
+          6'd2:  lane_op = op(6'd2, 6'd4, M_KEEP);
+          6'd3:  lane_op = op(6'd14, 6'd7, M_ZERO);
+          6'd4:  lane_op = op(6'd15, 6'd6, M_KEEP);
+          6'd5:  lane_op = op(6'd2, 6'd5, M_KEEP);
+          6'd6:  lane_op = op(6'd14, 6'd4, M_ZERO);
+          6'd7:  lane_op = op(6'd15, 6'd5, M_KEEP);
+          6'd8:  lane_op = op(6'd14, 6'd5, M_ZERO);
+          6'd9:  lane_op = op(6'd15, B_NX + 6'd4, M_KEEP);
+          // sn, row 1
+          6'd15: lane_op = op(A_KN + 6'd2, 6'd2, M_ZERO);
+          6'd16: lane_op = op(A_KN + 6'd3, 6'd3, M_KEEP);
+          // q of words 2 and 14
+          6'd17: lane_op = op(A_KN + 6'd4, B_KN + 6'd4, M_ZERO);
+          6'd18: lane_op = op(A_KN + 6'd5, B_KN + 6'd5, M_KEEP);
+          6'd19: lane_op = op(A_KN + 6'd4, B_KN + 6'd6, M_ZERO);
+          6'd20: lane_op = op(A_KN + 6'd5, B_KN + 6'd7, M_KEEP);
+          default: lane_op = '0;
+        endcase
+      end
+      2: begin
+        case (offset)
+          // step 1: P02
+          6'd0:  lane_op = op(6'd6, 6'd0, M_ZERO);
+          6'd1:  lane_op = op(6'd7, 6'd1, M_KEEP);
+          6'd2:  lane_op = op(6'd6, 6'd1, M_ZERO);
+          6'd3:  lane_op = op(6'd7, B_NX + 6'd0, M_KEEP);
+          6'd4:  lane_op = op(6'd6, 6'd4, M_ZERO);
+          6'd5:  lane_op = op(6'd7, B_NX + 6'd5, M_KEEP);
+          6'd6:  lane_op = op(6'd6, 6'd5, M_ZERO);
+          6'd7:  lane_op = op(6'd7, 6'd4, M_KEEP);
+          // q of words 5, 6, 7, 9
+          6'd16: lane_op = op(A_KN + 6'd1, B_KN + 6'd2, M_ZERO);
+          6'd17: lane_op = op(A_KN + 6'd0, B_NK + 6'd3, M_KEEP);
+          6'd18: lane_op = op(A_KN + 6'd0, B_KN + 6'd4, M_ZERO);
+          6'd19: lane_op = op(A_KN + 6'd1, B_KN + 6'd5, M_KEEP);
+          6'd20: lane_op = op(A_KN + 6'd1, B_KN + 6'd4, M_ZERO);
+          6'd21: lane_op = op(A_KN + 6'd0, B_NK + 6'd5, M_KEEP);
+          6'd22: lane_op = op(A_KN + 6'd1, B_KN + 6'd6, M_ZERO);
+          6'd23: lane_op = op(A_KN + 6'd0, B_NK + 6'd7, M_KEEP);
+          // p of words 0, 1, 4..9
+          6'd32: lane_op = op(A_QP + 6'd0, B_RM, M_INIT);
+          6'd33: lane_op = op(A_QP + 6'd1, B_RM, M_INIT);
+          6'd34: lane_op = op(A_QP + 6'd4, B_RM, M_INIT);
+          6'd35: lane_op = op(A_QP + 6'd5, B_RM, M_INIT);
+          6'd36: lane_op = op(A_QP + 6'd6, B_RM, M_INIT);
+          6'd37: lane_op = op(A_QP + 6'd7, B_RM, M_INIT);
+          6'd38: lane_op = op(A_QP + 6'd8, B_RM, M_INIT);
+          6'd39: lane_op = op(A_QP + 6'd9, B_RM, M_INIT);
+          default: lane_op = '0;
+        endcase
+      end
+      3: begin
+        case (offset)
+          // step 1: P13, P11
+          6'd0:  lane_op = op(6'd12, 6'd7, M_ZERO);
+          6'd1:  lane_op = op(6'd13, 6'd6, M_KEEP);
+          6'd2:  lane_op = op(6'd1, 6'd3, M_KEEP);
+          6'd3:  lane_op = op(6'd12, 6'd6, M_ZERO);
+          6'd4:  lane_op = op(6'd13, B_NX + 6'd7, M_KEEP);
+          6'd5:  lane_op = op(6'd1, 6'd2, M_KEEP);
+          6'd6:  lane_op = op(6'd12, 6'd3, M_ZERO);
+          6'd7:  lane_op = op(6'd13, B_NX + 6'd2, M_KEEP);
+          6'd8:  lane_op = op(6'd12, 6'd2, M_ZERO);
+          6'd9:  lane_op = op(6'd13, 6'd3, M_KEEP);
+          // sn, row 2
+          6'd15: lane_op = op(A_KN + 6'd4, 6'd4, M_ZERO);
+          6'd16: lane_op = op(A_KN + 6'd5, 6'd5, M_KEEP);
+          // q of words 1 and 12
+          6'd17: lane_op = op(A_KN + 6'd2, B_KN + 6'd2, M_ZERO);
+          6'd18: lane_op = op(A_KN + 6'd3, B_KN + 6'd3, M_KEEP);
+          6'd19: lane_op = op(A_KN + 6'd2, B_KN + 6'd6, M_ZERO);
+          6'd20: lane_op = op(A_KN + 6'd3, B_KN + 6'd7, M_KEEP);
+          default: lane_op = '0;
+        endcase
+      end
+      4: begin
+        case (offset)
+          // step 1: P03, P33
+          6'd0:  lane_op = op(6'd8, 6'd0, M_ZERO);
+          6'd1:  lane_op = op(6'd9, 6'd1, M_KEEP);
+          6'd2:  lane_op = op(6'd3, 6'd6, M_KEEP);
+          6'd3:  lane_op = op(6'd8, 6'd1, M_ZERO);
+          6'd4:  lane_op = op(6'd9, B_NX + 6'd0, M_KEEP);
+          6'd5:  lane_op = op(6'd3, 6'd7, M_KEEP);
+          6'd6:  lane_op = op(6'd8, 6'd6, M_ZERO);
+          6'd7:  lane_op = op(6'd9, B_NX + 6'd7, M_KEEP);
+          6'd8:  lane_op = op(6'd8, 6'd7, M_ZERO);
+          6'd9:  lane_op = op(6'd9, 6'd6, M_KEEP);
+          // sn, row 3
+          6'd15: lane_op = op(A_KN + 6'd6, 6'd6, M_ZERO);
+          6'd16: lane_op = op(A_KN + 6'd7, 6'd7, M_KEEP);
+          // q of words 3 and 8
+          6'd17: lane_op = op(A_KN + 6'd6, B_KN + 6'd6, M_ZERO);
+          6'd18: lane_op = op(A_KN + 6'd7, B_KN + 6'd7, M_KEEP);
+          6'd19: lane_op = op(A_KN + 6'd0, B_KN + 6'd6, M_ZERO);
+          6'd20: lane_op = op(A_KN + 6'd1, B_KN + 6'd7, M_KEEP);
+          default: lane_op = '0;
+        endcase
+      end
+      default: begin
+        case (offset)
+          // step 1: P12
+          6'd0:  lane_op = op(6'd10, 6'd4, M_ZERO);
+          6'd1:  lane_op = op(6'd11, B_NX + 6'd5, M_KEEP);
+          6'd2:  lane_op = op(6'd10, 6'd5, M_ZERO);
+          6'd3:  lane_op = op(6'd11, 6'd4, M_KEEP);
+          6'd4:  lane_op = op(6'd10, 6'd2, M_ZERO);
+          6'd5:  lane_op = op(6'd11, 6'd3, M_KEEP);
+          6'd6:  lane_op = op(6'd10, 6'd3, M_ZERO);
+          6'd7:  lane_op = op(6'd11, B_NX + 6'd2, M_KEEP);
+          // q of words 10, 11, 13, 15
+          6'd16: lane_op = op(A_KN + 6'd2, B_KN + 6'd4, M_ZERO);
+          6'd17: lane_op = op(A_KN + 6'd3, B_KN + 6'd5, M_KEEP);
+          6'd18: lane_op = op(A_KN + 6'd3, B_KN + 6'd4, M_ZERO);
+          6'd19: lane_op = op(A_KN + 6'd2, B_NK + 6'd5, M_KEEP);
+          6'd20: lane_op = op(A_KN + 6'd3, B_KN + 6'd6, M_ZERO);
+          6'd21: lane_op = op(A_KN + 6'd2, B_NK + 6'd7, M_KEEP);
+          6'd22: lane_op = op(A_KN + 6'd5, B_KN + 6'd6, M_ZERO);
+          6'd23: lane_op = op(A_KN + 6'd4, B_NK + 6'd7, M_KEEP);
+          // p of words 2, 3, 10..15
+          6'd32: lane_op = op(A_QP + 6'd2, B_RM, M_INIT);
+          6'd33: lane_op = op(A_QP + 6'd3, B_RM, M_INIT);
+          6'd34: lane_op = op(A_QP + 6'd10, B_RM, M_INIT);
+          6'd35: lane_op = op(A_QP + 6'd11, B_RM, M_INIT);
+          6'd36: lane_op = op(A_QP + 6'd12, B_RM, M_INIT);
+          6'd37: lane_op = op(A_QP + 6'd13, B_RM, M_INIT);
+          6'd38: lane_op = op(A_QP + 6'd14, B_RM, M_INIT);
+          6'd39: lane_op = op(A_QP + 6'd15, B_RM, M_INIT);
+          default: lane_op = '0;
+        endcase
+      end
+    endcase
+  endfunction
+
+  // Lane sums of step 1 go into k at these offsets: {valid, first, lane[2:0]}.
+  // The three sums of one component arrive at different offsets.
+  function automatic logic [4:0] k_event(input int comp, input logic [4:0] offset);
+    k_event = '0;
+    case (comp)
+      0: case (offset)
+           5'd5:  k_event = {2'b11, 3'd0};
+           5'd8:  k_event = {2'b10, 3'd2};
+           5'd10: k_event = {2'b10, 3'd4};
+           default: k_event = '0;
+         endcase
+      1: case (offset)
+           5'd8:  k_event = {2'b11, 3'd0};
+           5'd10: k_event = {2'b10, 3'd2};
+           5'd12: k_event = {2'b10, 3'd4};
+           default: k_event = '0;
+         endcase
+      2: case (offset)
+           5'd4:  k_event = {2'b11, 3'd5};
+           5'd8:  k_event = {2'b10, 3'd3};
+           5'd10: k_event = {2'b10, 3'd0};
+           default: k_event = '0;
+         endcase
+      3: case (offset)
+           5'd5:  k_event = {2'b11, 3'd3};
+           5'd6:  k_event = {2'b10, 3'd5};
+           5'd12: k_event = {2'b10, 3'd0};
+           default: k_event = '0;
+         endcase
+      4: case (offset)
+           5'd4:  k_event = {2'b11, 3'd2};
+           5'd5:  k_event = {2'b10, 3'd1};
+           5'd8:  k_event = {2'b10, 3'd5};
+           default: k_event = '0;
+         endcase
+      5: case (offset)
+           5'd6:  k_event = {2'b11, 3'd2};
+           5'd8:  k_event = {2'b10, 3'd1};
+           5'd10: k_event = {2'b10, 3'd5};
+           default: k_event = '0;
+         endcase
+      6: case (offset)
+           5'd5:  k_event = {2'b11, 3'd4};
+           5'd10: k_event = {2'b10, 3'd1};
+           5'd12: k_event = {2'b10, 3'd3};
+           default: k_event = '0;
+         endcase
+      default: case (offset)
+           5'd8:  k_event = {2'b11, 3'd4};
+           5'd10: k_event = {2'b10, 3'd3};
+           5'd12: k_event = {2'b10, 3'd1};
+           default: k_event = '0;
+         endcase
+    endcase
+  endfunction
+
+  // q' of each word is taken from a lane three cycles after its last
+  // product: {offset[5:0], lane[2:0]}
+  function automatic logic [8:0] q_capture(input int word);
+    case (word)
+      0:  q_capture = {6'd21, 3'd0};
+      1:  q_capture = {6'd21, 3'd3};
+      2:  q_capture = {6'd21, 3'd1};
+      3:  q_capture = {6'd21, 3'd4};
+      4:  q_capture = {6'd23, 3'd0};
+      5:  q_capture = {6'd20, 3'd2};
+      6:  q_capture = {6'd22, 3'd2};
+      7:  q_capture = {6'd24, 3'd2};
+      8:  q_capture = {6'd23, 3'd4};
+      9:  q_capture = {6'd26, 3'd2};
+      10: q_capture = {6'd20, 3'd5};
+      11: q_capture = {6'd22, 3'd5};
+      12: q_capture = {6'd23, 3'd3};
+      13: q_capture = {6'd24, 3'd5};
+      14: q_capture = {6'd23, 3'd1};
+      default: q_capture = {6'd26, 3'd5};
+    endcase
+  endfunction
+
+  // smallest Pp whose Ps reaches 2^33, for lambda shifts 3 to 10
+  function automatic logic [37:0] ceiling_of(input logic [3:0] m);
+    case (m)
+      4'd3:    ceiling_of = 38'd7530901561;
+      4'd4:    ceiling_of = 38'd8055030241;
+      4'd5:    ceiling_of = 38'd8321753096;
+      4'd6:    ceiling_of = 38'd8455749121;
+      4'd7:    ceiling_of = 38'd8522829793;
+      4'd8:    ceiling_of = 38'd8556380671;
+      4'd9:    ceiling_of = 38'd8573157440;
+      default: ceiling_of = 38'd8581545992;
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // P memory initialisation
+  // ===========================================================================
+  logic [8:0] init_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_count <= '0;
+      init_done  <= 1'b0;
+    end else if (!init_done) begin
+      init_count <= init_count + 9'd1;
+      if (init_count == 9'd255) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Block control
+  // ===========================================================================
+  logic        accept;
+  logic [3:0]  lambda_q;
+  logic [40:0] lam;
+  logic [37:0] ceiling;
+  logic        sm_idle;
+  logic        chol_done;
+
+  assign accept = start & init_done & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (accept) begin
+      busy <= 1'b1;
+    end else if (busy && sm_idle && chol_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lambda_q <= 4'd5;
+    end else if (accept) begin
+      if (lambda_m < 4'd3) begin
+        lambda_q <= 4'd3;
+      end else if (lambda_m > 4'd10) begin
+        lambda_q <= 4'd10;
+      end else begin
+        lambda_q <= lambda_m;
+      end
+    end
+  end
+
+  // LAM = 2^40 - 2^(40 - m)
+  always_ff @(posedge clk) begin
+    lam     <= (41'd1 << 40) - (41'd1 << (6'd40 - {2'b00, lambda_q}));
+    ceiling <= ceiling_of(lambda_q);
+  end
+
+  // ===========================================================================
+  // Working sets and memory port
+  // ===========================================================================
+  localparam logic [2:0] ST_IDLE    = 3'd0;
+  localparam logic [2:0] ST_LOAD    = 3'd1;
+  localparam logic [2:0] ST_LOADING = 3'd2;
+  localparam logic [2:0] ST_READY   = 3'd3;
+  localparam logic [2:0] ST_WB      = 3'd4;
+
+  logic [33:0] work [0:1][0:15];
+  logic [2:0]  set_state [0:1];
+  logic [3:0]  set_sub [0:1];
+  logic [4:0]  set_count [0:1];
+  logic [4:0]  wb_count;
+
+  // update contexts
+  logic        run;
+  logic [4:0]  slot;
+  logic        half_set;
+  logic        next_valid;
+  logic        next_set;
+  logic        ctx0_valid;
+  logic        ctx0_set;
+  logic        ctx1_valid;
+  logic        ctx1_set;
+
+  // port job: 16 reads (load) or 16 writes (write-back) of one set
+  logic        job_busy;
+  logic        job_set;
+  logic        job_write;
+  logic [3:0]  job_index;
+  logic        pick;
+  logic        pick_set;
+  logic        pick_write;
+  logic [1:0]  wants_load;
+  logic [1:0]  wants_wb;
+  logic [1:0]  in_flight;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      in_flight[s] = (next_valid && next_set == s[0]) || (ctx0_valid && ctx0_set == s[0]) || (ctx1_valid && ctx1_set == s[0] && slot != 5'd23);
+      wants_load[s] = (set_state[s] == ST_LOAD);
+      wants_wb[s]   = (set_state[s] == ST_READY) && (set_count[s] == 5'd16) && !in_flight[s];
+    end
+  end
+
+  always_comb begin
+    pick       = 1'b0;
+    pick_set   = 1'b0;
+    pick_write = 1'b0;
+    if (init_done && !job_busy) begin
+      if (wants_load[0] || wants_wb[0]) begin
+        pick       = 1'b1;
+        pick_set   = 1'b0;
+        pick_write = wants_wb[0];
+      end else if (wants_load[1] || wants_wb[1]) begin
+        pick       = 1'b1;
+        pick_set   = 1'b1;
+        pick_write = wants_wb[1];
+      end
+    end
+  end
+
+  logic       port_on;
+  logic       port_set;
+  logic       port_write;
+  logic [3:0] port_index;
+  logic       port_last;
+
+  assign port_on    = pick | job_busy;
+  assign port_set   = job_busy ? job_set : pick_set;
+  assign port_write = job_busy ? job_write : pick_write;
+  assign port_index = job_busy ? job_index : 4'd0;
+  assign port_last  = job_busy && (job_index == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_busy  <= 1'b0;
+      job_set   <= 1'b0;
+      job_write <= 1'b0;
+      job_index <= '0;
+    end else if (pick) begin
+      job_busy  <= 1'b1;
+      job_set   <= pick_set;
+      job_write <= pick_write;
+      job_index <= 4'd1;
+    end else if (job_busy) begin
+      job_index <= job_index + 4'd1;
+      if (job_index == 4'd15) begin
+        job_busy <= 1'b0;
+      end
+    end
+  end
+
+  // read data of a load, one cycle after the access
+  logic       load_valid;
+  logic       load_set;
+  logic [3:0] load_index;
+  logic       load_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= port_on & ~port_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_set   <= port_set;
+    load_index <= port_index;
+    load_last  <= port_last;
+  end
+
+  // set states
+  logic restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        set_state[s] <= ST_IDLE;
+        set_sub[s]   <= '0;
+        set_count[s] <= '0;
+      end
+      wb_count <= '0;
+    end else if (accept) begin
+      for (int s = 0; s < 2; s++) begin
+        set_state[s] <= ST_LOAD;
+        set_sub[s]   <= 4'(s);
+        set_count[s] <= '0;
+      end
+      wb_count <= '0;
+    end else begin
+      if (pick) begin
+        set_state[pick_set] <= pick_write ? ST_WB : ST_LOADING;
+      end
+
+      if (load_valid && load_last) begin
+        set_state[load_set] <= ST_READY;
+      end
+
+      if (port_last && job_write) begin
+        wb_count <= wb_count + 5'd1;
+        set_count[job_set] <= '0;
+        if (set_sub[job_set] >= 4'd14) begin
+          set_state[job_set] <= ST_IDLE;
+        end else begin
+          set_state[job_set] <= ST_LOAD;
+          set_sub[job_set]   <= set_sub[job_set] + 4'd2;
+        end
+      end
+
+      if (run && slot == 5'd20 && set_state[half_set] == ST_READY && set_count[half_set] != 5'd16) begin
+        set_count[half_set] <= set_count[half_set] + 5'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Update issue
+  // ===========================================================================
+  // A pair starts once set 0 is loaded and set 1 will be loaded before its
+  // own first issue 29 cycles later: loading, or its write-back past word 7.
+  always_comb begin
+    restart = 1'b0;
+    if (!run && set_state[0] == ST_READY && set_count[0] == 5'd0) begin
+      if ((set_state[1] == ST_READY && set_count[1] == 5'd0) || set_state[1] == ST_LOADING) begin
+        restart = 1'b1;
+      end
+      if (set_state[1] == ST_WB && job_busy && job_set && job_index >= 4'd8) begin
+        restart = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run        <= 1'b0;
+      slot       <= '0;
+      half_set   <= 1'b0;
+      next_valid <= 1'b0;
+      next_set   <= 1'b0;
+      ctx0_valid <= 1'b0;
+      ctx0_set   <= 1'b0;
+      ctx1_valid <= 1'b0;
+      ctx1_set   <= 1'b0;
+      x_rd       <= 1'b0;
+      x_addr     <= '0;
+    end else begin
+      x_rd <= 1'b0;
+      if (!run) begin
+        if (restart) begin
+          run      <= 1'b1;
+          slot     <= 5'd20;
+          half_set <= 1'b0;
+        end
+      end else begin
+        if (slot == 5'd20) begin
+          next_set <= half_set;
+          if (set_state[half_set] == ST_READY && set_count[half_set] != 5'd16) begin
+            next_valid <= 1'b1;
+            x_rd       <= 1'b1;
+            x_addr     <= {set_sub[half_set], set_count[half_set][3:0]};
+          end
+        end
+
+        if (slot == 5'd23) begin
+          slot       <= '0;
+          half_set   <= ~half_set;
+          ctx1_valid <= ctx0_valid;
+          ctx1_set   <= ctx0_set;
+          ctx0_valid <= next_valid;
+          ctx0_set   <= next_set;
+          next_valid <= 1'b0;
+          if (!next_valid && !ctx0_valid) begin
+            run <= 1'b0;
+          end
+        end else begin
+          slot <= slot + 5'd1;
+        end
+      end
+    end
+  end
+
+  // x of the next update, two cycles after x_rd
+  logic [1:0]  x_pipe;
+  logic [95:0] x_vec;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x_pipe <= '0;
+    end else begin
+      x_pipe <= {x_pipe[0], x_rd};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_pipe[1]) begin
+      x_vec <= x_data;
+    end
+  end
+
+  // offset tests for the two contexts
+  logic [5:0] offset0;
+  logic [5:0] offset1;
+
+  assign offset0 = {1'b0, slot};
+  assign offset1 = {1'b0, slot} + 6'd24;
+
+  function automatic logic at_offset(input int target, input logic valid0, input logic valid1, input logic [4:0] s);
+    if (target < 24) begin
+      at_offset = valid0 && (s == 5'(target));
+    end else begin
+      at_offset = valid1 && (s == 5'(target - 24));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Lanes
+  // ===========================================================================
+  logic signed [47:0] lane_acc [0:5];
+  logic signed [17:0] kn [0:7];
+  logic signed [19:0] qp [0:15];
+  logic [18:0]        rm;
+  logic signed [47:0] lams;
+  logic signed [47:0] round_bias;
+
+  logic signed [11:0] x_comp [0:7];
+  logic [14:0]        lane_prev_op [0:5];
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      x_comp[c] = x_vec[24*(c/2) + 12*(c%2) +: 12];
+    end
+  end
+
+  for (genvar l = 0; l < 6; l++) begin : g_lane
+    logic [14:0]        op_now;
+    logic [14:0]        op_cur;
+    logic [14:0]        op_prev;
+    logic               issue;
+    logic [5:0]         a_code;
+    logic [5:0]         b_code;
+    logic signed [33:0] a_val;
+    logic signed [19:0] b_val;
+    logic signed [47:0] init_val;
+
+    assign op_cur  = lane_op(l, offset0);
+    assign op_prev = lane_op(l, offset1);
+
+    always_comb begin
+      if (ctx0_valid && op_cur[14]) begin
+        op_now = op_cur;
+      end else if (ctx1_valid && op_prev[14]) begin
+        op_now = op_prev;
+      end else begin
+        op_now = '0;
+      end
+    end
+
+    assign issue  = op_now[14];
+    assign a_code = op_now[5:0];
+    assign b_code = op_now[11:6];
+
+    assign lane_prev_op[l] = op_prev;
+
+    always_comb begin
+      if (a_code < A_KN) begin
+        a_val = work[ctx0_set][a_code[3:0]];
+      end else if (a_code < A_QP) begin
+        a_val = 34'(kn[a_code[2:0]]);
+      end else begin
+        a_val = 34'(qp[a_code[3:0]]);
+      end
+    end
+
+    always_comb begin
+      if (b_code < B_NX) begin
+        b_val = 20'(x_comp[b_code[2:0]]);
+      end else if (b_code < B_KN) begin
+        b_val = -20'(x_comp[b_code[2:0]]);
+      end else if (b_code < B_NK) begin
+        b_val = 20'(kn[b_code[2:0]]);
+      end else if (b_code < B_RM) begin
+        b_val = -20'(kn[b_code[2:0]]);
+      end else begin
+        b_val = {1'b0, rm};
+      end
+    end
+
+    if (l == 0) begin : g_init_lam
+      assign init_val = lams;
+    end else begin : g_init_round
+      assign init_val = round_bias;
+    end
+
+    kribi_sm_lane u_lane (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .issue (issue),
+      .a     (a_val),
+      .b     (b_val),
+      .mode  (op_now[13:12]),
+      .init  (init_val),
+      .acc   (lane_acc[l])
+    );
+  end
+
+  // ===========================================================================
+  // k, sh, kn
+  // ===========================================================================
+  logic signed [47:0] k [0:7];
+  logic [4:0]         sh;
+
+  for (genvar c = 0; c < 8; c++) begin : g_k
+    logic [4:0] event_now;
+
+    logic signed [47:0] part;
+
+    assign event_now = ctx0_valid ? k_event(c, slot) : 5'd0;
+
+    always_comb begin
+      case (event_now[2:0])
+        3'd1:    part = lane_acc[1];
+        3'd2:    part = lane_acc[2];
+        3'd3:    part = lane_acc[3];
+        3'd4:    part = lane_acc[4];
+        3'd5:    part = lane_acc[5];
+        default: part = lane_acc[0];
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (event_now[4]) begin
+        k[c] <= (event_now[3] ? 48'sd0 : k[c]) + part;
+      end
+    end
+  end
+
+  // sh = max(0, bitlen(max |k|) - 17), taken from the OR of the magnitudes
+  logic [47:0] k_or;
+  logic [5:0]  k_bits;
+
+  always_comb begin
+    k_or = '0;
+    for (int c = 0; c < 8; c++) begin
+      k_or = k_or | (k[c] ^ {48{k[c][47]}});
+    end
+    k_bits = '0;
+    for (int b = 0; b < 48; b++) begin
+      if (k_or[b]) begin
+        k_bits = 6'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_offset(13, ctx0_valid, ctx1_valid, slot)) begin
+      sh <= (k_bits > 6'd17) ? 5'(k_bits - 6'd17) : 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_offset(14, ctx0_valid, ctx1_valid, slot)) begin
+      for (int c = 0; c < 8; c++) begin
+        kn[c] <= 18'(k[c] >>> sh);
+      end
+      lams <= 48'(lam >> sh);
+    end
+  end
+
+  // ===========================================================================
+  // D, e, Dm, t and the reciprocal
+  // ===========================================================================
+  logic signed [42:0] d_raw;
+  logic [40:0]        d_val;
+  logic signed [5:0]  e_val;
+  logic [17:0]        dm;
+  logic signed [6:0]  t_val;
+
+  always_ff @(posedge clk) begin
+    if (at_offset(19, ctx0_valid, ctx1_valid, slot)) begin
+      d_raw <= lane_acc[0][42:0] + lane_acc[1][42:0] + lane_acc[3][42:0] + lane_acc[4][42:0];
+    end
+  end
+
+  // e = bitlen(D) - 18, with D < 1 taken as 1
+  logic [5:0] d_bits;
+
+  always_comb begin
+    d_bits = '0;
+    for (int b = 0; b < 41; b++) begin
+      if (d_raw[b]) begin
+        d_bits = 6'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_offset(20, ctx0_valid, ctx1_valid, slot)) begin
+      if (d_raw[42] || d_raw == '0) begin
+        d_val <= 41'd1;
+        e_val <= -6'sd17;
+      end else begin
+        d_val <= d_raw[40:0];
+        e_val <= 6'(d_bits) - 6'sd18;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_offset(21, ctx0_valid, ctx1_valid, slot)) begin
+      if (e_val >= 0) begin
+        dm <= 18'(d_val >> e_val);
+      end else begin
+        dm <= 18'(d_val << (-e_val));
+      end
+      t_val <= 7'(signed'({2'b00, sh})) - 7'(e_val) - 7'sd18;
+    end
+  end
+
+  kribi_sm_recip u_recip (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (at_offset(22, ctx0_valid, ctx1_valid, slot)),
+    .dm    (dm),
+    .rm    (rm)
+  );
+
+  // shift of the correction, held until the update's last word
+  logic        t_neg;
+  logic [4:0]  shift_left;
+  logic [5:0]  shift_right;
+  logic [37:0] ovf_mask;
+
+  always_ff @(posedge clk) begin
+    if (at_offset(22, ctx0_valid, ctx1_valid, slot)) begin
+      t_neg       <= t_val[6];
+      shift_left  <= t_val[4:0];
+      shift_right <= 6'(-t_val);
+      round_bias  <= t_val[6] ? (48'sd1 <<< (6'(-t_val) - 6'd1)) : 48'sd0;
+      for (int b = 0; b < 38; b++) begin
+        ovf_mask[b] <= (8'(b) + 8'(t_val) >= 8'sd35);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // q'
+  // ===========================================================================
+  for (genvar w = 0; w < 16; w++) begin : g_qp
+    localparam logic [8:0] CAP = q_capture(w);
+
+    always_ff @(posedge clk) begin
+      if (at_offset(int'(CAP[8:3]), ctx0_valid, ctx1_valid, slot)) begin
+        qp[w] <= lane_acc[CAP[2:0]][36:17];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Tails on lanes 2 and 5
+  // ===========================================================================
+  logic        tail_go [0:1];
+  logic [3:0]  tail_word [0:1];
+  logic        tail_first [0:1];
+  logic [3:0]  tail_s1_word [0:1];
+  logic [33:0] tail_p_old [0:1];
+  logic        tail_s3_first [0:1];
+  logic        tail_s3_over [0:1];
+  logic        tail_wr_en [0:1];
+  logic [3:0]  tail_wr_word [0:1];
+  logic [33:0] tail_wr_data [0:1];
+  logic        flag_now;
+  logic        flag_acc;
+
+  // p products come only from ctx1, on lanes 2 and 5
+  assign tail_go[0]    = ctx1_valid && lane_prev_op[2][14];
+  assign tail_go[1]    = ctx1_valid && lane_prev_op[5][14];
+  assign tail_word[0]  = lane_prev_op[2][3:0];
+  assign tail_word[1]  = lane_prev_op[5][3:0];
+  assign tail_first[0] = (slot == 5'd8);
+  assign tail_first[1] = (slot == 5'd8);
+
+  for (genvar t = 0; t < 2; t++) begin : g_tail
+    assign tail_p_old[t] = work[ctx1_set][tail_s1_word[t]];
+
+    kribi_sm_tail u_tail (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .go          (tail_go[t]),
+      .word        (tail_word[t]),
+      .first       (tail_first[t]),
+      .acc         (lane_acc[t == 0 ? 2 : 5]),
+      .t_neg       (t_neg),
+      .shift_left  (shift_left),
+      .shift_right (shift_right),
+      .ovf_mask    (ovf_mask),
+      .lambda_m    (lambda_q),
+      .ceiling     (ceiling),
+      .s1_word     (tail_s1_word[t]),
+      .p_old       (tail_p_old[t]),
+      .s3_first    (tail_s3_first[t]),
+      .s3_over     (tail_s3_over[t]),
+      .flag        (flag_now),
+      .wr_en       (tail_wr_en[t]),
+      .wr_word     (tail_wr_word[t]),
+      .wr_data     (tail_wr_data[t])
+    );
+  end
+
+  // ceiling rule: the diagonal words pass s3 in the first two tail cycles
+  logic over_any;
+
+  assign over_any = tail_s3_over[0] | tail_s3_over[1];
+  assign flag_now = tail_s3_first[0] ? over_any : (flag_acc | over_any);
+
+  always_ff @(posedge clk) begin
+    flag_acc <= flag_now;
+  end
+
+  // ===========================================================================
+  // Working set registers
+  // ===========================================================================
+  logic [33:0] ram_rdata;
+
+  // words 0, 1, 4..9 come back from tail 0, the others from tail 1
+  function automatic int tail_of(input int word);
+    tail_of = (word < 2 || (word >= 4 && word < 10)) ? 0 : 1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < 16; w++) begin
+        if (load_valid && load_set == s[0] && load_index == w[3:0]) begin
+          work[s][w] <= ram_rdata;
+        end else if (tail_wr_en[tail_of(w)] && ctx1_set == s[0] && tail_wr_word[tail_of(w)] == w[3:0]) begin
+          work[s][w] <= tail_wr_data[tail_of(w)];
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // P memory port and refresh
+  // ===========================================================================
+  logic       chol_rd_req;
+  logic [7:0] chol_rd_addr;
+  logic       chol_rd_gnt;
+  logic       ram_ce;
+  logic       ram_we;
+  logic [7:0] ram_addr;
+  logic [33:0] ram_wdata;
+
+  assign chol_rd_gnt = init_done & ~port_on & chol_rd_req;
+
+  always_comb begin
+    if (!init_done) begin
+      ram_ce    = 1'b1;
+      ram_we    = 1'b1;
+      ram_addr  = init_count[7:0];
+      ram_wdata = (init_count[3:0] < 4'd4) ? 34'h0_0004_0000 : 34'h0;
+    end else if (port_on) begin
+      ram_ce    = 1'b1;
+      ram_we    = port_write;
+      ram_addr  = {set_sub[port_set], port_index};
+      ram_wdata = work[port_set][port_index];
+    end else begin
+      ram_ce    = chol_rd_gnt;
+      ram_we    = 1'b0;
+      ram_addr  = chol_rd_addr;
+      ram_wdata = '0;
+    end
+  end
+
+  kribi_sram_256x34 u_p_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  kribi_chol u_chol (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .block_start (accept),
+    .ready_count (wb_count),
+    .rd_req      (chol_rd_req),
+    .rd_addr     (chol_rd_addr),
+    .rd_gnt      (chol_rd_gnt),
+    .rd_data     (ram_rdata),
+    .w_req       (w_req),
+    .w_sub       (w_sub),
+    .w_data      (w_data),
+    .w_ack       (w_ack),
+    .pivot       (pivot),
+    .all_done    (chol_done)
+  );
+
+  assign sm_idle = (set_state[0] == ST_IDLE) && (set_state[1] == ST_IDLE) && !run && !job_busy;
+
+endmodule

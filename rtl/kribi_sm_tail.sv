@@ -1,0 +1,220 @@
+// ============================================================================
+// kribi_sm_tail.sv : correction, forgetting and saturation of P words
+// ============================================================================
+module kribi_sm_tail (
+  input  logic               clk,
+  input  logic               rst_n,
+  // product selected in the lane this cycle
+  input  logic               go,
+  input  logic [3:0]         word,
+  input  logic               first,
+  input  logic signed [47:0] acc,
+  // per-update shift of the correction
+  input  logic               t_neg,
+  input  logic [4:0]         shift_left,
+  input  logic [5:0]         shift_right,
+  input  logic [37:0]        ovf_mask,
+  // per-block forgetting shift and ceiling threshold
+  input  logic [3:0]         lambda_m,
+  input  logic signed [37:0] ceiling,
+  // old P word of the word in s1
+  output logic [3:0]         s1_word,
+  input  logic signed [33:0] p_old,
+  // ceiling flags and write
+  output logic               s3_first,
+  output logic               s3_over,
+  input  logic               flag,
+  output logic               wr_en,
+  output logic [3:0]         wr_word,
+  output logic [33:0]        wr_data
+);
+
+  localparam logic signed [37:0] C_MAX = 38'sh07_FFFF_FFFF;
+  localparam logic signed [37:0] C_MIN = -38'sh08_0000_0000;
+
+  // ---------------------------------------------------------------------------
+  // wait for the product to reach the lane accumulator
+  // ---------------------------------------------------------------------------
+  logic [2:0] dly_go;
+  logic [3:0] dly_word [0:2];
+  logic [2:0] dly_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dly_go <= '0;
+    end else begin
+      dly_go <= {dly_go[1:0], go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dly_word[0] <= word;
+    dly_word[1] <= dly_word[0];
+    dly_word[2] <= dly_word[1];
+    dly_first   <= {dly_first[1:0], first};
+  end
+
+  // ---------------------------------------------------------------------------
+  // s1: c = p * 2^t, rounded, overflow forced to a saturating value
+  // ---------------------------------------------------------------------------
+  logic              left_ovf;
+  logic [37:0]       left_val;
+  logic signed [47:0] right_val;
+  logic [37:0]       c_wide;
+
+  assign left_ovf  = |((acc[37:0] ^ {38{acc[47]}}) & ovf_mask);
+  assign left_val  = acc[37:0] << shift_left;
+  assign right_val = acc >>> shift_right;
+
+  always_comb begin
+    if (t_neg) begin
+      c_wide = right_val[37:0];
+    end else if (left_ovf) begin
+      c_wide = acc[47] ? C_MIN : C_MAX;
+    end else begin
+      c_wide = left_val;
+    end
+  end
+
+  logic              s1_valid;
+  logic              s1_first;
+  logic signed [37:0] s1_c;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= dly_go[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_word  <= dly_word[2];
+    s1_first <= dly_first[2];
+    s1_c     <= c_wide;
+  end
+
+  // ---------------------------------------------------------------------------
+  // s2: Pp = P - sat36(c)
+  // ---------------------------------------------------------------------------
+  logic signed [37:0] c_sat;
+
+  always_comb begin
+    if (s1_c > C_MAX) begin
+      c_sat = C_MAX;
+    end else if (s1_c < C_MIN) begin
+      c_sat = C_MIN;
+    end else begin
+      c_sat = s1_c;
+    end
+  end
+
+  logic              s2_valid;
+  logic [3:0]        s2_word;
+  logic              s2_first;
+  logic signed [37:0] s2_pp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_word  <= s1_word;
+    s2_first <= s1_first;
+    s2_pp    <= 38'(p_old) - c_sat;
+  end
+
+  // ---------------------------------------------------------------------------
+  // s3: Pp + (Pp >>> m) + (Pp >>> 2m) in carry-save form, ceiling test
+  // ---------------------------------------------------------------------------
+  // Ps is monotonic in Pp, so Ps > 2^33 - 1 is tested as Pp >= ceiling.
+  logic signed [39:0] pp_wide;
+  logic signed [39:0] term_m;
+  logic signed [39:0] term_2m;
+  logic [39:0]        fold_sum;
+  logic [39:0]        fold_carry;
+
+  assign pp_wide    = 40'(s2_pp);
+  assign term_m     = pp_wide >>> lambda_m;
+  assign term_2m    = pp_wide >>> {lambda_m, 1'b0};
+  assign fold_sum   = pp_wide ^ term_m ^ term_2m;
+  assign fold_carry = ((pp_wide & term_m) | (pp_wide & term_2m) | (term_m & term_2m)) << 1;
+
+  logic              s3_valid;
+  logic [3:0]        s3_word;
+  logic              s3_diag;
+  logic              s3_high;
+  logic [39:0]       s3_sum;
+  logic [39:0]       s3_carry;
+  logic signed [37:0] s3_pp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_word  <= s2_word;
+    s3_first <= s2_first & s2_valid;
+    s3_diag  <= (s2_word < 4'd4);
+    s3_high  <= (s2_pp >= ceiling);
+    s3_sum   <= fold_sum;
+    s3_carry <= fold_carry;
+    s3_pp    <= s2_pp;
+  end
+
+  assign s3_over = s3_valid & s3_diag & s3_high;
+
+  // ---------------------------------------------------------------------------
+  // s4: Ps
+  // ---------------------------------------------------------------------------
+  logic              s4_valid;
+  logic [3:0]        s4_word;
+  logic signed [39:0] s4_ps;
+  logic signed [37:0] s4_pp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_word <= s3_word;
+    s4_ps   <= s3_sum + s3_carry;
+    s4_pp   <= s3_pp;
+  end
+
+  // ---------------------------------------------------------------------------
+  // write: ceiling choice and 34-bit saturation
+  // ---------------------------------------------------------------------------
+  localparam logic signed [39:0] P_MAX = 40'sh01_FFFF_FFFF;
+  localparam logic signed [39:0] P_MIN = -40'sh02_0000_0000;
+
+  logic signed [39:0] chosen;
+
+  assign chosen = flag ? 40'(s4_pp) : s4_ps;
+
+  always_comb begin
+    if (chosen > P_MAX) begin
+      wr_data = P_MAX[33:0];
+    end else if (chosen < P_MIN) begin
+      wr_data = P_MIN[33:0];
+    end else begin
+      wr_data = chosen[33:0];
+    end
+  end
+
+  assign wr_en   = s4_valid;
+  assign wr_word = s4_word;
+
+endmodule
