@@ -68,7 +68,19 @@ module kribi_regs (
   logic       do_write;
   logic [9:0] word;
 
-  assign perform  = req && !acc_ack && !g_busy && bus_rst_n;
+  // A request still raised from before a core reset is never performed:
+  // the slave answers it with ERROR, and the core waits to see it fall.
+  logic armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!req) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign perform  = req && armed && !acc_ack && !g_busy && bus_rst_n;
   assign do_write = perform && acc_write;
   assign word     = acc_addr[11:2];
 
@@ -211,10 +223,10 @@ module kribi_regs (
     endcase
   end
 
+  // Read data has no reset: a read performed just before rst_n must still
+  // return its word when the acknowledge reaches hclk after the reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acc_rdata <= 32'd0;
-    end else if (perform && !acc_write) begin
+    if (perform && !acc_write) begin
       acc_rdata <= read_word;
     end
   end
