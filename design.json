@@ -1,0 +1,108 @@
+{
+ "top": "kribi",
+ "files": [
+  "rtl/kribi_pkg.sv",
+  "rtl/kribi_lanes_pkg.sv",
+  "rtl/kribi.sv",
+  "rtl/kribi_ahb.sv",
+  "rtl/kribi_chol.sv",
+  "rtl/kribi_chol_mult.sv",
+  "rtl/kribi_coef.sv",
+  "rtl/kribi_dist.sv",
+  "rtl/kribi_divider.sv",
+  "rtl/kribi_eng_ctrl.sv",
+  "rtl/kribi_engine.sv",
+  "rtl/kribi_gain.sv",
+  "rtl/kribi_inbuf.sv",
+  "rtl/kribi_isqrt.sv",
+  "rtl/kribi_lane.sv",
+  "rtl/kribi_lanes.sv",
+  "rtl/kribi_lms.sv",
+  "rtl/kribi_merge.sv",
+  "rtl/kribi_outbuf.sv",
+  "rtl/kribi_power.sv",
+  "rtl/kribi_quiet_seq.sv",
+  "rtl/kribi_regs.sv",
+  "rtl/kribi_reset_sync.sv",
+  "rtl/kribi_sm.sv",
+  "rtl/kribi_sm_lane.sv",
+  "rtl/kribi_sm_recip.sv",
+  "rtl/kribi_sm_tail.sv",
+  "rtl/kribi_sram_256x32.sv",
+  "rtl/kribi_sram_256x34.sv",
+  "rtl/kribi_sram_256x64.sv",
+  "rtl/kribi_sync.sv"
+ ],
+ "inc": [
+  "rtl"
+ ],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.7407,
+   "target_ns": 0.7407
+  },
+  {
+   "port": "hclk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "kribi_tb",
+  "files": [
+   "tb/kribi_tb_ahb.sv",
+   "tb/kribi_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 10,
+  "plusargs": [
+   "+test=workload",
+   "+test=gaps",
+   "+test=quiet_phase",
+   "+test=gload",
+   "+test=ceiling_pivot",
+   "+test=registers",
+   "+test=resets +case=gaps",
+   "+test=random_start"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/kribi_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram7_256x32",
+  "fakeram7_256x34",
+  "kribi_engine"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/kribi/config.mk",
+  "sdc": [
+   "constraints/kribi.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_vectors_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,56 @@
+# ============================================================================
+# kribi_engine.toml : sign-off configuration of the hardened engine
+# ============================================================================
+include = "signoff/kribi_engine.limits.toml"
+design  = "designs/kribi_engine.json"
+patience = 3
+
+[files]
+synth = "build/kribi_engine/synth.v"
+def   = "build/kribi_engine/final.def"
+gds   = "build/kribi_engine/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kribi_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kribi_engine.shift.sdc"]
+
+# Port budgets of the engine: 25% of the period inside, 75% to the top
+[[timing.port]]
+name     = "*"
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 10
+
+[[timing.port]]
+name      = ["rst_n", "in_*", "out_pop", "cfg_*"]
+modes     = ["func"]
+input_ns  = [0.030, 0.5555]
+
+[[timing.port]]
+name      = ["out_valid", "out_data*", "sts_*"]
+modes     = ["func"]
+output_ns = [-0.030, 0.5555]
+
+# SRAM models for simulation; the kit's ORs writes
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location"
