@@ -1,0 +1,21 @@
+# ==============================================================================
+# pre_cts.tcl : take SRAM clock pins off the clock net
+# ==============================================================================
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops. Their clock pins are taken off here and hung on the
+# register tree by post_cts.tcl.
+
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend ::sram_clock_pins [list $iterm [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 930 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"

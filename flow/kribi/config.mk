@@ -1,0 +1,82 @@
+# ==============================================================================
+# config.mk : layout settings of the top level
+# ==============================================================================
+
+export DESIGN_NAME     = kribi
+export DESIGN_NICKNAME = kribi
+export PLATFORM        = asap7
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR    = $(PROJECT_DIR)/flow/kribi
+COMMON_DIR   = $(PROJECT_DIR)/flow/common
+BUILD_DIR   ?= $(PROJECT_DIR)/build/kribi
+ENGINE_DIR   = $(PROJECT_DIR)/build/kribi_engine/abstract
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/kribi.func.sdc
+export LEVEL_SDC_FILE      = $(SDC_FILE)
+export SCAN_EN_FREE        = 1
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# The four engines are one hardened block, read as its abstract.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ADDITIONAL_LEFS = $(ENGINE_DIR)/kribi_engine.lef
+export ADDITIONAL_LIBS = $(ENGINE_DIR)/kribi_engine_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ENGINE_DIR)/kribi_engine_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ENGINE_DIR)/kribi_engine_fast.lib
+
+# The platform sets its own list after this file, so the override is needed.
+# DFFHQx4 has no scan twin. Scan flops stay free so that repair can size them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Two mirrored pairs of 423.792 x 82.08 um engines about an 11.88 um spine, a
+# 10.08 um channel between the pairs, 40.032 um of the top's logic at the west
+# end and 20.016 um at the east end, inside a core inset 0.54 um from the die.
+export DIE_AREA  = 0 0 917.712 177.12
+export CORE_AREA = 0.54 0.54 917.172 176.58
+
+export FOOTPRINT_TCL         = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL               = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X     = 1.0
+export MACRO_ROWS_HALO_Y     = 1.0
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Chains 0 to 7 run through the top's clk flops and then engines 0 to 3. Chain
+# 8 holds the hclk flops. Synchronizers stay out of the chains.
+export SCAN_CLOCK_CHAINS     = clk 8 hclk 1
+export SCAN_BLOCKS           = u_engine0 u_engine1 u_engine2 u_engine3
+export SCAN_EXCLUDE          = *u_sync*
+export POST_FLOORPLAN_TCL    = $(COMMON_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0

@@ -1,0 +1,43 @@
+# ==============================================================================
+# pdn.tcl : top power grid, M7 to the engines, M8 and M9 mesh
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Top grid
+# ------------------------------------------------------------------------------
+# Rails and M5/M6 straps feed the top's own cells. M7 straps run north-south
+# over the engines, and the M8 and M9 mesh above them carries the supply along
+# the strip to the bumps.
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 5.76 -offset 2.88
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 16.0 -offset 4.0
+
+# Via spacing above M6 needs wider cut pitches than pdngen's own.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Engines
+# ------------------------------------------------------------------------------
+# The engines' supply pins are their M6 straps, joined by the M7 straps above.
+define_pdn_grid -name engines -macro -cells kribi_engine -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
