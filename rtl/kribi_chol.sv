@@ -190,12 +190,24 @@ module kribi_chol (
     .root  (sq_root)
   );
 
+  // divisor and its triple, shared by both dividers
+  logic [15:0] div_den;
+  logic [17:0] div_den3;
+
+  always_ff @(posedge clk) begin
+    if (div_start) begin
+      div_den  <= w_work[{2'b00, row}][15:0];
+      div_den3 <= {2'b00, w_work[{2'b00, row}][15:0]} + {1'b0, w_work[{2'b00, row}][15:0], 1'b0};
+    end
+  end
+
   kribi_divider u_div_re (
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (div_start),
     .num      (acc[0]),
-    .den      (w_work[{2'b00, row}][15:0]),
+    .den      (div_den),
+    .den3     (div_den3),
     .busy     (div_busy),
     .done     (div_done),
     .quotient (quo_re)
@@ -206,7 +218,8 @@ module kribi_chol (
     .rst_n    (rst_n),
     .start    (div_start),
     .num      (acc[1]),
-    .den      (w_work[{2'b00, row}][15:0]),
+    .den      (div_den),
+    .den3     (div_den3),
     .busy     (),
     .done     (),
     .quotient (quo_im)

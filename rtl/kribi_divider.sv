@@ -7,6 +7,7 @@ module kribi_divider (
   input  logic               start,
   input  logic signed [35:0] num,
   input  logic [15:0]        den,
+  input  logic [17:0]        den3,
   output logic               busy,
   output logic               done,
   output logic signed [16:0] quotient
@@ -27,6 +28,11 @@ module kribi_divider (
   logic [17:0] div3;
   logic [17:0] rem;
   logic [15:0] quo;
+
+  // den and den3 are held by the caller from start to done
+  assign div1 = {2'b00, den};
+  assign div2 = {1'b0, den, 1'b0};
+  assign div3 = den3;
 
   // ---------------------------------------------------------------------------
   // radix-4 step
@@ -101,7 +107,6 @@ module kribi_divider (
         if (start) begin
           negative <= num[35];
           mag      <= num[35] ? 36'(-num) : 36'(num);
-          div1     <= {2'b00, den};
         end
       end
       S_PREP: begin
@@ -109,8 +114,6 @@ module kribi_divider (
         saturate <= (mag[35:16] >= {4'b0000, div1[15:0]});
         rem      <= {2'b00, mag[31:16]};
         mag      <= {mag[15:0], 20'd0};
-        div2     <= {div1[16:0], 1'b0};
-        div3     <= div1 + {div1[16:0], 1'b0};
         quo      <= '0;
       end
       S_STEP: begin

@@ -22,20 +22,20 @@ module kribi_sm (
   // Schedule
   // ===========================================================================
   // One update is issued every 24 cycles (a half), set 0 and set 1 in turn.
-  // Every step of an update sits at a fixed offset from its issue, 0 to 46,
+  // Every step of an update sits at a fixed offset from its issue, 0 to 45,
   // so two updates are in flight: ctx0 (issued in this half, offset = slot)
   // and ctx1 (issued in the half before, offset = slot + 24).
   //
   //   offset  0..9    step 1, k = P x, six lanes
-  //   offset  4..12   lane sums gathered into k
+  //   offset  4..12   lane sums chained into k
   //   offset 13       shift sh
-  //   offset 14       kn, LAM >> sh
+  //   offset 14..15   kn, LAM >> sh
   //   offset 15..16   sn, lanes 0 1 3 4
   //   offset 16..23   q = kn_i conj(kn_j), q' captured at 20..26
   //   offset 19..21   D, e, Dm, t
   //   offset 22..30   reciprocal rm
   //   offset 32..39   p = q' rm, lanes 2 and 5
-  //   offset 35..46   tails: c, Pp, Ps, ceiling, write to the working set
+  //   offset 35..45   tails: c, Pp, Ps, ceiling, write to the working set
   //
   // Operand codes of the lane table
   localparam logic [5:0] A_KN = 6'd16;
@@ -65,9 +65,9 @@ module kribi_sm (
           6'd3:  lane_op = op(6'd4, 6'd3, M_ZERO);
           6'd4:  lane_op = op(6'd5, 6'd2, M_KEEP);
           6'd5:  lane_op = op(6'd0, 6'd1, M_KEEP);
-          6'd6:  lane_op = op(6'd4, 6'd0, M_ZERO);
+          6'd6:  lane_op = op(6'd4, 6'd0, M_INIT);
           6'd7:  lane_op = op(6'd5, 6'd1, M_KEEP);
-          6'd8:  lane_op = op(6'd4, 6'd1, M_ZERO);
+          6'd8:  lane_op = op(6'd4, 6'd1, M_INIT);
           6'd9:  lane_op = op(6'd5, B_NX + 6'd0, M_KEEP);
           // sn, row 0
           6'd15: lane_op = op(A_KN + 6'd0, 6'd0, M_INIT);
@@ -89,9 +89,9 @@ module kribi_sm (
           6'd3:  lane_op = op(6'd14, 6'd7, M_ZERO);
           6'd4:  lane_op = op(6'd15, 6'd6, M_KEEP);
           6'd5:  lane_op = op(6'd2, 6'd5, M_KEEP);
-          6'd6:  lane_op = op(6'd14, 6'd4, M_ZERO);
+          6'd6:  lane_op = op(6'd14, 6'd4, M_INIT);
           6'd7:  lane_op = op(6'd15, 6'd5, M_KEEP);
-          6'd8:  lane_op = op(6'd14, 6'd5, M_ZERO);
+          6'd8:  lane_op = op(6'd14, 6'd5, M_INIT);
           6'd9:  lane_op = op(6'd15, B_NX + 6'd4, M_KEEP);
           // sn, row 1
           6'd15: lane_op = op(A_KN + 6'd2, 6'd2, M_ZERO);
@@ -111,9 +111,9 @@ module kribi_sm (
           6'd1:  lane_op = op(6'd7, 6'd1, M_KEEP);
           6'd2:  lane_op = op(6'd6, 6'd1, M_ZERO);
           6'd3:  lane_op = op(6'd7, B_NX + 6'd0, M_KEEP);
-          6'd4:  lane_op = op(6'd6, 6'd4, M_ZERO);
+          6'd4:  lane_op = op(6'd6, 6'd4, M_INIT);
           6'd5:  lane_op = op(6'd7, B_NX + 6'd5, M_KEEP);
-          6'd6:  lane_op = op(6'd6, 6'd5, M_ZERO);
+          6'd6:  lane_op = op(6'd6, 6'd5, M_INIT);
           6'd7:  lane_op = op(6'd7, 6'd4, M_KEEP);
           // q of words 5, 6, 7, 9
           6'd16: lane_op = op(A_KN + 6'd1, B_KN + 6'd2, M_ZERO);
@@ -142,12 +142,12 @@ module kribi_sm (
           6'd0:  lane_op = op(6'd12, 6'd7, M_ZERO);
           6'd1:  lane_op = op(6'd13, 6'd6, M_KEEP);
           6'd2:  lane_op = op(6'd1, 6'd3, M_KEEP);
-          6'd3:  lane_op = op(6'd12, 6'd6, M_ZERO);
+          6'd3:  lane_op = op(6'd12, 6'd6, M_INIT);
           6'd4:  lane_op = op(6'd13, B_NX + 6'd7, M_KEEP);
           6'd5:  lane_op = op(6'd1, 6'd2, M_KEEP);
-          6'd6:  lane_op = op(6'd12, 6'd3, M_ZERO);
+          6'd6:  lane_op = op(6'd12, 6'd3, M_INIT);
           6'd7:  lane_op = op(6'd13, B_NX + 6'd2, M_KEEP);
-          6'd8:  lane_op = op(6'd12, 6'd2, M_ZERO);
+          6'd8:  lane_op = op(6'd12, 6'd2, M_INIT);
           6'd9:  lane_op = op(6'd13, 6'd3, M_KEEP);
           // sn, row 2
           6'd15: lane_op = op(A_KN + 6'd4, 6'd4, M_ZERO);
@@ -169,9 +169,9 @@ module kribi_sm (
           6'd3:  lane_op = op(6'd8, 6'd1, M_ZERO);
           6'd4:  lane_op = op(6'd9, B_NX + 6'd0, M_KEEP);
           6'd5:  lane_op = op(6'd3, 6'd7, M_KEEP);
-          6'd6:  lane_op = op(6'd8, 6'd6, M_ZERO);
+          6'd6:  lane_op = op(6'd8, 6'd6, M_INIT);
           6'd7:  lane_op = op(6'd9, B_NX + 6'd7, M_KEEP);
-          6'd8:  lane_op = op(6'd8, 6'd7, M_ZERO);
+          6'd8:  lane_op = op(6'd8, 6'd7, M_INIT);
           6'd9:  lane_op = op(6'd9, 6'd6, M_KEEP);
           // sn, row 3
           6'd15: lane_op = op(A_KN + 6'd6, 6'd6, M_ZERO);
@@ -191,9 +191,9 @@ module kribi_sm (
           6'd1:  lane_op = op(6'd11, B_NX + 6'd5, M_KEEP);
           6'd2:  lane_op = op(6'd10, 6'd5, M_ZERO);
           6'd3:  lane_op = op(6'd11, 6'd4, M_KEEP);
-          6'd4:  lane_op = op(6'd10, 6'd2, M_ZERO);
+          6'd4:  lane_op = op(6'd10, 6'd2, M_INIT);
           6'd5:  lane_op = op(6'd11, 6'd3, M_KEEP);
-          6'd6:  lane_op = op(6'd10, 6'd3, M_ZERO);
+          6'd6:  lane_op = op(6'd10, 6'd3, M_INIT);
           6'd7:  lane_op = op(6'd11, B_NX + 6'd2, M_KEEP);
           // q of words 10, 11, 13, 15
           6'd16: lane_op = op(A_KN + 6'd2, B_KN + 6'd4, M_ZERO);
@@ -219,58 +219,94 @@ module kribi_sm (
     endcase
   endfunction
 
-  // Lane sums of step 1 go into k at these offsets: {valid, first, lane[2:0]}.
-  // The three sums of one component arrive at different offsets.
-  function automatic logic [4:0] k_event(input int comp, input logic [4:0] offset);
-    k_event = '0;
-    case (comp)
+  // Step 1 chains the partial sums of a component through the lane
+  // accumulators: a group that starts in M_INIT takes the sum so far from k
+  // or straight from the lane that has just finished it. Components 3, 4 and
+  // 5 have two partial sums that no chain can join, and a shared adder joins
+  // them at offsets 5, 6 and 10.
+  //
+  // init source of an M_INIT op: 0 lams or round_bias, 1..8 k[0..7],
+  // 9..14 lane_acc[0..5]
+  function automatic logic [3:0] init_of(input int lane, input logic [5:0] offset);
+    init_of = 4'd0;
+    case (lane)
       0: case (offset)
-           5'd5:  k_event = {2'b11, 3'd0};
-           5'd8:  k_event = {2'b10, 3'd2};
-           5'd10: k_event = {2'b10, 3'd4};
-           default: k_event = '0;
+           6'd6:    init_of = 4'd9 + 4'd3;
+           6'd8:    init_of = 4'd1 + 4'd3;
+           default: init_of = 4'd0;
          endcase
       1: case (offset)
-           5'd8:  k_event = {2'b11, 3'd0};
-           5'd10: k_event = {2'b10, 3'd2};
-           5'd12: k_event = {2'b10, 3'd4};
-           default: k_event = '0;
+           6'd6:    init_of = 4'd1 + 4'd6;
+           6'd8:    init_of = 4'd9 + 4'd3;
+           default: init_of = 4'd0;
          endcase
       2: case (offset)
-           5'd4:  k_event = {2'b11, 3'd5};
-           5'd8:  k_event = {2'b10, 3'd3};
-           5'd10: k_event = {2'b10, 3'd0};
-           default: k_event = '0;
+           6'd4:    init_of = 4'd1 + 4'd0;
+           6'd6:    init_of = 4'd9 + 4'd0;
+           default: init_of = 4'd0;
          endcase
       3: case (offset)
-           5'd5:  k_event = {2'b11, 3'd3};
-           5'd6:  k_event = {2'b10, 3'd5};
-           5'd12: k_event = {2'b10, 3'd0};
-           default: k_event = '0;
+           6'd3:    init_of = 4'd1 + 4'd2;
+           6'd6:    init_of = 4'd9 + 4'd4;
+           6'd8:    init_of = 4'd9 + 4'd1;
+           default: init_of = 4'd0;
          endcase
       4: case (offset)
-           5'd4:  k_event = {2'b11, 3'd2};
-           5'd5:  k_event = {2'b10, 3'd1};
-           5'd8:  k_event = {2'b10, 3'd5};
-           default: k_event = '0;
-         endcase
-      5: case (offset)
-           5'd6:  k_event = {2'b11, 3'd2};
-           5'd8:  k_event = {2'b10, 3'd1};
-           5'd10: k_event = {2'b10, 3'd5};
-           default: k_event = '0;
-         endcase
-      6: case (offset)
-           5'd5:  k_event = {2'b11, 3'd4};
-           5'd10: k_event = {2'b10, 3'd1};
-           5'd12: k_event = {2'b10, 3'd3};
-           default: k_event = '0;
+           6'd6:    init_of = 4'd9 + 4'd2;
+           6'd8:    init_of = 4'd9 + 4'd2;
+           default: init_of = 4'd0;
          endcase
       default: case (offset)
-           5'd8:  k_event = {2'b11, 3'd4};
-           5'd10: k_event = {2'b10, 3'd3};
-           5'd12: k_event = {2'b10, 3'd1};
-           default: k_event = '0;
+           6'd4:    init_of = 4'd1 + 4'd4;
+           6'd6:    init_of = 4'd9 + 4'd1;
+           default: init_of = 4'd0;
+         endcase
+    endcase
+  endfunction
+
+  // k loads at these offsets: {valid, from the adder, lane[2:0]}
+  function automatic logic [4:0] k_load(input int comp, input logic [4:0] offset);
+    k_load = '0;
+    case (comp)
+      0: case (offset)
+           5'd5:    k_load = {2'b10, 3'd0};
+           5'd10:   k_load = {2'b10, 3'd4};
+           default: k_load = '0;
+         endcase
+      1: case (offset)
+           5'd12:   k_load = {2'b10, 3'd4};
+           default: k_load = '0;
+         endcase
+      2: case (offset)
+           5'd4:    k_load = {2'b10, 3'd5};
+           5'd10:   k_load = {2'b10, 3'd0};
+           default: k_load = '0;
+         endcase
+      3: case (offset)
+           5'd5:    k_load = {2'b10, 3'd3};
+           5'd6:    k_load = {2'b11, 3'd0};
+           5'd12:   k_load = {2'b10, 3'd0};
+           default: k_load = '0;
+         endcase
+      4: case (offset)
+           5'd4:    k_load = {2'b10, 3'd2};
+           5'd5:    k_load = {2'b11, 3'd0};
+           5'd8:    k_load = {2'b10, 3'd5};
+           default: k_load = '0;
+         endcase
+      5: case (offset)
+           5'd6:    k_load = {2'b10, 3'd2};
+           5'd10:   k_load = {2'b11, 3'd0};
+           default: k_load = '0;
+         endcase
+      6: case (offset)
+           5'd5:    k_load = {2'b10, 3'd4};
+           5'd12:   k_load = {2'b10, 3'd3};
+           default: k_load = '0;
+         endcase
+      default: case (offset)
+           5'd12:   k_load = {2'b10, 3'd1};
+           default: k_load = '0;
          endcase
     endcase
   endfunction
@@ -310,6 +346,69 @@ module kribi_sm (
       4'd9:    ceiling_of = 38'd8573157440;
       default: ceiling_of = 38'd8581545992;
     endcase
+  endfunction
+
+  // operand codes that appear in a lane's schedule (b: side 1)
+  function automatic logic lane_uses(input int lane, input int code, input int side);
+    logic [14:0] entry;
+    lane_uses = 1'b0;
+    for (int o = 0; o < 48; o++) begin
+      entry = lane_op(lane, 6'(o));
+      if (entry[14] && ((side == 0) ? entry[5:0] : entry[11:6]) == 6'(code)) begin
+        lane_uses = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic k_feeds(input int comp, input int lane);
+    logic [4:0] entry;
+    k_feeds = 1'b0;
+    for (int o = 0; o < 24; o++) begin
+      entry = k_load(comp, 5'(o));
+      if (entry[4] && !entry[3] && entry[2:0] == 3'(lane)) begin
+        k_feeds = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic init_uses(input int lane, input int code);
+    logic [14:0] entry;
+    init_uses = 1'b0;
+    for (int o = 0; o < 48; o++) begin
+      entry = lane_op(lane, 6'(o));
+      if (entry[14] && entry[13:12] == M_INIT && init_of(lane, 6'(o)) == 4'(code)) begin
+        init_uses = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic lane_uses_x(input int lane, input int comp);
+    lane_uses_x = lane_uses(lane, comp, 1) || lane_uses(lane, int'(B_NX) + comp, 1);
+  endfunction
+
+  function automatic logic lane_uses_kn(input int lane, input int comp);
+    lane_uses_kn = lane_uses(lane, int'(B_KN) + comp, 1) || lane_uses(lane, int'(B_NK) + comp, 1);
+  endfunction
+
+  // Each working set is kept as two chains of eight words in the order that
+  // tails 0 and 1 write them back: words 0, 1, 4..9, then 2, 3, 10..15.
+  function automatic logic [3:0] word_at(input logic [3:0] position);
+    case (position)
+      4'd0:    word_at = 4'd0;
+      4'd1:    word_at = 4'd1;
+      4'd8:    word_at = 4'd2;
+      4'd9:    word_at = 4'd3;
+      default: word_at = (position < 4'd8) ? position + 4'd2 : position;
+    endcase
+  endfunction
+
+  function automatic int position_of(input int word);
+    position_of = 0;
+    for (int p = 0; p < 16; p++) begin
+      if (word_at(4'(p)) == 4'(word)) begin
+        position_of = p;
+      end
+    end
   endfunction
 
   // ===========================================================================
@@ -366,10 +465,8 @@ module kribi_sm (
   end
 
   // LAM = 2^40 - 2^(40 - m)
-  always_ff @(posedge clk) begin
-    lam     <= (41'd1 << 40) - (41'd1 << (6'd40 - {2'b00, lambda_q}));
-    ceiling <= ceiling_of(lambda_q);
-  end
+  assign lam     = (41'd1 << 40) - (41'd1 << (6'd40 - {2'b00, lambda_q}));
+  assign ceiling = ceiling_of(lambda_q);
 
   // ===========================================================================
   // Working sets and memory port
@@ -468,7 +565,6 @@ module kribi_sm (
   // read data of a load, one cycle after the access
   logic       load_valid;
   logic       load_set;
-  logic [3:0] load_index;
   logic       load_last;
 
   always_ff @(posedge clk) begin
@@ -481,7 +577,6 @@ module kribi_sm (
 
   always_ff @(posedge clk) begin
     load_set   <= port_set;
-    load_index <= port_index;
     load_last  <= port_last;
   end
 
@@ -647,15 +742,30 @@ module kribi_sm (
     end
   end
 
+  // Step 1 reads the set of ctx0 in slots 0 to 9 and the tails read the set
+  // of ctx1 in slots 12 to 19, so one set select serves both.
+  logic        read_set;
+  logic [33:0] cur [0:15];
+
+  assign read_set = (slot >= 5'd12) ? ctx1_set : ctx0_set;
+
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      cur[w] = work[read_set][position_of(w)];
+    end
+  end
+
   for (genvar l = 0; l < 6; l++) begin : g_lane
     logic [14:0]        op_now;
     logic [14:0]        op_cur;
     logic [14:0]        op_prev;
-    logic               issue;
     logic [5:0]         a_code;
     logic [5:0]         b_code;
+    logic [33:0]        a_pick [0:47];
+    logic [19:0]        b_pick [0:32];
     logic signed [33:0] a_val;
     logic signed [19:0] b_val;
+    logic               b_neg;
     logic signed [47:0] init_val;
 
     assign op_cur  = lane_op(l, offset0);
@@ -671,48 +781,82 @@ module kribi_sm (
       end
     end
 
-    assign issue  = op_now[14];
     assign a_code = op_now[5:0];
     assign b_code = op_now[11:6];
+    assign b_neg  = (b_code[4:3] == 2'b01) || (b_code[4:3] == 2'b11);
 
     assign lane_prev_op[l] = op_prev;
 
-    always_comb begin
-      if (a_code < A_KN) begin
-        a_val = work[ctx0_set][a_code[3:0]];
-      end else if (a_code < A_QP) begin
-        a_val = 34'(kn[a_code[2:0]]);
-      end else begin
-        a_val = 34'(qp[a_code[3:0]]);
+    // Each lane selects only among the operands that its own schedule uses.
+    for (genvar c = 0; c < 48; c++) begin : g_a
+      if (!lane_uses(l, c, 0)) begin : g_none
+        assign a_pick[c] = '0;
+      end else if (c < A_KN) begin : g_work
+        assign a_pick[c] = (a_code == 6'(c)) ? cur[c] : '0;
+      end else if (c < A_QP) begin : g_kn
+        assign a_pick[c] = (a_code == 6'(c)) ? 34'(kn[c % 8]) : '0;
+      end else begin : g_qp
+        assign a_pick[c] = (a_code == 6'(c)) ? 34'(qp[c % 16]) : '0;
+      end
+    end
+
+    // negated operands are taken through the lane's Booth digits
+    for (genvar c = 0; c < 33; c++) begin : g_b
+      if (c == B_RM && lane_uses(l, c, 1)) begin : g_rm
+        assign b_pick[c] = (b_code == B_RM) ? {1'b0, rm} : '0;
+      end else if (c < B_NX && lane_uses_x(l, c)) begin : g_x
+        assign b_pick[c] = (b_code[5:4] == 2'b00 && b_code[2:0] == 3'(c)) ? 20'(x_comp[c]) : '0;
+      end else if (c >= B_KN && c < B_KN + 8 && lane_uses_kn(l, c % 8)) begin : g_kn
+        assign b_pick[c] = (b_code[5:4] == 2'b01 && b_code[2:0] == 3'(c)) ? 20'(kn[c % 8]) : '0;
+      end else begin : g_none
+        assign b_pick[c] = '0;
       end
     end
 
     always_comb begin
-      if (b_code < B_NX) begin
-        b_val = 20'(x_comp[b_code[2:0]]);
-      end else if (b_code < B_KN) begin
-        b_val = -20'(x_comp[b_code[2:0]]);
-      end else if (b_code < B_NK) begin
-        b_val = 20'(kn[b_code[2:0]]);
-      end else if (b_code < B_RM) begin
-        b_val = -20'(kn[b_code[2:0]]);
-      end else begin
-        b_val = {1'b0, rm};
+      a_val = '0;
+      for (int c = 0; c < 48; c++) begin
+        a_val = a_val | a_pick[c];
+      end
+      b_val = '0;
+      for (int c = 0; c < 33; c++) begin
+        b_val = b_val | b_pick[c];
       end
     end
 
-    if (l == 0) begin : g_init_lam
-      assign init_val = lams;
-    end else begin : g_init_round
-      assign init_val = round_bias;
+    // The lane adds init two cycles after the op, still in the same half, so
+    // the source follows from the slot alone. The ops of ctx1 all take 0.
+    logic [3:0] init_code;
+
+    assign init_code = (slot >= 5'd2) ? init_of(l, 6'(slot) - 6'd2) : 4'd0;
+
+    always_comb begin
+      init_val = '0;
+      if (init_code == 4'd0) begin
+        if (l == 0) begin
+          init_val = lams;
+        end else if (l == 2 || l == 5) begin
+          init_val = round_bias;
+        end
+      end
+      for (int c = 1; c < 15; c++) begin
+        if (init_uses(l, c) && init_code == 4'(c)) begin
+          init_val = (c < 9) ? k[c - 1] : lane_acc[c - 9];
+        end
+      end
     end
 
-    kribi_sm_lane u_lane (
+    // lanes 2 and 5 also take rm, the others at most 18-bit operands in b
+    kribi_sm_lane #(
+      .ROWS      ((l == 2 || l == 5) ? 10 : 9),
+      .WIDE_ROWS (6)
+    ) u_lane (
       .clk   (clk),
       .rst_n (rst_n),
-      .issue (issue),
+      .issue (op_now[14]),
       .a     (a_val),
       .b     (b_val),
+      .b_neg (b_neg),
       .mode  (op_now[13:12]),
       .init  (init_val),
       .acc   (lane_acc[l])
@@ -725,27 +869,54 @@ module kribi_sm (
   logic signed [47:0] k [0:7];
   logic [4:0]         sh;
 
-  for (genvar c = 0; c < 8; c++) begin : g_k
-    logic [4:0] event_now;
+  // Four shifters serve the eight components: the even ones at offset 14,
+  // for sn at 15, and the odd ones at 15, first used at 16.
+  logic               kn_odd;
+  logic signed [47:0] kn_source [0:3];
+  logic signed [17:0] kn_shifted [0:3];
 
+  assign kn_odd = at_offset(15, ctx0_valid, ctx1_valid, slot);
+
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      kn_source[h]  = kn_odd ? k[2*h+1] : k[2*h];
+      kn_shifted[h] = 18'(kn_source[h] >>> sh);
+    end
+  end
+
+  // shared adder of components 4, 3 and 5
+  logic signed [47:0] k_addend;
+  logic signed [47:0] k_sum;
+
+  always_comb begin
+    case (slot)
+      5'd5:    k_addend = k[4];
+      5'd6:    k_addend = k[3];
+      default: k_addend = k[5];
+    endcase
+    k_sum = k_addend + ((slot == 5'd5) ? lane_acc[1] : lane_acc[5]);
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_k
+    logic [4:0]         load_now;
     logic signed [47:0] part;
 
-    assign event_now = ctx0_valid ? k_event(c, slot) : 5'd0;
+    assign load_now = ctx0_valid ? k_load(c, slot) : 5'd0;
 
     always_comb begin
-      case (event_now[2:0])
-        3'd1:    part = lane_acc[1];
-        3'd2:    part = lane_acc[2];
-        3'd3:    part = lane_acc[3];
-        3'd4:    part = lane_acc[4];
-        3'd5:    part = lane_acc[5];
-        default: part = lane_acc[0];
-      endcase
+      part = '0;
+      for (int l = 0; l < 6; l++) begin
+        if (k_feeds(c, l) && load_now[2:0] == 3'(l)) begin
+          part = lane_acc[l];
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (event_now[4]) begin
-        k[c] <= (event_now[3] ? 48'sd0 : k[c]) + part;
+      if (load_now[4]) begin
+        k[c] <= load_now[3] ? k_sum : part;
+      end else if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
+        k[c][17:0] <= kn_shifted[c / 2];
       end
     end
   end
@@ -773,11 +944,16 @@ module kribi_sm (
     end
   end
 
+  // kn replaces the low bits of k, which is not read again before the next
+  // update loads it
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      kn[c] = k[c][17:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (at_offset(14, ctx0_valid, ctx1_valid, slot)) begin
-      for (int c = 0; c < 8; c++) begin
-        kn[c] <= 18'(k[c] >>> sh);
-      end
       lams <= 48'(lam >> sh);
     end
   end
@@ -791,10 +967,10 @@ module kribi_sm (
   logic [17:0]        dm;
   logic signed [6:0]  t_val;
 
+  // d_raw, d_val, e_val, dm and t_val are read only in the cycle after the
+  // one that counts, so they load every cycle.
   always_ff @(posedge clk) begin
-    if (at_offset(19, ctx0_valid, ctx1_valid, slot)) begin
-      d_raw <= lane_acc[0][42:0] + lane_acc[1][42:0] + lane_acc[3][42:0] + lane_acc[4][42:0];
-    end
+    d_raw <= lane_acc[0][42:0] + lane_acc[1][42:0] + lane_acc[3][42:0] + lane_acc[4][42:0];
   end
 
   // e = bitlen(D) - 18, with D < 1 taken as 1
@@ -810,26 +986,22 @@ module kribi_sm (
   end
 
   always_ff @(posedge clk) begin
-    if (at_offset(20, ctx0_valid, ctx1_valid, slot)) begin
-      if (d_raw[42] || d_raw == '0) begin
-        d_val <= 41'd1;
-        e_val <= -6'sd17;
-      end else begin
-        d_val <= d_raw[40:0];
-        e_val <= 6'(d_bits) - 6'sd18;
-      end
+    if (d_raw[42] || d_raw == '0) begin
+      d_val <= 41'd1;
+      e_val <= -6'sd17;
+    end else begin
+      d_val <= d_raw[40:0];
+      e_val <= 6'(d_bits) - 6'sd18;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (at_offset(21, ctx0_valid, ctx1_valid, slot)) begin
-      if (e_val >= 0) begin
-        dm <= 18'(d_val >> e_val);
-      end else begin
-        dm <= 18'(d_val << (-e_val));
-      end
-      t_val <= 7'(signed'({2'b00, sh})) - 7'(e_val) - 7'sd18;
+    if (e_val >= 0) begin
+      dm <= 18'(d_val >> e_val);
+    end else begin
+      dm <= 18'(d_val << (-e_val));
     end
+    t_val <= 7'(signed'({2'b00, sh})) - 7'(e_val) - 7'sd18;
   end
 
   kribi_sm_recip u_recip (
@@ -851,10 +1023,15 @@ module kribi_sm (
       t_neg       <= t_val[6];
       shift_left  <= t_val[4:0];
       shift_right <= 6'(-t_val);
-      round_bias  <= t_val[6] ? (48'sd1 <<< (6'(-t_val) - 6'd1)) : 48'sd0;
-      for (int b = 0; b < 38; b++) begin
-        ovf_mask[b] <= (8'(b) + 8'(t_val) >= 8'sd35);
-      end
+    end
+  end
+
+  assign round_bias = t_neg ? (48'sd1 <<< (shift_right - 6'd1)) : 48'sd0;
+
+  // bits of p that leave the 36-bit range when shifted left, used for t >= 0
+  always_comb begin
+    for (int b = 0; b < 38; b++) begin
+      ovf_mask[b] = (7'(b) + 7'(shift_left) >= 7'd35);
     end
   end
 
@@ -880,9 +1057,9 @@ module kribi_sm (
   logic [3:0]  tail_s1_word [0:1];
   logic [33:0] tail_p_old [0:1];
   logic        tail_s3_first [0:1];
+  logic        tail_s2_over [0:1];
   logic        tail_s3_over [0:1];
   logic        tail_wr_en [0:1];
-  logic [3:0]  tail_wr_word [0:1];
   logic [33:0] tail_wr_data [0:1];
   logic        flag_now;
   logic        flag_acc;
@@ -896,7 +1073,21 @@ module kribi_sm (
   assign tail_first[1] = (slot == 5'd8);
 
   for (genvar t = 0; t < 2; t++) begin : g_tail
-    assign tail_p_old[t] = work[ctx1_set][tail_s1_word[t]];
+    // Word k of a tail is read in s1 after max(0, k - 2) of the tail's
+    // writes have shifted its chain, so it sits at chain position min(k, 2).
+    logic [1:0] s1_position;
+
+    always_comb begin
+      if (tail_s1_word[t] == word_at(4'(8 * t))) begin
+        s1_position = 2'd0;
+      end else if (tail_s1_word[t] == word_at(4'(8 * t + 1))) begin
+        s1_position = 2'd1;
+      end else begin
+        s1_position = 2'd2;
+      end
+    end
+
+    assign tail_p_old[t] = work[read_set][8 * t + int'(s1_position)];
 
     kribi_sm_tail u_tail (
       .clk         (clk),
@@ -914,18 +1105,19 @@ module kribi_sm (
       .s1_word     (tail_s1_word[t]),
       .p_old       (tail_p_old[t]),
       .s3_first    (tail_s3_first[t]),
+      .s2_over     (tail_s2_over[t]),
       .s3_over     (tail_s3_over[t]),
       .flag        (flag_now),
       .wr_en       (tail_wr_en[t]),
-      .wr_word     (tail_wr_word[t]),
       .wr_data     (tail_wr_data[t])
     );
   end
 
-  // ceiling rule: the diagonal words pass s3 in the first two tail cycles
+  // Ceiling rule. The diagonal words are the first two of each tail, so the
+  // first write sees them in s3 and s2 and later writes keep the flag.
   logic over_any;
 
-  assign over_any = tail_s3_over[0] | tail_s3_over[1];
+  assign over_any = tail_s3_over[0] | tail_s3_over[1] | tail_s2_over[0] | tail_s2_over[1];
   assign flag_now = tail_s3_first[0] ? over_any : (flag_acc | over_any);
 
   always_ff @(posedge clk) begin
@@ -937,18 +1129,28 @@ module kribi_sm (
   // ===========================================================================
   logic [33:0] ram_rdata;
 
-  // words 0, 1, 4..9 come back from tail 0, the others from tail 1
-  function automatic int tail_of(input int word);
-    tail_of = (word < 2 || (word >= 4 && word < 10)) ? 0 : 1;
-  endfunction
+  // A load shifts in at position 15 and a write-back shifts out at position
+  // 0, and each tail shifts its own chain as it writes. A set is never loaded
+  // or written back while an update of it is in flight.
+  logic [1:0] port_shift;
+  logic [1:0] tail_shift [0:1];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      port_shift[s] = (load_valid && load_set == s[0]) || (port_on && port_write && port_set == s[0]);
+      for (int t = 0; t < 2; t++) begin
+        tail_shift[s][t] = tail_wr_en[t] && ctx1_set == s[0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      for (int w = 0; w < 16; w++) begin
-        if (load_valid && load_set == s[0] && load_index == w[3:0]) begin
-          work[s][w] <= ram_rdata;
-        end else if (tail_wr_en[tail_of(w)] && ctx1_set == s[0] && tail_wr_word[tail_of(w)] == w[3:0]) begin
-          work[s][w] <= tail_wr_data[tail_of(w)];
+      for (int p = 0; p < 16; p++) begin
+        if (port_shift[s]) begin
+          work[s][p] <= (p == 15) ? ram_rdata : work[s][(p + 1) % 16];
+        end else if (tail_shift[s][p / 8]) begin
+          work[s][p] <= (p % 8 == 7) ? tail_wr_data[p / 8] : work[s][(p + 1) % 16];
         end
       end
     end
@@ -976,8 +1178,8 @@ module kribi_sm (
     end else if (port_on) begin
       ram_ce    = 1'b1;
       ram_we    = port_write;
-      ram_addr  = {set_sub[port_set], port_index};
-      ram_wdata = work[port_set][port_index];
+      ram_addr  = {set_sub[port_set], word_at(port_index)};
+      ram_wdata = work[port_set][0];
     end else begin
       ram_ce    = chol_rd_gnt;
       ram_we    = 1'b0;

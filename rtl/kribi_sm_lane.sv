@@ -1,12 +1,16 @@
 // ============================================================================
 // kribi_sm_lane.sv : update multiplier lane with accumulator
 // ============================================================================
-module kribi_sm_lane (
+module kribi_sm_lane #(
+  parameter int ROWS      = 10,
+  parameter int WIDE_ROWS = 6
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               issue,
   input  logic signed [33:0] a,
   input  logic signed [19:0] b,
+  input  logic               b_neg,
   input  logic [1:0]         mode,
   input  logic signed [47:0] init,
   output logic signed [47:0] acc
@@ -16,9 +20,18 @@ module kribi_sm_lane (
   localparam logic [1:0] KEEP = 2'd0;
   localparam logic [1:0] ZERO = 2'd1;
 
-  // Booth rows 7 to 9 take only a[19:0]. They are non-zero only for b wider
-  // than 14 bits, which the schedule pairs with an operand of 20 bits or less.
-  localparam logic [47:0] SIGN_FIX = 48'hAA58_0000_0000;
+  // Rows from WIDE_ROWS on take only a[19:0]. They are non-zero only for b
+  // wider than 12 bits, which the schedule pairs with an operand of 20 bits
+  // or less. Rows from ROWS on are left out, for a lane whose b never needs
+  // them.
+  function automatic logic [47:0] sign_fix();
+    sign_fix = '0;
+    for (int j = 0; j < ROWS; j++) begin
+      sign_fix = sign_fix - (48'd1 << ((j < WIDE_ROWS ? 34 : 20) + 2 * j));
+    end
+  endfunction
+
+  localparam logic [47:0] SIGN_FIX = sign_fix();
 
   // --------------------------------------------------------------------------
   // operand registers
@@ -36,12 +49,15 @@ module kribi_sm_lane (
     end
   end
 
+  // Operands are taken every cycle, because only op_valid decides whether
+  // they reach the accumulator.
+  logic op_neg;
+
   always_ff @(posedge clk) begin
-    if (issue) begin
-      op_a    <= a;
-      op_b    <= b;
-      op_mode <= mode;
-    end
+    op_a    <= a;
+    op_b    <= b;
+    op_neg  <= b_neg;
+    op_mode <= mode;
   end
 
   // --------------------------------------------------------------------------
@@ -65,7 +81,7 @@ module kribi_sm_lane (
   always_comb begin
     neg_row = '0;
     for (int j = 0; j < 10; j++) begin
-      neg[j] = b_ext[2*j+2];
+      neg[j] = b_ext[2*j+2] ^ op_neg;
       one[j] = b_ext[2*j+1] ^ b_ext[2*j];
       two[j] = (b_ext[2*j+2] & ~b_ext[2*j+1] & ~b_ext[2*j]) | (~b_ext[2*j+2] & b_ext[2*j+1] & b_ext[2*j]);
       mag_wide[j]   = one[j] ? a_wide : (two[j] ? {a_wide[33:0], 1'b0} : '0);
@@ -74,12 +90,14 @@ module kribi_sm_lane (
       mag_narrow[j] = mag_narrow[j] ^ {21{neg[j]}};
       mag_wide[j][34]   = ~mag_wide[j][34];
       mag_narrow[j][20] = ~mag_narrow[j][20];
-      if (j < 7) begin
+      if (j >= ROWS) begin
+        row[j] = '0;
+      end else if (j < WIDE_ROWS) begin
         row[j] = 48'(mag_wide[j]) << (2 * j);
       end else begin
         row[j] = 48'(mag_narrow[j]) << (2 * j);
       end
-      neg_row[2*j] = neg[j];
+      neg_row[2*j] = (j < ROWS) ? neg[j] : 1'b0;
     end
     row[10] = SIGN_FIX | neg_row;
   end
@@ -144,11 +162,9 @@ module kribi_sm_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (op_valid) begin
-      cs_mode  <= op_mode;
-      cs_sum   <= tree_sum;
-      cs_carry <= tree_carry;
-    end
+    cs_mode  <= op_mode;
+    cs_sum   <= tree_sum;
+    cs_carry <= tree_carry;
   end
 
   // --------------------------------------------------------------------------

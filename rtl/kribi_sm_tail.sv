@@ -22,10 +22,10 @@ module kribi_sm_tail (
   input  logic signed [33:0] p_old,
   // ceiling flags and write
   output logic               s3_first,
+  output logic               s2_over,
   output logic               s3_over,
   input  logic               flag,
   output logic               wr_en,
-  output logic [3:0]         wr_word,
   output logic [33:0]        wr_data
 );
 
@@ -129,27 +129,24 @@ module kribi_sm_tail (
   end
 
   // ---------------------------------------------------------------------------
-  // s3: Pp + (Pp >>> m) + (Pp >>> 2m) in carry-save form, ceiling test
+  // s3: Ps = Pp + (Pp >>> m) + (Pp >>> 2m), ceiling test
   // ---------------------------------------------------------------------------
   // Ps is monotonic in Pp, so Ps > 2^33 - 1 is tested as Pp >= ceiling.
   logic signed [39:0] pp_wide;
   logic signed [39:0] term_m;
   logic signed [39:0] term_2m;
-  logic [39:0]        fold_sum;
-  logic [39:0]        fold_carry;
+  logic               s2_high;
 
-  assign pp_wide    = 40'(s2_pp);
-  assign term_m     = pp_wide >>> lambda_m;
-  assign term_2m    = pp_wide >>> {lambda_m, 1'b0};
-  assign fold_sum   = pp_wide ^ term_m ^ term_2m;
-  assign fold_carry = ((pp_wide & term_m) | (pp_wide & term_2m) | (term_m & term_2m)) << 1;
+  assign pp_wide = 40'(s2_pp);
+  assign term_m  = pp_wide >>> lambda_m;
+  assign term_2m = pp_wide >>> {lambda_m, 1'b0};
+  assign s2_high = (s2_pp >= ceiling);
+  assign s2_over = s2_valid & (s2_word < 4'd4) & s2_high;
 
-  logic              s3_valid;
-  logic [3:0]        s3_word;
-  logic              s3_diag;
-  logic              s3_high;
-  logic [39:0]       s3_sum;
-  logic [39:0]       s3_carry;
+  logic               s3_valid;
+  logic               s3_diag;
+  logic               s3_high;
+  logic signed [39:0] s3_ps;
   logic signed [37:0] s3_pp;
 
   always_ff @(posedge clk) begin
@@ -161,60 +158,34 @@ module kribi_sm_tail (
   end
 
   always_ff @(posedge clk) begin
-    s3_word  <= s2_word;
     s3_first <= s2_first & s2_valid;
     s3_diag  <= (s2_word < 4'd4);
-    s3_high  <= (s2_pp >= ceiling);
-    s3_sum   <= fold_sum;
-    s3_carry <= fold_carry;
+    s3_high  <= s2_high;
+    s3_ps    <= pp_wide + term_m + term_2m;
     s3_pp    <= s2_pp;
   end
 
   assign s3_over = s3_valid & s3_diag & s3_high;
 
   // ---------------------------------------------------------------------------
-  // s4: Ps
-  // ---------------------------------------------------------------------------
-  logic              s4_valid;
-  logic [3:0]        s4_word;
-  logic signed [39:0] s4_ps;
-  logic signed [37:0] s4_pp;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s4_word <= s3_word;
-    s4_ps   <= s3_sum + s3_carry;
-    s4_pp   <= s3_pp;
-  end
-
-  // ---------------------------------------------------------------------------
   // write: ceiling choice and 34-bit saturation
   // ---------------------------------------------------------------------------
+  // Both candidates are saturated ahead of the choice, which keeps the flag
+  // of the word in s2 off the saturation compare.
   localparam logic signed [39:0] P_MAX = 40'sh01_FFFF_FFFF;
   localparam logic signed [39:0] P_MIN = -40'sh02_0000_0000;
 
-  logic signed [39:0] chosen;
-
-  assign chosen = flag ? 40'(s4_pp) : s4_ps;
-
-  always_comb begin
-    if (chosen > P_MAX) begin
-      wr_data = P_MAX[33:0];
-    end else if (chosen < P_MIN) begin
-      wr_data = P_MIN[33:0];
+  function automatic logic [33:0] saturate(input logic signed [39:0] value);
+    if (value > P_MAX) begin
+      saturate = P_MAX[33:0];
+    end else if (value < P_MIN) begin
+      saturate = P_MIN[33:0];
     end else begin
-      wr_data = chosen[33:0];
+      saturate = value[33:0];
     end
-  end
+  endfunction
 
-  assign wr_en   = s4_valid;
-  assign wr_word = s4_word;
+  assign wr_data = flag ? saturate(40'(s3_pp)) : saturate(s3_ps);
+  assign wr_en   = s3_valid;
 
 endmodule
