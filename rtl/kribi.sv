@@ -50,23 +50,29 @@ module kribi (
     .rst_n_sync  (core_rst_n)
   );
 
-  // engine resets, west end, centre and one register near each engine
-  logic       rst_west;
-  logic       rst_centre;
+  // The synchronizer resets only the input framing and the output flags,
+  // whose timing is seen at the ports, and one copy of itself for each region
+  // of the strip, so that no wide reset net spans the whole length. Each
+  // engine's reset register is fed from the copy nearest its pins.
+  logic       rst_west_n;
+  logic       rst_centre_n;
+  logic       rst_east_n;
   logic [3:0] rst_engine;
 
   always_ff @(posedge clk) begin
-    rst_west        <= core_rst_n;
-    rst_centre      <= rst_west;
-    rst_engine[0]   <= rst_west;
-    rst_engine[1]   <= rst_west;
-    rst_engine[2]   <= rst_centre;
-    rst_engine[3]   <= rst_centre;
+    rst_west_n    <= core_rst_n;
+    rst_centre_n  <= core_rst_n;
+    rst_east_n    <= core_rst_n;
+    rst_engine[0] <= rst_west_n;
+    rst_engine[1] <= rst_west_n;
+    rst_engine[2] <= rst_centre_n;
+    rst_engine[3] <= rst_centre_n;
   end
 
   // ==========================================================================
   // Registers and AHB-Lite slave
   // ==========================================================================
+  logic        ahb_rst_n;
   logic        acc_req;
   logic [11:0] acc_addr;
   logic        acc_write;
@@ -88,7 +94,8 @@ module kribi (
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .rst_n      (rst_n),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (rst_west_n),
+    .ahb_rst_n  (ahb_rst_n),
     .acc_req    (acc_req),
     .acc_addr   (acc_addr),
     .acc_write  (acc_write),
@@ -122,8 +129,8 @@ module kribi (
 
   kribi_regs u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
-    .hresetn       (hresetn),
+    .rst_n         (rst_west_n),
+    .ahb_rst_n     (ahb_rst_n),
     .acc_req       (acc_req),
     .acc_addr      (acc_addr),
     .acc_write     (acc_write),
@@ -212,7 +219,7 @@ module kribi (
 
   kribi_power u_power (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_west_n),
     .x         (x_gain),
     .valid     (pwr_valid),
     .first     (pwr_first),
@@ -240,12 +247,15 @@ module kribi (
   assign cfg_all = {g_data, g_addr, lms_en, qam, mu, lambda};
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      g_go_west   <= 4'b0000;
+    if (!rst_west_n) begin
+      g_go_west <= 4'b0000;
+    end else begin
+      g_go_west <= g_go;
+    end
+    if (!rst_centre_n) begin
       g_go_centre <= 2'b00;
       g_go_east   <= 2'b00;
     end else begin
-      g_go_west   <= g_go;
       g_go_centre <= g_go_west[3:2];
       g_go_east   <= g_go_centre;
     end
@@ -257,10 +267,14 @@ module kribi (
   // The request near each engine drops in the cycle after the engine's ack,
   // so the engine never sees it held after the write.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      g_wr <= 4'b0000;
+    if (!rst_west_n) begin
+      g_wr[1:0] <= 2'b00;
     end else begin
       g_wr[1:0] <= (g_wr[1:0] & ~sts_g_ack[1:0]) | g_go_west[1:0];
+    end
+    if (!rst_centre_n) begin
+      g_wr[3:2] <= 2'b00;
+    end else begin
       g_wr[3:2] <= (g_wr[3:2] & ~sts_g_ack[3:2]) | g_go_east;
     end
   end
@@ -275,36 +289,73 @@ module kribi (
   logic [3:0] sts_quiet_busy;
   logic [3:0] sts_sub_done;
   logic [4:0] sts_near [4];
-  logic [4:0] sts_west_pair;
-  logic [4:0] sts_east_pair;
-  logic [4:0] sts_east_centre;
+  logic [4:0] sts_centre;
+  logic [4:0] sts_west;
 
+  // the merge's late flag rides along from the east end
+  logic       merge_late;
+  logic       late_centre;
+  logic       late_west;
+
+  // status pins of engines 0 and 1 stand at the centre, of 2 and 3 at the east end
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        sts_near[k] <= 5'd0;
-      end
-      sts_west_pair   <= 5'd0;
-      sts_east_pair   <= 5'd0;
-      sts_east_centre <= 5'd0;
+    if (!rst_centre_n) begin
+      sts_near[0] <= 5'd0;
+      sts_near[1] <= 5'd0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        sts_near[k] <= {sts_g_ack[k], sts_overflow[k], sts_pivot[k], sts_sm_late[k], sts_quiet_busy[k]};
-      end
-      sts_west_pair   <= sts_near[0] | sts_near[1];
-      sts_east_centre <= sts_near[2] | sts_near[3];
-      sts_east_pair   <= sts_east_centre;
+      sts_near[0] <= {sts_g_ack[0], sts_overflow[0], sts_pivot[0], sts_sm_late[0], sts_quiet_busy[0]};
+      sts_near[1] <= {sts_g_ack[1], sts_overflow[1], sts_pivot[1], sts_sm_late[1], sts_quiet_busy[1]};
+    end
+    if (!rst_east_n) begin
+      sts_near[2] <= 5'd0;
+      sts_near[3] <= 5'd0;
+    end else begin
+      sts_near[2] <= {sts_g_ack[2], sts_overflow[2], sts_pivot[2], sts_sm_late[2], sts_quiet_busy[2]};
+      sts_near[3] <= {sts_g_ack[3], sts_overflow[3], sts_pivot[3], sts_sm_late[3], sts_quiet_busy[3]};
     end
   end
 
-  logic [4:0] sts_all;
+  // centre hop, then one register beside the register file
+  always_ff @(posedge clk) begin
+    if (!rst_centre_n) begin
+      sts_centre  <= 5'd0;
+      late_centre <= 1'b0;
+    end else begin
+      sts_centre  <= sts_near[0] | sts_near[1] | sts_near[2] | sts_near[3];
+      late_centre <= merge_late;
+    end
+    if (!rst_west_n) begin
+      sts_west  <= 5'd0;
+      late_west <= 1'b0;
+    end else begin
+      sts_west  <= sts_centre;
+      late_west <= late_centre;
+    end
+  end
 
-  assign sts_all     = sts_west_pair | sts_east_pair;
-  assign g_ack       = sts_all[4];
-  assign st_overflow = sts_all[3];
-  assign st_pivot    = sts_all[2];
-  assign st_sm_late  = sts_all[1];
-  assign quiet_busy  = sts_all[0];
+  assign g_ack       = sts_west[4];
+  assign st_overflow = sts_west[3];
+  assign st_pivot    = sts_west[2];
+  assign st_sm_late  = sts_west[1];
+  assign quiet_busy  = sts_west[0];
+  assign st_late     = late_west;
+
+  // a data block's end, at the centre and beside the merge
+  logic data_done_centre;
+  logic data_done_east;
+
+  always_ff @(posedge clk) begin
+    if (!rst_centre_n) begin
+      data_done_centre <= 1'b0;
+    end else begin
+      data_done_centre <= data_done;
+    end
+    if (!rst_east_n) begin
+      data_done_east <= 1'b0;
+    end else begin
+      data_done_east <= data_done_centre;
+    end
+  end
 
   // ==========================================================================
   // Merge
@@ -315,8 +366,9 @@ module kribi (
 
   kribi_merge u_merge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .data_done    (data_done),
+    .rst_n        (rst_east_n),
+    .out_rst_n    (core_rst_n),
+    .data_done    (data_done_east),
     .eng_pop      (out_pop),
     .eng_valid    (eng_valid),
     .eng_data     (eng_data),
@@ -324,7 +376,7 @@ module kribi (
     .out_valid    (out_valid),
     .out_start    (out_start),
     .out_data     (out_data),
-    .late         (st_late)
+    .late         (merge_late)
   );
 
   // ==========================================================================

@@ -19,6 +19,9 @@ module kribi_ahb (
   input  logic        rst_n,
   input  logic        core_rst_n,
 
+  // hresetn registered on hclk, for the clk side of the handshake
+  output logic        ahb_rst_n,
+
   // access handshake to the register file
   output logic        acc_req,
   output logic [11:0] acc_addr,
@@ -31,6 +34,12 @@ module kribi_ahb (
   // ==========================================================================
   // Synchronizers
   // ==========================================================================
+  // The port carries the AHB input delay, so it is registered here before it
+  // crosses into clk. The slave itself still resets on the port.
+  always_ff @(posedge hclk) begin
+    ahb_rst_n <= hresetn;
+  end
+
   logic ack;
   logic rst_seen_n;
   logic core_ready;

@@ -10,7 +10,7 @@ module kribi_dist (
   input  logic        in_start,
   input  logic [95:0] in_data,
 
-  // gain, three stages
+  // gain, four stages
   output logic [95:0] x_raw,
   input  logic [95:0] x_gain,
 
@@ -137,33 +137,35 @@ module kribi_dist (
   // ==========================================================================
   // Align with the gain
   // ==========================================================================
-  logic [1:0] send_d;
-  logic [1:0] valid_d;
-  logic [1:0] first_d;
-  logic [1:0] last_d;
-  logic [1:0] quiet_d;
-  logic [1:0] start_d;
-  logic [3:0] select_d;
+  localparam int GAIN_DEPTH = 4;
+
+  logic [GAIN_DEPTH-2:0]   send_d;
+  logic [GAIN_DEPTH-2:0]   valid_d;
+  logic [GAIN_DEPTH-2:0]   first_d;
+  logic [GAIN_DEPTH-2:0]   last_d;
+  logic [GAIN_DEPTH-2:0]   quiet_d;
+  logic [GAIN_DEPTH-2:0]   start_d;
+  logic [2*GAIN_DEPTH-3:0] select_d;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_d  <= '0;
       valid_d <= '0;
     end else begin
-      send_d  <= {send_d[0], f_valid && !blk_drop};
-      valid_d <= {valid_d[0], f_valid};
+      send_d  <= {send_d[GAIN_DEPTH-3:0], f_valid && !blk_drop};
+      valid_d <= {valid_d[GAIN_DEPTH-3:0], f_valid};
     end
-    first_d  <= {first_d[0], f_first};
-    last_d   <= {last_d[0], f_last};
-    quiet_d  <= {quiet_d[0], blk_quiet};
-    start_d  <= {start_d[0], f_engine_start};
-    select_d <= {select_d[1:0], f_select};
+    first_d  <= {first_d[GAIN_DEPTH-3:0], f_first};
+    last_d   <= {last_d[GAIN_DEPTH-3:0], f_last};
+    quiet_d  <= {quiet_d[GAIN_DEPTH-3:0], blk_quiet};
+    start_d  <= {start_d[GAIN_DEPTH-3:0], f_engine_start};
+    select_d <= {select_d[2*GAIN_DEPTH-5:0], f_select};
   end
 
-  assign pwr_valid = valid_d[1];
-  assign pwr_first = first_d[1];
-  assign pwr_last  = last_d[1];
-  assign pwr_quiet = quiet_d[1];
+  assign pwr_valid = valid_d[GAIN_DEPTH-2];
+  assign pwr_first = first_d[GAIN_DEPTH-2];
+  assign pwr_last  = last_d[GAIN_DEPTH-2];
+  assign pwr_quiet = quiet_d[GAIN_DEPTH-2];
 
   // ==========================================================================
   // Broadcast bus
@@ -177,13 +179,13 @@ module kribi_dist (
       west_send  <= 1'b0;
       west_valid <= 2'b00;
     end else begin
-      west_send     <= send_d[1];
-      west_valid[0] <= send_d[1] && (select_d[3:2] == 2'd0);
-      west_valid[1] <= send_d[1] && (select_d[3:2] == 2'd1);
+      west_send     <= send_d[GAIN_DEPTH-2];
+      west_valid[0] <= send_d[GAIN_DEPTH-2] && (select_d[2*GAIN_DEPTH-3 -: 2] == 2'd0);
+      west_valid[1] <= send_d[GAIN_DEPTH-2] && (select_d[2*GAIN_DEPTH-3 -: 2] == 2'd1);
     end
-    west_select <= select_d[3:2];
-    west_start  <= start_d[1];
-    west_quiet  <= quiet_d[1];
+    west_select <= select_d[2*GAIN_DEPTH-3 -: 2];
+    west_start  <= start_d[GAIN_DEPTH-2];
+    west_quiet  <= quiet_d[GAIN_DEPTH-2];
     west_data   <= x_gain;
   end
 

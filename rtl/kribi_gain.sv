@@ -1,5 +1,5 @@
 // ============================================================================
-// kribi_gain.sv : per-stream complex gain, three stages
+// kribi_gain.sv : per-stream complex gain, four stages
 // ============================================================================
 module kribi_gain (
   input  logic        clk,
@@ -8,55 +8,81 @@ module kribi_gain (
   output logic [95:0] x_out
 );
 
+  // The gain is copied beside the multipliers. It changes only at a register
+  // write, so the copy delays no vector, and a write still takes effect
+  // between two vectors.
+  logic [95:0] gain_local;
+
+  always_ff @(posedge clk) begin
+    gain_local <= gain;
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_stream
 
     logic signed [11:0] xi;
     logic signed [11:0] xq;
-    logic signed [5:0]  gi_hi;
-    logic signed [5:0]  gq_hi;
-    logic signed [6:0]  gi_lo;
-    logic signed [6:0]  gq_lo;
+    logic        [11:0] gi;
+    logic        [11:0] gq;
 
-    assign xi    = x_in[24*s +: 12];
-    assign xq    = x_in[24*s+12 +: 12];
-    assign gi_hi = gain[24*s+6 +: 6];
-    assign gq_hi = gain[24*s+18 +: 6];
-    assign gi_lo = {1'b0, gain[24*s +: 6]};
-    assign gq_lo = {1'b0, gain[24*s+12 +: 6]};
+    assign xi = x_in[24*s +: 12];
+    assign xq = x_in[24*s+12 +: 12];
+    assign gi = gain_local[24*s +: 12];
+    assign gq = gain_local[24*s+12 +: 12];
 
     // ------------------------------------------------------------------------
-    // Stage 1: half products, gain split at bit 6
+    // Stage 1: digit products, gain in 3-bit digits
     // ------------------------------------------------------------------------
-    logic signed [17:0] ii_hi;
-    logic signed [17:0] ii_lo;
-    logic signed [17:0] qq_hi;
-    logic signed [17:0] qq_lo;
-    logic signed [17:0] iq_hi;
-    logic signed [17:0] iq_lo;
-    logic signed [17:0] qi_hi;
-    logic signed [17:0] qi_lo;
+    // digit 3 is signed, digits 0 to 2 unsigned
+    logic signed [14:0] ii_digit [4];
+    logic signed [14:0] qq_digit [4];
+    logic signed [14:0] iq_digit [4];
+    logic signed [14:0] qi_digit [4];
 
-    always_ff @(posedge clk) begin
-      ii_hi <= xi * gi_hi;
-      ii_lo <= xi * gi_lo;
-      qq_hi <= xq * gq_hi;
-      qq_lo <= xq * gq_lo;
-      iq_hi <= xq * gi_hi;
-      iq_lo <= xq * gi_lo;
-      qi_hi <= xi * gq_hi;
-      qi_lo <= xi * gq_lo;
+    for (genvar d = 0; d < 4; d++) begin : g_digit
+      logic signed [3:0] gi_digit;
+      logic signed [3:0] gq_digit;
+
+      if (d == 3) begin : g_signed
+        assign gi_digit = {gi[11], gi[11:9]};
+        assign gq_digit = {gq[11], gq[11:9]};
+      end else begin : g_unsigned
+        assign gi_digit = {1'b0, gi[3*d +: 3]};
+        assign gq_digit = {1'b0, gq[3*d +: 3]};
+      end
+
+      always_ff @(posedge clk) begin
+        ii_digit[d] <= 15'(xi * gi_digit);
+        qq_digit[d] <= 15'(xq * gq_digit);
+        iq_digit[d] <= 15'(xq * gi_digit);
+        qi_digit[d] <= 15'(xi * gq_digit);
+      end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: products summed, rounded and scaled
+    // Stage 2: full products
+    // ------------------------------------------------------------------------
+    logic signed [23:0] ii;
+    logic signed [23:0] qq;
+    logic signed [23:0] iq;
+    logic signed [23:0] qi;
+
+    always_ff @(posedge clk) begin
+      ii <= (24'(ii_digit[3]) <<< 9) + (24'(ii_digit[2]) <<< 6) + (24'(ii_digit[1]) <<< 3) + 24'(ii_digit[0]);
+      qq <= (24'(qq_digit[3]) <<< 9) + (24'(qq_digit[2]) <<< 6) + (24'(qq_digit[1]) <<< 3) + 24'(qq_digit[0]);
+      iq <= (24'(iq_digit[3]) <<< 9) + (24'(iq_digit[2]) <<< 6) + (24'(iq_digit[1]) <<< 3) + 24'(iq_digit[0]);
+      qi <= (24'(qi_digit[3]) <<< 9) + (24'(qi_digit[2]) <<< 6) + (24'(qi_digit[1]) <<< 3) + 24'(qi_digit[0]);
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: real and imaginary parts, rounded and scaled
     // ------------------------------------------------------------------------
     logic signed [25:0] re_sum;
     logic signed [25:0] im_sum;
     logic signed [15:0] re_scaled;
     logic signed [15:0] im_scaled;
 
-    assign re_sum = ((26'(ii_hi) - 26'(qq_hi)) <<< 6) + 26'(ii_lo) - 26'(qq_lo) + 26'sd512;
-    assign im_sum = ((26'(iq_hi) + 26'(qi_hi)) <<< 6) + 26'(iq_lo) + 26'(qi_lo) + 26'sd512;
+    assign re_sum = 26'(ii) - 26'(qq) + 26'sd512;
+    assign im_sum = 26'(iq) + 26'(qi) + 26'sd512;
 
     always_ff @(posedge clk) begin
       re_scaled <= re_sum[25:10];
@@ -64,7 +90,7 @@ module kribi_gain (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: saturate
+    // Stage 4: saturate
     // ------------------------------------------------------------------------
     logic        [11:0] re_sat;
     logic        [11:0] im_sat;

@@ -5,6 +5,9 @@ module kribi_merge (
   input  logic         clk,
   input  logic         rst_n,
 
+  // reset of out_valid and out_start, straight from the synchronizer
+  input  logic         out_rst_n,
+
   // a data block's bin 1023 left the framing stage
   input  logic         data_done,
 
@@ -22,11 +25,12 @@ module kribi_merge (
   output logic         late
 );
 
-  // Bin 1023 is at the ports in cycle T and data_done in T+2. The slot
-  // counter runs 120 cycles after T for slot 0, and a west pop then takes 9
-  // cycles to out_* (two pop hops, 4 in the engine, two output hops and the
-  // output register). East pops are one cycle later, with one hop fewer.
-  localparam int WAIT_CYCLES = kribi_pkg::MERGE_OFFSET - 13;
+  // Bin 1023 is at the ports in cycle T and data_done, after its centre and
+  // east hops, in T+4. The slot counter runs 120 cycles after T for slot 0,
+  // and a west pop then takes 9 cycles to out_* (two pop hops, 4 in the
+  // engine, two output hops and the output register). East pops are one
+  // cycle later, with one hop fewer.
+  localparam int WAIT_CYCLES = kribi_pkg::MERGE_OFFSET - 15;
   localparam int WAIT_BITS   = $clog2(WAIT_CYCLES + 1);
 
   // ==========================================================================
@@ -120,16 +124,12 @@ module kribi_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_d   <= '0;
-      start_d   <= '0;
-      out_valid <= 1'b0;
-      out_start <= 1'b0;
-      out_data  <= '0;
+      valid_d  <= '0;
+      start_d  <= '0;
+      out_data <= '0;
     end else begin
-      valid_d   <= {valid_d[6:0], reading};
-      start_d   <= {start_d[6:0], reading && (slot == 10'd0)};
-      out_valid <= valid_d[7];
-      out_start <= start_d[7];
+      valid_d <= {valid_d[6:0], reading};
+      start_d <= {start_d[6:0], reading && (slot == 10'd0)};
       if (!valid_d[7]) begin
         out_data <= '0;
       end else if (west_d[7]) begin
@@ -139,6 +139,18 @@ module kribi_merge (
       end
     end
     west_d <= {west_d[6:0], !slot[5]};
+  end
+
+  // The two flags take the synchronizer's reset and not the east copy, so
+  // that they fall as early after rst_n as they would without the copy.
+  always_ff @(posedge clk) begin
+    if (!out_rst_n) begin
+      out_valid <= 1'b0;
+      out_start <= 1'b0;
+    end else begin
+      out_valid <= valid_d[7];
+      out_start <= start_d[7];
+    end
   end
 
   // ==========================================================================

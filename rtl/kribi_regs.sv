@@ -6,7 +6,7 @@ module kribi_regs (
   input  logic         rst_n,
 
   // access handshake from the AHB slave
-  input  logic         hresetn,
+  input  logic         ahb_rst_n,
   input  logic         acc_req,
   input  logic [11:0]  acc_addr,
   input  logic         acc_write,
@@ -57,7 +57,7 @@ module kribi_regs (
 
   kribi_sync u_sync_hresetn (
     .clk (clk),
-    .d   (hresetn),
+    .d   (ahb_rst_n),
     .q   (bus_rst_n)
   );
 
