@@ -39,6 +39,34 @@ model = ["tb/models/fakeram7_256x32.v"]
 name  = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]
 
+# Scan ports in the functional mode, where scan_en holds them idle
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.330]
+
+# Stream and AHB ports keep their budgets in the shift mode
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["h*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"

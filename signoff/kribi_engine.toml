@@ -26,14 +26,25 @@ driver   = "BUFx4_ASAP7_75t_L"
 load_ff  = 10
 
 [[timing.port]]
-name      = ["rst_n", "in_*", "out_pop", "cfg_*"]
+name      = ["rst_n", "in_*", "out_pop", "cfg_*", "scan_in*"]
 modes     = ["func"]
 input_ns  = [0.030, 0.5555]
 
 [[timing.port]]
-name      = ["out_valid", "out_data*", "sts_*"]
+name      = ["out_valid", "out_data*", "sts_*", "scan_out*"]
 modes     = ["func"]
 output_ns = [-0.030, 0.5555]
+
+# Same split of the 10 ns shift period
+[[timing.port]]
+name      = ["rst_n", "in_*", "out_pop", "cfg_*", "scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.030, 7.5]
+
+[[timing.port]]
+name      = ["out_valid", "out_data*", "sts_*", "scan_out*"]
+modes     = ["shift"]
+output_ns = [-0.030, 7.5]
 
 # SRAM models for simulation; the kit's ORs writes
 [[macro]]
