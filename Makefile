@@ -89,3 +89,29 @@ clean-engine:
 
 clean-top:
 	rm -rf build/$(TOP)/orfs build/$(TOP)/stages
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Sources and bench at both levels, then each level synthesized, placed and
+# held to its floorplan rules, its constraints (early sign-off) and its slack.
+SIGNOFF_JOBS ?= 4
+PLACED       = build/$(1)/stages/3_6_place_repair_timing
+
+.PHONY: ci ci-sources ci-engine ci-top
+
+ci: ci-sources ci-engine ci-top
+
+ci-sources:
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-sources
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-sources
+
+ci-engine: place-engine
+	$(MAKE) check-floorplan LEVEL=$(ENGINE)
+	tclsh flow/check_stage.tcl $(ENGINE) $(call PLACED,$(ENGINE)).timing.rpt
+	signoff run signoff/$(ENGINE).toml --early $(call PLACED,$(ENGINE)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-early
+
+ci-top: place-top
+	$(MAKE) check-floorplan LEVEL=$(TOP)
+	tclsh flow/check_stage.tcl $(TOP) $(call PLACED,$(TOP)).timing.rpt
+	signoff run signoff/$(TOP).toml --early $(call PLACED,$(TOP)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-early

@@ -409,8 +409,8 @@ clear every clock, pipeline and handshake are listed below.
 ===========  ======================================  =========
 reset        minimum asserted length                 basis
 ===========  ======================================  =========
-``rst_n``    16 ``hclk`` cycles                      see 7.4
-``hresetn``  4 ``hclk`` cycles and 8 ``clk`` cycles  see 7.4
+``rst_n``    16 ``hclk`` cycles (54 ``clk`` cycles)  see 7.4
+``hresetn``  8 ``hclk`` cycles (27 ``clk`` cycles)   see 7.4
 ===========  ======================================  =========
 
 
@@ -489,8 +489,17 @@ each other SRAM (estimates). The SRAM groups alone reach 1.6 W/mm2.
 drives each engine. The core's reset state is synchronized into ``hclk`` for
 the slave, so that it answers ERROR while the core is in reset. ``hresetn`` is
 synchronized into ``clk`` to clear the ``clk`` side of the access handshake.
-The minimum lengths of section 6 cover two synchronizer stages and one
-handshake register in the receiving domain, with margin for the slower clock.
+``hresetn`` is registered once on ``hclk`` before its synchronizer, so that
+the AHB input budget does not count against the crossing bound. The core reset
+leaves its synchronizer into three registered copies (west end, centre, east
+end), and the engines' ``rst_n`` pins follow the third ``clk`` edge after
+``rst_n`` changes. An ``rst_n`` pulse must reach the slave through two
+``hclk`` stages and then clear the request and the acknowledge, which takes
+about 5 ``hclk`` cycles and 17 ``clk`` cycles. An ``hresetn`` pulse must cross
+into ``clk`` after its own register, clear the acknowledge and return through
+the ``hclk`` synchronizer, about 6 ``hclk`` cycles. The minimum lengths of
+section 6 add margin to both figures, and the testbench applies each reset at
+exactly that length.
 
 
 8 Memories
