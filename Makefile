@@ -77,7 +77,7 @@ picture:
 	  | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep . > build/$(LEVEL)/stages/lefs.txt
 	PICTURE_LEFS="$$(cat build/$(LEVEL)/stages/lefs.txt)" \
 	PICTURE_DEF=build/$(LEVEL)/stages/$(STAGE).def \
-	PICTURE_PNG=build/$(LEVEL)/stages/$(STAGE).png \
+	PICTURE_PNG=$(or $(PICTURE_OUT),build/$(LEVEL)/stages/$(STAGE).png) PICTURE_WIDTH=$(or $(PICTURE_WIDTH),2400) \
 	  $(VIEWER) flow/picture.tcl
 
 check-floorplan:
