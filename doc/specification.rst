@@ -71,7 +71,9 @@ combiner lanes      ``LANES`` complex multiply-accumulate lanes computing
                     z = W x and y = G z
 LMS                 decision-directed update of G on vectors 0, 4, 8 and 12
                     of each subband, written back at the subband's end
-output buffer       two slots of 256 x 96 bits, read by the merge
+output buffer       two slots of 256 x 96 bits, read by the merge. Lane
+                    writes pass a 17-entry queue and wait while the merge
+                    pops the same slot, so a pop never meets a write.
 control             memory initialisation, port registers, commit of W,
                     status pulses
 ==================  ======================================================
@@ -81,7 +83,20 @@ the block's 256th vector is in the input buffer. The lanes take the subbands
 in order 0 to 15, spend ``SUB_CYCLES`` cycles on each and start the next at
 once, because the next subband's W and G are prefetched. Each subband's 16
 outputs are in the output buffer within ``SUB_CYCLES`` + 40 cycles of its
-start, and the engine then pulses ``sts_sub_done``.
+start, and the engine then pulses ``sts_sub_done`` once the subband's last
+write has left the output queue.
+
+The engine's fixed latencies are listed below, in cycles at the engine pins.
+
+====================================================  ===========
+path                                                  latency
+====================================================  ===========
+``in_*`` to the input buffer write                    2
+block's last vector to the lanes' start               3 + 21
+``out_pop`` to ``out_valid`` and ``out_data``         4
+``in_start`` to the W commit at the lanes             2
+lanes' subband start to its last output write         ``SUB_CYCLES`` + 14 at 8 lanes (at most + 30)
+====================================================  ===========
 
 A quiet block stays in its slot. When it is complete the Sherman-Morrison unit
 applies the update of section 4.4 to each of its bins, and after each
@@ -424,11 +439,14 @@ The block is a strip of about 4:1 between the LDPC decoder array to the north
 and the next sector's combiner to the south, so no pin stands on those edges.
 Input, AHB-Lite, clock, reset and scan inputs are on the west edge, and the
 output and scan outputs on the east edge. The first estimate, to be corrected
-from the first synthesis, is a die of about 710 x 176 um. The four engines
-stand in two mirrored pairs about a spine along the long axis. Each engine is
-about 320 x 82 um (26,000 um2: 6,370 um2 of SRAM and 9,800 um2 of cells at
-62% utilization), and engines 1 and 3 are mirrored about the spine (MX), so
-one outline and one pin set serve all four. The spine and the channel between
+from the first synthesis, was a die of about 710 x 176 um with engines of
+320 x 82 um. The first synthesis gave an engine of 99,114 cells (20,192 um2,
+of which 6,235 um2 are SRAM), so at 62% utilization the engine is 403.2 x
+82.08 um (core 402.12 x 81.0 um) and the die 876.528 x 177.12 um, about 5:1.
+The four engines stand in two mirrored pairs about a spine along the long
+axis, the top's logic takes 40 um at the west end and 20 um at the east end,
+and engines 1 and 3 are mirrored about the spine (MX), so one outline and one
+pin set serve all four. The spine and the channel between
 the pairs are at most 12 um wide. The west and east ends hold the top's logic.
 
 Engine pins stand on the spine edge on M5 and M3, the input group at the west
