@@ -19,7 +19,7 @@ each finding with its severity, the fix and the test or run that covers it.
 2 Findings
 ==========
 
-The findings below are numbered R1 to R20. A cover marked *planned* has not
+The findings below are numbered R1 to R21. R17 to R20 came from the second set of cases and R21 from the reference model. A cover marked *planned* has not
 run yet.
 
 .. list-table::
@@ -191,3 +191,15 @@ run yet.
        demapper registers are clocked at that arrival, with the window
        measured at sign-off.
      - Sign-off sdc and clocks checks; latency table (planned).
+   * - R21
+     - The reference model shows that the shifts of the 1/lambda scaling
+       round toward minus infinity and wear down a strongly excited
+       direction. With one direction near full scale, P stops being
+       positive definite at quiet block 45 for m = 8 and block 30 for
+       m = 10, and pivot faults start at block 15 for m = 5. Realistic
+       interference plus noise shows neither at m = 5 or m = 10.
+     - serious
+     - Not fixed yet. Rounding the scaling shifts to nearest would remove
+       the bias but changes the specified arithmetic of every unit. It is
+       listed as open.
+     - Model check (``kribi_model.py ceiling``).
