@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/flow.mk
+include tools/sim.mk
 
 ENGINE = kribi_engine
 TOP    = kribi
@@ -115,3 +116,17 @@ ci-top: place-top
 	$(MAKE) check-floorplan LEVEL=$(TOP)
 	tclsh flow/check_stage.tcl $(TOP) $(call PLACED,$(TOP)).timing.rpt
 	signoff run signoff/$(TOP).toml --early $(call PLACED,$(TOP)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-early
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+# The bench asserts that out_valid, out_start, hreadyout and hresp are never
+# unknown once reset has acted; in four states an X reaching them fails.
+.PHONY: reset-check
+
+reset-check:
+	mkdir -p build/reset-check
+	$(call sim4,random_start) > build/reset-check/random_start.log 2>&1
+	grep -q "BENCH PASS" build/reset-check/random_start.log
+	$(call sim4,registers) > build/reset-check/registers.log 2>&1
+	grep -q "BENCH PASS" build/reset-check/registers.log
