@@ -575,11 +575,19 @@ module kribi_lanes #(
                           && (res_ctrl[YL][8:7] == 2'(a)) && (res_ctrl[YL][6:5] == 2'(i))
                           && res_ctrl[YL][2];
 
-      always_ff @(posedge clk) begin
-        if (z_we) begin
-          z_buf_re[res_ctrl[ZL][1]][a][i] <= res_z_re[ZL];
-          z_buf_im[res_ctrl[ZL][1]][a][i] <= res_z_im[ZL];
+      // z buffer, one process per parity
+      // Constant indices only: with a variable parity index some readers take
+      // each process as a driver of the whole buffer.
+      for (genvar q = 0; q < 2; q++) begin : g_par
+        always_ff @(posedge clk) begin
+          if (z_we && (res_ctrl[ZL][1] == 1'(q))) begin
+            z_buf_re[q][a][i] <= res_z_re[ZL];
+            z_buf_im[q][a][i] <= res_z_im[ZL];
+          end
         end
+      end
+
+      always_ff @(posedge clk) begin
         if (y_we[a][i]) begin
           y_buf_re[a][i] <= res_y_re[YL];
           y_buf_im[a][i] <= res_y_im[YL];
