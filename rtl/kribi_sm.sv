@@ -382,6 +382,20 @@ module kribi_sm (
     end
   endfunction
 
+  function automatic logic [14:0] init_use_mask(input int lane);
+    init_use_mask = '0;
+    for (int c = 1; c < 15; c++) begin
+      init_use_mask[c] = init_uses(lane, c);
+    end
+  endfunction
+
+  function automatic logic [5:0] k_feed_mask(input int comp);
+    k_feed_mask = '0;
+    for (int l = 0; l < 6; l++) begin
+      k_feed_mask[l] = k_feeds(comp, l);
+    end
+  endfunction
+
   function automatic logic lane_uses_x(input int lane, input int comp);
     lane_uses_x = lane_uses(lane, comp, 1) || lane_uses(lane, int'(B_NX) + comp, 1);
   endfunction
@@ -756,6 +770,10 @@ module kribi_sm (
   end
 
   for (genvar l = 0; l < 6; l++) begin : g_lane
+    // Schedule lookups fixed at elaboration, so that simulation does not
+    // walk the schedule tables every cycle.
+    localparam logic [14:0] INIT_USES = init_use_mask(l);
+
     logic [14:0]        op_now;
     logic [14:0]        op_cur;
     logic [14:0]        op_prev;
@@ -840,7 +858,7 @@ module kribi_sm (
         end
       end
       for (int c = 1; c < 15; c++) begin
-        if (init_uses(l, c) && init_code == 4'(c)) begin
+        if (INIT_USES[c] && init_code == 4'(c)) begin
           init_val = (c < 9) ? k[c - 1] : lane_acc[c - 9];
         end
       end
@@ -898,6 +916,8 @@ module kribi_sm (
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_k
+    localparam logic [5:0] K_FEEDS = k_feed_mask(c);
+
     logic [4:0]         load_now;
     logic signed [47:0] part;
 
@@ -906,7 +926,7 @@ module kribi_sm (
     always_comb begin
       part = '0;
       for (int l = 0; l < 6; l++) begin
-        if (k_feeds(c, l) && load_now[2:0] == 3'(l)) begin
+        if (K_FEEDS[l] && load_now[2:0] == 3'(l)) begin
           part = lane_acc[l];
         end
       end
