@@ -36,6 +36,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 orfs_skip_synthesis = -o $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
 	-o $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.sdc
 
+# From the clock tree on. The tree builder's skew limit (CTS-0911) is the
+# plan's, in ps; without one it trades skew for slack. The repair settings are
+# sourced by the tree step's hook.
+CTS_SKEW_LIMIT = 60
+orfs_cts = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_SKEW_LIMIT)" \
+	REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl
+orfs_route = POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
