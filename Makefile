@@ -5,6 +5,9 @@
 include tools/flow.mk
 include tools/sim.mk
 
+# A stage whose report fails leaves no stage file behind.
+.DELETE_ON_ERROR:
+
 ENGINE = kribi_engine
 TOP    = kribi
 LEVEL ?= $(ENGINE)
@@ -13,6 +16,7 @@ results = build/$(1)/orfs/results/asap7/$(1)/base
 RTL     = $(wildcard rtl/*.sv)
 
 .PHONY: synth-engine synth-top place-engine place-top abstract-engine picture check-floorplan clean-engine clean-top
+.PHONY: cts-engine grt-engine route-engine final-engine abstract-engine-routed
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -56,6 +60,59 @@ place-top: build/$(TOP)/synth.v abstract-engine
 	$(call place_level,$(TOP))
 
 # ------------------------------------------------------------------------------
+# Engine clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+# Each stage is a file in build/kribi_engine/stages with its DEF, constraints
+# and reports beside it, so a rerun starts from the stage whose inputs changed.
+# The stock tree step reads 3_place.odb, which is the placement before timing
+# repair, so the repaired placement is put in its place first.
+ENGINE_STAGES  = build/$(ENGINE)/stages
+ENGINE_RESULTS = $(call results,$(ENGINE))
+
+# report_stage LEVEL STAGE: DEF, database, timing and clock reports
+report_stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_$(2) \
+	REPORT_STAGE=$(2) REPORT_DIR=$(CURDIR)/build/$(1)/stages
+
+cts-engine: $(ENGINE_STAGES)/4_cts.odb
+grt-engine: $(ENGINE_STAGES)/5_1_grt.odb
+route-engine: $(ENGINE_STAGES)/5_3_fillcell.odb
+final-engine: build/$(ENGINE)/final.gds build/$(ENGINE)/final.def
+
+$(ENGINE_STAGES)/3_6_place_repair_timing.odb: build/$(ENGINE)/synth.v
+	$(call place_level,$(ENGINE))
+
+$(ENGINE_STAGES)/4_cts.odb: $(ENGINE_STAGES)/3_6_place_repair_timing.odb flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+    flow/report_clock.tcl flow/report_stage.tcl flow/$(ENGINE)/config.mk tools/flow.mk tools/repair_settings.tcl
+	cp $(ENGINE_STAGES)/3_6_place_repair_timing.odb $(ENGINE_RESULTS)/3_place.odb
+	$(call orfs,$(ENGINE)) $(orfs_cts) do-cts
+	$(call report_stage,$(ENGINE),4_cts)
+
+$(ENGINE_STAGES)/5_1_grt.odb: $(ENGINE_STAGES)/4_cts.odb
+	$(call orfs,$(ENGINE)) do-5_1_grt
+	$(call report_stage,$(ENGINE),5_1_grt)
+
+$(ENGINE_STAGES)/5_2_route.odb: $(ENGINE_STAGES)/5_1_grt.odb tools/routed_repair.tcl
+	$(call orfs,$(ENGINE)) $(orfs_route) do-5_2_route
+	$(call report_stage,$(ENGINE),5_2_route)
+
+$(ENGINE_STAGES)/5_3_fillcell.odb: $(ENGINE_STAGES)/5_2_route.odb
+	$(call orfs,$(ENGINE)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call report_stage,$(ENGINE),5_3_fillcell)
+
+# Metal fill, the final report with extracted parasitics and the GDS
+$(ENGINE_STAGES)/6_final.odb: $(ENGINE_STAGES)/5_3_fillcell.odb
+	$(call orfs,$(ENGINE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call report_stage,$(ENGINE),6_final)
+
+build/$(ENGINE)/final.def build/$(ENGINE)/final.gds &: $(ENGINE_STAGES)/6_final.odb
+	cp $(ENGINE_RESULTS)/6_final.def build/$(ENGINE)/final.def
+	cp $(ENGINE_RESULTS)/6_final.gds build/$(ENGINE)/final.gds
+
+# Views of the routed engine
+abstract-engine-routed: $(ENGINE_STAGES)/6_final.odb
+	$(MAKE) abstract-engine ABSTRACT_SOURCE=6_final
+
+# ------------------------------------------------------------------------------
 # Engine abstract
 # ------------------------------------------------------------------------------
 # LEF and one Liberty view a corner, each corner in a session of its own.
@@ -86,7 +143,7 @@ check-floorplan:
 	  CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CURDIR)/build/$(LEVEL)/stages/$(STAGE).def
 
 clean-engine:
-	rm -rf build/$(ENGINE)/orfs build/$(ENGINE)/stages build/$(ENGINE)/abstract
+	rm -rf build/$(ENGINE)/orfs build/$(ENGINE)/stages build/$(ENGINE)/abstract build/$(ENGINE)/final.*
 
 clean-top:
 	rm -rf build/$(TOP)/orfs build/$(TOP)/stages
@@ -94,27 +151,36 @@ clean-top:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Sources and bench at both levels, then each level synthesized, placed and
+# Sources, bench and mutants at both levels, then each level synthesized, placed and
 # held to its floorplan rules, its constraints (early sign-off) and its slack.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 PLACED       = build/$(1)/stages/3_6_place_repair_timing
+ROUTE_DRC    = build/$(ENGINE)/orfs/reports/asap7/$(ENGINE)/base/5_route_drc.rpt
 
 .PHONY: ci ci-sources ci-engine ci-top
 
+# ci-sources runs beside the engine's flow (make -j 2 ci); the top waits for
+# the routed engine's views.
 ci: ci-sources ci-engine ci-top
 
 ci-sources:
-	signoff run signoff/$(ENGINE).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-sources
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-sources
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-sources
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-sources
+	$(MAKE) reset-check
 
-ci-engine: place-engine
+ci-engine:
+	$(MAKE) place-engine
 	$(MAKE) check-floorplan LEVEL=$(ENGINE)
-	tclsh flow/check_stage.tcl $(ENGINE) $(call PLACED,$(ENGINE)).timing.rpt
+	tclsh flow/check_stage.tcl $(ENGINE) place $(call PLACED,$(ENGINE)).timing.rpt
 	signoff run signoff/$(ENGINE).toml --early $(call PLACED,$(ENGINE)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-early
+	$(MAKE) final-engine
+	test -f $(ROUTE_DRC) && test ! -s $(ROUTE_DRC)
+	tclsh flow/check_stage.tcl $(ENGINE) route $(ENGINE_STAGES)/6_final.timing.rpt
 
-ci-top: place-top
+ci-top: ci-engine
+	$(MAKE) place-top ABSTRACT_SOURCE=6_final
 	$(MAKE) check-floorplan LEVEL=$(TOP)
-	tclsh flow/check_stage.tcl $(TOP) $(call PLACED,$(TOP)).timing.rpt
+	tclsh flow/check_stage.tcl $(TOP) place $(call PLACED,$(TOP)).timing.rpt
 	signoff run signoff/$(TOP).toml --early $(call PLACED,$(TOP)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-early
 
 # ------------------------------------------------------------------------------

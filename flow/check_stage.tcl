@@ -1,11 +1,11 @@
 # ==============================================================================
 # check_stage.tcl : slack of a placed stage against the pending list
 # ==============================================================================
-# tclsh flow/check_stage.tcl LEVEL TIMING_REPORT [PENDING]
+# tclsh flow/check_stage.tcl LEVEL STAGE TIMING_REPORT [PENDING]
 # Exits 1 when setup or hold slack is negative and signoff/pending has no row
-# LEVEL_place_setup or LEVEL_place_hold, or when the report cannot be read.
+# LEVEL_STAGE_setup or LEVEL_STAGE_hold, or when the report cannot be read.
 
-lassign $argv level report pending
+lassign $argv level stage report pending
 if {$pending eq ""} {
   set pending signoff/pending
 }
@@ -35,7 +35,7 @@ foreach {kind pattern} {setup {worst slack max (\S+)} hold {worst slack min (\S+
     set failed 1
     continue
   }
-  set key ${level}_place_$kind
+  set key ${level}_${stage}_$kind
   if {$slack >= 0} {
     puts "PASS $level: $kind slack $slack ps"
   } elseif {$key in $listed} {

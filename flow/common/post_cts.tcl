@@ -1,13 +1,17 @@
 # ==============================================================================
-# post_cts.tcl : SRAM clocks, propagated constraints and repair
+# post_cts.tcl : SRAM clocks, port buffers, constraints and repair
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each SRAM clock pin joins the leaf net of the register tree whose driver is
-# nearest to it, so the SRAMs are clocked with their neighbouring flops.
-proc leaf_nets {} {
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net
+# that feeds the leaf buffer nearest to it, so the SRAM is clocked with its
+# neighbouring flops. The buffer is a twin of the one that drives that net,
+# which is sized for about 30 fF, as the SRAM pin with its wire is. Hung on the
+# leaf itself, the SRAM's 25 fF pin slowed that leaf by some 40 ps, with a slew
+# near 100 ps at its flops; a leaf buffer of its own was still 80 ps slow.
+proc leaf_drivers {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -24,13 +28,24 @@ proc leaf_nets {} {
     }
     if {$driver ne "" && $sinks > 0} {
       lassign [$driver getAvgXY] found x y
-      lappend leaves [list $net $x $y]
+      lappend leaves [list [$driver getInst] $x $y]
     }
   }
   return $leaves
 }
 
-set leaves [leaf_nets]
+proc signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set block  [ord::get_db_block]
+set leaves [leaf_drivers]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm original
   set inst [$iterm getInst]
@@ -43,19 +58,71 @@ foreach entry $::sram_clock_pins {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf driver x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     utl::error FLW 931 "no register tree leaf for [$inst getName]"
   }
-  $iterm connect $best
-  utl::info FLW 932 "[$inst getName] clock on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  set feed [[signal_iterm $best 0] getNet]
+  set master [[[$feed getFirstOutput] getInst] getMaster]
+
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [signal_iterm $buffer 0] connect $feed
+  [signal_iterm $buffer 1] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 932 "[$inst getName] clock by [$buffer getName] from [$feed getName], beside [$best getName]"
+  incr index
 }
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Input port buffers
+# ------------------------------------------------------------------------------
+# Repair before the tree took the buffer off inputs that drive one register
+# alone, which sign-off's port check refuses. The loads of an input other than
+# buffers move behind a buffer of their own at its pin.
+set cell [expr {[info exists ::env(PORT_BUFFER_CELL)] ? $::env(PORT_BUFFER_CELL) : $::env(ABC_DRIVER_CELL)}]
+set port_buffer [[ord::get_db] findMaster $cell]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $iterm
+    }
+  }
+  if {![llength $bare]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buf_$index]
+  set inner [odb::dbNet_create $block port_net_$index]
+  foreach iterm $bare {
+    $iterm connect $inner
+  }
+  [signal_iterm $buffer 0] connect $net
+  [signal_iterm $buffer 1] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 "[$bterm getName] buffered by [$buffer getName]"
+  incr index
+}
+global_connect
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints with the built tree
@@ -68,6 +135,10 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# The layout tool's own repair settings, where the make include names them
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

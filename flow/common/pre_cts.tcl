@@ -1,9 +1,13 @@
 # ==============================================================================
-# pre_cts.tcl : take SRAM clock pins off the clock net
+# pre_cts.tcl : clock wire values, SRAM clock pins off the net
 # ==============================================================================
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the flops. Their clock pins are taken off here and hung on the
 # register tree by post_cts.tcl.
+
+# Clock wires are estimated on M5, where the tree is routed; the platform's
+# value is that of the thin lower layers.
+set_wire_rc -clock -layer M5
 
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

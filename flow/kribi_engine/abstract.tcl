@@ -18,6 +18,16 @@ foreach lib [concat [dict get $corner_libs $corner] $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 
+# Parasitics: extracted once routed, else estimated from the placement. With a
+# tree the port budgets count from its mean arrival, and clocks propagate.
+set routed [regexp {^(5_[23]_|5_route|6_)} $stage]
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set ::clock_tree_built [regexp {^[456]_} $stage]
+
 # ------------------------------------------------------------------------------
 # Constraints without port drivers
 # ------------------------------------------------------------------------------
@@ -30,9 +40,9 @@ set sdc [open $out/kribi_engine.abstract.sdc w]
 puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $sdc
 read_sdc $out/kribi_engine.abstract.sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Views

@@ -77,4 +77,7 @@ export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 15
+
+# Buffer for inputs that reach the tree step without one (post_cts.tcl)
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 0
