@@ -22,8 +22,9 @@ PNR_TOOL      = $(shell command -v laypnr)
 PLACE_THREADS = 8
 PLACE_SEED    = 1
 
-# orfs LEVEL: the stock flow on one level, run by the layout tool
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# orfs LEVEL: the stock flow on one level, run by the layout tool. It runs
+# serially even under make -j, because the stock flow's grouped targets race.
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/build/$(1)/orfs \
