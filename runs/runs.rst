@@ -23,11 +23,14 @@ P2     kribi         placed, repaired 96fdcff     -642.7       -30,762   +6.6   
 P3     kribi         placed, repaired a1dc845*    -27.3        -85.7     +2.6       --    --       142,785 88%
 P4     kribi_engine  placed, repaired b944fc1     -0.6         -0.6      +5.2       --    0.099    22,140  68.0%
 P5     kribi         placed, repaired b944fc1     +17.6        0         +1.9       --    0.098    136,005 88.2%
+R1     kribi_engine  routed, GDS      7ba81b0     -0.2         -0.2      -9.3       0     (1)      --      68%
 =====  ============  ===============  ==========  ===========  ========  =========  ====  =======  ======  ======
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
-top's pipelining change before it was committed as a1dc845 (marked *). No run
-has been routed yet, so the DRC column is empty.
+top's pipelining change before it was committed as a1dc845 (marked *). R1's
+slacks are the flow's, on extracted wires, worst over SS and FF; its overflow
+(1) is 298 global-route edges over the router's reduced capacity by 301
+tracks, with no edge short of real tracks.
 
 2 Records
 =========
@@ -37,3 +40,7 @@ The records below are in run order.
 * ``p1_engine_first_place.rst``: first engine placement.
 * ``p2_p3_top_pipelining.rst``: top misses of 643 ps and their RTL fix.
 * ``p4_p5_resized.rst``: both levels after the Sherman-Morrison area cut.
+* ``r1_engine_routed.rst``: the engine through clock tree, routing and GDS,
+  and a partial sign-off of it.
+* ``mutants.rst``: the first mutant runs at both levels.
+* ``checks.rst``: the project's own checks on bad input.
