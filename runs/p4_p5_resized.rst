@@ -2,9 +2,9 @@
 .. p4_p5_resized.rst : both levels after the area cut
 .. ============================================================================
 
-========================================
+=========================================
 P4 and P5: both levels at the new outline
-========================================
+=========================================
 
 The Sherman-Morrison unit was cut from 41,300 to 32,100 cells without a change
 at its ports, and the engine netlist fell to 99,114 cells (20,192 um2 with the

@@ -15,19 +15,19 @@ is placed cell and macro area in um2, and overflow is the global placement's
 final overflow. A record of each run that decided something follows the
 table. Runs were made with 8 threads and seed 1.
 
-=====  ============  ===============  ==========  ===========  ========  =========  ====  =======  ======  ======
-run    level         stage reached    RTL         WNS          TNS       hold WNS   DRC   overflow area    util
-=====  ============  ===============  ==========  ===========  ========  =========  ====  =======  ======  ======
-P1     kribi_engine  placed, repaired 96fdcff     +13.6        0         +7.8       --    0.099    22,869  66.8%
-P2     kribi         placed, repaired 96fdcff     -642.7       -30,762   +6.6       --    0.098    142,026 88%
-P3     kribi         placed, repaired a1dc845*    -27.3        -85.7     +2.6       --    --       142,785 88%
-P4     kribi_engine  placed, repaired b944fc1     -0.6         -0.6      +5.2       --    0.099    22,140  68.0%
-P5     kribi         placed, repaired b944fc1     +17.6        0         +1.9       --    0.098    136,005 88.2%
-R1     kribi_engine  routed, GDS      7ba81b0     -0.2         -0.2      -9.3       0     (1)      --      68%
-=====  ============  ===============  ==========  ===========  ========  =========  ====  =======  ======  ======
+===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
+run  level         stage reached     RTL       WNS     TNS      hold WNS  DRC  overflow  area     util
+===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
+P1   kribi_engine  placed, repaired  96fdcff   +13.6   0        +7.8      --   0.099     22,869   66.8%
+P2   kribi         placed, repaired  96fdcff   -642.7  -30,762  +6.6      --   0.098     142,026  88%
+P3   kribi         placed, repaired  a1dc845+  -27.3   -85.7    +2.6      --   --        142,785  88%
+P4   kribi_engine  placed, repaired  b944fc1   -0.6    -0.6     +5.2      --   0.099     22,140   68.0%
+P5   kribi         placed, repaired  b944fc1   +17.6   0        +1.9      --   0.098     136,005  88.2%
+R1   kribi_engine  routed, GDS       7ba81b0   -0.2    -0.2     -9.3      0    (1)       --       68%
+===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
-top's pipelining change before it was committed as a1dc845 (marked *). R1's
+top's pipelining change before it was committed as a1dc845 (marked +). R1's
 slacks are the flow's, on extracted wires, worst over SS and FF; its overflow
 (1) is 298 global-route edges over the router's reduced capacity by 301
 tracks, with no edge short of real tracks.
