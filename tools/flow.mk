@@ -2,7 +2,7 @@
 # flow.mk : tools of the flow and their options
 # ==============================================================================
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
