@@ -24,13 +24,15 @@ P3   kribi         placed, repaired  a1dc845+  -27.3   -85.7    +2.6      --   -
 P4   kribi_engine  placed, repaired  b944fc1   -0.6    -0.6     +5.2      --   0.099     22,140   68.0%
 P5   kribi         placed, repaired  b944fc1   +17.6   0        +1.9      --   0.098     136,005  88.2%
 R1   kribi_engine  routed, GDS       7ba81b0   -0.2    -0.2     -9.3      0    (1)       --       68%
+P6   kribi         placed, repaired  eac7212   +13.5   0        +3.4      --   0.099     136,017  88.3%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
 top's pipelining change before it was committed as a1dc845 (marked +). R1's
 slacks are the flow's, on extracted wires, worst over SS and FF; its overflow
 (1) is 298 global-route edges over the router's reduced capacity by 301
-tracks, with no edge short of real tracks.
+tracks, with no edge short of real tracks. P6 is the top placed by CI trial 4
+(``runs/ci_trials.rst``) on the views of the routed engine.
 
 2 Records
 =========
@@ -44,3 +46,4 @@ The records below are in run order.
   and a partial sign-off of it.
 * ``mutants.rst``: the first mutant runs at both levels.
 * ``checks.rst``: the project's own checks on bad input.
+* ``ci_trials.rst``: CI from a clean clone, and the top on the routed engine (P6).

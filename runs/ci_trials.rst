@@ -1,0 +1,38 @@
+.. ============================================================================
+.. ci_trials.rst : CI trials from a clean clone
+.. ============================================================================
+
+=======================
+CI trials, clean clone
+=======================
+
+``.ci/run`` was tried from a fresh clone with an empty environment (only PATH,
+HOME and CI set) before landing. Each failed trial and its fix are listed
+below.
+
+=====  ==========================================  ==============================================
+trial  failure                                     fix
+=====  ==========================================  ==============================================
+1      the engine's placement stopped: "No rule    the stock flow runs with make -j 1 inside the
+       to make target 2_1_floorplan.sdc" under     parallel CI make (tools/flow.mk)
+       ``make -j 2 ci``
+2      synthesis stopped: "can't read              FLOW_HOME is exported by tools/flow.mk
+       ::env(FLOW_HOME)"
+3      the top's mutant run failed inside the      none in the project: a signoff process left
+       sign-off tool (a missing proof log)         over from trial 1 wrote into the new clone
+                                                   by absolute path; trial 4 ran on a quiet
+                                                   machine
+4      none: exit 0 in about 18 minutes            --
+=====  ==========================================  ==============================================
+
+In trial 3 the engine's part ran to the end: lock, design, bench and mutants
+passed (264 s), the placed engine passed the floorplan check and the early
+sign-off, and the routed engine gave -0.2 ps setup and -9.3 ps hold, the same
+as R1, with an empty router DRC report. Both slacks are listed in
+signoff/pending.
+
+Trial 4 (commit eac7212) passed every step: mutants at the engine (254 s) and
+the top (678 s), the four-state reset check, the engine's placement, floorplan
+check, early sign-off and routing (empty DRC report, pending slacks as in R1),
+and the top placed on the routed engine's views at +13.5 ps setup and +3.4 ps
+hold (run P6), with its floorplan check and early sign-off.
