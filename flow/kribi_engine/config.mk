@@ -42,10 +42,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Floorplan
 # ------------------------------------------------------------------------------
 # 13 SRAMs of 6,235 um2 and 13,957 um2 of synthesized cells fill 62% of a core
-# of 402.12 x 81.0 um. The core is 300 rows tall, inset 0.54 um from the die,
+# of 354.744 x 91.8 um, a height chosen so that the top is 4:1. The core is
+# 340 rows tall, inset 0.54 um from the die,
 # and the die width is a multiple of 0.144 um, the grid of engine origins.
-export DIE_AREA  = 0 0 403.200 82.08
-export CORE_AREA = 0.54 0.54 402.660 81.54
+export DIE_AREA  = 0 0 355.824 92.88
+export CORE_AREA = 0.54 0.54 355.284 92.34
 
 export FOOTPRINT_TCL        = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
