@@ -443,6 +443,8 @@ from the first synthesis, was a die of about 710 x 176 um with engines of
 320 x 82 um. The first synthesis gave an engine of 99,114 cells (20,192 um2,
 of which 6,235 um2 are SRAM), so at 62% utilization the engine is 403.2 x
 82.08 um (core 402.12 x 81.0 um) and the die 876.528 x 177.12 um, about 5:1.
+The engine was therefore made taller: at the same 62% it is 355.824 x 92.88 um
+(core 354.744 x 91.8 um, 340 rows), and the die is 781.776 x 198.72 um, 3.93:1.
 The four engines stand in two mirrored pairs about a spine along the long
 axis, the top's logic takes 40 um at the west end and 20 um at the east end,
 and engines 1 and 3 are mirrored about the spine (MX), so one outline and one

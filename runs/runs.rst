@@ -25,6 +25,8 @@ P4   kribi_engine  placed, repaired  b944fc1   -0.6    -0.6     +5.2      --   0
 P5   kribi         placed, repaired  b944fc1   +17.6   0        +1.9      --   0.098     136,005  88.2%
 R1   kribi_engine  routed, GDS       7ba81b0   -0.2    -0.2     -9.3      0    (1)       --       68%
 P6   kribi         placed, repaired  eac7212   +13.5   0        +3.4      --   0.099     136,017  88.3%
+R2   kribi_engine  routed, GDS       081d51e   +3.0    0        -22.0     0    0.100     21,841   67.1%
+P7   kribi         placed, repaired  081d51e   +14.5   0        +2.9      --   --        135,758  88.0%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -47,3 +49,4 @@ The records below are in run order.
 * ``mutants.rst``: the first mutant runs at both levels.
 * ``checks.rst``: the project's own checks on bad input.
 * ``ci_trials.rst``: CI from a clean clone, and the top on the routed engine (P6).
+* ``r2_p7_four_to_one.rst``: both levels at the 4:1 outline.
