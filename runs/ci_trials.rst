@@ -23,6 +23,8 @@ trial  failure                                     fix
                                                    by absolute path; trial 4 ran on a quiet
                                                    machine
 4      none: exit 0 in about 18 minutes            --
+5      none: exit 0 in about 16 minutes, after     --
+       the reshape to 4:1 (commit 081d51e)
 =====  ==========================================  ==============================================
 
 In trial 3 the engine's part ran to the end: lock, design, bench and mutants
@@ -36,3 +38,8 @@ the top (678 s), the four-state reset check, the engine's placement, floorplan
 check, early sign-off and routing (empty DRC report, pending slacks as in R1),
 and the top placed on the routed engine's views at +13.5 ps setup and +3.4 ps
 hold (run P6), with its floorplan check and early sign-off.
+
+Trial 5 (commit 081d51e, the 4:1 outline) passed too: the engine placed at
++12.9 ps setup, routed with an empty DRC report at +3.0 ps setup and -22.0 ps
+hold (listed), the top placed at +14.5 ps setup and +2.9 ps hold, and the
+mutants passed at both levels (the top's in 650 s).
