@@ -41,5 +41,8 @@ hold (run P6), with its floorplan check and early sign-off.
 
 Trial 5 (commit 081d51e, the 4:1 outline) passed too: the engine placed at
 +12.9 ps setup, routed with an empty DRC report at +3.0 ps setup and -22.0 ps
-hold (listed), the top placed at +14.5 ps setup and +2.9 ps hold, and the
-mutants passed at both levels (the top's in 650 s).
+hold (listed), the top placed at +18.8 ps setup and +5.1 ps hold, and the
+mutants passed at both levels (the top's in 650 s). The engine's figures equal
+R2's, but the top's differ from P7's (+14.5 ps and +2.9 ps) although both were
+placed from the same commit at 8 threads; why the top's placement did not
+repeat is not known yet.
