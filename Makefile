@@ -83,6 +83,17 @@ report_stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl 
 CTS_SCRIPTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/report_clock.tcl flow/report_stage.tcl \
 	tools/flow.mk tools/repair_settings.tcl
 
+# corner_timing LEVEL CORNER: routed slack of one corner in the static timer,
+# on the flow's netlist and parasitics, as sign-off times it
+define corner_timing
+	TIMING_LIBS="$$($(call orfs,$(1)) print-$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
+	TIMING_LEVEL=$(1) TIMING_CORNER=$(2) TIMING_NETLIST=$(call results,$(1))/6_final.v \
+	TIMING_SPEF=$(call results,$(1))/6_final.spef TIMING_SDC=constraints/$(1).func.sdc \
+	TIMING_OUT=$(CURDIR)/build/$(1)/stages sta -exit flow/corner_timing.tcl \
+	  > build/$(1)/stages/6_final.$(2).timing.log 2>&1
+	grep -q '^worst slack min' build/$(1)/stages/6_final.$(2).timing.rpt
+endef
+
 # level_flow LEVEL: the stages from the clock tree to the GDS
 define level_flow
 build/$(1)/stages/4_cts.odb: build/$(1)/stages/3_6_place_repair_timing.odb $(CTS_SCRIPTS) flow/$(1)/config.mk \
@@ -107,6 +118,11 @@ build/$(1)/stages/5_3_fillcell.odb: build/$(1)/stages/5_2_route.odb
 build/$(1)/stages/6_final.odb: build/$(1)/stages/5_3_fillcell.odb
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$$(call report_stage,$(1),6_final)
+
+build/$(1)/stages/6_final.slow.timing.rpt build/$(1)/stages/6_final.fast.timing.rpt &: build/$(1)/stages/6_final.odb \
+    flow/corner_timing.tcl constraints/$(1).func.sdc
+	$$(call corner_timing,$(1),slow)
+	$$(call corner_timing,$(1),fast)
 
 build/$(1)/final.def build/$(1)/final.gds &: build/$(1)/stages/6_final.odb
 	cp $(call results,$(1))/6_final.def build/$(1)/final.def
@@ -134,11 +150,11 @@ $(TOP_STAGES)/6_final.odb: build/$(ENGINE)/final.gds
 cts-engine: $(ENGINE_STAGES)/4_cts.odb
 grt-engine: $(ENGINE_STAGES)/5_1_grt.odb
 route-engine: $(ENGINE_STAGES)/5_3_fillcell.odb
-final-engine: build/$(ENGINE)/final.gds build/$(ENGINE)/final.def
+final-engine: build/$(ENGINE)/final.gds build/$(ENGINE)/final.def $(ENGINE_STAGES)/6_final.slow.timing.rpt $(ENGINE_STAGES)/6_final.fast.timing.rpt
 cts-top: $(TOP_STAGES)/4_cts.odb
 grt-top: $(TOP_STAGES)/5_1_grt.odb
 route-top: $(TOP_STAGES)/5_3_fillcell.odb
-final-top: build/$(TOP)/final.gds build/$(TOP)/final.def
+final-top: build/$(TOP)/final.gds build/$(TOP)/final.def $(TOP_STAGES)/6_final.slow.timing.rpt $(TOP_STAGES)/6_final.fast.timing.rpt
 
 # ------------------------------------------------------------------------------
 # Engine views
@@ -205,7 +221,8 @@ ci-sources:
 # ci_routed LEVEL: router DRC, flow slack and the layout checks of sign-off
 define ci_routed
 	test -f $(call ROUTE_DRC,$(1)) && test ! -s $(call ROUTE_DRC,$(1))
-	tclsh flow/check_stage.tcl $(1) route build/$(1)/stages/6_final.timing.rpt
+	tclsh flow/check_stage.tcl $(1) route build/$(1)/stages/6_final.slow.timing.rpt
+	tclsh flow/check_stage.tcl $(1) route build/$(1)/stages/6_final.fast.timing.rpt
 	signoff run signoff/$(1).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(1)-layout
 endef
 
