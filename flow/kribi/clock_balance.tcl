@@ -63,49 +63,106 @@ utl::info FLW 951 [format "engine pins %.1f ps, target %.1f ps, top registers %.
 # ------------------------------------------------------------------------------
 # Delay ahead of clk_top_root
 # ------------------------------------------------------------------------------
-# Each buffer is kept if it brings the registers nearer the target, so they end
-# within half a buffer of it.
-lassign [$root getLocation] root_x root_y
-set count 0
-while {$target - $top_arrival > 0} {
-  if {$count >= $::env(CLOCK_DELAY_MAX)} {
-    utl::error FLW 952 "top registers still [format %.1f [expr {$target - $top_arrival}]] ps early after $count buffers"
-  }
-  set input [signal_pin $root 0]
-  set feed  [$input getNet]
+# A chain of n buffers goes in ahead of the root, the first k of them in the
+# faster flavour (CLOCK_DELAY_FAST_CELL). One buffer is a step of about 35 ps,
+# too coarse for the 12 ps that the top's spread leaves in the window, and
+# each faster buffer takes 11 to 17 ps off (placement of top run R11). The
+# shortest chain that ends late and one buffer less are timed with every k,
+# and the chain that ends nearest the target is kept.
+set ::balance(fast)  [[ord::get_db] findMaster $::env(CLOCK_DELAY_FAST_CELL)]
+set ::balance(slow)  $delay_master
+set ::balance(root)  $root
+set ::balance(pin)   $root_pin
+set ::balance(tree)  $tree_latency
+lassign [$root getLocation] ::balance(x) ::balance(y)
+
+# Hooks are sourced inside a procedure, so these procedures share ::balance.
+proc add_delay {index} {
+  set block  [ord::get_db_block]
+  set input  [signal_pin $::balance(root) 0]
+  set feed   [$input getNet]
   $feed setDoNotTouch 0
-  set buffer [odb::dbInst_create $block $delay_master clk_delay_$count]
-  set net    [odb::dbNet_create $block clk_delay_${count}_net]
+  set buffer [odb::dbInst_create $block $::balance(slow) clk_delay_$index]
+  set net    [odb::dbNet_create $block clk_delay_${index}_net]
   $net setSigType CLOCK
   $input disconnect
   [signal_pin $buffer 0] connect $feed
   [signal_pin $buffer 1] connect $net
   $input connect $net
   $feed setDoNotTouch 1
-  $buffer setLocation $root_x [expr {$root_y + round(($count + 1) * 0.27 * $dbu)}]
+  $buffer setLocation $::balance(x) [expr {$::balance(y) + round(($index + 1) * 0.27 * [$block getDefUnits])}]
   $buffer setPlacementStatus PLACED
-
-  estimate_parasitics -placement
-  set later [expr {[slow_arrival [list $root_pin]] + $tree_latency}]
-  if {$later - $target > $target - $top_arrival} {
-    $feed setDoNotTouch 0
-    $input disconnect
-    [signal_pin $buffer 0] disconnect
-    $input connect $feed
-    $feed setDoNotTouch 1
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    estimate_parasitics -placement
-    break
-  }
-  $buffer setDoNotTouch 1
-  $net setDoNotTouch 1
-  set top_arrival $later
-  incr count
+  return $buffer
 }
-utl::info FLW 953 [format "%d delay buffers, top registers at %.1f ps against %.1f ps" $count $top_arrival $target]
-if {$target - $top_arrival < -$::env(CLOCK_BALANCE_TOLERANCE)} {
-  utl::warn FLW 954 [format "top registers %.1f ps later than the target" [expr {$top_arrival - $target}]]
+
+# Takes out the buffer next to the root
+proc remove_delay {buffer} {
+  set input [signal_pin $::balance(root) 0]
+  set net   [$input getNet]
+  set feed  [[signal_pin $buffer 0] getNet]
+  $feed setDoNotTouch 0
+  $net setDoNotTouch 0
+  $input disconnect
+  [signal_pin $buffer 0] disconnect
+  $input connect $feed
+  $feed setDoNotTouch 1
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc chain_arrival {chain fast} {
+  set index 0
+  foreach buffer $chain {
+    $buffer swapMaster [expr {$index < $fast ? $::balance(fast) : $::balance(slow)}]
+    incr index
+  }
+  estimate_parasitics -placement
+  return [expr {[slow_arrival [list $::balance(pin)]] + $::balance(tree)}]
+}
+
+# Shortest chain of slow buffers that ends late
+set chain {}
+set arrival $top_arrival
+while {$arrival < $target} {
+  if {[llength $chain] >= $::env(CLOCK_DELAY_MAX)} {
+    utl::error FLW 952 "top registers still [format %.1f [expr {$target - $arrival}]] ps early after [llength $chain] buffers"
+  }
+  lappend chain [add_delay [llength $chain]]
+  set arrival [chain_arrival $chain 0]
+}
+
+# That chain and one buffer shorter, with each number of fast buffers
+set best [list [expr {abs($target - $top_arrival)}] 0 0]
+set length [llength $chain]
+while {$length >= 0 && $length >= [llength $chain] - 1} {
+  for {set fast 0} {$fast <= $length} {incr fast} {
+    set arrival [chain_arrival [lrange $chain 0 [expr {$length - 1}]] $fast]
+    utl::info FLW 955 [format "%d delay buffers, %d fast: top registers at %.1f ps" $length $fast $arrival]
+    if {abs($target - $arrival) < [lindex $best 0]} {
+      set best [list [expr {abs($target - $arrival)}] $length $fast]
+    }
+  }
+  if {$length > 0} {
+    remove_delay [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+  }
+  incr length -1
+}
+
+# The chosen chain rebuilt
+lassign $best gap length fast
+while {[llength $chain] < $length} {
+  lappend chain [add_delay [llength $chain]]
+}
+set top_arrival [chain_arrival $chain $fast]
+foreach buffer $chain {
+  $buffer setDoNotTouch 1
+  [[signal_pin $buffer 1] getNet] setDoNotTouch 1
+}
+utl::info FLW 953 [format "%d delay buffers (%d fast), top registers at %.1f ps against %.1f ps" \
+  [llength $chain] $fast $top_arrival $target]
+if {abs($target - $top_arrival) > $::env(CLOCK_BALANCE_TOLERANCE)} {
+  utl::warn FLW 954 [format "top registers %.1f ps from the target" [expr {$top_arrival - $target}]]
 }
 detailed_placement
 

@@ -86,6 +86,7 @@ export POST_CTS_TCL            = $(LEVEL_DIR)/clock_balance.tcl
 export CLOCK_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP        = 130
 export CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_FAST_CELL   = BUFx2_ASAP7_75t_SL
 export CLOCK_DELAY_MAX         = 30
 export CLOCK_TOP_LATENCY       = 274
 export CLOCK_BALANCE_TOLERANCE = 20
