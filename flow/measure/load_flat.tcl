@@ -44,10 +44,6 @@ foreach file $inputs {
     exit 1
   }
 }
-if {$block ne "" && $block ne $top && $block_spef eq ""} {
-  puts "FAIL $block has no parasitics (MEASURE_BLOCK_SPEF)"
-  exit 1
-}
 file mkdir $out
 
 set pending {}
@@ -91,13 +87,28 @@ if {[llength $engines]} {
   puts "linked $top with [llength $engines] instances of $block: $engines"
 }
 
+# An engine read from its netlist needs its parasitics. One read as a timing
+# model needs none.
+set engine_models {}
+foreach engine $engines {
+  if {![get_property [get_cells $engine] is_hierarchical]} {
+    lappend engine_models $engine
+  }
+}
+if {[llength $engines] > [llength $engine_models] && $block_spef eq ""} {
+  puts "FAIL $block has no parasitics (MEASURE_BLOCK_SPEF)"
+  exit 1
+}
+
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 proc read_parasitics {} {
   read_spef $::env(MEASURE_SPEF)
   foreach engine $::engines {
-    read_spef -path $engine $::block_spef
+    if {$engine ni $::engine_models} {
+      read_spef -path $engine $::block_spef
+    }
   }
 }
 read_parasitics
@@ -140,9 +151,16 @@ read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # The SRAMs have a typical view only. The top's constraints name none, since
-# none stands at the top, so their 10% derate is applied here.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+# none stands at the top, so their 10% derate is applied here, to the views
+# that were read. A flat run without them stops.
+set srams [get_lib_cells -quiet */fakeram*]
+if {[llength $srams]} {
+  set_timing_derate -early 0.90 -cell_delay $srams
+  set_timing_derate -late  1.10 -cell_delay $srams
+} elseif {[llength $engines] > [llength $engine_models]} {
+  puts "FAIL no SRAM view among the libraries"
+  exit 1
+}
 
 # The constraints set port loads after the parasitics were read, and a load
 # set so is timed wrongly until the parasitics are read again.
