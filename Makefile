@@ -304,6 +304,113 @@ cell-shares:
 ir-shares:
 	python3 flow/measure/ir_shares.py --engine $(ENGINE_SIGNOFF) --top $(TOP_SIGNOFF)
 
+# Tables of the engine pins, spine hops and port budgets name the runs that
+# MEASURE_RUN gives. The flat runs read the engine's constraints as its
+# sign-off applied them.
+MEASURE_RUN ?=
+export MEASURE_RUN
+
+flat-timing-%: export MEASURE_BLOCK_SDC = $(ENGINE_SIGNOFF)/timing/$(word 1,$(subst -, ,$*))/SS/effective.sdc
+
+# The top on the engine's timing model, against the flat figures that
+# flat-timing-func-CORNER writes for the same corner
+ENGINE_MODEL_SS ?= build/$(ENGINE)/abstract/$(ENGINE)_slow.lib
+ENGINE_MODEL_FF ?= build/$(ENGINE)/abstract/$(ENGINE)_fast.lib
+
+.PHONY: model-timing
+
+measure: model-timing
+
+model-timing: model-timing-SS model-timing-FF
+
+model-timing-%:
+	mkdir -p $(MEASURE_DIR)
+	MEASURE_LIBS="$$($(call orfs,$(ENGINE)) print-$(call corner_role,$*)_LIB_FILES | sed -n 's/^[A-Z_]*: //p') $(ENGINE_MODEL_$*)" \
+	MEASURE_TOP=$(TOP) MEASURE_BLOCK=$(ENGINE) MEASURE_MODE=func MEASURE_CORNER=$* \
+	MEASURE_NETLISTS=$(TOP_SIGNOFF)/layout/final.v MEASURE_SPEF=$(TOP_SIGNOFF)/parasitics/$*.spef \
+	MEASURE_SDC=constraints/$(TOP).func.sdc MEASURE_OUT=$(MEASURE_DIR) MEASURE_FLAT=$(MEASURE_DIR)/ports_func_$*.tsv \
+	  $(PNR_TOOL) -threads $(MEASURE_THREADS) -exit flow/measure/model_timing.tcl \
+	  > $(MEASURE_DIR)/model_timing_func_$*.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|The largest)' $(MEASURE_DIR)/model_timing_func_$*.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, LEF, Liberty, netlists, parasitics and constraints of both levels, made
+# from the built databases and the sign-off folders into build/handoff with a
+# manifest. The runs and commits that the databases come from must be named.
+HANDOFF_DIR      = build/handoff
+HANDOFF_LOGS     = build/handoff-logs
+HANDOFF_CORNERS  = SS TT FF
+HANDOFF_MODES    = func shift
+ABSTRACT_MASTERS = fakeram*
+ENGINE_DB       ?= build/$(ENGINE)/stages/6_final.odb
+TOP_DB          ?= build/$(TOP)/stages/6_final.odb
+ENGINE_GDS      ?= build/$(ENGINE)/final.gds
+TOP_GDS         ?= build/$(TOP)/final.gds
+TOP_DEF         ?= build/$(TOP)/final.def
+ENGINE_RUN      ?=
+ENGINE_COMMIT   ?=
+TOP_RUN         ?=
+TOP_COMMIT      ?=
+HANDOFF_COMMIT  := $(shell git rev-parse --short HEAD)
+
+.PHONY: handoff
+
+# handoff_libs CORNER: the engine's cell and SRAM views of one corner
+handoff_libs = $$($(call orfs,$(ENGINE)) $(if $(filter TT,$(1)),print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS,print-$(call corner_role,$(1))_LIB_FILES) \
+	| sed -n 's/^[A-Z_]*: //p')
+
+# record FILE SOURCE RUN COMMIT: one line of the manifest's sources
+record = printf '%s\t%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" "$(4)" >> $(HANDOFF_LOGS)/sources.tsv
+
+# handoff_model CORNER: the engine's timing model, and at SS its LEF
+define handoff_model
+	VIEW_LEVEL=$(ENGINE) VIEW_DB=$(ENGINE_DB) VIEW_OUT=$(HANDOFF_DIR)/lib VIEW_CORNER=$(1) \
+	VIEW_LIBS="$(call handoff_libs,$(1))" VIEW_RCX="$$($(call orfs,$(ENGINE)) print-RCX_RULES | sed -n 's/^[A-Z_]*: //p')" \
+	VIEW_SDC=constraints/$(ENGINE).func.sdc $(if $(filter SS,$(1)),VIEW_LEF=$(HANDOFF_DIR)/lef/$(ENGINE).lef) \
+	  $(PNR_TOOL) -threads $(MEASURE_THREADS) -exit flow/handoff/views.tcl > $(HANDOFF_LOGS)/$(ENGINE)_$(1).log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/$(ENGINE)_$(1).log; exit 1; }
+	$(call record,lib/$(ENGINE)_$(1).lib,$(ENGINE_DB) by flow/handoff/views.tcl,$(ENGINE_RUN),$(ENGINE_COMMIT))
+endef
+
+# handoff_level LEVEL SIGNOFF RUN COMMIT: netlist, parasitics and constraints
+define handoff_level
+	cp $(2)/layout/final.v $(HANDOFF_DIR)/netlist/$(1).v
+	$(call record,netlist/$(1).v,$(2)/layout/final.v,$(3),$(4))
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(2)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/$(1).$$corner.spef || exit 1; \
+	  $(call record,spef/$(1).$$corner.spef,$(2)/parasitics/$$corner.spef,$(3),$(4)); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  cp constraints/$(1).$$mode.sdc $(HANDOFF_DIR)/sdc/$(1).$$mode.sdc || exit 1; \
+	  $(call record,sdc/$(1).$$mode.sdc,constraints/$(1).$$mode.sdc,$(3),checkout $(HANDOFF_COMMIT)); \
+	  cp $(2)/timing/$$mode/SS/effective.sdc $(HANDOFF_DIR)/sdc/$(1).$$mode.applied.sdc || exit 1; \
+	  $(call record,sdc/$(1).$$mode.applied.sdc,$(2)/timing/$$mode/SS/effective.sdc,$(3),$(4)); \
+	done
+endef
+
+handoff:
+	@test -n "$(ENGINE_RUN)" -a -n "$(ENGINE_COMMIT)" -a -n "$(TOP_RUN)" -a -n "$(TOP_COMMIT)" \
+	  || { echo "FAIL name the layout runs and their commits: ENGINE_RUN, ENGINE_COMMIT, TOP_RUN, TOP_COMMIT"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc) $(HANDOFF_LOGS)
+	$(call handoff_model,SS)
+	$(call handoff_model,TT)
+	$(call handoff_model,FF)
+	$(call record,lef/$(ENGINE).lef,$(ENGINE_DB) by flow/handoff/views.tcl,$(ENGINE_RUN),$(ENGINE_COMMIT))
+	VIEW_LEVEL=$(TOP) VIEW_DB=$(TOP_DB) VIEW_OUT=$(HANDOFF_DIR)/lef VIEW_LEF=$(HANDOFF_DIR)/lef/$(TOP).lef \
+	  $(PNR_TOOL) -threads 1 -exit flow/handoff/views.tcl > $(HANDOFF_LOGS)/$(TOP)_lef.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/$(TOP)_lef.log; exit 1; }
+	$(call record,lef/$(TOP).lef,$(TOP_DB) by flow/handoff/views.tcl,$(TOP_RUN),$(TOP_COMMIT))
+	python3 flow/handoff/merge_gds.py --top $(TOP_GDS) --block $(ENGINE_GDS) --block-name $(ENGINE) \
+	  --def $(TOP_DEF) --abstract '$(ABSTRACT_MASTERS)' --out $(HANDOFF_DIR)/gds/$(TOP).gds
+	$(call record,gds/$(TOP).gds,$(TOP_GDS) with $(ENGINE_GDS) merged,$(TOP_RUN) with $(ENGINE_RUN),$(TOP_COMMIT) and $(ENGINE_COMMIT))
+	$(call handoff_level,$(ENGINE),$(ENGINE_SIGNOFF),$(ENGINE_RUN),$(ENGINE_COMMIT))
+	$(call handoff_level,$(TOP),$(TOP_SIGNOFF),$(TOP_RUN),$(TOP_COMMIT))
+	python3 flow/handoff/manifest.py --dir $(HANDOFF_DIR) --sources $(HANDOFF_LOGS)/sources.tsv \
+	  --commit "$(HANDOFF_COMMIT)$$(git diff --quiet HEAD -- . || echo ', with changes not committed')"
+
 # ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
