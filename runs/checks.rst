@@ -36,4 +36,16 @@ scan shift bench           same netlist, expectations of the intact one    exit 
 ``make scan-check-top``    SE of ``u_ahb/state[0]`` tied low               tracer and bench fail chain 8
 ``make eqcheck-top``       one AND2 in ``u_dist`` changed to OR2           exit 1, not equivalent (40 s)
 ``make eqcheck-engine``    one OR2 in ``u_outbuf`` changed to AND2         exit 1, not equivalent (853 s)
+``make latency-table``     pin register group's pattern emptied            exit 1, "1028 registers belong to no register
+                                                                           group"
+``make flat-timing``       engine's applied constraints without            exit 1, "10 engine ports without an input
+                           ``in_data[10]`` to ``in_data[19]``              or output delay"
+``make model-timing``      flat figures with -5.0 ps of hold on the        exit 1, "8.5 ps on the model, -5.0 ps flat"
+                           output stream of ``u_engine1``
+``make handoff``           no run or commit named                          exit 1, "name the layout runs and their
+                                                                           commits"
+``make handoff``, views    top database given as the engine's              exit 1, "holds kribi, not kribi_engine"
+``make handoff``, GDS      no master allowed to stay empty                 exit 1, "empty cells without layout", the
+                                                                           three SRAM masters
+``make handoff``, list     sources without the top's TT SPEF               exit 1, "has no recorded source"
 =========================  ==============================================  ==============================================

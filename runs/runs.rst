@@ -80,4 +80,10 @@ The records below are in run order.
 * ``s5_top_signoff.rst``: the top's sign-off runs S4 and S5, flat timing, the
   latency table and the IR drop (R11 to R13).
 * ``latency_table_ss.rst``, ``latency_table_ff.rst``: the clock latency
-  tables of S2 and S5, as ``make latency-table`` wrote them.
+  tables of S2 and S5 by register and SRAM group, as ``make latency-table``
+  wrote them.
+* ``handoff_r6_r11.rst``: latency groups, spine hops, port budgets, the timing
+  model against flat timing and the hand-off views of R6 and R11, with the
+  tables ``spine_hops_func_ff.rst``, ``port_budgets_func_ss.rst``,
+  ``port_budgets_func_ff.rst``, ``model_timing_ss.rst`` and
+  ``model_timing_ff.rst``.
