@@ -1,0 +1,127 @@
+.. ============================================================================
+.. handoff.rst : views handed to chip integration
+.. ============================================================================
+
+============================
+Kribi-IRC Hand-off Views
+============================
+
+1 Design
+========
+
+Kribi-IRC is handed over as the routed top level ``kribi`` with its four
+copies of the hardened ``kribi_engine``, on ASAP7 at 1.35 GHz. Chip
+integration receives the top's GDS with the engines merged, the LEF of both
+levels, the engine's timing model, the netlists and parasitics of both levels
+and their constraints by mode. ``make handoff`` writes them into
+``build/handoff`` from the built databases and the sign-off folders, and
+lists them in ``build/handoff/manifest.rst`` with their size, SHA-256 sum and
+the layout run and commit that each comes from. Nothing of the folder is
+committed.
+
+2 Contents
+==========
+
+The files of the hand-off are listed below. LEVEL is ``kribi`` or
+``kribi_engine``, CORNER is ``SS``, ``TT`` or ``FF`` and MODE is ``func`` or
+``shift``.
+
+===============================  ==========================================================
+file                             content
+===============================  ==========================================================
+``gds/kribi.gds``                top layout with the engine's layout merged in its four
+                                 places
+``lef/kribi.lef``                abstract of the top
+``lef/kribi_engine.lef``         abstract of the engine, as the top was placed on
+``lib/kribi_engine_CORNER.lib``  timing model of the engine, one corner a session
+``netlist/LEVEL.v``              final netlist, as sign-off read it
+``spef/LEVEL.CORNER.spef``       parasitics that sign-off extracted
+``sdc/LEVEL.MODE.sdc``           constraints of the checkout, which source the sign-off
+                                 helper for their port budgets
+``sdc/LEVEL.MODE.applied.sdc``   the same constraints as sign-off applied them at SS, port
+                                 by port, in ns
+``manifest.rst``                 the list above with sizes, sums, runs and commits
+===============================  ==========================================================
+
+The kit's SRAMs have no layout, so their cells are empty in the GDS, and their
+timing rests on a typical-only view. Every figure that depends on them is an
+estimate. ASAP7 has one set of extraction rules, so the SPEF files of the
+three corners are equal.
+
+3 Making the views
+==================
+
+The inputs are make variables, so that the views can be made from any routed
+database of the design. Their defaults are the paths that ``make signoff``
+builds. The runs and commits have no default and must be given.
+
+===================  ================================  ================================================
+variable             default                           use
+===================  ================================  ================================================
+``ENGINE_DB``        ``build/kribi_engine/stages/``    engine database, for its LEF and timing model
+                     ``6_final.odb``
+``TOP_DB``           ``build/kribi/stages/``           top database, for its LEF
+                     ``6_final.odb``
+``ENGINE_GDS``       ``build/kribi_engine/final.gds``  engine layout
+``TOP_GDS``          ``build/kribi/final.gds``         top layout
+``TOP_DEF``          ``build/kribi/final.def``         engine placements for the GDS check
+``ENGINE_SIGNOFF``   ``build/signoff/kribi_engine``    engine netlist, parasitics, applied constraints
+``TOP_SIGNOFF``      ``build/signoff/kribi``           top netlist, parasitics, applied constraints
+``ENGINE_RUN``       none                              layout and sign-off run of the engine
+``ENGINE_COMMIT``    none                              commit of that run
+``TOP_RUN``          none                              layout and sign-off run of the top
+``TOP_COMMIT``       none                              commit of that run
+===================  ================================  ================================================
+
+Each timing model is written in a session of its own, from parasitics
+extracted in that session and from the engine's constraints without their
+``set_driving_cell`` lines, as the flow writes the views that the top is
+placed on. With several corners loaded, every view would take the slow
+clock-to-output, and a driving cell on the clock port would be counted into
+every arc. ``scan_en`` is left free, so the model holds the arcs of both
+modes.
+
+4 Checks
+========
+
+The target fails when a run or commit is not named, when an input is missing,
+when a view is empty, or when the manifest and the folder disagree. The merged
+GDS is checked before it is written: the engine cell must hold the same
+shapes and instances as the engine's own GDS, the top must place it exactly
+where the top's DEF places the engines, and no cell may be empty except the
+kit's SRAMs.
+
+The timing model is held against flat timing by ``make model-timing``. It
+times the top on the engine's model at SS and FF, with the top's netlist and
+parasitics, and compares the worst setup and hold slack through each engine
+pin group with those of the flat run of the same corner. A group that fails
+flat must fail on the model too. ``ENGINE_MODEL_SS`` and ``ENGINE_MODEL_FF``
+name the models, by default the flow's views in ``build/kribi_engine/abstract``.
+
+5 Results on R6 and R11
+=======================
+
+The views were made from the engine of run R6 (commit 283374e, sign-off S2)
+and the top of run R11 (commit 648de44, sign-off S5). The target wrote 22
+files, and the GDS check found the four engines in place with 1,155,189
+shapes and 1,469,550 cell instances each. The engine LEF and the models of
+the three corners were equal to the views that the top was placed on.
+
+The model check on those runs is summarized below, as the difference of the
+model's slack from the flat slack over the eight engine pin groups of the four
+engines. A positive difference is optimistic.
+
+======  ======  ================  ===================
+corner  check   least difference  greatest difference
+======  ======  ================  ===================
+SS      setup   -10.8 ps          +6.0 ps
+SS      hold    -7.2 ps           +5.1 ps
+FF      setup   -3.0 ps           +8.5 ps
+FF      hold    -4.9 ps           +3.1 ps
+======  ======  ================  ===================
+
+The model reads hold up to 5.1 ps better than flat timing, so the top keeps
+at least that much hold margin over what it reads on the model. No group's
+worst path passes an SRAM, since every engine port is registered at its pin,
+so none of these figures rests on the SRAMs' typical-only views. The full
+tables and the other results of these runs are kept in the run records.
