@@ -36,8 +36,8 @@ file                             content
 ``lib/kribi_engine_CORNER.lib``  timing model of the engine, one corner a session
 ``netlist/LEVEL.v``              final netlist, as sign-off read it
 ``spef/LEVEL.CORNER.spef``       parasitics that sign-off extracted
-``sdc/LEVEL.MODE.sdc``           constraints of the checkout, which source the sign-off
-                                 helper for their port budgets
+``sdc/LEVEL.MODE.sdc``           constraints of the checkout, whose port budgets use the
+                                 sign-off command's SDC procedures
 ``sdc/LEVEL.MODE.applied.sdc``   the same constraints as sign-off applied them at SS, port
                                  by port, in ns
 ``manifest.rst``                 the list above with sizes, sums, runs and commits
