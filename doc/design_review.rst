@@ -38,7 +38,7 @@ run yet.
        64 - r of their 64 cycles.
      - serious
      - The merge starts each block a fixed offset (MERGE_OFFSET, 129 cycles
-       at LANES = 8) after the block's last bin. Every subband finishes within
+       at LANES = 8 and 1,665 at LANES = 3) after the block's last bin. Every subband finishes within
        its lane allowance. Completion reports only set the sticky late bit.
      - Bench workload run: exact out_start timing against blocks.hex and
        STATUS.late read as 0. The engine shell's slot assertion.
@@ -203,3 +203,78 @@ run yet.
        the bias but changes the specified arithmetic of every unit. It is
        listed as open.
      - Model check (``kribi_model.py ceiling``).
+
+3 Operating point at 3 lanes
+============================
+
+The first synthesis gave an engine of 99,114 cells at ``LANES`` = 8 against
+the 65,000 planned. The lane unit (lanes, coefficient cache and LMS)
+synthesized to 37,183 cells at 3 lanes, about 4,060 cells a lane. ``LANES``
+was therefore set within its range of 3 to 10 to the value that comes nearest
+the planned size, which is 3 and gives an engine of about 79,000 cells. The
+block then accepts 0.4 vectors a cycle (Kribi-IRC Specification, section 5.2),
+and the throughput target is 400 vectors a thousand cycles. Nothing was added
+to the design or cut from its function to reach a size.
+
+The 3-lane operating point was reviewed in the same way, from the
+requirements, the specification and the interface description, and gave the
+findings L1 to L4 below. A cover marked *planned* has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - The pacing rule spaced block starts, while the lanes and the merge
+       count from bin 1023. A block whose bins 0 to 1022 arrive at once and
+       whose bin 1023 follows a 900-cycle hole keeps engine 3's lanes 900
+       cycles behind, so the merge reads the previous block's data and sets
+       STATUS.late. With a hole of about 910 cycles the merge restarts its
+       wait, block 0 is never output and every later block carries the data
+       of the one before, with no status bit set.
+     - serious
+     - The rule spaces successive data blocks' bin 1023 by at least
+       BLOCK_CYCLES (2,560 cycles), with in_valid otherwise free. Quiet and
+       abandoned blocks are not counted, because they use neither the lanes
+       nor the merge. A shortfall sets the sticky STATUS.pace at the input
+       framing, and a restarted merge wait sets STATUS.skip. The output is
+       not specified after either until rst_n.
+     - Bench runs one cycle too fast and with the hole, each expecting the
+       status bits (planned).
+   * - L2
+     - The model fixed LANES = 8 and a lane hold of 1,000 cycles, and every
+       generated case was gapless, so at 3 lanes the workload's second
+       block restarts the merge while the model accepts the stimulus.
+     - serious
+     - The model derives its sizes and the lanes' hold from LANES, starts
+       the lanes of a waiting block when they are free, and stops with an
+       error on a data block that breaks the pacing rule. The generator
+       paces every data block at the highest legal rate.
+     - Regenerated cases rerun by ``kribi_model.py check``; the model's
+       pacing check; bench workload run measuring 400 vectors a thousand
+       cycles or more.
+   * - L3
+     - A block that waits for the lanes after its 256th vector took MU,
+       CTRL.qam and CTRL.lms_en at the lanes' start in the RTL but at the
+       256th vector in the model, so a write in the wait made every later
+       output of that engine mismatch.
+     - serious (verification)
+     - The engine latches the three values when it receives a data block's
+       256th vector and keeps them with the waiting block. Under the pacing
+       rule no commit of W falls inside the wait, so the block's copy of the
+       bank bits also matches that point.
+     - Bench run with a MU write while a block waits (planned).
+   * - L4
+     - The interface gave MERGE_OFFSET as 129, and the specification the
+       latency, the lanes' start and the overflow argument at their 8-lane
+       values. At 3 lanes out_start follows bin 1023 by 1,665 cycles.
+     - minor
+     - Each figure is given as a function of LANES with its 3-lane value,
+       and the overflow argument is redone for any pacing that keeps the
+       rule.
+     - Bench check of out_start against blocks.hex in every case run.

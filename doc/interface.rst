@@ -66,9 +66,12 @@ counted 0 to 1023. The rules below apply.
   ``in_valid`` cycle carries the next bin.
 * ``in_start`` without ``in_valid`` is ignored.
 * ``in_valid`` before the first block start after ``rst_n`` is ignored.
-* At 8 lanes the block starts of complete blocks are at least 1,024 cycles
-  apart, which one vector a cycle gives by itself. Below 8 lanes a block must
-  take at least ``BLOCK_CYCLES`` cycles (Kribi-IRC Specification, section 5.2).
+* The bin 1023 of each data block must be driven at least ``BLOCK_CYCLES``
+  cycles (2,560 at 3 lanes) after the bin 1023 of the previous data block.
+  Quiet blocks, sent or dropped, and abandoned blocks are not counted, and
+  ``in_valid`` is otherwise free. A data block that comes too early sets
+  ``STATUS.pace``, and the output is then not specified until ``rst_n``
+  (Kribi-IRC Specification, section 5.2).
 * An ``in_start`` at a bin count other than 0 abandons the block in progress,
   sets ``STATUS.framing`` and starts a new block. An abandoned block gives no
   output and updates no power register.
@@ -80,8 +83,8 @@ counted 0 to 1023. The rules below apply.
 ----------
 
 For each complete data block ``out_valid`` and ``out_start`` rise exactly
-``MERGE_OFFSET`` (129) cycles after the cycle in which the block's bin 1023 is
-driven on ``in_*``. ``out_valid`` then stays high for 1,024 consecutive cycles
+``MERGE_OFFSET`` cycles (1,665 at 3 lanes) after the cycle in which the
+block's bin 1023 is driven on ``in_*``. ``out_valid`` then stays high for 1,024 consecutive cycles
 with the bins in order, and ``out_start`` is high with bin 0 only. Quiet
 blocks, dropped quiet blocks and abandoned blocks give no output. Between
 output blocks ``out_valid`` is low and ``out_data`` is not specified.
@@ -152,7 +155,8 @@ address  name              access   fields (reset value)
 0x00C    ``LAMBDA``        RW       [3:0] m (5), writes clamped to 3 to 10
 0x010    ``MU``            RW       [3:0] m (6)
 0x014    ``STATUS``        RO, W1C  sticky: [0] overflow, [1] late, [2] pivot,
-                                    [3] framing, [4] quiet_drop, [5] sm_late (0).
+                                    [3] framing, [4] quiet_drop, [5] sm_late,
+                                    [6] pace, [7] skip (0).
                                     live: [8] quiet_busy, [9] phase_pending
 0x018    ``QUIET_DROPS``   RO       [15:0] dropped quiet blocks (0)
 0x01C    ``BLOCKS``        RO       [31:0] blocks completed (0)
@@ -181,12 +185,17 @@ Specification, section 5.5). Both read back the written value.
 ``STATUS.phase_pending`` is high while either written value differs from the
 active one.
 
-``CTRL.lms_en``, ``CTRL.qam`` and ``MU`` are sampled by each engine when its
-lanes start a block, which is when the engine has received the block's 256th
-vector. ``LAMBDA`` is sampled when a quiet block is complete at the engine.
+``CTRL.lms_en``, ``CTRL.qam`` and ``MU`` are sampled by each engine when it
+receives a data block's 256th vector, and the block keeps these values also
+while it waits for the lanes. ``LAMBDA`` is sampled when a quiet block is
+complete at the engine.
 
 A write of 1 to a sticky ``STATUS`` bit clears it. Writes to bits 8 and 9
-have no effect. ``STATUS.quiet_busy`` is high while any engine reports
+have no effect. ``STATUS.pace`` is set when a data block's bin 1023 is driven
+less than ``BLOCK_CYCLES`` cycles after the previous data block's.
+``STATUS.skip`` is set when the merge, still waiting to read a data block,
+restarts its wait for the next one, which happens for a spacing of
+``MERGE_OFFSET`` - 14 cycles or less. The earlier block then gives no output. ``STATUS.quiet_busy`` is high while any engine reports
 ``sts_quiet_busy``.
 
 ``QUIET_DROPS`` stops at 65,535. ``BLOCKS`` counts every block whose 1,024
@@ -248,8 +257,8 @@ result.
      - quiet block start while a slot is held
      - The block is dropped and counted.
    * - ``CTRL.lms_en``, ``CTRL.qam``, ``MU``
-     - write as the lanes start a block
-     - Order free: that block uses the old or the new value.
+     - write as an engine receives a data block's 256th vector
+     - Order free: that block uses the old or the new value at that engine. A write while the block waits for the lanes applies to the next block.
    * - ``LAMBDA``
      - write as a quiet block completes
      - Order free: the old or the new m.
@@ -277,9 +286,12 @@ result.
    * - output buffer slot
      - merge read and lane write
      - Never the same slot in the same cycle, because the merge reads at a fixed offset.
+   * - merge
+     - a data block's bin 1023 while the merge still waits to read the previous data block
+     - The wait restarts for the new block and ``STATUS.skip`` is set. The previous block gives no output (reachable only against the pacing rule).
    * - input buffer slot
      - block start and lane read
-     - Different slots. With no free slot the lanes' slot is overwritten and ``STATUS.overflow`` set (unreachable at 8 lanes).
+     - Different slots. With no free slot the lanes' slot is overwritten and ``STATUS.overflow`` set (unreachable under the pacing rule).
    * - input stream
      - ``in_start`` at a bin count other than 0
      - The block is abandoned and ``STATUS.framing`` set.

@@ -19,16 +19,22 @@ It has one top level, ``kribi``, and four copies of one hardened engine,
 (south-west), ``u_engine2`` (north-east) and ``u_engine3`` (south-east).
 
 The sizing parameter ``LANES`` (package ``kribi_pkg``) sets the number of
-combiner lanes in each engine. It is 8 in this design and the top never
-overrides it. The derived constants are listed below.
+combiner lanes in each engine, within its range of 3 to 10. It is 3 in this
+design and the top never overrides it. The derived constants are listed below.
 
 ==================  ===============================================  ==========
-constant            definition                                       at 8 lanes
+constant            definition                                       at 3 lanes
 ==================  ===============================================  ==========
-``SUB_CYCLES``      lane cycles a subband, 4 x ceil(120 / LANES)     60
-``BLOCK_CYCLES``    lane cycles a block, 16 x ``SUB_CYCLES``         960
-``MERGE_OFFSET``    129 + max(0, ``BLOCK_CYCLES`` - 1024)            129
+``SUB_CYCLES``      lane cycles a subband, 4 x ceil(120 / LANES)     160
+``BLOCK_CYCLES``    lane cycles a block, 16 x ``SUB_CYCLES``         2,560
+``MERGE_OFFSET``    129 + max(0, ``BLOCK_CYCLES`` - 1024)            1,665
+``LANE_HOLD``       ``BLOCK_CYCLES`` + 40                            2,600
 ==================  ===============================================  ==========
+
+``BLOCK_CYCLES`` is also the shortest spacing of the input's data blocks
+(section 5.2). ``LANE_HOLD`` bounds the time for which the lanes use a data
+block's coefficients, from their start of the block to the last LMS
+write-back.
 
 
 2 Data flow and pipeline
@@ -78,25 +84,29 @@ control             memory initialisation, port registers, commit of W,
                     status pulses
 ==================  ======================================================
 
-A data block is processed while the next block arrives. Processing starts when
-the block's 256th vector is in the input buffer. The lanes take the subbands
-in order 0 to 15, spend ``SUB_CYCLES`` cycles on each and start the next at
-once, because the next subband's W and G are prefetched. Each subband's 16
-outputs are in the output buffer within ``SUB_CYCLES`` + 40 cycles of its
-start, and the engine then pulses ``sts_sub_done`` once the subband's last
-write has left the output queue.
+A data block is processed while the next block arrives. The lanes start it
+when its 256th vector is in the input buffer, or later when they are still
+busy with the previous block, which they release at most ``BLOCK_CYCLES``
+cycles after they started it. A block that waits keeps its slot and its lane
+configuration (section 4.3). The lanes take the subbands in order 0 to 15,
+spend ``SUB_CYCLES`` cycles on each and start the next at once, because the
+next subband's W and G are prefetched. Each subband's 16 outputs are in the
+output buffer within ``SUB_CYCLES`` + 40 cycles of its start, and the engine
+then pulses ``sts_sub_done`` once the subband's last write has left the output
+queue.
 
 The engine's fixed latencies are listed below, in cycles at the engine pins.
+None of them depends on ``LANES``.
 
-====================================================  ===========
-path                                                  latency
-====================================================  ===========
-``in_*`` to the input buffer write                    2
-block's last vector to the lanes' start               3 + 21
-``out_pop`` to ``out_valid`` and ``out_data``         4
-``in_start`` to the W commit at the lanes             2
-lanes' subband start to its last output write         ``SUB_CYCLES`` + 14 at 8 lanes (at most + 30)
-====================================================  ===========
+=====================================================  ===========
+path                                                   latency
+=====================================================  ===========
+``in_*`` to the input buffer write                     2
+block's last vector to the lanes' start, lanes free    3 + 21
+``out_pop`` to ``out_valid`` and ``out_data``          4
+``in_start`` to the W commit at the lanes              2
+lanes' subband start to its last output write          ``SUB_CYCLES`` + 30 or less
+=====================================================  ===========
 
 A quiet block stays in its slot. When it is complete the Sherman-Morrison unit
 applies the update of section 4.4 to each of its bins, and after each
@@ -207,8 +217,10 @@ value of ``MU``::
 
 G is written back and A cleared. All 16 vectors of a subband use the G that
 was current at its start. ``MU``, ``CTRL.qam`` and ``CTRL.lms_en`` are sampled
-once a block, when the lanes start it. With ``lms_en`` clear nothing is
-accumulated or written.
+once a block at each engine, in the cycle in which the engine receives the
+block's 256th vector, and are kept with the block. A block that waits for the
+lanes therefore uses the values of that cycle, whatever is written while it
+waits. With ``lms_en`` clear nothing is accumulated or written.
 
 4.4 Sherman-Morrison update
 ---------------------------
@@ -311,21 +323,30 @@ G       2048 (1.0) on the diagonal, 0 elsewhere
 -----------
 
 For a data block, ``out_start`` and ``out_valid`` rise with output bin 0
-exactly ``MERGE_OFFSET`` = 129 cycles after the cycle in which the block's bin
-1023 is driven on ``in_*``, and 1,024 vectors follow on consecutive cycles. With
-gapless input, bin 0 leaves 1,152 cycles (1.56 us) after it entered. Gaps in
-the input move the output with bin 1023 and never split an output block.
+exactly ``MERGE_OFFSET`` cycles (1,665 at 3 lanes) after the cycle in which
+the block's bin 1023 is driven on ``in_*``, and 1,024 vectors follow on
+consecutive cycles. A block whose bins arrive on consecutive cycles therefore
+leaves its bin 0 1,023 + ``MERGE_OFFSET`` cycles after it entered, 2,688
+cycles (1.99 us) at 3 lanes. Gaps in the input move the output with bin 1023
+and never split an output block.
 
-5.2 Throughput
---------------
+Engine 3 receives its last vector of a block with bin 1023, so its lanes are
+the last to start and set the offset. At 8 lanes and more the merge reads a
+block in 1,024 cycles and the lanes finish it in fewer, so the merge's read of
+each engine's first subband is the one nearest the lanes' writes, and 129
+cycles leave it a margin. Below 8 lanes the lanes need ``BLOCK_CYCLES`` for a
+block, so the offset grows by ``BLOCK_CYCLES`` - 1024 and the read of each
+engine's last subband keeps the same margin.
+
+5.2 Throughput and pacing
+-------------------------
 
 A vector costs 30 complex multiply-accumulates (10 for W, 16 for G, and 16 for
 the LMS on one vector in four), so four engines of L lanes accept
-min(1, 4L/30) vectors a cycle. At 8 lanes a subband needs 60 lane cycles
-against 64 cycles of input, so the block takes one vector every cycle, 1.35 G
+min(1, 4L/30) vectors a cycle. At 3 lanes a subband needs 160 lane cycles
+against 64 cycles of input, so the block accepts 0.4 vectors a cycle, 540 M
 vectors/s. The rounding of ``SUB_CYCLES`` sets the figures for other sizes,
-which are listed below. Below 8 lanes the upstream must spread a block over at
-least ``BLOCK_CYCLES`` cycles.
+which are listed below.
 
 =====  ============  ==============  ==============  ===================
 LANES  SUB_CYCLES    BLOCK_CYCLES    MERGE_OFFSET    vectors a cycle
@@ -339,6 +360,26 @@ LANES  SUB_CYCLES    BLOCK_CYCLES    MERGE_OFFSET    vectors a cycle
 9      56            896             129             1
 10     48            768             129             1
 =====  ============  ==============  ==============  ===================
+
+Below 8 lanes the input must be paced. The rule is stated at bin 1023,
+because the lanes and the merge both count from there: the bin 1023 of each
+data block must be driven at least ``BLOCK_CYCLES`` cycles (2,560 at 3 lanes)
+after the bin 1023 of the previous data block. ``in_valid`` is otherwise free,
+so a block may arrive in a burst and be followed by idle cycles. Only data
+blocks are counted. A quiet block, sent or dropped, and an abandoned block
+use neither the lanes nor the merge, so their bins need no spacing and do not
+start one. The first data block after ``rst_n`` has no predecessor. At 8 lanes
+and more ``BLOCK_CYCLES`` is under 1,024 and the rule holds by itself.
+
+A data block whose bin 1023 comes less than ``BLOCK_CYCLES`` cycles after the
+previous data block's sets ``STATUS.pace``. Its lanes may then start too late
+for the merge, which sets ``STATUS.late``. When the spacing is
+``MERGE_OFFSET`` - 14 cycles or less (1,651 at 3 lanes), the merge is still
+waiting to read the previous data block. It then restarts its wait for the new
+block, sets ``STATUS.skip`` and gives no output for the previous block, whose
+data stays in the engines' output slots. After ``STATUS.pace`` or
+``STATUS.skip`` is set, the output data and its timing are not specified until
+``rst_n``.
 
 5.3 Quiet-block schedule
 ------------------------
@@ -358,7 +399,8 @@ one update, working P read to corrected P written         48 or less
 write-back and load between subband pairs                 about 34
 update and refresh of a quiet block, planned              about 6,500
 limit, from the quiet block's last bin at the engine      7,000
-next quiet block with gapless input, from that last bin   7,169
+next quiet block at the fastest legal input, from         16,385
+that last bin, 1,025 + 6 x max(1024, ``BLOCK_CYCLES``)
 ========================================================  ============
 
 The engine's quiet slot is held (``sts_quiet_busy``) from the quiet block's
@@ -377,9 +419,13 @@ two commit points, whichever comes first:
 
 At the commit B_j ^= pending_j and every pending bit is cleared. The lanes
 take a copy of B when they start a block, so a block in progress never changes
-W. With gapless input the commit falls at the next quiet block, 8,192 cycles
-after the quiet block's start, and the data blocks of that period use the W of
-the quiet block before. A commit point reached before the refresh has ended
+W. Under the pacing rule of section 5.2 each engine's lanes start a data block
+before that engine's next block start, which is the earliest commit point, so
+a block that waits for the lanes still uses the B of the cycle in which its
+256th vector arrived. With the sequencer's period of eight blocks the commit
+falls at the next quiet block, at least 16,385 cycles after the quiet block's
+last bin at 3 lanes, and the data blocks of that period use the W of the quiet
+block before. A commit point reached before the refresh has ended
 pulses ``sts_sm_late`` (``STATUS.sm_late``). The subbands refreshed by then
 are committed, the rest at the next commit point. Because the engine counts
 every block that it receives, short abandoned blocks bring the 8th block
@@ -396,8 +442,8 @@ the first block start at which no engine reports ``sts_quiet_busy``, and that
 block's quiet decision uses the new values. A quiet block that starts while any
 engine's quiet slot is held is dropped: it is not sent to the engines and gives
 no output, ``QUIET_DROPS`` counts it and ``STATUS.quiet_drop`` is set. With
-gapless input the slot is free again before the next quiet block, so drops
-only follow short abandoned blocks.
+input that keeps the rules of section 5.2 the slot is free again before the
+next quiet block, so drops only follow short abandoned blocks.
 
 
 6 Resets
@@ -445,6 +491,8 @@ of which 6,235 um2 are SRAM), so at 62% utilization the engine is 403.2 x
 82.08 um (core 402.12 x 81.0 um) and the die 876.528 x 177.12 um, about 5:1.
 The engine was therefore made taller: at the same 62% it is 355.824 x 92.88 um
 (core 354.744 x 91.8 um, 340 rows), and the die is 781.776 x 198.72 um, 3.93:1.
+These outlines follow the 8-lane netlist. At 3 lanes the engine's outline is
+set again for 62% utilization from its synthesis.
 The four engines stand in two mirrored pairs about a spine along the long
 axis, the top's logic takes 40 um at the west end and 20 um at the east end,
 and engines 1 and 3 are mirrored about the spine (MX), so one outline and one
@@ -585,19 +633,39 @@ framing        ``in_start`` came at a bin count other than 0 and abandoned the
                block in progress
 quiet_drop     a quiet block was dropped because a quiet slot was held
 sm_late        a commit point came before the refresh had ended
+pace           a data block's bin 1023 came less than ``BLOCK_CYCLES`` cycles
+               after the previous data block's (section 5.2)
+skip           the merge restarted its wait for a data block before it had
+               read the previous one, which gave no output (section 5.2)
 =============  ================================================================
 
-9.2 Overflow and late at 8 lanes
---------------------------------
+9.2 Overflow, late and skip
+---------------------------
 
-A complete block takes 1,024 input cycles, so an engine completes blocks at
-least 1,024 cycles apart, while the lanes release a data slot within 1,000
-cycles. An abandoned block reuses its own slot and a quiet block never meets a
-held quiet slot at an engine, because the top drops it. Overflow therefore
-cannot occur at 8 lanes with input that keeps the rules of the Kribi-IRC
-Interface Specification, section 3. For the same reason, and because each
-subband is written within ``SUB_CYCLES`` + 40 cycles of its start, ``late``
-cannot occur. Both bits remain as checks.
+Engine e completes data block n with bin 975 + 16e. Its lanes start the block
+3 + 21 cycles later, or when they release block n - 1, which is at most
+``BLOCK_CYCLES`` cycles after they started it. Counted at the input ports,
+with the bus delay to the engine taken off, bin 975 + 16e comes at least
+48 - 16e cycles before bin 1023, and the bins 1023 of successive data blocks
+are at least ``BLOCK_CYCLES`` apart. By induction over the blocks, the lanes
+of engine e therefore start every data block at most 16e - 24 cycles after
+its bin 1023, for every ``LANES`` and every pacing that keeps the rule. They
+have thus released block n - 1 before the engine's next block start, which
+comes with bin 16e of the next block. At any
+block start an engine then holds at most the slot of the previous data block
+and one quiet slot, so one of its three slots is free. An abandoned block
+reuses its own slot, and a quiet block never meets a held quiet slot at an
+engine, because the top drops it. Overflow therefore cannot occur with input
+that keeps the rules of the Kribi-IRC Interface Specification, section 3.
+
+The lanes of engine 3 start a block at most 24 cycles after its bin 1023 and
+write subband j within (j + 1) x ``SUB_CYCLES`` + 30 cycles of that start,
+while the merge reads it ``MERGE_OFFSET`` + 64j + 48 cycles after bin 1023.
+At 3 lanes the last subband is the nearest (section 5.1), and it is written
+before it is read, so ``late`` cannot occur. ``skip`` needs a spacing of at
+most ``MERGE_OFFSET`` - 14 cycles, under ``BLOCK_CYCLES`` at every size, so it
+cannot occur either. The three bits remain as checks, and ``pace`` reports the
+input that could set them.
 
 9.3 Undefined input
 -------------------
@@ -609,8 +677,12 @@ undefined until ``rst_n``:
 * abandoning a data block after bin 975, when engine 0 has already completed
   its part and the engines' output slots would fall out of step,
 * a valid vector without ``in_start`` after a complete block,
-* a ``G_DATA`` write while the lanes are processing a block, whose order
-  against the lanes is free (Kribi-IRC Interface Specification, section 5).
+* a ``G_DATA`` write while the lanes are processing a block, from the
+  block's 256th vector at the engine until ``LANE_HOLD`` cycles after the
+  lanes start it, whose order against the lanes is free (Kribi-IRC Interface
+  Specification, section 5),
+* a data block whose bin 1023 breaks the pacing rule, which sets
+  ``STATUS.pace`` (section 5.2).
 
 9.4 Numerical limits
 --------------------
@@ -636,12 +708,20 @@ noise in every direction, as in operation, shows neither effect (section
 The reference model (``model/kribi_model.py``) implements sections 4 and 5
 bit-exactly and is cycle-level where this specification makes the result
 depend on time: block starts, gaps, register writes, output timing and the
-commit points. It takes the quiet slot as released 7,000 cycles after the
+commit points. It starts an engine's lanes on a data block when the block is
+complete there or ``BLOCK_CYCLES`` cycles after their previous start, whichever
+is later, and stops with an error on a data block that breaks the pacing rule
+of section 5.2, so that no case can hold one. It takes the quiet slot as
+released 7,000 cycles after the
 quiet block's last bin, and the case generator keeps every decision that
 depends on it (a quiet block start, a held phase change, a commit point, the
 final ``STATUS`` read) outside the window from 5,500 to 7,100 cycles after
-that bin. The cases are listed below (cycles counted from the end of reset, to
-the first final register read).
+that bin. The case generator paces every data block at the highest legal
+rate. It spreads the block's bins evenly so that its bin 1023 comes exactly
+``BLOCK_CYCLES`` cycles after the previous data block's. A block whose own
+holes already make it later gets no added gaps, and quiet and abandoned blocks
+get none either. The cases are listed below (cycles counted from the
+end of reset, to the first final register read).
 
 ==============  =======  ======  ====================================================
 case            cycles   output  content
@@ -665,9 +745,9 @@ ceiling_pivot   44,012   1       m = 3, five quiet blocks, a silent subband reac
                                  meeting a pivot fault, committed by the 8th block
 ==============  =======  ======  ====================================================
 
-The model runs the workload in 0.4 s. No case is given for overflow, which
-cannot occur at 8 lanes (section 9.2), or for ``sm_late``, whose W is
-undefined between the two commit points.
+No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
+input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
+between the two commit points.
 
 10.2 Ceiling and definiteness
 -----------------------------
