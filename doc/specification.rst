@@ -28,7 +28,7 @@ constant            definition                                       at 3 lanes
 ``SUB_CYCLES``      lane cycles a subband, 4 x ceil(120 / LANES)     160
 ``BLOCK_CYCLES``    lane cycles a block, 16 x ``SUB_CYCLES``         2,560
 ``MERGE_OFFSET``    129 + max(0, ``BLOCK_CYCLES`` - 1024)            1,665
-``LANE_HOLD``       ``BLOCK_CYCLES`` + 40                            2,600
+``LANE_HOLD``       ``BLOCK_CYCLES`` + 100                           2,660
 ==================  ===============================================  ==========
 
 ``BLOCK_CYCLES`` is also the shortest spacing of the input's data blocks
@@ -85,10 +85,10 @@ control             memory initialisation, port registers, commit of W,
 ==================  ======================================================
 
 A data block is processed while the next block arrives. The lanes start it
-when its 256th vector is in the input buffer, or later when they are still
-busy with the previous block, which they release at most ``BLOCK_CYCLES``
-cycles after they started it. A block that waits keeps its slot and its lane
-configuration (section 4.3). The lanes take the subbands in order 0 to 15,
+3 + 21 cycles after its 256th vector reaches the engine pins, or
+``BLOCK_CYCLES`` cycles after they started the previous block, whichever is
+later. A block that waits keeps its slot and its lane configuration (section
+4.3), and the lanes release the previous block's slot before they start it. The lanes take the subbands in order 0 to 15,
 spend ``SUB_CYCLES`` cycles on each and start the next at once, because the
 next subband's W and G are prefetched. Each subband's 16 outputs are in the
 output buffer within ``SUB_CYCLES`` + 40 cycles of its start, and the engine
@@ -643,8 +643,9 @@ skip           the merge restarted its wait for a data block before it had
 ---------------------------
 
 Engine e completes data block n with bin 975 + 16e. Its lanes start the block
-3 + 21 cycles later, or when they release block n - 1, which is at most
-``BLOCK_CYCLES`` cycles after they started it. Counted at the input ports,
+3 + 21 cycles later, or ``BLOCK_CYCLES`` cycles after they started block
+n - 1, whichever is later, and they have released the slot of block n - 1 by
+then. Counted at the input ports,
 with the bus delay to the engine taken off, bin 975 + 16e comes at least
 48 - 16e cycles before bin 1023, and the bins 1023 of successive data blocks
 are at least ``BLOCK_CYCLES`` apart. By induction over the blocks, the lanes
@@ -708,9 +709,9 @@ noise in every direction, as in operation, shows neither effect (section
 The reference model (``model/kribi_model.py``) implements sections 4 and 5
 bit-exactly and is cycle-level where this specification makes the result
 depend on time: block starts, gaps, register writes, output timing and the
-commit points. It starts an engine's lanes on a data block when the block is
-complete there or ``BLOCK_CYCLES`` cycles after their previous start, whichever
-is later, and stops with an error on a data block that breaks the pacing rule
+commit points. It starts an engine's lanes on a data block 24 cycles after the
+block is complete there or ``BLOCK_CYCLES`` cycles after their previous start,
+whichever is later, and stops with an error on a data block that breaks the pacing rule
 of section 5.2, so that no case can hold one. It takes the quiet slot as
 released 7,000 cycles after the
 quiet block's last bin, and the case generator keeps every decision that
