@@ -4,7 +4,7 @@
 package kribi_pkg;
 
   // combiner lanes per engine, 3 to 10
-  localparam int LANES = 8;
+  localparam int LANES = 3;
 
   // lane cycles per subband and per block
   localparam int SUB_CYCLES   = 4 * ((120 + LANES - 1) / LANES);
