@@ -728,20 +728,20 @@ end of reset, to the first final register read).
 case            cycles   output  content
                          blocks
 ==============  =======  ======  ====================================================
-workload        20,423   16      18 gapless blocks, quiet blocks 2 and 10, LMS with
-                                 QPSK, an interferer in 24 subbands, a silent
-                                 subband, stream gains
-gaps            8,204    3       vectors before the first start, ``in_valid`` holes
+workload        32,711   12      14 blocks, quiet blocks 2 and 10, LMS with QPSK,
+                                 an interferer in 24 subbands, a silent subband,
+                                 stream gains
+gaps            11,256   3       vectors before the first start, ``in_valid`` holes
                                  inside and between blocks, two abandoned blocks,
                                  a gain write inside a block, 16-QAM
-quiet_phase     13,148   3       a ``QUIET`` write in every block of a quiet period,
+quiet_phase     14,684   3       a ``QUIET`` write in every block of a quiet period,
                                  a dropped quiet block, the held phase applied at
                                  the first free start, ``LAMBDA`` clamped,
                                  ``STATUS.quiet_drop`` cleared
-gload           8,167    2       ``lms_en`` = 0, 23 G words loaded through
+gload           11,239   2       ``lms_en`` = 0, 23 G words loaded through
                                  ``G_ADDR`` and ``G_DATA``, writes to a read-only
                                  and an unmapped address, then data
-ceiling_pivot   44,012   1       m = 3, five quiet blocks, a silent subband reaching
+ceiling_pivot   45,548   1       m = 3, five quiet blocks, a silent subband reaching
                                  the ceiling and a subband excited in one direction
                                  meeting a pivot fault, committed by the 8th block
 ==============  =======  ======  ====================================================

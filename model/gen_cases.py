@@ -29,6 +29,7 @@ class Stimulus:
     def __init__(self):
         self.lines = []
         self.writes = []
+        self.data_end = None
 
     def idle(self, cycles):
         self.lines.extend([(0, 0, 0)] * cycles)
@@ -49,17 +50,63 @@ class Stimulus:
 
     # One block of vectors. holes maps a bin to the idle cycles before it,
     # stop ends the block early (the next in_start abandons it).
-    def block(self, words, holes=None, stop=None, hole_writes=None):
+    def block(self, words, holes=None, stop=None, hole_writes=None, quiet=False):
         holes = holes or {}
         hole_writes = hole_writes or {}
         count = len(words) if stop is None else stop
+        first = len(self.lines)
+        places = []
         for b in range(count):
             if b in hole_writes:
                 self.gap(hole_writes[b], holes.get(b, 0))
             elif holes.get(b):
                 self.idle(holes[b])
+            places.append(len(self.lines))
             self.lines.append((1 if b == 0 else 0, 1, words[b]))
+        if stop is None and not quiet:
+            self.pace(first, places)
         return len(self.lines) - 1
+
+    # Spread the idle cycles that the pacing rule needs evenly over the
+    # block's bins, so that bin 1023 comes exactly BLOCK_CYCLES after the
+    # previous data block's. Writes in the block's holes move with their bin.
+    def pace(self, first, places):
+        end = places[-1]
+        if self.data_end is not None:
+            short = self.data_end + km.BLOCK_CYCLES - end
+            if short > 0:
+                last = len(places) - 1
+                extra = [(b * short) // last - ((b - 1) * short) // last if b else 0
+                         for b in range(len(places))]
+                block_lines = self.lines[first:]
+                del self.lines[first:]
+                shift = 0
+                moves = []
+                position = first
+                for b, place in enumerate(places):
+                    while position < place:
+                        self.lines.append(block_lines[position - first])
+                        position += 1
+                    moves.append((place, shift + extra[b]))
+                    self.idle(extra[b])
+                    shift += extra[b]
+                    self.lines.append(block_lines[place - first])
+                    position += 1
+                self.writes = [(self.moved(cycle, first, moves), address, data)
+                               for cycle, address, data in self.writes]
+                end = len(self.lines) - 1
+        self.data_end = end
+
+    @staticmethod
+    def moved(cycle, first, moves):
+        if cycle < first:
+            return cycle
+        shift = 0
+        for place, total in moves:
+            if cycle < place:
+                break
+            shift = total
+        return cycle + shift
 
     def raw(self, words):
         for word in words:
@@ -164,11 +211,12 @@ def case_workload():
               (km.REG_MU, 4),
               (km.REG_GAIN + 4, gain_word(0.96 - 0.06j)),
               (km.REG_GAIN + 12, gain_word(1.05 + 0.04j))])
-    for n in range(18):
-        stim.block(scene.block(n % 8 == 2))
-    text = ("Sustained workload: 18 gapless blocks, quiet blocks 2 and 10 (phase 2),\n"
-            "LMS on with QPSK, an interferer in subbands 8-23 and 40-47, subband 5\n"
-            "silent in quiet blocks, gain on streams 1 and 3.\n")
+    for n in range(14):
+        stim.block(scene.block(n % 8 == 2), quiet=(n % 8 == 2))
+    text = ("Sustained workload: 14 blocks at the highest legal rate, quiet blocks 2\n"
+            "and 10 (phase 2) without gaps, LMS on with QPSK, an interferer in\n"
+            "subbands 8-23 and 40-47, subband 5 silent in quiet blocks, gain on\n"
+            "streams 1 and 3.\n")
     return stim, text
 
 
@@ -202,7 +250,8 @@ def case_quiet_phase():
     stim.block(scene.block(False))
 
     # phase writes in every block of the quiet period, all held
-    stim.block(scene.block(True), {600: 200}, hole_writes={600: [(km.REG_QUIET, 4)]})
+    stim.block(scene.block(True), {600: 200}, hole_writes={600: [(km.REG_QUIET, 4)]},
+               quiet=True)
     quiet_end = len(stim.lines) - 1
     stim.idle(200)
     stim.block(scene.block(False), {300: 200}, hole_writes={300: [(km.REG_QUIET, 5)]})
@@ -212,12 +261,13 @@ def case_quiet_phase():
     stim.gap([(km.REG_QUIET, 0)], 200)
 
     # block 9 is quiet under the old phase and finds the slot held
-    stim.block(scene.block(True), {500: 200}, hole_writes={500: [(km.REG_QUIET, 2)]})
+    stim.block(scene.block(True), {500: 200}, hole_writes={500: [(km.REG_QUIET, 2)]},
+               quiet=True)
     stim.gap([(km.REG_STATUS, km.ST_QUIET_DROP)])
     stim.idle_until(quiet_end + km.QUIET_FREE + 50)
 
     # phase 2 applies at block 10, which is then quiet
-    stim.block(scene.block(True))
+    stim.block(scene.block(True), quiet=True)
     stim.block(scene.block(False))
     text = ("Quiet phase: phase 1 (quiet block 1, lambda written as 2, read 3), a\n"
             "QUIET write in every block of its quiet period (blocks 3-8 abandoned\n"
@@ -272,7 +322,7 @@ def case_ceiling_pivot():
         return words
 
     for number in range(QUIET_FOR_PIVOT):
-        stim.block(quiet_block())
+        stim.block(quiet_block(), quiet=True)
         last = len(stim.lines) - 1
         if number + 1 < QUIET_FOR_PIVOT:
             stim.gap([(km.REG_QUIET, number + 1)])

@@ -11,9 +11,12 @@ from fractions import Fraction
 # ----------------------------------------------------------------------------
 # Sizes and timing
 # ----------------------------------------------------------------------------
-LANES        = 8
+LANES        = 3
 SUB_CYCLES   = 4 * -(-120 // LANES)
-MERGE_OFFSET = 129 + max(0, 16 * SUB_CYCLES - 1024)
+BLOCK_CYCLES = 16 * SUB_CYCLES
+MERGE_OFFSET = 129 + max(0, BLOCK_CYCLES - 1024)
+LANE_HOLD    = BLOCK_CYCLES + 100
+LANE_START   = 24
 BINS         = 1024
 ENGINES      = 4
 SUBBANDS     = 16
@@ -25,8 +28,6 @@ QUIET_END    = 7000
 QUIET_SURE   = 5500
 QUIET_FREE   = 7100
 
-# lanes hold a data slot this long after the block is complete at the engine
-LANE_BUSY    = 1000
 FINAL_WAIT   = 200
 READ_SPAN    = 1000
 
@@ -54,12 +55,18 @@ ST_PIVOT      = 1 << 2
 ST_FRAMING    = 1 << 3
 ST_QUIET_DROP = 1 << 4
 ST_SM_LATE    = 1 << 5
+ST_PACE       = 1 << 6
+ST_SKIP       = 1 << 7
 ST_QUIET_BUSY = 1 << 8
 ST_PENDING    = 1 << 9
 
 
 class Undefined(Exception):
     """Stimulus whose outcome the design leaves open."""
+
+
+class PacingError(Undefined):
+    """A data block's bin 1023 closer than BLOCK_CYCLES to the previous one."""
 
 
 # ----------------------------------------------------------------------------
@@ -249,6 +256,7 @@ class Engine:
         self.quiet_block = None
         self.since_quiet = None
         self.unsure_w = False
+        self.lane_start = None
         self.lanes_free = 0
         self.outputs = []
         self.ceiling_hits = 0
@@ -269,6 +277,10 @@ class Engine:
         self.slot_quiet = quiet
 
     def commit(self, cycle):
+        # The lanes take their copy of the bank bits when they start, so a
+        # commit before a waiting block starts would change its W.
+        if self.lane_start is not None and cycle < self.lane_start:
+            raise Undefined("engine %d commits while a block waits for its lanes" % self.index)
         late = False
         if self.quiet_block is not None and self.quiet_block.last_bin is not None:
             distance = cycle - self.quiet_block.last_bin
@@ -317,12 +329,16 @@ class Engine:
 
     # data block: lanes and LMS
     def data_complete(self, cycle):
-        if cycle < self.lanes_free:
-            raise Undefined("engine %d completes a block while its lanes are busy"
+        if self.lane_start is not None and cycle < self.lane_start:
+            raise Undefined("engine %d completes a block while another waits for its lanes"
                             % self.index)
         if self.unsure_w:
             raise Undefined("engine %d uses W after a late commit" % self.index)
-        self.lanes_free = cycle + LANE_BUSY
+        start = cycle + LANE_START
+        if self.lane_start is not None:
+            start = max(start, self.lane_start + BLOCK_CYCLES)
+        self.lane_start = start
+        self.lanes_free = start + LANE_HOLD
         top = self.top
         mu = top.mu
         qam = top.qam
@@ -417,6 +433,7 @@ class Kribi:
         self.pwr_data = [0] * 4
         self.pwr_quiet = [0] * 4
         self.started = 0
+        self.last_data_bin = None
         self.block = None
         self.quiet_sent = None
         self.out_blocks = []
@@ -440,7 +457,7 @@ class Kribi:
         elif address == REG_MU:
             self.mu = data & 15
         elif address == REG_STATUS:
-            self.sticky &= ~(data & 0x3F)
+            self.sticky &= ~(data & 0xFF)
         elif REG_GAIN <= address < REG_GAIN + 16 and address % 4 == 0:
             s = (address - REG_GAIN) >> 2
             self.gain_word[s] = data & 0x0FFF0FFF
@@ -566,6 +583,11 @@ class Kribi:
         self.blocks_done = (self.blocks_done + 1) & 0xFFFFFFFF
         power = [acc >> 10 for acc in block.power]
         if block.kind == "data":
+            if self.last_data_bin is not None and cycle - self.last_data_bin < BLOCK_CYCLES:
+                raise PacingError("block %d: bin 1023 %d cycles after the previous data block's,"
+                                  " under %d" % (block.number, cycle - self.last_data_bin,
+                                                 BLOCK_CYCLES))
+            self.last_data_bin = cycle
             self.pwr_data = power
             self.merge(block, cycle)
         else:
@@ -631,7 +653,11 @@ def check_case(folder):
     with open(folder + "/final.hex") as handle:
         final = [(int(line[:8], 16), int(line[8:16], 16)) for line in handle]
     model = Kribi()
-    _, reads = model.run(stim, writes, [address for address, _ in final])
+    try:
+        _, reads = model.run(stim, writes, [address for address, _ in final])
+    except Undefined as fault:
+        print("%s: %s" % (folder, fault))
+        return 1
     with open(folder + "/expect.hex") as handle:
         expect = [int(line, 16) for line in handle]
     with open(folder + "/blocks.hex") as handle:
@@ -775,6 +801,78 @@ def ceiling_check():
 
 
 # ----------------------------------------------------------------------------
+# Pacing check (model only)
+# ----------------------------------------------------------------------------
+def paced_stimulus(spacings, holes=None):
+    # Blocks of zero vectors. spacings[n] is the distance of block n+1's bin
+    # 1023 from block n's, holes maps a block to the idle cycles before its
+    # bin 1023.
+    holes = holes or {}
+    stim = []
+    end = None
+    for n in range(len(spacings) + 1):
+        hole = holes.get(n, 0)
+        first = len(stim)
+        target = first + BINS - 1 + hole
+        if end is not None:
+            target = max(target, end + spacings[n - 1])
+        lead = target - (first + BINS - 1 + hole)
+        stim.extend([(0, 0, 0)] * lead)
+        for b in range(BINS):
+            if b == BINS - 1:
+                stim.extend([(0, 0, 0)] * hole)
+            stim.append((1 if b == 0 else 0, 1, 0))
+        end = len(stim) - 1
+        if end != target:
+            raise ValueError("block %d ends at %d, not %d" % (n, end, target))
+    return stim
+
+
+def starts_apart(spacing, count, hole):
+    # blocks started spacing cycles apart, the first with a hole before bin 1023
+    stim = []
+    for n in range(count):
+        stim.extend([(0, 0, 0)] * (n * spacing - len(stim)))
+        for b in range(BINS):
+            if n == 0 and b == BINS - 1:
+                stim.extend([(0, 0, 0)] * hole)
+            stim.append((1 if b == 0 else 0, 1, 0))
+    return stim
+
+
+def pacing_check():
+    quiet_second = [(0, REG_CTRL, 3), (0, REG_QUIET, 1)]
+    rows = [
+        ("spacing BLOCK_CYCLES", paced_stimulus([BLOCK_CYCLES] * 2), [], False),
+        ("spacing BLOCK_CYCLES - 1", paced_stimulus([BLOCK_CYCLES, BLOCK_CYCLES - 1]), [], True),
+        ("quiet block between, not counted",
+         paced_stimulus([BINS, BLOCK_CYCLES - BINS]), quiet_second, False),
+        ("quiet block between, 1 short",
+         paced_stimulus([BINS, BLOCK_CYCLES - BINS - 1]), quiet_second, True),
+        ("starts BLOCK_CYCLES apart, 900 hole", starts_apart(BLOCK_CYCLES, 3, 900), [], True),
+        ("hole before bin 1023, then paced", paced_stimulus([BLOCK_CYCLES] * 2, {0: 900}),
+         [], False),
+    ]
+    faults = 0
+    print("%-36s %-9s %-9s %s" % ("stimulus", "expected", "result", "message"))
+    for name, stim, writes, expect_error in rows:
+        model = Kribi()
+        message = ""
+        try:
+            model.run(stim, writes)
+            refused = False
+        except PacingError as fault:
+            refused = True
+            message = str(fault)
+        good = refused == expect_error
+        faults += not good
+        print("%-36s %-9s %-9s %s" % (name, "error" if expect_error else "accepted",
+                                      "error" if refused else "accepted", message))
+    print("pacing check %s" % ("passed" if faults == 0 else "FAILED, %d rows" % faults))
+    return faults
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 def main():
@@ -783,7 +881,11 @@ def main():
     check = sub.add_parser("check", help="rerun cases and compare with their files")
     check.add_argument("folders", nargs="+")
     sub.add_parser("ceiling", help="wind-up and definiteness figures")
+    sub.add_parser("pacing", help="pacing rule of the input")
     args = parser.parse_args()
+
+    if args.command == "pacing":
+        sys.exit(1 if pacing_check() else 0)
 
     if args.command == "check":
         faults = 0
