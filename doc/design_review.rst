@@ -218,7 +218,8 @@ to the design or cut from its function to reach a size.
 
 The 3-lane operating point was reviewed in the same way, from the
 requirements, the specification and the interface description, and gave the
-findings L1 to L4 below. A cover marked *planned* has not run yet.
+findings L1 to L4 below. The specification changes that followed were
+reviewed once more and gave L5. A cover marked *planned* has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,15 @@ findings L1 to L4 below. A cover marked *planned* has not run yet.
        and the overflow argument is redone for any pacing that keeps the
        rule.
      - Bench check of out_start against blocks.hex in every case run.
+   * - L5
+     - The skip threshold was given as MERGE_OFFSET - 14 (1,651 cycles).
+       At that spacing the second block's end reaches the merge in the
+       cycle in which its wait for the first block expires, so the first
+       block is read and both are output. A testbench written from the
+       documents would expect STATUS.skip and a lost block.
+     - minor
+     - The merge sets STATUS.skip only for a block end that arrives while
+       its wait count is not 0, which is a spacing of MERGE_OFFSET - 15
+       (1,650 cycles) or less, and the documents give that figure.
+     - Top-level unit test at spacings of 1,650 and 1,651 cycles; bench
+       runs at both spacings (planned).

@@ -195,7 +195,10 @@ have no effect. ``STATUS.pace`` is set when a data block's bin 1023 is driven
 less than ``BLOCK_CYCLES`` cycles after the previous data block's.
 ``STATUS.skip`` is set when the merge, still waiting to read a data block,
 restarts its wait for the next one, which happens for a spacing of
-``MERGE_OFFSET`` - 14 cycles or less. The earlier block then gives no output. ``STATUS.quiet_busy`` is high while any engine reports
+``MERGE_OFFSET`` - 15 cycles or less (1,650 at 3 lanes). At a spacing of
+``MERGE_OFFSET`` - 14 cycles the merge starts reading the earlier block in the
+cycle in which the new wait begins, so both blocks are output. The earlier
+block gives no output only when ``STATUS.skip`` is set. ``STATUS.quiet_busy`` is high while any engine reports
 ``sts_quiet_busy``.
 
 ``QUIET_DROPS`` stops at 65,535. ``BLOCKS`` counts every block whose 1,024

@@ -374,7 +374,7 @@ and more ``BLOCK_CYCLES`` is under 1,024 and the rule holds by itself.
 A data block whose bin 1023 comes less than ``BLOCK_CYCLES`` cycles after the
 previous data block's sets ``STATUS.pace``. Its lanes may then start too late
 for the merge, which sets ``STATUS.late``. When the spacing is
-``MERGE_OFFSET`` - 14 cycles or less (1,651 at 3 lanes), the merge is still
+``MERGE_OFFSET`` - 15 cycles or less (1,650 at 3 lanes), the merge is still
 waiting to read the previous data block. It then restarts its wait for the new
 block, sets ``STATUS.skip`` and gives no output for the previous block, whose
 data stays in the engines' output slots. After ``STATUS.pace`` or
@@ -650,7 +650,7 @@ with the bus delay to the engine taken off, bin 975 + 16e comes at least
 48 - 16e cycles before bin 1023, and the bins 1023 of successive data blocks
 are at least ``BLOCK_CYCLES`` apart. By induction over the blocks, the lanes
 of engine e therefore start every data block at most 16e - 24 cycles after
-its bin 1023, for every ``LANES`` and every pacing that keeps the rule. They
+its bin 1023, for every pacing that keeps the rule. They
 have thus released block n - 1 before the engine's next block start, which
 comes with bin 16e of the next block. At any
 block start an engine then holds at most the slot of the previous data block
@@ -664,7 +664,7 @@ write subband j within (j + 1) x ``SUB_CYCLES`` + 30 cycles of that start,
 while the merge reads it ``MERGE_OFFSET`` + 64j + 48 cycles after bin 1023.
 At 3 lanes the last subband is the nearest (section 5.1), and it is written
 before it is read, so ``late`` cannot occur. ``skip`` needs a spacing of at
-most ``MERGE_OFFSET`` - 14 cycles, under ``BLOCK_CYCLES`` at every size, so it
+most ``MERGE_OFFSET`` - 15 cycles, under ``BLOCK_CYCLES`` at every size, so it
 cannot occur either. The three bits remain as checks, and ``pace`` reports the
 input that could set them.
 
