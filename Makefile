@@ -217,6 +217,7 @@ ci-sources:
 	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-sources
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-sources
 	$(MAKE) reset-check
+	$(MAKE) unit
 
 # ci_routed LEVEL: router DRC, flow slack and the layout checks of sign-off
 define ci_routed
@@ -488,3 +489,17 @@ reset-check:
 	grep -q "BENCH PASS" build/reset-check/random_start.log
 	$(call sim4,registers) > build/reset-check/registers.log 2>&1
 	grep -q "BENCH PASS" build/reset-check/registers.log
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+UNIT_BENCHES = $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+
+.PHONY: unit
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%:
+	mkdir -p build/unit
+	$(call sim_unit,$*) > build/unit/$*.log 2>&1 || { cat build/unit/$*.log; exit 1; }
+	grep -q "UNIT PASS" build/unit/$*.log

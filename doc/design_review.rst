@@ -245,8 +245,10 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
        nor the merge. A shortfall sets the sticky STATUS.pace at the input
        framing, and a restarted merge wait sets STATUS.skip. The output is
        not specified after either until rst_n.
-     - Bench runs one cycle too fast and with the hole, each expecting the
-       status bits (planned).
+     - Top-level unit bench (``kribi_pace_tb``): spacings of 2,560 and
+       2,559 cycles, with and without a quiet block between, expecting
+       STATUS.pace and the outputs. Bench runs one cycle too fast and with
+       the hole (planned).
    * - L2
      - The model fixed LANES = 8 and a lane hold of 1,000 cycles, and every
        generated case was gapless, so at 3 lanes the workload's second
@@ -269,7 +271,10 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
        256th vector and keeps them with the waiting block. Under the pacing
        rule no commit of W falls inside the wait, so the block's copy of the
        bank bits also matches that point.
-     - Bench run with a MU write while a block waits (planned).
+     - Engine unit bench (``kribi_engine_pace_tb``): MU written while two
+       blocks wait, and the lanes' start, subband writes and last
+       write-back against the specification. Bench run with the write in
+       the wait (planned).
    * - L4
      - The interface gave MERGE_OFFSET as 129, and the specification the
        latency, the lanes' start and the overflow argument at their 8-lane
@@ -289,5 +294,6 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
      - The merge sets STATUS.skip only for a block end that arrives while
        its wait count is not 0, which is a spacing of MERGE_OFFSET - 15
        (1,650 cycles) or less, and the documents give that figure.
-     - Top-level unit test at spacings of 1,650 and 1,651 cycles; bench
-       runs at both spacings (planned).
+     - Top-level unit bench (``kribi_pace_tb``) at spacings of 1,650 and
+       1,651 cycles, expecting STATUS.skip and the output blocks; bench runs
+       at both spacings (planned).

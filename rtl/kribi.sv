@@ -121,6 +121,8 @@ module kribi (
   logic        st_framing;
   logic        st_quiet_drop;
   logic        st_sm_late;
+  logic        st_pace;
+  logic        st_skip;
   logic        quiet_busy;
   logic        phase_pending;
   logic        block_done;
@@ -154,6 +156,8 @@ module kribi (
     .st_framing    (st_framing),
     .st_quiet_drop (st_quiet_drop),
     .st_sm_late    (st_sm_late),
+    .st_pace       (st_pace),
+    .st_skip       (st_skip),
     .quiet_busy    (quiet_busy),
     .phase_pending (phase_pending),
     .block_done    (block_done),
@@ -200,6 +204,7 @@ module kribi (
     .data_done     (data_done),
     .framing       (st_framing),
     .quiet_drop    (st_quiet_drop),
+    .pace          (st_pace),
     .west_valid    (west_valid),
     .west_start    (west_start),
     .west_quiet    (west_quiet),
@@ -292,10 +297,13 @@ module kribi (
   logic [4:0] sts_centre;
   logic [4:0] sts_west;
 
-  // the merge's late flag rides along from the east end
+  // the merge's late and skip flags ride along from the east end
   logic       merge_late;
   logic       late_centre;
   logic       late_west;
+  logic       merge_skip;
+  logic       skip_centre;
+  logic       skip_west;
 
   // status pins of engines 0 and 1 stand at the centre, of 2 and 3 at the east end
   always_ff @(posedge clk) begin
@@ -320,16 +328,20 @@ module kribi (
     if (!rst_centre_n) begin
       sts_centre  <= 5'd0;
       late_centre <= 1'b0;
+      skip_centre <= 1'b0;
     end else begin
       sts_centre  <= sts_near[0] | sts_near[1] | sts_near[2] | sts_near[3];
       late_centre <= merge_late;
+      skip_centre <= merge_skip;
     end
     if (!rst_west_n) begin
       sts_west  <= 5'd0;
       late_west <= 1'b0;
+      skip_west <= 1'b0;
     end else begin
       sts_west  <= sts_centre;
       late_west <= late_centre;
+      skip_west <= skip_centre;
     end
   end
 
@@ -339,6 +351,7 @@ module kribi (
   assign st_sm_late  = sts_west[1];
   assign quiet_busy  = sts_west[0];
   assign st_late     = late_west;
+  assign st_skip     = skip_west;
 
   // a data block's end, at the centre and beside the merge
   logic data_done_centre;
@@ -376,7 +389,8 @@ module kribi (
     .out_valid    (out_valid),
     .out_start    (out_start),
     .out_data     (out_data),
-    .late         (merge_late)
+    .late         (merge_late),
+    .skip         (merge_skip)
   );
 
   // ==========================================================================

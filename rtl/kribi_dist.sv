@@ -31,6 +31,7 @@ module kribi_dist (
   output logic        data_done,
   output logic        framing,
   output logic        quiet_drop,
+  output logic        pace,
 
   // broadcast bus, west pair
   output logic [1:0]  west_valid,
@@ -133,6 +134,36 @@ module kribi_dist (
   );
 
   assign data_done = block_done && !blk_quiet;
+
+  // ==========================================================================
+  // Pacing check
+  // ==========================================================================
+  // Cycles since the last data block's bin 1023, held at BLOCK_CYCLES, which
+  // is also the value after reset, so the first data block is never early.
+  // Below 8 lanes only: at BLOCK_CYCLES of 1,024 or less no block can be early.
+  localparam int BLOCK_CYCLES = kribi_pkg::BLOCK_CYCLES;
+
+  if (BLOCK_CYCLES > 1024) begin : g_pace
+    localparam int PACE_BITS = $clog2(BLOCK_CYCLES + 1);
+
+    logic [PACE_BITS-1:0] since_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        since_data <= PACE_BITS'(BLOCK_CYCLES);
+        pace       <= 1'b0;
+      end else begin
+        pace <= data_done && (since_data != PACE_BITS'(BLOCK_CYCLES));
+        if (data_done) begin
+          since_data <= PACE_BITS'(1);
+        end else if (since_data != PACE_BITS'(BLOCK_CYCLES)) begin
+          since_data <= since_data + 1'b1;
+        end
+      end
+    end
+  end else begin : g_no_pace
+    assign pace = 1'b0;
+  end
 
   // ==========================================================================
   // Align with the gain

@@ -18,6 +18,7 @@ module kribi_eng_ctrl (
   output logic [2:0]  quiet_slot,
 
   // combiner lanes
+  output logic        data_take,
   input  logic        lanes_init_done,
   input  logic        lanes_busy,
   output logic        blk_go,
@@ -80,6 +81,7 @@ module kribi_eng_ctrl (
   assign block_last  = in_valid & ~in_start & fill_active & (fill_count == 8'd255);
   assign data_done   = block_last & ~fill_quiet;
   assign quiet_done  = block_last & fill_quiet;
+  assign data_take   = data_done;
 
   // ==========================================================================
   // Slot allocation

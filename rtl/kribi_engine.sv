@@ -68,6 +68,10 @@ module kribi_engine #(
   logic [2:0]    lane_slot;
   logic [2:0]    quiet_slot;
   logic          blk_go;
+  logic          data_take;
+  logic [3:0]    take_mu;
+  logic [1:0]    take_qam;
+  logic          take_lms_en;
   logic          commit;
   logic          y_slot;
   logic          sm_start;
@@ -155,6 +159,7 @@ module kribi_engine #(
     .wr_addr         (wr_addr),
     .lane_slot       (lane_slot),
     .quiet_slot      (quiet_slot),
+    .data_take       (data_take),
     .lanes_init_done (lanes_init_done),
     .lanes_busy      (lanes_busy),
     .blk_go          (blk_go),
@@ -168,6 +173,21 @@ module kribi_engine #(
     .sm_late         (sm_late),
     .quiet_busy      (quiet_busy)
   );
+
+  // A data block takes its lane configuration with its 256th vector and
+  // keeps it while it waits for the lanes. Under the pacing rule no later
+  // block completes before the lanes have started it.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      take_mu     <= 4'd0;
+      take_qam    <= 2'd0;
+      take_lms_en <= 1'b0;
+    end else if (data_take) begin
+      take_mu     <= mu_q;
+      take_qam    <= qam_q;
+      take_lms_en <= lms_en_q;
+    end
+  end
 
   kribi_inbuf u_inbuf (
     .clk        (clk),
@@ -201,9 +221,9 @@ module kribi_engine #(
     .y_addr     (y_addr),
     .y_data     (y_data),
     .sub_done   (sub_done),
-    .cfg_mu     (mu_q),
-    .cfg_qam    (qam_q),
-    .cfg_lms_en (lms_en_q),
+    .cfg_mu     (take_mu),
+    .cfg_qam    (take_qam),
+    .cfg_lms_en (take_lms_en),
     .g_wr       (g_wr),
     .g_addr     (g_addr_q),
     .g_data     (g_data_q),

@@ -22,7 +22,8 @@ module kribi_merge (
   output logic         out_start,
   output logic [95:0]  out_data,
 
-  output logic         late
+  output logic         late,
+  output logic         skip
 );
 
   // Bin 1023 is at the ports in cycle T and data_done, after its centre and
@@ -208,6 +209,19 @@ module kribi_merge (
       late <= 1'b0;
     end else begin
       late <= |late_now;
+    end
+  end
+
+  // ==========================================================================
+  // Skip check
+  // ==========================================================================
+  // A block end in the cycle in which the wait expires still lets the
+  // waiting block be read, so only a count other than 0 loses it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip <= 1'b0;
+    end else begin
+      skip <= data_done && waiting && (wait_count != '0);
     end
   end
 

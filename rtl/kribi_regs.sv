@@ -36,6 +36,8 @@ module kribi_regs (
   input  logic         st_framing,
   input  logic         st_quiet_drop,
   input  logic         st_sm_late,
+  input  logic         st_pace,
+  input  logic         st_skip,
   input  logic         quiet_busy,
   input  logic         phase_pending,
   input  logic         block_done,
@@ -165,19 +167,20 @@ module kribi_regs (
   // ==========================================================================
   // Status
   // ==========================================================================
-  logic [5:0]  sticky;
-  logic [5:0]  sticky_set;
-  logic [5:0]  sticky_clear;
+  logic [7:0]  sticky;
+  logic [7:0]  sticky_set;
+  logic [7:0]  sticky_clear;
   logic [15:0] quiet_drops;
   logic [31:0] blocks;
 
-  assign sticky_set   = {st_sm_late, st_quiet_drop, st_framing, st_pivot, st_late, st_overflow};
-  assign sticky_clear = (do_write && (word == 10'h005)) ? acc_wdata[5:0] : 6'd0;
+  assign sticky_set   = {st_skip, st_pace, st_sm_late, st_quiet_drop, st_framing, st_pivot, st_late,
+                         st_overflow};
+  assign sticky_clear = (do_write && (word == 10'h005)) ? acc_wdata[7:0] : 8'd0;
 
   // a new event wins over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sticky      <= 6'd0;
+      sticky      <= 8'd0;
       quiet_drops <= 16'd0;
       blocks      <= 32'd0;
     end else begin
@@ -203,7 +206,7 @@ module kribi_regs (
       10'h002: read_word = {29'd0, phase};
       10'h003: read_word = {28'd0, lambda};
       10'h004: read_word = {28'd0, mu};
-      10'h005: read_word = {22'd0, phase_pending, quiet_busy, 2'd0, sticky};
+      10'h005: read_word = {22'd0, phase_pending, quiet_busy, sticky};
       10'h006: read_word = {16'd0, quiet_drops};
       10'h007: read_word = blocks;
       10'h008: read_word = {4'd0, gain[23:12], 4'd0, gain[11:0]};
