@@ -38,8 +38,9 @@ run yet.
        64 - r of their 64 cycles.
      - serious
      - The merge starts each block a fixed offset (MERGE_OFFSET, 129 cycles
-       at LANES = 8 and 1,665 at LANES = 3) after the block's last bin. Every subband finishes within
-       its lane allowance. Completion reports only set the sticky late bit.
+       at LANES = 8 and 1,665 at LANES = 3) after the block's last bin.
+       Every subband finishes within its lane allowance. Completion reports
+       only set the sticky late bit.
      - Bench workload run: exact out_start timing against blocks.hex and
        STATUS.late read as 0. The engine shell's slot assertion.
    * - R2
