@@ -56,8 +56,9 @@ run yet.
      - A refresh that wrote G between the lanes' prefetch and the LMS
        write-back would be overwritten.
      - minor
-     - The refresh writes only W. Only the LMS and the G_DATA register write
-       G.
+     - The refresh writes only W. G is written by the LMS, the G_DATA
+       register and the rebase at a commit, which follows the LMS
+       write-back of every block that used the old W (R18).
      - Workload run across two quiet periods against the model.
    * - R4
      - With the register file on hclk, an hresetn pulse returned the
@@ -168,12 +169,20 @@ run yet.
      - Model check of the case; Sherman-Morrison unit test at the ceiling.
    * - R18
      - A refresh changes W under an unchanged G. After a fourfold rise in
-       interference power the equalizer sees half the level, and the LMS
-       can lock to a wrong gain.
+       interference power the equalizer sees half the level, and the
+       decision-directed LMS on 16-QAM locks to a wrong gain.
      - serious
-     - Not fixed yet. The proposed fix replaces G by G W_old W_new^-1 at each
-       commit, in the same commit as W. It is listed as open.
-     - None yet.
+     - At each commit the G of every committed subband becomes G M with
+       M = W_old W_new^-1 (Specification 4.7), so that G W is unchanged.
+       The rebase follows the LMS write-back of every block that took the
+       old bank bits, the lanes' prefetch of a rebased subband waits for it,
+       and a G_DATA write inside it is order free (Specification 5.4). A
+       rebase unit with its own dividers and multipliers finishes 16
+       subbands within 2,880 cycles, which no prefetch waits for at 3 lanes
+       (Specification 5.6).
+     - Model check ``kribi_model.py rebase`` (16-QAM, fourfold rise after
+       convergence), failing without the rebase. Bench run of the case
+       ``rebase`` (planned).
    * - R19
      - The equalizer starts at the identity and only the decision-directed
        LMS writes it, so a line-of-sight channel with equal-magnitude
@@ -200,13 +209,6 @@ run yet.
        m = 10, and pivot faults start at block 15 for m = 5. Realistic
        interference plus noise shows neither at m = 5 or m = 10.
      - serious
-     - Not fixed yet. Rounding the scaling shifts to nearest would remove
-       the bias but changes the specified arithmetic of every unit. It is
-       listed as open.
-     - Model check (``kribi_model.py ceiling``).
-
-3 Operating point at 3 lanes
-============================
 
 The first synthesis gave an engine of 99,114 cells at ``LANES`` = 8 against
 the 65,000 planned. The lane unit (lanes, coefficient cache and LMS)
@@ -298,3 +300,12 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
      - Top-level unit bench (``kribi_pace_tb``) at spacings of 1,650 and
        1,651 cycles, expecting STATUS.skip and the output blocks; bench runs
        at both spacings (planned).
+=======
+     - Each shift of the scaling rounds to nearest, halves up
+       (Specification 4.4, step 8), which removes the bias.
+     - Model check ``kribi_model.py ceiling`` at m = 3, 5, 8 and 10 on
+       (1, 1, 0, 0) at full scale, failing with the scaling that rounded
+       down. Unit test of the Sherman-Morrison tail (planned).
+
+3 Operating point at 3 lanes
+=====================

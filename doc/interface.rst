@@ -277,12 +277,18 @@ result.
    * - G word
      - ``G_DATA`` during memory initialisation
      - Held until the initialisation is done, then written.
+   * - G word
+     - ``G_DATA`` and the rebase of that subband at a commit
+     - Order free: the written word is rebased or stands as written. The rebase ends within 8,192 cycles of the commit.
+   * - G words
+     - rebase at a commit and the LMS write-back or prefetch of that subband
+     - Blocks that took their copy of B before the commit write back first. Later blocks fetch the rebased G.
    * - W words
      - refresh burst and the lanes' prefetch of the same subband
      - A burst never splits a prefetch. The lanes read the current half and the refresh writes the other half.
    * - W bank bits
      - commit and a block in the lanes
-     - The block keeps its copy of B. W changes only at a commit.
+     - The block keeps the copy of B taken when it was complete at the engine. W changes only at a commit.
    * - W bank bits
      - commit before the refresh has ended
      - ``sts_sm_late``. Refreshed subbands are committed, the rest at the next commit point.

@@ -73,6 +73,8 @@ Sherman-Morrison    folds each quiet bin into its subband's 4x4 inverse
                     covariance P with a forgetting factor
 Cholesky refresh    factors each subband's final P as P = W^H W and writes
                     the upper triangular W to the factor memory
+rebase              at each commit of W, rewrites the G of every committed
+                    subband so that G W is unchanged
 combiner lanes      ``LANES`` complex multiply-accumulate lanes computing
                     z = W x and y = G z
 LMS                 decision-directed update of G on vectors 0, 4, 8 and 12
@@ -111,7 +113,8 @@ lanes' subband start to its last output write          ``SUB_CYCLES`` + 30 or le
 A quiet block stays in its slot. When it is complete the Sherman-Morrison unit
 applies the update of section 4.4 to each of its bins, and after each
 subband's last update the refresh of section 4.6 computes that subband's new
-W. The refresh writes only W and only the LMS writes G.
+W. The refresh writes only W. G is written by the LMS, by ``G_DATA`` and by
+the rebase that goes with each commit of W (sections 4.7 and 5.4).
 
 2.3 Merge
 ---------
@@ -137,6 +140,7 @@ input and gained vector x        12     11  -1 to 1 - 2^-11
 gain g (I and Q)                 12     10  -2 to 2 - 2^-10
 inverse covariance P (word)      34     18  -32768 to 32768 - 2^-18
 whitening factor W (word)        17     9   -128 to 128 - 2^-9
+rebase matrix M (rail)           17     12  -16 to 16 - 2^-12
 whitened vector z                16     12  -8 to 8 - 2^-12
 equalizer G (I and Q)            16     11  -16 to 16 - 2^-11
 output y                         12     9   -4 to 4 - 2^-9
@@ -245,14 +249,19 @@ the value of ``LAMBDA`` latched when the quiet block completes::
          cor = t >= 0 ? p << t : (p + 2^(-t-1)) >>> -t
          cor = clamp(cor, -2^35, 2^35 - 1)
     7  Pp   = P - cor                                    (each word, exact)
-    8  Ps   = Pp + (Pp >>> m) + (Pp >>> 2m)              (each word)
+    8  Ps   = Pp + ((Pp + 2^(m-1)) >>> m)
+               + ((Pp + 2^(2m-1)) >>> 2m)                (each word)
     9  P    = Pp if any diagonal word of Ps > 2^33 - 1, else Ps
    10  P    = sat34(P)
 
 bitlen(0) is 0 and bitlen(v) is the number of bits of v >= 0. Subbands are
 independent, so their interleaving in the unit does not change the result.
-Steps 4 and 8 give the forgetting factor lambda = 1 - 2^-m. The range of m and
-the resulting memory of the estimate are listed below.
+Steps 4 and 8 give the forgetting factor lambda = 1 - 2^-m. Each shift of step
+8 rounds to the nearest integer, with halves rounded up, so that the scaling
+adds no bias to P. A scaling that rounded down would remove about one unit
+from every word at every update, and along a strongly excited direction that
+outweighs the growth by 1/lambda at m = 8 and above (section 10.2). The range
+of m and the resulting memory of the estimate are listed below.
 
 ===  ===============  ======================================
 m    lambda           memory (1 / (1 - lambda)), quiet bins
@@ -300,7 +309,34 @@ unchanged) and the engine pulses ``sts_pivot``, which sets ``STATUS.pivot``.
 Otherwise the 16 words are written into half !B_j of the subband with the other
 half kept, and the subband's pending bit is set.
 
-4.7 Memory contents after reset
+4.7 Rebase of G
+---------------
+
+A commit of W (section 5.4) gives every subband whose pending bit is set a
+new W. In the same commit the G of each such subband is replaced, so that the
+product G W, and with it the output for a given x, does not change:
+G_new W_new = G W_old. A converged equalizer therefore stays converged, and
+the LMS continues from it in the new whitened coordinates.
+
+With Wo the current half of subband j before the commit and Wn the refreshed
+half, both as integer matrices, the rebase forms the upper triangular matrix
+M = Wo Wn^-1 with 12 fractional bits and then G M::
+
+    for i = 0..3, and for c = i..3 in order:
+      num  = Wo_ic * 2^12 - sum over k = i..c-1 of M_ik * Wn_kc    (complex, exact)
+      M_ic = clamp(trunc(num / Wn_cc), -65536, 65535)              each rail
+    for i = 0..3 and k = 0..3:
+      G_ik = sat16((sum over c = 0..k of G_ic * M_ck + 2^11) >>> 12)    each rail
+
+The G on the right is the subband's G after the LMS update of every block
+that used Wo. M_ii is real, and Wn_cc is at least 1, because a refresh that is
+written has every pivot at 1 or more. When Wn equals Wo, M is 4096 times the
+identity and G is unchanged. The rebase acts whatever the value of
+``CTRL.lms_en``, so a G loaded through ``G_DATA`` keeps its meaning across a
+refresh. A subband whose refresh met a pivot fault has no pending bit, and
+its W and G stay as they are.
+
+4.8 Memory contents after reset
 -------------------------------
 
 Each engine initialises its memories in the 256 cycles after its reset ends.
@@ -417,19 +453,38 @@ two commit points, whichever comes first:
   the quiet block, counting quiet and data blocks, or
 * the start of the next quiet block at the engine.
 
-At the commit B_j ^= pending_j and every pending bit is cleared. The lanes
-take a copy of B when they start a block, so a block in progress never changes
-W. Under the pacing rule of section 5.2 each engine's lanes start a data block
-before that engine's next block start, which is the earliest commit point, so
-a block that waits for the lanes still uses the B of the cycle in which its
-256th vector arrived. With the sequencer's period of eight blocks the commit
-falls at the next quiet block, at least 16,385 cycles after the quiet block's
-last bin at 3 lanes, and the data blocks of that period use the W of the quiet
-block before. A commit point reached before the refresh has ended
-pulses ``sts_sm_late`` (``STATUS.sm_late``). The subbands refreshed by then
-are committed, the rest at the next commit point. Because the engine counts
-every block that it receives, short abandoned blocks bring the 8th block
-forward, and the engines can reach it at different times (section 9.3).
+At the commit B_j ^= pending_j, every pending bit is cleared and each subband
+whose B_j changes is rebased (section 4.7). The lanes take a copy of B when
+they start a block, so a block in progress never changes W. Under the pacing
+rule of section 5.2 each engine's lanes start a data block before that
+engine's next block start, which is the earliest commit point, so a block that
+waits for the lanes still uses the B of the cycle in which its 256th vector
+arrived. With the sequencer's period of eight blocks the commit falls at the
+next quiet block, at least 16,385 cycles after the quiet block's last bin at 3
+lanes, and the data blocks of that period use the W of the quiet block before.
+A commit point reached before the refresh has ended pulses ``sts_sm_late``
+(``STATUS.sm_late``). The subbands refreshed by then are committed, the rest
+at the next commit point. Because the engine counts every block that it
+receives, short abandoned blocks bring the 8th block forward, and the engines
+can reach it at different times (section 9.3).
+
+The rebase belongs to the commit. At the ports the order is that of the
+reference model: every block that took its copy of B before the commit uses
+the old W and G of the subband and its LMS update is applied first, and every
+later block uses the new W and the rebased G. The engine keeps that order in
+time by the rules below.
+
+* The rebase of subband j reads G only after every block that took its copy
+  of B before the commit has written subband j back, or passed it with the
+  LMS off.
+* The lanes' prefetch of subband j for a block that took its copy of B after
+  the commit waits until the rebase of subband j has written its 16 words.
+* Subbands are rebased in order 0 to 15, each at most once a commit.
+
+A ``G_DATA`` write to a subband between a commit and the end of that
+subband's rebase is order free: the written word is either rebased or stands
+as written. The rebase of every subband ends within 8,192 cycles of its
+commit.
 
 5.5 Quiet-block sequencer
 -------------------------
@@ -446,6 +501,47 @@ input that keeps the rules of section 5.2 the slot is free again before the
 next quiet block, so drops only follow short abandoned blocks.
 
 
+5.6 Rebase schedule
+-------------------
+
+The rebase runs in a unit of its own beside the coefficient memories, in two
+stages that overlap from one subband to the next. The first stage reads the
+16 W words of the subband, each of which holds both halves, and forms M with
+two dividers (one for each rail) and one multiplier. The second stage reads
+G, forms G M with a second multiplier and writes the 16 words back. The
+planned figures are listed below. They hold until they are measured on the
+RTL.
+
+=====================================================  ============
+step                                                   cycles
+=====================================================  ============
+W read of a subband                                    18
+M, 16 quotient rails and 28 products                   160 or less
+G read, 128 products and G write                       180 or less
+interval between subbands, stages overlapped           180 or less
+16 subbands from the commit                            2,880 or less
+=====================================================  ============
+
+At 3 lanes no prefetch waits for the rebase. The tightest case is a commit at
+the 8th block with the lanes idle. The lanes then start the new block at
+least 975 cycles after the commit (engine 0 receives its 256th vector with bin
+975) and fetch subband j at the earliest 160 (j - 1) cycles later for j of 2
+or more, while the rebase has finished subband j within 180 (j + 1) cycles of
+the commit. For j = 15 that is 2,880 against 3,215 cycles. When a block that
+took its copy of B before the commit is still in the lanes, the second stage
+follows that block's write-backs, which come ``SUB_CYCLES`` apart, and the
+next block fetches each subband about ``BLOCK_CYCLES`` after the old block
+did. The condition holds for ``SUB_CYCLES`` of 136 or more. At 4 lanes and
+above a prefetch can wait after a commit with the lanes idle, and a subband
+that then ends late sets ``STATUS.late``.
+
+The unit does not share the divider pair and multiplier of the refresh, since
+after a commit at a quiet block's start the rebase runs for up to 2,880
+cycles, and that quiet block's first refresh can start about 1,800 cycles
+after the commit. Sharing would hold up either the lanes or the quiet-block
+schedule. The unit instantiates the same divider and multiplier designs.
+
+
 6 Resets
 ========
 
@@ -453,7 +549,7 @@ next quiet block, so drops only follow short abandoned blocks.
 a two-stage synchronizer. It clears the input framing, the block counter and
 sequencer, the merge, the configuration and status registers and every engine
 (through a register near each engine, which drives the engine's synchronous
-``rst_n``). Each engine then reinitialises its memories (section 4.7) and
+``rst_n``). Each engine then reinitialises its memories (section 4.8) and
 ignores input vectors until its first block start. While the core is in reset
 the AHB slave answers every access with ERROR.
 
@@ -691,13 +787,11 @@ undefined until ``rst_n``:
 The ceiling rule bounds P, but two limits of the fixed-point formats remain.
 First, when P's largest and smallest eigenvalues differ by about 10^4 or more,
 the integer factor W cannot represent the small direction and the refresh
-meets a pivot fault, which keeps the last good W. Second, the shifts of step 8
-round toward minus infinity, which removes about one unit from P in each
-update along a strongly excited direction. At m = 8 and above, with quiet bins
-near full scale in one direction, this exceeds the growth by 1/lambda and P
-loses definiteness after some tens of quiet blocks. Interference that leaves
-noise in every direction, as in operation, shows neither effect (section
-10.2).
+meets a pivot fault, which keeps the last good W. Interference that leaves
+noise in every direction, as in operation, does not show this (section 10.2).
+Second, an element of M is clamped at 16, so a rebase keeps G W only while
+the new W is no smaller than 1/16 of the old one in any direction, that is
+for a rise of the quiet-block power of up to 256 times between two commits.
 
 
 10 Reference model and test cases
@@ -755,22 +849,29 @@ between the two commit points.
 
 The model's own check (``kribi_model.py ceiling``) follows one subband over
 many quiet blocks of 16 identical-source updates, tests P for positive
-definiteness with exact rational elimination and records the first quiet
-block at which the ceiling, a pivot fault or a loss of definiteness occurs.
-Its results are listed below.
+definiteness with exact rational elimination after every quiet block and
+records the first quiet block at which the ceiling, a pivot fault or a loss of
+definiteness occurs. It exits with status 1 when P loses definiteness in any
+row. A pivot fault is a stated limit (section 9.4) and does not fail the
+check. The rows at full scale along (1, 1, 0, 0) are the case in which the
+scaling of step 8, when it rounded down, lost definiteness at m = 8 and 10.
+The results are listed below.
 
 ===========================  ==  ======  =======  =====  ======
 quiet bins                   m   blocks  ceiling  pivot  not PD
 ===========================  ==  ======  =======  =====  ======
 zero power                   3   40      5        none   none
 zero power                   5   40      21       none   none
+zero power                   10  40      none     none   none
 (1, 1, 1, 1) at 0.75         3   40      6        5      none
-(1, 1, 0, 0) at 0.34         3   200     5        none   none
-(1, 1, 0, 0) at 0.34         8   200     167      95     none
-(1, 1, 0, 0) at 0.34         10  200     none     88     110
-(1, 1, 0, 0) at 1.0          5   200     21       15     none
-(1, 1, 0, 0) at 1.0          8   200     167      21     45
-(1, 1, 0, 0) at 1.0          10  200     none     21     30
+(1, 1, 0, 0) at 0.34         3   200     5        33     none
+(1, 1, 0, 0) at 0.34         5   200     21       20     none
+(1, 1, 0, 0) at 0.34         8   200     167      90     none
+(1, 1, 0, 0) at 0.34         10  200     none     160    none
+(1, 1, 0, 0) at 1.0          3   200     5        none   none
+(1, 1, 0, 0) at 1.0          5   200     21       17     none
+(1, 1, 0, 0) at 1.0          8   200     167      34     none
+(1, 1, 0, 0) at 1.0          10  200     none     40     none
 interferer 0.5, noise 0.03   5   200     none     none   none
 interferer 0.5, noise 0.03   10  200     none     none   none
 ===========================  ==  ======  =======  =====  ======
@@ -789,3 +890,25 @@ scaling dropped for all words  0.125   661           0.027       yes
 scaling dropped for that       1.0     661           -32768      no
 diagonal only
 =============================  ======  ============  ==========  ==========
+
+10.3 Equalizer across a refresh
+-------------------------------
+
+The model's check ``kribi_model.py rebase`` runs the whole model on a 16-QAM
+link and counts the slicer's decisions that differ from the sent symbols. Each
+of the 64 subbands has its own 4x4 channel, the identity plus complex
+Gaussian terms of standard deviation 0.08, and symbols of 0.5 at the outer
+points. The quiet blocks hold spatially white interference of 0.015 on each
+rail. The model starts converged: P at its steady state for that
+interference, both halves of W its factor, and G the channel's inverse scaled
+to the slicer's levels. ``LAMBDA`` is 5, ``MU`` is 8, the LMS is on and
+block 0 of every 8 is quiet. From block 16 the interference on both quiet and
+data blocks is twice as large, a fourfold rise in power. The check runs 48
+blocks and exits with status 1 when more than 1 in 1,000 of the decisions of
+blocks 33 to 47 are wrong, after the second commit that follows the rise.
+
+The case generator's entry ``rebase`` (``gen_cases.py rebase``) is the
+testbench's short form of the same link: it starts from reset, has a commit while the lanes hold a data block
+that took its copy of B before it and a commit at the 8th block with the
+lanes idle, and compares the output bit for bit.
+
