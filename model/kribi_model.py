@@ -719,7 +719,7 @@ def diagonal_only_rule(P, x, m):
     return [sat(v, 34) for v in out]
 
 
-def wind_up(x_of, m, blocks, test_every=1):
+def wind_up(x_of, m, blocks):
     P = identity_words(1 << 18)
     ceiling = pivot = lost = None
     for block in range(1, blocks + 1):
@@ -729,7 +729,7 @@ def wind_up(x_of, m, blocks, test_every=1):
                 ceiling = block
         if refresh(P) is None and pivot is None:
             pivot = block
-        if lost is None and block % test_every == 0 and not definite(P)[0]:
+        if lost is None and not definite(P)[0]:
             lost = block
     return ceiling, pivot, lost, max(P[:4])
 
@@ -759,9 +759,11 @@ def ceiling_check():
             ("(1,1,0,0) x 2047", lambda b, n: [(2047, 0), (2047, 0), (0, 0), (0, 0)],
              (3, 5, 8, 10), 200),
             ("interferer 0.5 + noise 0.03", interferer, (5, 10), 200)]
+    failed = 0
     for name, source, lambdas, blocks in rows:
         for m in lambdas:
-            ceiling, pivot, lost, top = wind_up(source, m, blocks, 5)
+            ceiling, pivot, lost, top = wind_up(source, m, blocks)
+            failed += lost is not None
             print("%-30s %3d %7d %8s %7s %6s %12d" % (name, m, blocks, mark(ceiling),
                                                      mark(pivot), mark(lost), top))
 
@@ -798,6 +800,129 @@ def ceiling_check():
             print("%-24s %5d %8s %12d %12.4g %7s"
                   % (rule, amplitude, mark(first), max(P[:4]), float(smallest) / one,
                      "yes" if kept else "no"))
+            if rule == "all 16 words" and not kept:
+                failed += 1
+
+    # the diagonal-only rule is the rejected alternative and may lose definiteness
+    print()
+    print("CEILING %s: %d row(s) of the specified rule lose definiteness"
+          % ("FAIL" if failed else "PASS", failed))
+    return failed
+
+
+# ----------------------------------------------------------------------------
+# Equalizer across a fourfold rise in interference (model only)
+# ----------------------------------------------------------------------------
+REBASE_AMPLITUDE = 0.5
+REBASE_SIGMA     = 0.015
+REBASE_MIXING    = 0.08
+REBASE_BLOCKS    = 48
+REBASE_RISE      = 16
+REBASE_JUDGED    = 33
+REBASE_LIMIT     = 0.001
+
+
+def inverse4(matrix):
+    size = 4
+    rows = [list(row) + [1.0 if r == c else 0.0 for c in range(size)]
+            for r, row in enumerate(matrix)]
+    for i in range(size):
+        best = max(range(i, size), key=lambda r: abs(rows[r][i]))
+        rows[i], rows[best] = rows[best], rows[i]
+        pivot = rows[i][i]
+        rows[i] = [v / pivot for v in rows[i]]
+        for r in range(size):
+            if r != i:
+                factor = rows[r][i]
+                rows[r] = [a - factor * b for a, b in zip(rows[r], rows[i])]
+    return [row[size:] for row in rows]
+
+
+def rebase_check():
+    rng = __import__("random").Random(11)
+    m = 5
+    mu = 8
+    levels = (-3, -1, 1, 3)
+    scale = REBASE_AMPLITUDE / 3
+
+    channel = []
+    for k in range(64):
+        channel.append([[(1.0 if r == c else 0.0)
+                         + complex(rng.gauss(0, REBASE_MIXING), rng.gauss(0, REBASE_MIXING))
+                         for c in range(4)] for r in range(4)])
+
+    # converged start: steady P for the base interference, W its factor,
+    # G the channel inverse scaled to the slicer's outer level of 1.5
+    model = Kribi()
+    model.lambda_m = m
+    model.mu = mu
+    model.qam = 1
+    model.lms_en = 1
+    model.seq_en = model.seq_en_written = 1
+    diagonal = round((2.0 ** -m) / (2 * REBASE_SIGMA ** 2) * (1 << 18))
+    for engine in model.engines:
+        for j in range(SUBBANDS):
+            P = identity_words(diagonal)
+            W = refresh(P)
+            engine.P[j] = P
+            engine.W[j] = [[w, w] for w in W]
+            inverse = inverse4(channel[4 * j + engine.index])
+            gain = 1.5 / REBASE_AMPLITUDE / (W[0] / 512.0)
+            engine.G[j] = [(sat(round((inverse[i][c] * gain).real * 2048), 16),
+                            sat(round((inverse[i][c] * gain).imag * 2048), 16))
+                           for i in range(4) for c in range(4)]
+
+    def quantize(value):
+        return (clamp(round(value.real * 2048), -2048, 2047),
+                clamp(round(value.imag * 2048), -2048, 2047))
+
+    stim = []
+    sent = []
+    for number in range(REBASE_BLOCKS):
+        sigma = REBASE_SIGMA * (2 if number >= REBASE_RISE else 1)
+        quiet = number % 8 == 0
+        symbols = []
+        for b in range(BINS):
+            H = channel[b >> 4]
+            x = [complex(rng.gauss(0, sigma), rng.gauss(0, sigma)) for _ in range(4)]
+            if not quiet:
+                s = [complex(rng.choice(levels), rng.choice(levels)) for _ in range(4)]
+                symbols.append(s)
+                x = [x[r] + sum(H[r][c] * s[c] * scale for c in range(4)) for r in range(4)]
+            stim.append((1 if b == 0 else 0, 1, pack_vector([quantize(v) for v in x])))
+        stim.extend([(0, 0, 0)] * (BLOCK_CYCLES - BINS))
+        if not quiet:
+            sent.append((number, symbols))
+    model.run(stim, [])
+
+    def decide(rail):
+        return clamp(2 * math.floor(rail / 512) + 1, -3, 3)
+
+    print("16-QAM, interference %.3f a rail, x2 from block %d, m = %d, MU = %d"
+          % (REBASE_SIGMA, REBASE_RISE, m, mu))
+    print("%6s %8s %8s" % ("block", "errors", "gain"))
+    wrong = judged = 0
+    for n, (number, symbols) in enumerate(sent):
+        block = model.out_vectors[BINS * n:BINS * (n + 1)]
+        errors = 0
+        gain = 0.0
+        for b in range(BINS):
+            y = unpack_vector(block[b])
+            for s in range(4):
+                want = symbols[b][s]
+                errors += decide(y[s][0]) != want.real
+                errors += decide(y[s][1]) != want.imag
+                gain += (y[s][0] * want.real + y[s][1] * want.imag) / 256 / abs(want) ** 2
+        print("%6d %8d %8.3f" % (number, errors, gain / (4 * BINS)))
+        if number >= REBASE_JUDGED:
+            wrong += errors
+            judged += 8 * BINS
+    rate = wrong / judged
+    print()
+    print("REBASE %s: %.4f of the decisions of blocks %d to %d wrong (limit %.4f)"
+          % ("FAIL" if rate > REBASE_LIMIT else "PASS", rate, REBASE_JUDGED,
+             REBASE_BLOCKS - 1, REBASE_LIMIT))
+    return rate > REBASE_LIMIT
 
 
 # ----------------------------------------------------------------------------
@@ -880,8 +1005,9 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     check = sub.add_parser("check", help="rerun cases and compare with their files")
     check.add_argument("folders", nargs="+")
-    sub.add_parser("ceiling", help="wind-up and definiteness figures")
+    sub.add_parser("ceiling", help="wind-up and definiteness of P")
     sub.add_parser("pacing", help="pacing rule of the input")
+    sub.add_parser("rebase", help="16-QAM equalizer across a rise in interference")
     args = parser.parse_args()
 
     if args.command == "pacing":
@@ -894,7 +1020,9 @@ def main():
             faults += check_case(folder.rstrip("/"))
             print("%-32s %.1f s" % (folder, time.time() - began))
         sys.exit(1 if faults else 0)
-    ceiling_check()
+    if args.command == "rebase":
+        sys.exit(1 if rebase_check() else 0)
+    sys.exit(1 if ceiling_check() else 0)
 
 
 if __name__ == "__main__":
