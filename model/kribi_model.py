@@ -28,6 +28,9 @@ QUIET_END    = 7000
 QUIET_SURE   = 5500
 QUIET_FREE   = 7100
 
+# every subband's rebase ends this long after its commit
+REBASE_SPAN  = 8192
+
 FINAL_WAIT   = 200
 READ_SPAN    = 1000
 
@@ -184,7 +187,9 @@ def sm_downdate(P, x, m):
 
 
 def forget(Pp, m):
-    return [v + (v >> m) + (v >> (2 * m)) for v in Pp]
+    near_m = 1 << (m - 1)
+    near_2m = 1 << (2 * m - 1)
+    return [v + ((v + near_m) >> m) + ((v + near_2m) >> (2 * m)) for v in Pp]
 
 
 def sm_update(P, x, m):
@@ -228,6 +233,48 @@ def refresh(P):
 
 
 # ----------------------------------------------------------------------------
+# Rebase of G at a commit: G M with M = Wo Wn^-1
+# ----------------------------------------------------------------------------
+def upper(words):
+    return [[element(words, i, k) if k >= i else (0, 0) for k in range(4)]
+            for i in range(4)]
+
+
+def rebase_matrix(old_words, new_words):
+    Wo = upper(old_words)
+    Wn = upper(new_words)
+    M = [[(0, 0)] * 4 for _ in range(4)]
+    for i in range(4):
+        for c in range(i, 4):
+            nr = Wo[i][c][0] << 12
+            ni = Wo[i][c][1] << 12
+            for k in range(i, c):
+                ar, ai = M[i][k]
+                br, bi = Wn[k][c]
+                nr -= ar * br - ai * bi
+                ni -= ar * bi + ai * br
+            den = Wn[c][c][0]
+            M[i][c] = (clamp(trunc_div(nr, den), -65536, 65535),
+                       clamp(trunc_div(ni, den), -65536, 65535))
+    return M
+
+
+def rebase(G, M):
+    out = []
+    for i in range(4):
+        for k in range(4):
+            re = 0
+            im = 0
+            for c in range(k + 1):
+                gr, gi = G[4 * i + c]
+                mr, mi = M[c][k]
+                re += gr * mr - gi * mi
+                im += gr * mi + gi * mr
+            out.append((sat((re + 2048) >> 12, 16), sat((im + 2048) >> 12, 16)))
+    return out
+
+
+# ----------------------------------------------------------------------------
 # Slicer
 # ----------------------------------------------------------------------------
 def slice_rail(r, qam):
@@ -258,6 +305,7 @@ class Engine:
         self.unsure_w = False
         self.lane_start = None
         self.lanes_free = 0
+        self.rebase_end = 0
         self.outputs = []
         self.ceiling_hits = 0
         self.pivots = 0
@@ -295,6 +343,11 @@ class Engine:
             self.unsure_w = True
             return
         for j in range(SUBBANDS):
+            if self.pending[j]:
+                old = [pair[self.bank[j]] for pair in self.W[j]]
+                new = [pair[self.bank[j] ^ 1] for pair in self.W[j]]
+                self.G[j] = rebase(self.G[j], rebase_matrix(old, new))
+                self.rebase_end = cycle + REBASE_SPAN
             self.bank[j] ^= self.pending[j]
             self.pending[j] = 0
         self.unsure_w = False
@@ -396,6 +449,8 @@ class Engine:
     def g_write(self, cycle, address, data):
         if cycle < self.lanes_free:
             raise Undefined("G write to engine %d while its lanes run" % self.index)
+        if cycle < self.rebase_end:
+            raise Undefined("G write to engine %d during a rebase" % self.index)
         self.G[address >> 4][address & 15] = (signed(data, 16), signed(data >> 16, 16))
 
 
