@@ -838,6 +838,10 @@ gload           11,239   2       ``lms_en`` = 0, 23 G words loaded through
 ceiling_pivot   45,548   1       m = 3, five quiet blocks, a silent subband reaching
                                  the ceiling and a subband excited in one direction
                                  meeting a pivot fault, committed by the 8th block
+rebase          20,193   7       16-QAM with the LMS on, a commit at a quiet block's
+                                 start while the lanes hold the block before, the
+                                 interference doubled, a commit at the 8th block
+                                 with the lanes idle
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced

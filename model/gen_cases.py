@@ -348,12 +348,57 @@ def case_ceiling_pivot():
 
 QUIET_FOR_PIVOT = 5
 
+
+def case_rebase():
+    scene = Scene(7, amplitude=0.5, mixing=0.08, noise=0.015, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 1)),
+              (km.REG_QUIET, 0),
+              (km.REG_LAMBDA, 3),
+              (km.REG_MU, 8)])
+
+    stim.block(scene.block(True), quiet=True)
+    first_quiet = len(stim.lines) - 1
+
+    # blocks 1 to 3 run almost straight into quiet block 4, so that its
+    # commit meets the lanes still holding block 3
+    quiet_start = first_quiet + km.QUIET_FREE + 50
+    for _ in range(3):
+        stim.block(scene.block(False))
+    stim.gap([(km.REG_QUIET, 4)])
+    stim.idle_until(quiet_start)
+
+    scene.noise *= 2
+    stim.block(scene.block(True), quiet=True)
+    second_quiet = len(stim.lines) - 1
+
+    # five short blocks and two data blocks make block 12 the 8th after the
+    # quiet block, and it commits with the lanes idle
+    stim.gap([(km.REG_CTRL, ctrl_word(0, 1, 1))])
+    for _ in range(5):
+        stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    last_data = len(stim.lines) - 1
+    stim.idle_until(max(second_quiet + km.QUIET_FREE + 50, last_data + km.LANE_HOLD + 50))
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    text = ("Rebase of G: 16-QAM with the LMS on, lambda m = 3, MU = 8, white\n"
+            "interference of 0.015 a rail. Quiet block 0 is refreshed and committed\n"
+            "at quiet block 4 (phase 4), whose start meets the lanes still holding\n"
+            "block 3. The interference doubles from block 4 on. The sequencer is\n"
+            "then switched off, blocks 5 to 9 are abandoned at bin 60, and block 12,\n"
+            "the 8th after quiet block 4, commits its W with the lanes idle.\n")
+    return stim, text
+
+
 CASE_LIST = {
     "workload":      case_workload,
     "gaps":          case_gaps,
     "quiet_phase":   case_quiet_phase,
     "gload":         case_gload,
     "ceiling_pivot": case_ceiling_pivot,
+    "rebase":        case_rebase,
 }
 
 
