@@ -181,8 +181,9 @@ run yet.
        subbands within 2,880 cycles, which no prefetch waits for at 3 lanes
        (Specification 5.6).
      - Model check ``kribi_model.py rebase`` (16-QAM, fourfold rise after
-       convergence), failing without the rebase. Bench run of the case
-       ``rebase`` (planned).
+       convergence): 33.5% of the decisions after the second commit wrong
+       without the rebase, none with it. Bench run of the case ``rebase``
+       (planned).
    * - R19
      - The equalizer starts at the identity and only the decision-directed
        LMS writes it, so a line-of-sight channel with equal-magnitude
@@ -304,8 +305,9 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
      - Each shift of the scaling rounds to nearest, halves up
        (Specification 4.4, step 8), which removes the bias.
      - Model check ``kribi_model.py ceiling`` at m = 3, 5, 8 and 10 on
-       (1, 1, 0, 0) at full scale, failing with the scaling that rounded
-       down. Unit test of the Sherman-Morrison tail (planned).
+       (1, 1, 0, 0) at full scale: P stays definite for 200 quiet blocks,
+       where the scaling that rounded down lost it at blocks 45 (m = 8) and
+       29 (m = 10). Unit test of the Sherman-Morrison tail (planned).
 
 3 Operating point at 3 lanes
-=====================
+============================
