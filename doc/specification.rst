@@ -480,6 +480,8 @@ time by the rules below.
 * The lanes' prefetch of subband j for a block that took its copy of B after
   the commit waits until the rebase of subband j has written its 16 words.
 * Subbands are rebased in order 0 to 15, each at most once a commit.
+* A refresh of subband j writes W only after the rebase has read that
+  subband's W, since the refresh replaces the old half that the rebase needs.
 
 A ``G_DATA`` write to a subband between a commit and the end of that
 subband's rebase is order free: the written word is either rebased or stands
