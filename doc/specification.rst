@@ -324,10 +324,15 @@ M = Wo Wn^-1 with 12 fractional bits and then G M::
 
     for i = 0..3, and for c = i..3 in order:
       num  = Wo_ic * 2^12 - sum over k = i..c-1 of M_ik * Wn_kc    (complex, exact)
-      M_ic = clamp(trunc(num / Wn_cc), -65536, 65535)              each rail
+      M_ic = clamp(sign(num) * ((|num| + (Wn_cc >> 1)) / Wn_cc),
+                   -65536, 65535)                                  each rail
     for i = 0..3 and k = 0..3:
       G_ik = sat16((sum over c = 0..k of G_ic * M_ck + 2^11) >>> 12)    each rail
 
+The division in M is that of integers, so each quotient is rounded to
+nearest with halves away from zero. A quotient that was only truncated would
+lower M_ii by half a unit on average and shrink G W by about 1.2e-4 at every
+commit, 12% over 1,000 commits, which the LMS hides but a fixed G does not.
 The G on the right is the subband's G after the LMS update of every block
 that used Wo. M_ii is real, and Wn_cc is at least 1, because a refresh that is
 written has every pivot at 1 or more. When Wn equals Wo, M is 4096 times the

@@ -449,13 +449,134 @@ def write_case(name, stim, text):
              pivots, ceiling, seconds))
 
 
+# ----------------------------------------------------------------------------
+# Unit testbench vectors
+# ----------------------------------------------------------------------------
+def ceiling_threshold(m):
+    low, high = 0, 1 << 34
+    while low < high:
+        middle = (low + high) // 2
+        if km.forget([middle], m)[0] > km.P_CEILING:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def unit_sm_tail():
+    # One line per P word: m, word, {flag, over}, P, correction, new P.
+    lines = []
+
+    def add(m, word, flag, over, old, cor, new):
+        lines.append("%x %x %x %09x %010x %09x" % (m, word, (flag << 1) | over,
+                                                  old & (1 << 34) - 1, cor & (1 << 38) - 1,
+                                                  new & (1 << 34) - 1))
+
+    # the R21 case: (1, 1, 0, 0) at full scale, 16 updates a quiet block
+    x = [(2047, 0), (2047, 0), (0, 0), (0, 0)]
+    for m, blocks in ((3, 8), (5, 24), (8, 48), (10, 32)):
+        P = km.identity_words(1 << 18)
+        for _ in range(16 * blocks):
+            Pp = km.sm_downdate(P, x, m)
+            Ps = km.forget(Pp, m)
+            new, flag = km.sm_update(P, x, m)
+            for word in range(16):
+                over = int(word < 4 and Ps[word] > km.P_CEILING)
+                add(m, word, int(flag), over, P[word], P[word] - Pp[word], new[word])
+            P = new
+
+    # each side of the ceiling threshold, and the halves of both shifts
+    for m in range(3, 11):
+        limit = ceiling_threshold(m)
+        for old in (limit - 1, limit, -limit, (3 << (m - 1)) - 1, 3 << (m - 1),
+                    -(1 << (m - 1)), -(1 << (2 * m - 1)), (5 << (2 * m - 1))):
+            Ps = km.forget([old], m)[0]
+            over = int(Ps > km.P_CEILING)
+            for flag in (0, 1):
+                add(m, 0, flag, over, old, 0, km.sat(old if flag else Ps, 34))
+    text = ("Sherman-Morrison tail vectors: every P word of the design review R21\n"
+            "case ((1, 1, 0, 0) at full scale) at m = 3, 5, 8 and 10, then words on\n"
+            "each side of the ceiling threshold and at the rounding halves of step 8\n"
+            "for m = 3 to 10. Line: m, word, {flag, over}, P, correction, new P.\n")
+    return "vectors.hex", lines, text
+
+
+def unit_rebase():
+    # One line per subband: bank bit, 16 W words, 16 G words, 16 rebased G words.
+    rng = random.Random(13)
+    lines = []
+
+    def spd(scale):
+        A = [[complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(4)] for _ in range(4)]
+        R = [[sum(A[r][k] * A[c][k].conjugate() for k in range(4)) * 0.25 + (0.05 if r == c else 0)
+              for c in range(4)] for r in range(4)]
+        words = [0] * 16
+        for i in range(4):
+            words[i] = round(R[i][i].real * scale * (1 << 18))
+        for (i, j), idx in km.PAIR_INDEX.items():
+            words[idx] = round(R[i][j].real * scale * (1 << 18))
+            words[idx + 1] = round(R[i][j].imag * scale * (1 << 18))
+        return words
+
+    for n in range(64):
+        kind = n % 8
+        old = km.refresh(spd(rng.choice((1, 4, 30))))
+        if kind == 0:
+            new = list(old)
+        elif kind == 1:
+            new = km.refresh(spd(0.001))
+        else:
+            new = km.refresh(spd(rng.choice((0.25, 1, 4, 30))))
+        if old is None or new is None:
+            old = new = km.identity_words(512)
+        big = 32767 if kind == 2 else 3000
+        G = [(rng.randint(-big, big), rng.randint(-big, big)) for _ in range(16)]
+        expect = km.rebase(G, km.rebase_matrix(old, new))
+        bank = rng.randint(0, 1)
+        words = []
+        for o, w in zip(old, new):
+            pair = (o & 0x1FFFF, w & 0x1FFFF) if bank == 0 else (w & 0x1FFFF, o & 0x1FFFF)
+            words.append("%09x" % (pair[0] | (pair[1] << 17)))
+        pack = lambda g: "%08x" % ((g[0] & 0xFFFF) | ((g[1] & 0xFFFF) << 16))
+        lines.append(" ".join(["%x" % bank] + words + [pack(g) for g in G]
+                              + [pack(g) for g in expect]))
+    text = ("Rebase unit vectors: 64 subbands, each with the bank bit of its old W,\n"
+            "the 16 W words holding the old and the new half, 16 G words and the\n"
+            "16 rebased G words. Every 8th has W unchanged, the next a new W of\n"
+            "1/1000 of the power (M clamped), the next G near full scale.\n")
+    return "vectors.hex", lines, text
+
+
+UNIT_LIST = {
+    "unit_sm_tail": unit_sm_tail,
+    "unit_rebase":  unit_rebase,
+}
+
+
+def write_unit(name, builder):
+    file_name, lines, text = builder()
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, file_name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write("Generated by `python3 model/gen_cases.py %s` from the repository\n"
+                     "root. Do not edit: change the generator and run it again.\n\n" % name)
+        handle.write(text)
+        handle.write("\nlines            %d\n" % len(lines))
+    print("%-14s %6d lines" % (name, len(lines)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
-    for name in args.names or CASE_LIST:
-        stim, text = CASE_LIST[name]()
-        write_case(name, stim, text)
+    for name in args.names or list(CASE_LIST) + list(UNIT_LIST):
+        if name in UNIT_LIST:
+            write_unit(name, UNIT_LIST[name])
+        else:
+            stim, text = CASE_LIST[name]()
+            write_case(name, stim, text)
 
 
 if __name__ == "__main__":

@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import math
+import os
 import sys
 import time
 from fractions import Fraction
@@ -87,6 +88,11 @@ def sat(value, bits):
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def nearest_div(num, den):
+    quotient = (abs(num) + (den >> 1)) // den
+    return -quotient if num < 0 else quotient
 
 
 def trunc_div(num, den):
@@ -254,8 +260,8 @@ def rebase_matrix(old_words, new_words):
                 nr -= ar * br - ai * bi
                 ni -= ar * bi + ai * br
             den = Wn[c][c][0]
-            M[i][c] = (clamp(trunc_div(nr, den), -65536, 65535),
-                       clamp(trunc_div(ni, den), -65536, 65535))
+            M[i][c] = (clamp(nearest_div(nr, den), -65536, 65535),
+                       clamp(nearest_div(ni, den), -65536, 65535))
     return M
 
 
@@ -1053,6 +1059,59 @@ def pacing_check():
 
 
 # ----------------------------------------------------------------------------
+# Fixed G across many commits (model only)
+# ----------------------------------------------------------------------------
+DRIFT_COMMITS = 1000
+DRIFT_LIMIT   = 0.01
+
+
+def drift_check():
+    rng = __import__("random").Random(17)
+    m = 5
+    sigma = 0.015
+
+    def sample():
+        return (clamp(round(rng.gauss(0, sigma) * 2048), -2048, 2047),
+                clamp(round(rng.gauss(0, sigma) * 2048), -2048, 2047))
+
+    def gain(G, W):
+        out = []
+        for i in range(4):
+            re = 0
+            for k in range(i + 1):
+                gr, gi = G[4 * i + k]
+                wr, wi = element(W, k, i)
+                re += gr * wr - gi * wi
+            out.append(re)
+        return out
+
+    P = identity_words(round((2.0 ** -m) / (2 * sigma ** 2) * (1 << 18)))
+    W = refresh(P)
+    G = [(2048, 0) if n % 5 == 0 else (0, 0) for n in range(16)]
+    start = gain(G, W)
+    worst = 0.0
+    print("G loaded as the identity, LMS off, white interference %.3f a rail, m = %d"
+          % (sigma, m))
+    print("%8s  %s" % ("commits", "diag(G W) / start, streams 0 to 3"))
+    for commit in range(1, DRIFT_COMMITS + 1):
+        for _ in range(16):
+            P, _ = sm_update(P, [sample() for _ in range(4)], m)
+        new = refresh(P)
+        if new is None:
+            continue
+        G = rebase(G, rebase_matrix(W, new))
+        W = new
+        ratio = [now / before for now, before in zip(gain(G, W), start)]
+        worst = max([worst] + [abs(r - 1) for r in ratio])
+        if commit in (10, 100, 300, 1000):
+            print("%8d  %s" % (commit, "  ".join("%.4f" % r for r in ratio)))
+    print()
+    print("DRIFT %s: largest change of diag(G W) %.4f (limit %.2f)"
+          % ("FAIL" if worst > DRIFT_LIMIT else "PASS", worst, DRIFT_LIMIT))
+    return worst > DRIFT_LIMIT
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 def main():
@@ -1063,6 +1122,7 @@ def main():
     sub.add_parser("ceiling", help="wind-up and definiteness of P")
     sub.add_parser("pacing", help="pacing rule of the input")
     sub.add_parser("rebase", help="16-QAM equalizer across a rise in interference")
+    sub.add_parser("drift", help="fixed G across many commits")
     args = parser.parse_args()
 
     if args.command == "pacing":
@@ -1071,12 +1131,17 @@ def main():
     if args.command == "check":
         faults = 0
         for folder in args.folders:
+            if os.path.exists(folder.rstrip("/") + "/vectors.hex"):
+                print("%-32s unit vectors, compared by its unit testbench" % folder)
+                continue
             began = time.time()
             faults += check_case(folder.rstrip("/"))
             print("%-32s %.1f s" % (folder, time.time() - began))
         sys.exit(1 if faults else 0)
     if args.command == "rebase":
         sys.exit(1 if rebase_check() else 0)
+    if args.command == "drift":
+        sys.exit(1 if drift_check() else 0)
     sys.exit(1 if ceiling_check() else 0)
 
 
