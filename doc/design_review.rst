@@ -169,20 +169,20 @@ run yet.
      - Model check of the case; Sherman-Morrison unit test at the ceiling.
    * - R18
      - A refresh changes W under an unchanged G. After a fourfold rise in
-       interference power the equalizer sees half the level, and the
-       decision-directed LMS on 16-QAM locks to a wrong gain.
+       interference power the equalizer sees half the level, and the LMS
+       can lock to a wrong gain.
      - serious
      - At each commit the G of every committed subband becomes G M with
        M = W_old W_new^-1 (Specification 4.7), so that G W is unchanged.
        The rebase follows the LMS write-back of every block that took the
-       old bank bits, the lanes' prefetch of a rebased subband waits for it,
-       and a G_DATA write inside it is order free (Specification 5.4). A
-       rebase unit with its own dividers and multipliers finishes 16
-       subbands within 2,880 cycles, which no prefetch waits for at 3 lanes
-       (Specification 5.6).
+       old bank bits, and the lanes' prefetch of a rebased subband waits for
+       it (Specification 5.4). A rebase unit with its own dividers and
+       multipliers finishes 16 subbands in 2,629 cycles, which no prefetch
+       waits for at 3 lanes (Specification 5.6).
      - Model check ``kribi_model.py rebase`` (16-QAM, fourfold rise after
        convergence): 33.5% of the decisions after the second commit wrong
-       without the rebase, none with it. Bench run of the case ``rebase``
+       without the rebase, none with it. Rebase unit testbench against the
+       model (``kribi_rebase_tb``). Bench run of the case ``rebase``
        (planned).
    * - R19
      - The equalizer starts at the identity and only the decision-directed
@@ -210,6 +210,16 @@ run yet.
        m = 10, and pivot faults start at block 15 for m = 5. Realistic
        interference plus noise shows neither at m = 5 or m = 10.
      - serious
+     - Each shift of the scaling rounds to nearest, halves up
+       (Specification 4.4, step 8), which removes the bias.
+     - Model check ``kribi_model.py ceiling`` at m = 3, 5, 8 and 10 on
+       (1, 1, 0, 0) at full scale: P stays definite for 200 quiet blocks,
+       where the scaling that rounded down lost it at blocks 45 (m = 8) and
+       29 (m = 10). Sherman-Morrison tail testbench (``kribi_sm_tail_tb``)
+       on every P word of the case against the model.
+
+3 Operating point at 3 lanes
+============================
 
 The first synthesis gave an engine of 99,114 cells at ``LANES`` = 8 against
 the 65,000 planned. The lane unit (lanes, coefficient cache and LMS)
@@ -301,13 +311,62 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
      - Top-level unit bench (``kribi_pace_tb``) at spacings of 1,650 and
        1,651 cycles, expecting STATUS.skip and the output blocks; bench runs
        at both spacings (planned).
-=======
-     - Each shift of the scaling rounds to nearest, halves up
-       (Specification 4.4, step 8), which removes the bias.
-     - Model check ``kribi_model.py ceiling`` at m = 3, 5, 8 and 10 on
-       (1, 1, 0, 0) at full scale: P stays definite for 200 quiet blocks,
-       where the scaling that rounded down lost it at blocks 45 (m = 8) and
-       29 (m = 10). Unit test of the Sherman-Morrison tail (planned).
 
-3 Operating point at 3 lanes
-============================
+
+4 Review of the rebase and the rounding
+=======================================
+
+The changes for R18 and R21 were reviewed from the requirements, the
+specification and the reference model, and gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V2
+     - With the LMS off and G loaded as the identity, truncated quotients
+       of M lower G W by about 1.2e-4 a commit under steady interference,
+       12% after 1,000 commits.
+     - serious
+     - Each quotient of M is rounded to nearest, halves away from zero
+       (Specification 4.7).
+     - Model check ``kribi_model.py drift``: largest change of G W 0.0069
+       over 1,000 commits, against 0.1193 with truncation. Rebase unit
+       testbench against the model.
+   * - V3
+     - The rebase schedule left the first subband's M out of the time to
+       the end of the 16 subbands.
+     - minor
+     - Subband j ends 148 + 155 (j + 1) cycles after the commit, 2,629
+       cycles for 16, as measured on the unit (Specification 5.6).
+     - Rebase unit testbench: 2,629 cycles with free ports.
+   * - V4
+     - From 5 lanes on, a commit at the 8th block with the lanes idle lets
+       a prefetch wait for the rebase, and the subband ends late.
+     - serious above 4 lanes
+     - The schedule holds for SUB_CYCLES of 119 or more, so the rebase
+       limits LANES to 3 and 4 of the accepted range of 3 to 10. This is
+       stated against the requirement. The design is built at 3.
+     - The derivation in Specification 5.6; bench run of the case
+       ``rebase`` at 3 lanes (planned).
+   * - V5
+     - A G_DATA write that falls between the rebase's read and write of
+       the same word is lost, an outcome the documents did not list.
+     - minor
+     - The outcome is listed in Specification 5.4 and the interface
+       specification, section 5.
+     - None: the model refuses G_DATA writes within 8,192 cycles of a
+       commit, so no case reaches it.
+   * - V6
+     - The model and cases of the change were at 8 lanes and broke the
+       3-lane pacing rule, and the copy of B had two definitions.
+     - serious (verification)
+     - The change is carried onto the 3-lane model, the cases are paced
+       and regenerated, and the lanes take their copy of B when they start
+       a block, as before.
+     - ``kribi_model.py check`` and ``pacing`` on the regenerated cases.

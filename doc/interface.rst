@@ -279,7 +279,7 @@ result.
      - Held until the initialisation is done, then written.
    * - G word
      - ``G_DATA`` and the rebase of that subband at a commit
-     - Order free: the written word is rebased or stands as written. The rebase ends within 8,192 cycles of the commit.
+     - Order free: the written word is rebased or stands as written, or, when the write falls between the rebase's read and write of that word, it is lost and the word holds the rebased old value. The rebase ends within 8,192 cycles of the commit.
    * - G words
      - rebase at a commit and the LMS write-back or prefetch of that subband
      - Blocks that took their copy of B before the commit write back first. Later blocks fetch the rebased G.
@@ -288,7 +288,7 @@ result.
      - A burst never splits a prefetch. The lanes read the current half and the refresh writes the other half.
    * - W bank bits
      - commit and a block in the lanes
-     - The block keeps the copy of B taken when it was complete at the engine. W changes only at a commit.
+     - The block keeps its copy of B. W changes only at a commit.
    * - W bank bits
      - commit before the refresh has ended
      - ``sts_sm_late``. Refreshed subbands are committed, the rest at the next commit point.

@@ -489,9 +489,10 @@ time by the rules below.
   subband's W, since the refresh replaces the old half that the rebase needs.
 
 A ``G_DATA`` write to a subband between a commit and the end of that
-subband's rebase is order free: the written word is either rebased or stands
-as written. The rebase of every subband ends within 8,192 cycles of its
-commit.
+subband's rebase is order free: the written word is rebased or stands as
+written. A write that falls between the rebase's read and write of the same
+word is lost, and the word holds the rebased old value. The rebase of every
+subband ends within 8,192 cycles of its commit.
 
 5.5 Quiet-block sequencer
 -------------------------
@@ -516,38 +517,37 @@ stages that overlap from one subband to the next. The first stage reads the
 16 W words of the subband, each of which holds both halves, and forms M with
 two dividers (one for each rail) and one multiplier. The second stage reads
 G, forms G M with a second multiplier and writes the 16 words back. The
-planned figures are listed below. They hold until they are measured on the
-RTL.
+figures below were measured on the unit's testbench with free memory ports.
 
 =====================================================  ============
 step                                                   cycles
 =====================================================  ============
-W read of a subband                                    18
-M, 16 quotient rails and 28 products                   160 or less
-G read, 128 products and G write                       180 or less
-interval between subbands, stages overlapped           180 or less
-16 subbands from the commit                            2,880 or less
+W read and M of the first subband                      148
+second stage of a subband, and interval between them   155
+end of subband j after the commit                      148 + 155 (j + 1)
+16 subbands                                            2,629
 =====================================================  ============
 
-At 3 lanes no prefetch waits for the rebase. The tightest case is a commit at
+No prefetch waits for the rebase at 3 lanes. The tightest case is a commit at
 the 8th block with the lanes idle. The lanes then start the new block at
 least 975 cycles after the commit (engine 0 receives its 256th vector with bin
-975) and fetch subband j at the earliest 160 (j - 1) cycles later for j of 2
-or more, while the rebase has finished subband j within 180 (j + 1) cycles of
-the commit. For j = 15 that is 2,880 against 3,215 cycles. When a block that
-took its copy of B before the commit is still in the lanes, the second stage
-follows that block's write-backs, which come ``SUB_CYCLES`` apart, and the
-next block fetches each subband about ``BLOCK_CYCLES`` after the old block
-did. The condition holds for ``SUB_CYCLES`` of 136 or more. At 4 lanes and
-above a prefetch can wait after a commit with the lanes idle, and a subband
-that then ends late sets ``STATUS.late``.
+975) and fetch subband j at the earliest ``SUB_CYCLES`` (j - 1) cycles later
+for j of 2 or more, while the rebase has finished subband j 148 + 155 (j + 1)
+cycles after the commit. For j = 15 that is 2,629 against 3,215 cycles. When a
+block that took its copy of B before the commit is still in the lanes, the
+second stage follows that block's write-backs, which come ``SUB_CYCLES``
+apart, and the next block fetches each subband about ``BLOCK_CYCLES`` after
+the old block did. The condition holds for ``SUB_CYCLES`` of 119 or more, that
+is at 3 and 4 lanes. From 5 lanes on a prefetch can wait after a commit with
+the lanes idle, and a subband that then ends late sets ``STATUS.late``, so the
+rebase limits ``LANES`` to 3 and 4 of the range of 3 to 10 that the
+requirements accept. The design is built at 3.
 
 The unit does not share the divider pair and multiplier of the refresh, since
-after a commit at a quiet block's start the rebase runs for up to 2,880
+after a commit at a quiet block's start the rebase runs for about 2,600
 cycles, and that quiet block's first refresh can start about 1,800 cycles
 after the commit. Sharing would hold up either the lanes or the quiet-block
 schedule. The unit instantiates the same divider and multiplier designs.
-
 
 6 Resets
 ========
@@ -845,7 +845,7 @@ gload           11,239   2       ``lms_en`` = 0, 23 G words loaded through
 ceiling_pivot   45,548   1       m = 3, five quiet blocks, a silent subband reaching
                                  the ceiling and a subband excited in one direction
                                  meeting a pivot fault, committed by the 8th block
-rebase          20,193   7       16-QAM with the LMS on, a commit at a quiet block's
+rebase          23,265   7       16-QAM with the LMS on, a commit at a quiet block's
                                  start while the lanes hold the block before, the
                                  interference doubled, a commit at the 8th block
                                  with the lanes idle
@@ -917,6 +917,12 @@ block 0 of every 8 is quiet. From block 16 the interference on both quiet and
 data blocks is twice as large, a fourfold rise in power. The check runs 48
 blocks and exits with status 1 when more than 1 in 1,000 of the decisions of
 blocks 33 to 47 are wrong, after the second commit that follows the rise.
+
+The model's check ``kribi_model.py drift`` loads G as the identity with the
+LMS off and applies 1,000 commits of quiet blocks with the white interference
+of 0.015 at m = 5. It exits with status 1 when the diagonal of G W moves more
+than 1% from its start. With the rounding of section 4.7 the largest change
+is 0.0069. With truncated quotients it is 0.1193.
 
 The case generator's entry ``rebase`` (``gen_cases.py rebase``) is the
 testbench's short form of the same link: it starts from reset, has a commit while the lanes hold a data block
