@@ -99,6 +99,57 @@ module kribi_coef (
   end
 
   // ==========================================================================
+  // Blocks from before the last commit
+  // ==========================================================================
+  // Subbands leave the G slots in order, block after block. open counts the
+  // blocks that the lanes have started and that still hold G, old the part
+  // of them that started before the last commit, and done_count the
+  // subbands that the oldest open block has finished.
+  logic        sub_finish;
+  logic        block_finish;
+  logic [1:0]  open_blocks;
+  logic [1:0]  old_blocks;
+  logic [3:0]  done_count;
+  logic        epoch;
+  logic        fetch_epoch;
+  logic [15:0] rb_w_hold;
+  logic [15:0] rb_g_hold;
+  logic [3:0]  rb_g_sub;
+  logic        rb_g_ok;
+  logic        fetch_new;
+  logic        wb_last;
+
+  assign sub_finish   = (g_release && !g_release_keep) || wb_last;
+  assign block_finish = sub_finish && (done_count == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_blocks <= 2'd0;
+      old_blocks  <= 2'd0;
+      done_count  <= 4'd0;
+      epoch       <= 1'b0;
+      fetch_epoch <= 1'b0;
+    end else begin
+      open_blocks <= open_blocks + 2'(blk_go) - 2'(block_finish);
+      if (sub_finish)
+        done_count <= done_count + 4'd1;
+      if (commit && pending != 16'd0) begin
+        epoch      <= !epoch;
+        old_blocks <= open_blocks + 2'(blk_go) - 2'(block_finish);
+      end else if (block_finish && old_blocks != 2'd0) begin
+        old_blocks <= old_blocks - 2'd1;
+      end
+      if (blk_go)
+        fetch_epoch <= epoch;
+    end
+  end
+
+  // The rebase of a subband follows every old block's use of its G, and a
+  // block from after the commit fetches no G that is still to be rebased.
+  assign rb_g_ok   = (old_blocks == 2'd0) || ((old_blocks == 2'd1) && (done_count > rb_g_sub));
+  assign fetch_new = (fetch_epoch == epoch);
+
+  // ==========================================================================
   // W port
   // ==========================================================================
   logic [3:0] w_fetch_sub;
@@ -138,12 +189,19 @@ module kribi_coef (
   logic [16:0] w_half;
   logic [16:0] w_new;
 
+  logic        rb_w_req;
+  logic [7:0]  rb_w_addr;
+  logic        rb_w_go;
+  logic [1:0]  w_return_rb;
+
   assign w_fetch_want    = init_done && (w_fetch_left != 5'd0) && !w_valid[w_fetch_sub[0]] && !w_fetch_run;
   assign w_fetch_start   = w_fetch_want && !rmw_write_run;
   assign rmw_write_start = rmw_run && !rmw_write_run && (rmw_returned == 5'd16) && !w_fetch_run
                            && !w_fetch_want && burst_ok;
   assign rmw_read_go     = rmw_run && (rmw_read_count != 5'd16) && !rmw_write_run && !w_fetch_run
                            && !w_fetch_start;
+  assign rb_w_go         = rb_w_req && !init_run && !w_fetch_start && !w_fetch_run && !rmw_write_start
+                           && !rmw_write_run && !rmw_read_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,7 +250,7 @@ module kribi_coef (
       w_ack    <= 1'b0;
       if (!w_req)
         rmw_wait_low <= 1'b0;
-      if (!rmw_run && w_req && !rmw_wait_low && init_done) begin
+      if (!rmw_run && w_req && !rmw_wait_low && init_done && !rb_w_hold[w_sub_req]) begin
         rmw_run        <= 1'b1;
         rmw_sub        <= w_sub_req;
         rmw_half       <= bank[w_sub_req];
@@ -229,7 +287,7 @@ module kribi_coef (
       w_cmd_we <= 1'b0;
     end else begin
       w_cmd_ce <= init_run || w_fetch_start || w_fetch_run || rmw_write_start || rmw_write_run
-                  || rmw_read_go;
+                  || rmw_read_go || rb_w_go;
       w_cmd_we <= init_run || rmw_write_start || rmw_write_run;
     end
   end
@@ -247,6 +305,8 @@ module kribi_coef (
       w_cmd_wdata <= rmw_half ? {rmw_keep[rmw_write_index], w_new} : {w_new, rmw_keep[rmw_write_index]};
     end else if (rmw_read_go) begin
       w_cmd_addr <= {rmw_sub, rmw_read_count[3:0]};
+    end else if (rb_w_go) begin
+      w_cmd_addr <= rb_w_addr;
     end
   end
 
@@ -254,9 +314,11 @@ module kribi_coef (
     if (!rst_n) begin
       w_return_fetch <= 2'b00;
       w_return_rmw   <= 2'b00;
+      w_return_rb    <= 2'b00;
     end else begin
       w_return_fetch <= {w_return_fetch[0], w_fetch_start || w_fetch_run};
       w_return_rmw   <= {w_return_rmw[0], rmw_read_go};
+      w_return_rb    <= {w_return_rb[0], rb_w_go};
     end
   end
 
@@ -367,6 +429,13 @@ module kribi_coef (
   logic [1:0][3:0] g_return_index;
   logic [1:0]      g_return_slot;
 
+  logic        rb_g_req;
+  logic        rb_g_we;
+  logic [7:0]  rb_g_addr;
+  logic [31:0] rb_g_wdata;
+  logic        rb_g_go;
+  logic [1:0]  g_return_rb;
+
   logic [1:0][15:0][31:0] g_slot;
 
   // A G write that has waited 40 cycles goes first, so its ack stays within
@@ -375,9 +444,12 @@ module kribi_coef (
   assign gwr_urgent    = gwr_want && gwr_age[5] && gwr_age[3];
   assign wb_go         = wb_run && (wb_delay == 2'd0) && !gwr_urgent;
   assign g_fetch_start = init_done && !g_fetch_run && (g_fetch_left != 5'd0)
-                         && !g_valid[g_fetch_sub[0]] && !g_hold[g_fetch_sub[0]];
+                         && !g_valid[g_fetch_sub[0]] && !g_hold[g_fetch_sub[0]]
+                         && !(fetch_new && rb_g_hold[g_fetch_sub]);
   assign g_fetch_go    = g_fetch_run && !gwr_urgent && !wb_go;
   assign gwr_go        = gwr_want && (gwr_urgent || (!wb_go && !g_fetch_go));
+  assign rb_g_go       = rb_g_req && !init_run && !gwr_go && !wb_go && !g_fetch_go;
+  assign wb_last       = wb_go && (wb_cnt == 5'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -456,8 +528,8 @@ module kribi_coef (
       g_cmd_ce <= 1'b0;
       g_cmd_we <= 1'b0;
     end else begin
-      g_cmd_ce <= init_run || wb_go || g_fetch_go || gwr_go;
-      g_cmd_we <= init_run || wb_go || gwr_go;
+      g_cmd_ce <= init_run || wb_go || g_fetch_go || gwr_go || rb_g_go;
+      g_cmd_we <= init_run || wb_go || gwr_go || (rb_g_go && rb_g_we);
     end
   end
 
@@ -473,6 +545,9 @@ module kribi_coef (
       g_cmd_wdata <= g_slot[wb_slot][wb_cnt[3:0]];
     end else if (g_fetch_go) begin
       g_cmd_addr <= {g_fetch_current, g_fetch_count[3:0]};
+    end else if (rb_g_go) begin
+      g_cmd_addr  <= rb_g_addr;
+      g_cmd_wdata <= rb_g_wdata;
     end else begin
       g_cmd_addr  <= g_addr;
       g_cmd_wdata <= g_data;
@@ -480,10 +555,13 @@ module kribi_coef (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       g_return_fetch <= 2'b00;
-    else
+      g_return_rb    <= 2'b00;
+    end else begin
       g_return_fetch <= {g_return_fetch[0], g_fetch_go};
+      g_return_rb    <= {g_return_rb[0], rb_g_go && !rb_g_we};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -534,6 +612,33 @@ module kribi_coef (
       end
     end
   end
+
+  // ==========================================================================
+  // Rebase of G at a commit
+  // ==========================================================================
+  kribi_rebase u_rebase (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .commit     (commit),
+    .commit_set (pending),
+    .bank       (bank),
+    .w_rd_req   (rb_w_req),
+    .w_rd_addr  (rb_w_addr),
+    .w_rd_gnt   (rb_w_go),
+    .w_rd_valid (w_return_rb[1]),
+    .w_rd_data  (w_rdata),
+    .g_req      (rb_g_req),
+    .g_we       (rb_g_we),
+    .g_addr     (rb_g_addr),
+    .g_wdata    (rb_g_wdata),
+    .g_gnt      (rb_g_go),
+    .g_rd_valid (g_return_rb[1]),
+    .g_rd_data  (g_rdata),
+    .g_sub      (rb_g_sub),
+    .g_ok       (rb_g_ok),
+    .w_hold     (rb_w_hold),
+    .g_hold     (rb_g_hold)
+  );
 
   // prefetch in progress, for the sequencer's readiness test
   assign g_fill      = g_fetch_run || (g_return_fetch != 2'b00);

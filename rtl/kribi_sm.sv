@@ -334,19 +334,6 @@ module kribi_sm (
     endcase
   endfunction
 
-  // smallest Pp whose Ps reaches 2^33, for lambda shifts 3 to 10
-  function automatic logic [37:0] ceiling_of(input logic [3:0] m);
-    case (m)
-      4'd3:    ceiling_of = 38'd7530901561;
-      4'd4:    ceiling_of = 38'd8055030241;
-      4'd5:    ceiling_of = 38'd8321753096;
-      4'd6:    ceiling_of = 38'd8455749121;
-      4'd7:    ceiling_of = 38'd8522829793;
-      4'd8:    ceiling_of = 38'd8556380671;
-      4'd9:    ceiling_of = 38'd8573157440;
-      default: ceiling_of = 38'd8581545992;
-    endcase
-  endfunction
 
   // operand codes that appear in a lane's schedule (b: side 1)
   function automatic logic lane_uses(input int lane, input int code, input int side);
@@ -448,7 +435,6 @@ module kribi_sm (
   logic        accept;
   logic [3:0]  lambda_q;
   logic [40:0] lam;
-  logic [37:0] ceiling;
   logic        sm_idle;
   logic        chol_done;
 
@@ -480,7 +466,6 @@ module kribi_sm (
 
   // LAM = 2^40 - 2^(40 - m)
   assign lam     = (41'd1 << 40) - (41'd1 << (6'd40 - {2'b00, lambda_q}));
-  assign ceiling = ceiling_of(lambda_q);
 
   // ===========================================================================
   // Working sets and memory port
@@ -1121,7 +1106,6 @@ module kribi_sm (
       .shift_right (shift_right),
       .ovf_mask    (ovf_mask),
       .lambda_m    (lambda_q),
-      .ceiling     (ceiling),
       .s1_word     (tail_s1_word[t]),
       .p_old       (tail_p_old[t]),
       .s3_first    (tail_s3_first[t]),

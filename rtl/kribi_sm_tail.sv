@@ -14,9 +14,8 @@ module kribi_sm_tail (
   input  logic [4:0]         shift_left,
   input  logic [5:0]         shift_right,
   input  logic [37:0]        ovf_mask,
-  // per-block forgetting shift and ceiling threshold
+  // per-block forgetting shift
   input  logic [3:0]         lambda_m,
-  input  logic signed [37:0] ceiling,
   // old P word of the word in s1
   output logic [3:0]         s1_word,
   input  logic signed [33:0] p_old,
@@ -129,18 +128,39 @@ module kribi_sm_tail (
   end
 
   // ---------------------------------------------------------------------------
-  // s3: Ps = Pp + (Pp >>> m) + (Pp >>> 2m), ceiling test
+  // s3: Ps = Pp + round(Pp 2^-m) + round(Pp 2^-2m), ceiling test
   // ---------------------------------------------------------------------------
+  // Each shift rounds half up: (v + 2^(m-1)) >>> m equals (v >>> m) plus
+  // bit m-1 of v, so the rounding enters the sum as two carry bits.
   // Ps is monotonic in Pp, so Ps > 2^33 - 1 is tested as Pp >= ceiling.
   logic signed [39:0] pp_wide;
   logic signed [39:0] term_m;
   logic signed [39:0] term_2m;
+  logic               round_m;
+  logic               round_2m;
+  logic signed [37:0] ceiling;
   logic               s2_high;
 
-  assign pp_wide = 40'(s2_pp);
-  assign term_m  = pp_wide >>> lambda_m;
-  assign term_2m = pp_wide >>> {lambda_m, 1'b0};
-  assign s2_high = (s2_pp >= ceiling);
+  // smallest Pp whose Ps reaches 2^33, for lambda shifts 3 to 10
+  always_comb begin
+    case (lambda_m)
+      4'd3:    ceiling = 38'sd7530901560;
+      4'd4:    ceiling = 38'sd8055030240;
+      4'd5:    ceiling = 38'sd8321753096;
+      4'd6:    ceiling = 38'sd8455749120;
+      4'd7:    ceiling = 38'sd8522829792;
+      4'd8:    ceiling = 38'sd8556380670;
+      4'd9:    ceiling = 38'sd8573157440;
+      default: ceiling = 38'sd8581545992;
+    endcase
+  end
+
+  assign pp_wide  = 40'(s2_pp);
+  assign term_m   = pp_wide >>> lambda_m;
+  assign term_2m  = pp_wide >>> {lambda_m, 1'b0};
+  assign round_m  = s2_pp[6'(lambda_m) - 6'd1];
+  assign round_2m = s2_pp[6'({lambda_m, 1'b0}) - 6'd1];
+  assign s2_high  = (s2_pp >= ceiling);
   assign s2_over = s2_valid & (s2_word < 4'd4) & s2_high;
 
   logic               s3_valid;
@@ -161,7 +181,7 @@ module kribi_sm_tail (
     s3_first <= s2_first & s2_valid;
     s3_diag  <= (s2_word < 4'd4);
     s3_high  <= s2_high;
-    s3_ps    <= pp_wide + term_m + term_2m;
+    s3_ps    <= pp_wide + term_m + term_2m + 40'(round_m) + 40'(round_2m);
     s3_pp    <= s2_pp;
   end
 
