@@ -182,8 +182,9 @@ run yet.
      - Model check ``kribi_model.py rebase`` (16-QAM, fourfold rise after
        convergence): 33.5% of the decisions after the second commit wrong
        without the rebase, none with it. Rebase unit testbench against the
-       model (``kribi_rebase_tb``). Bench run of the case ``rebase``
-       (planned).
+       model (``kribi_rebase_tb``). The top testbench passes the case
+       ``rebase`` (``+test=rebase``) in the four-state simulator. It is not
+       yet among the sign-off bench runs.
    * - R19
      - The equalizer starts at the identity and only the decision-directed
        LMS writes it, so a line-of-sight channel with equal-magnitude
@@ -352,8 +353,8 @@ specification and the reference model, and gave the findings below.
      - The schedule holds for SUB_CYCLES of 119 or more, so the rebase
        limits LANES to 3 and 4 of the accepted range of 3 to 10. This is
        stated against the requirement. The design is built at 3.
-     - The derivation in Specification 5.6; bench run of the case
-       ``rebase`` at 3 lanes (planned).
+     - The derivation in Specification 5.6; the case ``rebase`` at 3 lanes
+       passes in the top testbench. No run at 5 lanes or more.
    * - V5
      - A G_DATA write that falls between the rebase's read and write of
        the same word is lost, an outcome the documents did not list.
