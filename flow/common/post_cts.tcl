@@ -11,6 +11,32 @@
 # which is sized for about 30 fF, as the SRAM pin with its wire is. Hung on the
 # leaf itself, the SRAM's 25 fF pin slowed that leaf by some 40 ps, with a slew
 # near 100 ps at its flops; a leaf buffer of its own was still 80 ps slow.
+# A leaf behind a clock gate would stop the SRAM whenever its gate is off.
+proc behind_gate {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" || \
+          [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
 proc leaf_drivers {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -26,7 +52,7 @@ proc leaf_drivers {} {
         incr sinks
       }
     }
-    if {$driver ne "" && $sinks > 0} {
+    if {$driver ne "" && $sinks > 0 && ![behind_gate [$driver getInst]]} {
       lassign [$driver getAvgXY] found x y
       lappend leaves [list [$driver getInst] $x $y]
     }
