@@ -65,6 +65,7 @@
    "+test=quiet_phase",
    "+test=gload",
    "+test=ceiling_pivot",
+   "+test=definiteness",
    "+test=registers",
    "+test=resets +case=gaps",
    "+test=random_start"

@@ -346,6 +346,67 @@ def case_ceiling_pivot():
     return stim, text
 
 
+def case_definiteness():
+    # Streams 0 and 1 of one local subband in every engine alternate between
+    # two full-scale vectors. At m = 10 the rounding of the forgetting step
+    # wears P down until it is no longer definite, d falls to its floor of 1
+    # and the corrections saturate. Streams 2 and 3 are not excited there, so
+    # their pivots stay positive and the refresh result rests on the
+    # saturated words.
+    first = [(2047, -1023), (2047, -2047), (0, 0), (0, 0)]
+    second = [(-2048, -2048), (-2047, 2047), (0, 0), (0, 0)]
+    rng = random.Random(9)
+    scene = Scene(9, amplitude=0.4, noise=0.03)
+    stim = Stimulus()
+    stim.gap([(km.REG_LAMBDA, 10), (km.REG_CTRL, ctrl_word(1, 0, 0)), (km.REG_QUIET, 0)])
+
+    def quiet_block():
+        words = []
+        for b in range(km.BINS):
+            if b >> 6 == WORN_SUBBAND:
+                words.append(km.pack_vector(second if b % 2 == 0 else first))
+            else:
+                words.append(km.pack_vector([(km.clamp(round(rng.gauss(0, 1400)), -2048, 2047),
+                                              km.clamp(round(rng.gauss(0, 1400)), -2048, 2047))
+                                             for _ in range(4)]))
+        return words
+
+    # Below 8 lanes a data block is spread over BLOCK_CYCLES.
+    spread = max(0, 16 * km.SUB_CYCLES - km.BINS)
+    paced = {b: spread * b // (km.BINS - 1) - spread * (b - 1) // (km.BINS - 1)
+             for b in range(1, km.BINS)}
+
+    # Each quiet block is followed by one data block, which uses the W of the
+    # refresh before it.
+    for number in range(QUIET_FOR_DEFINITENESS):
+        stim.block(quiet_block())
+        last = len(stim.lines) - 1
+        stim.block(scene.block(False), paced)
+        if number + 1 < QUIET_FOR_DEFINITENESS:
+            stim.gap([(km.REG_QUIET, (2 * number + 2) % 8)])
+        else:
+            stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 0))])
+        stim.idle_until(last + km.QUIET_FREE + 50)
+
+    # the eighth block after the last quiet block commits its W
+    for _ in range(6):
+        stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False), paced)
+    text = ("Loss of definiteness: lambda m = 10 and %d quiet blocks, each followed\n"
+            "by one data block. Local subband %d of each engine alternates two\n"
+            "full-scale vectors on streams 0 and 1 until P is no longer definite\n"
+            "and its corrections saturate. The other subbands get full-rank noise.\n"
+            "After the last quiet block the sequencer is switched off, and six\n"
+            "blocks abandoned at bin 60 make the final data block the eighth after\n"
+            "it, so that block uses the W of the last refresh.\n"
+            % (QUIET_FOR_DEFINITENESS, WORN_SUBBAND))
+    return stim, text
+
+
+QUIET_FOR_DEFINITENESS = 35
+WORN_SUBBAND = 5
+
+
 QUIET_FOR_PIVOT = 5
 
 CASE_LIST = {
@@ -354,6 +415,7 @@ CASE_LIST = {
     "quiet_phase":   case_quiet_phase,
     "gload":         case_gload,
     "ceiling_pivot": case_ceiling_pivot,
+    "definiteness":  case_definiteness,
 }
 
 
