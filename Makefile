@@ -477,6 +477,19 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Proofs of mutant states that no input reaches
+# ------------------------------------------------------------------------------
+PROOFS = kribi_lms_pair kribi_sm_reset
+
+.PHONY: proofs
+
+proofs: $(addprefix proof-,$(PROOFS))
+
+proof-%:
+	mkdir -p build/formal
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/$* $*.sby
+
+# ------------------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------------------
 # The bench asserts that out_valid, out_start, hreadyout and hresp are never
