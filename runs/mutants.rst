@@ -1,10 +1,10 @@
 .. ============================================================================
-.. mutants.rst : first mutant runs at both levels
+.. mutants.rst : mutant runs at both levels and their survivors
 .. ============================================================================
 
-=====================
-Mutants, first runs
-=====================
+==================================
+Mutants, runs and survivors
+==================================
 
 The first mutant run of the top failed before any mutant: with no mutant on,
 the workload run of the RTL as the sign-off tool's front end reads it put out
@@ -79,3 +79,122 @@ lines stay uncovered (``kribi_chol.sv:385``, ``kribi_divider.sv:126``, the
 ceiling entries for m = 4 and 6 to 9, ``kribi_sm_recip.sv:92`` and
 ``kribi_sm_tail.sv`` lines 72 to 105, the last only reachable once P is no
 longer positive definite), so a mutant there would survive today.
+
+Survivors at commit de9ba87
+---------------------------
+
+The draw was run again at commit de9ba87 with 4 cores (``--only mutants``).
+The engine passed with 28 of 30 and 20 of 20 in 301 s, and the top with 27
+of 30 and 17 of 20 in 837 s. The two engine survivors and the six top
+survivors are the same as above, except the synchronizer mutant that the
+``resets`` run now catches. Each was then given a test, a proof or a reason
+why neither reaches it.
+
+The new ``definiteness`` run (Specification 10.1) sets m = 10 and sends 35
+quiet blocks, each followed by one data block. In local subband 5 of every
+engine, streams 0 and 1 alternate between two full-scale vectors, so the
+rounding of the forgetting step (Specification 9.4) wears P down until it is
+no longer definite. d then falls to its floor of 1, the corrections saturate,
+and the saturated diagonal words decide whether the refresh after quiet block
+35 succeeds. Streams 2 and 3 of that subband are not excited, so their pivots
+stay positive. The other subbands get full-rank noise (sigma 1,400 LSB), which
+keeps P small and W coarse, and the data block after each quiet block checks
+the W of every refresh. The stimulus array of the testbench grew to 2^19
+cycles for the case's 289,142 cycles. The run takes 10.8 s on the RTL and
+7.5 to 8.5 s in the mutant check's build.
+
+Two proofs were added (``make proofs``, abc pdr through SymbiYosys, files in
+``tb/formal``). Each binds a checker into one RTL module, with the SRAM read
+data left free. Each was seen to fail once with its guard removed, as the
+table below records.
+
+=================  =============================================  =====  ============================
+proof              property                                       time   with the guard removed
+=================  =============================================  =====  ============================
+``kribi_lms_pair`` from the second edge after a reset, a nonzero  1 s    FAIL at step 2 when judged
+                   G write pair comes only with ``update_we``            from the first edge
+``kribi_sm_reset`` until a quiet block is accepted after a        12 s   FAIL at frame 258 (accept
+                   reset, ``busy`` is low, ``wb_count`` is 0              after the 256-cycle
+                   and the P port and both working sets are idle         initialisation) without
+                                                                         the accept guard
+=================  =============================================  =====  ============================
+
+The table below gives each survivor, its test or proof and the result (T top,
+E engine).
+
+======================================  ==================================  ==========
+survivor                                test or proof                       result
+======================================  ==================================  ==========
+E ``kribi_sm_tail.sv:73``, sign of a    ``definiteness`` run: the mutant's  caught
+saturated correction (tail 0)           refresh of the worn subband
+                                        succeeds where the design meets a
+                                        pivot fault
+T ``g_k[7].part[6]`` stuck at 0         ``definiteness`` run: with sh of 6  TOP_PART6
+(``u_engine3``)                         or less in the noise subbands, the
+                                        lost bit moves P by one unit now
+                                        and then, and a coarse W passes
+                                        it on
+T ``kribi_coef.sv:511``, ``update_we``  proof ``kribi_lms_pair``. The pair  survives,
+stuck at 1 for G slot 1, pair 2         registers have no reset, so for     proved
+(``u_engine1``)                         two edges after a reset the slot
+                                        may be written, but ``g_valid`` is
+                                        cleared and the slot is refetched
+                                        after the 256 initialisation
+                                        cycles, before any read
+T ``kribi_chol.sv:254``, reset of       proof ``kribi_sm_reset``. The       survives,
+``processed`` lost (``u_engine2``)      refresh stays in its idle state     proved
+                                        with a ready count of 0 and its
+                                        ``all_done`` is read only while
+                                        busy, until the accept that clears
+                                        ``processed``
+T ``kribi_lanes.sv:307``,               none. The last group of a block is  survives
+``stage_valid`` lost from               staged 8 cycles after the group
+``lanes_idle`` (``u_engine3``)          before it issues, inside that
+                                        group's z period of at least 12
+                                        cycles, and its W stays valid
+                                        until its own release, so the two
+                                        idle tests never differ. abc pdr
+                                        on ``kribi_lanes`` gave no answer
+                                        after 7 minutes (over 120 frames)
+                                        and was stopped
+T ``kribi_sm_tail.sv:181``, bit 1 of    none. It turns a word of exactly    survives
+``P_MIN`` in the compare (tail 1,       -2^33+1 before saturation into
+``u_engine2``)                          -2^33. In the ``definiteness``
+                                        case none of the 71,680 tail 1
+                                        words that engine 2 wrote fell
+                                        below -2^33+2
+E ``kribi_engine.sv:253``, reset value  none. Both only add ``sts_sub_done``  survive
+of ``sts_sub_done`` stuck at 1, and     pulses, which can only hide a late
+T ``kribi_outbuf.sv:123``, bit 0 of     subband, and ``STATUS.late`` cannot
+``done_pending`` stuck at 1             be set at 8 lanes (Specification
+(``u_engine3``)                         9.2). Every run ends with a
+                                        ``STATUS`` read whose late bit must
+                                        be 0
+======================================  ==================================  ==========
+
+The runs after the new tests were made on the same RTL (commit de9ba87) with
+4 cores. Their figures are below.
+
+=========================  ==========  ==========  ==========  ==========
+figure                     engine      engine      top         top
+                           before      after       before      after
+=========================  ==========  ==========  ==========  ==========
+mutants caught, all        28 / 30     29 / 30     27 / 30     28 / 30
+mutants caught, control    20 / 20     20 / 20     17 / 20     17 / 20
+check time, 4 cores        301 s       279 s       837 s       949 s
+=========================  ==========  ==========  ==========  ==========
+
+Two results rest on the present arithmetic. The worn subband loses
+definiteness only through the downward rounding of the forgetting step, so
+once that step rounds to nearest, the case must be written again and a
+mutant run must show whether P still loses definiteness. If it no longer can,
+the sign mutant of ``kribi_sm_tail.sv:73`` has no reachable state left. The
+catch of ``g_k[7].part[6]`` rests on one-unit differences that reach W by
+chance: with 13 seeds of the noise, the model's copy of the mutant changed
+the output in 8. At 3 lanes the case's data blocks are spread over
+``BLOCK_CYCLES`` by the generator, and the model takes the case at that size
+(289,327 cycles), but it was not run on that RTL. The late mutants become
+reachable if a block can come early at fewer lanes, and a run with such a
+block right after ``rst_n`` would then catch both.
+
+Coverage was not run again.
