@@ -108,69 +108,61 @@ Two proofs were added (``make proofs``, abc pdr through SymbiYosys, files in
 data left free. Each was seen to fail once with its guard removed, as the
 table below records.
 
-=================  =============================================  =====  ============================
-proof              property                                       time   with the guard removed
-=================  =============================================  =====  ============================
-``kribi_lms_pair`` from the second edge after a reset, a nonzero  1 s    FAIL at step 2 when judged
-                   G write pair comes only with ``update_we``            from the first edge
-``kribi_sm_reset`` until a quiet block is accepted after a        12 s   FAIL at frame 258 (accept
-                   reset, ``busy`` is low, ``wb_count`` is 0              after the 256-cycle
-                   and the P port and both working sets are idle         initialisation) without
-                                                                         the accept guard
-=================  =============================================  =====  ============================
+==================  ==========================================  =====  =============================
+proof               property                                    time   with the guard removed
+==================  ==========================================  =====  =============================
+``kribi_lms_pair``  from the second edge after a reset, a       1 s    FAIL at step 2 when judged
+                    nonzero G write pair comes only with               from the first edge
+                    ``update_we``
+``kribi_sm_reset``  until a quiet block is accepted after a     12 s   FAIL at frame 258 (an accept
+                    reset, ``busy`` is low, ``wb_count`` is 0          after the 256-cycle
+                    and the P port and both working sets               initialisation) without the
+                    are idle                                           accept guard
+==================  ==========================================  =====  =============================
 
 The table below gives each survivor, its test or proof and the result (T top,
 E engine).
 
-======================================  ==================================  ==========
-survivor                                test or proof                       result
-======================================  ==================================  ==========
-E ``kribi_sm_tail.sv:73``, sign of a    ``definiteness`` run: the mutant's  caught
-saturated correction (tail 0)           refresh of the worn subband
-                                        succeeds where the design meets a
-                                        pivot fault
-T ``g_k[7].part[6]`` stuck at 0         ``definiteness`` run: with sh of 6  TOP_PART6
-(``u_engine3``)                         or less in the noise subbands, the
-                                        lost bit moves P by one unit now
-                                        and then, and a coarse W passes
-                                        it on
-T ``kribi_coef.sv:511``, ``update_we``  proof ``kribi_lms_pair``. The pair  survives,
-stuck at 1 for G slot 1, pair 2         registers have no reset, so for     proved
-(``u_engine1``)                         two edges after a reset the slot
-                                        may be written, but ``g_valid`` is
-                                        cleared and the slot is refetched
-                                        after the 256 initialisation
+======================================  ============================================  =========
+survivor                                test or proof                                 result
+======================================  ============================================  =========
+E ``kribi_sm_tail.sv:73``, sign of a    ``definiteness`` run: the mutant's refresh    caught
+saturated correction (tail 0)           of the worn subband succeeds where the
+                                        design meets a pivot fault
+T ``g_k[7].part[6]`` stuck at 0         ``definiteness`` run: with sh of 6 or less    caught
+(``u_engine3``)                         in the noise subbands, the lost bit moves P
+                                        by one unit now and then, and a coarse W
+                                        passes it on
+T ``kribi_coef.sv:511``, ``update_we``  proof ``kribi_lms_pair``. The pair registers  survives,
+stuck at 1 for one pair of G slot 1     have no reset, so for two edges after a       proved
+(``u_engine1``)                         reset the slot may be written, but
+                                        ``g_valid`` is cleared and the slot is
+                                        refetched after the 256 initialisation
                                         cycles, before any read
-T ``kribi_chol.sv:254``, reset of       proof ``kribi_sm_reset``. The       survives,
-``processed`` lost (``u_engine2``)      refresh stays in its idle state     proved
-                                        with a ready count of 0 and its
-                                        ``all_done`` is read only while
+T ``kribi_chol.sv:254``, reset of       proof ``kribi_sm_reset``. The refresh stays   survives,
+``processed`` lost (``u_engine2``)      in its idle state with a ready count of 0     proved
+                                        and its ``all_done`` is read only while
                                         busy, until the accept that clears
                                         ``processed``
-T ``kribi_lanes.sv:307``,               none. The last group of a block is  survives
-``stage_valid`` lost from               staged 8 cycles after the group
-``lanes_idle`` (``u_engine3``)          before it issues, inside that
-                                        group's z period of at least 12
-                                        cycles, and its W stays valid
-                                        until its own release, so the two
-                                        idle tests never differ. abc pdr
-                                        on ``kribi_lanes`` gave no answer
-                                        after 7 minutes (over 120 frames)
-                                        and was stopped
-T ``kribi_sm_tail.sv:181``, bit 1 of    none. It turns a word of exactly    survives
-``P_MIN`` in the compare (tail 1,       -2^33+1 before saturation into
-``u_engine2``)                          -2^33. In the ``definiteness``
-                                        case none of the 71,680 tail 1
-                                        words that engine 2 wrote fell
-                                        below -2^33+2
-E ``kribi_engine.sv:253``, reset value  none. Both only add ``sts_sub_done``  survive
-of ``sts_sub_done`` stuck at 1, and     pulses, which can only hide a late
-T ``kribi_outbuf.sv:123``, bit 0 of     subband, and ``STATUS.late`` cannot
-``done_pending`` stuck at 1             be set at 8 lanes (Specification
-(``u_engine3``)                         9.2). Every run ends with a
-                                        ``STATUS`` read whose late bit must
-                                        be 0
-======================================  ==================================  ==========
+T ``kribi_lanes.sv:307``,               none. The last group of a block is staged 8   survives
+``stage_valid`` lost from               cycles after the group before it issues,
+``lanes_idle`` (``u_engine3``)          inside that group's z period of at least 12
+                                        cycles, and its W stays valid until its own
+                                        release, so the two idle tests never differ.
+                                        abc pdr on ``kribi_lanes`` gave no answer
+                                        after 7 minutes (over 120 frames) and was
+                                        stopped
+T ``kribi_sm_tail.sv:181``, bit 1 of    none. It turns a word of exactly -2^33+1      survives
+``P_MIN`` in the compare (tail 1,       before saturation into -2^33. In the
+``u_engine2``)                          ``definiteness`` case none of the 71,680
+                                        tail 1 words that engine 2 wrote fell below
+                                        -2^33+2
+E ``kribi_engine.sv:253``, reset value  none. Both only add ``sts_sub_done`` pulses,  survive
+of ``sts_sub_done`` stuck at 1, and T   which can only hide a late subband, and
+``kribi_outbuf.sv:123``, bit 0 of       ``STATUS.late`` cannot be set at 8 lanes
+``done_pending`` stuck at 1             (Specification 9.2). Every run ends with a
+(``u_engine3``)                         ``STATUS`` read whose late bit must be 0
+======================================  ============================================  =========
 
 The runs after the new tests were made on the same RTL (commit de9ba87) with
 4 cores. Their figures are below.
