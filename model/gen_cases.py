@@ -371,17 +371,12 @@ def case_definiteness():
                                              for _ in range(4)]))
         return words
 
-    # Below 8 lanes a data block is spread over BLOCK_CYCLES.
-    spread = max(0, 16 * km.SUB_CYCLES - km.BINS)
-    paced = {b: spread * b // (km.BINS - 1) - spread * (b - 1) // (km.BINS - 1)
-             for b in range(1, km.BINS)}
-
     # Each quiet block is followed by one data block, which uses the W of the
     # refresh before it.
     for number in range(QUIET_FOR_DEFINITENESS):
-        stim.block(quiet_block())
+        stim.block(quiet_block(), quiet=True)
         last = len(stim.lines) - 1
-        stim.block(scene.block(False), paced)
+        stim.block(scene.block(False))
         if number + 1 < QUIET_FOR_DEFINITENESS:
             stim.gap([(km.REG_QUIET, (2 * number + 2) % 8)])
         else:
@@ -391,7 +386,7 @@ def case_definiteness():
     # the eighth block after the last quiet block commits its W
     for _ in range(6):
         stim.block(scene.block(False), stop=60)
-    stim.block(scene.block(False), paced)
+    stim.block(scene.block(False))
     text = ("Loss of definiteness: lambda m = 10 and %d quiet blocks, each followed\n"
             "by one data block. Local subband %d of each engine alternates two\n"
             "full-scale vectors on streams 0 and 1 until P is no longer definite\n"
