@@ -744,7 +744,7 @@ gload           11,239   2       ``lms_en`` = 0, 23 G words loaded through
 ceiling_pivot   45,548   1       m = 3, five quiet blocks, a silent subband reaching
                                  the ceiling and a subband excited in one direction
                                  meeting a pivot fault, committed by the 8th block
-definiteness    289,142  36      m = 10, 35 quiet blocks each followed by a data
+definiteness    290,678  36      m = 10, 35 quiet blocks each followed by a data
                                  block, one subband in each engine worn down by
                                  rounding until P is not definite and its
                                  corrections saturate, full-rank noise elsewhere
