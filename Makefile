@@ -479,7 +479,7 @@ signoff:
 # ------------------------------------------------------------------------------
 # Proofs of mutant states that no input reaches
 # ------------------------------------------------------------------------------
-PROOFS = kribi_lms_pair kribi_sm_reset
+PROOFS = kribi_lms_pair kribi_sm_reset kribi_sm_state
 
 .PHONY: proofs
 
