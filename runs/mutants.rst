@@ -190,3 +190,41 @@ reachable if a block can come early at fewer lanes, and a run with such a
 block right after ``rst_n`` would then catch both.
 
 Coverage was not run again.
+
+Runs on the 3-lane design
+-------------------------
+
+The branch was then rebased onto the 3-lane design, and the ``definiteness``
+case was written again with the generator's pacing (290,678 cycles). The draw
+was run again at both levels with 4 cores. Its figures are below.
+
+=========================  ==========  ==========
+figure                     engine      top
+=========================  ==========  ==========
+mutants caught, all        30 / 30     27 / 30
+mutants caught, control    20 / 20     17 / 20
+check time, 4 cores        318 s       952 s
+bench runs, one pass       14.4 s      not taken
+``definiteness`` run       8.6 s       not taken
+=========================  ==========  ==========
+
+At the engine, the ``definiteness`` run catches the sign mutant of
+``kribi_sm_tail.sv:73`` again, and the reset mutant of ``sts_sub_done`` is no
+longer drawn. At the top, the run catches ``g_k[7].part[6]`` again. The six
+top survivors are the five earlier ones left without a catch
+(``kribi_outbuf.sv:123``, ``kribi_sm_tail.sv:181``, ``kribi_coef.sv:511``,
+``kribi_lanes.sv:307`` and ``kribi_chol.sv:254``) and one new one,
+``kribi_sm.sv:526`` in ``u_engine2``. That mutant drops bit 2 of
+``set_state`` from its compare with ``ST_LOAD``, so it differs only in the
+unused codes 5 to 7. The proof ``kribi_sm_state`` shows in 8 s that a state
+with bit 2 set is ``ST_WB``, so the mutant stays listed as proved. The
+checker was seen to fail at frame 258 when made to assert that a set never
+enters ``ST_LOAD``.
+
+At 3 lanes ``STATUS.late`` again cannot be set by paced input
+(Specification 9.2), so the late mutant of ``kribi_outbuf.sv:123`` keeps its
+reason. A block that breaks the pacing rule sets ``STATUS.pace``, but the
+specification does not state whether ``late`` follows, so no run is built on
+it. The three proofs were run again on this RTL (``make proofs``, 18 s) and
+passed. The model and the case still rest on the downward rounding of the
+forgetting step, and the note above on rounding to nearest applies unchanged.
