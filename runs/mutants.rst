@@ -178,16 +178,14 @@ check time, 4 cores        301 s       279 s       837 s       949 s
 
 Two results rest on the present arithmetic. The worn subband loses
 definiteness only through the downward rounding of the forgetting step, so
-once that step rounds to nearest, the case must be written again and a
-mutant run must show whether P still loses definiteness. If it no longer can,
-the sign mutant of ``kribi_sm_tail.sv:73`` has no reachable state left. The
-catch of ``g_k[7].part[6]`` rests on one-unit differences that reach W by
-chance: with 13 seeds of the noise, the model's copy of the mutant changed
-the output in 8. At 3 lanes the case's data blocks are spread over
-``BLOCK_CYCLES`` by the generator, and the model takes the case at that size
-(289,327 cycles), but it was not run on that RTL. The late mutants become
-reachable if a block can come early at fewer lanes, and a run with such a
-block right after ``rst_n`` would then catch both.
+once that step rounds to nearest, the case must be written again and a mutant
+run must show whether P still loses definiteness. If it no longer can, the
+sign mutant of ``kribi_sm_tail.sv:73`` has no reachable state left. The catch
+of ``g_k[7].part[6]`` rests on one-unit differences that reach W by chance:
+with 13 seeds of the noise, the model's copy of the mutant changed the output
+in 8. The case was later written again and run at 3 lanes (next section). The
+late mutants become reachable if a block can come early at fewer lanes, and a
+run with such a block right after ``rst_n`` would then catch both.
 
 Coverage was not run again.
 
