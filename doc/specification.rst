@@ -849,6 +849,10 @@ rebase          23,265   7       16-QAM with the LMS on, a commit at a quiet blo
                                  start while the lanes hold the block before, the
                                  interference doubled, a commit at the 8th block
                                  with the lanes idle
+definiteness    290,678  36      m = 10, 35 quiet blocks each followed by a data
+                                 block, one subband in each engine driven by two
+                                 alternating full-scale vectors (the R21 case),
+                                 full-rank noise elsewhere
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
