@@ -79,7 +79,8 @@
    "+test=ceiling_pivot",
    "+test=registers",
    "+test=resets +case=gaps",
-   "+test=random_start"
+   "+test=random_start",
+   "+test=reset_edges"
   ]
  },
  "spec": "doc/specification.rst",

@@ -67,7 +67,8 @@
    "+test=ceiling_pivot",
    "+test=registers",
    "+test=resets +case=gaps",
-   "+test=random_start"
+   "+test=random_start",
+   "+test=reset_edges"
   ],
   "instance": "dut.u_engine0"
  },
