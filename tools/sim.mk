@@ -4,10 +4,17 @@
 
 SIM4_TOOL = poppy
 
+# top bench sources
+SIM4_SOURCES = -Irtl rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
+	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv
+
 # sim4 TEST: the top bench in four states; exits 1 on $error or an assertion
-sim4 = $(SIM4_TOOL) sim -Irtl rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
-	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv \
-	--top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
+sim4 = $(SIM4_TOOL) sim --threads 4 $(SIM4_SOURCES) --top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
+
+# sim_random TEST SEED: as sim4, with every register of kribi starting from
+# random two-state values drawn from SEED
+sim_random = $(SIM4_TOOL) sim --threads 4 $(SIM4_SOURCES) --top kribi_tb --seed 1 \
+	--two-state=random:$(2) --two-state-module kribi +test=$(1) +period_ns=0.7407
 
 # sim_scan DIR: scan shift bench on the netlist that DIR/sim.f lists, with the
 # chains that DIR/scan_chains.svh gives. A run over the time limit fails.
