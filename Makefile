@@ -483,10 +483,21 @@ signoff:
 # unknown once reset has acted; in four states an X reaching them fails.
 .PHONY: reset-check
 
+# Each order of the resets runs from an unknown start and from random ones.
+RESET_ORDERS = both ahb_first core_first
+RESET_SEEDS  = 1 2 3
+
 reset-check:
 	mkdir -p build/reset-check
-	$(call sim4,random_start) > build/reset-check/random_start.log 2>&1
-	grep -q "BENCH PASS" build/reset-check/random_start.log
+	for order in $(RESET_ORDERS); do \
+	  log=build/reset-check/random_start_$$order; \
+	  $(call sim4,random_start +order=$$order) > $$log.log 2>&1; \
+	  grep -q "BENCH PASS" $$log.log || { echo "reset-check: $$log.log fails"; exit 1; }; \
+	  for seed in $(RESET_SEEDS); do \
+	    $(call sim_random,random_start +order=$$order,$$seed) > $$log.seed$$seed.log 2>&1; \
+	    grep -q "BENCH PASS" $$log.seed$$seed.log || { echo "reset-check: $$log.seed$$seed.log fails"; exit 1; }; \
+	  done; \
+	done
 	$(call sim4,registers) > build/reset-check/registers.log 2>&1
 	grep -q "BENCH PASS" build/reset-check/registers.log
 
