@@ -122,7 +122,8 @@ run yet.
      - minor
      - Each reset is synchronized into the other domain and clears that
        side of the handshake.
-     - Bench resets run: each reset in each cycle of an AHB access.
+     - Bench resets run: each reset in each cycle of an AHB access. Bench
+       reset_edges run: the same at the exact minimum lengths.
    * - R12
      - The top's IR-drop share could not be met with one source point a
        bump.

@@ -789,3 +789,78 @@ scaling dropped for all words  0.125   661           0.027       yes
 scaling dropped for that       1.0     661           -32768      no
 diagonal only
 =============================  ======  ============  ==========  ==========
+
+10.3 Testbench runs
+-------------------
+
+The self-checking testbench runs once for each entry below (``+test=NAME``).
+In every run it compares each output vector and the rise of ``out_start``
+with the case, and checks that ``out_valid``, ``out_start``, ``hreadyout``
+and ``hresp`` are never unknown once reset has acted. The sign-off
+configurations of the top and of the engine run the same list.
+
+=====================  =========================================================
+run                    content and checks
+=====================  =========================================================
+``workload``           the workload case against the model, the quiet slot
+                       against its 7,000-cycle limit and the sustained
+                       throughput
+``gaps``,              the case of that name against the model, with its final
+``quiet_phase``,       register reads
+``gload``,
+``ceiling_pivot``
+``registers``          reset values, read-write fields, the ``LAMBDA`` clamp,
+                       writes to read-only and unmapped addresses, ERROR for
+                       sizes other than a word, IDLE and unselected transfers,
+                       a pipelined write and read, and one block with an
+                       abandoned start, stream gains and power
+``resets``             the ``gaps`` case with ``hresetn`` alone in
+(``+case=gaps``)       mid-traffic, ``rst_n`` alone in mid-output, blocks and
+                       accesses after ``rst_n`` and after both, accesses while
+                       ``rst_n`` is low, and each reset in every cycle of a
+                       register write and read
+``random_start``       both resets together from the simulator's start state,
+                       then a block and register accesses
+``reset_edges``        the reset cases of section 10.4 at the exact minimum
+                       lengths
+=====================  =========================================================
+
+10.4 Reset cases
+----------------
+
+The testbench holds ``hresetn`` low for exactly 8 ``hclk`` cycles. In
+``reset_edges`` and in the reset check, ``rst_n`` is held for exactly 40.0 ns,
+the longer of the two figures of section 6. The ``resets`` run releases
+``rst_n`` at the first falling ``clk`` edge after the 16th ``hclk`` edge, so
+its pulses last 37.5 to 40.7 ns. After an ``rst_n`` release a block start in
+``clk`` cycle 0 or 1 may be ignored, and is then ignored as a whole with all
+its vectors. From cycle 2 on a start must be taken, since the framing logic is
+held only by the two synchronizer stages of section 7.4. A register access
+after an ``rst_n`` release is repeated while it ends in ERROR, at most four
+times. The cases and the runs that cover them are listed below.
+
+==========================================================  =====================
+case                                                        run
+==========================================================  =====================
+``hresetn`` alone in mid-traffic, output compared with the  ``resets``
+model and the configuration read back
+``rst_n`` alone in mid-output, the stream running through   ``resets``
+``rst_n`` alone at its minimum while an output block        ``reset_edges``
+leaves, a quiet block is being folded into P and a
+register write is in flight, then two blocks checked
+against the initial W and G
+a write and a read in the first ``hclk`` cycle after        ``resets``
+``hresetn``
+an access in the first ``hclk`` cycle after ``hresetn``     ``reset_edges``
+while ``rst_n`` is still low, ending in ERROR
+a register write in the first ``hclk`` cycle after          ``reset_edges``
+``rst_n``, alone and with ``hresetn``, at the minimum
+a block start in each ``clk`` cycle 0 to 3 after ``rst_n``  ``reset_edges``
+alone and after both, at the minimum
+each reset alone and both together, in every cycle of a     ``reset_edges``
+register write and read (``rst_n`` alone stepped in
+``clk`` cycles, the others in ``hclk`` cycles)
+both together from the simulator's start state              ``random_start``
+both together, and each alone in either order, from         ``make reset-check``
+unknown values and from three random two-state starts
+==========================================================  =====================
