@@ -839,9 +839,9 @@ held only by the two synchronizer stages of section 7.4. A register access
 after an ``rst_n`` release is repeated while it ends in ERROR, at most four
 times. The cases and the runs that cover them are listed below.
 
-==========================================================  =====================
+==========================================================  ===========================
 case                                                        run
-==========================================================  =====================
+==========================================================  ===========================
 ``hresetn`` alone in mid-traffic, output compared with the  ``resets``
 model and the configuration read back
 ``rst_n`` alone in mid-output, the stream running through   ``resets``
@@ -853,14 +853,20 @@ a write and a read in the first ``hclk`` cycle after        ``resets``
 ``hresetn``
 an access in the first ``hclk`` cycle after ``hresetn``     ``reset_edges``
 while ``rst_n`` is still low, ending in ERROR
+a write in the first ``hclk`` cycle after ``hresetn``       ``reset_edges``
+while a ``G_DATA`` write from before it waits for the
+engines' initialisation
 a register write in the first ``hclk`` cycle after          ``reset_edges``
 ``rst_n``, alone and with ``hresetn``, at the minimum
 a block start in each ``clk`` cycle 0 to 3 after ``rst_n``  ``reset_edges``
 alone and after both, at the minimum
-each reset alone and both together, in every cycle of a     ``reset_edges``
+each reset alone and both together, in every cycle of a     ``resets``, ``reset_edges``
 register write and read (``rst_n`` alone stepped in
 ``clk`` cycles, the others in ``hclk`` cycles)
+each reset alone and both together in every cycle of a      ``reset_edges``
+``G_DATA`` write, then a block with the last written G
+word
 both together from the simulator's start state              ``random_start``
 both together, and each alone in either order, from         ``make reset-check``
 unknown values and from three random two-state starts
-==========================================================  =====================
+==========================================================  ===========================
