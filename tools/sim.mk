@@ -8,8 +8,9 @@ SIM4_TOOL = poppy
 SIM4_SOURCES = -Irtl rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
 	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv
 
-# sim4 TEST: the top bench in four states; exits 1 on $error or an assertion
-sim4 = $(SIM4_TOOL) sim --threads 4 $(SIM4_SOURCES) --top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
+# sim4 TEST: the top bench in four states, with the files of SIM4_EXTRA;
+# exits 1 on $error or an assertion
+sim4 = $(SIM4_TOOL) sim --threads 4 $(SIM4_SOURCES) $(SIM4_EXTRA) --top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
 
 # sim_random TEST SEED: as sim4, with every register of kribi starting from
 # random two-state values drawn from SEED
