@@ -477,6 +477,31 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Clock gate activity
+# ------------------------------------------------------------------------------
+# Every bench run of design.json and the reset check's runs, with a probe on
+# each clock gate. The report lists the runs that enable each gated group out
+# of reset, and fails when no bench run enables every gate of a group.
+.PHONY: gate-activity
+
+gate-activity: SIM4_EXTRA = tb/gates/kribi_gate_probe.sv
+gate-activity:
+	rm -rf build/gate-activity
+	mkdir -p build/gate-activity
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r test args; do \
+	  log=build/gate-activity/$$(printf '%s' "$${test#+test=}$${args:+_$$args}" | tr -cs 'A-Za-z0-9_' '_').log; \
+	  $(call sim4,$${test#+test=} $$args) > $$log 2>&1 || true; \
+	done
+	for order in $(RESET_ORDERS); do \
+	  $(call sim4,random_start +order=$$order) > build/gate-activity/reset_check_$$order.log 2>&1 || true; \
+	done
+	for test in $(RESET_CASES); do \
+	  $(call sim4,$$test) > build/gate-activity/reset_check_$$test.log 2>&1 || true; \
+	done
+	python3 tb/gates/gate_report.py build/gate-activity
+
+# ------------------------------------------------------------------------------
 # Engine unit runs
 # ------------------------------------------------------------------------------
 # The ceiling run sets P words at the ceiling's threshold, one below it and
@@ -496,8 +521,11 @@ unit-ceiling:
 .PHONY: reset-check
 
 # Each order of the resets runs from an unknown start and from random ones.
+# quiet_phase adds quiet blocks, so that the Sherman-Morrison unit and the
+# quiet read of the input buffer also start from unknown values.
 RESET_ORDERS = both ahb_first core_first
 RESET_SEEDS  = 1 2 3
+RESET_CASES  = registers quiet_phase
 
 reset-check:
 	mkdir -p build/reset-check
@@ -510,8 +538,10 @@ reset-check:
 	    grep -q "BENCH PASS" $$log.seed$$seed.log || { echo "reset-check: $$log.seed$$seed.log fails"; exit 1; }; \
 	  done; \
 	done
-	$(call sim4,registers) > build/reset-check/registers.log 2>&1
-	grep -q "BENCH PASS" build/reset-check/registers.log
+	for test in $(RESET_CASES); do \
+	  $(call sim4,$$test) > build/reset-check/$$test.log 2>&1; \
+	  grep -q "BENCH PASS" build/reset-check/$$test.log || { echo "reset-check: $$test.log fails"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Unit benches
