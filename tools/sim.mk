@@ -24,6 +24,6 @@ sim_scan = timeout $(SCAN_TIME_LIMIT) $(SIM4_TOOL) sim -f $(1)/sim.f -I$(1) tb/s
 	--top kribi_scan_tb --seed 1 -nospecify --threads 2
 
 # sim_unit BENCH: a unit bench of tb/unit with the whole RTL; exits 1 on $error
-sim_unit = $(SIM4_TOOL) sim -Irtl -Itb rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
+sim_unit = $(SIM4_TOOL) sim --threads 4 -Irtl -Itb rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
 	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/kribi_tb_ahb.sv tb/unit/$(1).sv \
 	--top $(1) --seed 1
