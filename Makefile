@@ -473,7 +473,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(ENGINE) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) -k measure scan-check-engine scan-check-top eqcheck-engine eqcheck-top reset-check unit-ceiling || status=1; \
+	$(MAKE) -k measure scan-check-engine scan-check-top eqcheck-engine eqcheck-top reset-check || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -500,18 +500,6 @@ gate-activity:
 	  $(call sim4,$$test) > build/gate-activity/reset_check_$$test.log 2>&1 || true; \
 	done
 	python3 tb/gates/gate_report.py build/gate-activity
-
-# ------------------------------------------------------------------------------
-# Engine unit runs
-# ------------------------------------------------------------------------------
-# The ceiling run sets P words at the ceiling's threshold, one below it and
-# with halves to round, and checks them after a quiet block of zeros.
-.PHONY: unit-ceiling
-
-unit-ceiling:
-	mkdir -p build/unit
-	$(call sim_unit,kribi_engine_ceiling_tb,tb/unit/kribi_engine_ceiling_tb.sv) > build/unit/ceiling.log 2>&1
-	grep -q "UNIT PASS" build/unit/ceiling.log || { grep -m 10 ERROR build/unit/ceiling.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Four-state reset check

@@ -836,10 +836,11 @@ target                 content and checks
                        unknown values and from three random two-state starts,
                        then ``registers`` and ``quiet_phase`` from unknown
                        values
-``unit-ceiling``       an engine unit bench that sets P words at the smallest
-                       diagonal value whose scaling passes 2^33 - 1, one below
-                       it, and values with halves to round, at every m from 3
-                       to 10, and checks P after a quiet block of zeros
+``unit``               among the unit benches, ``kribi_engine_ceiling_tb``,
+                       which sets P words at the smallest diagonal value whose
+                       scaling passes 2^33 - 1, one below it, and values with
+                       halves to round, at every m from 3 to 10, and checks P
+                       after a quiet block of zeros
 ``gate-activity``      every bench run and the reset check's runs with a probe
                        on each clock gate, listing the runs that enable each
                        gated group once reset has passed
