@@ -348,12 +348,39 @@ def case_ceiling_pivot():
 
 QUIET_FOR_PIVOT = 5
 
+
+def case_lane_wait():
+    scene = Scene(7, amplitude=0.4, interfered=set(range(4, 12)), qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(0, 1, 1)), (km.REG_MU, 4)])
+    stim.block(scene.block(False))
+
+    # Bins 0 to 1007 follow at once, so engines 0 to 2 hold the block while
+    # their lanes still run block 0. MU is written in the hole, after their
+    # 256th vectors and before engine 3's.
+    hole = LANE_WAIT_HOLE
+    stim.block(scene.block(False), {1008: hole}, hole_writes={1008: [(km.REG_MU, 9)]})
+    stim.block(scene.block(False))
+    text = ("Lane wait: 16-QAM with the LMS on, MU 4. Block 1 follows block 0 at\n"
+            "once up to bin 1007, so engines 0 to 2 complete it while their lanes\n"
+            "still run block 0. MU is written as 9 in a %d-cycle hole before bin\n"
+            "1008: engines 0 to 2 keep MU 4 for block 1, engine 3, whose 256th\n"
+            "vector is bin 1023, takes 9. Block 2 shows the G that each update\n"
+            "left.\n" % hole)
+    return stim, text
+
+
+# Bin 1023 of block 1 then comes 2,624 cycles after block 0's, later than
+# the pacing rule needs, so the generator adds no gaps to the block.
+LANE_WAIT_HOLE = 1600
+
 CASE_LIST = {
     "workload":      case_workload,
     "gaps":          case_gaps,
     "quiet_phase":   case_quiet_phase,
     "gload":         case_gload,
     "ceiling_pivot": case_ceiling_pivot,
+    "lane_wait":     case_lane_wait,
 }
 
 
