@@ -68,7 +68,9 @@
    "+test=registers",
    "+test=resets +case=gaps",
    "+test=random_start",
-   "+test=reset_edges"
+   "+test=reset_edges",
+   "+test=pacing",
+   "+test=lane_wait"
   ],
   "instance": "dut.u_engine0"
  },

@@ -744,11 +744,15 @@ gload           11,239   2       ``lms_en`` = 0, 23 G words loaded through
 ceiling_pivot   45,548   1       m = 3, five quiet blocks, a silent subband reaching
                                  the ceiling and a subband excited in one direction
                                  meeting a pivot fault, committed by the 8th block
+lane_wait       9,351    3       16-QAM with the LMS on, block 1 complete at engines
+                                 0 to 2 while their lanes still run block 0, a
+                                 ``MU`` write during that wait
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
 input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
-between the two commit points.
+between the two commit points. The testbench's own ``pacing`` run sets
+``pace`` and ``skip`` (section 10.3).
 
 10.2 Ceiling and definiteness
 -----------------------------
@@ -823,6 +827,18 @@ run                    content and checks
                        then a block and register accesses
 ``reset_edges``        the reset cases of section 10.4 at the exact minimum
                        lengths
+``pacing``             data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
+                       then one cycle less, and blocks whose bins 0 to 1022
+                       come at once with a hole of 900, 908, 909 or 910 cycles
+                       before bin 1023 and the next block ``BLOCK_CYCLES``
+                       after the first. Output is compared up to the bin 1023
+                       that breaks the rule. ``STATUS.pace`` must then be set,
+                       ``STATUS.skip`` exactly for a spacing of
+                       ``MERGE_OFFSET`` - 15 or less, both must clear on a
+                       write of 1, and one block must pass after ``rst_n``
+``lane_wait``          the ``lane_wait`` case against the model, whose ``MU``
+                       write falls between engines 0 to 2 receiving block 1's
+                       256th vector and their lanes starting it
 =====================  =========================================================
 
 Three make targets run benches outside sign-off, in four states. They are
@@ -879,7 +895,7 @@ while a ``G_DATA`` write from before it waits for the
 engines' initialisation
 a register write in the first ``hclk`` cycle after          ``reset_edges``
 ``rst_n``, alone and with ``hresetn``, at the minimum
-a block start in each ``clk`` cycle 0 to 3 after ``rst_n``  ``reset_edges``
+a block start in each ``clk`` cycle 0 to 2 after ``rst_n``  ``reset_edges``
 alone and after both, at the minimum
 each reset alone and both together, in every cycle of a     ``resets``, ``reset_edges``
 register write and read (``rst_n`` alone stepped in
