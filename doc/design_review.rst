@@ -249,8 +249,8 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
        not specified after either until rst_n.
      - Top-level unit bench (``kribi_pace_tb``): spacings of 2,560 and
        2,559 cycles, with and without a quiet block between, expecting
-       STATUS.pace and the outputs. Bench runs one cycle too fast and with
-       the hole (planned).
+       STATUS.pace and the outputs. Bench pacing run: bins 1023 one cycle
+       too close, and holes of 900 to 910 cycles before bin 1023.
    * - L2
      - The model fixed LANES = 8 and a lane hold of 1,000 cycles, and every
        generated case was gapless, so at 3 lanes the workload's second
@@ -275,8 +275,8 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
        bank bits also matches that point.
      - Engine unit bench (``kribi_engine_pace_tb``): MU written while two
        blocks wait, and the lanes' start, subband writes and last
-       write-back against the specification. Bench run with the write in
-       the wait (planned).
+       write-back against the specification. Bench lane_wait run: a MU
+       write in the wait of engines 0 to 2, against the model.
    * - L4
      - The interface gave MERGE_OFFSET as 129, and the specification the
        latency, the lanes' start and the overflow argument at their 8-lane
@@ -297,5 +297,5 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
        its wait count is not 0, which is a spacing of MERGE_OFFSET - 15
        (1,650 cycles) or less, and the documents give that figure.
      - Top-level unit bench (``kribi_pace_tb``) at spacings of 1,650 and
-       1,651 cycles, expecting STATUS.skip and the output blocks; bench runs
-       at both spacings (planned).
+       1,651 cycles, expecting STATUS.skip and the output blocks. Bench
+       pacing run at spacings of 1,652, 1,651 and 1,650 cycles.
