@@ -78,10 +78,13 @@
    "+test=quiet_phase",
    "+test=gload",
    "+test=ceiling_pivot",
-   "+test=definiteness",
+   "+test=rebase",
    "+test=registers",
    "+test=resets +case=gaps",
-   "+test=random_start"
+   "+test=random_start",
+   "+test=reset_edges",
+   "+test=pacing",
+   "+test=lane_wait"
   ]
  },
  "spec": "doc/specification.rst",

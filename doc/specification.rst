@@ -853,11 +853,15 @@ definiteness    290,678  36      m = 10, 35 quiet blocks each followed by a data
                                  block, one subband in each engine driven by two
                                  alternating full-scale vectors (the R21 case),
                                  full-rank noise elsewhere
+lane_wait       9,351    3       16-QAM with the LMS on, block 1 complete at engines
+                                 0 to 2 while their lanes still run block 0, a
+                                 ``MU`` write during that wait
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
 input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
-between the two commit points.
+between the two commit points. The testbench's own ``pacing`` run sets
+``pace`` and ``skip`` (section 10.4).
 
 10.2 Ceiling and definiteness
 -----------------------------
@@ -933,3 +937,121 @@ testbench's short form of the same link: it starts from reset, has a commit whil
 that took its copy of B before it and a commit at the 8th block with the
 lanes idle, and compares the output bit for bit.
 
+10.4 Testbench runs
+-------------------
+
+The self-checking testbench runs once for each entry below (``+test=NAME``).
+In every run it compares each output vector and the rise of ``out_start``
+with the case, and checks that ``out_valid``, ``out_start``, ``hreadyout``
+and ``hresp`` are never unknown once reset has acted. The sign-off
+configurations of the top and of the engine run the same list.
+
+=====================  =========================================================
+run                    content and checks
+=====================  =========================================================
+``workload``           the workload case against the model, the quiet slot
+                       against its 7,000-cycle limit and the sustained
+                       throughput
+``gaps``,              the case of that name against the model, with its final
+``quiet_phase``,       register reads
+``gload``,
+``ceiling_pivot``,
+``rebase``
+``registers``          reset values, read-write fields, the ``LAMBDA`` clamp,
+                       writes to read-only and unmapped addresses, ERROR for
+                       sizes other than a word, IDLE and unselected transfers,
+                       a pipelined write and read, and one block with an
+                       abandoned start, stream gains and power
+``resets``             the ``gaps`` case with ``hresetn`` alone in
+(``+case=gaps``)       mid-traffic, ``rst_n`` alone in mid-output, blocks and
+                       accesses after ``rst_n`` and after both, accesses while
+                       ``rst_n`` is low, and each reset in every cycle of a
+                       register write and read
+``random_start``       both resets together from the simulator's start state,
+                       then a block and register accesses
+``reset_edges``        the reset cases of section 10.5 at the exact minimum
+                       lengths
+``pacing``             data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
+                       then one cycle less, and blocks whose bins 0 to 1022
+                       come at once with a hole of 900, 908, 909 or 910 cycles
+                       before bin 1023 and the next block ``BLOCK_CYCLES``
+                       after the first. Output is compared up to the bin 1023
+                       that breaks the rule. ``STATUS.pace`` must then be set,
+                       ``STATUS.skip`` exactly for a spacing of
+                       ``MERGE_OFFSET`` - 15 or less, both must clear on a
+                       write of 1, and one block must pass after ``rst_n``
+``lane_wait``          the ``lane_wait`` case against the model, whose ``MU``
+                       write falls between engines 0 to 2 receiving block 1's
+                       256th vector and their lanes starting it
+=====================  =========================================================
+
+The ``definiteness`` case is run by hand (``+test=definiteness``), since the
+sign-off configurations allow twelve runs and the case takes 8.6 s of the 40 s
+that all runs may take together.
+
+Three make targets run benches outside sign-off, in four states. They are
+listed below.
+
+=====================  =========================================================
+target                 content and checks
+=====================  =========================================================
+``reset-check``        ``random_start`` with both resets together, with
+                       ``hresetn`` first and with ``rst_n`` first, each from
+                       unknown values and from three random two-state starts,
+                       then ``registers`` and ``quiet_phase`` from unknown
+                       values
+``unit``               among the unit benches, ``kribi_engine_ceiling_tb``,
+                       which sets P words at the smallest diagonal value whose
+                       scaling passes 2^33 - 1, one below it, and values with
+                       halves to round, at every m from 3 to 10, and checks P
+                       after a quiet block of zeros
+``gate-activity``      every bench run and the reset check's runs with a probe
+                       on each clock gate, listing the runs that enable each
+                       gated group once reset has passed
+=====================  =========================================================
+
+10.5 Reset cases
+----------------
+
+The testbench holds ``hresetn`` low for exactly 8 ``hclk`` cycles. In
+``reset_edges`` and in the reset check, ``rst_n`` is held for exactly 40.0 ns,
+the longer of the two figures of section 6. The ``resets`` run releases
+``rst_n`` at the first falling ``clk`` edge after the 16th ``hclk`` edge, so
+its pulses last 37.5 to 40.7 ns. After an ``rst_n`` release a block start in
+``clk`` cycle 0 or 1 may be ignored, and is then ignored as a whole with all
+its vectors. From cycle 2 on a start must be taken, since the framing logic is
+held only by the two synchronizer stages of section 7.4. A register access
+after an ``rst_n`` release is repeated while it ends in ERROR, at most four
+times. The cases and the runs that cover them are listed below.
+
+==========================================================  ===========================
+case                                                        run
+==========================================================  ===========================
+``hresetn`` alone in mid-traffic, output compared with the  ``resets``
+model and the configuration read back
+``rst_n`` alone in mid-output, the stream running through   ``resets``
+``rst_n`` alone at its minimum while an output block        ``reset_edges``
+leaves, a quiet block is being folded into P and a
+register write is in flight, then two blocks checked
+against the initial W and G
+a write and a read in the first ``hclk`` cycle after        ``resets``
+``hresetn``
+an access in the first ``hclk`` cycle after ``hresetn``     ``reset_edges``
+while ``rst_n`` is still low, ending in ERROR
+a write in the first ``hclk`` cycle after ``hresetn``       ``reset_edges``
+while a ``G_DATA`` write from before it waits for the
+engines' initialisation
+a register write in the first ``hclk`` cycle after          ``reset_edges``
+``rst_n``, alone and with ``hresetn``, at the minimum
+a block start in each ``clk`` cycle 0 to 2 after ``rst_n``  ``reset_edges``
+alone and after both, at the minimum
+each reset alone and both together, in every cycle of a     ``resets``, ``reset_edges``
+register write and read (``rst_n`` alone stepped in
+``clk`` cycles, the others in ``hclk`` cycles)
+each reset alone and both together in every cycle of a      ``reset_edges``
+``G_DATA`` write, then a block with the last written G
+word
+both together from the simulator's start state              ``random_start``
+both together, and each alone in either order, from         ``make reset-check``
+unknown values and from three random two-state starts
+==========================================================  ===========================
