@@ -520,9 +520,10 @@ hop is at most about 350 um.
 centre and splits equally to the two pairs, so the four engine clock pins see
 the same arrival. Top registers at the west end are reached by a branch
 delayed to the engines' register latency. Every flip-flop and SRAM is on
-``clk`` except the AHB slave and its handshake, which are on ``hclk``. The
-latency budget at the slow corner is listed below. It holds in every engine
-placement because the engine's tree is the same in all four.
+``clk``, directly or through a clock gate (section 7.5), except the AHB slave
+and its handshake, which are on ``hclk``. The latency budget at the slow
+corner is listed below. It holds in every engine placement because the
+engine's tree is the same in all four.
 
 ==========================================================  ==================
 segment                                                     budget
@@ -587,6 +588,96 @@ into ``clk`` after its own register, clear the acknowledge and return through
 the ``hclk`` synchronizer, about 6 ``hclk`` cycles. The minimum lengths of
 section 6 add margin to both figures, and the testbench applies each reset at
 exactly that length.
+
+
+7.5 Clock gating
+----------------
+
+Register groups that idle for long stretches are clocked through clock gates,
+so that their flip-flops see no edge while they hold. Every gate is an
+instance of one wrapper module, ``kribi_clock_gate``, around the kit's
+integrated clock gate ``ICGx1_ASAP7_75t_R``. The gate's latch is transparent
+while ``clk`` is low, so an enable that is high in a cycle passes the rising
+edge that ends that cycle, and the group's registers load at that edge. Every
+enable is formed from registers of the same clock.
+
+The test enable of every gate (pin ``SE``) is ``scan_en``. The top's
+``scan_en`` reaches each engine's ``scan_en`` pin and every gate inside it, so
+that in the ``shift`` mode every gate passes every edge and the chains shift
+through gated and free flip-flops alike. In the ``func`` mode ``scan_en`` is
+low and the enables alone decide.
+
+A gated group is clocked in every cycle in which one of its registers loads a
+new value under the behaviour of this specification, in every cycle of the
+logic's reset if the group holds a register with a reset value, and in every
+cycle with ``scan_en`` high. A data register without a reset, whose value is
+read only after a qualified load, loads only in the cycles of that
+qualification. Register writes through AHB-Lite load only registers that are
+never gated (the configuration registers, the engines' configuration pin
+registers, the gain copy at the multipliers, the LMS step size and the
+latched ``LAMBDA``), so no write needs an enable. The SRAMs, the pin
+registers, the reset registers, the valid and control pipelines that the
+enables are formed from and every register with a reset outside the
+Sherman-Morrison group stay on the free clock.
+
+The gated groups of each engine and their enables are listed below, with
+the signal names of the engine's RTL. The count gives the gates of a group.
+
+=========================  =====  ==========================================  ==================================
+group                      gates  registers                                   enable
+=========================  =====  ==========================================  ==================================
+Sherman-Morrison unit      1      every register of the update unit and the   engine reset asserted, or
+                                  refresh, the working sets of P and the      ``sm_start``, or the unit's
+                                  refresh's W included, except the memory     ``busy``
+                                  initialisation counter, ``busy`` and the
+                                  latched ``LAMBDA``
+LMS error                  1      slicer errors ``e_re``, ``e_im``            any bit of ``slice_en``
+LMS accumulators           1      accumulators ``acc_re``, ``acc_im``         any bit of ``a_we``
+LMS update                 1      update pipeline ``sel_*`` and ``rnd_*``     ``update_start``, ``update_run``
+                                                                              or ``sel_valid``
+input buffer write         1      write data register                         ``in_valid`` of the engine's pin
+                                                                              register
+input buffer lane read     1      lane read data                              any bit of ``lane_pick``
+input buffer quiet read    1      quiet read data                             any bit of ``sm_pick``
+output queue               17     slot, address and data of entry e           ``y_wr`` with the tail pointer at
+                                                                              entry e
+output read                1      pop data register                           any bit of ``read_pick``
+=========================  =====  ==========================================  ==================================
+
+The Sherman-Morrison unit and its refresh work only between a quiet block's
+start at the unit (``sm_start``) and the end of its last refresh write, and
+``busy`` spans that time, so with the engine's reset the enable covers every
+cycle in which their state machines, working sets and pipelines advance. The
+unit's ``busy`` falls only after both working sets are written back, the
+refresh has sent its last W and any ``sts_pivot`` pulse has been cleared, so
+no register of the group is left in a state that it would leave on its own.
+The memory initialisation after reset writes P from the free-running counter
+and needs no gated register. The LMS groups load on the items of vectors 0,
+4, 8 and 12 and during the update of G at a subband's end, and are held for
+the rest of the subband.
+
+The gated groups of the top are listed below, with the signal names of the
+distributor and the power unit.
+
+=========================  =====  ==========================================  ==================================
+group                      gates  registers                                   enable
+=========================  =====  ==========================================  ==================================
+gain stages                4      stage k of the complex gain, k = 1 to 4     stage 1 ``valid_in``, stage 2
+                                                                              ``f_valid``, stage 3
+                                                                              ``valid_d[0]``, stage 4
+                                                                              ``valid_d[1]``
+power stages               4      part products, squares, accumulators and    ``valid``, ``valid_d[0]``,
+                                  block totals of the four streams            ``valid_d[1]``, ``total_step``
+bus, west end              1      west data, start, quiet and engine select   ``send_d[2]``
+bus, centre                1      centre data, start, quiet and engine        ``west_send``
+                                  select
+bus, east pair             1      east data, start and quiet                  ``centre_send``
+=========================  =====  ==========================================  ==================================
+
+Each top stage loads exactly when the valid bit that travels with its vector
+is set. Between input vectors the stages hold the last vector, which no
+engine or status register reads, because the engines take ``in_start``,
+``in_quiet`` and ``in_data`` only with their own ``in_valid``.
 
 
 8 Memories
