@@ -14,6 +14,7 @@ EQCHECK_SRAMS    = $(foreach sram,fakeram_256x64 fakeram7_256x32 fakeram7_256x34
 EQCHECK_CELLS    = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz \
 	INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)))
+EQCHECK_GATES    = $(EQCHECK_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 EQCHECK_PACKAGES = rtl/kribi_pkg.sv $(filter-out rtl/kribi_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 
 eqcheck_comma := ,
@@ -46,7 +47,7 @@ define eqcheck_level
 	cmp -s build/eqcheck/$(1)/synth/synth.v build/$(1)/synth.v || \
 	  echo "eqcheck $(1): build/$(1)/synth.v differs from a synthesis of the current sources"
 
-	$(SYNTH_TOOL) ref --top $(1) $(addprefix --blackbox ,$(3)) -I rtl -y rtl $(addprefix --lib ,$(EQCHECK_SRAMS)) \
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --blackbox ,$(3)) -I rtl -y rtl $(addprefix --lib ,$(EQCHECK_GATES) $(EQCHECK_SRAMS)) \
 	  --remove-port scan_out --findings build/eqcheck/$(1)/in/ref.findings -o build/eqcheck/$(1)/in/ref.v \
 	  $(EQCHECK_PACKAGES) rtl/$(1).sv > build/eqcheck/$(1)/ref.log 2>&1
 

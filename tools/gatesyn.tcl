@@ -48,6 +48,10 @@ foreach sram $srams {
 
 # Stock bars, scan flops and clock gates, and DFFHQx4, which has no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The clock gate wrapper instantiates this gate. No gate is inferred, since
+# synthesis runs without --clock-gating.
+unset_dont_use ICGx1_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ------------------------------------------------------------------------------

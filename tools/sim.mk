@@ -6,7 +6,7 @@ SIM4_TOOL = poppy
 
 # sim4 TEST: the top bench in four states; exits 1 on $error or an assertion
 sim4 = $(SIM4_TOOL) sim -Irtl rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
-	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv \
+	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv \
 	--top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
 
 # sim_scan DIR: scan shift bench on the netlist that DIR/sim.f lists, with the
