@@ -7,6 +7,7 @@
   "rtl/kribi_ahb.sv",
   "rtl/kribi_chol.sv",
   "rtl/kribi_chol_mult.sv",
+  "rtl/kribi_clock_gate.sv",
   "rtl/kribi_coef.sv",
   "rtl/kribi_dist.sv",
   "rtl/kribi_divider.sv",

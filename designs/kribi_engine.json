@@ -5,6 +5,7 @@
   "rtl/kribi_lanes_pkg.sv",
   "rtl/kribi_chol.sv",
   "rtl/kribi_chol_mult.sv",
+  "rtl/kribi_clock_gate.sv",
   "rtl/kribi_coef.sv",
   "rtl/kribi_divider.sv",
   "rtl/kribi_eng_ctrl.sv",
