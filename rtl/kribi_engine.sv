@@ -192,6 +192,7 @@ module kribi_engine #(
   kribi_inbuf u_inbuf (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .in_valid   (in_valid_q),
     .wr_en      (wr_en),
     .wr_slot    (wr_slot),
     .wr_addr    (wr_addr),
@@ -203,7 +204,8 @@ module kribi_engine #(
     .quiet_slot (quiet_slot),
     .sm_rd      (sm_rd),
     .sm_addr    (sm_addr),
-    .sm_data    (sm_data)
+    .sm_data    (sm_data),
+    .scan_en    (scan_en)
   );
 
   kribi_lanes #(
@@ -232,7 +234,8 @@ module kribi_engine #(
     .w_sub      (w_sub),
     .w_data     (w_data),
     .w_ack      (w_ack),
-    .commit     (commit)
+    .commit     (commit),
+    .scan_en    (scan_en)
   );
 
   kribi_sm u_sm (
@@ -249,7 +252,8 @@ module kribi_engine #(
     .w_sub     (w_sub),
     .w_data    (w_data),
     .w_ack     (w_ack),
-    .pivot     (pivot)
+    .pivot     (pivot),
+    .scan_en   (scan_en)
   );
 
   kribi_outbuf u_outbuf (
@@ -263,7 +267,8 @@ module kribi_engine #(
     .sub_written (sub_written),
     .pop         (out_pop_q),
     .pop_valid   (pop_valid),
-    .pop_data    (pop_data)
+    .pop_data    (pop_data),
+    .scan_en     (scan_en)
   );
 
   // ==========================================================================

@@ -6,6 +6,7 @@ module kribi_inbuf (
   input  logic         rst_n,
 
   // write port
+  input  logic         in_valid,
   input  logic         wr_en,
   input  logic [2:0]   wr_slot,
   input  logic [7:0]   wr_addr,
@@ -21,7 +22,10 @@ module kribi_inbuf (
   input  logic [2:0]   quiet_slot,
   input  logic         sm_rd,
   input  logic [7:0]   sm_addr,
-  output logic [95:0]  sm_data
+  output logic [95:0]  sm_data,
+
+  // scan
+  input  logic         scan_en
 );
 
   logic [95:0]      write_data;
@@ -36,8 +40,17 @@ module kribi_inbuf (
   logic [95:0]      lane_mux;
   logic [95:0]      sm_mux;
 
-  // write data, aligned with the write command
-  always_ff @(posedge clk) begin
+  // write data, aligned with the write command, which needs in_valid
+  logic write_clk;
+
+  kribi_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_data <= in_data;
   end
 
@@ -140,11 +153,29 @@ module kribi_inbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|lane_pick)
-      lane_data <= lane_mux;
-    if (|sm_pick)
-      sm_data <= sm_mux;
+  logic lane_clk;
+  logic quiet_clk;
+
+  kribi_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (|lane_pick),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  kribi_clock_gate u_quiet_gate (
+    .clk         (clk),
+    .enable      (|sm_pick),
+    .test_enable (scan_en),
+    .gated_clk   (quiet_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_data <= lane_mux;
+  end
+
+  always_ff @(posedge quiet_clk) begin
+    sm_data <= sm_mux;
   end
 
 endmodule

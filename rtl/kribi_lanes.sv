@@ -27,7 +27,8 @@ module kribi_lanes #(
   input  logic [3:0]   w_sub,
   input  logic [271:0] w_data,
   output logic         w_ack,
-  input  logic         commit
+  input  logic         commit,
+  input  logic         scan_en
 );
 
   import kribi_lanes_pkg::*;
@@ -387,7 +388,8 @@ module kribi_lanes #(
     .update_read_data  (update_read_data),
     .update_we       (update_we),
     .update_write_pair  (update_write_pair),
-    .update_write_data  (update_write_data)
+    .update_write_data  (update_write_data),
+    .scan_en            (scan_en)
   );
 
   // ==========================================================================

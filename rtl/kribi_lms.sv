@@ -35,7 +35,10 @@ module kribi_lms #(
   input  logic [1:0][31:0]              update_read_data,
   output logic                          update_we,
   output logic [2:0]                    update_write_pair,
-  output logic [1:0][31:0]              update_write_data
+  output logic [1:0][31:0]              update_write_data,
+
+  // scan
+  input  logic                          scan_en
 );
 
   import kribi_lanes_pkg::*;
@@ -63,7 +66,16 @@ module kribi_lms #(
     return d - 13'(r);
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic error_clk;
+
+  kribi_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (|slice_en),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (slice_en[i]) begin
         e_re[i] <= slice_error(y0_re[i], qam);
@@ -79,8 +91,16 @@ module kribi_lms #(
   // Im(A) and acc_im holds Re(A).
   logic [15:0][30:0] acc_re;
   logic [15:0][30:0] acc_im;
+  logic              acc_clk;
 
-  always_ff @(posedge clk) begin
+  kribi_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (|a_we),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     for (int n = 0; n < 16; n++) begin
       if (a_we[n]) begin
         acc_re[n] <= a_in_re[n][30:0];
@@ -181,7 +201,17 @@ module kribi_lms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both stages hold between updates, when rnd_valid marks their data unused.
+  logic update_clk;
+
+  kribi_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_start || update_run || sel_valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     sel_pair <= update_read_pair;
     for (int h = 0; h < 2; h++) begin
       sel_a_i[h] <= acc_im[{update_read_pair, h[0]}];
@@ -190,7 +220,7 @@ module kribi_lms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     rnd_pair <= sel_pair;
     rnd_g    <= sel_g;
     for (int h = 0; h < 2; h++) begin

@@ -16,7 +16,10 @@ module kribi_outbuf (
   // merge read port
   input  logic         pop,
   output logic         pop_valid,
-  output logic [95:0]  pop_data
+  output logic [95:0]  pop_data,
+
+  // scan
+  input  logic         scan_en
 );
 
   // Lane writes wait here while the merge pops the same slot. A pop burst is
@@ -72,14 +75,29 @@ module kribi_outbuf (
   assign drain      = (queue_count != 5'd0) & ~(pop & (read_slot == head_slot));
   assign queue_last = {queue_tail[0], queue_tail[QUEUE_DEPTH-1:1]};
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (y_wr && queue_tail[e]) begin
-        queue_slot[e] <= y_slot;
-        queue_addr[e] <= y_addr;
-        queue_data[e] <= y_data;
-      end
+  // one gate an entry, open only for the write into it
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_slot;
+    logic [7:0]  entry_addr;
+    logic [95:0] entry_data;
+
+    kribi_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (y_wr && queue_tail[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_slot <= y_slot;
+      entry_addr <= y_addr;
+      entry_data <= y_data;
     end
+
+    assign queue_slot[e] = entry_slot;
+    assign queue_addr[e] = entry_addr;
+    assign queue_data[e] = entry_data;
   end
 
   // A subband's done pulse is held back until its last write has left the
@@ -205,9 +223,17 @@ module kribi_outbuf (
 
   assign read_mux = ({96{read_pick[0]}} & ram_rdata[0]) | ({96{read_pick[1]}} & ram_rdata[1]);
 
-  always_ff @(posedge clk) begin
-    if (|read_pick)
-      pop_data <= read_mux;
+  logic pop_clk;
+
+  kribi_clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (|read_pick),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    pop_data <= read_mux;
   end
 
 endmodule

@@ -15,7 +15,8 @@ module kribi_sm (
   output logic [3:0]   w_sub,
   output logic [271:0] w_data,
   input  logic         w_ack,
-  output logic         pivot
+  output logic         pivot,
+  input  logic         scan_en
 );
 
   // ===========================================================================
@@ -483,6 +484,20 @@ module kribi_sm (
   assign ceiling = ceiling_of(lambda_q);
 
   // ===========================================================================
+  // Clock gate
+  // ===========================================================================
+  // The working sets, the update pipeline and the refresh are clocked from
+  // sm_start to the fall of busy, and in reset. The P memory stays on clk.
+  logic sm_clk;
+
+  kribi_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (sm_clk)
+  );
+
+  // ===========================================================================
   // Working sets and memory port
   // ===========================================================================
   localparam logic [2:0] ST_IDLE    = 3'd0;
@@ -557,7 +572,7 @@ module kribi_sm (
   assign port_index = job_busy ? job_index : 4'd0;
   assign port_last  = job_busy && (job_index == 4'd15);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (!rst_n) begin
       job_busy  <= 1'b0;
       job_set   <= 1'b0;
@@ -581,7 +596,7 @@ module kribi_sm (
   logic       load_set;
   logic       load_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
     end else begin
@@ -589,7 +604,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     load_set   <= port_set;
     load_last  <= port_last;
   end
@@ -597,7 +612,7 @@ module kribi_sm (
   // set states
   logic restart;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         set_state[s] <= ST_IDLE;
@@ -655,7 +670,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (!rst_n) begin
       run        <= 1'b0;
       slot       <= '0;
@@ -708,7 +723,7 @@ module kribi_sm (
   logic [1:0]  x_pipe;
   logic [95:0] x_vec;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (!rst_n) begin
       x_pipe <= '0;
     end else begin
@@ -716,7 +731,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (x_pipe[1]) begin
       x_vec <= x_data;
     end
@@ -869,7 +884,7 @@ module kribi_sm (
       .ROWS      ((l == 2 || l == 5) ? 10 : 9),
       .WIDE_ROWS (6)
     ) u_lane (
-      .clk   (clk),
+      .clk   (sm_clk),
       .rst_n (rst_n),
       .issue (op_now[14]),
       .a     (a_val),
@@ -932,7 +947,7 @@ module kribi_sm (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sm_clk) begin
       if (load_now[4]) begin
         k[c] <= load_now[3] ? k_sum : part;
       end else if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
@@ -958,7 +973,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (at_offset(13, ctx0_valid, ctx1_valid, slot)) begin
       sh <= (k_bits > 6'd17) ? 5'(k_bits - 6'd17) : 5'd0;
     end
@@ -972,7 +987,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (at_offset(14, ctx0_valid, ctx1_valid, slot)) begin
       lams <= 48'(lam >> sh);
     end
@@ -989,7 +1004,7 @@ module kribi_sm (
 
   // d_raw, d_val, e_val, dm and t_val are read only in the cycle after the
   // one that counts, so they load every cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     d_raw <= lane_acc[0][42:0] + lane_acc[1][42:0] + lane_acc[3][42:0] + lane_acc[4][42:0];
   end
 
@@ -1005,7 +1020,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (d_raw[42] || d_raw == '0) begin
       d_val <= 41'd1;
       e_val <= -6'sd17;
@@ -1015,7 +1030,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (e_val >= 0) begin
       dm <= 18'(d_val >> e_val);
     end else begin
@@ -1025,7 +1040,7 @@ module kribi_sm (
   end
 
   kribi_sm_recip u_recip (
-    .clk   (clk),
+    .clk   (sm_clk),
     .rst_n (rst_n),
     .start (at_offset(22, ctx0_valid, ctx1_valid, slot)),
     .dm    (dm),
@@ -1038,7 +1053,7 @@ module kribi_sm (
   logic [5:0]  shift_right;
   logic [37:0] ovf_mask;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     if (at_offset(22, ctx0_valid, ctx1_valid, slot)) begin
       t_neg       <= t_val[6];
       shift_left  <= t_val[4:0];
@@ -1061,7 +1076,7 @@ module kribi_sm (
   for (genvar w = 0; w < 16; w++) begin : g_qp
     localparam logic [8:0] CAP = q_capture(w);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sm_clk) begin
       if (at_offset(int'(CAP[8:3]), ctx0_valid, ctx1_valid, slot)) begin
         qp[w] <= lane_acc[CAP[2:0]][36:17];
       end
@@ -1110,7 +1125,7 @@ module kribi_sm (
     assign tail_p_old[t] = work[read_set][8 * t + int'(s1_position)];
 
     kribi_sm_tail u_tail (
-      .clk         (clk),
+      .clk         (sm_clk),
       .rst_n       (rst_n),
       .go          (tail_go[t]),
       .word        (tail_word[t]),
@@ -1140,7 +1155,7 @@ module kribi_sm (
   assign over_any = tail_s3_over[0] | tail_s3_over[1] | tail_s2_over[0] | tail_s2_over[1];
   assign flag_now = tail_s3_first[0] ? over_any : (flag_acc | over_any);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     flag_acc <= flag_now;
   end
 
@@ -1164,7 +1179,7 @@ module kribi_sm (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sm_clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 16; p++) begin
         if (port_shift[s]) begin
@@ -1218,7 +1233,7 @@ module kribi_sm (
   );
 
   kribi_chol u_chol (
-    .clk         (clk),
+    .clk         (sm_clk),
     .rst_n       (rst_n),
     .block_start (accept),
     .ready_count (wb_count),
