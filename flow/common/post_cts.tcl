@@ -26,12 +26,33 @@ proc leaf_drivers {} {
         incr sinks
       }
     }
-    if {$driver ne "" && $sinks > 0} {
+    if {$driver ne "" && $sinks > 0 && ![behind_gate $net]} {
       lassign [$driver getAvgXY] found x y
       lappend leaves [list [$driver getInst] $x $y]
     }
   }
   return $leaves
+}
+
+# A net behind a clock gate does not pulse in every cycle, so no SRAM may hang
+# on it. The clock is followed back through the tree's buffers to the port or
+# to a gate.
+proc behind_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [signal_iterm $inst 0]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
 }
 
 proc signal_iterm {inst output} {
