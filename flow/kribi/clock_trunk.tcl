@@ -135,6 +135,25 @@ foreach iterm $register_pins {
 }
 utl::info FLW 942 "[llength $register_pins] register clock pins on clk_top"
 
+# ------------------------------------------------------------------------------
+# Gated nets
+# ------------------------------------------------------------------------------
+# The tree builder builds a net behind a clock gate only if it is named, so
+# the output net of each of the top's gates joins the nets that it builds.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+if {[llength $gated_nets] > 0} {
+  if {![regsub {\-clk_nets \{([^\}]*)\}} $::env(CTS_ARGS) "-clk_nets {\\1 $gated_nets}" cts_args]} {
+    utl::error FLW 944 "CTS_ARGS names no -clk_nets list for the gated nets"
+  }
+  set ::env(CTS_ARGS) $cts_args
+}
+utl::info FLW 945 "[llength $gated_nets] gated clock nets for the tree builder"
+
 # The trunk is kept as built, and the tree builder builds only the nets that
 # the make include names.
 foreach inst $::clock_trunk_cells {
