@@ -17,5 +17,12 @@ sim_scan = timeout $(SCAN_TIME_LIMIT) $(SIM4_TOOL) sim -f $(1)/sim.f -I$(1) tb/s
 
 # sim_unit BENCH: a unit bench of tb/unit with the whole RTL; exits 1 on $error
 sim_unit = $(SIM4_TOOL) sim -Irtl -Itb rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
-	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/kribi_tb_ahb.sv tb/unit/$(1).sv \
+	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv tb/unit/$(1).sv \
 	--top $(1) --seed 1
+
+# sim_compare DIR,TOP: DIR/gated.sv against DIR/open.sv, both with the check
+# top TOP, from eight cycles of rst_n under random inputs. Exits 1 at the
+# first output that differs.
+GATE_CHECK_CYCLES = 60000
+sim_compare = $(SIM4_TOOL) compare $(1)/gated.sv $(1)/open.sv --top $(2) --clock clk --reset rst_n:0:8 \
+	--cycles $(GATE_CHECK_CYCLES) --seed 1 --threads 2
