@@ -477,6 +477,27 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Clock gate check
+# ------------------------------------------------------------------------------
+# The engine and the top, each under random legal input, are simulated with
+# the clock gate model and again with a gate that passes every edge. Their
+# outputs must agree in every cycle, which fails if a gated register misses an
+# edge that it needs.
+.PHONY: gate-check gate-check-engine gate-check-top
+
+GATE_CHECK_RTL = rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv $(filter-out %_pkg.sv,$(RTL)) $(wildcard tb/models/*.v)
+
+gate-check: gate-check-engine gate-check-top
+
+gate-check-%:
+	mkdir -p build/gate-check/$*
+	cat $(GATE_CHECK_RTL) tb/cells/*.v tb/gates/kribi_gate_$*_check.sv > build/gate-check/$*/gated.sv
+	cat $(GATE_CHECK_RTL) tb/gates/open/*.v tb/gates/kribi_gate_$*_check.sv > build/gate-check/$*/open.sv
+	$(call sim_compare,build/gate-check/$*,kribi_gate_$*_check) > build/gate-check/$*/compare.log 2>&1 || \
+	  { tail -n 20 build/gate-check/$*/compare.log; exit 1; }
+	tail -n 1 build/gate-check/$*/compare.log
+
+# ------------------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------------------
 # The bench asserts that out_valid, out_start, hreadyout and hresp are never
