@@ -489,13 +489,21 @@ GATE_CHECK_RTL = rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv $(filter-out %_pkg.sv,$
 
 gate-check: gate-check-engine gate-check-top
 
-gate-check-%:
-	mkdir -p build/gate-check/$*
-	cat $(GATE_CHECK_RTL) tb/cells/*.v tb/gates/kribi_gate_$*_check.sv > build/gate-check/$*/gated.sv
-	cat $(GATE_CHECK_RTL) tb/gates/open/*.v tb/gates/kribi_gate_$*_check.sv > build/gate-check/$*/open.sv
-	$(call sim_compare,build/gate-check/$*,kribi_gate_$*_check) > build/gate-check/$*/compare.log 2>&1 || \
-	  { tail -n 20 build/gate-check/$*/compare.log; exit 1; }
-	tail -n 1 build/gate-check/$*/compare.log
+# gate_check LEVEL: both builds of the level's check top, then the comparison
+define gate_check
+	mkdir -p build/gate-check/$(1)
+	cat $(GATE_CHECK_RTL) tb/cells/*.v tb/gates/kribi_gate_$(1)_check.sv > build/gate-check/$(1)/gated.sv
+	cat $(GATE_CHECK_RTL) tb/gates/open/*.v tb/gates/kribi_gate_$(1)_check.sv > build/gate-check/$(1)/open.sv
+	$(call sim_compare,build/gate-check/$(1),kribi_gate_$(1)_check) > build/gate-check/$(1)/compare.log 2>&1 || \
+	  { tail -n 20 build/gate-check/$(1)/compare.log; exit 1; }
+	tail -n 1 build/gate-check/$(1)/compare.log
+endef
+
+gate-check-engine:
+	$(call gate_check,engine)
+
+gate-check-top:
+	$(call gate_check,top)
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
