@@ -515,6 +515,35 @@ gate-activity:
 	python3 tb/gates/gate_report.py build/gate-activity
 
 # ------------------------------------------------------------------------------
+# Clock gate check
+# ------------------------------------------------------------------------------
+# The engine and the top, each under random legal input, are simulated with
+# the clock gate model and again with a gate that passes every edge. Their
+# outputs must agree in every cycle, which fails if a gated register misses an
+# edge that it needs.
+.PHONY: gate-check gate-check-engine gate-check-top
+
+GATE_CHECK_RTL = rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv $(filter-out %_pkg.sv,$(RTL)) $(wildcard tb/models/*.v)
+
+gate-check: gate-check-engine gate-check-top
+
+# gate_check LEVEL: both builds of the level's check top, then the comparison
+define gate_check
+	mkdir -p build/gate-check/$(1)
+	cat $(GATE_CHECK_RTL) tb/cells/*.v tb/gates/kribi_gate_$(1)_check.sv > build/gate-check/$(1)/gated.sv
+	cat $(GATE_CHECK_RTL) tb/gates/open/*.v tb/gates/kribi_gate_$(1)_check.sv > build/gate-check/$(1)/open.sv
+	$(call sim_compare,build/gate-check/$(1),kribi_gate_$(1)_check) > build/gate-check/$(1)/compare.log 2>&1 || \
+	  { tail -n 20 build/gate-check/$(1)/compare.log; exit 1; }
+	tail -n 1 build/gate-check/$(1)/compare.log
+endef
+
+gate-check-engine:
+	$(call gate_check,engine)
+
+gate-check-top:
+	$(call gate_check,top)
+
+# ------------------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------------------
 # The bench asserts that out_valid, out_start, hreadyout and hresp are never

@@ -11,32 +11,6 @@
 # which is sized for about 30 fF, as the SRAM pin with its wire is. Hung on the
 # leaf itself, the SRAM's 25 fF pin slowed that leaf by some 40 ps, with a slew
 # near 100 ps at its flops; a leaf buffer of its own was still 80 ps slow.
-# A leaf behind a clock gate would stop the SRAM whenever its gate is off.
-proc behind_gate {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" || \
-          [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-        set input $iterm
-        break
-      }
-    }
-    if {$input eq "" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-      return 0
-    }
-    set inst [$driver getInst]
-  }
-  return 0
-}
-
 proc leaf_drivers {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -52,12 +26,33 @@ proc leaf_drivers {} {
         incr sinks
       }
     }
-    if {$driver ne "" && $sinks > 0 && ![behind_gate [$driver getInst]]} {
+    if {$driver ne "" && $sinks > 0 && ![behind_gate $net]} {
       lassign [$driver getAvgXY] found x y
       lappend leaves [list [$driver getInst] $x $y]
     }
   }
   return $leaves
+}
+
+# A net behind a clock gate does not pulse in every cycle, so no SRAM may hang
+# on it. The clock is followed back through the tree's buffers to the port or
+# to a gate.
+proc behind_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [signal_iterm $inst 0]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
 }
 
 proc signal_iterm {inst output} {
