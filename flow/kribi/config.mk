@@ -40,11 +40,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Two mirrored pairs of 355.824 x 92.88 um engines about an 11.88 um spine, a
+# Two mirrored pairs of 339.84 x 92.07 um engines about an 11.88 um spine, a
 # 10.08 um channel between the pairs, 40.032 um of the top's logic at the west
 # end and 20.016 um at the east end, inside a core inset 0.54 um from the die.
-export DIE_AREA  = 0 0 781.776 198.72
-export CORE_AREA = 0.54 0.54 781.236 198.18
+export DIE_AREA  = 0 0 749.808 197.10
+export CORE_AREA = 0.54 0.54 749.268 196.56
 
 export FOOTPRINT_TCL         = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL               = $(LEVEL_DIR)/pdn.tcl

@@ -41,12 +41,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 13 SRAMs of 6,235 um2 and 13,957 um2 of synthesized cells fill 62% of a core
-# of 354.744 x 91.8 um, a height chosen so that the top is 4:1. The core is
-# 340 rows tall, inset 0.54 um from the die,
+# 13 SRAMs of 6,235 um2 and 12,874 um2 of synthesized cells (89,800 cells at
+# 3 lanes with the rebase unit and clock gates) fill 62% of a core of
+# 338.76 x 90.99 um. The width puts the two engine columns of the top 349.92 um
+# apart, a whole number of half bump pitches, and the height then follows
+# from the utilization. The core is 337 rows tall, inset 0.54 um from the die,
 # and the die width is a multiple of 0.144 um, the grid of engine origins.
-export DIE_AREA  = 0 0 355.824 92.88
-export CORE_AREA = 0.54 0.54 355.284 92.34
+export DIE_AREA  = 0 0 339.84 92.07
+export CORE_AREA = 0.54 0.54 339.30 91.53
 
 export FOOTPRINT_TCL        = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
