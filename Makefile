@@ -517,21 +517,29 @@ gate-activity:
 # ------------------------------------------------------------------------------
 # Clock gate check
 # ------------------------------------------------------------------------------
-# The engine and the top, each under random legal input, are simulated with
-# the clock gate model and again with a gate that passes every edge. Their
-# outputs must agree in every cycle, which fails if a gated register misses an
-# edge that it needs.
+# The engine and the top, each under random legal input, are simulated as they
+# are and as their RTL stood before the clock gates (GATE_CHECK_BASE). Output
+# data is compared while it is valid, and every other output in every cycle,
+# which fails if a gated register misses an edge that it needs. A gate that
+# passes every edge is no reference, since a gated register has no enable of
+# its own and would then load in every cycle.
 .PHONY: gate-check gate-check-engine gate-check-top
 
-GATE_CHECK_RTL = rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv $(filter-out %_pkg.sv,$(RTL)) $(wildcard tb/models/*.v)
+GATE_CHECK_RTL  = rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv $(filter-out %_pkg.sv,$(RTL)) $(wildcard tb/models/*.v)
+GATE_CHECK_BASE = b3f32c9
 
 gate-check: gate-check-engine gate-check-top
 
 # gate_check LEVEL: both builds of the level's check top, then the comparison
 define gate_check
+	rm -rf build/gate-check/$(1)
 	mkdir -p build/gate-check/$(1)
 	cat $(GATE_CHECK_RTL) tb/cells/*.v tb/gates/kribi_gate_$(1)_check.sv > build/gate-check/$(1)/gated.sv
-	cat $(GATE_CHECK_RTL) tb/gates/open/*.v tb/gates/kribi_gate_$(1)_check.sv > build/gate-check/$(1)/open.sv
+	for file in rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
+	    $$(git ls-tree --name-only $(GATE_CHECK_BASE) rtl/ | grep -v '_pkg.sv$$'); do \
+	  git show $(GATE_CHECK_BASE):$$file || exit 1; \
+	done > build/gate-check/$(1)/reference.sv
+	cat $(wildcard tb/models/*.v) tb/gates/kribi_gate_$(1)_check.sv >> build/gate-check/$(1)/reference.sv
 	$(call sim_compare,build/gate-check/$(1),kribi_gate_$(1)_check) > build/gate-check/$(1)/compare.log 2>&1 || \
 	  { tail -n 20 build/gate-check/$(1)/compare.log; exit 1; }
 	tail -n 1 build/gate-check/$(1)/compare.log

@@ -28,9 +28,9 @@ sim_unit = $(SIM4_TOOL) sim --threads 4 -Irtl -Itb rtl/kribi_pkg.sv rtl/kribi_la
 	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv tb/unit/$(1).sv \
 	--top $(1) --seed 1
 
-# sim_compare DIR,TOP: DIR/gated.sv against DIR/open.sv, both with the check
+# sim_compare DIR,TOP: DIR/gated.sv against DIR/reference.sv, both with the check
 # top TOP, from eight cycles of rst_n under random inputs. Exits 1 at the
 # first output that differs.
 GATE_CHECK_CYCLES = 60000
-sim_compare = $(SIM4_TOOL) compare $(1)/gated.sv $(1)/open.sv --top $(2) --clock clk --reset rst_n:0:8 \
+sim_compare = $(SIM4_TOOL) compare $(1)/gated.sv $(1)/reference.sv --top $(2) --clock clk --reset rst_n:0:8 \
 	--cycles $(GATE_CHECK_CYCLES) --seed 1 --threads 2
