@@ -134,6 +134,7 @@ $(eval $(call level_flow,$(TOP)))
 
 # The top's tree builder builds only the nets below the trunk.
 $(TOP_STAGES)/4_cts.odb: private CTS_LEVEL_ARGS = $(CTS_TOP_ARGS)
+$(ENGINE_STAGES)/4_cts.odb: private CTS_LEVEL_ARGS = $(CTS_ENGINE_ARGS)
 
 # The top is placed on the routed engine's views, and its GDS holds the engine's.
 PLACE_SCRIPTS = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl \

@@ -22,7 +22,7 @@ proc leaf_drivers {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         incr sinks
       }
     }
@@ -119,10 +119,18 @@ detailed_placement
 # repair to size: kept at their first size, they cost the engine's outputs
 # 11 ps of setup (run R3).
 set cell [expr {[info exists ::env(PORT_BUFFER_CELL)] ? $::env(PORT_BUFFER_CELL) : $::env(ABC_DRIVER_CELL)}]
-set port_buffer [[ord::get_db] findMaster $cell]
+set ::port_buffer [[ord::get_db] findMaster $cell]
 
+# Port buffering before the tree may use a delay cell (HB*), which is then
+# taken for the port's buffer at the port buffer's size. Counted as a load, it
+# got a second buffer ahead of it, 40 ps on the engine's input paths (R20).
 proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master]} {
+    $inst swapMaster $::port_buffer
+    return 1
+  }
+  return [string match BUF* $master]
 }
 
 proc place_at_port {buffer bterm} {
@@ -152,7 +160,7 @@ foreach bterm [$block getBTerms] {
     if {![llength $bare]} {
       continue
     }
-    set buffer [odb::dbInst_create $block $port_buffer port_buf_$index]
+    set buffer [odb::dbInst_create $block $::port_buffer port_buf_$index]
     set inner [odb::dbNet_create $block port_net_$index]
     foreach iterm $bare {
       $iterm connect $inner
@@ -173,7 +181,7 @@ foreach bterm [$block getBTerms] {
   }
   # The port keeps its net, whose name a netlist gives the port, and the
   # driver and inner loads move to a new one.
-  set buffer [odb::dbInst_create $block $port_buffer port_buf_$index]
+  set buffer [odb::dbInst_create $block $::port_buffer port_buf_$index]
   set inner [odb::dbNet_create $block port_net_$index]
   foreach iterm [$net getITerms] {
     $iterm connect $inner
