@@ -77,10 +77,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ------------------------------------------------------------------------------
 # The trunk to the engines is built by clock_trunk.tcl, and the tree builder
 # builds only the nets below it. The top's registers are aimed at the middle
-# of the plan's window, 260 ps after the engine pins (the engines' own
-# registers are at 240 to 268 ps), plus 14 ps that routing took from them
-# relative to the pins in top run R10. Delay buffers are BUFx2, whose step of
-# about 28 ps keeps the top's 50 ps spread of arrivals inside the 60 ps window.
+# of the window, 230 ps after the engine pins (the engines' own registers are
+# at 205 to 244 ps, engine run R21), plus 14 ps that routing took from them
+# relative to the pins in top run R10. Delay buffers are BUFx2 in RVT and
+# SLVT (clock_balance.tcl).
 export PRE_CTS_TCL             = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(LEVEL_DIR)/clock_balance.tcl
 export CLOCK_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
@@ -88,7 +88,7 @@ export CLOCK_TRUNK_STEP        = 130
 export CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_FAST_CELL   = BUFx2_ASAP7_75t_SL
 export CLOCK_DELAY_MAX         = 30
-export CLOCK_TOP_LATENCY       = 274
+export CLOCK_TOP_LATENCY       = 244
 export CLOCK_BALANCE_TOLERANCE = 20
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 15

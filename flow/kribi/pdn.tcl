@@ -24,15 +24,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.88 -offset 1.44
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 2.88 -offset 1.44
-add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.2   -pitch 8.0  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.2   -pitch 8.0  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 2.0
 
-# With M7 every 5.76 um and M8 and M9 straps of 1.6 um every 16 um, the
-# engines' current dropped the top's supply by 12.3% (VDD) and 14.1% (VSS)
-# against its 2.5% share (run S3). M7 every 2.88 um and M8 and M9 straps of
-# 2.0 um every 8 um brought it to 0.47% and 0.37%. Wide straps need 1.0 um to
-# their neighbours over long runs, and via spacing above M6 needs wider cut
-# pitches than pdngen's own.
+# The drop check draws each engine's current in along the pair's centre line,
+# and only M8 carries it across to the bump columns 12.5 um to either side,
+# so the top's drop goes with the share of M8 that each rail holds. Straps of
+# 2.0 um, the widest that M8 and M9 allow, every 6.4 um give each rail 31% of
+# both layers (Specification 7.3). M7 every 2.88 um joins the engines' M6
+# pins and takes 38% of M7. Wide straps need 1.0 um to their neighbours over
+# long runs, and via spacing above M6 needs wider cut pitches than pdngen's
+# own.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

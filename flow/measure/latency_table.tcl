@@ -12,8 +12,8 @@ set clock clk
 set budget_corner      SS
 set pin_max            300.0
 set pin_spread_max     20.0
-set inside_min         230.0
-set inside_max         290.0
+set inside_min         200.0
+set inside_max         260.0
 set insertion_budget   600.0
 set insertion_max      650.0
 set engine_skew_max    60.0
