@@ -587,15 +587,24 @@ reset        minimum asserted length                 basis
 The block is a strip of about 4:1 between the LDPC decoder array to the north
 and the next sector's combiner to the south, so no pin stands on those edges.
 Input, AHB-Lite, clock, reset and scan inputs are on the west edge, and the
-output and scan outputs on the east edge. The first estimate, to be corrected
-from the first synthesis, was a die of about 710 x 176 um with engines of
-320 x 82 um. The first synthesis gave an engine of 99,114 cells (20,192 um2,
-of which 6,235 um2 are SRAM), so at 62% utilization the engine is 403.2 x
-82.08 um (core 402.12 x 81.0 um) and the die 876.528 x 177.12 um, about 5:1.
-The engine was therefore made taller: at the same 62% it is 355.824 x 92.88 um
-(core 354.744 x 91.8 um, 340 rows), and the die is 781.776 x 198.72 um, 3.93:1.
-These outlines follow the 8-lane netlist. At 3 lanes the engine's outline is
-set again for 62% utilization from its synthesis.
+output and scan outputs on the east edge. The outline is set from synthesis
+so that the engine starts at 62% utilization. The outlines of both levels at
+each sizing are listed below.
+
+===========================  ===========  ==================  ====================  =======
+netlist                      engine       engine outline      top outline           aspect
+                             cells        (um)                (um)
+===========================  ===========  ==================  ====================  =======
+first estimate               65,000       320 x 82            710 x 176             4.0
+8 lanes                      99,114       355.824 x 92.88     781.776 x 198.72      3.93
+3 lanes, rebase, clock gates 89,800       339.84 x 92.07      749.808 x 197.10      3.80
+===========================  ===========  ==================  ====================  =======
+
+At 3 lanes the engine synthesizes to 19,109 um2, of which 6,235 um2 are
+SRAM, and its core of 338.76 x 90.99 um (337 rows) holds that at 62%. Its
+width puts the centre lines of the two engine pairs 349.92 um apart, a whole
+number of half bump pitches, so that the bumps can stand symmetrically about
+both (section 7.3). The engine's die is 31,289 um2 and the top's 147,787 um2.
 The four engines stand in two mirrored pairs about a spine along the long
 axis, the top's logic takes 40 um at the west end and 20 um at the east end,
 and engines 1 and 3 are mirrored about the spine (MX), so one outline and one
@@ -633,27 +642,40 @@ segment                                                     budget
 ==========================================================  ==================
 ``clk`` port to each engine clock pin                       300 ps, the four
                                                             within 20 ps
-engine clock pin to its registers and SRAM clock pins       230 to 290 ps,
+engine clock pin to its registers and SRAM clock pins       200 to 260 ps,
                                                             skew 60 ps or less
 ``clk`` port to top registers                               engine pin arrival
-                                                            + 230 to 290 ps
+                                                            + 200 to 260 ps
 longest insertion delay (required 650 ps or less)           600 ps or less
 skew across the hierarchy                                   120 ps or less
 ==========================================================  ==================
 
-The trunk is built before the tree builder runs. Four SLVT buffers (BUFx16f)
+The engine's window was 230 to 290 ps for a tree of RVT buffers. With the
+clock gates' level (section 7.5) that tree put the registers 283 to 316 ps
+after the pin and its port registers 45 ps before the mean (engine run R20),
+so the engine's tree is built of SLVT buffers, which put them at 205 to
+244 ps (R21). The window keeps its width of 60 ps, the engine's skew budget,
+and moves to 200 to 260 ps. The top's registers share the window because the
+spine hops between them and the engines' pin registers are timed with the
+engines' port budgets, which count from the engine's mean arrival, so a top
+register outside the window takes its distance from the window from the
+hop's setup or hold margin.
+
+The trunk is built before the tree builder runs. SLVT buffers (BUFx16f)
 stand at even spacing along the spine from the port to the split, midway
-between the centres of the two pairs (x = 400.9 um), and two more on each
-branch lead to one buffer between the clock pins of each pair, so the two
-branches have the same cells over the same length. The trunk's wires are
-routed at double spacing on M5 to M7, each pair of branch wires to one
-length. The top's registers hang
-on a tree of their own, whose root is fed from the last trunk buffer ahead of
-the split. The tree builder builds only that tree and the ``hclk`` tree, and
-buffers are then added ahead of the root while they bring the top registers'
-mean arrival nearer 274 ps after the engine pins at the slow corner: the
-middle of the 230 to 290 ps window above, plus 14 ps that routing took from
-the top's registers relative to the pins in an earlier layout.
+between the centres of the two pairs, and more on each branch lead to one
+buffer between the clock pins of each pair, so the two branches have the
+same cells over the same length. The trunk's wires are routed at double
+spacing on M5 to M7, each pair of branch wires to one length. The top's
+registers hang on a tree of their own, whose root is fed from the last trunk
+buffer ahead of the split, and the nets behind the top's clock gates join
+that tree. A chain of BUFx2 delay buffers ahead of the root then brings the
+top registers' mean arrival nearest 244 ps after the engine pins at the slow
+corner: the middle of the window, plus 14 ps that routing took from the top's
+registers relative to the pins in an earlier layout. The chain's length and
+its mix of RVT and SLVT buffers are chosen among all mixes of the two
+shortest lengths, which moves the arrival in steps of 11 to 17 ps where one
+buffer is 35 ps.
 
 The measured arrivals at each engine pin and SRAM group are kept in the
 latency table of the sign-off records.
@@ -759,28 +781,14 @@ and needs no gated register. The LMS groups load on the items of vectors 0,
 4, 8 and 12 and during the update of G at a subband's end, and are held for
 the rest of the subband.
 
-The gated groups of the top are listed below, with the signal names of the
-distributor and the power unit.
-
-=========================  =====  ==========================================  ==================================
-group                      gates  registers                                   enable
-=========================  =====  ==========================================  ==================================
-gain stages                4      stage k of the complex gain, k = 1 to 4     stage 1 ``valid_in``, stage 2
-                                                                              ``f_valid``, stage 3
-                                                                              ``valid_d[0]``, stage 4
-                                                                              ``valid_d[1]``
-power stages               4      part products, squares, accumulators and    ``valid``, ``valid_d[0]``,
-                                  block totals of the four streams            ``valid_d[1]``, ``total_step``
-bus, west end              1      west data, start, quiet and engine select   ``send_d[2]``
-bus, centre                1      centre data, start, quiet and engine        ``west_send``
-                                  select
-bus, east pair             1      east data, start and quiet                  ``centre_send``
-=========================  =====  ==========================================  ==================================
-
-Each top stage loads exactly when the valid bit that travels with its vector
-is set. Between input vectors the stages hold the last vector, which no
-engine or status register reads, because the engines take ``in_start``,
-``in_quiet`` and ``in_data`` only with their own ``in_valid``.
+The top has no clock gates. Gates on its gain stages, power stages and bus
+fields (4,172 registers, 2,751 of them gated) were built and taken out
+again: the tree builder builds each gated net as a tree of its own below a
+leaf of the top's register tree and does not balance them, so the top's
+registers came 113 to 146 ps after the aim of section 7.2, with gated trees
+of 137 to 303 ps below their gates (top runs R22 and R23). The top draws
+about 4% of the block's power, so its gates would save little against that
+risk.
 
 
 8 Memories

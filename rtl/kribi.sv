@@ -169,7 +169,6 @@ module kribi (
   // Input side
   // ==========================================================================
   logic [95:0] x_raw;
-  logic [3:0]  gain_valid;
   logic [95:0] x_gain;
   logic        pwr_valid;
   logic        pwr_first;
@@ -192,7 +191,6 @@ module kribi (
     .in_start      (in_start),
     .in_data       (in_data),
     .x_raw         (x_raw),
-    .gain_valid    (gain_valid),
     .x_gain        (x_gain),
     .quiet_busy    (quiet_busy),
     .seq_en_cfg    (seq_en),
@@ -214,17 +212,14 @@ module kribi (
     .east_valid    (east_valid),
     .east_start    (east_start),
     .east_quiet    (east_quiet),
-    .east_data     (east_data),
-    .scan_en       (scan_en)
+    .east_data     (east_data)
   );
 
   kribi_gain u_gain (
-    .clk         (clk),
-    .x_in        (x_raw),
-    .stage_valid (gain_valid),
-    .gain        (gain),
-    .x_out       (x_gain),
-    .scan_en     (scan_en)
+    .clk   (clk),
+    .x_in  (x_raw),
+    .gain  (gain),
+    .x_out (x_gain)
   );
 
   kribi_power u_power (
@@ -236,8 +231,7 @@ module kribi (
     .last      (pwr_last),
     .quiet     (pwr_quiet_block),
     .pwr_data  (pwr_data),
-    .pwr_quiet (pwr_quiet),
-    .scan_en   (scan_en)
+    .pwr_quiet (pwr_quiet)
   );
 
   // ==========================================================================

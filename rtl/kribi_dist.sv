@@ -12,7 +12,6 @@ module kribi_dist (
 
   // gain, four stages
   output logic [95:0] x_raw,
-  output logic [3:0]  gain_valid,
   input  logic [95:0] x_gain,
 
   // sequencer
@@ -44,10 +43,7 @@ module kribi_dist (
   output logic [1:0]  east_valid,
   output logic        east_start,
   output logic        east_quiet,
-  output logic [95:0] east_data,
-
-  // scan
-  input  logic        scan_en
+  output logic [95:0] east_data
 );
 
   // ==========================================================================
@@ -197,9 +193,6 @@ module kribi_dist (
     select_d <= {select_d[2*GAIN_DEPTH-5:0], f_select};
   end
 
-  // vector held by each gain stage, for its clock gate
-  assign gain_valid = {valid_d[1:0], f_valid, valid_in};
-
   assign pwr_valid = valid_d[GAIN_DEPTH-2];
   assign pwr_first = first_d[GAIN_DEPTH-2];
   assign pwr_last  = last_d[GAIN_DEPTH-2];
@@ -221,20 +214,6 @@ module kribi_dist (
       west_valid[0] <= send_d[GAIN_DEPTH-2] && (select_d[2*GAIN_DEPTH-3 -: 2] == 2'd0);
       west_valid[1] <= send_d[GAIN_DEPTH-2] && (select_d[2*GAIN_DEPTH-3 -: 2] == 2'd1);
     end
-  end
-
-  // Bus fields are loaded only with a vector that is sent, since the engines
-  // read them only with their valid.
-  logic west_clk;
-
-  kribi_clock_gate u_west_gate (
-    .clk         (clk),
-    .enable      (send_d[GAIN_DEPTH-2]),
-    .test_enable (scan_en),
-    .gated_clk   (west_clk)
-  );
-
-  always_ff @(posedge west_clk) begin
     west_select <= select_d[2*GAIN_DEPTH-3 -: 2];
     west_start  <= start_d[GAIN_DEPTH-2];
     west_quiet  <= quiet_d[GAIN_DEPTH-2];
@@ -254,18 +233,6 @@ module kribi_dist (
     end else begin
       centre_send <= west_send;
     end
-  end
-
-  logic centre_clk;
-
-  kribi_clock_gate u_centre_gate (
-    .clk         (clk),
-    .enable      (west_send),
-    .test_enable (scan_en),
-    .gated_clk   (centre_clk)
-  );
-
-  always_ff @(posedge centre_clk) begin
     centre_select <= west_select;
     centre_start  <= west_start;
     centre_quiet  <= west_quiet;
@@ -280,18 +247,6 @@ module kribi_dist (
       east_valid[0] <= centre_send && (centre_select == 2'd2);
       east_valid[1] <= centre_send && (centre_select == 2'd3);
     end
-  end
-
-  logic east_clk;
-
-  kribi_clock_gate u_east_gate (
-    .clk         (clk),
-    .enable      (centre_send),
-    .test_enable (scan_en),
-    .gated_clk   (east_clk)
-  );
-
-  always_ff @(posedge east_clk) begin
     east_start <= centre_start;
     east_quiet <= centre_quiet;
     east_data  <= centre_data;

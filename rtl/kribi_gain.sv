@@ -4,10 +4,8 @@
 module kribi_gain (
   input  logic        clk,
   input  logic [95:0] x_in,
-  input  logic [3:0]  stage_valid,
   input  logic [95:0] gain,
-  output logic [95:0] x_out,
-  input  logic        scan_en
+  output logic [95:0] x_out
 );
 
   // The gain is copied beside the multipliers. It changes only at a register
@@ -17,19 +15,6 @@ module kribi_gain (
 
   always_ff @(posedge clk) begin
     gain_local <= gain;
-  end
-
-  // Each stage is clocked only while it takes a vector, from the distributor's
-  // valid bits. Its output between vectors is read by nothing.
-  logic [3:0] stage_clk;
-
-  for (genvar k = 0; k < 4; k++) begin : g_stage
-    kribi_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (stage_valid[k]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[k])
-    );
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_stream
@@ -65,7 +50,7 @@ module kribi_gain (
         assign gq_digit = {1'b0, gq[3*d +: 3]};
       end
 
-      always_ff @(posedge stage_clk[0]) begin
+      always_ff @(posedge clk) begin
         ii_digit[d] <= 15'(xi * gi_digit);
         qq_digit[d] <= 15'(xq * gq_digit);
         iq_digit[d] <= 15'(xq * gi_digit);
@@ -81,7 +66,7 @@ module kribi_gain (
     logic signed [23:0] iq;
     logic signed [23:0] qi;
 
-    always_ff @(posedge stage_clk[1]) begin
+    always_ff @(posedge clk) begin
       ii <= (24'(ii_digit[3]) <<< 9) + (24'(ii_digit[2]) <<< 6) + (24'(ii_digit[1]) <<< 3) + 24'(ii_digit[0]);
       qq <= (24'(qq_digit[3]) <<< 9) + (24'(qq_digit[2]) <<< 6) + (24'(qq_digit[1]) <<< 3) + 24'(qq_digit[0]);
       iq <= (24'(iq_digit[3]) <<< 9) + (24'(iq_digit[2]) <<< 6) + (24'(iq_digit[1]) <<< 3) + 24'(iq_digit[0]);
@@ -99,7 +84,7 @@ module kribi_gain (
     assign re_sum = 26'(ii) - 26'(qq) + 26'sd512;
     assign im_sum = 26'(iq) + 26'(qi) + 26'sd512;
 
-    always_ff @(posedge stage_clk[2]) begin
+    always_ff @(posedge clk) begin
       re_scaled <= re_sum[25:10];
       im_scaled <= im_sum[25:10];
     end
@@ -127,7 +112,7 @@ module kribi_gain (
       end
     end
 
-    always_ff @(posedge stage_clk[3]) begin
+    always_ff @(posedge clk) begin
       x_out[24*s +: 24] <= {im_sat, re_sat};
     end
 

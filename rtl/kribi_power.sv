@@ -10,8 +10,7 @@ module kribi_power (
   input  logic        last,
   input  logic        quiet,
   output logic [95:0] pwr_data,
-  output logic [95:0] pwr_quiet,
-  input  logic        scan_en
+  output logic [95:0] pwr_quiet
 );
 
   // ------------------------------------------------------------------------
@@ -40,24 +39,6 @@ module kribi_power (
   assign total_step  = valid_d[2] && last_d[2];
   assign result_step = valid_d[3] && last_d[3];
 
-  // ------------------------------------------------------------------------
-  // Stage clocks
-  // ------------------------------------------------------------------------
-  // products, squares, accumulators and totals, each while it takes a vector
-  logic [3:0] stage_en;
-  logic [3:0] stage_clk;
-
-  assign stage_en = {total_step, valid_d[1:0], valid};
-
-  for (genvar k = 0; k < 4; k++) begin : g_stage
-    kribi_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (stage_en[k]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[k])
-    );
-  end
-
   for (genvar s = 0; s < 4; s++) begin : g_stream
 
     // ------------------------------------------------------------------------
@@ -80,7 +61,7 @@ module kribi_power (
     logic signed [12:0] q_hl;
     logic [11:0]        q_ll;
 
-    always_ff @(posedge stage_clk[0]) begin
+    always_ff @(posedge clk) begin
       i_hh <= 11'(i_high * i_high);
       i_hl <= 13'(i_high * i_low);
       i_ll <= 12'(i_low * i_low);
@@ -96,7 +77,7 @@ module kribi_power (
     logic [22:0] square_i;
     logic [22:0] square_q;
 
-    always_ff @(posedge stage_clk[1]) begin
+    always_ff @(posedge clk) begin
       square_i <= 23'({i_hh, 12'd0} + {{3{i_hl[12]}}, i_hl, 7'd0} + {11'd0, i_ll});
       square_q <= 23'({q_hh, 12'd0} + {{3{q_hl[12]}}, q_hl, 7'd0} + {11'd0, q_ll});
     end
@@ -107,13 +88,15 @@ module kribi_power (
     logic [32:0] acc_i;
     logic [32:0] acc_q;
 
-    always_ff @(posedge stage_clk[2]) begin
-      if (first_d[1]) begin
-        acc_i <= {10'd0, square_i};
-        acc_q <= {10'd0, square_q};
-      end else begin
-        acc_i <= acc_i + {10'd0, square_i};
-        acc_q <= acc_q + {10'd0, square_q};
+    always_ff @(posedge clk) begin
+      if (valid_d[1]) begin
+        if (first_d[1]) begin
+          acc_i <= {10'd0, square_i};
+          acc_q <= {10'd0, square_q};
+        end else begin
+          acc_i <= acc_i + {10'd0, square_i};
+          acc_q <= acc_q + {10'd0, square_q};
+        end
       end
     end
 
@@ -125,10 +108,12 @@ module kribi_power (
     logic [15:0] high_q;
     logic [16:0] total_high;
 
-    always_ff @(posedge stage_clk[3]) begin
-      total_low <= {1'b0, acc_i[16:0]} + {1'b0, acc_q[16:0]};
-      high_i    <= acc_i[32:17];
-      high_q    <= acc_q[32:17];
+    always_ff @(posedge clk) begin
+      if (total_step) begin
+        total_low <= {1'b0, acc_i[16:0]} + {1'b0, acc_q[16:0]};
+        high_i    <= acc_i[32:17];
+        high_q    <= acc_q[32:17];
+      end
     end
 
     assign total_high = {1'b0, high_i} + {1'b0, high_q} + {16'd0, total_low[17]};

@@ -140,11 +140,38 @@ utl::info FLW 942 "[llength $register_pins] register clock pins on clk_top"
 # ------------------------------------------------------------------------------
 # The tree builder builds a net behind a clock gate only if it is named, so
 # the output net of each of the top's gates joins the nets that it builds.
+#
+# The placer leaves out the gated nets, so each gate stood where its CLK pin
+# on the trunk's net pulled it, in the spine 180 um from its registers at the
+# west end, and the top's registers came 146 ps late (top run R22). Each gate
+# moves to the centre of its registers before the tree is built.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  set gated [[$inst findITerm GCLK] getNet]
+  lappend gated_nets [$gated getName]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[llength $gated_nets] > 0} {
+  detailed_placement
 }
 if {[llength $gated_nets] > 0} {
   if {![regsub {\-clk_nets \{([^\}]*)\}} $::env(CTS_ARGS) "-clk_nets {\\1 $gated_nets}" cts_args]} {
