@@ -40,6 +40,11 @@ R11  kribi         routed, GDS       7ba81b0   +5.9    0        +10.1     0    0
 R12  kribi         routed, GDS       7ba81b0   +26.9   0        +10.3     0    0.100     --       88%
 R13  kribi         routed, GDS       7ba81b0   +20.3   0        +10.4     0    0.100     --       88%
 R14  kribi         routed, GDS       7ba81b0   +1.3    0        +10.0     0    0.100     --       88%
+R20  kribi_engine  routed, GDS       a56b267   -13.7   --       +11.4     0    --        --       70%
+R21  kribi_engine  routed, GDS       ba55902   +4.2    0        +12.2     0    --        21,669   70%
+R22  kribi         clock tree        10c43f7   -150.7  -11,793  -343.1    --   --        --       --
+R23  kribi         clock tree        04666ab   --      --       --        --   --        --       --
+R24  kribi         routed, GDS       318dc88   +12.8   0        +10.5     0    --        --       --
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -82,6 +87,10 @@ The records below are in run order.
 * ``latency_table_ss.rst``, ``latency_table_ff.rst``: the clock latency
   tables of S2 and S5 by register and SRAM group, as ``make latency-table``
   wrote them.
+* ``s6_engine_signoff.rst``: the 3-lane engine layouts R20 and R21 and its
+  sign-off run S6, failing on the engine's IR drop alone.
+* ``r22_r24_top_3lanes.rst``: the 3-lane top, its clock gates taken out
+  (R22, R23) and layout R24.
 * ``handoff_r6_r11.rst``: latency groups, spine hops, port budgets, the timing
   model against flat timing and the hand-off views of R6 and R11, with the
   tables ``spine_hops_func_ff.rst``, ``port_budgets_func_ss.rst``,
