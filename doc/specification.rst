@@ -687,13 +687,38 @@ Engines route signals on M1 to M6 and end their grid with M6 straps, which
 are the engine's supply pins. The top routes signals up to M7, joins the
 engines' M6 pins with M7 straps and carries its mesh on M8 and M9, fed at
 bumps on a 50 um pitch for each rail, each modelled as its pad footprint on
-the M9 straps. The top's M7 straps stand every 2.88 um, and its M8 and M9
-straps are 2.0 um wide every 8 um, since each engine draws about 130 mW
-(about 4 W/mm2 over its outline). A bump is a 16 um pad whose feed points lie
-on each strap of its rail under the pad, at both pad edges and the centre. The static IR-drop limit of 3% of each rail is shared out as
+the M9 straps. The static IR-drop limit of 3% of each rail is shared out as
 0.5% inside the engine and 2.5% in the top, because the drops of the two
 levels add. The analysis counts 1.5 mW for each 256x64 SRAM and 0.9 mW for
-each other SRAM (estimates). The SRAM groups alone reach 1.6 W/mm2.
+each other SRAM (estimates).
+
+The top's grid is set from the current that it carries. Each engine draws
+104.2 mW on the workload at 3 lanes (engine run S6), 149 mA on each rail at
+0.7 V, against 131 mW at 8 lanes. The drop check draws each engine's current
+into the top's grid at one point on the engine's vertical centre line, and
+M7 and M9 run north-south, so only M8 carries that current east and west to
+the bump columns. The drop therefore goes with the distance from the centre
+line to the nearest column of each rail and with the share of M8 that the
+rail holds, as the figures below show.
+
+==================================================  =====================  ====================
+grid                                                VDD / VSS column       top drop VDD / VSS
+                                                    from the centre line
+==================================================  =====================  ====================
+M8/M9 2.0 um every 8 um, 131 mW (I1)                7 to 9 / 16 to 18 um   2.97% / 3.86%
+M8/M9 2.0 um every 6.4 um, 104 mW (IR24)            12.5 / 12.5 um         2.98% / 2.66%
+==================================================  =====================  ====================
+
+So the bump columns are set symmetrically, 12.5 um either side of each
+pair's centre line, which needs the two pairs' centres a whole number of
+half pitches apart (section 7.1). M8 and M9 straps are 2.0 um wide, the
+largest width the layers allow, every 6.4 um, so each rail holds 31% of
+both layers. M7 straps of 0.544 um every 2.88 um (38% of M7, which also
+carries the top's signals) join the engines' M6 straps wherever they cross,
+each crossing with a via array at the cut pitch of 0.078 um that the rules
+allow. The remaining VDD miss lies at engine 3's point (2.98%) while engine
+1's reads 1.83% in the same mesh, so where the check's point falls against
+the straps now sets the drop, which is open.
 
 7.4 Reset synchronization
 -------------------------
