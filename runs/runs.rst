@@ -42,6 +42,7 @@ R13  kribi         routed, GDS       7ba81b0   +20.3   0        +10.4     0    0
 R14  kribi         routed, GDS       7ba81b0   +1.3    0        +10.0     0    0.100     --       88%
 R20  kribi_engine  routed, GDS       a56b267   -13.7   --       +11.4     0    --        --       70%
 R21  kribi_engine  routed, GDS       ba55902   +4.2    0        +12.2     0    --        21,669   70%
+R25  kribi_engine  routed, GDS       3c08543   +2.6    0        +3.4      0    --        --       --
 R22  kribi         clock tree        10c43f7   -150.7  -11,793  -343.1    --   --        --       --
 R23  kribi         clock tree        04666ab   --      --       --        --   --        --       --
 R24  kribi         routed, GDS       318dc88   +12.8   0        +10.5     0    --        --       --

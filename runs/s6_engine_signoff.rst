@@ -66,6 +66,8 @@ budgets (commit 5536c0d).
 
 The worst drop lies at the SLVT clock leaf buffers, which draw the most
 current, and most of it along the thin M1 and M2 rails to the nearest M5
-strap, 1.44 um at most. M5 straps every 1.44 um in place of 2.88 um were
-written and started (R25) but not run to the end, so the engine's drop is
-open.
+strap, 1.44 um at most. R25, the same engine with M5 straps every 1.44 um
+in place of 2.88 um, read 0.303% with 104.4 mW in a drop check alone
+(``--only power,ir``), with setup +2.6 ps at SS and hold +3.4 ps at FF by
+the flow's static timing and no router DRC. R25 has had no whole sign-off
+run, and the top R24 was built on R21.

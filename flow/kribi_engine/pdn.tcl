@@ -15,12 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ------------------------------------------------------------------------------
 # M6 straps run east-west across the whole engine and are its supply pins, which
-# the top joins with M7 straps.
+# the top joins with M7 straps. The M5 straps stand every 1.44 um: at 2.88 um
+# the drop at the SLVT clock leaf buffers read 0.55% (VDD) and 0.56% (VSS)
+# against the engine's 0.5% share (sign-off run S6), most of it along the
+# thin M1 and M2 rails to the nearest M5 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 1.44 -offset 0.72
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 
 add_pdn_connect -grid core -layers {M1 M2}
