@@ -311,6 +311,12 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
        its wait count is not 0, which is a spacing of MERGE_OFFSET - 15
        (1,650 cycles) or less, and the documents give that figure.
      - Top-level unit bench (``kribi_pace_tb``) at spacings of 1,650 and
+       1,651 cycles, expecting STATUS.skip and the output blocks. Bench
+       pacing run at spacings of 1,652, 1,651 and 1,650 cycles.
+
+
+4 Review of the rebase and the rounding
+=======================================
 
 The changes for R18 and R21 were reviewed from the requirements, the
 specification and the reference model, and gave the findings below.
@@ -324,6 +330,11 @@ specification and the reference model, and gave the findings below.
      - Severity
      - Fix
      - Cover
+   * - V1
+     - The skip threshold of the merge was one cycle off.
+     - minor
+     - Listed and fixed as L5 above.
+     - As L5.
    * - V2
      - With the LMS off and G loaded as the identity, truncated quotients
        of M lower G W by about 1.2e-4 a commit under steady interference,
@@ -366,11 +377,3 @@ specification and the reference model, and gave the findings below.
        and regenerated, and the lanes take their copy of B when they start
        a block, as before.
      - ``kribi_model.py check`` and ``pacing`` on the regenerated cases.
-=======
-       1,651 cycles, expecting STATUS.skip and the output blocks. Bench
-       pacing run at spacings of 1,652, 1,651 and 1,650 cycles.
-
-
-
-4 Review of the rebase and the rounding
-================================
