@@ -1,0 +1,602 @@
+.. ============================================================================
+.. integration.rst : notes for the chip that instantiates the block
+.. ============================================================================
+
+=============================
+Kribi-IRC Integration Notes
+=============================
+
+Kribi-IRC is delivered as one hard block, ``kribi``, of 749.808 x 197.10 um
+(147,787 um2). It holds the top's own logic and four copies of the hardened
+engine ``kribi_engine`` (339.84 x 92.07 um), in two mirrored pairs about a
+spine along the long axis (Specification 7.1). The block takes bin vectors
+from the 1,024-bin FFT at its west edge and delivers the equalized vectors
+to the demapper at its east edge, on the core clock ``clk`` at 1.35 GHz,
+with an AHB-Lite register port on ``hclk``. It is built with ``LANES`` = 3,
+so the input must be paced as section 4 states.
+
+The block stands between the LDPC decoder array to the north and the next
+sector's combiner to the south and has no pins on those edges. It routes
+signals on M2 to M7 and carries its supply mesh on M8 and M9, so no layer
+over it is left free for the chip's routing.
+
+The block is not signed off. Each figure below names the run that made it,
+with the run names of the run table, or the document section that it comes
+from. Section 10 lists what has not been checked.
+
+
+1 Pins
+======
+
+1.1 Placement
+-------------
+
+Every pin stands on the west or the east edge, in one column on each. Both
+columns are centred on the spine's centre line at y = 98.55 um, where the
+clock and the buses enter the strip. Pins are 0.576 um apart, and neighbours
+alternate between M4 and M6, starting with M4 at the north end of each
+column. West pins stand at x = 0 and east pins at x = 749.808 um. Within a
+bus the lowest bit is the northmost.
+
+The groups are listed below from north to south, with the y range of their
+pin centres as the top's floorplan script (``flow/kribi/floorplan.tcl``) sets
+them. The placed pins stand on the nearest routing track.
+
+=====  ===================  =============================================  ====  =================
+edge   group                ports                                          pins  y (um)
+=====  ===================  =============================================  ====  =================
+west   AHB-Lite             ``hclk``, ``hresetn``, ``hsel``,               88    177.46 to 127.35
+                            ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+                            ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+                            ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+west   input stream, upper  ``in_valid``, ``in_start``, ``in_data[46:0]``  49    126.77 to 99.13
+west   core clock           ``clk`` (M6)                                   1     98.55
+west   input stream, lower  ``in_data[95:47]``                             49    97.97 to 70.33
+west   reset and scan       ``rst_n``, ``scan_en``, ``scan_in[8:0]``       11    69.75 to 63.99
+east   output stream        ``out_valid``, ``out_start``,                  98    129.08 to 73.21
+                            ``out_data[95:0]``
+east   scan outputs         ``scan_out[8:0]``                              9     72.63 to 68.02
+=====  ===================  =============================================  ====  =================
+
+The input bus is split about ``clk``, so that the clock enters at the centre
+line. On the east edge ``out_data[51]`` (M6) stands on the centre line.
+
+1.2 Port budgets
+----------------
+
+The constraints of both modes (``constraints/kribi.func.sdc`` and
+``constraints/kribi.shift.sdc``) give each group the budget below, outside
+the block. Every budget counts from the mean clock arrival at the block's
+port registers (section 2.2), and every minimum delay outside is 0 ps. The
+constraints drive every input from a ``BUFx4_ASAP7_75t_L`` and load every
+output with 10 fF.
+
+=================================  =====  =====================  =====================
+ports                              clock  ``func`` mode          ``shift`` mode
+=================================  =====  =====================  =====================
+``in_valid``, ``in_start``,        clk    input 300 ps           input 300 ps
+``in_data``
+``out_valid``, ``out_start``,      clk    output 330 ps          output 330 ps
+``out_data``
+AHB-Lite inputs with ``hresetn``   hclk   input 1.25 ns          input 1.25 ns
+AHB-Lite outputs                   hclk   output 1.25 ns         output 1.25 ns
+``scan_en``, ``scan_in[7:0]``      clk    input 300 ps           input 3 ns
+``scan_out[7:0]``                  clk    output 330 ps          output 3 ns
+``scan_in[8]``, ``scan_out[8]``    hclk   1.25 ns each way       3 ns each way
+``rst_n``                          none   asynchronous, 740 ps   asynchronous, 740 ps
+                                          to its synchronizers   to its synchronizers
+=================================  =====  =====================  =====================
+
+In the ``func`` mode ``scan_en`` is held at 0, so the scan ports carry no
+data there.
+
+
+2 Clocks
+========
+
+2.1 Clock ports
+---------------
+
+The block has two clocks, which are asynchronous to each other. Every
+flip-flop and SRAM is on ``clk``, directly or through an engine's clock
+gate, except the AHB slave and its handshake, which are on ``hclk``
+(Specification 7.2). Every crossing passes a two-stage synchronizer or the
+access handshake, and the constraints bound each crossing to 740 ps without
+a hold check. The clocks are listed below.
+
+========  ============================  ==========  ==========  =================
+clock     pin                           ``func``    ``shift``   uncertainty
+========  ============================  ==========  ==========  =================
+``clk``   west, M6, y = 98.55 um        740.7 ps    10 ns       setup 22 ps,
+                                                                hold 8 ps
+``hclk``  west, M4, y = 177.46 um       2.5 ns      10 ns       setup 22 ps,
+                                                                hold 8 ps
+========  ============================  ==========  ==========  =================
+
+Timing is checked in both modes at the slow corner (SS) and the fast corner
+(FF), with 5% on-chip variation on cells and wires.
+
+2.2 Latency and the port reference
+----------------------------------
+
+``clk`` runs along the spine in a trunk to the block's centre and splits
+equally to the two engine pairs. The top's registers hang on a tree of their
+own, delayed so that they share the engines' register window (Specification
+7.2). The latency budget at the slow corner is listed below with the
+figures measured at 3 lanes. No latency table has been run on a signed-off
+3-lane database, so the measured figures come from the flow's own clock
+reports.
+
+==========================================  ============================  ========================  =====
+segment                                     budget at SS                  measured at SS            run
+==========================================  ============================  ========================  =====
+``clk`` port to each engine clock pin       300 ps, the four within       234.7 to 237.2 ps         R24
+                                            20 ps
+engine clock pin to its registers and       200 to 260 ps, skew 60 ps     205.3 to 244.1 ps         R21
+SRAM clock pins                             or less
+``clk`` port to the top's registers         engine pin arrival plus       465.4 to 507.3 ps,        R24
+                                            200 to 260 ps                 229 to 271 ps after the
+                                                                          pins
+longest insertion delay                     600 ps or less (required      not yet measured          none
+                                            650 ps or less)
+skew across the hierarchy                   120 ps or less                not yet measured          none
+==========================================  ============================  ========================  =====
+
+The port budgets of section 1.2 count from the mean clock arrival at the
+block's port registers (design review R20, Interface Specification 3.3). The
+FFT's launching registers and the demapper's capturing registers must
+therefore be clocked at that arrival. The port registers are top registers,
+so the specification derives their window as the engine pin arrival plus
+200 to 260 ps at the slow corner. With the engine pins at their budget of
+300 ps the port registers are clocked at most 560 ps after the ``clk`` port.
+The specification states the budget at the slow corner only, and the window
+at the fast corner is not derived there and not yet measured. The arrival at
+the AHB port registers on ``hclk`` is not yet measured either.
+
+In top layout R24 the flow's clock report read the top's registers 229 to
+271 ps after the engine pins, 11 ps past the window (sign-off pending list,
+``kribi_latency_top``). The mean arrival at the stream port registers has
+not been reported on its own. A delay aim of 226 ps in place of 244 ps is
+expected to centre the top's registers and has not been run.
+
+
+3 Resets
+========
+
+3.1 Reset ports
+---------------
+
+Each clock domain has its own reset, and a reset of one domain alone leaves
+the other working (Specification 6). The resets are listed below.
+
+=============  ==============================  ================================  ======================
+reset          timing at the pin               clears                            minimum asserted length
+=============  ==============================  ================================  ======================
+``rst_n``      asynchronous, active low,       input framing, block counter and  16 ``hclk`` cycles
+               two-stage synchronizer into     sequencer, merge, configuration   and 54 ``clk`` cycles
+               ``clk``                         and status registers, every       (40.0 ns)
+                                               engine
+``hresetn``    synchronous to ``hclk``,        the AHB slave alone               8 ``hclk`` cycles
+               active low, released on an                                        (20 ns, 27 ``clk``
+               ``hclk`` edge with the AHB                                        cycles)
+               input budget
+=============  ==============================  ================================  ======================
+
+Each reset is also synchronized into the other domain and clears that side
+of the access handshake (Specification 7.4). The minimum lengths count
+cycles of both clocks, so both clocks must run while either reset is
+asserted. The core reset leaves its synchronizer into three registered
+copies (west end, centre, east end), and the engines' reset pins follow the
+third ``clk`` edge after ``rst_n`` changes. The configuration is kept while
+``hresetn`` alone is asserted.
+
+3.2 After a reset
+-----------------
+
+After ``rst_n`` every register holds its reset value, the quiet-block
+sequencer is off until ``CTRL.seq_en`` is written, and each engine
+initialises its P, W and G memories in the 256 ``clk`` cycles after its
+reset ends (Specification 4.8). The outcomes of traffic in the first cycles
+after a reset are listed below.
+
+=================================================  ==========================================  ================================
+event                                              outcome                                     source
+=================================================  ==========================================  ================================
+AHB access while ``rst_n`` is low                  ERROR, nothing performed                    Interface Specification 4.1
+AHB access after the ``rst_n`` release, before     ERROR, nothing performed. The testbench     Interface Specification 4.1,
+the slave sees the release through its             repeats it and allows at most four ERROR    Specification 10.5
+synchronizer                                       answers.
+AHB access in the first ``hclk`` cycle after       taken                                       Interface Specification 4.4
+``hresetn`` is released, ``rst_n`` high
+AHB access in flight when either reset is          completed before the reset or not           Interface Specification 4.4
+asserted                                           performed, never performed after it
+``G_DATA`` write during an engine's                held until the initialisation is done,      Interface Specification 4.3
+initialisation                                     acknowledged within 64 ``clk`` cycles
+                                                   after it
+block start in ``clk`` cycle 0 or 1 after the      may be ignored, and is then ignored as a    Specification 10.5
+``rst_n`` release                                  whole with all its vectors
+block start from ``clk`` cycle 2 after the         taken                                       Specification 10.5
+release
+``in_valid`` before the first block start          ignored                                     Interface Specification 3.1
+=================================================  ==========================================  ================================
+
+The testbench runs ``resets``, ``reset_edges`` and ``random_start`` cover
+these cases at the exact minimum lengths (Specification 10.5), and they
+passed among the bench runs at commit 318dc88. The four-state reset check
+(``make reset-check``) starts both resets from unknown values.
+
+
+4 Input pacing
+==============
+
+At 3 lanes the four engines accept 0.4 vectors a cycle (Specification 5.2).
+The upstream paces whole data blocks, not single vectors. The bin 1023
+of each data block must be driven at least ``BLOCK_CYCLES`` = 2,560 cycles
+after the bin 1023 of the previous data block. ``in_valid`` is otherwise
+free, so a block may arrive as a burst of 1,024 consecutive vectors and be
+followed by idle cycles. Quiet blocks, sent or dropped, and abandoned blocks
+are not counted and start no spacing, and the first data block after
+``rst_n`` has no predecessor (Interface Specification 3.1).
+
+For each complete data block ``out_valid`` and ``out_start`` rise exactly
+``MERGE_OFFSET`` = 1,665 cycles after the cycle in which its bin 1023 is
+driven, and 1,024 vectors follow on consecutive cycles. Quiet and abandoned
+blocks give no output (Interface Specification 3.2).
+
+A data block that comes too early is reported by the sticky bits of
+``STATUS`` below (Interface Specification 4.3, Specification 5.2).
+
+===========  ===============================================  =============================
+bit          set when                                         effect
+===========  ===============================================  =============================
+``pace``     a data block's bin 1023 comes less than 2,560    output data and its timing
+             cycles after the previous data block's           not specified until ``rst_n``
+``late``     a subband's completion had not reached the       its data is read anyway
+             merge when the merge read it
+``skip``     the spacing is 1,650 cycles (``MERGE_OFFSET``    the previous block gives no
+             less 15) or less, so the merge restarts its      output, and the output is not
+             wait before it has read the previous block       specified until ``rst_n``
+===========  ===============================================  =============================
+
+At a spacing of 1,651 cycles both blocks are still output and ``skip`` is
+not set. Under the pacing rule ``late``, ``skip`` and ``overflow`` cannot be
+set, so the three bits remain as checks and ``pace`` reports the input that
+could set them (Specification 9.2). A write of 1 clears a sticky bit, but
+only ``rst_n`` restores defined output. The
+testbench run ``pacing`` and the unit bench ``kribi_pace_tb`` cover the rule
+at 2,560 and 2,559 cycles and the skip threshold (design review L1 and L5).
+
+
+5 Register port
+===============
+
+The register port is a 32-bit AHB-Lite slave on ``hclk``. Its properties
+are listed below. The register map and the fields are given in the
+Interface Specification, section 4.2, and the outcome of requests that meet
+in its section 5.
+
+==========================  ====================================================
+item                        behaviour
+==========================  ====================================================
+transfers taken             ``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ
+                            and SEQ alike)
+IDLE and BUSY               zero-wait OKAY
+size                        words only (``hsize`` = 2). Other sizes get ERROR.
+address                     byte address ``haddr[11:0]``, ``haddr[1:0]`` not
+                            decoded
+wait states                 ``hreadyout`` stays low until the access has
+                            completed in the ``clk`` domain. The count depends
+                            on the phase of the two clocks and is not fixed.
+read data                   valid in the cycle in which ``hreadyout`` rises
+unmapped addresses          read 0, writes ignored, OKAY
+ERROR response              two cycles, for a size other than a word and for
+                            any access while the core is in reset
+==========================  ====================================================
+
+Every register is on ``clk`` and reset by ``rst_n`` alone. The registers
+fall into the groups below.
+
+===============  =========================================  ==========================================
+addresses        registers                                  use
+===============  =========================================  ==========================================
+0x000            ``ID`` (0x4B524943)                        identification
+0x004 to 0x010   ``CTRL``, ``QUIET``, ``LAMBDA``, ``MU``    sequencer, LMS, slicer order, forgetting
+                                                            factor, LMS step
+0x014 to 0x01C   ``STATUS``, ``QUIET_DROPS``, ``BLOCKS``    sticky events, live state, counters
+0x020 to 0x02C   ``GAIN_0`` to ``GAIN_3``                   complex gain of each stream
+0x030 to 0x04C   ``PWR_DATA_*``, ``PWR_QUIET_*``            mean power of each stream
+0x050, 0x054     ``G_ADDR``, ``G_DATA``                     initial equalizer, loaded word by word
+===============  =========================================  ==========================================
+
+A link is normally brought up in the order below, which keeps every write
+clear of the order-free cases of the Interface Specification, section 5.
+
+#. Release both resets and wait until an access is taken (section 3.2).
+#. Write ``GAIN_s``, ``LAMBDA``, ``MU`` and ``CTRL`` with ``qam`` set and
+   ``lms_en`` at 0, since ``lms_en`` is 1 after reset.
+#. Load the initial equalizer through ``G_ADDR`` and ``G_DATA`` while no
+   data block is in the lanes.
+#. Set ``QUIET.phase`` and ``CTRL.seq_en``, and ``CTRL.lms_en`` once G is
+   loaded.
+#. Start the paced input and read ``STATUS`` for sticky events.
+
+
+6 Scan
+======
+
+6.1 Chains
+----------
+
+The block has nine scan chains on the ports ``scan_en``, ``scan_in[8:0]``
+(west) and ``scan_out[8:0]`` (east), and shifts at 100 MHz on both clocks.
+Flip-flops are swapped for the kit's scan flip-flops after the floorplan and
+stitched by placed location (``flow/common/scan_swap.tcl``,
+``flow/common/scan_stitch.tcl``). Chain k of 0 to 7 runs from ``scan_in[k]``
+through a horizontal band of the top's ``clk`` flip-flops, first those west
+of the die's centre, then through chain k of engines 0, 1, 2 and 3 in turn,
+then through the band's flip-flops east of the centre to ``scan_out[k]``.
+Chain 8 holds the ``hclk`` flip-flops. The twelve flip-flops of the
+synchronizers stay outside the chains. The chains are listed below.
+
+=====  ========  ============  ====================  ===============
+chain  clock     top flops     engine flops (each)   length
+=====  ========  ============  ====================  ===============
+0      ``clk``   520           2,159                 9,156
+1      ``clk``   521           2,159                 9,157
+2      ``clk``   521           2,160                 9,161
+3      ``clk``   521           2,159                 9,157
+4      ``clk``   520           2,159                 9,156
+5      ``clk``   521           2,160                 9,161
+6      ``clk``   521           2,159                 9,157
+7      ``clk``   521           2,160                 9,161
+8      ``hclk``  82            none                  82
+=====  ========  ============  ====================  ===============
+
+The flip-flop counts are those that the scan stitch step printed in the
+placement log of top layout R24 (4,248 scan flip-flops, twelve kept plain)
+and of the 3-lane engine (17,275 scan flip-flops), whose RTL, synthesis and
+scan scripts are unchanged since R21. Each length is the sum of the top's
+flip-flops and four engine chains. The lengths have not been traced at
+3 lanes. Each scan flip-flop feeds the next from its inverted output, so a
+chain's polarity follows its length and is reported by the trace of
+section 6.3.
+
+The top's RTL ties ``scan_out`` to 0, and the chains exist only in the
+layout netlist. Scan patterns must therefore be simulated on the final
+netlist.
+
+6.2 Scan enable and clock gates
+-------------------------------
+
+``scan_en`` drives the scan enable of every scan flip-flop and the test
+enable of every clock gate (Specification 7.5). The gates are in the
+engines only, and with ``scan_en`` high every gate passes every edge, so
+the chains shift through gated and free flip-flops alike. The top has no
+clock gates. The layout flow leaves ``scan_en`` free so that the shift paths
+get hold repair, and only the sign-off modes hold it, at 0 in ``func`` and
+at 1 in ``shift`` (design review R10).
+
+6.3 Scan check
+--------------
+
+``make scan-check-engine`` and ``make scan-check-top`` trace every chain of
+the final netlist from ``scan_in[k]`` to ``scan_out[k]``
+(``tb/scan/scan_trace.py``). The trace fails unless every scan flip-flop
+lies in exactly one chain with its scan enable on ``scan_en``, each chain
+has one clock and each engine chain is passed once. The simulator then
+shifts random bits through every chain at 10 ns (``tb/scan/kribi_scan_tb.sv``)
+and compares 256 bits at ``scan_out`` after each chain is flushed. The check
+last passed on the 8-lane layouts (CI trial 6, commit d655ae6) and has not
+been run at 3 lanes.
+
+
+7 Power
+=======
+
+7.1 Supply current
+------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. The power figures
+are measured on the testbench's workload and count each SRAM at the
+specification's estimate (1.5 mW for a 256x64 SRAM, 0.9 mW for the others,
+Specification 7.3). They are listed below.
+
+==============================  ==================  ======================  ==========
+item                            power               current on each rail    run
+==============================  ==================  ======================  ==========
+one engine, 3 lanes             104.2 mW            148.9 mA                S6
+one engine, M5 every 1.44 um    104.4 mW            149.1 mA                R25
+four engines                    416.8 mW            595.4 mA                4 x S6
+top's own logic, 3 lanes        not yet measured    not yet measured        none
+block, 3 lanes                  not yet measured    not yet measured        none
+block, 8 lanes                  543.3 mW            776 mA                  S5
+==============================  ==================  ======================  ==========
+
+At 8 lanes each engine drew 130.8 mW, and the top's own logic about 4% of
+the block (Specification 7.5). No power figure of the 3-lane top is recorded.
+
+7.2 Grid and bumps
+------------------
+
+The engines end their grid with M6 straps of 0.288 um every 4.32 um, which
+are their supply pins. The top joins them with M7 straps and carries its
+mesh on M8 and M9 (``flow/kribi/pdn.tcl``). The top's straps are listed
+below.
+
+=====  ===========  =========  ========  ==========================================
+layer  direction    width      pitch     use
+=====  ===========  =========  ========  ==========================================
+M7     north-south  0.544 um   2.88 um   joins the engines' M6 straps, 38% of M7
+                                         for both rails
+M8     east-west    2.0 um     6.4 um    carries current to the bump columns,
+                                         31% of the layer for each rail
+M9     north-south  2.0 um     6.4 um    takes the bumps, 31% of the layer for
+                                         each rail
+=====  ===========  =========  ========  ==========================================
+
+On M8 and M9 the VDD and VSS straps alternate every 3.2 um. The drop check
+assumes bumps on a 50 um pitch in both directions for each rail, in the same
+four rows at y = 24.36, 74.36, 124.36 and 174.36 um, with the VSS columns
+offset from the VDD columns by half a pitch in x (``flow/kribi/bumps.py``).
+Each bump is a 16 um pad that feeds every M9 strap of its rail under it, at
+a point every 2 um along its width. The columns are listed below.
+
+====  =======================================  =======  ====================
+rail  columns (x, um)                          bumps    feed points
+====  =======================================  =======  ====================
+VDD   47.452 + 50 n, n = 0 to 13               56       1,260
+VSS   22.452 + 50 n, n = 0 to 14               60       1,368
+====  =======================================  =======  ====================
+
+The centre lines of the two engine pairs lie at x = 209.952 and 559.872 um,
+each midway between a VDD and a VSS column, about 12.5 um from each. The
+drop figures below hold for this pattern, so the chip's bumps must feed the
+block's M9 straps at these points or more densely.
+
+7.3 IR drop
+-----------
+
+The static drop limit of 3% of each rail (21 mV) is shared out as 0.5%
+inside the engine and 2.5% in the top, because the drops of the two levels
+add (Specification 7.3). The drop check draws each engine's current into the
+top's grid at one point on the engine's vertical centre line, so the top's
+figure depends on where that point falls against the straps. The figures
+are listed below.
+
+=================  =====  ==================  ==========================================
+level              share  drop VDD / VSS      run
+=================  =====  ==================  ==========================================
+engine, R21        0.5%   0.552% / 0.559%     S6, at SLVT clock leaf buffers
+engine, R25        0.5%   0.303%              R25, drop check alone, one figure recorded
+top, R24           2.5%   2.98% / 2.66%       IR24, drop check alone, open
+both levels        3%     about 3.5% / 3.2%   IR24 with S6, open
+=================  =====  ==================  ==========================================
+
+R25 has had no whole sign-off run, and R24 was built on the R21 engine, so
+the sum of R25 and IR24 has not been measured. The top's VDD figure lies at
+the point of engine 3 and its VSS figure at that of engine 0. At engine 1's
+point the top read 1.83% on VDD in the same mesh (IR24). Every drop figure
+rests on the SRAMs' estimated power.
+
+
+8 Engine abstract and timing model
+==================================
+
+8.1 Making the views
+--------------------
+
+``make abstract-engine`` writes the engine's LEF and its timing models at
+the slow, typical and fast corners from the engine's final database
+(``flow/kribi_engine/abstract.tcl``). Each corner is written in a session of
+its own, because with several corners loaded every model took the slow
+clock-to-output. Each session extracts the parasitics of the routed engine
+and reads the engine's ``func`` constraints without their
+``set_driving_cell`` lines, so that no driving cell on the clock port is
+counted into the arcs. The clock's source latency is set to 0, the engine's
+propagated clock tree is counted into the arcs, and ``scan_en`` is left
+free, so the model holds the arcs of both modes. The LEF is written in the
+slow session, with each layer that the engine occupies blocked over the
+outline. ``make handoff`` writes the same views with the netlists,
+parasitics and constraints of both levels and lists them with the run and
+commit of each (Hand-off Views, sections 2 and 3).
+
+8.2 Checking the model
+----------------------
+
+``make model-timing`` (``flow/measure/model_timing.tcl``) times the top with
+the engines read as their model at SS and FF, from the top's netlist and
+parasitics, and compares the worst setup and hold slack through each engine
+pin group with flat timing of the same corner. It fails when a group fails
+flat and passes on the model, or is timed on one of them only (Hand-off
+Views, section 4). Its results, as the model's slack less the flat slack
+over the eight pin groups of the four engines, are listed below.
+
+======  ======  ================  ===================  ============
+corner  check   least difference  greatest difference  run
+======  ======  ================  ===================  ============
+SS      setup   -10.8 ps          +6.0 ps              R6 and R11
+SS      hold    -7.2 ps           +5.1 ps              R6 and R11
+FF      setup   -3.0 ps           +8.5 ps              R6 and R11
+FF      hold    -4.9 ps           +3.1 ps              R6 and R11
+======  ======  ================  ===================  ============
+
+A positive difference is optimistic. The model read hold up to 5.1 ps better
+than flat timing, so a top timed on the model must keep at least that much
+hold margin. These runs are of the 8-lane engine and top
+(sign-off S2 and S5). The 3-lane model of R21 has not been checked against
+flat timing, and its difference is not yet measured.
+
+8.3 Estimates
+-------------
+
+The SRAMs have a typical view only (read data 218 ps after the clock, 50 ps
+setup and hold), which every corner's model reads with a derate of 10%
+(Specification 8). Every engine port is registered at its pin, so no
+port arc of the model passes an SRAM, and in R6 and R11 no pin group's worst
+path did. The figures below rest on that view or on the SRAMs' estimated
+power and are estimates:
+
+* the timing of every path that passes an SRAM, which the engine's own
+  slack in S6 (+1.4 ps setup at SS, +12.2 ps hold at FF) includes,
+* the SRAM rows of any latency table,
+* the engine power of S6 and R25 and every IR-drop figure of section 7.
+
+
+9 Undefined inputs
+==================
+
+The outcome of the inputs below is not specified, and the output may stay
+undefined until ``rst_n`` (Specification 9.3):
+
+* abandoning a quiet block (an ``in_start`` before its bin 1023),
+* abandoning a data block after bin 975, when engine 0 has already completed
+  its part and the engines' output slots would fall out of step,
+* a valid vector without ``in_start`` after a complete block,
+* a ``G_DATA`` write while the lanes are processing a block, from the
+  block's 256th vector at the engine until ``LANE_HOLD`` (2,660) cycles after
+  the lanes start it, whose order against the lanes is free,
+* a data block whose bin 1023 breaks the pacing rule of section 4, which
+  sets ``STATUS.pace``.
+
+The response to a word access with ``haddr[1:0]`` other than 0 is not
+specified either (Interface Specification 4.1).
+
+
+10 Not checked
+==============
+
+The items below have not been checked, or stand open, at the time of these
+notes:
+
+* Neither level is signed off at 3 lanes. The engine's sign-off run S6
+  passed every check but the IR drop. R25 has had a drop check alone, and
+  the top R24 has had no sign-off run beyond the drop check IR24.
+* The top R24 was built on the R21 engine, not on R25.
+* No latency table, flat timing across both levels, spine-hop or port-budget
+  measurement has been run at 3 lanes. The latency tables and flat timing in
+  the run records are those of the 8-lane S2 and S5.
+* The top's registers reach 271 ps after the engine pins against 260 ps
+  (R24). The aim of 226 ps has not been run.
+* The clock window at the fast corner, the mean arrival at the stream port
+  registers and the arrival at the AHB port registers are not yet measured.
+* The top's IR drop (2.98% and 2.66% against 2.5%, IR24) and the sum over
+  both levels (about 3.5% and 3.2% against 3%) are open.
+* The 3-lane top's power is not yet measured.
+* The engine's timing model at 3 lanes has not been compared with flat
+  timing, and the hand-off views have been made only from the 8-lane runs
+  R6 and R11.
+* The scan shift simulation has not been run at 3 lanes, and the chain
+  lengths of section 6.1 are counted, not traced.
+* The equivalence check of the 3-lane top against its RTL is not recorded.
+* ``make signoff`` from a clean checkout has not been run at 3 lanes, no
+  release has been made, and the RTL is not declared frozen at 3 lanes.
+* The top has no clock gates, because its gated trees could not be balanced
+  (R22, R23).
+* Mutant survivors stand with their reasons in the run records, three of
+  them proved unreachable. The ``definiteness`` case is run by hand.
+* No run has been made at 5 lanes or more, where the rebase limits
+  ``LANES`` (design review V4).
+* A ``G_DATA`` write lost between the rebase's read and write of the same
+  word is stated but reached by no case (design review V5).
+* SRAM timing and power rest on typical-only views and estimates (section
+  8.3).
