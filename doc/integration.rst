@@ -262,9 +262,9 @@ At a spacing of 1,651 cycles both blocks are still output and ``skip`` is
 not set. Under the pacing rule ``late``, ``skip`` and ``overflow`` cannot be
 set, so the three bits remain as checks and ``pace`` reports the input that
 could set them (Specification 9.2). A write of 1 clears a sticky bit, but
-only ``rst_n`` restores defined output. The
-testbench run ``pacing`` and the unit bench ``kribi_pace_tb`` cover the rule
-at 2,560 and 2,559 cycles and the skip threshold (design review L1 and L5).
+only ``rst_n`` restores defined output. The testbench run ``pacing`` and the
+unit bench ``kribi_pace_tb`` cover the rule at 2,560 and 2,559 cycles and
+the skip threshold (design review L1 and L5).
 
 
 5 Register port
@@ -308,7 +308,7 @@ addresses        registers                                  use
 0x050, 0x054     ``G_ADDR``, ``G_DATA``                     initial equalizer, loaded word by word
 ===============  =========================================  ==========================================
 
-A link is normally brought up in the order below, which keeps every write
+A link can be brought up in the order below, which keeps every write
 clear of the order-free cases of the Interface Specification, section 5.
 
 #. Release both resets and wait until an access is taken (section 3.2).
