@@ -16,6 +16,11 @@ LEVEL ?= $(ENGINE)
 results = build/$(1)/orfs/results/asap7/$(1)/base
 RTL     = $(wildcard rtl/*.sv)
 
+# Top-level units, which no engine netlist holds
+TOP_RTL    = $(addprefix rtl/,kribi.sv kribi_ahb.sv kribi_dist.sv kribi_gain.sv kribi_merge.sv \
+	kribi_power.sv kribi_quiet_seq.sv kribi_regs.sv kribi_reset_sync.sv kribi_sync.sv)
+ENGINE_RTL = $(filter-out $(TOP_RTL),$(RTL))
+
 # LEF and Liberty views of the routed engine, one a corner
 ENGINE_VIEWS = build/$(ENGINE)/abstract/$(ENGINE).lef \
 	$(foreach corner,slow typ fast,build/$(ENGINE)/abstract/$(ENGINE)_$(corner).lib)
@@ -29,7 +34,7 @@ ENGINE_VIEWS = build/$(ENGINE)/abstract/$(ENGINE).lef \
 synth-engine: build/$(ENGINE)/synth.v
 synth-top: build/$(TOP)/synth.v
 
-build/$(ENGINE)/synth.v: $(RTL) constraints/$(ENGINE).func.sdc $(SYNTH_SCRIPT)
+build/$(ENGINE)/synth.v: $(ENGINE_RTL) constraints/$(ENGINE).func.sdc $(SYNTH_SCRIPT)
 	mkdir -p build/$(ENGINE)
 	$(call synth_level,$(ENGINE))
 
