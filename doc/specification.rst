@@ -633,7 +633,11 @@ centre and splits equally to the two pairs, so the four engine clock pins see
 the same arrival. Top registers at the west end are reached by a branch
 delayed to the engines' register latency. Every flip-flop and SRAM is on
 ``clk``, directly or through a clock gate (section 7.5), except the AHB slave
-and its handshake, which are on ``hclk``. The latency budget at the slow
+and its handshake, which are on ``hclk``. The access request passes two
+flip-flops into ``clk``. The word address is then taken into a ``clk``
+register and the access is performed from the next cycle, so that the
+register decode and the read multiplexer are timed on ``clk`` and only wires
+are held to the crossing bound of 740 ps. The latency budget at the slow
 corner is listed below. It holds in every engine placement because the
 engine's tree is the same in all four.
 

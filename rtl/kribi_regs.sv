@@ -82,9 +82,27 @@ module kribi_regs (
     end
   end
 
-  assign perform  = req && armed && !acc_ack && !g_busy && bus_rst_n;
+  // The word address is taken into this domain on the synchronized request
+  // and the access is performed from the next cycle, so that the decode and
+  // the read multiplexer start from a core register, not from the crossing.
+  logic word_taken;
+
+  always_ff @(posedge clk) begin
+    if (req) begin
+      word <= acc_addr[11:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_taken <= 1'b0;
+    end else begin
+      word_taken <= req;
+    end
+  end
+
+  assign perform  = req && word_taken && armed && !acc_ack && !g_busy && bus_rst_n;
   assign do_write = perform && acc_write;
-  assign word     = acc_addr[11:2];
 
   // An hresetn drops the owner of a G write in progress but lets the write
   // finish, because the engine expects its request held until the ack.
