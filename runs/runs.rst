@@ -46,6 +46,9 @@ R25  kribi_engine  routed, GDS       3c08543   +2.6    0        +3.4      0    -
 R22  kribi         clock tree        10c43f7   -150.7  -11,793  -343.1    --   --        --       --
 R23  kribi         clock tree        04666ab   --      --       --        --   --        --       --
 R24  kribi         routed, GDS       318dc88   +12.8   0        +10.5     0    --        --       --
+R26  kribi         routed, GDS       f2c0269   -27.7   -76.9    +10.4     0    --        --       --
+R27  kribi         routed, GDS       f7436b6   +18.8   0        +13.2     0    --        --       --
+R28  kribi         routed, GDS       f7436b6   +5.8    0        +10.8     0    --        --       --
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -61,7 +64,10 @@ R10 at a8f7619, R11 at 648de44. R7 and R9 were tries on the way to R10
 (trunk stages of 200 um, then SLVT trunk buffers), R8 added only the routed
 hold margin, and R12 (M7 straps every 1.44 um) and R13 (the top's tree held to
 30 ps of skew) and R14 (M7 every 1.44 um, M8 and M9 every 6.4 um) were tries
-after R11 that were not kept. The sign-off
+after R11 that were not kept. R26 to R28 are at 3 lanes on the R25 engine;
+R26's slacks are the routed flow's, R27's and R28's the static timer's per
+corner, and R28 (the top's registers aimed at 216 ps, its tree held to
+40 ps) was not kept. The sign-off
 runs are listed in ``runs/signoff.csv`` and their records below.
 
 2 Records
@@ -92,6 +98,9 @@ The records below are in run order.
   sign-off run S6, failing on the engine's IR drop alone.
 * ``r22_r24_top_3lanes.rst``: the 3-lane top, its clock gates taken out
   (R22, R23) and layout R24.
+* ``r26_r28_closure.rst``: the engine's sign-off S7 on R25, the top's grid
+  and the drop check's feed points, the register read crossing (R26), and
+  the top layouts R27 and R28 with the top's sign-off S8.
 * ``handoff_r6_r11.rst``: latency groups, spine hops, port budgets, the timing
   model against flat timing and the hand-off views of R6 and R11, with the
   tables ``spine_hops_func_ff.rst``, ``port_budgets_func_ss.rst``,
