@@ -32,12 +32,47 @@ eqcheck_unscan = perl -0pe 's/,\s*scan_out\)/)/; s/^ output (\[\d+:0\] )?scan_ou
 	s/\.scan_in\(\{[^}]*\}\)/.scan_in(scan_in[7:0])/g'
 
 # ------------------------------------------------------------------------------
+# Open values of the RTL
+# ------------------------------------------------------------------------------
+# Where the RTL leaves a value open (a read past an end, an x arm), the
+# synthesized netlist holds some value of its own. Under golden_x: free the
+# netlist has to match every value of each such x at once, from any power-up
+# state, which it cannot do where the x is seen. A level listed in
+# EQCHECK_X_LIST is therefore checked under golden_x: dont_care, and the check
+# stops unless the reference's findings name exactly the x lines listed there.
+EQCHECK_X_LIST = tools/eqcheck_x.txt
+
+eqcheck_x_levels := $(shell awk '!/^#/ && NF { print $$1 }' $(EQCHECK_X_LIST))
+eqcheck_golden_x  = $(if $(filter $(1),$(eqcheck_x_levels)),dont_care,free)
+
+# eqcheck_x_guard LEVEL: the open values found against those listed
+define eqcheck_x_guard
+	grep '^x ' build/eqcheck/$(1)/in/ref.findings | sed 's/^x //' | sort > build/eqcheck/$(1)/x_found.txt
+	awk '!/^#/ && $$1 == "$(1)" { sub(/^[^ ]+ +/, ""); print }' $(EQCHECK_X_LIST) | sort > build/eqcheck/$(1)/x_listed.txt
+	if [ "$(call eqcheck_golden_x,$(1))" = dont_care ] && \
+	   ! cmp -s build/eqcheck/$(1)/x_listed.txt build/eqcheck/$(1)/x_found.txt; then \
+	  echo "eqcheck $(1): open values differ from $(EQCHECK_X_LIST) (< listed, > found):"; \
+	  diff build/eqcheck/$(1)/x_listed.txt build/eqcheck/$(1)/x_found.txt; \
+	  exit 1; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
 # Check of one level
 # ------------------------------------------------------------------------------
 # eqcheck_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST
 # The run folder is resolved past the link of build/, since the checker
 # refuses a path through a link, and its inputs lie one folder below it.
 # Only exit 0 passes: 1 is a difference, 2 no answer within the budget.
+#
+# Job keys
+#   mode: replace            each power-up of the netlist acts as one of the RTL
+#   golden_x                 dont_care for levels of EQCHECK_X_LIST, else free
+#   coarse_cells: true       the reference holds word-level cells
+#   clock                    every clock of the level
+#   control_rule: off        two clocks at the top; glitches and crossings unchecked
+#   constants: {scan_en: 0}  the chains carry no function in mission mode
+#   hints                    stages of the repeated synthesis guide the search
 define eqcheck_level
 	rm -rf build/eqcheck/$(1)
 	mkdir -p build/eqcheck/$(1)/in
@@ -50,6 +85,7 @@ define eqcheck_level
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --blackbox ,$(3)) -I rtl -y rtl $(addprefix --lib ,$(EQCHECK_GATES) $(EQCHECK_SRAMS)) \
 	  --remove-port scan_out --findings build/eqcheck/$(1)/in/ref.findings -o build/eqcheck/$(1)/in/ref.v \
 	  $(EQCHECK_PACKAGES) rtl/$(1).sv > build/eqcheck/$(1)/ref.log 2>&1
+	$(call eqcheck_x_guard,$(1))
 
 	$(eqcheck_unscan) $(4) > build/eqcheck/$(1)/in/net.v
 
@@ -61,7 +97,7 @@ define eqcheck_level
 	  "verilog_design2_top: $(1)" \
 	  "liberty_files: $(call eqcheck_list,$(EQCHECK_CELLS) $(EQCHECK_SRAMS))" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $(call eqcheck_golden_x,$(1))" \
 	  "coarse_cells: true" \
 	  "clock: $(call eqcheck_list,$(2))" \
 	  $(if $(word 2,$(2)),"control_rule: off") \
