@@ -101,6 +101,9 @@ The records below are in run order.
 * ``r26_r28_closure.rst``: the engine's sign-off S7 on R25, the top's grid
   and the drop check's feed points, the register read crossing (R26), and
   the top layouts R27 and R28 with the top's sign-off S8.
+* ``c1_make_signoff.rst``: ``make signoff`` from a clean checkout (C1), both
+  levels SIGNOFF PASS, with the latency table, spine hops, port budgets and
+  timing model tables of that run.
 * ``handoff_r6_r11.rst``: latency groups, spine hops, port budgets, the timing
   model against flat timing and the hand-off views of R6 and R11, with the
   tables ``spine_hops_func_ff.rst``, ``port_budgets_func_ss.rst``,
