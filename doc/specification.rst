@@ -591,14 +591,14 @@ output and scan outputs on the east edge. The outline is set from synthesis
 so that the engine starts at 62% utilization. The outlines of both levels at
 each sizing are listed below.
 
-===========================  ===========  ==================  ====================  =======
-netlist                      engine       engine outline      top outline           aspect
-                             cells        (um)                (um)
-===========================  ===========  ==================  ====================  =======
-first estimate               65,000       320 x 82            710 x 176             4.0
-8 lanes                      99,114       355.824 x 92.88     781.776 x 198.72      3.93
-3 lanes, rebase, clock gates 89,800       339.84 x 92.07      749.808 x 197.10      3.80
-===========================  ===========  ==================  ====================  =======
+=============================  ===========  ==================  ====================  =======
+netlist                        engine       engine outline      top outline           aspect
+                               cells        (um)                (um)
+=============================  ===========  ==================  ====================  =======
+first estimate                 65,000       320 x 82            710 x 176             4.0
+8 lanes                        99,114       355.824 x 92.88     781.776 x 198.72      3.93
+3 lanes, rebase, clock gates   89,787       339.84 x 92.07      749.808 x 197.10      3.80
+=============================  ===========  ==================  ====================  =======
 
 At 3 lanes the engine synthesizes to 19,109 um2, of which 6,235 um2 are
 SRAM, and its core of 338.76 x 90.99 um (337 rows) holds that at 62%. Its
@@ -697,32 +697,33 @@ levels add. The analysis counts 1.5 mW for each 256x64 SRAM and 0.9 mW for
 each other SRAM (estimates).
 
 The top's grid is set from the current that it carries. Each engine draws
-104.2 mW on the workload at 3 lanes (engine run S6), 149 mA on each rail at
-0.7 V, against 131 mW at 8 lanes. The drop check draws each engine's current
-into the top's grid at one point on the engine's vertical centre line, and
-M7 and M9 run north-south, so only M8 carries that current east and west to
-the bump columns. The drop therefore goes with the distance from the centre
-line to the nearest column of each rail and with the share of M8 that the
-rail holds, as the figures below show.
+104.4 mW on the workload at 3 lanes (engine sign-off S9), 149 mA on each rail
+at 0.7 V, against 131 mW at 8 lanes. The drop check feeds each engine's
+current into the top's grid on the engine's vertical centre line, at one
+point on each of its 21 M6 supply straps. The straps of the top that run
+nearest that line carry most of the current, so the drop follows where the
+M7 and M9 straps of each rail fall against it, as the figures below show.
 
-==================================================  =====================  ====================
-grid                                                VDD / VSS column       top drop VDD / VSS
-                                                    from the centre line
-==================================================  =====================  ====================
-M8/M9 2.0 um every 8 um, 131 mW (I1)                7 to 9 / 16 to 18 um   2.97% / 3.86%
-M8/M9 2.0 um every 6.4 um, 104 mW (IR24)            12.5 / 12.5 um         2.98% / 2.66%
-==================================================  =====================  ====================
+=========================================================  ====================
+grid                                                       top drop VDD / VSS
+=========================================================  ====================
+M8/M9 2.0 um every 8 um, bumps off centre, 131 mW (I1)     2.97% / 3.86%
+M7 every 2.88 um, M8/M9 every 6.4 um, 104 mW (IR24)        2.98% / 2.66%
+M7 every 2.916 um, M9 every 6.48 um, 104 mW (S10)          2.00% / 1.98%
+=========================================================  ====================
 
-So the bump columns are set symmetrically, 12.5 um either side of each
-pair's centre line, which needs the two pairs' centres a whole number of
-half pitches apart (section 7.1). M8 and M9 straps are 2.0 um wide, the
-largest width the layers allow, every 6.4 um, so each rail holds 31% of
-both layers. M7 straps of 0.544 um every 2.88 um (38% of M7, which also
-carries the top's signals) join the engines' M6 straps wherever they cross,
-each crossing with a via array at the cut pitch of 0.078 um that the rules
-allow. The remaining VDD miss lies at engine 3's point (2.98%) while engine
-1's reads 1.83% in the same mesh, so where the check's point falls against
-the straps now sets the drop, which is open.
+The bump columns stand 12.5 um either side of each pair's centre line, which
+needs the two pairs' centres a whole number of half pitches apart (section
+7.1). M7 straps of 0.544 um every 2.916 um and M9 straps of 2.0 um every
+6.48 um divide the 349.92 um between the two engine columns (120 and 54
+pitches), so all four engines meet the same straps. Each rail's M7 strap
+stands 0.352 um and its M9 strap 1.6 um to one side of each centre line.
+M8 straps are 2.0 um every 6.4 um. Each rail holds 31% of M8 and M9, and M7
+(37% taken, which also carries the top's signals) joins the engines' M6
+straps wherever they cross, each crossing with a via array at the cut pitch
+of 0.078 um that the rules allow. The drop of both levels together is
+2.31% on VDD and 2.24% on VSS (run C1).
+
 
 7.4 Reset synchronization
 -------------------------
