@@ -20,7 +20,8 @@ sector's combiner to the south and has no pins on those edges. It routes
 signals on M2 to M7 and carries its supply mesh on M8 and M9, so no layer
 over it is left free for the chip's routing.
 
-The block is not signed off. Each figure below names the run that made it,
+Both levels passed sign-off in run C1, ``make signoff`` from a clean
+checkout (commit 3922e69). Each figure below names the run that made it,
 with the run names of the run table, or the document section that it comes
 from. Section 10 lists what has not been checked.
 
@@ -123,23 +124,21 @@ Timing is checked in both modes at the slow corner (SS) and the fast corner
 equally to the two engine pairs. The top's registers hang on a tree of their
 own, delayed so that they share the engines' register window (Specification
 7.2). The latency budget at the slow corner is listed below with the
-figures measured at 3 lanes. No latency table has been run on a signed-off
-3-lane database, so the measured figures come from the flow's own clock
-reports.
+figures of the latency table of run C1 (``runs/latency_table_ss.rst``),
+timed flat across both levels.
 
 ==========================================  ============================  ========================  =====
 segment                                     budget at SS                  measured at SS            run
 ==========================================  ============================  ========================  =====
-``clk`` port to each engine clock pin       300 ps, the four within       234.7 to 237.2 ps         R24
+``clk`` port to each engine clock pin       300 ps, the four within       248.5 to 250.3 ps         C1
                                             20 ps
-engine clock pin to its registers and       200 to 260 ps, skew 60 ps     205.3 to 244.1 ps         R21
-SRAM clock pins                             or less
-``clk`` port to the top's registers         engine pin arrival plus       465.4 to 507.3 ps,        R24
-                                            200 to 260 ps                 229 to 271 ps after the
-                                                                          pins
-longest insertion delay                     600 ps or less (required      not yet measured          none
+engine clock pin to its registers and       200 to 260 ps, skew 60 ps     184.4 to 230.6 ps,        C1
+SRAM clock pins                             or less                       skew 46.2 ps (open)
+``clk`` port to the top's registers         engine pin arrival plus       212.0 to 267.6 ps after   C1
+                                            200 to 260 ps                 the pins (open)
+longest insertion delay                     600 ps or less (required      517.0 ps                  C1
                                             650 ps or less)
-skew across the hierarchy                   120 ps or less                not yet measured          none
+skew across the hierarchy                   120 ps or less                84.1 ps                   C1
 ==========================================  ============================  ========================  =====
 
 The port budgets of section 1.2 count from the mean clock arrival at the
@@ -153,11 +152,10 @@ The specification states the budget at the slow corner only, and the window
 at the fast corner is not derived there and not yet measured. The arrival at
 the AHB port registers on ``hclk`` is not yet measured either.
 
-In top layout R24 the flow's clock report read the top's registers 229 to
-271 ps after the engine pins, 11 ps past the window (sign-off pending list,
-``kribi_latency_top``). The mean arrival at the stream port registers has
-not been reported on its own. A delay aim of 226 ps in place of 244 ps is
-expected to centre the top's registers and has not been run.
+Both window misses are listed in the sign-off pending list
+(``kribi_latency_top``, ``kribi_latency_inside``). The spine hops between
+the top's and the engines' registers are timed flat and meet. The mean
+arrival at the stream port registers has not been reported on its own.
 
 
 3 Resets
@@ -404,16 +402,15 @@ Specification 7.3). They are listed below.
 ==============================  ==================  ======================  ==========
 item                            power               current on each rail    run
 ==============================  ==================  ======================  ==========
-one engine, 3 lanes             104.2 mW            148.9 mA                S6
-one engine, M5 every 1.44 um    104.4 mW            149.1 mA                R25
-four engines                    416.8 mW            595.4 mA                4 x S6
-top's own logic, 3 lanes        not yet measured    not yet measured        none
-block, 3 lanes                  not yet measured    not yet measured        none
+one engine, 3 lanes             104.4 mW            149.1 mA                C1 (S9)
+four engines                    417.5 mW            596.5 mA                4 x S9
+top's own logic, 3 lanes        18.3 mW             26.1 mA                 S10 less 4 x S9
+block, 3 lanes                  435.8 mW            622.5 mA                C1 (S10)
 block, 8 lanes                  543.3 mW            776 mA                  S5
 ==============================  ==================  ======================  ==========
 
-At 8 lanes each engine drew 130.8 mW, and the top's own logic about 4% of
-the block (Specification 7.5). No power figure of the 3-lane top is recorded.
+At 8 lanes each engine drew 130.8 mW. At 3 lanes the top's own logic draws
+about 4% of the block.
 
 7.2 Grid and bumps
 ------------------
@@ -426,15 +423,17 @@ below.
 =====  ===========  =========  ========  ==========================================
 layer  direction    width      pitch     use
 =====  ===========  =========  ========  ==========================================
-M7     north-south  0.544 um   2.88 um   joins the engines' M6 straps, 38% of M7
+M7     north-south  0.544 um   2.916 um  joins the engines' M6 straps, 37% of M7
                                          for both rails
 M8     east-west    2.0 um     6.4 um    carries current to the bump columns,
                                          31% of the layer for each rail
-M9     north-south  2.0 um     6.4 um    takes the bumps, 31% of the layer for
+M9     north-south  2.0 um     6.48 um   takes the bumps, 31% of the layer for
                                          each rail
 =====  ===========  =========  ========  ==========================================
 
-On M8 and M9 the VDD and VSS straps alternate every 3.2 um. The drop check
+On M8 and M9 the VDD and VSS straps alternate every 3.2 um. The M7 and M9
+pitches divide the 349.92 um between the two engine columns, so all four
+engines meet the same straps. The drop check
 assumes bumps on a 50 um pitch in both directions for each rail, in the same
 four rows at y = 24.36, 74.36, 124.36 and 174.36 um, with the VSS columns
 offset from the VDD columns by half a pitch in x (``flow/kribi/bumps.py``).
@@ -444,8 +443,8 @@ a point every 2 um along its width. The columns are listed below.
 ====  =======================================  =======  ====================
 rail  columns (x, um)                          bumps    feed points
 ====  =======================================  =======  ====================
-VDD   47.452 + 50 n, n = 0 to 13               56       1,260
-VSS   22.452 + 50 n, n = 0 to 14               60       1,368
+VDD   47.452 + 50 n, n = 0 to 13               56       1,224
+VSS   22.452 + 50 n, n = 0 to 14               60       1,296
 ====  =======================================  =======  ====================
 
 The centre lines of the two engine pairs lie at x = 209.952 and 559.872 um,
@@ -459,24 +458,19 @@ block's M9 straps at these points or more densely.
 The static drop limit of 3% of each rail (21 mV) is shared out as 0.5%
 inside the engine and 2.5% in the top, because the drops of the two levels
 add (Specification 7.3). The drop check draws each engine's current into the
-top's grid at one point on the engine's vertical centre line, so the top's
-figure depends on where that point falls against the straps. The figures
-are listed below.
+top's grid along the engine's vertical centre line, so the top's figure
+depends on where the straps fall against that line. The figures are listed
+below.
 
 =================  =====  ==================  ==========================================
 level              share  drop VDD / VSS      run
 =================  =====  ==================  ==========================================
-engine, R21        0.5%   0.552% / 0.559%     S6, at SLVT clock leaf buffers
-engine, R25        0.5%   0.303%              R25, drop check alone, one figure recorded
-top, R24           2.5%   2.98% / 2.66%       IR24, drop check alone, open
-both levels        3%     about 3.5% / 3.2%   IR24 with S6, open
+engine             0.5%   0.303% / 0.260%     C1 (S9), at SLVT clock leaf buffers
+top                2.5%   2.003% / 1.983%     C1 (S10), at engines 1 and 0
+both levels        3%     2.306% / 2.243%     C1, sum of the two
 =================  =====  ==================  ==========================================
 
-R25 has had no whole sign-off run, and R24 was built on the R21 engine, so
-the sum of R25 and IR24 has not been measured. The top's VDD figure lies at
-the point of engine 3 and its VSS figure at that of engine 0. At engine 1's
-point the top read 1.83% on VDD in the same mesh (IR24). Every drop figure
-rests on the SRAMs' estimated power.
+Every drop figure rests on the SRAMs' estimated power.
 
 
 8 Engine abstract and timing model
@@ -537,9 +531,9 @@ path did. The figures below rest on that view or on the SRAMs' estimated
 power and are estimates:
 
 * the timing of every path that passes an SRAM, which the engine's own
-  slack in S6 (+1.4 ps setup at SS, +12.2 ps hold at FF) includes,
+  slack in S9 (+4.6 ps setup at SS, +3.3 ps hold at FF) includes,
 * the SRAM rows of any latency table,
-* the engine power of S6 and R25 and every IR-drop figure of section 7.
+* the engine power of S9 and every IR-drop figure of section 7.
 
 
 9 Undefined inputs
@@ -568,28 +562,23 @@ specified either (Interface Specification 4.1).
 The items below have not been checked, or stand open, at the time of these
 notes:
 
-* Neither level is signed off at 3 lanes. The engine's sign-off run S6
-  passed every check but the IR drop. R25 has had a drop check alone, and
-  the top R24 has had no sign-off run beyond the drop check IR24.
-* The top R24 was built on the R21 engine, not on R25.
-* No latency table, flat timing across both levels, spine-hop or port-budget
-  measurement has been run at 3 lanes. The latency tables and flat timing in
-  the run records are those of the 8-lane S2 and S5.
-* The top's registers reach 271 ps after the engine pins against 260 ps
-  (R24). The aim of 226 ps has not been run.
+* Both levels passed sign-off in run C1 (``make signoff`` from a clean
+  checkout), but no release has been made.
+* The engines' registers sit 184 to 231 ps after their clock pin in flat
+  timing at SS, and the top's registers 212.0 to 267.6 ps after the pins,
+  against the window of 200 to 260 ps (latency table of C1). The window was
+  derived from the engine timed alone and has to be derived again from flat
+  arrivals. The spine hops meet in flat timing, the closest with 19.0 ps of
+  hold margin at FF.
 * The clock window at the fast corner, the mean arrival at the stream port
-  registers and the arrival at the AHB port registers are not yet measured.
-* The top's IR drop (2.98% and 2.66% against 2.5%, IR24) and the sum over
-  both levels (about 3.5% and 3.2% against 3%) are open.
-* The 3-lane top's power is not yet measured.
-* The engine's timing model at 3 lanes has not been compared with flat
-  timing, and the hand-off views have been made only from the 8-lane runs
-  R6 and R11.
-* The scan shift simulation has not been run at 3 lanes, and the chain
-  lengths of section 6.1 are counted, not traced.
-* The equivalence check of the 3-lane top against its RTL is not recorded.
-* ``make signoff`` from a clean checkout has not been run at 3 lanes, no
-  release has been made, and the RTL is not declared frozen at 3 lanes.
+  registers and the arrival at the AHB port registers are not derived as
+  budgets.
+* The engine's equivalence check treats two reads of ``kribi_sm_tail`` that
+  can pass the end of a vector, from a state that no reset reaches, as open
+  values.
+* The hand-off views have been made only from the 8-lane runs R6 and R11.
+* The chain lengths of section 6.1 are counted, not traced, although the
+  scan shift simulation passes at both levels (C1).
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
 * Mutant survivors stand with their reasons in the run records, three of
