@@ -674,12 +674,14 @@ spacing on M5 to M7, each pair of branch wires to one length. The top's
 registers hang on a tree of their own, whose root is fed from the last trunk
 buffer ahead of the split, and the nets behind the top's clock gates join
 that tree. A chain of BUFx2 delay buffers ahead of the root then brings the
-top registers' mean arrival nearest 244 ps after the engine pins at the slow
-corner: the middle of the window, plus 14 ps that routing took from the top's
-registers relative to the pins in an earlier layout. The chain's length and
-its mix of RVT and SLVT buffers are chosen among all mixes of the two
-shortest lengths, which moves the arrival in steps of 11 to 17 ps where one
-buffer is 35 ps.
+top registers' mean arrival nearest 224 ps after the engine pins at the slow
+corner, as the tree builder leaves them (``CLOCK_TOP_LATENCY``). The chain's
+length and its mix of RVT and SLVT buffers are chosen among all mixes of the
+two shortest lengths, which moves the arrival in steps of 11 to 20 ps where
+one buffer is 35 ps. The top's tree spreads its registers over 52 to 56 ps,
+so no aim puts all of them in the window (top runs R24, R27 and R28), and
+in flat timing the engines' own registers sit earlier than the engine timed
+alone shows (run C1). Both misses are open.
 
 The measured arrivals at each engine pin and SRAM group are kept in the
 latency table of the sign-off records.
