@@ -675,7 +675,7 @@ registers hang on a tree of their own, whose root is fed from the last trunk
 buffer ahead of the split, and the nets behind the top's clock gates join
 that tree. A chain of BUFx2 delay buffers ahead of the root then brings the
 top registers' mean arrival nearest 224 ps after the engine pins at the slow
-corner, as the tree builder leaves them (``CLOCK_TOP_LATENCY``). The chain's
+corner when the tree is built (``CLOCK_TOP_LATENCY``). The chain's
 length and its mix of RVT and SLVT buffers are chosen among all mixes of the
 two shortest lengths, which moves the arrival in steps of 11 to 20 ps where
 one buffer is 35 ps. The top's tree spreads its registers over 52 to 56 ps,
