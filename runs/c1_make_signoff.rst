@@ -68,3 +68,16 @@ shortens the engine's tree by about 20 ps. The top's registers sit 212.0 to
 267.6 ps after the pins. Both misses are listed in ``signoff/pending``. The
 window has to be derived again from flat arrivals and the top aimed at it,
 which would move the top's registers toward the engines' by about 30 ps.
+
+4 Hand-off views
+================
+
+``make handoff ENGINE_RUN=C1 ENGINE_COMMIT=3922e69 TOP_RUN=C1
+TOP_COMMIT=3922e69`` on C1's build, with the scripts of commit 2883a0b, took
+1 minute 39 seconds and wrote 22 files and their manifest to
+``build/handoff``: the top's GDS with the four engines merged (213.8 MB), the
+LEF of both levels, the engine's Liberty at SS, TT and FF, both final
+netlists, the SPEF of both levels at each corner and the SDC of both levels
+by mode, as written and as sign-off applied it. The three SPEF files of a
+level are byte for byte the same, since sign-off extracts each level once
+for all corners. The views are not committed.
