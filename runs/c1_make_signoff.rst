@@ -81,3 +81,15 @@ netlists, the SPEF of both levels at each corner and the SDC of both levels
 by mode, as written and as sign-off applied it. The three SPEF files of a
 level are byte for byte the same, since sign-off extracts each level once
 for all corners. The views are not committed.
+
+5 Release bars
+==============
+
+``signoff run signoff/kribi_engine.toml --release`` on C1's engine, with the
+checkout at commit 2883a0b, took 30 minutes and passed with the same
+figures as S9::
+
+    SIGNOFF PASS kribi_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The top's release run was not made. Its pending list still holds the two
+clock window rows, so release 1.0 is not declared.
