@@ -1,5 +1,5 @@
 # ==============================================================================
-# eqcheck.mk : equivalence of a level's final netlist with the RTL
+# equiv.mk : equivalence of a level's final netlist with the RTL
 # ==============================================================================
 
 EQCHECK_TOOL    = eqcheck
@@ -114,3 +114,9 @@ define eqcheck_level
 	    grep -h "Verdict" eqcheck.out | tail -n 1; \
 	    echo "eqcheck $(1): exit $$status"; exit $$status; }
 endef
+
+# ------------------------------------------------------------------------------
+# Name used by the project's Makefile
+# ------------------------------------------------------------------------------
+# equiv_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST
+equiv_level = $(call eqcheck_level,$(1),$(2),$(3),$(4))
