@@ -4,7 +4,7 @@
 
 include tools/flow.mk
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # A stage whose report fails leaves no stage file behind.
 .DELETE_ON_ERROR:
@@ -240,7 +240,7 @@ ci-engine:
 	signoff run signoff/$(ENGINE).toml --early $(call PLACED,$(ENGINE)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-early
 	$(MAKE) final-engine
 	$(call ci_routed,$(ENGINE))
-	$(MAKE) eqcheck-engine
+	$(MAKE) equiv-engine
 	$(MAKE) scan-check-engine
 
 ci-top: ci-engine
@@ -250,7 +250,7 @@ ci-top: ci-engine
 	signoff run signoff/$(TOP).toml --early $(call PLACED,$(TOP)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-early
 	$(MAKE) final-top
 	$(call ci_routed,$(TOP))
-	$(MAKE) eqcheck-top
+	$(MAKE) equiv-top
 	$(MAKE) scan-check-top
 
 # ------------------------------------------------------------------------------
@@ -297,6 +297,22 @@ latency-table: latency-table-SS latency-table-FF
 
 latency-table-%:
 	$(call measure_session,func,$*,latency_table)
+
+# The engine alone with three drives at its clock port, from its constraints
+# without their driving cells (Specification 7.2)
+.PHONY: engine-drive
+measure: engine-drive
+
+engine-drive:
+	mkdir -p $(MEASURE_DIR)
+	grep -v '^ *set_driving_cell' constraints/$(ENGINE).func.sdc > $(MEASURE_DIR)/$(ENGINE).undriven.sdc
+	MEASURE_LIBS="$$($(call orfs,$(ENGINE)) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
+	MEASURE_TOP=$(ENGINE) MEASURE_MODE=func MEASURE_CORNER=SS \
+	MEASURE_NETLISTS=$(ENGINE_SIGNOFF)/layout/final.v MEASURE_SPEF=$(ENGINE_SIGNOFF)/parasitics/SS.spef \
+	MEASURE_SDC=$(MEASURE_DIR)/$(ENGINE).undriven.sdc MEASURE_OUT=$(MEASURE_DIR) \
+	  $(PNR_TOOL) -threads $(MEASURE_THREADS) -exit flow/measure/engine_drive.tcl \
+	  > $(MEASURE_DIR)/engine_drive_SS.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|engine drive)' $(MEASURE_DIR)/engine_drive_SS.log; exit $$status
 
 # SLVT share, hold buffers, utilization and channels of each level
 level_lefs = $$($(call orfs,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
@@ -456,13 +472,13 @@ scan-check-top: $(TOP_FINAL) $(ENGINE_FINAL)
 # Each level's final netlist against its RTL, with the engine a black box at
 # the top. ENGINE_FINAL or TOP_FINAL may name another netlist, such as one
 # written from a placed database.
-.PHONY: eqcheck-engine eqcheck-top
+.PHONY: equiv-engine equiv-top
 
-eqcheck-engine: $(ENGINE_FINAL)
-	$(call eqcheck_level,$(ENGINE),clk,,$(ENGINE_FINAL))
+equiv-engine: $(ENGINE_FINAL)
+	$(call equiv_level,$(ENGINE),clk,,$(ENGINE_FINAL))
 
-eqcheck-top: $(TOP_FINAL)
-	$(call eqcheck_level,$(TOP),clk hclk,$(ENGINE),$(TOP_FINAL))
+equiv-top: $(TOP_FINAL)
+	$(call equiv_level,$(TOP),clk hclk,$(ENGINE),$(TOP_FINAL))
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -479,7 +495,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(ENGINE) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) -k measure scan-check-engine scan-check-top eqcheck-engine eqcheck-top reset-check || status=1; \
+	$(MAKE) -k measure scan-check-engine scan-check-top equiv-engine equiv-top reset-check || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

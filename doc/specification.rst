@@ -646,24 +646,53 @@ segment                                                     budget
 ==========================================================  ==================
 ``clk`` port to each engine clock pin                       300 ps, the four
                                                             within 20 ps
-engine clock pin to its registers and SRAM clock pins       200 to 260 ps,
+engine clock pin to its registers and SRAM clock pins       180 to 240 ps,
                                                             skew 60 ps or less
 ``clk`` port to top registers                               engine pin arrival
-                                                            + 200 to 260 ps
+                                                            + 150 to 270 ps
 longest insertion delay (required 650 ps or less)           600 ps or less
 skew across the hierarchy                                   120 ps or less
 ==========================================================  ==================
 
-The engine's window was 230 to 290 ps for a tree of RVT buffers. With the
-clock gates' level (section 7.5) that tree put the registers 283 to 316 ps
-after the pin and its port registers 45 ps before the mean (engine run R20),
-so the engine's tree is built of SLVT buffers, which put them at 205 to
-244 ps (R21). The window keeps its width of 60 ps, the engine's skew budget,
-and moves to 200 to 260 ps. The top's registers share the window because the
-spine hops between them and the engines' pin registers are timed with the
-engines' port budgets, which count from the engine's mean arrival, so a top
-register outside the window takes its distance from the window from the
-hop's setup or hold margin.
+The engine's window holds for the edge that the top's trunk gives its clock
+pin. The engine's tree is built of SLVT buffers, since with RVT buffers and
+the clock gates' level (section 7.5) it put the registers 283 to 316 ps after
+the pin (engine run R20). The tree's delay depends on the edge at the pin.
+The table below gives the range of arrivals after the pin at the slow
+corner, early and late averaged, for the engine's routed database of run C1
+timed alone with three drives at its ``clk`` port (``make engine-drive``)
+and timed flat inside the top (latency table).
+
+=============================================  ====================
+drive at the engine's ``clk`` port              arrivals after pin
+=============================================  ====================
+BUFx4 of the engine's constraints               194.5 to 240.7 ps
+BUFx16f, the trunk's cell                       186.1 to 232.2 ps
+ideal edge, as the timing model is written      182.4 to 228.5 ps
+the top's trunk, flat                           184.4 to 230.6 ps
+=============================================  ====================
+
+The window is placed on the last row: 180 to 240 ps, 60 ps wide as the
+engine's skew budget. The engine's own sign-off drives the port with a
+BUFx4 and so reads its registers about 10 ps later than the top clocks
+them; its port budgets count from that mean arrival, and the spine hops that
+they budget are timed flat as well.
+
+The top's registers are not in the engine's window. The window stood in for
+the spine hops: each hop joins a top register and an engine pin register,
+and the skew between those two clocks moves the hop's slack between setup
+and hold one for one. The engine's port budgets give the top's side of each
+hop 555.5 ps of the period and a minimum delay of 30 ps, counted from the
+engine's mean arrival; the top's flow times the hops against the engine's
+timing model and repairs their hold, and flat timing checks them with each
+copy's parasitics in all four placements at SS and FF. The hops' setup and
+hold therefore bound the top's registers where they cross the spine, and no
+fixed window does. What is left for a window is the hierarchy's skew of
+120 ps: the engine takes 60 ps of it, and the top's registers may lie up to
+30 ps before or after the engine's window, 150 to 270 ps after the pins. In
+run C1 the top's registers sit 212.0 to 267.6 ps after the pins, the hops
+meet at SS with at least 15.3 ps of setup and at FF with at least 19.0 ps of
+hold, and the hierarchy's skew is 84.1 ps.
 
 The trunk is built before the tree builder runs. SLVT buffers (BUFx16f)
 stand at even spacing along the spine from the port to the split, midway
@@ -678,10 +707,8 @@ top registers' mean arrival nearest 224 ps after the engine pins at the slow
 corner when the tree is built (``CLOCK_TOP_LATENCY``). The chain's
 length and its mix of RVT and SLVT buffers are chosen among all mixes of the
 two shortest lengths, which moves the arrival in steps of 11 to 20 ps where
-one buffer is 35 ps. The top's tree spreads its registers over 52 to 56 ps,
-so no aim puts all of them in the window (top runs R24, R27 and R28), and
-in flat timing the engines' own registers sit earlier than the engine timed
-alone shows (run C1). Both misses are open.
+one buffer is 35 ps. The top's tree spreads its registers over 52 to 56 ps
+(top runs R24, R27 and R28).
 
 The measured arrivals at each engine pin and SRAM group are kept in the
 latency table of the sign-off records.

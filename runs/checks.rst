@@ -10,42 +10,44 @@ Each project check was run once on an input made wrong on purpose, in a
 scratch copy, before it was trusted. The table below gives the check, the bad
 input and what the check printed.
 
-=========================  ==============================================  ==============================================
-check                      bad input                                       result
-=========================  ==============================================  ==============================================
-``check-floorplan``        placed top DEF with ``u_engine1`` turned to R0  exit 1, orientation rule failed
-``check-floorplan``        engine with an SRAM channel of 12.09 um         exit 1 (a real fault of the first floorplan,
-                                                                           then fixed)
-``flow/check_stage.tcl``   report with -12.0 ps setup, not pending         exit 1, "not listed in signoff/pending"
-``flow/check_stage.tcl``   report without slack lines                      exit 1, "no setup slack"
-``reset-check``            ``out_valid`` reset removed from the merge      exit 2, "out_valid or out_start unknown"
-``make flat-timing``       engine SPEF path that does not exist            exit 1, "missing input"
-``make flat-timing``       top linked without the engine's netlist         exit 1, "kribi does not link"
-``make flat-timing``       SPEF without the net ``clknet_0_clk``           exit 1, "loaded drivers have no parasitics"
-``make flat-timing``       engine hold miss of -14.6 ps, not pending       exit 1, "not listed as
-                                                                           kribi_engine_flat_func_SS_hold"
-``make latency-table``     400 ps of source latency added to the SDC       exit 1, insertion 676.7 ps against 650 ps
-``make cell-shares``       engine with every RVT cell turned to SLVT       exit 1, SLVT 81.7% against 28%
-``make cell-shares``       lane cells renamed as hold buffers              exit 1, hold buffers 21.62% of cell area
-``make cell-shares``       ``u_engine2`` moved 5 um east                   exit 1, channel 15.08 um against 12 um
-``make ir-shares``         top VDD drop of 2.7% in a scratch report        exit 1, top share and the 3% total
-``make scan-check-engine`` SI of flop 1,001 of chain 3 moved to its D net  tracer exit 2, "the chain reaches
-                                                                           nothing", 1,139 flops in no chain
-scan shift bench           same netlist, expectations of the intact one    exit 1, chain 3 with 23 wrong and
-                                                                           207 unknown bits
-``make scan-check-top``    SE of ``u_ahb/state[0]`` tied low               tracer and bench fail chain 8
-``make eqcheck-top``       one AND2 in ``u_dist`` changed to OR2           exit 1, not equivalent (40 s)
-``make eqcheck-engine``    one OR2 in ``u_outbuf`` changed to AND2         exit 1, not equivalent (853 s)
-``make latency-table``     pin register group's pattern emptied            exit 1, "1028 registers belong to no register
-                                                                           group"
-``make flat-timing``       engine's applied constraints without            exit 1, "10 engine ports without an input
-                           ``in_data[10]`` to ``in_data[19]``              or output delay"
-``make model-timing``      flat figures with -5.0 ps of hold on the        exit 1, "8.5 ps on the model, -5.0 ps flat"
-                           output stream of ``u_engine1``
-``make handoff``           no run or commit named                          exit 1, "name the layout runs and their
-                                                                           commits"
-``make handoff``, views    top database given as the engine's              exit 1, "holds kribi, not kribi_engine"
-``make handoff``, GDS      no master allowed to stay empty                 exit 1, "empty cells without layout", the
-                                                                           three SRAM masters
-``make handoff``, list     sources without the top's TT SPEF               exit 1, "has no recorded source"
-=========================  ==============================================  ==============================================
+==========================  ==============================================  ==============================================
+check                       bad input                                       result
+==========================  ==============================================  ==============================================
+``check-floorplan``         placed top DEF with ``u_engine1`` turned to R0  exit 1, orientation rule failed
+``check-floorplan``         engine with an SRAM channel of 12.09 um         exit 1 (a real fault of the first floorplan,
+                                                                            then fixed)
+``flow/check_stage.tcl``    report with -12.0 ps setup, not pending         exit 1, "not listed in signoff/pending"
+``flow/check_stage.tcl``    report without slack lines                      exit 1, "no setup slack"
+``reset-check``             ``out_valid`` reset removed from the merge      exit 2, "out_valid or out_start unknown"
+``make engine-drive``       the engine's constraints with their driving     exit 1, "sets a driving cell; the ideal edge
+                            cells                                           needs constraints without"
+``make flat-timing``        engine SPEF path that does not exist            exit 1, "missing input"
+``make flat-timing``        top linked without the engine's netlist         exit 1, "kribi does not link"
+``make flat-timing``        SPEF without the net ``clknet_0_clk``           exit 1, "loaded drivers have no parasitics"
+``make flat-timing``        engine hold miss of -14.6 ps, not pending       exit 1, "not listed as
+                                                                            kribi_engine_flat_func_SS_hold"
+``make latency-table``      400 ps of source latency added to the SDC       exit 1, insertion 676.7 ps against 650 ps
+``make cell-shares``        engine with every RVT cell turned to SLVT       exit 1, SLVT 81.7% against 28%
+``make cell-shares``        lane cells renamed as hold buffers              exit 1, hold buffers 21.62% of cell area
+``make cell-shares``        ``u_engine2`` moved 5 um east                   exit 1, channel 15.08 um against 12 um
+``make ir-shares``          top VDD drop of 2.7% in a scratch report        exit 1, top share and the 3% total
+``make scan-check-engine``  SI of flop 1,001 of chain 3 moved to its D net  tracer exit 2, "the chain reaches
+                                                                            nothing", 1,139 flops in no chain
+scan shift bench            same netlist, expectations of the intact one    exit 1, chain 3 with 23 wrong and
+                                                                            207 unknown bits
+``make scan-check-top``     SE of ``u_ahb/state[0]`` tied low               tracer and bench fail chain 8
+``make equiv-top``          one AND2 in ``u_dist`` changed to OR2           exit 1, not equivalent (40 s)
+``make equiv-engine``       one OR2 in ``u_outbuf`` changed to AND2         exit 1, not equivalent (853 s)
+``make latency-table``      pin register group's pattern emptied            exit 1, "1028 registers belong to no register
+                                                                            group"
+``make flat-timing``        engine's applied constraints without            exit 1, "10 engine ports without an input
+                            ``in_data[10]`` to ``in_data[19]``              or output delay"
+``make model-timing``       flat figures with -5.0 ps of hold on the        exit 1, "8.5 ps on the model, -5.0 ps flat"
+                            output stream of ``u_engine1``
+``make handoff``            no run or commit named                          exit 1, "name the layout runs and their
+                                                                            commits"
+``make handoff``, views     top database given as the engine's              exit 1, "holds kribi, not kribi_engine"
+``make handoff``, GDS       no master allowed to stay empty                 exit 1, "empty cells without layout", the
+                                                                            three SRAM masters
+``make handoff``, list      sources without the top's TT SPEF               exit 1, "has no recorded source"
+==========================  ==============================================  ==============================================

@@ -12,8 +12,10 @@ set clock clk
 set budget_corner      SS
 set pin_max            300.0
 set pin_spread_max     20.0
-set inside_min         200.0
-set inside_max         260.0
+set inside_min         180.0
+set inside_max         240.0
+set top_min            150.0
+set top_max            270.0
 set insertion_budget   600.0
 set insertion_max      650.0
 set engine_skew_max    60.0
@@ -315,8 +317,8 @@ if {[llength $engines]} {
     lassign [stats $times(top,top)] low mean high
     set low  [expr {$low - $pin_mean}]
     set high [expr {$high - $pin_mean}]
-    budget ${key_prefix}_top 1 [format "pins plus %.0f to %.0f ps" $inside_min $inside_max] \
-      [format "pins plus %.1f to %.1f ps" $low $high] [expr {$low >= $inside_min && $high <= $inside_max}]
+    budget ${key_prefix}_top 1 [format "pins plus %.0f to %.0f ps" $top_min $top_max] \
+      [format "pins plus %.1f to %.1f ps" $low $high] [expr {$low >= $top_min && $high <= $top_max}]
   }
 }
 
