@@ -20,8 +20,9 @@ sector's combiner to the south and has no pins on those edges. It routes
 signals on M2 to M7 and carries its supply mesh on M8 and M9, so no layer
 over it is left free for the chip's routing.
 
-Both levels passed sign-off in run C1, ``make signoff`` from a clean
-checkout (commit 3922e69). Each figure below names the run that made it,
+Both levels passed sign-off in run C2, ``make signoff`` from a clean
+checkout of commit 29847e1, which is release 1.0; its layouts equal those of
+run C1. Each figure below names the run that made it,
 with the run names of the run table, or the document section that it comes
 from. Section 10 lists what has not been checked.
 
@@ -124,21 +125,21 @@ Timing is checked in both modes at the slow corner (SS) and the fast corner
 equally to the two engine pairs. The top's registers hang on a tree of their
 own, delayed to the engines' register latency, in a window derived from the
 hierarchy's skew budget and the spine hops (Specification 7.2). The latency budget at the slow corner is listed below with the
-figures of the latency table of run C1 (``runs/latency_table_ss.rst``),
+figures of the latency table of run C2 (``runs/latency_table_ss.rst``),
 timed flat across both levels.
 
 ==========================================  ============================  ========================  =====
 segment                                     budget at SS                  measured at SS            run
 ==========================================  ============================  ========================  =====
-``clk`` port to each engine clock pin       300 ps, the four within       248.5 to 250.3 ps         C1
+``clk`` port to each engine clock pin       300 ps, the four within       248.5 to 250.3 ps         C2
                                             20 ps
-engine clock pin to its registers and       180 to 240 ps, skew 60 ps     184.4 to 230.6 ps,        C1
+engine clock pin to its registers and       180 to 240 ps, skew 60 ps     184.4 to 230.6 ps,        C2
 SRAM clock pins                             or less                       skew 46.2 ps
-``clk`` port to the top's registers         engine pin arrival plus       212.0 to 267.6 ps after   C1
+``clk`` port to the top's registers         engine pin arrival plus       212.0 to 267.6 ps after   C2
                                             150 to 270 ps                 the pins
-longest insertion delay                     600 ps or less (required      517.0 ps                  C1
+longest insertion delay                     600 ps or less (required      517.0 ps                  C2
                                             650 ps or less)
-skew across the hierarchy                   120 ps or less                84.1 ps                   C1
+skew across the hierarchy                   120 ps or less                84.1 ps                   C2
 ==========================================  ============================  ========================  =====
 
 The port budgets of section 1.2 count from the mean clock arrival at the
@@ -148,9 +149,9 @@ therefore be clocked at that arrival. The port registers are top registers,
 so the specification derives their window as the engine pin arrival plus
 150 to 270 ps at the slow corner. With the engine pins at their budget of
 300 ps the port registers are clocked at most 570 ps after the ``clk`` port.
-In run C1 the top's registers have their mean arrival 244.0 ps after the
+In run C2 the top's registers have their mean arrival 244.0 ps after the
 mean engine pin arrival of 249.4 ps, 493.4 ps after the ``clk`` port at SS
-(latency table of C1, section 3).
+(latency table of C2, section 3).
 The specification states the budget at the slow corner only, and the window
 at the fast corner is not derived there and not yet measured. The arrival at
 the AHB port registers on ``hclk`` is not yet measured either.
@@ -407,10 +408,10 @@ Specification 7.3). They are listed below.
 ==============================  ==================  ======================  ==========
 item                            power               current on each rail    run
 ==============================  ==================  ======================  ==========
-one engine, 3 lanes             104.4 mW            149.1 mA                C1 (S9)
+one engine, 3 lanes             104.4 mW            149.1 mA                C2
 four engines                    417.5 mW            596.5 mA                4 x S9
 top's own logic, 3 lanes        18.3 mW             26.1 mA                 S10 less 4 x S9
-block, 3 lanes                  435.8 mW            622.5 mA                C1 (S10)
+block, 3 lanes                  435.8 mW            622.5 mA                C2
 block, 8 lanes                  543.3 mW            776 mA                  S5
 ==============================  ==================  ======================  ==========
 
@@ -470,9 +471,9 @@ below.
 =================  =====  ==================  ==========================================
 level              share  drop VDD / VSS      run
 =================  =====  ==================  ==========================================
-engine             0.5%   0.303% / 0.260%     C1 (S9), at SLVT clock leaf buffers
-top                2.5%   2.003% / 1.983%     C1 (S10), at engines 1 and 0
-both levels        3%     2.306% / 2.243%     C1, sum of the two
+engine             0.5%   0.303% / 0.260%     C2, at SLVT clock leaf buffers
+top                2.5%   2.003% / 1.983%     C2, at engines 1 and 0
+both levels        3%     2.306% / 2.243%     C2, sum of the two
 =================  =====  ==================  ==========================================
 
 Every drop figure rests on the SRAMs' estimated power.
@@ -567,11 +568,9 @@ specified either (Interface Specification 4.1).
 The items below have not been checked, or stand open, at the time of these
 notes:
 
-* Both levels passed sign-off in run C1 (``make signoff`` from a clean
-  checkout), but no release has been made.
 * The top's registers sit 212.0 to 267.6 ps after the engine pins at SS,
   2.4 ps inside the end of their window of 150 to 270 ps (latency table of
-  C1). The spine hops meet in flat timing, the closest with 15.3 ps of setup
+  C2). The spine hops meet in flat timing, the closest with 15.3 ps of setup
   margin at SS and 19.0 ps of hold margin at FF.
 * The clock window at the fast corner, the mean arrival at the stream port
   registers and the arrival at the AHB port registers are not derived as
@@ -579,9 +578,8 @@ notes:
 * The engine's equivalence check treats two reads of ``kribi_sm_tail`` that
   can pass the end of a vector, from a state that no reset reaches, as open
   values.
-* The hand-off views have been made only from the 8-lane runs R6 and R11.
 * The chain lengths of section 6.1 are counted, not traced, although the
-  scan shift simulation passes at both levels (C1).
+  scan shift simulation passes at both levels (C2).
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
 * Mutant survivors stand with their reasons in the run records, three of

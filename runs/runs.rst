@@ -109,3 +109,7 @@ The records below are in run order.
   tables ``spine_hops_func_ff.rst``, ``port_budgets_func_ss.rst``,
   ``port_budgets_func_ff.rst``, ``model_timing_ss.rst`` and
   ``model_timing_ff.rst``.
+* ``c2_release.rst``: the clock windows derived again, ``make signoff`` from
+  a clean checkout of release 1.0 (C2), the release bars and the hand-off
+  views of C2, with ``engine_drive_ss.rst``; the latency, spine hop, port
+  budget and timing model tables in ``runs/`` are now C2's.
