@@ -98,30 +98,31 @@ pin group with those of the flat run of the same corner. A group that fails
 flat must fail on the model too. ``ENGINE_MODEL_SS`` and ``ENGINE_MODEL_FF``
 name the models, by default the flow's views in ``build/kribi_engine/abstract``.
 
-5 Results on R6 and R11
-=======================
+5 Results on release 1.0
+========================
 
-The views were made from the engine of run R6 (commit 283374e, sign-off S2)
-and the top of run R11 (commit 648de44, sign-off S5). The target wrote 22
-files, and the GDS check found the four engines in place with 1,155,189
-shapes and 1,469,550 cell instances each. The engine LEF and the models of
-the three corners were equal to the views that the top was placed on.
+The views of release 1.0 were made from run C2 (commit 29847e1, both levels
+signed off; record ``runs/c2_release.rst``). The target wrote 22 files and
+the manifest. The first views, from the 8-lane runs R6 and R11, are kept in
+their run record.
 
-The model check on those runs is summarized below, as the difference of the
+The model check of C2 is summarized below, as the difference of the
 model's slack from the flat slack over the eight engine pin groups of the four
-engines. A positive difference is optimistic.
+engines (``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``). A
+positive difference is optimistic.
 
 ======  ======  ================  ===================
 corner  check   least difference  greatest difference
 ======  ======  ================  ===================
-SS      setup   -10.8 ps          +6.0 ps
-SS      hold    -7.2 ps           +5.1 ps
-FF      setup   -3.0 ps           +8.5 ps
-FF      hold    -4.9 ps           +3.1 ps
+SS      setup   -12.2 ps          +3.2 ps
+SS      hold    -5.4 ps           +6.7 ps
+FF      setup   -8.9 ps           +3.3 ps
+FF      hold    -2.6 ps           +4.8 ps
 ======  ======  ================  ===================
 
-The model reads hold up to 5.1 ps better than flat timing, so the top keeps
-at least that much hold margin over what it reads on the model. No group's
-worst path passes an SRAM, since every engine port is registered at its pin,
-so none of these figures rests on the SRAMs' typical-only views. The full
-tables and the other results of these runs are kept in the run records.
+The model reads hold up to 6.7 ps better than flat timing at SS and 4.8 ps at
+FF, so the top keeps at least that much hold margin over what it reads on
+the model. No group's worst path passes an SRAM, since every engine port is
+registered at its pin, so none of these figures rests on the SRAMs'
+typical-only views. The full tables and the other results of these runs are
+kept in the run records.
