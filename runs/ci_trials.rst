@@ -56,3 +56,12 @@ equivalence check and the scan shift simulation at both levels. The engine
 routed at +0.3 ps setup and -10.0 ps hold (listed), as R6, and the top at
 +5.9 ps setup and +10.1 ps hold; the top's final DEF is byte for byte that of
 R11, so both levels repeat from a clean checkout.
+
+Trial 7 (commit 314917f, after release 1.0) ran ``.ci/run`` from a clean
+clone with an empty environment in 29 minutes 36 seconds and exited 0. The
+equivalence checks ran under their new targets ``equiv-engine`` and
+``equiv-top`` (both equivalent, exit 0). Both levels' final DEF files are
+byte for byte those of run C2 (R25 and R27); the flow's routed slacks were
++2.6 ps setup at SS and +3.4 ps hold at FF for the engine, and +18.8 ps setup
+and +13.2 ps hold for the top. ``lock`` was not applicable in that clone,
+which stands away from the locked limits.
