@@ -1,10 +1,15 @@
 // ============================================================================
 // kribi_pkg.sv : sizing parameter and derived constants
 // ============================================================================
+// A build at another size defines KRIBI_LANES (3 to 10).
+`ifndef KRIBI_LANES
+`define KRIBI_LANES 3
+`endif
+
 package kribi_pkg;
 
   // combiner lanes per engine, 3 to 10
-  localparam int LANES = 3;
+  localparam int LANES = `KRIBI_LANES;
 
   // lane cycles per subband and per block
   localparam int SUB_CYCLES   = 4 * ((120 + LANES - 1) / LANES);
