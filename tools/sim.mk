@@ -12,6 +12,11 @@ SIM4_SOURCES = -Irtl rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
 # exits 1 on $error or an assertion
 sim4 = $(SIM4_TOOL) sim --threads 4 $(SIM4_SOURCES) $(SIM4_EXTRA) --top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
 
+# sim_lanes LANES TEST CASES: as sim4, with the design built at LANES lanes and
+# the case TEST read from the folder CASES; the build also holds to 4 threads
+sim_lanes = $(SIM4_TOOL) sim --threads 4 --build-threads 4 -D KRIBI_LANES=$(1) $(SIM4_SOURCES) --top kribi_tb \
+	--seed 1 +test=$(2) +cases=$(3) +period_ns=0.7407
+
 # sim_random TEST SEED: as sim4, with every register of kribi starting from
 # random two-state values drawn from SEED
 sim_random = $(SIM4_TOOL) sim --threads 4 $(SIM4_SOURCES) --top kribi_tb --seed 1 \
