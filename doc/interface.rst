@@ -406,6 +406,9 @@ file             content, one line per item, hexadecimal
                  later.
 ``final.hex``    one line per read, 16 digits: {address, expected value}
 ``info.txt``     the command that wrote the case, its content and figures
+``lanes.hex``    ``LANES`` of the design that the case is made for, 2 digits. Only
+                 the cases of ``tests/lanes/LN/NAME`` hold it, which are made at N
+                 lanes, and a case without it is made at 3.
 ===============  ====================================================================
 
 Writes are at least 96 cycles apart, with at least 32 idle input cycles

@@ -15,6 +15,7 @@ import kribi_model as km
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+SIZE_CASES = os.path.join(ROOT, "tests", "lanes")
 
 WRITE_LEAD    = 32
 WRITE_SPACING = 96
@@ -487,17 +488,192 @@ CASE_LIST = {
 
 
 # ----------------------------------------------------------------------------
+# Cases at every size of LANES
+# ----------------------------------------------------------------------------
+# Each is written to tests/lanes/L<LANES>/NAME and must end with STATUS clear.
+def case_idle_commit():
+    scene = Scene(11, amplitude=0.5, mixing=0.08, noise=0.015, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 1)),
+              (km.REG_QUIET, 0),
+              (km.REG_LAMBDA, 3),
+              (km.REG_MU, 6)])
+    stim.block(scene.block(True), quiet=True)
+    quiet_end = len(stim.lines) - 1
+
+    # blocks 1 to 7 train G at the pacing limit
+    for _ in range(7):
+        stim.block(scene.block(False))
+    last_data = len(stim.lines) - 1
+
+    # The sequencer is switched off after block 7 and after the quiet slot
+    # is free, so block 8 is data. It comes in a burst once the lanes are
+    # idle, and its start commits W for all 16 subbands.
+    start = max(quiet_end + km.QUIET_FREE + 50, last_data + km.LANE_HOLD + 50)
+    stim.idle_until(start - WRITE_LEAD - WRITE_TAIL)
+    stim.gap([(km.REG_CTRL, ctrl_word(0, 1, 1))])
+    for _ in range(3):
+        stim.block(scene.block(False))
+    text = ("Commit at the 8th block with the lanes idle: 16-QAM with the LMS on,\n"
+            "lambda m = 3, MU = 6. Quiet block 0 refreshes W in every subband and\n"
+            "blocks 1 to 7 train G at the pacing limit. The sequencer is then\n"
+            "switched off, and block 8 comes in a burst once the lanes are idle.\n"
+            "Its start commits W, so the rebase has all 16 subbands to do while\n"
+            "block 8 enters. Blocks 9 and 10 follow at the pacing limit.\n")
+    return stim, text
+
+
+def case_busy_commit():
+    scene = Scene(12, amplitude=0.5, mixing=0.08, noise=0.015, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 1)),
+              (km.REG_QUIET, 0),
+              (km.REG_LAMBDA, 3),
+              (km.REG_MU, 6)])
+    stim.block(scene.block(True), quiet=True)
+    quiet_end = len(stim.lines) - 1
+    stim.block(scene.block(False))
+
+    # Block 2 comes once the quiet slot is free, with the phase moved to 3,
+    # and quiet block 3 follows at once, so its commit meets the lanes
+    # still holding block 2.
+    stim.idle_until(quiet_end + km.QUIET_FREE + 50 - WRITE_LEAD - WRITE_TAIL)
+    stim.gap([(km.REG_QUIET, 3)])
+    stim.block(scene.block(False))
+    stim.block(scene.block(True), quiet=True)
+    second_quiet = len(stim.lines) - 1
+    stim.block(scene.block(False))
+
+    # final reads with the quiet slot free
+    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+    text = ("Commit at a quiet block's start with a data block in the lanes: 16-QAM\n"
+            "with the LMS on, lambda m = 3, MU = 6. Quiet block 0 refreshes W in\n"
+            "every subband and block 1 trains G. Block 2 comes once the quiet slot\n"
+            "is free, with the phase moved to 3, and quiet block 3 follows at once.\n"
+            "Its start commits W while the lanes hold block 2, so the rebase of\n"
+            "each subband waits for block 2's LMS write-back. Block 4 follows at\n"
+            "the pacing limit.\n")
+    return stim, text
+
+
+def case_paced():
+    scene = Scene(13, interfered=set(range(16, 32)) | set(range(48, 52)), silent={9})
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 0)),
+              (km.REG_QUIET, 0),
+              (km.REG_LAMBDA, 5),
+              (km.REG_MU, 4),
+              (km.REG_GAIN + 8, gain_word(1.03 + 0.05j))])
+    for n in range(10):
+        quiet = n % 8 == 0
+        stim.block(scene.block(quiet), quiet=quiet)
+        if quiet:
+            quiet_end = len(stim.lines) - 1
+
+    # final reads with the quiet slot free
+    stim.idle_until(quiet_end + km.QUIET_FREE + 50)
+    text = ("Paced workload: 10 blocks at the pacing limit, quiet blocks 0 and 8\n"
+            "(phase 0), LMS on with QPSK, an interferer in subbands 16-31 and\n"
+            "48-51, subband 9 silent in quiet blocks, gain on stream 2. Quiet\n"
+            "block 8 commits the W of quiet block 0 while the lanes hold block 7.\n")
+    return stim, text
+
+
+class CaseError(Exception):
+    """A case that misses what it was made for."""
+
+
+def commit_lines(model, point, lanes):
+    # The one commit of each engine at the given point, with all 16 subbands
+    # rebased from a trained G. lanes(engine, commit) names the lanes' state
+    # or returns None when it is not the one wanted.
+    lines = []
+    for engine in model.engines:
+        found = [c for c in engine.commits if c["point"] == point and c["rebased"]]
+        if len(found) != 1:
+            raise CaseError("engine %d has %d commits at the %s point"
+                            % (engine.index, len(found), point))
+        commit = found[0]
+        if commit["rebased"] != km.SUBBANDS or commit["trained"] != km.SUBBANDS:
+            raise CaseError("engine %d rebases %d subbands, %d of them trained"
+                            % (engine.index, commit["rebased"], commit["trained"]))
+        state = lanes(engine, commit)
+        if state is None:
+            raise CaseError("engine %d: the lanes are not as the case needs at cycle %d"
+                            % (engine.index, commit["cycle"]))
+        lines.append("engine %d commit at cycle %d, 16 subbands rebased, %s"
+                     % (engine.index, commit["cycle"], state))
+    return lines
+
+
+def lanes_idle(engine, commit):
+    # idle since the last block's write-back, and the burst starts them
+    # 975 + 24 cycles after the commit
+    start = min(s for s in engine.lane_starts if s > commit["cycle"])
+    if commit["cycle"] < commit["lanes_free"] or start != commit["cycle"] + 999:
+        return None
+    return "lanes idle, next start %d cycles later" % (start - commit["cycle"])
+
+
+def lanes_busy(engine, commit):
+    held = commit["cycle"] - commit["lane_start"]
+    if not 0 <= held < km.BLOCK_CYCLES:
+        return None
+    return "lanes %d cycles into the block before" % held
+
+
+def idle_commit_purpose(model):
+    return commit_lines(model, "eighth", lanes_idle)
+
+
+def busy_commit_purpose(model):
+    return commit_lines(model, "quiet", lanes_busy)
+
+
+def paced_purpose(model):
+    # every data block at the pacing limit, counted from bin 1023
+    data = [n for n, kind in enumerate(model.kinds) if kind == "data"]
+    for n in range(1, len(data)):
+        spacing = max(km.BLOCK_CYCLES, km.BINS * (data[n] - data[n - 1]))
+        found = model.out_blocks[n] - model.out_blocks[n - 1]
+        if found != spacing:
+            raise CaseError("block %d: bin 1023 %d cycles after the previous data block's, not %d"
+                            % (data[n], found, spacing))
+    return commit_lines(model, "quiet", lanes_busy)
+
+
+SIZE_LIST = {
+    "idle_commit": (case_idle_commit, idle_commit_purpose),
+    "busy_commit": (case_busy_commit, busy_commit_purpose),
+    "paced":       (case_paced,       paced_purpose),
+}
+
+
+# ----------------------------------------------------------------------------
 # Writing a case
 # ----------------------------------------------------------------------------
-def write_case(name, stim, text):
+def write_case(name, stim, text, purpose=None):
     model = km.Kribi()
     began = time.time()
     end, reads = model.run(stim.lines, stim.writes)
     seconds = time.time() - began
     stim.idle_until(end)
 
+    # A case at another size must reach its purpose and end with STATUS clear.
     folder = os.path.join(CASES, name)
+    command = "python3 model/gen_cases.py %s" % name
+    notes = []
+    if purpose:
+        folder = os.path.join(SIZE_CASES, "L%d" % km.LANES, name)
+        command = "python3 model/gen_cases.py --lanes %d %s" % (km.LANES, name)
+        status = dict(reads)[km.REG_STATUS]
+        if status:
+            raise CaseError("%s: STATUS reads %08x at the end" % (name, status))
+        notes = ["lanes            %d" % km.LANES] + purpose(model)
     os.makedirs(folder, exist_ok=True)
+    if purpose:
+        with open(os.path.join(folder, "lanes.hex"), "w") as handle:
+            handle.write("%02x\n" % km.LANES)
     with open(os.path.join(folder, "stim.hex"), "w") as handle:
         for start, valid, word in stim.lines:
             handle.write("%025x\n" % ((start << 97) | (valid << 96) | word))
@@ -518,8 +694,8 @@ def write_case(name, stim, text):
     ceiling = sum(engine.ceiling_hits for engine in model.engines)
     kinds = " ".join("%d:%s" % (n, kind) for n, kind in enumerate(model.kinds))
     with open(os.path.join(folder, "info.txt"), "w") as handle:
-        handle.write("Generated by `python3 model/gen_cases.py %s` from the repository\n"
-                     "root. Do not edit: change the generator and run it again.\n\n" % name)
+        handle.write("Generated by `%s` from the repository\n"
+                     "root. Do not edit: change the generator and run it again.\n\n" % command)
         handle.write(text)
         handle.write("\nblocks started   %s\n" % kinds)
         handle.write("stim cycles      %d\n" % len(stim.lines))
@@ -528,6 +704,8 @@ def write_case(name, stim, text):
         handle.write("final reads at   cycle %d or later\n" % end)
         handle.write("ceiling updates  %d\n" % ceiling)
         handle.write("pivot faults     %d\n" % pivots)
+        for line in notes:
+            handle.write(line + "\n")
     print("%-14s %6d cycles %3d outputs %2d writes  pivots %3d  ceiling %4d  model %.1f s"
           % (name, len(stim.lines), len(model.out_blocks), len(stim.writes),
              pivots, ceiling, seconds))
@@ -653,8 +831,25 @@ def write_unit(name, builder):
 
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--lanes", type=int, choices=km.LANES_RANGE,
+                        help="write the cases of tests/lanes at this size")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
+
+    # cases at another size
+    if args.lanes is not None:
+        km.set_lanes(args.lanes)
+        for name in args.names or list(SIZE_LIST):
+            if name not in SIZE_LIST:
+                parser.error("%s is a case of tests/cases, made at 3 lanes only" % name)
+            build, purpose = SIZE_LIST[name]
+            stim, text = build()
+            try:
+                write_case(name, stim, text, purpose)
+            except CaseError as fault:
+                sys.exit("L%d %s" % (args.lanes, fault))
+        return
+
     for name in args.names or list(CASE_LIST) + list(UNIT_LIST):
         if name in UNIT_LIST:
             write_unit(name, UNIT_LIST[name])

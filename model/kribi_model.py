@@ -12,11 +12,7 @@ from fractions import Fraction
 # ----------------------------------------------------------------------------
 # Sizes and timing
 # ----------------------------------------------------------------------------
-LANES        = 3
-SUB_CYCLES   = 4 * -(-120 // LANES)
-BLOCK_CYCLES = 16 * SUB_CYCLES
-MERGE_OFFSET = 129 + max(0, BLOCK_CYCLES - 1024)
-LANE_HOLD    = BLOCK_CYCLES + 100
+LANES_RANGE  = range(3, 11)
 LANE_START   = 24
 BINS         = 1024
 ENGINES      = 4
@@ -31,6 +27,22 @@ QUIET_FREE   = 7100
 
 # every subband's rebase ends this long after its commit
 REBASE_SPAN  = 8192
+
+
+# The size constants are module globals, read where they are used, so
+# set_lanes applies to every run that follows it.
+def set_lanes(lanes):
+    global LANES, SUB_CYCLES, BLOCK_CYCLES, MERGE_OFFSET, LANE_HOLD
+    if lanes not in LANES_RANGE:
+        raise ValueError("LANES must be 3 to 10, not %d" % lanes)
+    LANES        = lanes
+    SUB_CYCLES   = 4 * -(-120 // LANES)
+    BLOCK_CYCLES = 16 * SUB_CYCLES
+    MERGE_OFFSET = 129 + max(0, BLOCK_CYCLES - 1024)
+    LANE_HOLD    = BLOCK_CYCLES + 100
+
+
+set_lanes(3)
 
 FINAL_WAIT   = 200
 READ_SPAN    = 1000
@@ -134,6 +146,10 @@ def element(words, i, k):
 
 def identity_words(diagonal):
     return [diagonal] * 4 + [0] * 12
+
+
+def identity_g():
+    return [(2048, 0) if n % 5 == 0 else (0, 0) for n in range(16)]
 
 
 # ----------------------------------------------------------------------------
@@ -302,8 +318,7 @@ class Engine:
         self.W = [[[w, w] for w in identity_words(512)] for _ in range(SUBBANDS)]
         self.bank = [0] * SUBBANDS
         self.pending = [0] * SUBBANDS
-        self.G = [[(2048, 0) if n % 5 == 0 else (0, 0) for n in range(16)]
-                  for _ in range(SUBBANDS)]
+        self.G = [identity_g() for _ in range(SUBBANDS)]
         self.slot = None
         self.slot_quiet = False
         self.quiet_block = None
@@ -315,22 +330,24 @@ class Engine:
         self.outputs = []
         self.ceiling_hits = 0
         self.pivots = 0
+        self.lane_starts = []
+        self.commits = []
 
     # block start at the engine
     def block_start(self, cycle, quiet, block):
         if quiet:
-            self.commit(cycle)
+            self.commit(cycle, "quiet")
             self.since_quiet = 0
             self.quiet_block = block
         elif self.since_quiet is not None:
             self.since_quiet += 1
             if self.since_quiet == 8:
-                self.commit(cycle)
+                self.commit(cycle, "eighth")
                 self.since_quiet = None
         self.slot = []
         self.slot_quiet = quiet
 
-    def commit(self, cycle):
+    def commit(self, cycle, point):
         # The lanes take their copy of the bank bits when they start, so a
         # commit before a waiting block starts would change its W.
         if self.lane_start is not None and cycle < self.lane_start:
@@ -348,15 +365,25 @@ class Engine:
             self.top.sticky |= ST_SM_LATE
             self.unsure_w = True
             return
+        identity = identity_g()
+        rebased = 0
+        trained = 0
         for j in range(SUBBANDS):
             if self.pending[j]:
                 old = [pair[self.bank[j]] for pair in self.W[j]]
                 new = [pair[self.bank[j] ^ 1] for pair in self.W[j]]
+                rebased += 1
+                trained += self.G[j] != identity
                 self.G[j] = rebase(self.G[j], rebase_matrix(old, new))
                 self.rebase_end = cycle + REBASE_SPAN
             self.bank[j] ^= self.pending[j]
             self.pending[j] = 0
         self.unsure_w = False
+
+        # for the case generator: what the commit found
+        self.commits.append({"cycle": cycle, "point": point, "rebased": rebased,
+                             "trained": trained, "lane_start": self.lane_start,
+                             "lanes_free": self.lanes_free})
 
     def vector(self, cycle, x):
         self.slot.append(x)
@@ -398,6 +425,7 @@ class Engine:
             start = max(start, self.lane_start + BLOCK_CYCLES)
         self.lane_start = start
         self.lanes_free = start + LANE_HOLD
+        self.lane_starts.append(start)
         top = self.top
         mu = top.mu
         qam = top.qam
@@ -1027,19 +1055,25 @@ def starts_apart(spacing, count, hole):
 
 
 def pacing_check():
+    # A block lasts 1,024 cycles, so a spacing under BLOCK_CYCLES can be
+    # reached only where BLOCK_CYCLES exceeds 1,024, and with a quiet block
+    # between only where it exceeds 2,048.
+    binds = BLOCK_CYCLES > BINS
+    binds_around_quiet = BLOCK_CYCLES > 2 * BINS
     quiet_second = [(0, REG_CTRL, 3), (0, REG_QUIET, 1)]
     rows = [
         ("spacing BLOCK_CYCLES", paced_stimulus([BLOCK_CYCLES] * 2), [], False),
-        ("spacing BLOCK_CYCLES - 1", paced_stimulus([BLOCK_CYCLES, BLOCK_CYCLES - 1]), [], True),
+        ("spacing BLOCK_CYCLES - 1", paced_stimulus([BLOCK_CYCLES, BLOCK_CYCLES - 1]), [], binds),
         ("quiet block between, not counted",
          paced_stimulus([BINS, BLOCK_CYCLES - BINS]), quiet_second, False),
         ("quiet block between, 1 short",
-         paced_stimulus([BINS, BLOCK_CYCLES - BINS - 1]), quiet_second, True),
-        ("starts BLOCK_CYCLES apart, 900 hole", starts_apart(BLOCK_CYCLES, 3, 900), [], True),
+         paced_stimulus([BINS, BLOCK_CYCLES - BINS - 1]), quiet_second, binds_around_quiet),
+        ("starts BLOCK_CYCLES apart, 900 hole", starts_apart(BLOCK_CYCLES, 3, 900), [], binds),
         ("hole before bin 1023, then paced", paced_stimulus([BLOCK_CYCLES] * 2, {0: 900}),
          [], False),
     ]
     faults = 0
+    print("%d lanes, BLOCK_CYCLES %d" % (LANES, BLOCK_CYCLES))
     print("%-36s %-9s %-9s %s" % ("stimulus", "expected", "result", "message"))
     for name, stim, writes, expect_error in rows:
         model = Kribi()
@@ -1116,6 +1150,8 @@ def drift_check():
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Kribi-IRC reference model")
+    parser.add_argument("--lanes", type=int, default=3, choices=LANES_RANGE,
+                        help="combiner lanes per engine (default 3)")
     sub = parser.add_subparsers(dest="command", required=True)
     check = sub.add_parser("check", help="rerun cases and compare with their files")
     check.add_argument("folders", nargs="+")
@@ -1124,6 +1160,7 @@ def main():
     sub.add_parser("rebase", help="16-QAM equalizer across a rise in interference")
     sub.add_parser("drift", help="fixed G across many commits")
     args = parser.parse_args()
+    set_lanes(args.lanes)
 
     if args.command == "pacing":
         sys.exit(1 if pacing_check() else 0)
@@ -1134,6 +1171,9 @@ def main():
             if os.path.exists(folder.rstrip("/") + "/vectors.hex"):
                 print("%-32s unit vectors, compared by its unit testbench" % folder)
                 continue
+            # a case made at another size names it in lanes.hex
+            size = folder.rstrip("/") + "/lanes.hex"
+            set_lanes(int(open(size).read(), 16) if os.path.exists(size) else args.lanes)
             began = time.time()
             faults += check_case(folder.rstrip("/"))
             print("%-32s %.1f s" % (folder, time.time() - began))
