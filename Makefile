@@ -224,6 +224,7 @@ ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-sources
 	$(MAKE) reset-check
 	$(MAKE) unit
+	$(MAKE) bench-lanes
 
 # ci_routed LEVEL: router DRC, flow slack and the layout checks of sign-off
 define ci_routed
@@ -616,3 +617,36 @@ unit-%:
 	mkdir -p build/unit
 	$(call sim_unit,$*) > build/unit/$*.log 2>&1 || { cat build/unit/$*.log; exit 1; }
 	grep -q "UNIT PASS" build/unit/$*.log
+
+# ------------------------------------------------------------------------------
+# Bench at other sizes
+# ------------------------------------------------------------------------------
+# The cases of tests/lanes, each on the design built at the size it was made
+# for, with the pacing run where the rule binds (below 8 lanes). The model
+# first checks the case files. Every run goes ahead, two sizes at a time, and
+# the target fails at the end if any failed or lacks the bench's pass line.
+LANES_SIZES = 3 4 5 8 10
+LANES_CASES = idle_commit busy_commit paced
+LANES_PACED = 3 4 5 6 7
+
+.PHONY: bench-lanes
+
+bench-lanes:
+	$(MAKE) -k -j 2 $(addprefix bench-lanes-,$(LANES_SIZES))
+
+bench-lanes-%:
+	rm -rf build/bench-lanes/L$*
+	mkdir -p build/bench-lanes/L$*
+	python3 model/kribi_model.py check $(addprefix tests/lanes/L$*/,$(LANES_CASES)) \
+	  > build/bench-lanes/L$*/model.log 2>&1 || { cat build/bench-lanes/L$*/model.log; exit 1; }
+	status=0; \
+	for test in $(LANES_CASES) $(if $(filter $*,$(LANES_PACED)),pacing); do \
+	  log=build/bench-lanes/L$*/$$test.log; \
+	  start=$$(date +%s); \
+	  $(call sim_lanes,$*,$$test,tests/lanes/L$*) > $$log 2>&1 && grep -q "^BENCH PASS" $$log; \
+	  result=$$?; \
+	  if [ $$result -eq 0 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "bench-lanes L$* $$test $$verdict $$(( $$(date +%s) - start )) s"; \
+	  [ $$result -eq 0 ] || grep -m 5 "^ERROR\|^BENCH" $$log; \
+	done; \
+	exit $$status

@@ -1021,6 +1021,32 @@ input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
 between the two commit points. The testbench's own ``pacing`` run sets
 ``pace`` and ``skip`` (section 10.4).
 
+The cases above are made at 3 lanes. The three cases below are made at each
+of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
+``tests/lanes/LN``) and run on the design built at that size. Each must end
+with every bit of ``STATUS`` clear, and in each the commit rebases all 16
+subbands of every engine from a G that the LMS has moved off the identity.
+Their cycles are given at 3 and at 10 lanes.
+
+==============  ===============  ======  ====================================================
+case            cycles           output  content
+                                 blocks
+==============  ===============  ======  ====================================================
+idle_commit     29,596, 13,980   10      16-QAM with the LMS on, quiet block 0, blocks 1 to 7
+                                         at the pacing limit, the sequencer switched off,
+                                         block 8 in a burst once the lanes are idle (commit
+                                         at the 8th block, lanes started 999 cycles later),
+                                         blocks 9 and 10 at the pacing limit
+busy_commit     17,818, 17,818   3       16-QAM with the LMS on, quiet block 0, block 1,
+                                         block 2 once the quiet slot is free and quiet block
+                                         3 at once after it (commit at a quiet block's start,
+                                         25 cycles into block 2's lanes), block 4 at the
+                                         pacing limit
+paced           26,125, 16,909   8       10 blocks at the pacing limit, quiet blocks 0 and
+                                         8, LMS with QPSK, an interferer in 20 subbands, a
+                                         silent subband, a stream gain
+==============  ===============  ======  ====================================================
+
 10.2 Ceiling and definiteness
 -----------------------------
 
@@ -1147,7 +1173,7 @@ The ``definiteness`` case is run by hand (``+test=definiteness``), since the
 sign-off configurations allow twelve runs and the case takes 8.6 s of the 40 s
 that all runs may take together.
 
-Three make targets run benches outside sign-off, in four states. They are
+Four make targets run benches outside sign-off, in four states. They are
 listed below.
 
 =====================  =========================================================
@@ -1158,6 +1184,12 @@ target                 content and checks
                        unknown values and from three random two-state starts,
                        then ``registers`` and ``quiet_phase`` from unknown
                        values
+``bench-lanes``        the cases of ``tests/lanes`` at 3, 4, 5, 8 and 10 lanes,
+                       each on the design built at its size, and ``pacing`` at
+                       3, 4 and 5 lanes. Every output is compared and the final
+                       reads include ``STATUS``. From 4 lanes on no spacing can
+                       reach the ``skip`` threshold, and ``pacing`` then checks
+                       that ``skip`` stays clear.
 ``unit``               among the unit benches, ``kribi_engine_ceiling_tb``,
                        which sets P words at the smallest diagonal value whose
                        scaling passes 2^33 - 1, one below it, and values with
