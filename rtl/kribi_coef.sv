@@ -114,8 +114,6 @@ module kribi_coef (
   logic        fetch_epoch;
   logic [15:0] rb_w_hold;
   logic [15:0] rb_g_hold;
-  logic [3:0]  rb_g_sub;
-  logic        rb_g_ok;
   logic        fetch_new;
   logic        wb_last;
 
@@ -144,9 +142,8 @@ module kribi_coef (
     end
   end
 
-  // The rebase of a subband follows every old block's use of its G, and a
-  // block from after the commit fetches no G that is still to be rebased.
-  assign rb_g_ok   = (old_blocks == 2'd0) || ((old_blocks == 2'd1) && (done_count > rb_g_sub));
+  // A block from after the commit fetches no G that is still to be rebased.
+  // The rebase follows every old block's use of a subband's G by itself.
   assign fetch_new = (fetch_epoch == epoch);
 
   // ==========================================================================
@@ -634,8 +631,8 @@ module kribi_coef (
     .g_gnt      (rb_g_go),
     .g_rd_valid (g_return_rb[1]),
     .g_rd_data  (g_rdata),
-    .g_sub      (rb_g_sub),
-    .g_ok       (rb_g_ok),
+    .old_blocks (old_blocks),
+    .done_count (done_count),
     .w_hold     (rb_w_hold),
     .g_hold     (rb_g_hold)
   );

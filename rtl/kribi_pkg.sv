@@ -18,4 +18,8 @@ package kribi_pkg;
   // merge start after a block's last bin, at the ports
   localparam int MERGE_OFFSET = 129 + ((BLOCK_CYCLES > 1024) ? (BLOCK_CYCLES - 1024) : 0);
 
+  // rebase ways, each with its own dividers and multipliers, so the rebase
+  // keeps ahead of the lanes' prefetch after a commit
+  localparam int REBASE_WAYS = (SUB_CYCLES >= 120) ? 1 : 2;
+
 endpackage
