@@ -76,10 +76,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 # The trunk to the engines is built by clock_trunk.tcl, and the tree builder
-# builds only the nets below it. The top's registers are aimed 224 ps after
-# the engine pins: aimed at 244 ps in top run R24 they came out at 229 to
-# 271 ps, whose middle lies 20 ps above the centre of the window of 200 to
-# 260 ps (Specification 7.2). Delay buffers are BUFx2 in RVT and SLVT
+# builds only the nets below it. The top's registers are aimed 192 ps after
+# the engine pins at tree time: aimed at 224 ps they came out at 212.0 to
+# 267.6 ps flat after routing (run C2), 20 ps later than aimed on the mean,
+# so 192 ps sets them near the centre of their window of 150 to 270 ps
+# (Specification 7.2). Delay buffers are BUFx2 in RVT and SLVT
 # (clock_balance.tcl).
 export PRE_CTS_TCL             = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(LEVEL_DIR)/clock_balance.tcl
@@ -88,7 +89,7 @@ export CLOCK_TRUNK_STEP        = 130
 export CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_FAST_CELL   = BUFx2_ASAP7_75t_SL
 export CLOCK_DELAY_MAX         = 30
-export CLOCK_TOP_LATENCY       = 224
+export CLOCK_TOP_LATENCY       = 192
 export CLOCK_BALANCE_TOLERANCE = 20
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 15
