@@ -74,7 +74,8 @@ Sherman-Morrison    folds each quiet bin into its subband's 4x4 inverse
 Cholesky refresh    factors each subband's final P as P = W^H W and writes
                     the upper triangular W to the factor memory
 rebase              at each commit of W, rewrites the G of every committed
-                    subband so that G W is unchanged
+                    subband so that G W is unchanged, in one way at 3
+                    lanes and two ways from 4 lanes on
 combiner lanes      ``LANES`` complex multiply-accumulate lanes computing
                     z = W x and y = G z
 LMS                 decision-directed update of G on vectors 0, 4, 8 and 12
@@ -92,7 +93,8 @@ A data block is processed while the next block arrives. The lanes start it
 later. A block that waits keeps its slot and its lane configuration (section
 4.3), and the lanes release the previous block's slot before they start it. The lanes take the subbands in order 0 to 15,
 spend ``SUB_CYCLES`` cycles on each and start the next at once, because the
-next subband's W and G are prefetched. Each subband's 16 outputs are in the
+next subband's W and G are prefetched. After a commit the rebase keeps ahead
+of that prefetch at every size (section 5.6). Each subband's 16 outputs are in the
 output buffer within ``SUB_CYCLES`` + 40 cycles of its start, and the engine
 then pulses ``sts_sub_done`` once the subband's last write has left the output
 queue.
@@ -316,7 +318,9 @@ A commit of W (section 5.4) gives every subband whose pending bit is set a
 new W. In the same commit the G of each such subband is replaced, so that the
 product G W, and with it the output for a given x, does not change:
 G_new W_new = G W_old. A converged equalizer therefore stays converged, and
-the LMS continues from it in the new whitened coordinates.
+the LMS continues from it in the new whitened coordinates. The rebase of a
+subband depends only on its W and G, so the result is the same whichever way
+of the rebase unit computes it and at every ``LANES``.
 
 With Wo the current half of subband j before the commit and Wn the refreshed
 half, both as integer matrices, the rebase forms the upper triangular matrix
@@ -484,7 +488,8 @@ time by the rules below.
   LMS off.
 * The lanes' prefetch of subband j for a block that took its copy of B after
   the commit waits until the rebase of subband j has written its 16 words.
-* Subbands are rebased in order 0 to 15, each at most once a commit.
+* Each way of the rebase takes its subbands in rising order (section 5.6),
+  each at most once a commit.
 * A refresh of subband j writes W only after the rebase has read that
   subband's W, since the refresh replaces the old half that the rebase needs.
 
@@ -512,42 +517,78 @@ next quiet block, so drops only follow short abandoned blocks.
 5.6 Rebase schedule
 -------------------
 
-The rebase runs in a unit of its own beside the coefficient memories, in two
-stages that overlap from one subband to the next. The first stage reads the
-16 W words of the subband, each of which holds both halves, and forms M with
-two dividers (one for each rail) and one multiplier. The second stage reads
-G, forms G M with a second multiplier and writes the 16 words back. The
-figures below were measured on the unit's testbench with free memory ports.
+The rebase runs in a unit of its own beside the coefficient memories. It has
+``REBASE_WAYS`` ways, one at 3 lanes and two from 4 lanes on, and way w
+takes the subbands j with j mod ``REBASE_WAYS`` = w in rising order. Each way
+works in two stages that overlap from one subband to the next. The first
+stage reads the 16 W words of the subband, each of which holds both halves,
+and forms M with two dividers (one for each rail) and one multiplier. The
+second stage reads G, forms G M with a second multiplier and writes the 16
+words back. The ways share the W and G ports of the coefficient memories,
+the lower way first. The figures below were measured on the unit's testbench
+with free memory ports, counted from the commit.
 
-=====================================================  ============
-step                                                   cycles
-=====================================================  ============
-W read and M of the first subband                      148
-second stage of a subband, and interval between them   155
-end of subband j after the commit                      148 + 155 (j + 1)
-16 subbands                                            2,629
-=====================================================  ============
+=====================================================  ============  ============
+step                                                   one way       two ways
+=====================================================  ============  ============
+W read and M of the first subband of a way             148           148
+second stage of a subband, and interval in a way       155           155
+end of subband j, j even                               149 + 155     149 + 155
+                                                       (j + 1)       (j / 2 + 1)
+end of subband j, j odd                                as above      181 + 155
+                                                                     ((j - 1) / 2
+                                                                     + 1)
+16 subbands                                            2,629         1,422
+=====================================================  ============  ============
 
-No prefetch waits for the rebase at 3 lanes. The tightest case is a commit at
-the 8th block with the lanes idle. The lanes then start the new block at
-least 975 cycles after the commit (engine 0 receives its 256th vector with bin
-975) and fetch subband j at the earliest ``SUB_CYCLES`` (j - 1) cycles later
-for j of 2 or more, while the rebase has finished subband j 148 + 155 (j + 1)
-cycles after the commit. For j = 15 that is 2,629 against 3,215 cycles. When a
-block that took its copy of B before the commit is still in the lanes, the
-second stage follows that block's write-backs, which come ``SUB_CYCLES``
-apart, and the next block fetches each subband about ``BLOCK_CYCLES`` after
-the old block did. The condition holds for ``SUB_CYCLES`` of 119 or more, that
-is at 3 and 4 lanes. From 5 lanes on a prefetch can wait after a commit with
-the lanes idle, and a subband that then ends late sets ``STATUS.late``, so the
-rebase limits ``LANES`` to 3 and 4 of the range of 3 to 10 that the
-requirements accept. The design is built at 3.
+No prefetch waits for the rebase at any size. The tightest case is a commit
+at the 8th block with the lanes idle. The lanes then start the new block at
+least 999 cycles after the commit (engine 0 receives its 256th vector with
+bin 975, and the lanes start 3 + 21 cycles later) and fetch subband j at
+that start for j of 0 and 1 and ``SUB_CYCLES`` (j - 1) cycles after it for
+j of 2 or more. The table below gives, for each size, the subband with the
+least margin between the end of its rebase and that fetch, with free ports.
+
+=====  ============  ====  ========  ==============  =====  ======
+LANES  SUB_CYCLES    ways  subband   end of rebase   fetch  margin
+=====  ============  ====  ========  ==============  =====  ======
+3      160           1     1         459             999    540
+4      120           2     2         459             1,119  660
+5      96            2     2         459             1,095  636
+6      80            2     2         459             1,079  620
+7      72            2     14        1,389           1,935  546
+8      60            2     14        1,389           1,779  390
+9      56            2     14        1,389           1,727  338
+10     48            2     14        1,389           1,623  234
+=====  ============  ====  ========  ==============  =====  ======
+
+Once the lanes run, they take 32 of every ``SUB_CYCLES`` cycles of the G
+port, so at 10 lanes the rebase of the subbands 12 to 15 is slowed. The bench
+runs of this case at 3, 4, 5, 8 and 10 lanes show no prefetch wait (section
+10.4). A single way ends subband 15 at 2,629 cycles against a fetch at
+999 + 14 ``SUB_CYCLES``. That leaves 610 cycles at 3 lanes, where a subband's
+160 lane cycles exceed the way's interval of 155, but only 50 at 4 lanes with
+free ports, which the G port's traffic from the lanes can take up, and none
+from 5 lanes on. One way is therefore used only while ``SUB_CYCLES`` exceeds
+155, that is at 3 lanes.
+
+When a block that took its copy of B before the commit is still in the lanes,
+each way's second stage follows that block's write-backs, which come
+``SUB_CYCLES`` apart, and a way's subbands come ``REBASE_WAYS`` x
+``SUB_CYCLES`` apart. The next data block starts its lanes at least
+``BLOCK_CYCLES`` after the old one, and at least 2,023 cycles after a commit at
+a quiet block's start, because the quiet block's 1,024 bins come between.
+Every way ends its subbands within 155 cycles of their write-backs, or of its
+previous subband, and with at most eight subbands a way all end well before
+that block fetches them.
 
 The unit does not share the divider pair and multiplier of the refresh, since
-after a commit at a quiet block's start the rebase runs for about 2,600
+after a commit at a quiet block's start the rebase runs for up to about 2,600
 cycles, and that quiet block's first refresh can start about 1,800 cycles
 after the commit. Sharing would hold up either the lanes or the quiet-block
-schedule. The unit instantiates the same divider and multiplier designs.
+schedule. The unit instantiates the same divider and multiplier designs. The
+arithmetic of a subband does not depend on the way that rebases it, so the
+result is the same at every size.
 
 6 Resets
 ========
@@ -924,7 +965,9 @@ The lanes of engine 3 start a block at most 24 cycles after its bin 1023 and
 write subband j within (j + 1) x ``SUB_CYCLES`` + 30 cycles of that start,
 while the merge reads it ``MERGE_OFFSET`` + 64j + 48 cycles after bin 1023.
 At 3 lanes the last subband is the nearest (section 5.1), and it is written
-before it is read, so ``late`` cannot occur. ``skip`` needs a spacing of at
+before it is read. At every size the lanes meet no wait for the rebase after
+a commit (section 5.6), so each subband is written on this schedule and
+``late`` cannot occur. ``skip`` needs a spacing of at
 most ``MERGE_OFFSET`` - 15 cycles, under ``BLOCK_CYCLES`` at every size, so it
 cannot occur either. The three bits remain as checks, and ``pace`` reports the
 input that could set them.

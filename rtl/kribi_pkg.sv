@@ -18,8 +18,9 @@ package kribi_pkg;
   // merge start after a block's last bin, at the ports
   localparam int MERGE_OFFSET = 129 + ((BLOCK_CYCLES > 1024) ? (BLOCK_CYCLES - 1024) : 0);
 
-  // rebase ways, each with its own dividers and multipliers, so the rebase
-  // keeps ahead of the lanes' prefetch after a commit
-  localparam int REBASE_WAYS = (SUB_CYCLES >= 120) ? 1 : 2;
+  // Rebase ways, each with its own dividers and multipliers. One way keeps
+  // ahead of the lanes' prefetch only while a subband's lane time is longer
+  // than a way's interval of 155 cycles.
+  localparam int REBASE_WAYS = (SUB_CYCLES > 155) ? 1 : 2;
 
 endpackage
