@@ -15,6 +15,9 @@ SYNTH_EFFORT  = 2
 # synth_level LEVEL: netlist and cell reports in build/LEVEL
 synth_level = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) build/$(1) $(SYNTH_THREADS) $(SYNTH_EFFORT) > build/$(1)/synth.log 2>&1
 
+# synth_sized LEVEL,LANES,DIR: the level built at another LANES, into DIR
+synth_sized = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(3) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(2) > $(3)/synth.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------

@@ -1,12 +1,12 @@
 # ==============================================================================
 # gatesyn.tcl : synthesis of one level with gatesyn
 # ==============================================================================
-# Usage: gatesyn tools/gatesyn.tcl LEVEL OUT_DIR [THREADS [EFFORT]]
+# Usage: gatesyn tools/gatesyn.tcl LEVEL OUT_DIR [THREADS [EFFORT [LANES]]]
 # LEVEL is kribi_engine or kribi. The engine stays a black box in the top,
 # without its timing view, so that the top's netlist does not depend on
 # whether the engine's views were built before it.
 
-lassign $argv level out_dir threads effort
+lassign $argv level out_dir threads effort lanes
 if {$threads eq ""} {
   set threads 4
 }
@@ -61,6 +61,9 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # Packages are read first, the project package ahead of the others.
 set packages [lsort [glob rtl/*_pkg.sv]]
 set packages [linsert [lsearch -all -inline -not -exact $packages rtl/kribi_pkg.sv] 0 rtl/kribi_pkg.sv]
+if {$lanes ne ""} {
+  read_rtl -define KRIBI_LANES=$lanes
+}
 read_rtl -top $level -library_dir rtl {*}$packages rtl/$level.sv
 if {$level eq "kribi"} {
   read_rtl -blackbox kribi_engine
