@@ -499,6 +499,23 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Engine at other sizes
+# ------------------------------------------------------------------------------
+# The engine synthesized with the sign-off script at other LANES, and its
+# cells by unit beside the 3-lane netlist. No layout is made at these sizes.
+SIZES = 5 8 10
+
+.PHONY: synth-sizes
+
+synth-sizes: build/$(ENGINE)/synth.v
+	for lanes in $(SIZES); do \
+	  mkdir -p build/sizes/L$$lanes && $(call synth_sized,$(ENGINE),$$lanes,build/sizes/L$$lanes) || exit 1; \
+	done
+	python3 flow/measure/unit_cells.py 3=build/$(ENGINE)/synth.v \
+	  $(foreach lanes,$(SIZES),$(lanes)=build/sizes/L$(lanes)/synth.v) > build/sizes/unit_cells.rst
+	cat build/sizes/unit_cells.rst
+
+# ------------------------------------------------------------------------------
 # Proofs of mutant states that no input reaches
 # ------------------------------------------------------------------------------
 PROOFS = kribi_lms_pair kribi_sm_reset kribi_sm_state
