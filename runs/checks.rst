@@ -50,4 +50,10 @@ scan shift bench            same netlist, expectations of the intact one    exit
 ``make handoff``, GDS       no master allowed to stay empty                 exit 1, "empty cells without layout", the
                                                                             three SRAM masters
 ``make handoff``, list      sources without the top's TT SPEF               exit 1, "has no recorded source"
+``make bench-lanes``        RTL of release 1.0 (b78cf9b) at 5, 8 and 10     exit 2, ``idle_commit`` fails at all three
+                            lanes                                           sizes from output block 7; at 5 lanes with
+                                                                            no stop after ten errors, STATUS 00000002
+                                                                            at the end
+bench, case size check      ``tests/lanes/L5`` cases on the design at 4     "case ... is made for 5 lanes, the design
+                            lanes                                           has 4"
 ==========================  ==============================================  ==============================================

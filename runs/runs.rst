@@ -113,3 +113,5 @@ The records below are in run order.
   a clean checkout of release 1.0 (C2), the release bars and the hand-off
   views of C2, with ``engine_drive_ss.rst``; the latency, spine hop, port
   budget and timing model tables in ``runs/`` are now C2's.
+* ``lanes_covers.rst``: the bench at 3, 4, 5, 8 and 10 lanes, failing at 5,
+  8 and 10 on the RTL of release 1.0 and passing on the rebase ways.
