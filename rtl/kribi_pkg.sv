@@ -20,7 +20,9 @@ package kribi_pkg;
 
   // Rebase ways, each with its own dividers and multipliers. One way keeps
   // ahead of the lanes' prefetch only while a subband's lane time is longer
-  // than a way's interval of 155 cycles.
-  localparam int REBASE_WAYS = (SUB_CYCLES > 155) ? 1 : 2;
+  // than a way's interval of 155 cycles. From 8 lanes the lanes take 32 of
+  // every SUB_CYCLES cycles of the G port, and a third way uses the port
+  // better between two blocks.
+  localparam int REBASE_WAYS = (SUB_CYCLES > 155) ? 1 : ((SUB_CYCLES >= 72) ? 2 : 3);
 
 endpackage

@@ -35,7 +35,9 @@ module kribi_rebase #(
   output logic [15:0]  g_hold
 );
 
+  // port selects span a power of two, the ways above WAYS idle
   localparam int WAY_W = (WAYS > 1) ? $clog2(WAYS) : 1;
+  localparam int WAY_N = 1 << WAY_W;
 
   // ==========================================================================
   // Subbands to rebase
@@ -85,17 +87,17 @@ module kribi_rebase #(
   // Ways
   // ==========================================================================
   // Way w takes the subbands j with j mod WAYS = w, each in rising order.
-  logic [WAYS-1:0]        way_w_req;
-  logic [WAYS-1:0][7:0]   way_w_addr;
-  logic [WAYS-1:0]        way_w_gnt;
-  logic [WAYS-1:0]        way_w_valid;
-  logic [WAYS-1:0]        way_g_req;
-  logic [WAYS-1:0]        way_g_we;
-  logic [WAYS-1:0][7:0]   way_g_addr;
-  logic [WAYS-1:0][31:0]  way_g_wdata;
-  logic [WAYS-1:0]        way_g_gnt;
-  logic [WAYS-1:0]        way_g_valid;
-  logic [WAYS-1:0]        way_g_ok;
+  logic [WAY_N-1:0]        way_w_req;
+  logic [WAY_N-1:0][7:0]   way_w_addr;
+  logic [WAY_N-1:0]        way_w_gnt;
+  logic [WAY_N-1:0]        way_w_valid;
+  logic [WAY_N-1:0]        way_g_req;
+  logic [WAY_N-1:0]        way_g_we;
+  logic [WAY_N-1:0][7:0]   way_g_addr;
+  logic [WAY_N-1:0][31:0]  way_g_wdata;
+  logic [WAY_N-1:0]        way_g_gnt;
+  logic [WAY_N-1:0]        way_g_valid;
+  logic [WAY_N-1:0]        way_g_ok;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic [15:0] own;
@@ -133,24 +135,43 @@ module kribi_rebase #(
     );
   end
 
+  for (genvar w = WAYS; w < WAY_N; w++) begin : g_idle_way
+    assign way_w_req[w]   = 1'b0;
+    assign way_w_addr[w]  = '0;
+    assign way_g_req[w]   = 1'b0;
+    assign way_g_we[w]    = 1'b0;
+    assign way_g_addr[w]  = '0;
+    assign way_g_wdata[w] = '0;
+    assign way_g_ok[w]    = 1'b0;
+  end
+
   // ==========================================================================
-  // Memory ports, lowest way first
+  // Memory ports, lowest subband first
   // ==========================================================================
-  // Reads return two cycles after their grant, so the granted way is carried
-  // along to steer the data.
+  // The lanes fetch the subbands in rising order, so the port goes to the way
+  // whose subband comes first. Reads return two cycles after their grant, and
+  // the granted way is carried along to steer the data.
   logic [WAY_W-1:0]      w_sel;
   logic [WAY_W-1:0]      g_sel;
   logic [1:0][WAY_W-1:0] w_ret_sel;
   logic [1:0][WAY_W-1:0] g_ret_sel;
+  logic [4:0]            w_first;
+  logic [4:0]            g_first;
 
   always_comb begin
-    w_sel = '0;
-    g_sel = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (way_w_req[w])
-        w_sel = WAY_W'(w);
-      if (way_g_req[w])
-        g_sel = WAY_W'(w);
+    w_sel   = '0;
+    g_sel   = '0;
+    w_first = 5'd16;
+    g_first = 5'd16;
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_w_req[w] && {1'b0, way_m_sub[w]} < w_first) begin
+        w_sel   = WAY_W'(w);
+        w_first = {1'b0, way_m_sub[w]};
+      end
+      if (way_g_req[w] && {1'b0, way_g_sub[w]} < g_first) begin
+        g_sel   = WAY_W'(w);
+        g_first = {1'b0, way_g_sub[w]};
+      end
     end
   end
 
@@ -167,7 +188,7 @@ module kribi_rebase #(
   end
 
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
+    for (int w = 0; w < WAY_N; w++) begin
       way_w_gnt[w]   = w_rd_gnt && (w_sel == WAY_W'(w));
       way_g_gnt[w]   = g_gnt && (g_sel == WAY_W'(w));
       way_w_valid[w] = w_rd_valid && ((WAYS == 1) || (w_ret_sel[1] == WAY_W'(w)));
