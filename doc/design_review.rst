@@ -377,3 +377,145 @@ specification and the reference model, and gave the findings below.
        and regenerated, and the lanes take their copy of B when they start
        a block, as before.
      - ``kribi_model.py check`` and ``pacing`` on the regenerated cases.
+
+
+5 Review of the rebase ways
+===========================
+
+The change that gives the rebase ``REBASE_WAYS`` ways was reviewed from the
+requirements, the specification (sections 2.2, 4.7, 5.1 to 5.6, 9.2 and 9.3)
+and its RTL, with cycle counts from simulations of one engine built at each
+size from 3 to 10 lanes, and gave the findings below. The engine was driven as
+engine 0 with the input at its fastest legal pacing and the LMS on, and every
+count is taken from the commit at the coefficient memories, two cycles after
+the block start at the engine pins. That bench is not in the repository, and
+the covers below plan it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Cover proposed
+   * - W1
+     - At 10 lanes the sequencer is turned off after a quiet block, so the
+       8th block after it is a data block, and the previous data block is
+       still in the lanes at that commit (its lanes started 28 cycles
+       before it). That block's fetches and write-backs take 32 of every
+       48 G port cycles, as does the new block from 976 cycles after the
+       commit, which leaves the rebase 16. Subband 15's rebase ends 1,705
+       cycles after the commit and its prefetch, ready at 1,704, is held
+       one cycle. The least margin is 23 cycles at 9 lanes and 208 at 8.
+       Section 5.6 takes the commit with the lanes idle as the tightest
+       case, gives margins with free ports (338 and 234 cycles at 9 and 10
+       lanes) and states that no prefetch waits at any size, on which the
+       argument of section 9.2 rests. It also bounds each way's subband at
+       155 cycles after its write-back or the way's previous subband,
+       where 192 cycles were measured at 10 lanes after a commit at a
+       quiet block's start. The lanes absorb the one-cycle hold, and no
+       stall was found with ``G_DATA`` requests in the legal window at
+       least 30 cycles apart, the least spacing measured through the AHB
+       slave. Two requests 17 cycles apart at the engine pins (945 and 962
+       cycles after the commit) stall the lanes 109 cycles. Subband 15 is
+       then written 117 cycles later than the (j + 1) x ``SUB_CYCLES`` + 30
+       of section 9.2, and its write-back ends 66 cycles after
+       ``LANE_HOLD``.
+     - serious at 10 lanes (no margin)
+     - Section 5.6 counts the lanes' share of the G port, names the commit
+       at the 8th block with the previous block in the lanes as the
+       tightest case, and gives its margins. A margin at 9 and 10 lanes
+       needs more G port cycles for the rebase or fewer from it, for
+       example by overlapping each way's 16 G writes with the reads and
+       products of its next subband, so that the rebase is limited by the
+       port alone. Arbitration alone does not help, since taking the lower
+       subband first instead of the lower way, tried on a copy of the RTL,
+       holds subband 15's prefetch 80 cycles in the same case.
+     - Engine bench at 8, 9 and 10 lanes with this case and the LMS on,
+       failing on any prefetch held by the rebase and on any subband
+       written later than (j + 1) x ``SUB_CYCLES`` + 30 after the block's
+       lane start (planned).
+   * - W2
+     - Section 5.6 states that bench runs of the idle-lanes case at 3, 4,
+       5, 8 and 10 lanes show no prefetch wait and refers to section 10.4.
+       No such run exists. Every run of section 10.4 is built at 3 lanes,
+       and the only bench built at other sizes is the rebase unit
+       testbench, which has no lanes.
+     - minor (verification)
+     - The runs are added to section 10.4 and to make, or the sentence is
+       removed.
+     - The engine bench of W1 with the idle-lanes case, the commit at a
+       quiet block's start and the case of W1, at 3, 4, 5, 8 and 10 lanes
+       (planned).
+   * - W3
+     - The two-way column of the table in section 5.6 ends an odd subband
+       j at 181 + 155 ((j - 1) / 2 + 1) cycles, which is 491 for subband 3
+       and 1,421 for subband 15. The RTL ends them at 492 and 1,422, which
+       is also the table's own figure for 16 subbands. Only subband 1 (336)
+       fits. The same section says that the rebase after a commit at a
+       quiet block's start runs up to about 2,600 cycles. At 3 lanes, with
+       the previous block in the lanes, it runs 2,820.
+     - minor
+     - Subband 1 ends at 336 and every later odd subband j at 182 + 155
+       ((j - 1) / 2 + 1). The rebase after a quiet start runs up to about
+       2,800 cycles.
+     - Rebase unit testbench checks each subband's end against the table
+       at one and two ways (planned).
+
+The cases of the change were also worked without a fault, as listed below.
+
+* A commit at the 8th block with the lanes idle and all 16 subbands pending
+  holds at every size, with the least margin given in the table below. The
+  lanes' G traffic from their start lowers it below the free-port figures of
+  section 5.6 from 8 lanes on (95 cycles against 234 at 10 lanes).
+* A commit at a quiet block's start with the previous data block in the
+  lanes, with gapless input and below 8 lanes with bins 1023 paced
+  ``BLOCK_CYCLES`` apart (by a late block start or by a hole before bin
+  1023), leaves at least 1,152 cycles at every size.
+* A ``G_DATA`` write to subband 2 (way 0) or 3 (way 1) in each cycle around
+  the rebase's read and write of that word, at 3 and 10 lanes, gave the
+  rebased written value before the read, the rebased old value from the read
+  up to the write and the written value after it, with the rest of the row
+  consistent, as section 5.4 states. The rebase has the lowest priority on the
+  G port, so it cannot delay a ``G_DATA`` write, and no acknowledge took more
+  than 20 cycles.
+* In every run above, no rebase read G ahead of an old block's write-back of
+  that subband, no new block fetched a subband still held, and no refresh
+  burst wrote under a W hold. The refresh never met a hold in these runs,
+  because the rebase reads W long before the first refresh.
+* The G memory after the rebase is the same at 3, 4, 5, 8 and 10 lanes, and
+  the rebase unit testbench passes at 4, 5, 8 and 10 lanes with stalled
+  ports, so the two-cycle return and the way steering are exact.
+* An engine reset during the rebase at 3 and 10 lanes leaves the ways idle
+  and every hold clear, and the next commit gives the same timing as the
+  first.
+* At 3 lanes the engine gives the same G and W memory commands, lane output
+  writes and subband reports in every cycle as release 1.0 in the three
+  commit cases and with ``G_DATA`` writes during the rebase, and the rebase
+  unit testbench gives the same cycle counts in all four rounds (2,629,
+  2,758, 2,735 and 3,002).
+
+The least margins below are in cycles, from the end of a subband's rebase to
+the first cycle in which the next block's prefetch of that subband could
+start, over the 16 subbands.
+
+=====  ================  =====================  ======================
+LANES  8th block, lanes  quiet block start,     8th block, previous
+       idle              previous block in the  block in the lanes
+                         lanes                  (W1)
+=====  ================  =====================  ======================
+3      535               2,018                  607
+4      658               1,559                  673
+5      658               1,619                  645
+6      658               1,638                  674
+7      544               1,486                  448
+8      328               1,338                  208
+9      248               1,195                  23
+10     95                1,152                  -1
+=====  ================  =====================  ======================
+
+The synthesis size and timing of the two ways, the four-state reset check and
+the top testbench at sizes other than 3 lanes were not run. At 3 lanes the
+top testbench's ``rebase`` run passes.
