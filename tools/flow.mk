@@ -47,10 +47,14 @@ orfs_skip_synthesis = -o $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_y
 # in the narrow west end its own clusters ran 94 um and left 330 ps of slew at
 # the registers. The engine's tree is built of SLVT buffers, since with the
 # clock gates' level its RVT tree put the registers 283 to 316 ps after the
-# clock pin (engine run R20), past the plan's 290 ps.
+# clock pin (engine run R20), past the plan's 290 ps. The top's tree is built
+# of SLVT buffers too: its RVT tree alone put the top's registers 234 ps after
+# the engine pins at tree time (top layout L1), too late to aim them at the
+# centre of their window.
 CTS_SKEW_LIMIT = 60
-CTS_ENGINE_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-CTS_TOP_ARGS   = -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 25 -clk_nets {clk_top hclk}
+CTS_SLVT_BUFFERS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+CTS_ENGINE_ARGS = $(CTS_SLVT_BUFFERS)
+CTS_TOP_ARGS   = $(CTS_SLVT_BUFFERS) -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 25 -clk_nets {clk_top hclk}
 orfs_cts = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_SKEW_LIMIT) $(CTS_LEVEL_ARGS)" \
 	REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl
 orfs_route = POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl
