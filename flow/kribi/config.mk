@@ -76,12 +76,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 # The trunk to the engines is built by clock_trunk.tcl, and the tree builder
-# builds only the nets below it. The top's registers are aimed 192 ps after
-# the engine pins at tree time: aimed at 224 ps they came out at 212.0 to
-# 267.6 ps flat after routing (run C2), 20 ps later than aimed on the mean,
-# so 192 ps sets them near the centre of their window of 150 to 270 ps
-# (Specification 7.2). Delay buffers are BUFx2 in RVT and SLVT
-# (clock_balance.tcl).
+# builds only the nets below it. The top's registers are aimed 200 ps after
+# the engine pins at tree time, so that their mean lands near 210 ps, the
+# centre of their window of 150 to 270 ps (Specification 7.2): flat after
+# routing they came out about 10 ps later than at tree time (234.2 ps at tree
+# time in top layout L1, mean 244.0 ps flat in run C2 on the same tree).
+# Delay buffers are BUFx2 in RVT and SLVT (clock_balance.tcl).
 export PRE_CTS_TCL             = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(LEVEL_DIR)/clock_balance.tcl
 export CLOCK_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
@@ -89,7 +89,7 @@ export CLOCK_TRUNK_STEP        = 130
 export CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_FAST_CELL   = BUFx2_ASAP7_75t_SL
 export CLOCK_DELAY_MAX         = 30
-export CLOCK_TOP_LATENCY       = 192
+export CLOCK_TOP_LATENCY       = 200
 export CLOCK_BALANCE_TOLERANCE = 20
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 15
