@@ -74,8 +74,8 @@ Sherman-Morrison    folds each quiet bin into its subband's 4x4 inverse
 Cholesky refresh    factors each subband's final P as P = W^H W and writes
                     the upper triangular W to the factor memory
 rebase              at each commit of W, rewrites the G of every committed
-                    subband so that G W is unchanged, in one way at 3
-                    lanes and two ways from 4 lanes on
+                    subband so that G W is unchanged, in one to three
+                    ways by ``LANES``
 combiner lanes      ``LANES`` complex multiply-accumulate lanes computing
                     z = W x and y = G z
 LMS                 decision-directed update of G on vectors 0, 4, 8 and 12
@@ -518,75 +518,83 @@ next quiet block, so drops only follow short abandoned blocks.
 -------------------
 
 The rebase runs in a unit of its own beside the coefficient memories. It has
-``REBASE_WAYS`` ways, one at 3 lanes and two from 4 lanes on, and way w
-takes the subbands j with j mod ``REBASE_WAYS`` = w in rising order. Each way
-works in two stages that overlap from one subband to the next. The first
-stage reads the 16 W words of the subband, each of which holds both halves,
-and forms M with two dividers (one for each rail) and one multiplier. The
-second stage reads G, forms G M with a second multiplier and writes the 16
-words back. The ways share the W and G ports of the coefficient memories,
-the lower way first. The figures below were measured on the unit's testbench
-with free memory ports, counted from the commit.
+``REBASE_WAYS`` ways, one at 3 lanes, two at 4 to 7 lanes and three at 8 to
+10 lanes, and way w takes the subbands j with j mod ``REBASE_WAYS`` = w in
+rising order. Each way works in two stages that overlap from one subband to
+the next. The first stage reads the 16 W words of the subband, each of which
+holds both halves, and forms M with two dividers (one for each rail) and one
+multiplier. The second stage reads G, forms G M with a second multiplier and
+writes the 16 words back. The ways share the W and G ports of the
+coefficient memories with the lanes, and a port that two ways request goes
+to the way with the lower subband, since the lanes fetch the subbands in
+rising order. The rebase has the lowest priority at both ports.
 
-=====================================================  ============  ============
-step                                                   one way       two ways
-=====================================================  ============  ============
-W read and M of the first subband of a way             148           148
-second stage of a subband, and interval in a way       155           155
-end of subband j, j even                               149 + 155     149 + 155
-                                                       (j + 1)       (j / 2 + 1)
-end of subband j, j odd                                as above      181 + 155
-                                                                     ((j - 1) / 2
-                                                                     + 1)
-16 subbands                                            2,629         1,422
-=====================================================  ============  ============
+With free ports subband j ends at the cycles below after the commit, as
+measured on the unit's testbench. A way's interval is 155 cycles and 16 more
+for each other way, whose G reads and writes it waits for.
 
-No prefetch waits for the rebase at any size. The tightest case is a commit
-at the 8th block with the lanes idle. The lanes then start the new block at
-least 999 cycles after the commit (engine 0 receives its 256th vector with
-bin 975, and the lanes start 3 + 21 cycles later) and fetch subband j at
-that start for j of 0 and 1 and ``SUB_CYCLES`` (j - 1) cycles after it for
-j of 2 or more. The table below gives, for each size, the subband with the
-least margin between the end of its rebase and that fetch, with free ports.
+==========  ===========================================  ===============
+ways        end of subband j                             16 subbands
+==========  ===========================================  ===============
+1           149 + 155 (j + 1)                            2,629
+2           304 + 170 floor(j / 2) + 16 (j mod 2)        1,510
+3           304 + 186 floor(j / 3) + 16 (j mod 3)        1,234
+==========  ===========================================  ===============
 
-=====  ============  ====  ========  ==============  =====  ======
-LANES  SUB_CYCLES    ways  subband   end of rebase   fetch  margin
-=====  ============  ====  ========  ==============  =====  ======
-3      160           1     1         459             999    540
-4      120           2     2         459             1,119  660
-5      96            2     2         459             1,095  636
-6      80            2     2         459             1,079  620
-7      72            2     14        1,389           1,935  546
-8      60            2     14        1,389           1,779  390
-9      56            2     14        1,389           1,727  338
-10     48            2     14        1,389           1,623  234
-=====  ============  ====  ========  ==============  =====  ======
+No prefetch waits for the rebase at any size. After a commit at the 8th
+block the lanes start the new block at least 999 cycles after the commit
+(engine 0 receives its 256th vector with bin 975, and the lanes start
+3 + 21 cycles later) and fetch subband j at that start for j of 0 and 1 and
+``SUB_CYCLES`` (j - 1) cycles after it for j of 2 or more. While a block
+runs, its fetches and write-backs take 32 of every ``SUB_CYCLES`` cycles of
+the G port, which leaves the rebase one subband in 32 / (1 - 32 /
+``SUB_CYCLES``) cycles, 96 at 10 lanes, half the rate at which the next
+block fetches them. The rebase must therefore finish most subbands before
+that block starts. The tightest case is a commit at the 8th block while the
+previous data block is still in the lanes, which happens when the sequencer
+is turned off after a quiet block: that block holds the port from the
+commit, and the rebase has only the gap between the two blocks at the full
+port. Three ways use that gap better than two. The second case is a commit
+at the 8th block with the lanes idle, and the third a commit at a quiet
+block's start with a data block in the lanes, after which the next data
+block starts at least 2,023 cycles later because the quiet block's 1,024
+bins come between.
 
-Once the lanes run, they take 32 of every ``SUB_CYCLES`` cycles of the G
-port, so at 10 lanes the rebase of the subbands 12 to 15 is slowed. The bench
-runs of this case at 3, 4, 5, 8 and 10 lanes show no prefetch wait (section
-10.4). A single way ends subband 15 at 2,629 cycles against a fetch at
-999 + 14 ``SUB_CYCLES``. That leaves 610 cycles at 3 lanes, where a subband's
-160 lane cycles exceed the way's interval of 155, but only 50 at 4 lanes with
-free ports, which the G port's traffic from the lanes can take up, and none
-from 5 lanes on. One way is therefore used only while ``SUB_CYCLES`` exceeds
-155, that is at 3 lanes.
+The table below gives the least margin of each case, from the end of a
+subband's rebase to the first cycle at which the next block could fetch it,
+over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
+as measured by the engine's rebase bench (``make rebase-margins``).
+
+=====  ====  ==================  ==================  ===================
+LANES  ways  8th block, block    8th block, lanes    quiet block start,
+             in the lanes        idle                block in the lanes
+=====  ====  ==================  ==================  ===================
+3      1     607                 535                 2,018
+4      2     673                 673                 1,559
+5      2     640                 666                 1,619
+6      2     674                 517                 1,638
+7      2     399                 388                 1,426
+8      3     457                 577                 1,563
+9      3     416                 528                 1,530
+10     3     143                 383                 1,367
+=====  ====  ==================  ==================  ===================
+
+One way keeps up only while a subband's lane time exceeds the way's interval
+of 155 cycles, that is at 3 lanes. With two ways, a commit at the 8th block
+with the previous block in the lanes leaves no margin at 10 lanes and 23
+cycles at 9, so three ways are used from 8 lanes on.
 
 When a block that took its copy of B before the commit is still in the lanes,
 each way's second stage follows that block's write-backs, which come
-``SUB_CYCLES`` apart, and a way's subbands come ``REBASE_WAYS`` x
-``SUB_CYCLES`` apart. The next data block starts its lanes at least
-``BLOCK_CYCLES`` after the old one, and at least 2,023 cycles after a commit at
-a quiet block's start, because the quiet block's 1,024 bins come between.
-Every way ends its subbands within 155 cycles of their write-backs, or of its
-previous subband, and with at most eight subbands a way all end well before
-that block fetches them.
+``SUB_CYCLES`` apart, so a way ends a subband within its interval of that
+subband's write-back or of its previous subband, whichever is later, plus
+the cycles it waits at the G port. After a commit at a quiet block's start
+the rebase runs for up to about 2,800 cycles at 3 lanes.
 
 The unit does not share the divider pair and multiplier of the refresh, since
-after a commit at a quiet block's start the rebase runs for up to about 2,600
-cycles, and that quiet block's first refresh can start about 1,800 cycles
-after the commit. Sharing would hold up either the lanes or the quiet-block
-schedule. The unit instantiates the same divider and multiplier designs. The
+that quiet block's first refresh can start about 1,800 cycles after the
+commit. Sharing would hold up either the lanes or the quiet-block schedule.
+The unit instantiates the same divider and multiplier designs. The
 arithmetic of a subband does not depend on the way that rebases it, so the
 result is the same at every size.
 
