@@ -33,6 +33,12 @@ sim_unit = $(SIM4_TOOL) sim --threads 4 -Irtl -Itb rtl/kribi_pkg.sv rtl/kribi_la
 	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv tb/unit/$(1).sv \
 	--top $(1) --seed 1
 
+# sim_unit_lanes LANES BENCH: as sim_unit, with the design built at LANES lanes;
+# the build also holds to 4 threads
+sim_unit_lanes = $(SIM4_TOOL) sim --threads 4 --build-threads 4 -D KRIBI_LANES=$(1) -Irtl -Itb rtl/kribi_pkg.sv \
+	rtl/kribi_lanes_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv \
+	tb/unit/$(2).sv --top $(2) --seed 1
+
 # sim_compare DIR,TOP: DIR/gated.sv against DIR/reference.sv, both with the check
 # top TOP, from eight cycles of rst_n under random inputs. Exits 1 at the
 # first output that differs.
