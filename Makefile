@@ -225,6 +225,7 @@ ci-sources:
 	$(MAKE) reset-check
 	$(MAKE) unit
 	$(MAKE) bench-lanes
+	$(MAKE) rebase-margins
 
 # ci_routed LEVEL: router DRC, flow slack and the layout checks of sign-off
 define ci_routed
@@ -667,3 +668,30 @@ bench-lanes-%:
 	  [ $$result -eq 0 ] || grep -m 5 "^ERROR\|^BENCH" $$log; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Rebase margins at every size
+# ------------------------------------------------------------------------------
+# The engine's rebase bench built at each size from 3 to 10 lanes, two sizes
+# at a time. Every size runs, build/rebase_margins.rst lists the least margin
+# of each commit case, and the target fails at the end if any run failed.
+MARGIN_SIZES = 3 4 5 6 7 8 9 10
+
+.PHONY: rebase-margins
+
+rebase-margins:
+	rm -rf build/rebase-margins
+	mkdir -p build/rebase-margins
+	status=0; \
+	$(MAKE) -k -j 2 $(addprefix rebase-margins-,$(MARGIN_SIZES)) || status=1; \
+	python3 flow/measure/rebase_margins.py $(foreach lanes,$(MARGIN_SIZES),build/rebase-margins/L$(lanes).log) \
+	  > build/rebase_margins.rst || status=1; \
+	cat build/rebase_margins.rst; \
+	exit $$status
+
+rebase-margins-%:
+	mkdir -p build/rebase-margins
+	$(call sim_unit_lanes,$*,kribi_engine_rebase_tb) > build/rebase-margins/L$*.log 2>&1; \
+	result=$$?; \
+	grep "^case\|^FAIL" build/rebase-margins/L$*.log | sed "s/^/L$* /"; \
+	[ $$result -eq 0 ] && grep -q "^UNIT PASS" build/rebase-margins/L$*.log
