@@ -675,6 +675,8 @@ bench-lanes-%:
 # The engine's rebase bench built at each size from 3 to 10 lanes, two sizes
 # at a time. Every size runs, build/rebase_margins.rst lists the least margin
 # of each commit case, and the target fails at the end if any run failed.
+# The rebase unit bench runs at each size too, since make unit checks its
+# subband ends for one way only.
 MARGIN_SIZES = 3 4 5 6 7 8 9 10
 
 .PHONY: rebase-margins
@@ -691,7 +693,11 @@ rebase-margins:
 
 rebase-margins-%:
 	mkdir -p build/rebase-margins
+	$(call sim_unit_lanes,$*,kribi_rebase_tb) > build/rebase-margins/L$*.unit.log 2>&1 \
+	  && grep -q "^UNIT PASS" build/rebase-margins/L$*.unit.log; \
+	unit=$$?; \
 	$(call sim_unit_lanes,$*,kribi_engine_rebase_tb) > build/rebase-margins/L$*.log 2>&1; \
 	result=$$?; \
 	grep "^case\|^FAIL" build/rebase-margins/L$*.log | sed "s/^/L$* /"; \
-	[ $$result -eq 0 ] && grep -q "^UNIT PASS" build/rebase-margins/L$*.log
+	[ $$unit -eq 0 ] || echo "L$* rebase unit bench FAIL, see build/rebase-margins/L$*.unit.log"; \
+	[ $$unit -eq 0 ] && [ $$result -eq 0 ] && grep -q "^UNIT PASS" build/rebase-margins/L$*.log

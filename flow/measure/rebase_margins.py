@@ -3,8 +3,9 @@
 # rebase_margins.py : table of rebase margins from the engine bench
 # ==============================================================================
 # Usage: rebase_margins.py LOG [LOG ...]
-# Each LOG is one run of kribi_engine_rebase_tb at one size. Prints an rst
-# table and fails on a run that lacks a case, fails a case or has no pass line.
+# Each LOG is one run of kribi_engine_rebase_tb at one size, with the run of
+# kribi_rebase_tb at that size beside it as NAME.unit.log. Prints an rst table
+# and fails on a run that lacks a case, fails a case or has no pass line.
 
 import re
 import sys
@@ -31,6 +32,8 @@ def read_log(path):
         return run
     with handle:
         for line in handle:
+            if line.startswith("UNIT PASS"):
+                run["passed"] = True
             header = HEADER.match(line)
             found = CASE.match(line)
             if header:
@@ -39,9 +42,15 @@ def read_log(path):
                 point, pacing, margin, subband, faults = found.groups()
                 cell = "none" if margin is None else "%s (%s)" % (format(int(margin), ","), subband)
                 run["cases"][(point, pacing)] = (cell, int(faults))
-            elif line.startswith("UNIT PASS"):
-                run["passed"] = True
     return run
+
+
+def unit_passed(path):
+    try:
+        with open(path) as handle:
+            return any(line.startswith("UNIT PASS") for line in handle)
+    except OSError:
+        return False
 
 
 def main():
@@ -54,7 +63,7 @@ def main():
     for path, run in runs:
         if run["lanes"] is None:
             failed.append(path)
-            rows.append(["?", "", "", "no run"] + [""] * (len(COLUMNS) - 1) + ["FAIL"])
+            rows.append(["?", "", "", "no run"] + [""] * (len(COLUMNS) - 1) + ["FAIL", ""])
             continue
         paced = run["lanes"] < 8
         cells = []
@@ -70,12 +79,14 @@ def main():
             else:
                 cells.append(entry[0] if entry[1] == 0 else entry[0] + " FAIL")
                 good = good and entry[1] == 0
-        if not good:
+        unit = unit_passed(re.sub(r"\.log$", "", path) + ".unit.log")
+        if not (good and unit):
             failed.append(path)
         rows.append([str(run["lanes"]), str(run["sub_cycles"]), str(run["ways"])] + cells
-                    + ["pass" if good else "FAIL"])
+                    + ["pass" if good else "FAIL", "pass" if unit else "FAIL"])
 
-    titles = ["LANES", "SUB_CYCLES", "ways"] + [title for title, _, _ in COLUMNS] + ["run"]
+    titles = (["LANES", "SUB_CYCLES", "ways"] + [title for title, _, _ in COLUMNS]
+              + ["engine", "unit"])
     widths = [max(len(titles[n]), *(len(row[n]) for row in rows)) for n in range(len(titles))]
     rule = "  ".join("=" * width for width in widths)
     line = lambda cells: "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
@@ -91,6 +102,8 @@ def main():
     print("could start it, is listed below with its subband in parentheses. Below")
     print("8 lanes the data blocks are paced by a late block start, or by a hole")
     print("before bin 1023 in the hole columns. From 8 lanes the input is gapless.")
+    print("The last two columns give the result of the engine bench and of the")
+    print("rebase unit bench, which checks each subband's end with free ports.")
     print()
     print(rule)
     print(line(titles))
