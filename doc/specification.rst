@@ -1064,7 +1064,7 @@ input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
 between the two commit points. The testbench's own ``pacing`` run sets
 ``pace`` and ``skip`` (section 10.4).
 
-The cases above are made at 3 lanes. The three cases below are made at each
+The cases above are made at 3 lanes. The four cases below are made at each
 of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
 ``tests/lanes/LN``) and run on the design built at that size. Each must end
 with every bit of ``STATUS`` clear, and in each the commit rebases all 16
@@ -1088,6 +1088,11 @@ busy_commit     17,818, 17,818   3       16-QAM with the LMS on, quiet block 0, 
 paced           26,125, 16,909   8       10 blocks at the pacing limit, quiet blocks 0 and
                                          8, LMS with QPSK, an interferer in 20 subbands, a
                                          silent subband, a stream gain
+eighth_commit   28,423, 13,223   10      16-QAM with the LMS on, quiet block 0, blocks 1 to 7
+                                         at the pacing limit, the sequencer switched off in
+                                         block 7, block 8 at the pacing limit (commit at the
+                                         8th block, 25 cycles into block 7's lanes at engine
+                                         0), blocks 9 and 10 at the pacing limit
 ==============  ===============  ======  ====================================================
 
 10.2 Ceiling and definiteness

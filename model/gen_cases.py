@@ -556,6 +556,34 @@ def case_busy_commit():
     return stim, text
 
 
+def case_eighth_commit():
+    scene = Scene(14, amplitude=0.5, mixing=0.08, noise=0.015, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 1)),
+              (km.REG_QUIET, 0),
+              (km.REG_LAMBDA, 3),
+              (km.REG_MU, 6)])
+    stim.block(scene.block(True), quiet=True)
+
+    # The sequencer is switched off in a hole in block 7, after every block
+    # start that may or may not find the quiet slot free. The write takes
+    # effect at block 8, which is therefore data.
+    for n in range(1, 11):
+        if n == 7:
+            stim.block(scene.block(False), hole_writes={512: [(km.REG_CTRL, ctrl_word(0, 1, 1))]})
+        else:
+            stim.block(scene.block(False))
+    text = ("Commit at the 8th block with the previous block in the lanes: 16-QAM\n"
+            "with the LMS on, lambda m = 3, MU = 6. Quiet block 0 refreshes W in\n"
+            "every subband and blocks 1 to 7 train G at the pacing limit. The\n"
+            "sequencer is switched off in a hole before bin 512 of block 7, so\n"
+            "block 8, the 8th after the quiet block, is data. It follows block 7\n"
+            "at the pacing limit, and its start commits W for all 16 subbands\n"
+            "while the lanes hold block 7. Blocks 9 and 10 follow at the pacing\n"
+            "limit.\n")
+    return stim, text
+
+
 def case_paced():
     scene = Scene(13, interfered=set(range(16, 32)) | set(range(48, 52)), silent={9})
     stim = Stimulus()
@@ -630,6 +658,10 @@ def busy_commit_purpose(model):
     return commit_lines(model, "quiet", lanes_busy)
 
 
+def eighth_commit_purpose(model):
+    return commit_lines(model, "eighth", lanes_busy)
+
+
 def paced_purpose(model):
     # every data block at the pacing limit, counted from bin 1023
     data = [n for n, kind in enumerate(model.kinds) if kind == "data"]
@@ -643,9 +675,10 @@ def paced_purpose(model):
 
 
 SIZE_LIST = {
-    "idle_commit": (case_idle_commit, idle_commit_purpose),
-    "busy_commit": (case_busy_commit, busy_commit_purpose),
-    "paced":       (case_paced,       paced_purpose),
+    "idle_commit":   (case_idle_commit,   idle_commit_purpose),
+    "busy_commit":   (case_busy_commit,   busy_commit_purpose),
+    "paced":         (case_paced,         paced_purpose),
+    "eighth_commit": (case_eighth_commit, eighth_commit_purpose),
 }
 
 
