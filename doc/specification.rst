@@ -1221,7 +1221,7 @@ The ``definiteness`` case is run by hand (``+test=definiteness``), since the
 sign-off configurations allow twelve runs and the case takes 8.6 s of the 40 s
 that all runs may take together.
 
-Four make targets run benches outside sign-off, in four states. They are
+Five make targets run benches outside sign-off, in four states. They are
 listed below.
 
 =====================  =========================================================
@@ -1238,6 +1238,20 @@ target                 content and checks
                        reads include ``STATUS``. From 4 lanes on no spacing can
                        reach the ``skip`` threshold, and ``pacing`` then checks
                        that ``skip`` stays clear.
+``rebase-margins``     ``kribi_engine_rebase_tb`` and ``kribi_rebase_tb`` on the
+                       design built at each size from 3 to 10 lanes. The first
+                       drives one engine as engine 0 at the fastest legal input
+                       with the LMS on and all 16 subbands pending, and commits
+                       at the 8th block with the lanes idle, at a quiet block's
+                       start and at the 8th block with the previous block in
+                       the lanes, below 8 lanes with the pacing by a late start
+                       and by a hole before bin 1023. It fails on a prefetch
+                       held by the rebase, a negative margin between a
+                       subband's rebase end and its prefetch, or a subband
+                       written more than (j + 1) x ``SUB_CYCLES`` + 30 cycles
+                       after its block's lane start. The second checks each
+                       subband's rebase end with free ports. The least margins
+                       are written to ``build/rebase_margins.rst``.
 ``unit``               among the unit benches, ``kribi_engine_ceiling_tb``,
                        which sets P words at the smallest diagonal value whose
                        scaling passes 2^33 - 1, one below it, and values with
