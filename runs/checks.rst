@@ -56,4 +56,19 @@ scan shift bench            same netlist, expectations of the intact one    exit
                                                                             at the end
 bench, case size check      ``tests/lanes/L5`` cases on the design at 4     "case ... is made for 5 lanes, the design
                             lanes                                           has 4"
+``make rebase-margins``     RTL of 6c0eb50 (two ways, lower way first)      exit 2, ``eighth`` at 10 lanes: "margin -1 at
+                            at 3 to 10 lanes                                subband 15", "prefetch held 1 cycles by the
+                                                                            rebase", and the unit bench fails from 4 lanes
+engine rebase bench         rebase of b78cf9b (one way) at 5 lanes          ``idle``: margin -154, prefetch held 844
+                                                                            cycles, block 9 subband 15 written 1,976
+                                                                            cycles after its lane start
+engine rebase bench         ``idle`` case without the wait for idle lanes   "previous block 1563 cycles into the lanes at
+                                                                            the commit"
+engine rebase bench         no quiet block before the commit                "0 commits with pending subbands, one
+                                                                            expected", no subband's end seen
+rebase unit bench           two-way ends of the specification's table at    15 of 16 subbands fail, "subband 1 ends at
+                            4 lanes                                         320, not 336"
+``make bench-lanes``        ``eighth_commit`` on the RTL of 6c0eb50 at 10   "engine 0 prefetch waited 1 cycles for the
+                            lanes                                           rebase" in all four engines, data matching
+``rebase_margins.py``       log of a size that did not run                  exit 1, row "no run" and "failed runs"
 ==========================  ==============================================  ==============================================
