@@ -1072,7 +1072,7 @@ input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
 between the two commit points. The testbench's own ``pacing`` run sets
 ``pace`` and ``skip`` (section 10.4).
 
-The cases above are made at 3 lanes. The three cases below are made at each
+The cases above are made at 3 lanes. The four cases below are made at each
 of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
 ``tests/lanes/LN``) and run on the design built at that size. Each must end
 with every bit of ``STATUS`` clear, and in each the commit rebases all 16
@@ -1096,6 +1096,11 @@ busy_commit     17,818, 17,818   3       16-QAM with the LMS on, quiet block 0, 
 paced           26,125, 16,909   8       10 blocks at the pacing limit, quiet blocks 0 and
                                          8, LMS with QPSK, an interferer in 20 subbands, a
                                          silent subband, a stream gain
+eighth_commit   28,423, 13,223   10      16-QAM with the LMS on, quiet block 0, blocks 1 to 7
+                                         at the pacing limit, the sequencer switched off in
+                                         block 7, block 8 at the pacing limit (commit at the
+                                         8th block, 25 cycles into block 7's lanes at engine
+                                         0), blocks 9 and 10 at the pacing limit
 ==============  ===============  ======  ====================================================
 
 10.2 Ceiling and definiteness
@@ -1224,7 +1229,7 @@ The ``definiteness`` case is run by hand (``+test=definiteness``), since the
 sign-off configurations allow twelve runs and the case takes 8.6 s of the 40 s
 that all runs may take together.
 
-Four make targets run benches outside sign-off, in four states. They are
+Five make targets run benches outside sign-off, in four states. They are
 listed below.
 
 =====================  =========================================================
@@ -1241,6 +1246,20 @@ target                 content and checks
                        reads include ``STATUS``. From 4 lanes on no spacing can
                        reach the ``skip`` threshold, and ``pacing`` then checks
                        that ``skip`` stays clear.
+``rebase-margins``     ``kribi_engine_rebase_tb`` and ``kribi_rebase_tb`` on the
+                       design built at each size from 3 to 10 lanes. The first
+                       drives one engine as engine 0 at the fastest legal input
+                       with the LMS on and all 16 subbands pending, and commits
+                       at the 8th block with the lanes idle, at a quiet block's
+                       start and at the 8th block with the previous block in
+                       the lanes, below 8 lanes with the pacing by a late start
+                       and by a hole before bin 1023. It fails on a prefetch
+                       held by the rebase, a negative margin between a
+                       subband's rebase end and its prefetch, or a subband
+                       written more than (j + 1) x ``SUB_CYCLES`` + 30 cycles
+                       after its block's lane start. The second checks each
+                       subband's rebase end with free ports. The least margins
+                       are written to ``build/rebase_margins.rst``.
 ``unit``               among the unit benches, ``kribi_engine_ceiling_tb``,
                        which sets P words at the smallest diagonal value whose
                        scaling passes 2^33 - 1, one below it, and values with
