@@ -356,11 +356,14 @@ specification and the reference model, and gave the findings below.
      - From 5 lanes on, a commit at the 8th block with the lanes idle lets
        a prefetch wait for the rebase, and the subband ends late.
      - serious above 4 lanes
-     - The schedule holds for SUB_CYCLES of 119 or more, so the rebase
-       limits LANES to 3 and 4 of the accepted range of 3 to 10. This is
-       stated against the requirement. The design is built at 3.
-     - The derivation in Specification 5.6; the case ``rebase`` at 3 lanes
-       passes in the top testbench. No run at 5 lanes or more.
+     - The rebase has one to three ways by ``LANES`` (one at 3 lanes, two at
+       4 to 7, three at 8 to 10), each with its own dividers and
+       multipliers, and the ports go to the way with the lowest subband
+       (Specification 5.6). Reviewed as W1 to W3 below.
+     - ``idle_commit`` at 5 lanes fails on release 1.0's RTL (1,588 wrong
+       vectors and ``STATUS.late``) and passes after the change, as do all
+       cases of ``make bench-lanes`` at 3, 4, 5, 8 and 10 lanes and the
+       engine rebase bench at 3 to 10 lanes (``runs/lanes_covers.rst``).
    * - V5
      - A G_DATA write that falls between the rebase's read and write of
        the same word is lost, an outcome the documents did not list.
@@ -388,8 +391,8 @@ and its RTL, with cycle counts from simulations of one engine built at each
 size from 3 to 10 lanes, and gave the findings below. The engine was driven as
 engine 0 with the input at its fastest legal pacing and the LMS on, and every
 count is taken from the commit at the coefficient memories, two cycles after
-the block start at the engine pins. That bench is not in the repository, and
-the covers below plan it.
+the block start at the engine pins. That bench is not in the repository. The
+fixes and covers below were made after the review, and every cover has run.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +401,8 @@ the covers below plan it.
    * - ID
      - Failing case
      - Severity
-     - Fix proposed
-     - Cover proposed
+     - Fix
+     - Cover
    * - W1
      - At 10 lanes the sequencer is turned off after a quiet block, so the
        8th block after it is a data block, and the previous data block is
@@ -424,19 +427,21 @@ the covers below plan it.
        of section 9.2, and its write-back ends 66 cycles after
        ``LANE_HOLD``.
      - serious at 10 lanes (no margin)
-     - Section 5.6 counts the lanes' share of the G port, names the commit
-       at the 8th block with the previous block in the lanes as the
-       tightest case, and gives its margins. A margin at 9 and 10 lanes
-       needs more G port cycles for the rebase or fewer from it, for
-       example by overlapping each way's 16 G writes with the reads and
-       products of its next subband, so that the rebase is limited by the
-       port alone. Arbitration alone does not help, since taking the lower
-       subband first instead of the lower way, tried on a copy of the RTL,
-       holds subband 15's prefetch 80 cycles in the same case.
-     - Engine bench at 8, 9 and 10 lanes with this case and the LMS on,
-       failing on any prefetch held by the rebase and on any subband
-       written later than (j + 1) x ``SUB_CYCLES`` + 30 after the block's
-       lane start (planned).
+     - Three ways from 8 lanes, and each port goes to the way with the
+       lowest subband (Specification 5.6), which names this case the
+       tightest, counts the lanes' share of the G port and gives each
+       size's margins. Arbitration alone made two ways worse, as the
+       review found, but with three ways it takes the margin at 10 lanes
+       from -1 to 143 cycles. The bound of 155 cycles a subband is
+       restated as the way's interval plus its waits at the G port.
+     - Engine rebase bench (``make rebase-margins``, in CI) at 3 to 10
+       lanes with this case, failing on a held prefetch, a negative margin
+       or a subband written after (j + 1) x ``SUB_CYCLES`` + 30: least
+       margin 143 cycles at 10 lanes, and seen to fail at 10 lanes on the
+       two ways of commit 6c0eb50 (margin -1). Top bench case
+       ``eighth_commit`` at 3, 4, 5, 8 and 10 lanes (``make bench-lanes``),
+       bit-exact with no status bit and no prefetch wait, seen to fail on
+       6c0eb50 at 10 lanes.
    * - W2
      - Section 5.6 states that bench runs of the idle-lanes case at 3, 4,
        5, 8 and 10 lanes show no prefetch wait and refers to section 10.4.
@@ -444,11 +449,12 @@ the covers below plan it.
        and the only bench built at other sizes is the rebase unit
        testbench, which has no lanes.
      - minor (verification)
-     - The runs are added to section 10.4 and to make, or the sentence is
-       removed.
-     - The engine bench of W1 with the idle-lanes case, the commit at a
-       quiet block's start and the case of W1, at 3, 4, 5, 8 and 10 lanes
-       (planned).
+     - The runs are added to section 10.4 and to make.
+     - ``make bench-lanes`` runs ``idle_commit``, ``busy_commit``,
+       ``eighth_commit`` and ``paced`` at 3, 4, 5, 8 and 10 lanes, and
+       ``make rebase-margins`` the engine bench at 3 to 10 lanes. The top
+       bench fails any run in which a prefetch waits for the rebase, seen
+       on release 1.0's rebase built at 5 lanes.
    * - W3
      - The two-way column of the table in section 5.6 ends an odd subband
        j at 181 + 155 ((j - 1) / 2 + 1) cycles, which is 491 for subband 3
@@ -458,11 +464,13 @@ the covers below plan it.
        quiet block's start runs up to about 2,600 cycles. At 3 lanes, with
        the previous block in the lanes, it runs 2,820.
      - minor
-     - Subband 1 ends at 336 and every later odd subband j at 182 + 155
-       ((j - 1) / 2 + 1). The rebase after a quiet start runs up to about
-       2,800 cycles.
-     - Rebase unit testbench checks each subband's end against the table
-       at one and two ways (planned).
+     - The ends are given by formula for one, two and three ways, as the
+       unit measures them after the change to the lowest subband first
+       (Specification 5.6), and the rebase after a quiet start is given as
+       up to about 2,800 cycles at 3 lanes.
+     - Rebase unit testbench: each subband's end against the formula, at
+       every size in ``make rebase-margins``, seen to fail on a wrong
+       formula.
 
 The cases of the change were also worked without a fault, as listed below.
 

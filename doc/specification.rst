@@ -563,20 +563,22 @@ bins come between.
 The table below gives the least margin of each case, from the end of a
 subband's rebase to the first cycle at which the next block could fetch it,
 over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
-as measured by the engine's rebase bench (``make rebase-margins``).
+as measured by the engine's rebase bench (``make rebase-margins``). Below 8
+lanes it is the lesser of two pacings, a late block start and a hole before
+bin 1023.
 
 =====  ====  ==================  ==================  ===================
 LANES  ways  8th block, block    8th block, lanes    quiet block start,
              in the lanes        idle                block in the lanes
 =====  ====  ==================  ==================  ===================
-3      1     607                 535                 2,018
-4      2     673                 673                 1,559
-5      2     640                 666                 1,619
-6      2     674                 517                 1,638
-7      2     399                 388                 1,426
-8      3     457                 577                 1,563
-9      3     416                 528                 1,530
-10     3     143                 383                 1,367
+3      1     601                 535                 2,018
+4      2     664                 673                 1,581
+5      2     640                 666                 1,635
+6      2     590                 517                 1,650
+7      2     399                 388                 1,436
+8      3     457                 577                 1,562
+9      3     416                 528                 1,528
+10     3     143                 383                 1,365
 =====  ====  ==================  ==================  ===================
 
 One way keeps up only while a subband's lane time exceeds the way's interval
