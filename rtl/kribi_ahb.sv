@@ -138,10 +138,12 @@ module kribi_ahb (
           hreadyout <= 1'b1;
         end
 
+        // unused encodings return to READY with no request raised
         default: begin
           state     <= READY;
           hreadyout <= 1'b1;
           hresp     <= 1'b0;
+          acc_req   <= 1'b0;
         end
       endcase
     end

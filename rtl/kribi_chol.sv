@@ -250,6 +250,161 @@ module kribi_chol (
   // ===========================================================================
   // Sequence
   // ===========================================================================
+  logic [3:0] state_next;
+  logic [3:0] sub_next;
+  logic [4:0] processed_next;
+  logic [1:0] row_next;
+  logic [1:0] col_next;
+  logic [1:0] mul_k_next;
+  logic [1:0] mul_phase_next;
+  logic       wait_long_next;
+  logic       rail_next;
+  logic       pivot_next;
+  logic       w_req_next;
+  logic [3:0] w_sub_next;
+
+  always_comb begin
+    state_next     = state;
+    sub_next       = sub;
+    processed_next = processed;
+    row_next       = row;
+    col_next       = col;
+    mul_k_next     = mul_k;
+    mul_phase_next = mul_phase;
+    wait_long_next = wait_long;
+    rail_next      = rail;
+    pivot_next     = 1'b0;
+    w_req_next     = w_req;
+    w_sub_next     = w_sub;
+
+    if (w_ack) begin
+      w_req_next = 1'b0;
+    end
+
+    if (block_start) begin
+      state_next     = C_IDLE;
+      sub_next       = '0;
+      processed_next = '0;
+    end else begin
+      case (state)
+        C_IDLE: begin
+          if (processed != 5'd16 && processed < ready_count) begin
+            row_next   = '0;
+            state_next = C_DREAD;
+          end
+        end
+
+        C_DREAD: begin
+          if (rd_gnt) begin
+            mul_k_next     = '0;
+            mul_phase_next = '0;
+            wait_long_next = 1'b0;
+            state_next     = (row == 2'd0) ? C_DWAIT : C_DMUL;
+          end
+        end
+
+        C_DMUL: begin
+          mul_phase_next = mul_phase + 2'd1;
+          if (mul_phase[0]) begin
+            mul_phase_next = '0;
+            mul_k_next     = mul_k + 2'd1;
+          end
+          if (mul_last) begin
+            wait_long_next = 1'b1;
+            state_next     = C_DWAIT;
+          end
+        end
+
+        C_DWAIT: begin
+          wait_long_next = 1'b0;
+          if (!wait_long) begin
+            state_next = C_DCHECK;
+          end
+        end
+
+        C_DCHECK: begin
+          if (pivot_fault) begin
+            pivot_next     = 1'b1;
+            sub_next       = sub + 4'd1;
+            processed_next = processed + 5'd1;
+            state_next     = C_IDLE;
+          end else if (row == 2'd3) begin
+            state_next = C_LAST;
+          end else begin
+            col_next   = row + 2'd1;
+            rail_next  = 1'b0;
+            state_next = C_RREAD;
+          end
+        end
+
+        C_RREAD: begin
+          if (rd_gnt) begin
+            rail_next = 1'b1;
+            if (rail) begin
+              mul_k_next     = '0;
+              mul_phase_next = '0;
+              wait_long_next = 1'b0;
+              state_next     = (row == 2'd0) ? C_RWAIT : C_RMUL;
+            end
+          end
+        end
+
+        C_RMUL: begin
+          mul_phase_next = mul_phase + 2'd1;
+          if (mul_phase == 2'd3) begin
+            mul_k_next = mul_k + 2'd1;
+          end
+          if (mul_last) begin
+            wait_long_next = 1'b1;
+            state_next     = C_RWAIT;
+          end
+        end
+
+        C_RWAIT: begin
+          wait_long_next = 1'b0;
+          if (!wait_long) begin
+            state_next = C_RSTART;
+          end
+        end
+
+        C_RSTART: begin
+          if (div_start) begin
+            if (col == 2'd3) begin
+              state_next = C_RDRAIN;
+            end else begin
+              col_next   = col + 2'd1;
+              rail_next  = 1'b0;
+              state_next = C_RREAD;
+            end
+          end
+        end
+
+        C_RDRAIN: begin
+          if (!div_busy && !div_start) begin
+            row_next   = row + 2'd1;
+            state_next = C_DREAD;
+          end
+        end
+
+        C_LAST: begin
+          if (!sq_busy) begin
+            state_next = C_FINISH;
+          end
+        end
+
+        default: begin
+          if (!w_req) begin
+            w_req_next     = 1'b1;
+            w_sub_next     = sub;
+            sub_next       = sub + 4'd1;
+            processed_next = processed + 5'd1;
+            state_next     = C_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= C_IDLE;
@@ -265,133 +420,18 @@ module kribi_chol (
       w_req     <= 1'b0;
       w_sub     <= '0;
     end else begin
-      pivot <= 1'b0;
-      if (w_ack) begin
-        w_req <= 1'b0;
-      end
-
-      if (block_start) begin
-        state     <= C_IDLE;
-        sub       <= '0;
-        processed <= '0;
-      end else begin
-        case (state)
-          C_IDLE: begin
-            if (processed != 5'd16 && processed < ready_count) begin
-              row   <= '0;
-              state <= C_DREAD;
-            end
-          end
-
-          C_DREAD: begin
-            if (rd_gnt) begin
-              mul_k     <= '0;
-              mul_phase <= '0;
-              wait_long <= 1'b0;
-              state     <= (row == 2'd0) ? C_DWAIT : C_DMUL;
-            end
-          end
-
-          C_DMUL: begin
-            mul_phase <= mul_phase + 2'd1;
-            if (mul_phase[0]) begin
-              mul_phase <= '0;
-              mul_k     <= mul_k + 2'd1;
-            end
-            if (mul_last) begin
-              wait_long <= 1'b1;
-              state     <= C_DWAIT;
-            end
-          end
-
-          C_DWAIT: begin
-            wait_long <= 1'b0;
-            if (!wait_long) begin
-              state <= C_DCHECK;
-            end
-          end
-
-          C_DCHECK: begin
-            if (pivot_fault) begin
-              pivot     <= 1'b1;
-              sub       <= sub + 4'd1;
-              processed <= processed + 5'd1;
-              state     <= C_IDLE;
-            end else if (row == 2'd3) begin
-              state <= C_LAST;
-            end else begin
-              col   <= row + 2'd1;
-              rail  <= 1'b0;
-              state <= C_RREAD;
-            end
-          end
-
-          C_RREAD: begin
-            if (rd_gnt) begin
-              rail <= 1'b1;
-              if (rail) begin
-                mul_k     <= '0;
-                mul_phase <= '0;
-                wait_long <= 1'b0;
-                state     <= (row == 2'd0) ? C_RWAIT : C_RMUL;
-              end
-            end
-          end
-
-          C_RMUL: begin
-            mul_phase <= mul_phase + 2'd1;
-            if (mul_phase == 2'd3) begin
-              mul_k <= mul_k + 2'd1;
-            end
-            if (mul_last) begin
-              wait_long <= 1'b1;
-              state     <= C_RWAIT;
-            end
-          end
-
-          C_RWAIT: begin
-            wait_long <= 1'b0;
-            if (!wait_long) begin
-              state <= C_RSTART;
-            end
-          end
-
-          C_RSTART: begin
-            if (div_start) begin
-              if (col == 2'd3) begin
-                state <= C_RDRAIN;
-              end else begin
-                col   <= col + 2'd1;
-                rail  <= 1'b0;
-                state <= C_RREAD;
-              end
-            end
-          end
-
-          C_RDRAIN: begin
-            if (!div_busy && !div_start) begin
-              row   <= row + 2'd1;
-              state <= C_DREAD;
-            end
-          end
-
-          C_LAST: begin
-            if (!sq_busy) begin
-              state <= C_FINISH;
-            end
-          end
-
-          default: begin
-            if (!w_req) begin
-              w_req     <= 1'b1;
-              w_sub     <= sub;
-              sub       <= sub + 4'd1;
-              processed <= processed + 5'd1;
-              state     <= C_IDLE;
-            end
-          end
-        endcase
-      end
+      state     <= state_next;
+      sub       <= sub_next;
+      processed <= processed_next;
+      row       <= row_next;
+      col       <= col_next;
+      mul_k     <= mul_k_next;
+      mul_phase <= mul_phase_next;
+      wait_long <= wait_long_next;
+      rail      <= rail_next;
+      pivot     <= pivot_next;
+      w_req     <= w_req_next;
+      w_sub     <= w_sub_next;
     end
   end
 

@@ -42,7 +42,7 @@ module kribi_divider (
   logic [18:0] diff2;
   logic [18:0] diff3;
   logic [1:0]  digit;
-  logic [17:0] rem_next;
+  logic [17:0] rem_step;
 
   assign rem4  = {rem[16:0], mag[35:34]};
   assign diff1 = rem4 - {1'b0, div1};
@@ -52,74 +52,114 @@ module kribi_divider (
   always_comb begin
     if (!diff3[18]) begin
       digit    = 2'd3;
-      rem_next = diff3[17:0];
+      rem_step = diff3[17:0];
     end else if (!diff2[18]) begin
       digit    = 2'd2;
-      rem_next = diff2[17:0];
+      rem_step = diff2[17:0];
     end else if (!diff1[18]) begin
       digit    = 2'd1;
-      rem_next = diff1[17:0];
+      rem_step = diff1[17:0];
     end else begin
       digit    = 2'd0;
-      rem_next = rem4[17:0];
+      rem_step = rem4[17:0];
     end
   end
 
   // ---------------------------------------------------------------------------
   // sequence
   // ---------------------------------------------------------------------------
+  logic [3:0] state_next;
+  logic [2:0] steps_next;
+  logic       done_next;
+
+  always_comb begin
+    state_next = state;
+    steps_next = steps;
+    done_next  = 1'b0;
+    case (state)
+      S_IDLE: begin
+        if (start) begin
+          state_next = S_PREP;
+        end
+      end
+      S_PREP: begin
+        state_next = S_STEP;
+        steps_next = 3'd7;
+      end
+      S_STEP: begin
+        steps_next = steps - 3'd1;
+        if (steps == 3'd0) begin
+          state_next = S_SIGN;
+        end
+      end
+      default: begin
+        state_next = S_IDLE;
+        done_next  = 1'b1;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= S_IDLE;
       steps <= '0;
       done  <= 1'b0;
     end else begin
-      done <= 1'b0;
-      case (state)
-        S_IDLE: begin
-          if (start) begin
-            state <= S_PREP;
-          end
-        end
-        S_PREP: begin
-          state <= S_STEP;
-          steps <= 3'd7;
-        end
-        S_STEP: begin
-          steps <= steps - 3'd1;
-          if (steps == 3'd0) begin
-            state <= S_SIGN;
-          end
-        end
-        default: begin
-          state <= S_IDLE;
-          done  <= 1'b1;
-        end
-      endcase
+      state <= state_next;
+      steps <= steps_next;
+      done  <= done_next;
     end
   end
 
   assign busy = (state != S_IDLE);
 
+  // ---------------------------------------------------------------------------
+  // operands and quotient
+  // ---------------------------------------------------------------------------
+  logic [35:0] mag_next;
+  logic [17:0] rem_next;
+  logic [15:0] quo_next;
+
+  always_comb begin
+    mag_next = mag;
+    rem_next = rem;
+    quo_next = quo;
+    case (state)
+      S_IDLE: begin
+        if (start) begin
+          mag_next = num[35] ? 36'(-num) : 36'(num);
+        end
+      end
+      S_PREP: begin
+        rem_next = {2'b00, mag[31:16]};
+        mag_next = {mag[15:0], 20'd0};
+        quo_next = '0;
+      end
+      S_STEP: begin
+        rem_next = rem_step;
+        mag_next = {mag[33:0], 2'b00};
+        quo_next = {quo[13:0], digit};
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
+    mag <= mag_next;
+    rem <= rem_next;
+    quo <= quo_next;
     case (state)
       S_IDLE: begin
         if (start) begin
           negative <= num[35];
-          mag      <= num[35] ? 36'(-num) : 36'(num);
         end
       end
       S_PREP: begin
         // |num| >= den * 2^16 gives a quotient past the clamp
         saturate <= (mag[35:16] >= {4'b0000, div1[15:0]});
-        rem      <= {2'b00, mag[31:16]};
-        mag      <= {mag[15:0], 20'd0};
-        quo      <= '0;
       end
       S_STEP: begin
-        rem <= rem_next;
-        mag <= {mag[33:0], 2'b00};
-        quo <= {quo[13:0], digit};
       end
       default: begin
         if (saturate) begin

@@ -192,12 +192,12 @@ module kribi_merge (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_count[e] <= 6'sd0;
-      end else if (sub_done[e] && !sub_start[e]) begin
-        if (ready_count[e] != 6'sd31) begin
-          ready_count[e] <= ready_count[e] + 6'sd1;
-        end
-      end else if (sub_start[e] && !sub_done[e]) begin
-        if (ready_count[e] != -6'sd32) begin
+      end else if (sub_done[e] != sub_start[e]) begin
+        if (sub_done[e]) begin
+          if (ready_count[e] != 6'sd31) begin
+            ready_count[e] <= ready_count[e] + 6'sd1;
+          end
+        end else if (ready_count[e] != -6'sd32) begin
           ready_count[e] <= ready_count[e] - 6'sd1;
         end
       end

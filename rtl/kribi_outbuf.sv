@@ -109,10 +109,12 @@ module kribi_outbuf (
       queue_mark <= '0;
     end else begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        if (y_wr && queue_tail[e])
-          queue_mark[e] <= sub_done;
-        else if (sub_done && !y_wr && !done_now && queue_last[e])
+        if (y_wr) begin
+          if (queue_tail[e])
+            queue_mark[e] <= sub_done;
+        end else if (sub_done && !done_now && queue_last[e]) begin
           queue_mark[e] <= 1'b1;
+        end
       end
     end
   end

@@ -446,7 +446,7 @@ module kribi_sm (
       busy <= 1'b0;
     end else if (accept) begin
       busy <= 1'b1;
-    end else if (busy && sm_idle && chol_done) begin
+    end else if (sm_idle && chol_done) begin
       busy <= 1'b0;
     end
   end
@@ -1095,19 +1095,15 @@ module kribi_sm (
   for (genvar t = 0; t < 2; t++) begin : g_tail
     // Word k of a tail is read in s1 after max(0, k - 2) of the tail's
     // writes have shifted its chain, so it sits at chain position min(k, 2).
-    logic [1:0] s1_position;
-
     always_comb begin
       if (tail_s1_word[t] == word_at(4'(8 * t))) begin
-        s1_position = 2'd0;
+        tail_p_old[t] = work[read_set][8 * t];
       end else if (tail_s1_word[t] == word_at(4'(8 * t + 1))) begin
-        s1_position = 2'd1;
+        tail_p_old[t] = work[read_set][8 * t + 1];
       end else begin
-        s1_position = 2'd2;
+        tail_p_old[t] = work[read_set][8 * t + 2];
       end
     end
-
-    assign tail_p_old[t] = work[read_set][8 * t + int'(s1_position)];
 
     kribi_sm_tail u_tail (
       .clk         (sm_clk),

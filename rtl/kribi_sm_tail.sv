@@ -158,8 +158,10 @@ module kribi_sm_tail (
   assign pp_wide  = 40'(s2_pp);
   assign term_m   = pp_wide >>> lambda_m;
   assign term_2m  = pp_wide >>> {lambda_m, 1'b0};
-  assign round_m  = s2_pp[6'(lambda_m) - 6'd1];
-  assign round_2m = s2_pp[6'({lambda_m, 1'b0}) - 6'd1];
+  // A shift of zero drops no bits, so lambda_m = 0 has no rounding bit. The
+  // indexes wrap below 32, which keeps the read inside s2_pp at any lambda_m.
+  assign round_m  = (lambda_m != 4'd0) & s2_pp[{2'b00, lambda_m - 4'd1}];
+  assign round_2m = (lambda_m != 4'd0) & s2_pp[{1'b0, {lambda_m, 1'b0} - 5'd1}];
   assign s2_high  = (s2_pp >= ceiling);
   assign s2_over = s2_valid & (s2_word < 4'd4) & s2_high;
 
