@@ -34,25 +34,24 @@ eqcheck_unscan = perl -0pe 's/,\s*scan_out\)/)/; s/^ output (\[\d+:0\] )?scan_ou
 # ------------------------------------------------------------------------------
 # Open values of the RTL
 # ------------------------------------------------------------------------------
-# Where the RTL leaves a value open (a read past an end, an x arm), the
-# synthesized netlist holds some value of its own. Under golden_x: free the
-# netlist has to match every value of each such x at once, from any power-up
-# state, which it cannot do where the x is seen. A level listed in
-# EQCHECK_X_LIST is therefore checked under golden_x: dont_care, and the check
-# stops unless the reference's findings name exactly the x lines listed there.
-EQCHECK_X_LIST = tools/eqcheck_x.txt
+# Every level is checked under golden_x: free, which holds only where the
+# reference has no open value: no x (an x arm, a read past an end), no z, no
+# undriven net and no full_case or parallel_case. The check stops before the
+# proof when the reference's findings name one, or when there are none to read.
+EQCHECK_OPEN_KINDS = x z undriven full_case parallel_case
 
-eqcheck_x_levels := $(shell awk '!/^#/ && NF { print $$1 }' $(EQCHECK_X_LIST))
-eqcheck_golden_x  = $(if $(filter $(1),$(eqcheck_x_levels)),dont_care,free)
-
-# eqcheck_x_guard LEVEL: the open values found against those listed
+# eqcheck_x_guard LEVEL: stop on an open value of the reference
 define eqcheck_x_guard
-	grep '^x ' build/eqcheck/$(1)/in/ref.findings | sed 's/^x //' | sort > build/eqcheck/$(1)/x_found.txt
-	awk '!/^#/ && $$1 == "$(1)" { sub(/^[^ ]+ +/, ""); print }' $(EQCHECK_X_LIST) | sort > build/eqcheck/$(1)/x_listed.txt
-	if [ "$(call eqcheck_golden_x,$(1))" = dont_care ] && \
-	   ! cmp -s build/eqcheck/$(1)/x_listed.txt build/eqcheck/$(1)/x_found.txt; then \
-	  echo "eqcheck $(1): open values differ from $(EQCHECK_X_LIST) (< listed, > found):"; \
-	  diff build/eqcheck/$(1)/x_listed.txt build/eqcheck/$(1)/x_found.txt; \
+	test -s build/eqcheck/$(1)/in/ref.findings || \
+	  { echo "eqcheck $(1): the reference wrote no findings"; exit 1; }
+	grep -E '^($(subst $(eqcheck_space),|,$(EQCHECK_OPEN_KINDS))) ' build/eqcheck/$(1)/in/ref.findings \
+	  > build/eqcheck/$(1)/open_values.txt; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "eqcheck $(1): the RTL leaves values open:"; \
+	  cat build/eqcheck/$(1)/open_values.txt; \
+	  exit 1; \
+	elif [ $$status -ne 1 ]; then \
+	  echo "eqcheck $(1): the findings could not be read"; \
 	  exit 1; \
 	fi
 endef
@@ -67,7 +66,7 @@ endef
 #
 # Job keys
 #   mode: replace            each power-up of the netlist acts as one of the RTL
-#   golden_x                 dont_care for levels of EQCHECK_X_LIST, else free
+#   golden_x: free           the guard above leaves no x in the reference
 #   coarse_cells: true       the reference holds word-level cells
 #   clock                    every clock of the level
 #   control_rule: off        two clocks at the top; glitches and crossings unchecked
@@ -97,7 +96,7 @@ define eqcheck_level
 	  "verilog_design2_top: $(1)" \
 	  "liberty_files: $(call eqcheck_list,$(EQCHECK_CELLS) $(EQCHECK_SRAMS))" \
 	  "mode: replace" \
-	  "golden_x: $(call eqcheck_golden_x,$(1))" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: $(call eqcheck_list,$(2))" \
 	  $(if $(word 2,$(2)),"control_rule: off") \
