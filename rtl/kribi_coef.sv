@@ -221,7 +221,8 @@ module kribi_coef (
         w_fetch_count <= 4'd1;
         w_fetch_slot  <= w_fetch_sub[0];
         w_fetch_half  <= snap[w_fetch_sub];
-      end else if (w_fetch_run) begin
+      end
+      if (w_fetch_run) begin
         w_fetch_count <= w_fetch_count + 4'd1;
         if (w_fetch_count == 4'd15)
           w_fetch_run <= 1'b0;
@@ -261,7 +262,8 @@ module kribi_coef (
       if (rmw_write_start) begin
         rmw_write_run   <= 1'b1;
         rmw_write_count <= 4'd1;
-      end else if (rmw_write_run) begin
+      end
+      if (rmw_write_run) begin
         rmw_write_count <= rmw_write_count + 4'd1;
         if (rmw_write_count == 4'd15) begin
           rmw_write_run <= 1'b0;
@@ -455,10 +457,7 @@ module kribi_coef (
       g_ack        <= 1'b0;
     end else begin
       g_ack <= gwr_go;
-      if (!g_wr)
-        gwr_wait_low <= 1'b0;
-      else if (gwr_go)
-        gwr_wait_low <= 1'b1;
+      gwr_wait_low <= g_wr && (gwr_wait_low || gwr_go);
       if (!gwr_want || gwr_go)
         gwr_age <= 6'd0;
       else if (gwr_age != 6'd63)

@@ -35,9 +35,7 @@ module kribi_rebase #(
   output logic [15:0]  g_hold
 );
 
-  // port selects span a power of two, the ways above WAYS idle
   localparam int WAY_W = (WAYS > 1) ? $clog2(WAYS) : 1;
-  localparam int WAY_N = 1 << WAY_W;
 
   // ==========================================================================
   // Subbands to rebase
@@ -46,9 +44,9 @@ module kribi_rebase #(
   logic [15:0] w_done;
   logic [15:0] g_done;
 
-  logic [WAYS-1:0]       way_m_clear;
+  logic [WAYS-1:0]      way_m_clear;
   logic [WAYS-1:0][3:0]  way_m_sub;
-  logic [WAYS-1:0]       way_g_clear;
+  logic [WAYS-1:0]      way_g_clear;
   logic [WAYS-1:0][3:0]  way_g_sub;
 
   always_comb begin
@@ -87,17 +85,17 @@ module kribi_rebase #(
   // Ways
   // ==========================================================================
   // Way w takes the subbands j with j mod WAYS = w, each in rising order.
-  logic [WAY_N-1:0]        way_w_req;
-  logic [WAY_N-1:0][7:0]   way_w_addr;
-  logic [WAY_N-1:0]        way_w_gnt;
-  logic [WAY_N-1:0]        way_w_valid;
-  logic [WAY_N-1:0]        way_g_req;
-  logic [WAY_N-1:0]        way_g_we;
-  logic [WAY_N-1:0][7:0]   way_g_addr;
-  logic [WAY_N-1:0][31:0]  way_g_wdata;
-  logic [WAY_N-1:0]        way_g_gnt;
-  logic [WAY_N-1:0]        way_g_valid;
-  logic [WAY_N-1:0]        way_g_ok;
+  logic [WAYS-1:0]        way_w_req;
+  logic [WAYS-1:0][7:0]   way_w_addr;
+  logic [WAYS-1:0]        way_w_gnt;
+  logic [WAYS-1:0]        way_w_valid;
+  logic [WAYS-1:0]        way_g_req;
+  logic [WAYS-1:0]        way_g_we;
+  logic [WAYS-1:0][7:0]   way_g_addr;
+  logic [WAYS-1:0][31:0]  way_g_wdata;
+  logic [WAYS-1:0]        way_g_gnt;
+  logic [WAYS-1:0]        way_g_valid;
+  logic [WAYS-1:0]        way_g_ok;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic [15:0] own;
@@ -135,16 +133,6 @@ module kribi_rebase #(
     );
   end
 
-  for (genvar w = WAYS; w < WAY_N; w++) begin : g_idle_way
-    assign way_w_req[w]   = 1'b0;
-    assign way_w_addr[w]  = '0;
-    assign way_g_req[w]   = 1'b0;
-    assign way_g_we[w]    = 1'b0;
-    assign way_g_addr[w]  = '0;
-    assign way_g_wdata[w] = '0;
-    assign way_g_ok[w]    = 1'b0;
-  end
-
   // ==========================================================================
   // Memory ports, lowest subband first
   // ==========================================================================
@@ -175,12 +163,26 @@ module kribi_rebase #(
     end
   end
 
-  assign w_rd_req  = |way_w_req;
-  assign w_rd_addr = way_w_addr[w_sel];
-  assign g_req     = |way_g_req;
-  assign g_we      = way_g_we[g_sel];
-  assign g_addr    = way_g_addr[g_sel];
-  assign g_wdata   = way_g_wdata[g_sel];
+  // Selected by comparison, so that no select names a way that is not there
+  // when WAYS is not a power of two.
+  assign w_rd_req = |way_w_req;
+  assign g_req    = |way_g_req;
+
+  always_comb begin
+    w_rd_addr = '0;
+    g_we      = 1'b0;
+    g_addr    = '0;
+    g_wdata   = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (w_sel == WAY_W'(w))
+        w_rd_addr = way_w_addr[w];
+      if (g_sel == WAY_W'(w)) begin
+        g_we    = way_g_we[w];
+        g_addr  = way_g_addr[w];
+        g_wdata = way_g_wdata[w];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     w_ret_sel <= {w_ret_sel[0], w_sel};
@@ -188,7 +190,7 @@ module kribi_rebase #(
   end
 
   always_comb begin
-    for (int w = 0; w < WAY_N; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       way_w_gnt[w]   = w_rd_gnt && (w_sel == WAY_W'(w));
       way_g_gnt[w]   = g_gnt && (g_sel == WAY_W'(w));
       way_w_valid[w] = w_rd_valid && ((WAYS == 1) || (w_ret_sel[1] == WAY_W'(w)));

@@ -165,6 +165,7 @@ module kribi_rebase_way (
   logic signed [17:0] mm_b;
   logic [3:0]         mm_word_ik;
   logic [3:0]         mm_word_kc;
+  logic [1:0][16:0]   m_ik_pair;
   logic signed [16:0] m_ik_re;
   logic signed [16:0] m_ik_im;
   logic signed [16:0] wn_kc_re;
@@ -172,8 +173,11 @@ module kribi_rebase_way (
 
   assign mm_word_ik = (p_k == p_i) ? {2'b00, p_i} : off_word(p_i, p_k);
   assign mm_word_kc = off_word(p_k, p_c);
-  assign m_ik_re    = m_buf[buf_wr][mm_word_ik];
-  assign m_ik_im    = (p_k == p_i) ? 17'sd0 : m_buf[buf_wr][mm_word_ik + 4'd1];
+  // Words are read in pairs {2n, 2n + 1}, the element's real part and its
+  // imaginary part, or a diagonal word in either half of its pair.
+  assign m_ik_pair  = m_buf[buf_wr][{mm_word_ik[3:1], 1'b0} +: 2];
+  assign m_ik_re    = m_ik_pair[mm_word_ik[0]];
+  assign m_ik_im    = (p_k == p_i) ? 17'sd0 : m_ik_pair[1];
   assign wn_kc_re   = w_new[mm_word_kc];
   assign wn_kc_im   = w_new[mm_word_kc + 4'd1];
 
@@ -225,15 +229,13 @@ module kribi_rebase_way (
       p_rounded <= 1'b0;
     end else begin
       p_load <= 1'b0;
-      if (p_load)
-        p_rounded <= 1'b0;
-      else if (p_round)
-        p_rounded <= 1'b1;
+      p_rounded <= p_round || (p_rounded && !p_load);
       p_flight <= p_flight + 4'(mm_issue) - 4'(mm_valid);
       if (m_clear) begin
         p_elem <= 4'd0;
         p_load <= 1'b1;
-      end else if (d_start) begin
+      end
+      if (d_start) begin
         p_elem <= p_elem + 4'd1;
         p_load <= (p_elem != 4'd9);
       end
@@ -253,16 +255,18 @@ module kribi_rebase_way (
   end
 
   logic [3:0]         load_word;
+  logic [1:0][16:0]   w_old_pair;
   logic signed [35:0] half_den;
 
   assign half_den = 36'(w_new[{2'b00, p_c}][15:1]);
 
-  assign load_word = (p_c == p_i) ? {2'b00, p_i} : off_word(p_i, p_c);
+  assign load_word  = (p_c == p_i) ? {2'b00, p_i} : off_word(p_i, p_c);
+  assign w_old_pair = w_old[{load_word[3:1], 1'b0} +: 2];
 
   always_ff @(posedge clk) begin
     if (p_load) begin
-      m_acc_re <= 36'(signed'(w_old[load_word])) <<< 12;
-      m_acc_im <= (p_c == p_i) ? 36'sd0 : 36'(signed'(w_old[load_word + 4'd1])) <<< 12;
+      m_acc_re <= 36'(signed'(w_old_pair[load_word[0]])) <<< 12;
+      m_acc_im <= (p_c == p_i) ? 36'sd0 : 36'(signed'(w_old_pair[1])) <<< 12;
     end else if (p_round) begin
       m_acc_re <= m_acc_re[35] ? m_acc_re - half_den : m_acc_re + half_den;
       m_acc_im <= m_acc_im[35] ? m_acc_im - half_den : m_acc_im + half_den;
@@ -336,6 +340,40 @@ module kribi_rebase_way (
   assign m_done = d_done && (d_elem == 4'd9);
 
   // M stage sequence
+  logic [1:0] m_state_next;
+  logic [3:0] m_sub_next;
+  logic [4:0] rd_count_next;
+  logic [4:0] ret_count_next;
+
+  always_comb begin
+    m_state_next   = m_state;
+    m_sub_next     = m_sub;
+    rd_count_next  = rd_count;
+    ret_count_next = ret_count;
+    case (m_state)
+      M_IDLE: begin
+        if (w_hold != 16'd0 && !buf_full[buf_wr]) begin
+          m_sub_next     = next_sub;
+          rd_count_next  = 5'd0;
+          ret_count_next = 5'd0;
+          m_state_next   = M_READ;
+        end
+      end
+      M_READ: begin
+        if (w_rd_req && w_rd_gnt)
+          rd_count_next = rd_count + 5'd1;
+        if (w_rd_valid)
+          ret_count_next = ret_count + 5'd1;
+        if (m_clear)
+          m_state_next = M_CALC;
+      end
+      default: begin
+        if (m_done)
+          m_state_next = M_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_state   <= M_IDLE;
@@ -343,28 +381,10 @@ module kribi_rebase_way (
       rd_count  <= 5'd0;
       ret_count <= 5'd0;
     end else begin
-      case (m_state)
-        M_IDLE: begin
-          if (w_hold != 16'd0 && !buf_full[buf_wr]) begin
-            m_sub     <= next_sub;
-            rd_count  <= 5'd0;
-            ret_count <= 5'd0;
-            m_state   <= M_READ;
-          end
-        end
-        M_READ: begin
-          if (w_rd_req && w_rd_gnt)
-            rd_count <= rd_count + 5'd1;
-          if (w_rd_valid)
-            ret_count <= ret_count + 5'd1;
-          if (m_clear)
-            m_state <= M_CALC;
-        end
-        default: begin
-          if (m_done)
-            m_state <= M_IDLE;
-        end
-      endcase
+      m_state   <= m_state_next;
+      m_sub     <= m_sub_next;
+      rd_count  <= rd_count_next;
+      ret_count <= ret_count_next;
     end
   end
 
@@ -419,6 +439,7 @@ module kribi_rebase_way (
   logic [3:0]         q_word_ck;
   logic signed [16:0] q_g_re;
   logic signed [16:0] q_g_im;
+  logic [1:0][16:0]   q_m_pair;
   logic signed [16:0] q_m_re;
   logic signed [16:0] q_m_im;
 
@@ -428,8 +449,9 @@ module kribi_rebase_way (
   assign q_word_ck    = q_diag ? {2'b00, q_k} : off_word(q_c, q_k);
   assign q_g_re       = 17'(signed'(g_work[{q_i, q_c}][15:0]));
   assign q_g_im       = 17'(signed'(g_work[{q_i, q_c}][31:16]));
-  assign q_m_re       = m_buf[buf_rd][q_word_ck];
-  assign q_m_im       = q_diag ? 17'sd0 : m_buf[buf_rd][q_word_ck + 4'd1];
+  assign q_m_pair     = m_buf[buf_rd][{q_word_ck[3:1], 1'b0} +: 2];
+  assign q_m_re       = q_m_pair[q_word_ck[0]];
+  assign q_m_im       = q_diag ? 17'sd0 : q_m_pair[1];
 
   logic               gm_issue;
   logic               gm_rail;
@@ -553,6 +575,88 @@ module kribi_rebase_way (
   assign g_addr  = {g_sub, g_count[3:0]};
   assign g_wdata = g_work[g_count[3:0]];
 
+  logic [2:0] g_state_next;
+  logic [4:0] g_count_next;
+  logic [4:0] g_ret_next;
+  logic [1:0] q_i_next;
+  logic [1:0] q_k_next;
+  logic [1:0] q_c_next;
+  logic [1:0] q_phase_next;
+  logic       q_set_next;
+  logic       q_run_next;
+
+  always_comb begin
+    g_state_next = g_state;
+    g_count_next = g_count;
+    g_ret_next   = g_ret;
+    q_i_next     = q_i;
+    q_k_next     = q_k;
+    q_c_next     = q_c;
+    q_phase_next = q_phase;
+    q_set_next   = q_set;
+    q_run_next   = q_run;
+    case (g_state)
+      G_IDLE: begin
+        if (buf_full[buf_rd] && g_ok) begin
+          g_count_next = 5'd0;
+          g_ret_next   = 5'd0;
+          g_state_next = G_READ;
+        end
+      end
+      G_READ: begin
+        if (g_req && g_gnt)
+          g_count_next = g_count + 5'd1;
+        if (g_rd_valid)
+          g_ret_next = g_ret + 5'd1;
+        q_i_next     = 2'd0;
+        q_k_next     = 2'd3;
+        q_c_next     = 2'd0;
+        q_phase_next = 2'd0;
+        q_run_next   = 1'b1;
+        g_state_next = G_CALC;
+      end
+      G_CALC: begin
+        if (g_req && g_gnt)
+          g_count_next = g_count + 5'd1;
+        if (g_rd_valid)
+          g_ret_next = g_ret + 5'd1;
+        if (gm_issue)
+          q_phase_next = q_phase + 2'd1;
+        if (gm_issue && q_last_phase) begin
+          q_phase_next = 2'd0;
+          q_c_next     = q_c + 2'd1;
+          if (q_diag) begin
+            q_c_next   = 2'd0;
+            q_set_next = !q_set;
+            q_k_next   = q_k - 2'd1;
+            if (q_k == 2'd0) begin
+              q_k_next = 2'd3;
+              q_i_next = q_i + 2'd1;
+              if (q_i == 2'd3) begin
+                q_run_next   = 1'b0;
+                g_state_next = G_DRAIN;
+              end
+            end
+          end
+        end
+      end
+      G_DRAIN: begin
+        // the last result is in g_work once nothing is in flight
+        if (g_flight == 2'd0 && !res_valid) begin
+          g_count_next = 5'd0;
+          g_state_next = G_WRITE;
+        end
+      end
+      default: begin
+        if (g_gnt) begin
+          g_count_next = g_count + 5'd1;
+          if (g_count == 5'd15)
+            g_state_next = G_IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g_state <= G_IDLE;
@@ -565,66 +669,15 @@ module kribi_rebase_way (
       q_set   <= 1'b0;
       q_run   <= 1'b0;
     end else begin
-      case (g_state)
-        G_IDLE: begin
-          if (buf_full[buf_rd] && g_ok) begin
-            g_count <= 5'd0;
-            g_ret   <= 5'd0;
-            g_state <= G_READ;
-          end
-        end
-        G_READ: begin
-          if (g_req && g_gnt)
-            g_count <= g_count + 5'd1;
-          if (g_rd_valid)
-            g_ret <= g_ret + 5'd1;
-          q_i     <= 2'd0;
-          q_k     <= 2'd3;
-          q_c     <= 2'd0;
-          q_phase <= 2'd0;
-          q_run   <= 1'b1;
-          g_state <= G_CALC;
-        end
-        G_CALC: begin
-          if (g_req && g_gnt)
-            g_count <= g_count + 5'd1;
-          if (g_rd_valid)
-            g_ret <= g_ret + 5'd1;
-          if (gm_issue)
-            q_phase <= q_phase + 2'd1;
-          if (gm_issue && q_last_phase) begin
-            q_phase <= 2'd0;
-            q_c     <= q_c + 2'd1;
-            if (q_diag) begin
-              q_c   <= 2'd0;
-              q_set <= !q_set;
-              q_k   <= q_k - 2'd1;
-              if (q_k == 2'd0) begin
-                q_k <= 2'd3;
-                q_i <= q_i + 2'd1;
-                if (q_i == 2'd3) begin
-                  q_run   <= 1'b0;
-                  g_state <= G_DRAIN;
-                end
-              end
-            end
-          end
-        end
-        G_DRAIN: begin
-          // the last result is in g_work once nothing is in flight
-          if (g_flight == 2'd0 && !res_valid) begin
-            g_count <= 5'd0;
-            g_state <= G_WRITE;
-          end
-        end
-        default: begin
-          if (g_gnt) begin
-            g_count <= g_count + 5'd1;
-            if (g_count == 5'd15)
-              g_state <= G_IDLE;
-          end
-        end
-      endcase
+      g_state <= g_state_next;
+      g_count <= g_count_next;
+      g_ret   <= g_ret_next;
+      q_i     <= q_i_next;
+      q_k     <= q_k_next;
+      q_c     <= q_c_next;
+      q_phase <= q_phase_next;
+      q_set   <= q_set_next;
+      q_run   <= q_run_next;
     end
   end
 
