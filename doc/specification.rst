@@ -651,6 +651,27 @@ first estimate                 65,000       320 x 82            710 x 176       
 3 lanes, rebase, clock gates   89,787       339.84 x 92.07      749.808 x 197.10      3.80
 =============================  ===========  ==================  ====================  =======
 
+The engine's synthesized cells by unit at 3 lanes and at three other sizes
+are listed below, from ``make synth-sizes`` with the sign-off script at
+commit 6414705. The rebase has one way at 3 lanes, two at 5 and three at 8
+and 10 (section 5.6). Only the 3-lane engine has a layout. The other sizes
+are figures for a later derivative, whose outline would be set again from
+its synthesis.
+
+==============================  =======  =======  =======  ========
+unit                            3 lanes  5 lanes  8 lanes  10 lanes
+==============================  =======  =======  =======  ========
+input buffer                    768      768      768      767
+Sherman-Morrison and refresh    32,978   33,003   33,002   33,153
+lanes, LMS and sequencing       52,734   72,534   96,454   105,600
+of which coefficient ports      20,514   33,293   46,519   46,018
+of which rebase                 12,611   24,847   37,180   37,320
+output buffer                   3,268    3,270    3,267    3,291
+control                         199      200      200      197
+port registers and glue         657      660      655      670
+engine                          90,604   110,435  134,346  143,678
+==============================  =======  =======  =======  ========
+
 At 3 lanes the engine synthesizes to 19,109 um2, of which 6,235 um2 are
 SRAM, and its core of 338.76 x 90.99 um (337 rows) holds that at 62%. Its
 width puts the centre lines of the two engine pairs 349.92 um apart, a whole
