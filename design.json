@@ -72,14 +72,14 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 10,
+  "seconds": 30,
   "plusargs": [
    "+test=workload",
    "+test=gaps",
    "+test=quiet_phase",
-   "+test=gload",
-   "+test=ceiling_pivot",
-   "+test=rebase",
+   "+test=gload,saturation",
+   "+test=ceiling_pivot,definiteness",
+   "+test=rebase,rebase_swing",
    "+test=registers",
    "+test=resets +case=gaps",
    "+test=random_start",

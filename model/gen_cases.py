@@ -487,6 +487,143 @@ CASE_LIST = {
 
 
 # ----------------------------------------------------------------------------
+# Saturated outputs
+# ----------------------------------------------------------------------------
+# Rail signs of the four groups of a subband, so that every item of the lane
+# schedule meets each sign on each rail
+SATURATION_SIGNS = ((1, 1), (-1, -1), (1, -1), (-1, 1))
+
+# diagonal of G in the driven subbands: 8, -8, 8j and -8j
+SATURATION_G = ((16384, 0), (-16384, 0), (0, 16384), (0, -16384))
+
+SATURATION_SUBBAND = 2
+
+
+def case_saturation():
+    rng = random.Random(21)
+    scene = Scene(21, amplitude=0.35, mixing=0.05)
+    stim = Stimulus()
+    writes = [(km.REG_CTRL, ctrl_word(0, 0, 0))]
+    for engine in range(km.ENGINES):
+        for i in range(4):
+            gi, gq = SATURATION_G[(i + engine) % 4]
+            writes.append((km.REG_G_ADDR, (engine << 8) | (16 * SATURATION_SUBBAND + 5 * i)))
+            writes.append((km.REG_G_DATA, ((gq & 0xFFFF) << 16) | (gi & 0xFFFF)))
+    stim.gap(writes)
+
+    # With G at 8 a rail saturates from 0.5 (1,024 LSB) on. Vector 2 of each
+    # group lies within one LSB of that edge.
+    def rail(sign, position, stream):
+        if position == 0:
+            return 2047 if sign > 0 else -2048
+        if position == 2:
+            return 1023 + stream % 2 if sign > 0 else -1024 - stream % 2
+        return sign * rng.randint(1100, 2047)
+
+    words = scene.block(False)
+    for engine in range(km.ENGINES):
+        first = 64 * SATURATION_SUBBAND + 16 * engine
+        for n in range(16):
+            re_sign, im_sign = SATURATION_SIGNS[n >> 2]
+            words[first + n] = km.pack_vector([(rail(re_sign, n & 3, s), rail(im_sign, n & 3, s))
+                                               for s in range(4)])
+    stim.block(words)
+    stim.block(scene.block(False))
+    text = ("Saturated outputs: LMS off, the G of global subbands %d to %d (local\n"
+            "subband %d of every engine) loaded through G_DATA as a diagonal of 8,\n"
+            "-8, 8j and -8j, rotated by one place from engine to engine, and large\n"
+            "inputs there, so that y saturates on both rails in both directions in\n"
+            "every lane. The four groups of each subband take the rail signs ++,\n"
+            "--, +- and -+, and vector 2 of each group lies within one LSB of the\n"
+            "saturation edge.\n"
+            "A second data block follows.\n"
+            % (4 * SATURATION_SUBBAND, 4 * SATURATION_SUBBAND + 3, SATURATION_SUBBAND))
+    return stim, text
+
+
+CASE_LIST["saturation"] = case_saturation
+
+
+# ----------------------------------------------------------------------------
+# Two rebasing commits across a rise in quiet power
+# ----------------------------------------------------------------------------
+SWING_COMMON = 0.3
+SWING_NOISE  = 0.003
+
+
+def case_rebase_swing():
+    rng = random.Random(23)
+    scene = Scene(23, amplitude=0.5, mixing=0.08, noise=0.015, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 1)),
+              (km.REG_QUIET, 0),
+              (km.REG_LAMBDA, 3),
+              (km.REG_MU, 8)])
+
+    # Quiet block 0 is weak, with one pair of streams of each subband driven
+    # by a common source. Local subband j takes the pair PAIRS[j mod 6] and a
+    # phase between them of (j + engine) x 90 degrees, so that the old W of
+    # the second commit has off-diagonal terms of either sign on both rails.
+    def weak_block():
+        words = []
+        for b in range(km.BINS):
+            local = b >> 6
+            engine = (b >> 4) & 3
+            first, second = km.PAIRS[local % 6]
+            turn = 1j ** ((local + engine) % 4)
+            source = gaussian(rng, math.sqrt(0.5)) * SWING_COMMON
+            vector = [gaussian(rng, SWING_NOISE) for _ in range(4)]
+            vector[first] += source
+            vector[second] += source * turn
+            words.append(pack(vector))
+        return words
+
+    # Quiet block 4 is at full scale on every rail, so the second commit's M
+    # = Wo Wn^-1 reaches about 11 on the diagonal and 8 off it.
+    def loud_block():
+        rail = lambda: rng.choice((2047, -2048))
+        return [km.pack_vector([(rail(), rail()) for _ in range(4)]) for _ in range(km.BINS)]
+
+    stim.block(weak_block(), quiet=True)
+    first_quiet = len(stim.lines) - 1
+
+    # Blocks 1 to 3 and 5 to 7 run almost straight into the next quiet
+    # block, so that each commit meets the lanes still holding the block
+    # before it. The second commit returns the epoch of the bank bits to 0.
+    for _ in range(3):
+        stim.block(scene.block(False))
+    stim.gap([(km.REG_QUIET, 4)])
+    stim.idle_until(first_quiet + km.QUIET_FREE + 50)
+
+    stim.block(loud_block(), quiet=True)
+    second_quiet = len(stim.lines) - 1
+    stim.gap([(km.REG_QUIET, 0)])
+    for _ in range(3):
+        stim.block(scene.block(False))
+    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+
+    stim.block(scene.block(True), quiet=True)
+    third_quiet = len(stim.lines) - 1
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    stim.idle_until(third_quiet + km.QUIET_FREE + 50)
+    text = ("Rebase across a rise in quiet power: 16-QAM with the LMS on, lambda\n"
+            "m = 3, MU = 8. Quiet block 0 is weak (noise %.3f a rail) with a common\n"
+            "source of %.1f on one pair of streams in each subband, at a phase of\n"
+            "0, 90, 180 or 270 degrees. Its W is committed at quiet block 4 (phase\n"
+            "4), which is at full scale on every rail and whose W is committed at\n"
+            "quiet block 8 (phase 0). Both commits meet the lanes still holding the\n"
+            "data block before them, and the second, which returns the epoch to 0,\n"
+            "rebases with an M of about 11 on the diagonal and up to 8 of either\n"
+            "sign off it. Blocks 9 and 10 use the W of quiet block 4.\n"
+            % (SWING_NOISE, SWING_COMMON))
+    return stim, text
+
+
+CASE_LIST["rebase_swing"] = case_rebase_swing
+
+
+# ----------------------------------------------------------------------------
 # Writing a case
 # ----------------------------------------------------------------------------
 def write_case(name, stim, text):
