@@ -501,7 +501,7 @@ signoff:
 # ------------------------------------------------------------------------------
 # Proofs of mutant states that no input reaches
 # ------------------------------------------------------------------------------
-PROOFS = kribi_lms_pair kribi_sm_reset kribi_sm_state
+PROOFS = kribi_lms_pair kribi_sm_reset kribi_sm_state kribi_rebase_booth
 
 .PHONY: proofs
 
