@@ -582,8 +582,9 @@ notes:
   scan shift simulation passes at both levels (C2).
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
-* Mutant survivors stand with their reasons in the run records, three of
-  them proved unreachable. The ``definiteness`` case is run by hand.
+* Mutant survivors stand with their reasons in the run records, four of
+  them proved unreachable. Three of these proofs no longer elaborate since
+  the clock gates were added.
 * No run has been made at 5 lanes or more, where the rebase limits
   ``LANES`` (design review V4).
 * A ``G_DATA`` write lost between the rebase's read and write of the same

@@ -226,3 +226,145 @@ specification does not state whether ``late`` follows, so no run is built on
 it. The three proofs were run again on this RTL (``make proofs``, 18 s) and
 passed. The model and the case still rest on the downward rounding of the
 forgetting step, and the note above on rounding to nearest applies unchanged.
+
+Saturation, epoch and rebase range
+----------------------------------
+
+The draw on the current RTL left survivors that the sections above do not
+list, and the ``definiteness`` case stood outside the bench runs of both
+sign-off configurations. The draw was run again at both levels with 6 cores
+(``--only design,bench,mutants``), before and after the changes below. Line
+numbers are those of the RTL at that time.
+
+The bench allows twelve runs, so the testbench now takes a comma-separated
+list of model cases in one run, each started from both resets. Three runs
+became lists: ``gload,saturation``, ``ceiling_pivot,definiteness`` and
+``rebase,rebase_swing``. No case was removed or changed, and the generator
+writes every committed case again byte for byte. The two new cases are
+listed below.
+
+================  =========================================================
+case              content
+================  =========================================================
+``saturation``    ``lms_en`` = 0, the G of local subband 2 of each engine
+                  loaded as a diagonal of 8, -8, 8j and -8j, and inputs that
+                  saturate y on both rails in both directions in every lane.
+                  The four groups of the subband take the rail signs ++, --,
+                  +- and -+, so each item of the lane schedule meets both
+                  saturation values on both rails.
+``rebase_swing``  16-QAM with the LMS on, m = 3. A weak quiet block with a
+                  common source on one pair of streams is followed by one at
+                  full scale. Both commits meet the lanes holding the data
+                  block before them, and the second returns the epoch of the
+                  bank bits to 0 with an M of up to 44,480 (10.9) on the
+                  diagonal and -37,934 to 37,886 off it.
+================  =========================================================
+
+Each new test was seen to catch its mutant on a copy of the RTL with the
+mutant applied by hand to one instance at a time, and to pass on the
+unchanged RTL. The results are listed below.
+
+==============================  ===================  ===================================
+mutant                          run                  result
+==============================  ===================  ===================================
+``kribi_lane.sv:189``, bit 0    ``saturation``       fails in all 24 (12 lanes, both
+of the saturated ``res_y_re``                        values), e.g. bin 128 reads
+                                                     ``...7fe...`` for ``...7ff...``;
+                                                     ``gload`` alone passes
+``kribi_coef.sv:150``,          ``rebase_swing``     fails in each of the 4 engines,
+``fetch_epoch`` stuck at 0                           from local subband 7 of the block
+                                                     that the second commit meets
+``kribi_chol_mult.sv:63``,      ``rebase_swing``     passes in ``u_mult_m`` and
+``b_ext[17]`` stuck at 1 in                          ``u_mult_g`` of engines 0 and 3
+``~b_ext[2*j+1]``
+==============================  ===================  ===================================
+
+The multiplier mutant changes the product only for b below -98,304, and
+both multipliers of the rebase take b as a 17-bit word or its negation, so
+it is redundant. The proof ``kribi_rebase_booth`` (abc pdr, 3 s, all inputs
+of ``kribi_rebase`` free) shows that no issued b of either multiplier has
+bits 17 to 15 at 100. Made to assert that bits 17 and 16 of b are equal, it
+fails at step 60 in ``u_mult_m``, for a W word of -65,536.
+
+The figures before and after are below.
+
+=========================  ==========  ==========  ==========  ==========
+figure                     engine      engine      top         top
+                           before      after       before      after
+=========================  ==========  ==========  ==========  ==========
+mutants caught, all        28 / 30     29 / 30     26 / 30     27 / 30
+mutants caught, control    19 / 20     20 / 20     18 / 20     18 / 20
+mutant check, 6 cores      365 s       357 s       915 s       867 s
+bench check                48 s        61 s        51 s        60 s
+longest bench run          2.5 s       13.6 s      4.1 s       13.3 s
+=========================  ==========  ==========  ==========  ==========
+
+The longest run is now ``ceiling_pivot,definiteness``. It took up to 24.2 s
+in the mutant check's build, so the bench's budget (``seconds``) went from
+10 to 30 at both levels. All twelve runs take 26.6 s together in the bench
+check.
+
+The table below gives each survivor of the runs after the change, its test,
+proof or reason (T top, E engine).
+
+======================================  ============================================  =========
+survivor                                test, proof or reason                         result
+======================================  ============================================  =========
+E ``kribi_sm_tail.sv:72``, sign of a    none. The saturated path needs a correction   survives
+saturated correction (tail 0)           of 2^37 or more, and for a positive definite
+                                        P a correction is at most the word itself
+                                        (2^33). Since step 8 rounds to nearest the
+                                        ``definiteness`` case no longer wears P
+                                        down: over its 35,840 updates the model's
+                                        D never reaches its floor, no update has a
+                                        shift t of 0 or more, and the largest
+                                        correction is 132,698
+T ``kribi_chol_mult.sv:63``,            proof ``kribi_rebase_booth``                  survives,
+``b_ext[17]`` stuck at 1 in                                                           proved
+``~b_ext[2*j+1]`` (``u_engine0``,
+``u_mult_m``)
+T ``kribi_outbuf.sv:141``, bit 0 of     none. Only adds ``sts_sub_done`` pulses,      survives
+``done_pending`` stuck at 1             which can only hide a late subband, and
+(``u_engine3``)                         ``STATUS.late`` cannot be set by paced
+                                        input (Specification 9.2)
+T ``kribi_sm_tail.sv:201``, bit 1 of    none, as at ``kribi_sm_tail.sv:181`` above    survives
+``P_MIN`` (tail 1, ``u_engine2``)
+T ``kribi_coef.sv:589``, ``update_we``  proof ``kribi_lms_pair``, as above            survives,
+stuck at 1 (``u_engine1``)                                                            proved
+T ``kribi_lanes.sv:308``,               none, as at ``kribi_lanes.sv:307`` above      survives
+``stage_valid`` lost from
+``lanes_idle`` (``u_engine3``)
+======================================  ============================================  =========
+
+Three survivors of the earlier draw are now caught: E ``kribi_lane.sv:189``
+by ``gload,saturation``, E ``kribi_coef.sv:150`` by ``rebase,rebase_swing``
+and T ``g_k[7].part[6]`` (``u_engine3``) by ``ceiling_pivot,definiteness``.
+
+Three of the four proofs no longer run. ``kribi_lms_pair``,
+``kribi_sm_reset`` and ``kribi_sm_state`` stop at elaboration with an unknown
+module ``kribi_clock_gate``, because the units they read have been clock
+gated since they were written. A trial with the clock gate and its cell
+model under ``multiclock on`` proved ``kribi_sm_state`` in 0.1 s, but its
+failing form did not fail within 15 minutes, so that result was not taken.
+The proofs of ``kribi_coef.sv:589`` and ``kribi_sm.sv:526`` therefore rest
+on the earlier runs until they are rebuilt.
+
+Coverage was run at both levels before and after the change
+(``--only coverage``, 6 cores). Its figures are below. Lines 71 and 72 of
+``kribi_sm_tail.sv``, the saturated path of the survivor above, stay
+uncovered.
+
+=========================  ==========  ==========  ==========  ==========
+figure                     engine      engine      top         top
+                           before      after       before      after
+=========================  ==========  ==========  ==========  ==========
+lines covered              98.71%      98.90%      98.81%      98.96%
+branches covered           98.00%      98.18%      98.07%      98.23%
+coverage check             54 s        76 s        63 s        92 s
+=========================  ==========  ==========  ==========  ==========
+
+CI runs bench, mutants and coverage at both levels beside the engine's flow.
+Summed over the six checks the change adds about 20 s (bench +22 s,
+coverage +51 s, mutants -56 s). The mutant figure depends on the load of the
+machine, and every survivor now pays the 13 to 24 s of the
+``ceiling_pivot,definiteness`` run.
