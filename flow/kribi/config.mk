@@ -68,7 +68,11 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.55
+# At 0.55 the top's layouts of the rebase-ways RTL missed setup after
+# routing by 122 and 133 ps (top layouts L3, L4, on paths from the engines'
+# outputs and into the gain unit, through wires that detour round the
+# spine's congested centre), and at 0.45 by 81 ps (L6); 0.65 met (L5).
+export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
