@@ -49,6 +49,15 @@ R24  kribi         routed, GDS       318dc88   +12.8   0        +10.5     0    -
 R26  kribi         routed, GDS       f2c0269   -27.7   -76.9    +10.4     0    --        --       --
 R27  kribi         routed, GDS       f7436b6   +18.8   0        +13.2     0    --        --       --
 R28  kribi         routed, GDS       f7436b6   +5.8    0        +10.8     0    --        --       --
+L1   kribi_engine  routed, GDS       85560b5   +3.5    0        +1.2      0    --        --       --
+L1   kribi         routed, GDS       85560b5   +3.9    0        +10.2     0    0.099     --       --
+L2   kribi         routed, GDS       85560b5   +8.6    0        +9.9      0    --        --       --
+L3   kribi_engine  routed, GDS       6414705   +0.8    0        +3.7      0    --        --       --
+L3   kribi         routed, GDS       6414705   -121.8  -5,669   +9.0      0    0.099     --       --
+L4   kribi         routed, GDS       6414705   -132.8  -6,061   --        --   --        --       --
+L6   kribi         routed, GDS       6414705   -80.5   -4,499   --        --   --        --       --
+L7   kribi         global route      6414705   --      --       --        --   --        --       --
+L5   kribi         routed, GDS       6414705   +3.7    0        +11.6     0    0.099     --       --
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -68,7 +77,9 @@ after R11 that were not kept. R26 to R28 are at 3 lanes on the R25 engine;
 R26's slacks are the routed flow's, R27's and R28's the static timer's per
 corner, and R28 (the top's registers aimed at 216 ps, its tree held to
 40 ps) was not kept. The sign-off
-runs are listed in ``runs/signoff.csv`` and their records below.
+runs are listed in ``runs/signoff.csv`` and their records below. L1 to L7
+are the layouts of release 1.1 (``runs/l1_l7_top_closure.rst``); the engine
+rows give the flow's slack over both corners.
 
 2 Records
 =========
@@ -115,3 +126,6 @@ The records below are in run order.
   budget and timing model tables in ``runs/`` are now C2's.
 * ``lanes_covers.rst``: the bench at 3, 4, 5, 8 and 10 lanes, failing at 5,
   8 and 10 on the RTL of release 1.0 and passing on the rebase ways.
+* ``l1_l7_top_closure.rst``: the top's registers aimed at the centre of their
+  window on an SLVT tree, and the routed setup of the top on the final RTL
+  (L1 to L7).
