@@ -774,13 +774,15 @@ same cells over the same length. The trunk's wires are routed at double
 spacing on M5 to M7, each pair of branch wires to one length. The top's
 registers hang on a tree of their own, whose root is fed from the last trunk
 buffer ahead of the split, and the nets behind the top's clock gates join
-that tree. A chain of BUFx2 delay buffers ahead of the root then brings the
-top registers' mean arrival nearest 224 ps after the engine pins at the slow
-corner when the tree is built (``CLOCK_TOP_LATENCY``). The chain's
-length and its mix of RVT and SLVT buffers are chosen among all mixes of the
-two shortest lengths, which moves the arrival in steps of 11 to 20 ps where
-one buffer is 35 ps. The top's tree spreads its registers over 52 to 56 ps
-(top runs R24, R27 and R28).
+that tree, which is built of SLVT buffers as the engine's is. A chain of
+BUFx2 delay buffers ahead of the root then brings the top registers' mean
+arrival nearest 200 ps after the engine pins at the slow corner when the
+tree is built (``CLOCK_TOP_LATENCY``), which puts them about 10 ps later,
+near the window's centre of 210 ps, once routed. The chain's length and its
+mix of RVT and SLVT buffers are chosen among all mixes of the two shortest
+lengths, which moves the arrival in steps of 11 to 20 ps where one buffer is
+35 ps. With RVT buffers the top's tree alone put its registers 234 ps after
+the pins (top layout L1), too late to be aimed at the centre.
 
 The measured arrivals at each engine pin and SRAM group are kept in the
 latency table of the sign-off records.
