@@ -6,7 +6,7 @@ SIM4_TOOL = poppy
 
 # top bench sources
 SIM4_SOURCES = -Irtl rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
-	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv
+	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv tb/kribi_tb_probe.sv
 
 # sim4 TEST: the top bench in four states, with the files of SIM4_EXTRA;
 # exits 1 on $error or an assertion
