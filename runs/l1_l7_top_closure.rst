@@ -69,12 +69,13 @@ L2     L1 placed, SLVT tree, aim 200 ps      +8.6      0         +9.9     0
 L3     final RTL, density 0.55               -121.8    -5,669.3  +9.0     0
 L4     L3 placed, RVT tree, aim 224 ps       -132.8    -6,061.1  --       --
 L6     final RTL, density 0.45               -80.5     -4,498.8  --       --
-L7     inclusive region for gain and power   global route failed, congestion
+L7     inclusive region for gain and power   --        --        --       --
 L5     final RTL, density 0.65               +3.7      0         +11.6    0
 =====  ====================================  ========  ========  =======  ====
 
 The slacks are the static timer's on the flow's extraction, one corner a
-session, except L2's, which are the flow's. L4's and L6's hold figures and
+session, except L2's, which are the flow's. L7 stopped in global routing
+(GRT-0116). L4's and L6's hold figures and
 DRC counts were not kept. L5's final layout has no slew or load limit left
 at SS in the static timer, though the routed repair still counted 4,314
 pins near their limits after its margins.

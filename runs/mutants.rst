@@ -6,6 +6,75 @@
 Mutants, runs and survivors
 ==================================
 
+1 Sign-off draw of release 1.1
+==============================
+
+The survivors below are those of the mutant check in run C3, ``make
+signoff`` from a clean checkout of commit 68ad5d7 (release 1.1), 8 cores,
+with the twelve bench runs of ``design.json`` (among them
+``gload,saturation``, ``ceiling_pivot,definiteness`` and
+``rebase,rebase_swing``). The draw follows the RTL, so it differs from the
+draws further down. The results are listed below.
+
+============  ======  ===========================  =============================  =======
+level         result  all                          control                        time
+============  ======  ===========================  =============================  =======
+kribi_engine  PASS    29 of 30 caught (96.7%), 1   20 of 20 caught (100%), 1      1,744 s
+                      proved equivalent, 1 set     proved equivalent
+                      aside
+kribi         PASS    27 of 30 caught (90.0%), 2   18 of 20 caught (90.0%), 1     2,009 s
+                      proved equivalent, 1 set     set aside
+                      aside
+============  ======  ===========================  =============================  =======
+
+Each survivor of C3 is listed below with its test, proof or reason (T top,
+E engine). The mutated line is that of commit 68ad5d7.
+
+=========================================  ==============================================  =========
+survivor (C3)                              test, proof or reason                           status
+=========================================  ==============================================  =========
+E ``kribi_sm_tail.sv:72``, condition of    none. The saturated correction needs P to       open
+``acc[47] ? C_MIN : C_MAX`` inverted       have lost definiteness (a correction of 2^37
+(lane 2, tail 0)                           or more); over the 35,840 updates of
+                                           ``definiteness`` the model's largest is
+                                           132,698 and lines 71 and 72 stay uncovered
+T ``kribi_outbuf.sv:143``, bit 0 of        none. It adds ``sts_sub_done`` pulses, which    open
+``done_pending + done_now`` stuck at 1     can only hide a late subband, and
+(``u_engine3``)                            ``STATUS.late`` cannot be set by paced input
+                                           (Specification 9.2)
+T ``kribi_sm_tail.sv:203``, bit 1 of       none. It changes only a P word of exactly       open
+``P_MIN`` inverted (tail 1,                -2^33 + 1, which no case reaches
+``u_engine2``)
+T ``kribi_chol_mult.sv:81``, bit 13 of     none yet. The term feeds the carry of rows 6    open, no
+row 8 stuck at 0 in ``x & z`` of the       and 8 at bit 29, and row 8 (the top Booth       test
+first carry-save level (``u_mult_m`` of    digit) is non-zero only for a multiplier b
+the rebase, ``u_engine3``)                 of magnitude 32,768 or more. In the M stage
+                                           b is a word of the new W, so only an
+                                           off-diagonal W word at half scale or more
+                                           at a rebase can show it, and no case has one
+T ``kribi_coef.sv:585``, ``update_we``     proof ``kribi_lms_pair``, which has not         open
+stuck at 1 in the G slot write             elaborated since the LMS was clock gated
+(``u_engine1``, control)                   (section 2)
+T ``kribi_lanes.sv:308``, ``stage_valid``  none. Redundant, as ``kribi_lanes.sv:307``      open
+lost from ``lanes_idle`` (``u_engine3``,   below: the differing state never occurs
+control)
+=========================================  ==============================================  =========
+
+Three survivors of the earlier draw on 530f899 are caught in C3: E
+``kribi_lane.sv:189`` by ``gload,saturation``, E ``kribi_coef.sv:150`` by
+``rebase,rebase_swing`` and T ``g_k[7].part[6]`` by
+``ceiling_pivot,definiteness`` (section 2). The top's ``kribi_chol_mult.sv:63``
+of that draw is proved redundant by ``kribi_rebase_booth``, which passes on
+68ad5d7 (``make proof-kribi_rebase_booth``, 4 s). The new survivor
+``kribi_chol_mult.sv:81`` of the rebase's M multiplier has no test, and a case
+with a W factor of off-diagonal words at half scale or more would be needed.
+
+Coverage in C3 was 98.95% of lines and 98.03% of branches at the engine and
+98.96% and 98.10% at the top, with no exclusion.
+
+2 Earlier draws
+===============
+
 The first mutant run of the top failed before any mutant: with no mutant on,
 the workload run of the RTL as the sign-off tool's front end reads it put out
 zero vectors. The lanes wrote their z buffer from 16 processes with a
