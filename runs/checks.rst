@@ -71,4 +71,15 @@ rebase unit bench           two-way ends of the specification's table at    15 o
 ``make bench-lanes``        ``eighth_commit`` on the RTL of 6c0eb50 at 10   "engine 0 prefetch waited 1 cycles for the
                             lanes                                           rebase" in all four engines, data matching
 ``rebase_margins.py``       log of a size that did not run                  exit 1, row "no run" and "failed runs"
+``kribi_tb_probe.sv``       release 1.0's rebase built at 5 lanes,          4 errors "G prefetch waited 382 cycles for the
+                            ``idle_commit``                                 rebase" (382, 370, 352, 336), exit 1
+``kribi_tb_probe.sv``       the two ways of 6c0eb50 at 10 lanes,            exit 1 after BENCH PASS, 1 cycle in each
+                            ``eighth_commit``                               engine
+rebase unit bench budget    two-way budget set to 1,400 cycles at 10        "16 subbands took 1422 cycles, budget 1400"
+                            lanes
+``unit_cells.py``           the top's netlist in place of the engine's      exit 1, "no module kribi_engine"
+``make pin-check``          engine LEF with ``in_data[0]`` moved 72 nm      exit 1, "pin in_data[0] differs"
+``lef_pins.py``             an SDC file in place of a LEF                   exit 1, "no macro size or no pins read"
+``equiv-engine`` guard      ``round_m`` read past its end put back          exit 1, "the RTL leaves values open" with the
+                            (scratch copy)                                  three x lines
 ==========================  ==============================================  ==============================================
