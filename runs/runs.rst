@@ -129,3 +129,6 @@ The records below are in run order.
 * ``l1_l7_top_closure.rst``: the top's registers aimed at the centre of their
   window on an SLVT tree, and the routed setup of the top on the final RTL
   (L1 to L7).
+* ``c3_release.rst``: ``make signoff`` from a clean checkout of release 1.1
+  (C3) and its release runs; the latency, spine hop, port budget, timing
+  model and engine drive tables in ``runs/`` are now C3's.
