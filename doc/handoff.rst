@@ -98,15 +98,19 @@ pin group with those of the flat run of the same corner. A group that fails
 flat must fail on the model too. ``ENGINE_MODEL_SS`` and ``ENGINE_MODEL_FF``
 name the models, by default the flow's views in ``build/kribi_engine/abstract``.
 
-5 Results on release 1.0
+5 Results on release 1.1
 ========================
 
-The views of release 1.0 were made from run C2 (commit 29847e1, both levels
-signed off; record ``runs/c2_release.rst``). The target wrote 22 files and
-the manifest. The first views, from the 8-lane runs R6 and R11, are kept in
-their run record.
+Release 1.1 is commit 68ad5d7, signed off at both levels in run C3
+(``make signoff MEASURE_RUN=C3`` from a clean checkout, record
+``runs/c3_release.rst``). Its views are made with ``make handoff`` from the
+build of C3 after the release runs, with ``ENGINE_RUN`` and ``TOP_RUN`` at
+C3 and both commits at 68ad5d7, and had not been made when this document
+was written. The views of release 1.0 were made from run C2 (commit
+29847e1, record ``runs/c2_release.rst``), and the first views, from the
+8-lane runs R6 and R11, are kept in their run record.
 
-The model check of C2 is summarized below, as the difference of the
+The model check of C3 is summarized below, as the difference of the
 model's slack from the flat slack over the eight engine pin groups of the four
 engines (``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``). A
 positive difference is optimistic.
@@ -114,13 +118,13 @@ positive difference is optimistic.
 ======  ======  ================  ===================
 corner  check   least difference  greatest difference
 ======  ======  ================  ===================
-SS      setup   -12.2 ps          +3.2 ps
-SS      hold    -5.4 ps           +6.7 ps
-FF      setup   -8.9 ps           +3.3 ps
-FF      hold    -2.6 ps           +4.8 ps
+SS      setup   -8.7 ps           +2.2 ps
+SS      hold    -1.5 ps           +3.2 ps
+FF      setup   -7.9 ps           +6.5 ps
+FF      hold    -2.0 ps           +1.7 ps
 ======  ======  ================  ===================
 
-The model reads hold up to 6.7 ps better than flat timing at SS and 4.8 ps at
+The model reads hold up to 3.2 ps better than flat timing at SS and 1.7 ps at
 FF, so the top keeps at least that much hold margin over what it reads on
 the model. No group's worst path passes an SRAM, since every engine port is
 registered at its pin, so none of these figures rests on the SRAMs'

@@ -20,11 +20,13 @@ sector's combiner to the south and has no pins on those edges. It routes
 signals on M2 to M7 and carries its supply mesh on M8 and M9, so no layer
 over it is left free for the chip's routing.
 
-Both levels passed sign-off in run C2, ``make signoff`` from a clean
-checkout of commit 29847e1, which is release 1.0; its layouts equal those of
-run C1. Each figure below names the run that made it,
-with the run names of the run table, or the document section that it comes
-from. Section 10 lists what has not been checked.
+Both levels passed sign-off in run C3, ``make signoff`` from a clean
+checkout of commit 68ad5d7, which is release 1.1. The engine passed 28
+checks and the top 29, and every one of the project's own checks passed.
+Release 1.0 (commit 29847e1) was signed off in run C2. Each figure below
+names the run that made it, with the run names of the run table, or the
+document section that it comes from. Section 10 lists what has not been
+checked.
 
 
 1 Pins
@@ -124,44 +126,54 @@ Timing is checked in both modes at the slow corner (SS) and the fast corner
 ``clk`` runs along the spine in a trunk to the block's centre and splits
 equally to the two engine pairs. The top's registers hang on a tree of their
 own, delayed to the engines' register latency, in a window derived from the
-hierarchy's skew budget and the spine hops (Specification 7.2). The latency budget at the slow corner is listed below with the
-figures of the latency table of run C2 (``runs/latency_table_ss.rst``),
-timed flat across both levels.
+hierarchy's skew budget and the spine hops (Specification 7.2). The
+top's tree is built of SLVT buffers and aimed at the centre of that window.
+The latency budget at the slow corner is listed below with the figures of
+the latency table of run C3 (``runs/latency_table_ss.rst``), timed flat
+across both levels.
 
 ==========================================  ============================  ========================  =====
 segment                                     budget at SS                  measured at SS            run
 ==========================================  ============================  ========================  =====
-``clk`` port to each engine clock pin       300 ps, the four within       248.5 to 250.3 ps         C2
-                                            20 ps
-engine clock pin to its registers and       180 to 240 ps, skew 60 ps     184.4 to 230.6 ps,        C2
-SRAM clock pins                             or less                       skew 46.2 ps
-``clk`` port to the top's registers         engine pin arrival plus       212.0 to 267.6 ps after   C2
+``clk`` port to each engine clock pin       300 ps, the four within       246.4 to 255.0 ps,        C3
+                                            20 ps                         spread 8.7 ps
+engine clock pin to its registers and       180 to 240 ps, skew 60 ps     185.4 to 217.3 ps,        C3
+SRAM clock pins                             or less                       skew 31.7 ps
+``clk`` port to the top's registers         engine pin arrival plus       183.8 to 212.5 ps after   C3
                                             150 to 270 ps                 the pins
-longest insertion delay                     600 ps or less (required      517.0 ps                  C2
+longest insertion delay                     600 ps or less (required      472.3 ps                  C3
                                             650 ps or less)
-skew across the hierarchy                   120 ps or less                84.1 ps                   C2
+skew across the hierarchy                   120 ps or less                40.5 ps                   C3
 ==========================================  ============================  ========================  =====
 
 The port budgets of section 1.2 count from the mean clock arrival at the
 block's port registers (design review R20, Interface Specification 3.3). The
-FFT's launching registers and the demapper's capturing registers must
-therefore be clocked at that arrival. The port registers are top registers,
-so the specification derives their window as the engine pin arrival plus
-150 to 270 ps at the slow corner. With the engine pins at their budget of
-300 ps the port registers are clocked at most 570 ps after the ``clk`` port.
-In run C2 the top's registers have their mean arrival 244.0 ps after the
-mean engine pin arrival of 249.4 ps, 493.4 ps after the ``clk`` port at SS
-(latency table of C2, section 3).
-The specification states the budget at the slow corner only, and the window
-at the fast corner is not derived there and not yet measured. The arrival at
-the AHB port registers on ``hclk`` is not yet measured either.
+port registers are top registers, so the specification derives their window
+as the engine pin arrival plus 150 to 270 ps at the slow corner. With the
+engine pins at their budget of 300 ps the port registers are clocked at most
+570 ps after the ``clk`` port.
 
-The engine's window holds for the edge that the top's trunk gives its pin;
-the engine timed alone with the BUFx4 of its constraints at the clock port
-reads its registers about 10 ps later (Specification 7.2). The spine hops
-between the top's and the engines' registers are timed flat and meet. The
-mean arrival at the stream port registers has not been reported on its own,
-apart from that of all the top's registers.
+In run C3 the top's registers have their mean arrival 199.7 ps after the
+mean engine pin arrival of 250.7 ps, that is 450.4 ps after the ``clk`` port
+at SS (latency table of C3, sections 1 and 3). The FFT's launching registers
+and the demapper's capturing registers must be clocked at this arrival,
+450.4 ps after the block's ``clk`` port at SS. The 493.4 ps of release 1.0
+(run C2, 244.0 ps after the engine pins) no longer holds, because the top's
+tree is now aimed at the centre of its window. At the fast corner the
+latency table of C3 gives the top's registers 122.0 ps after the mean engine
+pin arrival of 190.1 ps, 312.1 ps after the ``clk`` port. The specification
+states the window at the slow corner only and derives none at the fast
+corner. The arrival at the AHB port registers on ``hclk`` is not measured.
+
+The engine's window holds for the edge that the top's trunk gives its pin.
+The engine timed alone with the BUFx4 of its constraints at the clock port
+reads its registers about 16 ps later (201.1 to 232.8 ps after the port
+against 185.4 to 217.3 ps flat, engine drive table of C3). The spine hops
+between the top's and the engines' registers are timed flat in all four
+placements and meet, the closest with 10.4 ps of setup margin at SS and
+16.3 ps of hold margin at FF (C3). The mean arrival at the stream port
+registers has not been reported on its own, apart from that of all the top's
+registers.
 
 
 3 Resets
@@ -340,30 +352,27 @@ through a horizontal band of the top's ``clk`` flip-flops, first those west
 of the die's centre, then through chain k of engines 0, 1, 2 and 3 in turn,
 then through the band's flip-flops east of the centre to ``scan_out[k]``.
 Chain 8 holds the ``hclk`` flip-flops. The twelve flip-flops of the
-synchronizers stay outside the chains. The chains are listed below.
+synchronizers stay outside the chains. The chains are listed below as the
+trace of section 6.3 found them in the final netlists of run C3, with
+4,259 scan flip-flops in the top and 17,271 in each engine.
 
-=====  ========  ============  ====================  ===============
-chain  clock     top flops     engine flops (each)   length
-=====  ========  ============  ====================  ===============
-0      ``clk``   520           2,159                 9,156
-1      ``clk``   521           2,159                 9,157
-2      ``clk``   521           2,160                 9,161
-3      ``clk``   521           2,159                 9,157
-4      ``clk``   520           2,159                 9,156
-5      ``clk``   521           2,160                 9,161
-6      ``clk``   521           2,159                 9,157
-7      ``clk``   521           2,160                 9,161
-8      ``hclk``  82            none                  82
-=====  ========  ============  ====================  ===============
+=====  ========  ============  ====================  ======  ========
+chain  clock     top flops     engine flops (each)   length  inverted
+=====  ========  ============  ====================  ======  ========
+0      ``clk``   522           2,158                 9,154   no
+1      ``clk``   522           2,159                 9,158   no
+2      ``clk``   522           2,159                 9,158   no
+3      ``clk``   522           2,159                 9,158   no
+4      ``clk``   522           2,159                 9,158   no
+5      ``clk``   522           2,159                 9,158   no
+6      ``clk``   522           2,159                 9,158   no
+7      ``clk``   523           2,159                 9,159   yes
+8      ``hclk``  82            none                  82      no
+=====  ========  ============  ====================  ======  ========
 
-The flip-flop counts are those that the scan stitch step printed in the
-placement log of top layout R24 (4,248 scan flip-flops, twelve kept plain)
-and of the 3-lane engine (17,275 scan flip-flops), whose RTL, synthesis and
-scan scripts are unchanged since R21. Each length is the sum of the top's
-flip-flops and four engine chains. The lengths have not been traced at
-3 lanes. Each scan flip-flop feeds the next from its inverted output, so a
-chain's polarity follows its length and is reported by the trace of
-section 6.3.
+Each length is the sum of the top's flip-flops and four engine chains. Each
+scan flip-flop feeds the next from its inverted output, so a chain's
+polarity follows its length.
 
 The top's RTL ties ``scan_out`` to 0, and the chains exist only in the
 layout netlist. Scan patterns must therefore be simulated on the final
@@ -389,9 +398,8 @@ the final netlist from ``scan_in[k]`` to ``scan_out[k]``
 lies in exactly one chain with its scan enable on ``scan_en``, each chain
 has one clock and each engine chain is passed once. The simulator then
 shifts random bits through every chain at 10 ns (``tb/scan/kribi_scan_tb.sv``)
-and compares 256 bits at ``scan_out`` after each chain is flushed. The check
-last passed on the 8-lane layouts (CI trial 6, commit d655ae6) and has not
-been run at 3 lanes.
+and compares 256 bits at ``scan_out`` after each chain is flushed. The
+trace and the shift simulation passed at both levels in run C3.
 
 
 7 Power
@@ -403,17 +411,21 @@ been run at 3 lanes.
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. The power figures
 are measured on the testbench's workload and count each SRAM at the
 specification's estimate (1.5 mW for a 256x64 SRAM, 0.9 mW for the others,
-Specification 7.3). They are listed below.
+Specification 7.3). Each current is the power divided by the supply of
+0.7 V, so the engine's 104.11 mW gives 104.11 / 0.7 = 148.7 mA. The block's
+power counts each engine at the 104.11 mW of the engine's own run, and the
+top's own logic is the block less four engines (434.98 - 416.43 =
+18.55 mW). The figures are listed below.
 
-==============================  ==================  ======================  ==========
+==============================  ==================  ======================  =====================
 item                            power               current on each rail    run
-==============================  ==================  ======================  ==========
-one engine, 3 lanes             104.4 mW            149.1 mA                C2
-four engines                    417.5 mW            596.5 mA                4 x S9
-top's own logic, 3 lanes        18.3 mW             26.1 mA                 S10 less 4 x S9
-block, 3 lanes                  435.8 mW            622.5 mA                C2
+==============================  ==================  ======================  =====================
+one engine, 3 lanes             104.11 mW           148.7 mA                C3
+four engines                    416.43 mW           594.9 mA                4 x C3
+top's own logic, 3 lanes        18.55 mW            26.5 mA                 C3, block less 4 x C3
+block, 3 lanes                  434.98 mW           621.4 mA                C3
 block, 8 lanes                  543.3 mW            776 mA                  S5
-==============================  ==================  ======================  ==========
+==============================  ==================  ======================  =====================
 
 At 8 lanes each engine drew 130.8 mW. At 3 lanes the top's own logic draws
 about 4% of the block.
@@ -471,9 +483,10 @@ below.
 =================  =====  ==================  ==========================================
 level              share  drop VDD / VSS      run
 =================  =====  ==================  ==========================================
-engine             0.5%   0.303% / 0.260%     C2, at SLVT clock leaf buffers
-top                2.5%   2.003% / 1.983%     C2, at engines 1 and 0
-both levels        3%     2.306% / 2.243%     C2, sum of the two
+engine             0.5%   0.246% / 0.236%     C3, at clock buffers (``sram_clkbuf_6``,
+                                              ``clkbuf_leaf_124_clk``)
+top                2.5%   1.998% / 1.979%     C3, at engines 1 and 0
+both levels        3%     2.244% / 2.215%     C3, sum of the two
 =================  =====  ==================  ==========================================
 
 Every drop figure rests on the SRAMs' estimated power.
@@ -508,23 +521,24 @@ the engines read as their model at SS and FF, from the top's netlist and
 parasitics, and compares the worst setup and hold slack through each engine
 pin group with flat timing of the same corner. It fails when a group fails
 flat and passes on the model, or is timed on one of them only (Hand-off
-Views, section 4). Its results, as the model's slack less the flat slack
-over the eight pin groups of the four engines, are listed below.
+Views, section 4). Its results on run C3, as the model's slack less the
+flat slack over the eight pin groups of the four engines, are listed below
+(``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``).
 
-======  ======  ================  ===================  ============
+======  ======  ================  ===================  =====
 corner  check   least difference  greatest difference  run
-======  ======  ================  ===================  ============
-SS      setup   -10.8 ps          +6.0 ps              R6 and R11
-SS      hold    -7.2 ps           +5.1 ps              R6 and R11
-FF      setup   -3.0 ps           +8.5 ps              R6 and R11
-FF      hold    -4.9 ps           +3.1 ps              R6 and R11
-======  ======  ================  ===================  ============
+======  ======  ================  ===================  =====
+SS      setup   -8.7 ps           +2.2 ps              C3
+SS      hold    -1.5 ps           +3.2 ps              C3
+FF      setup   -7.9 ps           +6.5 ps              C3
+FF      hold    -2.0 ps           +1.7 ps              C3
+======  ======  ================  ===================  =====
 
-A positive difference is optimistic. The model read hold up to 5.1 ps better
-than flat timing, so a top timed on the model must keep at least that much
-hold margin. These runs are of the 8-lane engine and top
-(sign-off S2 and S5). The 3-lane model of R21 has not been checked against
-flat timing, and its difference is not yet measured.
+A positive difference is optimistic. The model reads hold up to 3.2 ps
+better than flat timing at SS and 1.7 ps at FF, so a top timed on the model
+must keep at least that much hold margin. The largest differences are
+-8.7 ps at SS, on setup of the configuration group of ``u_engine0``, and
+-7.9 ps at FF, on setup of its input stream group.
 
 8.3 Estimates
 -------------
@@ -532,14 +546,14 @@ flat timing, and its difference is not yet measured.
 The SRAMs have a typical view only (read data 218 ps after the clock, 50 ps
 setup and hold), which every corner's model reads with a derate of 10%
 (Specification 8). Every engine port is registered at its pin, so no
-port arc of the model passes an SRAM, and in R6 and R11 no pin group's worst
-path did. The figures below rest on that view or on the SRAMs' estimated
+port arc of the model passes an SRAM, and in C3 no pin group's worst path
+did. The figures below rest on that view or on the SRAMs' estimated
 power and are estimates:
 
 * the timing of every path that passes an SRAM, which the engine's own
-  slack in S9 (+4.6 ps setup at SS, +3.3 ps hold at FF) includes,
+  slack in C3 (+2.9 ps setup at SS, +12.5 ps hold at FF) includes,
 * the SRAM rows of any latency table,
-* the engine power of S9 and every IR-drop figure of section 7.
+* the engine power of C3 and every IR-drop figure of section 7.
 
 
 9 Undefined inputs
@@ -568,18 +582,12 @@ specified either (Interface Specification 4.1).
 The items below have not been checked, or stand open, at the time of these
 notes:
 
-* The top's registers sit 212.0 to 267.6 ps after the engine pins at SS,
-  2.4 ps inside the end of their window of 150 to 270 ps (latency table of
-  C2). The spine hops meet in flat timing, the closest with 15.3 ps of setup
-  margin at SS and 19.0 ps of hold margin at FF.
+* The hand-off views of release 1.1 are made with ``make handoff`` from the
+  build of run C3 after the release runs, and had not been made when these
+  notes were written (Hand-off Views, section 5).
 * The clock window at the fast corner, the mean arrival at the stream port
   registers and the arrival at the AHB port registers are not derived as
   budgets.
-* The engine's equivalence check treats two reads of ``kribi_sm_tail`` that
-  can pass the end of a vector, from a state that no reset reaches, as open
-  values.
-* The chain lengths of section 6.1 are counted, not traced, although the
-  scan shift simulation passes at both levels (C2).
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
 * Mutant survivors stand with their reasons in the run records, four of
