@@ -238,7 +238,7 @@ release
 
 The testbench runs ``resets``, ``reset_edges`` and ``random_start`` cover
 these cases at the exact minimum lengths (Specification 10.5), and they
-passed among the bench runs at commit 318dc88. The four-state reset check
+passed among the bench runs of run C3 (commit 68ad5d7). The four-state reset check
 (``make reset-check``) starts both resets from unknown values.
 
 
@@ -593,8 +593,9 @@ notes:
 * Mutant survivors stand with their reasons in the run records, four of
   them proved unreachable. Three of these proofs no longer elaborate since
   the clock gates were added.
-* No run has been made at 5 lanes or more, where the rebase limits
-  ``LANES`` (design review V4).
+* No layout has been made at sizes other than 3 lanes. The RTL and the
+  model were run at 3, 4, 5, 8 and 10 lanes and the engine's rebase bench at
+  3 to 10 (design review V4, W1 to W3).
 * A ``G_DATA`` write lost between the rebase's read and write of the same
   word is stated but reached by no case (design review V5).
 * SRAM timing and power rest on typical-only views and estimates (section

@@ -746,7 +746,7 @@ the top's trunk, flat                           185.4 to 217.3 ps
 
 The window is placed on the last row: 180 to 240 ps, 60 ps wide as the
 engine's skew budget. The engine's own sign-off drives the port with a
-BUFx4 and so reads its registers about 10 ps later than the top clocks
+BUFx4 and so reads its registers about 16 ps later than the top clocks
 them; its port budgets count from that mean arrival, and the spine hops that
 they budget are timed flat as well.
 
@@ -777,8 +777,11 @@ buffer ahead of the split, and the nets behind the top's clock gates join
 that tree, which is built of SLVT buffers as the engine's is. A chain of
 BUFx2 delay buffers ahead of the root then brings the top registers' mean
 arrival nearest 200 ps after the engine pins at the slow corner when the
-tree is built (``CLOCK_TOP_LATENCY``), which puts them about 10 ps later,
-near the window's centre of 210 ps, once routed. The chain's length and its
+tree is built (``CLOCK_TOP_LATENCY``), to set them near the window's centre
+of 210 ps once routed. In run C3 their mean came out at 199.7 ps, 10.3 ps
+below the centre and on the aim, since the routed arrivals no longer lay
+later than the tree-time estimate as they had on the RVT tree. The chain's
+length and its
 mix of RVT and SLVT buffers are chosen among all mixes of the two shortest
 lengths, which moves the arrival in steps of 11 to 20 ps where one buffer is
 35 ps. With RVT buffers the top's tree alone put its registers 234 ps after
