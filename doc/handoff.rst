@@ -105,8 +105,10 @@ Release 1.1 is commit 68ad5d7, signed off at both levels in run C3
 (``make signoff MEASURE_RUN=C3`` from a clean checkout, record
 ``runs/c3_release.rst``). Its views are made with ``make handoff`` from the
 build of C3 after the release runs, with ``ENGINE_RUN`` and ``TOP_RUN`` at
-C3 and both commits at 68ad5d7, and had not been made when this document
-was written. The views of release 1.0 were made from run C2 (commit
+C3 and both commits at 68ad5d7: 22 files and the manifest, in 80 s. The
+manifest notes changes not committed in that checkout, which are the
+figures that C3's ``--record`` wrote into ``runs/signoff.csv``; they are
+committed since. The views of release 1.0 were made from run C2 (commit
 29847e1, record ``runs/c2_release.rst``), and the first views, from the
 8-lane runs R6 and R11, are kept in their run record.
 

@@ -582,9 +582,6 @@ specified either (Interface Specification 4.1).
 The items below have not been checked, or stand open, at the time of these
 notes:
 
-* The hand-off views of release 1.1 are made with ``make handoff`` from the
-  build of run C3 after the release runs, and had not been made when these
-  notes were written (Hand-off Views, section 5).
 * The clock window at the fast corner, the mean arrival at the stream port
   registers and the arrival at the AHB port registers are not derived as
   budgets.

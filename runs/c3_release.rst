@@ -71,12 +71,20 @@ setup of a port group of ``u_engine0``.
 ==============
 
 ``signoff run --release`` was then run on the same checkout at each level,
-the top first, each with its own ``--out``. Their results follow in the next
-revision of this record.
+the top first, each with its own ``--out``, one after the other. Both passed::
+
+    SIGNOFF PASS kribi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kribi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run took 40 minutes (07:40 to 08:20 UTC) and the engine's 31
+(08:20 to 08:51). ``make handoff ENGINE_RUN=C3 ENGINE_COMMIT=68ad5d7
+TOP_RUN=C3 TOP_COMMIT=68ad5d7`` then wrote the 22 files of the hand-off and
+its manifest in 80 s (not committed). The manifest notes changes not
+committed in the checkout: the figures that C3's ``--record`` wrote into
+``runs/signoff.csv``, committed since.
 
 3 Not checked
 =============
 
-The hand-off views of release 1.1 are made with ``make handoff`` on C3's
-build after the release runs. CI from a clean clone was not run as a trial
+CI from a clean clone was not run as a trial
 for this release; the landing's CI stands for it.
