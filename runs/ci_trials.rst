@@ -65,3 +65,20 @@ byte for byte those of run C2 (R25 and R27); the flow's routed slacks were
 +2.6 ps setup at SS and +3.4 ps hold at FF for the engine, and +18.8 ps setup
 and +13.2 ps hold for the top. ``lock`` was not applicable in that clone,
 which stands away from the locked limits.
+
+Trial 8 (commit 34e19f3, after release 1.1) ran ``.ci/run`` from a clean
+clone and failed at the routed engine's flow slack: ``flow/check_stage.tcl``
+read -1.3 ps of setup at SS on ``cfg_lambda[2]`` to ``lambda_q[2]`` from
+``flow/corner_timing.tcl``, where sign-off's extraction of the byte-equal
+layout reads +2.9 ps on the same path (C3). The path is listed in
+``signoff/pending`` (commit f44540a). Trial 9 was spoiled by the stopped jobs
+of trial 8, which still wrote into the folder of the new clone, and was
+stopped.
+
+Trial 10 (commit f44540a) ran ``.ci/run`` from a clean clone with only
+``PATH``, ``HOME`` and ``PYTHON_EXE`` set, and exited 0 in 2,467 s (41
+minutes), with the engine's routed setup reported as open. Both levels'
+final DEF files are byte for byte those of run C3. The trial is ten minutes
+longer than trial 7: the bench now runs ``definiteness``, ``saturation`` and
+``rebase_swing`` in the source checks and their mutant runs, and
+``bench-lanes`` and ``rebase-margins`` were added.
