@@ -86,7 +86,7 @@
    "+test=random_start",
    "+test=reset_edges",
    "+test=pacing",
-   "+test=lane_wait"
+   "+test=lane_wait,gdata"
   ]
  },
  "spec": "doc/specification.rst",

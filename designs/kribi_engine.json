@@ -74,7 +74,7 @@
    "+test=random_start",
    "+test=reset_edges",
    "+test=pacing",
-   "+test=lane_wait"
+   "+test=lane_wait,gdata"
   ],
   "instance": "dut.u_engine0"
  },

@@ -566,11 +566,12 @@ undefined until ``rst_n`` (Specification 9.3):
 * abandoning a data block after bin 975, when engine 0 has already completed
   its part and the engines' output slots would fall out of step,
 * a valid vector without ``in_start`` after a complete block,
-* a ``G_DATA`` write while the lanes are processing a block, from the
-  block's 256th vector at the engine until ``LANE_HOLD`` (2,660) cycles after
-  the lanes start it, whose order against the lanes is free,
 * a data block whose bin 1023 breaks the pacing rule of section 4, which
   sets ``STATUS.pace``.
+
+A ``G_DATA`` write while the lanes run is defined. The block in the lanes
+uses the old or the new word, later blocks the new one, and the lanes never
+wait for it (Interface Specification 5.2).
 
 The response to a word access with ``haddr[1:0]`` other than 0 is not
 specified either (Interface Specification 4.1).
@@ -595,5 +596,8 @@ notes:
   3 to 10 (design review V4, W1 to W3).
 * A ``G_DATA`` write lost between the rebase's read and write of the same
   word is stated but reached by no case (design review V5).
+* ``G_DATA`` writes while the lanes run are checked at 3 lanes with the LMS
+  off (bench case ``gdata``). The outcome with the LMS on, and the absence of
+  a lane stall at other sizes, rest on reading the RTL.
 * SRAM timing and power rest on typical-only views and estimates (section
   8.3).

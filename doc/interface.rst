@@ -212,9 +212,10 @@ A write to ``G_DATA`` sends its value to word ``G_ADDR[7:0]`` of the G memory
 of engine ``G_ADDR[9:8]`` (word address 16j + 4i + k for element G_ik of local
 subband j, which is global subband 4j + engine). The request is held until the
 engine acknowledges it, within 64 ``clk`` cycles of the request or of the end
-of the engine's memory initialisation, whichever is later. A further ``G_DATA`` write is not passed on before
-that acknowledgement. Whether the bus access itself waits for it is free.
-``G_ADDR`` does not advance.
+of the engine's memory initialisation, whichever is later. The transfer ends
+only after that acknowledgement, and the register file performs no other
+access before it. ``G_ADDR`` does not advance. The outcome and the wait of a
+write while the engine's lanes run are given in section 5.2.
 
 4.4 Resets
 ----------
@@ -229,6 +230,9 @@ lengths are given in the Kribi-IRC Specification, section 6.
 
 5 Requests that meet
 ====================
+
+5.1 Outcomes
+------------
 
 The outcome wherever two requests can meet on one register, memory or slot is
 listed below. Where the order is free, the testbench must accept either
@@ -270,10 +274,10 @@ result.
      - Order free within the access. Vectors before the change use the old gain and all later ones the new gain.
    * - G word
      - ``G_DATA`` and the LMS write-back of the same subband
-     - Order free, the later write stands. Load G with ``lms_en`` = 0.
+     - Order free, the later write stands (section 5.2). Load G with ``lms_en`` = 0.
    * - G word
      - ``G_DATA`` and the lanes' prefetch of that subband
-     - Order free: the block in progress uses the old or the new G. Load G while the lanes are idle.
+     - Order free for a block whose lanes run during the transfer: it uses the old or the new word, one value for all 16 vectors of the subband (section 5.2). At 3 lanes the lanes never wait for the write.
    * - G word
      - ``G_DATA`` during memory initialisation
      - Held until the initialisation is done, then written.
@@ -310,6 +314,72 @@ result.
    * - AHB access
      - reset of either domain during the access
      - Completed before the reset or not performed, never performed later.
+
+5.2 G_DATA writes during traffic
+--------------------------------
+
+A ``G_DATA`` write is performed in one cycle on the G memory port of the
+engine that ``G_ADDR[9:8]`` names, within its bus transfer: after the address
+phase and before ``hreadyout`` rises. The other engines are not affected. For
+each data block the lanes read the 16 G words of a subband once, into a copy
+that all 16 vectors of the subband use, and with the LMS on they write the
+updated copy back at the subband's end. A block holds the lanes from its lane
+start s (Kribi-IRC Specification, section 2.2) until s + ``LANE_HOLD``
+(2,660 cycles at 3 lanes).
+
+The word that a data block of the addressed engine uses, and the word that
+the memory holds after that block, are listed below against the time of the
+transfer.
+
+======================================  ==========================  =====================  ======================================
+transfer                                word used by the block      word after, LMS off    word after, LMS on
+======================================  ==========================  =====================  ======================================
+ends before s                           new                         new                    the block's update of the new word
+starts at s + ``LANE_HOLD`` or later    old                         new                    new
+otherwise                               old or new, one value for   new                    new, or the block's update of the old
+                                        the subband's 16 vectors                           or of the new word
+======================================  ==========================  =====================  ======================================
+
+With the LMS on, a write that falls between the block's read of the subband
+and its write-back is therefore lost. A host that needs a known result writes
+G with ``lms_en`` = 0, and every block whose lanes start after the transfer
+has ended uses the new word.
+
+At 3 lanes a ``G_DATA`` write never delays the lanes. The write takes the G
+port in a cycle in which neither the lanes' prefetch nor the LMS write-back
+uses it, and it would go ahead of them only after waiting 40 cycles. Each
+prefetch and write-back lasts 16 cycles, and together they keep the port
+busy for at most 32 cycles in a row, so the write is performed within 32
+cycles of reaching the engine and never goes ahead. The lane starts, the
+output timing of section 3.2 and the merge's reads are therefore the same as
+without the write. Each write can delay the rebase after a commit by one
+cycle. Through the slave the writes leave the register file at least 29
+cycles apart when sent back to back, so during the longest rebase at 3
+lanes, about 2,800 cycles, they take under 100 cycles of its least margin of
+535 (Kribi-IRC Specification, section 5.6). Other sizes of ``LANES`` have
+not been checked.
+
+``STATUS`` has no bit for G writes, and a ``G_DATA`` write sets or clears
+none. The engine's acknowledgement is seen only as the end of the transfer.
+
+Once the memories are initialised, ``hreadyout`` stays low for at most 22
+``hclk`` cycles of a ``G_DATA`` transfer, and for at most 18 when each
+synchronizer takes exactly its two stages, as in simulation. The parts of the
+wait are listed below. During the memory initialisation the request waits
+for its end as well (section 4.3).
+
+===========================================================  ==================
+part                                                         cycles
+===========================================================  ==================
+previous access's acknowledgement falls, back to back only   up to 3 ``hclk``
+request crosses into ``clk``                                 2 to 3 ``clk``
+decode and register file                                     2 ``clk``
+configuration spine to the engine pins                       3 (engines 0, 1)
+                                                             or 5 (2, 3) ``clk``
+wait for the G port, then the write                          up to 32 + 1 ``clk``
+acknowledgement through the engine pin and the status spine  5 ``clk``
+acknowledgement crosses into ``hclk``, ``hreadyout`` rises   3 to 4 ``hclk``
+===========================================================  ==================
 
 
 6 Engine ports
@@ -399,8 +469,14 @@ file             content, one line per item, hexadecimal
 ``stim.hex``     one line per cycle, 25 digits: bit 97 ``in_start``, bit 96
                  ``in_valid``, bits 95 to 0 ``in_data``
 ``ahb.hex``      one line per register write, 24 digits: {cycle, address, data},
-                 32 bits each. The testbench starts the write in that cycle.
+                 32 bits each. The testbench starts the write in that cycle, or
+                 back to back behind the write before it while that one is
+                 still on the bus.
 ``expect.hex``   one line per output vector, 24 digits (``out_data``), in order
+``either.hex``   as ``expect.hex``, with the other allowed value where a block may
+                 use the old or the new G word (section 5.2). The vectors of one
+                 subband of one block take the same choice. Only cases with such
+                 a block hold it.
 ``blocks.hex``   one line per output block, 8 digits: the cycle in which its bin
                  1023 is driven. ``out_start`` must rise ``MERGE_OFFSET`` cycles
                  later.
@@ -414,5 +490,10 @@ file             content, one line per item, hexadecimal
 Writes are at least 96 cycles apart, with at least 32 idle input cycles
 before each write and 128 after the last write of a group, so that each write
 has completed before the next input and applies to everything after its gap.
+The case ``gdata`` is the exception. It lists the writes of each burst at one
+cycle, so that the testbench sends them back to back, each address phase
+beside the data phase of the write before it. The model takes each transfer
+as ending at most 85 ``clk`` cycles (22 wait states and two ``hclk`` cycles)
+after its cycle or after the end of the write before it, whichever is later.
 The final reads start after the last line of ``stim.hex``, which lies at least
 200 cycles after the last output vector.

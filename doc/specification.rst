@@ -1018,12 +1018,11 @@ undefined until ``rst_n``:
 * abandoning a data block after bin 975, when engine 0 has already completed
   its part and the engines' output slots would fall out of step,
 * a valid vector without ``in_start`` after a complete block,
-* a ``G_DATA`` write while the lanes are processing a block, from the
-  block's 256th vector at the engine until ``LANE_HOLD`` cycles after the
-  lanes start it, whose order against the lanes is free (Kribi-IRC Interface
-  Specification, section 5),
 * a data block whose bin 1023 breaks the pacing rule, which sets
   ``STATUS.pace`` (section 5.2).
+
+A ``G_DATA`` write while the lanes run is not among them. Its outcome is given
+in the Kribi-IRC Interface Specification, section 5.2.
 
 9.4 Numerical limits
 --------------------
@@ -1050,7 +1049,13 @@ depend on time: block starts, gaps, register writes, output timing and the
 commit points. It starts an engine's lanes on a data block 24 cycles after the
 block is complete there or ``BLOCK_CYCLES`` cycles after their previous start,
 whichever is later, and stops with an error on a data block that breaks the pacing rule
-of section 5.2, so that no case can hold one. It takes the quiet slot as
+of section 5.2, so that no case can hold one. It places each ``G_DATA`` write
+against the lanes by the rule of the Kribi-IRC Interface Specification,
+section 5.2, taking the transfer as ending at most 85 cycles after its cycle
+or after the end of the write before it, and stops with an error on a write
+that could span a lane start or the end of a block's ``LANE_HOLD``, one that
+meets a block with the LMS on, or a second changed word of one subband while
+one block runs. It takes the quiet slot as
 released 7,000 cycles after the
 quiet block's last bin, and the case generator keeps every decision that
 depends on it (a quiet block start, a held phase change, a commit point, the
@@ -1102,6 +1107,12 @@ rebase_swing    24,967   8       16-QAM with the LMS on, m = 3, a weak quiet blo
                                  scale. Both commits meet the lanes holding the
                                  block before, and the second returns the epoch of
                                  the bank bits to 0 with M up to about 11
+gdata           16,967   6       LMS off, six blocks at the pacing limit. In each of
+                                 blocks 1 to 4, while that block alone is in the
+                                 lanes, 12 G words (three subbands of every engine)
+                                 are written back to back, three of them twice.
+                                 ``either.hex`` gives the other allowed output of
+                                 the written subbands in that block
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
@@ -1260,9 +1271,14 @@ run                                content and checks
                                    ``STATUS.skip`` exactly for a spacing of
                                    ``MERGE_OFFSET`` - 15 or less, both must clear on a
                                    write of 1, and one block must pass after ``rst_n``
-``lane_wait``                      the ``lane_wait`` case against the model, whose ``MU``
+``lane_wait,gdata``                the ``lane_wait`` case against the model, whose ``MU``
                                    write falls between engines 0 to 2 receiving block 1's
-                                   256th vector and their lanes starting it
+                                   256th vector and their lanes starting it, then the
+                                   ``gdata`` case, whose outputs of a written subband may
+                                   take the value of ``either.hex`` for all 16 vectors of
+                                   that subband in the block that runs during the write,
+                                   and whose ``G_DATA`` transfers must end within 18 wait
+                                   states (Kribi-IRC Interface Specification, section 5.2)
 =================================  =========================================================
 
 Five make targets run benches outside sign-off, in four states. They are

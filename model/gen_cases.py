@@ -820,6 +820,59 @@ CASE_LIST["rebase_swing"] = case_rebase_swing
 
 
 # ----------------------------------------------------------------------------
+# Equalizer writes while the lanes run
+# ----------------------------------------------------------------------------
+# Each burst holds GDATA_WORDS words, the first GDATA_TWICE of them written
+# twice, so that two G_DATA writes follow each other at the least spacing.
+GDATA_BLOCKS = 6
+GDATA_WORDS  = 12
+GDATA_TWICE  = 3
+
+
+def gdata_lanes(stim):
+    model = km.Kribi()
+    model.run(stim.lines, stim.writes)
+    return [engine.lane_starts for engine in model.engines]
+
+
+def case_gdata():
+    rng = random.Random(25)
+    scene = Scene(25, amplitude=0.4, mixing=0.1, interfered=set(range(16, 40)), qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 1)), (km.REG_GAIN + 8, gain_word(1.1 - 0.05j))])
+    for _ in range(GDATA_BLOCKS):
+        stim.block(scene.block(False))
+    starts = gdata_lanes(stim)
+
+    # Burst n runs while block n + 1 is the only block in the lanes of every
+    # engine. All its writes are listed at one cycle, so the testbench sends
+    # them back to back.
+    for n in range(GDATA_BLOCKS - 2):
+        cycle = 1 + max(max(lanes[n + 1], lanes[n] + km.LANE_HOLD) for lanes in starts)
+        for w in range(GDATA_WORDS):
+            engine = w % 4
+            local = 3 * n + w // 4
+            element = (5 * n + 7 * w) % 16
+            gi = rng.randint(-3000, 3000)
+            gq = rng.randint(-3000, 3000)
+            data = ((gq & 0xFFFF) << 16) | (gi & 0xFFFF)
+            stim.writes.append((cycle, km.REG_G_ADDR, (engine << 8) | (16 * local + element)))
+            for _ in range(2 if w < GDATA_TWICE else 1):
+                stim.writes.append((cycle, km.REG_G_DATA, data))
+    text = ("Equalizer writes in traffic: LMS off, 16-QAM, %d data blocks at the\n"
+            "highest legal rate, a gain on stream 2. In each of blocks 1 to %d the\n"
+            "host writes %d G words (three subbands of every engine) back to back\n"
+            "through G_ADDR and G_DATA, the first %d twice, while that block alone is\n"
+            "in the lanes. The block may use the old or the new word of a written\n"
+            "subband (either.hex), later blocks use the new one.\n"
+            % (GDATA_BLOCKS, GDATA_BLOCKS - 2, GDATA_WORDS, GDATA_TWICE))
+    return stim, text
+
+
+CASE_LIST["gdata"] = case_gdata
+
+
+# ----------------------------------------------------------------------------
 # Writing a case
 # ----------------------------------------------------------------------------
 def write_case(name, stim, text, purpose=None):
@@ -853,6 +906,13 @@ def write_case(name, stim, text, purpose=None):
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         for word in model.out_vectors:
             handle.write("%024x\n" % word)
+    either = os.path.join(folder, "either.hex")
+    if model.out_either != model.out_vectors:
+        with open(either, "w") as handle:
+            for word in model.out_either:
+                handle.write("%024x\n" % word)
+    elif os.path.exists(either):
+        os.remove(either)
     with open(os.path.join(folder, "blocks.hex"), "w") as handle:
         for cycle in model.out_blocks:
             handle.write("%08x\n" % cycle)
@@ -871,6 +931,9 @@ def write_case(name, stim, text, purpose=None):
         handle.write("stim cycles      %d\n" % len(stim.lines))
         handle.write("register writes  %d\n" % len(stim.writes))
         handle.write("output blocks    %d\n" % len(model.out_blocks))
+        either = sum(a != b for a, b in zip(model.out_vectors, model.out_either))
+        if either:
+            handle.write("either outputs   %d\n" % either)
         handle.write("final reads at   cycle %d or later\n" % end)
         handle.write("ceiling updates  %d\n" % ceiling)
         handle.write("pivot faults     %d\n" % pivots)

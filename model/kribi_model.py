@@ -28,6 +28,11 @@ QUIET_FREE   = 7100
 # every subband's rebase ends this long after its commit
 REBASE_SPAN  = 8192
 
+# A register write listed for cycle c starts at c, or behind the write before
+# it, and its transfer ends within WRITE_SPAN cycles of that: two hclk cycles
+# of address phase and start, and 22 of wait (Interface Specification 5.2).
+WRITE_SPAN   = 85
+
 
 # The size constants are module globals, read where they are used, so
 # set_lanes applies to every run that follows it.
@@ -328,6 +333,8 @@ class Engine:
         self.lanes_free = 0
         self.rebase_end = 0
         self.outputs = []
+        self.running = []
+        self.g_writes = []
         self.ceiling_hits = 0
         self.pivots = 0
         self.lane_starts = []
@@ -426,66 +433,128 @@ class Engine:
         self.lane_start = start
         self.lanes_free = start + LANE_HOLD
         self.lane_starts.append(start)
+
+        # A G write is placed against the lanes only when its transfer lies
+        # wholly on one side of each lane start and lanes end.
+        for written, done in self.g_writes:
+            if done >= start:
+                raise Undefined("G write to engine %d at cycle %d may end after its lanes start"
+                                " at cycle %d" % (self.index, written, start))
+        self.g_writes = []
+
         top = self.top
-        mu = top.mu
-        qam = top.qam
-        lms = top.lms_en
-        result = []
+        block = LaneBlock(start, self.slot, top.mu, top.qam, top.lms_en)
         for j in range(SUBBANDS):
             half = self.bank[j]
-            Wj = [pair[half] for pair in self.W[j]]
-            Gj = self.G[j]
-            W = [[element(Wj, i, k) if k >= i else (0, 0) for k in range(4)]
-                 for i in range(4)]
-            A = [[0, 0] for _ in range(16)]
-            for n in range(16):
-                x = self.slot[16 * j + n]
-                z = []
-                for i in range(4):
-                    re = 0
-                    im = 0
-                    for k in range(i, 4):
-                        wr, wi = W[i][k]
-                        xr, xi = x[k]
-                        re += wr * xr - wi * xi
-                        im += wr * xi + wi * xr
-                    z.append((sat((re + 128) >> 8, 16), sat((im + 128) >> 8, 16)))
-                y = []
-                for i in range(4):
-                    re = 0
-                    im = 0
-                    for k in range(4):
-                        gr, gi = Gj[4 * i + k]
-                        zr, zi = z[k]
-                        re += gr * zr - gi * zi
-                        im += gr * zi + gi * zr
-                    y.append((sat((re + 8192) >> 14, 12), sat((im + 8192) >> 14, 12)))
-                result.append(y)
+            block.W.append([pair[half] for pair in self.W[j]])
+            block.G.append(list(self.G[j]))
+            ys, G = block.subband(j, block.G[j])
+            block.result.extend(ys)
+            if block.lms:
+                self.G[j] = G
+        self.running = [old for old in self.running if old.free > cycle] + [block]
+        self.outputs.append(block)
 
-                if lms and n % 4 == 0:
-                    for i in range(4):
-                        er = slice_rail(y[i][0], qam) - y[i][0]
-                        ei = slice_rail(y[i][1], qam) - y[i][1]
-                        for k in range(4):
-                            zr, zi = z[k]
-                            acc = A[4 * i + k]
-                            acc[0] += er * zr + ei * zi
-                            acc[1] += ei * zr - er * zi
-
-            if lms:
-                shift = 10 + mu
-                half_lsb = 1 << (9 + mu)
-                self.G[j] = [(sat(g[0] + ((a[0] + half_lsb) >> shift), 16),
-                              sat(g[1] + ((a[1] + half_lsb) >> shift), 16))
-                             for g, a in zip(Gj, A)]
-        self.outputs.append(result)
-
-    def g_write(self, cycle, address, data):
-        if cycle < self.lanes_free:
-            raise Undefined("G write to engine %d while its lanes run" % self.index)
+    # A G write sets the word for every later block. A block whose lanes run
+    # for the whole transfer may use the old or the new word.
+    def g_write(self, cycle, done, address, data):
         if cycle < self.rebase_end:
             raise Undefined("G write to engine %d during a rebase" % self.index)
-        self.G[address >> 4][address & 15] = (signed(data, 16), signed(data >> 16, 16))
+        j = address >> 4
+        word = (signed(data, 16), signed(data >> 16, 16))
+        for block in self.running:
+            if cycle >= block.free:
+                continue
+            if block.lms:
+                raise Undefined("G write to engine %d while its lanes run with the LMS on"
+                                % self.index)
+            if done < block.start:
+                block.G[j][address & 15] = word
+                block.replace(j, block.subband(j, block.G[j])[0])
+            elif cycle >= block.start and done < block.free:
+                other = list(block.G[j])
+                other[address & 15] = word
+                if other == block.G[j] or other == block.other.get(j):
+                    continue
+                if j in block.other:
+                    raise Undefined("two G writes to subband %d of engine %d while one block"
+                                    " runs" % (j, self.index))
+                block.other[j] = other
+                block.either[j] = block.subband(j, other)[0]
+            else:
+                raise Undefined("G write to engine %d at cycle %d across the start or end"
+                                " of its lanes" % (self.index, cycle))
+        self.G[j][address & 15] = word
+        self.g_writes.append((cycle, done))
+
+
+class LaneBlock:
+    """One data block at one engine, kept while its lanes may run."""
+
+    def __init__(self, start, slot, mu, qam, lms):
+        self.start = start
+        self.free = start + LANE_HOLD
+        self.x = slot
+        self.mu = mu
+        self.qam = qam
+        self.lms = lms
+        self.W = []
+        self.G = []
+        self.result = []
+        self.other = {}
+        self.either = {}
+
+    def replace(self, j, ys):
+        self.result[16 * j:16 * (j + 1)] = ys
+
+    # outputs of subband j with equalizer Gj, and Gj after the LMS update
+    def subband(self, j, Gj):
+        Wj = self.W[j]
+        W = [[element(Wj, i, k) if k >= i else (0, 0) for k in range(4)]
+             for i in range(4)]
+        A = [[0, 0] for _ in range(16)]
+        ys = []
+        for n in range(16):
+            x = self.x[16 * j + n]
+            z = []
+            for i in range(4):
+                re = 0
+                im = 0
+                for k in range(i, 4):
+                    wr, wi = W[i][k]
+                    xr, xi = x[k]
+                    re += wr * xr - wi * xi
+                    im += wr * xi + wi * xr
+                z.append((sat((re + 128) >> 8, 16), sat((im + 128) >> 8, 16)))
+            y = []
+            for i in range(4):
+                re = 0
+                im = 0
+                for k in range(4):
+                    gr, gi = Gj[4 * i + k]
+                    zr, zi = z[k]
+                    re += gr * zr - gi * zi
+                    im += gr * zi + gi * zr
+                y.append((sat((re + 8192) >> 14, 12), sat((im + 8192) >> 14, 12)))
+            ys.append(y)
+
+            if self.lms and n % 4 == 0:
+                for i in range(4):
+                    er = slice_rail(y[i][0], self.qam) - y[i][0]
+                    ei = slice_rail(y[i][1], self.qam) - y[i][1]
+                    for k in range(4):
+                        zr, zi = z[k]
+                        acc = A[4 * i + k]
+                        acc[0] += er * zr + ei * zi
+                        acc[1] += ei * zr - er * zi
+
+        if not self.lms:
+            return ys, Gj
+        shift = 10 + self.mu
+        half_lsb = 1 << (9 + self.mu)
+        return ys, [(sat(g[0] + ((a[0] + half_lsb) >> shift), 16),
+                     sat(g[1] + ((a[1] + half_lsb) >> shift), 16))
+                    for g, a in zip(Gj, A)]
 
 
 # ----------------------------------------------------------------------------
@@ -526,15 +595,19 @@ class Kribi:
         self.block = None
         self.quiet_sent = None
         self.out_blocks = []
+        self.out_parts = []
         self.out_vectors = []
+        self.out_either = []
+        self.bus_end = 0
         self.kinds = []
 
     # configuration
     def pending(self):
         return (self.seq_en_written != self.seq_en) or (self.phase_written != self.phase)
 
-    def write(self, cycle, address, data):
+    def write(self, cycle, address, data, done=None):
         data &= 0xFFFFFFFF
+        done = cycle + WRITE_SPAN if done is None else done
         if address == REG_CTRL:
             self.seq_en_written = data & 1
             self.lms_en = (data >> 1) & 1
@@ -554,7 +627,7 @@ class Kribi:
         elif address == REG_G_ADDR:
             self.g_addr = data & 0x3FF
         elif address == REG_G_DATA:
-            self.engines[self.g_addr >> 8].g_write(cycle, self.g_addr & 0xFF, data)
+            self.engines[self.g_addr >> 8].g_write(cycle, done, self.g_addr & 0xFF, data)
 
     def read(self, address, cycle):
         if address == REG_ID:
@@ -685,11 +758,29 @@ class Kribi:
 
     # merge: engine k serves bins 16k..16k+15 of every 64
     def merge(self, block, cycle):
-        parts = [engine.outputs.pop(0) for engine in self.engines]
-        for b in range(BINS):
-            local = 16 * (b >> 6) + (b & 15)
-            self.out_vectors.append(pack_vector(parts[(b >> 4) & 3][local]))
+        self.out_parts.append([engine.outputs.pop(0) for engine in self.engines])
         self.out_blocks.append(cycle)
+
+    # Output words, made once no G write can change them any more. Where a
+    # block may use either of two G words, out_either holds the other output.
+    def assemble(self):
+        self.out_vectors = []
+        self.out_either = []
+        for parts in self.out_parts:
+            for b in range(BINS):
+                part = parts[(b >> 4) & 3]
+                j = b >> 6
+                y = part.result[16 * j + (b & 15)]
+                self.out_vectors.append(pack_vector(y))
+                if j in part.either:
+                    y = part.either[j][b & 15]
+                self.out_either.append(pack_vector(y))
+
+    # A write starts at its cycle or behind the one before it, so its
+    # transfer ends at the latest WRITE_SPAN after the later of the two.
+    def bus_write(self, cycle, address, data):
+        self.bus_end = max(cycle, self.bus_end) + WRITE_SPAN
+        self.write(cycle, address, data, self.bus_end)
 
     # whole run
     def run(self, stim, writes, reads=None):
@@ -697,12 +788,13 @@ class Kribi:
         pointer = 0
         for cycle, (start, valid, word) in enumerate(stim):
             while pointer < len(writes) and writes[pointer][0] <= cycle:
-                self.write(cycle, writes[pointer][1], writes[pointer][2])
+                self.bus_write(cycle, writes[pointer][1], writes[pointer][2])
                 pointer += 1
             self.cycle(cycle, start, valid, word)
         while pointer < len(writes):
-            self.write(writes[pointer][0], writes[pointer][1], writes[pointer][2])
+            self.bus_write(writes[pointer][0], writes[pointer][1], writes[pointer][2])
             pointer += 1
+        self.assemble()
         end = self.final_cycle(len(stim))
         reads = reads if reads is not None else FINAL_READS
         return end, [(address, self.read(address, end)) for address in reads]
@@ -751,10 +843,17 @@ def check_case(folder):
         expect = [int(line, 16) for line in handle]
     with open(folder + "/blocks.hex") as handle:
         blocks = [int(line, 16) for line in handle]
+    either = expect
+    if os.path.exists(folder + "/either.hex"):
+        with open(folder + "/either.hex") as handle:
+            either = [int(line, 16) for line in handle]
     faults = 0
     if expect != model.out_vectors:
         faults += 1
         print("%s: output differs" % folder)
+    if either != model.out_either:
+        faults += 1
+        print("%s: other allowed output differs" % folder)
     if blocks != model.out_blocks:
         faults += 1
         print("%s: block timing differs" % folder)
