@@ -204,10 +204,10 @@ clean-top:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Sources, bench, mutants and coverage at both levels, then each level synthesized,
-# placed and held to its floorplan rules, its constraints (early sign-off) and
-# its slack, routed, and held to router DRC, slack, legal placement, macros,
-# supply connections and open or short nets.
+# Sources, bench, mutants and coverage at both levels and the proofs, then
+# each level synthesized, placed and held to its floorplan rules, its
+# constraints (early sign-off) and its slack, routed, and held to router DRC,
+# slack, legal placement, macros, supply connections and open or short nets.
 SIGNOFF_JOBS ?= 6
 PLACED       = build/$(1)/stages/3_6_place_repair_timing
 ROUTE_DRC    = build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
@@ -226,6 +226,7 @@ ci-sources:
 	$(MAKE) unit
 	$(MAKE) bench-lanes
 	$(MAKE) rebase-margins
+	$(MAKE) proofs
 
 # ci_routed LEVEL: router DRC, flow slack and the layout checks of sign-off
 define ci_routed
@@ -528,17 +529,38 @@ synth-sizes: build/$(ENGINE)/synth.v
 	cat build/sizes/unit_cells.rst
 
 # ------------------------------------------------------------------------------
-# Proofs of mutant states that no input reaches
+# Proofs
 # ------------------------------------------------------------------------------
-PROOFS = kribi_lms_pair kribi_sm_reset kribi_sm_state kribi_rebase_booth
+# Each proof binds a checker into one unit of the RTL (abc pdr through
+# SymbiYosys, files in tb/formal). Units with clock gates read the gate's
+# wrapper and cell model, and each gated register becomes one on clk with the
+# gate's latched enable, since the engine takes a single clock. A proof passes
+# only when its status reads PASS: a failure, an undecided result, an error
+# or PROOF_LIMIT seconds without an answer all fail it. make proofs runs every
+# proof, lists result and time in build/formal/proofs.txt and fails at the
+# end if any proof did not pass.
+PROOFS      = kribi_lms_pair kribi_sm_reset kribi_sm_state kribi_rebase_booth
+PROOF_LIMIT = 600
 
 .PHONY: proofs
 
-proofs: $(addprefix proof-,$(PROOFS))
+proofs:
+	mkdir -p build/formal
+	status=0; \
+	for proof in $(PROOFS); do \
+	  $(MAKE) --no-print-directory proof-$$proof || status=1; \
+	done; \
+	cat $(foreach proof,$(PROOFS),build/formal/$(proof).result) > build/formal/proofs.txt; \
+	exit $$status
 
 proof-%:
 	mkdir -p build/formal
-	cd tb/formal && sby -f -d $(CURDIR)/build/formal/$* $*.sby
+	rm -f build/formal/$*.result
+	start=$$(date +%s); \
+	(cd tb/formal && timeout $(PROOF_LIMIT) sby -f -d $(CURDIR)/build/formal/$* $*.sby) > build/formal/$*.log 2>&1; \
+	result=$$(cut -d ' ' -f 1 build/formal/$*/status 2>/dev/null); \
+	echo "proof $* $${result:-NONE} $$(( $$(date +%s) - start )) s" | tee build/formal/$*.result; \
+	[ "$$result" = PASS ] || { grep -E "failed|ERROR|DONE" build/formal/$*.log | tail -n 5; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Clock gate activity
