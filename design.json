@@ -80,7 +80,7 @@
    "+test=quiet_phase",
    "+test=gload,saturation",
    "+test=ceiling_pivot,definiteness",
-   "+test=rebase,rebase_swing",
+   "+test=rebase,rebase_swing,rebase_pair",
    "+test=registers",
    "+test=resets +case=gaps",
    "+test=random_start",

@@ -820,9 +820,93 @@ CASE_LIST["rebase_swing"] = case_rebase_swing
 
 
 # ----------------------------------------------------------------------------
+# Rebase onto a W with off-diagonal words at half scale
+# ----------------------------------------------------------------------------
+# A source common to two streams with little noise of their own leaves P
+# large along their difference, so the factor's off-diagonal word of that
+# pair comes near its diagonal. At m = 3 the initial P fades within five
+# quiet blocks, and the last commit then rebases with words of 2^15 or more.
+PAIR_QUIET  = 5
+PAIR_SOURCE = 0.3
+PAIR_NOISE  = 0.002
+PAIR_OTHER  = 0.15
+PAIR_DATA   = 0.04
+PAIR_HALF   = 1 << 15
+
+
+def case_rebase_pair():
+    rng = random.Random(25)
+    scene = Scene(25, amplitude=PAIR_DATA, mixing=0.08, noise=0.002, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_LAMBDA, 3), (km.REG_CTRL, ctrl_word(1, 0, 1)), (km.REG_QUIET, 0)])
+
+    # Local subband j takes the pair PAIRS[j mod 6], at a phase between the
+    # two streams of (j + engine) x 90 degrees.
+    def pair_block():
+        words = []
+        for b in range(km.BINS):
+            local = b >> 6
+            engine = (b >> 4) & 3
+            first, second = km.PAIRS[local % 6]
+            turn = 1j ** ((local + engine) % 4)
+            source = gaussian(rng, math.sqrt(0.5)) * PAIR_SOURCE
+            vector = [gaussian(rng, PAIR_OTHER) for _ in range(4)]
+            vector[first] = source + gaussian(rng, PAIR_NOISE)
+            vector[second] = source * turn + gaussian(rng, PAIR_NOISE)
+            words.append(pack(vector))
+        return words
+
+    # Each quiet block's start commits the W of the one before.
+    for number in range(PAIR_QUIET):
+        stim.block(pair_block(), quiet=True)
+        last = len(stim.lines) - 1
+        if number + 1 < PAIR_QUIET:
+            stim.gap([(km.REG_QUIET, number + 1)])
+        else:
+            stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 1))])
+        stim.idle_until(last + km.QUIET_FREE + 50)
+
+    # the eighth block after the last quiet block commits its W
+    for _ in range(7):
+        stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    text = ("Rebase onto large off-diagonal W words: LMS off, lambda m = 3, %d quiet\n"
+            "blocks one after the other. In each subband one pair of streams\n"
+            "carries a common source of %.1f with independent noise of %.3f a rail\n"
+            "(local subband j takes the pair j mod 6, at a phase of 0, 90, 180 or\n"
+            "270 degrees), and the other two streams noise of %.2f. Each quiet\n"
+            "start commits the W of the quiet block before. The sequencer is then\n"
+            "switched off and seven blocks abandoned at bin 60 make block 12 the\n"
+            "eighth after the last quiet block, so its start rebases G onto a W\n"
+            "whose off-diagonal words reach half scale in every subband. Blocks 12\n"
+            "and 13 are small data blocks (%.2f a rail).\n"
+            % (PAIR_QUIET, PAIR_SOURCE, PAIR_NOISE, PAIR_OTHER, PAIR_DATA))
+    return stim, text
+
+
+def rebase_pair_check(model):
+    # the committed W of every subband holds an off-diagonal word of 2^15 or more
+    lines = []
+    for engine in model.engines:
+        smallest = min(max(abs(pair[engine.bank[j]]) for pair in engine.W[j][4:])
+                       for j in range(km.SUBBANDS))
+        if smallest < PAIR_HALF:
+            raise CaseError("engine %d: a subband's largest off-diagonal W word is %d"
+                            % (engine.index, smallest))
+        lines.append("engine %d largest off-diagonal W word of each subband %d or more"
+                     % (engine.index, smallest))
+    return lines
+
+
+CASE_LIST["rebase_pair"] = case_rebase_pair
+CASE_CHECKS = {"rebase_pair": rebase_pair_check}
+
+
+# ----------------------------------------------------------------------------
 # Writing a case
 # ----------------------------------------------------------------------------
-def write_case(name, stim, text, purpose=None):
+def write_case(name, stim, text, purpose=None, check=None):
     model = km.Kribi()
     began = time.time()
     end, reads = model.run(stim.lines, stim.writes)
@@ -840,6 +924,8 @@ def write_case(name, stim, text, purpose=None):
         if status:
             raise CaseError("%s: STATUS reads %08x at the end" % (name, status))
         notes = ["lanes            %d" % km.LANES] + purpose(model)
+    if check:
+        notes = check(model)
     os.makedirs(folder, exist_ok=True)
     if purpose:
         with open(os.path.join(folder, "lanes.hex"), "w") as handle:
@@ -1025,7 +1111,10 @@ def main():
             write_unit(name, UNIT_LIST[name])
         else:
             stim, text = CASE_LIST[name]()
-            write_case(name, stim, text)
+            try:
+                write_case(name, stim, text, check=CASE_CHECKS.get(name))
+            except CaseError as fault:
+                sys.exit(str(fault))
 
 
 if __name__ == "__main__":
