@@ -1102,6 +1102,12 @@ rebase_swing    24,967   8       16-QAM with the LMS on, m = 3, a weak quiet blo
                                  scale. Both commits meet the lanes holding the
                                  block before, and the second returns the epoch of
                                  the bank bits to 0 with M up to about 11
+rebase_pair     48,108   2       ``lms_en`` = 0, m = 3, five quiet blocks in which
+                                 one pair of streams of each subband carries a
+                                 common source with little noise of its own, so that
+                                 the commit at the 8th block rebases G onto a W with
+                                 an off-diagonal word of 2^15 or more in every
+                                 subband
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
@@ -1226,44 +1232,44 @@ twelve runs, so a run may name several cases of section 10.1, separated by
 commas (``+test=gload,saturation``), and each case then starts from both
 resets.
 
-=================================  =========================================================
-run                                content and checks
-=================================  =========================================================
-``workload``                       the workload case against the model, the quiet slot
-                                   against its 7,000-cycle limit and the sustained
-                                   throughput
-``gaps``,                          the cases named against the model, one after the other,
-``quiet_phase``,                   each with its final register reads
+====================================  =========================================================
+run                                   content and checks
+====================================  =========================================================
+``workload``                          the workload case against the model, the quiet slot
+                                      against its 7,000-cycle limit and the sustained
+                                      throughput
+``gaps``,                             the cases named against the model, one after the other,
+``quiet_phase``,                      each with its final register reads
 ``gload,saturation``,
 ``ceiling_pivot,definiteness``,
-``rebase,rebase_swing``
-``registers``                      reset values, read-write fields, the ``LAMBDA`` clamp,
-                                   writes to read-only and unmapped addresses, ERROR for
-                                   sizes other than a word, IDLE and unselected transfers,
-                                   a pipelined write and read, and one block with an
-                                   abandoned start, stream gains and power
-``resets``                         the ``gaps`` case with ``hresetn`` alone in
-(``+case=gaps``)                   mid-traffic, ``rst_n`` alone in mid-output, blocks and
-                                   accesses after ``rst_n`` and after both, accesses while
-                                   ``rst_n`` is low, and each reset in every cycle of a
-                                   register write and read
-``random_start``                   both resets together from the simulator's start state,
-                                   then a block and register accesses
-``reset_edges``                    the reset cases of section 10.5 at the exact minimum
-                                   lengths
-``pacing``                         data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
-                                   then one cycle less, and blocks whose bins 0 to 1022
-                                   come at once with a hole of 900, 908, 909 or 910 cycles
-                                   before bin 1023 and the next block ``BLOCK_CYCLES``
-                                   after the first. Output is compared up to the bin 1023
-                                   that breaks the rule. ``STATUS.pace`` must then be set,
-                                   ``STATUS.skip`` exactly for a spacing of
-                                   ``MERGE_OFFSET`` - 15 or less, both must clear on a
-                                   write of 1, and one block must pass after ``rst_n``
-``lane_wait``                      the ``lane_wait`` case against the model, whose ``MU``
-                                   write falls between engines 0 to 2 receiving block 1's
-                                   256th vector and their lanes starting it
-=================================  =========================================================
+``rebase,rebase_swing,rebase_pair``
+``registers``                         reset values, read-write fields, the ``LAMBDA`` clamp,
+                                      writes to read-only and unmapped addresses, ERROR for
+                                      sizes other than a word, IDLE and unselected transfers,
+                                      a pipelined write and read, and one block with an
+                                      abandoned start, stream gains and power
+``resets``                            the ``gaps`` case with ``hresetn`` alone in
+(``+case=gaps``)                      mid-traffic, ``rst_n`` alone in mid-output, blocks and
+                                      accesses after ``rst_n`` and after both, accesses while
+                                      ``rst_n`` is low, and each reset in every cycle of a
+                                      register write and read
+``random_start``                      both resets together from the simulator's start state,
+                                      then a block and register accesses
+``reset_edges``                       the reset cases of section 10.5 at the exact minimum
+                                      lengths
+``pacing``                            data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
+                                      then one cycle less, and blocks whose bins 0 to 1022
+                                      come at once with a hole of 900, 908, 909 or 910 cycles
+                                      before bin 1023 and the next block ``BLOCK_CYCLES``
+                                      after the first. Output is compared up to the bin 1023
+                                      that breaks the rule. ``STATUS.pace`` must then be set,
+                                      ``STATUS.skip`` exactly for a spacing of
+                                      ``MERGE_OFFSET`` - 15 or less, both must clear on a
+                                      write of 1, and one block must pass after ``rst_n``
+``lane_wait``                         the ``lane_wait`` case against the model, whose ``MU``
+                                      write falls between engines 0 to 2 receiving block 1's
+                                      256th vector and their lanes starting it
+====================================  =========================================================
 
 Five make targets run benches outside sign-off, in four states. They are
 listed below.
