@@ -72,6 +72,77 @@ with a W factor of off-diagonal words at half scale or more would be needed.
 Coverage in C3 was 98.95% of lines and 98.03% of branches at the engine and
 98.96% and 98.10% at the top, with no exclusion.
 
+Tests and proofs after the draw
+-------------------------------
+
+The survivors above were taken up on the RTL of 68ad5d7, which has not
+changed since. The mutant check and coverage were not run again, so the
+table above stands until the next release run. What was run is given below.
+
+The four proofs of ``make proofs`` elaborate again. Each reads the clock
+gate's wrapper and the cell model of ``tb/cells``, and each gated register is
+taken as a register on ``clk`` with the gate's latched enable. The results
+are listed below.
+
+==================  ======  =====  ============================================
+proof               result  time   seen to fail
+==================  ======  =====  ============================================
+kribi_lms_pair      PASS    1 s    at step 15 on a copy of the RTL whose update
+                                   gate closes one cycle early
+kribi_sm_reset      PASS    5 s    at step 258 without the accept guard (16 s)
+kribi_sm_state      PASS    4 s    not repeated
+kribi_rebase_booth  PASS    5 s    not repeated
+==================  ======  =====  ============================================
+
+``kribi_lms_pair`` no longer proves what ``kribi_coef.sv:585`` rested on. Its
+old property, that a nonzero G write pair comes only with ``update_we``,
+fails at step 3. The select and round stages of the LMS update are clock
+gated and have no reset, so the write pair keeps its power-up value until
+the first update and pair 7 after each one. The mutant (``update_we`` stuck
+at 1 in the G slot write) therefore writes words 14 and 15 of the last
+updated slot again with that update's values once the slot is fetched for
+another subband. Applied by hand to ``u_engine1`` in a copy of the RTL, it
+fails ``workload`` and ``gaps`` from bin 144 of the first output block
+(stream 3), both in the project's simulator and in a two-state build with
+the same cell model. The sign-off's own mutant build of C3 passes both runs
+with it (``+signoff_mutant=99``). The cause of that difference was not
+examined. The proof now checks that a G write carries the pair read two
+cycles before.
+
+The case ``rebase_pair`` (Specification 10.1) answers
+``kribi_chol_mult.sv:81``. Its last commit rebases G onto a W whose largest
+off-diagonal word is 33,951 or more in every subband of every engine (46,397
+at most), and the model counts 16 products of engine 3's M multiplier that
+the mutant changes. The case runs in the rebase run of both sign-off
+configurations. The runs are listed below.
+
+=============================================  ================================
+run                                            result
+=============================================  ================================
+mutant by hand in ``u_engine3``, ``g_way[0]``  FAIL, 10 errors from bin 48 of
+``u_mult_m`` only: ``rebase_pair``             the first output block
+same mutant: ``rebase,rebase_swing``           PASS
+C3's mutant build, ``+signoff_mutant=26``:     FAIL, the same first error
+``rebase_pair``
+C3's mutant build, no mutant: ``rebase_pair``  PASS, 3.1 s
+bench check, top (``--only design,bench``)     PASS, the rebase run 3.6 s
+                                               (1.9 s in C3), all twelve runs
+                                               25.1 s (24.9 s in C3)
+bench check, engine                            PASS, the rebase run 3.8 s
+=============================================  ================================
+
+``kribi_outbuf.sv:143`` keeps its reason. The mutant only adds
+``sts_sub_done`` pulses of engine 3, so a run must make engine 3 alone late.
+Under the pacing rule no engine can be late (Specification 9.2). A run that
+breaks the rule sets ``pace``, and from then on the output and its timing
+are not specified and ``late`` is not required (Specification 5.2). The
+``pacing`` run shows that ``late`` is set all the same. With a probe in a
+copy of the merge, its hole runs of 900, 908 and 909 cycles set ``late``
+from engine 3 alone (``STATUS`` reads 00000042), and the 910-cycle run sets
+``skip`` instead (000000c0). The bench checks ``pace`` and ``skip`` there
+and not ``late``, which the specification leaves open, so no run within the
+specification can catch the mutant.
+
 2 Earlier draws
 ===============
 
