@@ -21,6 +21,14 @@ TOP_RTL    = $(addprefix rtl/,kribi.sv kribi_ahb.sv kribi_dist.sv kribi_gain.sv 
 	kribi_power.sv kribi_quiet_seq.sv kribi_regs.sv kribi_reset_sync.sv kribi_sync.sv)
 ENGINE_RTL = $(filter-out $(TOP_RTL),$(RTL))
 
+# The signed-off engine of release 1.1, rebuilt as the ECO's start
+START_COMMIT     = 68ad5d7
+START_DEF_SHA256 = bfc38ee39dffc141e7ec457b7e1c4472e5af2928ac6f73a98deb2f059ed1ba61
+START_TREE       = build/start/tree
+START_ENGINE     = $(START_TREE)/build/$(ENGINE)
+START_RESULTS    = $(START_ENGINE)/orfs/results/asap7/$(ENGINE)/base
+START_DONE       = build/start/$(ENGINE).done
+
 # LEF and Liberty views of the routed engine, one a corner
 ENGINE_VIEWS = build/$(ENGINE)/abstract/$(ENGINE).lef \
 	$(foreach corner,slow typ fast,build/$(ENGINE)/abstract/$(ENGINE)_$(corner).lib)
@@ -66,7 +74,7 @@ endef
 place-engine: build/$(ENGINE)/synth.v
 	$(call place_level,$(ENGINE))
 
-place-top: build/$(TOP)/synth.v $(ENGINE_VIEWS)
+place-top: build/$(TOP)/synth.v $(START_DONE)
 	$(call place_level,$(TOP))
 
 # ------------------------------------------------------------------------------
@@ -88,15 +96,15 @@ report_stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl 
 CTS_SCRIPTS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/report_clock.tcl flow/report_stage.tcl \
 	tools/flow.mk tools/repair_settings.tcl
 
-# corner_timing LEVEL CORNER: routed slack of one corner in the static timer,
-# on the flow's netlist and parasitics, as sign-off times it
+# corner_timing LEVEL CORNER RESULTS OUT: routed slack of one corner in the
+# static timer, on the flow's netlist and parasitics, as sign-off times it
 define corner_timing
 	TIMING_LIBS="$$($(call orfs,$(1)) print-$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')" \
-	TIMING_LEVEL=$(1) TIMING_CORNER=$(2) TIMING_NETLIST=$(call results,$(1))/6_final.v \
-	TIMING_SPEF=$(call results,$(1))/6_final.spef TIMING_SDC=constraints/$(1).func.sdc \
-	TIMING_OUT=$(CURDIR)/build/$(1)/stages sta -exit flow/corner_timing.tcl \
-	  > build/$(1)/stages/6_final.$(2).timing.log 2>&1
-	grep -q '^worst slack min' build/$(1)/stages/6_final.$(2).timing.rpt
+	TIMING_LEVEL=$(1) TIMING_CORNER=$(2) TIMING_NETLIST=$(3)/6_final.v \
+	TIMING_SPEF=$(3)/6_final.spef TIMING_SDC=constraints/$(1).func.sdc \
+	TIMING_OUT=$(CURDIR)/$(4) sta -exit flow/corner_timing.tcl \
+	  > $(4)/6_final.$(2).timing.log 2>&1
+	grep -q '^worst slack min' $(4)/6_final.$(2).timing.rpt
 endef
 
 # level_flow LEVEL: the stages from the clock tree to the GDS
@@ -126,12 +134,8 @@ build/$(1)/stages/6_final.odb: build/$(1)/stages/5_3_fillcell.odb
 
 build/$(1)/stages/6_final.slow.timing.rpt build/$(1)/stages/6_final.fast.timing.rpt &: build/$(1)/stages/6_final.odb \
     flow/corner_timing.tcl constraints/$(1).func.sdc
-	$$(call corner_timing,$(1),slow)
-	$$(call corner_timing,$(1),fast)
-
-build/$(1)/final.def build/$(1)/final.gds &: build/$(1)/stages/6_final.odb
-	cp $(call results,$(1))/6_final.def build/$(1)/final.def
-	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
+	$$(call corner_timing,$(1),slow,$(call results,$(1)),build/$(1)/stages)
+	$$(call corner_timing,$(1),fast,$(call results,$(1)),build/$(1)/stages)
 endef
 
 $(eval $(call level_flow,$(ENGINE)))
@@ -148,33 +152,109 @@ PLACE_SCRIPTS = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl fl
 $(ENGINE_STAGES)/3_6_place_repair_timing.odb: build/$(ENGINE)/synth.v $(call PLACE_SCRIPTS,$(ENGINE))
 	$(call place_level,$(ENGINE))
 
-$(TOP_STAGES)/3_6_place_repair_timing.odb: build/$(TOP)/synth.v $(ENGINE_VIEWS) $(call PLACE_SCRIPTS,$(TOP))
+$(TOP_STAGES)/3_6_place_repair_timing.odb: build/$(TOP)/synth.v $(START_DONE) $(call PLACE_SCRIPTS,$(TOP))
 	$(call place_level,$(TOP))
 
 $(TOP_STAGES)/6_final.odb: build/$(ENGINE)/final.gds
 
+build/$(TOP)/final.def build/$(TOP)/final.gds &: $(TOP_STAGES)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def build/$(TOP)/final.def
+	cp $(TOP_RESULTS)/6_final.gds build/$(TOP)/final.gds
+
 cts-engine: $(ENGINE_STAGES)/4_cts.odb
 grt-engine: $(ENGINE_STAGES)/5_1_grt.odb
 route-engine: $(ENGINE_STAGES)/5_3_fillcell.odb
-final-engine: build/$(ENGINE)/final.gds build/$(ENGINE)/final.def $(ENGINE_STAGES)/6_final.slow.timing.rpt $(ENGINE_STAGES)/6_final.fast.timing.rpt
+fresh-engine: $(ENGINE_STAGES)/6_final.slow.timing.rpt $(ENGINE_STAGES)/6_final.fast.timing.rpt
 cts-top: $(TOP_STAGES)/4_cts.odb
 grt-top: $(TOP_STAGES)/5_1_grt.odb
 route-top: $(TOP_STAGES)/5_3_fillcell.odb
 final-top: build/$(TOP)/final.gds build/$(TOP)/final.def $(TOP_STAGES)/6_final.slow.timing.rpt $(TOP_STAGES)/6_final.fast.timing.rpt
 
 # ------------------------------------------------------------------------------
+# Release 1.1 engine, the start of the ECO
+# ------------------------------------------------------------------------------
+# The signed-off engine of release 1.1 is rebuilt by its own flow from its
+# commit, read from git, in build/start/tree, and its final DEF must equal that
+# of run C3. The top is placed, clocked and routed on the views written there.
+
+.PHONY: start-engine
+
+start-engine: $(START_DONE)
+
+$(START_DONE):
+	git cat-file -e $(START_COMMIT)^{commit} || { echo "FAIL commit $(START_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(START_TREE)
+	mkdir -p $(START_TREE)/build
+	git archive $(START_COMMIT) | tar -x -C $(START_TREE)
+	$(MAKE) -C $(START_TREE) final-engine abstract-engine > build/start/$(ENGINE).log 2>&1 \
+	  || { tail -n 20 build/start/$(ENGINE).log; exit 1; }
+	echo "$(START_DEF_SHA256)  $(START_ENGINE)/final.def" | sha256sum -c
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Functional ECO of the engine
+# ------------------------------------------------------------------------------
+# The registers whose next state the RTL change alters, with their fan-in
+# cones from the new netlist, go into the routed start. The new register
+# joins the clock and scan chain of ECO_NEIGHBOUR. The Vt swap mends the
+# flow's setup on cfg_lambda[2] (CI trial 8, -1.3 ps) to ECO_SWAP_TARGET.
+ECO_DIR       = build/$(ENGINE)/eco
+ECO_RESULTS   = build/$(ENGINE)/orfs/results/asap7/$(ENGINE)/eco
+ECO_REGISTERS = u_ctrl/commit$$* u_ctrl/commit_armed$$* u_ctrl/commit_wait$$* u_ctrl/commit_count*$$* sts_sm_late$$*
+ECO_SETTINGS  = ECO_NEIGHBOUR='u_ctrl/commit_armed$$_DFFE_PP_' \
+	ECO_SWAP_FROM='cfg_lambda[2]' ECO_SWAP_TO='lambda_q\[2\]$$_DFF_P_' ECO_SWAP_TARGET=10 ECO_SETUP_MARGIN=20 \
+	ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl
+
+.PHONY: eco-engine final-engine
+
+$(ECO_DIR)/cones.txt: build/$(ENGINE)/synth.v flow/$(ENGINE)/eco_cones.tcl flow/$(ENGINE)/config.mk
+	mkdir -p $(ECO_DIR)
+	ECO_NETLIST=$(CURDIR)/build/$(ENGINE)/synth.v ECO_CONES=$(CURDIR)/$@.tmp ECO_REGISTERS='$(ECO_REGISTERS)' \
+	  $(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/eco_cones.tcl RUN_LOG_NAME_STEM=eco_cones
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(START_DONE) $(ECO_DIR)/cones.txt flow/$(ENGINE)/eco.tcl tools/eco_repair.tcl \
+    constraints/$(ENGINE).func.sdc
+	mkdir -p $(ECO_RESULTS)
+	cp $(START_RESULTS)/5_route.sdc $(START_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(ECO_SETTINGS) ECO_START_DB=$(CURDIR)/$(START_RESULTS)/6_final.odb ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.txt \
+	ECO_REPORT_DIR=$(CURDIR)/$(ECO_DIR) ECO_OUT_DB=$(CURDIR)/$@.tmp \
+	  $(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/eco.tcl RUN_LOG_NAME_STEM=eco
+	test -f $(ECO_DIR)/eco_route_drc.rpt && test ! -s $(ECO_DIR)/eco_route_drc.rpt
+	mv $@.tmp $@
+
+# Final report, parasitics and GDS of the ECO database
+$(ECO_DIR)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(call orfs,$(ENGINE)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_6_final \
+	  REPORT_STAGE=6_final REPORT_DIR=$(CURDIR)/$(ECO_DIR)
+
+$(ECO_DIR)/6_final.slow.timing.rpt $(ECO_DIR)/6_final.fast.timing.rpt &: $(ECO_DIR)/6_final.odb \
+    flow/corner_timing.tcl constraints/$(ENGINE).func.sdc
+	$(call corner_timing,$(ENGINE),slow,$(ECO_RESULTS),$(ECO_DIR))
+	$(call corner_timing,$(ENGINE),fast,$(ECO_RESULTS),$(ECO_DIR))
+
+build/$(ENGINE)/final.def build/$(ENGINE)/final.gds &: $(ECO_DIR)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def build/$(ENGINE)/final.def
+	cp $(ECO_RESULTS)/6_final.gds build/$(ENGINE)/final.gds
+
+eco-engine: $(ECO_DIR)/6_final.odb
+
+final-engine: build/$(ENGINE)/final.gds build/$(ENGINE)/final.def $(ECO_DIR)/6_final.slow.timing.rpt $(ECO_DIR)/6_final.fast.timing.rpt
+
+# ------------------------------------------------------------------------------
 # Engine views
 # ------------------------------------------------------------------------------
-# LEF and one Liberty view a corner of the routed engine, each corner in a
-# session of its own.
+# LEF and one Liberty view a corner of the engine after the ECO, each corner
+# in a session of its own.
 ABSTRACT_SOURCE = 6_final
 
 abstract-engine: $(ENGINE_VIEWS)
 
-$(ENGINE_VIEWS) &: $(ENGINE_STAGES)/6_final.odb flow/$(ENGINE)/abstract.tcl constraints/$(ENGINE).func.sdc
+$(ENGINE_VIEWS) &: $(ECO_DIR)/6_final.odb flow/$(ENGINE)/abstract.tcl constraints/$(ENGINE).func.sdc
 	mkdir -p build/$(ENGINE)/abstract
 	for corner in slow typ fast; do \
-	  $(call orfs,$(ENGINE)) run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(CURDIR)/build/$(ENGINE)/abstract || exit 1; \
 	done
 
@@ -228,21 +308,21 @@ ci-sources:
 	$(MAKE) rebase-margins
 	$(MAKE) proofs
 
-# ci_routed LEVEL: router DRC, flow slack and the layout checks of sign-off
+# ci_routed LEVEL DRC TIMING: router DRC, flow slack and the layout checks of
+# sign-off
 define ci_routed
-	test -f $(call ROUTE_DRC,$(1)) && test ! -s $(call ROUTE_DRC,$(1))
-	tclsh flow/check_stage.tcl $(1) route build/$(1)/stages/6_final.slow.timing.rpt
-	tclsh flow/check_stage.tcl $(1) route build/$(1)/stages/6_final.fast.timing.rpt
+	test -f $(2) && test ! -s $(2)
+	tclsh flow/check_stage.tcl $(1) route $(3)/6_final.slow.timing.rpt
+	tclsh flow/check_stage.tcl $(1) route $(3)/6_final.fast.timing.rpt
 	signoff run signoff/$(1).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(1)-layout
 endef
 
+# The engine is release 1.1's layout rebuilt from its commit, with the ECO.
 ci-engine:
-	$(MAKE) place-engine
-	$(MAKE) check-floorplan LEVEL=$(ENGINE)
-	tclsh flow/check_stage.tcl $(ENGINE) place $(call PLACED,$(ENGINE)).timing.rpt
-	signoff run signoff/$(ENGINE).toml --early $(call PLACED,$(ENGINE)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-early
+	$(MAKE) start-engine
 	$(MAKE) final-engine
-	$(call ci_routed,$(ENGINE))
+	$(call ci_routed,$(ENGINE),$(ECO_DIR)/eco_route_drc.rpt,$(ECO_DIR))
+	signoff run signoff/$(ENGINE).toml --only frozen -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-frozen
 	$(MAKE) equiv-engine
 	$(MAKE) scan-check-engine
 
@@ -252,7 +332,7 @@ ci-top: ci-engine
 	tclsh flow/check_stage.tcl $(TOP) place $(call PLACED,$(TOP)).timing.rpt
 	signoff run signoff/$(TOP).toml --early $(call PLACED,$(TOP)).def -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-early
 	$(MAKE) final-top
-	$(call ci_routed,$(TOP))
+	$(call ci_routed,$(TOP),$(call ROUTE_DRC,$(TOP)),$(TOP_STAGES))
 	$(MAKE) equiv-top
 	$(MAKE) scan-check-top
 
@@ -327,6 +407,20 @@ pin-check: $(ENGINE_VIEWS)
 	python3 flow/measure/lef_pins.py flow/$(ENGINE)/pins_release_1.0.txt build/$(ENGINE)/abstract/$(ENGINE).lef \
 	  > $(MEASURE_DIR)/pin_check.txt; status=$$?; cat $(MEASURE_DIR)/pin_check.txt; exit $$status
 
+# Each engine pin's setup, hold and clock-to-output tables in the views of
+# the ECO against those of release 1.1's engine, at SS and FF
+.PHONY: pin-arcs
+measure: pin-arcs
+
+pin-arcs: $(ENGINE_VIEWS) $(START_DONE)
+	mkdir -p $(MEASURE_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  python3 flow/measure/pin_arcs.py $(START_ENGINE)/abstract/$(ENGINE)_$$corner.lib \
+	    build/$(ENGINE)/abstract/$(ENGINE)_$$corner.lib --corner $$corner || status=1; \
+	done > $(MEASURE_DIR)/pin_arcs.txt; \
+	cat $(MEASURE_DIR)/pin_arcs.txt; exit $$status
+
 # SLVT share, hold buffers, utilization and channels of each level
 level_lefs = $$($(call orfs,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
 
@@ -380,7 +474,7 @@ HANDOFF_LOGS     = build/handoff-logs
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 ABSTRACT_MASTERS = fakeram*
-ENGINE_DB       ?= build/$(ENGINE)/stages/6_final.odb
+ENGINE_DB       ?= $(ECO_DIR)/6_final.odb
 TOP_DB          ?= build/$(TOP)/stages/6_final.odb
 ENGINE_GDS      ?= build/$(ENGINE)/final.gds
 TOP_GDS         ?= build/$(TOP)/final.gds
@@ -457,7 +551,7 @@ handoff:
 
 SCAN_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS  = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v
-ENGINE_FINAL ?= $(call results,$(ENGINE))/6_final.v
+ENGINE_FINAL ?= $(ECO_RESULTS)/6_final.v
 TOP_FINAL   ?= $(call results,$(TOP))/6_final.v
 
 # scan_check LEVEL NETLIST BLOCKS: trace the chains, then shift through them
@@ -504,7 +598,7 @@ SIGNOFF_WHOLE_JOBS ?= 8
 .PHONY: signoff
 
 signoff:
-	$(MAKE) final-top
+	$(MAKE) final-top abstract-engine
 	status=0; \
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(ENGINE) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(TOP) || status=1; \

@@ -10,7 +10,7 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_DIR    = $(PROJECT_DIR)/flow/kribi
 COMMON_DIR   = $(PROJECT_DIR)/flow/common
 BUILD_DIR   ?= $(PROJECT_DIR)/build/kribi
-ENGINE_DIR   = $(PROJECT_DIR)/build/kribi_engine/abstract
+ENGINE_DIR   = $(PROJECT_DIR)/build/start/tree/build/kribi_engine/abstract
 
 # ------------------------------------------------------------------------------
 # Netlist and constraints
@@ -23,7 +23,9 @@ export SCAN_EN_FREE        = 1
 # ------------------------------------------------------------------------------
 # Libraries and corners
 # ------------------------------------------------------------------------------
-# The four engines are one hardened block, read as its abstract.
+# The four engines are one hardened block, read as its abstract. The top is
+# placed, clocked and routed on the views of release 1.1's engine, rebuilt
+# in build/start, so that its layout stays that of release 1.1.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
