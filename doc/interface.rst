@@ -199,7 +199,10 @@ restarts its wait for the next one, which happens for a spacing of
 ``MERGE_OFFSET`` - 14 cycles the merge starts reading the earlier block in the
 cycle in which the new wait begins, so both blocks are output. The earlier
 block gives no output only when ``STATUS.skip`` is set. ``STATUS.quiet_busy`` is high while any engine reports
-``sts_quiet_busy``.
+``sts_quiet_busy``. ``STATUS.sm_late`` is set when an engine reaches a commit
+point of W while its quiet slot is held. That commit point commits nothing, and
+the engine commits every pending subband at its next quiet block start
+(Kribi-IRC Specification, section 5.4). The output stays specified.
 
 ``QUIET_DROPS`` stops at 65,535. ``BLOCKS`` counts every block whose 1,024
 bins have arrived (data, quiet and dropped quiet) and wraps at 2^32.
@@ -290,8 +293,11 @@ result.
      - commit and a block in the lanes
      - The block keeps its copy of B. W changes only at a commit.
    * - W bank bits
-     - commit before the refresh has ended
-     - ``sts_sm_late``. Refreshed subbands are committed, the rest at the next commit point.
+     - commit point while the engine's quiet slot is held
+     - Nothing is committed and ``sts_sm_late`` pulses. Every pending subband is committed at the engine's next quiet block start, and the 8th block's commit point is disabled until then.
+   * - quiet slot
+     - block start near the end of a refresh
+     - Order free within the windows of the Kribi-IRC Specification, section 5.4, where the slot may be found held or free. A quiet block at that start may then be sent or dropped, a held ``QUIET`` or ``CTRL.seq_en`` write may apply at it or later, and an engine's 8th block may commit or pulse ``sts_sm_late``. Outside the windows the outcome is fixed.
    * - output buffer slot
      - merge read and lane write
      - Never the same slot in the same cycle, because the merge reads at a fixed offset.
@@ -345,7 +351,7 @@ port                dir  width  function
 ``sts_sub_done``    out  1      pulse: a subband's 16 outputs are in the output buffer
 ``sts_overflow``    out  1      pulse: a block started with no free input slot
 ``sts_pivot``       out  1      pulse: refresh pivot fault
-``sts_sm_late``     out  1      pulse: commit point reached before the refresh ended
+``sts_sm_late``     out  1      pulse: commit point met a held quiet slot, nothing committed
 ``sts_quiet_busy``  out  1      level: quiet slot held
 ``scan_en``         in   1      scan shift enable
 ``scan_in``         in   8      chain inputs
@@ -373,8 +379,11 @@ cycles after ``rst_n`` is released). The top lowers ``cfg_g_wr`` in the cycle
 after the acknowledgement. The ``cfg_`` inputs are otherwise quasi-static and
 are sampled as given in section 4.3. ``sts_`` pulses last one cycle.
 ``sts_quiet_busy`` is high from the quiet block's start at the engine until its
-updates and refresh writes are all done. The scan ports are declared in the
-RTL and stitched by the flow.
+updates and refresh writes are all done. A quiet block that starts while the
+quiet slot is held pulses ``sts_sm_late`` and commits nothing, and it is
+dropped if the slot is still held when its 256th vector arrives (Kribi-IRC
+Specification, section 5.4). The top never sends such a block. The scan ports
+are declared in the RTL and stitched by the flow.
 
 6.3 Port budgets
 ----------------

@@ -433,7 +433,7 @@ Every update of a subband depends on the one before it. The unit therefore
 holds the P of two subbands in two working register sets, issues one update
 every 24 cycles to them in turn and writes each P back once. The loop of one
 update, from reading the working P to writing the corrected P, is at most 48
-cycles. The planned figures below hold until they are measured on the RTL.
+cycles. The figures of the schedule are listed below.
 
 ========================================================  ============
 step                                                      cycles
@@ -442,14 +442,55 @@ update issue interval                                     24
 one update, working P read to corrected P written         48 or less
 256 updates of a quiet block                              6,144
 write-back and load between subband pairs                 about 34
-update and refresh of a quiet block, planned              about 6,500
-limit, from the quiet block's last bin at the engine      7,000
-next quiet block at the fastest legal input, from         16,385
-that last bin, 1,025 + 6 x max(1024, ``BLOCK_CYCLES``)
+refresh of one subband, start to W write request          166
+W write of one refresh, W port free                       35
+next quiet block at the fastest legal input, from the     16,385
+quiet block's last bin, 1,025 + 6 x max(1024,
+``BLOCK_CYCLES``)
 ========================================================  ============
 
 The engine's quiet slot is held (``sts_quiet_busy``) from the quiet block's
-start until its updates and refresh writes are all done.
+start until its updates and refresh writes are all done. The figures below,
+counted on the RTL, give the release in cycles after the engine's last vector
+of the quiet block (bin 975 + 16e for engine e) is driven on ``in_*``. A later
+block start at the engine finds the slot free when its first vector for that
+engine (bin 16e) is driven at least that many cycles after that last vector,
+because both vectors pass the same pipeline.
+
+==================================================  ==============================
+case                                                quiet slot released after
+                                                    the engine's last vector
+==================================================  ==============================
+every refresh written, W port free                  6,861
+shortest, the refreshes of subbands 14 and 15       6,521
+both ended by a pivot fault in their first row
+longest, the last W write held by the lanes         6,892 + 5 x ``SUB_CYCLES`` / 4
+                                                    (7,092 at 3 lanes)
+==================================================  ==============================
+
+The Sherman-Morrison unit starts 2 cycles after the engine's control sees the
+last vector and writes subband 14 back to P 6,490 cycles later. The refreshes
+of subbands 14 and 15 follow one after the other, the W write of subband 15 is
+acknowledged 35 cycles after its request and the slot is free 2 cycles later,
+which gives 2 + 6,490 + 2 x 166 + 35 + 2 = 6,861. With the W port free none
+of these steps depends on the data or on ``LANES``, except that a pivot fault
+ends a subband's refresh at the row that meets it and a diagonal of 2^32 or
+more skips that row's square root. The earliest release, 6,521, comes 5
+cycles after subband 15 is written back, when both last refreshes fault in
+their first row.
+
+A refresh's W write waits while the lanes prefetch W. It also waits while
+they finish a block, from the staging of its third-last group of four vectors
+until the lanes are idle, because a write burst there would hold off the next
+block's first prefetch. The wait is longest when the write becomes ready as
+that finish begins with no block waiting, and the next block starts as it
+ends. The 5 x ``SUB_CYCLES`` / 4 - 1 cycles of the finish and the 32 cycles of
+the next block's prefetches of subbands 0 and 1 then add to the 6,861.
+Simulation of one engine reached this bound at 3 to 7 lanes, with the data
+blocks started at every phase against the quiet block in steps of one cycle,
+singly, paced back to back, and in pairs whose second block starts as the
+first one's finish ends. At 8 to 10 lanes the longest release seen was 32 to
+42 cycles under it.
 
 5.4 Commit of W
 ---------------
@@ -471,11 +512,6 @@ waits for the lanes still uses the B of the cycle in which its 256th vector
 arrived. With the sequencer's period of eight blocks the commit falls at the
 next quiet block, at least 16,385 cycles after the quiet block's last bin at 3
 lanes, and the data blocks of that period use the W of the quiet block before.
-A commit point reached before the refresh has ended pulses ``sts_sm_late``
-(``STATUS.sm_late``). The subbands refreshed by then are committed, the rest
-at the next commit point. Because the engine counts every block that it
-receives, short abandoned blocks bring the 8th block forward, and the engines
-can reach it at different times (section 9.3).
 
 The rebase belongs to the commit. At the ports the order is that of the
 reference model: every block that took its copy of B before the commit uses
@@ -499,6 +535,101 @@ written. A write that falls between the rebase's read and write of the same
 word is lost, and the word holds the rebased old value. The rebase of every
 subband ends within 8,192 cycles of its commit.
 
+A commit is made only while the engine's quiet slot is free, that is once the
+refresh of the quiet block before has written its last subband. A commit point
+reached while the slot is still held commits nothing and pulses
+``sts_sm_late`` (``STATUS.sm_late``). The pending bits stay set and the
+refresh runs on. All pending subbands are then committed at the next quiet
+block start at that engine, and no other block start is a commit point until
+then, so the 8th block's commit point is disabled while the engine waits. No
+commit is therefore made while a refresh runs, one rebase runs at a time, and
+the committed set holds all subbands whose refresh was written, whatever the
+refresh's timing. The data blocks up to that quiet block start keep the
+current W, which is the W of the quiet block before the one being refreshed.
+Through the top a commit point meets a held slot only at the 8th block.
+Because the engine counts all blocks that it receives, short abandoned blocks
+bring the 8th block forward, and the engines can reach it at different times
+(section 9.3). A quiet block never starts at an engine while its slot is
+held, because the top drops it (section 5.5).
+
+The outcomes of the events that can follow ``sm_late`` before the deferred
+commit are listed below.
+
+=========================  ======================================================
+event after ``sm_late``    outcome
+=========================  ======================================================
+the next quiet block is    It is not sent, so the engines see no block start and
+dropped by the top         commit nothing. The pending subbands are committed at
+                           the first quiet block that the top sends, and every
+                           data block until then uses the current W.
+a quiet block starts at    The start is a commit point that meets a held slot. It
+an engine whose slot is    pulses ``sts_sm_late`` again, commits nothing, and the
+still held (engine         engine goes on waiting. The block is dropped if the slot
+ports alone)               is still held when its 256th vector arrives, and is
+                           taken by the Sherman-Morrison unit if the slot has come
+                           free by then. Its refresh then rewrites the inactive
+                           half of every subband that it refreshes. The pending
+                           subbands are committed at the next quiet block start
+                           that finds the slot free, each with the W of its
+                           latest refresh that was written.
+``CTRL.seq_en`` cleared    The write takes effect at the first block start with
+                           every quiet slot free (section 5.5), and no quiet block
+                           follows. The pending subbands stay uncommitted and every
+                           data block uses the current W until a quiet block
+                           reaches the engine after the sequencer is enabled again,
+                           or until ``rst_n``.
+``QUIET.phase`` changed    The new phase takes effect at the first block start with
+                           every quiet slot free (section 5.5). The first quiet
+                           block of the new phase commits the pending subbands.
+the lanes hold a data      The block took its copy of B when the lanes started it,
+block at the deferred      so it uses the old W of every subband and the G that its
+commit                     own LMS updates leave, and the rebase of each subband
+                           reads G after the block has written that subband back.
+                           Every block that the lanes start after the commit uses
+                           the new W and the rebased G, as at any commit.
+a ``G_DATA`` write         ``sm_late`` rebases nothing, so the word stands as
+                           written, in the coordinates of the current W. The
+                           deferred commit rebases it with the rest of the
+                           subband's G (section 4.7). A write after the deferred
+                           commit follows the paragraph above on writes during a
+                           rebase.
+``rst_n``                  The reset clears the wait and every pending bit, and
+                           each engine reinitialises P, W and G (section 4.8), so
+                           the refreshed halves are discarded and nothing is
+                           committed. ``STATUS.sm_late`` is cleared with the other
+                           status bits. The first quiet block after the reset is
+                           not a commit point.
+=========================  ======================================================
+
+Whether a block start finds the slot held depends on when the refresh ends,
+which varies with the data and with the lanes' use of the W port (section
+5.3). Outside the windows below the outcome is fixed. Inside them either
+outcome can occur, and the reference model's cases keep out of them (section
+10.1). Both windows are counted between cycles in which vectors are driven on
+``in_*``.
+
+* An 8th block at engine e whose first vector (bin 16e) comes less than 6,521
+  cycles after the engine's last vector of the quiet block (bin 975 + 16e)
+  finds the slot held and pulses ``sts_sm_late``. From 6,892 + 5 x
+  ``SUB_CYCLES`` / 4 cycles on (7,092 at 3 lanes) it finds the slot free and
+  commits.
+* A block whose bin 0 comes less than 6,533 cycles after the quiet block's
+  bin 1023 finds engine 3's slot held at the top. From 6,904 + 5 x
+  ``SUB_CYCLES`` / 4 cycles on (7,104 at 3 lanes) it finds every slot free.
+  Within this window it is not fixed whether a quiet block at that start is
+  dropped, and with it whether the engines commit at it, nor whether a held
+  ``QUIET`` or ``CTRL.seq_en`` write takes effect at it. ``STATUS.quiet_busy``
+  follows the same window one cycle later, counted to the ``clk`` cycle in
+  which the read is sampled.
+
+The top's window is that of engine 3, whose last vector is bin 1023 itself,
+moved by 12 cycles. Engine 3's control sees a vector 9 cycles after it is
+driven on ``in_*``, its ``sts_quiet_busy`` reaches the sequencer through 4
+registers, and the sequencer decides a block start in the cycle after its bin
+0 is driven. The slots of the other engines come free within engine 3's
+bound, because their last vectors are driven at least 16 cycles before bin
+1023 and take no longer to reach them.
+
 5.5 Quiet-block sequencer
 -------------------------
 
@@ -511,7 +642,9 @@ block's quiet decision uses the new values. A quiet block that starts while any
 engine's quiet slot is held is dropped: it is not sent to the engines and gives
 no output, ``QUIET_DROPS`` counts it and ``STATUS.quiet_drop`` is set. With
 input that keeps the rules of section 5.2 the slot is free again before the
-next quiet block, so drops only follow short abandoned blocks.
+next quiet block, so drops only follow short abandoned blocks. A start near
+the end of a refresh may find the slots held or free, within the window given
+in section 5.4.
 
 
 5.6 Rebase schedule
@@ -970,7 +1103,9 @@ pivot          a refresh met a pivot fault and kept the old W of that subband
 framing        ``in_start`` came at a bin count other than 0 and abandoned the
                block in progress
 quiet_drop     a quiet block was dropped because a quiet slot was held
-sm_late        a commit point came before the refresh had ended
+sm_late        a commit point came while the engine's quiet slot was held. Nothing
+               was committed, and the pending subbands are committed at that
+               engine's next quiet block start (section 5.4).
 pace           a data block's bin 1023 came less than ``BLOCK_CYCLES`` cycles
                after the previous data block's (section 5.2)
 skip           the merge restarted its wait for a data block before it had
@@ -1002,9 +1137,10 @@ write subband j within (j + 1) x ``SUB_CYCLES`` + 30 cycles of that start,
 while the merge reads it ``MERGE_OFFSET`` + 64j + 48 cycles after bin 1023.
 At 3 lanes the last subband is the nearest (section 5.1), and it is written
 before it is read. At every size the lanes meet no wait for the rebase after
-a commit (section 5.6), so each subband is written on this schedule and
-``late`` cannot occur. ``skip`` needs a spacing of at
-most ``MERGE_OFFSET`` - 15 cycles, under ``BLOCK_CYCLES`` at every size, so it
+a commit (section 5.6). A commit that ``sm_late`` defers is made at a quiet
+block's start, which is one of the cases there. Each subband is therefore
+written on this schedule and ``late`` cannot occur. ``skip`` needs a spacing
+of at most ``MERGE_OFFSET`` - 15 cycles, under ``BLOCK_CYCLES`` at every size, so it
 cannot occur either. The three bits remain as checks, and ``pace`` reports the
 input that could set them.
 
@@ -1050,13 +1186,13 @@ depend on time: block starts, gaps, register writes, output timing and the
 commit points. It starts an engine's lanes on a data block 24 cycles after the
 block is complete there or ``BLOCK_CYCLES`` cycles after their previous start,
 whichever is later, and stops with an error on a data block that breaks the pacing rule
-of section 5.2, so that no case can hold one. It takes the quiet slot as
-released 7,000 cycles after the
-quiet block's last bin, and the case generator keeps every decision that
-depends on it (a quiet block start, a held phase change, a commit point, the
-final ``STATUS`` read) outside the window from 5,500 to 7,100 cycles after
-that bin. The case generator paces every data block at the highest legal
-rate. It spreads the block's bins evenly so that its bin 1023 comes exactly
+of section 5.2, so that no case can hold one. It takes each engine's quiet
+slot as released a fixed number of cycles after that engine's last vector of
+the quiet block, within the range of section 5.3, and the case generator keeps
+every decision that depends on the release (a quiet block start, a held
+``QUIET`` or ``CTRL.seq_en`` write, a commit point at the 8th block, the final
+``STATUS`` read) outside the windows of section 5.4. The case generator paces
+every data block at the highest legal rate. It spreads the block's bins evenly so that its bin 1023 comes exactly
 ``BLOCK_CYCLES`` cycles after the previous data block's. A block whose own
 holes already make it later gets no added gaps, and quiet and abandoned blocks
 get none either. The cases are listed below (cycles counted from the
@@ -1105,9 +1241,10 @@ rebase_swing    24,967   8       16-QAM with the LMS on, m = 3, a weak quiet blo
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
-input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
-between the two commit points. The testbench's own ``pacing`` run sets
-``pace`` and ``skip`` (section 10.4).
+input cannot set (section 9.2). The testbench's own ``pacing`` run sets
+``pace`` and ``skip`` (section 10.4). After ``sm_late`` the model follows
+section 5.4 and gives W bit for bit, and the testbench compares every output
+after it as after any other event.
 
 The cases above are made at 3 lanes. The four cases below are made at each
 of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
@@ -1230,8 +1367,8 @@ resets.
 run                                content and checks
 =================================  =========================================================
 ``workload``                       the workload case against the model, the quiet slot
-                                   against its 7,000-cycle limit and the sustained
-                                   throughput
+                                   against 7,000 cycles after its block's last bin, and
+                                   the sustained throughput
 ``gaps``,                          the cases named against the model, one after the other,
 ``quiet_phase``,                   each with its final register reads
 ``gload,saturation``,
