@@ -54,6 +54,7 @@ module kribi_eng_ctrl (
   logic [1:0]  quiet_state;
 
   logic        commit_armed;
+  logic        commit_wait;
   logic [2:0]  commit_count;
   logic [7:0]  y_count;
 
@@ -239,13 +240,16 @@ module kribi_eng_ctrl (
   // Bank commit
   // ==========================================================================
   // Block starts after a quiet block are counted. The 8th, or an earlier
-  // quiet start, is the commit point.
-  assign commit_point = block_start & commit_armed & ((commit_count == 3'd7) | in_quiet);
+  // quiet start, is the commit point. A commit point that meets a running
+  // refresh commits nothing, and only the next quiet start commits then.
+  assign commit_point = block_start & commit_armed
+                      & (((commit_count == 3'd7) & ~commit_wait) | in_quiet);
   assign sm_late      = commit_point & quiet_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_armed <= 1'b0;
+      commit_wait  <= 1'b0;
       commit_count <= 3'd0;
       commit       <= 1'b0;
     end else begin
@@ -253,9 +257,11 @@ module kribi_eng_ctrl (
       if (block_start) begin
         if (in_quiet) begin
           commit_armed <= 1'b1;
+          commit_wait  <= sm_late;
           commit_count <= 3'd0;
         end else if (commit_point) begin
-          commit_armed <= 1'b0;
+          commit_armed <= quiet_held;
+          commit_wait  <= quiet_held;
         end else begin
           commit_count <= commit_count + 3'd1;
         end
