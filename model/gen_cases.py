@@ -820,12 +820,148 @@ CASE_LIST["rebase_swing"] = case_rebase_swing
 
 
 # ----------------------------------------------------------------------------
+# Commit points that meet a running refresh
+# ----------------------------------------------------------------------------
+# In both cases the quiet block after quiet block 0 is dropped, so the 8th
+# block that the engines receive starts while the refresh still runs
+# (STATUS.sm_late), and the next quiet block start commits every pending
+# subband. Blocks 1 to 7 of the first are abandoned, one at bin 975, the last
+# bin at which a block may be abandoned.
+LATE_SHORT_STOPS = (60, 975, 60, 60, 60, 60, 60)
+
+
+def late_setup(seed):
+    scene = Scene(seed, amplitude=0.5, mixing=0.08, noise=0.015, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 1)),
+              (km.REG_QUIET, 0),
+              (km.REG_LAMBDA, 3),
+              (km.REG_MU, 8)])
+    stim.block(scene.block(True), quiet=True)
+    return scene, stim, len(stim.lines) - 1
+
+
+def case_sm_late_short():
+    scene, stim, quiet_end = late_setup(25)
+    for stop in LATE_SHORT_STOPS:
+        stim.block(scene.block(False), stop=stop)
+    stim.block(scene.block(True), quiet=True)
+
+    # block 9 is the 8th block at the engines, block 10 the next data block
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    last_data = len(stim.lines) - 1
+    for _ in range(5):
+        stim.block(scene.block(False), stop=60)
+
+    # quiet block 16 once the slot is free and the lanes are idle
+    stim.idle_until(max(quiet_end + km.QUIET_FREE + 50, last_data + km.LANE_HOLD + 50))
+    stim.block(scene.block(True), quiet=True)
+    second_quiet = len(stim.lines) - 1
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+    text = ("Commit point during the refresh, short blocks: 16-QAM with the LMS on,\n"
+            "lambda m = 3, MU = 8. Blocks 1 to 7 after quiet block 0 are abandoned,\n"
+            "block 2 at bin 975 and the others at bin 60, so quiet block 8 finds\n"
+            "the quiet slot held and is dropped. Block 9, the 8th block at the\n"
+            "engines, starts while the refresh runs: STATUS.sm_late is set and\n"
+            "nothing commits. Blocks 9 and 10 keep the W of reset and train G,\n"
+            "blocks 11 to 15 are abandoned at bin 60, and quiet block 16, once the\n"
+            "slot is free and the lanes are idle, commits all 16 subbands. Blocks\n"
+            "17 and 18 use the new W and the rebased G.\n")
+    return stim, text
+
+
+def case_sm_late_lanes():
+    scene, stim, quiet_end = late_setup(26)
+    for _ in range(6):
+        stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False))
+    stim.block(scene.block(True), quiet=True)
+
+    # block 9 is the 8th block at the engines and finds the lanes on block 7
+    for _ in range(7):
+        stim.block(scene.block(False), stop=60)
+
+    # The phase moves to 3 once the slot is free. Block 18 then comes where
+    # the count of blocks meets the 8th again, and quiet block 19 follows it
+    # at once, so the commit meets the lanes holding block 18.
+    stim.gap([(km.REG_QUIET, 3)])
+    stim.idle_until(quiet_end + km.QUIET_FREE + 50)
+    stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False))
+    stim.block(scene.block(True), quiet=True)
+    second_quiet = len(stim.lines) - 1
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+    text = ("Commit point during the refresh with the lanes busy: 16-QAM with the\n"
+            "LMS on, lambda m = 3, MU = 8. After quiet block 0, blocks 1 to 6 are\n"
+            "abandoned at bin 60 and block 7 is whole, quiet block 8 is dropped,\n"
+            "and block 9, the 8th block at the engines, is abandoned at bin 60. It\n"
+            "starts while the refresh runs and the lanes hold block 7: STATUS.sm_late\n"
+            "is set and nothing commits. Blocks 10 to 17 are abandoned at bin 60,\n"
+            "QUIET is written as 3 and applies at block 16, once the slot is free,\n"
+            "and block 18 starts where the count of blocks meets the 8th again\n"
+            "without a commit. Quiet block 19 follows block 18 at once and commits\n"
+            "all 16 subbands while the lanes hold block 18. Blocks 20 and 21 use\n"
+            "the new W and the rebased G.\n")
+    return stim, text
+
+
+def late_lines(model, reads, lanes):
+    # STATUS.sm_late at the end, one sm_late at the 8th block in each engine,
+    # with the lanes as the case needs, and the next commit at a quiet start
+    if not dict(reads)[km.REG_STATUS] & km.ST_SM_LATE:
+        raise CaseError("STATUS.sm_late is clear at the end")
+    lines = []
+    for engine in model.engines:
+        if len(engine.late) != 1 or engine.late[0]["point"] != "eighth":
+            raise CaseError("engine %d: %d sm_late commit points, not one at the 8th block"
+                            % (engine.index, len(engine.late)))
+        late = engine.late[0]
+        held = None if late["lane_start"] is None else late["cycle"] - late["lane_start"]
+        state = "lanes idle" if held is None or held >= km.LANE_HOLD else \
+            "lanes %d cycles into the block before" % held
+        if (held is not None and held < km.BLOCK_CYCLES) != lanes:
+            raise CaseError("engine %d: the lanes are not as the case needs at cycle %d"
+                            % (engine.index, late["cycle"]))
+        later = [c for c in engine.commits if c["cycle"] > late["cycle"]]
+        if [c["point"] for c in later] != ["quiet"]:
+            raise CaseError("engine %d: commits after sm_late at %s"
+                            % (engine.index, [c["point"] for c in later]))
+        lines.append("engine %d sm_late at cycle %d, %s" % (engine.index, late["cycle"], state))
+    point = commit_lines(model, "quiet", lanes_busy if lanes else lanes_idle_at_quiet)
+    return lines + point
+
+
+def lanes_idle_at_quiet(engine, commit):
+    if commit["cycle"] < commit["lanes_free"]:
+        return None
+    return "lanes idle"
+
+
+CASE_LIST["sm_late_short"] = case_sm_late_short
+CASE_LIST["sm_late_lanes"] = case_sm_late_lanes
+
+CASE_CHECKS = {
+    "sm_late_short": lambda model, reads: late_lines(model, reads, False),
+    "sm_late_lanes": lambda model, reads: late_lines(model, reads, True),
+}
+
+
+# ----------------------------------------------------------------------------
 # Writing a case
 # ----------------------------------------------------------------------------
-def write_case(name, stim, text, purpose=None):
+def write_case(name, stim, text, purpose=None, checks=None):
     model = km.Kribi()
     began = time.time()
-    end, reads = model.run(stim.lines, stim.writes)
+    try:
+        end, reads = model.run(stim.lines, stim.writes)
+    except km.Undefined as fault:
+        raise CaseError("%s: %s" % (name, fault))
     seconds = time.time() - began
     stim.idle_until(end)
 
@@ -840,6 +976,8 @@ def write_case(name, stim, text, purpose=None):
         if status:
             raise CaseError("%s: STATUS reads %08x at the end" % (name, status))
         notes = ["lanes            %d" % km.LANES] + purpose(model)
+    elif checks:
+        notes = checks(model, reads)
     os.makedirs(folder, exist_ok=True)
     if purpose:
         with open(os.path.join(folder, "lanes.hex"), "w") as handle:
@@ -1025,7 +1163,10 @@ def main():
             write_unit(name, UNIT_LIST[name])
         else:
             stim, text = CASE_LIST[name]()
-            write_case(name, stim, text)
+            try:
+                write_case(name, stim, text, checks=CASE_CHECKS.get(name))
+            except CaseError as fault:
+                sys.exit(str(fault))
 
 
 if __name__ == "__main__":

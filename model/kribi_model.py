@@ -18,11 +18,15 @@ BINS         = 1024
 ENGINES      = 4
 SUBBANDS     = 16
 
-# The quiet slot is taken as released exactly QUIET_END cycles after the quiet
-# block's last bin. Decisions that fall between QUIET_SURE and QUIET_FREE could
-# go either way in the design, so the model refuses them.
+# An engine releases its quiet slot 6,720 to 7,006 cycles after its last
+# vector of the quiet block, earliest after a pivot fault in subband 15 and
+# latest when the lanes hold the W port, and the top sees it 12 cycles later
+# (3 lanes, measured). The model takes the slot as released QUIET_END cycles
+# after that vector and refuses a decision that falls between QUIET_SURE and
+# QUIET_FREE after it: a commit point at the engine, and a quiet block start,
+# a held phase change or a STATUS read at the top, counted there from bin 1023.
 QUIET_END    = 7000
-QUIET_SURE   = 5500
+QUIET_SURE   = 6700
 QUIET_FREE   = 7100
 
 # every subband's rebase ends this long after its commit
@@ -322,8 +326,8 @@ class Engine:
         self.slot = None
         self.slot_quiet = False
         self.quiet_block = None
+        self.quiet_last = None
         self.since_quiet = None
-        self.unsure_w = False
         self.lane_start = None
         self.lanes_free = 0
         self.rebase_end = 0
@@ -332,6 +336,7 @@ class Engine:
         self.pivots = 0
         self.lane_starts = []
         self.commits = []
+        self.late = []
 
     # block start at the engine
     def block_start(self, cycle, quiet, block):
@@ -352,19 +357,20 @@ class Engine:
         # commit before a waiting block starts would change its W.
         if self.lane_start is not None and cycle < self.lane_start:
             raise Undefined("engine %d commits while a block waits for its lanes" % self.index)
-        late = False
-        if self.quiet_block is not None and self.quiet_block.last_bin is not None:
-            distance = cycle - self.quiet_block.last_bin
+        if self.quiet_last is not None:
+            distance = cycle - self.quiet_last
             if QUIET_SURE <= distance < QUIET_FREE:
-                raise Undefined("engine %d commit %d cycles after quiet block %d"
-                                % (self.index, distance, self.quiet_block.number))
-            late = distance < QUIET_SURE
-        if late:
-            # Which subbands the design commits here depends on its refresh
-            # order, so W stays unknown until the next commit point.
-            self.top.sticky |= ST_SM_LATE
-            self.unsure_w = True
-            return
+                raise Undefined("engine %d: commit point %d cycles after its last vector of quiet"
+                                " block %d, inside the quiet-slot window of %d to %d cycles"
+                                % (self.index, distance, self.quiet_block.number,
+                                   QUIET_SURE, QUIET_FREE))
+
+            # The refresh still runs, so nothing commits and every pending
+            # bit waits for the next quiet block start at this engine.
+            if distance < QUIET_SURE:
+                self.top.sticky |= ST_SM_LATE
+                self.late.append({"cycle": cycle, "point": point, "lane_start": self.lane_start})
+                return
         identity = identity_g()
         rebased = 0
         trained = 0
@@ -378,7 +384,6 @@ class Engine:
                 self.rebase_end = cycle + REBASE_SPAN
             self.bank[j] ^= self.pending[j]
             self.pending[j] = 0
-        self.unsure_w = False
 
         # for the case generator: what the commit found
         self.commits.append({"cycle": cycle, "point": point, "rebased": rebased,
@@ -389,6 +394,7 @@ class Engine:
         self.slot.append(x)
         if len(self.slot) == 256:
             if self.slot_quiet:
+                self.quiet_last = cycle
                 self.quiet_complete()
             else:
                 self.data_complete(cycle)
@@ -418,8 +424,6 @@ class Engine:
         if self.lane_start is not None and cycle < self.lane_start:
             raise Undefined("engine %d completes a block while another waits for its lanes"
                             % self.index)
-        if self.unsure_w:
-            raise Undefined("engine %d uses W after a late commit" % self.index)
         start = cycle + LANE_START
         if self.lane_start is not None:
             start = max(start, self.lane_start + BLOCK_CYCLES)
@@ -571,8 +575,10 @@ class Kribi:
             busy, unsure = self.quiet_busy(cycle)
             later, unsure_later = self.quiet_busy(cycle + READ_SPAN)
             if unsure or unsure_later or busy != later:
-                raise Undefined("STATUS read %d cycles after a quiet block"
-                                % (cycle - self.quiet_sent.last_bin))
+                raise Undefined("STATUS read %d cycles after bin 1023 of quiet block %d, within"
+                                " %d cycles of the quiet-slot window of %d to %d cycles"
+                                % (cycle - self.quiet_sent.last_bin, self.quiet_sent.number,
+                                   READ_SPAN, QUIET_SURE, QUIET_FREE))
             return self.sticky | (ST_QUIET_BUSY if busy else 0) | (ST_PENDING if self.pending() else 0)
         if address == REG_DROPS:
             return self.drops
@@ -587,6 +593,11 @@ class Kribi:
         if address == REG_G_ADDR:
             return self.g_addr
         return 0
+
+    def in_window(self, cycle):
+        return ("%d cycles after bin 1023 of quiet block %d, inside the quiet-slot window of"
+                " %d to %d cycles" % (cycle - self.quiet_sent.last_bin, self.quiet_sent.number,
+                                      QUIET_SURE, QUIET_FREE))
 
     # quiet slot held, as seen at a block start
     def quiet_busy(self, cycle):
@@ -646,7 +657,7 @@ class Kribi:
         busy, unsure = self.quiet_busy(cycle)
         if self.pending():
             if unsure:
-                raise Undefined("phase change at block %d depends on the quiet slot" % number)
+                raise Undefined("phase change at block %d, %s" % (number, self.in_window(cycle)))
             if not busy:
                 self.seq_en = self.seq_en_written
                 self.phase = self.phase_written
@@ -654,7 +665,7 @@ class Kribi:
         kind = "data"
         if quiet:
             if unsure:
-                raise Undefined("quiet block %d may or may not be dropped" % number)
+                raise Undefined("quiet block %d start, %s" % (number, self.in_window(cycle)))
             if busy:
                 kind = "dropped"
                 self.drops = min(self.drops + 1, 0xFFFF)
@@ -1093,6 +1104,72 @@ def pacing_check():
 
 
 # ----------------------------------------------------------------------------
+# Quiet-slot window (model only)
+# ----------------------------------------------------------------------------
+def window_stimulus(distance, eighth):
+    # Quiet block 0 and blocks 1 to 7 abandoned at bin 60, all of zero
+    # vectors. With eighth, quiet block 8 follows at once and is dropped, and
+    # block 9, the 8th block that the engines receive, starts distance cycles
+    # after each engine's last quiet vector. Otherwise quiet block 8 starts
+    # distance cycles after bin 1023 of block 0.
+    def block(count):
+        return [(1 if b == 0 else 0, 1, 0) for b in range(count)]
+
+    stim = block(BINS)
+    for _ in range(7):
+        stim.extend(block(60))
+    if eighth:
+        stim.extend(block(BINS))
+        start = BINS - 1 - 48 + distance
+    else:
+        start = BINS - 1 + distance
+    stim.extend([(0, 0, 0)] * (start - len(stim)))
+    stim.extend(block(BINS))
+    return stim
+
+
+def window_check():
+    rows = []
+    for eighth in (True, False):
+        for distance in (QUIET_SURE - 1, QUIET_SURE, QUIET_FREE - 1, QUIET_FREE):
+            inside = QUIET_SURE <= distance < QUIET_FREE
+            if eighth:
+                name = "commit point at %d" % distance
+                expected = "refused" if inside else "sm_late" if distance < QUIET_SURE else "commit"
+            else:
+                name = "quiet block start at %d" % distance
+                expected = "refused" if inside else "dropped" if distance < QUIET_SURE else "sent"
+            rows.append((name, window_stimulus(distance, eighth), eighth, expected))
+
+    faults = 0
+    print("quiet slot taken as held before %d and free from %d cycles after the last vector"
+          % (QUIET_SURE, QUIET_FREE))
+    print("%-30s %-9s %-9s %s" % ("stimulus", "expected", "result", "message"))
+    for name, stim, eighth, expected in rows:
+        model = Kribi()
+        message = ""
+        try:
+            model.run(stim, [(0, REG_CTRL, 3), (0, REG_QUIET, 0)], [])
+            if eighth:
+                eighths = [[c for c in engine.commits if c["point"] == "eighth"]
+                           for engine in model.engines]
+                late = all(engine.late and not found
+                           for engine, found in zip(model.engines, eighths))
+                committed = all(len(found) == 1 and not engine.late
+                                for engine, found in zip(model.engines, eighths))
+                result = "sm_late" if late else "commit" if committed else "mixed"
+            else:
+                result = "dropped" if model.kinds[8] == "dropped" else "sent"
+        except Undefined as fault:
+            result = "refused"
+            message = str(fault)
+        faults += result != expected
+        print("%-30s %-9s %-9s %s" % (name, expected, result, message))
+    print("window check %s" % ("passed" if faults == 0 else "FAILED, %d rows" % faults))
+    return faults
+
+
+# ----------------------------------------------------------------------------
 # Fixed G across many commits (model only)
 # ----------------------------------------------------------------------------
 DRIFT_COMMITS = 1000
@@ -1157,6 +1234,7 @@ def main():
     check.add_argument("folders", nargs="+")
     sub.add_parser("ceiling", help="wind-up and definiteness of P")
     sub.add_parser("pacing", help="pacing rule of the input")
+    sub.add_parser("window", help="decisions near the release of the quiet slot")
     sub.add_parser("rebase", help="16-QAM equalizer across a rise in interference")
     sub.add_parser("drift", help="fixed G across many commits")
     args = parser.parse_args()
@@ -1164,6 +1242,8 @@ def main():
 
     if args.command == "pacing":
         sys.exit(1 if pacing_check() else 0)
+    if args.command == "window":
+        sys.exit(1 if window_check() else 0)
 
     if args.command == "check":
         faults = 0
