@@ -65,10 +65,10 @@
   "plusargs": [
    "+test=workload",
    "+test=gaps",
-   "+test=quiet_phase",
+   "+test=quiet_phase,sm_late_short",
    "+test=gload,saturation",
    "+test=ceiling_pivot,definiteness",
-   "+test=rebase,rebase_swing",
+   "+test=rebase,rebase_swing,sm_late_lanes",
    "+test=registers",
    "+test=resets +case=gaps",
    "+test=random_start",

@@ -1102,12 +1102,24 @@ rebase_swing    24,967   8       16-QAM with the LMS on, m = 3, a weak quiet blo
                                  scale. Both commits meet the lanes holding the
                                  block before, and the second returns the epoch of
                                  the bank bits to 0 with M up to about 11
+sm_late_short   18,297   4       16-QAM with the LMS on, m = 3, blocks 1 to 7
+                                 abandoned (one at bin 975), quiet block 8
+                                 dropped, and block 9, the 8th at the engines,
+                                 starting during the refresh (``sm_late``). Blocks
+                                 9 and 10 keep the old W, and quiet block 16
+                                 commits all 16 subbands with the lanes idle
+sm_late_lanes   17,938   4       as ``sm_late_short``, with block 7 whole and held
+                                 by the lanes at ``sm_late`` and block 9 abandoned.
+                                 A phase write brings block 18 to the count of the
+                                 8th block again, where nothing commits, and quiet
+                                 block 19 commits while the lanes hold block 18
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
-input cannot set (section 9.2), or for ``sm_late``, whose W is undefined
-between the two commit points. The testbench's own ``pacing`` run sets
-``pace`` and ``skip`` (section 10.4).
+input cannot set (section 9.2). The testbench's own ``pacing`` run sets
+``pace`` and ``skip`` (section 10.4). The two ``sm_late`` cases end with
+``STATUS.sm_late``, ``quiet_drop`` and ``framing`` set, and every output after
+the commit point that meets the refresh is compared.
 
 The cases above are made at 3 lanes. The four cases below are made at each
 of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
@@ -1226,44 +1238,44 @@ twelve runs, so a run may name several cases of section 10.1, separated by
 commas (``+test=gload,saturation``), and each case then starts from both
 resets.
 
-=================================  =========================================================
-run                                content and checks
-=================================  =========================================================
-``workload``                       the workload case against the model, the quiet slot
-                                   against its 7,000-cycle limit and the sustained
-                                   throughput
-``gaps``,                          the cases named against the model, one after the other,
-``quiet_phase``,                   each with its final register reads
+=====================================  =========================================================
+run                                    content and checks
+=====================================  =========================================================
+``workload``                           the workload case against the model, the quiet slot
+                                       against its 7,000-cycle limit and the sustained
+                                       throughput
+``gaps``,                              the cases named against the model, one after the other,
+``quiet_phase,sm_late_short``,         each with its final register reads
 ``gload,saturation``,
 ``ceiling_pivot,definiteness``,
-``rebase,rebase_swing``
-``registers``                      reset values, read-write fields, the ``LAMBDA`` clamp,
-                                   writes to read-only and unmapped addresses, ERROR for
-                                   sizes other than a word, IDLE and unselected transfers,
-                                   a pipelined write and read, and one block with an
-                                   abandoned start, stream gains and power
-``resets``                         the ``gaps`` case with ``hresetn`` alone in
-(``+case=gaps``)                   mid-traffic, ``rst_n`` alone in mid-output, blocks and
-                                   accesses after ``rst_n`` and after both, accesses while
-                                   ``rst_n`` is low, and each reset in every cycle of a
-                                   register write and read
-``random_start``                   both resets together from the simulator's start state,
-                                   then a block and register accesses
-``reset_edges``                    the reset cases of section 10.5 at the exact minimum
-                                   lengths
-``pacing``                         data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
-                                   then one cycle less, and blocks whose bins 0 to 1022
-                                   come at once with a hole of 900, 908, 909 or 910 cycles
-                                   before bin 1023 and the next block ``BLOCK_CYCLES``
-                                   after the first. Output is compared up to the bin 1023
-                                   that breaks the rule. ``STATUS.pace`` must then be set,
-                                   ``STATUS.skip`` exactly for a spacing of
-                                   ``MERGE_OFFSET`` - 15 or less, both must clear on a
-                                   write of 1, and one block must pass after ``rst_n``
-``lane_wait``                      the ``lane_wait`` case against the model, whose ``MU``
-                                   write falls between engines 0 to 2 receiving block 1's
-                                   256th vector and their lanes starting it
-=================================  =========================================================
+``rebase,rebase_swing,sm_late_lanes``
+``registers``                          reset values, read-write fields, the ``LAMBDA`` clamp,
+                                       writes to read-only and unmapped addresses, ERROR for
+                                       sizes other than a word, IDLE and unselected transfers,
+                                       a pipelined write and read, and one block with an
+                                       abandoned start, stream gains and power
+``resets``                             the ``gaps`` case with ``hresetn`` alone in
+(``+case=gaps``)                       mid-traffic, ``rst_n`` alone in mid-output, blocks and
+                                       accesses after ``rst_n`` and after both, accesses while
+                                       ``rst_n`` is low, and each reset in every cycle of a
+                                       register write and read
+``random_start``                       both resets together from the simulator's start state,
+                                       then a block and register accesses
+``reset_edges``                        the reset cases of section 10.5 at the exact minimum
+                                       lengths
+``pacing``                             data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
+                                       then one cycle less, and blocks whose bins 0 to 1022
+                                       come at once with a hole of 900, 908, 909 or 910 cycles
+                                       before bin 1023 and the next block ``BLOCK_CYCLES``
+                                       after the first. Output is compared up to the bin 1023
+                                       that breaks the rule. ``STATUS.pace`` must then be set,
+                                       ``STATUS.skip`` exactly for a spacing of
+                                       ``MERGE_OFFSET`` - 15 or less, both must clear on a
+                                       write of 1, and one block must pass after ``rst_n``
+``lane_wait``                          the ``lane_wait`` case against the model, whose ``MU``
+                                       write falls between engines 0 to 2 receiving block 1's
+                                       256th vector and their lanes starting it
+=====================================  =========================================================
 
 Five make targets run benches outside sign-off, in four states. They are
 listed below.
