@@ -77,10 +77,10 @@
   "plusargs": [
    "+test=workload",
    "+test=gaps",
-   "+test=quiet_phase",
+   "+test=quiet_phase,sm_late_short",
    "+test=gload,saturation",
    "+test=ceiling_pivot,definiteness",
-   "+test=rebase,rebase_swing,rebase_pair",
+   "+test=rebase,rebase_swing,rebase_pair,sm_late_lanes",
    "+test=registers",
    "+test=resets +case=gaps",
    "+test=random_start",
