@@ -46,7 +46,9 @@ build/$(ENGINE)/synth.v: $(ENGINE_RTL) constraints/$(ENGINE).func.sdc $(SYNTH_SC
 	mkdir -p build/$(ENGINE)
 	$(call synth_level,$(ENGINE))
 
-build/$(TOP)/synth.v: $(RTL) constraints/$(TOP).func.sdc $(SYNTH_SCRIPT)
+# The top reads its own units and the engine's ports only.
+build/$(TOP)/synth.v: $(TOP_RTL) rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv rtl/$(ENGINE).sv constraints/$(TOP).func.sdc \
+    $(SYNTH_SCRIPT)
 	mkdir -p build/$(TOP)
 	$(call synth_level,$(TOP))
 
