@@ -527,3 +527,282 @@ LANES  8th block, lanes  quiet block start,     8th block, previous
 The synthesis size and timing of the two ways, the four-state reset check and
 the top testbench at sizes other than 3 lanes were not run. At 3 lanes the
 top testbench's ``rebase`` run passes.
+
+
+6 Review of release 1.2, the commit at sm_late
+==============================================
+
+Release 1.2 changes the commit of W at a commit point that meets the
+engine's held quiet slot (Specification 5.4) and gives the outcome of
+``G_DATA`` writes during traffic (Interface Specification 5.2). The change
+was reviewed from the requirements, the specification (sections 5.3 to 5.5,
+9.1 to 9.3, 10.1 and 10.4), the interface specification (sections 4.3, 5 and
+6.2 with the ``sts_sm_late`` port) and the RTL of ``kribi_eng_ctrl`` with
+the units it drives or reads: the coefficient unit, the rebase, the
+Sherman-Morrison unit, the refresh, the quiet-block sequencer, the register
+file and the AHB slave. The cases were worked by reading and then run in the
+top testbench at 3 lanes, on the RTL of this release and on the same RTL
+with the engine control of release 1.1. Stimulus outside the cases of
+Specification 10.1 was made with the project's model and case generator,
+and the probes bound into the coefficient unit for these runs count G port
+use and commits. Neither is in the repository.
+
+The findings are listed below. B1 and B3 are the two open items of release
+1.1 that the release closes, X1 to X5 are the findings of the review of the
+plan for this release, and S1 to S3 were found in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - At a commit point reached while the quiet slot is held, the engine
+       control of release 1.1 committed nothing and disarmed, so no subband
+       committed until the 8th block after the next quiet block, where the
+       specification of that release had every subband committed by that
+       quiet block's start. The model left W unknown after ``sm_late``, so
+       no bench run compared those outputs.
+     - serious
+     - One register, ``commit_wait``, keeps the control armed after
+       ``sm_late`` and disables the 8th block's commit point, so the next
+       quiet block start at the engine commits every pending subband
+       (Specification 5.4). The model gives W bit for bit after
+       ``sm_late``.
+     - Bench runs ``quiet_phase,sm_late_short`` and
+       ``rebase,rebase_swing,rebase_pair,sm_late_lanes``: pass. With the
+       engine control of release 1.1 both cases fail in the first output
+       block after the deferred commit (10 errors, where the bench stops).
+   * - X1
+     - Under the partial commit of release 1.1's specification, with blocks
+       n+1 to n+7 abandoned short and quiet block n+8 dropped, block n+9 is
+       the engine's 8th block and commits subbands 0 to 13 about 6,000
+       cycles after the quiet block's last bin (engine 0, one rebase way).
+       The quiet block start n+16, about 1,040 cycles later, commits the
+       rest while the rebase is at subband 5. The one-bit epoch of the
+       coefficient unit then marks block n+9 as old, and it fetches G of
+       subbands 5 to 13 before their rebase. With block n+7 whole and n+9
+       abandoned, the second commit returns the epoch to block n+7's value,
+       its prefetch of subband 15 waits for a rebase that waits for its
+       write-back, and the lanes stop until ``rst_n``.
+     - serious
+     - The partial commit is not kept. A commit point that meets a held
+       slot commits nothing, every pending subband commits at the next
+       quiet block start, and no other block start commits until then. No
+       commit is made while a refresh runs, so one rebase runs at a time
+       (Specification 5.4).
+     - Cases ``sm_late_short`` and ``sm_late_lanes``, which are the two
+       sequences, in the bench runs of B1: pass. A probe on each
+       coefficient unit over every case of ``tests/cases`` and the
+       review's cases of the table below found no commit of a pending
+       subband while a rebase hold was set or a block from before the
+       previous commit was still open.
+   * - X2
+     - A clean ``make signoff`` placed and repaired the top on the ECO
+       engine's Liberty views. With views about 15 ps later the gain
+       registers moved and the top's setup went from +18.8 to -121.8 ps
+       (run L3).
+     - serious
+     - The top's synthesis reads only its own units, the packages and the
+       engine's ports, and the top is placed, clocked and routed on the
+       views of release 1.1's engine, written from the rebuilt start. It is
+       signed off on the ECO engine's views.
+     - The top's ``[frozen]`` check against release 1.1's top. Not run in
+       this review. At this commit ``signoff/kribi.toml`` holds no
+       ``[frozen]`` table.
+   * - X3
+     - The top closes at +5.7 ps with a frozen netlist, so a change in the
+       engine's port arcs from the ECO's routing could fail the top with no
+       mend allowed. Moving the west-end region was already tried (run L7,
+       global route failed).
+     - serious
+     - The ECO touches no cell of a port path or of the clock tree beyond
+       the change, each pin's setup, hold and clock-to-output in the new
+       views is compared with release 1.1's, and the top's ``[frozen]``
+       check holds logic, placement, pins and outline, so that a cell may
+       be sized in place.
+     - ``make pin-arcs`` and flat timing on the ECO engine. Not run in this
+       review.
+   * - X4
+     - Upsizing a cell on ``cfg_lambda[2]`` to mend the flow's -1.3 ps
+       moves it in detailed placement, which the engine's ``[frozen]``
+       placement check fails.
+     - minor
+     - A swap to a faster cell of the same footprint, made by the ECO
+       stage. SLVT is 20.3% of cells against 28%.
+     - The engine's ``[frozen]`` check, listing no moved cell for it. Not
+       run in this review.
+   * - X5
+     - A refresh's last W write waits for the lanes' traffic, while the
+       model ended every refresh at a fixed count, so under the partial
+       commit a commit point one cycle either side of a subband's last
+       write changed every later output.
+     - minor
+     - Under the rule of X1 a commit is made only with no refresh running.
+       Where an outcome still depends on when a refresh ends (an 8th block
+       that pulses ``sm_late`` or commits, a quiet block that the top drops
+       or sends), Specification 5.4 gives the window, and the model refuses
+       stimulus inside it, so no case lies there. See S2 for the model's
+       window.
+     - ``kribi_model.py window``: passes, on the model's own window. Every
+       case of ``tests/cases`` rerun by the model with the refused range
+       widened to the specification's windows: none refused. At the edge, with the W port
+       free, the testbench gave ``sm_late`` for an 8th block 6,860 cycles
+       after the engine's last vector and a commit at 6,861, and dropped a
+       quiet block starting 6,872 cycles after bin 1023 and sent it at
+       6,873, as Specification 5.3 and 5.4 give.
+   * - B3
+     - Release 1.1 called a ``G_DATA`` write while the lanes run undefined
+       input, although the equalizer must be loaded during traffic and the
+       interface specification must give the outcome wherever requests
+       meet on one resource.
+     - serious (interface)
+     - Interface Specification 5.2 gives the word that each block uses and
+       the word that remains, by the time of the transfer against the
+       block's lane start and ``LANE_HOLD``, and the bound of the wait.
+       Specification 9.3 no longer lists the write. The model places each
+       write by that rule and refuses one that spans a lane start, meets a
+       block with the LMS on or changes a subband twice in one block.
+     - Bench run ``lane_wait,gdata`` (12 words written back to back in each
+       of four paced blocks, LMS off): pass. With a probe on the G port a
+       write waited at most 8 cycles at the engine, never took the path
+       that goes ahead of a prefetch or write-back, and successive writes
+       reached an engine at least 30 cycles apart. The same writes with the
+       LMS on waited at most 14 cycles and left the output timing and
+       ``STATUS`` unchanged (outputs of written subbands not compared).
+   * - S1
+     - The case generator does not run on the main line. The merge of the
+       ``sm_late`` cases with the ``gdata`` and ``rebase_pair`` changes
+       left ``model/gen_cases.py`` with a ``write_case`` header without a
+       body (line 1095) and a second call of it in ``main``, so
+       ``python3 model/gen_cases.py`` stops with an IndentationError and no
+       case can be written. The merge also defines ``CASE_CHECKS`` twice,
+       so the ``rebase_pair`` check, which refuses a case whose committed W
+       has no off-diagonal word of 2^15 or more, is never called, and it
+       takes ``(model)`` where the ``sm_late`` checks take
+       ``(model, reads)``.
+     - serious (verification)
+     - Keep the one ``write_case(name, stim, text, purpose=None,
+       checks=None)`` and its one call, join the two ``CASE_CHECKS``
+       tables with ``rebase_pair_check(model, reads)``, and compile the
+       model's files in CI. The model needs the change, not the RTL.
+     - A copy with the three merge fragments removed wrote every case of
+       ``tests/cases`` and ``tests/lanes`` as committed, byte for byte,
+       except the four lines of ``rebase_pair/info.txt`` that the lost
+       check writes. The repaired generator is not committed.
+   * - S2
+     - The model takes the quiet slot as released 7,000 cycles after the
+       last vector and refuses a decision 6,700 to 7,099 cycles after it,
+       at the engine and at the top alike. Specification 5.3 and 5.4 give
+       6,521 to 7,091 cycles at the engine (both last refreshes ending in a
+       pivot fault in their first row, or the last W write held by the
+       lanes) and 6,533 to 7,103 at the top. An 8th block 6,521 to 6,699
+       cycles after the last vector, after both faults, commits in the RTL
+       where the model expects ``sm_late``, and a quiet block starting
+       7,100 to 7,103 cycles after bin 1023, with the last write held, may
+       be dropped where the model sends it. The model's comment gives 6,720
+       to 7,006 cycles as measured and its README a window of 6,700 to
+       7,100 cycles, while Specification 10.1 says that the cases keep out
+       of the windows of 5.4.
+     - minor (verification)
+     - Take the edges from Specification 5.3 and 5.4, one pair for the
+       engine and one 12 cycles later for the top, and have the window
+       check test both edges of each. The model needs the change.
+     - Every case of ``tests/cases`` rerun by the model with the refused
+       range widened to 6,521 to 7,103 cycles: none refused, so no case
+       lies in the gaps.
+       The changed model is not run.
+   * - S3
+     - Four rows of the table of events after ``sm_late``
+       (Specification 5.4) have no case: a quiet block dropped after
+       ``sm_late``, ``CTRL.seq_en`` cleared, a ``G_DATA`` write before the
+       deferred commit and ``rst_n`` before it. A fault in any of them
+       passes every bench run.
+     - minor (verification)
+     - Add the first three to the generator and to the ``sm_late`` bench
+       run, and run ``sm_late_short`` after a case that ends between
+       ``sm_late`` and the deferred commit.
+     - The review's runs of the table below: pass, and the first three
+       fail with the engine control of release 1.1. A wait or pending bit
+       that survived ``rst_n`` would change no output, because both halves
+       of W are reinitialised to the same factor and a rebase between them
+       leaves G as it is, so that row rests on reading: every register of
+       the commit and every pending and bank bit is reset.
+
+The cases below were worked without a fault. Those that were run used the
+top testbench at 3 lanes against the model, with every output and the final
+register reads compared.
+
+* A quiet block dropped by the top after ``sm_late``: quiet block 16 of the
+  ``sm_late_short`` sequence also finds the slot held, and quiet block 24
+  commits all 16 subbands.
+* ``CTRL.seq_en`` cleared after ``sm_late``: ten data blocks keep the W of
+  reset, while the engine's three-bit block count passes the 8th block
+  twice without a commit. The sequencer is then enabled with phase 5, and
+  quiet block 21 commits.
+* ``QUIET.phase`` moved and the lanes holding a block across the deferred
+  commit: case ``sm_late_lanes``, whose commit falls 25 cycles into block
+  18's lanes.
+* Twelve ``G_DATA`` writes with the lanes idle between ``sm_late`` and the
+  deferred commit: each word stands as written and is rebased with the rest
+  of its subband at the commit.
+* ``rst_n`` between ``sm_late`` and the deferred commit, once during the
+  refresh and once after it, followed from reset by ``sm_late_short`` and
+  by ``rebase``.
+* A quiet block start at an engine whose slot is held, which only the
+  engine's own ports can give, by reading: the RTL pulses ``sts_sm_late``,
+  keeps waiting and drops or takes the block by the slot at its 256th
+  vector, as Specification 5.4 gives. The top never sends such a block,
+  because it sees a slot free only after the engine has freed it, and only
+  a quiet block that the top sends can take the slot again. The model has
+  no such stimulus.
+* A commit with no pending subband (a quiet block start after a commit at
+  the 8th block) neither turns the epoch nor starts a rebase, so it cannot
+  meet a running one.
+
+The runs made for this review are listed below with their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - run
+     - result
+   * - ``signoff run signoff/kribi.toml --only bench``
+     - bench PASS, 16 of 16 items, 58 s, 491.2 vectors a thousand cycles
+   * - ``signoff run signoff/kribi_engine.toml --only bench``
+     - bench PASS, 15 of 15 items, 59 s
+   * - ``make bench-lanes``
+     - 19 runs at 3, 4, 5, 8 and 10 lanes pass
+   * - ``make rebase-margins``
+     - pass at 3 to 10 lanes, least margins as in Specification 5.6
+   * - ``python3 model/kribi_model.py check tests/cases/*``
+     - pass
+   * - ``python3 model/kribi_model.py window``
+     - pass, on the model's own window (S2)
+   * - ``python3 model/gen_cases.py``
+     - fails with an IndentationError (S1)
+   * - review cases: quiet block dropped after ``sm_late``, ``CTRL.seq_en``
+       cleared, ``G_DATA`` before the deferred commit
+     - pass, and fail with the engine control of release 1.1
+   * - review cases: ``rst_n`` after ``sm_late``, during and after the refresh
+     - pass
+   * - review cases: slot release at 6,860 and 6,861 cycles (engine) and 6,872
+       and 6,873 cycles (top)
+     - pass
+   * - ``sm_late_short`` and ``sm_late_lanes`` with the engine control of
+       release 1.1
+     - fail, 10 errors each
+   * - commit probe on every case of ``tests/cases`` and the review's cases
+     - no commit of a pending subband while a rebase runs
+   * - G port probe on ``gdata``, with the LMS off and on
+     - no write ahead of the lanes, waits of at most 8 and 14 cycles
+
+The sign-off of the ECO engine and of the top, the equivalence of the ECO
+engine, ``make pin-arcs``, the ``[frozen]`` checks, mutants and the
+four-state reset check were not run, so the covers of X2 to X4 are open.
+The ``sm_late`` sequences were run at 3 lanes only.
