@@ -953,7 +953,6 @@ def rebase_pair_check(model):
 
 
 CASE_LIST["rebase_pair"] = case_rebase_pair
-CASE_CHECKS = {"rebase_pair": rebase_pair_check}
 
 
 # ----------------------------------------------------------------------------
@@ -1084,6 +1083,7 @@ CASE_LIST["sm_late_short"] = case_sm_late_short
 CASE_LIST["sm_late_lanes"] = case_sm_late_lanes
 
 CASE_CHECKS = {
+    "rebase_pair":   lambda model, reads: rebase_pair_check(model),
     "sm_late_short": lambda model, reads: late_lines(model, reads, False),
     "sm_late_lanes": lambda model, reads: late_lines(model, reads, True),
 }
@@ -1091,10 +1091,6 @@ CASE_CHECKS = {
 
 # ----------------------------------------------------------------------------
 # Writing a case
-# ----------------------------------------------------------------------------
-def write_case(name, stim, text, purpose=None, check=None):
-
-
 # ----------------------------------------------------------------------------
 def write_case(name, stim, text, purpose=None, checks=None):
     model = km.Kribi()
@@ -1117,11 +1113,6 @@ def write_case(name, stim, text, purpose=None, checks=None):
         if status:
             raise CaseError("%s: STATUS reads %08x at the end" % (name, status))
         notes = ["lanes            %d" % km.LANES] + purpose(model)
-    if check:
-        notes = check(model)
-
-
-# ----------------------------------------------------------------------------
     elif checks:
         notes = checks(model, reads)
     os.makedirs(folder, exist_ok=True)
@@ -1320,10 +1311,6 @@ def main():
         else:
             stim, text = CASE_LIST[name]()
             try:
-                write_case(name, stim, text, check=CASE_CHECKS.get(name))
-
-
-# ----------------------------------------------------------------------------
                 write_case(name, stim, text, checks=CASE_CHECKS.get(name))
             except CaseError as fault:
                 sys.exit(str(fault))
