@@ -1191,12 +1191,15 @@ section 5.2, taking the transfer as ending at most 85 cycles after its cycle
 or after the end of the write before it, and stops with an error on a write
 that could span a lane start or the end of a block's ``LANE_HOLD``, one that
 meets a block with the LMS on, or a second changed word of one subband while
-one block runs. It takes each engine's quiet slot as released a fixed number
-of cycles after that engine's last vector of the quiet block, within the
-range of section 5.3, and the case generator keeps every decision that
-depends on the release (a quiet block start, a held ``QUIET`` or
-``CTRL.seq_en`` write, a commit point at the 8th block, the final ``STATUS``
-read) outside the windows of section 5.4. The case generator paces every data
+one block runs. It releases each engine's quiet slot at the figure of section
+5.3 for every refresh written with the W port free, which lies inside the
+windows of section 5.4 at every size. It stops with an error on each decision
+that depends on the release and falls inside those windows: a commit point at
+the 8th block, a quiet block start, a held ``QUIET`` or ``CTRL.seq_en`` write,
+and a ``STATUS`` read, which it takes as sampled anywhere in the 1,000 cycles
+after its listed cycle. The case generator starts a block that must find every
+slot free 7,150 cycles after the quiet block's bin 1023, 46 cycles past the
+top's window at 3 lanes. The case generator paces every data
 block at the highest legal rate. It spreads the block's bins evenly so that its
 bin 1023 comes exactly ``BLOCK_CYCLES`` cycles after the previous data block's. A block whose own
 holes already make it later gets no added gaps, and quiet and abandoned blocks

@@ -21,6 +21,10 @@ WRITE_LEAD    = 32
 WRITE_SPACING = 96
 WRITE_TAIL    = 128
 
+# A block start this long after a quiet block's last bin finds every quiet
+# slot free at every size, 46 cycles clear of the window at 3 lanes.
+QUIET_CLEAR   = 7150
+
 
 # ----------------------------------------------------------------------------
 # Stimulus builder
@@ -265,7 +269,7 @@ def case_quiet_phase():
     stim.block(scene.block(True), {500: 200}, hole_writes={500: [(km.REG_QUIET, 2)]},
                quiet=True)
     stim.gap([(km.REG_STATUS, km.ST_QUIET_DROP)])
-    stim.idle_until(quiet_end + km.QUIET_FREE + 50)
+    stim.idle_until(quiet_end + QUIET_CLEAR)
 
     # phase 2 applies at block 10, which is then quiet
     stim.block(scene.block(True), quiet=True)
@@ -329,7 +333,7 @@ def case_ceiling_pivot():
             stim.gap([(km.REG_QUIET, number + 1)])
         else:
             stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 0))])
-        stim.idle_until(last + km.QUIET_FREE + 50)
+        stim.idle_until(last + QUIET_CLEAR)
 
     # seven short blocks with the sequencer off, so the data block is the
     # eighth after the last quiet block and commits its W
@@ -382,7 +386,7 @@ def case_definiteness():
             stim.gap([(km.REG_QUIET, (2 * number + 2) % 8)])
         else:
             stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 0))])
-        stim.idle_until(last + km.QUIET_FREE + 50)
+        stim.idle_until(last + QUIET_CLEAR)
 
     # the eighth block after the last quiet block commits its W
     for _ in range(6):
@@ -420,7 +424,7 @@ def case_rebase():
 
     # blocks 1 to 3 run almost straight into quiet block 4, so that its
     # commit meets the lanes still holding block 3
-    quiet_start = first_quiet + km.QUIET_FREE + 50
+    quiet_start = first_quiet + QUIET_CLEAR
     for _ in range(3):
         stim.block(scene.block(False))
     stim.gap([(km.REG_QUIET, 4)])
@@ -438,7 +442,7 @@ def case_rebase():
     stim.block(scene.block(False))
     stim.block(scene.block(False))
     last_data = len(stim.lines) - 1
-    stim.idle_until(max(second_quiet + km.QUIET_FREE + 50, last_data + km.LANE_HOLD + 50))
+    stim.idle_until(max(second_quiet + QUIET_CLEAR, last_data + km.LANE_HOLD + 50))
     stim.block(scene.block(False))
     stim.block(scene.block(False))
     text = ("Rebase of G: 16-QAM with the LMS on, lambda m = 3, MU = 8, white\n"
@@ -509,7 +513,7 @@ def case_idle_commit():
     # The sequencer is switched off after block 7 and after the quiet slot
     # is free, so block 8 is data. It comes in a burst once the lanes are
     # idle, and its start commits W for all 16 subbands.
-    start = max(quiet_end + km.QUIET_FREE + 50, last_data + km.LANE_HOLD + 50)
+    start = max(quiet_end + QUIET_CLEAR, last_data + km.LANE_HOLD + 50)
     stim.idle_until(start - WRITE_LEAD - WRITE_TAIL)
     stim.gap([(km.REG_CTRL, ctrl_word(0, 1, 1))])
     for _ in range(3):
@@ -537,7 +541,7 @@ def case_busy_commit():
     # Block 2 comes once the quiet slot is free, with the phase moved to 3,
     # and quiet block 3 follows at once, so its commit meets the lanes
     # still holding block 2.
-    stim.idle_until(quiet_end + km.QUIET_FREE + 50 - WRITE_LEAD - WRITE_TAIL)
+    stim.idle_until(quiet_end + QUIET_CLEAR - WRITE_LEAD - WRITE_TAIL)
     stim.gap([(km.REG_QUIET, 3)])
     stim.block(scene.block(False))
     stim.block(scene.block(True), quiet=True)
@@ -545,7 +549,7 @@ def case_busy_commit():
     stim.block(scene.block(False))
 
     # final reads with the quiet slot free
-    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+    stim.idle_until(second_quiet + QUIET_CLEAR)
     text = ("Commit at a quiet block's start with a data block in the lanes: 16-QAM\n"
             "with the LMS on, lambda m = 3, MU = 6. Quiet block 0 refreshes W in\n"
             "every subband and block 1 trains G. Block 2 comes once the quiet slot\n"
@@ -599,7 +603,7 @@ def case_paced():
             quiet_end = len(stim.lines) - 1
 
     # final reads with the quiet slot free
-    stim.idle_until(quiet_end + km.QUIET_FREE + 50)
+    stim.idle_until(quiet_end + QUIET_CLEAR)
     text = ("Paced workload: 10 blocks at the pacing limit, quiet blocks 0 and 8\n"
             "(phase 0), LMS on with QPSK, an interferer in subbands 16-31 and\n"
             "48-51, subband 9 silent in quiet blocks, gain on stream 2. Quiet\n"
@@ -789,20 +793,20 @@ def case_rebase_swing():
     for _ in range(3):
         stim.block(scene.block(False))
     stim.gap([(km.REG_QUIET, 4)])
-    stim.idle_until(first_quiet + km.QUIET_FREE + 50)
+    stim.idle_until(first_quiet + QUIET_CLEAR)
 
     stim.block(loud_block(), quiet=True)
     second_quiet = len(stim.lines) - 1
     stim.gap([(km.REG_QUIET, 0)])
     for _ in range(3):
         stim.block(scene.block(False))
-    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+    stim.idle_until(second_quiet + QUIET_CLEAR)
 
     stim.block(scene.block(True), quiet=True)
     third_quiet = len(stim.lines) - 1
     stim.block(scene.block(False))
     stim.block(scene.block(False))
-    stim.idle_until(third_quiet + km.QUIET_FREE + 50)
+    stim.idle_until(third_quiet + QUIET_CLEAR)
     text = ("Rebase across a rise in quiet power: 16-QAM with the LMS on, lambda\n"
             "m = 3, MU = 8. Quiet block 0 is weak (noise %.3f a rail) with a common\n"
             "source of %.1f on one pair of streams in each subband, at a phase of\n"
@@ -917,7 +921,7 @@ def case_rebase_pair():
             stim.gap([(km.REG_QUIET, number + 1)])
         else:
             stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 1))])
-        stim.idle_until(last + km.QUIET_FREE + 50)
+        stim.idle_until(last + QUIET_CLEAR)
 
     # the eighth block after the last quiet block commits its W
     for _ in range(7):
@@ -991,12 +995,12 @@ def case_sm_late_short():
         stim.block(scene.block(False), stop=60)
 
     # quiet block 16 once the slot is free and the lanes are idle
-    stim.idle_until(max(quiet_end + km.QUIET_FREE + 50, last_data + km.LANE_HOLD + 50))
+    stim.idle_until(max(quiet_end + QUIET_CLEAR, last_data + km.LANE_HOLD + 50))
     stim.block(scene.block(True), quiet=True)
     second_quiet = len(stim.lines) - 1
     stim.block(scene.block(False))
     stim.block(scene.block(False))
-    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+    stim.idle_until(second_quiet + QUIET_CLEAR)
     text = ("Commit point during the refresh, short blocks: 16-QAM with the LMS on,\n"
             "lambda m = 3, MU = 8. Blocks 1 to 7 after quiet block 0 are abandoned,\n"
             "block 2 at bin 975 and the others at bin 60, so quiet block 8 finds\n"
@@ -1024,7 +1028,7 @@ def case_sm_late_lanes():
     # the count of blocks meets the 8th again, and quiet block 19 follows it
     # at once, so the commit meets the lanes holding block 18.
     stim.gap([(km.REG_QUIET, 3)])
-    stim.idle_until(quiet_end + km.QUIET_FREE + 50)
+    stim.idle_until(quiet_end + QUIET_CLEAR)
     stim.block(scene.block(False), stop=60)
     stim.block(scene.block(False), stop=60)
     stim.block(scene.block(False))
@@ -1032,7 +1036,7 @@ def case_sm_late_lanes():
     second_quiet = len(stim.lines) - 1
     stim.block(scene.block(False))
     stim.block(scene.block(False))
-    stim.idle_until(second_quiet + km.QUIET_FREE + 50)
+    stim.idle_until(second_quiet + QUIET_CLEAR)
     text = ("Commit point during the refresh with the lanes busy: 16-QAM with the\n"
             "LMS on, lambda m = 3, MU = 8. After quiet block 0, blocks 1 to 6 are\n"
             "abandoned at bin 60 and block 7 is whole, quiet block 8 is dropped,\n"

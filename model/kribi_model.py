@@ -18,16 +18,15 @@ BINS         = 1024
 ENGINES      = 4
 SUBBANDS     = 16
 
-# An engine releases its quiet slot 6,720 to 7,006 cycles after its last
-# vector of the quiet block, earliest after a pivot fault in subband 15 and
-# latest when the lanes hold the W port, and the top sees it 12 cycles later
-# (3 lanes, measured). The model takes the slot as released QUIET_END cycles
-# after that vector and refuses a decision that falls between QUIET_SURE and
-# QUIET_FREE after it: a commit point at the engine, and a quiet block start,
-# a held phase change or a STATUS read at the top, counted there from bin 1023.
-QUIET_END    = 7000
-QUIET_SURE   = 6700
-QUIET_FREE   = 7100
+# Quiet-slot window of an engine, from its last vector of the quiet block to
+# its first vector of a later block: held below QUIET_HELD, free from
+# QUIET_FREE on (set with the size). The top sees it QUIET_LAG cycles later,
+# counted from bin 1023, and a STATUS read one cycle after the top. The model
+# releases the slot at QUIET_RELEASE, the release with the W port free, and
+# refuses every decision inside the window.
+QUIET_HELD    = 6521
+QUIET_RELEASE = 6861
+QUIET_LAG     = 12
 
 # every subband's rebase ends this long after its commit
 REBASE_SPAN  = 8192
@@ -41,7 +40,7 @@ WRITE_SPAN   = 85
 # The size constants are module globals, read where they are used, so
 # set_lanes applies to every run that follows it.
 def set_lanes(lanes):
-    global LANES, SUB_CYCLES, BLOCK_CYCLES, MERGE_OFFSET, LANE_HOLD
+    global LANES, SUB_CYCLES, BLOCK_CYCLES, MERGE_OFFSET, LANE_HOLD, QUIET_FREE
     if lanes not in LANES_RANGE:
         raise ValueError("LANES must be 3 to 10, not %d" % lanes)
     LANES        = lanes
@@ -49,6 +48,7 @@ def set_lanes(lanes):
     BLOCK_CYCLES = 16 * SUB_CYCLES
     MERGE_OFFSET = 129 + max(0, BLOCK_CYCLES - 1024)
     LANE_HOLD    = BLOCK_CYCLES + 100
+    QUIET_FREE   = 6892 + 5 * SUB_CYCLES // 4
 
 
 set_lanes(3)
@@ -366,15 +366,15 @@ class Engine:
             raise Undefined("engine %d commits while a block waits for its lanes" % self.index)
         if self.quiet_last is not None:
             distance = cycle - self.quiet_last
-            if QUIET_SURE <= distance < QUIET_FREE:
+            if QUIET_HELD <= distance < QUIET_FREE:
                 raise Undefined("engine %d: commit point %d cycles after its last vector of quiet"
                                 " block %d, inside the quiet-slot window of %d to %d cycles"
                                 % (self.index, distance, self.quiet_block.number,
-                                   QUIET_SURE, QUIET_FREE))
+                                   QUIET_HELD, QUIET_FREE))
 
             # The refresh still runs, so nothing commits and every pending
             # bit waits for the next quiet block start at this engine.
-            if distance < QUIET_SURE:
+            if distance < QUIET_HELD:
                 self.top.sticky |= ST_SM_LATE
                 self.late.append({"cycle": cycle, "point": point, "lane_start": self.lane_start})
                 return
@@ -645,13 +645,14 @@ class Kribi:
         if address == REG_MU:
             return self.mu
         if address == REG_STATUS:
-            busy, unsure = self.quiet_busy(cycle)
-            later, unsure_later = self.quiet_busy(cycle + READ_SPAN)
+            busy, unsure = self.quiet_busy(cycle, QUIET_LAG + 1)
+            later, unsure_later = self.quiet_busy(cycle + READ_SPAN, QUIET_LAG + 1)
             if unsure or unsure_later or busy != later:
                 raise Undefined("STATUS read %d cycles after bin 1023 of quiet block %d, within"
                                 " %d cycles of the quiet-slot window of %d to %d cycles"
                                 % (cycle - self.quiet_sent.last_bin, self.quiet_sent.number,
-                                   READ_SPAN, QUIET_SURE, QUIET_FREE))
+                                   READ_SPAN, QUIET_HELD + QUIET_LAG + 1,
+                                   QUIET_FREE + QUIET_LAG + 1))
             return self.sticky | (ST_QUIET_BUSY if busy else 0) | (ST_PENDING if self.pending() else 0)
         if address == REG_DROPS:
             return self.drops
@@ -670,17 +671,19 @@ class Kribi:
     def in_window(self, cycle):
         return ("%d cycles after bin 1023 of quiet block %d, inside the quiet-slot window of"
                 " %d to %d cycles" % (cycle - self.quiet_sent.last_bin, self.quiet_sent.number,
-                                      QUIET_SURE, QUIET_FREE))
+                                      QUIET_HELD + QUIET_LAG, QUIET_FREE + QUIET_LAG))
 
-    # quiet slot held, as seen at a block start
-    def quiet_busy(self, cycle):
+    # Quiet slot held, as seen lag cycles after bin 1023 of the quiet block,
+    # and whether that falls inside the window. Engine 3's last vector is bin
+    # 1023, and the other engines release within its bound.
+    def quiet_busy(self, cycle, lag=QUIET_LAG):
         quiet = self.quiet_sent
         if quiet is None:
             return False, False
         if quiet.last_bin is None:
             return True, False
-        distance = cycle - quiet.last_bin
-        return distance < QUIET_END, QUIET_SURE <= distance < QUIET_FREE
+        distance = cycle - quiet.last_bin - lag
+        return distance < QUIET_RELEASE, QUIET_HELD <= distance < QUIET_FREE
 
     # input stream, one cycle
     def cycle(self, cycle, start, valid, word):
@@ -1205,19 +1208,23 @@ def pacing_check():
 # ----------------------------------------------------------------------------
 # Quiet-slot window (model only)
 # ----------------------------------------------------------------------------
-def window_stimulus(distance, eighth):
-    # Quiet block 0 and blocks 1 to 7 abandoned at bin 60, all of zero
-    # vectors. With eighth, quiet block 8 follows at once and is dropped, and
-    # block 9, the 8th block that the engines receive, starts distance cycles
-    # after each engine's last quiet vector. Otherwise quiet block 8 starts
-    # distance cycles after bin 1023 of block 0.
+def window_stimulus(distance, kind):
+    # Quiet block 0, then for a commit point or a quiet start blocks 1 to 7
+    # abandoned at bin 60, all of zero vectors. For a commit point quiet block
+    # 8 follows at once and is dropped, and block 9, the 8th block that the
+    # engines receive, starts distance cycles after each engine's last quiet
+    # vector. For a quiet start, quiet block 8 starts distance cycles after
+    # bin 1023 of block 0. For a STATUS read, the final reads start distance
+    # cycles after that bin.
     def block(count):
         return [(1 if b == 0 else 0, 1, 0) for b in range(count)]
 
     stim = block(BINS)
+    if kind == "read":
+        return stim + [(0, 0, 0)] * (distance - 1)
     for _ in range(7):
         stim.extend(block(60))
-    if eighth:
+    if kind == "commit":
         stim.extend(block(BINS))
         start = BINS - 1 - 48 + distance
     else:
@@ -1228,28 +1235,40 @@ def window_stimulus(distance, eighth):
 
 
 def window_check():
-    rows = []
-    for eighth in (True, False):
-        for distance in (QUIET_SURE - 1, QUIET_SURE, QUIET_FREE - 1, QUIET_FREE):
-            inside = QUIET_SURE <= distance < QUIET_FREE
-            if eighth:
-                name = "commit point at %d" % distance
-                expected = "refused" if inside else "sm_late" if distance < QUIET_SURE else "commit"
-            else:
-                name = "quiet block start at %d" % distance
-                expected = "refused" if inside else "dropped" if distance < QUIET_SURE else "sent"
-            rows.append((name, window_stimulus(distance, eighth), eighth, expected))
+    # Edges of Specification 5.4, kept apart from the model's own constants
+    held = 6521
+    free = 6892 + 5 * SUB_CYCLES // 4
+    lag = 12
 
-    faults = 0
-    print("quiet slot taken as held before %d and free from %d cycles after the last vector"
-          % (QUIET_SURE, QUIET_FREE))
+    rows = []
+    for distance in (held - 1, held, free - 1, free):
+        inside = held <= distance < free
+        expected = "refused" if inside else "sm_late" if distance < held else "commit"
+        rows.append(("commit point at %d" % distance, "commit", distance, expected))
+    for distance in (held + lag - 1, held + lag, free + lag - 1, free + lag):
+        inside = held + lag <= distance < free + lag
+        expected = "refused" if inside else "dropped" if distance < held + lag else "sent"
+        rows.append(("quiet block start at %d" % distance, "quiet", distance, expected))
+
+    # the read may be sampled anywhere in READ_SPAN cycles from its start
+    busy = held + lag + 1 - READ_SPAN
+    for distance, expected in ((busy - 1, "busy"), (busy, "refused"),
+                               (free + lag, "refused"), (free + lag + 1, "free")):
+        rows.append(("STATUS read at %d" % distance, "read", distance, expected))
+
+    faults = 0 if held <= QUIET_RELEASE < free else 1
+    print("%d lanes: quiet slot held below %d and free from %d cycles after the engine's last"
+          " vector, %d later at the top" % (LANES, held, free, lag))
+    print("model releases it after %d cycles, %s the window"
+          % (QUIET_RELEASE, "inside" if faults == 0 else "OUTSIDE"))
     print("%-30s %-9s %-9s %s" % ("stimulus", "expected", "result", "message"))
-    for name, stim, eighth, expected in rows:
+    for name, kind, distance, expected in rows:
         model = Kribi()
         message = ""
         try:
-            model.run(stim, [(0, REG_CTRL, 3), (0, REG_QUIET, 0)], [])
-            if eighth:
+            end, reads = model.run(window_stimulus(distance, kind),
+                                   [(0, REG_CTRL, 3), (0, REG_QUIET, 0)], [REG_STATUS])
+            if kind == "commit":
                 eighths = [[c for c in engine.commits if c["point"] == "eighth"]
                            for engine in model.engines]
                 late = all(engine.late and not found
@@ -1257,8 +1276,10 @@ def window_check():
                 committed = all(len(found) == 1 and not engine.late
                                 for engine, found in zip(model.engines, eighths))
                 result = "sm_late" if late else "commit" if committed else "mixed"
-            else:
+            elif kind == "quiet":
                 result = "dropped" if model.kinds[8] == "dropped" else "sent"
+            else:
+                result = "busy" if reads[0][1] & ST_QUIET_BUSY else "free"
         except Undefined as fault:
             result = "refused"
             message = str(fault)
