@@ -1395,49 +1395,52 @@ twelve runs, so a run may name several cases of section 10.1, separated by
 commas (``+test=gload,saturation``), and each case then starts from both
 resets.
 
-================================================  =========================================================
-run                                               content and checks
-================================================  =========================================================
-``workload``                                      the workload case against the model, the quiet slot
-                                                  against 7,000 cycles after its block's last bin, and
-                                                  the sustained throughput
-``gaps``,                                         the cases named against the model, one after the other,
-``quiet_phase,sm_late_short``,                    each with its final register reads
+==================================================  =========================================================
+run                                                 content and checks
+==================================================  =========================================================
+``workload``                                        the workload case against the model, the sustained
+                                                    throughput, and each quiet slot, which
+                                                    ``STATUS.quiet_busy`` must show free by 64 cycles
+                                                    (one polling read) after the end of the window of
+                                                    section 5.4 for a read, 7,105 cycles after the quiet
+                                                    block's bin 1023 at 3 lanes
+``gaps``,                                           the cases named against the model, one after the other,
+``quiet_phase,sm_late_short``,                      each with its final register reads
 ``gload,saturation``,
 ``ceiling_pivot,definiteness``,
 ``rebase,rebase_swing,rebase_pair,sm_late_lanes``
-``registers``                                     reset values, read-write fields, the ``LAMBDA`` clamp,
-                                                  writes to read-only and unmapped addresses, ERROR for
-                                                  sizes other than a word, IDLE and unselected transfers,
-                                                  a pipelined write and read, and one block with an
-                                                  abandoned start, stream gains and power
-``resets``                                        the ``gaps`` case with ``hresetn`` alone in
-(``+case=gaps``)                                  mid-traffic, ``rst_n`` alone in mid-output, blocks and
-                                                  accesses after ``rst_n`` and after both, accesses while
-                                                  ``rst_n`` is low, and each reset in every cycle of a
-                                                  register write and read
-``random_start``                                  both resets together from the simulator's start state,
-                                                  then a block and register accesses
-``reset_edges``                                   the reset cases of section 10.5 at the exact minimum
-                                                  lengths
-``pacing``                                        data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
-                                                  then one cycle less, and blocks whose bins 0 to 1022
-                                                  come at once with a hole of 900, 908, 909 or 910 cycles
-                                                  before bin 1023 and the next block ``BLOCK_CYCLES``
-                                                  after the first. Output is compared up to the bin 1023
-                                                  that breaks the rule. ``STATUS.pace`` must then be set,
-                                                  ``STATUS.skip`` exactly for a spacing of
-                                                  ``MERGE_OFFSET`` - 15 or less, both must clear on a
-                                                  write of 1, and one block must pass after ``rst_n``
-``lane_wait,gdata``                               the ``lane_wait`` case against the model, whose ``MU``
-                                                  write falls between engines 0 to 2 receiving block 1's
-                                                  256th vector and their lanes starting it, then the
-                                                  ``gdata`` case, whose outputs of a written subband may
-                                                  take the value of ``either.hex`` for all 16 vectors of
-                                                  that subband in the block that runs during the write,
-                                                  and whose ``G_DATA`` transfers must end within 18 wait
-                                                  states (Kribi-IRC Interface Specification, section 5.2)
-================================================  =========================================================
+``registers``                                       reset values, read-write fields, the ``LAMBDA`` clamp,
+                                                    writes to read-only and unmapped addresses, ERROR for
+                                                    sizes other than a word, IDLE and unselected transfers,
+                                                    a pipelined write and read, and one block with an
+                                                    abandoned start, stream gains and power
+``resets``                                          the ``gaps`` case with ``hresetn`` alone in
+(``+case=gaps``)                                    mid-traffic, ``rst_n`` alone in mid-output, blocks and
+                                                    accesses after ``rst_n`` and after both, accesses while
+                                                    ``rst_n`` is low, and each reset in every cycle of a
+                                                    register write and read
+``random_start``                                    both resets together from the simulator's start state,
+                                                    then a block and register accesses
+``reset_edges``                                     the reset cases of section 10.5 at the exact minimum
+                                                    lengths
+``pacing``                                          data blocks with bins 1023 ``BLOCK_CYCLES`` apart and
+                                                    then one cycle less, and blocks whose bins 0 to 1022
+                                                    come at once with a hole of 900, 908, 909 or 910 cycles
+                                                    before bin 1023 and the next block ``BLOCK_CYCLES``
+                                                    after the first. Output is compared up to the bin 1023
+                                                    that breaks the rule. ``STATUS.pace`` must then be set,
+                                                    ``STATUS.skip`` exactly for a spacing of
+                                                    ``MERGE_OFFSET`` - 15 or less, both must clear on a
+                                                    write of 1, and one block must pass after ``rst_n``
+``lane_wait,gdata``                                 the ``lane_wait`` case against the model, whose ``MU``
+                                                    write falls between engines 0 to 2 receiving block 1's
+                                                    256th vector and their lanes starting it, then the
+                                                    ``gdata`` case, whose outputs of a written subband may
+                                                    take the value of ``either.hex`` for all 16 vectors of
+                                                    that subband in the block that runs during the write,
+                                                    and whose ``G_DATA`` transfers must end within 18 wait
+                                                    states (Kribi-IRC Interface Specification, section 5.2)
+==================================================  =========================================================
 
 Five make targets run benches outside sign-off, in four states. They are
 listed below.
