@@ -33,7 +33,7 @@ START_DONE       = build/start/$(ENGINE).done
 ENGINE_VIEWS = build/$(ENGINE)/abstract/$(ENGINE).lef \
 	$(foreach corner,slow typ fast,build/$(ENGINE)/abstract/$(ENGINE)_$(corner).lib)
 
-.PHONY: synth-engine synth-top place-engine place-top abstract-engine picture check-floorplan clean-engine clean-top
+.PHONY: synth-engine synth-top place-engine place-top abstract-engine picture eco-picture check-floorplan clean-engine clean-top
 .PHONY: cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top
 
 # ------------------------------------------------------------------------------
@@ -272,6 +272,18 @@ picture:
 	PICTURE_DEF=build/$(LEVEL)/stages/$(STAGE).def \
 	PICTURE_PNG=$(or $(PICTURE_OUT),build/$(LEVEL)/stages/$(STAGE).png) PICTURE_WIDTH=$(or $(PICTURE_WIDTH),2400) \
 	  $(VIEWER) flow/picture.tcl
+
+# The engine's ECO cells highlighted in the area round the engine control,
+# which needs the viewer's display
+ECO_PICTURE_AREA = 70 0 210 92.07
+
+eco-picture: $(ECO_DIR)/6_final.odb
+	$(call orfs,$(ENGINE)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep . > $(ECO_DIR)/lefs.txt
+	PICTURE_LEFS="$$(cat $(ECO_DIR)/lefs.txt)" PICTURE_DEF=$(ECO_DIR)/6_final.def \
+	PICTURE_CHANGES=$(ECO_DIR)/eco_changes.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_PNG=$(or $(PICTURE_OUT),$(ECO_DIR)/eco.png) $(VIEWER) -gui flow/picture_changes.tcl
+	test -s $(or $(PICTURE_OUT),$(ECO_DIR)/eco.png)
 
 check-floorplan:
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
