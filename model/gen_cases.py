@@ -1090,6 +1090,213 @@ CASE_CHECKS.update({
 
 
 # ----------------------------------------------------------------------------
+# Events between sm_late and the deferred commit
+# ----------------------------------------------------------------------------
+# Each case starts as sm_late_short up to block 9, the 8th block at the
+# engines, which sets STATUS.sm_late. Every block start and STATUS read after
+# it comes less than 6,300 or at least LATE_CLEAR cycles after the quiet
+# block's bin 1023, clear of the quiet-slot windows of both the engine and
+# the top, so the cases do not move with the model's own choice of release
+# inside those windows.
+LATE_CLEAR  = 7500
+LATE_STATUS = km.ST_SM_LATE | km.ST_QUIET_DROP | km.ST_FRAMING
+LATE_WORDS  = 12
+
+
+def late_start(seed):
+    scene, stim, quiet_end = late_setup(seed)
+    for stop in LATE_SHORT_STOPS:
+        stim.block(scene.block(False), stop=stop)
+    stim.block(scene.block(True), quiet=True)
+    stim.block(scene.block(False))
+    return scene, stim, quiet_end
+
+
+def late_end(scene, stim, quiet_end, last_data):
+    # deferred commit with the lanes idle, then two blocks on the new W
+    stim.idle_until(max(quiet_end + LATE_CLEAR, last_data + km.LANE_HOLD + 50))
+    stim.block(scene.block(True), quiet=True)
+    second_quiet = len(stim.lines) - 1
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    stim.idle_until(second_quiet + LATE_CLEAR)
+
+
+def case_sm_late_drop():
+    scene, stim, quiet_end = late_start(27)
+    for _ in range(6):
+        stim.block(scene.block(False), stop=60)
+
+    # quiet block 16 while the slot is still held
+    stim.block(scene.block(True), quiet=True)
+    stim.block(scene.block(False))
+    last_data = len(stim.lines) - 1
+    for _ in range(6):
+        stim.block(scene.block(False), stop=60)
+    late_end(scene, stim, quiet_end, last_data)
+    text = ("Quiet block dropped after sm_late: 16-QAM with the LMS on, lambda m = 3,\n"
+            "MU = 8. Blocks 1 to 9 as in sm_late_short, so block 9 sets STATUS.sm_late\n"
+            "and commits nothing. Blocks 10 to 15 are abandoned at bin 60 and quiet\n"
+            "block 16 comes while the slot is still held, so the top drops it and\n"
+            "the engines see no start. Block 17 keeps the W of reset, blocks 18 to\n"
+            "23 are abandoned at bin 60, and quiet block 24, the first that the top\n"
+            "sends, commits all 16 subbands with the lanes idle. Blocks 25 and 26\n"
+            "use the new W and the rebased G. DROPS reads 2.\n")
+    return stim, text
+
+
+def case_sm_late_seq_en():
+    scene, stim, quiet_end = late_start(28)
+
+    # seq_en cleared, held at block 10 and taken at block 11
+    stim.gap([(km.REG_CTRL, ctrl_word(0, 1, 1))])
+    stim.block(scene.block(False), stop=60)
+    stim.idle_until(quiet_end + LATE_CLEAR)
+    for _ in range(7):
+        stim.block(scene.block(False), stop=60)
+
+    # Block 18 meets the count of the 8th block again with the slot free.
+    stim.block(scene.block(False))
+    last_data = len(stim.lines) - 1
+    stim.gap([(km.REG_CTRL, ctrl_word(1, 1, 1))])
+    for _ in range(5):
+        stim.block(scene.block(False), stop=60)
+    late_end(scene, stim, quiet_end, last_data)
+    text = ("Sequencer disabled after sm_late: 16-QAM with the LMS on, lambda m = 3,\n"
+            "MU = 8. Blocks 1 to 9 as in sm_late_short, so block 9 sets STATUS.sm_late\n"
+            "and commits nothing. CTRL.seq_en is then cleared. The write is held at\n"
+            "block 10, which starts while the slot is held, and taken at block 11,\n"
+            "once it is free. Blocks 10 to 17 are abandoned at bin 60, block 16 is\n"
+            "data, and block 18, whole, meets the count of the 8th block again and\n"
+            "keeps the W of reset. CTRL.seq_en is set again after block 18, and\n"
+            "after blocks 19 to 23, abandoned at bin 60, quiet block 24 commits all\n"
+            "16 subbands with the lanes idle. Blocks 25 and 26 use the new W and the\n"
+            "rebased G.\n")
+    return stim, text
+
+
+def case_sm_late_gdata():
+    rng = random.Random(29)
+    scene, stim, quiet_end = late_start(29)
+    last_data = len(stim.lines) - 1
+
+    # G words written with the lanes idle and the slot free, three
+    # subbands of every engine
+    stim.idle_until(max(quiet_end + LATE_CLEAR, last_data + km.LANE_HOLD + 50))
+    writes = []
+    for w in range(LATE_WORDS):
+        engine = w % 4
+        local = (3 * w + 1) % 16
+        element = (7 * w) % 16
+        gi = rng.randint(-3000, 3000)
+        gq = rng.randint(-3000, 3000)
+        writes.append((km.REG_G_ADDR, (engine << 8) | (16 * local + element)))
+        writes.append((km.REG_G_DATA, ((gq & 0xFFFF) << 16) | (gi & 0xFFFF)))
+    stim.gap(writes)
+
+    # block 10 uses the written words on the W of reset
+    stim.block(scene.block(False))
+    last_data = len(stim.lines) - 1
+    for _ in range(5):
+        stim.block(scene.block(False), stop=60)
+    late_end(scene, stim, quiet_end, last_data)
+    text = ("G_DATA writes after sm_late: 16-QAM with the LMS on, lambda m = 3, MU =\n"
+            "8. Blocks 1 to 9 as in sm_late_short, so block 9 sets STATUS.sm_late and\n"
+            "commits nothing. Once the slot is free and the lanes are idle, %d G\n"
+            "words (three subbands of every engine) are written through G_ADDR and\n"
+            "G_DATA. Block 10 uses them as written, on the W of reset, and its LMS\n"
+            "updates them. Blocks 11 to 15 are abandoned at bin 60, and quiet block\n"
+            "16 commits all 16 subbands with the lanes idle, rebasing the written\n"
+            "words with the rest of G. Blocks 17 and 18 use the new W and the\n"
+            "rebased G.\n" % LATE_WORDS)
+    return stim, text
+
+
+def case_sm_late_reset():
+    scene, stim, quiet_end = late_start(30)
+    stim.idle_until(quiet_end + LATE_CLEAR)
+    text = ("Reset after sm_late: 16-QAM with the LMS on, lambda m = 3, MU = 8.\n"
+            "Blocks 1 to 9 as in sm_late_short, so block 9 sets STATUS.sm_late and\n"
+            "commits nothing. The case ends once the refresh has written every\n"
+            "subband, with every pending bit set and the commit deferred, so the\n"
+            "testbench's reset before the next case of a run falls between sm_late\n"
+            "and the deferred commit.\n")
+    return stim, text
+
+
+def late_status(reads, drops):
+    status = dict(reads)[km.REG_STATUS]
+    if status != LATE_STATUS or dict(reads)[km.REG_DROPS] != drops:
+        raise CaseError("STATUS reads %08x and DROPS %d at the end, not %08x and %d"
+                        % (status, dict(reads)[km.REG_DROPS], LATE_STATUS, drops))
+    return ["STATUS           %08x (sm_late, quiet_drop, framing), DROPS %d" % (status, drops)]
+
+
+def late_blocks(model):
+    # the 8th block at the engines after quiet block 0, and the next quiet block
+    taken = [n for n, kind in enumerate(model.kinds) if kind != "dropped"]
+    quiet = [n for n, kind in enumerate(model.kinds) if kind == "quiet"]
+    eighth = taken[taken.index(quiet[0]) + 8]
+    return eighth, quiet[1]
+
+
+def drop_check(model, reads):
+    eighth, commit = late_blocks(model)
+    if "dropped" not in model.kinds[eighth + 1:commit]:
+        raise CaseError("no quiet block dropped between blocks %d and %d" % (eighth, commit))
+    return late_status(reads, 2) + late_lines(model, reads, False)
+
+
+def seq_en_check(model, reads):
+    eighth, commit = late_blocks(model)
+    between = model.kinds[eighth + 1:commit]
+    if set(between) != {"data"} or len(between) < 9:
+        raise CaseError("blocks %d to %d are not all data, or the count of the 8th block"
+                        " is not met again" % (eighth + 1, commit - 1))
+    lines = late_status(reads, 1) + late_lines(model, reads, False)
+    for engine in model.engines:
+        late = engine.late[0]["cycle"]
+        deferred = [c["cycle"] for c in engine.commits if c["cycle"] > late][0]
+        if len([s for s in engine.lane_starts if late < s < deferred]) != 2:
+            raise CaseError("engine %d: not two whole data blocks between sm_late and the"
+                            " commit" % engine.index)
+    return lines
+
+
+def gdata_late_check(model, reads):
+    return late_status(reads, 1) + late_lines(model, reads, False)
+
+
+def reset_check(model, reads):
+    # sm_late in every engine and every subband pending at the end
+    lines = late_status(reads, 1)
+    for engine in model.engines:
+        if len(engine.late) != 1 or engine.late[0]["point"] != "eighth":
+            raise CaseError("engine %d: %d sm_late commit points, not one at the 8th block"
+                            % (engine.index, len(engine.late)))
+        late = engine.late[0]["cycle"]
+        if [c for c in engine.commits if c["cycle"] > late] or sum(engine.pending) != km.SUBBANDS:
+            raise CaseError("engine %d: a commit after sm_late, or %d subbands pending"
+                            % (engine.index, sum(engine.pending)))
+        lines.append("engine %d sm_late at cycle %d, 16 subbands pending at the end"
+                     % (engine.index, late))
+    return lines
+
+
+CASE_LIST["sm_late_drop"] = case_sm_late_drop
+CASE_LIST["sm_late_seq_en"] = case_sm_late_seq_en
+CASE_LIST["sm_late_gdata"] = case_sm_late_gdata
+CASE_LIST["sm_late_reset"] = case_sm_late_reset
+
+CASE_CHECKS.update({
+    "sm_late_drop":   drop_check,
+    "sm_late_seq_en": seq_en_check,
+    "sm_late_gdata":  gdata_late_check,
+    "sm_late_reset":  reset_check,
+})
+
+
+# ----------------------------------------------------------------------------
 # Writing a case
 # ----------------------------------------------------------------------------
 def write_case(name, stim, text, purpose=None, checks=None):
