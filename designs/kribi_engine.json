@@ -64,8 +64,8 @@
   "seconds": 30,
   "plusargs": [
    "+test=workload",
-   "+test=gaps",
-   "+test=quiet_phase,sm_late_short",
+   "+test=gaps,sm_late_drop,sm_late_seq_en",
+   "+test=sm_late_reset,quiet_phase,sm_late_short",
    "+test=gload,saturation",
    "+test=ceiling_pivot,definiteness",
    "+test=rebase,rebase_swing,rebase_pair,sm_late_lanes",
@@ -74,7 +74,7 @@
    "+test=random_start",
    "+test=reset_edges",
    "+test=pacing",
-   "+test=lane_wait,gdata"
+   "+test=lane_wait,gdata,sm_late_gdata"
   ],
   "instance": "dut.u_engine0"
  },

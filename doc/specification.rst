@@ -1266,14 +1266,36 @@ sm_late_lanes   17,938   4       as ``sm_late_short``, with block 7 whole and he
                                  A phase write brings block 18 to the count of the
                                  8th block again, where nothing commits, and quiet
                                  block 19 commits while the lanes hold block 18
+sm_late_drop    18,647   4       as ``sm_late_short`` to block 9, then quiet block
+                                 16 while the slot is still held, dropped by the
+                                 top. Block 17 keeps the old W, and quiet block 24,
+                                 the first sent, commits all 16 subbands
+sm_late_seq_en  21,647   4       as ``sm_late_short`` to block 9, then
+                                 ``CTRL.seq_en`` cleared, held at block 10 and taken
+                                 at block 11, so block 16 is data. Block 18 meets
+                                 the count of the 8th block again with the slot free
+                                 and keeps the old W. The sequencer is enabled
+                                 again, and quiet block 24 commits
+sm_late_gdata   23,595   4       as ``sm_late_short`` to block 9, then 12 G words
+                                 written with the lanes idle and the slot free.
+                                 Block 10 uses them as written, and quiet block 16
+                                 commits and rebases them with the rest of G
+sm_late_reset   8,971    1       as ``sm_late_short`` to block 9, ending once the
+                                 refresh has written every subband, so that the
+                                 reset before the next case of a run falls between
+                                 ``sm_late`` and the deferred commit
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
 input cannot set (section 9.2). The testbench's own ``pacing`` run sets
 ``pace`` and ``skip`` (section 10.4). After ``sm_late`` the model follows
 section 5.4 and gives W bit for bit, and the testbench compares every output
-after it as after any other event. The two ``sm_late`` cases end with
-``STATUS.sm_late``, ``quiet_drop`` and ``framing`` set.
+after it as after any other event. The six ``sm_late`` cases end with
+``STATUS.sm_late``, ``quiet_drop`` and ``framing`` set and every other bit
+clear, with ``DROPS`` at 2 in ``sm_late_drop`` and 1 in the others. In the
+last four cases every block start and ``STATUS`` read after ``sm_late`` comes
+less than 6,300 or at least 7,500 cycles after bin 1023 of the last quiet
+block sent, clear of both windows of section 5.4.
 
 The cases above are made at 3 lanes. The four cases below are made at each
 of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
@@ -1398,11 +1420,12 @@ run                                               content and checks
 ``workload``                                      the workload case against the model, the quiet slot
                                                   against 7,000 cycles after its block's last bin, and
                                                   the sustained throughput
-``gaps``,                                         the cases named against the model, one after the other,
-``quiet_phase,sm_late_short``,                    each with its final register reads
-``gload,saturation``,
-``ceiling_pivot,definiteness``,
-``rebase,rebase_swing,rebase_pair,sm_late_lanes``
+``gaps,sm_late_drop,sm_late_seq_en``,             the cases named against the model, one after the other,
+``sm_late_reset,quiet_phase,sm_late_short``,      each with its final register reads. The reset before
+``gload,saturation``,                             ``quiet_phase`` falls between ``sm_late`` and the
+``ceiling_pivot,definiteness``,                   deferred commit of ``sm_late_reset``, and the final
+``rebase,rebase_swing,rebase_pair,sm_late_lanes`` ``STATUS`` read of ``quiet_phase`` expects ``sm_late``
+                                                  clear
 ``registers``                                     reset values, read-write fields, the ``LAMBDA`` clamp,
                                                   writes to read-only and unmapped addresses, ERROR for
                                                   sizes other than a word, IDLE and unselected transfers,
@@ -1426,14 +1449,15 @@ run                                               content and checks
                                                   ``STATUS.skip`` exactly for a spacing of
                                                   ``MERGE_OFFSET`` - 15 or less, both must clear on a
                                                   write of 1, and one block must pass after ``rst_n``
-``lane_wait,gdata``                               the ``lane_wait`` case against the model, whose ``MU``
+``lane_wait,gdata,sm_late_gdata``                 the ``lane_wait`` case against the model, whose ``MU``
                                                   write falls between engines 0 to 2 receiving block 1's
                                                   256th vector and their lanes starting it, then the
                                                   ``gdata`` case, whose outputs of a written subband may
                                                   take the value of ``either.hex`` for all 16 vectors of
                                                   that subband in the block that runs during the write,
                                                   and whose ``G_DATA`` transfers must end within 18 wait
-                                                  states (Kribi-IRC Interface Specification, section 5.2)
+                                                  states (Kribi-IRC Interface Specification, section 5.2),
+                                                  then the ``sm_late_gdata`` case
 ================================================  =========================================================
 
 Five make targets run benches outside sign-off, in four states. They are
