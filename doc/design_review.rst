@@ -726,12 +726,27 @@ plan for this release, and S1 to S3 were found in this review.
      - Add the first three to the generator and to the ``sm_late`` bench
        run, and run ``sm_late_short`` after a case that ends between
        ``sm_late`` and the deferred commit.
-     - The review's runs of the table below: pass, and the first three
-       fail with the engine control of release 1.1. A wait or pending bit
-       that survived ``rst_n`` would change no output, because both halves
-       of W are reinitialised to the same factor and a rebase between them
-       leaves G as it is, so that row rests on reading: every register of
-       the commit and every pending and bank bit is reset.
+     - Cases ``sm_late_drop``, ``sm_late_seq_en``, ``sm_late_gdata`` and
+       ``sm_late_reset`` (Specification 10.1), in the bench runs
+       ``gaps,sm_late_drop,sm_late_seq_en``,
+       ``sm_late_reset,quiet_phase,sm_late_short`` and
+       ``lane_wait,gdata,sm_late_gdata`` of both sign-off configurations:
+       bench PASS at the top and at the engine, 12 runs each. With the
+       engine control of release 1.1 the first three fail in the first
+       output block after the deferred commit (10 errors, where the bench
+       stops). With the engine control of this release and the wait left
+       out of the 8th block's commit point, ``sm_late_seq_en`` and
+       ``sm_late_gdata`` fail and ``sm_late_short`` passes.
+       ``sm_late_reset`` passes with either engine control: a wait or
+       pending bit that survived ``rst_n`` would change no output, because
+       both halves of W are reinitialised to the same factor and a rebase
+       between them leaves G as it is. A probe on each engine, not in the
+       repository, read ``commit_wait``, ``commit_armed`` and all 16
+       pending bits set when ``rst_n`` fell after ``sm_late_reset``, and no
+       commit of a pending subband at the first quiet block of
+       ``quiet_phase``, whose final ``STATUS`` read expects ``sm_late``
+       clear. Beyond that the row rests on reading: every register of the
+       commit and every pending and bank bit is reset.
 
 The cases below were worked without a fault. Those that were run used the
 top testbench at 3 lanes against the model, with every output and the final
