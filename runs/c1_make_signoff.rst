@@ -2,9 +2,9 @@
 .. c1_make_signoff.rst : make signoff from a clean checkout, run C1
 .. ============================================================================
 
-=====================================
+======================================
 C1: make signoff from a clean checkout
-=====================================
+======================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. r3_r5_top_routed.rst : the top through its tree and routing
 .. ============================================================================
 
-=======================================
+========================================
 R3 to R5: the top's tree and first route
-=======================================
+========================================
 
 These runs took the top from its placement on the routed engine's views
 through the clock tree, routing and GDS for the first time, and the engine
@@ -68,18 +68,18 @@ the repair on extracted wires after detailed routing does the work.
 The figures of the three runs are below (flow, worst over SS and FF; routed
 stages on extracted wires).
 
-=================================  ============  ============  ============
-figure                             R3            R4            R5
-=================================  ============  ============  ============
-top placed setup / hold (ps)       +20.4 / +2.5  +20.4 / +2.5  +20.4 / +2.5
-top CTS setup / hold (ps)          +10.0 / +15.0 +7.7 / +15.0  +7.7 / +15.0
-top global route                   failed        passed        passed
-top routed setup / hold (ps)       +3.8 / +9.5   -76.5 / +10.3 +5.7 / +8.9
-top router DRC                     61            0             0
-engine pins at SS (ps)             290.8-307.6   288.8-303.3   303.9-325.5
-top registers at SS, mean (ps)     557.5         550.7         562.8
-engine routed setup / hold (ps)    -11.5 / -2.2  +0.4 / -4.7   (as R4)
-=================================  ============  ============  ============
+=================================  =============  =============  =============
+figure                             R3             R4             R5
+=================================  =============  =============  =============
+top placed setup / hold (ps)       +20.4 / +2.5   +20.4 / +2.5   +20.4 / +2.5
+top CTS setup / hold (ps)          +10.0 / +15.0  +7.7 / +15.0   +7.7 / +15.0
+top global route                   failed         passed         passed
+top routed setup / hold (ps)       +3.8 / +9.5    -76.5 / +10.3  +5.7 / +8.9
+top router DRC                     61             0              0
+engine pins at SS (ps)             290.8-307.6    288.8-303.3    303.9-325.5
+top registers at SS, mean (ps)     557.5          550.7          562.8
+engine routed setup / hold (ps)    -11.5 / -2.2   +0.4 / -4.7    (as R4)
+=================================  =============  =============  =============
 
 R3's top was placed with the regions and failed global route; its routed
 figures are from the same commit without them, before the strap spacing was

@@ -2,9 +2,9 @@
 .. s1_engine_signoff.rst : first whole sign-off run of the engine
 .. ============================================================================
 
-=====================================
+======================================
 S1: first whole sign-off of the engine
-=====================================
+======================================
 
 The routed engine of run R2 (commit 081d51e) was run through ``signoff run
 signoff/kribi_engine.toml -j 8`` whole, in both modes, in 28 minutes. It was

@@ -2,9 +2,9 @@
 .. s2_engine_signoff.rst : the engine signed off whole
 .. ============================================================================
 
-===================================
+=====================================
 S2: the engine signed off (R6 layout)
-===================================
+=====================================
 
 The engine of run R6 (scripts of commit 283374e, RTL of 7ba81b0) was run
 through ``signoff run signoff/kribi_engine.toml -j 8 --record`` whole, in both

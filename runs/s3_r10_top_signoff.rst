@@ -2,9 +2,9 @@
 .. s3_r10_top_signoff.rst : first sign-off of the top and its fixes
 .. ============================================================================
 
-=============================================
+==============================================
 S3 and R7 to R10: the top's first sign-off run
-=============================================
+==============================================
 
 1 Run S3
 ========
