@@ -27,8 +27,9 @@ eqcheck_list   = [$(subst $(eqcheck_space),$(eqcheck_comma) ,$(strip $(patsubst 
 # Under scan_en = 0 the chains carry no function, so the copy drops the
 # scan_out ports and puts each hardened block's scan_in pins back on the top's
 # scan_in[7:0] as the RTL wires them. Otherwise the stitched chains would show
-# as a difference at the block's pins.
-eqcheck_unscan = perl -0pe 's/,\s*scan_out\)/)/; s/^ output (\[\d+:0\] )?scan_out;/ wire $$1scan_out;/m; \
+# as a difference at the block's pins. The rewrite reads the layout's and the
+# synthesis's netlists alike.
+eqcheck_unscan = perl -0pe 's/,\s*scan_out\)/)/; s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m; \
 	s/\.scan_in\(\{[^}]*\}\)/.scan_in(scan_in[7:0])/g'
 
 # ------------------------------------------------------------------------------
@@ -59,8 +60,8 @@ endef
 # ------------------------------------------------------------------------------
 # Check of one level
 # ------------------------------------------------------------------------------
-# eqcheck_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST
-# The run folder is resolved past the link of build/, since the checker
+# eqcheck_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST[,RUN]
+# RUN names the run folder, LEVEL by default. The run folder is resolved past the link of build/, since the checker
 # refuses a path through a link, and its inputs lie one folder below it.
 # Only exit 0 passes: 1 is a difference, 2 no answer within the budget.
 #
@@ -73,20 +74,20 @@ endef
 #   constants: {scan_en: 0}  the chains carry no function in mission mode
 #   hints                    stages of the repeated synthesis guide the search
 define eqcheck_level
-	rm -rf build/eqcheck/$(1)
-	mkdir -p build/eqcheck/$(1)/in
+	rm -rf build/eqcheck/$(or $(5),$(1))
+	mkdir -p build/eqcheck/$(or $(5),$(1))/in
 
-	$(SYNTH_TOOL) tools/eqcheck_ref.tcl $(1) build/eqcheck/$(1)/synth $(EQCHECK_THREADS) $(SYNTH_EFFORT) \
-	  > build/eqcheck/$(1)/synth.log 2>&1
-	cmp -s build/eqcheck/$(1)/synth/synth.v build/$(1)/synth.v || \
+	$(SYNTH_TOOL) tools/eqcheck_ref.tcl $(1) build/eqcheck/$(or $(5),$(1))/synth $(EQCHECK_THREADS) $(SYNTH_EFFORT) \
+	  > build/eqcheck/$(or $(5),$(1))/synth.log 2>&1
+	cmp -s build/eqcheck/$(or $(5),$(1))/synth/synth.v build/$(1)/synth.v || \
 	  echo "eqcheck $(1): build/$(1)/synth.v differs from a synthesis of the current sources"
 
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --blackbox ,$(3)) -I rtl -y rtl $(addprefix --lib ,$(EQCHECK_GATES) $(EQCHECK_SRAMS)) \
-	  --remove-port scan_out --findings build/eqcheck/$(1)/in/ref.findings -o build/eqcheck/$(1)/in/ref.v \
-	  $(EQCHECK_PACKAGES) rtl/$(1).sv > build/eqcheck/$(1)/ref.log 2>&1
-	$(call eqcheck_x_guard,$(1))
+	  --remove-port scan_out --findings build/eqcheck/$(or $(5),$(1))/in/ref.findings -o build/eqcheck/$(or $(5),$(1))/in/ref.v \
+	  $(EQCHECK_PACKAGES) rtl/$(1).sv > build/eqcheck/$(or $(5),$(1))/ref.log 2>&1
+	$(call eqcheck_x_guard,$(or $(5),$(1)))
 
-	$(eqcheck_unscan) $(4) > build/eqcheck/$(1)/in/net.v
+	$(eqcheck_unscan) $(4) > build/eqcheck/$(or $(5),$(1))/in/net.v
 
 	printf '%s\n' \
 	  "input_paths:" \
@@ -106,9 +107,9 @@ define eqcheck_level
 	  "log_file: eqcheck.log" \
 	  "threads: $(EQCHECK_THREADS)" \
 	  "budget_wall_s: $(EQCHECK_WALL_S)" \
-	  > build/eqcheck/$(1)/job.yaml
+	  > build/eqcheck/$(or $(5),$(1))/job.yaml
 
-	cd build/eqcheck/$(1) && cd "$$(pwd -P)" && \
+	cd build/eqcheck/$(or $(5),$(1)) && cd "$$(pwd -P)" && \
 	  { $(EQCHECK_TOOL) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h "Verdict" eqcheck.out | tail -n 1; \
 	    echo "eqcheck $(1): exit $$status"; exit $$status; }
@@ -117,5 +118,5 @@ endef
 # ------------------------------------------------------------------------------
 # Name used by the project's Makefile
 # ------------------------------------------------------------------------------
-# equiv_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST
-equiv_level = $(call eqcheck_level,$(1),$(2),$(3),$(4))
+# equiv_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST[,RUN]
+equiv_level = $(call eqcheck_level,$(1),$(2),$(3),$(4),$(5))
