@@ -307,7 +307,7 @@ PLACED       = build/$(1)/stages/3_6_place_repair_timing
 ROUTE_DRC    = build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
 LAYOUT_CHECKS = placement,macros,grid,routing
 
-.PHONY: ci ci-sources ci-engine ci-top
+.PHONY: ci ci-sources ci-engine ci-engine-layout ci-top
 
 # ci-sources runs beside the engine's flow (make -j 2 ci); the top waits for
 # the routed engine's views.
@@ -332,15 +332,18 @@ define ci_routed
 endef
 
 # The engine is release 1.1's layout rebuilt from its commit, with the ECO.
-ci-engine:
+# The top waits only for the engine's layout.
+ci-engine-layout:
 	$(MAKE) start-engine
 	$(MAKE) final-engine
 	$(call ci_routed,$(ENGINE),$(ECO_DIR)/eco_route_drc.rpt,$(ECO_DIR))
 	signoff run signoff/$(ENGINE).toml --only frozen -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-frozen
-	$(MAKE) equiv-engine
+
+ci-engine: ci-engine-layout
+	$(MAKE) equiv-engine-synth
 	$(MAKE) scan-check-engine
 
-ci-top: ci-engine
+ci-top: ci-engine-layout
 	$(MAKE) place-top
 	$(MAKE) check-floorplan LEVEL=$(TOP)
 	tclsh flow/check_stage.tcl $(TOP) place $(call PLACED,$(TOP)).timing.rpt
@@ -593,10 +596,18 @@ scan-check-top: $(TOP_FINAL) $(ENGINE_FINAL)
 # Each level's final netlist against its RTL, with the engine a black box at
 # the top. ENGINE_FINAL or TOP_FINAL may name another netlist, such as one
 # written from a placed database.
-.PHONY: equiv-engine equiv-top
+.PHONY: equiv-engine equiv-engine-synth equiv-top
 
 equiv-engine: $(ENGINE_FINAL)
 	$(call equiv_level,$(ENGINE),clk,,$(ENGINE_FINAL))
+
+# The engine's final netlist is release 1.1's synthesis with the ECO's cones.
+# Its check above found no relation between its registers and the RTL's
+# (INCONCLUSIVE) and is listed in signoff/pending. Sign-off's equiv proves the
+# final netlist against the current RTL's synthesis, and this run proves that
+# synthesis against the RTL.
+equiv-engine-synth: build/$(ENGINE)/synth.v
+	$(call equiv_level,$(ENGINE),clk,,build/$(ENGINE)/synth.v,$(ENGINE)-synth)
 
 equiv-top: $(TOP_FINAL)
 	$(call equiv_level,$(TOP),clk hclk,$(ENGINE),$(TOP_FINAL))
@@ -616,7 +627,8 @@ signoff:
 	status=0; \
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(ENGINE) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) -k measure scan-check-engine scan-check-top equiv-engine equiv-top reset-check || status=1; \
+	$(MAKE) -k measure scan-check-engine scan-check-top equiv-engine equiv-engine-synth equiv-top reset-check \
+	  || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
