@@ -6,7 +6,56 @@
 Mutants, runs and survivors
 ==================================
 
-1 Sign-off draw of release 1.1
+1 Sign-off draw of release 1.2
+==============================
+
+The survivors below are those of the mutant check in run C4, ``make
+signoff`` from a clean checkout of commit b4b385c (release 1.2), 8 cores,
+with the twelve bench runs of ``design.json``, which now hold the six
+``sm_late`` cases, ``gdata`` and ``rebase_pair``. The draw follows the RTL,
+so it differs from C3's (section 2). The results are listed below.
+
+============  ======  ===========================  =============================  =======
+level         result  all                          control                        time
+============  ======  ===========================  =============================  =======
+kribi_engine  PASS    29 of 30 caught (96.7%)      20 of 20 caught (100%)         1,838 s
+kribi         PASS    28 of 30 caught (93.3%)      18 of 20 caught (90.0%)        1,888 s
+============  ======  ===========================  =============================  =======
+
+Each survivor of C4 is listed below with its test, proof or reason (T top,
+E engine). The mutated line is that of commit b4b385c.
+
+=========================================  ==============================================  =========
+survivor (C4)                              test, proof or reason                           status
+=========================================  ==============================================  =========
+E ``kribi_sm_tail.sv:72``, condition of    none. The saturated correction needs P to       open
+``acc[47] ? C_MIN : C_MAX`` inverted       have lost definiteness (a correction of 2^37
+(lane 2, tail 0)                           or more), which no case reaches (section 2)
+T ``kribi_outbuf.sv:143``, bit 0 of        none. It adds ``sts_sub_done`` pulses of        open
+``done_pending + done_now`` stuck at 1     engine 3, which only a late engine 3 shows,
+(``u_engine3``)                            and ``late`` cannot occur under the pacing
+                                           rule and is not specified once the rule is
+                                           broken (section 2)
+T ``kribi_sm_tail.sv:203``, bit 1 of       none. It changes only a P word of exactly       open
+``P_MIN`` inverted (tail 1,                -2^33 + 1, which no case reaches
+``u_engine2``)
+T ``kribi_coef.sv:585``, ``update_we``     none. The proof ``kribi_lms_pair`` that it      open
+stuck at 1 in the G slot write             rested on was false on the clock-gated RTL
+(``u_engine1``, control)                   and was restated, and the restated property
+                                           does not cover the mutant. By hand the
+                                           mutant fails ``workload`` and ``gaps``, while
+                                           sign-off's mutant build passes them; the
+                                           difference was not examined (section 2)
+T ``kribi_lanes.sv:308``, ``stage_valid``  none. Redundant, as ``kribi_lanes.sv:307``      open
+lost from ``lanes_idle`` (``u_engine3``,   of an earlier draw: the differing state never
+control)                                   occurs
+=========================================  ==============================================  =========
+
+``kribi_chol_mult.sv:81``, a survivor of C3, is caught in C4 by
+``rebase_pair``. Coverage in C4 was 99.21% of lines and 98.30% of branches at
+the engine and 99.18% and 98.32% at the top, with no exclusion.
+
+2 Sign-off draw of release 1.1
 ==============================
 
 The survivors below are those of the mutant check in run C3, ``make
@@ -54,7 +103,7 @@ the rebase, ``u_engine3``)                 of magnitude 32,768 or more. In the M
                                            at a rebase can show it, and no case has one
 T ``kribi_coef.sv:585``, ``update_we``     proof ``kribi_lms_pair``, which has not         open
 stuck at 1 in the G slot write             elaborated since the LMS was clock gated
-(``u_engine1``, control)                   (section 2)
+(``u_engine1``, control)                   (section 3)
 T ``kribi_lanes.sv:308``, ``stage_valid``  none. Redundant, as ``kribi_lanes.sv:307``      open
 lost from ``lanes_idle`` (``u_engine3``,   below: the differing state never occurs
 control)
@@ -63,7 +112,7 @@ control)
 Three survivors of the earlier draw on 530f899 are caught in C3: E
 ``kribi_lane.sv:189`` by ``gload,saturation``, E ``kribi_coef.sv:150`` by
 ``rebase,rebase_swing`` and T ``g_k[7].part[6]`` by
-``ceiling_pivot,definiteness`` (section 2). The top's ``kribi_chol_mult.sv:63``
+``ceiling_pivot,definiteness`` (section 3). The top's ``kribi_chol_mult.sv:63``
 of that draw is proved redundant by ``kribi_rebase_booth``, which passes on
 68ad5d7 (``make proof-kribi_rebase_booth``, 4 s). The new survivor
 ``kribi_chol_mult.sv:81`` of the rebase's M multiplier has no test, and a case
@@ -143,7 +192,7 @@ from engine 3 alone (``STATUS`` reads 00000042), and the 910-cycle run sets
 and not ``late``, which the specification leaves open, so no run within the
 specification can catch the mutant.
 
-2 Earlier draws
+3 Earlier draws
 ===============
 
 The first mutant run of the top failed before any mutant: with no mutant on,
