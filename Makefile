@@ -273,9 +273,9 @@ picture:
 	PICTURE_PNG=$(or $(PICTURE_OUT),build/$(LEVEL)/stages/$(STAGE).png) PICTURE_WIDTH=$(or $(PICTURE_WIDTH),2400) \
 	  $(VIEWER) flow/picture.tcl
 
-# The engine's ECO cells highlighted in the area round the engine control,
+# The engine's ECO cells highlighted (yellow) in the area round the engine control,
 # which needs the viewer's display
-ECO_PICTURE_AREA = 70 0 210 92.07
+ECO_PICTURE_AREA = 75 20 110 92.07
 
 eco-picture: $(ECO_DIR)/6_final.odb
 	$(call orfs,$(ENGINE)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \

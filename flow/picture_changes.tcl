@@ -11,7 +11,7 @@ read_def $::env(PICTURE_DEF)
 set changes [open $::env(PICTURE_CHANGES)]
 while {[gets $changes line] >= 0} {
   if {[lindex $line 0] in {placed resized}} {
-    gui::highlight_inst [lindex $line 1] 0
+    gui::highlight_inst [lindex $line 1] 1
   }
 }
 close $changes
