@@ -335,7 +335,7 @@ endef
 # The top waits only for the engine's layout.
 ci-engine-layout:
 	$(MAKE) start-engine
-	$(MAKE) final-engine
+	$(MAKE) final-engine abstract-engine
 	$(call ci_routed,$(ENGINE),$(ECO_DIR)/eco_route_drc.rpt,$(ECO_DIR))
 	signoff run signoff/$(ENGINE).toml --only frozen -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-frozen
 
