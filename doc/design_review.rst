@@ -613,7 +613,10 @@ plan for this release, and S1 to S3 were found in this review.
        signed off on the ECO engine's views.
      - The top's ``[frozen]`` check against release 1.1's top. Not run in
        this review. At this commit ``signoff/kribi.toml`` holds no
-       ``[frozen]`` table.
+       ``[frozen]`` table. In run C4 (``make signoff`` on commit b4b385c)
+       the top's ``[frozen]`` check passed with no change of logic,
+       placement, pins or outline, and the top's final DEF is byte-equal to
+       that of run C3.
    * - X3
      - The top closes at +5.7 ps with a frozen netlist, so a change in the
        engine's port arcs from the ECO's routing could fail the top with no
@@ -626,7 +629,12 @@ plan for this release, and S1 to S3 were found in this review.
        check holds logic, placement, pins and outline, so that a cell may
        be sized in place.
      - ``make pin-arcs`` and flat timing on the ECO engine. Not run in this
-       review.
+       review. In run C4 ``make pin-arcs`` found the largest changes on
+       ``cfg_lambda[2]``, the pin whose input buffer the ECO swapped (setup
+       -54.3 ps and hold +48.9 ps at SS), ``scan_out[4]`` next
+       (clock-to-output +2.1 ps) and every other entry within 1 ps. Flat
+       timing of the top on the ECO engine passed in both modes, with
+       +5.6 ps of setup at SS and +7.8 ps of hold at FF in mode ``func``.
    * - X4
      - Upsizing a cell on ``cfg_lambda[2]`` to mend the flow's -1.3 ps
        moves it in detailed placement, which the engine's ``[frozen]``
@@ -635,7 +643,10 @@ plan for this release, and S1 to S3 were found in this review.
      - A swap to a faster cell of the same footprint, made by the ECO
        stage. SLVT is 20.3% of cells against 28%.
      - The engine's ``[frozen]`` check, listing no moved cell for it. Not
-       run in this review.
+       run in this review. In run C4 the engine's ``[frozen]`` check passed
+       with 0 cells moved: ``input219``, the input buffer of
+       ``cfg_lambda[2]``, was resized in place from ``BUFx4_ASAP7_75t_R``
+       to ``BUFx4_ASAP7_75t_SL``, and the engine's setup slack is +4.4 ps.
    * - X5
      - A refresh's last W write waits for the lanes' traffic, while the
        model ended every refresh at a fixed count, so under the partial
@@ -694,6 +705,9 @@ plan for this release, and S1 to S3 were found in this review.
        ``tests/cases`` and ``tests/lanes`` as committed, byte for byte,
        except the four lines of ``rebase_pair/info.txt`` that the lost
        check writes. The repaired generator is not committed.
+       Fixed in release 1.2: the generator is repaired, and every case of
+       ``tests/cases`` and ``tests/lanes`` regenerates from it byte for
+       byte. Bench of run C4 passed at both levels.
    * - S2
      - The model takes the quiet slot as released 7,000 cycles after the
        last vector and refuses a decision 6,700 to 7,099 cycles after it,
@@ -716,6 +730,10 @@ plan for this release, and S1 to S3 were found in this review.
        range widened to 6,521 to 7,103 cycles: none refused, so no case
        lies in the gaps.
        The changed model is not run.
+       Fixed in release 1.2: the model's windows are those of
+       Specification 5.4, one for the engine and one for the top, and
+       ``kribi_model.py window`` tests both edges of each. Bench of run C4
+       passed at both levels.
    * - S3
      - Four rows of the table of events after ``sm_late``
        (Specification 5.4) have no case: a quiet block dropped after
@@ -747,6 +765,8 @@ plan for this release, and S1 to S3 were found in this review.
        ``quiet_phase``, whose final ``STATUS`` read expects ``sm_late``
        clear. Beyond that the row rests on reading: every register of the
        commit and every pending and bank bit is reset.
+       Fixed in release 1.2: the four cases are in the bench runs of both
+       levels. Bench of run C4 passed at both levels.
 
 The cases below were worked without a fault. Those that were run used the
 top testbench at 3 lanes against the model, with every output and the final
@@ -820,4 +840,10 @@ The runs made for this review are listed below with their results.
 The sign-off of the ECO engine and of the top, the equivalence of the ECO
 engine, ``make pin-arcs``, the ``[frozen]`` checks, mutants and the
 four-state reset check were not run, so the covers of X2 to X4 are open.
-The ``sm_late`` sequences were run at 3 lanes only.
+The ``sm_late`` sequences were run at 3 lanes only. Run C4, ``make signoff``
+from a clean checkout of commit b4b385c (release 1.2), ran them later. Both
+levels passed sign-off, mutants included, and the four-state reset check
+passed. The project's own equivalence of the ECO engine's final netlist
+with the RTL ended INCONCLUSIVE, while sign-off's equivalence against the
+synthesis of the current RTL and ``make equiv-engine-synth`` passed. The
+results of the other runs are given in the covers of X2 to X4.

@@ -58,8 +58,8 @@ builds. The runs and commits have no default and must be given.
 ===================  ================================  ================================================
 variable             default                           use
 ===================  ================================  ================================================
-``ENGINE_DB``        ``build/kribi_engine/stages/``    engine database, for its LEF and timing model
-                     ``6_final.odb``
+``ENGINE_DB``        ``build/kribi_engine/eco/``       engine database after the ECO, for its LEF and
+                     ``6_final.odb``                   timing model
 ``TOP_DB``           ``build/kribi/stages/``           top database, for its LEF
                      ``6_final.odb``
 ``ENGINE_GDS``       ``build/kribi_engine/final.gds``  engine layout
@@ -98,21 +98,19 @@ pin group with those of the flat run of the same corner. A group that fails
 flat must fail on the model too. ``ENGINE_MODEL_SS`` and ``ENGINE_MODEL_FF``
 name the models, by default the flow's views in ``build/kribi_engine/abstract``.
 
-5 Results on release 1.1
+5 Results on release 1.2
 ========================
 
-Release 1.1 is commit 68ad5d7, signed off at both levels in run C3
-(``make signoff MEASURE_RUN=C3`` from a clean checkout, record
-``runs/c3_release.rst``). Its views are made with ``make handoff`` from the
-build of C3 after the release runs, with ``ENGINE_RUN`` and ``TOP_RUN`` at
-C3 and both commits at 68ad5d7: 22 files and the manifest, in 80 s. The
-manifest notes changes not committed in that checkout, which are the
-figures that C3's ``--record`` wrote into ``runs/signoff.csv``; they are
-committed since. The views of release 1.0 were made from run C2 (commit
-29847e1, record ``runs/c2_release.rst``), and the first views, from the
-8-lane runs R6 and R11, are kept in their run record.
+Release 1.2 is commit b4b385c, signed off at both levels in run C4
+(``make signoff MEASURE_RUN=C4`` from a clean checkout). Its engine is the
+routed engine of release 1.1 changed by an ECO, and its top has the layout
+of release 1.1. The hand-off views of C4 were made with make handoff ENGINE_RUN=C4 ENGINE_COMMIT=b4b385c TOP_RUN=C4 TOP_COMMIT=b4b385c.
+The views of release 1.1 were made from run C3 (commit 68ad5d7, record
+``runs/c3_release.rst``) and those of release 1.0 from run C2 (commit
+29847e1, record ``runs/c2_release.rst``). The first views, from the 8-lane
+runs R6 and R11, are kept in their run record.
 
-The model check of C3 is summarized below, as the difference of the
+The model check of C4 is summarized below, as the difference of the
 model's slack from the flat slack over the eight engine pin groups of the four
 engines (``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``). A
 positive difference is optimistic.
@@ -123,10 +121,10 @@ corner  check   least difference  greatest difference
 SS      setup   -8.7 ps           +2.2 ps
 SS      hold    -1.5 ps           +3.2 ps
 FF      setup   -7.9 ps           +6.5 ps
-FF      hold    -2.0 ps           +1.7 ps
+FF      hold    -2.0 ps           +1.6 ps
 ======  ======  ================  ===================
 
-The model reads hold up to 3.2 ps better than flat timing at SS and 1.7 ps at
+The model reads hold up to 3.2 ps better than flat timing at SS and 1.6 ps at
 FF, so the top keeps at least that much hold margin over what it reads on
 the model. No group's worst path passes an SRAM, since every engine port is
 registered at its pin, so none of these figures rests on the SRAMs'

@@ -20,13 +20,22 @@ sector's combiner to the south and has no pins on those edges. It routes
 signals on M2 to M7 and carries its supply mesh on M8 and M9, so no layer
 over it is left free for the chip's routing.
 
-Both levels passed sign-off in run C3, ``make signoff`` from a clean
-checkout of commit 68ad5d7, which is release 1.1. The engine passed 28
-checks and the top 29, and every one of the project's own checks passed.
-Release 1.0 (commit 29847e1) was signed off in run C2. Each figure below
-names the run that made it, with the run names of the run table, or the
-document section that it comes from. Section 10 lists what has not been
-checked.
+The engine of release 1.2 is the routed engine of release 1.1 changed by a
+functional ECO, so that a commit point that meets the engine's held quiet
+slot (``STATUS.sm_late``) commits as Specification 5.4 gives. The ECO adds
+one register (``commit_wait``) and 37 cells, removes 30 cells, resizes one in
+place and moves none, and it reroutes 98 nets. The engine's outline, pins
+and pin order are those of release 1.1, and the top's layout is that of
+release 1.1.
+
+Both levels passed sign-off in run C4, ``make signoff`` from a clean
+checkout of commit b4b385c, which is release 1.2. The engine passed 29
+checks and the top 30. Every one of the project's own checks passed but
+the equivalence of the engine's final netlist with the RTL, which ended
+INCONCLUSIVE (section 10). Release 1.1 (commit 68ad5d7) was signed off in
+run C3 and release 1.0 (commit 29847e1) in run C2. Each figure below names the
+run that made it, with the run names of the run table, or the document
+section that it comes from. Section 10 lists what has not been checked.
 
 
 1 Pins
@@ -129,21 +138,21 @@ own, delayed to the engines' register latency, in a window derived from the
 hierarchy's skew budget and the spine hops (Specification 7.2). The
 top's tree is built of SLVT buffers and aimed at the centre of that window.
 The latency budget at the slow corner is listed below with the figures of
-the latency table of run C3 (``runs/latency_table_ss.rst``), timed flat
+the latency table of run C4 (``runs/latency_table_ss.rst``), timed flat
 across both levels.
 
 ==========================================  ============================  ========================  =====
 segment                                     budget at SS                  measured at SS            run
 ==========================================  ============================  ========================  =====
-``clk`` port to each engine clock pin       300 ps, the four within       246.4 to 255.0 ps,        C3
+``clk`` port to each engine clock pin       300 ps, the four within       246.4 to 255.0 ps,        C4
                                             20 ps                         spread 8.7 ps
-engine clock pin to its registers and       180 to 240 ps, skew 60 ps     185.4 to 217.3 ps,        C3
+engine clock pin to its registers and       180 to 240 ps, skew 60 ps     185.4 to 217.3 ps,        C4
 SRAM clock pins                             or less                       skew 31.7 ps
-``clk`` port to the top's registers         engine pin arrival plus       183.8 to 212.5 ps after   C3
+``clk`` port to the top's registers         engine pin arrival plus       183.8 to 212.5 ps after   C4
                                             150 to 270 ps                 the pins
-longest insertion delay                     600 ps or less (required      472.3 ps                  C3
+longest insertion delay                     600 ps or less (required      472.3 ps                  C4
                                             650 ps or less)
-skew across the hierarchy                   120 ps or less                40.5 ps                   C3
+skew across the hierarchy                   120 ps or less                40.6 ps                   C4
 ==========================================  ============================  ========================  =====
 
 The port budgets of section 1.2 count from the mean clock arrival at the
@@ -153,14 +162,14 @@ as the engine pin arrival plus 150 to 270 ps at the slow corner. With the
 engine pins at their budget of 300 ps the port registers are clocked at most
 570 ps after the ``clk`` port.
 
-In run C3 the top's registers have their mean arrival 199.7 ps after the
+In run C4 the top's registers have their mean arrival 199.7 ps after the
 mean engine pin arrival of 250.7 ps, that is 450.4 ps after the ``clk`` port
-at SS (latency table of C3, sections 1 and 3). The FFT's launching registers
+at SS (latency table of C4, sections 1 and 3). The FFT's launching registers
 and the demapper's capturing registers must be clocked at this arrival,
 450.4 ps after the block's ``clk`` port at SS. The 493.4 ps of release 1.0
 (run C2, 244.0 ps after the engine pins) no longer holds, because the top's
 tree is now aimed at the centre of its window. At the fast corner the
-latency table of C3 gives the top's registers 122.0 ps after the mean engine
+latency table of C4 gives the top's registers 122.0 ps after the mean engine
 pin arrival of 190.1 ps, 312.1 ps after the ``clk`` port. The specification
 states the window at the slow corner only and derives none at the fast
 corner. The arrival at the AHB port registers on ``hclk`` is not measured.
@@ -168,10 +177,10 @@ corner. The arrival at the AHB port registers on ``hclk`` is not measured.
 The engine's window holds for the edge that the top's trunk gives its pin.
 The engine timed alone with the BUFx4 of its constraints at the clock port
 reads its registers about 16 ps later (201.1 to 232.8 ps after the port
-against 185.4 to 217.3 ps flat, engine drive table of C3). The spine hops
+against 185.4 to 217.3 ps flat, engine drive table of C4). The spine hops
 between the top's and the engines' registers are timed flat in all four
 placements and meet, the closest with 10.4 ps of setup margin at SS and
-16.3 ps of hold margin at FF (C3). The mean arrival at the stream port
+16.3 ps of hold margin at FF (C4). The mean arrival at the stream port
 registers has not been reported on its own, apart from that of all the top's
 registers.
 
@@ -238,8 +247,8 @@ release
 
 The testbench runs ``resets``, ``reset_edges`` and ``random_start`` cover
 these cases at the exact minimum lengths (Specification 10.5), and they
-passed among the bench runs of run C3 (commit 68ad5d7). The four-state reset check
-(``make reset-check``) starts both resets from unknown values.
+passed among the bench runs of run C4 (commit b4b385c). The four-state
+reset check (``make reset-check``) starts both resets from unknown values.
 
 
 4 Input pacing
@@ -353,8 +362,10 @@ of the die's centre, then through chain k of engines 0, 1, 2 and 3 in turn,
 then through the band's flip-flops east of the centre to ``scan_out[k]``.
 Chain 8 holds the ``hclk`` flip-flops. The twelve flip-flops of the
 synchronizers stay outside the chains. The chains are listed below as the
-trace of section 6.3 found them in the final netlists of run C3, with
-4,259 scan flip-flops in the top and 17,271 in each engine.
+trace of section 6.3 found them in the final netlists of run C4, with
+4,259 scan flip-flops in the top and 17,272 in each engine. Engine chain 7
+holds one flip-flop more than in release 1.1 (run C3), since the ECO added
+the register ``commit_wait``.
 
 =====  ========  ============  ====================  ======  ========
 chain  clock     top flops     engine flops (each)   length  inverted
@@ -366,7 +377,7 @@ chain  clock     top flops     engine flops (each)   length  inverted
 4      ``clk``   522           2,159                 9,158   no
 5      ``clk``   522           2,159                 9,158   no
 6      ``clk``   522           2,159                 9,158   no
-7      ``clk``   523           2,159                 9,159   yes
+7      ``clk``   523           2,160                 9,163   yes
 8      ``hclk``  82            none                  82      no
 =====  ========  ============  ====================  ======  ========
 
@@ -399,7 +410,7 @@ lies in exactly one chain with its scan enable on ``scan_en``, each chain
 has one clock and each engine chain is passed once. The simulator then
 shifts random bits through every chain at 10 ns (``tb/scan/kribi_scan_tb.sv``)
 and compares 256 bits at ``scan_out`` after each chain is flushed. The
-trace and the shift simulation passed at both levels in run C3.
+trace and the shift simulation passed at both levels in run C4.
 
 
 7 Power
@@ -414,16 +425,16 @@ specification's estimate (1.5 mW for a 256x64 SRAM, 0.9 mW for the others,
 Specification 7.3). Each current is the power divided by the supply of
 0.7 V, so the engine's 104.11 mW gives 104.11 / 0.7 = 148.7 mA. The block's
 power counts each engine at the 104.11 mW of the engine's own run, and the
-top's own logic is the block less four engines (434.98 - 416.43 =
-18.55 mW). The figures are listed below.
+top's own logic is the block less four engines (18.55 mW, taken from the
+unrounded figures of 435.00 and 416.46 mW). The figures are listed below.
 
 ==============================  ==================  ======================  =====================
 item                            power               current on each rail    run
 ==============================  ==================  ======================  =====================
-one engine, 3 lanes             104.11 mW           148.7 mA                C3
-four engines                    416.43 mW           594.9 mA                4 x C3
-top's own logic, 3 lanes        18.55 mW            26.5 mA                 C3, block less 4 x C3
-block, 3 lanes                  434.98 mW           621.4 mA                C3
+one engine, 3 lanes             104.11 mW           148.7 mA                C4
+four engines                    416.46 mW           594.9 mA                4 x C4
+top's own logic, 3 lanes        18.55 mW            26.5 mA                 C4, block less 4 x C4
+block, 3 lanes                  435.00 mW           621.4 mA                C4
 block, 8 lanes                  543.3 mW            776 mA                  S5
 ==============================  ==================  ======================  =====================
 
@@ -483,10 +494,10 @@ below.
 =================  =====  ==================  ==========================================
 level              share  drop VDD / VSS      run
 =================  =====  ==================  ==========================================
-engine             0.5%   0.246% / 0.236%     C3, at clock buffers (``sram_clkbuf_6``,
+engine             0.5%   0.246% / 0.236%     C4, at clock buffers (``sram_clkbuf_6``,
                                               ``clkbuf_leaf_124_clk``)
-top                2.5%   1.998% / 1.979%     C3, at engines 1 and 0
-both levels        3%     2.244% / 2.215%     C3, sum of the two
+top                2.5%   1.998% / 1.979%     C4, at engines 1 and 0
+both levels        3%     2.244% / 2.215%     C4, sum of the two
 =================  =====  ==================  ==========================================
 
 Every drop figure rests on the SRAMs' estimated power.
@@ -513,6 +524,17 @@ outline. ``make handoff`` writes the same views with the netlists,
 parasitics and constraints of both levels and lists them with the run and
 commit of each (Hand-off Views, sections 2 and 3).
 
+The top of release 1.2 is placed, clocked and routed on the views of
+release 1.1's engine and signed off on those of the ECO engine.
+``make pin-arcs`` compares the setup, hold and clock-to-output tables of
+every engine pin in the two (run C4). At SS 890 of the 1,092 tables
+changed. The changes on ``cfg_lambda[2]``, whose input buffer the ECO
+swapped to SLVT in place, are the largest: its setup constraint falls by up
+to 54.3 ps and its hold constraint rises by up to 48.9 ps. The clock-to-output of ``scan_out[4]`` rises by 2.1 ps,
+and every other entry moves by less than 1 ps. At FF the changes are
+smaller (``cfg_lambda[2]`` setup -23.8 ps and hold +21.5 ps, all others
+0.6 ps or less).
+
 8.2 Checking the model
 ----------------------
 
@@ -521,21 +543,21 @@ the engines read as their model at SS and FF, from the top's netlist and
 parasitics, and compares the worst setup and hold slack through each engine
 pin group with flat timing of the same corner. It fails when a group fails
 flat and passes on the model, or is timed on one of them only (Hand-off
-Views, section 4). Its results on run C3, as the model's slack less the
+Views, section 4). Its results on run C4, as the model's slack less the
 flat slack over the eight pin groups of the four engines, are listed below
 (``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``).
 
 ======  ======  ================  ===================  =====
 corner  check   least difference  greatest difference  run
 ======  ======  ================  ===================  =====
-SS      setup   -8.7 ps           +2.2 ps              C3
-SS      hold    -1.5 ps           +3.2 ps              C3
-FF      setup   -7.9 ps           +6.5 ps              C3
-FF      hold    -2.0 ps           +1.7 ps              C3
+SS      setup   -8.7 ps           +2.2 ps              C4
+SS      hold    -1.5 ps           +3.2 ps              C4
+FF      setup   -7.9 ps           +6.5 ps              C4
+FF      hold    -2.0 ps           +1.6 ps              C4
 ======  ======  ================  ===================  =====
 
 A positive difference is optimistic. The model reads hold up to 3.2 ps
-better than flat timing at SS and 1.7 ps at FF, so a top timed on the model
+better than flat timing at SS and 1.6 ps at FF, so a top timed on the model
 must keep at least that much hold margin. The largest differences are
 -8.7 ps at SS, on setup of the configuration group of ``u_engine0``, and
 -7.9 ps at FF, on setup of its input stream group.
@@ -546,14 +568,14 @@ must keep at least that much hold margin. The largest differences are
 The SRAMs have a typical view only (read data 218 ps after the clock, 50 ps
 setup and hold), which every corner's model reads with a derate of 10%
 (Specification 8). Every engine port is registered at its pin, so no
-port arc of the model passes an SRAM, and in C3 no pin group's worst path
+port arc of the model passes an SRAM, and in C4 no pin group's worst path
 did. The figures below rest on that view or on the SRAMs' estimated
 power and are estimates:
 
 * the timing of every path that passes an SRAM, which the engine's own
-  slack in C3 (+2.9 ps setup at SS, +12.5 ps hold at FF) includes,
+  slack in C4 (+4.4 ps setup at SS, +12.5 ps hold at FF) includes,
 * the SRAM rows of any latency table,
-* the engine power of C3 and every IR-drop figure of section 7.
+* the engine power of C4 and every IR-drop figure of section 7.
 
 
 9 Undefined inputs
@@ -601,3 +623,10 @@ notes:
   a lane stall at other sizes, rest on reading the RTL.
 * SRAM timing and power rest on typical-only views and estimates (section
   8.3).
+* The project's own equivalence check of the engine's final netlist with
+  the RTL (``make equiv-engine``) ended INCONCLUSIVE in run C4, because it
+  found no relation between the registers of the ECO netlist and those of
+  the RTL. The ECO netlist is release 1.1's synthesis with the new cones.
+  Sign-off's equivalence proves it against the synthesis of release 1.2's
+  RTL, and ``make equiv-engine-synth`` proves that synthesis against the
+  RTL (EQUIVALENT in C4). The miss is listed in ``signoff/pending``.

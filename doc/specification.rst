@@ -864,7 +864,7 @@ pin. The engine's tree is built of SLVT buffers, since with RVT buffers and
 the clock gates' level (section 7.5) it put the registers 283 to 316 ps after
 the pin (engine run R20). The tree's delay depends on the edge at the pin.
 The table below gives the range of arrivals after the pin at the slow
-corner, early and late averaged, for the engine's routed database of run C3
+corner, early and late averaged, for the engine's routed database of run C4
 timed alone with three drives at its ``clk`` port (``make engine-drive``)
 and timed flat inside the top (latency table).
 
@@ -895,9 +895,9 @@ hold therefore bound the top's registers where they cross the spine, and no
 fixed window does. What is left for a window is the hierarchy's skew of
 120 ps: the engine takes 60 ps of it, and the top's registers may lie up to
 30 ps before or after the engine's window, 150 to 270 ps after the pins. In
-run C3 the top's registers sit 183.8 to 212.5 ps after the pins, the hops
+run C4 the top's registers sit 183.8 to 212.5 ps after the pins, the hops
 meet at SS with at least 10.4 ps of setup and at FF with at least 16.3 ps of
-hold, and the hierarchy's skew is 40.5 ps.
+hold, and the hierarchy's skew is 40.6 ps.
 
 The trunk is built before the tree builder runs. SLVT buffers (BUFx16f)
 stand at even spacing along the spine from the port to the split, midway
@@ -911,7 +911,7 @@ that tree, which is built of SLVT buffers as the engine's is. A chain of
 BUFx2 delay buffers ahead of the root then brings the top registers' mean
 arrival nearest 200 ps after the engine pins at the slow corner when the
 tree is built (``CLOCK_TOP_LATENCY``), to set them near the window's centre
-of 210 ps once routed. In run C3 their mean came out at 199.7 ps, 10.3 ps
+of 210 ps once routed. In run C4 their mean came out at 199.7 ps, 10.3 ps
 below the centre and on the aim, since the routed arrivals no longer lay
 later than the tree-time estimate as they had on the RVT tree. The chain's
 length and its
@@ -936,7 +936,7 @@ levels add. The analysis counts 1.5 mW for each 256x64 SRAM and 0.9 mW for
 each other SRAM (estimates).
 
 The top's grid is set from the current that it carries. Each engine draws
-104.1 mW on the workload at 3 lanes (run C3), 148.7 mA on each rail
+104.1 mW on the workload at 3 lanes (run C4), 148.7 mA on each rail
 at 0.7 V, against 131 mW at 8 lanes. The drop check feeds each engine's
 current into the top's grid on the engine's vertical centre line, at one
 point on each of its 21 M6 supply straps. The straps of the top that run
@@ -961,7 +961,7 @@ M8 straps are 2.0 um every 6.4 um. Each rail holds 31% of M8 and M9, and M7
 (37% taken, which also carries the top's signals) joins the engines' M6
 straps wherever they cross, each crossing with a via array at the cut pitch
 of 0.078 um that the rules allow. The drop of both levels together is
-2.244% on VDD and 2.215% on VSS (run C3).
+2.244% on VDD and 2.215% on VSS (run C4).
 
 
 7.4 Reset synchronization
