@@ -104,7 +104,11 @@ name the models, by default the flow's views in ``build/kribi_engine/abstract``.
 Release 1.2 is commit b4b385c, signed off at both levels in run C4
 (``make signoff MEASURE_RUN=C4`` from a clean checkout). Its engine is the
 routed engine of release 1.1 changed by an ECO, and its top has the layout
-of release 1.1. The hand-off views of C4 were made with make handoff ENGINE_RUN=C4 ENGINE_COMMIT=b4b385c TOP_RUN=C4 TOP_COMMIT=b4b385c.
+of release 1.1. ``make handoff ENGINE_RUN=C4 ENGINE_COMMIT=b4b385c
+TOP_RUN=C4 TOP_COMMIT=b4b385c`` on C4's build wrote the 22 files of the
+hand-off and its manifest (record ``runs/c4_release.rst``, not committed).
+The manifest notes changes not committed in the checkout: the figures that
+C4's ``--record`` wrote into ``runs/signoff.csv``, committed since.
 The views of release 1.1 were made from run C3 (commit 68ad5d7, record
 ``runs/c3_release.rst``) and those of release 1.0 from run C2 (commit
 29847e1, record ``runs/c2_release.rst``). The first views, from the 8-lane

@@ -610,9 +610,9 @@ notes:
   budgets.
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
-* Mutant survivors stand with their reasons in the run records, four of
-  them proved unreachable. Three of these proofs no longer elaborate since
-  the clock gates were added.
+* Mutant survivors of C4 stand with their reasons in ``runs/mutants.rst``.
+  The four proofs of ``make proofs`` elaborate and pass and run in CI; the
+  restated ``kribi_lms_pair`` no longer covers ``kribi_coef.sv:585``.
 * No layout has been made at sizes other than 3 lanes. The RTL and the
   model were run at 3, 4, 5, 8 and 10 lanes and the engine's rebase bench at
   3 to 10 (design review V4, W1 to W3).
