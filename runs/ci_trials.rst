@@ -82,3 +82,29 @@ final DEF files are byte for byte those of run C3. The trial is ten minutes
 longer than trial 7: the bench now runs ``definiteness``, ``saturation`` and
 ``rebase_swing`` in the source checks and their mutant runs, and
 ``bench-lanes`` and ``rebase-margins`` were added.
+
+Trial 11 (commit b4b385c, the commit of release 1.2) ran ``.ci/run`` from a
+clean clone with only ``PATH``, ``HOME`` and ``PYTHON_EXE`` set, at the
+lowest scheduling priority beside run C4, and failed after 44 minutes at the
+top's layout checks: sign-off's top configuration names the ECO engine's
+views, which the CI targets no longer wrote once the top was placed on
+release 1.1's::
+
+    ERROR placement    0 of 1 items passed, 0 s
+            error run: macro kribi_engine: there is no file build/kribi_engine/abstract/kribi_engine.lef
+
+The top's targets start only once the engine's layout target has passed
+(the rebuilt start, the ECO with its router DRC, flow slack, layout and
+``frozen`` checks), and the top's floorplan check, placement slack, early
+sign-off and routed slack had passed before the failure. The trial's log
+was overwritten by trial 12, so the source checks' results of trial 11 are
+not recorded. The CI targets now write the ECO engine's views after the ECO
+(commit 2772660).
+
+Trial 12 (a clone of commit d388107, whose Makefile is that of 2772660)
+ran ``.ci/run`` the same way, at the lowest priority beside C4's
+measurements and both release runs, and exited 0 in 2,774 s (46 minutes,
+17:39 to 18:26 UTC). The engine's flow slack read +2.8 ps setup at SS and
++12.8 ps hold at FF, the equivalence of the current synthesis ended
+EQUIVALENT, and both levels' final DEF files are byte for byte those of C4.
+On an idle machine it should take less; that was not measured.

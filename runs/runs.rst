@@ -58,6 +58,10 @@ L4   kribi         routed, GDS       6414705   -132.8  -6,061   --        --   -
 L6   kribi         routed, GDS       6414705   -80.5   -4,499   --        --   --        --       --
 L7   kribi         global route      6414705   --      --       --        --   --        --       --
 L5   kribi         routed, GDS       6414705   +3.7    0        +11.6     0    0.099     --       --
+E1   kribi_engine  ECO, routed, GDS  b7239ce   +2.8    0        +12.8     0    --        15,049   69.9%
+E1   kribi         routed, GDS       (1.1)     +3.7    0        +11.6     0    0.099     --       --
+C4   kribi_engine  ECO, routed, GDS  b4b385c   +2.8    0        +12.8     0    --        15,049   69.9%
+C4   kribi         routed, GDS       b4b385c   +3.7    0        +11.6     0    0.099     --       --
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -132,3 +136,9 @@ The records below are in run order.
 * ``c3_release.rst``: ``make signoff`` from a clean checkout of release 1.1
   (C3) and its release runs; the latency, spine hop, port budget, timing
   model and engine drive tables in ``runs/`` are now C3's.
+* ``c4_release.rst``: the ECO of the engine (E1 in the working build, C4 from
+  a clean checkout), ``make signoff`` of release 1.2 (C4) and its release
+  runs; the latency, spine hop, port budget, timing model and engine drive
+  tables in ``runs/`` are now C4's. E1 and C4 are byte-equal: the start
+  equals C3's engine, and the top, built on the start's views, equals C3's
+  top.
