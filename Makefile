@@ -791,7 +791,7 @@ unit-%:
 # ------------------------------------------------------------------------------
 # Bench at other sizes
 # ------------------------------------------------------------------------------
-# The cases of tests/lanes, each on the design built at the size it was made
+# The cases of tests/cases/LN, each on the design built at the size it was made
 # for, with the pacing run where the rule binds (below 8 lanes). The model
 # first checks the case files. Every run goes ahead, two sizes at a time, and
 # the target fails at the end if any failed or lacks the bench's pass line.
@@ -807,13 +807,13 @@ bench-lanes:
 bench-lanes-%:
 	rm -rf build/bench-lanes/L$*
 	mkdir -p build/bench-lanes/L$*
-	python3 model/kribi_model.py check $(addprefix tests/lanes/L$*/,$(LANES_CASES)) \
+	python3 model/kribi_model.py check $(addprefix tests/cases/L$*/,$(LANES_CASES)) \
 	  > build/bench-lanes/L$*/model.log 2>&1 || { cat build/bench-lanes/L$*/model.log; exit 1; }
 	status=0; \
 	for test in $(LANES_CASES) $(if $(filter $*,$(LANES_PACED)),pacing); do \
 	  log=build/bench-lanes/L$*/$$test.log; \
 	  start=$$(date +%s); \
-	  $(call sim_lanes,$*,$$test,tests/lanes/L$*) > $$log 2>&1 && grep -q "^BENCH PASS" $$log; \
+	  $(call sim_lanes,$*,$$test,tests/cases/L$*) > $$log 2>&1 && grep -q "^BENCH PASS" $$log; \
 	  result=$$?; \
 	  if [ $$result -eq 0 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	  echo "bench-lanes L$* $$test $$verdict $$(( $$(date +%s) - start )) s"; \

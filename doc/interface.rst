@@ -492,7 +492,7 @@ file             content, one line per item, hexadecimal
 ``final.hex``    one line per read, 16 digits: {address, expected value}
 ``info.txt``     the command that wrote the case, its content and figures
 ``lanes.hex``    ``LANES`` of the design that the case is made for, 2 digits. Only
-                 the cases of ``tests/lanes/LN/NAME`` hold it, which are made at N
+                 the cases of ``tests/cases/LN/NAME`` hold it, which are made at N
                  lanes, and a case without it is made at 3.
 ===============  ====================================================================
 

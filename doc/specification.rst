@@ -1302,7 +1302,7 @@ block sent, clear of both windows of section 5.4.
 
 The cases above are made at 3 lanes. The four cases below are made at each
 of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
-``tests/lanes/LN``) and run on the design built at that size. Each must end
+``tests/cases/LN``) and run on the design built at that size. Each must end
 with every bit of ``STATUS`` clear, and in each the commit rebases all 16
 subbands of every engine from a G that the LMS has moved off the identity.
 Their cycles are given at 3 and at 10 lanes.
@@ -1477,7 +1477,7 @@ target                 content and checks
                        unknown values and from three random two-state starts,
                        then ``registers`` and ``quiet_phase`` from unknown
                        values
-``bench-lanes``        the cases of ``tests/lanes`` at 3, 4, 5, 8 and 10 lanes,
+``bench-lanes``        the cases of ``tests/cases/LN`` at 3, 4, 5, 8 and 10 lanes,
                        each on the design built at its size, and ``pacing`` at
                        3, 4 and 5 lanes. Every output is compared and the final
                        reads include ``STATUS``. From 4 lanes on no spacing can

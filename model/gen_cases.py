@@ -15,7 +15,7 @@ import kribi_model as km
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-SIZE_CASES = os.path.join(ROOT, "tests", "lanes")
+SIZE_CASES = CASES
 
 WRITE_LEAD    = 32
 WRITE_SPACING = 96
@@ -494,7 +494,7 @@ CASE_LIST = {
 # ----------------------------------------------------------------------------
 # Cases at every size of LANES
 # ----------------------------------------------------------------------------
-# Each is written to tests/lanes/L<LANES>/NAME and must end with STATUS clear.
+# Each is written to tests/cases/L<LANES>/NAME and must end with STATUS clear.
 def case_idle_commit():
     scene = Scene(11, amplitude=0.5, mixing=0.08, noise=0.015, qam=1)
     stim = Stimulus()
@@ -1498,7 +1498,7 @@ def write_unit(name, builder):
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("--lanes", type=int, choices=km.LANES_RANGE,
-                        help="write the cases of tests/lanes at this size")
+                        help="write the cases of tests/cases/L<LANES> at this size")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
 
@@ -1507,7 +1507,7 @@ def main():
         km.set_lanes(args.lanes)
         for name in args.names or list(SIZE_LIST):
             if name not in SIZE_LIST:
-                parser.error("%s is a case of tests/cases, made at 3 lanes only" % name)
+                parser.error("%s is a case made at 3 lanes only" % name)
             build, purpose = SIZE_LIST[name]
             stim, text = build()
             try:
