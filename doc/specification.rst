@@ -118,7 +118,102 @@ subband's last update the refresh of section 4.6 computes that subband's new
 W. The refresh writes only W. G is written by the LMS, by ``G_DATA`` and by
 the rebase that goes with each commit of W (sections 4.7 and 5.4).
 
-2.3 Merge
+2.3 Lanes and coefficient delivery
+----------------------------------
+
+The lanes work on groups of four vectors (a = 0 to 3) of one subband. A group
+costs 120 complex terms: the 10 terms of z for each vector, the 16 terms of y
+for each vector and, with the LMS on, the 16 terms e_i conj(z_k) of its
+vector 0. A group period lasts P = ceil(120 / ``LANES``) cycles, so a subband
+of four groups takes ``SUB_CYCLES`` = 4P cycles. Each period issues the z
+terms of one group and the y and LMS terms of the group before it, so a group
+spends two periods in the lanes.
+
+The schedule is fixed for a size and is built when the design is elaborated.
+A list scheduler places the 48 items of a period (y(a, i) of 4 terms, z(a, i)
+of 4 - i terms and LMS(i, k) of one term) one after the other, each in one
+lane and in consecutive cycles, and checks every pipeline distance below. In
+cycle c of every period, lane l therefore takes the same pair of words, given
+in the table below for the item that the schedule places there. An idle
+(lane, cycle) takes zeros.
+
+==============  ===============================  ==============================
+term of         coefficient word                 data word
+==============  ===============================  ==============================
+z(a, i), k      W_ik of the subband's W slot     x_k(a) of the issued group
+y(a, i), k      G_ik of the subband's G slot     z_k(a) of the group before
+LMS(i, k)       e_i of the group's vector 0      z_k(0) of the group before
+==============  ===============================  ==============================
+
+Each lane selects both words in every cycle by an AND-OR over the cycles of
+the period, each cycle with the one word that the schedule gives it, into its
+operand registers. In the synthesis of release 1.2's RTL this select (the
+cells between the slots and buffers and the operand registers) came to 4,300
+cells at 3 lanes and 3,900 at 8, because the 120 terms of a period are
+shared out among the lanes, while the lane datapaths grew by about 4,000
+cells a lane. The words are therefore not passed from lane to lane. A lane forms the complex product from four real products on the byte
+halves of the data word and adds it to its sum, and the sum is rounded and
+saturated by the formats of section 4.2. A term's result is in the lane's sum
+4 cycles after the term is issued. The distances that the schedule keeps are
+listed below, counted from the issue of the last term that is needed.
+
+=========================================================  ===========
+use                                                        cycles
+=========================================================  ===========
+z_k(a) of the group, first y or LMS term that reads it     5 or more
+y_i(0), LMS terms of row i (through the slicer)            6 or more
+accumulator of LMS(i, k), next read by a lane              5 or more
+=========================================================  ===========
+
+Each lane's data words come from two buffers. The four x vectors of the next
+group are read from the input buffer while the current group runs, shifted
+into a staging register in vector order and moved as a whole into the x
+buffer in the cycle in which that group issues. The z results go into one of
+two sets of 16 entries by the parity of their group, so that the y terms of a
+group read its z while the next group writes the other set. The results of y
+go into 16 entries, from which the output queue takes them one vector at a
+time and the slicer takes vector 0.
+
+A subband's W and G are held in slots, two for W and two for G, which
+subbands use by the parity of their number. A W slot holds the 16 words of
+the subband's current half (by the bank snapshot that the block took when the
+lanes started it), and a G slot the 16 words G_ik at 4i + k. A prefetch reads
+the 16 words of a slot from memory in address order, one a cycle, and each
+word shifts in at the top of the slot as it returns, so that once the 16th
+word has returned, word n is at position n. That is the cycle in which the
+slot becomes valid, the same as when each word was written to its own place.
+The lanes never read a slot before it is valid. A group issues only with its
+subband's W slot valid, and its G is first read one period after its z
+period, so a G prefetch may still run at the issue if at most P - 4 of its
+words remain to be read. G_DATA writes and the rebase use the memories, never
+a slot.
+
+At the end of a subband's last z period its W slot is handed back, and at
+the end of its last y period its G slot. With the LMS off the G slot is free
+at once. With the LMS on the slot is held for the update. The update reads
+it two words a cycle, pairs 0 to 7 in order, and writes each updated pair
+back in place two cycles after its read. The write-back to memory starts 3
+cycles after the update and takes one word a cycle in address order, each
+word at least one cycle after its pair was written. Only a ``G_DATA`` write
+that has waited 40 cycles goes ahead of it. The slot is free after the 16th
+word is written, and only then can the prefetch of the next subband of the
+same parity use it. A prefetch never fills a slot that is valid or held, so
+the shifts of a fill never move a word that the lanes, the update or the
+write-back still reads.
+
+A refresh's W write keeps the current half of each word. It reads the 16
+words in address order in cycles that the W port has free, shifts the kept
+halves into a 16-word register as they return, and then writes the 16 words
+in one burst in address order, each with its new half, taking the kept half
+from the bottom of that register and shifting it down by one word a cycle.
+
+After ``rst_n`` the slots, buffers and sums hold no defined value. Every slot
+and buffer entry is read only after it was loaded for the group that reads
+it, and the valid bits of the slots, the periods and the lanes are reset, so
+no undefined word reaches a result. The schedule differs from size to size,
+but none of the slot and buffer operations above depends on ``LANES``.
+
+2.4 Merge
 ---------
 
 The merge at the east end reads a data block a fixed time after its last bin
@@ -1026,13 +1121,23 @@ Sherman-Morrison unit      1      every register of the update unit and the   en
                                   initialisation counter, ``busy`` and the
                                   latched ``LAMBDA``
 LMS error                  1      slicer errors ``e_re``, ``e_im``            any bit of ``slice_en``
-LMS accumulators           1      accumulators ``acc_re``, ``acc_im``         any bit of ``a_we``
+LMS accumulators           16     accumulator n of ``acc_re``, ``acc_im``     ``a_we[n]``
 LMS update                 1      update pipeline ``sel_*`` and ``rnd_*``     ``update_start``, ``update_run``
                                                                               or ``sel_valid``
 input buffer write         1      write data register                         ``in_valid`` of the engine's pin
                                                                               register
 input buffer lane read     1      lane read data                              any bit of ``lane_pick``
 input buffer quiet read    1      quiet read data                             any bit of ``sm_pick``
+lanes x staging            1      staged x vectors ``x_next``                 ``x_pipe2``
+lanes x group              1      x buffer ``x_buf``                          ``boundary`` and ``issue``
+lanes z buffer             32     entry (a, i) of set q of ``z_buf_re``,      ``z_we`` of entry (a, i) with its
+                                  ``z_buf_im``                                result's parity q
+lanes y buffer             16     entry (a, i) of ``y_buf_re``, ``y_buf_im``  ``y_we[a][i]``
+W slots                    2      ``w_slot[q]``                               a prefetch word returning to slot q
+W kept half                1      ``rmw_keep``                                a refresh read returning, or the
+                                                                              refresh's write burst
+G slot pairs               16     words 2p and 2p + 1 of ``g_slot[q]``        a prefetch word returning to slot q,
+                                                                              or the LMS writing pair p of slot q
 output queue               17     slot, address and data of entry e           ``y_wr`` with the tail pointer at
                                                                               entry e
 output read                1      pop data register                           any bit of ``read_pick``
@@ -1048,7 +1153,10 @@ no register of the group is left in a state that it would leave on its own.
 The memory initialisation after reset writes P from the free-running counter
 and needs no gated register. The LMS groups load on the items of vectors 0,
 4, 8 and 12 and during the update of G at a subband's end, and are held for
-the rest of the subband.
+the rest of the subband. The lanes' buffers and the coefficient slots load
+once a group period or less and hold in between, and their gates take the
+place of a hold multiplexer at every flip-flop, which the kit's flip-flops
+do not have.
 
 The top has no clock gates. Gates on its gain stages, power stages and bus
 fields (4,172 registers, 2,751 of them gated) were built and taken out
