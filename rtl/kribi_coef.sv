@@ -52,7 +52,10 @@ module kribi_coef (
   input  logic [3:0]          w_sub_req,
   input  logic [271:0]        w_data,
   output logic                w_ack,
-  input  logic                commit
+  input  logic                commit,
+
+  // scan
+  input  logic                scan_en
 );
 
   // ==========================================================================
@@ -301,7 +304,7 @@ module kribi_coef (
       w_cmd_addr <= {w_cmd_addr[7:4], w_fetch_count};
     end else if (rmw_write_start || rmw_write_run) begin
       w_cmd_addr  <= {rmw_sub, rmw_write_index};
-      w_cmd_wdata <= rmw_half ? {rmw_keep[rmw_write_index], w_new} : {w_new, rmw_keep[rmw_write_index]};
+      w_cmd_wdata <= rmw_half ? {rmw_keep[0], w_new} : {w_new, rmw_keep[0]};
     end else if (rmw_read_go) begin
       w_cmd_addr <= {rmw_sub, rmw_read_count[3:0]};
     end else if (rb_w_go) begin
@@ -341,19 +344,41 @@ module kribi_coef (
 
   assign w_half = w_return_half[1] ? w_rdata[33:17] : w_rdata[16:0];
 
-  always_ff @(posedge clk) begin
-    if (w_return_rmw[1])
-      rmw_keep[w_return_index[1]] <= w_half;
+  // The kept half returns in word order and leaves in word order during the
+  // write burst, so it is shifted in and out at the ends.
+  logic keep_clk;
+
+  kribi_clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (w_return_rmw[1] || rmw_write_start || rmw_write_run),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk) begin
+    rmw_keep <= {w_half, rmw_keep[15:1]};
   end
 
   // ==========================================================================
   // W slots
   // ==========================================================================
+  // A prefetch returns its 16 words in order and shifts them in at the top
+  // of the slot.
   logic [1:0][15:0][16:0] w_slot;
 
-  always_ff @(posedge clk) begin
-    if (w_return_fetch[1])
-      w_slot[w_return_slot[1]][w_return_index[1]] <= w_half;
+  for (genvar q = 0; q < 2; q++) begin : g_w_slot
+    logic w_slot_clk;
+
+    kribi_clock_gate u_w_slot_gate (
+      .clk         (clk),
+      .enable      (w_return_fetch[1] && (w_return_slot[1] == 1'(q))),
+      .test_enable (scan_en),
+      .gated_clk   (w_slot_clk)
+    );
+
+    always_ff @(posedge w_slot_clk) begin
+      w_slot[q] <= {w_half, w_slot[q][15:1]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -577,13 +602,29 @@ module kribi_coef (
   // ==========================================================================
   // G slots
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 16; n++) begin
-        if (g_return_fetch[1] && g_return_slot[1] == s[0] && g_return_index[1] == 4'(n))
-          g_slot[s][n] <= g_rdata;
-        else if (update_we && update_slot == s[0] && update_write_pair == 3'(n / 2))
-          g_slot[s][n] <= update_write_data[n % 2];
+  // A prefetch shifts its words in at the top of the slot, as the W slots.
+  // The LMS writes a held slot a pair at a time, and a slot is never
+  // prefetched while it is held.
+  for (genvar q = 0; q < 2; q++) begin : g_g_slot
+    logic                   fill;
+    logic [15:0][31:0]      shifted;
+
+    assign fill    = g_return_fetch[1] && (g_return_slot[1] == 1'(q));
+    assign shifted = {g_rdata, g_slot[q][15:1]};
+
+    for (genvar p = 0; p < 8; p++) begin : g_pair
+      logic g_pair_clk;
+
+      kribi_clock_gate u_g_pair_gate (
+        .clk         (clk),
+        .enable      (fill || (update_we && (update_slot == 1'(q)) && (update_write_pair == 3'(p)))),
+        .test_enable (scan_en),
+        .gated_clk   (g_pair_clk)
+      );
+
+      always_ff @(posedge g_pair_clk) begin
+        g_slot[q][2*p]   <= fill ? shifted[2*p] : update_write_data[0];
+        g_slot[q][2*p+1] <= fill ? shifted[2*p+1] : update_write_data[1];
       end
     end
   end

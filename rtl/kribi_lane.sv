@@ -156,12 +156,13 @@ module kribi_lane #(
       v4 <= v3;
   end
 
+  // The sum loads in every cycle. An item's terms come in consecutive valid
+  // cycles from its first, and a sum is read only with res_valid, so an idle
+  // cycle's load is never seen.
   always_ff @(posedge clk) begin
-    ctrl4 <= ctrl3;
-    if (v3) begin
-      acc_re <= base_re + 36'(prod_re);
-      acc_im <= base_im + 36'(prod_im);
-    end
+    ctrl4  <= ctrl3;
+    acc_re <= base_re + 36'(prod_re);
+    acc_im <= base_im + 36'(prod_im);
   end
 
   // ==========================================================================

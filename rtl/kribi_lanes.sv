@@ -65,12 +65,6 @@ module kribi_lanes #(
 
   logic       x_pipe1;
   logic       x_pipe2;
-  logic [1:0] x_vector0;
-  logic [1:0] x_vector1;
-  logic [1:0] x_vector2;
-  logic       x_parity0;
-  logic       x_parity1;
-  logic       x_parity2;
 
   assign init_done   = coef_init_done;
   assign stage_begin = !stage_valid && !stage_fill && (groups_left != 7'd0);
@@ -161,20 +155,35 @@ module kribi_lanes #(
 
   always_ff @(posedge clk) begin
     x_addr    <= {stage_group, stage_count};
-    x_vector0 <= stage_count;
-    x_parity0 <= stage_parity;
-    x_vector1 <= x_vector0;
-    x_parity1 <= x_parity0;
-    x_vector2 <= x_vector1;
-    x_parity2 <= x_parity1;
   end
 
-  // x buffer, two group sets
-  logic [1:0][3:0][95:0] x_buf;
+  // x buffer: the staged group's vectors shift in at the top, and the whole
+  // group moves to the z period's set when that group issues
+  logic [3:0][95:0] x_next;
+  logic [3:0][95:0] x_buf;
+  logic             x_next_clk;
+  logic             x_buf_clk;
 
-  always_ff @(posedge clk) begin
-    if (x_pipe2)
-      x_buf[x_parity2][x_vector2] <= x_data;
+  kribi_clock_gate u_x_next_gate (
+    .clk         (clk),
+    .enable      (x_pipe2),
+    .test_enable (scan_en),
+    .gated_clk   (x_next_clk)
+  );
+
+  always_ff @(posedge x_next_clk) begin
+    x_next <= {x_data, x_next[3:1]};
+  end
+
+  kribi_clock_gate u_x_buf_gate (
+    .clk         (clk),
+    .enable      (boundary && issue),
+    .test_enable (scan_en),
+    .gated_clk   (x_buf_clk)
+  );
+
+  always_ff @(posedge x_buf_clk) begin
+    x_buf <= x_next;
   end
 
   // ==========================================================================
@@ -347,7 +356,8 @@ module kribi_lanes #(
     .w_sub_req      (w_sub),
     .w_data         (w_data),
     .w_ack          (w_ack),
-    .commit         (commit)
+    .commit         (commit),
+    .scan_en        (scan_en)
   );
 
   logic [3:0]             slice_en;
@@ -405,8 +415,8 @@ module kribi_lanes #(
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int k = 0; k < 4; k++) begin
-        x_re[a][k] = x_buf[z_parity][a][24*k +: 12];
-        x_im[a][k] = x_buf[z_parity][a][24*k + 12 +: 12];
+        x_re[a][k] = x_buf[a][24*k +: 12];
+        x_im[a][k] = x_buf[a][24*k + 12 +: 12];
         z_re[a][k] = z_buf_re[y_parity][a][k];
         z_im[a][k] = z_buf_im[y_parity][a][k];
       end
@@ -577,23 +587,37 @@ module kribi_lanes #(
                           && (res_ctrl[YL][8:7] == 2'(a)) && (res_ctrl[YL][6:5] == 2'(i))
                           && res_ctrl[YL][2];
 
-      // z buffer, one process per parity
+      // z buffer, one gated process per parity
       // Constant indices only: with a variable parity index some readers take
       // each process as a driver of the whole buffer.
       for (genvar q = 0; q < 2; q++) begin : g_par
-        always_ff @(posedge clk) begin
-          if (z_we && (res_ctrl[ZL][1] == 1'(q))) begin
-            z_buf_re[q][a][i] <= res_z_re[ZL];
-            z_buf_im[q][a][i] <= res_z_im[ZL];
-          end
+        logic z_clk;
+
+        kribi_clock_gate u_z_gate (
+          .clk         (clk),
+          .enable      (z_we && (res_ctrl[ZL][1] == 1'(q))),
+          .test_enable (scan_en),
+          .gated_clk   (z_clk)
+        );
+
+        always_ff @(posedge z_clk) begin
+          z_buf_re[q][a][i] <= res_z_re[ZL];
+          z_buf_im[q][a][i] <= res_z_im[ZL];
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (y_we[a][i]) begin
-          y_buf_re[a][i] <= res_y_re[YL];
-          y_buf_im[a][i] <= res_y_im[YL];
-        end
+      logic y_clk;
+
+      kribi_clock_gate u_y_gate (
+        .clk         (clk),
+        .enable      (y_we[a][i]),
+        .test_enable (scan_en),
+        .gated_clk   (y_clk)
+      );
+
+      always_ff @(posedge y_clk) begin
+        y_buf_re[a][i] <= res_y_re[YL];
+        y_buf_im[a][i] <= res_y_im[YL];
       end
     end
   end

@@ -91,21 +91,20 @@ module kribi_lms #(
   // Im(A) and acc_im holds Re(A).
   logic [15:0][30:0] acc_re;
   logic [15:0][30:0] acc_im;
-  logic              acc_clk;
 
-  kribi_clock_gate u_acc_gate (
-    .clk         (clk),
-    .enable      (|a_we),
-    .test_enable (scan_en),
-    .gated_clk   (acc_clk)
-  );
+  for (genvar n = 0; n < 16; n++) begin : g_acc
+    logic acc_clk;
 
-  always_ff @(posedge acc_clk) begin
-    for (int n = 0; n < 16; n++) begin
-      if (a_we[n]) begin
-        acc_re[n] <= a_in_re[n][30:0];
-        acc_im[n] <= a_in_im[n][30:0];
-      end
+    kribi_clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (a_we[n]),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      acc_re[n] <= a_in_re[n][30:0];
+      acc_im[n] <= a_in_im[n][30:0];
     end
   end
 
