@@ -74,8 +74,8 @@ Sherman-Morrison    folds each quiet bin into its subband's 4x4 inverse
 Cholesky refresh    factors each subband's final P as P = W^H W and writes
                     the upper triangular W to the factor memory
 rebase              at each commit of W, rewrites the G of every committed
-                    subband so that G W is unchanged, in one to three
-                    ways by ``LANES``
+                    subband so that G W is unchanged, with one or two
+                    divider pairs by ``LANES``
 combiner lanes      ``LANES`` complex multiply-accumulate lanes computing
                     z = W x and y = G z
 LMS                 decision-directed update of G on vectors 0, 4, 8 and 12
@@ -319,8 +319,8 @@ new W. In the same commit the G of each such subband is replaced, so that the
 product G W, and with it the output for a given x, does not change:
 G_new W_new = G W_old. A converged equalizer therefore stays converged, and
 the LMS continues from it in the new whitened coordinates. The rebase of a
-subband depends only on its W and G, so the result is the same whichever way
-of the rebase unit computes it and at every ``LANES``.
+subband depends only on its W and G, so the result is the same at every
+``LANES``, whichever divider pair of the rebase unit computes an element.
 
 With Wo the current half of subband j before the commit and Wn the refreshed
 half, both as integer matrices, the rebase forms the upper triangular matrix
@@ -524,8 +524,8 @@ time by the rules below.
   LMS off.
 * The lanes' prefetch of subband j for a block that took its copy of B after
   the commit waits until the rebase of subband j has written its 16 words.
-* Each way of the rebase takes its subbands in rising order (section 5.6),
-  each at most once a commit.
+* The rebase takes the subbands in rising order (section 5.6), each at most
+  once a commit.
 * A refresh of subband j writes W only after the rebase has read that
   subband's W, since the refresh replaces the old half that the rebase needs.
 
@@ -650,88 +650,123 @@ in section 5.4.
 5.6 Rebase schedule
 -------------------
 
-The rebase runs in a unit of its own beside the coefficient memories. It has
-``REBASE_WAYS`` ways, one at 3 lanes, two at 4 to 7 lanes and three at 8 to
-10 lanes, and way w takes the subbands j with j mod ``REBASE_WAYS`` = w in
-rising order. Each way works in two stages that overlap from one subband to
-the next. The first stage reads the 16 W words of the subband, each of which
-holds both halves, and forms M with two dividers (one for each rail) and one
-multiplier. The second stage reads G, forms G M with a second multiplier and
-writes the 16 words back. The ways share the W and G ports of the
-coefficient memories with the lanes, and a port that two ways request goes
-to the way with the lower subband, since the lanes fetch the subbands in
-rising order. The rebase has the lowest priority at both ports.
+The rebase runs in a unit of its own beside the coefficient memories. It
+takes the committed subbands one at a time in rising order, in two stages
+that overlap from one subband to the next. The M stage reads the subband's
+16 W words in one burst into a W buffer, each word holding both halves, and
+forms M with ``REBASE_PAIRS`` divider pairs (one divider for each rail) and
+one multiplier that the pairs share. Each quotient replaces the old half of
+its own element's word in the W buffer, since no other element reads that
+Wo value. The G stage copies the finished M into a buffer of its own, reads
+G a row of four words at a time, forms that row of G M in place with
+``REBASE_PAIRS`` multipliers and writes it back. It holds ``REBASE_PAIRS`` + 1
+rows, so that rows are read and written while another is computed. The M
+stage reads the next subband's W once the G stage has copied M, and the G
+stage reads the next subband's rows as soon as it has issued the last read
+of the one before. The unit shares the W and G ports of the coefficient
+memories with the lanes and the refresh, and has the lowest priority at
+both.
 
-With free ports subband j ends at the cycles below after the commit, as
-measured on the unit's testbench. A way's interval is 155 cycles and 16 more
-for each other way, whose G reads and writes it waits for.
+``REBASE_PAIRS`` is 1 at 3 and 4 lanes (``SUB_CYCLES`` of 120 or more) and
+2 from 5 lanes on. The elements of one row of M form a chain, since each
+quotient enters the products of the next, while the rows are independent.
+One pair divides the elements in the order 00, 11, 22, 33, 01, 12, 23, 02,
+13, 03, so that the products of each element are formed while the element
+before it is divided. Of two pairs the first takes 00, 33, 01, 02 and 03,
+because the chain of row 0 sets the stage's length, and the second takes 11,
+22, 12, 23 and 13. The multiplier serves the first pair when both ask.
 
-==========  ===========================================  ===============
-ways        end of subband j                             16 subbands
-==========  ===========================================  ===============
-1           149 + 155 (j + 1)                            2,629
-2           304 + 170 floor(j / 2) + 16 (j mod 2)        1,510
-3           304 + 186 floor(j / 3) + 16 (j mod 3)        1,234
-==========  ===========================================  ===============
+The steps of one subband with free ports are listed below, in cycles.
+
+===============================================  ===========  ===========
+step                                             one pair     two pairs
+===============================================  ===========  ===========
+M stage start to the last W word in the buffer   18           18
+division of one element, both rails              11           11
+multiplier, operands to product                  2            2
+M stage start to the last quotient               123          77
+G M of one row                                   32           16
+M copied to the subband's hold cleared           135          71
+interval between subbands                        129          80
+===============================================  ===========  ===========
+
+One pair is limited by the G stage, whose four rows take 128 cycles, and two
+pairs by the chain of row 0 in the M stage, in which each quotient reaches
+the division of the next element 8 cycles after it is written, four products
+included. With free ports subband j ends at the cycles below after the
+commit, as the unit testbench measures them.
+
+======  =====================  ===============
+pairs   end of subband j       16 subbands
+======  =====================  ===============
+1       132 + 129 (j + 1)      2,196
+2       71 + 80 (j + 1)        1,351
+======  =====================  ===============
 
 No prefetch waits for the rebase at any size. After a commit at the 8th
 block the lanes start the new block at least 999 cycles after the commit
 (engine 0 receives its 256th vector with bin 975, and the lanes start
 3 + 21 cycles later) and fetch subband j at that start for j of 0 and 1 and
-``SUB_CYCLES`` (j - 1) cycles after it for j of 2 or more. While a block
-runs, its fetches and write-backs take 32 of every ``SUB_CYCLES`` cycles of
-the G port, which leaves the rebase one subband in 32 / (1 - 32 /
-``SUB_CYCLES``) cycles, 96 at 10 lanes, half the rate at which the next
-block fetches them. The rebase must therefore finish most subbands before
-that block starts. The tightest case is a commit at the 8th block while the
-previous data block is still in the lanes, which happens when the sequencer
-is turned off after a quiet block: that block holds the port from the
-commit, and the rebase has only the gap between the two blocks at the full
-port. Three ways use that gap better than two. The second case is a commit
-at the 8th block with the lanes idle, and the third a commit at a quiet
-block's start with a data block in the lanes, after which the next data
-block starts at least 2,023 cycles later because the quiet block's 1,024
-bins come between.
+``SUB_CYCLES`` (j - 1) cycles after it for j of 2 or more. With free ports
+the margin of subband j is therefore at least 999 + ``SUB_CYCLES`` (j - 1)
+less its end for j of 1 or more. It is least at subband 1 where the rebase's
+interval is shorter than ``SUB_CYCLES``, 609 cycles with one pair at 3 lanes
+and 768 with two at 5 lanes, and at subband 15 where it is longer, 483
+cycles with one pair at 4 lanes, 488 with two at 8 and 320 at 10. One pair
+at 5 lanes would leave 147, which the previous block's traffic at the G port
+would use up, so two pairs are used from 5 lanes on.
+
+While a block runs, its fetches and write-backs take 32 of every
+``SUB_CYCLES`` cycles of the G port, which leaves the rebase one subband in
+32 / (1 - 32 / ``SUB_CYCLES``) cycles, 69 at 8 lanes and 96 at 10, so the
+rebase must finish most subbands before the next block starts. The free
+cycles come mostly in one stretch, since the lanes fetch the next subband
+right after writing one back, and the G stage uses a stretch in full only
+if enough rows are ready to write and free to read. With two rows it moves
+two rows in each stretch, so it holds three with two pairs. The lanes also
+take 16 of every ``SUB_CYCLES`` cycles of the W port, which delays the burst
+of a subband's W but not the M stage's products and divisions. The tightest
+case is a commit at the 8th block while the previous data block is still in
+the lanes, which happens when the sequencer is turned off after a quiet
+block. That block holds the G port from the commit, the G stage reads a
+subband only after the block has written it back (section 5.4), and the
+rebase has only the gap between the two blocks at the full port. The second
+case is a commit at the 8th block with the lanes idle, and the third a
+commit at a quiet block's start with a data block in the lanes, after which
+the next data block starts at least 2,023 cycles later because the quiet
+block's 1,024 bins come between.
 
 The table below gives the least margin of each case, from the end of a
 subband's rebase to the first cycle at which the next block could fetch it,
 over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
 as measured by the engine's rebase bench (``make rebase-margins``). Below 8
 lanes it is the lesser of two pacings, a late block start and a hole before
-bin 1023.
+bin 1023. Its figures are entered from the run of ``make rebase-margins``
+on the RTL of this schedule, and each cell reads "pending" until then.
 
-=====  ====  ==================  ==================  ===================
-LANES  ways  8th block, block    8th block, lanes    quiet block start,
-             in the lanes        idle                block in the lanes
-=====  ====  ==================  ==================  ===================
-3      1     601                 535                 2,018
-4      2     664                 673                 1,581
-5      2     640                 666                 1,635
-6      2     590                 517                 1,650
-7      2     399                 388                 1,436
-8      3     457                 577                 1,562
-9      3     416                 528                 1,528
-10     3     143                 383                 1,365
-=====  ====  ==================  ==================  ===================
+=====  =====  ==================  ==================  ===================
+LANES  pairs  8th block, block    8th block, lanes    quiet block start,
+              in the lanes        idle                block in the lanes
+=====  =====  ==================  ==================  ===================
+3      1      pending             pending             pending
+4      1      pending             pending             pending
+5      2      pending             pending             pending
+6      2      pending             pending             pending
+7      2      pending             pending             pending
+8      2      pending             pending             pending
+9      2      pending             pending             pending
+10     2      pending             pending             pending
+=====  =====  ==================  ==================  ===================
 
-One way keeps up only while a subband's lane time exceeds the way's interval
-of 155 cycles, that is at 3 lanes. With two ways, a commit at the 8th block
-with the previous block in the lanes leaves no margin at 10 lanes and 23
-cycles at 9, so three ways are used from 8 lanes on.
+After a commit at a quiet block's start the rebase runs for up to about 2,800
+cycles at 3 lanes.
 
-When a block that took its copy of B before the commit is still in the lanes,
-each way's second stage follows that block's write-backs, which come
-``SUB_CYCLES`` apart, so a way ends a subband within its interval of that
-subband's write-back or of its previous subband, whichever is later, plus
-the cycles it waits at the G port. After a commit at a quiet block's start
-the rebase runs for up to about 2,800 cycles at 3 lanes.
-
-The unit does not share the divider pair and multiplier of the refresh, since
-that quiet block's first refresh can start about 1,800 cycles after the
-commit. Sharing would hold up either the lanes or the quiet-block schedule.
-The unit instantiates the same divider and multiplier designs. The
-arithmetic of a subband does not depend on the way that rebases it, so the
-result is the same at every size.
+The unit does not share the divider pairs and multipliers of the refresh,
+since that quiet block's first refresh can start about 1,800 cycles after
+the commit. Sharing would hold up either the lanes or the quiet-block
+schedule. The unit instantiates the same divider and multiplier designs.
+The arithmetic of an element does not depend on the pair that divides it,
+so the result is the same at every size.
 
 6 Resets
 ========
