@@ -24,7 +24,7 @@
   "rtl/kribi_power.sv",
   "rtl/kribi_quiet_seq.sv",
   "rtl/kribi_rebase.sv",
-  "rtl/kribi_rebase_way.sv",
+  "rtl/kribi_rebase_elem.sv",
   "rtl/kribi_regs.sv",
   "rtl/kribi_reset_sync.sv",
   "rtl/kribi_sm.sv",

@@ -17,7 +17,7 @@
   "rtl/kribi_lms.sv",
   "rtl/kribi_outbuf.sv",
   "rtl/kribi_rebase.sv",
-  "rtl/kribi_rebase_way.sv",
+  "rtl/kribi_rebase_elem.sv",
   "rtl/kribi_sm.sv",
   "rtl/kribi_sm_lane.sv",
   "rtl/kribi_sm_recip.sv",

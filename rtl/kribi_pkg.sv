@@ -18,11 +18,9 @@ package kribi_pkg;
   // merge start after a block's last bin, at the ports
   localparam int MERGE_OFFSET = 129 + ((BLOCK_CYCLES > 1024) ? (BLOCK_CYCLES - 1024) : 0);
 
-  // Rebase ways, each with its own dividers and multipliers. One way keeps
-  // ahead of the lanes' prefetch only while a subband's lane time is longer
-  // than a way's interval of 155 cycles. From 8 lanes the lanes take 32 of
-  // every SUB_CYCLES cycles of the G port, and a third way uses the port
-  // better between two blocks.
-  localparam int REBASE_WAYS = (SUB_CYCLES > 155) ? 1 : ((SUB_CYCLES >= 72) ? 2 : 3);
+  // Divider pairs of the rebase, with as many multipliers for G M. One pair
+  // keeps ahead of the lanes' prefetch while a subband's lane time is 120
+  // cycles or more.
+  localparam int REBASE_PAIRS = (SUB_CYCLES >= 120) ? 1 : 2;
 
 endpackage
