@@ -10,7 +10,7 @@
 import re
 import sys
 
-HEADER = re.compile(r"^rebase margins at (\d+) lanes: SUB_CYCLES (\d+), REBASE_WAYS (\d+)")
+HEADER = re.compile(r"^rebase margins at (\d+) lanes: SUB_CYCLES (\d+), REBASE_PAIRS (\d+)")
 CASE = re.compile(r"^case (\w+), ([\w ]+): least margin (?:(-?\d+) at subband (\d+)|none), .*, (\d+) faults")
 
 # columns: title, case, pacing below 8 lanes (from 8 lanes every case is gapless)
@@ -37,7 +37,7 @@ def read_log(path):
             header = HEADER.match(line)
             found = CASE.match(line)
             if header:
-                run["lanes"], run["sub_cycles"], run["ways"] = (int(n) for n in header.groups())
+                run["lanes"], run["sub_cycles"], run["pairs"] = (int(n) for n in header.groups())
             elif found:
                 point, pacing, margin, subband, faults = found.groups()
                 cell = "none" if margin is None else "%s (%s)" % (format(int(margin), ","), subband)
@@ -82,10 +82,10 @@ def main():
         unit = unit_passed(re.sub(r"\.log$", "", path) + ".unit.log")
         if not (good and unit):
             failed.append(path)
-        rows.append([str(run["lanes"]), str(run["sub_cycles"]), str(run["ways"])] + cells
+        rows.append([str(run["lanes"]), str(run["sub_cycles"]), str(run["pairs"])] + cells
                     + ["pass" if good else "FAIL", "pass" if unit else "FAIL"])
 
-    titles = (["LANES", "SUB_CYCLES", "ways"] + [title for title, _, _ in COLUMNS]
+    titles = (["LANES", "SUB_CYCLES", "pairs"] + [title for title, _, _ in COLUMNS]
               + ["engine", "unit"])
     widths = [max(len(titles[n]), *(len(row[n]) for row in rows)) for n in range(len(titles))]
     rule = "  ".join("=" * width for width in widths)
