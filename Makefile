@@ -21,20 +21,12 @@ TOP_RTL    = $(addprefix rtl/,kribi.sv kribi_ahb.sv kribi_dist.sv kribi_gain.sv 
 	kribi_power.sv kribi_quiet_seq.sv kribi_regs.sv kribi_reset_sync.sv kribi_sync.sv)
 ENGINE_RTL = $(filter-out $(TOP_RTL),$(RTL))
 
-# The signed-off engine of release 1.1, rebuilt as the ECO's start
-START_COMMIT     = 68ad5d7
-START_DEF_SHA256 = bfc38ee39dffc141e7ec457b7e1c4472e5af2928ac6f73a98deb2f059ed1ba61
-START_TREE       = build/start/tree
-START_ENGINE     = $(START_TREE)/build/$(ENGINE)
-START_RESULTS    = $(START_ENGINE)/orfs/results/asap7/$(ENGINE)/base
-START_DONE       = build/start/$(ENGINE).done
-
 # LEF and Liberty views of the routed engine, one a corner
 ENGINE_VIEWS = build/$(ENGINE)/abstract/$(ENGINE).lef \
 	$(foreach corner,slow typ fast,build/$(ENGINE)/abstract/$(ENGINE)_$(corner).lib)
 
-.PHONY: synth-engine synth-top place-engine place-top abstract-engine picture eco-picture check-floorplan clean-engine clean-top
-.PHONY: cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top
+.PHONY: synth-engine synth-top place-engine place-top abstract-engine picture check-floorplan clean-engine clean-top
+.PHONY: cts-engine grt-engine route-engine eco-route-engine final-engine cts-top grt-top route-top final-top
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -76,7 +68,7 @@ endef
 place-engine: build/$(ENGINE)/synth.v
 	$(call place_level,$(ENGINE))
 
-place-top: build/$(TOP)/synth.v $(START_DONE)
+place-top: build/$(TOP)/synth.v $(ENGINE_VIEWS)
 	$(call place_level,$(TOP))
 
 # ------------------------------------------------------------------------------
@@ -109,7 +101,8 @@ define corner_timing
 	grep -q '^worst slack min' $(4)/6_final.$(2).timing.rpt
 endef
 
-# level_flow LEVEL: the stages from the clock tree to the GDS
+# level_flow LEVEL ROUTED: the stages from the clock tree to the GDS, where
+# ROUTED is the last stage before metal fill
 define level_flow
 build/$(1)/stages/4_cts.odb: build/$(1)/stages/3_6_place_repair_timing.odb $(CTS_SCRIPTS) flow/$(1)/config.mk \
     $(wildcard flow/$(1)/clock_*.tcl)
@@ -130,7 +123,7 @@ build/$(1)/stages/5_3_fillcell.odb: build/$(1)/stages/5_2_route.odb
 	$$(call report_stage,$(1),5_3_fillcell)
 
 # Metal fill, the final report with extracted parasitics and the GDS
-build/$(1)/stages/6_final.odb: build/$(1)/stages/5_3_fillcell.odb
+build/$(1)/stages/6_final.odb: build/$(1)/stages/$(2).odb
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$$(call report_stage,$(1),6_final)
 
@@ -140,8 +133,20 @@ build/$(1)/stages/6_final.slow.timing.rpt build/$(1)/stages/6_final.fast.timing.
 	$$(call corner_timing,$(1),fast,$(call results,$(1)),build/$(1)/stages)
 endef
 
-$(eval $(call level_flow,$(ENGINE)))
-$(eval $(call level_flow,$(TOP)))
+$(eval $(call level_flow,$(ENGINE),5_route_eco))
+$(eval $(call level_flow,$(TOP),5_3_fillcell))
+
+# The engine's last setup and hold misses on the routed database are mended
+# by Vt swaps in place, which move no cell and touch no wire. The stock flow's
+# finishing steps then read the result as its routed database.
+TIMING_ECO_SETTINGS = TIMING_ECO_SETUP_TARGET=3 TIMING_ECO_HOLD_TARGET=3 TIMING_ECO_SLVT_SHARE=0.27 TIMING_ECO_ROUNDS=20
+
+$(ENGINE_STAGES)/5_route_eco.odb: $(ENGINE_STAGES)/5_3_fillcell.odb flow/$(ENGINE)/timing_eco.tcl constraints/$(ENGINE).func.sdc
+	$(TIMING_ECO_SETTINGS) TIMING_ECO_IN=$(CURDIR)/$(ENGINE_RESULTS)/5_3_fillcell.odb \
+	TIMING_ECO_OUT=$(CURDIR)/$(ENGINE_RESULTS)/5_route_eco.odb TIMING_ECO_CHANGES=$(CURDIR)/$(ENGINE_STAGES)/5_route_eco_changes.txt \
+	  $(call orfs,$(ENGINE)) run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/timing_eco.tcl RUN_LOG_NAME_STEM=5_route_eco
+	cp $(ENGINE_RESULTS)/5_route_eco.odb $(ENGINE_RESULTS)/5_route.odb
+	$(call report_stage,$(ENGINE),5_route_eco)
 
 # The top's tree builder builds only the nets below the trunk.
 $(TOP_STAGES)/4_cts.odb: private CTS_LEVEL_ARGS = $(CTS_TOP_ARGS)
@@ -154,10 +159,14 @@ PLACE_SCRIPTS = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl fl
 $(ENGINE_STAGES)/3_6_place_repair_timing.odb: build/$(ENGINE)/synth.v $(call PLACE_SCRIPTS,$(ENGINE))
 	$(call place_level,$(ENGINE))
 
-$(TOP_STAGES)/3_6_place_repair_timing.odb: build/$(TOP)/synth.v $(START_DONE) $(call PLACE_SCRIPTS,$(TOP))
+$(TOP_STAGES)/3_6_place_repair_timing.odb: build/$(TOP)/synth.v $(ENGINE_VIEWS) $(call PLACE_SCRIPTS,$(TOP))
 	$(call place_level,$(TOP))
 
 $(TOP_STAGES)/6_final.odb: build/$(ENGINE)/final.gds
+
+build/$(ENGINE)/final.def build/$(ENGINE)/final.gds &: $(ENGINE_STAGES)/6_final.odb
+	cp $(ENGINE_RESULTS)/6_final.def build/$(ENGINE)/final.def
+	cp $(ENGINE_RESULTS)/6_final.gds build/$(ENGINE)/final.gds
 
 build/$(TOP)/final.def build/$(TOP)/final.gds &: $(TOP_STAGES)/6_final.odb
 	cp $(TOP_RESULTS)/6_final.def build/$(TOP)/final.def
@@ -166,99 +175,167 @@ build/$(TOP)/final.def build/$(TOP)/final.gds &: $(TOP_STAGES)/6_final.odb
 cts-engine: $(ENGINE_STAGES)/4_cts.odb
 grt-engine: $(ENGINE_STAGES)/5_1_grt.odb
 route-engine: $(ENGINE_STAGES)/5_3_fillcell.odb
-fresh-engine: $(ENGINE_STAGES)/6_final.slow.timing.rpt $(ENGINE_STAGES)/6_final.fast.timing.rpt
+eco-route-engine: $(ENGINE_STAGES)/5_route_eco.odb
+final-engine: build/$(ENGINE)/final.gds build/$(ENGINE)/final.def $(ENGINE_STAGES)/6_final.slow.timing.rpt \
+  $(ENGINE_STAGES)/6_final.fast.timing.rpt
 cts-top: $(TOP_STAGES)/4_cts.odb
 grt-top: $(TOP_STAGES)/5_1_grt.odb
 route-top: $(TOP_STAGES)/5_3_fillcell.odb
 final-top: build/$(TOP)/final.gds build/$(TOP)/final.def $(TOP_STAGES)/6_final.slow.timing.rpt $(TOP_STAGES)/6_final.fast.timing.rpt
 
 # ------------------------------------------------------------------------------
-# Release 1.1 engine, the start of the ECO
+# Engine views
 # ------------------------------------------------------------------------------
-# The signed-off engine of release 1.1 is rebuilt by its own flow from its
-# commit, read from git, in build/start/tree, and its final DEF must equal that
-# of run C3. The top is placed, clocked and routed on the views written there.
+# LEF and one Liberty view a corner of the finished engine, each corner in a
+# session of its own.
+ABSTRACT_SOURCE = 6_final
 
-.PHONY: start-engine
+# engine_views VARIANT DIR: the views of one variant of the stock flow
+define engine_views
+	mkdir -p $(2)
+	for corner in slow typ fast; do \
+	  $(call orfs,$(ENGINE)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(CURDIR)/$(2) || exit 1; \
+	done
+endef
 
-start-engine: $(START_DONE)
+abstract-engine: $(ENGINE_VIEWS)
 
-$(START_DONE):
-	git cat-file -e $(START_COMMIT)^{commit} || { echo "FAIL commit $(START_COMMIT) is not in this clone's history"; exit 1; }
-	rm -rf $(START_TREE)
-	mkdir -p $(START_TREE)/build
-	git archive $(START_COMMIT) | tar -x -C $(START_TREE)
-	$(MAKE) -C $(START_TREE) final-engine abstract-engine > build/start/$(ENGINE).log 2>&1 \
-	  || { tail -n 20 build/start/$(ENGINE).log; exit 1; }
-	echo "$(START_DEF_SHA256)  $(START_ENGINE)/final.def" | sha256sum -c
-	touch $@
+$(ENGINE_VIEWS) &: $(ENGINE_STAGES)/6_final.odb flow/$(ENGINE)/abstract.tcl constraints/$(ENGINE).func.sdc
+	$(call engine_views,base,build/$(ENGINE)/abstract)
 
 # ------------------------------------------------------------------------------
-# Functional ECO of the engine
+# Functional ECO of the frozen engine
 # ------------------------------------------------------------------------------
-# The registers whose next state the RTL change alters, with their fan-in
-# cones from the new netlist, go into the routed start. The new register
-# joins the clock and scan chain of ECO_NEIGHBOUR. The Vt swap mends the
-# flow's setup on cfg_lambda[2] (CI trial 8, -1.3 ps) to ECO_SWAP_TARGET.
-ECO_DIR       = build/$(ENGINE)/eco
-ECO_RESULTS   = build/$(ENGINE)/orfs/results/asap7/$(ENGINE)/eco
-ECO_REGISTERS = u_ctrl/commit$$* u_ctrl/commit_armed$$* u_ctrl/commit_wait$$* u_ctrl/commit_count*$$* sts_sm_late$$*
-ECO_SETTINGS  = ECO_NEIGHBOUR='u_ctrl/commit_armed$$_DFFE_PP_' \
-	ECO_SWAP_FROM='cfg_lambda[2]' ECO_SWAP_TO='lambda_q\[2\]$$_DFF_P_' ECO_SWAP_TARGET=10 ECO_SETUP_MARGIN=20 \
-	ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl
+# An ECO changes the engine of a frozen release without rebuilding it. The
+# release's RTL and scripts stay as they are, so the main flow above rebuilds
+# its routed database. The ECO named by ECO is eco/ECO.patch, applied to a copy
+# of the checkout in build/eco/ECO/tree, whose synthesis gives the cones of
+# the changed registers, and eco/ECO.mk, which names those registers and the
+# ECO's other settings (eco/README.rst). The scripted stage copies the cones
+# into the main flow's final database, as the stock flow's variant eco_ECO.
+ECO         ?=
+ECO_DIR      = build/eco/$(ECO)
+ECO_TREE     = $(ECO_DIR)/tree
+ECO_VARIANT  = eco_$(ECO)
+ECO_RESULTS  = build/$(ENGINE)/orfs/results/asap7/$(ENGINE)/$(ECO_VARIANT)
+ECO_NETLIST  = $(ECO_TREE)/build/$(ENGINE)/synth.v
+ECO_VIEWS    = $(ECO_DIR)/abstract/$(ENGINE).lef \
+	$(foreach corner,slow typ fast,$(ECO_DIR)/abstract/$(ENGINE)_$(corner).lib)
 
-.PHONY: eco-engine final-engine
+# Settings of an ECO, which eco/ECO.mk sets or overrides. ECO_REGISTERS are
+# the changed registers as patterns of the new netlist's names. A register
+# that the frozen layout lacks joins the clock, scan enable and scan chain of
+# ECO_NEIGHBOUR. ECO_SWAP_FROM and ECO_SWAP_TO name an input port and a
+# register whose worst path takes SLVT cells in place up to ECO_SWAP_TARGET
+# ps of setup; without them no cell is swapped.
+ECO_REGISTERS    =
+ECO_NEIGHBOUR    =
+ECO_SWAP_FROM    =
+ECO_SWAP_TO      =
+ECO_SWAP_TARGET  = 10
+ECO_SETUP_MARGIN = 20
+ECO_PICTURE_AREA =
 
-$(ECO_DIR)/cones.txt: build/$(ENGINE)/synth.v flow/$(ENGINE)/eco_cones.tcl flow/$(ENGINE)/config.mk
-	mkdir -p $(ECO_DIR)
-	ECO_NETLIST=$(CURDIR)/build/$(ENGINE)/synth.v ECO_CONES=$(CURDIR)/$@.tmp ECO_REGISTERS='$(ECO_REGISTERS)' \
-	  $(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/eco_cones.tcl RUN_LOG_NAME_STEM=eco_cones
+ifneq ($(ECO),)
+include eco/$(ECO).mk
+endif
+
+ECO_SETTINGS = ECO_REGISTERS='$(ECO_REGISTERS)' ECO_NEIGHBOUR='$(ECO_NEIGHBOUR)' \
+	ECO_SWAP_FROM='$(ECO_SWAP_FROM)' ECO_SWAP_TO='$(ECO_SWAP_TO)' ECO_SWAP_TARGET=$(ECO_SWAP_TARGET) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl
+
+.PHONY: eco-check eco-synth eco-engine eco-abstract eco-equiv eco-signoff eco-pin-arcs eco-picture
+
+eco-check:
+	@test -n "$(ECO)" || { echo "FAIL name the ECO: make eco-engine ECO=NAME, with eco/NAME.patch and eco/NAME.mk"; exit 1; }
+	@test -n '$(ECO_REGISTERS)' || { echo "FAIL eco/$(ECO).mk names no changed register (ECO_REGISTERS)"; exit 1; }
+
+# The copy holds every file of the checkout but build/ and the repository,
+# and has a build folder of its own.
+$(ECO_NETLIST): eco/$(ECO).patch eco/$(ECO).mk $(ENGINE_RTL) | eco-check
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/build
+	patch -p1 --no-backup-if-mismatch -d $(ECO_TREE) < eco/$(ECO).patch > $(ECO_DIR)/patch.log
+	$(MAKE) -C $(ECO_TREE) synth-engine
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_DIR)/cones.txt: $(ECO_NETLIST) flow/$(ENGINE)/eco_cones.tcl
+	ECO_NETLIST=$(CURDIR)/$(ECO_NETLIST) ECO_CONES=$(CURDIR)/$@.tmp ECO_REGISTERS='$(ECO_REGISTERS)' \
+	  $(call orfs,$(ENGINE)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/eco_cones.tcl \
+	  RUN_LOG_NAME_STEM=eco_cones
 	mv $@.tmp $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(START_DONE) $(ECO_DIR)/cones.txt flow/$(ENGINE)/eco.tcl tools/eco_repair.tcl \
-    constraints/$(ENGINE).func.sdc
+# The stage starts from the main flow's final database and leaves its own
+# metal-filled database, which the stock final report and GDS steps finish.
+$(ECO_RESULTS)/6_1_fill.odb: $(ENGINE_STAGES)/6_final.odb $(ECO_DIR)/cones.txt flow/$(ENGINE)/eco.tcl \
+    tools/eco_repair.tcl constraints/$(ENGINE).func.sdc
 	mkdir -p $(ECO_RESULTS)
-	cp $(START_RESULTS)/5_route.sdc $(START_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(ECO_SETTINGS) ECO_START_DB=$(CURDIR)/$(START_RESULTS)/6_final.odb ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.txt \
+	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(ECO_SETTINGS) ECO_START_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.txt \
 	ECO_REPORT_DIR=$(CURDIR)/$(ECO_DIR) ECO_OUT_DB=$(CURDIR)/$@.tmp \
-	  $(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/eco.tcl RUN_LOG_NAME_STEM=eco
+	  $(call orfs,$(ENGINE)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/eco.tcl RUN_LOG_NAME_STEM=eco
 	test -f $(ECO_DIR)/eco_route_drc.rpt && test ! -s $(ECO_DIR)/eco_route_drc.rpt
 	mv $@.tmp $@
 
-# Final report, parasitics and GDS of the ECO database
 $(ECO_DIR)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(call orfs,$(ENGINE)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	$(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=report_6_final \
-	  REPORT_STAGE=6_final REPORT_DIR=$(CURDIR)/$(ECO_DIR)
+	$(call orfs,$(ENGINE)) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(call orfs,$(ENGINE)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=report_6_final REPORT_STAGE=6_final REPORT_DIR=$(CURDIR)/$(ECO_DIR)
 
 $(ECO_DIR)/6_final.slow.timing.rpt $(ECO_DIR)/6_final.fast.timing.rpt &: $(ECO_DIR)/6_final.odb \
     flow/corner_timing.tcl constraints/$(ENGINE).func.sdc
 	$(call corner_timing,$(ENGINE),slow,$(ECO_RESULTS),$(ECO_DIR))
 	$(call corner_timing,$(ENGINE),fast,$(ECO_RESULTS),$(ECO_DIR))
 
-build/$(ENGINE)/final.def build/$(ENGINE)/final.gds &: $(ECO_DIR)/6_final.odb
-	cp $(ECO_RESULTS)/6_final.def build/$(ENGINE)/final.def
-	cp $(ECO_RESULTS)/6_final.gds build/$(ENGINE)/final.gds
+$(ECO_DIR)/final.def $(ECO_DIR)/final.gds &: $(ECO_DIR)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 
-eco-engine: $(ECO_DIR)/6_final.odb
+eco-engine: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/6_final.slow.timing.rpt $(ECO_DIR)/6_final.fast.timing.rpt
 
-final-engine: build/$(ENGINE)/final.gds build/$(ENGINE)/final.def $(ECO_DIR)/6_final.slow.timing.rpt $(ECO_DIR)/6_final.fast.timing.rpt
+$(ECO_VIEWS) &: $(ECO_DIR)/6_final.odb flow/$(ENGINE)/abstract.tcl constraints/$(ENGINE).func.sdc
+	$(call engine_views,$(ECO_VARIANT),$(ECO_DIR)/abstract)
 
-# ------------------------------------------------------------------------------
-# Engine views
-# ------------------------------------------------------------------------------
-# LEF and one Liberty view a corner of the engine after the ECO, each corner
-# in a session of its own.
-ABSTRACT_SOURCE = 6_final
+eco-abstract: $(ECO_VIEWS)
 
-abstract-engine: $(ENGINE_VIEWS)
+# The ECO's final netlist against the patched RTL, run in the copy
+eco-equiv: $(ECO_DIR)/6_final.odb
+	$(MAKE) -C $(ECO_TREE) equiv-engine ENGINE_FINAL=$(CURDIR)/$(ECO_RESULTS)/6_final.v
 
-$(ENGINE_VIEWS) &: $(ECO_DIR)/6_final.odb flow/$(ENGINE)/abstract.tcl constraints/$(ENGINE).func.sdc
-	mkdir -p build/$(ENGINE)/abstract
-	for corner in slow typ fast; do \
-	  $(call orfs,$(ENGINE)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(ENGINE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(CURDIR)/build/$(ENGINE)/abstract || exit 1; \
-	done
+# Sign-off of the ECO reads the patched sources through a copy of the
+# engine's design description whose paths lead into the copy of the checkout.
+$(ECO_DIR)/$(ENGINE).json: $(ECO_NETLIST) flow/$(ENGINE)/eco_design.py
+	python3 flow/$(ENGINE)/eco_design.py $(ECO_TREE)/designs/$(ENGINE).json $(ECO_TREE) > $@.tmp
+	mv $@.tmp $@
+
+eco-signoff: eco-engine $(ECO_DIR)/$(ENGINE).json
+	signoff run signoff/$(ENGINE)-eco.toml -D eco=$(ECO) -j $(SIGNOFF_WHOLE_JOBS) --out build/signoff/$(ENGINE)-eco-$(ECO)
+
+# Each engine pin's setup, hold and clock-to-output tables in the ECO's views
+# against those of the frozen engine, at SS and FF
+eco-pin-arcs: $(ENGINE_VIEWS) $(ECO_VIEWS)
+	status=0; \
+	for corner in slow fast; do \
+	  python3 flow/measure/pin_arcs.py build/$(ENGINE)/abstract/$(ENGINE)_$$corner.lib \
+	    $(ECO_DIR)/abstract/$(ENGINE)_$$corner.lib --corner $$corner || status=1; \
+	done > $(ECO_DIR)/pin_arcs.txt; \
+	cat $(ECO_DIR)/pin_arcs.txt; exit $$status
+
+# The ECO's placed and resized cells highlighted (yellow) in ECO_PICTURE_AREA,
+# or over the whole engine, which needs the viewer's display
+eco-picture: $(ECO_DIR)/6_final.odb
+	$(call orfs,$(ENGINE)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep . > $(ECO_DIR)/lefs.txt
+	area="$(ECO_PICTURE_AREA)"; \
+	[ -n "$$area" ] || area="$$($(call orfs,$(ENGINE)) print-DIE_AREA | sed -n 's/^DIE_AREA: //p')"; \
+	PICTURE_LEFS="$$(cat $(ECO_DIR)/lefs.txt)" PICTURE_DEF=$(ECO_DIR)/6_final.def \
+	PICTURE_CHANGES=$(ECO_DIR)/eco_changes.txt PICTURE_AREA="$$area" \
+	PICTURE_PNG=$(or $(PICTURE_OUT),$(ECO_DIR)/eco.png) $(VIEWER) -gui flow/picture_changes.tcl
+	test -s $(or $(PICTURE_OUT),$(ECO_DIR)/eco.png)
 
 # ------------------------------------------------------------------------------
 # Pictures and checks
@@ -272,18 +349,6 @@ picture:
 	PICTURE_DEF=build/$(LEVEL)/stages/$(STAGE).def \
 	PICTURE_PNG=$(or $(PICTURE_OUT),build/$(LEVEL)/stages/$(STAGE).png) PICTURE_WIDTH=$(or $(PICTURE_WIDTH),2400) \
 	  $(VIEWER) flow/picture.tcl
-
-# The engine's ECO cells highlighted (yellow) in the area round the engine control,
-# which needs the viewer's display
-ECO_PICTURE_AREA = 75 20 110 92.07
-
-eco-picture: $(ECO_DIR)/6_final.odb
-	$(call orfs,$(ENGINE)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
-	  | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep . > $(ECO_DIR)/lefs.txt
-	PICTURE_LEFS="$$(cat $(ECO_DIR)/lefs.txt)" PICTURE_DEF=$(ECO_DIR)/6_final.def \
-	PICTURE_CHANGES=$(ECO_DIR)/eco_changes.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
-	PICTURE_PNG=$(or $(PICTURE_OUT),$(ECO_DIR)/eco.png) $(VIEWER) -gui flow/picture_changes.tcl
-	test -s $(or $(PICTURE_OUT),$(ECO_DIR)/eco.png)
 
 check-floorplan:
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -331,16 +396,20 @@ define ci_routed
 	signoff run signoff/$(1).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(1)-layout
 endef
 
-# The engine is release 1.1's layout rebuilt from its commit, with the ECO.
-# The top waits only for the engine's layout.
+# The engine is laid out afresh from its RTL, through detailed routing and the
+# timing ECO stage, whose Vt swaps leave the router's wires as they are. The
+# top waits for the engine's views.
 ci-engine-layout:
-	$(MAKE) start-engine
+	$(MAKE) place-engine
+	$(MAKE) check-floorplan LEVEL=$(ENGINE)
+	tclsh flow/check_stage.tcl $(ENGINE) place $(call PLACED,$(ENGINE)).timing.rpt
+	signoff run signoff/$(ENGINE).toml --early $(call PLACED,$(ENGINE)).def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-$(ENGINE)-early
 	$(MAKE) final-engine abstract-engine
-	$(call ci_routed,$(ENGINE),$(ECO_DIR)/eco_route_drc.rpt,$(ECO_DIR))
-	signoff run signoff/$(ENGINE).toml --only frozen -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(ENGINE)-frozen
+	$(call ci_routed,$(ENGINE),$(call ROUTE_DRC,$(ENGINE)),$(ENGINE_STAGES))
 
 ci-engine: ci-engine-layout
-	$(MAKE) equiv-engine-synth
+	$(MAKE) equiv-engine
 	$(MAKE) scan-check-engine
 
 ci-top: ci-engine-layout
@@ -424,20 +493,6 @@ pin-check: $(ENGINE_VIEWS)
 	python3 flow/measure/lef_pins.py flow/$(ENGINE)/pins_release_1.0.txt build/$(ENGINE)/abstract/$(ENGINE).lef \
 	  > $(MEASURE_DIR)/pin_check.txt; status=$$?; cat $(MEASURE_DIR)/pin_check.txt; exit $$status
 
-# Each engine pin's setup, hold and clock-to-output tables in the views of
-# the ECO against those of release 1.1's engine, at SS and FF
-.PHONY: pin-arcs
-measure: pin-arcs
-
-pin-arcs: $(ENGINE_VIEWS) $(START_DONE)
-	mkdir -p $(MEASURE_DIR)
-	status=0; \
-	for corner in slow fast; do \
-	  python3 flow/measure/pin_arcs.py $(START_ENGINE)/abstract/$(ENGINE)_$$corner.lib \
-	    build/$(ENGINE)/abstract/$(ENGINE)_$$corner.lib --corner $$corner || status=1; \
-	done > $(MEASURE_DIR)/pin_arcs.txt; \
-	cat $(MEASURE_DIR)/pin_arcs.txt; exit $$status
-
 # SLVT share, hold buffers, utilization and channels of each level
 level_lefs = $$($(call orfs,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
 
@@ -491,7 +546,7 @@ HANDOFF_LOGS     = build/handoff-logs
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 ABSTRACT_MASTERS = fakeram*
-ENGINE_DB       ?= $(ECO_DIR)/6_final.odb
+ENGINE_DB       ?= $(ENGINE_STAGES)/6_final.odb
 TOP_DB          ?= build/$(TOP)/stages/6_final.odb
 ENGINE_GDS      ?= build/$(ENGINE)/final.gds
 TOP_GDS         ?= build/$(TOP)/final.gds
@@ -568,7 +623,7 @@ handoff:
 
 SCAN_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS  = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v
-ENGINE_FINAL ?= $(ECO_RESULTS)/6_final.v
+ENGINE_FINAL ?= $(ENGINE_RESULTS)/6_final.v
 TOP_FINAL   ?= $(call results,$(TOP))/6_final.v
 
 # scan_check LEVEL NETLIST BLOCKS: trace the chains, then shift through them
@@ -601,11 +656,8 @@ scan-check-top: $(TOP_FINAL) $(ENGINE_FINAL)
 equiv-engine: $(ENGINE_FINAL)
 	$(call equiv_level,$(ENGINE),clk,,$(ENGINE_FINAL))
 
-# The engine's final netlist is release 1.1's synthesis with the ECO's cones.
-# Its check above found no relation between its registers and the RTL's
-# (INCONCLUSIVE) and is listed in signoff/pending. Sign-off's equiv proves the
-# final netlist against the current RTL's synthesis, and this run proves that
-# synthesis against the RTL.
+# The synthesized netlist against the RTL, which separates a fault of
+# synthesis from one of the layout
 equiv-engine-synth: build/$(ENGINE)/synth.v
 	$(call equiv_level,$(ENGINE),clk,,build/$(ENGINE)/synth.v,$(ENGINE)-synth)
 
@@ -616,8 +668,9 @@ equiv-top: $(TOP_FINAL)
 # Sign-off
 # ------------------------------------------------------------------------------
 # Both levels to GDS, the engine signed off whole and then the top, then the
-# project's own measurements and checks. Every step runs, and the target fails
-# at the end if any failed.
+# project's own measurements and checks. An ECO named by ECO is then built on
+# the engine and signed off with its own configuration. Every step runs, and
+# the target fails at the end if any failed.
 SIGNOFF_WHOLE_JOBS ?= 8
 
 .PHONY: signoff
@@ -629,6 +682,7 @@ signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) --record --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k measure scan-check-engine scan-check-top equiv-engine equiv-engine-synth equiv-top reset-check \
 	  || status=1; \
+	$(if $(ECO),$(MAKE) -k eco-signoff eco-equiv eco-pin-arcs || status=1;) \
 	exit $$status
 
 # ------------------------------------------------------------------------------

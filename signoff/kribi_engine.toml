@@ -10,26 +10,6 @@ synth = "build/kribi_engine/synth.v"
 def   = "build/kribi_engine/final.def"
 gds   = "build/kribi_engine/final.gds"
 
-# ECO of release 1.2: the routed engine of release 1.1, rebuilt from its
-# commit, with the cones of the commit registers replaced (eco_changes.txt of
-# the ECO stage lists every cell added, removed, resized and placed). Filler
-# cells are not compared.
-[frozen]
-start  = "build/start/tree/build/kribi_engine/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-  # old cones of the commit registers, which drive nothing after the ECO
-  "_1331_", "_1554_", "rebuffer12559", "rebuffer12586",
-  "rebuffer12702", "rebuffer7367", "remap11422", "remap11423",
-  "remap11477", "remap11478", "remap11712", "remap11713",
-  "remap11909", "remap11910", "u_ctrl/_171_", "u_ctrl/_172_",
-  "u_ctrl/_173_", "u_ctrl/_181_", "u_ctrl/_182_", "u_ctrl/_212_",
-  "u_ctrl/_213_", "u_ctrl/_228_", "u_ctrl/_229_", "u_ctrl/_230_",
-  "u_ctrl/_231_", "u_ctrl/_232_", "u_ctrl/_233_", "u_ctrl/_234_",
-  "u_ctrl/_253_", "u_ctrl/_254_",
-]
-reason = "the ECO removes the old fan-in cones of the commit registers, which drive nothing once the new cones are in"
-
 # Modes
 [[mode]]
 name = "func"

@@ -10,7 +10,7 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_DIR    = $(PROJECT_DIR)/flow/kribi
 COMMON_DIR   = $(PROJECT_DIR)/flow/common
 BUILD_DIR   ?= $(PROJECT_DIR)/build/kribi
-ENGINE_DIR   = $(PROJECT_DIR)/build/start/tree/build/kribi_engine/abstract
+ENGINE_DIR   = $(PROJECT_DIR)/build/kribi_engine/abstract
 
 # ------------------------------------------------------------------------------
 # Netlist and constraints

@@ -41,14 +41,22 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 13 SRAMs of 6,235 um2 and 12,874 um2 of synthesized cells (89,800 cells at
-# 3 lanes with the rebase unit and clock gates) fill 62% of a core of
-# 338.76 x 90.99 um. The width puts the two engine columns of the top 349.92 um
-# apart, a whole number of half bump pitches, and the height then follows
-# from the utilization. The core is 337 rows tall, inset 0.54 um from the die,
-# and the die width is a multiple of 0.144 um, the grid of engine origins.
-export DIE_AREA  = 0 0 339.84 92.07
-export CORE_AREA = 0.54 0.54 339.30 91.53
+# The outline is set for 62% utilization at the synthesis that it carries.
+# Its width also places the top's two engine columns, whose centre lines must
+# stand a whole number of half bump pitches and strap pitches apart, so it is
+# chosen with the top's grid and must be a multiple of 0.144 um, the grid of
+# engine origins. The height is a whole number of 0.27 um rows plus the core
+# inset at both edges; floorplan.tcl stops on an outline off either grid. The
+# values below are release 1.2's outline (62% at 89,800 synthesized cells, the
+# columns 349.92 um apart), kept until the smaller engine's synthesis sets new
+# ones. Either can be given on make's command line.
+ENGINE_WIDTH  ?= 339.84
+ENGINE_HEIGHT ?= 92.07
+CORE_INSET     = 0.54
+
+export DIE_AREA  = 0 0 $(ENGINE_WIDTH) $(ENGINE_HEIGHT)
+export CORE_AREA = $(shell awk 'BEGIN { printf "%.3f %.3f %.3f %.3f", $(CORE_INSET), $(CORE_INSET), \
+	$(ENGINE_WIDTH) - $(CORE_INSET), $(ENGINE_HEIGHT) - $(CORE_INSET) }')
 
 export FOOTPRINT_TCL        = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl

@@ -1,10 +1,11 @@
 # ==============================================================================
 # eco.tcl : functional ECO of the routed engine
 # ==============================================================================
-# Starts from the signed-off engine, copies the cones that eco_cones.tcl wrote
+# Starts from the frozen engine, copies the cones that eco_cones.tcl wrote
 # into it, removes the gates that no longer drive anything, places the new
 # cells with every other cell locked and routes only the nets whose pins
-# changed. A Vt swap on one input path mends its setup without moving a cell.
+# changed. A Vt swap on one input path, where the ECO names one, mends its
+# setup without moving a cell.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -31,8 +32,14 @@ proc record {kind name detail} {
 # ==============================================================================
 # Cells of the worst path from ECO_SWAP_FROM to ECO_SWAP_TO that are not SLVT
 # take the SLVT master of the same size and footprint. The swap keeps every
-# pin shape, so no wire is touched.
+# pin shape, so no wire is touched. Without ECO_SWAP_FROM nothing is swapped.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set swap_from $::env(ECO_SWAP_FROM)
+set swap_to   $::env(ECO_SWAP_TO)
+set swapping  [expr {$swap_from ne ""}]
+if {$swapping && $swap_to eq ""} {
+  utl::error FLW 943 "ECO_SWAP_FROM is set without ECO_SWAP_TO"
+}
 
 proc path_slack {from to kind corner} {
   set paths [find_timing_paths -from [get_ports $from] -to [get_pins $to/D] -path_delay $kind -corner $corner]
@@ -55,14 +62,15 @@ proc path_cells {from to} {
   return $cells
 }
 
-set swap_from $::env(ECO_SWAP_FROM)
-set swap_to   $::env(ECO_SWAP_TO)
-set setup_before [path_slack $swap_from $swap_to max slow]
-set hold_before  [path_slack $swap_from $swap_to min fast]
-
 # Cells are swapped from the port on until the setup slack reaches
 # ECO_SWAP_TARGET (ps).
-foreach name [path_cells $swap_from $swap_to] {
+set swap_cells {}
+if {$swapping} {
+  set setup_before [path_slack $swap_from $swap_to max slow]
+  set hold_before  [path_slack $swap_from $swap_to min fast]
+  set swap_cells [path_cells $swap_from $swap_to]
+}
+foreach name $swap_cells {
   if {[path_slack $swap_from $swap_to max slow] >= $::env(ECO_SWAP_TARGET)} {
     break
   }
@@ -79,10 +87,12 @@ foreach name [path_cells $swap_from $swap_to] {
   $inst setDoNotTouch $keep
   record resized $name "$master -> $fast_master"
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-puts [format "swap path %s -> %s: setup %.1f -> %.1f ps (SS), hold %.1f -> %.1f ps (FF)" \
-  $swap_from $swap_to $setup_before [path_slack $swap_from $swap_to max slow] \
-  $hold_before [path_slack $swap_from $swap_to min fast]]
+if {$swapping} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  puts [format "swap path %s -> %s: setup %.1f -> %.1f ps (SS), hold %.1f -> %.1f ps (FF)" \
+    $swap_from $swap_to $setup_before [path_slack $swap_from $swap_to max slow] \
+    $hold_before [path_slack $swap_from $swap_to min fast]]
+}
 
 # ==============================================================================
 # Cones of the changed registers
@@ -118,7 +128,6 @@ proc eco_name {name} {
 set registers {}
 set added_cells {}
 set new_registers {}
-set neighbour [$block findInst $::env(ECO_NEIGHBOUR)]
 foreach line $cone_lines {
   lassign $line kind name master
   if {$kind ne "register"} {
@@ -126,6 +135,10 @@ foreach line $cone_lines {
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
+    set neighbour [$block findInst $::env(ECO_NEIGHBOUR)]
+    if {$neighbour eq "NULL"} {
+      utl::error FLW 944 "new register $name needs a neighbour in the layout, and ECO_NEIGHBOUR names none"
+    }
     regsub {^DFFHQNx(\d)_} $master {SDFHx\1_} scan_master
     set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
     foreach pin {CLK SE} {
@@ -462,8 +475,10 @@ foreach name $changed {
   report_checks -to [get_pins $name/D] -path_delay max -corner slow -digits 1 -format end
   report_checks -to [get_pins $name/D] -path_delay min -corner fast -digits 1 -format end
 }
-puts [format "swap path after routing: setup %.1f ps (SS), hold %.1f ps (FF)" \
-  [path_slack $swap_from $swap_to max slow] [path_slack $swap_from $swap_to min fast]]
+if {$swapping} {
+  puts [format "swap path after routing: setup %.1f ps (SS), hold %.1f ps (FF)" \
+    [path_slack $swap_from $swap_to max slow] [path_slack $swap_from $swap_to min fast]]
+}
 
 # ==============================================================================
 # Result

@@ -31,6 +31,19 @@ set core_left   [microns [$core xMin]]
 set core_right  [microns [$core xMax]]
 set core_top    [microns [$core yMax]]
 set die_width   [microns [$die xMax]]
+set die_height  [microns [$die yMax]]
+
+# Outline on the grid of engine origins and of whole rows
+proc off_grid {value grid} {
+  return [expr {abs($value / $grid - round($value / $grid)) > 1e-6}]
+}
+if {[off_grid $die_width 0.144]} {
+  utl::error FLW 904 "engine width $die_width um is not a multiple of 0.144 um"
+}
+set row_span [expr {$core_top - [microns [$core yMin]]}]
+if {[off_grid $row_span 0.27]} {
+  utl::error FLW 905 "engine core height $row_span um is not a whole number of 0.27 um rows"
+}
 
 # ------------------------------------------------------------------------------
 # SRAMs
