@@ -137,7 +137,9 @@ $(eval $(call level_flow,$(ENGINE),5_route_eco))
 $(eval $(call level_flow,$(TOP),5_3_fillcell))
 
 # The engine's last setup and hold misses on the routed database are mended
-# by Vt swaps in place, which move no cell and touch no wire. The stock flow's
+# by Vt swaps in place, which move no cell and touch no wire. Each aims at
+# 3 ps of setup at SS and keeps 3 ps of hold at FF, and the SLVT share stays
+# under 27%, a point below the specification's 28%. The stock flow's
 # finishing steps then read the result as its routed database.
 TIMING_ECO_SETTINGS = TIMING_ECO_SETUP_TARGET=3 TIMING_ECO_HOLD_TARGET=3 TIMING_ECO_SLVT_SHARE=0.27 TIMING_ECO_ROUNDS=20
 

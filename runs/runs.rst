@@ -62,6 +62,7 @@ E1   kribi_engine  ECO, routed, GDS  b7239ce   +2.8    0        +12.8     0    -
 E1   kribi         routed, GDS       (1.1)     +3.7    0        +11.6     0    0.099     --       --
 C4   kribi_engine  ECO, routed, GDS  b4b385c   +2.8    0        +12.8     0    --        15,049   69.9%
 C4   kribi         routed, GDS       b4b385c   +3.7    0        +11.6     0    0.099     --       --
+F1   kribi_engine  ECO, routed, GDS  1206e79   +3.2    0        +7.0      0    0.099     21,416   69%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -83,7 +84,8 @@ corner, and R28 (the top's registers aimed at 216 ps, its tree held to
 40 ps) was not kept. The sign-off
 runs are listed in ``runs/signoff.csv`` and their records below. L1 to L7
 are the layouts of release 1.1 (``runs/l1_l7_top_closure.rst``); the engine
-rows give the flow's slack over both corners.
+rows give the flow's slack over both corners. F1's slacks are the static
+timer's, setup at SS and hold at FF, after the timing ECO stage.
 
 2 Records
 =========
@@ -142,3 +144,7 @@ The records below are in run order.
   tables in ``runs/`` are now C4's. E1 and C4 are byte-equal: the start
   equals C3's engine, and the top, built on the start's views, equals C3's
   top.
+* ``f1_fresh_engine.rst``: the engine laid out afresh from the RTL of
+  release 1.2 by the main flow of release 1.3, with its timing ECO stage
+  (setup at SS from -0.6 to +3.2 ps by 26 Vt swaps in place), its
+  equivalence with the RTL, CI's engine steps and a trial functional ECO.
