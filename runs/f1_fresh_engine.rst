@@ -112,7 +112,44 @@ DRC (empty report), the routed slack of both corners and the layout checks of
 sign-off. No whole sign-off of the engine was run, and neither was the top's
 layout on these views outside CI.
 
-6 Trial ECO
+6 CI trial
+==========
+
+``.ci/run`` ran from a shallow clone of f4195c1, which holds neither
+b4b385c nor 68ad5d7, with an empty ``HOME``. It exited 2 after 49 minutes
+(2,954 s), at the top's final report. The steps and their results are
+listed below, with the time from the start at which each ended. Sign-off's
+layout checks of the engine took 7.5 minutes after its views were written,
+most of it the routing check (443 s).
+
+=====================================  =========  ============================================
+step                                   end        result
+=====================================  =========  ============================================
+sources, bench, mutants, coverage,     21:08      passed (both levels, reset check, unit
+proofs                                            benches, 23 lanes runs, rebase margins,
+                                                  four proofs)
+engine layout, checks and views        19:07      passed (section 5)
+engine equivalence, scan shift         19:59      EQUIVALENT; 8 chains passed
+top placement and early sign-off       21:26      passed (+15.1 ps setup, +1.1 ps hold)
+top routing with repair                49:03      -125.0 ps setup, 10 router DRC violations
+top final report                       49:14      stopped: RCX-0577, 20 nets touch metal of
+                                                  another net
+=====================================  =========  ============================================
+
+The top was placed, clocked and routed on F1's engine views for the first
+time. Its placement met setup, but global routing read -201.5 ps, and after
+detailed routing the worst paths ran inside the gain unit, from
+``u_gain/gain_local[55]`` to ``u_gain/g_stream[2].iq_digit[2][14]``
+(-125.2 ps). The routed repair spent 27 minutes in eight rounds, undid the
+last two, and left 10 router DRC violations (the first detailed route's
+report lists 86, 32 of them shorts). This is the
+dependence of the top's placement on the engine's views that release 1.1's
+run L3 showed (-121.8 ps) and that the new top floorplan is to remove (design
+review B6). The top's flow was not changed here, so CI fails at the top until
+that floorplan lands. The top's layout checks, its equivalence and its scan
+shift were not reached.
+
+7 Trial ECO
 ===========
 
 The ECO structure was tried with a patch kept out of the repository: the
