@@ -963,6 +963,53 @@ straps wherever they cross, each crossing with a via array at the cut pitch
 of 0.078 um that the rules allow. The drop of both levels together is
 2.244% on VDD and 2.215% on VSS (run C4).
 
+The engine's width is chosen with this grid. The two pairs' centre lines
+stand W + c apart, where W is the engine's width and c the channel between
+the pairs, from 2.016 um (the two macro halos) to 12 um, both on the 0.144 um
+grid of the engine pins. The bumps stand alike about both centre lines when
+W + c lies within 0.25 um of a whole number of half bump pitches (25 um), and
+all four engines meet the same M7 and M9 straps when W + c lies within
+0.072 um of a whole number of each strap pitch. The flow derives the top's
+outline from the engine's LEF and takes the narrowest channel that meets all
+three, and it stops when no channel does. The engine widths that meet the
+rule are listed below for each spacing of the centre lines, with straps
+that divide it.
+
+==================  ====================  =============  =============  ================
+centre spacing      engine width W        M7 pitch       M9 pitch       east pair's
+(um)                (um)                  (um, count)    (um, count)    bumps
+==================  ====================  =============  =============  ================
+349.92              337.968 to 347.904    2.916 (120)    6.48 (54)      as the west pair
+275.04              263.088 to 273.024    3.125 (88)     6.25 (44)      mirrored
+299.952             288.000 to 297.936    3.125 (96)     6.25 (48)      as the west pair
+325.008             313.056 to 322.992    3.125 (104)    6.25 (52)      mirrored
+350.064             338.112 to 348.048    3.125 (112)    6.25 (56)      as the west pair
+374.976             363.024 to 372.960    3.125 (120)    6.25 (60)      mirrored
+400.032             388.080 to 398.016    3.125 (128)    6.25 (64)      as the west pair
+==================  ====================  =============  =============  ================
+
+The first row is the grid of release 1.2. It needs the spacing of 349.92 um
+exactly, since the common multiples of 2.916 and 6.48 um (every 58.32 um)
+come within 0.25 um of a whole number of half bump pitches nowhere else
+between 250 and 400 um. Pitches of 3.125 and 6.25 um
+divide every multiple of 25 um, so they serve any engine width whose spacing
+falls in one of the other rows. Widths between the rows (for example 298 to
+313 um) meet no grid of this kind within the 12 um channel. M8 and M9 carry
+no signals, and M7 straps need not stand on the 0.064 um tracks: the top
+routes on 0.7% of the M7 tracks, so a new M7 pitch costs the router nothing.
+
+At 3.125 um each rail's M7 straps cover 17.4% of M7 against 18.7% at
+2.916 um, and at 6.25 um each rail's M9 straps cover 32.0% of M9 against
+30.9% at 6.48 um, with M8 unchanged. The straps stand in the same place
+against each centre line as in release 1.2, so the drop should stay close
+to that grid's at the same current. This has not been measured. An odd
+number of half pitches puts the east pair's VDD bumps on the other side of
+its centre line, which is the arrangement of trial D in run R26 (about 0.4%
+more drop than trial C), so an even number is preferred. The drop scales
+with the engine's current (2.00% at 104 mW in run C4), so the strap widths
+and pitches are set again from the new engine's measured workload power,
+and the first drop check of each new outline measures them.
+
 
 7.4 Reset synchronization
 -------------------------
