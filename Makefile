@@ -154,7 +154,8 @@ PLACE_SCRIPTS = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl fl
 $(ENGINE_STAGES)/3_6_place_repair_timing.odb: build/$(ENGINE)/synth.v $(call PLACE_SCRIPTS,$(ENGINE))
 	$(call place_level,$(ENGINE))
 
-$(TOP_STAGES)/3_6_place_repair_timing.odb: build/$(TOP)/synth.v $(START_DONE) $(call PLACE_SCRIPTS,$(TOP))
+$(TOP_STAGES)/3_6_place_repair_timing.odb: build/$(TOP)/synth.v $(START_DONE) $(call PLACE_SCRIPTS,$(TOP)) \
+    flow/$(TOP)/outline.py
 	$(call place_level,$(TOP))
 
 $(TOP_STAGES)/6_final.odb: build/$(ENGINE)/final.gds

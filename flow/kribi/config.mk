@@ -40,13 +40,49 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ENGINE_DIR)/kribi_engine_fast.li
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Straps of each rail in width, spacing between the rails and pitch, in um.
+# The M7 and M9 pitches must divide the spacing of the pair centre lines
+# (Specification 7.3), and pdn.tcl sets each rail's M7 and M9 strap beside the
+# west pair's centre line, half the rail separation away. The densities are
+# those of release 1.2 at 104 mW an engine, and follow the engine's measured
+# workload power.
+export TOP_M7_WIDTH   = 0.544
+export TOP_M7_SPACING = 0.16
+export TOP_M7_PITCH   = 2.916
+export TOP_M8_WIDTH   = 2.0
+export TOP_M8_SPACING = 1.2
+export TOP_M8_PITCH   = 6.4
+export TOP_M8_OFFSET  = 2.0
+export TOP_M9_WIDTH   = 2.0
+export TOP_M9_SPACING = 1.2
+export TOP_M9_PITCH   = 6.48
+
+# ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Two mirrored pairs of 339.84 x 92.07 um engines about an 11.88 um spine, a
-# 10.08 um channel between the pairs, 40.032 um of the top's logic at the west
-# end and 20.016 um at the east end, inside a core inset 0.54 um from the die.
-export DIE_AREA  = 0 0 749.808 197.10
-export CORE_AREA = 0.54 0.54 749.268 196.56
+# Two mirrored pairs of engines about the spine, the top's logic at the west
+# and east ends, inside a core inset 0.54 um from the die. The outline follows
+# the engine's LEF: outline.py takes the engine's size and picks the channel
+# between the pairs by the grid rule of Specification 7.3. The west end's
+# units take about 2,700 um2 of cells in its 7,700 um2 and the merge 240 um2
+# of the east end's 3,900 um2 (top layout T1). The spine is 44 rows.
+export TOP_WEST_END = 40.032
+export TOP_EAST_END = 20.016
+export TOP_SPINE    = 11.88
+
+TOP_OUTLINE := $(shell python3 $(LEVEL_DIR)/outline.py $(ENGINE_DIR)/kribi_engine.lef $(TOP_WEST_END) $(TOP_EAST_END) \
+	$(TOP_SPINE) $(TOP_M7_PITCH) $(TOP_M9_PITCH))
+ifeq ($(words $(TOP_OUTLINE)),7)
+export DIE_AREA        = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA       = 0.54 0.54 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+export TOP_CHANNEL     = $(word 5,$(TOP_OUTLINE))
+export TOP_WEST_CENTRE = $(word 6,$(TOP_OUTLINE))
+export TOP_EAST_CENTRE = $(word 7,$(TOP_OUTLINE))
+else
+$(error the top's outline could not be derived from $(ENGINE_DIR)/kribi_engine.lef)
+endif
 
 export FOOTPRINT_TCL         = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL               = $(LEVEL_DIR)/pdn.tcl

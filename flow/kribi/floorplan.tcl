@@ -17,10 +17,11 @@ proc microns {value} {
 # ------------------------------------------------------------------------------
 # The west end holds the input, gain, power, quiet sequencer and AHB logic, the
 # east end the merge. Engine origins lie on the 0.144 um grid that M3, M4 and
-# M5 tracks share, so the engine pins stand on the top's tracks.
-set west_end 40.032
-set spine    11.88
-set channel  10.08
+# M5 tracks share, so the engine pins stand on the top's tracks. The widths
+# come from config.mk, the channel from the engine's LEF (outline.py).
+set west_end $::env(TOP_WEST_END)
+set spine    $::env(TOP_SPINE)
+set channel  $::env(TOP_CHANNEL)
 
 set engine [[$block findInst u_engine0] getMaster]
 set engine_width  [microns [$engine getWidth]]
@@ -45,14 +46,6 @@ foreach {name x y orientation} $engines {
 }
 
 set ::spine_y [expr {$south_y + $engine_height + $spine / 2.0}]
-
-# ------------------------------------------------------------------------------
-# End logic
-# ------------------------------------------------------------------------------
-# The west end's logic is left to the placer. Held there by regions, it lost
-# every cell outside its groups (port and repair buffers, the stream's input
-# registers) to the spine's mouth, and 1,639 nets then crossed a boundary of
-# 520 tracks (top run R3).
 
 # ------------------------------------------------------------------------------
 # Pins

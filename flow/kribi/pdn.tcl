@@ -23,20 +23,28 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.88 -offset 1.44
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 2.916 -offset 2.015
-add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.2   -pitch 6.48 -offset 0.443
 
-# The drop check draws each engine's current in along the engine's centre
-# line, so the straps nearest that line carry most of it. The M7 and M9
-# pitches divide the 349.92 um between the two engine columns (120 and 54
-# pitches), so all four engines meet the same straps, and the offsets put
-# each rail's M7 strap 0.352 um and its M9 strap 1.6 um to either side of
-# the centre line. Straps of 2.0 um, the widest that M8 and M9 allow, give
-# each rail 31% of both layers (Specification 7.3). M7 joins the engines' M6
-# pins and takes 37% of M7. Wide straps need 1.0 um to their neighbours
-# over long runs, and via spacing above M6 needs wider cut pitches than
-# pdngen's own.
+# Each rail's M7 and M9 strap stands beside the west pair's centre line, half
+# the rail separation away, since the drop check feeds the engine's current
+# in along that line. The pitches divide the spacing of the pair centre lines
+# (outline.py), so all four engines meet the same straps (Specification 7.3).
+# Wide straps need 1.0 um to their neighbours over long runs, and via spacing
+# above M6 needs wider cut pitches than pdngen's own.
+proc strap_offset {layer} {
+  set block  [ord::get_db_block]
+  set core_x [expr {[[$block getCoreArea] xMin] / double([$block getDefUnits])}]
+  set pitch  $::env(TOP_${layer}_PITCH)
+  set half   [expr {($::env(TOP_${layer}_WIDTH) + $::env(TOP_${layer}_SPACING)) / 2.0}]
+  set offset [expr {fmod($::env(TOP_WEST_CENTRE) - $half - $core_x, $pitch)}]
+  return [format %.3f [expr {$offset < 0 ? $offset + $pitch : $offset}]]
+}
+
+foreach layer {M7 M8 M9} {
+  set offset [expr {$layer eq "M8" ? $::env(TOP_M8_OFFSET) : [strap_offset $layer]}]
+  add_pdn_stripe -grid core -layer $layer -width $::env(TOP_${layer}_WIDTH) -spacing $::env(TOP_${layer}_SPACING) \
+    -pitch $::env(TOP_${layer}_PITCH) -offset $offset
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
