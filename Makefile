@@ -155,7 +155,7 @@ $(ENGINE_STAGES)/3_6_place_repair_timing.odb: build/$(ENGINE)/synth.v $(call PLA
 	$(call place_level,$(ENGINE))
 
 $(TOP_STAGES)/3_6_place_repair_timing.odb: build/$(TOP)/synth.v $(START_DONE) $(call PLACE_SCRIPTS,$(TOP)) \
-    flow/$(TOP)/outline.py
+    flow/$(TOP)/outline.py flow/$(TOP)/end_groups.tcl flow/$(TOP)/end_release.tcl
 	$(call place_level,$(TOP))
 
 $(TOP_STAGES)/6_final.odb: build/$(ENGINE)/final.gds

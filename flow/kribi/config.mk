@@ -106,10 +106,23 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# At 0.55 the top's layouts of the rebase-ways RTL missed setup after
-# routing by 122 and 133 ps (top layouts L3, L4, on paths from the engines'
-# outputs and into the gain unit, through wires that detour round the
-# spine's congested centre), and at 0.45 by 81 ps (L6); 0.65 met (L5).
+# The units of each end are fenced there for global placement, with the
+# registers on the stream ports and the top-level cells that reach only them
+# (end_groups.tcl). The fences leave a strip along each edge for the port
+# buffers, and go before the first repair (end_release.tcl).
+export TOP_WEST_UNITS       = u_gain u_power u_dist u_ahb u_regs u_reset_sync
+export TOP_EAST_UNITS       = u_merge
+export TOP_PORT_STRIP       = 2.88
+export TOP_END_FANOUT_LIMIT = 50
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/end_groups.tcl
+export PRE_RESIZE_TCL       = $(LEVEL_DIR)/end_release.tcl
+
+# Without the fences the density moved the units along the spine and the
+# routed setup with them (top layouts L3 to L6 of release 1.1). With them the
+# west end's units fill 38% of their fence, and in top layout T1 the worst
+# paths are the gain and power units' own logic, with 2% of their delay in
+# wire, and global routing ends 10 tracks over, its tightest place in the
+# channel between the pairs, so 0.65 binds neither timing nor routing.
 export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
