@@ -33,7 +33,7 @@ START_DONE       = build/start/$(ENGINE).done
 ENGINE_VIEWS = build/$(ENGINE)/abstract/$(ENGINE).lef \
 	$(foreach corner,slow typ fast,build/$(ENGINE)/abstract/$(ENGINE)_$(corner).lib)
 
-.PHONY: synth-engine synth-top place-engine place-top abstract-engine picture eco-picture check-floorplan clean-engine clean-top
+.PHONY: synth-engine synth-top place-engine place-top abstract-engine picture eco-picture units-picture check-floorplan clean-engine clean-top
 .PHONY: cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top
 
 # ------------------------------------------------------------------------------
@@ -78,6 +78,7 @@ place-engine: build/$(ENGINE)/synth.v
 
 place-top: build/$(TOP)/synth.v $(START_DONE)
 	$(call place_level,$(TOP))
+	$(MAKE) $(TOP_STAGES)/3_6_place_repair_timing.units.rpt
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finishing
@@ -164,14 +165,31 @@ build/$(TOP)/final.def build/$(TOP)/final.gds &: $(TOP_STAGES)/6_final.odb
 	cp $(TOP_RESULTS)/6_final.def build/$(TOP)/final.def
 	cp $(TOP_RESULTS)/6_final.gds build/$(TOP)/final.gds
 
+# Unit boxes and the worst setup paths of the top with their mechanism, after
+# placement and after routing; a unit without cells or a report that cannot
+# be read fails the target.
+TOP_UNITS = $$($(call orfs,$(TOP)) print-TOP_WEST_UNITS print-TOP_EAST_UNITS | sed -n 's/^TOP_\([A-Z]*\)_UNITS: /\1 /p')
+TOP_PATH_COUNT = 3000
+
+$(TOP_STAGES)/%.units.rpt: $(TOP_STAGES)/%.odb flow/measure/top_paths.tcl flow/measure/top_units.py
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/measure/top_paths.tcl RUN_LOG_NAME_STEM=top_paths_$* \
+	  REPORT_STAGE=$* REPORT_DIR=$(CURDIR)/$(TOP_STAGES) TOP_PATH_COUNT=$(TOP_PATH_COUNT)
+	units="$(TOP_UNITS)"; \
+	python3 flow/measure/top_units.py --def $(TOP_STAGES)/$*.def --paths $(TOP_STAGES)/$*.paths.rpt \
+	  --lef $(call level_lefs,$(TOP)) \
+	  --west $$(echo "$$units" | sed -n 's/^WEST //p') --east $$(echo "$$units" | sed -n 's/^EAST //p') > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 cts-engine: $(ENGINE_STAGES)/4_cts.odb
 grt-engine: $(ENGINE_STAGES)/5_1_grt.odb
 route-engine: $(ENGINE_STAGES)/5_3_fillcell.odb
 fresh-engine: $(ENGINE_STAGES)/6_final.slow.timing.rpt $(ENGINE_STAGES)/6_final.fast.timing.rpt
 cts-top: $(TOP_STAGES)/4_cts.odb
 grt-top: $(TOP_STAGES)/5_1_grt.odb
-route-top: $(TOP_STAGES)/5_3_fillcell.odb
-final-top: build/$(TOP)/final.gds build/$(TOP)/final.def $(TOP_STAGES)/6_final.slow.timing.rpt $(TOP_STAGES)/6_final.fast.timing.rpt
+route-top: $(TOP_STAGES)/5_3_fillcell.odb $(TOP_STAGES)/5_3_fillcell.units.rpt
+final-top: build/$(TOP)/final.gds build/$(TOP)/final.def $(TOP_STAGES)/6_final.slow.timing.rpt $(TOP_STAGES)/6_final.fast.timing.rpt \
+	$(TOP_STAGES)/6_final.units.rpt
 
 # ------------------------------------------------------------------------------
 # Release 1.1 engine, the start of the ECO
@@ -273,6 +291,12 @@ picture:
 	PICTURE_DEF=build/$(LEVEL)/stages/$(STAGE).def \
 	PICTURE_PNG=$(or $(PICTURE_OUT),build/$(LEVEL)/stages/$(STAGE).png) PICTURE_WIDTH=$(or $(PICTURE_WIDTH),2400) \
 	  $(VIEWER) flow/picture.tcl
+
+# The top's units in colour, in the order of TOP_UNITS (west, then east)
+units-picture:
+	units="$(TOP_UNITS)"; \
+	python3 flow/measure/unit_map.py --def $(TOP_STAGES)/$(STAGE).def --lef $(call level_lefs,$(TOP)) \
+	  --units $$(echo $$units | sed 's/WEST //; s/EAST //') --png $(or $(PICTURE_OUT),$(TOP_STAGES)/$(STAGE).units.png)
 
 # The engine's ECO cells highlighted (yellow) in the area round the engine control,
 # which needs the viewer's display
