@@ -136,7 +136,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # centre of their window of 150 to 270 ps (Specification 7.2): flat after
 # routing they came out about 10 ps later than at tree time (234.2 ps at tree
 # time in top layout L1, mean 244.0 ps flat in run C2 on the same tree).
-# Delay buffers are BUFx2 in RVT and SLVT (clock_balance.tcl).
+# Delay buffers are BUFx2 in RVT and SLVT (clock_balance.tcl). The input
+# registers stand beside their pins in the west end. At tree time the
+# estimate put 45 ps on their port buffers, against 27 ps once the wires were
+# extracted, so hold repaired to 15 ps there left in_data[31] at +1.5 ps at
+# FF after routing (top layout T1), and the routed repair's rounds were
+# undone for setup. Hold is therefore repaired to 25 ps at tree time.
 export PRE_CTS_TCL             = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(LEVEL_DIR)/clock_balance.tcl
 export CLOCK_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
@@ -147,7 +152,7 @@ export CLOCK_DELAY_MAX         = 30
 export CLOCK_TOP_LATENCY       = 200
 export CLOCK_BALANCE_TOLERANCE = 20
 export SKIP_CTS_REPAIR_TIMING  = 1
-export HOLD_SLACK_MARGIN       = 15
+export HOLD_SLACK_MARGIN       = 25
 export SETUP_SLACK_MARGIN      = 0
 export PORT_BUFFER_CELL        = BUFx4_ASAP7_75t_R
 
