@@ -62,6 +62,8 @@ E1   kribi_engine  ECO, routed, GDS  b7239ce   +2.8    0        +12.8     0    -
 E1   kribi         routed, GDS       (1.1)     +3.7    0        +11.6     0    0.099     --       --
 C4   kribi_engine  ECO, routed, GDS  b4b385c   +2.8    0        +12.8     0    --        15,049   69.9%
 C4   kribi         routed, GDS       b4b385c   +3.7    0        +11.6     0    0.099     --       --
+T1   kribi         routed, GDS       1206e79   +22.0   0        +1.4      0    0.098     --       --
+T2   kribi         routed, GDS       1206e79   +20.2   0        +13.0     0    0.098     --       --
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -83,7 +85,9 @@ corner, and R28 (the top's registers aimed at 216 ps, its tree held to
 40 ps) was not kept. The sign-off
 runs are listed in ``runs/signoff.csv`` and their records below. L1 to L7
 are the layouts of release 1.1 (``runs/l1_l7_top_closure.rst``); the engine
-rows give the flow's slack over both corners.
+rows give the flow's slack over both corners. T1 and T2 are the top of
+release 1.2's netlist on release 1.1's engine views with the units fenced
+at its ends; their slacks are the static timer's, one corner a session.
 
 2 Records
 =========
@@ -142,3 +146,6 @@ The records below are in run order.
   tables in ``runs/`` are now C4's. E1 and C4 are byte-equal: the start
   equals C3's engine, and the top, built on the start's views, equals C3's
   top.
+* ``t1_t2_top_ends.rst``: the top's units fenced at its west and east ends
+  for global placement (T1), its unit boxes and worst paths against C4's,
+  and hold repaired to 25 ps at tree time for the input registers (T2).
