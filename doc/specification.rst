@@ -998,9 +998,11 @@ falls in one of the other rows. Widths between the rows (for example 298 to
 no signals, and M7 straps need not stand on the 0.064 um tracks: the top
 routes on 0.7% of the M7 tracks, so a new M7 pitch costs the router nothing.
 
-At 3.125 um each rail's M7 straps cover 17.4% of M7 against 18.7% at
-2.916 um, and at 6.25 um each rail's M9 straps cover 32.0% of M9 against
-30.9% at 6.48 um, with M8 unchanged. The straps stand in the same place
+Two M9 straps of 2.0 um with 1.2 um between them need a pitch of 6.4 um at
+least, so at 6.25 um the rails stand 1.1 um apart, still over the 1.0 um
+that wide straps need. At 3.125 um each rail's M7 straps cover 17.4% of M7
+against 18.7% at 2.916 um, and at 6.25 um each rail's M9 straps cover 32.0%
+of M9 against 30.9% at 6.48 um, with M8 unchanged. The straps stand in the same place
 against each centre line as in release 1.2, so the drop should stay close
 to that grid's at the same current. This has not been measured. An odd
 number of half pitches puts the east pair's VDD bumps on the other side of
