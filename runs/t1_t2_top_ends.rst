@@ -115,6 +115,25 @@ hold buffers, share of cell area       1.13%           560, 1.32%      2,571, 5.
 Both sign-off runs passed ``slack`` (36 items) and ``electrical`` (13
 items). C4's figures are those of its records.
 
+Flat timing of T2 (``make flat-timing-func-SS flat-timing-func-FF``, on
+T2's sign-off netlist and parasitics and on the engine's of run C4) passed
+at both corners. The figures below are its worst slacks by group in ps,
+with C4's hop figures from Specification 7.2.
+
+=====================================  ==============  ==============
+group                                  C4              T2
+=====================================  ==============  ==============
+top, setup SS / hold FF                +5.7 / +7.8     +26.5 / +12.4
+top to engines, setup SS / hold FF     --              +96.5 / +49.0
+engines to top, setup SS / hold FF     --              +102.8 / +25.0
+spine hops, least setup SS / hold FF   +10.4 / +16.3   +96.5 / +25.0
+engines' own, setup SS / hold FF       --              +13.0 / +12.5
+=====================================  ==============  ==============
+
+Every spine hop keeps at least 96 ps of setup. In C4 the distributor's
+west stage stood along the spine (median x = 247 um), so its hop to
+engine 0 ran 302 um through 7 repeaters, where T2's starts in the west end.
+
 5 Worst paths
 =============
 
@@ -182,9 +201,9 @@ is kept in ``config.mk``.
 The layouts use release 1.1's engine views. The top of release 1.3 is to
 be placed on the new engine's views, and its outline and grid follow the
 new engine's LEF by the rule of Specification 7.3. The whole sign-off of
-T1 and T2, the flat timing, the latency table, the drop check and the
-``[frozen]`` check (which holds the top to release 1.1's layout and so
-does not apply) were not run. The scan chains were stitched by the flow
+T1 and T2, the latency table, the drop check and the ``[frozen]`` check
+(which holds the top to release 1.1's layout and so does not apply) were
+not run, and flat timing only for T2 in the func mode. The scan chains were stitched by the flow
 but the scan shift simulation was not run. The hold repair of T2 is a
 margin on every path, and a repair aimed at the input registers alone
 would cost fewer buffers.
