@@ -1,16 +1,14 @@
 # ==============================================================================
 # end_groups.tcl : fence the top's units at the west and east ends
 # ==============================================================================
-# Sourced before global placement. Each end gets a fence whose group takes the
-# cells of its units, the registers on its ports and the top-level cells that
-# connect to nothing else. The fences hold through global placement only and
-# are taken away before the first repair (end_release.tcl), so that repair,
-# clock and port buffers are legalized where they are made. A fence keeps
-# every cell outside its group out, and regions that took the units alone
-# lost the port buffers, the repair buffers and the stream's input registers
-# to the spine's mouth, so that 1,639 nets crossed a boundary of 520 tracks
-# (top run R3). Port buffers are made after this step, so a strip along each
-# edge stays outside the fence for them.
+# Sourced before global placement. A fence keeps every cell outside its group
+# out, and regions that took the units alone lost the port buffers, the
+# repair buffers and the stream's input registers to the spine's mouth, so
+# that 1,639 nets crossed a boundary of 520 tracks (top run R3). Each group
+# therefore also takes the registers on its ports and the top-level cells
+# that reach only its end, a strip along each edge stays free for the port
+# buffers made after this step, and the fences go before the first repair
+# (end_release.tcl).
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -23,10 +21,6 @@ proc microns {value} {
 
 proc is_register {inst} {
   return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]
-}
-
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 # Nets that clock, reset or enable whole groups tie every unit together.
@@ -82,10 +76,10 @@ foreach engine $engines {
 # ------------------------------------------------------------------------------
 # Unit cells
 # ------------------------------------------------------------------------------
-# Cells of the named units. The distributor's bus stages that feed only the
-# east pair (its centre and east registers and their logic) are spine cells
-# and stay free: a cell is one when every load it drives is an east-pair
-# engine pin or another such cell.
+# Cells of the named units, less those that feed only the east pair (the
+# distributor's centre and east bus stages, the merge's pops of engines 2
+# and 3), which stay free: a cell feeds only the east pair when every load
+# it drives is an east-pair engine pin or another such cell.
 array set spine {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $east_pair [$inst getName]] >= 0} {
