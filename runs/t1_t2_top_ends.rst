@@ -195,15 +195,30 @@ same paths, setup kept +26.5 ps, and the hold buffers grew from 560 to
 margin pads every short path of the top, the scan shifts most. T2's margin
 is kept in ``config.mk``.
 
-7 Not run
+7 Drop of the top's own cells
+=============================
+
+The west end now holds the top's multipliers and accumulators in 40 um.
+Sign-off's ``power`` and ``ir`` checks on T2 (``--only power,ir``) read
+17.4 mW for the top's own cells on the workload (C4's block took 435.0 mW
+with 104.1 mW an engine, so about 18.6 mW for the top) and a static drop
+of 0.544% on VDD and 0.280% on VSS, worst at a clock buffer in the west end
+(x = 20.9 um, y = 69.9 um). Run alone, the check had no power for the
+engines (``macro_power_mw`` 0.0), so these figures leave out the engines'
+current, which enters the grid on the pair centre lines 190 um and more to
+the east of that point. The drop of the whole block was not measured.
+
+8 Not run
 =========
 
 The layouts use release 1.1's engine views. The top of release 1.3 is to
 be placed on the new engine's views, and its outline and grid follow the
 new engine's LEF by the rule of Specification 7.3. The whole sign-off of
-T1 and T2, the latency table, the drop check and the ``[frozen]`` check
-(which holds the top to release 1.1's layout and so does not apply) were
-not run, and flat timing only for T2 in the func mode. The scan chains were stitched by the flow
+T1 and T2, the latency table, the drop check with the engines' power and
+the ``[frozen]`` check (which holds the top to release 1.1's layout and so
+does not apply) were not run, and flat timing only for T2 in the func mode.
+Sign-off's ``--early`` checks on T2's placement and its ``placement``,
+``macros``, ``grid`` and ``routing`` checks on T2's routed layout passed. The scan chains were stitched by the flow
 but the scan shift simulation was not run. The hold repair of T2 is a
 margin on every path, and a repair aimed at the input registers alone
 would cost fewer buffers.
