@@ -40,13 +40,49 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ENGINE_DIR)/kribi_engine_fast.li
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Straps of each rail in width, spacing between the rails and pitch, in um.
+# The M7 and M9 pitches must divide the spacing of the pair centre lines
+# (Specification 7.3), and pdn.tcl sets each rail's M7 and M9 strap beside the
+# west pair's centre line, half the rail separation away. The densities are
+# those of release 1.2 at 104 mW an engine, and follow the engine's measured
+# workload power.
+export TOP_M7_WIDTH   = 0.544
+export TOP_M7_SPACING = 0.16
+export TOP_M7_PITCH   = 2.916
+export TOP_M8_WIDTH   = 2.0
+export TOP_M8_SPACING = 1.2
+export TOP_M8_PITCH   = 6.4
+export TOP_M8_OFFSET  = 2.0
+export TOP_M9_WIDTH   = 2.0
+export TOP_M9_SPACING = 1.2
+export TOP_M9_PITCH   = 6.48
+
+# ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Two mirrored pairs of 339.84 x 92.07 um engines about an 11.88 um spine, a
-# 10.08 um channel between the pairs, 40.032 um of the top's logic at the west
-# end and 20.016 um at the east end, inside a core inset 0.54 um from the die.
-export DIE_AREA  = 0 0 749.808 197.10
-export CORE_AREA = 0.54 0.54 749.268 196.56
+# Two mirrored pairs of engines about the spine, the top's logic at the west
+# and east ends, inside a core inset 0.54 um from the die. The outline follows
+# the engine's LEF: outline.py takes the engine's size and picks the channel
+# between the pairs by the grid rule of Specification 7.3. The west end's
+# units take about 2,700 um2 of cells in its 7,700 um2 and the merge 240 um2
+# of the east end's 3,900 um2 (top layout T1). The spine is 44 rows.
+export TOP_WEST_END = 40.032
+export TOP_EAST_END = 20.016
+export TOP_SPINE    = 11.88
+
+TOP_OUTLINE := $(shell python3 $(LEVEL_DIR)/outline.py $(ENGINE_DIR)/kribi_engine.lef $(TOP_WEST_END) $(TOP_EAST_END) \
+	$(TOP_SPINE) $(TOP_M7_PITCH) $(TOP_M9_PITCH))
+ifeq ($(words $(TOP_OUTLINE)),7)
+export DIE_AREA        = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA       = 0.54 0.54 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+export TOP_CHANNEL     = $(word 5,$(TOP_OUTLINE))
+export TOP_WEST_CENTRE = $(word 6,$(TOP_OUTLINE))
+export TOP_EAST_CENTRE = $(word 7,$(TOP_OUTLINE))
+else
+$(error the top's outline could not be derived from $(ENGINE_DIR)/kribi_engine.lef)
+endif
 
 export FOOTPRINT_TCL         = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL               = $(LEVEL_DIR)/pdn.tcl
@@ -70,10 +106,23 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# At 0.55 the top's layouts of the rebase-ways RTL missed setup after
-# routing by 122 and 133 ps (top layouts L3, L4, on paths from the engines'
-# outputs and into the gain unit, through wires that detour round the
-# spine's congested centre), and at 0.45 by 81 ps (L6); 0.65 met (L5).
+# The units of each end are fenced there for global placement, with the
+# registers on the stream ports and the top-level cells that reach only them
+# (end_groups.tcl). The fences leave a strip along each edge for the port
+# buffers, and go before the first repair (end_release.tcl).
+export TOP_WEST_UNITS       = u_gain u_power u_dist u_ahb u_regs u_reset_sync
+export TOP_EAST_UNITS       = u_merge
+export TOP_PORT_STRIP       = 2.88
+export TOP_END_FANOUT_LIMIT = 50
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/end_groups.tcl
+export PRE_RESIZE_TCL       = $(LEVEL_DIR)/end_release.tcl
+
+# Without the fences the density moved the units along the spine and the
+# routed setup with them (top layouts L3 to L6 of release 1.1). With them the
+# west end's units fill 38% of their fence, and in top layout T1 the worst
+# paths are the gain and power units' own logic, with 2% of their delay in
+# wire, and global routing ends 10 tracks over, its tightest place in the
+# channel between the pairs, so 0.65 binds neither timing nor routing.
 export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -87,7 +136,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # centre of their window of 150 to 270 ps (Specification 7.2): flat after
 # routing they came out about 10 ps later than at tree time (234.2 ps at tree
 # time in top layout L1, mean 244.0 ps flat in run C2 on the same tree).
-# Delay buffers are BUFx2 in RVT and SLVT (clock_balance.tcl).
+# Delay buffers are BUFx2 in RVT and SLVT (clock_balance.tcl). The input
+# registers stand beside their pins in the west end. At tree time the
+# estimate put 45 ps on their port buffers, against 27 ps once the wires were
+# extracted, so hold repaired to 15 ps there left in_data[31] at +1.5 ps at
+# FF after routing (top layout T1), and the routed repair's rounds were
+# undone for setup. Hold is therefore repaired to 25 ps at tree time.
 export PRE_CTS_TCL             = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(LEVEL_DIR)/clock_balance.tcl
 export CLOCK_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
@@ -98,7 +152,7 @@ export CLOCK_DELAY_MAX         = 30
 export CLOCK_TOP_LATENCY       = 200
 export CLOCK_BALANCE_TOLERANCE = 20
 export SKIP_CTS_REPAIR_TIMING  = 1
-export HOLD_SLACK_MARGIN       = 15
+export HOLD_SLACK_MARGIN       = 25
 export SETUP_SLACK_MARGIN      = 0
 export PORT_BUFFER_CELL        = BUFx4_ASAP7_75t_R
 
