@@ -741,21 +741,21 @@ subband's rebase to the first cycle at which the next block could fetch it,
 over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
 as measured by the engine's rebase bench (``make rebase-margins``). Below 8
 lanes it is the lesser of two pacings, a late block start and a hole before
-bin 1023. Its figures are entered from the run of ``make rebase-margins``
-on the RTL of this schedule, and each cell reads "pending" until then.
+bin 1023. The figures are those of ``make rebase-margins`` on commit
+747a02f.
 
 =====  =====  ==================  ==================  ===================
 LANES  pairs  8th block, block    8th block, lanes    quiet block start,
               in the lanes        idle                block in the lanes
 =====  =====  ==================  ==================  ===================
-3      1      pending             pending             pending
-4      1      pending             pending             pending
-5      2      pending             pending             pending
-6      2      pending             pending             pending
-7      2      pending             pending             pending
-8      2      pending             pending             pending
-9      2      pending             pending             pending
-10     2      pending             pending             pending
+3      1      670                 604                 2,060
+4      1      412                 459                 1,401
+5      2      809                 763                 1,690
+6      2      780                 763                 1,734
+7      2      624                 668                 1,667
+8      2      456                 512                 1,507
+9      2      372                 428                 1,440
+10     2      124                 268                 1,278
 =====  =====  ==================  ==================  ===================
 
 After a commit at a quiet block's start the rebase runs for up to about 2,800
