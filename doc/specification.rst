@@ -686,7 +686,7 @@ division of one element, both rails              11           11
 multiplier, operands to product                  2            2
 M stage start to the last quotient               123          77
 G M of one row                                   32           16
-M copied to the subband's hold cleared           135          71
+M copied to the subband's hold cleared           136          72
 interval between subbands                        129          80
 ===============================================  ===========  ===========
 
@@ -699,8 +699,8 @@ commit, as the unit testbench measures them.
 ======  =====================  ===============
 pairs   end of subband j       16 subbands
 ======  =====================  ===============
-1       132 + 129 (j + 1)      2,196
-2       71 + 80 (j + 1)        1,351
+1       133 + 129 (j + 1)      2,197
+2       72 + 80 (j + 1)        1,352
 ======  =====================  ===============
 
 No prefetch waits for the rebase at any size. After a commit at the 8th
@@ -710,10 +710,10 @@ block the lanes start the new block at least 999 cycles after the commit
 ``SUB_CYCLES`` (j - 1) cycles after it for j of 2 or more. With free ports
 the margin of subband j is therefore at least 999 + ``SUB_CYCLES`` (j - 1)
 less its end for j of 1 or more. It is least at subband 1 where the rebase's
-interval is shorter than ``SUB_CYCLES``, 609 cycles with one pair at 3 lanes
-and 768 with two at 5 lanes, and at subband 15 where it is longer, 483
-cycles with one pair at 4 lanes, 488 with two at 8 and 320 at 10. One pair
-at 5 lanes would leave 147, which the previous block's traffic at the G port
+interval is shorter than ``SUB_CYCLES``, 608 cycles with one pair at 3 lanes
+and 767 with two at 5 lanes, and at subband 15 where it is longer, 482
+cycles with one pair at 4 lanes, 487 with two at 8 and 319 at 10. One pair
+at 5 lanes would leave 146, which the previous block's traffic at the G port
 would use up, so two pairs are used from 5 lanes on.
 
 While a block runs, its fetches and write-backs take 32 of every
