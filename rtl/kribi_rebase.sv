@@ -235,36 +235,38 @@ module kribi_rebase #(
   logic               mm_valid;
   logic               mm_rail;
   logic [1:0]         mm_pair;
-  logic signed [35:0] mm_prod;
+  logic [35:0]        mm_sum;
+  logic [35:0]        mm_carry;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     kribi_rebase_elem #(
       .UNIT  (p),
       .UNITS (PAIRS)
     ) u_pair (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .start     (m_go),
-      .done      (pair_done[p]),
-      .loaded    (loaded),
-      .have      (have),
-      .old_word  (old_word[p]),
-      .old_data  (old_data[p]),
-      .new_word  (new_word[p]),
-      .new_data  (new_data[p]),
-      .mul_req   (mul_req[p]),
-      .mul_rail  (mul_rail[p]),
-      .mul_a     (mul_a[p]),
-      .mul_b     (mul_b[p]),
-      .mul_gnt   (mul_gnt[p]),
-      .land      (land[p]),
-      .land_rail (mm_rail),
-      .land_prod (mm_prod),
-      .q_valid   (quotient_valid[p]),
-      .q_i       (quotient_row[p]),
-      .q_c       (quotient_col[p]),
-      .q_re      (quotient_re[p]),
-      .q_im      (quotient_im[p])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .start      (m_go),
+      .done       (pair_done[p]),
+      .loaded     (loaded),
+      .have       (have),
+      .old_word   (old_word[p]),
+      .old_data   (old_data[p]),
+      .new_word   (new_word[p]),
+      .new_data   (new_data[p]),
+      .mul_req    (mul_req[p]),
+      .mul_rail   (mul_rail[p]),
+      .mul_a      (mul_a[p]),
+      .mul_b      (mul_b[p]),
+      .mul_gnt    (mul_gnt[p]),
+      .land       (land[p]),
+      .land_rail  (mm_rail),
+      .land_sum   (mm_sum),
+      .land_carry (mm_carry),
+      .q_valid    (quotient_valid[p]),
+      .q_i        (quotient_row[p]),
+      .q_c        (quotient_col[p]),
+      .q_re       (quotient_re[p]),
+      .q_im       (quotient_im[p])
     );
 
     assign old_data[p] = w_old[old_word[p]];
@@ -282,8 +284,6 @@ module kribi_rebase #(
   logic               mm_issue_pair;
   logic signed [16:0] mm_a;
   logic signed [17:0] mm_b;
-  logic [35:0]        mm_sum;
-  logic [35:0]        mm_carry;
 
   always_comb begin
     mul_gnt       = '0;
@@ -320,8 +320,6 @@ module kribi_rebase #(
   always_ff @(posedge clk) begin
     mm_pair <= {mm_pair[0], mm_issue_pair};
   end
-
-  assign mm_prod = signed'(mm_sum) + signed'(mm_carry);
 
   // ==========================================================================
   // M stage: buffer writes
@@ -664,38 +662,40 @@ module kribi_rebase #(
 
   assign {g_land_rail, g_land_first, g_land_last, g_land_buf, g_land_k} = tag_s2;
 
-  // The result of an element is taken from the sum in which its last product
-  // lands, so that the next element's first product can land a cycle later.
-  logic [1:0]       rail_land;
-  logic [1:0][35:0] rail_prod;
-  logic [1:0][35:0] rail_sum;
+  // The result of an element is taken in the cycle after its last product
+  // lands, before the next element's first product replaces the sum.
   logic [1:0][35:0] g_acc;
   logic             result_valid;
+  logic [ROW_W-1:0] result_buf;
+  logic [1:0]       result_k;
   logic [31:0]      result_word;
 
-  always_comb begin
-    rail_land = '0;
-    rail_prod = '0;
+  always_ff @(posedge clk) begin
     for (int n = 0; n < PAIRS; n++) begin
       if (gm_valid_out[n]) begin
-        rail_land[(PAIRS == 1) ? g_land_rail : 1'(n)] = 1'b1;
-        rail_prod[(PAIRS == 1) ? g_land_rail : 1'(n)] = gm_sum[n] + gm_carry[n];
+        if (PAIRS == 1)
+          g_acc[g_land_rail] <= (g_land_first ? 36'sd2048 : g_acc[g_land_rail]) + gm_sum[0] + gm_carry[0];
+        else
+          g_acc[n] <= (g_land_first ? 36'sd2048 : g_acc[n]) + gm_sum[n] + gm_carry[n];
       end
     end
-    for (int r = 0; r < 2; r++)
-      rail_sum[r] = (g_land_first ? 36'sd2048 : g_acc[r]) + rail_prod[r];
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (rail_land[r])
-        g_acc[r] <= rail_sum[r];
+    if (!rst_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= gm_valid_out[0] && g_land_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (gm_valid_out[0] && g_land_last) begin
+      result_buf <= g_land_buf;
+      result_k   <= g_land_k;
     end
   end
 
-  assign result_valid = gm_valid_out[0] && g_land_last;
-  assign result_word  = {shift_sat(rail_land[1] ? rail_sum[1] : g_acc[1]),
-                         shift_sat(rail_land[0] ? rail_sum[0] : g_acc[0])};
+  assign result_word = {shift_sat(g_acc[1]), shift_sat(g_acc[0])};
 
   // ==========================================================================
   // G stage: write-back
@@ -731,8 +731,8 @@ module kribi_rebase #(
     for (int b = 0; b < ROWS; b++) begin
       if (g_rd_valid && g_return_buf[1] == ROW_W'(b))
         row_word[b][g_return_word[1]] <= g_rd_data;
-      if (result_valid && g_land_buf == ROW_W'(b))
-        row_word[b][g_land_k] <= result_word;
+      if (result_valid && result_buf == ROW_W'(b))
+        row_word[b][result_k] <= result_word;
       if (fill_gnt && fill_count == 2'd0 && fill_buf == ROW_W'(b)) begin
         row_sub[b]   <= fill_sub;
         row_index[b] <= fill_row;
@@ -749,7 +749,7 @@ module kribi_rebase #(
           row_state[b] <= ROW_FILL;
         else if (g_rd_valid && g_return_buf[1] == ROW_W'(b) && g_return_word[1] == 2'd3)
           row_state[b] <= ROW_FULL;
-        else if (result_valid && g_land_buf == ROW_W'(b) && g_land_k == 2'd0)
+        else if (result_valid && result_buf == ROW_W'(b) && result_k == 2'd0)
           row_state[b] <= ROW_DONE;
         else if (wb_gnt && wb_count == 2'd3 && wb_buf == ROW_W'(b))
           row_state[b] <= ROW_EMPTY;

@@ -30,7 +30,8 @@ module kribi_rebase_elem #(
   input  logic               mul_gnt,
   input  logic               land,
   input  logic               land_rail,
-  input  logic signed [35:0] land_prod,
+  input  logic [35:0]        land_sum,
+  input  logic [35:0]        land_carry,
 
   // quotients
   output logic               q_valid,
@@ -164,8 +165,7 @@ module kribi_rebase_elem #(
   // Accumulation and rounding
   // ==========================================================================
   // The quotient is rounded to nearest by moving num half a divisor away
-  // from zero before the truncating division. Rounding and products share
-  // one adder a rail, since no product lands once rounding may start.
+  // from zero before the truncating division.
   logic [15:0]        den_next;
   logic signed [35:0] half_den;
   logic               ready;
@@ -173,8 +173,6 @@ module kribi_rebase_elem #(
   logic               rounded;
   logic signed [35:0] acc_re;
   logic signed [35:0] acc_im;
-  logic signed [35:0] add_re;
-  logic signed [35:0] add_im;
 
   logic               d_start;
   logic               d_done;
@@ -185,21 +183,22 @@ module kribi_rebase_elem #(
   assign round    = ready && !rounded;
   assign d_start  = ready && rounded && (!d_active || d_done);
 
-  assign add_re = round ? (acc_re[35] ? -half_den : half_den) : land_prod;
-  assign add_im = round ? (acc_im[35] ? -half_den : half_den) : land_prod;
-
   always_ff @(posedge clk) begin
     if (init_go && init_step == 2'd0)
       acc_re <= 36'(old_data) <<< 12;
-    else if (round || (land && !land_rail))
-      acc_re <= acc_re + add_re;
+    else if (round)
+      acc_re <= acc_re[35] ? acc_re - half_den : acc_re + half_den;
+    else if (land && !land_rail)
+      acc_re <= acc_re + signed'(land_sum) + signed'(land_carry);
   end
 
   always_ff @(posedge clk) begin
     if (init_go && (init_step == 2'd1 || elem_i == elem_c))
       acc_im <= (elem_i == elem_c) ? 36'sd0 : 36'(old_data) <<< 12;
-    else if (round || (land && land_rail))
-      acc_im <= acc_im + add_im;
+    else if (round)
+      acc_im <= acc_im[35] ? acc_im - half_den : acc_im + half_den;
+    else if (land && land_rail)
+      acc_im <= acc_im + signed'(land_sum) + signed'(land_carry);
   end
 
   always_ff @(posedge clk) begin
