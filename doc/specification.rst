@@ -742,20 +742,20 @@ over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
 as measured by the engine's rebase bench (``make rebase-margins``). Below 8
 lanes it is the lesser of two pacings, a late block start and a hole before
 bin 1023. The figures are those of ``make rebase-margins`` on commit
-747a02f.
+8e2b39e.
 
 =====  =====  ==================  ==================  ===================
 LANES  pairs  8th block, block    8th block, lanes    quiet block start,
               in the lanes        idle                block in the lanes
 =====  =====  ==================  ==================  ===================
-3      1      670                 604                 2,060
-4      1      412                 459                 1,401
-5      2      809                 763                 1,690
-6      2      780                 763                 1,734
-7      2      624                 668                 1,667
-8      2      456                 512                 1,507
-9      2      372                 428                 1,440
-10     2      124                 268                 1,278
+3      1      669                 603                 2,060
+4      1      339                 458                 1,399
+5      2      807                 762                 1,689
+6      2      780                 762                 1,734
+7      2      623                 666                 1,636
+8      2      452                 512                 1,506
+9      2      372                 428                 1,439
+10     2      123                 264                 1,274
 =====  =====  ==================  ==================  ===================
 
 After a commit at a quiet block's start the rebase runs for up to about 2,800
