@@ -821,8 +821,8 @@ first estimate                 65,000       320 x 82            710 x 176       
 
 The engine's synthesized cells by unit at 3 lanes and at three other sizes
 are listed below, from ``make synth-sizes`` with the sign-off script at
-commit 6414705. The rebase has one way at 3 lanes, two at 5 and three at 8
-and 10 (section 5.6). Only the 3-lane engine has a layout. The other sizes
+commit 6414705, whose rebase had one way at 3 lanes, two at 5 and three at
+8 and 10. Only the 3-lane engine has a layout. The other sizes
 are figures for a later derivative, whose outline would be set again from
 its synthesis.
 
