@@ -379,10 +379,8 @@ module kribi_rebase #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       copy_valid <= 1'b0;
-    else if (m_take)
-      copy_valid <= 1'b1;
-    else if (row_last)
-      copy_valid <= 1'b0;
+    else
+      copy_valid <= m_take || (copy_valid && !row_last);
   end
 
   always_ff @(posedge clk) begin
@@ -552,8 +550,19 @@ module kribi_rebase #(
   assign q_word = q_diag ? {2'b00, q_k} : off_word(q_c, q_k);
   assign q_g_re = 17'(signed'(calc_words[q_c][15:0]));
   assign q_g_im = 17'(signed'(calc_words[q_c][31:16]));
-  assign q_m_re = m_copy[q_word];
-  assign q_m_im = q_diag ? 17'sd0 : m_copy[q_word + 4'd1];
+
+  // M_ck selected by comparison, since the real parts use only words 0 to
+  // 14 and an index into them would reach past the last one
+  always_comb begin
+    q_m_re = '0;
+    q_m_im = '0;
+    for (int w = 0; w < 16; w++) begin
+      if (q_word == 4'(w))
+        q_m_re = m_copy[w];
+      if (!q_diag && q_word + 4'd1 == 4'(w))
+        q_m_im = m_copy[w];
+    end
+  end
 
   logic [PAIRS-1:0]       gm_issue;
   logic [PAIRS-1:0][16:0] gm_a;
