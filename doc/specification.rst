@@ -742,7 +742,7 @@ over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
 as measured by the engine's rebase bench (``make rebase-margins``). Below 8
 lanes it is the lesser of two pacings, a late block start and a hole before
 bin 1023. The figures are those of ``make rebase-margins`` on commit
-8e2b39e.
+36502e8.
 
 =====  =====  ==================  ==================  ===================
 LANES  pairs  8th block, block    8th block, lanes    quiet block start,
