@@ -781,7 +781,7 @@ division of one element, both rails              11           11
 multiplier, operands to product                  2            2
 M stage start to the last quotient               123          77
 G M of one row                                   32           16
-M copied to the subband's hold cleared           135          71
+M copied to the subband's hold cleared           136          72
 interval between subbands                        129          80
 ===============================================  ===========  ===========
 
@@ -794,8 +794,8 @@ commit, as the unit testbench measures them.
 ======  =====================  ===============
 pairs   end of subband j       16 subbands
 ======  =====================  ===============
-1       132 + 129 (j + 1)      2,196
-2       71 + 80 (j + 1)        1,351
+1       133 + 129 (j + 1)      2,197
+2       72 + 80 (j + 1)        1,352
 ======  =====================  ===============
 
 No prefetch waits for the rebase at any size. After a commit at the 8th
@@ -805,10 +805,10 @@ block the lanes start the new block at least 999 cycles after the commit
 ``SUB_CYCLES`` (j - 1) cycles after it for j of 2 or more. With free ports
 the margin of subband j is therefore at least 999 + ``SUB_CYCLES`` (j - 1)
 less its end for j of 1 or more. It is least at subband 1 where the rebase's
-interval is shorter than ``SUB_CYCLES``, 609 cycles with one pair at 3 lanes
-and 768 with two at 5 lanes, and at subband 15 where it is longer, 483
-cycles with one pair at 4 lanes, 488 with two at 8 and 320 at 10. One pair
-at 5 lanes would leave 147, which the previous block's traffic at the G port
+interval is shorter than ``SUB_CYCLES``, 608 cycles with one pair at 3 lanes
+and 767 with two at 5 lanes, and at subband 15 where it is longer, 482
+cycles with one pair at 4 lanes, 487 with two at 8 and 319 at 10. One pair
+at 5 lanes would leave 146, which the previous block's traffic at the G port
 would use up, so two pairs are used from 5 lanes on.
 
 While a block runs, its fetches and write-backs take 32 of every
@@ -836,21 +836,21 @@ subband's rebase to the first cycle at which the next block could fetch it,
 over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
 as measured by the engine's rebase bench (``make rebase-margins``). Below 8
 lanes it is the lesser of two pacings, a late block start and a hole before
-bin 1023. Its figures are entered from the run of ``make rebase-margins``
-on the RTL of this schedule, and each cell reads "pending" until then.
+bin 1023. The figures are those of ``make rebase-margins`` on commit
+36502e8.
 
 =====  =====  ==================  ==================  ===================
 LANES  pairs  8th block, block    8th block, lanes    quiet block start,
               in the lanes        idle                block in the lanes
 =====  =====  ==================  ==================  ===================
-3      1      pending             pending             pending
-4      1      pending             pending             pending
-5      2      pending             pending             pending
-6      2      pending             pending             pending
-7      2      pending             pending             pending
-8      2      pending             pending             pending
-9      2      pending             pending             pending
-10     2      pending             pending             pending
+3      1      669                 603                 2,060
+4      1      339                 458                 1,399
+5      2      807                 762                 1,689
+6      2      780                 762                 1,734
+7      2      623                 666                 1,636
+8      2      452                 512                 1,506
+9      2      372                 428                 1,439
+10     2      123                 264                 1,274
 =====  =====  ==================  ==================  ===================
 
 After a commit at a quiet block's start the rebase runs for up to about 2,800
@@ -916,8 +916,8 @@ first estimate                 65,000       320 x 82            710 x 176       
 
 The engine's synthesized cells by unit at 3 lanes and at three other sizes
 are listed below, from ``make synth-sizes`` with the sign-off script at
-commit 6414705. The rebase has one way at 3 lanes, two at 5 and three at 8
-and 10 (section 5.6). Only the 3-lane engine has a layout. The other sizes
+commit 6414705, whose rebase had one way at 3 lanes, two at 5 and three at
+8 and 10. Only the 3-lane engine has a layout. The other sizes
 are figures for a later derivative, whose outline would be set again from
 its synthesis.
 
