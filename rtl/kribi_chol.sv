@@ -147,12 +147,17 @@ module kribi_chol (
     end
   end
 
+  // one adder serves both accumulators, since a product goes to one of them
+  logic signed [35:0] acc_sum;
+
+  assign acc_sum = (prod_tag ? acc[1] : acc[0]) + prod_sum + prod_carry;
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       if (load_valid && load_dest == r[0]) begin
         acc[r] <= 36'(signed'(rd_data));
       end else if (prod_valid && prod_tag == r[0]) begin
-        acc[r] <= acc[r] + prod_sum + prod_carry;
+        acc[r] <= acc_sum;
       end
     end
   end

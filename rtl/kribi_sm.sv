@@ -972,11 +972,16 @@ module kribi_sm (
     end
   end
 
+  // LAM < 2^40, so only 40 bits of LAM >> sh are kept
+  logic [39:0] lams_low;
+
   always_ff @(posedge sm_clk) begin
     if (at_offset(14, ctx0_valid, ctx1_valid, slot)) begin
-      lams <= 48'(lam >> sh);
+      lams_low <= 40'(lam >> sh);
     end
   end
+
+  assign lams = 48'(lams_low);
 
   // ===========================================================================
   // D, e, Dm, t and the reciprocal

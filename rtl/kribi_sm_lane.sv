@@ -148,10 +148,17 @@ module kribi_sm_lane #(
     tree_carry = csa_carry(l4[0], l4[1], l4[2]);
   end
 
+  // The tree holds sum bits 46 and 47 at 1 and carry bits 0, 1, 3, 5 and 47
+  // at 0 for every operand, so those bits get no register.
   logic        cs_valid;
   logic [1:0]  cs_mode;
+  logic [45:0] cs_sum_q;
+  logic [46:2] cs_carry_q;
   logic [47:0] cs_sum;
   logic [47:0] cs_carry;
+
+  assign cs_sum   = {2'b11, cs_sum_q};
+  assign cs_carry = {1'b0, cs_carry_q[46:6], 1'b0, cs_carry_q[4], 1'b0, cs_carry_q[2], 2'b00};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,9 +169,9 @@ module kribi_sm_lane #(
   end
 
   always_ff @(posedge clk) begin
-    cs_mode  <= op_mode;
-    cs_sum   <= tree_sum;
-    cs_carry <= tree_carry;
+    cs_mode    <= op_mode;
+    cs_sum_q   <= tree_sum[45:0];
+    cs_carry_q <= tree_carry[46:2];
   end
 
   // --------------------------------------------------------------------------

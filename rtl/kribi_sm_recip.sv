@@ -14,8 +14,7 @@ module kribi_sm_recip (
   localparam logic [17:0] DM_MIN   = 18'h20000;
   localparam logic [17:0] BIT16_LE = 18'd174762;
 
-  logic [19:0] dm1;
-  logic [19:0] dm2;
+  logic [17:0] dm1;
   logic [19:0] dm3;
   logic [19:0] rem;
   logic [3:0]  steps;
@@ -49,8 +48,8 @@ module kribi_sm_recip (
   logic [19:0] rem_next;
 
   assign rem4  = {rem[18:0], 2'b00};
-  assign diff1 = rem4 - {1'b0, dm1};
-  assign diff2 = rem4 - {1'b0, dm2};
+  assign diff1 = rem4 - {3'b000, dm1};
+  assign diff2 = rem4 - {2'b00, dm1, 1'b0};
   assign diff3 = rem4 - {1'b0, dm3};
 
   always_comb begin
@@ -86,8 +85,7 @@ module kribi_sm_recip (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      dm1 <= {2'b00, dm};
-      dm2 <= dm_x2;
+      dm1 <= dm;
       dm3 <= dm_x3;
       if (is_min) begin
         rem <= '0;
