@@ -434,7 +434,7 @@ module kribi_sm (
   // Block control
   // ===========================================================================
   logic        accept;
-  logic [3:0]  lambda_q;
+  logic [2:0]  lambda_code;
   logic [40:0] lam;
   logic        sm_idle;
   logic        chol_done;
@@ -451,22 +451,23 @@ module kribi_sm (
     end
   end
 
+  // m is kept as m - 3, which its clamp to 3..10 fits into three bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lambda_q <= 4'd5;
+      lambda_code <= 3'd2;
     end else if (accept) begin
       if (lambda_m < 4'd3) begin
-        lambda_q <= 4'd3;
+        lambda_code <= 3'd0;
       end else if (lambda_m > 4'd10) begin
-        lambda_q <= 4'd10;
+        lambda_code <= 3'd7;
       end else begin
-        lambda_q <= lambda_m;
+        lambda_code <= 3'(lambda_m - 4'd3);
       end
     end
   end
 
   // LAM = 2^40 - 2^(40 - m)
-  assign lam     = (41'd1 << 40) - (41'd1 << (6'd40 - {2'b00, lambda_q}));
+  assign lam     = (41'd1 << 40) - (41'd1 << (6'd37 - {3'b000, lambda_code}));
 
   // ===========================================================================
   // Clock gate
@@ -1121,7 +1122,7 @@ module kribi_sm (
       .shift_left  (shift_left),
       .shift_right (shift_right),
       .ovf_mask    (ovf_mask),
-      .lambda_m    (lambda_q),
+      .lambda_code (lambda_code),
       .s1_word     (tail_s1_word[t]),
       .p_old       (tail_p_old[t]),
       .s3_first    (tail_s3_first[t]),

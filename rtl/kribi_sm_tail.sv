@@ -14,8 +14,8 @@ module kribi_sm_tail (
   input  logic [4:0]         shift_left,
   input  logic [5:0]         shift_right,
   input  logic [37:0]        ovf_mask,
-  // per-block forgetting shift
-  input  logic [3:0]         lambda_m,
+  // per-block forgetting shift m, less 3
+  input  logic [2:0]         lambda_code,
   // old P word of the word in s1
   output logic [3:0]         s1_word,
   input  logic signed [33:0] p_old,
@@ -143,25 +143,24 @@ module kribi_sm_tail (
 
   // smallest Pp whose Ps reaches 2^33, for lambda shifts 3 to 10
   always_comb begin
-    case (lambda_m)
-      4'd3:    ceiling = 38'sd7530901560;
-      4'd4:    ceiling = 38'sd8055030240;
-      4'd5:    ceiling = 38'sd8321753096;
-      4'd6:    ceiling = 38'sd8455749120;
-      4'd7:    ceiling = 38'sd8522829792;
-      4'd8:    ceiling = 38'sd8556380670;
-      4'd9:    ceiling = 38'sd8573157440;
+    case (lambda_code)
+      3'd0:    ceiling = 38'sd7530901560;
+      3'd1:    ceiling = 38'sd8055030240;
+      3'd2:    ceiling = 38'sd8321753096;
+      3'd3:    ceiling = 38'sd8455749120;
+      3'd4:    ceiling = 38'sd8522829792;
+      3'd5:    ceiling = 38'sd8556380670;
+      3'd6:    ceiling = 38'sd8573157440;
       default: ceiling = 38'sd8581545992;
     endcase
   end
 
+  // shifts by m = code + 3 and 2m = 2 code + 6
   assign pp_wide  = 40'(s2_pp);
-  assign term_m   = pp_wide >>> lambda_m;
-  assign term_2m  = pp_wide >>> {lambda_m, 1'b0};
-  // A shift of zero drops no bits, so lambda_m = 0 has no rounding bit. The
-  // indexes wrap below 32, which keeps the read inside s2_pp at any lambda_m.
-  assign round_m  = (lambda_m != 4'd0) & s2_pp[{2'b00, lambda_m - 4'd1}];
-  assign round_2m = (lambda_m != 4'd0) & s2_pp[{1'b0, {lambda_m, 1'b0} - 5'd1}];
+  assign term_m   = (pp_wide >>> 3) >>> lambda_code;
+  assign term_2m  = (pp_wide >>> 6) >>> {lambda_code, 1'b0};
+  assign round_m  = s2_pp[{2'b00, lambda_code} + 5'd2];
+  assign round_2m = s2_pp[{1'b0, lambda_code, 1'b0} + 5'd5];
   assign s2_high  = (s2_pp >= ceiling);
   assign s2_over = s2_valid & (s2_word < 4'd4) & s2_high;
 
