@@ -758,11 +758,25 @@ module kribi_sm (
   end
 
   // Step 1 reads the set of ctx0 in slots 0 to 9 and the tails read the set
-  // of ctx1 in slots 12 to 19, so one set select serves both.
+  // of ctx1 in slots 12 to 19, so one set select serves both. Its slot test
+  // is registered beside slot, to keep it off the operand paths.
+  logic        read_late;
   logic        read_set;
   logic [33:0] cur [0:15];
 
-  assign read_set = (slot >= 5'd12) ? ctx1_set : ctx0_set;
+  always_ff @(posedge sm_clk) begin
+    if (!rst_n) begin
+      read_late <= 1'b0;
+    end else if (!run) begin
+      if (restart) begin
+        read_late <= 1'b1;
+      end
+    end else begin
+      read_late <= (slot >= 5'd11) && (slot != 5'd23);
+    end
+  end
+
+  assign read_set = read_late ? ctx1_set : ctx0_set;
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
@@ -844,10 +858,15 @@ module kribi_sm (
     end
 
     // The lane adds init two cycles after the op, still in the same half, so
-    // the source follows from the slot alone. The ops of ctx1 all take 0.
+    // the source follows from the slot of the op, which travels with it. The
+    // ops of ctx1 all take 0, which the table gives at their slots.
+    logic [3:0] init_op;
     logic [3:0] init_code;
 
-    assign init_code = (slot >= 5'd2) ? init_of(l, 6'(slot) - 6'd2) : 4'd0;
+    always_ff @(posedge sm_clk) begin
+      init_op   <= init_of(l, offset0);
+      init_code <= init_op;
+    end
 
     always_comb begin
       init_val = '0;
@@ -887,6 +906,13 @@ module kribi_sm (
   // ===========================================================================
   logic signed [47:0] k [0:7];
   logic [4:0]         sh;
+
+  // Components 1 and 7 are summed last, at offset 12, in lanes 4 and 1, which
+  // hold them until offset 17, past the reads of sh and kn at 13 to 15. Their
+  // registers keep kn alone.
+  function automatic logic k_in_lane(input int comp);
+    k_in_lane = (comp == 1) || (comp == 7);
+  endfunction
 
   // Four shifters serve the eight components: the even ones at offset 14,
   // for sn at 15, and the odd ones at 15, first used at 16.
@@ -933,12 +959,29 @@ module kribi_sm (
       end
     end
 
-    always_ff @(posedge sm_clk) begin
-      if (load_now[4]) begin
-        k[c] <= load_now[3] ? k_sum : part;
-      end else if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
-        k[c][17:0] <= kn_shifted[c / 2];
+    if (k_in_lane(c)) begin : g_in_lane
+      logic signed [17:0] kn_low;
+
+      always_ff @(posedge sm_clk) begin
+        if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
+          kn_low <= kn_shifted[c / 2];
+        end
       end
+
+      assign k[c] = (c == 1) ? lane_acc[4] : lane_acc[1];
+      assign kn[c] = kn_low;
+    end else begin : g_held
+      // kn replaces the low bits of k, which is not read again before the
+      // next update loads it
+      always_ff @(posedge sm_clk) begin
+        if (load_now[4]) begin
+          k[c] <= load_now[3] ? k_sum : part;
+        end else if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
+          k[c][17:0] <= kn_shifted[c / 2];
+        end
+      end
+
+      assign kn[c] = k[c][17:0];
     end
   end
 
@@ -962,14 +1005,6 @@ module kribi_sm (
   always_ff @(posedge sm_clk) begin
     if (at_offset(13, ctx0_valid, ctx1_valid, slot)) begin
       sh <= (k_bits > 6'd17) ? 5'(k_bits - 6'd17) : 5'd0;
-    end
-  end
-
-  // kn replaces the low bits of k, which is not read again before the next
-  // update loads it
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      kn[c] = k[c][17:0];
     end
   end
 
