@@ -53,6 +53,8 @@ module kribi_chol (
   logic               wait_long;
   logic               rail;
   logic signed [16:0] w_work [0:15];
+  logic [15:0]        w_diag [0:3];
+  logic signed [16:0] w_off [0:11];
   logic signed [35:0] acc [0:1];
 
   // ===========================================================================
@@ -173,7 +175,7 @@ module kribi_chol (
   logic        div_start;
   logic        div_busy;
   logic        div_done;
-  logic [3:0]  div_word;
+  logic [2:0]  div_pair;
   logic signed [16:0] quo_re;
   logic signed [16:0] quo_im;
   logic        pivot_fault;
@@ -235,20 +237,32 @@ module kribi_chol (
       sq_row <= row;
     end
     if (div_start) begin
-      div_word <= off_word(row, col);
+      div_pair <= 3'(off_word(row, col) / 4'd2 - 4'd2);
     end
   end
 
+  // The diagonal words are roots of at most 16 bits, and the quotients go to
+  // the off-diagonal pairs, words 4 to 15.
   always_ff @(posedge clk) begin
     if (state == C_DCHECK && !pivot_fault && root_full) begin
-      w_work[{2'b00, row}] <= 17'sd65535;
+      w_diag[row] <= 16'hFFFF;
     end
     if (sq_done) begin
-      w_work[{2'b00, sq_row}] <= 17'(signed'({1'b0, sq_root}));
+      w_diag[sq_row] <= sq_root;
     end
-    if (div_done) begin
-      w_work[div_word]        <= quo_re;
-      w_work[div_word + 4'd1] <= quo_im;
+    for (int p = 0; p < 6; p++) begin
+      if (div_done && div_pair == 3'(p)) begin
+        w_off[2 * p]     <= quo_re;
+        w_off[2 * p + 1] <= quo_im;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    if (w < 4) begin : g_diag
+      assign w_work[w] = 17'(signed'({1'b0, w_diag[w]}));
+    end else begin : g_off
+      assign w_work[w] = w_off[w - 4];
     end
   end
 
@@ -440,11 +454,22 @@ module kribi_chol (
     end
   end
 
+  // W out, held from the request to the acknowledge
+  logic [15:0]        w_out_diag [0:3];
+  logic signed [16:0] w_out_off [0:11];
+
   always_ff @(posedge clk) begin
     if (state == C_FINISH && !w_req) begin
-      for (int w = 0; w < 16; w++) begin
-        w_data[17*w +: 17] <= w_work[w];
-      end
+      w_out_diag <= w_diag;
+      w_out_off  <= w_off;
+    end
+  end
+
+  for (genvar w = 0; w < 16; w++) begin : g_out
+    if (w < 4) begin : g_diag
+      assign w_data[17*w +: 17] = {1'b0, w_out_diag[w]};
+    end else begin : g_off
+      assign w_data[17*w +: 17] = w_out_off[w - 4];
     end
   end
 

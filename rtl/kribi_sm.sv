@@ -1113,9 +1113,8 @@ module kribi_sm (
   // Tails on lanes 2 and 5
   // ===========================================================================
   logic        tail_go [0:1];
-  logic [3:0]  tail_word [0:1];
+  logic        tail_diag [0:1];
   logic        tail_first [0:1];
-  logic [3:0]  tail_s1_word [0:1];
   logic [33:0] tail_p_old [0:1];
   logic        tail_s3_first [0:1];
   logic        tail_s2_over [0:1];
@@ -1128,18 +1127,19 @@ module kribi_sm (
   // p products come only from ctx1, on lanes 2 and 5
   assign tail_go[0]    = ctx1_valid && lane_prev_op[2][14];
   assign tail_go[1]    = ctx1_valid && lane_prev_op[5][14];
-  assign tail_word[0]  = lane_prev_op[2][3:0];
-  assign tail_word[1]  = lane_prev_op[5][3:0];
+  assign tail_diag[0]  = (lane_prev_op[2][3:0] < 4'd4);
+  assign tail_diag[1]  = (lane_prev_op[5][3:0] < 4'd4);
   assign tail_first[0] = (slot == 5'd8);
   assign tail_first[1] = (slot == 5'd8);
 
   for (genvar t = 0; t < 2; t++) begin : g_tail
-    // Word k of a tail is read in s1 after max(0, k - 2) of the tail's
-    // writes have shifted its chain, so it sits at chain position min(k, 2).
+    // Word k of a tail is read in s1, in slot 12 + k, after max(0, k - 2) of
+    // the tail's writes have shifted its chain, so it sits at chain position
+    // min(k, 2).
     always_comb begin
-      if (tail_s1_word[t] == word_at(4'(8 * t))) begin
+      if (slot == 5'd12) begin
         tail_p_old[t] = work[read_set][8 * t];
-      end else if (tail_s1_word[t] == word_at(4'(8 * t + 1))) begin
+      end else if (slot == 5'd13) begin
         tail_p_old[t] = work[read_set][8 * t + 1];
       end else begin
         tail_p_old[t] = work[read_set][8 * t + 2];
@@ -1150,7 +1150,7 @@ module kribi_sm (
       .clk         (sm_clk),
       .rst_n       (rst_n),
       .go          (tail_go[t]),
-      .word        (tail_word[t]),
+      .diag        (tail_diag[t]),
       .first       (tail_first[t]),
       .acc         (lane_acc[t == 0 ? 2 : 5]),
       .t_neg       (t_neg),
@@ -1158,7 +1158,6 @@ module kribi_sm (
       .shift_right (shift_right),
       .ovf_mask    (ovf_mask),
       .lambda_code (lambda_code),
-      .s1_word     (tail_s1_word[t]),
       .p_old       (tail_p_old[t]),
       .s3_first    (tail_s3_first[t]),
       .s2_over     (tail_s2_over[t]),

@@ -6,7 +6,7 @@ module kribi_sm_tail (
   input  logic               rst_n,
   // product selected in the lane this cycle
   input  logic               go,
-  input  logic [3:0]         word,
+  input  logic               diag,
   input  logic               first,
   input  logic signed [47:0] acc,
   // per-update shift of the correction
@@ -17,7 +17,6 @@ module kribi_sm_tail (
   // per-block forgetting shift m, less 3
   input  logic [2:0]         lambda_code,
   // old P word of the word in s1
-  output logic [3:0]         s1_word,
   input  logic signed [33:0] p_old,
   // ceiling flags and write
   output logic               s3_first,
@@ -35,7 +34,7 @@ module kribi_sm_tail (
   // wait for the product to reach the lane accumulator
   // ---------------------------------------------------------------------------
   logic [2:0] dly_go;
-  logic [3:0] dly_word [0:2];
+  logic [2:0] dly_diag;
   logic [2:0] dly_first;
 
   always_ff @(posedge clk) begin
@@ -47,10 +46,8 @@ module kribi_sm_tail (
   end
 
   always_ff @(posedge clk) begin
-    dly_word[0] <= word;
-    dly_word[1] <= dly_word[0];
-    dly_word[2] <= dly_word[1];
-    dly_first   <= {dly_first[1:0], first};
+    dly_diag  <= {dly_diag[1:0], diag};
+    dly_first <= {dly_first[1:0], first};
   end
 
   // ---------------------------------------------------------------------------
@@ -77,6 +74,7 @@ module kribi_sm_tail (
 
   logic              s1_valid;
   logic              s1_first;
+  logic              s1_diag;
   logic signed [37:0] s1_c;
 
   always_ff @(posedge clk) begin
@@ -88,7 +86,7 @@ module kribi_sm_tail (
   end
 
   always_ff @(posedge clk) begin
-    s1_word  <= dly_word[2];
+    s1_diag  <= dly_diag[2];
     s1_first <= dly_first[2];
     s1_c     <= c_wide;
   end
@@ -109,7 +107,7 @@ module kribi_sm_tail (
   end
 
   logic              s2_valid;
-  logic [3:0]        s2_word;
+  logic              s2_diag;
   logic              s2_first;
   logic signed [37:0] s2_pp;
 
@@ -122,7 +120,7 @@ module kribi_sm_tail (
   end
 
   always_ff @(posedge clk) begin
-    s2_word  <= s1_word;
+    s2_diag  <= s1_diag;
     s2_first <= s1_first;
     s2_pp    <= 38'(p_old) - c_sat;
   end
@@ -162,7 +160,7 @@ module kribi_sm_tail (
   assign round_m  = s2_pp[{2'b00, lambda_code} + 5'd2];
   assign round_2m = s2_pp[{1'b0, lambda_code, 1'b0} + 5'd5];
   assign s2_high  = (s2_pp >= ceiling);
-  assign s2_over = s2_valid & (s2_word < 4'd4) & s2_high;
+  assign s2_over = s2_valid & s2_diag & s2_high;
 
   logic               s3_valid;
   logic               s3_diag;
@@ -180,7 +178,7 @@ module kribi_sm_tail (
 
   always_ff @(posedge clk) begin
     s3_first <= s2_first & s2_valid;
-    s3_diag  <= (s2_word < 4'd4);
+    s3_diag  <= s2_diag;
     s3_high  <= s2_high;
     s3_ps    <= pp_wide + term_m + term_2m + 40'(round_m) + 40'(round_2m);
     s3_pp    <= s2_pp;
