@@ -1028,8 +1028,9 @@ module kribi_sm (
   logic [17:0]        dm;
   logic signed [6:0]  t_val;
 
-  // d_raw, d_val, e_val, dm and t_val are read only in the cycle after the
-  // one that counts, so they load every cycle.
+  // d_raw, d_val and e_val are read only in the cycle after the one that
+  // counts, so they load every cycle. Dm loads at offset 21 and is held, since
+  // the reciprocal reads it from offset 22 to 30.
   always_ff @(posedge sm_clk) begin
     d_raw <= lane_acc[0][42:0] + lane_acc[1][42:0] + lane_acc[3][42:0] + lane_acc[4][42:0];
   end
@@ -1057,13 +1058,16 @@ module kribi_sm (
   end
 
   always_ff @(posedge sm_clk) begin
-    if (e_val >= 0) begin
-      dm <= 18'(d_val >> e_val);
-    end else begin
-      dm <= 18'(d_val << (-e_val));
+    if (at_offset(21, ctx0_valid, ctx1_valid, slot)) begin
+      if (e_val >= 0) begin
+        dm <= 18'(d_val >> e_val);
+      end else begin
+        dm <= 18'(d_val << (-e_val));
+      end
     end
-    t_val <= 7'(signed'({2'b00, sh})) - 7'(e_val) - 7'sd18;
   end
+
+  assign t_val = 7'(signed'({2'b00, sh})) - 7'(e_val) - 7'sd18;
 
   kribi_sm_recip u_recip (
     .clk   (sm_clk),
@@ -1073,14 +1077,15 @@ module kribi_sm (
     .rm    (rm)
   );
 
-  // shift of the correction, held until the update's last word
+  // shift of the correction, held until the update's last word, and first
+  // read in slot 10
   logic        t_neg;
   logic [4:0]  shift_left;
   logic [5:0]  shift_right;
   logic [37:0] ovf_mask;
 
   always_ff @(posedge sm_clk) begin
-    if (at_offset(22, ctx0_valid, ctx1_valid, slot)) begin
+    if (at_offset(21, ctx0_valid, ctx1_valid, slot)) begin
       t_neg       <= t_val[6];
       shift_left  <= t_val[4:0];
       shift_right <= 6'(-t_val);

@@ -11,10 +11,10 @@ module kribi_sm_recip (
 
   // dm lies in [2^17, 2^18), so the quotient lies in (2^17, 2^18]. Bits 18
   // to 16 are settled in the start cycle, the other 16 take 8 radix-4 steps.
+  // The caller holds dm from start to the last step.
   localparam logic [17:0] DM_MIN   = 18'h20000;
   localparam logic [17:0] BIT16_LE = 18'd174762;
 
-  logic [17:0] dm1;
   logic [19:0] dm3;
   logic [19:0] rem;
   logic [3:0]  steps;
@@ -48,8 +48,8 @@ module kribi_sm_recip (
   logic [19:0] rem_next;
 
   assign rem4  = {rem[18:0], 2'b00};
-  assign diff1 = rem4 - {3'b000, dm1};
-  assign diff2 = rem4 - {2'b00, dm1, 1'b0};
+  assign diff1 = rem4 - {3'b000, dm};
+  assign diff2 = rem4 - {2'b00, dm, 1'b0};
   assign diff3 = rem4 - {1'b0, dm3};
 
   always_comb begin
@@ -85,7 +85,6 @@ module kribi_sm_recip (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      dm1 <= dm;
       dm3 <= dm_x3;
       if (is_min) begin
         rem <= '0;
