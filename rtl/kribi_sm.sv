@@ -434,7 +434,7 @@ module kribi_sm (
   // Block control
   // ===========================================================================
   logic        accept;
-  logic [3:0]  lambda_q;
+  logic [2:0]  lambda_code;
   logic [40:0] lam;
   logic        sm_idle;
   logic        chol_done;
@@ -451,22 +451,23 @@ module kribi_sm (
     end
   end
 
+  // m is kept as m - 3, which its clamp to 3..10 fits into three bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lambda_q <= 4'd5;
+      lambda_code <= 3'd2;
     end else if (accept) begin
       if (lambda_m < 4'd3) begin
-        lambda_q <= 4'd3;
+        lambda_code <= 3'd0;
       end else if (lambda_m > 4'd10) begin
-        lambda_q <= 4'd10;
+        lambda_code <= 3'd7;
       end else begin
-        lambda_q <= lambda_m;
+        lambda_code <= 3'(lambda_m - 4'd3);
       end
     end
   end
 
   // LAM = 2^40 - 2^(40 - m)
-  assign lam     = (41'd1 << 40) - (41'd1 << (6'd40 - {2'b00, lambda_q}));
+  assign lam     = (41'd1 << 40) - (41'd1 << (6'd37 - {3'b000, lambda_code}));
 
   // ===========================================================================
   // Clock gate
@@ -757,11 +758,25 @@ module kribi_sm (
   end
 
   // Step 1 reads the set of ctx0 in slots 0 to 9 and the tails read the set
-  // of ctx1 in slots 12 to 19, so one set select serves both.
+  // of ctx1 in slots 12 to 19, so one set select serves both. Its slot test
+  // is registered beside slot, to keep it off the operand paths.
+  logic        read_late;
   logic        read_set;
   logic [33:0] cur [0:15];
 
-  assign read_set = (slot >= 5'd12) ? ctx1_set : ctx0_set;
+  always_ff @(posedge sm_clk) begin
+    if (!rst_n) begin
+      read_late <= 1'b0;
+    end else if (!run) begin
+      if (restart) begin
+        read_late <= 1'b1;
+      end
+    end else begin
+      read_late <= (slot >= 5'd11) && (slot != 5'd23);
+    end
+  end
+
+  assign read_set = read_late ? ctx1_set : ctx0_set;
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
@@ -843,10 +858,15 @@ module kribi_sm (
     end
 
     // The lane adds init two cycles after the op, still in the same half, so
-    // the source follows from the slot alone. The ops of ctx1 all take 0.
+    // the source follows from the slot of the op, which travels with it. The
+    // ops of ctx1 all take 0, which the table gives at their slots.
+    logic [3:0] init_op;
     logic [3:0] init_code;
 
-    assign init_code = (slot >= 5'd2) ? init_of(l, 6'(slot) - 6'd2) : 4'd0;
+    always_ff @(posedge sm_clk) begin
+      init_op   <= init_of(l, offset0);
+      init_code <= init_op;
+    end
 
     always_comb begin
       init_val = '0;
@@ -886,6 +906,13 @@ module kribi_sm (
   // ===========================================================================
   logic signed [47:0] k [0:7];
   logic [4:0]         sh;
+
+  // Components 1 and 7 are summed last, at offset 12, in lanes 4 and 1, which
+  // hold them until offset 17, past the reads of sh and kn at 13 to 15. Their
+  // registers keep kn alone.
+  function automatic logic k_in_lane(input int comp);
+    k_in_lane = (comp == 1) || (comp == 7);
+  endfunction
 
   // Four shifters serve the eight components: the even ones at offset 14,
   // for sn at 15, and the odd ones at 15, first used at 16.
@@ -932,12 +959,29 @@ module kribi_sm (
       end
     end
 
-    always_ff @(posedge sm_clk) begin
-      if (load_now[4]) begin
-        k[c] <= load_now[3] ? k_sum : part;
-      end else if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
-        k[c][17:0] <= kn_shifted[c / 2];
+    if (k_in_lane(c)) begin : g_in_lane
+      logic signed [17:0] kn_low;
+
+      always_ff @(posedge sm_clk) begin
+        if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
+          kn_low <= kn_shifted[c / 2];
+        end
       end
+
+      assign k[c] = (c == 1) ? lane_acc[4] : lane_acc[1];
+      assign kn[c] = kn_low;
+    end else begin : g_held
+      // kn replaces the low bits of k, which is not read again before the
+      // next update loads it
+      always_ff @(posedge sm_clk) begin
+        if (load_now[4]) begin
+          k[c] <= load_now[3] ? k_sum : part;
+        end else if (at_offset(14 + c % 2, ctx0_valid, ctx1_valid, slot)) begin
+          k[c][17:0] <= kn_shifted[c / 2];
+        end
+      end
+
+      assign kn[c] = k[c][17:0];
     end
   end
 
@@ -964,19 +1008,16 @@ module kribi_sm (
     end
   end
 
-  // kn replaces the low bits of k, which is not read again before the next
-  // update loads it
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      kn[c] = k[c][17:0];
-    end
-  end
+  // LAM < 2^40, so only 40 bits of LAM >> sh are kept
+  logic [39:0] lams_low;
 
   always_ff @(posedge sm_clk) begin
     if (at_offset(14, ctx0_valid, ctx1_valid, slot)) begin
-      lams <= 48'(lam >> sh);
+      lams_low <= 40'(lam >> sh);
     end
   end
+
+  assign lams = 48'(lams_low);
 
   // ===========================================================================
   // D, e, Dm, t and the reciprocal
@@ -987,8 +1028,9 @@ module kribi_sm (
   logic [17:0]        dm;
   logic signed [6:0]  t_val;
 
-  // d_raw, d_val, e_val, dm and t_val are read only in the cycle after the
-  // one that counts, so they load every cycle.
+  // d_raw, d_val and e_val are read only in the cycle after the one that
+  // counts, so they load every cycle. Dm loads at offset 21 and is held, since
+  // the reciprocal reads it from offset 22 to 30.
   always_ff @(posedge sm_clk) begin
     d_raw <= lane_acc[0][42:0] + lane_acc[1][42:0] + lane_acc[3][42:0] + lane_acc[4][42:0];
   end
@@ -1016,13 +1058,16 @@ module kribi_sm (
   end
 
   always_ff @(posedge sm_clk) begin
-    if (e_val >= 0) begin
-      dm <= 18'(d_val >> e_val);
-    end else begin
-      dm <= 18'(d_val << (-e_val));
+    if (at_offset(21, ctx0_valid, ctx1_valid, slot)) begin
+      if (e_val >= 0) begin
+        dm <= 18'(d_val >> e_val);
+      end else begin
+        dm <= 18'(d_val << (-e_val));
+      end
     end
-    t_val <= 7'(signed'({2'b00, sh})) - 7'(e_val) - 7'sd18;
   end
+
+  assign t_val = 7'(signed'({2'b00, sh})) - 7'(e_val) - 7'sd18;
 
   kribi_sm_recip u_recip (
     .clk   (sm_clk),
@@ -1032,14 +1077,15 @@ module kribi_sm (
     .rm    (rm)
   );
 
-  // shift of the correction, held until the update's last word
+  // shift of the correction, held until the update's last word, and first
+  // read in slot 10
   logic        t_neg;
   logic [4:0]  shift_left;
   logic [5:0]  shift_right;
   logic [37:0] ovf_mask;
 
   always_ff @(posedge sm_clk) begin
-    if (at_offset(22, ctx0_valid, ctx1_valid, slot)) begin
+    if (at_offset(21, ctx0_valid, ctx1_valid, slot)) begin
       t_neg       <= t_val[6];
       shift_left  <= t_val[4:0];
       shift_right <= 6'(-t_val);
@@ -1072,9 +1118,8 @@ module kribi_sm (
   // Tails on lanes 2 and 5
   // ===========================================================================
   logic        tail_go [0:1];
-  logic [3:0]  tail_word [0:1];
+  logic        tail_diag [0:1];
   logic        tail_first [0:1];
-  logic [3:0]  tail_s1_word [0:1];
   logic [33:0] tail_p_old [0:1];
   logic        tail_s3_first [0:1];
   logic        tail_s2_over [0:1];
@@ -1087,18 +1132,19 @@ module kribi_sm (
   // p products come only from ctx1, on lanes 2 and 5
   assign tail_go[0]    = ctx1_valid && lane_prev_op[2][14];
   assign tail_go[1]    = ctx1_valid && lane_prev_op[5][14];
-  assign tail_word[0]  = lane_prev_op[2][3:0];
-  assign tail_word[1]  = lane_prev_op[5][3:0];
+  assign tail_diag[0]  = (lane_prev_op[2][3:0] < 4'd4);
+  assign tail_diag[1]  = (lane_prev_op[5][3:0] < 4'd4);
   assign tail_first[0] = (slot == 5'd8);
   assign tail_first[1] = (slot == 5'd8);
 
   for (genvar t = 0; t < 2; t++) begin : g_tail
-    // Word k of a tail is read in s1 after max(0, k - 2) of the tail's
-    // writes have shifted its chain, so it sits at chain position min(k, 2).
+    // Word k of a tail is read in s1, in slot 12 + k, after max(0, k - 2) of
+    // the tail's writes have shifted its chain, so it sits at chain position
+    // min(k, 2).
     always_comb begin
-      if (tail_s1_word[t] == word_at(4'(8 * t))) begin
+      if (slot == 5'd12) begin
         tail_p_old[t] = work[read_set][8 * t];
-      end else if (tail_s1_word[t] == word_at(4'(8 * t + 1))) begin
+      end else if (slot == 5'd13) begin
         tail_p_old[t] = work[read_set][8 * t + 1];
       end else begin
         tail_p_old[t] = work[read_set][8 * t + 2];
@@ -1109,15 +1155,14 @@ module kribi_sm (
       .clk         (sm_clk),
       .rst_n       (rst_n),
       .go          (tail_go[t]),
-      .word        (tail_word[t]),
+      .diag        (tail_diag[t]),
       .first       (tail_first[t]),
       .acc         (lane_acc[t == 0 ? 2 : 5]),
       .t_neg       (t_neg),
       .shift_left  (shift_left),
       .shift_right (shift_right),
       .ovf_mask    (ovf_mask),
-      .lambda_m    (lambda_q),
-      .s1_word     (tail_s1_word[t]),
+      .lambda_code (lambda_code),
       .p_old       (tail_p_old[t]),
       .s3_first    (tail_s3_first[t]),
       .s2_over     (tail_s2_over[t]),

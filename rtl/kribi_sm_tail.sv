@@ -6,7 +6,7 @@ module kribi_sm_tail (
   input  logic               rst_n,
   // product selected in the lane this cycle
   input  logic               go,
-  input  logic [3:0]         word,
+  input  logic               diag,
   input  logic               first,
   input  logic signed [47:0] acc,
   // per-update shift of the correction
@@ -14,10 +14,9 @@ module kribi_sm_tail (
   input  logic [4:0]         shift_left,
   input  logic [5:0]         shift_right,
   input  logic [37:0]        ovf_mask,
-  // per-block forgetting shift
-  input  logic [3:0]         lambda_m,
+  // per-block forgetting shift m, less 3
+  input  logic [2:0]         lambda_code,
   // old P word of the word in s1
-  output logic [3:0]         s1_word,
   input  logic signed [33:0] p_old,
   // ceiling flags and write
   output logic               s3_first,
@@ -35,7 +34,7 @@ module kribi_sm_tail (
   // wait for the product to reach the lane accumulator
   // ---------------------------------------------------------------------------
   logic [2:0] dly_go;
-  logic [3:0] dly_word [0:2];
+  logic [2:0] dly_diag;
   logic [2:0] dly_first;
 
   always_ff @(posedge clk) begin
@@ -47,10 +46,8 @@ module kribi_sm_tail (
   end
 
   always_ff @(posedge clk) begin
-    dly_word[0] <= word;
-    dly_word[1] <= dly_word[0];
-    dly_word[2] <= dly_word[1];
-    dly_first   <= {dly_first[1:0], first};
+    dly_diag  <= {dly_diag[1:0], diag};
+    dly_first <= {dly_first[1:0], first};
   end
 
   // ---------------------------------------------------------------------------
@@ -77,6 +74,7 @@ module kribi_sm_tail (
 
   logic              s1_valid;
   logic              s1_first;
+  logic              s1_diag;
   logic signed [37:0] s1_c;
 
   always_ff @(posedge clk) begin
@@ -88,7 +86,7 @@ module kribi_sm_tail (
   end
 
   always_ff @(posedge clk) begin
-    s1_word  <= dly_word[2];
+    s1_diag  <= dly_diag[2];
     s1_first <= dly_first[2];
     s1_c     <= c_wide;
   end
@@ -109,7 +107,7 @@ module kribi_sm_tail (
   end
 
   logic              s2_valid;
-  logic [3:0]        s2_word;
+  logic              s2_diag;
   logic              s2_first;
   logic signed [37:0] s2_pp;
 
@@ -122,7 +120,7 @@ module kribi_sm_tail (
   end
 
   always_ff @(posedge clk) begin
-    s2_word  <= s1_word;
+    s2_diag  <= s1_diag;
     s2_first <= s1_first;
     s2_pp    <= 38'(p_old) - c_sat;
   end
@@ -143,27 +141,26 @@ module kribi_sm_tail (
 
   // smallest Pp whose Ps reaches 2^33, for lambda shifts 3 to 10
   always_comb begin
-    case (lambda_m)
-      4'd3:    ceiling = 38'sd7530901560;
-      4'd4:    ceiling = 38'sd8055030240;
-      4'd5:    ceiling = 38'sd8321753096;
-      4'd6:    ceiling = 38'sd8455749120;
-      4'd7:    ceiling = 38'sd8522829792;
-      4'd8:    ceiling = 38'sd8556380670;
-      4'd9:    ceiling = 38'sd8573157440;
+    case (lambda_code)
+      3'd0:    ceiling = 38'sd7530901560;
+      3'd1:    ceiling = 38'sd8055030240;
+      3'd2:    ceiling = 38'sd8321753096;
+      3'd3:    ceiling = 38'sd8455749120;
+      3'd4:    ceiling = 38'sd8522829792;
+      3'd5:    ceiling = 38'sd8556380670;
+      3'd6:    ceiling = 38'sd8573157440;
       default: ceiling = 38'sd8581545992;
     endcase
   end
 
+  // shifts by m = code + 3 and 2m = 2 code + 6
   assign pp_wide  = 40'(s2_pp);
-  assign term_m   = pp_wide >>> lambda_m;
-  assign term_2m  = pp_wide >>> {lambda_m, 1'b0};
-  // A shift of zero drops no bits, so lambda_m = 0 has no rounding bit. The
-  // indexes wrap below 32, which keeps the read inside s2_pp at any lambda_m.
-  assign round_m  = (lambda_m != 4'd0) & s2_pp[{2'b00, lambda_m - 4'd1}];
-  assign round_2m = (lambda_m != 4'd0) & s2_pp[{1'b0, {lambda_m, 1'b0} - 5'd1}];
+  assign term_m   = (pp_wide >>> 3) >>> lambda_code;
+  assign term_2m  = (pp_wide >>> 6) >>> {lambda_code, 1'b0};
+  assign round_m  = s2_pp[{2'b00, lambda_code} + 5'd2];
+  assign round_2m = s2_pp[{1'b0, lambda_code, 1'b0} + 5'd5];
   assign s2_high  = (s2_pp >= ceiling);
-  assign s2_over = s2_valid & (s2_word < 4'd4) & s2_high;
+  assign s2_over = s2_valid & s2_diag & s2_high;
 
   logic               s3_valid;
   logic               s3_diag;
@@ -181,7 +178,7 @@ module kribi_sm_tail (
 
   always_ff @(posedge clk) begin
     s3_first <= s2_first & s2_valid;
-    s3_diag  <= (s2_word < 4'd4);
+    s3_diag  <= s2_diag;
     s3_high  <= s2_high;
     s3_ps    <= pp_wide + term_m + term_2m + 40'(round_m) + 40'(round_2m);
     s3_pp    <= s2_pp;
