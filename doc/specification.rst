@@ -151,11 +151,16 @@ operand registers. In the synthesis of release 1.2's RTL this select (the
 cells between the slots and buffers and the operand registers) came to 4,300
 cells at 3 lanes and 3,900 at 8, because the 120 terms of a period are
 shared out among the lanes, while the lane datapaths grew by about 4,000
-cells a lane. The words are therefore not passed from lane to lane. A lane forms the complex product from four real products on the byte
-halves of the data word and adds it to its sum, and the sum is rounded and
-saturated by the formats of section 4.2. A term's result is in the lane's sum
-4 cycles after the term is issued. The distances that the schedule keeps are
-listed below, counted from the issue of the last term that is needed.
+cells a lane. The words are therefore not passed from lane to lane.
+A lane forms the complex product in two stages. The first forms the real
+and the imaginary part on the low and on the high byte of the data word, each
+as the sum of two real products, and the second adds the high part, shifted
+by 8 bits, to the low part. The product then goes to the lane's sum, and the
+sum is rounded and saturated by the formats of section 4.2. All of it is
+exact integer arithmetic, so the result does not depend on the split. A
+term's result is in the lane's sum 4 cycles after the term is issued. The
+distances that the schedule keeps are listed below, counted from the issue of
+the last term that is needed.
 
 =========================================================  ===========
 use                                                        cycles
