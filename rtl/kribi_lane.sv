@@ -60,7 +60,7 @@ module kribi_lane #(
   end
 
   // ==========================================================================
-  // Multiplier, first stage: partial products on byte halves of b
+  // Multiplier, first stage: complex parts on byte halves of b
   // ==========================================================================
   // The low byte is taken unsigned, so b = hi * 256 + lo exactly.
   logic signed [8:0] b_re_lo;
@@ -76,14 +76,10 @@ module kribi_lane #(
   logic               v2;
   logic               first2;
   logic [CTRL_W-1:0]  ctrl2;
-  logic signed [25:0] ac_lo;
-  logic signed [24:0] ac_hi;
-  logic signed [25:0] bd_lo;
-  logic signed [24:0] bd_hi;
-  logic signed [25:0] ad_lo;
-  logic signed [24:0] ad_hi;
-  logic signed [25:0] bc_lo;
-  logic signed [24:0] bc_hi;
+  logic signed [26:0] re_lo;
+  logic signed [25:0] re_hi;
+  logic signed [26:0] im_lo;
+  logic signed [25:0] im_hi;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -95,24 +91,20 @@ module kribi_lane #(
   always_ff @(posedge clk) begin
     first2 <= first1;
     ctrl2  <= ctrl1;
-    ac_lo  <= a_re * b_re_lo;
-    ac_hi  <= a_re * b_re_hi;
-    bd_lo  <= a_im * b_im_lo;
-    bd_hi  <= a_im * b_im_hi;
-    ad_lo  <= a_re * b_im_lo;
-    ad_hi  <= a_re * b_im_hi;
-    bc_lo  <= a_im * b_re_lo;
-    bc_hi  <= a_im * b_re_hi;
+    re_lo  <= 27'(a_re * b_re_lo) - 27'(a_im * b_im_lo);
+    re_hi  <= 26'(a_re * b_re_hi) - 26'(a_im * b_im_hi);
+    im_lo  <= 27'(a_re * b_im_lo) + 27'(a_im * b_re_lo);
+    im_hi  <= 26'(a_re * b_im_hi) + 26'(a_im * b_re_hi);
   end
 
   // ==========================================================================
-  // Multiplier, second stage: complex product
+  // Multiplier, second stage: byte halves joined
   // ==========================================================================
   logic signed [33:0] prod_re_d;
   logic signed [33:0] prod_im_d;
 
-  assign prod_re_d = (34'(ac_hi) <<< 8) + 34'(ac_lo) - (34'(bd_hi) <<< 8) - 34'(bd_lo);
-  assign prod_im_d = (34'(ad_hi) <<< 8) + 34'(ad_lo) + (34'(bc_hi) <<< 8) + 34'(bc_lo);
+  assign prod_re_d = (34'(re_hi) <<< 8) + 34'(re_lo);
+  assign prod_im_d = (34'(im_hi) <<< 8) + 34'(im_lo);
 
   logic               v3;
   logic               first3;
