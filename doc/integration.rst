@@ -592,8 +592,9 @@ undefined until ``rst_n`` (Specification 9.3):
   sets ``STATUS.pace``.
 
 A ``G_DATA`` write while the lanes run is defined. The block in the lanes
-uses the old or the new word, later blocks the new one, and the lanes never
-wait for it (Interface Specification 5.2).
+uses the old or the new word, later blocks the new one, and the lanes wait
+for it at most one cycle, which moves no lane start and no output
+(Interface Specification 5.2).
 
 The response to a word access with ``haddr[1:0]`` other than 0 is not
 specified either (Interface Specification 4.1).
@@ -619,8 +620,10 @@ notes:
 * A ``G_DATA`` write lost between the rebase's read and write of the same
   word is stated but reached by no case (design review V5).
 * ``G_DATA`` writes while the lanes run are checked at 3 lanes with the LMS
-  off (bench case ``gdata``). The outcome with the LMS on, and the absence of
-  a lane stall at other sizes, rest on reading the RTL.
+  off (bench case ``gdata``). Writes sent back to back during a rebase are
+  run at 3 to 10 lanes with the LMS on by ``make rebase-margins``, which
+  checks their timing against the lanes' schedule but no result. The outcome
+  with the LMS on rests on reading the RTL.
 * SRAM timing and power rest on typical-only views and estimates (section
   8.3).
 * The project's own equivalence check of the engine's final netlist with

@@ -280,7 +280,7 @@ result.
      - Order free, the later write stands (section 5.2). Load G with ``lms_en`` = 0.
    * - G word
      - ``G_DATA`` and the lanes' prefetch of that subband
-     - Order free for a block whose lanes run during the transfer: it uses the old or the new word, one value for all 16 vectors of the subband (section 5.2). At 3 lanes the lanes never wait for the write.
+     - Order free for a block whose lanes run during the transfer: it uses the old or the new word, one value for all 16 vectors of the subband (section 5.2). At 3 lanes outside a rebase the lanes never wait for the write, and otherwise they wait at most one cycle, which changes no lane start and no output.
    * - G word
      - ``G_DATA`` during memory initialisation
      - Held until the initialisation is done, then written.
@@ -351,28 +351,38 @@ and its write-back is therefore lost. A host that needs a known result writes
 G with ``lms_en`` = 0, and every block whose lanes start after the transfer
 has ended uses the new word.
 
-At 3 lanes a ``G_DATA`` write never delays the lanes. The write takes the G
-port in a cycle in which neither the lanes' prefetch nor the LMS write-back
-uses it, and it would go ahead of them only after waiting 40 cycles. Each
-prefetch and write-back lasts 16 cycles, and together they keep the port
-busy for at most 32 cycles in a row, so the write is performed within 32
-cycles of reaching the engine and never goes ahead. The lane starts, the
-output timing of section 3.2 and the merge's reads are therefore the same as
-without the write. Each write can delay the rebase after a commit by one
-cycle. Through the slave the writes leave the register file at least 29
-cycles apart when sent back to back, so during the longest rebase at 3
-lanes, about 2,800 cycles, they take under 100 cycles of its least margin of
-535 (Kribi-IRC Specification, section 5.6). Other sizes of ``LANES`` have
-not been checked.
+The write takes the G port in a cycle in which neither the lanes' prefetch
+nor the LMS write-back uses it and, during the rebase after a commit
+(Kribi-IRC Specification, section 5.6), none that the rebase asks for.
+After waiting 40 cycles it goes ahead of all of them, so at every size it is
+performed within 40 cycles of reaching the engine. Each prefetch and
+write-back lasts 16 cycles, and together they keep the port busy for at
+most 32 cycles in a row, so at 3 lanes outside a rebase the write is
+performed within 32 cycles and never goes ahead.
+
+A write that goes ahead takes one cycle from the rebase or from the lanes.
+Through the slave the writes leave the register file at least 29 cycles
+apart when sent back to back, and a write reaches the engine only after the
+one before was acknowledged, so writes that go ahead come at least 40 cycles
+apart. The lanes then lose at most one cycle of a write-back and the
+prefetch that follows it, which the slack of the G slot's refill takes
+(Kribi-IRC Specification, section 2.3). The lane starts, the output timing
+of section 3.2 and the merge's reads are therefore the same as without the
+write at every size. The rebase keeps ahead of the lanes under such writes
+at every size from 3 to 10 lanes, with a least margin of 119 cycles at 10
+lanes and 669 at 3 (Kribi-IRC Specification, section 5.6).
 
 ``STATUS`` has no bit for G writes, and a ``G_DATA`` write sets or clears
 none. The engine's acknowledgement is seen only as the end of the transfer.
 
-Once the memories are initialised, ``hreadyout`` stays low for at most 22
-``hclk`` cycles of a ``G_DATA`` transfer, and for at most 18 when each
-synchronizer takes exactly its two stages, as in simulation. The parts of the
-wait are listed below. During the memory initialisation the request waits
-for its end as well (section 4.3).
+Once the memories are initialised and outside a rebase, ``hreadyout`` stays
+low at 3 lanes for at most 22 ``hclk`` cycles of a ``G_DATA`` transfer, and
+for at most 18 when each synchronizer takes exactly its two stages, as in
+simulation. During a rebase, and at other sizes, the wait for the G port can
+be 8 ``clk`` cycles (5.9 ns) longer, so ``hreadyout`` stays low for at most
+25 ``hclk`` cycles, or 21 with two-stage synchronizers. The parts of the wait
+are listed below. During the memory initialisation the request waits for its
+end as well (section 4.3).
 
 ===========================================================  ==================
 part                                                         cycles
@@ -383,6 +393,9 @@ decode and register file                                     2 ``clk``
 configuration spine to the engine pins                       3 (engines 0, 1)
                                                              or 5 (2, 3) ``clk``
 wait for the G port, then the write                          up to 32 + 1 ``clk``
+                                                             at 3 lanes outside
+                                                             a rebase, else up
+                                                             to 40 + 1 ``clk``
 acknowledgement through the engine pin and the status spine  5 ``clk``
 acknowledgement crosses into ``hclk``, ``hreadyout`` rises   3 to 4 ``hclk``
 ===========================================================  ==================

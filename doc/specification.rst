@@ -94,7 +94,7 @@ later. A block that waits keeps its slot and its lane configuration (section
 4.3), and the lanes release the previous block's slot before they start it. The lanes take the subbands in order 0 to 15,
 spend ``SUB_CYCLES`` cycles on each and start the next at once, because the
 next subband's W and G are prefetched. After a commit the rebase keeps ahead
-of that prefetch at every size (section 5.6). Each subband's 16 outputs are in the
+of that prefetch at every size, with ``G_DATA`` writes too (section 5.6). Each subband's 16 outputs are in the
 output buffer within ``SUB_CYCLES`` + 40 cycles of its start, and the engine
 then pulses ``sts_sub_done`` once the subband's last write has left the output
 queue.
@@ -764,8 +764,12 @@ rows, so that rows are read and written while another is computed. The M
 stage reads the next subband's W once the G stage has copied M, and the G
 stage reads the next subband's rows as soon as it has issued the last read
 of the one before. The unit shares the W and G ports of the coefficient
-memories with the lanes and the refresh, and has the lowest priority at
-both.
+memories with the lanes and the refresh, and has the lowest priority at the
+W port. At the G port a ``G_DATA`` write waits for the unit as well until
+it has waited 40 cycles, and then goes ahead of every other request. A write
+inside the G stage's free stretch would split a row, which then keeps its
+buffer until the next stretch, and so cost the stage more than the write's
+one cycle.
 
 ``REBASE_PAIRS`` is 1 at 3 and 4 lanes (``SUB_CYCLES`` of 120 or more) and
 2 from 5 lanes on. The elements of one row of M form a chain, since each
@@ -808,13 +812,17 @@ block the lanes start the new block at least 999 cycles after the commit
 (engine 0 receives its 256th vector with bin 975, and the lanes start
 3 + 21 cycles later) and fetch subband j at that start for j of 0 and 1 and
 ``SUB_CYCLES`` (j - 1) cycles after it for j of 2 or more. With free ports
-the margin of subband j is therefore at least 999 + ``SUB_CYCLES`` (j - 1)
-less its end for j of 1 or more. It is least at subband 1 where the rebase's
+the margin of subband j would be 999 + ``SUB_CYCLES`` (j - 1) less its end
+for j of 1 or more. That figure is least at subband 1 where the rebase's
 interval is shorter than ``SUB_CYCLES``, 608 cycles with one pair at 3 lanes
 and 767 with two at 5 lanes, and at subband 15 where it is longer, 482
-cycles with one pair at 4 lanes, 487 with two at 8 and 319 at 10. One pair
-at 5 lanes would leave 146, which the previous block's traffic at the G port
-would use up, so two pairs are used from 5 lanes on.
+cycles with one pair at 4 lanes, 487 with two at 8 and 319 at 10. It is not
+a bound. From 999 cycles after the commit the new block's own prefetches
+take 16 cycles of each ``SUB_CYCLES`` at the W port and 32 at the G port
+while the rebase is still on its last subbands, and a block from before the
+commit may hold both ports earlier. The bound is the measured table below,
+whose lanes-idle column gives 458 at 4 lanes and 264 at 10 against the
+figures above.
 
 While a block runs, its fetches and write-backs take 32 of every
 ``SUB_CYCLES`` cycles of the G port, which leaves the rebase one subband in
@@ -824,8 +832,10 @@ cycles come mostly in one stretch, since the lanes fetch the next subband
 right after writing one back, and the G stage uses a stretch in full only
 if enough rows are ready to write and free to read. With two rows it moves
 two rows in each stretch, so it holds three with two pairs. The lanes also
-take 16 of every ``SUB_CYCLES`` cycles of the W port, which delays the burst
-of a subband's W but not the M stage's products and divisions. The tightest
+take 16 of every ``SUB_CYCLES`` cycles of the W port. A lanes' prefetch that
+takes the port before a burst's first read delays the whole M stage of that
+subband, since every element waits for its words, and one that comes later
+delays only the rest of the burst. The tightest
 case is a commit at the 8th block while the previous data block is still in
 the lanes, which happens when the sequencer is turned off after a quiet
 block. That block holds the G port from the commit, the G stage reads a
@@ -836,29 +846,59 @@ commit at a quiet block's start with a data block in the lanes, after which
 the next data block starts at least 2,023 cycles later because the quiet
 block's 1,024 bins come between.
 
+The fourth case repeats the first with ``G_DATA`` writes to the engine from
+reset on, sent back to back as the register file allows, each reaching the
+engine 29 cycles after the one before and 27 cycles after the one before was
+acknowledged. A write waits for the unit for up to 40 cycles and then takes
+one cycle from the unit or from the lanes. Such writes come at least 40
+cycles apart, so the lanes lose at most one cycle of a write-back and the
+prefetch that follows it, which the slack of the G slot's refill takes
+(section 2.3). Ranked above the unit, the same writes held the last
+prefetch at 10 lanes for 106 cycles (least margin -54).
+
 The table below gives the least margin of each case, from the end of a
 subband's rebase to the first cycle at which the next block could fetch it,
 over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
 as measured by the engine's rebase bench (``make rebase-margins``). Below 8
-lanes it is the lesser of two pacings, a late block start and a hole before
-bin 1023. The figures are those of ``make rebase-margins`` on commit
-36502e8.
+lanes the first three columns give the lesser of two pacings, a late block
+start and a hole before bin 1023, and the ``G_DATA`` column the late block
+start. The figures are those of ``make rebase-margins`` with the G port
+rule above.
 
-=====  =====  ==================  ==================  ===================
-LANES  pairs  8th block, block    8th block, lanes    quiet block start,
-              in the lanes        idle                block in the lanes
-=====  =====  ==================  ==================  ===================
-3      1      669                 603                 2,060
-4      1      339                 458                 1,399
-5      2      807                 762                 1,689
-6      2      780                 762                 1,734
-7      2      623                 666                 1,636
-8      2      452                 512                 1,506
-9      2      372                 428                 1,439
-10     2      123                 264                 1,274
-=====  =====  ==================  ==================  ===================
+=====  =====  ==============  ==============  ===============  ==============
+LANES  pairs  8th block,      8th block,      quiet block      8th block,
+              block in the    lanes idle      start, block     block in the
+              lanes                           in the lanes     lanes, G_DATA
+=====  =====  ==============  ==============  ===============  ==============
+3      1      669             603             2,060            669
+4      1      339             458             1,399            339
+5      2      807             762             1,689            807
+6      2      780             762             1,734            780
+7      2      623             666             1,636            594
+8      2      452             512             1,506            452
+9      2      372             428             1,439            372
+10     2      123             264             1,274            119
+=====  =====  ==============  ==============  ===============  ==============
 
-After a commit at a quiet block's start the rebase runs for up to about 2,800
+When a block that took its copy of B before the commit is still in the
+lanes, the G stage reads subband j only after that block has written it
+back, and the M stage of subband j + 1 starts only once the G stage has
+finished subband j - 1, since the unit has one W buffer. Subband j therefore
+ends within 136 cycles (one pair) or 72 (two pairs) of the block's
+write-back of j, or within the interval of 129 or 80 cycles of the end of
+subband j - 1, whichever is later, plus the cycles that the unit waits at
+the ports. The block's write-backs come ``SUB_CYCLES`` apart, and in every
+case of the table the unit runs behind them, so the interval governs. The
+block also takes 32 of every ``SUB_CYCLES`` cycles of the G port. In the
+8th-block case at 4 lanes the 16 subbands end 141 cycles apart on average
+against 129 with free ports, so that traffic costs one pair 12 cycles a
+subband, and at 5 lanes 89 against 80, or 9 cycles a subband, with two
+pairs. One pair at 5 lanes would leave 146 cycles at subband 15 with free
+ports. That is less than the 177 cycles that 15 intervals lose at 4 lanes,
+where the block takes a smaller share of the port, so two pairs are used
+from 5 lanes on.
+
+After a commit at a quiet block's start the rebase runs for up to 2,776
 cycles at 3 lanes.
 
 The unit does not share the divider pairs and multipliers of the refresh,
@@ -1334,7 +1374,7 @@ write subband j within (j + 1) x ``SUB_CYCLES`` + 30 cycles of that start,
 while the merge reads it ``MERGE_OFFSET`` + 64j + 48 cycles after bin 1023.
 At 3 lanes the last subband is the nearest (section 5.1), and it is written
 before it is read. At every size the lanes meet no wait for the rebase after
-a commit (section 5.6). A commit that ``sm_late`` defers is made at a quiet
+a commit, with or without ``G_DATA`` writes (section 5.6). A commit that ``sm_late`` defers is made at a quiet
 block's start, which is one of the cases there. Each subband is therefore
 written on this schedule and ``late`` cannot occur. ``skip`` needs a spacing
 of at most ``MERGE_OFFSET`` - 15 cycles, under ``BLOCK_CYCLES`` at every size, so it
