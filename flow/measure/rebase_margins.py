@@ -20,6 +20,7 @@ COLUMNS = [
     ("quiet, hole", "quiet", "hole"),
     ("eighth", "eighth", "late start"),
     ("eighth, hole", "eighth", "hole"),
+    ("eighth, G_DATA", "gdata", "late start"),
 ]
 
 
@@ -102,6 +103,9 @@ def main():
     print("could start it, is listed below with its subband in parentheses. Below")
     print("8 lanes the data blocks are paced by a late block start, or by a hole")
     print("before bin 1023 in the hole columns. From 8 lanes the input is gapless.")
+    print("The G_DATA column repeats the 8th-block case with G_DATA writes sent")
+    print("back to back from reset, each 29 cycles after the one before and 27")
+    print("cycles after its acknowledgement.")
     print("The last two columns give the result of the engine bench and of the")
     print("rebase unit bench, which checks each subband's end with free ports.")
     print()
