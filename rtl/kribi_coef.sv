@@ -463,7 +463,9 @@ module kribi_coef (
   logic [1:0][15:0][31:0] g_slot;
 
   // A G write that has waited 40 cycles goes first, so its ack stays within
-  // 64 cycles while write-back and prefetch run back to back.
+  // 64 cycles while write-back and prefetch run back to back. Before that it
+  // waits for the rebase too, because a write inside the rebase's G stretch
+  // splits a row and costs the stage more than the one cycle.
   assign gwr_want      = init_done && g_wr && !gwr_wait_low;
   assign gwr_urgent    = gwr_want && gwr_age[5] && gwr_age[3];
   assign wb_go         = wb_run && (wb_delay == 2'd0) && !gwr_urgent;
@@ -471,7 +473,7 @@ module kribi_coef (
                          && !g_valid[g_fetch_sub[0]] && !g_hold[g_fetch_sub[0]]
                          && !(fetch_new && rb_g_hold[g_fetch_sub]);
   assign g_fetch_go    = g_fetch_run && !gwr_urgent && !wb_go;
-  assign gwr_go        = gwr_want && (gwr_urgent || (!wb_go && !g_fetch_go));
+  assign gwr_go        = gwr_want && (gwr_urgent || (!wb_go && !g_fetch_go && !rb_g_req));
   assign rb_g_go       = rb_g_req && !init_run && !gwr_go && !wb_go && !g_fetch_go;
   assign wb_last       = wb_go && (wb_cnt == 5'd15);
 
