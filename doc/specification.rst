@@ -137,13 +137,13 @@ cycle c of every period, lane l therefore takes the same pair of words, given
 in the table below for the item that the schedule places there. An idle
 (lane, cycle) takes zeros.
 
-==============  ===============================  ==============================
-term of         coefficient word                 data word
-==============  ===============================  ==============================
-z(a, i), k      W_ik of the subband's W slot     x_k(a) of the issued group
-y(a, i), k      G_ik of the subband's G slot     z_k(a) of the group before
-LMS(i, k)       e_i of the group's vector 0      z_k(0) of the group before
-==============  ===============================  ==============================
+==============  ===================================  ==============================
+term of         coefficient word                     data word
+==============  ===================================  ==============================
+z(a, i), k      W_ik of the subband's W slot         x_k(a) of the issued group
+y(a, i), k      G_ik of the subband's G slot         z_k(a) of the group before
+LMS(i, k)       e_i of vector 0 of the group before  z_k(0) of the group before
+==============  ===================================  ==============================
 
 Each lane selects both words in every cycle by an AND-OR over the cycles of
 the period, each cycle with the one word that the schedule gives it, into its
@@ -195,16 +195,40 @@ a slot.
 
 At the end of a subband's last z period its W slot is handed back, and at
 the end of its last y period its G slot. With the LMS off the G slot is free
-at once. With the LMS on the slot is held for the update. The update reads
-it two words a cycle, pairs 0 to 7 in order, and writes each updated pair
-back in place two cycles after its read. The write-back to memory starts 3
-cycles after the update and takes one word a cycle in address order, each
-word at least one cycle after its pair was written. Only a ``G_DATA`` write
+at once. With the LMS on the slot is held for the update, which starts 5
+cycles after the hand-back at every size (the schedule's update delay of 4
+and one cycle to start). The update reads the slot two words a cycle, pairs
+0 to 7 in order, and writes each updated pair back in place two cycles after
+its read. The write-back to memory starts 3 cycles after the update and
+takes one word a cycle in address order, each word at least one cycle after
+its pair was written. Only a ``G_DATA`` write
 that has waited 40 cycles goes ahead of it. The slot is free after the 16th
 word is written, and only then can the prefetch of the next subband of the
 same parity use it. A prefetch never fills a slot that is valid or held, so
 the shifts of a fill never move a word that the lanes, the update or the
 write-back still reads.
+
+The refill of a G slot is tightest at 10 lanes (P = 12). With the hand-back
+of subband j - 1 in boundary cycle B, the cycles are listed below, as the
+engine's rebase bench traces them at 10 lanes with ``+chain``.
+
+=======================================================  ================
+step                                                     cycles
+=======================================================  ================
+update of subband j - 1 starts                           B + 5
+write-back of subband j - 1 to memory                    B + 8 to B + 23
+prefetch of subband j + 1 into the freed slot, reads     B + 25 to B + 40
+issue test of subband j + 1's first group, 5 words left  B + 36
+slot valid after the 16th word                           B + 43
+first y read of that group, after its z period           B + 49
+=======================================================  ================
+
+The issue test allows P - 4 = 8 words left, so the chain has 3 cycles of
+slack, and no word is in place before the 16th returns, so the slot must be
+complete before the first y read, which it is by 6 cycles. A ``G_DATA``
+write that has waited 40 cycles can take one of the 3 cycles. Such writes
+come at least 40 cycles apart, so one write-back and the prefetch that
+follows it lose at most one cycle to them.
 
 A refresh's W write keeps the current half of each word. It reads the 16
 words in address order in cycles that the W port has free, shifts the kept
