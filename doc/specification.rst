@@ -886,8 +886,8 @@ over the 16 subbands of engine 0 at the fastest legal input with the LMS on,
 as measured by the engine's rebase bench (``make rebase-margins``). Below 8
 lanes the first three columns give the lesser of two pacings, a late block
 start and a hole before bin 1023, and the ``G_DATA`` column the late block
-start. The figures are those of ``make rebase-margins`` with the G port
-rule above.
+start. The figures are those of ``make rebase-margins`` on commit 78e684f,
+the RTL with the G port rule above.
 
 =====  =====  ==============  ==============  ===============  ==============
 LANES  pairs  8th block,      8th block,      quiet block      8th block,
@@ -911,16 +911,22 @@ finished subband j - 1, since the unit has one W buffer. Subband j therefore
 ends within 136 cycles (one pair) or 72 (two pairs) of the block's
 write-back of j, or within the interval of 129 or 80 cycles of the end of
 subband j - 1, whichever is later, plus the cycles that the unit waits at
-the ports. The block's write-backs come ``SUB_CYCLES`` apart, and in every
-case of the table the unit runs behind them, so the interval governs. The
-block also takes 32 of every ``SUB_CYCLES`` cycles of the G port. In the
-8th-block case at 4 lanes the 16 subbands end 141 cycles apart on average
-against 129 with free ports, so that traffic costs one pair 12 cycles a
-subband, and at 5 lanes 89 against 80, or 9 cycles a subband, with two
-pairs. One pair at 5 lanes would leave 146 cycles at subband 15 with free
-ports. That is less than the 177 cycles that 15 intervals lose at 4 lanes,
-where the block takes a smaller share of the port, so two pairs are used
-from 5 lanes on.
+the ports. The block's write-backs come ``SUB_CYCLES`` apart. Only at 3
+lanes, where they are 160 cycles apart and the block started just before
+the commit, does the write-back set the later of the two, for 2 of the 15
+subbands after the first, and the unit then ends a subband every 160 cycles
+on average. In the other cases of the table the interval sets it, and the
+waits at the ports add at most 62 cycles to a subband (10 lanes). The
+block takes 32 of every ``SUB_CYCLES`` cycles of the G port. In the
+8th-block case at 4 lanes the waits come to 177 cycles over the 15
+intervals, and the subbands end 141 cycles apart on average against 129
+with free ports, so that traffic costs one pair 12 cycles a subband. At 5
+lanes they come to 133 cycles, 89 cycles apart against 80, or 9 cycles a
+subband with two pairs. These figures are from the same bench with
+``+subbands`` on the same commit. One pair at 5 lanes would leave 146
+cycles at subband 15 with free ports, less than the 177 that the traffic
+costs at 4 lanes, where the block takes a smaller share of the port, so two
+pairs are used from 5 lanes on.
 
 After a commit at a quiet block's start the rebase runs for up to 2,776
 cycles at 3 lanes.
