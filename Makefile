@@ -510,14 +510,14 @@ engine-drive:
 	  > $(MEASURE_DIR)/engine_drive_SS.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|engine drive)' $(MEASURE_DIR)/engine_drive_SS.log; exit $$status
 
-# The engine's pin set against that of release 1.0, so that the block's
-# integration does not change
+# The engine's signal pins against those of release 1.0, so that the block's
+# integration does not change. Size and supply pins follow the outline.
 .PHONY: pin-check
 measure: pin-check
 
 pin-check: $(ENGINE_VIEWS)
 	mkdir -p $(MEASURE_DIR)
-	python3 flow/measure/lef_pins.py flow/$(ENGINE)/pins_release_1.0.txt build/$(ENGINE)/abstract/$(ENGINE).lef \
+	python3 flow/measure/lef_pins.py --signals flow/$(ENGINE)/pins_release_1.0.txt build/$(ENGINE)/abstract/$(ENGINE).lef \
 	  > $(MEASURE_DIR)/pin_check.txt; status=$$?; cat $(MEASURE_DIR)/pin_check.txt; exit $$status
 
 # SLVT share, hold buffers, utilization and channels of each level

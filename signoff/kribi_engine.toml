@@ -10,6 +10,11 @@ synth = "build/kribi_engine/synth.v"
 def   = "build/kribi_engine/final.def"
 gds   = "build/kribi_engine/final.gds"
 
+# Outline of release 1.3 at 62% of its synthesis: 339.84 x 85.86 um
+[[goal]]
+figure = "die_area_um2"
+max    = 29200
+
 # Modes
 [[mode]]
 name = "func"

@@ -46,12 +46,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # stand a whole number of half bump pitches and strap pitches apart, so it is
 # chosen with the top's grid and must be a multiple of 0.144 um, the grid of
 # engine origins. The height is a whole number of 0.27 um rows plus the core
-# inset at both edges; floorplan.tcl stops on an outline off either grid. The
-# values below are release 1.2's outline (62% at 89,800 synthesized cells, the
-# columns 349.92 um apart), kept until the smaller engine's synthesis sets new
-# ones. Either can be given on make's command line.
+# inset at both edges; floorplan.tcl stops on an outline off either grid.
+# 13 SRAMs of 6,235 um2 and 11,552 um2 of synthesized cells (78,259 cells at
+# 3 lanes) fill 62% of a core of 338.76 x 84.78 um. The width keeps the two
+# engine columns of the top 349.92 um apart on release 1.2's grid
+# (Specification 7.3), and the height follows from the utilization: 314
+# rows. Either can be given on make's command line.
 ENGINE_WIDTH  ?= 339.84
-ENGINE_HEIGHT ?= 92.07
+ENGINE_HEIGHT ?= 85.86
 CORE_INSET     = 0.54
 
 export DIE_AREA  = 0 0 $(ENGINE_WIDTH) $(ENGINE_HEIGHT)

@@ -2,12 +2,13 @@
 # ==============================================================================
 # lef_pins.py : pin set of two block LEFs compared
 # ==============================================================================
-# Usage: lef_pins.py REFERENCE NEW.lef
+# Usage: lef_pins.py [--signals] REFERENCE NEW.lef
 #        lef_pins.py --list BLOCK.lef > PINS.txt
 # Compares the macro size and every pin's direction, use and shapes (layer
-# and rectangle). REFERENCE is a LEF or a list written by --list. Prints the
-# differences and exits 1 if there are any, or if either file holds no macro
-# or no pin.
+# and rectangle). With --signals the size and the supply pins, which follow
+# the outline, are left out. REFERENCE is a LEF or a list written by --list.
+# Prints the differences and exits 1 if there are any, or if either file
+# holds no macro or no pin.
 
 import sys
 
@@ -85,16 +86,26 @@ def main():
             sys.exit("lef_pins: no macro size or no pins read")
         write_list(sys.argv[2], size, pins)
         return
-    if len(sys.argv) != 3:
-        sys.exit("usage: lef_pins.py REFERENCE NEW.lef")
-    ref_size, ref = read_pins(sys.argv[1])
-    new_size, new = read_pins(sys.argv[2])
+    args = sys.argv[1:]
+    signals = "--signals" in args
+    args = [word for word in args if word != "--signals"]
+    if len(args) != 2:
+        sys.exit("usage: lef_pins.py [--signals] REFERENCE NEW.lef")
+    ref_size, ref = read_pins(args[0])
+    new_size, new = read_pins(args[1])
     if ref_size is None or new_size is None or not ref or not new:
         sys.exit("lef_pins: no macro size or no pins read")
+    supply = ("POWER", "GROUND")
     differences = []
-    if ref_size != new_size:
+    if ref_size != new_size and not signals:
         differences.append("size %s x %s against %s x %s" % (new_size + ref_size))
-    for name in sorted(set(ref) | set(new)):
+    names = set(ref) | set(new)
+    if signals:
+        names = [name for name in names
+                 if (ref.get(name) or new.get(name))["use"] not in supply]
+        if not names:
+            sys.exit("lef_pins: no signal pins read")
+    for name in sorted(names):
         if name not in new:
             differences.append("pin %s missing" % name)
         elif name not in ref:
@@ -109,7 +120,7 @@ def main():
     if differences:
         print("lef_pins: %d differences" % len(differences))
         sys.exit(1)
-    print("lef_pins: same size and pin set")
+    print("lef_pins: same signal pin set" if signals else "lef_pins: same size and pin set")
 
 
 if __name__ == "__main__":
