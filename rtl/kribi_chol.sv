@@ -74,6 +74,16 @@ module kribi_chol (
   assign word_ki = off_word(mul_k, row);
   assign word_kj = off_word(mul_k, col);
 
+  // word kj by comparison, so that the read has a value for every index
+  logic signed [16:0] w_kj;
+
+  always_comb begin
+    w_kj = '0;
+    for (int n = 0; n < 16; n++)
+      if (word_kj == 4'(n))
+        w_kj = w_work[n];
+  end
+
   always_comb begin
     mul_issue = 1'b0;
     mul_tag   = 1'b0;
@@ -90,10 +100,10 @@ module kribi_chol (
       mul_tag   = mul_phase[1];
       mul_a     = w_work[word_ki + 4'(mul_phase[0])];
       case (mul_phase)
-        2'd0:    mul_b = -18'(w_work[word_kj]);
+        2'd0:    mul_b = -18'(w_kj);
         2'd1:    mul_b = -18'(w_work[word_kj + 4'd1]);
         2'd2:    mul_b = -18'(w_work[word_kj + 4'd1]);
-        default: mul_b = 18'(w_work[word_kj]);
+        default: mul_b = 18'(w_kj);
       endcase
       mul_last  = (mul_k == row - 2'd1) && (mul_phase == 2'd3);
     end
