@@ -987,41 +987,59 @@ netlist                        engine       engine outline      top outline     
 first estimate                 65,000       320 x 82            710 x 176             4.0
 8 lanes                        99,114       355.824 x 92.88     781.776 x 198.72      3.93
 3 lanes, rebase, clock gates   89,787       339.84 x 92.07      749.808 x 197.10      3.80
+3 lanes, area recovery         77,516       339.84 x 85.86      749.808 x 184.68      4.06
 =============================  ===========  ==================  ====================  =======
 
-The engine's synthesized cells by unit at 3 lanes and at three other sizes
-are listed below, from ``make synth-sizes`` with the sign-off script at
-commit 6414705, whose rebase had one way at 3 lanes, two at 5 and three at
-8 and 10. Only the 3-lane engine has a layout. The other sizes
-are figures for a later derivative, whose outline would be set again from
-its synthesis.
+The engine's synthesized cells by unit and structure at 3 lanes and at three
+other sizes are listed below, counted by ``flow/measure/unit_cells.py`` on
+netlists of ``make synth-sizes`` at commit e78ffbc, the RTL of release
+1.3. The rebase has one divider pair at 3
+lanes and two at 5 to 10 (section 5.6). Only the 3-lane engine has a layout.
+The other sizes are figures for a later derivative, whose outline would be
+set again from its synthesis. Release 1.2's RTL gave 89,995 cells at 3 lanes
+and 133,647 at 8 by the same counting. The count counts each SRAM as a
+cell, so sign-off's count of the same netlist is 13 lower.
 
-==============================  =======  =======  =======  ========
-unit                            3 lanes  5 lanes  8 lanes  10 lanes
-==============================  =======  =======  =======  ========
-input buffer                    768      768      768      767
-Sherman-Morrison and refresh    32,978   33,003   33,002   33,153
-lanes, LMS and sequencing       52,734   72,534   96,454   105,600
-of which coefficient ports      20,514   33,293   46,519   46,018
-of which rebase                 12,611   24,847   37,180   37,320
-output buffer                   3,268    3,270    3,267    3,291
-control                         199      200      200      197
-port registers and glue         657      660      655      670
-engine                          90,604   110,435  134,346  143,678
-==============================  =======  =======  =======  ========
+================================  =======  =======  =======  ========
+unit                              3 lanes  5 lanes  8 lanes  10 lanes
+================================  =======  =======  =======  ========
+input buffer                      768      767      767      767
+Sherman-Morrison and refresh      31,179   31,011   31,192   31,149
+  update lanes                    12,317   12,130   12,278   12,168
+  update tails                    2,426    2,455    2,379    2,367
+  reciprocal                      564      547      548      553
+  Cholesky refresh                5,515    5,551    5,635    5,607
+  own logic                       10,357   10,328   10,352   10,454
+lanes, LMS and sequencing         41,431   52,655   63,884   69,997
+  lane datapaths                  13,566   19,431   30,390   36,110
+  LMS                             3,636    3,694    3,708    3,707
+  coefficient memories and slots  5,903    5,978    6,875    5,948
+  rebase                          10,433   15,200   15,332   15,194
+  own logic                       7,893    8,352    7,579    9,038
+output buffer                     3,278    3,274    3,281    3,284
+control                           204      197      194      197
+port registers and glue           656      672      666      663
+engine                            77,516   88,576   99,984   106,057
+================================  =======  =======  =======  ========
 
-At 3 lanes the engine synthesizes to 19,109 um2, of which 6,235 um2 are
-SRAM, and its core of 338.76 x 90.99 um (337 rows) holds that at 62%. Its
+At 3 lanes the engine synthesizes to 17,720 um2, of which 6,235 um2 are
+SRAM, and its core of 338.76 x 84.78 um (314 rows) holds that at 62%. Its
 width puts the centre lines of the two engine pairs 349.92 um apart, a whole
-number of half bump pitches, so that the bumps can stand symmetrically about
-both (section 7.3). The engine's die is 31,289 um2 and the top's 147,787 um2.
+number of half bump pitches and of the M7 and M9 strap pitches (section 7.3),
+so the engine keeps release 1.2's width and shrinks in height. The engine's
+die is 29,179 um2 and the top's 138,475 um2.
 The four engines stand in two mirrored pairs about a spine along the long
 axis, the top's logic takes 40 um at the west end and 20 um at the east end,
 and engines 1 and 3 are mirrored about the spine (MX), so one outline and one
 pin set serve all four. The spine and the channel between
-the pairs are at most 12 um wide. The west and east ends hold the top's logic,
-which the placer keeps there without regions, since a region keeps out the
-port and repair buffers that its logic needs.
+the pairs are at most 12 um wide. The west end holds the gain and power
+units, the input registers, the distributor's first stage, the AHB slave and
+the registers, and the east end the merge and the output registers. A fence
+at each end keeps them there during global placement, with the port
+registers and the cells that reach only that end in its group and a strip
+along the edge left free for the port buffers. The fences are taken away
+before the first repair, so that repair, port and clock buffers are
+legalized where they are made.
 
 Engine pins stand on the spine edge on M5 and M3, the input group at the west
 part of that edge, the output group at the east part and the clock pin at its
@@ -1316,6 +1334,17 @@ the rest of the subband. The lanes' buffers and the coefficient slots load
 once a group period or less and hold in between, and their gates take the
 place of a hold multiplexer at every flip-flop, which the kit's flip-flops
 do not have.
+
+The engine's tree builder takes each gate's output net as a net of its own
+below the gate, so the 109 gates of the engine add levels to the tree but
+are not balanced against the free branches (section 7.2). The engine's skew
+budget of 60 ps holds the gated and free registers together. In the first
+layout of the recovered RTL (layout I3 of the run records) the register
+arrivals at SS after the tree spread over 27.5 ps, and after routing the
+flat skew of the engine is measured with every sign-off run. A layout whose
+spread exceeds the budget removes the gates of the lanes' z and y buffer
+entries first, which are the smallest groups, and gives those registers
+their hold multiplexers back.
 
 The top has no clock gates. Gates on its gain stages, power stages and bus
 fields (4,172 registers, 2,751 of them gated) were built and taken out
