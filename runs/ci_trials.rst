@@ -108,3 +108,20 @@ measurements and both release runs, and exited 0 in 2,774 s (46 minutes,
 +12.8 ps hold at FF, the equivalence of the current synthesis ended
 EQUIVALENT, and both levels' final DEF files are byte for byte those of C4.
 On an idle machine it should take less; that was not measured.
+
+Trial 13 (commit fd5f6a7, the first commit of release 1.3's recovered RTL
+with the fresh engine flow) ran ``.ci/run`` from a clean clone with only
+``PATH`` and ``HOME`` set, at the lowest priority beside run C5, and failed
+after 1,608 s (27 minutes) at the engine's equivalence. The engine's layout
+had passed its floorplan, router DRC, flow slack (+3.3 ps setup at SS, +12.3
+ps hold at FF) and layout checks, and the source checks had passed, the
+engine's mutants included. The reference of the RTL held an open index::
+
+    eqcheck kribi_engine: the RTL leaves values open:
+    x Index in kribi_engine
+
+The index was the Cholesky refresh's read of word kj, whose W words had
+become nets in commit 6d0ffdc; the read is now made by comparison (commit
+e78ffbc), and the references of both levels hold no open value. Run C5 on
+fd5f6a7 was stopped for the same reason before its top sign-off (section 1
+of ``c6_release.rst``).

@@ -65,6 +65,10 @@ C4   kribi         routed, GDS       b4b385c   +3.7    0        +11.6     0    0
 F1   kribi_engine  ECO, routed, GDS  1206e79   +3.2    0        +7.0      0    0.099     21,416   69%
 T1   kribi         routed, GDS       1206e79   +22.0   0        +1.4      0    0.098     --       --
 T2   kribi         routed, GDS       1206e79   +20.2   0        +13.0     0    0.098     --       --
+I1   kribi_engine  routed, GDS       5a0dde8   +3.7    0        +13.1     0    --        --       --
+I2   kribi_engine  placed            +5a0dde8  +19.9   0        +5.7      --   --        19,554   67%
+I3   kribi_engine  routed, GDS       dfc4b64   +2.3    0        +13.2     0    0.100     20,343   71%
+T3   kribi         routed, GDS       dfc4b64   +20.0   0        +12.2     0    0.097     120,485  88%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -89,7 +93,14 @@ are the layouts of release 1.1 (``runs/l1_l7_top_closure.rst``); the engine
 rows give the flow's slack over both corners. F1's slacks are the static
 timer's, setup at SS and hold at FF, after the timing ECO stage. T1 and T2 are the top of
 release 1.2's netlist on release 1.1's engine views with the units fenced
-at its ends; their slacks are the static timer's, one corner a session.
+at its ends; their slacks are the static timer's, one corner a session. I1
+to I3 are the engine of release 1.3's recovered RTL on its way to the
+freeze, and T3 the top on I3's views. I1 (86.67 um tall) carries the rebase
+unit and the lane and slot changes, I2 the same RTL with the lane product
+stage that was later committed in dfc4b64 (marked +), and I3 (85.86 um tall)
+the RTL of dfc4b64, which adds the Sherman-Morrison changes. I1's final area
+and placement overflow were not kept. Their routed slacks are the
+static timer's, setup at SS and hold at FF, after the timing ECO stage.
 
 2 Records
 =========
@@ -152,6 +163,10 @@ The records below are in run order.
   release 1.2 by the main flow of release 1.3, with its timing ECO stage
   (setup at SS from -0.6 to +3.2 ps by 26 Vt swaps in place), its
   equivalence with the RTL, CI's engine steps and a trial functional ECO.
+* ``r13_recovery.rst``: the engine's area recovery of release 1.3 (the
+  cells by unit at 3 and 8 lanes before and after, the three recoveries and
+  what each gave) and the layouts I1 to I3 and T3 that tried the recovered
+  RTL before the freeze.
 * ``t1_t2_top_ends.rst``: the top's units fenced at its west and east ends
   for global placement (T1), its unit boxes and worst paths against C4's,
   and hold repaired to 25 ps at tree time for the input registers (T2).
