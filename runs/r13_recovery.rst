@@ -42,8 +42,10 @@ engine cells                      89,995    77,516    133,647   99,984
 engine area (um2)                 12,911    11,485    19,024    14,522
 ================================  ========  ========  ========  ========
 
-The engine's power on the workload at 3 lanes is given by run C5 in
-``c5_release.rst`` against 104.1 mW in run C4.
+The engine's power on the workload at 3 lanes, from sign-off's power check
+at TT, fell from 104.11 mW in run C4 (release 1.2) to 94.80 mW in run C6
+(release 1.3, ``c6_release.rst``), and its placed cells from 101,915 to
+92,275. No 8-lane engine was laid out, so its power is not measured.
 
 2 Recoveries
 ============
