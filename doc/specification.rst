@@ -1525,6 +1525,12 @@ rebase_pair     48,108   2       ``lms_en`` = 0, m = 3, five quiet blocks in whi
                                  the commit at the 8th block rebases G onto a W with
                                  an off-diagonal word of 2^15 or more in every
                                  subband
+lambda_latch    15,416   2       ``lms_en`` = 0, m = 3, one quiet block with an
+                                 interferer in every subband, ``LAMBDA`` written
+                                 as 10 at 1,000 cycles after its bin 1023, while
+                                 the Sherman-Morrison units still update P, then
+                                 seven blocks abandoned at bin 60, so blocks 8 and
+                                 9 use the W of m = 3 (section 4.4)
 sm_late_short   18,297   4       16-QAM with the LMS on, m = 3, blocks 1 to 7
                                  abandoned (one at bin 975), quiet block 8
                                  dropped, and block 9, the 8th at the engines,
@@ -1695,7 +1701,7 @@ run                                                 content and checks
                                                     block's bin 1023 at 3 lanes
 ``gaps,sm_late_drop,sm_late_seq_en``,               the cases named against the model, one after the other,
 ``sm_late_reset,quiet_phase,sm_late_short``,        each with its final register reads. The reset before
-``gload,saturation``,                               ``quiet_phase`` falls between ``sm_late`` and the
+``gload,saturation,lambda_latch``,                  ``quiet_phase`` falls between ``sm_late`` and the
 ``ceiling_pivot,definiteness``,                     deferred commit of ``sm_late_reset``, and the final
 ``rebase,rebase_swing,rebase_pair,sm_late_lanes``   ``STATUS`` read of ``quiet_phase`` expects ``sm_late``
                                                     clear

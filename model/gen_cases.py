@@ -25,6 +25,10 @@ WRITE_TAIL    = 128
 # slot free at every size, 46 cycles clear of the window at 3 lanes.
 QUIET_CLEAR   = 7150
 
+# A LAMBDA write this long after a quiet block's bin 1023 meets every
+# engine's Sherman-Morrison unit busy with that block.
+LATCH_WRITE   = 1000
+
 
 # ----------------------------------------------------------------------------
 # Stimulus builder
@@ -957,6 +961,38 @@ def rebase_pair_check(model):
 
 
 CASE_LIST["rebase_pair"] = case_rebase_pair
+
+
+def case_lambda_latch():
+    scene = Scene(31, amplitude=0.5, mixing=0.08, interferer=0.6,
+                  interfered=set(range(64)), noise=0.02, qam=1)
+    stim = Stimulus()
+    stim.gap([(km.REG_LAMBDA, 3), (km.REG_CTRL, ctrl_word(1, 0, 1)), (km.REG_QUIET, 0)])
+    stim.block(scene.block(True), quiet=True)
+    last = len(stim.lines) - 1
+
+    # LAMBDA is written while every engine still updates P from quiet
+    # block 0, whose updates must keep the m latched at its completion.
+    stim.idle(LATCH_WRITE - WRITE_LEAD)
+    stim.gap([(km.REG_LAMBDA, 10), (km.REG_CTRL, ctrl_word(0, 0, 1))])
+    stim.idle_until(last + QUIET_CLEAR)
+
+    # the eighth block after the quiet block commits its W
+    for _ in range(7):
+        stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False))
+    stim.block(scene.block(False))
+    text = ("LAMBDA written during the Sherman-Morrison update: LMS off, lambda m = 3\n"
+            "latched by quiet block 0, in which every subband carries an interferer.\n"
+            "LAMBDA is written as 10, %d cycles after the quiet block's bin 1023,\n"
+            "while every engine still updates P, and the sequencer is switched off.\n"
+            "Seven blocks abandoned at bin 60 make block 8 the eighth after the\n"
+            "quiet block, so blocks 8 and 9 use the W of quiet block 0 (m = 3).\n"
+            % LATCH_WRITE)
+    return stim, text
+
+
+CASE_LIST["lambda_latch"] = case_lambda_latch
 
 
 # ----------------------------------------------------------------------------
