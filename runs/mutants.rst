@@ -6,14 +6,138 @@
 Mutants, runs and survivors
 ==================================
 
-1 Sign-off draw of release 1.2
+1 Sign-off draw of release 1.3
+==============================
+
+The survivors below are those of the mutant check in run C6, ``make
+signoff`` from a clean checkout of commit e78ffbc (release 1.3), 8 cores,
+with the twelve bench runs of ``design.json``. The rebase unit was written
+again in this release and the Sherman-Morrison unit now keeps m as m - 3, so
+the draw differs from C4's (section 2). Each level also set aside 19 mutants
+of the whole draw and 94 of the control draw by rule and drew others in
+their place. The results are listed below.
+
+============  ======  ===========================  =============================  =======
+level         result  all                          control                        time
+============  ======  ===========================  =============================  =======
+kribi_engine  PASS    28 of 30 caught (93.3%), 1   20 of 20 caught (100%)         1,607 s
+                      proved equivalent, 1 set
+                      aside
+kribi         PASS    26 of 30 caught (86.7%), 2   18 of 20 caught (90.0%), 1     1,961 s
+                      proved equivalent, 1 set     set aside
+                      aside
+============  ======  ===========================  =============================  =======
+
+Each survivor of C6 is listed below with its test, proof or reason (T top,
+E engine). The mutated line is that of commit e78ffbc. Four of them lie in
+the new rebase unit or in new code of the Sherman-Morrison unit, and each of
+these was applied by hand to a copy of the RTL and run on the bench.
+
+=========================================  ==============================================  =========
+survivor (C6)                              test, proof or reason                           status
+=========================================  ==============================================  =========
+E ``kribi_sm_tail.sv:69``, condition of    none. As ``kribi_sm_tail.sv:72`` of C4, the     open
+``acc[47] ? C_MIN : C_MAX`` inverted       saturated correction needs P to have lost
+(lane 2, tail 0)                           definiteness (a correction of 2^37 or more),
+                                           which no case reaches (section 3)
+E ``kribi_rebase.sv:745``,                 none. The mutant loads ``row_index`` of the     survives,
+``fill_count == 2'd0`` inverted in the     buffer being filled (and ``row_sub``, in the    redundant
+load of ``row_index``                      copy by hand) at the grants of words 1 to 3
+                                           instead of word 0, with the same value,
+                                           since ``fill_sub`` and ``fill_row`` hold for
+                                           the whole fill of a buffer. Both are read
+                                           only while the buffer is full (compute) or
+                                           done (write-back), which it reaches two
+                                           cycles after the grant of word 3 at the
+                                           earliest
+T ``kribi_chol_mult.sv:63``,               proof ``kribi_rebase_booth`` on the new         survives,
+``b_ext[17]`` stuck at 1 in                rebase unit. The mutant changes the product     proved
+``~b_ext[2*j+1]`` (``u_engine0``,          only for b[17:15] = 100 (b below -98,304),
+``u_mult_m`` of the rebase)                and no issued b of either multiplier has
+                                           those bits
+T ``kribi_outbuf.sv:143``, bit 0 of        none, as in section 2                           open
+``done_pending + done_now`` stuck at 1
+(``u_engine3``)
+T ``kribi_sm_tail.sv:200``, bit 1 of       none. As ``kribi_sm_tail.sv:203`` of C4, it     open
+``P_MIN`` inverted (tail 1,                changes only a P word of exactly -2^33 + 1,
+``u_engine2``)                             which no case reaches
+T ``kribi_divider.sv:103``, bit 1 of       none. The mutant inverts bit 1 of the input     survives,
+``steps`` inverted after the reset         of ``steps`` in every cycle, not only in        redundant
+multiplexer (``u_engine0``,                reset. ``steps`` is loaded in the prepare
+``g_pair[0].u_div_re`` of the rebase)      step and read only by the step state, where
+                                           it then runs 5, 6, 7, 4, 1, 2, 3, 0 in place
+                                           of 7 down to 0. The step state still lasts
+                                           eight cycles, so state, quotient and
+                                           ``done`` are the same in every cycle under
+                                           any input
+T ``kribi_sm.sv:459``, ``accept``          case ``lambda_latch`` in the run                caught
+(named ``u_chol.block_start``) stuck at    ``gload,saturation,lambda_latch``. The
+1 in the load of ``lambda_code``           mutant's ``lambda_code`` follows ``LAMBDA``
+(``u_engine0``, control)                   in every cycle, so a write while the unit
+                                           updates P changes m within the quiet block,
+                                           where Specification 4.4 latches it when the
+                                           block completes
+T ``kribi_lanes.sv:317``, ``stage_valid``  none. As ``kribi_lanes.sv:308`` of C4           open
+lost from ``lanes_idle`` (``u_engine3``,   (section 2), the differing state never
+control)                                   occurs
+=========================================  ==============================================  =========
+
+The case ``lambda_latch`` (Specification 10.1) sets m = 3 and sends one
+quiet block with an interferer in every subband. ``LAMBDA`` is written as 10
+at 1,000 cycles after the quiet block's bin 1023, while every engine still
+updates P, and seven abandoned blocks then make block 8 the one that commits
+the new W. The model takes m when the quiet block completes, so blocks 8 and
+9 show the W of m = 3. The case runs in the run ``gload,saturation`` of both
+sign-off configurations, which became ``gload,saturation,lambda_latch``. The
+runs are listed below.
+
+===============================================  ==================================
+run                                              result
+===============================================  ==================================
+mutant by hand in ``u_engine0`` only:            FAIL, 10 errors from bin 128 of
+``lambda_latch``                                 the first output block
+same mutant in all four engines:                 FAIL, the same first error
+``gload,saturation,lambda_latch``
+C6's mutant build, ``+signoff_mutant=90``:       FAIL, the same first error
+``gload,saturation,lambda_latch``
+C6's mutant build, no mutant                     PASS
+clean RTL: ``gload,saturation,lambda_latch``     PASS
+bench check, engine (``--only design,bench``)    PASS, 15 of 15 items in 56 s, the
+                                                 run 1.4 s (0.9 s in C6)
+bench check, top (``--only design,bench``)       PASS, 16 of 16 items in 50 s, the
+                                                 run 1.2 s (0.6 s in C6)
+===============================================  ==================================
+
+The other three new survivors were applied by hand to every instance of
+their module, which covers the single instance of the draw. With each, all
+twelve bench runs of ``design.json`` and the six unit benches at 3 lanes
+pass, and so do the two rebase unit benches at 8 lanes. C6's mutant builds
+with mutants 1 and 26 at the top and 27 at the engine also pass
+``gload,saturation,lambda_latch``. ``make proof-kribi_rebase_booth`` passes
+in 9 s on the RTL of e78ffbc. Made to assert that bits 17 and 16 of b are
+equal, it fails at step 21 in ``u_mult_m`` of the rebase with two divider
+pairs, so the checker reaches the multipliers of the new unit.
+
+The generator writes every committed case again byte for byte, at 3 lanes
+and with ``--lanes`` 3, 4, 5, 8 and 10. ``make unit`` and ``make
+rebase-margins`` pass. The G slot mutant ``kribi_coef.sv:585`` of C4 was not
+drawn in C6, so its standing in section 2 is unchanged.
+
+Coverage in C6 was 99.23% of lines (2,321 of 2,339) and 98.53% of branches
+(1,139 of 1,156) at the engine and 99.19% (2,826 of 2,849) and 98.52%
+(1,333 of 1,353) at the top, with no exclusion. The branches of lines 68 and
+69 of ``kribi_sm_tail.sv``, the saturated path of the engine's first
+survivor, stay uncovered. The mutant check and coverage were not run again
+after the new case, so the tables above stand until the next release run.
+
+2 Sign-off draw of release 1.2
 ==============================
 
 The survivors below are those of the mutant check in run C4, ``make
 signoff`` from a clean checkout of commit b4b385c (release 1.2), 8 cores,
 with the twelve bench runs of ``design.json``, which now hold the six
 ``sm_late`` cases, ``gdata`` and ``rebase_pair``. The draw follows the RTL,
-so it differs from C3's (section 2). The results are listed below.
+so it differs from C3's (section 3). The results are listed below.
 
 ============  ======  ===========================  =============================  =======
 level         result  all                          control                        time
@@ -30,12 +154,12 @@ survivor (C4)                              test, proof or reason                
 =========================================  ==============================================  =========
 E ``kribi_sm_tail.sv:72``, condition of    none. The saturated correction needs P to       open
 ``acc[47] ? C_MIN : C_MAX`` inverted       have lost definiteness (a correction of 2^37
-(lane 2, tail 0)                           or more), which no case reaches (section 2)
+(lane 2, tail 0)                           or more), which no case reaches (section 3)
 T ``kribi_outbuf.sv:143``, bit 0 of        none. It adds ``sts_sub_done`` pulses of        open
 ``done_pending + done_now`` stuck at 1     engine 3, which only a late engine 3 shows,
 (``u_engine3``)                            and ``late`` cannot occur under the pacing
                                            rule and is not specified once the rule is
-                                           broken (section 2)
+                                           broken (section 3)
 T ``kribi_sm_tail.sv:203``, bit 1 of       none. It changes only a P word of exactly       open
 ``P_MIN`` inverted (tail 1,                -2^33 + 1, which no case reaches
 ``u_engine2``)
@@ -45,7 +169,7 @@ stuck at 1 in the G slot write             rested on was false on the clock-gate
                                            does not cover the mutant. By hand the
                                            mutant fails ``workload`` and ``gaps``, while
                                            sign-off's mutant build passes them; the
-                                           difference was not examined (section 2)
+                                           difference was not examined (section 3)
 T ``kribi_lanes.sv:308``, ``stage_valid``  none. Redundant, as ``kribi_lanes.sv:307``      open
 lost from ``lanes_idle`` (``u_engine3``,   of an earlier draw: the differing state never
 control)                                   occurs
@@ -55,7 +179,7 @@ control)                                   occurs
 ``rebase_pair``. Coverage in C4 was 99.21% of lines and 98.30% of branches at
 the engine and 99.18% and 98.32% at the top, with no exclusion.
 
-2 Sign-off draw of release 1.1
+3 Sign-off draw of release 1.1
 ==============================
 
 The survivors below are those of the mutant check in run C3, ``make
@@ -103,7 +227,7 @@ the rebase, ``u_engine3``)                 of magnitude 32,768 or more. In the M
                                            at a rebase can show it, and no case has one
 T ``kribi_coef.sv:585``, ``update_we``     proof ``kribi_lms_pair``, which has not         open
 stuck at 1 in the G slot write             elaborated since the LMS was clock gated
-(``u_engine1``, control)                   (section 3)
+(``u_engine1``, control)                   (section 4)
 T ``kribi_lanes.sv:308``, ``stage_valid``  none. Redundant, as ``kribi_lanes.sv:307``      open
 lost from ``lanes_idle`` (``u_engine3``,   below: the differing state never occurs
 control)
@@ -112,7 +236,7 @@ control)
 Three survivors of the earlier draw on 530f899 are caught in C3: E
 ``kribi_lane.sv:189`` by ``gload,saturation``, E ``kribi_coef.sv:150`` by
 ``rebase,rebase_swing`` and T ``g_k[7].part[6]`` by
-``ceiling_pivot,definiteness`` (section 3). The top's ``kribi_chol_mult.sv:63``
+``ceiling_pivot,definiteness`` (section 4). The top's ``kribi_chol_mult.sv:63``
 of that draw is proved redundant by ``kribi_rebase_booth``, which passes on
 68ad5d7 (``make proof-kribi_rebase_booth``, 4 s). The new survivor
 ``kribi_chol_mult.sv:81`` of the rebase's M multiplier has no test, and a case
@@ -192,7 +316,7 @@ from engine 3 alone (``STATUS`` reads 00000042), and the 910-cycle run sets
 and not ``late``, which the specification leaves open, so no run within the
 specification can catch the mutant.
 
-3 Earlier draws
+4 Earlier draws
 ===============
 
 The first mutant run of the top failed before any mutant: with no mutant on,
