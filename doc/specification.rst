@@ -1087,22 +1087,22 @@ pin. The engine's tree is built of SLVT buffers, since with RVT buffers and
 the clock gates' level (section 7.5) it put the registers 283 to 316 ps after
 the pin (engine run R20). The tree's delay depends on the edge at the pin.
 The table below gives the range of arrivals after the pin at the slow
-corner, early and late averaged, for the engine's routed database of run C4
+corner, early and late averaged, for the engine's routed database of run C6
 timed alone with three drives at its ``clk`` port (``make engine-drive``)
 and timed flat inside the top (latency table).
 
 =============================================  ====================
 drive at the engine's ``clk`` port              arrivals after pin
 =============================================  ====================
-BUFx4 of the engine's constraints               201.1 to 232.8 ps
-BUFx16f, the trunk's cell                       189.1 to 220.8 ps
-ideal edge, as the timing model is written      184.7 to 216.5 ps
-the top's trunk, flat                           185.4 to 217.3 ps
+BUFx4 of the engine's constraints               205.1 to 241.9 ps
+BUFx16f, the trunk's cell                       195.5 to 232.3 ps
+ideal edge, as the timing model is written      191.7 to 228.5 ps
+the top's trunk, flat                           193.3 to 230.3 ps
 =============================================  ====================
 
 The window is placed on the last row: 180 to 240 ps, 60 ps wide as the
 engine's skew budget. The engine's own sign-off drives the port with a
-BUFx4 and so reads its registers about 16 ps later than the top clocks
+BUFx4 and so reads its registers about 12 ps later than the top clocks
 them; its port budgets count from that mean arrival, and the spine hops that
 they budget are timed flat as well.
 
@@ -1118,9 +1118,9 @@ hold therefore bound the top's registers where they cross the spine, and no
 fixed window does. What is left for a window is the hierarchy's skew of
 120 ps: the engine takes 60 ps of it, and the top's registers may lie up to
 30 ps before or after the engine's window, 150 to 270 ps after the pins. In
-run C4 the top's registers sit 183.8 to 212.5 ps after the pins, the hops
-meet at SS with at least 10.4 ps of setup and at FF with at least 16.3 ps of
-hold, and the hierarchy's skew is 40.6 ps.
+run C6 the top's registers sit 178.2 to 199.6 ps after the pins, the hops
+meet at SS with at least 78.8 ps of setup and at FF with at least 35.2 ps of
+hold, and the hierarchy's skew is 52.8 ps.
 
 The trunk is built before the tree builder runs. SLVT buffers (BUFx16f)
 stand at even spacing along the spine from the port to the split, midway
@@ -1134,9 +1134,8 @@ that tree, which is built of SLVT buffers as the engine's is. A chain of
 BUFx2 delay buffers ahead of the root then brings the top registers' mean
 arrival nearest 200 ps after the engine pins at the slow corner when the
 tree is built (``CLOCK_TOP_LATENCY``), to set them near the window's centre
-of 210 ps once routed. In run C4 their mean came out at 199.7 ps, 10.3 ps
-below the centre and on the aim, since the routed arrivals no longer lay
-later than the tree-time estimate as they had on the RVT tree. The chain's
+of 210 ps once routed. In run C6 their mean came out at 187.5 ps, 22.5 ps
+below the centre and 12.5 ps before the aim, inside the window. The chain's
 length and its
 mix of RVT and SLVT buffers are chosen among all mixes of the two shortest
 lengths, which moves the arrival in steps of 11 to 20 ps where one buffer is
@@ -1159,7 +1158,7 @@ levels add. The analysis counts 1.5 mW for each 256x64 SRAM and 0.9 mW for
 each other SRAM (estimates).
 
 The top's grid is set from the current that it carries. Each engine draws
-104.1 mW on the workload at 3 lanes (run C4), 148.7 mA on each rail
+94.8 mW on the workload at 3 lanes (run C6), 135.4 mA on each rail
 at 0.7 V, against 131 mW at 8 lanes. The drop check feeds each engine's
 current into the top's grid on the engine's vertical centre line, at one
 point on each of its 21 M6 supply straps. The straps of the top that run
@@ -1184,7 +1183,7 @@ M8 straps are 2.0 um every 6.4 um. Each rail holds 31% of M8 and M9, and M7
 (37% taken, which also carries the top's signals) joins the engines' M6
 straps wherever they cross, each crossing with a via array at the cut pitch
 of 0.078 um that the rules allow. The drop of both levels together is
-2.244% on VDD and 2.215% on VSS (run C4).
+2.232% on VDD and 2.131% on VSS (run C6).
 
 The engine's width is chosen with this grid. The two pairs' centre lines
 stand W + c apart, where W is the engine's width and c the channel between
@@ -1231,9 +1230,12 @@ to that grid's at the same current. This has not been measured. An odd
 number of half pitches puts the east pair's VDD bumps on the other side of
 its centre line, which is the arrangement of trial D in run R26 (about 0.4%
 more drop than trial C), so an even number is preferred. The drop scales
-with the engine's current (2.00% at 104 mW in run C4), so the strap widths
+with the engine's current (1.94% at 94.8 mW in run C6), so the strap widths
 and pitches are set again from the new engine's measured workload power,
-and the first drop check of each new outline measures them.
+and the first drop check of each new outline measures them. The top of
+release 1.3 keeps release 1.2's grid, because the engine's measured workload
+power fell from 104.1 mW (run C4) to 94.8 mW (run C6) and the top's drop is
+1.94% on VDD and 1.88% on VSS (run C6), within its share of 2.5%.
 
 
 7.4 Reset synchronization
