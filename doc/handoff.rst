@@ -58,8 +58,8 @@ builds. The runs and commits have no default and must be given.
 ===================  ================================  ================================================
 variable             default                           use
 ===================  ================================  ================================================
-``ENGINE_DB``        ``build/kribi_engine/eco/``       engine database after the ECO, for its LEF and
-                     ``6_final.odb``                   timing model
+``ENGINE_DB``        ``build/kribi_engine/stages/``    engine database, for its LEF and timing model
+                     ``6_final.odb``
 ``TOP_DB``           ``build/kribi/stages/``           top database, for its LEF
                      ``6_final.odb``
 ``ENGINE_GDS``       ``build/kribi_engine/final.gds``  engine layout
@@ -98,23 +98,28 @@ pin group with those of the flat run of the same corner. A group that fails
 flat must fail on the model too. ``ENGINE_MODEL_SS`` and ``ENGINE_MODEL_FF``
 name the models, by default the flow's views in ``build/kribi_engine/abstract``.
 
-5 Results on release 1.2
+5 Results on release 1.3
 ========================
 
-Release 1.2 is commit b4b385c, signed off at both levels in run C4
-(``make signoff MEASURE_RUN=C4`` from a clean checkout). Its engine is the
-routed engine of release 1.1 changed by an ECO, and its top has the layout
-of release 1.1. ``make handoff ENGINE_RUN=C4 ENGINE_COMMIT=b4b385c
-TOP_RUN=C4 TOP_COMMIT=b4b385c`` on C4's build wrote the 22 files of the
-hand-off and its manifest (record ``runs/c4_release.rst``, not committed).
-The manifest notes changes not committed in the checkout: the figures that
-C4's ``--record`` wrote into ``runs/signoff.csv``, committed since.
-The views of release 1.1 were made from run C3 (commit 68ad5d7, record
-``runs/c3_release.rst``) and those of release 1.0 from run C2 (commit
-29847e1, record ``runs/c2_release.rst``). The first views, from the 8-lane
-runs R6 and R11, are kept in their run record.
+Release 1.3 is commit e78ffbc, signed off at both levels in run C6
+(``make signoff MEASURE_RUN=C6`` from a clean checkout). Both levels are
+laid out afresh, the engine from the recovered RTL and the top on that
+engine's views. The hand-off views of release 1.3 have not been made at the
+time of writing. They are to be made by ``make handoff ENGINE_RUN=C6
+ENGINE_COMMIT=e78ffbc TOP_RUN=C6 TOP_COMMIT=e78ffbc`` on C6's build.
 
-The model check of C4 is summarized below, as the difference of the
+The views of release 1.2 (commit b4b385c, run C4) were made by ``make
+handoff ENGINE_RUN=C4 ENGINE_COMMIT=b4b385c TOP_RUN=C4 TOP_COMMIT=b4b385c``
+on C4's build, which wrote the 22 files of the hand-off and its manifest
+(record ``runs/c4_release.rst``, not committed). That manifest notes changes
+not committed in the checkout: the figures that C4's ``--record`` wrote into
+``runs/signoff.csv``, committed since. The views of release 1.1 were made
+from run C3 (commit 68ad5d7, record ``runs/c3_release.rst``) and those of
+release 1.0 from run C2 (commit 29847e1, record ``runs/c2_release.rst``).
+The first views, from the 8-lane runs R6 and R11, are kept in their run
+record.
+
+The model check of C6 is summarized below, as the difference of the
 model's slack from the flat slack over the eight engine pin groups of the four
 engines (``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``). A
 positive difference is optimistic.
@@ -122,15 +127,16 @@ positive difference is optimistic.
 ======  ======  ================  ===================
 corner  check   least difference  greatest difference
 ======  ======  ================  ===================
-SS      setup   -8.7 ps           +2.2 ps
-SS      hold    -1.5 ps           +3.2 ps
-FF      setup   -7.9 ps           +6.5 ps
-FF      hold    -2.0 ps           +1.6 ps
+SS      setup   -14.6 ps          +16.3 ps
+SS      hold    -6.0 ps           +4.4 ps
+FF      setup   -9.7 ps           +9.5 ps
+FF      hold    -4.8 ps           +0.8 ps
 ======  ======  ================  ===================
 
-The model reads hold up to 3.2 ps better than flat timing at SS and 1.6 ps at
-FF, so the top keeps at least that much hold margin over what it reads on
-the model. No group's worst path passes an SRAM, since every engine port is
-registered at its pin, so none of these figures rests on the SRAMs'
-typical-only views. The full tables and the other results of these runs are
+The model reads hold up to 4.4 ps better than flat timing at SS and 0.8 ps
+at FF, and setup up to 16.3 ps better at SS (configuration group of
+``u_engine0``) and 9.5 ps at FF, so the top keeps at least that much margin
+over what it reads on the model. No group's worst path passes an SRAM,
+since every engine port is registered at its pin, so none of these figures
+rests on the SRAMs' typical-only views. The full tables and the other results of these runs are
 kept in the run records.

@@ -6,9 +6,9 @@
 Kribi-IRC Integration Notes
 =============================
 
-Kribi-IRC is delivered as one hard block, ``kribi``, of 749.808 x 197.10 um
-(147,787 um2). It holds the top's own logic and four copies of the hardened
-engine ``kribi_engine`` (339.84 x 92.07 um), in two mirrored pairs about a
+Kribi-IRC is delivered as one hard block, ``kribi``, of 749.808 x 184.68 um
+(138,475 um2). It holds the top's own logic and four copies of the hardened
+engine ``kribi_engine`` (339.84 x 85.86 um), in two mirrored pairs about a
 spine along the long axis (Specification 7.1). The block takes bin vectors
 from the 1,024-bin FFT at its west edge and delivers the equalized vectors
 to the demapper at its east edge, on the core clock ``clk`` at 1.35 GHz,
@@ -20,19 +20,30 @@ sector's combiner to the south and has no pins on those edges. It routes
 signals on M2 to M7 and carries its supply mesh on M8 and M9, so no layer
 over it is left free for the chip's routing.
 
-The engine of release 1.2 is the routed engine of release 1.1 changed by a
-functional ECO, so that a commit point that meets the engine's held quiet
-slot (``STATUS.sm_late``) commits as Specification 5.4 gives. The ECO adds
-one register (``commit_wait``) and 37 cells, removes 30 cells, resizes one in
-place and moves none, and it reroutes 98 nets. The engine's outline, pins
-and pin order are those of release 1.1, and the top's layout is that of
-release 1.1.
+The engine of release 1.3 is synthesized from RTL whose area was recovered
+with the function of release 1.2 kept, and both levels are laid out afresh.
+The engine keeps its width and is 6.21 um lower than in release 1.2, and its
+signal pins stand where release 1.0 placed them (``make pin-check`` in run
+C6). The cells of both levels in run C6 are listed below.
 
-Both levels passed sign-off in run C4, ``make signoff`` from a clean
-checkout of commit b4b385c, which is release 1.2. The engine passed 29
-checks and the top 30. Every one of the project's own checks passed but
-the equivalence of the engine's final netlist with the RTL, which ended
-INCONCLUSIVE (section 10). Release 1.1 (commit 68ad5d7) was signed off in
+======  =================  ============  ============  ======================
+level   synthesized cells  placed cells  SLVT share    hold buffers
+======  =================  ============  ============  ======================
+engine  77,503             92,275        24.3%         8,578, 5.05% of area
+top     18,541             24,693        14.3%         2,483, 5.32% of area
+======  =================  ============  ============  ======================
+
+The synthesized cells are sign-off's count. The SLVT and hold-buffer shares
+are those of ``make measure`` (limits 28% and 7%).
+
+Both levels passed sign-off in run C6, ``make signoff MEASURE_RUN=C6``
+from a clean checkout of commit e78ffbc, which is release 1.3. The engine
+passed 28 checks and the top 29. Every one of the project's own
+checks that ``make signoff`` runs passed as well: the measurements, both
+scan checks, the three equivalence checks and the four-state reset check.
+The engine's final netlist is proved EQUIVALENT to the RTL, where release
+1.2's ECO netlist had left that check INCONCLUSIVE (run C4). Release 1.2
+(commit b4b385c) was signed off in run C4, release 1.1 (commit 68ad5d7) in
 run C3 and release 1.0 (commit 29847e1) in run C2. Each figure below names the
 run that made it, with the run names of the run table, or the document
 section that it comes from. Section 10 lists what has not been checked.
@@ -45,7 +56,7 @@ section that it comes from. Section 10 lists what has not been checked.
 -------------
 
 Every pin stands on the west or the east edge, in one column on each. Both
-columns are centred on the spine's centre line at y = 98.55 um, where the
+columns are centred on the spine's centre line at y = 92.34 um, where the
 clock and the buses enter the strip. Pins are 0.576 um apart, and neighbours
 alternate between M4 and M6, starting with M4 at the north end of each
 column. West pins stand at x = 0 and east pins at x = 749.808 um. Within a
@@ -58,17 +69,17 @@ them. The placed pins stand on the nearest routing track.
 =====  ===================  =============================================  ====  =================
 edge   group                ports                                          pins  y (um)
 =====  ===================  =============================================  ====  =================
-west   AHB-Lite             ``hclk``, ``hresetn``, ``hsel``,               88    177.46 to 127.35
+west   AHB-Lite             ``hclk``, ``hresetn``, ``hsel``,               88    171.25 to 121.14
                             ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
                             ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
                             ``hrdata[31:0]``, ``hreadyout``, ``hresp``
-west   input stream, upper  ``in_valid``, ``in_start``, ``in_data[46:0]``  49    126.77 to 99.13
-west   core clock           ``clk`` (M6)                                   1     98.55
-west   input stream, lower  ``in_data[95:47]``                             49    97.97 to 70.33
-west   reset and scan       ``rst_n``, ``scan_en``, ``scan_in[8:0]``       11    69.75 to 63.99
-east   output stream        ``out_valid``, ``out_start``,                  98    129.08 to 73.21
+west   input stream, upper  ``in_valid``, ``in_start``, ``in_data[46:0]``  49    120.56 to 92.92
+west   core clock           ``clk`` (M6)                                   1     92.34
+west   input stream, lower  ``in_data[95:47]``                             49    91.76 to 64.12
+west   reset and scan       ``rst_n``, ``scan_en``, ``scan_in[8:0]``       11    63.54 to 57.78
+east   output stream        ``out_valid``, ``out_start``,                  98    122.87 to 67.00
                             ``out_data[95:0]``
-east   scan outputs         ``scan_out[8:0]``                              9     72.63 to 68.02
+east   scan outputs         ``scan_out[8:0]``                              9     66.42 to 61.81
 =====  ===================  =============================================  ====  =================
 
 The input bus is split about ``clk``, so that the clock enters at the centre
@@ -120,9 +131,9 @@ a hold check. The clocks are listed below.
 ========  ============================  ==========  ==========  =================
 clock     pin                           ``func``    ``shift``   uncertainty
 ========  ============================  ==========  ==========  =================
-``clk``   west, M6, y = 98.55 um        740.7 ps    10 ns       setup 22 ps,
+``clk``   west, M6, y = 92.34 um        740.7 ps    10 ns       setup 22 ps,
                                                                 hold 8 ps
-``hclk``  west, M4, y = 177.46 um       2.5 ns      10 ns       setup 22 ps,
+``hclk``  west, M4, y = 171.25 um       2.5 ns      10 ns       setup 22 ps,
                                                                 hold 8 ps
 ========  ============================  ==========  ==========  =================
 
@@ -138,21 +149,21 @@ own, delayed to the engines' register latency, in a window derived from the
 hierarchy's skew budget and the spine hops (Specification 7.2). The
 top's tree is built of SLVT buffers and aimed at the centre of that window.
 The latency budget at the slow corner is listed below with the figures of
-the latency table of run C4 (``runs/latency_table_ss.rst``), timed flat
+the latency table of run C6 (``runs/latency_table_ss.rst``), timed flat
 across both levels.
 
 ==========================================  ============================  ========================  =====
 segment                                     budget at SS                  measured at SS            run
 ==========================================  ============================  ========================  =====
-``clk`` port to each engine clock pin       300 ps, the four within       246.4 to 255.0 ps,        C4
-                                            20 ps                         spread 8.7 ps
-engine clock pin to its registers and       180 to 240 ps, skew 60 ps     185.4 to 217.3 ps,        C4
-SRAM clock pins                             or less                       skew 31.7 ps
-``clk`` port to the top's registers         engine pin arrival plus       183.8 to 212.5 ps after   C4
+``clk`` port to each engine clock pin       300 ps, the four within       226.5 to 227.9 ps,        C6
+                                            20 ps                         spread 1.4 ps
+engine clock pin to its registers and       180 to 240 ps, skew 60 ps     193.3 to 230.3 ps,        C6
+SRAM clock pins                             or less                       skew 36.8 ps
+``clk`` port to the top's registers         engine pin arrival plus       178.2 to 199.6 ps after   C6
                                             150 to 270 ps                 the pins
-longest insertion delay                     600 ps or less (required      472.3 ps                  C4
+longest insertion delay                     600 ps or less (required      458.2 ps                  C6
                                             650 ps or less)
-skew across the hierarchy                   120 ps or less                40.6 ps                   C4
+skew across the hierarchy                   120 ps or less                52.8 ps                   C6
 ==========================================  ============================  ========================  =====
 
 The port budgets of section 1.2 count from the mean clock arrival at the
@@ -162,25 +173,27 @@ as the engine pin arrival plus 150 to 270 ps at the slow corner. With the
 engine pins at their budget of 300 ps the port registers are clocked at most
 570 ps after the ``clk`` port.
 
-In run C4 the top's registers have their mean arrival 199.7 ps after the
-mean engine pin arrival of 250.7 ps, that is 450.4 ps after the ``clk`` port
-at SS (latency table of C4, sections 1 and 3). The FFT's launching registers
+In run C6 the top's registers have their mean arrival 187.5 ps after the
+mean engine pin arrival of 227.2 ps, that is 414.7 ps after the ``clk`` port
+at SS (latency table of C6, sections 1 and 3). The FFT's launching registers
 and the demapper's capturing registers must be clocked at this arrival,
-450.4 ps after the block's ``clk`` port at SS. The 493.4 ps of release 1.0
-(run C2, 244.0 ps after the engine pins) no longer holds, because the top's
-tree is now aimed at the centre of its window. At the fast corner the
-latency table of C4 gives the top's registers 122.0 ps after the mean engine
-pin arrival of 190.1 ps, 312.1 ps after the ``clk`` port. The specification
+414.7 ps after the block's ``clk`` port at SS. This is 35.7 ps earlier than
+the 450.4 ps of release 1.2 (run C4), of which 23.5 ps come from the engine
+pins. The 493.4 ps of release 1.0 (run C2, 244.0 ps after the engine pins)
+no longer holds either, because the top's tree is now aimed at the centre of
+its window. At the fast corner the latency table of C6 gives the top's
+registers 127.7 ps after the mean engine pin arrival of 169.7 ps, 297.4 ps
+after the ``clk`` port. The specification
 states the window at the slow corner only and derives none at the fast
 corner. The arrival at the AHB port registers on ``hclk`` is not measured.
 
 The engine's window holds for the edge that the top's trunk gives its pin.
 The engine timed alone with the BUFx4 of its constraints at the clock port
-reads its registers about 16 ps later (201.1 to 232.8 ps after the port
-against 185.4 to 217.3 ps flat, engine drive table of C4). The spine hops
+reads its registers about 12 ps later (205.1 to 241.9 ps after the port
+against 193.3 to 230.3 ps flat, engine drive table of C6). The spine hops
 between the top's and the engines' registers are timed flat in all four
-placements and meet, the closest with 10.4 ps of setup margin at SS and
-16.3 ps of hold margin at FF (C4). The mean arrival at the stream port
+placements and meet, the closest with 78.8 ps of setup margin at SS and
+35.2 ps of hold margin at FF (C6). The mean arrival at the stream port
 registers has not been reported on its own, apart from that of all the top's
 registers.
 
@@ -247,7 +260,7 @@ release
 
 The testbench runs ``resets``, ``reset_edges`` and ``random_start`` cover
 these cases at the exact minimum lengths (Specification 10.5), and they
-passed among the bench runs of run C4 (commit b4b385c). The four-state
+passed among the bench runs of run C6 (commit e78ffbc). The four-state
 reset check (``make reset-check``) starts both resets from unknown values.
 
 
@@ -362,22 +375,21 @@ of the die's centre, then through chain k of engines 0, 1, 2 and 3 in turn,
 then through the band's flip-flops east of the centre to ``scan_out[k]``.
 Chain 8 holds the ``hclk`` flip-flops. The twelve flip-flops of the
 synchronizers stay outside the chains. The chains are listed below as the
-trace of section 6.3 found them in the final netlists of run C4, with
-4,259 scan flip-flops in the top and 17,272 in each engine. Engine chain 7
-holds one flip-flop more than in release 1.1 (run C3), since the ECO added
-the register ``commit_wait``.
+trace of section 6.3 found them in the final netlists of run C6, with
+4,259 scan flip-flops in the top and 16,276 in each engine. The engine's
+chains hold 2,034 and 2,035 flip-flops in turn.
 
 =====  ========  ============  ====================  ======  ========
 chain  clock     top flops     engine flops (each)   length  inverted
 =====  ========  ============  ====================  ======  ========
-0      ``clk``   522           2,158                 9,154   no
-1      ``clk``   522           2,159                 9,158   no
-2      ``clk``   522           2,159                 9,158   no
-3      ``clk``   522           2,159                 9,158   no
-4      ``clk``   522           2,159                 9,158   no
-5      ``clk``   522           2,159                 9,158   no
-6      ``clk``   522           2,159                 9,158   no
-7      ``clk``   523           2,160                 9,163   yes
+0      ``clk``   522           2,034                 8,658   no
+1      ``clk``   522           2,035                 8,662   no
+2      ``clk``   522           2,034                 8,658   no
+3      ``clk``   522           2,035                 8,662   no
+4      ``clk``   522           2,034                 8,658   no
+5      ``clk``   522           2,035                 8,662   no
+6      ``clk``   522           2,034                 8,658   no
+7      ``clk``   523           2,035                 8,663   yes
 8      ``hclk``  82            none                  82      no
 =====  ========  ============  ====================  ======  ========
 
@@ -410,7 +422,7 @@ lies in exactly one chain with its scan enable on ``scan_en``, each chain
 has one clock and each engine chain is passed once. The simulator then
 shifts random bits through every chain at 10 ns (``tb/scan/kribi_scan_tb.sv``)
 and compares 256 bits at ``scan_out`` after each chain is flushed. The
-trace and the shift simulation passed at both levels in run C4.
+trace and the shift simulation passed at both levels in run C6.
 
 
 7 Power
@@ -423,18 +435,18 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. The power figures
 are measured on the testbench's workload and count each SRAM at the
 specification's estimate (1.5 mW for a 256x64 SRAM, 0.9 mW for the others,
 Specification 7.3). Each current is the power divided by the supply of
-0.7 V, so the engine's 104.11 mW gives 104.11 / 0.7 = 148.7 mA. The block's
-power counts each engine at the 104.11 mW of the engine's own run, and the
-top's own logic is the block less four engines (18.55 mW, taken from the
-unrounded figures of 435.00 and 416.46 mW). The figures are listed below.
+0.7 V, so the engine's 94.80 mW gives 94.80 / 0.7 = 135.4 mA. The block's
+power counts each engine at the 94.80 mW of the engine's own run, and the
+top's own logic is the block less four engines (17.24 mW, taken from the
+unrounded figures of 396.42 and 379.19 mW). The figures are listed below.
 
 ==============================  ==================  ======================  =====================
 item                            power               current on each rail    run
 ==============================  ==================  ======================  =====================
-one engine, 3 lanes             104.11 mW           148.7 mA                C4
-four engines                    416.46 mW           594.9 mA                4 x C4
-top's own logic, 3 lanes        18.55 mW            26.5 mA                 C4, block less 4 x C4
-block, 3 lanes                  435.00 mW           621.4 mA                C4
+one engine, 3 lanes             94.80 mW            135.4 mA                C6
+four engines                    379.19 mW           541.7 mA                4 x C6
+top's own logic, 3 lanes        17.24 mW            24.6 mA                 C6, block less 4 x C6
+block, 3 lanes                  396.42 mW           566.3 mA                C6
 block, 8 lanes                  543.3 mW            776 mA                  S5
 ==============================  ==================  ======================  =====================
 
@@ -494,10 +506,10 @@ below.
 =================  =====  ==================  ==========================================
 level              share  drop VDD / VSS      run
 =================  =====  ==================  ==========================================
-engine             0.5%   0.246% / 0.236%     C4, at clock buffers (``sram_clkbuf_6``,
-                                              ``clkbuf_leaf_124_clk``)
-top                2.5%   1.998% / 1.979%     C4, at engines 1 and 0
-both levels        3%     2.244% / 2.215%     C4, sum of the two
+engine             0.5%   0.296% / 0.247%     C6, both at the clock buffer
+                                              ``clkbuf_leaf_67_clk``
+top                2.5%   1.936% / 1.884%     C6, at engines 1 and 0
+both levels        3%     2.232% / 2.131%     C6, sum of the two
 =================  =====  ==================  ==========================================
 
 Every drop figure rests on the SRAMs' estimated power.
@@ -524,16 +536,12 @@ outline. ``make handoff`` writes the same views with the netlists,
 parasitics and constraints of both levels and lists them with the run and
 commit of each (Hand-off Views, sections 2 and 3).
 
-The top of release 1.2 is placed, clocked and routed on the views of
-release 1.1's engine and signed off on those of the ECO engine.
-``make pin-arcs`` compares the setup, hold and clock-to-output tables of
-every engine pin in the two (run C4). At SS 890 of the 1,092 tables
-changed. The changes on ``cfg_lambda[2]``, whose input buffer the ECO
-swapped to SLVT in place, are the largest: its setup constraint falls by up
-to 54.3 ps and its hold constraint rises by up to 48.9 ps. The clock-to-output of ``scan_out[4]`` rises by 2.1 ps,
-and every other entry moves by less than 1 ps. At FF the changes are
-smaller (``cfg_lambda[2]`` setup -23.8 ps and hold +21.5 ps, all others
-0.6 ps or less).
+The top of release 1.3 is placed, clocked, routed and signed off on the
+views of the engine laid out in the same run (C6), so the top was built on
+the arcs that it is signed off with. Release 1.2's top was built on release
+1.1's engine and signed off on the ECO engine, and ``make pin-arcs``
+compared the two (run C4). With no ECO in release 1.3 there is no second set
+of views to compare.
 
 8.2 Checking the model
 ----------------------
@@ -543,24 +551,25 @@ the engines read as their model at SS and FF, from the top's netlist and
 parasitics, and compares the worst setup and hold slack through each engine
 pin group with flat timing of the same corner. It fails when a group fails
 flat and passes on the model, or is timed on one of them only (Hand-off
-Views, section 4). Its results on run C4, as the model's slack less the
+Views, section 4). Its results on run C6, as the model's slack less the
 flat slack over the eight pin groups of the four engines, are listed below
 (``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``).
 
 ======  ======  ================  ===================  =====
 corner  check   least difference  greatest difference  run
 ======  ======  ================  ===================  =====
-SS      setup   -8.7 ps           +2.2 ps              C4
-SS      hold    -1.5 ps           +3.2 ps              C4
-FF      setup   -7.9 ps           +6.5 ps              C4
-FF      hold    -2.0 ps           +1.6 ps              C4
+SS      setup   -14.6 ps          +16.3 ps             C6
+SS      hold    -6.0 ps           +4.4 ps              C6
+FF      setup   -9.7 ps           +9.5 ps              C6
+FF      hold    -4.8 ps           +0.8 ps              C6
 ======  ======  ================  ===================  =====
 
-A positive difference is optimistic. The model reads hold up to 3.2 ps
-better than flat timing at SS and 1.6 ps at FF, so a top timed on the model
-must keep at least that much hold margin. The largest differences are
--8.7 ps at SS, on setup of the configuration group of ``u_engine0``, and
--7.9 ps at FF, on setup of its input stream group.
+A positive difference is optimistic. The model reads hold up to 4.4 ps
+better than flat timing at SS and 0.8 ps at FF, and setup up to 16.3 ps
+better at SS and 9.5 ps at FF, so a top timed on the model must keep at
+least that much margin. The largest differences are +16.3 ps at SS, on setup
+of the configuration group of ``u_engine0``, and -9.7 ps at FF, on setup of
+the input stream group of ``u_engine1``.
 
 8.3 Estimates
 -------------
@@ -568,14 +577,14 @@ must keep at least that much hold margin. The largest differences are
 The SRAMs have a typical view only (read data 218 ps after the clock, 50 ps
 setup and hold), which every corner's model reads with a derate of 10%
 (Specification 8). Every engine port is registered at its pin, so no
-port arc of the model passes an SRAM, and in C4 no pin group's worst path
+port arc of the model passes an SRAM, and in C6 no pin group's worst path
 did. The figures below rest on that view or on the SRAMs' estimated
 power and are estimates:
 
 * the timing of every path that passes an SRAM, which the engine's own
-  slack in C4 (+4.4 ps setup at SS, +12.5 ps hold at FF) includes,
+  slack in C6 (+3.1 ps setup at SS, +12.0 ps hold at FF) includes,
 * the SRAM rows of any latency table,
-* the engine power of C4 and every IR-drop figure of section 7.
+* the engine power of C6 and every IR-drop figure of section 7.
 
 
 9 Undefined inputs
@@ -611,7 +620,10 @@ notes:
   budgets.
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
-* Mutant survivors of C4 stand with their reasons in ``runs/mutants.rst``.
+* The mutant check of C6 left two survivors at the engine and six at the
+  top, which sign-off's reports of C6 name. ``runs/mutants.rst`` gives the
+  survivors of C4 with their reasons, and those of C6 are not yet entered
+  there.
   The four proofs of ``make proofs`` elaborate and pass and run in CI; the
   restated ``kribi_lms_pair`` no longer covers ``kribi_coef.sv:585``.
 * No layout has been made at sizes other than 3 lanes. The RTL and the
@@ -626,10 +638,3 @@ notes:
   with the LMS on rests on reading the RTL.
 * SRAM timing and power rest on typical-only views and estimates (section
   8.3).
-* The project's own equivalence check of the engine's final netlist with
-  the RTL (``make equiv-engine``) ended INCONCLUSIVE in run C4, because it
-  found no relation between the registers of the ECO netlist and those of
-  the RTL. The ECO netlist is release 1.1's synthesis with the new cones.
-  Sign-off's equivalence proves it against the synthesis of release 1.2's
-  RTL, and ``make equiv-engine-synth`` proves that synthesis against the
-  RTL (EQUIVALENT in C4). The miss is listed in ``signoff/pending``.
