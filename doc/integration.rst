@@ -620,10 +620,8 @@ notes:
   budgets.
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
-* The mutant check of C6 left two survivors at the engine and six at the
-  top, which sign-off's reports of C6 name. ``runs/mutants.rst`` gives the
-  survivors of C4 with their reasons, and those of C6 are not yet entered
-  there.
+* Mutant survivors of C6 stand with their tests, proofs or reasons in
+  ``runs/mutants.rst``.
   The four proofs of ``make proofs`` elaborate and pass and run in CI; the
   restated ``kribi_lms_pair`` no longer covers ``kribi_coef.sv:585``.
 * No layout has been made at sizes other than 3 lanes. The RTL and the
