@@ -104,9 +104,12 @@ name the models, by default the flow's views in ``build/kribi_engine/abstract``.
 Release 1.3 is commit e78ffbc, signed off at both levels in run C6
 (``make signoff MEASURE_RUN=C6`` from a clean checkout). Both levels are
 laid out afresh, the engine from the recovered RTL and the top on that
-engine's views. The hand-off views of release 1.3 have not been made at the
-time of writing. They are to be made by ``make handoff ENGINE_RUN=C6
-ENGINE_COMMIT=e78ffbc TOP_RUN=C6 TOP_COMMIT=e78ffbc`` on C6's build.
+engine's views. ``make handoff ENGINE_RUN=C6 ENGINE_COMMIT=e78ffbc
+TOP_RUN=C6 TOP_COMMIT=e78ffbc`` on C6's build wrote the 22 files of the
+hand-off and its manifest (record ``runs/c6_release.rst``, the files not
+committed). That manifest notes changes not committed in the checkout: the
+figures that C6's ``--record`` wrote into ``runs/signoff.csv``, committed
+since.
 
 The views of release 1.2 (commit b4b385c, run C4) were made by ``make
 handoff ENGINE_RUN=C4 ENGINE_COMMIT=b4b385c TOP_RUN=C4 TOP_COMMIT=b4b385c``

@@ -1161,9 +1161,10 @@ The top's grid is set from the current that it carries. Each engine draws
 94.8 mW on the workload at 3 lanes (run C6), 135.4 mA on each rail
 at 0.7 V, against 131 mW at 8 lanes. The drop check feeds each engine's
 current into the top's grid on the engine's vertical centre line, at one
-point on each of its 21 M6 supply straps. The straps of the top that run
-nearest that line carry most of the current, so the drop follows where the
-M7 and M9 straps of each rail fall against it, as the figures below show.
+point on each of its 20 M6 supply straps of a rail. The straps of the top
+that run nearest that line carry most of the current, so the drop follows
+where the M7 and M9 straps of each rail fall against it, as the figures
+below show.
 
 =========================================================  ====================
 grid                                                       top drop VDD / VSS
