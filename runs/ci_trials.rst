@@ -125,3 +125,25 @@ become nets in commit 6d0ffdc; the read is now made by comparison (commit
 e78ffbc), and the references of both levels hold no open value. Run C5 on
 fd5f6a7 was stopped for the same reason before its top sign-off (section 1
 of ``c6_release.rst``).
+
+Trial 14 (commit e78ffbc, the commit of release 1.3) ran the same way
+beside run C6 and failed after 3,018 s (50 minutes) at the top's placement
+gate, where the source checks, the engine's layout with its checks, its
+equivalence (EQUIVALENT) and scan shift had passed::
+
+    tclsh flow/check_stage.tcl kribi place build/kribi/stages/3_6_place_repair_timing.timing.rpt
+    FAIL kribi: setup slack -104.0 ps, not listed in signoff/pending
+
+The placed top of C6 reads the same -104.0 ps, on the hops from the west
+pair's ``out_data`` to the merge: before the tree the top's registers have
+ideal clocks while the engine pins carry their latency, so those paths are
+about 200 ps pessimistic there. After the tree the same layout reads +14.0
+ps and routed +21.7 ps, and the top passes sign-off in C6. The row
+``kribi_place_setup`` of ``signoff/pending`` (commit 0006726) lists the
+placed miss with that reason, and the gate then reads it as open.
+
+Trial 15 (commit 0006726) ran ``.ci/run`` from a clean clone with only
+``PATH`` and ``HOME`` set, at the lowest priority beside C6's sign-off runs
+and the engine's release run, and exited 0 in 1,914 s (32 minutes, 22:59
+to 23:31 UTC). It lays out both levels afresh through detailed routing and
+proves the final netlists of both against the RTL.

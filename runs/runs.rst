@@ -69,6 +69,8 @@ I1   kribi_engine  routed, GDS       5a0dde8   +3.7    0        +13.1     0    -
 I2   kribi_engine  placed            +5a0dde8  +19.9   0        +5.7      --   --        19,554   67%
 I3   kribi_engine  routed, GDS       dfc4b64   +2.3    0        +13.2     0    0.100     20,343   71%
 T3   kribi         routed, GDS       dfc4b64   +20.0   0        +12.2     0    0.097     120,485  88%
+C6   kribi_engine  routed, GDS       e78ffbc   +3.1    0        +12.0     0    0.099     20,379   71%
+C6   kribi         routed, GDS       e78ffbc   +25.2   0        +12.7     0    0.098     120,418  88%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -99,7 +101,9 @@ freeze, and T3 the top on I3's views. I1 (86.67 um tall) carries the rebase
 unit and the lane and slot changes, I2 the same RTL with the lane product
 stage that was later committed in dfc4b64 (marked +), and I3 (85.86 um tall)
 the RTL of dfc4b64, which adds the Sherman-Morrison changes. I1's final area
-and placement overflow were not kept. Their routed slacks are the
+and placement overflow were not kept. C6 is the ``make signoff`` of release 1.3 from a clean
+checkout (``runs/c6_release.rst``), and its slacks are sign-off's, setup
+at SS and hold at FF. Their routed slacks are the
 static timer's, setup at SS and hold at FF, after the timing ECO stage.
 
 2 Records
@@ -163,6 +167,9 @@ The records below are in run order.
   release 1.2 by the main flow of release 1.3, with its timing ECO stage
   (setup at SS from -0.6 to +3.2 ps by 26 Vt swaps in place), its
   equivalence with the RTL, CI's engine steps and a trial functional ECO.
+* ``c6_release.rst``: ``make signoff`` of release 1.3 (C6), the stopped run
+  C5, both release runs and the hand-off; the latency, spine hop, port
+  budget, timing model and engine drive tables in ``runs/`` are now C6's.
 * ``r13_recovery.rst``: the engine's area recovery of release 1.3 (the
   cells by unit at 3 and 8 lanes before and after, the three recoveries and
   what each gave) and the layouts I1 to I3 and T3 that tried the recovered
