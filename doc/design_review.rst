@@ -847,3 +847,171 @@ passed. The project's own equivalence of the ECO engine's final netlist
 with the RTL ended INCONCLUSIVE, while sign-off's equivalence against the
 synthesis of the current RTL and ``make equiv-engine-synth`` passed. The
 results of the other runs are given in the covers of X2 to X4.
+
+
+7 Review of release 1.3, the area recovery
+===========================================
+
+Release 1.3 recovers engine area without a change of function at any size
+from 3 to 10 lanes, and implements the 3-lane block again on the smaller
+engine. The schemes (the rebase unit of Specification 5.6 and the coefficient
+delivery of Specification 2.3) were written into the specification, each in
+a commit of its own, and reviewed from those commits against the
+specification, interface specification and RTL of release 1.2. The cases
+were worked by reading. Where reading left a figure open, it was measured in
+a scratch copy of the branches with the engine's rebase bench, a copy of it
+that adds ``G_DATA`` writes, and synthesis. The lane and slot RTL had been
+written on its branch when the review began, and the rebase RTL was written
+while it ran. Neither had been merged, and the RTL of both reached the main
+line only with the fixes below.
+
+The findings are listed below. Y1, Y3, B6, B7 and B8 are the rows of the
+plan's review that this release closes, and Z1 to Z8 were found in this
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Y1, Z2
+     - The engine of release 1.2 synthesizes to 133,647 cells at 8 lanes
+       (89,995 at 3), over the about 110,000 that one sign-off level fits.
+       The two schemes merged gave 104,223 at 8 lanes, since their savings
+       do not add.
+     - serious
+     - One rebase unit with one or two divider pairs in place of one to
+       three ways (Specification 5.6). Coefficient slots filled by shifting,
+       the refresh's kept half shifted, x staged and moved as a group, and
+       clock gates in place of hold multiplexers (Specification 2.3 and
+       7.5). Registers of the Sherman-Morrison unit that hold copies or
+       decoded forms of other registers removed, with its timing unchanged
+       cycle for cycle. The lane's first multiplier stage registers four
+       sums of two products in place of eight partial products
+       (Specification 2.3).
+     - The cells by unit at 3 and 8 lanes on commit e78ffbc
+       (Specification 7.1, ``runs/r13_recovery.rst``): 77,516 and 99,984,
+       16 cells under the goal at 8 lanes, a count that moves by up to
+       about 1,200 cells with changes elsewhere in the RTL.
+       Every case of ``tests/cases`` regenerates byte for byte, and both
+       sign-off bench runs, ``make bench-lanes``, ``make rebase-margins``,
+       ``make unit``, ``make proofs`` and ``make reset-check`` pass on it.
+       ``signoff run --early`` on an 8-lane netlist was not run.
+   * - Z1
+     - At 10 lanes, with ``G_DATA`` writes at the fastest spacing that the
+       ports allow during a rebase after a commit at the 8th block with the
+       previous block in the lanes, a write goes ahead of the rebase at the
+       G port and the row-at-a-time G stage loses its stretch. The least
+       margin falls from 124 to -52 cycles and the prefetch of subband 15
+       waits 104 cycles, so subbands 14 and 15 of the next block are
+       written 792 and 878 cycles after the lane start against the 750 and
+       798 of Specification 2.2. Release 1.2 kept +30 under the same writes.
+     - serious
+     - A ``G_DATA`` write that has waited less than 40 cycles waits for the
+       rebase's request as for the lanes'. The urgent rule still bounds the
+       write. Interface Specification 5.2 restates the wait (40 + 1 ``clk``
+       during a rebase or at other sizes, ``hreadyout`` at most 25
+       ``hclk``), and Specification 5.6 gives the case at every size.
+     - Case ``gdata`` of ``make rebase-margins`` at 3 to 10 lanes: fails on
+       the RTL before the fix (10 lanes: -54 cycles, prefetch held 106
+       cycles) and passes after it (10 lanes: 119, nothing held).
+   * - Z3
+     - The free-port margin of Specification 5.6 was stated as a lower
+       bound, but leaves out the next block's own port traffic (483 stated,
+       459 measured at 4 lanes with the lanes idle; 320 and 268 at 10).
+     - minor
+     - The formula is called the free-port figure and the measured table
+       is the bound.
+     - The table of ``make rebase-margins``.
+   * - Z4
+     - The margins table was entered after the RTL commit, and interface
+       5.2 and specification 7.1 kept release 1.2's figures.
+     - minor
+     - The table names its run, and both texts are corrected.
+     - The specification's table against ``build/rebase_margins.rst``.
+   * - Z5
+     - Specification 5.6 lost its bound on a subband's end behind a block
+       from before the commit. With one pair at 4 lanes the unit's interval
+       (129 cycles) exceeds the 120 cycles a subband takes in the lanes.
+     - minor
+     - The bound is stated again with its one- and two-pair figures and the
+       old block's traffic at 4 and 5 lanes.
+     - ``make rebase-margins``, block-in-the-lanes column at 4 and 5 lanes.
+   * - Z6
+     - Specification 2.3 relies on the G slot's refill chain at 10 lanes
+       (3 cycles of slack at the issue test) without stating its first step.
+     - minor
+     - The chain is stated from the hand-back to the first y read.
+     - ``make bench-lanes`` at 10 lanes with the LMS on.
+   * - Z7
+     - The LMS row of the table of Specification 2.3 named two different
+       groups.
+     - minor
+     - Both words are those of the group before.
+     - Reading; the schedule check is built on the RTL's meaning.
+   * - Z8
+     - The lanes add 85 clock gates on small groups to the engine's 25,
+       with no argument for the engine's tree, whose skew budget is 60 ps.
+     - minor
+     - Specification 7.5 states how the tree takes the gated nets and which
+       gates go back to hold multiplexers first if a layout misses the
+       engine's skew budget.
+     - Register arrivals after the tree: 27.5 ps of spread at SS in layout
+       I3, and the engine's clock skew 28.8 ps in run C6 (sign-off, against
+       31.7 ps in run C4).
+   * - B6
+     - The top's setup margin (+5.7 ps in run C4) had no shown mechanism,
+       with the gain and power units spread along the spine.
+     - minor
+     - The top's floorplan fences its west and east units at their ends for
+       global placement, found by name and connectivity, and the flow
+       writes a report of each unit's box and the worst paths between
+       units with their mechanism after placement, routing and the final
+       stage.
+     - The units report of run C6 (``6_final.units.rpt``): every cell of the
+       gain, power and AHB units in the west end and 99% of the merge's in
+       the east end, 205 and 416 nets across the ends' edges, and the worst
+       routed paths inside the gain and power units (+21.6 to +25.9 ps at
+       SS, 16 to 19 cells of logic, at most 40 um of wire), then the output
+       hops from the west pair to the merge (+79.2 and +81.9 ps, 542 um,
+       repeaters). Before the tree the placed top reads -104.0 ps on those
+       hops, since its registers then have ideal clocks against the engine
+       pins' latency (row ``kribi_place_setup`` of ``signoff/pending``).
+   * - B7
+     - Release 1.2 changed the frozen engine's RTL in place and rebuilt its
+       start from git history, and its own equivalence of the final netlist
+       with the RTL was inconclusive.
+     - serious (hand-off)
+     - The engine is a new implementation from its own RTL, release 1.2 is
+       built from its commit as the README says, and a later functional ECO
+       is a patch in ``eco/`` applied to a copy, with its own sign-off
+       configuration.
+     - Run C6, ``make signoff`` from a clean checkout of commit e78ffbc:
+       both levels SIGNOFF PASS, and ``make equiv-engine`` proves the
+       engine's final netlist EQUIVALENT to the RTL. Release 1.2's build
+       from its own commit is not run again in this release (C4 built it).
+       The ECO structure was tried with a patch kept out of the repository
+       on release 1.2's RTL (run F1): 37 cells added, 29 removed, the
+       ECO's equivalence EQUIVALENT and its ``[frozen]`` check failing on the
+       29 removed cells until they were listed.
+   * - B8
+     - The cases at other sizes stood outside ``tests/cases``.
+     - minor
+     - Moved to ``tests/cases/LN`` with the generator and ``make
+       bench-lanes``.
+     - ``make bench-lanes`` at 3, 4, 5, 8 and 10 lanes: pass.
+   * - Y3
+     - The engine's width could not be chosen apart from the top's grid.
+     - serious
+     - Specification 7.3 gives the rule and the widths that meet it, and
+       the top's outline and strap offsets are derived from the engine's
+       LEF. The engine keeps the width of release 1.2 (pair centres 349.92
+       um apart on the same grid) and shrinks in height.
+     - The top's drop in run C6: 1.936% on VDD and 1.884% on VSS against
+       its 2.5% share, and 2.232% and 2.131% through both levels against
+       3%, with the engine's workload power of 94.80 mW (104.11 mW in C4,
+       where the same grid read 1.998%).
