@@ -147,3 +147,9 @@ Trial 15 (commit 0006726) ran ``.ci/run`` from a clean clone with only
 and the engine's release run, and exited 0 in 1,914 s (32 minutes, 22:59
 to 23:31 UTC). It lays out both levels afresh through detailed routing and
 proves the final netlists of both against the RTL.
+
+Trial 16 (commit 6893f38, with the case ``lambda_latch`` in the bench runs
+and the records of C6) ran ``.ci/run`` the same way on an otherwise idle
+machine and exited 0 in 1,502 s (25 minutes, 00:25 to 00:50 UTC). The
+top's placement gate read the listed row (``OPEN kribi: setup slack -104.0
+ps, listed as kribi_place_setup``), and both equivalences ended EQUIVALENT.
