@@ -153,3 +153,23 @@ and the records of C6) ran ``.ci/run`` the same way on an otherwise idle
 machine and exited 0 in 1,502 s (25 minutes, 00:25 to 00:50 UTC). The
 top's placement gate read the listed row (``OPEN kribi: setup slack -104.0
 ps, listed as kribi_place_setup``), and both equivalences ended EQUIVALENT.
+
+CI on the landing of commit 6fe1543 failed with exit 2 after 63 s. The
+machine's disk was full: the engine's global placement could not write its
+database, and the engine's mutant build stopped in the C++ compiler at the
+same time::
+
+    [ERROR ODB-0172] cannot write the database: No space left on device (os error 28)
+    ERROR mutants      0 of 1 items passed, 61 s
+
+The build folders of earlier runs on the machine held about 118 GB. They
+were removed, and ``.ci/run`` now reads the free space of ``build/`` first
+and fails with the figure below 12 GB.
+
+Trial 17 (commit 6fe1543) ran ``.ci/run`` from a clean clone with only
+``PATH`` and ``HOME`` set, at priority 10 beside top layout T4, and exited 0
+in 1,419 s (24 minutes, 00:57 to 01:21 UTC). The top's placement gate read
+the listed row (``OPEN kribi: setup slack -104.0 ps, listed as
+kribi_place_setup``), both equivalences ended EQUIVALENT, and the mutant
+checks passed at both levels (``runs/mutants.rst``, section 1). Its
+``build/`` held 8.3 GB at the end.
