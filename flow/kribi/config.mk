@@ -23,9 +23,8 @@ export SCAN_EN_FREE        = 1
 # ------------------------------------------------------------------------------
 # Libraries and corners
 # ------------------------------------------------------------------------------
-# The four engines are one hardened block, read as its abstract. The top is
-# placed, clocked and routed on the views of release 1.1's engine, rebuilt
-# in build/start, so that its layout stays that of release 1.1.
+# The four engines are one hardened block, read as its abstract: the LEF and
+# one Liberty view a corner of the routed engine (make abstract-engine).
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
@@ -37,6 +36,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ENGINE_DIR)/kribi_engine_fast.li
 
 # The platform sets its own list after this file, so the override is needed.
 # DFFHQx4 has no scan twin. Scan flops stay free so that repair can size them.
+# The stock steps apply the list in global placement, resizing, the tree and
+# global routing, not in the repair after placement nor in the repair after
+# detailed routing, which size cells to *xp* masters (HB1xp67 among them):
+# 5,085 of the top's 24,697 instances other than fill, taps and decaps in
+# run C6, which routed without overflow.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # ------------------------------------------------------------------------------

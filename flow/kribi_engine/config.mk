@@ -36,6 +36,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The platform sets its own list after this file, so the override is needed.
 # DFFHQx4 has no scan twin. Scan flops stay free so that repair can size them.
+# The stock steps apply the list in global placement, resizing, the tree and
+# global routing, not in the repair after placement nor in the repair after
+# detailed routing, which size cells to *xp* masters (HB1xp67 among them):
+# 16,157 of the engine's 92,288 instances other than fill, taps and decaps
+# in run C6, which routed without overflow.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # ------------------------------------------------------------------------------
