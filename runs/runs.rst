@@ -71,6 +71,7 @@ I3   kribi_engine  routed, GDS       dfc4b64   +2.3    0        +13.2     0    0
 T3   kribi         routed, GDS       dfc4b64   +20.0   0        +12.2     0    0.097     120,485  88%
 C6   kribi_engine  routed, GDS       e78ffbc   +3.1    0        +12.0     0    0.099     20,379   71%
 C6   kribi         routed, GDS       e78ffbc   +25.2   0        +12.7     0    0.098     120,418  88%
+T4   kribi         routed, GDS       e78ffbc   +2.0    0        +12.9     0    0.099     120,490  88%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -105,6 +106,11 @@ and placement overflow were not kept. C6 is the ``make signoff`` of release 1.3 
 checkout (``runs/c6_release.rst``), and its slacks are sign-off's, setup
 at SS and hold at FF. Their routed slacks are the
 static timer's, setup at SS and hold at FF, after the timing ECO stage.
+T4 is the top of C6's checkout on C6's engine views with one change in its
+constraints: before the tree the engine pins' ideal clock was set 200 ps
+early (``CLOCK_TOP_LATENCY``, the lag at which the tree puts the top's
+registers), and the balancing step took it off. Its slacks are the static
+timer's, setup at SS and hold at FF (``runs/t4_top_lead.rst``).
 
 2 Records
 =========
@@ -177,3 +183,5 @@ The records below are in run order.
 * ``t1_t2_top_ends.rst``: the top's units fenced at its west and east ends
   for global placement (T1), its unit boxes and worst paths against C4's,
   and hold repaired to 25 ps at tree time for the input registers (T2).
+* ``t4_top_lead.rst``: the top with the engine pins led 200 ps early
+  before the tree (T4): placed at +0.9 ps, final +2.0 ps; not kept.
