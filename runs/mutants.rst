@@ -118,6 +118,14 @@ in 9 s on the RTL of e78ffbc. Made to assert that bits 17 and 16 of b are
 equal, it fails at step 21 in ``u_mult_m`` of the rebase with two divider
 pairs, so the checker reaches the multipliers of the new unit.
 
+CI trial 17 (commit 6fe1543, ``runs/ci_trials.rst``) ran the mutant check
+again at both levels with the case in the bench runs. At the top it drew
+the same mutants as C6, and at the engine all but one control mutant, caught
+in both draws. Each result equals C6's but for mutant 90 of the top's
+control draw, ``kribi_sm.sv:459``, which run ``gload,saturation,lambda_latch``
+caught: engine 28 of 30 and 20 of 20 (PASS), top 26 of 30 and 19 of 20
+(95%, PASS), with C6's other survivors unchanged.
+
 The generator writes every committed case again byte for byte, at 3 lanes
 and with ``--lanes`` 3, 4, 5, 8 and 10. ``make unit`` and ``make
 rebase-margins`` pass. The G slot mutant ``kribi_coef.sv:585`` of C4 was not
