@@ -82,4 +82,12 @@ rebase unit bench budget    two-way budget set to 1,400 cycles at 10        "16 
 ``lef_pins.py``             an SDC file in place of a LEF                   exit 1, "no macro size or no pins read"
 ``equiv-engine`` guard      ``round_m`` read past its end put back          exit 1, "the RTL leaves values open" with the
                             (scratch copy)                                  three x lines
+``pin_arcs.py``             C6's engine view at SS with one pin renamed     exit 1, "16 arcs in one view only"
+``pin_arcs.py``             C6's view with a table on an undefined          exit 1, "no template template_none"
+                            template
+``pin_arcs.py``             C6's view with one ``cell_rise`` entry 5 ps     ``out_data[65]`` cell_rise +5.00 ps, 1 of 888
+                            later                                           tables changed
+``pin_arcs.py``             C6's view with a breakpoint added to a          0 tables changed, 4 read at other
+                            template and its tables' values interpolated    breakpoints (the old script: "table sizes
+                                                                            differ")
 ==========================  ==============================================  ==============================================
