@@ -903,6 +903,34 @@ bench-lanes-%:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Pacing benches at other sizes
+# ------------------------------------------------------------------------------
+# The top's and the engine's pacing benches on the design built at each size,
+# one run at a time, since each holds 4 threads. Every run goes ahead, and the
+# target fails at the end if any failed or lacks the bench's pass line.
+PACE_SIZES   = 3 4 5 8 10
+PACE_BENCHES = kribi_pace_tb kribi_engine_pace_tb
+
+.PHONY: pace-lanes
+
+pace-lanes:
+	rm -rf build/pace-lanes
+	mkdir -p build/pace-lanes
+	status=0; \
+	for lanes in $(PACE_SIZES); do \
+	  for bench in $(PACE_BENCHES); do \
+	    log=build/pace-lanes/L$$lanes.$$bench.log; \
+	    start=$$(date +%s); \
+	    $(call sim_unit_lanes,$$lanes,$$bench) > $$log 2>&1 && grep -q "^UNIT PASS" $$log; \
+	    result=$$?; \
+	    if [ $$result -eq 0 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    echo "pace-lanes L$$lanes $$bench $$verdict $$(( $$(date +%s) - start )) s"; \
+	    [ $$result -eq 0 ] || grep -m 5 "^FAIL\|^ERROR" $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Rebase margins at every size
 # ------------------------------------------------------------------------------
 # The engine's rebase bench built at each size from 3 to 10 lanes, two sizes
