@@ -1771,7 +1771,7 @@ run                                                 content and checks
                                                     then the ``sm_late_gdata`` case
 ==================================================  =========================================================
 
-Five make targets run benches outside sign-off, in four states. They are
+Six make targets run benches outside sign-off, in four states. They are
 listed below.
 
 =====================  =========================================================
@@ -1788,6 +1788,25 @@ target                 content and checks
                        reads include ``STATUS``. From 4 lanes on no spacing can
                        reach the ``skip`` threshold, and ``pacing`` then checks
                        that ``skip`` stays clear.
+``pace-lanes``         ``kribi_pace_tb`` and ``kribi_engine_pace_tb`` on the
+                       design built at 3, 4, 5, 8 and 10 lanes, each with the
+                       figures of section 1 for its size. The first spaces two
+                       data blocks' bins 1023 by ``BLOCK_CYCLES`` and one
+                       less, by ``MERGE_OFFSET`` - 14 and - 15, and by
+                       ``BLOCK_CYCLES`` and one less with a quiet block
+                       between. A spacing under 1,024 cycles (2,048 with the
+                       quiet block), which no input can give, runs at that
+                       least value with the blocks back to back. ``STATUS``
+                       and each ``out_start`` are expected by the rule of
+                       section 5.2 at the spacing run, so ``skip`` is set
+                       only at 3 lanes and ``pace`` only below 8. The second
+                       checks the lanes' start, subband writes, last
+                       write-back and ``MU`` of section 2.2, with bins 1023
+                       ``BLOCK_CYCLES`` apart and each ``MU`` write inside a
+                       block's wait. It fails at 8 and 10 lanes, where a
+                       block that waits starts a group period after
+                       ``BLOCK_CYCLES``, a wait that the top's input cannot
+                       cause at those sizes.
 ``rebase-margins``     ``kribi_engine_rebase_tb`` and ``kribi_rebase_tb`` on the
                        design built at each size from 3 to 10 lanes. The first
                        drives one engine as engine 0 at the fastest legal input

@@ -90,4 +90,25 @@ rebase unit bench budget    two-way budget set to 1,400 cycles at 10        "16 
 ``pin_arcs.py``             C6's view with a breakpoint added to a          0 tables changed, 4 read at other
                             template and its tables' values interpolated    breakpoints (the old script: "table sizes
                                                                             differ")
+``kribi_pace_tb``           figures for 4 lanes on the design at 3          exit 1, 15 faults, "paced: STATUS 00000040,
+                            (scratch copy)                                  expected pace 0 skip 0"
+``kribi_pace_tb``           figures for 5 lanes on the design at 8          exit 1, 15 faults, "paced: output block 0
+                                                                            starts 129 cycles after its bin 1023"
+``kribi_pace_tb``           quiet block restarting the pacing count in      exit 1 at 4 lanes, both quiet cases run at
+                            ``kribi_dist.sv`` (scratch RTL)                 2,048: "STATUS 00000140, expected pace 0
+                                                                            skip 0"; at 3 lanes ``quiet between``
+``kribi_pace_tb``           pacing check built for 1,100 cycles, 8 lanes    exit 1, the four cases run at 1,024 cycles:
+                                                                            "STATUS 00000040, expected pace 0 skip 0"
+``kribi_pace_tb``           ``skip`` also set while the merge reads, 4 and  exit 1, 4 faults at each size, "merge wait
+                            8 lanes                                         restarted: STATUS 000000c2, expected pace 1
+                                                                            skip 0" at 4 lanes
+``kribi_engine_pace_tb``    figures for 4 lanes on the design at 3          exit 1, 72 faults, overflow and "block 0
+                                                                            written back after LANE_HOLD"
+``kribi_engine_pace_tb``    figures for 3 lanes on the design at 5          exit 1, only "block 2 did not wait for the
+                                                                            lanes past its MU write"; the other checks
+                                                                            pass on the looser 3-lane figures
+``kribi_engine_pace_tb``    ``MU`` written 250 cycles after the 256th       exit 1, "block 2 did not wait for the lanes
+                            vector, 10 lanes                                past its MU write"
+``make pace-lanes``         RTL of 9071c00, engine bench failing at 8 and   exit 2, two FAIL lines with the bench's first
+                            10 lanes                                        faults, the other eight runs pass
 ==========================  ==============================================  ==============================================

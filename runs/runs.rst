@@ -185,3 +185,6 @@ The records below are in run order.
   and hold repaired to 25 ps at tree time for the input registers (T2).
 * ``t4_top_lead.rst``: the top with the engine pins led 200 ps early
   before the tree (T4): placed at +0.9 ps, final +2.0 ps; not kept.
+* ``pace_lanes.rst``: the pacing unit benches made size-aware and run at 3,
+  4, 5, 8 and 10 lanes (``make pace-lanes``), with the engine bench failing
+  at 8 and 10 lanes on a block that waits for the lanes.
