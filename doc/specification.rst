@@ -31,8 +31,9 @@ constant            definition                                       at 3 lanes
 ``LANE_HOLD``       ``BLOCK_CYCLES`` + 100                           2,660
 ==================  ===============================================  ==========
 
-``BLOCK_CYCLES`` is also the shortest spacing of the input's data blocks
-(section 5.2). ``LANE_HOLD`` bounds the time for which the lanes use a data
+The shortest spacing of the input's data blocks is the larger of
+``BLOCK_CYCLES`` and the 1,024 bins of a block (section 5.2), so from 8
+lanes on it is 1,024 cycles. ``LANE_HOLD`` bounds the time for which the lanes use a data
 block's coefficients, from their start of the block to the last LMS
 write-back.
 
