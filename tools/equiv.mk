@@ -116,7 +116,49 @@ define eqcheck_level
 endef
 
 # ------------------------------------------------------------------------------
-# Name used by the project's Makefile
+# Check of two netlists of one level
+# ------------------------------------------------------------------------------
+# eqcheck_netlists LEVEL,CLOCKS,GOLDEN,CANDIDATE,RUN
+# Two gate netlists of one level, both without scan, such as a functional
+# ECO's final netlist against the synthesis of its patched sources. Chained
+# with the check of that synthesis against the RTL, it proves the final
+# netlist against the RTL, since each power-up of the candidate acts as one of
+# the golden at both steps. Only exit 0 passes.
+define eqcheck_netlists
+	rm -rf build/eqcheck/$(5)
+	mkdir -p build/eqcheck/$(5)/in
+	$(eqcheck_unscan) $(3) > build/eqcheck/$(5)/in/golden.v
+	$(eqcheck_unscan) $(4) > build/eqcheck/$(5)/in/net.v
+
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/golden.v']" \
+	  "  - ['in/net.v']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: $(call eqcheck_list,$(EQCHECK_CELLS) $(EQCHECK_SRAMS))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "clock: $(call eqcheck_list,$(2))" \
+	  $(if $(word 2,$(2)),"control_rule: off") \
+	  "constants: {scan_en: 0}" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  "threads: $(EQCHECK_THREADS)" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  > build/eqcheck/$(5)/job.yaml
+
+	cd build/eqcheck/$(5) && cd "$$(pwd -P)" && \
+	  { $(EQCHECK_TOOL) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h "Verdict" eqcheck.out | tail -n 1; \
+	    echo "eqcheck $(5): exit $$status"; exit $$status; }
+endef
+
+# ------------------------------------------------------------------------------
+# Names used by the project's Makefile
 # ------------------------------------------------------------------------------
 # equiv_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST[,RUN]
 equiv_level = $(call eqcheck_level,$(1),$(2),$(3),$(4),$(5))
+
+# equiv_netlists LEVEL,CLOCKS,GOLDEN,CANDIDATE,RUN
+equiv_netlists = $(call eqcheck_netlists,$(1),$(2),$(3),$(4),$(5))
