@@ -323,9 +323,14 @@ $(ECO_VIEWS) &: $(ECO_DIR)/6_final.odb flow/$(ENGINE)/abstract.tcl constraints/$
 
 eco-abstract: $(ECO_VIEWS)
 
-# The ECO's final netlist against the patched RTL, run in the copy
+# The ECO's final netlist against the patched RTL, in two steps: the patched
+# synthesis against the patched RTL, run in the copy, then the final netlist
+# against that synthesis. The final netlist keeps the frozen synthesis outside
+# the changed cones, and a direct proof against the RTL ended inconclusive on
+# release 1.3's engine in four settings (runs/e2_eco_trial.rst).
 eco-equiv: $(ECO_DIR)/6_final.odb
-	$(MAKE) -C $(ECO_TREE) equiv-engine ENGINE_FINAL=$(CURDIR)/$(ECO_RESULTS)/6_final.v
+	$(MAKE) -C $(ECO_TREE) equiv-engine-synth
+	$(call equiv_netlists,$(ENGINE),clk,$(ECO_NETLIST),$(ECO_RESULTS)/6_final.v,$(ENGINE)-eco-$(ECO))
 
 # Sign-off of the ECO reads the patched sources through a copy of the
 # engine's design description whose paths lead into the copy of the checkout.

@@ -62,7 +62,8 @@ command                      result
                              ``build/eco/NAME/final.*`` and the list of changes
                              in ``eco_changes.txt``
 ``make eco-abstract``        the ECO engine's LEF and Liberty at SS, TT and FF
-``make eco-equiv``           the ECO's final netlist against the patched RTL
+``make eco-equiv``           the patched synthesis against the patched RTL, then
+                             the ECO's final netlist against that synthesis
 ``make eco-pin-arcs``        each pin's setup, hold and clock-to-output against
                              the frozen engine's views
 ``make eco-signoff``         sign-off with ``signoff/kribi_engine-eco.toml``
@@ -91,5 +92,6 @@ command                      result
    ECO's views before the hand-off.
 
 Note that the ECO's final netlist keeps the frozen synthesis outside the
-changed cones, so its equivalence with the patched RTL can take longer than
-that of a fresh layout.
+changed cones. Its equivalence with the patched RTL is therefore proved in two
+steps, through the synthesis of the patched sources, since a direct proof
+found no relation between the registers on release 1.3's engine.
