@@ -45,3 +45,10 @@ sim_unit_lanes = $(SIM4_TOOL) sim --threads 4 --build-threads 4 -D KRIBI_LANES=$
 GATE_CHECK_CYCLES = 60000
 sim_compare = $(SIM4_TOOL) compare $(1)/gated.sv $(1)/reference.sv --top $(2) --clock clk --reset rst_n:0:8 \
 	--cycles $(GATE_CHECK_CYCLES) --seed 1 --threads 2
+
+# sim_cosim BENCH RTL FILES SEED CYCLES: a bench of tb/cosim with the RTL of the
+# folder RTL and the files FILES, run for CYCLES cycles from SEED; exits 1 on
+# $error
+sim_cosim = $(SIM4_TOOL) sim --threads 2 --build-threads 4 -I$(2) $(2)/kribi_pkg.sv $(2)/kribi_lanes_pkg.sv \
+	$(filter-out %_pkg.sv,$(wildcard $(2)/*.sv)) tb/models/*.v tb/cells/*.v $(3) tb/cosim/$(1).sv \
+	--top $(1) --seed $(4) +seed=$(4) +cycles=$(5)
