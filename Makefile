@@ -870,6 +870,39 @@ unit-%:
 	grep -q "UNIT PASS" build/unit/$*.log
 
 # ------------------------------------------------------------------------------
+# Sherman-Morrison unit against release 1.2
+# ------------------------------------------------------------------------------
+# kribi_sm of release 1.2 and the one in SM_COSIM_RTL run side by side on the
+# same random input within the unit's protocol, and every output is compared
+# in every cycle. Release 1.2's RTL is taken from git history with its module
+# names prefixed, so the target needs the repository's history and fails in a
+# clone that lacks SM_COSIM_BASE. The unit has no parameter and reads no
+# package, so one build serves every size. sm-cosim-long runs ten times the
+# cycles.
+SM_COSIM_BASE   = fab0ef9
+SM_COSIM_SEED   ?= 1
+SM_COSIM_CYCLES ?= 40000000
+SM_COSIM_RTL    ?= rtl
+
+.PHONY: sm-cosim sm-cosim-long
+
+sm-cosim:
+	rm -rf build/sm-cosim
+	mkdir -p build/sm-cosim
+	@git cat-file -e $(SM_COSIM_BASE)^{commit} 2>/dev/null || \
+	  { echo "sm-cosim needs the repository's history: release 1.2 ($(SM_COSIM_BASE)) is not in this clone"; \
+	    exit 1; }
+	python3 tb/cosim/release_rtl.py $(SM_COSIM_BASE) kribi_sm r12_ build/sm-cosim/r12_kribi_sm.sv
+	$(call sim_cosim,kribi_sm_cosim_tb,$(SM_COSIM_RTL),build/sm-cosim/r12_kribi_sm.sv,$(SM_COSIM_SEED),$(SM_COSIM_CYCLES)) \
+	  '+base=release 1.2 ($(SM_COSIM_BASE))' > build/sm-cosim/cosim.log 2>&1; \
+	status=$$?; \
+	grep "^COSIM" build/sm-cosim/cosim.log || tail -n 20 build/sm-cosim/cosim.log; \
+	[ $$status -eq 0 ] && grep -q "^COSIM PASS" build/sm-cosim/cosim.log
+
+sm-cosim-long:
+	$(MAKE) --no-print-directory sm-cosim SM_COSIM_CYCLES=400000000
+
+# ------------------------------------------------------------------------------
 # Bench at other sizes
 # ------------------------------------------------------------------------------
 # The cases of tests/cases/LN, each on the design built at the size it was made
