@@ -120,3 +120,87 @@ endef
 # ------------------------------------------------------------------------------
 # equiv_level LEVEL,CLOCKS,BLACK_BOXES,NETLIST[,RUN]
 equiv_level = $(call eqcheck_level,$(1),$(2),$(3),$(4),$(5))
+
+# ------------------------------------------------------------------------------
+# Unit of one commit against the same unit of another
+# ------------------------------------------------------------------------------
+# eqcheck_rtl_pair UNIT,DIR: DIR/old/rtl and DIR/new/rtl hold the RTL of two
+# commits. The new RTL is synthesized, and two checks run: that netlist
+# against the new RTL (mode replace, as for a level), then the old RTL against
+# that netlist from reset (mode reset). Registers that no reset sets may take
+# any value chosen after the reset in the old RTL, which the checker marks as
+# a weaker claim: the commits drop or narrow such registers, and before their
+# first load an old one can show at a port (the top bit of a diagonal W word
+# before the subband's first refresh). Exit 0 is equivalent, 1 a difference,
+# 2 no answer within the budget.
+EQCHECK_UNIT_THREADS = 4
+EQCHECK_UNIT_WALL_S  = 1200
+EQCHECK_UNIT_LIBS    = $(EQCHECK_GATES) $(EQCHECK_LIB_DIR)/fakeram7_256x34.lib
+
+define eqcheck_rtl_pair
+	mkdir -p $(2)/in
+	$(SYNTH_TOOL) tools/eqcheck_unit.tcl $(1) $(2)/new/rtl $(2)/in/synth $(EQCHECK_UNIT_THREADS) > $(2)/synth.log 2>&1 \
+	  || { tail -n 5 $(2)/synth.log; exit 1; }
+
+	for side in old new; do \
+	  $(SYNTH_TOOL) ref --top $(1) -I $(2)/$$side/rtl -y $(2)/$$side/rtl $(addprefix --lib ,$(EQCHECK_UNIT_LIBS)) \
+	    --findings $(2)/in/$$side.findings -o $(2)/in/$$side.v $(2)/$$side/rtl/kribi_pkg.sv $(2)/$$side/rtl/$(1).sv \
+	    > $(2)/ref_$$side.log 2>&1 || { tail -n 5 $(2)/ref_$$side.log; exit 1; }; \
+	  test -s $(2)/in/$$side.findings || { echo "eqcheck $(1): the $$side reference wrote no findings"; exit 1; }; \
+	  if grep -E '^($(subst $(eqcheck_space),|,$(EQCHECK_OPEN_KINDS))) ' $(2)/in/$$side.findings; then \
+	    echo "eqcheck $(1): the $$side RTL leaves values open"; exit 1; \
+	  fi; \
+	done
+
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/new.v', 'in/new.v.boxes']" \
+	  "  - ['in/synth/synth.v', 'in/new.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: $(call eqcheck_list,$(EQCHECK_CELLS) $(EQCHECK_LIB_DIR)/fakeram7_256x34.lib)" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/synth/stages']" \
+	  "report_json: netlist.json" \
+	  "log_file: netlist.log" \
+	  "threads: $(EQCHECK_UNIT_THREADS)" \
+	  "budget_wall_s: $(EQCHECK_UNIT_WALL_S)" \
+	  > $(2)/netlist.yaml
+
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/old.v', 'in/old.v.boxes']" \
+	  "  - ['in/synth/synth.v', 'in/old.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: $(call eqcheck_list,$(EQCHECK_CELLS) $(EQCHECK_LIB_DIR)/fakeram7_256x34.lib)" \
+	  "mode: reset" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "unset_registers: chosen_after_reset" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/synth/stages']" \
+	  "report_json: pair.json" \
+	  "log_file: pair.log" \
+	  "threads: $(EQCHECK_UNIT_THREADS)" \
+	  "budget_wall_s: $(EQCHECK_UNIT_WALL_S)" \
+	  > $(2)/pair.yaml
+
+	cd $(2) && cd "$$(pwd -P)" && \
+	  for check in netlist pair; do \
+	    start=$$(date +%s); \
+	    $(EQCHECK_TOOL) --config $$check.yaml > $$check.out 2>&1; status=$$?; \
+	    echo "eqcheck $(1) $$check: exit $$status in $$(( $$(date +%s) - start )) s: $$(grep -h 'Verdict' $$check.out | tail -n 1 | sed 's/.*Verdict: //')"; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	  done
+endef
+
+# equiv_rtl_pair UNIT,DIR: name used by the project's Makefile
+equiv_rtl_pair = $(call eqcheck_rtl_pair,$(1),$(2))
