@@ -903,6 +903,42 @@ sm-cosim-long:
 	$(MAKE) --no-print-directory sm-cosim SM_COSIM_CYCLES=400000000
 
 # ------------------------------------------------------------------------------
+# Sherman-Morrison unit, commit against commit
+# ------------------------------------------------------------------------------
+# Each pair OLD-NEW of SM_EQUIV_PAIRS checks kribi_sm of NEW against that of
+# OLD, both taken from git history (so the target needs it). Every pair runs
+# while the checks end equivalent or without an answer, the first difference
+# stops the list, and build/sm-equiv/verdicts.txt lists each pair's verdicts.
+# The target fails unless every pair is equivalent.
+SM_EQUIV_PAIRS ?= 0b4b142-2494f5f 2494f5f-5304875 5304875-6d0ffdc 6d0ffdc-b01fb72 b01fb72-e78ffbc
+
+.PHONY: sm-equiv
+
+sm-equiv:
+	mkdir -p build/sm-equiv
+	rm -f build/sm-equiv/verdicts.txt
+	status=0; \
+	for pair in $(SM_EQUIV_PAIRS); do \
+	  $(MAKE) --no-print-directory sm-equiv-$$pair > build/sm-equiv/$$pair.txt 2>&1; result=$$?; \
+	  grep "^eqcheck\|^sm-equiv" build/sm-equiv/$$pair.txt | sed "s/^/$$pair /" | tee -a build/sm-equiv/verdicts.txt; \
+	  [ $$result -eq 0 ] || status=1; \
+	  if [ $$result -ne 0 ] && ! grep -q "exit 2 in" build/sm-equiv/$$pair.txt; then \
+	    echo "$$pair: stopped, see build/sm-equiv/$$pair" | tee -a build/sm-equiv/verdicts.txt; \
+	    break; \
+	  fi; \
+	done; \
+	exit $$status
+
+sm-equiv-%:
+	rm -rf build/sm-equiv/$*
+	mkdir -p build/sm-equiv/$*/old build/sm-equiv/$*/new
+	git archive $(word 1,$(subst -, ,$*)) rtl | tar -x -C build/sm-equiv/$*/old || \
+	  { echo "sm-equiv: commit $(word 1,$(subst -, ,$*)) is not in this clone's history"; exit 1; }
+	git archive $(word 2,$(subst -, ,$*)) rtl | tar -x -C build/sm-equiv/$*/new || \
+	  { echo "sm-equiv: commit $(word 2,$(subst -, ,$*)) is not in this clone's history"; exit 1; }
+	$(call equiv_rtl_pair,kribi_sm,build/sm-equiv/$*)
+
+# ------------------------------------------------------------------------------
 # Bench at other sizes
 # ------------------------------------------------------------------------------
 # The cases of tests/cases/LN, each on the design built at the size it was made
