@@ -133,6 +133,12 @@ equiv_level = $(call eqcheck_level,$(1),$(2),$(3),$(4),$(5))
 # first load an old one can show at a port (the top bit of a diagonal W word
 # before the subband's first refresh). Exit 0 is equivalent, 1 a difference,
 # 2 no answer within the budget.
+#
+# Unlike a level's check, an open value of either commit's RTL is listed and
+# the check goes on, since a commit of the past cannot be mended. Under
+# golden_x: free the netlist must agree whatever such a value holds, so it
+# can only make a pass harder. 6d0ffdc and b01fb72 leave one open index in
+# the refresh, which e78ffbc mended.
 EQCHECK_UNIT_THREADS = 4
 EQCHECK_UNIT_WALL_S  = 1200
 EQCHECK_UNIT_LIBS    = $(EQCHECK_GATES) $(EQCHECK_LIB_DIR)/fakeram7_256x34.lib
@@ -148,7 +154,7 @@ define eqcheck_rtl_pair
 	    > $(2)/ref_$$side.log 2>&1 || { tail -n 5 $(2)/ref_$$side.log; exit 1; }; \
 	  test -s $(2)/in/$$side.findings || { echo "eqcheck $(1): the $$side reference wrote no findings"; exit 1; }; \
 	  if grep -E '^($(subst $(eqcheck_space),|,$(EQCHECK_OPEN_KINDS))) ' $(2)/in/$$side.findings; then \
-	    echo "eqcheck $(1): the $$side RTL leaves values open"; exit 1; \
+	    echo "eqcheck $(1): the $$side RTL leaves values open, each held to every value it can take"; \
 	  fi; \
 	done
 
