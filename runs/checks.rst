@@ -90,4 +90,12 @@ rebase unit bench budget    two-way budget set to 1,400 cycles at 10        "16 
 ``pin_arcs.py``             C6's view with a breakpoint added to a          0 tables changed, 4 read at other
                             template and its tables' values interpolated    breakpoints (the old script: "table sizes
                                                                             differ")
+``make sm-cosim``           current ``kribi_sm_tail`` reading the 2m        exit 2, "COSIM FAIL cycle 6399 port w_data"
+                            rounding bit one place low (``+ 5'd4`` for      (seed 1), both values printed
+                            ``+ 5'd5``), scratch copy as ``SM_COSIM_RTL``
+``make sm-cosim``           clone of depth 1, without release 1.2's         exit 2, "needs the repository's history:
+                            commit                                          release 1.2 (fab0ef9) is not in this clone"
+``make sm-equiv``           pair of e78ffbc and a scratch commit on it      exit 2, the pair's check "NOT-EQUIVALENT
+                            whose ``x_addr`` resets to 1, in a scratch      (exit 1)" in 40 s at ``x_addr[0]``, the list
+                            clone                                           "stopped"
 ==========================  ==============================================  ==============================================
