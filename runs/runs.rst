@@ -185,3 +185,8 @@ The records below are in run order.
   and hold repaired to 25 ps at tree time for the input registers (T2).
 * ``t4_top_lead.rst``: the top with the engine pins led 200 ps early
   before the tree (T4): placed at +0.9 ps, final +2.0 ps; not kept.
+* ``sm_equivalence.rst``: the Sherman-Morrison unit of release 1.3 beside
+  release 1.2's in simulation (``make sm-cosim``, 640 M cycles, no
+  difference but bits unknown in release 1.2 alone), and checked commit
+  against commit (``make sm-equiv``): two pairs INCONCLUSIVE, 5304875 to
+  6d0ffdc NOT-EQUIVALENT by a power-up value of ``w_data``, two not checked.
