@@ -122,13 +122,14 @@ pair                  netlist against its     OLD RTL against the       wall (s)
 b01fb72 to e78ffbc    not run (list stopped)  not run                   --
 ====================  ======================  ========================  ========
 
-The first two pairs ran from commit 8936679. Their lines, as the target
-listed them in ``build/sm-equiv/verdicts.txt``, read::
+The first two pairs ran from commit 8936679. Their lines in
+``build/sm-equiv/verdicts.txt`` read as below, less the checker's name,
+which ``tools/sm_equiv_verdicts.log`` keeps with the lines in full::
 
-  0b4b142-2494f5f eqcheck kribi_sm netlist: exit 0 in 8 s: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 1; the control rule is a best-effort guard, no clock-crossing sign-off
-  0b4b142-2494f5f eqcheck kribi_sm pair: exit 2 in 922 s: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 920 s; no-proof no relation between the registers was found
-  2494f5f-5304875 eqcheck kribi_sm netlist: exit 0 in 7 s: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 1; the control rule is a best-effort guard, no clock-crossing sign-off
-  2494f5f-5304875 eqcheck kribi_sm pair: exit 2 in 1154 s: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1153 s; no-proof no relation between the registers was found
+  0b4b142-2494f5f netlist: exit 0 in 8 s: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 1; the control rule is a best-effort guard, no clock-crossing sign-off
+  0b4b142-2494f5f pair: exit 2 in 922 s: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 920 s; no-proof no relation between the registers was found
+  2494f5f-5304875 netlist: exit 0 in 7 s: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 1; the control rule is a best-effort guard, no clock-crossing sign-off
+  2494f5f-5304875 pair: exit 2 in 1154 s: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1153 s; no-proof no relation between the registers was found
 
 At 8936679 the third pair stopped before the proof, because the reference
 of 6d0ffdc holds an open index (``x Index in kribi_sm``, the refresh's read
@@ -137,9 +138,9 @@ commit 7707688 lets the pair check list open values and go on. Under
 ``golden_x: free`` the netlist must agree whatever such a value holds, so
 this can only make a pass harder. The third pair then ran from 7707688::
 
-  5304875-6d0ffdc eqcheck kribi_sm: the new RTL leaves values open, each held to every value it can take
-  5304875-6d0ffdc eqcheck kribi_sm netlist: exit 0 in 8 s: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 1; the control rule is a best-effort guard, no clock-crossing sign-off
-  5304875-6d0ffdc eqcheck kribi_sm pair: exit 1 in 22 s: NOT-EQUIVALENT (exit 1)
+  5304875-6d0ffdc the new RTL leaves values open, each held to every value it can take
+  5304875-6d0ffdc netlist: exit 0 in 8 s: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); boxes, compared at their pins alone: 1; the control rule is a best-effort guard, no clock-crossing sign-off
+  5304875-6d0ffdc pair: exit 1 in 22 s: NOT-EQUIVALENT (exit 1)
   5304875-6d0ffdc: stopped, see build/sm-equiv/5304875-6d0ffdc
 
 3.1 Counterexample of 5304875 to 6d0ffdc
