@@ -132,7 +132,8 @@ equiv_level = $(call eqcheck_level,$(1),$(2),$(3),$(4),$(5))
 # a weaker claim: the commits drop or narrow such registers, and before their
 # first load an old one can show at a port (the top bit of a diagonal W word
 # before the subband's first refresh). Exit 0 is equivalent, 1 a difference,
-# 2 no answer within the budget.
+# 2 no answer within the budget. Each line that it prints for the Makefile
+# begins with UNIT.
 #
 # Unlike a level's check, an open value of either commit's RTL is listed and
 # the check goes on, since a commit of the past cannot be mended. Under
@@ -152,9 +153,9 @@ define eqcheck_rtl_pair
 	  $(SYNTH_TOOL) ref --top $(1) -I $(2)/$$side/rtl -y $(2)/$$side/rtl $(addprefix --lib ,$(EQCHECK_UNIT_LIBS)) \
 	    --findings $(2)/in/$$side.findings -o $(2)/in/$$side.v $(2)/$$side/rtl/kribi_pkg.sv $(2)/$$side/rtl/$(1).sv \
 	    > $(2)/ref_$$side.log 2>&1 || { tail -n 5 $(2)/ref_$$side.log; exit 1; }; \
-	  test -s $(2)/in/$$side.findings || { echo "eqcheck $(1): the $$side reference wrote no findings"; exit 1; }; \
+	  test -s $(2)/in/$$side.findings || { echo "$(1): the $$side reference wrote no findings"; exit 1; }; \
 	  if grep -E '^($(subst $(eqcheck_space),|,$(EQCHECK_OPEN_KINDS))) ' $(2)/in/$$side.findings; then \
-	    echo "eqcheck $(1): the $$side RTL leaves values open, each held to every value it can take"; \
+	    echo "$(1): the $$side RTL leaves values open, each held to every value it can take"; \
 	  fi; \
 	done
 
@@ -203,7 +204,7 @@ define eqcheck_rtl_pair
 	  for check in netlist pair; do \
 	    start=$$(date +%s); \
 	    $(EQCHECK_TOOL) --config $$check.yaml > $$check.out 2>&1; status=$$?; \
-	    echo "eqcheck $(1) $$check: exit $$status in $$(( $$(date +%s) - start )) s: $$(grep -h 'Verdict' $$check.out | tail -n 1 | sed 's/.*Verdict: //')"; \
+	    echo "$(1) $$check: exit $$status in $$(( $$(date +%s) - start )) s: $$(grep -h 'Verdict' $$check.out | tail -n 1 | sed 's/.*Verdict: //')"; \
 	    [ $$status -eq 0 ] || exit $$status; \
 	  done
 endef
