@@ -920,7 +920,7 @@ sm-equiv:
 	status=0; \
 	for pair in $(SM_EQUIV_PAIRS); do \
 	  $(MAKE) --no-print-directory sm-equiv-$$pair > build/sm-equiv/$$pair.txt 2>&1; result=$$?; \
-	  grep "^eqcheck\|^sm-equiv" build/sm-equiv/$$pair.txt | sed "s/^/$$pair /" | tee -a build/sm-equiv/verdicts.txt; \
+	  grep "^kribi_sm\|^sm-equiv" build/sm-equiv/$$pair.txt | sed "s/^/$$pair /" | tee -a build/sm-equiv/verdicts.txt; \
 	  [ $$result -eq 0 ] || status=1; \
 	  if [ $$result -ne 0 ] && ! grep -q "exit 2 in" build/sm-equiv/$$pair.txt; then \
 	    echo "$$pair: stopped, see build/sm-equiv/$$pair" | tee -a build/sm-equiv/verdicts.txt; \
