@@ -875,6 +875,75 @@ unit-%:
 	grep -q "UNIT PASS" build/unit/$*.log
 
 # ------------------------------------------------------------------------------
+# Sherman-Morrison unit against release 1.2
+# ------------------------------------------------------------------------------
+# kribi_sm of release 1.2 and the one in SM_COSIM_RTL run side by side on the
+# same random input within the unit's protocol, and every output is compared
+# in every cycle. Release 1.2's RTL is taken from git history with its module
+# names prefixed, so the target needs the repository's history and fails in a
+# clone that lacks SM_COSIM_BASE. The unit has no parameter and reads no
+# package, so one build serves every size. sm-cosim-long runs ten times the
+# cycles.
+SM_COSIM_BASE   = fab0ef9
+SM_COSIM_SEED   ?= 1
+SM_COSIM_CYCLES ?= 40000000
+SM_COSIM_RTL    ?= rtl
+
+.PHONY: sm-cosim sm-cosim-long
+
+sm-cosim:
+	rm -rf build/sm-cosim
+	mkdir -p build/sm-cosim
+	@git cat-file -e $(SM_COSIM_BASE)^{commit} 2>/dev/null || \
+	  { echo "sm-cosim needs the repository's history: release 1.2 ($(SM_COSIM_BASE)) is not in this clone"; \
+	    exit 1; }
+	python3 tb/cosim/release_rtl.py $(SM_COSIM_BASE) kribi_sm r12_ build/sm-cosim/r12_kribi_sm.sv
+	$(call sim_cosim,kribi_sm_cosim_tb,$(SM_COSIM_RTL),build/sm-cosim/r12_kribi_sm.sv,$(SM_COSIM_SEED),$(SM_COSIM_CYCLES)) \
+	  '+base=release 1.2 ($(SM_COSIM_BASE))' > build/sm-cosim/cosim.log 2>&1; \
+	status=$$?; \
+	grep "^COSIM" build/sm-cosim/cosim.log || tail -n 20 build/sm-cosim/cosim.log; \
+	[ $$status -eq 0 ] && grep -q "^COSIM PASS" build/sm-cosim/cosim.log
+
+sm-cosim-long:
+	$(MAKE) --no-print-directory sm-cosim SM_COSIM_CYCLES=400000000
+
+# ------------------------------------------------------------------------------
+# Sherman-Morrison unit, commit against commit
+# ------------------------------------------------------------------------------
+# Each pair OLD-NEW of SM_EQUIV_PAIRS checks kribi_sm of NEW against that of
+# OLD, both taken from git history (so the target needs it). Every pair runs
+# while the checks end equivalent or without an answer, the first difference
+# stops the list, and build/sm-equiv/verdicts.txt lists each pair's verdicts.
+# The target fails unless every pair is equivalent.
+SM_EQUIV_PAIRS ?= 0b4b142-2494f5f 2494f5f-5304875 5304875-6d0ffdc 6d0ffdc-b01fb72 b01fb72-e78ffbc
+
+.PHONY: sm-equiv
+
+sm-equiv:
+	mkdir -p build/sm-equiv
+	rm -f build/sm-equiv/verdicts.txt
+	status=0; \
+	for pair in $(SM_EQUIV_PAIRS); do \
+	  $(MAKE) --no-print-directory sm-equiv-$$pair > build/sm-equiv/$$pair.txt 2>&1; result=$$?; \
+	  grep "^kribi_sm\|^sm-equiv" build/sm-equiv/$$pair.txt | sed "s/^/$$pair /" | tee -a build/sm-equiv/verdicts.txt; \
+	  [ $$result -eq 0 ] || status=1; \
+	  if [ $$result -ne 0 ] && ! grep -q "exit 2 in" build/sm-equiv/$$pair.txt; then \
+	    echo "$$pair: stopped, see build/sm-equiv/$$pair" | tee -a build/sm-equiv/verdicts.txt; \
+	    break; \
+	  fi; \
+	done; \
+	exit $$status
+
+sm-equiv-%:
+	rm -rf build/sm-equiv/$*
+	mkdir -p build/sm-equiv/$*/old build/sm-equiv/$*/new
+	git archive $(word 1,$(subst -, ,$*)) rtl | tar -x -C build/sm-equiv/$*/old || \
+	  { echo "sm-equiv: commit $(word 1,$(subst -, ,$*)) is not in this clone's history"; exit 1; }
+	git archive $(word 2,$(subst -, ,$*)) rtl | tar -x -C build/sm-equiv/$*/new || \
+	  { echo "sm-equiv: commit $(word 2,$(subst -, ,$*)) is not in this clone's history"; exit 1; }
+	$(call equiv_rtl_pair,kribi_sm,build/sm-equiv/$*)
+
+# ------------------------------------------------------------------------------
 # Bench at other sizes
 # ------------------------------------------------------------------------------
 # The cases of tests/cases/LN, each on the design built at the size it was made

@@ -188,3 +188,8 @@ The records below are in run order.
 * ``pace_lanes.rst``: the pacing unit benches made size-aware and run at 3,
   4, 5, 8 and 10 lanes (``make pace-lanes``), with the engine bench failing
   at 8 and 10 lanes on a block that waits for the lanes.
+* ``sm_equivalence.rst``: the Sherman-Morrison unit of release 1.3 beside
+  release 1.2's in simulation (``make sm-cosim``, 640 M cycles, no
+  difference but bits unknown in release 1.2 alone), and checked commit
+  against commit (``make sm-equiv``): two pairs INCONCLUSIVE, 5304875 to
+  6d0ffdc NOT-EQUIVALENT by a power-up value of ``w_data``, two not checked.
