@@ -133,7 +133,8 @@ the Sherman-Morrison changes only the first commit (0b4b142) was proved
 equivalent to release 1.2's unit by the equivalence checker; the later ones
 ended inconclusive there and rest on the bench runs and on a side-by-side
 simulation of the old and new unit on random input (16 M cycles, no
-difference), which is not in the repository. The G_DATA case
+difference). That simulation was not kept; a new one is ``make sm-cosim``
+(``runs/sm_equivalence.rst``). The G_DATA case
 of the rebase bench checks timing only and runs with the LMS on. The 8-lane
 engine has no layout, and ``signoff run --early`` was not run on an 8-lane
 netlist.

@@ -188,6 +188,9 @@ The records below are in run order.
 * ``pace_lanes.rst``: the pacing unit benches made size-aware and run at 3,
   4, 5, 8 and 10 lanes (``make pace-lanes``), with the engine bench failing
   at 8 and 10 lanes on a block that waits for the lanes.
+* ``e2_eco_trial.rst``: the functional-ECO scripts on release 1.3's engine
+  (E2): the trial of F1 placed and routed in about 3 minutes, proved in two
+  steps through the patched synthesis, and its sign-off run.
 * ``sm_equivalence.rst``: the Sherman-Morrison unit of release 1.3 beside
   release 1.2's in simulation (``make sm-cosim``, 640 M cycles, no
   difference but bits unknown in release 1.2 alone), and checked commit
