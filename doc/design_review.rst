@@ -1015,3 +1015,99 @@ review.
        its 2.5% share, and 2.232% and 2.131% through both levels against
        3%, with the engine's workload power of 94.80 mW (104.11 mW in C4,
        where the same grid read 1.998%).
+
+
+8 Checks after release 1.3
+==========================
+
+After release 1.3 the benches, proofs and scripts that the release left
+open were run again on its RTL and layouts: the pacing unit benches at 3, 4,
+5, 8 and 10 lanes, the Sherman-Morrison unit beside release 1.2's in
+simulation and commit against commit in the equivalence checker, the
+functional-ECO scripts on the release's engine (E2), the top with its engine
+pins led before the tree (T4), and the cell masters that the layout's
+repairs choose. The RTL of release 1.3 was not changed. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - At 8 and 10 lanes a block that waits for the lanes starts a group
+       period after ``BLOCK_CYCLES`` (15 and 12 cycles late against
+       Specification 2.2), because the W slot of the next block's subband 0
+       fills only after the block's start. The top's input cannot cause the
+       wait at those sizes, where the lanes end a block before the next
+       completes.
+     - serious (8-lane derivative)
+     - None in release 1.3, which is built at 3 lanes. The specification or
+       the RTL must change before the 8-lane derivative.
+     - ``make pace-lanes``: the engine's pacing bench fails at 8 and 10
+       lanes and passes at 3, 4 and 5; the top's passes at every size
+       (``runs/pace_lanes.rst``).
+   * - P2
+     - Specification section 1 gave ``BLOCK_CYCLES`` as the shortest
+       spacing of the input's data blocks, which is wrong from 8 lanes on,
+       where a block's 1,024 bins are longer.
+     - minor
+     - Section 1 now gives the larger of the two, as section 5.2 does.
+     - The top's pacing bench runs each spacing under that least value at
+       the least value, at every size.
+   * - P3
+     - Between commits 5304875 and 6d0ffdc the top bit of a diagonal W word
+       became a constant 0. In the older unit that bit sits in a register
+       that no reset clears, so after power-up it may show 1 at ``w_data``
+       until the subband's first refresh.
+     - minor
+     - None. The newer unit shows one of the values that the older one
+       could show.
+     - ``make sm-equiv``: NOT EQUIVALENT at ``w_data[16]`` in frame 9 for
+       that pair, two earlier pairs INCONCLUSIVE, two later pairs not run.
+       ``make sm-cosim`` against release 1.2: pass in 40 M and 400 M cycles
+       with those bits allowed (``runs/sm_equivalence.rst``).
+   * - P4
+     - The proof of a functional ECO's final netlist against the patched
+       RTL found no relation between the registers on release 1.3's
+       engine, in four settings.
+     - serious (hand-off)
+     - ``make eco-equiv`` proves it in two steps, the patched synthesis
+       against the patched RTL and the final netlist against that
+       synthesis.
+     - Trial E2: both steps EQUIVALENT, and C6's frozen netlist against
+       the patched synthesis not passed (INCONCLUSIVE)
+       (``runs/e2_eco_trial.rst``).
+   * - P5
+     - ``eco-pin-arcs`` compared Liberty tables entry by entry and failed
+       on views written with other breakpoints (F1: a false 16.8 ps).
+     - minor
+     - ``pin_arcs.py`` reads the second view at the first view's
+       breakpoints and keeps every timing group of a pin.
+     - E2: 1,092 tables read at other breakpoints, largest change 1.32 ps;
+       four bad inputs in ``runs/checks.rst``.
+   * - P6
+     - ``DONT_USE_CELLS`` is not applied by the repair after placement nor
+       by the repair after detailed routing, which size cells to ``*xp*``
+       masters: 16,157 engine and 5,085 top instances in C6, ``HB1xp67``
+       delay cells among them.
+     - minor
+     - None in release 1.3. The platform bars those masters to ease
+       congestion, and both levels routed without overflow or router DRC
+       with them. The layout settings say where the list binds.
+     - Cell counts of C6's final DEFs by master.
+   * - P7
+     - Before the tree the top's placement reads -104.0 ps on the engine
+       hops to the merge, since the engines' views carry their tree while
+       the top's registers have ideal clocks.
+     - minor
+     - None. With the engine pins led 200 ps early before the tree (T4)
+       the top placed at +0.9 ps but routed to +2.0 ps against C6's +21.7
+       ps, since placement repair then sized those hops' repeaters for
+       area. The row ``kribi_place_setup`` of ``signoff/pending`` stays.
+     - Layout T4 (``runs/t4_top_lead.rst``); CI's placement gate reads the
+       listed row.
