@@ -173,3 +173,11 @@ the listed row (``OPEN kribi: setup slack -104.0 ps, listed as
 kribi_place_setup``), both equivalences ended EQUIVALENT, and the mutant
 checks passed at both levels (``runs/mutants.rst``, section 1). Its
 ``build/`` held 8.3 GB at the end.
+
+Trial 18 (commit 33aa037, with the pacing benches, the Sherman-Morrison
+simulation and the two-step ECO equivalence) ran ``.ci/run`` the same way at
+normal priority and exited 0 in 1,395 s (23 minutes, 03:03 to 03:26 UTC).
+It read 65 GB free for ``build/``, the top's placement gate read the listed
+row, both equivalences ended EQUIVALENT and the mutant checks passed with
+trial 17's results (engine 28 of 30 and 20 of 20, top 26 of 30 and 19
+of 20). Its ``build/`` held 8.3 GB at the end.
