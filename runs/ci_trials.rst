@@ -115,10 +115,9 @@ with the fresh engine flow) ran ``.ci/run`` from a clean clone with only
 after 1,608 s (27 minutes) at the engine's equivalence. The engine's layout
 had passed its floorplan, router DRC, flow slack (+3.3 ps setup at SS, +12.3
 ps hold at FF) and layout checks, and the source checks had passed, the
-engine's mutants included. The reference of the RTL held an open index::
-
-    eqcheck kribi_engine: the RTL leaves values open:
-    x Index in kribi_engine
+engine's mutants included. The equivalence target stopped before the
+proof because the reference of the RTL held an open index (finding ``x
+Index in kribi_engine``).
 
 The index was the Cholesky refresh's read of word kj, whose W words had
 become nets in commit 6d0ffdc; the read is now made by comparison (commit
