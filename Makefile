@@ -950,7 +950,7 @@ sm-equiv-%:
 # for, with the pacing run where the rule binds (below 8 lanes). The model
 # first checks the case files. Every run goes ahead, two sizes at a time, and
 # the target fails at the end if any failed or lacks the bench's pass line.
-LANES_SIZES = 3 4 5 8 10
+LANES_SIZES = 3 4 5 6 7 8 9 10
 LANES_CASES = idle_commit busy_commit paced eighth_commit
 LANES_PACED = 3 4 5 6 7
 

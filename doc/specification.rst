@@ -1606,8 +1606,8 @@ last four cases every block start and ``STATUS`` read after ``sm_late`` comes
 less than 6,300 or at least 7,500 cycles after bin 1023 of the last quiet
 block sent, clear of both windows of section 5.4.
 
-The cases above are made at 3 lanes. The four cases below are made at each
-of 3, 4, 5, 8 and 10 lanes (``gen_cases.py --lanes N``, folder
+The cases above are made at 3 lanes. The four cases below are made at every
+size from 3 to 10 lanes (``gen_cases.py --lanes N``, folder
 ``tests/cases/LN``) and run on the design built at that size. Each must end
 with every bit of ``STATUS`` clear, and in each the commit rebases all 16
 subbands of every engine from a G that the LMS has moved off the identity.
@@ -1783,12 +1783,12 @@ target                 content and checks
                        unknown values and from three random two-state starts,
                        then ``registers`` and ``quiet_phase`` from unknown
                        values
-``bench-lanes``        the cases of ``tests/cases/LN`` at 3, 4, 5, 8 and 10 lanes,
-                       each on the design built at its size, and ``pacing`` at
-                       3, 4 and 5 lanes. Every output is compared and the final
-                       reads include ``STATUS``. From 4 lanes on no spacing can
-                       reach the ``skip`` threshold, and ``pacing`` then checks
-                       that ``skip`` stays clear.
+``bench-lanes``        the cases of ``tests/cases/LN`` at every size from 3 to
+                       10 lanes, each on the design built at its size, and
+                       ``pacing`` at 3 to 7 lanes. Every output is compared
+                       and the final reads include ``STATUS``. From 4 lanes on
+                       no spacing can reach the ``skip`` threshold, and
+                       ``pacing`` then checks that ``skip`` stays clear.
 ``pace-lanes``         ``kribi_pace_tb`` and ``kribi_engine_pace_tb`` on the
                        design built at 3, 4, 5, 8 and 10 lanes, each with the
                        figures of section 1 for its size. The first spaces two
