@@ -196,3 +196,6 @@ The records below are in run order.
   difference but bits unknown in release 1.2 alone), and checked commit
   against commit (``make sm-equiv``): two pairs INCONCLUSIVE, 5304875 to
   6d0ffdc NOT-EQUIVALENT by a power-up value of ``w_data``, two not checked.
+* ``lanes_679.rst``: the top bench's cases generated at 6, 7 and 9 lanes and
+  run there, all passing, and ``make bench-lanes`` extended to every size
+  from 3 to 10 (37 runs in 50.2 s one size at a time).
