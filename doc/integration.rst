@@ -625,8 +625,9 @@ notes:
   The four proofs of ``make proofs`` elaborate and pass and run in CI; the
   restated ``kribi_lms_pair`` no longer covers ``kribi_coef.sv:585``.
 * No layout has been made at sizes other than 3 lanes. The RTL and the
-  model were run at 3, 4, 5, 8 and 10 lanes and the engine's rebase bench at
-  3 to 10 (design review V4, W1 to W3).
+  model were run at every size from 3 to 10 lanes and the engine's rebase
+  bench at 3 to 10 (design review V4, W1 to W3). The engine's pacing bench
+  fails at 8 and 10 lanes (design review P1).
 * A ``G_DATA`` write lost between the rebase's read and write of the same
   word is stated but reached by no case (design review V5).
 * ``G_DATA`` writes while the lanes run are checked at 3 lanes with the LMS
