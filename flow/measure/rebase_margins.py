@@ -21,6 +21,7 @@ COLUMNS = [
     ("eighth", "eighth", "late start"),
     ("eighth, hole", "eighth", "hole"),
     ("eighth, G_DATA", "gdata", "late start"),
+    ("G_DATA, LMS off", "gdata_lms_off", "late start"),
 ]
 
 
@@ -105,7 +106,9 @@ def main():
     print("before bin 1023 in the hole columns. From 8 lanes the input is gapless.")
     print("The G_DATA column repeats the 8th-block case with G_DATA writes sent")
     print("back to back from reset, each 29 cycles after the one before and 27")
-    print("cycles after its acknowledgement.")
+    print("cycles after its acknowledgement, and the next column repeats it with")
+    print("the LMS off. In every case each G read, each filled G slot and the G")
+    print("memory at the end must match the bench's shadow of the G port.")
     print("The last two columns give the result of the engine bench and of the")
     print("rebase unit bench, which checks each subband's end with free ports.")
     print()
