@@ -1036,3 +1036,28 @@ rebase-margins-%:
 	grep "^case\|^FAIL" build/rebase-margins/L$*.log | sed "s/^/L$* /"; \
 	[ $$unit -eq 0 ] || echo "L$* rebase unit bench FAIL, see build/rebase-margins/L$*.unit.log"; \
 	[ $$unit -eq 0 ] && [ $$result -eq 0 ] && grep -q "^UNIT PASS" build/rebase-margins/L$*.log
+
+# ------------------------------------------------------------------------------
+# G_DATA wait states during a rebase
+# ------------------------------------------------------------------------------
+# The top's G_DATA bench at 3 and 8 lanes over GDATA_WAIT_PERIODS quiet
+# periods, each ending in a commit with writes sent through its rebase. make
+# unit runs it for one period at 3 lanes. Each run lists its figures, and the
+# target fails if either run fails or lacks the pass line.
+GDATA_WAIT_SIZES   = 3 8
+GDATA_WAIT_PERIODS = 12
+
+.PHONY: gdata-wait
+
+gdata-wait:
+	rm -rf build/gdata-wait
+	mkdir -p build/gdata-wait
+	status=0; \
+	for lanes in $(GDATA_WAIT_SIZES); do \
+	  log=build/gdata-wait/L$$lanes.log; \
+	  $(call sim_unit_lanes,$$lanes,kribi_gdata_wait_tb) +periods=$(GDATA_WAIT_PERIODS) > $$log 2>&1 \
+	    && grep -q "^UNIT PASS" $$log || status=1; \
+	  grep -A 8 "^G_DATA wait states" $$log; \
+	  grep "^FAIL" $$log || true; \
+	done; \
+	exit $$status
