@@ -119,4 +119,21 @@ rebase unit bench budget    two-way budget set to 1,400 cycles at 10        "16 
 ``make sm-equiv``           pair of e78ffbc and a scratch commit on it      exit 2, the pair's check "NOT-EQUIVALENT
                             whose ``x_addr`` resets to 1, in a scratch      (exit 1)" in 40 s at ``x_addr[0]``, the list
                             clone                                           "stopped"
+engine rebase bench, G      first G_DATA write granted while the rebase     exit 1 at 3 lanes, 4 faults: ``gdata`` "rebase
+port shadow                 runs not written (scratch ``kribi_coef.sv``)    read of G word 47 returned c2122a49, shadow
+                                                                            cd95eacd", ``gdata_lms_off`` the prefetch
+                                                                            read, G slot and rebase read of word d1; 5
+                                                                            faults at 8 and at 10 lanes. The bench
+                                                                            without the shadow passes
+engine rebase bench, G      bit 0 of every G_DATA word written while the    exit 1 at 3 lanes, 87 faults in ``gdata`` and
+port shadow                 rebase runs inverted (scratch                   243 in ``gdata_lms_off``, first "rebase read of
+                            ``kribi_coef.sv``)                              G word 35 returned f9b627b4, shadow
+                                                                            f9b627b5". The bench without the shadow
+                                                                            passes
+``rebase_margins.py``       3-lane log of the bench without                 exit 1, column "G_DATA, LMS off" missing,
+                            ``gdata_lms_off``                               engine FAIL
+``kribi_gdata_wait_tb``     bound during a rebase set to 20 hclk cycles     exit 1, "hreadyout low for 21 hclk cycles
+                            (``+during=20``), 3 lanes                       during a rebase, over 20"
+``kribi_gdata_wait_tb``     bound outside a rebase set to 13 hclk cycles    exit 1, "hreadyout low for 14 hclk cycles
+                            (``+outside=13``), 3 lanes                      outside a rebase, over 13"
 ==========================  ==============================================  ==============================================

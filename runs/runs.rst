@@ -199,3 +199,7 @@ The records below are in run order.
 * ``lanes_679.rst``: the top bench's cases generated at 6, 7 and 9 lanes and
   run there, all passing, and ``make bench-lanes`` extended to every size
   from 3 to 10 (37 runs in 50.2 s one size at a time).
+* ``gdata_rebase.rst``: ``G_DATA`` writes during a rebase, their words checked
+  where they land at 3 to 10 lanes, and ``hreadyout`` measured at the top
+  (longest 21 cycles during a rebase at 3 lanes, as Interface Specification
+  section 5.2 states).
