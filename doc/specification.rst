@@ -1772,7 +1772,7 @@ run                                                 content and checks
                                                     then the ``sm_late_gdata`` case
 ==================================================  =========================================================
 
-Six make targets run benches outside sign-off, in four states. They are
+Seven make targets run benches outside sign-off, in four states. They are
 listed below.
 
 =====================  =========================================================
@@ -1819,9 +1819,22 @@ target                 content and checks
                        held by the rebase, a negative margin between a
                        subband's rebase end and its prefetch, or a subband
                        written more than (j + 1) x ``SUB_CYCLES`` + 30 cycles
-                       after its block's lane start. The second checks each
-                       subband's rebase end with free ports. The least margins
-                       are written to ``build/rebase_margins.rst``.
+                       after its block's lane start. In every case a shadow of
+                       the G port must match each G read, each filled G slot
+                       and the G memory at the end, and each ``G_DATA``
+                       request must be granted once. The ``G_DATA`` case runs
+                       with the LMS on and again with it off. The second
+                       bench checks each subband's rebase end with free ports.
+                       The least margins are written to
+                       ``build/rebase_margins.rst``.
+``gdata-wait``         ``kribi_gdata_wait_tb`` at 3 and 8 lanes over twelve
+                       quiet periods, each committing at a quiet block's start
+                       with ``G_DATA`` writes sent through its rebase. It
+                       fails when ``hreadyout`` stays low longer than the
+                       figures of the Kribi-IRC Interface Specification,
+                       section 5.2, with two-stage synchronizers, or when
+                       fewer than 24 writes a period meet a rebase. ``make
+                       unit`` runs it for one period at 3 lanes.
 ``unit``               among the unit benches, ``kribi_engine_ceiling_tb``,
                        which sets P words at the smallest diagonal value whose
                        scaling passes 2^33 - 1, one below it, and values with
