@@ -632,8 +632,10 @@ notes:
   word is stated but reached by no case (design review V5).
 * ``G_DATA`` writes while the lanes run are checked at 3 lanes with the LMS
   off (bench case ``gdata``). Writes sent back to back during a rebase are
-  run at 3 to 10 lanes with the LMS on by ``make rebase-margins``, which
-  checks their timing against the lanes' schedule but no result. The outcome
-  with the LMS on rests on reading the RTL.
+  run at 3 to 10 lanes with the LMS on and off by ``make rebase-margins``,
+  which checks their timing against the lanes' schedule and every G read,
+  filled slot and the G memory against a shadow of the G port. The outputs
+  of the lanes with the LMS on after such writes are not compared with the
+  model.
 * SRAM timing and power rest on typical-only views and estimates (section
   8.3).
