@@ -1111,3 +1111,22 @@ listed below.
        area. The row ``kribi_place_setup`` of ``signoff/pending`` stays.
      - Layout T4 (``runs/t4_top_lead.rst``); CI's placement gate reads the
        listed row.
+   * - P8
+     - The rebase bench's ``G_DATA`` case checked the timing of the writes
+       during a rebase only, with the LMS on, and the ``hreadyout`` figures
+       of Interface Specification 5.2 during a rebase were derived.
+     - minor
+     - Every case of the rebase bench is held to a shadow of the G port,
+       the ``G_DATA`` case also runs with the LMS off, and a top bench
+       measures ``hreadyout`` during and outside a rebase.
+     - ``make rebase-margins``: pass at 3 to 10 lanes; ``make gdata-wait``:
+       longest 21 ``hclk`` cycles during a rebase at 3 lanes (20 at 8), the
+       document's 21 (``runs/gdata_rebase.rst``).
+   * - P9
+     - Interface Specification 5.2's table of parts sums to 22.3 cycles
+       during a rebase and 19.9 outside, against its stated 21 and 18.
+     - minor
+     - None. The stated figures match the measurement; the parts' upper
+       ends overlap, since back-to-back writes measured about one cycle
+       longer than single writes, not three.
+     - ``make gdata-wait`` at 3 and 8 lanes.
