@@ -1025,8 +1025,9 @@ open were run again on its RTL and layouts: the pacing unit benches at 3, 4,
 5, 8 and 10 lanes, the Sherman-Morrison unit beside release 1.2's in
 simulation and commit against commit in the equivalence checker, the
 functional-ECO scripts on the release's engine (E2), the top with its engine
-pins led before the tree (T4), and the cell masters that the layout's
-repairs choose. The RTL of release 1.3 was not changed. The findings are
+pins led before the tree (T4), the cell masters that the layout's repairs
+choose, the ``G_DATA`` writes during a rebase with ``hreadyout`` measured at
+the top, and the top bench's cases at 6, 7 and 9 lanes (all pass). The RTL of release 1.3 was not changed. The findings are
 listed below.
 
 .. list-table::
