@@ -180,3 +180,10 @@ It read 65 GB free for ``build/``, the top's placement gate read the listed
 row, both equivalences ended EQUIVALENT and the mutant checks passed with
 trial 17's results (engine 28 of 30 and 20 of 20, top 26 of 30 and 19
 of 20). Its ``build/`` held 8.3 GB at the end.
+
+Trial 19 (commit a9b8660, with the cases at 6, 7 and 9 lanes, the G port
+shadow of the rebase bench and the top's ``hreadyout`` bench in ``make
+unit``) ran ``.ci/run`` the same way and exited 0 in 1,365 s (23 minutes,
+03:34 to 03:57 UTC). ``make bench-lanes`` printed 37 pass lines at every
+size from 3 to 10, the top's placement gate read the listed row and both
+equivalences ended EQUIVALENT. Its ``build/`` held 8.3 GB at the end.
