@@ -6,8 +6,9 @@ module kribi_coef (
   input  logic                rst_n,
   output logic                init_done,
 
-  // block start and write-burst permission from the sequencer
+  // block start, lane start and write-burst permission from the sequencer
   input  logic                blk_go,
+  input  logic                blk_start,
   input  logic                burst_ok,
 
   // W slots, read by the z stage
@@ -592,6 +593,66 @@ module kribi_coef (
     g_return_slot  <= {g_return_slot[0], g_fetch_slot};
   end
 
+  // ==========================================================================
+  // G writes ahead of the lane start
+  // ==========================================================================
+  // Between blk_go and the block's first issue the lanes may already have
+  // fetched subband 0 (and 1) of the block. A G write performed in that time
+  // is copied into the fetched slot as well, at the fill's last word or at
+  // once when the slot is complete, so the block uses the new word. Only an
+  // urgent write can fall inside a fill and writes come 40 cycles apart, so
+  // one held copy is enough.
+  logic        blk_wait;
+  logic [1:0]  g_early;
+  logic [1:0]  early_hit;
+  logic        patch_valid;
+  logic        patch_slot;
+  logic [3:0]  patch_word;
+  logic [31:0] patch_data;
+  logic [1:0]  patch_apply;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blk_wait <= 1'b0;
+      g_early  <= 2'b00;
+    end else begin
+      if (blk_go)
+        blk_wait <= 1'b1;
+      else if (blk_start)
+        blk_wait <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (blk_go || blk_start)
+          g_early[s] <= 1'b0;
+        else if (blk_wait && g_fetch_start && g_fetch_sub[0] == s[0])
+          g_early[s] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : g_early_hit
+    assign early_hit[q]   = gwr_go && blk_wait && g_early[q] && (g_sub[q] == g_addr[7:4]);
+    assign patch_apply[q] = patch_valid && (patch_slot == 1'(q)) && (g_valid[q]
+                            || (g_return_fetch[1] && (g_return_slot[1] == 1'(q))
+                                && (g_return_index[1] == 4'd15)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      patch_valid <= 1'b0;
+    else if (early_hit != 2'b00)
+      patch_valid <= 1'b1;
+    else if (patch_apply != 2'b00)
+      patch_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_hit != 2'b00) begin
+      patch_slot <= early_hit[1];
+      patch_word <= g_addr[3:0];
+      patch_data <= g_data;
+    end
+  end
+
   kribi_sram_256x32 u_g_ram (
     .clk   (clk),
     .ce    (g_cmd_ce),
@@ -606,27 +667,40 @@ module kribi_coef (
   // ==========================================================================
   // A prefetch shifts its words in at the top of the slot, as the W slots.
   // The LMS writes a held slot a pair at a time, and a slot is never
-  // prefetched while it is held.
+  // prefetched while it is held. A G write ahead of the lane start replaces
+  // one word of a slot that is not held.
   for (genvar q = 0; q < 2; q++) begin : g_g_slot
     logic                   fill;
     logic [15:0][31:0]      shifted;
+    logic [15:0]            patch_here;
 
     assign fill    = g_return_fetch[1] && (g_return_slot[1] == 1'(q));
     assign shifted = {g_rdata, g_slot[q][15:1]};
 
-    for (genvar p = 0; p < 8; p++) begin : g_pair
-      logic g_pair_clk;
+    always_comb begin
+      for (int n = 0; n < 16; n++)
+        patch_here[n] = patch_apply[q] && (patch_word == 4'(n));
+    end
 
-      kribi_clock_gate u_g_pair_gate (
+    // one gate a word, since a copied write takes a single word
+    for (genvar n = 0; n < 16; n++) begin : g_word
+      logic g_word_clk;
+
+      kribi_clock_gate u_g_word_gate (
         .clk         (clk),
-        .enable      (fill || (update_we && (update_slot == 1'(q)) && (update_write_pair == 3'(p)))),
+        .enable      (fill || (update_we && (update_slot == 1'(q)) && (update_write_pair == 3'(n / 2)))
+                      || patch_here[n]),
         .test_enable (scan_en),
-        .gated_clk   (g_pair_clk)
+        .gated_clk   (g_word_clk)
       );
 
-      always_ff @(posedge g_pair_clk) begin
-        g_slot[q][2*p]   <= fill ? shifted[2*p] : update_write_data[0];
-        g_slot[q][2*p+1] <= fill ? shifted[2*p+1] : update_write_data[1];
+      always_ff @(posedge g_word_clk) begin
+        if (patch_here[n])
+          g_slot[q][n] <= patch_data;
+        else if (fill)
+          g_slot[q][n] <= shifted[n];
+        else
+          g_slot[q][n] <= update_write_data[n % 2];
       end
     end
   end

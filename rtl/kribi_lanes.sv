@@ -234,6 +234,11 @@ module kribi_lanes #(
                    || (g_fill && (g_fill_sub == stage_group[5:2]) && (int'(g_fill_left) + 4 <= P));
   assign issue   = stage_valid && w_ready && ((stage_group[1:0] != 2'd0) || g_ready);
 
+  // lane start: the block's first group issues
+  logic blk_start;
+
+  assign blk_start = boundary && issue && (stage_group == 6'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hot     <= P'(1) << (P - 1);
@@ -322,6 +327,7 @@ module kribi_lanes #(
     .rst_n          (rst_n),
     .init_done      (coef_init_done),
     .blk_go         (blk_go),
+    .blk_start      (blk_start),
     .burst_ok       (burst_ok),
     .w_release      (w_release),
     .w_release_slot (z_sub[0]),
