@@ -191,8 +191,19 @@ slot becomes valid, the same as when each word was written to its own place.
 The lanes never read a slot before it is valid. A group issues only with its
 subband's W slot valid, and its G is first read one period after its z
 period, so a G prefetch may still run at the issue if at most P - 4 of its
-words remain to be read. G_DATA writes and the rebase use the memories, never
-a slot.
+words remain to be read. The rebase uses the memories, never a slot.
+
+A ``G_DATA`` write goes to the G memory. From the block's start by the
+sequencer (``blk_go``) to its lane start, the cycle in which its first group
+issues, the lanes may already have prefetched its subband 0, and with the
+lanes idle subband 1 too. A ``G_DATA`` write performed in that time to a
+subband whose slot the block has begun to fetch is also copied into that
+slot: into word n of the slot at the cycle in which the prefetch's 16th word
+returns, or in the cycle after the write when the slot is already valid. So
+every write performed before the lane start is in the block's copy before
+its first y read. A write performed after the lane start reaches the memory
+only. Only a write that has waited 40 cycles can fall inside a prefetch, and
+such writes come at least 40 cycles apart, so one copy is held at a time.
 
 At the end of a subband's last z period its W slot is handed back, and at
 the end of its last y period its G slot. With the LMS off the G slot is free
@@ -1285,7 +1296,9 @@ read only after a qualified load, loads only in the cycles of that
 qualification. Register writes through AHB-Lite load only registers that are
 never gated (the configuration registers, the engines' configuration pin
 registers, the gain copy at the multipliers, the LMS step size and the
-latched ``LAMBDA``), so no write needs an enable. The SRAMs, the pin
+latched ``LAMBDA``), so no write needs an enable. The one exception is a
+``G_DATA`` write copied into a G slot (section 2.3), which is held in a
+register on the free clock and loads the slot word through its enable. The SRAMs, the pin
 registers, the reset registers, the valid and control pipelines that the
 enables are formed from and every register with a reset outside the
 Sherman-Morrison group stay on the free clock.
@@ -1317,8 +1330,10 @@ lanes y buffer             16     entry (a, i) of ``y_buf_re``, ``y_buf_im``  ``
 W slots                    2      ``w_slot[q]``                               a prefetch word returning to slot q
 W kept half                1      ``rmw_keep``                                a refresh read returning, or the
                                                                               refresh's write burst
-G slot pairs               16     words 2p and 2p + 1 of ``g_slot[q]``        a prefetch word returning to slot q,
-                                                                              or the LMS writing pair p of slot q
+G slot words               32     word n of ``g_slot[q]``                     a prefetch word returning to slot q,
+                                                                              the LMS writing the pair of word n
+                                                                              of slot q, or a ``G_DATA`` write
+                                                                              copied to word n of slot q
 output queue               17     slot, address and data of entry e           ``y_wr`` with the tail pointer at
                                                                               entry e
 output read                1      pop data register                           any bit of ``read_pick``
