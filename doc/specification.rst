@@ -202,8 +202,9 @@ slot: into word n of the slot at the cycle in which the prefetch's 16th word
 returns, or in the cycle after the write when the slot is already valid. So
 every write performed before the lane start is in the block's copy before
 its first y read. A write performed after the lane start reaches the memory
-only. Only a write that has waited 40 cycles can fall inside a prefetch, and
-such writes come at least 40 cycles apart, so one copy is held at a time.
+only. One copy is held at a time, and the engine's next ``G_DATA`` write
+waits while it is held, which is longer than a cycle only when a write that
+had waited 40 cycles fell inside the prefetch.
 
 At the end of a subband's last z period its W slot is handed back, and at
 the end of its last y period its G slot. With the LMS off the G slot is free

@@ -441,8 +441,10 @@ module kribi_coef (
   logic       gwr_wait_low;
   logic [5:0] gwr_age;
   logic       gwr_want;
+  logic       gwr_ready;
   logic       gwr_urgent;
   logic       gwr_go;
+  logic       patch_valid;
 
   logic        g_cmd_ce;
   logic        g_cmd_we;
@@ -468,13 +470,14 @@ module kribi_coef (
   // waits for the rebase too, because a write inside the rebase's G stretch
   // splits a row and costs the stage more than the one cycle.
   assign gwr_want      = init_done && g_wr && !gwr_wait_low;
-  assign gwr_urgent    = gwr_want && gwr_age[5] && gwr_age[3];
+  assign gwr_ready     = gwr_want && !patch_valid;
+  assign gwr_urgent    = gwr_ready && gwr_age[5] && gwr_age[3];
   assign wb_go         = wb_run && (wb_delay == 2'd0) && !gwr_urgent;
   assign g_fetch_start = init_done && !g_fetch_run && (g_fetch_left != 5'd0)
                          && !g_valid[g_fetch_sub[0]] && !g_hold[g_fetch_sub[0]]
                          && !(fetch_new && rb_g_hold[g_fetch_sub]);
   assign g_fetch_go    = g_fetch_run && !gwr_urgent && !wb_go;
-  assign gwr_go        = gwr_want && (gwr_urgent || (!wb_go && !g_fetch_go && !rb_g_req));
+  assign gwr_go        = gwr_ready && (gwr_urgent || (!wb_go && !g_fetch_go && !rb_g_req));
   assign rb_g_go       = rb_g_req && !init_run && !gwr_go && !wb_go && !g_fetch_go;
   assign wb_last       = wb_go && (wb_cnt == 5'd15);
 
@@ -599,13 +602,12 @@ module kribi_coef (
   // Between blk_go and the block's first issue the lanes may already have
   // fetched subband 0 (and 1) of the block. A G write performed in that time
   // is copied into the fetched slot as well, at the fill's last word or at
-  // once when the slot is complete, so the block uses the new word. Only an
-  // urgent write can fall inside a fill and writes come 40 cycles apart, so
-  // one held copy is enough.
+  // once when the slot is complete, so the block uses the new word. One copy
+  // is held at a time: the next G write waits while it is held, which is
+  // longer than a cycle only when an urgent write fell inside a fill.
   logic        blk_wait;
   logic [1:0]  g_early;
   logic [1:0]  early_hit;
-  logic        patch_valid;
   logic        patch_slot;
   logic [3:0]  patch_word;
   logic [31:0] patch_data;
