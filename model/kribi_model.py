@@ -36,6 +36,10 @@ REBASE_SPAN  = 8192
 # of address phase and start, and 22 of wait (Interface Specification 5.2).
 WRITE_SPAN   = 85
 
+# A G write that starts this close to a lane start is placed by the
+# testbench, which measures where its transfer ended (cases with gates.hex).
+GATE_SPAN    = 2 * WRITE_SPAN
+
 
 # The size constants are module globals, read where they are used, so
 # set_lanes applies to every run that follows it.
@@ -338,7 +342,9 @@ class Engine:
         self.rebase_end = 0
         self.outputs = []
         self.running = []
+        self.last_block = None
         self.g_writes = []
+        self.unsettled = {}
         self.ceiling_hits = 0
         self.pivots = 0
         self.lane_starts = []
@@ -437,6 +443,10 @@ class Engine:
         self.lane_start = start
         self.lanes_free = start + LANE_HOLD
         self.lane_starts.append(start)
+        top = self.top
+        if top.timed:
+            self.timed_complete(cycle, start)
+            return
 
         # A G write is placed against the lanes only when its transfer lies
         # wholly on one side of each lane start and lanes end.
@@ -446,7 +456,6 @@ class Engine:
                                 " at cycle %d" % (self.index, written, start))
         self.g_writes = []
 
-        top = self.top
         block = LaneBlock(start, self.slot, top.mu, top.qam, top.lms_en)
         for j in range(SUBBANDS):
             half = self.bank[j]
@@ -459,13 +468,78 @@ class Engine:
         self.running = [old for old in self.running if old.free > cycle] + [block]
         self.outputs.append(block)
 
+    # Data block with bench-timed G writes. A write that starts within
+    # GATE_SPAN of the lane start gives the block the new word, and the old
+    # one as well where the testbench finds that the transfer did not end
+    # before the start. A word that the memory may hold in two values after
+    # a block with the LMS on stays unsettled until a write that no block
+    # can miss.
+    def timed_complete(self, cycle, start):
+        top = self.top
+        other = {}
+        for written, done, index, j, w, old, unsure in self.g_writes:
+            if start - written > GATE_SPAN:
+                if done >= start:
+                    raise Undefined("G write to engine %d at cycle %d may end after its lanes"
+                                    " start at cycle %d" % (self.index, written, start))
+                continue
+            if unsure or j in other:
+                raise Undefined("G write to engine %d at cycle %d meets an unsettled word or a"
+                                " second write of subband %d" % (self.index, written, j))
+            words = list(self.G[j])
+            words[w] = old
+            other[j] = (words, w, (index, start))
+        self.g_writes = []
+        for j, (w, value, gate) in self.unsettled.items():
+            if j in other:
+                raise Undefined("engine %d: a G write to subband %d meets an unsettled word"
+                                % (self.index, j))
+            words = list(self.G[j])
+            words[w] = value
+            other[j] = (words, w, gate)
+
+        block = LaneBlock(start, self.slot, top.mu, top.qam, top.lms_en)
+        for j in range(SUBBANDS):
+            half = self.bank[j]
+            block.W.append([pair[half] for pair in self.W[j]])
+            block.G.append(list(self.G[j]))
+            ys, G = block.subband(j, block.G[j])
+            block.result.extend(ys)
+            if j in other:
+                words, w, gate = other[j]
+                ys_other, G_other = block.subband(j, words)
+                if ys_other != ys:
+                    block.other[j] = words
+                    block.either[j] = ys_other
+                    block.gates[j] = gate
+                if block.lms:
+                    self.settle_check(j, w, block.G[j], words, G, G_other)
+                    self.unsettled[j] = (w, G_other[w], gate)
+            if block.lms:
+                self.G[j] = G
+        self.running = [old for old in self.running if old.free > cycle] + [block]
+        self.outputs.append(block)
+        self.last_block = block
+
+    # The two updates of a subband may differ in the written word alone, and
+    # the LMS must leave that word as it was, or the memory would hold more
+    # than two values after the block.
+    def settle_check(self, j, w, first, second, first_after, second_after):
+        same = all(a == b for n, (a, b) in enumerate(zip(first_after, second_after)) if n != w)
+        if not same or first_after[w] != first[w] or second_after[w] != second[w]:
+            raise Undefined("engine %d: the LMS update of subband %d depends on G word %d"
+                            % (self.index, j, w))
+
     # A G write sets the word for every later block. A block whose lanes run
     # for the whole transfer may use the old or the new word.
-    def g_write(self, cycle, done, address, data):
+    def g_write(self, cycle, done, address, data, index=None):
         if cycle < self.rebase_end:
             raise Undefined("G write to engine %d during a rebase" % self.index)
         j = address >> 4
         word = (signed(data, 16), signed(data >> 16, 16))
+        if self.top.timed:
+            self.timed_write(cycle, done, j, address & 15, word, index)
+            return
         for block in self.running:
             if cycle >= block.free:
                 continue
@@ -491,6 +565,62 @@ class Engine:
         self.G[j][address & 15] = word
         self.g_writes.append((cycle, done))
 
+    # A block reads and writes back subband j only until its slot is handed
+    # back after the subband's last y period and the write-back has ended,
+    # so a later write meets only the next block.
+    def timed_write(self, cycle, done, j, w, word, index):
+        readers = [block for block in self.running
+                   if cycle < block.free and cycle < block.subband_end(j)]
+        if not readers:
+            unsure = j in self.unsettled and self.unsettled[j][0] == w
+            if unsure:
+                del self.unsettled[j]
+            self.g_writes.append((cycle, done, index, j, w, self.G[j][w], unsure))
+            self.G[j][w] = word
+            return
+
+        block = readers[0]
+        if len(readers) > 1 or block is not self.last_block or j in block.other \
+                or j in self.unsettled:
+            raise Undefined("G write to engine %d at cycle %d meets subband %d of a block with"
+                            " another value open" % (self.index, cycle, j))
+        old = list(block.G[j])
+        new = list(old)
+        new[w] = word
+        ys_old, after_old = block.subband(j, old)
+        ys_new, after_new = block.subband(j, new)
+
+        # before the lane start: the new word, and the old one too where the
+        # testbench finds that the transfer did not end before it
+        if cycle < block.start:
+            block.G[j] = new
+            block.replace(j, ys_new)
+            self.G[j] = after_new
+            if block.start - cycle > GATE_SPAN and done >= block.start:
+                raise Undefined("G write to engine %d at cycle %d may end after its lanes start"
+                                " at cycle %d" % (self.index, cycle, block.start))
+            if block.start - cycle <= GATE_SPAN and ys_old != ys_new:
+                gate = (index, block.start)
+                block.other[j] = old
+                block.either[j] = ys_old
+                block.gates[j] = gate
+                if block.lms:
+                    self.settle_check(j, w, new, old, after_new, after_old)
+                    self.unsettled[j] = (w, after_old[w], gate)
+            return
+
+        # after the lane start: old or new, and with the LMS on the memory may
+        # keep the block's update of the word used
+        if ys_old != ys_new:
+            block.other[j] = new
+            block.either[j] = ys_new
+            block.gates[j] = None
+        if block.lms:
+            self.settle_check(j, w, old, new, after_old, after_new)
+            self.unsettled[j] = (w, after_old[w], None)
+        self.G[j] = list(after_old)
+        self.G[j][w] = word
+
 
 class LaneBlock:
     """One data block at one engine, kept while its lanes may run."""
@@ -507,6 +637,11 @@ class LaneBlock:
         self.result = []
         self.other = {}
         self.either = {}
+        self.gates = {}
+
+    # last cycle in which the block may still read or write back subband j
+    def subband_end(self, j):
+        return self.start + (4 * j + 5) * (SUB_CYCLES // 4) + 40
 
     def replace(self, j, ys):
         self.result[16 * j:16 * (j + 1)] = ys
@@ -604,12 +739,14 @@ class Kribi:
         self.out_either = []
         self.bus_end = 0
         self.kinds = []
+        self.timed = False
+        self.out_gates = []
 
     # configuration
     def pending(self):
         return (self.seq_en_written != self.seq_en) or (self.phase_written != self.phase)
 
-    def write(self, cycle, address, data, done=None):
+    def write(self, cycle, address, data, done=None, index=None):
         data &= 0xFFFFFFFF
         done = cycle + WRITE_SPAN if done is None else done
         if address == REG_CTRL:
@@ -631,7 +768,7 @@ class Kribi:
         elif address == REG_G_ADDR:
             self.g_addr = data & 0x3FF
         elif address == REG_G_DATA:
-            self.engines[self.g_addr >> 8].g_write(cycle, done, self.g_addr & 0xFF, data)
+            self.engines[self.g_addr >> 8].g_write(cycle, done, self.g_addr & 0xFF, data, index)
 
     def read(self, address, cycle):
         if address == REG_ID:
@@ -780,7 +917,12 @@ class Kribi:
     def assemble(self):
         self.out_vectors = []
         self.out_either = []
-        for parts in self.out_parts:
+        self.out_gates = []
+        for number, parts in enumerate(self.out_parts):
+            for engine, part in enumerate(parts):
+                for j, gate in sorted(part.gates.items()):
+                    if gate is not None and j in part.either:
+                        self.out_gates.append((number, 4 * j + engine) + gate)
             for b in range(BINS):
                 part = parts[(b >> 4) & 3]
                 j = b >> 6
@@ -792,21 +934,23 @@ class Kribi:
 
     # A write starts at its cycle or behind the one before it, so its
     # transfer ends at the latest WRITE_SPAN after the later of the two.
-    def bus_write(self, cycle, address, data):
+    def bus_write(self, cycle, address, data, index=None):
         self.bus_end = max(cycle, self.bus_end) + WRITE_SPAN
-        self.write(cycle, address, data, self.bus_end)
+        self.write(cycle, address, data, self.bus_end, index)
 
     # whole run
     def run(self, stim, writes, reads=None):
-        writes = sorted(writes, key=lambda w: w[0])
+        writes = sorted(((cycle, address, data, index)
+                         for index, (cycle, address, data) in enumerate(writes)),
+                        key=lambda w: w[0])
         pointer = 0
         for cycle, (start, valid, word) in enumerate(stim):
             while pointer < len(writes) and writes[pointer][0] <= cycle:
-                self.bus_write(cycle, writes[pointer][1], writes[pointer][2])
+                self.bus_write(cycle, *writes[pointer][1:])
                 pointer += 1
             self.cycle(cycle, start, valid, word)
         while pointer < len(writes):
-            self.bus_write(writes[pointer][0], writes[pointer][1], writes[pointer][2])
+            self.bus_write(*writes[pointer])
             pointer += 1
         self.assemble()
         end = self.final_cycle(len(stim))
@@ -848,6 +992,11 @@ def check_case(folder):
     with open(folder + "/final.hex") as handle:
         final = [(int(line[:8], 16), int(line[8:16], 16)) for line in handle]
     model = Kribi()
+    gates = None
+    if os.path.exists(folder + "/gates.hex"):
+        model.timed = True
+        with open(folder + "/gates.hex") as handle:
+            gates = [tuple(int(line[n:n + 8], 16) for n in range(0, 32, 8)) for line in handle]
     try:
         _, reads = model.run(stim, writes, [address for address, _ in final])
     except Undefined as fault:
@@ -874,6 +1023,9 @@ def check_case(folder):
     if reads != final:
         faults += 1
         print("%s: final registers differ" % folder)
+    if gates is not None and gates != model.out_gates:
+        faults += 1
+        print("%s: timed G writes differ" % folder)
     return faults
 
 
