@@ -39,6 +39,7 @@ class Stimulus:
         self.lines = []
         self.writes = []
         self.data_end = None
+        self.timed = False
 
     def idle(self, cycles):
         self.lines.extend([(0, 0, 0)] * cycles)
@@ -1337,10 +1338,159 @@ CASE_CHECKS.update({
 
 
 # ----------------------------------------------------------------------------
+# G writes that end about a lane start
+# ----------------------------------------------------------------------------
+# Before each block one G word of local subband 0 of one engine is written so
+# that the transfer ends about that engine's lane start, where the block's
+# prefetch of the subband may already have read the word. The testbench
+# measures the end against the start (gates.hex). Stream e is zero in the
+# LMS vectors (0, 4, 8 and 12) of engine e's subband 0, so the LMS never
+# changes column e there and the rest of its update does not depend on it.
+# Engine e's writes go to column e, so a word that the memory may hold in
+# two values after a block stays one word.
+EDGE_TRIALS  = 40
+EDGE_IDLE    = 4
+EDGE_ADDRESS = 600
+EDGE_SETTLE  = 10
+
+# The write's cycle lies this far before the model's lane start, and its
+# transfer ends about 30 cycles after the cycle at 3 lanes. Three in five
+# aim the end at the last 30 cycles before the start, one in five at the 30
+# cycles after it, and the rest at 30 to 80 cycles before it.
+EDGE_LEADS   = ((0.6, 30, 59), (0.2, 1, 28), (0.2, 60, 110))
+
+
+def edge_block(scene):
+    words = scene.block(False)
+    for engine in range(km.ENGINES):
+        for n in (0, 4, 8, 12):
+            vector = km.unpack_vector(words[16 * engine + n])
+            vector[engine] = (0, 0)
+            words[16 * engine + n] = km.pack_vector(vector)
+    return words
+
+
+def edge_stimulus(lms, seed):
+    rng = random.Random(seed)
+    scene = Scene(seed, amplitude=0.4, mixing=0.1, interfered=set(range(8, 24)), qam=1)
+    stim = Stimulus()
+    stim.timed = True
+    stim.gap([(km.REG_CTRL, ctrl_word(0, lms, 1)), (km.REG_MU, 6)])
+    stim.block(edge_block(scene))
+
+    # Every EDGE_IDLE-th block comes once the lanes have let the previous
+    # one go, so that engine 0 completes it with its lanes idle.
+    idle = set()
+    for n in range(1, EDGE_TRIALS + 3):
+        if n % EDGE_IDLE == 0:
+            free = stim.data_end + km.LANE_START + km.LANE_HOLD
+            stim.idle_until(free + 150 - 975)
+            idle.add(n)
+        stim.block(edge_block(scene))
+    starts = gdata_lanes(stim)
+
+    trials = []
+    engine = None
+    for n in range(1, EDGE_TRIALS + 1):
+        if n in idle:
+            engine = rng.choice([e for e in (0, 1) if e != engine])
+            row = 0
+        else:
+            engine = rng.choice([e for e in range(km.ENGINES) if e != engine])
+            row = rng.randrange(4)
+        word = 4 * row + engine
+        start = starts[engine][n]
+        pick = rng.random()
+        for share, low, high in EDGE_LEADS:
+            pick -= share
+            if pick < 0 or share == EDGE_LEADS[-1][0]:
+                break
+        lead = rng.randint(low, high)
+        gi = rng.randint(-3000, 3000)
+        gq = rng.randint(-3000, 3000)
+        data = ((gq & 0xFFFF) << 16) | (gi & 0xFFFF)
+        stim.writes.append((start - EDGE_ADDRESS, km.REG_G_ADDR, (engine << 8) | word))
+        stim.writes.append((start - lead, km.REG_G_DATA, data))
+        trials.append((n, engine, word, start - lead, start))
+
+        # With the LMS on the word is written again once the next block is
+        # done with the subband, so the memory holds one value before the
+        # block after it.
+        if lms:
+            again = starts[engine][n + 1] + (5 * km.SUB_CYCLES) // 4 + 40 + EDGE_SETTLE
+            stim.writes.append((again, km.REG_G_ADDR, (engine << 8) | word))
+            stim.writes.append((again + 100, km.REG_G_DATA, data))
+    stim.writes.sort(key=lambda write: write[0])
+    stim.trials = trials
+    stim.idle_blocks = idle
+    return stim
+
+
+def edge_text(lms):
+    again = ("With the LMS on the word is written again once the next block has\n"
+             "written the subband back.\n" if lms else "")
+    return ("G_DATA writes about the lane start: 16-QAM with the LMS %s, MU 6, %d\n"
+            "data blocks sent as bursts with bin 1023 at the pacing limit, and every\n"
+            "%dth after a gap so that the lanes are idle. Before each of blocks 1 to\n"
+            "%d one word of column e of engine e's local subband 0 is written\n"
+            "through G_ADDR and G_DATA, the G_DATA write listed 0 to 110 cycles\n"
+            "before the engine's lane start in the model, so that its transfer ends\n"
+            "about that start. gates.hex names each write and the start that the\n"
+            "testbench holds it to: a transfer that ends before it must give the\n"
+            "block the new word. %sStream e is zero in the LMS vectors of engine\n"
+            "e's subband 0. Two blocks without writes end the case and show the\n"
+            "memory.\n"
+            % ("on" if lms else "off", EDGE_TRIALS + 3, EDGE_IDLE, EDGE_TRIALS, again))
+
+
+def edge_lines(stim, model):
+    gated = {(gate[2], gate[3]) for gate in model.out_gates}
+    lines = ["timed writes     %d, %d of them in blocks after a gap"
+             % (len(stim.trials), len([t for t in stim.trials if t[0] in stim.idle_blocks]))]
+    lines.append("%5s %6s %4s %8s %8s %5s %s" % ("block", "engine", "word", "write", "start",
+                                              "lead", "gate"))
+    missing = 0
+    for n, engine, word, cycle, start in stim.trials:
+        index = stim.writes.index(next(w for w in stim.writes
+                                       if w[0] == cycle and w[1] == km.REG_G_DATA))
+        found = (index, start) in gated
+        missing += not found
+        lines.append("%5d %6d %4d %8d %8d %5d %s" % (n, engine, word, cycle, start,
+                                                   start - cycle, "yes" if found else "NO"))
+    if missing:
+        raise CaseError("%d timed writes have no gate: the old and the new word give the"
+                        " same output" % missing)
+    return lines
+
+
+def case_gdata_edge():
+    return edge_stimulus(0, 31), edge_text(0)
+
+
+def case_gdata_edge_lms():
+    return edge_stimulus(1, 32), edge_text(1)
+
+
+def edge_check(model, reads):
+    if dict(reads)[km.REG_STATUS]:
+        raise CaseError("STATUS reads %08x at the end" % dict(reads)[km.REG_STATUS])
+    return []
+
+
+CASE_LIST["gdata_edge"] = case_gdata_edge
+CASE_LIST["gdata_edge_lms"] = case_gdata_edge_lms
+CASE_CHECKS["gdata_edge"] = edge_check
+CASE_CHECKS["gdata_edge_lms"] = edge_check
+SIZE_LIST["gdata_edge"] = (case_gdata_edge, lambda model: [])
+SIZE_LIST["gdata_edge_lms"] = (case_gdata_edge_lms, lambda model: [])
+
+
+# ----------------------------------------------------------------------------
 # Writing a case
 # ----------------------------------------------------------------------------
 def write_case(name, stim, text, purpose=None, checks=None):
     model = km.Kribi()
+    model.timed = stim.timed
     began = time.time()
     try:
         end, reads = model.run(stim.lines, stim.writes)
@@ -1362,6 +1512,8 @@ def write_case(name, stim, text, purpose=None, checks=None):
         notes = ["lanes            %d" % km.LANES] + purpose(model)
     elif checks:
         notes = checks(model, reads)
+    if stim.timed:
+        notes += edge_lines(stim, model)
     os.makedirs(folder, exist_ok=True)
     if purpose:
         with open(os.path.join(folder, "lanes.hex"), "w") as handle:
@@ -1382,6 +1534,13 @@ def write_case(name, stim, text, purpose=None, checks=None):
                 handle.write("%024x\n" % word)
     elif os.path.exists(either):
         os.remove(either)
+    gates = os.path.join(folder, "gates.hex")
+    if stim.timed:
+        with open(gates, "w") as handle:
+            for gate in model.out_gates:
+                handle.write("%08x%08x%08x%08x\n" % gate)
+    elif os.path.exists(gates):
+        os.remove(gates)
     with open(os.path.join(folder, "blocks.hex"), "w") as handle:
         for cycle in model.out_blocks:
             handle.write("%08x\n" % cycle)
