@@ -954,6 +954,10 @@ LANES_SIZES = 3 4 5 6 7 8 9 10
 LANES_CASES = idle_commit busy_commit paced eighth_commit
 LANES_PACED = 3 4 5 6 7
 
+# G_DATA writes about the lane start, made at 10 lanes only
+LANES_EDGE  = 10
+EDGE_CASES  = gdata_edge gdata_edge_lms
+
 .PHONY: bench-lanes
 
 bench-lanes:
@@ -962,10 +966,12 @@ bench-lanes:
 bench-lanes-%:
 	rm -rf build/bench-lanes/L$*
 	mkdir -p build/bench-lanes/L$*
-	python3 model/kribi_model.py check $(addprefix tests/cases/L$*/,$(LANES_CASES)) \
+	python3 model/kribi_model.py check $(addprefix tests/cases/L$*/,$(LANES_CASES) \
+	  $(if $(filter $*,$(LANES_EDGE)),$(EDGE_CASES))) \
 	  > build/bench-lanes/L$*/model.log 2>&1 || { cat build/bench-lanes/L$*/model.log; exit 1; }
 	status=0; \
-	for test in $(LANES_CASES) $(if $(filter $*,$(LANES_PACED)),pacing); do \
+	for test in $(LANES_CASES) $(if $(filter $*,$(LANES_PACED)),pacing) \
+	  $(if $(filter $*,$(LANES_EDGE)),$(EDGE_CASES)); do \
 	  log=build/bench-lanes/L$*/$$test.log; \
 	  start=$$(date +%s); \
 	  $(call sim_lanes,$*,$$test,tests/cases/L$*) > $$log 2>&1 && grep -q "^BENCH PASS" $$log; \
@@ -1046,6 +1052,32 @@ rebase-margins-%:
 # target fails if either run fails or lacks the pass line.
 GDATA_WAIT_SIZES   = 3 8
 GDATA_WAIT_PERIODS = 12
+
+# ------------------------------------------------------------------------------
+# G_DATA writes about the lane start
+# ------------------------------------------------------------------------------
+# The two gdata_edge cases on the top bench at 3 lanes and at 10, with the
+# probe that checks the bench's lane starts. Each log ends with the table of
+# the transfers against the lane start and the count of missed writes.
+.PHONY: gdata-edge
+
+gdata-edge:
+	rm -rf build/gdata-edge
+	mkdir -p build/gdata-edge
+	python3 model/kribi_model.py check $(addprefix tests/cases/,$(EDGE_CASES)) \
+	  $(addprefix tests/cases/L10/,$(EDGE_CASES)) > build/gdata-edge/model.log 2>&1 \
+	  || { cat build/gdata-edge/model.log; exit 1; }
+	status=0; \
+	for test in $(EDGE_CASES); do \
+	  for lanes in 3 10; do \
+	    log=build/gdata-edge/L$$lanes.$$test.log; \
+	    if [ $$lanes = 3 ]; then $(call sim4,$$test) > $$log 2>&1; \
+	    else $(call sim_lanes,$$lanes,$$test,tests/cases/L$$lanes) > $$log 2>&1; fi; \
+	    grep -q "^BENCH PASS" $$log || status=1; \
+	    echo "gdata-edge L$$lanes $$test: $$(grep -h '^G_DATA writes:\|^BENCH' $$log | tr '\n' ' ')"; \
+	  done; \
+	done; \
+	exit $$status
 
 .PHONY: gdata-wait
 

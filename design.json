@@ -86,7 +86,8 @@
    "+test=random_start",
    "+test=reset_edges",
    "+test=pacing",
-   "+test=lane_wait,gdata,sm_late_gdata"
+   "+test=lane_wait,gdata,sm_late_gdata",
+   "+test=gdata_edge,gdata_edge_lms"
   ]
  },
  "spec": "doc/specification.rst",
