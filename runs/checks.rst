@@ -136,4 +136,10 @@ port shadow                 rebase runs inverted (scratch                   243 
                             (``+during=20``), 3 lanes                       during a rebase, over 20"
 ``kribi_gdata_wait_tb``     bound outside a rebase set to 13 hclk cycles    exit 1, "hreadyout low for 14 hclk cycles
                             (``+outside=13``), 3 lanes                      outside a rebase, over 13"
+top bench, ``gdata_edge``   released RTL (30b02b2), whose block misses a    "BENCH FAIL", "12 of 21 G_DATA writes that
+                            G_DATA write performed after its prefetch       ended before the lane start were missed"
+                            and before s                                    (10 of 21 in ``gdata_edge_lms``)
+top bench, lane start       ``PIN_LATENCY`` one cycle late, probe bound     "BENCH FAIL", "block 1: engine 0 issued its
+check                       (``gdata_edge``)                                first group in cycle 3820, the bench takes s =
+                                                                            3821"
 ==========================  ==============================================  ==============================================

@@ -203,3 +203,8 @@ The records below are in run order.
   where they land at 3 to 10 lanes, and ``hreadyout`` measured at the top
   (longest 21 cycles during a rebase at 3 lanes, as Interface Specification
   section 5.2 states).
+* ``gdata_edge.rst``: ``G_DATA`` writes that end about the lane start, held
+  to the rows of Interface Specification section 5.2 by where the bench
+  measured each transfer's end. The released RTL misses 12 of 21 writes that
+  ended before s with the LMS off and 10 of 21 with it on, at 3 lanes. The
+  repair of branch gfix passes at 3 and 10 lanes.
