@@ -101,8 +101,10 @@ subband 1, which also starts before s when the lanes are idle, was not
 reached by a write that ends before s. At the other sizes the cases were not
 made.
 
-Not run: the other entries of design.json, ``make bench-lanes`` at sizes
-other than 10, sign-off, mutants and the bench on netlists. The model's
+The other twelve entries of design.json were run with the new bench on the
+released RTL without the probe, and all passed, and so did ``make
+bench-lanes-10`` (six runs in 17 s). Not run: ``make bench-lanes`` at the
+other sizes, sign-off, mutants and the bench on netlists. The model's
 ``WRITE_SPAN`` of 85 cycles counts 22 wait states, while Interface
 Specification section 5.2 allows 25 at other sizes than 3 lanes, which
 these runs did not come near (12 at most).
