@@ -31,7 +31,7 @@ port              dir  width  clock   function
 ``out_valid``     out  1      clk     ``out_data`` holds an output vector
 ``out_start``     out  1      clk     with ``out_valid``: bin 0 of a block
 ``out_data``      out  96     clk     output vector y
-``hclk``          in   1              AHB clock, 2.5 ns, asynchronous to ``clk``
+``hclk``          in   1              AHB clock, 2.5 ns or longer, asynchronous
 ``hresetn``       in   1      hclk    AHB reset, active low, synchronous
 ``hsel``          in   1      hclk    slave select
 ``haddr``         in   12     hclk    byte address
@@ -59,8 +59,8 @@ A vector word carries stream s in bits 24s+23 to 24s, with I in bits 24s+11 to
 ---------
 
 A block starts in a cycle with ``in_valid`` and ``in_start`` both high, and
-the block's bins are the vectors of the following ``in_valid`` cycles,
-counted 0 to 1023. The rules below apply.
+the block's bins are the vectors of that cycle and the following ``in_valid``
+cycles, counted 0 to 1023. The rules below apply.
 
 * ``in_valid`` may be low in any cycle inside or between blocks. Every
   ``in_valid`` cycle carries the next bin.
@@ -70,14 +70,35 @@ counted 0 to 1023. The rules below apply.
   cycles (2,560 at 3 lanes) after the bin 1023 of the previous data block.
   Quiet blocks, sent or dropped, and abandoned blocks are not counted, and
   ``in_valid`` is otherwise free. A data block that comes too early sets
-  ``STATUS.pace``, and the output is then not specified until ``rst_n``
-  (Kribi-IRC Specification, section 5.2).
+  ``STATUS.pace`` and leaves only the results of the table below specified.
 * An ``in_start`` at a bin count other than 0 abandons the block in progress,
   sets ``STATUS.framing`` and starts a new block. An abandoned block gives no
   output and updates no power register.
 * A block may be abandoned only if it is a data block and only before its bin
   975 has arrived. After a complete block the next ``in_valid`` must carry ``in_start``.
   Other input is undefined (Kribi-IRC Specification, section 9.3).
+
+From the bin 1023 of a data block that breaks the pacing rule until ``rst_n``,
+the results listed below stay specified. All others are free, among them the
+data of every output vector that leaves after that bin, ``STATUS.late``,
+``sm_late`` and ``quiet_drop``, ``QUIET_DROPS``, ``STATUS.quiet_busy`` and
+whether a held ``QUIET`` or ``CTRL.seq_en`` write takes effect at a block
+start.
+
+=========================  =====================================================
+result                     after a pacing break
+=========================  =====================================================
+``STATUS.pace``            set by each data block that breaks the rule
+                           (section 4.3)
+output blocks              ``out_valid`` and ``out_start`` of each data block
+                           as section 3.2 gives, except a block that
+                           ``STATUS.skip`` drops (section 4.3)
+``STATUS.overflow``        set as section 5.1 gives for the input buffer slot
+register port              transfers and read-write registers as without the
+                           break
+``BLOCKS``, ``PWR_*``,     as without the break, since they depend on the
+``STATUS.framing``         input alone
+=========================  =====================================================
 
 3.2 Output
 ----------
@@ -125,20 +146,42 @@ AHB-Lite (west, hclk)      measured at sign-off   measured at sign-off
 
 The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]``
 (NONSEQ or SEQ) are high. IDLE and BUSY transfers get a zero-wait OKAY. Each
-access is passed to the ``clk`` domain by a handshake, and ``hreadyout`` stays
-low until it has completed there. The number of wait states depends on the
-phase of the two clocks and is not fixed. A read returns ``hrdata`` in the
-cycle in which ``hreadyout`` rises.
+access is passed to the ``clk`` domain by a handshake and performed there in
+one ``clk`` cycle, its access cycle, and ``hreadyout`` stays low until the
+acknowledgement has come back. A read returns in ``hrdata`` the value that
+the register held in the access cycle, in the ``hclk`` cycle in which
+``hreadyout`` rises. A written value holds from the next ``clk`` cycle, and a
+``G_DATA`` write then goes on to the engine (section 4.3).
+
+The wait depends on the phase of the two clocks. An access other than a
+``G_DATA`` write keeps ``hreadyout`` low for at most 5 ``hclk`` cycles, or 6
+when it comes back to back, its address phase beside the data phase of the
+transfer before it, if each synchronizer takes exactly its two stages, as in
+simulation. If each takes a third stage, the figures are 6 and 9. They are
+the sums, rounded down to whole ``hclk`` cycles, of one ``hclk`` cycle from
+the address phase to the request (back to back 2, or 4 with a third stage), up
+to 2 ``clk`` cycles into ``clk`` (3), 2 ``clk`` cycles to the
+acknowledgement and up to 3 ``hclk`` cycles back (4). The wait of a
+``G_DATA`` write is given in section 5.2. The first access after an
+``hresetn`` that cut a ``G_DATA`` write short also waits until the engine
+has acknowledged that write. Every figure in ``hclk`` cycles holds at an
+``hclk`` period of 2.5 ns with ``clk`` at 740.7 ps, and bounds the wait at
+any longer ``hclk`` period.
 
 The slave answers ERROR, with the usual two-cycle response (``hreadyout`` low
 and ``hresp`` high, then both high), and performs nothing, for:
 
 * an ``hsize`` other than 2 (word),
-* any access while the core is in reset (``rst_n`` low, or released but not
-  yet seen by the slave through its synchronizer).
+* an access whose address phase comes while the core is in reset (``rst_n``
+  low, or released but not yet seen by the slave through its synchronizer).
 
-Addresses outside the map read 0 and ignore writes, with OKAY. The response to
-a word access with ``haddr[1:0]`` not 0 is not specified.
+An access in flight when ``rst_n`` is asserted can end with ERROR as well
+(section 4.4).
+
+Writes to the read-only registers (``ID``, ``QUIET_DROPS``, ``BLOCKS`` and
+``PWR_*``) are ignored with OKAY. Addresses outside the map read 0 and ignore
+writes, with OKAY. The response to a word access with ``haddr[1:0]`` not 0 is
+not specified.
 
 4.2 Register map
 ----------------
@@ -152,7 +195,9 @@ address  name              access   fields (reset value)
 0x000    ``ID``            RO       0x4B524943
 0x004    ``CTRL``          RW       [0] seq_en (0), [1] lms_en (1), [3:2] qam (0)
 0x008    ``QUIET``         RW       [2:0] phase (0)
-0x00C    ``LAMBDA``        RW       [3:0] m (5), writes clamped to 3 to 10
+0x00C    ``LAMBDA``        RW       [3:0] m (5). A write clamps the value of its
+                                    bits [3:0] to 3 to 10 and ignores the other
+                                    bits, so 0x13 gives 3.
 0x010    ``MU``            RW       [3:0] m (6)
 0x014    ``STATUS``        RO, W1C  sticky: [0] overflow, [1] late, [2] pivot,
                                     [3] framing, [4] quiet_drop, [5] sm_late,
@@ -185,10 +230,12 @@ Specification, section 5.5). Both read back the written value.
 ``STATUS.phase_pending`` is high while either written value differs from the
 active one.
 
-``CTRL.lms_en``, ``CTRL.qam`` and ``MU`` are sampled by each engine when it
-receives a data block's 256th vector, and the block keeps these values also
-while it waits for the lanes. ``LAMBDA`` is sampled when a quiet block is
-complete at the engine.
+``CTRL.lms_en``, ``CTRL.qam`` and ``MU`` are sampled by each engine at its
+configuration pins in the cycle in which a data block's 256th vector is at
+its ``in_*`` pins, and the block keeps these values also while it waits for
+the lanes. ``LAMBDA`` is sampled at the configuration pins two cycles after a
+quiet block's 256th vector is at the engine's pins. Section 5.3 places both
+points against the ports.
 
 A write of 1 to a sticky ``STATUS`` bit clears it. Writes to bits 8 and 9
 have no effect. ``STATUS.pace`` is set when a data block's bin 1023 is driven
@@ -211,6 +258,59 @@ A ``PWR_*`` register holds the mean of x.I^2 + x.Q^2 of its stream over the
 last complete block of its kind, in units of 2^-22 (Kribi-IRC Specification,
 section 4.1). A dropped quiet block updates ``PWR_QUIET``.
 
+The delays from an event at the ports to the registers are listed below. An
+event's vector is driven on ``in_*`` in ``clk`` cycle t, and the register
+shows the event to every access whose access cycle (section 4.1) is the one
+given or later. ``QUIET_DROPS`` counts a dropped quiet block at its start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - event
+     - register
+     - first access cycle
+   * - bin 1023 of a block, data, quiet or dropped
+     - ``BLOCKS``
+     - t + 3
+   * - bin 1023 of a block
+     - ``PWR_DATA_s`` or ``PWR_QUIET_s``
+     - t + 10
+   * - bin 1023 of a data block that breaks the pacing rule
+     - ``STATUS.pace``
+     - t + 4
+   * - bin 1023 of a data block that restarts the merge's wait
+     - ``STATUS.skip``
+     - t + 8
+   * - ``in_start`` that abandons a block
+     - ``STATUS.framing``
+     - t + 3
+   * - bin 0 of a dropped quiet block
+     - ``STATUS.quiet_drop``, ``QUIET_DROPS``
+     - t + 3
+   * - bin 0 of a quiet block that is sent, every quiet slot free
+     - ``STATUS.quiet_busy`` rises
+     - t + 12
+   * - bin 0 of the block at which a held ``QUIET`` or ``CTRL.seq_en`` write
+       takes effect
+     - ``STATUS.phase_pending`` falls
+     - t + 2
+   * - bin 16e of a block whose start at engine e finds no free input slot,
+       or meets the engine's held quiet slot at a commit point
+     - ``STATUS.overflow`` or ``STATUS.sm_late``
+     - t + 12 for engines 0 and 1, t + 14 for engines 2 and 3
+   * - bin 1023 of a data block with a subband (first bin b) that the merge
+       reads before its ``sts_sub_done``
+     - ``STATUS.late``
+     - t + ``MERGE_OFFSET`` + b - 5, five cycles before bin b leaves
+   * - pivot fault, pulsed on the engine's ``sts_pivot`` pin in cycle c
+     - ``STATUS.pivot``
+     - c + 4
+   * - write to ``QUIET`` or ``CTRL`` in access cycle P that makes a written
+       value differ from the active one
+     - ``STATUS.phase_pending`` rises
+     - P + 1
+
 A write to ``G_DATA`` sends its value to word ``G_ADDR[7:0]`` of the G memory
 of engine ``G_ADDR[9:8]`` (word address 16j + 4i + k for element G_ik of local
 subband j, which is global subband 4j + engine). The request is held until the
@@ -225,10 +325,16 @@ write while the engine's lanes run are given in section 5.2.
 
 With ``rst_n`` low the core is reset and every access ends with ERROR.
 ``hresetn`` resets only the slave, which accepts a transfer in the first
-``hclk`` cycle after ``hresetn`` is released. An access in flight when either
-reset is asserted is either completed before the reset takes effect or not
-performed at all. It is never performed after the reset. The minimum reset
-lengths are given in the Kribi-IRC Specification, section 6.
+``hclk`` cycle after ``hresetn`` is released. No access is performed after
+either reset.
+
+An access in flight when ``rst_n`` is asserted ends with ERROR once the slave
+sees the core reset through its synchronizer. This holds also when the
+``clk`` domain has already performed the access, and the reset then clears
+the effect of such a write. An access whose acknowledgement reaches the slave
+first ends with OKAY. An access in flight when ``hresetn`` is asserted is
+either completed before the reset takes effect or not performed at all. The
+minimum reset lengths are given in the Kribi-IRC Specification, section 6.
 
 
 5 Requests that meet
@@ -239,7 +345,7 @@ lengths are given in the Kribi-IRC Specification, section 6.
 
 The outcome wherever two requests can meet on one register, memory or slot is
 listed below. Where the order is free, the testbench must accept either
-result.
+result. Cases at an engine are placed against the ports by section 5.3.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +416,10 @@ result.
      - The wait restarts for the new block and ``STATUS.skip`` is set. The previous block gives no output (reachable only against the pacing rule).
    * - input buffer slot
      - block start and lane read
-     - Different slots. With no free slot the lanes' slot is overwritten and ``STATUS.overflow`` set (unreachable under the pacing rule).
+     - A block start takes the first free of the engine's three slots, which is never the lanes' slot. All three are held only while a quiet block holds one, the lanes hold a data block and another data block waits for them, and a start then overwrites the lanes' slot and sets ``STATUS.overflow``. This needs input against the pacing rule (section 3.1). Without a held quiet slot, for example with data blocks 1,024 cycles apart and no quiet block, it never happens.
+   * - input buffer slot
+     - a data block completes while another waits for the lanes
+     - The new block replaces the waiting one, whose slot is freed and which is never started. This needs input against the pacing rule (section 3.1).
    * - input stream
      - ``in_start`` at a bin count other than 0
      - The block is abandoned and ``STATUS.framing`` set.
@@ -319,7 +428,7 @@ result.
      - ERROR, nothing performed.
    * - AHB access
      - reset of either domain during the access
-     - Completed before the reset or not performed, never performed later.
+     - Never performed after the reset. With ``rst_n`` it ends with ERROR unless the slave saw its acknowledgement first, also when it was performed, and the reset clears its effect (section 4.4). With ``hresetn`` it is completed before the reset or not performed.
 
 5.2 G_DATA writes during traffic
 --------------------------------
@@ -376,29 +485,71 @@ lanes and 669 at 3 (Kribi-IRC Specification, section 5.6).
 none. The engine's acknowledgement is seen only as the end of the transfer.
 
 Once the memories are initialised and outside a rebase, ``hreadyout`` stays
-low at 3 lanes for at most 22 ``hclk`` cycles of a ``G_DATA`` transfer, and
-for at most 18 when each synchronizer takes exactly its two stages, as in
-simulation. During a rebase, and at other sizes, the wait for the G port can
-be 8 ``clk`` cycles (5.9 ns) longer, so ``hreadyout`` stays low for at most
-25 ``hclk`` cycles, or 21 with two-stage synchronizers. The parts of the wait
-are listed below. During the memory initialisation the request waits for its
-end as well (section 4.3).
+low at 3 lanes for at most 18 ``hclk`` cycles of a ``G_DATA`` transfer when
+each synchronizer takes exactly its two stages, as in simulation, and for at
+most 22 when each takes a third stage. During a rebase, and at other sizes,
+the wait for the G port can be 8 ``clk`` cycles (5.9 ns) longer, so
+``hreadyout`` stays low for at most 21 ``hclk`` cycles, or 24 with a third
+stage. During the memory initialisation the request waits for its end as
+well (section 4.3).
 
-===========================================================  ==================
-part                                                         cycles
-===========================================================  ==================
-previous access's acknowledgement falls, back to back only   up to 3 ``hclk``
-request crosses into ``clk``                                 2 to 3 ``clk``
+The parts of the wait are listed below. At their upper ends, for a write
+sent back to back to engine 2 or 3, they add up to 5 ``hclk`` and 47 ``clk``
+cycles (18.9 ``hclk`` cycles) outside a rebase at 3 lanes and to 5 and 55
+(21.3) otherwise, and with a third stage to 8 and 48 (22.2) and 8 and 56
+(24.6). ``hreadyout`` is low for whole ``hclk`` cycles, which gives the
+figures above. A write to engine 0 or 1 takes 2 ``clk`` cycles less, and a
+write on its own one ``hclk`` cycle less (three with a third stage). ``make
+gdata-wait`` measured at most 21 cycles during a rebase and 14 outside one at
+3 lanes (``runs/gdata_rebase.rst``).
+
+===========================================================  ======================
+part                                                         cycles at most
+                                                             (third stage)
+===========================================================  ======================
+address phase to the request                                 1 ``hclk``
+back to back, previous access's acknowledgement seen low     1 ``hclk`` more (3)
+request crosses into ``clk``                                 2 ``clk`` (3)
 decode and register file                                     2 ``clk``
-configuration spine to the engine pins                       3 (engines 0, 1)
+configuration spine into the engine                          3 (engines 0, 1)
                                                              or 5 (2, 3) ``clk``
-wait for the G port, then the write                          up to 32 + 1 ``clk``
+wait for the G port, then the write                          32 + 1 ``clk``
                                                              at 3 lanes outside
-                                                             a rebase, else up
-                                                             to 40 + 1 ``clk``
+                                                             a rebase, else
+                                                             40 + 1 ``clk``
 acknowledgement through the engine pin and the status spine  5 ``clk``
-acknowledgement crosses into ``hclk``, ``hreadyout`` rises   3 to 4 ``hclk``
-===========================================================  ==================
+acknowledgement crosses into ``hclk``, ``hreadyout`` rises   3 ``hclk`` (4)
+===========================================================  ======================
+
+
+5.3 Delays to the engines
+-------------------------
+
+The order-free cases of section 5.1 at an engine, the sampling points of
+section 4.3 and the lane start s of section 5.2 are counted at the engine's
+pins. The delays from the ports to the pins are listed below. A vector is
+counted from the ``clk`` cycle in which it is driven on ``in_*``, and a
+register write from its access cycle (section 4.1), to the cycle in which it
+is at the pins. The engine's pin registers take it one cycle later.
+
+================================================  ==================  ==================
+path                                              engines 0 and 1     engines 2 and 3
+================================================  ==================  ==================
+``in_*`` to the engine's ``in_*`` pins            6                   8
+write of ``CTRL``, ``MU``, ``LAMBDA``,            2                   4
+``G_ADDR`` or ``G_DATA`` to the ``cfg_`` pins
+``G_DATA`` write to ``cfg_g_wr``                  3                   5
+================================================  ==================  ==================
+
+A ``GAIN_s`` write in access cycle P applies to every vector that is driven
+on ``in_*`` from cycle P + 1 on. Let t be the cycle in which engine e's last
+vector of a block (bin 975 + 16e) is driven on ``in_*``. A write of
+``CTRL.lms_en``, ``CTRL.qam`` or ``MU`` then applies to that data block at
+that engine when its access cycle is t + 4 or earlier, and a ``LAMBDA`` write
+applies to that quiet block at that engine when it is t + 6 or earlier, at
+every engine alike. With the lanes free, the lane start s of that data block
+is t + 30 at engines 0 and 1 and t + 32 at engines 2 and 3 (Kribi-IRC
+Specification, section 2.2).
 
 
 6 Engine ports
