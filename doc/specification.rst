@@ -67,9 +67,18 @@ below.
 ==================  ======================================================
 unit                function
 ==================  ======================================================
-input buffer        three slots of 256 x 96 bits. A quiet block keeps its
-                    slot until its update and refresh are done, and data
-                    blocks use the other two slots in turn.
+input buffer        three slots of 256 x 96 bits. A block start takes the
+                    first free slot, or the slot of the block that it
+                    abandons, and a quiet block keeps its slot until its
+                    update and refresh are done. A data block that
+                    completes while another still waits for the lanes
+                    replaces it and frees its slot. A start finds no slot
+                    free only while a quiet block holds one, the lanes hold
+                    a data block and another waits. It then overwrites the
+                    lanes' slot and sets ``STATUS.overflow``, so data
+                    blocks 1,024 cycles apart without a quiet block never
+                    set it. Both cases need input against the pacing rule
+                    (section 5.2).
 Sherman-Morrison    folds each quiet bin into its subband's 4x4 inverse
                     covariance P with a forgetting factor
 Cholesky refresh    factors each subband's final P as P = W^H W and writes
@@ -92,7 +101,9 @@ A data block is processed while the next block arrives. The lanes start it
 3 + 21 cycles after its 256th vector reaches the engine pins, or
 ``BLOCK_CYCLES`` cycles after they started the previous block, whichever is
 later. A block that waits keeps its slot and its lane configuration (section
-4.3), and the lanes release the previous block's slot before they start it. The lanes take the subbands in order 0 to 15,
+4.3) until the lanes start it, unless a later data block replaces it, and the
+lanes release the previous block's slot before they start it. The lanes take
+the subbands in order 0 to 15,
 spend ``SUB_CYCLES`` cycles on each and start the next at once, because the
 next subband's W and G are prefetched. After a commit the rebase keeps ahead
 of that prefetch at every size, with ``G_DATA`` writes too (section 5.6). Each subband's 16 outputs are in the
@@ -403,7 +414,8 @@ m    lambda           memory (1 / (1 - lambda)), quiet bins
 10   0.9990234375     1,024
 ===  ===============  ======================================
 
-Writes to ``LAMBDA`` are clamped to 3 to 10.
+``LAMBDA`` holds m within this range, and a write outside it is clamped
+(Kribi-IRC Interface Specification, section 4.2).
 
 4.5 Ceiling of P
 ----------------
@@ -547,9 +559,10 @@ for the merge, which sets ``STATUS.late``. When the spacing is
 ``MERGE_OFFSET`` - 15 cycles or less (1,650 at 3 lanes), the merge is still
 waiting to read the previous data block. It then restarts its wait for the new
 block, sets ``STATUS.skip`` and gives no output for the previous block, whose
-data stays in the engines' output slots. After ``STATUS.pace`` or
-``STATUS.skip`` is set, the output data and its timing are not specified until
-``rst_n``.
+data stays in the engines' output slots. The results that stay specified
+after such a block, among them ``pace``, ``skip`` and the output blocks'
+timing, are listed in the Kribi-IRC Interface Specification, section 3.1.
+All others, the output data among them, are free until ``rst_n``.
 
 5.3 Quiet-block schedule
 ------------------------
@@ -967,6 +980,11 @@ reset        minimum asserted length                 basis
 ``hresetn``  8 ``hclk`` cycles (27 ``clk`` cycles)   see 7.4
 ===========  ======================================  =========
 
+The ``clk`` counts in parentheses are the ``hclk`` counts at 2.5 ns. Both
+lengths hold at every ``hclk`` period of 2.5 ns or longer, because a longer
+``hclk`` cycle only lengthens the pulse against the ``clk`` cycles that it
+must span.
+
 
 7 Floorplan and clocking
 ========================
@@ -1250,10 +1268,13 @@ synchronized into ``clk`` to clear the ``clk`` side of the access handshake.
 ``hresetn`` is registered once on ``hclk`` before its synchronizer, so that
 the AHB input budget does not count against the crossing bound. The core reset
 leaves its synchronizer into three registered copies (west end, centre, east
-end), and the engines' ``rst_n`` pins follow the third ``clk`` edge after
-``rst_n`` changes. An ``rst_n`` pulse must reach the slave through two
-``hclk`` stages and then clear the request and the acknowledge, which takes
-about 5 ``hclk`` cycles and 17 ``clk`` cycles. An ``hresetn`` pulse must cross
+end). Each engine's reset register is fed from the west copy (engines 0 and
+1) or the centre copy (engines 2 and 3) and drives the engine's ``rst_n``
+pin. The pins therefore follow the fourth ``clk`` edge after ``rst_n``
+changes, behind the two synchronizer stages, the copy and the reset register.
+An ``rst_n`` pulse must reach the slave through two ``hclk`` stages and then
+clear the request and the acknowledge, which takes about 5 ``hclk`` cycles
+and 17 ``clk`` cycles. An ``hresetn`` pulse must cross
 into ``clk`` after its own register, clear the acknowledge and return through
 the ``hclk`` synchronizer, about 6 ``hclk`` cycles. The minimum lengths of
 section 6 add margin to both figures, and the testbench applies each reset at
@@ -1453,12 +1474,13 @@ undefined until ``rst_n``:
 * abandoning a quiet block (an ``in_start`` before its bin 1023),
 * abandoning a data block after bin 975, when engine 0 has already completed
   its part and the engines' output slots would fall out of step,
-* a valid vector without ``in_start`` after a complete block,
-* a data block whose bin 1023 breaks the pacing rule, which sets
-  ``STATUS.pace`` (section 5.2).
+* a valid vector without ``in_start`` after a complete block.
 
 A ``G_DATA`` write while the lanes run is not among them. Its outcome is given
-in the Kribi-IRC Interface Specification, section 5.2.
+in the Kribi-IRC Interface Specification, section 5.2. Nor is a data block
+whose bin 1023 breaks the pacing rule. It sets ``STATUS.pace`` and leaves the
+results listed in the Kribi-IRC Interface Specification, section 3.1,
+specified, and the rest free until ``rst_n``.
 
 9.4 Numerical limits
 --------------------
@@ -1852,10 +1874,14 @@ The testbench holds ``hresetn`` low for exactly 8 ``hclk`` cycles. In
 ``reset_edges`` and in the reset check, ``rst_n`` is held for exactly 40.0 ns,
 the longer of the two figures of section 6. The ``resets`` run releases
 ``rst_n`` at the first falling ``clk`` edge after the 16th ``hclk`` edge, so
-its pulses last 37.5 to 40.7 ns. After an ``rst_n`` release a block start in
-``clk`` cycle 0 or 1 may be ignored, and is then ignored as a whole with all
-its vectors. From cycle 2 on a start must be taken, since the framing logic is
-held only by the two synchronizer stages of section 7.4. A register access
+its pulses last 37.5 to 40.7 ns. Cycle 0 after an ``rst_n`` release is the
+``clk`` cycle that begins at the first rising ``clk`` edge at which the
+synchronizer samples ``rst_n`` high, so a start in cycle 0 is sampled at the
+second such edge. A block start in cycle 0 or 1 may be ignored, and is then
+ignored as a whole with all its vectors. From cycle 2 on a start must be
+taken, since the framing logic is held only by the two synchronizer stages of
+section 7.4. The RTL ignores a start in cycle 0 and takes one in cycle 1. A
+register access
 after an ``rst_n`` release is repeated while it ends in ERROR, at most four
 times. The cases and the runs that cover them are listed below.
 
