@@ -138,7 +138,10 @@ clock     pin                           ``func``    ``shift``   uncertainty
 ========  ============================  ==========  ==========  =================
 
 Timing is checked in both modes at the slow corner (SS) and the fast corner
-(FF), with 5% on-chip variation on cells and wires.
+(FF), with 5% on-chip variation on cells and wires. ``hclk`` may also run
+slower than 2.5 ns, at any phase to ``clk``, and the wait states and reset
+lengths given in ``hclk`` cycles then still hold (Interface Specification
+4.1, Specification 6).
 
 2.2 Latency and the port reference
 ----------------------------------
@@ -224,9 +227,10 @@ Each reset is also synchronized into the other domain and clears that side
 of the access handshake (Specification 7.4). The minimum lengths count
 cycles of both clocks, so both clocks must run while either reset is
 asserted. The core reset leaves its synchronizer into three registered
-copies (west end, centre, east end), and the engines' reset pins follow the
-third ``clk`` edge after ``rst_n`` changes. The configuration is kept while
-``hresetn`` alone is asserted.
+copies (west end, centre, east end), and a reset register near each engine
+drives its reset pin, so the engines' reset pins follow the fourth ``clk``
+edge after ``rst_n`` changes (Specification 7.4). The configuration is kept
+while ``hresetn`` alone is asserted.
 
 3.2 After a reset
 -----------------
@@ -246,13 +250,18 @@ the slave sees the release through its             repeats it and allows at most
 synchronizer                                       answers.
 AHB access in the first ``hclk`` cycle after       taken                                       Interface Specification 4.4
 ``hresetn`` is released, ``rst_n`` high
-AHB access in flight when either reset is          completed before the reset or not           Interface Specification 4.4
+AHB access in flight when ``rst_n`` is asserted    ERROR unless the slave saw the              Interface Specification 4.4
+                                                   acknowledgement first, also for an access
+                                                   already performed, whose effect the reset
+                                                   clears
+AHB access in flight when ``hresetn`` is           completed before the reset or not           Interface Specification 4.4
 asserted                                           performed, never performed after it
 ``G_DATA`` write during an engine's                held until the initialisation is done,      Interface Specification 4.3
 initialisation                                     acknowledged within 64 ``clk`` cycles
                                                    after it
 block start in ``clk`` cycle 0 or 1 after the      may be ignored, and is then ignored as a    Specification 10.5
-``rst_n`` release                                  whole with all its vectors
+``rst_n`` release, cycle 0 beginning at the first  whole with all its vectors. The RTL
+``clk`` edge that samples ``rst_n`` high           ignores it in cycle 0 only.
 block start from ``clk`` cycle 2 after the         taken                                       Specification 10.5
 release
 ``in_valid`` before the first block start          ignored                                     Interface Specification 3.1
@@ -287,22 +296,24 @@ A data block that comes too early is reported by the sticky bits of
 ===========  ===============================================  =============================
 bit          set when                                         effect
 ===========  ===============================================  =============================
-``pace``     a data block's bin 1023 comes less than 2,560    output data and its timing
-             cycles after the previous data block's           not specified until ``rst_n``
+``pace``     a data block's bin 1023 comes less than 2,560    output data free until
+             cycles after the previous data block's           ``rst_n``, output block
+                                                              timing kept (Interface
+                                                              Specification 3.1)
 ``late``     a subband's completion had not reached the       its data is read anyway
              merge when the merge read it
 ``skip``     the spacing is 1,650 cycles (``MERGE_OFFSET``    the previous block gives no
-             less 15) or less, so the merge restarts its      output, and the output is not
-             wait before it has read the previous block       specified until ``rst_n``
+             less 15) or less, so the merge restarts its      output
+             wait before it has read the previous block
 ===========  ===============================================  =============================
 
 At a spacing of 1,651 cycles both blocks are still output and ``skip`` is
 not set. Under the pacing rule ``late``, ``skip`` and ``overflow`` cannot be
 set, so the three bits remain as checks and ``pace`` reports the input that
 could set them (Specification 9.2). A write of 1 clears a sticky bit, but
-only ``rst_n`` restores defined output. The testbench run ``pacing`` and the
-unit bench ``kribi_pace_tb`` cover the rule at 2,560 and 2,559 cycles and
-the skip threshold (design review L1 and L5).
+only ``rst_n`` restores defined output data. The testbench run ``pacing``
+and the unit bench ``kribi_pace_tb`` cover the rule at 2,560 and 2,559
+cycles and the skip threshold (design review L1 and L5).
 
 
 5 Register port
@@ -323,10 +334,12 @@ size                        words only (``hsize`` = 2). Other sizes get ERROR.
 address                     byte address ``haddr[11:0]``, ``haddr[1:0]`` not
                             decoded
 wait states                 ``hreadyout`` stays low until the access has
-                            completed in the ``clk`` domain. The count depends
-                            on the phase of the two clocks and is not fixed.
+                            completed in the ``clk`` domain, at most 5 ``hclk``
+                            cycles (6 back to back) and longer for ``G_DATA``
+                            (Interface Specification 4.1 and 5.2)
 read data                   valid in the cycle in which ``hreadyout`` rises
 unmapped addresses          read 0, writes ignored, OKAY
+read-only registers         writes ignored, OKAY
 ERROR response              two cycles, for a size other than a word and for
                             any access while the core is in reset
 ==========================  ====================================================
@@ -596,9 +609,11 @@ undefined until ``rst_n`` (Specification 9.3):
 * abandoning a quiet block (an ``in_start`` before its bin 1023),
 * abandoning a data block after bin 975, when engine 0 has already completed
   its part and the engines' output slots would fall out of step,
-* a valid vector without ``in_start`` after a complete block,
-* a data block whose bin 1023 breaks the pacing rule of section 4, which
-  sets ``STATUS.pace``.
+* a valid vector without ``in_start`` after a complete block.
+
+A data block whose bin 1023 breaks the pacing rule of section 4 sets
+``STATUS.pace`` and leaves the output data free until ``rst_n``, while the
+results that the Interface Specification, section 3.1, lists stay specified.
 
 A ``G_DATA`` write while the lanes run is defined. The block in the lanes
 uses the old or the new word, later blocks the new one, and the lanes wait
