@@ -259,8 +259,8 @@ reviewed once more and gave L5. A cover marked *planned* has not run yet.
        BLOCK_CYCLES (2,560 cycles), with in_valid otherwise free. Quiet and
        abandoned blocks are not counted, because they use neither the lanes
        nor the merge. A shortfall sets the sticky STATUS.pace at the input
-       framing, and a restarted merge wait sets STATUS.skip. The output is
-       not specified after either until rst_n.
+       framing, and a restarted merge wait sets STATUS.skip. The output
+       data are not specified after either until rst_n.
      - Top-level unit bench (``kribi_pace_tb``): spacings of 2,560 and
        2,559 cycles, with and without a quiet block between, expecting
        STATUS.pace and the outputs. Bench pacing run: bins 1023 one cycle
@@ -1127,7 +1127,10 @@ listed below.
      - Interface Specification 5.2's table of parts sums to 22.3 cycles
        during a rebase and 19.9 outside, against its stated 21 and 18.
      - minor
-     - None. The stated figures match the measurement; the parts' upper
-       ends overlap, since back-to-back writes measured about one cycle
-       longer than single writes, not three.
-     - ``make gdata-wait`` at 3 and 8 lanes.
+     - The table lists the address phase's ``hclk`` cycle and the
+       back-to-back wait as 1 cycle (3 with a third synchronizer stage).
+       Its parts then sum to 21.3 and 18.9, 21 and 18 in whole cycles, and
+       with a third stage to 24.6 and 22.2, which the section states as 24
+       and 22.
+     - ``make gdata-wait`` at 3 and 8 lanes: at most 21 during a rebase
+       and 14 outside at 3 lanes.
