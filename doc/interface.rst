@@ -456,8 +456,14 @@ otherwise                               old or new, one value for   new         
 ======================================  ==========================  =====================  ======================================
 
 With the LMS on, a write that falls between the block's read of the subband
-and its write-back is therefore lost. A host that needs a known result writes
-G with ``lms_en`` = 0, and every block whose lanes start after the transfer
+and its write-back is therefore lost, also for a later block whose lane
+start comes after the transfer has ended. With the LMS on the first row
+therefore holds for a block only when the transfer falls in no earlier
+block's third row, and otherwise the block uses the word that the earlier
+block left in memory. Since a block holds the lanes for ``LANE_HOLD``,
+longer than ``BLOCK_CYCLES``, that earlier block can still be in the lanes at
+the next block's lane start. A host that needs a known result writes G
+with ``lms_en`` = 0, and every block whose lanes start after the transfer
 has ended uses the new word.
 
 The write takes the G port in a cycle in which neither the lanes' prefetch
