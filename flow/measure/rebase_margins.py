@@ -12,6 +12,9 @@ import sys
 
 HEADER = re.compile(r"^rebase margins at (\d+) lanes: SUB_CYCLES (\d+), REBASE_PAIRS (\d+)")
 CASE = re.compile(r"^case (\w+), ([\w ]+): least margin (?:(-?\d+) at subband (\d+)|none), .*, (\d+) faults")
+WINDOW = re.compile(r"^  G_DATA to a fetched slot: (\d+) before the lane start and after the read of their word, "
+                    r"(\d+) copied at the fill's last word \((\d+) urgent\), (\d+) into a complete slot, "
+                    r"(\d+) at or after s, (\d+) cycles")
 
 # columns: title, case, pacing below 8 lanes (from 8 lanes every case is gapless)
 COLUMNS = [
@@ -22,11 +25,17 @@ COLUMNS = [
     ("eighth, hole", "eighth", "hole"),
     ("eighth, G_DATA", "gdata", "late start"),
     ("G_DATA, LMS off", "gdata_lms_off", "late start"),
+    ("window", "window", "hole"),
+    ("window, LMS off", "window_lms_off", "hole"),
 ]
+
+# cases whose blocks are paced by a hole below 8 lanes and gapless from 8
+BUSY_CASES = ("window", "window_lms_off")
 
 
 def read_log(path):
-    run = {"lanes": None, "cases": {}, "passed": False}
+    run = {"lanes": None, "cases": {}, "passed": False, "windows": {}}
+    window = None
     try:
         handle = open(path)
     except OSError as fault:
@@ -38,12 +47,17 @@ def read_log(path):
                 run["passed"] = True
             header = HEADER.match(line)
             found = CASE.match(line)
+            if WINDOW.match(line):
+                window = [int(n) for n in WINDOW.match(line).groups()]
             if header:
                 run["lanes"], run["sub_cycles"], run["pairs"] = (int(n) for n in header.groups())
             elif found:
                 point, pacing, margin, subband, faults = found.groups()
                 cell = "none" if margin is None else "%s (%s)" % (format(int(margin), ","), subband)
                 run["cases"][(point, pacing)] = (cell, int(faults))
+                if point in BUSY_CASES:
+                    run["windows"][point] = (window, int(faults))
+                window = None
     return run
 
 
@@ -71,7 +85,7 @@ def main():
         cells = []
         good = run["passed"]
         for _, point, pacing in COLUMNS:
-            if not paced and pacing == "hole":
+            if not paced and pacing == "hole" and point not in BUSY_CASES:
                 cells.append("")
                 continue
             entry = run["cases"].get((point, pacing if paced else "gapless"))
@@ -107,8 +121,11 @@ def main():
     print("The G_DATA column repeats the 8th-block case with G_DATA writes sent")
     print("back to back from reset, each 29 cycles after the one before and 27")
     print("cycles after its acknowledgement, and the next column repeats it with")
-    print("the LMS off. In every case each G read, each filled G slot and the G")
-    print("memory at the end must match the bench's shadow of the G port.")
+    print("the LMS off. The window columns repeat the 8th-block case paced by a")
+    print("hole below 8 lanes, with 40 more data blocks, every 4th after a gap,")
+    print("and one G_DATA write placed about each block's lane start. In every")
+    print("case each G read, each valid G slot in every cycle and the G memory at")
+    print("the end must match the bench's shadow of the G port.")
     print("The last two columns give the result of the engine bench and of the")
     print("rebase unit bench, which checks each subband's end with free ports.")
     print()
@@ -116,6 +133,41 @@ def main():
     print(line(titles))
     print(rule)
     for row in rows:
+        print(line(row))
+    print(rule)
+
+    # writes about the lane start in the window cases
+    print()
+    print("The G_DATA writes of the window cases that went to a slot fetched for a")
+    print("block are counted below, LMS on and off. A write in the window was")
+    print("granted after the prefetch read its word and before the block's lane")
+    print("start s, and the slot must then hold it. It was copied at the fill's")
+    print("last word (urgent: after waiting 40 cycles) or into a complete slot. A")
+    print("write at or after s must leave the slot as read. The held column counts")
+    print("cycles in which a second write could have taken the G port while a copy")
+    print("made inside a fill was still held.")
+    print()
+    heads = ["LANES", "in the window", "at the fill's end", "urgent", "complete slot",
+             "at or after s", "held", "faults"]
+    table = []
+    for path, run in runs:
+        if run["lanes"] is None:
+            continue
+        cells = [str(run["lanes"])]
+        entries = [run["windows"].get(point) for point in BUSY_CASES]
+        for index in range(6):
+            cells.append(", ".join("?" if entry is None or entry[0] is None else str(entry[0][index])
+                                   for entry in entries))
+        cells.append(", ".join("?" if entry is None else str(entry[1]) for entry in entries))
+        table.append(cells)
+    widths = [max(len(heads[n]), *(len(row[n]) for row in table)) if table else len(heads[n])
+              for n in range(len(heads))]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda cells: "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    print(rule)
+    print(line(heads))
+    print(rule)
+    for row in table:
         print(line(row))
     print(rule)
 
