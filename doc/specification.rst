@@ -1857,13 +1857,26 @@ target                 content and checks
                        subband's rebase end and its prefetch, or a subband
                        written more than (j + 1) x ``SUB_CYCLES`` + 30 cycles
                        after its block's lane start. In every case a shadow of
-                       the G port must match each G read, each filled G slot
-                       and the G memory at the end, and each ``G_DATA``
-                       request must be granted once. The ``G_DATA`` case runs
-                       with the LMS on and again with it off. The second
+                       the G port must match each G read, each valid G slot in
+                       every cycle and the G memory at the end, and each
+                       ``G_DATA`` request must be granted once. A slot word
+                       holds what its prefetch read, or the last ``G_DATA``
+                       write to it granted after that read and before the
+                       block's lane start (section 2.3), taken as the cycle
+                       after the lanes issue the block's first group. The
+                       ``G_DATA`` case runs with the LMS on and again with it
+                       off. The window cases, with the LMS on and off, add 40
+                       data blocks to the 8th-block case, paced by a hole
+                       below 8 lanes and every 4th after a gap, with one
+                       ``G_DATA`` write placed from the prefetch of each
+                       block's subband 0 to two cycles after its lane start,
+                       and at the committing block one write that goes ahead
+                       inside the prefetch and a second one cycle after its
+                       acknowledgement. They fail with fewer than 20 writes
+                       between a prefetch read and the lane start. The second
                        bench checks each subband's rebase end with free ports.
-                       The least margins are written to
-                       ``build/rebase_margins.rst``.
+                       The least margins and the writes of the window cases
+                       are written to ``build/rebase_margins.rst``.
 ``gdata-wait``         ``kribi_gdata_wait_tb`` at 3 and 8 lanes over twelve
                        quiet periods, each committing at a quiet block's start
                        with ``G_DATA`` writes sent through its rebase. It
