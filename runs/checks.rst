@@ -142,4 +142,12 @@ top bench, ``gdata_edge``   released RTL (30b02b2), whose block misses a    "BEN
 top bench, lane start       ``PIN_LATENCY`` one cycle late, probe bound     "BENCH FAIL", "block 1: engine 0 issued its
 check                       (``gdata_edge``)                                first group in cycle 3820, the bench takes s =
                                                                             3821"
+engine rebase bench, G      released ``kribi_coef.sv`` and                  exit 1 at every size from 3 to 10, 24 to 42
+slot shadow and window      ``kribi_lanes.sv`` (30b02b2) in a scratch copy  slot faults in each window case, "G slot 0
+cases                       of ``rtl/``, which copy no G write into a slot  (subband 0) word 2 holds 00000000, 23943f5c
+                                                                            expected (00000000 read, written in cycle
+                                                                            229090)" at 3 lanes
+engine rebase bench,        scratch bench placing each window write 200     exit 1 at 5 lanes, "only 2 G_DATA writes
+window count                cycles later, after every lane start            between a prefetch read and the lane start"
+                                                                            (0 with the LMS off)
 ==========================  ==============================================  ==============================================

@@ -207,4 +207,7 @@ The records below are in run order.
   to the rows of Interface Specification section 5.2 by where the bench
   measured each transfer's end. The released RTL misses 12 of 21 writes that
   ended before s with the LMS off and 10 of 21 with it on, at 3 lanes. The
-  repair of branch gfix passes at 3 and 10 lanes.
+  repair of branch gfix passes at 3 and 10 lanes. The engine's rebase bench
+  holds each G slot to the copies of Specification section 2.3, and its
+  window cases put 24 to 43 writes a case between a prefetch read and s at
+  every size from 3 to 10, where the released RTL fails and gfix passes.
