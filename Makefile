@@ -1015,7 +1015,8 @@ pace-lanes:
 # ------------------------------------------------------------------------------
 # The engine's rebase bench built at each size from 3 to 10 lanes, two sizes
 # at a time. Every size runs, build/rebase_margins.rst lists the least margin
-# of each commit case, and the target fails at the end if any run failed.
+# of each commit case and the writes of the window cases about each lane
+# start, and the target fails at the end if any run failed.
 # The rebase unit bench runs at each size too, since make unit checks its
 # subband ends for one way only.
 MARGIN_SIZES = 3 4 5 6 7 8 9 10

@@ -4,8 +4,9 @@
 # ==============================================================================
 # Usage: rebase_margins.py LOG [LOG ...]
 # Each LOG is one run of kribi_engine_rebase_tb at one size, with the run of
-# kribi_rebase_tb at that size beside it as NAME.unit.log. Prints an rst table
-# and fails on a run that lacks a case, fails a case or has no pass line.
+# kribi_rebase_tb at that size beside it as NAME.unit.log. Prints rst tables of
+# the margins and of the window cases' writes, and fails on a run that lacks a
+# case, fails a case or has no pass line.
 
 import re
 import sys
