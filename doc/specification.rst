@@ -1529,7 +1529,16 @@ section 5.2, taking the transfer as ending at most 85 cycles after its cycle
 or after the end of the write before it, and stops with an error on a write
 that could span a lane start or the end of a block's ``LANE_HOLD``, one that
 meets a block with the LMS on, or a second changed word of one subband while
-one block runs. It releases each engine's quiet slot at the figure of section
+one block runs. In cases with ``gates.hex`` the testbench places the writes
+that come near a lane start instead. A write that starts within 170 cycles
+before a block's lane start gives that block the new word and also the old
+one, which the testbench allows only where the transfer did not end before
+the start. A write after the lane start meets the block only until the block
+has written that subband back, and the block may use the old or the new
+word. With the LMS on, a word that the memory may hold in either of two
+values after a block stays open until a write that no block can miss, and
+the model stops with an error on a write that meets a subband with another
+value open, or on an LMS update that depends on the written word. It releases each engine's quiet slot at the figure of section
 5.3 for every refresh written with the W port free, which lies inside the
 windows of section 5.4 at every size. It stops with an error on each decision
 that depends on the release and falls inside those windows: a commit point at
@@ -1631,6 +1640,18 @@ sm_late_reset   8,971    1       as ``sm_late_short`` to block 9, ending once th
                                  refresh has written every subband, so that the
                                  reset before the next case of a run falls between
                                  ``sm_late`` and the deferred commit
+gdata_edge      114,907  43      16-QAM with the LMS off, 43 blocks sent as bursts
+                                 with bin 1023 at the pacing limit, every 4th after
+                                 a gap. Before each of blocks 1 to 40 one word of
+                                 column e of engine e's subband 0 is written, the
+                                 ``G_DATA`` write listed up to 110 cycles before the
+                                 model's lane start, and ``gates.hex`` names each
+                                 write and start. Also made at 10 lanes
+                                 (``tests/cases/L10``, 46,299 cycles)
+gdata_edge_lms  114,907  43      as ``gdata_edge`` with the LMS on. Stream e is zero
+                                 in the LMS vectors of that subband, and the word is
+                                 written again after the next block's write-back.
+                                 Also made at 10 lanes
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
@@ -1858,13 +1879,26 @@ target                 content and checks
                        subband's rebase end and its prefetch, or a subband
                        written more than (j + 1) x ``SUB_CYCLES`` + 30 cycles
                        after its block's lane start. In every case a shadow of
-                       the G port must match each G read, each filled G slot
-                       and the G memory at the end, and each ``G_DATA``
-                       request must be granted once. The ``G_DATA`` case runs
-                       with the LMS on and again with it off. The second
+                       the G port must match each G read, each valid G slot in
+                       every cycle and the G memory at the end, and each
+                       ``G_DATA`` request must be granted once. A slot word
+                       holds what its prefetch read, or the last ``G_DATA``
+                       write to it granted after that read and before the
+                       block's lane start (section 2.3), taken as the cycle
+                       after the lanes issue the block's first group. The
+                       ``G_DATA`` case runs with the LMS on and again with it
+                       off. The window cases, with the LMS on and off, add 40
+                       data blocks to the 8th-block case, paced by a hole
+                       below 8 lanes and every 4th after a gap, with one
+                       ``G_DATA`` write placed from the prefetch of each
+                       block's subband 0 to two cycles after its lane start,
+                       and at the committing block one write that goes ahead
+                       inside the prefetch and a second one cycle after its
+                       acknowledgement. They fail with fewer than 20 writes
+                       between a prefetch read and the lane start. The second
                        bench checks each subband's rebase end with free ports.
-                       The least margins are written to
-                       ``build/rebase_margins.rst``.
+                       The least margins and the writes of the window cases
+                       are written to ``build/rebase_margins.rst``.
 ``gdata-wait``         ``kribi_gdata_wait_tb`` at 3 and 8 lanes over twelve
                        quiet periods, each committing at a quiet block's start
                        with ``G_DATA`` writes sent through its rebase. It
