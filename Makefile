@@ -139,10 +139,11 @@ $(eval $(call level_flow,$(TOP),5_3_fillcell))
 
 # The engine's last setup and hold misses on the routed database are mended
 # by Vt swaps in place, which move no cell and touch no wire. Each aims at
-# 3 ps of setup at SS and keeps 3 ps of hold at FF, and the SLVT share stays
-# under 27%, a point below the specification's 28%. The stock flow's
+# 3 ps of setup at SS, 10 ps on paths from the input ports (see the script),
+# and keeps 3 ps of hold at FF, and the SLVT share stays under 27%, a point
+# below the specification's 28%. The stock flow's
 # finishing steps then read the result as its routed database.
-TIMING_ECO_SETTINGS = TIMING_ECO_SETUP_TARGET=3 TIMING_ECO_HOLD_TARGET=3 TIMING_ECO_SLVT_SHARE=0.27 TIMING_ECO_ROUNDS=20
+TIMING_ECO_SETTINGS = TIMING_ECO_SETUP_TARGET=3 TIMING_ECO_PORT_TARGET=10 TIMING_ECO_HOLD_TARGET=3 TIMING_ECO_SLVT_SHARE=0.27 TIMING_ECO_ROUNDS=20
 
 $(ENGINE_STAGES)/5_route_eco.odb: $(ENGINE_STAGES)/5_3_fillcell.odb flow/$(ENGINE)/timing_eco.tcl constraints/$(ENGINE).func.sdc
 	$(TIMING_ECO_SETTINGS) TIMING_ECO_IN=$(CURDIR)/$(ENGINE_RESULTS)/5_3_fillcell.odb \

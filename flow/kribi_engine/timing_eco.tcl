@@ -25,6 +25,7 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 
 set setup_target [expr {$::env(TIMING_ECO_SETUP_TARGET) * 1.0}]
+set port_target  [expr {$::env(TIMING_ECO_PORT_TARGET) * 1.0}]
 set hold_target  [expr {$::env(TIMING_ECO_HOLD_TARGET) * 1.0}]
 set slvt_share   $::env(TIMING_ECO_SLVT_SHARE)
 set rounds       $::env(TIMING_ECO_ROUNDS)
@@ -122,6 +123,33 @@ proc path_stages {path} {
   return [lsort -real -decreasing -index 1 $stages]
 }
 
+# Register of a path's end, for a swap of the capturing flip-flop
+proc end_register {path} {
+  global block
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} {
+    return {}
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+    return {}
+  }
+  return [list [list $inst 0.0]]
+}
+
+# Setup target of a path. Sign-off's extraction read the routed engine's
+# input port nets and the pin registers' leaves up to 8.2 ps worse than the
+# layout tool's (run C7's first layout, g_addr_q[3] and [5]), so paths from
+# the input ports are held to a larger target.
+proc path_target {path} {
+  global setup_target port_target
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port] && [get_property $start direction] eq "input"} {
+    return $port_target
+  }
+  return $setup_target
+}
+
 # Slack of the worst path to one end, as timed now
 proc end_slack {end kind corner} {
   set paths [find_timing_paths -to $end -path_delay $kind -corner $corner -group_path_count 1]
@@ -142,7 +170,8 @@ proc swap {inst master} {
 # Setup at SS
 # ------------------------------------------------------------------------------
 # Each round takes, on the worst path to each missing end, its slowest cell
-# that can go faster, while the SLVT share stays under its cap.
+# that can go faster, or else the capturing flip-flop, while the SLVT share
+# stays under its cap.
 set setup_before [worst_slack max slow]
 set hold_before  [worst_slack min fast]
 set faster 0
@@ -151,15 +180,16 @@ set undone 0
 set tried [dict create]
 
 for {set round 0} {$round < $rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max [expr {max($setup_target, $port_target)}] \
     -group_path_count 2000 -endpoint_path_count 1]
   set changed 0
   foreach path $paths {
-    if {[end_slack [get_property $path endpoint] max slow] >= $setup_target} {
+    set worst [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay max -corner slow \
+      -group_path_count 1] 0]
+    if {[get_property $worst slack] >= [path_target $worst]} {
       continue
     }
-    foreach stage [path_stages [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay max \
-        -corner slow -group_path_count 1] 0]] {
+    foreach stage [concat [path_stages $worst] [end_register $worst]] {
       set inst [lindex $stage 0]
       set name [$inst getName]
       if {[dict exists $tried $name] || [on_clock_network $inst]} {
