@@ -36,10 +36,6 @@ REBASE_SPAN  = 8192
 # of address phase and start, and 22 of wait (Interface Specification 5.2).
 WRITE_SPAN   = 85
 
-# A G write that starts this close to a lane start is placed by the
-# testbench, which measures where its transfer ended (cases with gates.hex).
-GATE_SPAN    = 2 * WRITE_SPAN
-
 
 # The size constants are module globals, read where they are used, so
 # set_lanes applies to every run that follows it.
@@ -345,6 +341,9 @@ class Engine:
         self.last_block = None
         self.g_writes = []
         self.unsettled = {}
+        # G writes against the lane start, for the case generator: cycle, start,
+        # subband, word, either, and whether the old and the new word differ
+        self.placed = []
         self.ceiling_hits = 0
         self.pivots = 0
         self.lane_starts = []
@@ -443,61 +442,35 @@ class Engine:
         self.lane_start = start
         self.lanes_free = start + LANE_HOLD
         self.lane_starts.append(start)
-        top = self.top
-        if top.timed:
-            self.timed_complete(cycle, start)
-            return
 
-        # A G write is placed against the lanes only when its transfer lies
-        # wholly on one side of each lane start and lanes end.
-        for written, done in self.g_writes:
-            if done >= start:
-                raise Undefined("G write to engine %d at cycle %d may end after its lanes start"
-                                " at cycle %d" % (self.index, written, start))
-        self.g_writes = []
-
-        block = LaneBlock(start, self.slot, top.mu, top.qam, top.lms_en)
-        for j in range(SUBBANDS):
-            half = self.bank[j]
-            block.W.append([pair[half] for pair in self.W[j]])
-            block.G.append(list(self.G[j]))
-            ys, G = block.subband(j, block.G[j])
-            block.result.extend(ys)
-            if block.lms:
-                self.G[j] = G
-        self.running = [old for old in self.running if old.free > cycle] + [block]
-        self.outputs.append(block)
-
-    # Data block with bench-timed G writes. A write that starts within
-    # GATE_SPAN of the lane start gives the block the new word, and the old
-    # one as well where the testbench finds that the transfer did not end
-    # before the start. A word that the memory may hold in two values after
-    # a block with the LMS on stays unsettled until a write that no block
-    # can miss.
-    def timed_complete(self, cycle, start):
-        top = self.top
+        # Writes that met no running block. One that may end after the lane
+        # start leaves the block the old word as well, and a word that the
+        # memory may hold in two values after a block with the LMS on stays
+        # unsettled until a write that no block can miss.
         other = {}
-        for written, done, index, j, w, old, unsure in self.g_writes:
-            if start - written > GATE_SPAN:
-                if done >= start:
-                    raise Undefined("G write to engine %d at cycle %d may end after its lanes"
-                                    " start at cycle %d" % (self.index, written, start))
+        before = []
+        for written, done, j, w, old, unsure, met in self.g_writes:
+            if done < start:
+                if not met:
+                    before.append((written, j, w, old))
                 continue
-            if unsure or j in other:
-                raise Undefined("G write to engine %d at cycle %d meets an unsettled word or a"
-                                " second write of subband %d" % (self.index, written, j))
+            if met or unsure or j in other:
+                raise Undefined("G write to engine %d at cycle %d may end after its lanes start"
+                                " at cycle %d and meets another value of subband %d"
+                                % (self.index, written, start, j))
             words = list(self.G[j])
             words[w] = old
-            other[j] = (words, w, (index, start))
+            other[j] = (words, w, written)
         self.g_writes = []
-        for j, (w, value, gate) in self.unsettled.items():
+        for j, (w, value) in self.unsettled.items():
             if j in other:
                 raise Undefined("engine %d: a G write to subband %d meets an unsettled word"
                                 % (self.index, j))
             words = list(self.G[j])
             words[w] = value
-            other[j] = (words, w, gate)
+            other[j] = (words, w, None)
 
+        top = self.top
         block = LaneBlock(start, self.slot, top.mu, top.qam, top.lms_en)
         for j in range(SUBBANDS):
             half = self.bank[j]
@@ -506,17 +479,23 @@ class Engine:
             ys, G = block.subband(j, block.G[j])
             block.result.extend(ys)
             if j in other:
-                words, w, gate = other[j]
+                words, w, written = other[j]
                 ys_other, G_other = block.subband(j, words)
                 if ys_other != ys:
                     block.other[j] = words
                     block.either[j] = ys_other
-                    block.gates[j] = gate
+                if written is not None:
+                    self.placed.append((written, start, j, w, True, ys_other != ys))
                 if block.lms:
                     self.settle_check(j, w, block.G[j], words, G, G_other)
-                    self.unsettled[j] = (w, G_other[w], gate)
+                    self.unsettled[j] = (w, G_other[w])
             if block.lms:
                 self.G[j] = G
+        for written, j, w, old in before:
+            words = list(block.G[j])
+            words[w] = old
+            self.placed.append((written, start, j, w, False,
+                                block.subband(j, words)[0] != block.result[16 * j:16 * j + 16]))
         self.running = [old for old in self.running if old.free > cycle] + [block]
         self.outputs.append(block)
         self.last_block = block
@@ -530,83 +509,58 @@ class Engine:
             raise Undefined("engine %d: the LMS update of subband %d depends on G word %d"
                             % (self.index, j, w))
 
-    # A G write sets the word for every later block. A block whose lanes run
-    # for the whole transfer may use the old or the new word.
-    def g_write(self, cycle, done, address, data, index=None):
+    # A G write sets the word for every block whose lanes start after its
+    # transfer has ended. A block that still reads or writes back the subband
+    # may use the old or the new word, and with the LMS on the memory may keep
+    # its update of either.
+    def g_write(self, cycle, done, address, data):
         if cycle < self.rebase_end:
             raise Undefined("G write to engine %d during a rebase" % self.index)
         j = address >> 4
+        w = address & 15
         word = (signed(data, 16), signed(data >> 16, 16))
-        if self.top.timed:
-            self.timed_write(cycle, done, j, address & 15, word, index)
-            return
-        for block in self.running:
-            if cycle >= block.free:
-                continue
-            if block.lms:
-                raise Undefined("G write to engine %d while its lanes run with the LMS on"
-                                % self.index)
-            if done < block.start:
-                block.G[j][address & 15] = word
-                block.replace(j, block.subband(j, block.G[j])[0])
-            elif cycle >= block.start and done < block.free:
-                other = list(block.G[j])
-                other[address & 15] = word
-                if other == block.G[j] or other == block.other.get(j):
-                    continue
-                if j in block.other:
-                    raise Undefined("two G writes to subband %d of engine %d while one block"
-                                    " runs" % (j, self.index))
-                block.other[j] = other
-                block.either[j] = block.subband(j, other)[0]
-            else:
-                raise Undefined("G write to engine %d at cycle %d across the start or end"
-                                " of its lanes" % (self.index, cycle))
-        self.G[j][address & 15] = word
-        self.g_writes.append((cycle, done))
-
-    # A block reads and writes back subband j only until its slot is handed
-    # back after the subband's last y period and the write-back has ended,
-    # so a later write meets only the next block.
-    def timed_write(self, cycle, done, j, w, word, index):
         readers = [block for block in self.running
                    if cycle < block.free and cycle < block.subband_end(j)]
         if not readers:
             unsure = j in self.unsettled and self.unsettled[j][0] == w
             if unsure:
                 del self.unsettled[j]
-            self.g_writes.append((cycle, done, index, j, w, self.G[j][w], unsure))
+            self.g_writes.append((cycle, done, j, w, self.G[j][w], unsure, False))
             self.G[j][w] = word
             return
 
         block = readers[0]
+        old = list(block.G[j])
+        new = list(old)
+        new[w] = word
+        self.g_writes.append((cycle, done, j, w, self.G[j][w], False, True))
+
+        # the same word again, LMS off
+        if not block.lms and (new == old or new == block.other.get(j)):
+            self.G[j][w] = word
+            return
         if len(readers) > 1 or block is not self.last_block or j in block.other \
                 or j in self.unsettled:
             raise Undefined("G write to engine %d at cycle %d meets subband %d of a block with"
                             " another value open" % (self.index, cycle, j))
-        old = list(block.G[j])
-        new = list(old)
-        new[w] = word
         ys_old, after_old = block.subband(j, old)
         ys_new, after_new = block.subband(j, new)
 
-        # before the lane start: the new word, and the old one too where the
-        # testbench finds that the transfer did not end before it
+        # before the lane start: the new word, or either where the transfer
+        # may end after the start
         if cycle < block.start:
             block.G[j] = new
             block.replace(j, ys_new)
             self.G[j] = after_new
-            if block.start - cycle > GATE_SPAN and done >= block.start:
-                raise Undefined("G write to engine %d at cycle %d may end after its lanes start"
-                                " at cycle %d" % (self.index, cycle, block.start))
-            if block.start - cycle <= GATE_SPAN and ys_old != ys_new:
-                gate = (index, block.start)
+            self.placed.append((cycle, block.start, j, w, done >= block.start, ys_old != ys_new))
+            if done < block.start:
+                return
+            if ys_old != ys_new:
                 block.other[j] = old
                 block.either[j] = ys_old
-                block.gates[j] = gate
-                if block.lms:
-                    self.settle_check(j, w, new, old, after_new, after_old)
-                    self.unsettled[j] = (w, after_old[w], gate)
+            if block.lms:
+                self.settle_check(j, w, new, old, after_new, after_old)
+                self.unsettled[j] = (w, after_old[w])
             return
 
         # after the lane start: old or new, and with the LMS on the memory may
@@ -614,10 +568,9 @@ class Engine:
         if ys_old != ys_new:
             block.other[j] = new
             block.either[j] = ys_new
-            block.gates[j] = None
         if block.lms:
             self.settle_check(j, w, old, new, after_old, after_new)
-            self.unsettled[j] = (w, after_old[w], None)
+            self.unsettled[j] = (w, after_old[w])
         self.G[j] = list(after_old)
         self.G[j][w] = word
 
@@ -637,7 +590,6 @@ class LaneBlock:
         self.result = []
         self.other = {}
         self.either = {}
-        self.gates = {}
 
     # last cycle in which the block may still read or write back subband j
     def subband_end(self, j):
@@ -739,14 +691,12 @@ class Kribi:
         self.out_either = []
         self.bus_end = 0
         self.kinds = []
-        self.timed = False
-        self.out_gates = []
 
     # configuration
     def pending(self):
         return (self.seq_en_written != self.seq_en) or (self.phase_written != self.phase)
 
-    def write(self, cycle, address, data, done=None, index=None):
+    def write(self, cycle, address, data, done=None):
         data &= 0xFFFFFFFF
         done = cycle + WRITE_SPAN if done is None else done
         if address == REG_CTRL:
@@ -768,7 +718,7 @@ class Kribi:
         elif address == REG_G_ADDR:
             self.g_addr = data & 0x3FF
         elif address == REG_G_DATA:
-            self.engines[self.g_addr >> 8].g_write(cycle, done, self.g_addr & 0xFF, data, index)
+            self.engines[self.g_addr >> 8].g_write(cycle, done, self.g_addr & 0xFF, data)
 
     def read(self, address, cycle):
         if address == REG_ID:
@@ -917,12 +867,7 @@ class Kribi:
     def assemble(self):
         self.out_vectors = []
         self.out_either = []
-        self.out_gates = []
-        for number, parts in enumerate(self.out_parts):
-            for engine, part in enumerate(parts):
-                for j, gate in sorted(part.gates.items()):
-                    if gate is not None and j in part.either:
-                        self.out_gates.append((number, 4 * j + engine) + gate)
+        for parts in self.out_parts:
             for b in range(BINS):
                 part = parts[(b >> 4) & 3]
                 j = b >> 6
@@ -934,23 +879,21 @@ class Kribi:
 
     # A write starts at its cycle or behind the one before it, so its
     # transfer ends at the latest WRITE_SPAN after the later of the two.
-    def bus_write(self, cycle, address, data, index=None):
+    def bus_write(self, cycle, address, data):
         self.bus_end = max(cycle, self.bus_end) + WRITE_SPAN
-        self.write(cycle, address, data, self.bus_end, index)
+        self.write(cycle, address, data, self.bus_end)
 
     # whole run
     def run(self, stim, writes, reads=None):
-        writes = sorted(((cycle, address, data, index)
-                         for index, (cycle, address, data) in enumerate(writes)),
-                        key=lambda w: w[0])
+        writes = sorted(writes, key=lambda w: w[0])
         pointer = 0
         for cycle, (start, valid, word) in enumerate(stim):
             while pointer < len(writes) and writes[pointer][0] <= cycle:
-                self.bus_write(cycle, *writes[pointer][1:])
+                self.bus_write(cycle, writes[pointer][1], writes[pointer][2])
                 pointer += 1
             self.cycle(cycle, start, valid, word)
         while pointer < len(writes):
-            self.bus_write(*writes[pointer])
+            self.bus_write(writes[pointer][0], writes[pointer][1], writes[pointer][2])
             pointer += 1
         self.assemble()
         end = self.final_cycle(len(stim))
@@ -992,11 +935,6 @@ def check_case(folder):
     with open(folder + "/final.hex") as handle:
         final = [(int(line[:8], 16), int(line[8:16], 16)) for line in handle]
     model = Kribi()
-    gates = None
-    if os.path.exists(folder + "/gates.hex"):
-        model.timed = True
-        with open(folder + "/gates.hex") as handle:
-            gates = [tuple(int(line[n:n + 8], 16) for n in range(0, 32, 8)) for line in handle]
     try:
         _, reads = model.run(stim, writes, [address for address, _ in final])
     except Undefined as fault:
@@ -1023,9 +961,6 @@ def check_case(folder):
     if reads != final:
         faults += 1
         print("%s: final registers differ" % folder)
-    if gates is not None and gates != model.out_gates:
-        faults += 1
-        print("%s: timed G writes differ" % folder)
     return faults
 
 
