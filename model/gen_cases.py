@@ -39,7 +39,7 @@ class Stimulus:
         self.lines = []
         self.writes = []
         self.data_end = None
-        self.timed = False
+        self.edge = False
 
     def idle(self, cycles):
         self.lines.extend([(0, 0, 0)] * cycles)
@@ -1342,9 +1342,8 @@ CASE_CHECKS.update({
 # ----------------------------------------------------------------------------
 # Before each block one G word of local subband 0 of one engine is written so
 # that the transfer ends about that engine's lane start, where the block's
-# prefetch of the subband may already have read the word. The testbench
-# measures the end against the start (gates.hex). Stream e is zero in the
-# LMS vectors (0, 4, 8 and 12) of engine e's subband 0, so the LMS never
+# prefetch of the subband may already have read the word. Stream e is zero in
+# the LMS vectors (0, 4, 8 and 12) of engine e's subband 0, so the LMS never
 # changes column e there and the rest of its update does not depend on it.
 # Engine e's writes go to column e, so a word that the memory may hold in
 # two values after a block stays one word.
@@ -1353,11 +1352,13 @@ EDGE_IDLE    = 4
 EDGE_ADDRESS = 600
 EDGE_SETTLE  = 10
 
-# The write's cycle lies this far before the model's lane start, and its
-# transfer ends about 30 cycles after the cycle at 3 lanes. Three in five
-# aim the end at the last 30 cycles before the start, one in five at the 30
-# cycles after it, and the rest at 30 to 80 cycles before it.
-EDGE_LEADS   = ((0.6, 30, 59), (0.2, 1, 28), (0.2, 60, 110))
+# The write's cycle lies this far before the model's lane start. Half are
+# listed WRITE_SPAN + 1 to WRITE_SPAN + 10 cycles before it, so the transfer
+# surely ends before the start. At 3 lanes with the LMS on such a write reaches
+# a busy engine during the previous block's write-back and is performed after
+# the prefetch of subband 0. The rest may end after the start.
+EDGE_LEADS   = ((0.5, km.WRITE_SPAN + 1, km.WRITE_SPAN + 10), (0.3, 1, 40),
+                (0.2, 41, km.WRITE_SPAN))
 
 
 def edge_block(scene):
@@ -1374,7 +1375,7 @@ def edge_stimulus(lms, seed):
     rng = random.Random(seed)
     scene = Scene(seed, amplitude=0.4, mixing=0.1, interfered=set(range(8, 24)), qam=1)
     stim = Stimulus()
-    stim.timed = True
+    stim.edge = True
     stim.gap([(km.REG_CTRL, ctrl_word(0, lms, 1)), (km.REG_MU, 6)])
     stim.block(edge_block(scene))
 
@@ -1427,39 +1428,39 @@ def edge_stimulus(lms, seed):
 
 
 def edge_text(lms):
-    again = ("With the LMS on the word is written again once the next block has\n"
-             "written the subband back.\n" if lms else "")
+    again = (" With the LMS on, the\nword is written again once the next block has written the subband back,\n"
+             "and the next block may also use either word where the first may.")
     return ("G_DATA writes about the lane start: 16-QAM with the LMS %s, MU 6, %d\n"
             "data blocks sent as bursts with bin 1023 at the pacing limit, and every\n"
             "%dth after a gap so that the lanes are idle. Before each of blocks 1 to\n"
             "%d one word of column e of engine e's local subband 0 is written\n"
-            "through G_ADDR and G_DATA, the G_DATA write listed 0 to 110 cycles\n"
-            "before the engine's lane start in the model, so that its transfer ends\n"
-            "about that start. gates.hex names each write and the start that the\n"
-            "testbench holds it to: a transfer that ends before it must give the\n"
-            "block the new word. %sStream e is zero in the LMS vectors of engine\n"
-            "e's subband 0. Two blocks without writes end the case and show the\n"
-            "memory.\n"
-            % ("on" if lms else "off", EDGE_TRIALS + 3, EDGE_IDLE, EDGE_TRIALS, again))
+            "through G_ADDR and G_DATA, the G_DATA write listed 1 to %d cycles\n"
+            "before the engine's lane start in the model. A write listed more than\n"
+            "%d cycles before it surely ends before the start, and the block uses\n"
+            "the new word. A later one may end after it, and the block may use the\n"
+            "old or the new word (either.hex).%s\n"
+            "Stream e is zero in the LMS vectors of engine e's subband 0. Two blocks\n"
+            "without writes end the case and show the memory.\n"
+            % ("on" if lms else "off", EDGE_TRIALS + 3, EDGE_IDLE, EDGE_TRIALS,
+               km.WRITE_SPAN + 10, km.WRITE_SPAN, again if lms else ""))
 
 
 def edge_lines(stim, model):
-    gated = {(gate[2], gate[3]) for gate in model.out_gates}
+    placed = {(engine.index, entry[0]): entry for engine in model.engines for entry in engine.placed}
     lines = ["timed writes     %d, %d of them in blocks after a gap"
              % (len(stim.trials), len([t for t in stim.trials if t[0] in stim.idle_blocks]))]
     lines.append("%5s %6s %4s %8s %8s %5s %s" % ("block", "engine", "word", "write", "start",
-                                              "lead", "gate"))
-    missing = 0
+                                              "lead", "row"))
+    rows = {False: 0, True: 0}
     for n, engine, word, cycle, start in stim.trials:
-        index = stim.writes.index(next(w for w in stim.writes
-                                       if w[0] == cycle and w[1] == km.REG_G_DATA))
-        found = (index, start) in gated
-        missing += not found
+        _, placed_start, _, _, either, differs = placed[(engine, cycle)]
+        if placed_start != start or not differs:
+            raise CaseError("block %d: the write at cycle %d is not placed against the start, or"
+                            " the old and the new word give the same output" % (n, cycle))
+        rows[either] += 1
         lines.append("%5d %6d %4d %8d %8d %5d %s" % (n, engine, word, cycle, start,
-                                                   start - cycle, "yes" if found else "NO"))
-    if missing:
-        raise CaseError("%d timed writes have no gate: the old and the new word give the"
-                        " same output" % missing)
+                                                   start - cycle, "either" if either else "new"))
+    lines.insert(1, "rows             %d new word, %d either" % (rows[False], rows[True]))
     return lines
 
 
@@ -1490,7 +1491,6 @@ SIZE_LIST["gdata_edge_lms"] = (case_gdata_edge_lms, lambda model: [])
 # ----------------------------------------------------------------------------
 def write_case(name, stim, text, purpose=None, checks=None):
     model = km.Kribi()
-    model.timed = stim.timed
     began = time.time()
     try:
         end, reads = model.run(stim.lines, stim.writes)
@@ -1512,7 +1512,7 @@ def write_case(name, stim, text, purpose=None, checks=None):
         notes = ["lanes            %d" % km.LANES] + purpose(model)
     elif checks:
         notes = checks(model, reads)
-    if stim.timed:
+    if stim.edge:
         notes += edge_lines(stim, model)
     os.makedirs(folder, exist_ok=True)
     if purpose:
@@ -1534,13 +1534,6 @@ def write_case(name, stim, text, purpose=None, checks=None):
                 handle.write("%024x\n" % word)
     elif os.path.exists(either):
         os.remove(either)
-    gates = os.path.join(folder, "gates.hex")
-    if stim.timed:
-        with open(gates, "w") as handle:
-            for gate in model.out_gates:
-                handle.write("%08x%08x%08x%08x\n" % gate)
-    elif os.path.exists(gates):
-        os.remove(gates)
     with open(os.path.join(folder, "blocks.hex"), "w") as handle:
         for cycle in model.out_blocks:
             handle.write("%08x\n" % cycle)
