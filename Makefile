@@ -1058,8 +1058,9 @@ GDATA_WAIT_PERIODS = 12
 # G_DATA writes about the lane start
 # ------------------------------------------------------------------------------
 # The two gdata_edge cases on the top bench at 3 lanes and at 10, with the
-# probe that checks the bench's lane starts. Each log ends with the table of
-# the transfers against the lane start and the count of missed writes.
+# probe of tb/kribi_tb_probe.sv. Each log lists every write against the lane
+# start s, its row and the word shown, counts the missed writes and checks
+# each s against the lanes.
 .PHONY: gdata-edge
 
 gdata-edge:
