@@ -86,8 +86,7 @@
    "+test=random_start",
    "+test=reset_edges",
    "+test=pacing",
-   "+test=lane_wait,gdata,sm_late_gdata",
-   "+test=gdata_edge,gdata_edge_lms"
+   "+test=lane_wait,gdata,sm_late_gdata,gdata_edge,gdata_edge_lms"
   ]
  },
  "spec": "doc/specification.rst",
