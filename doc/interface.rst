@@ -664,13 +664,6 @@ file             content, one line per item, hexadecimal
 ``lanes.hex``    ``LANES`` of the design that the case is made for, 2 digits. Only
                  the cases of ``tests/cases/LN/NAME`` hold it, which are made at N
                  lanes, and a case without it is made at 3.
-``gates.hex``    one line per block subband that may show the old word of a
-                 ``G_DATA`` write, 32 digits: {block, global subband, write,
-                 start}, 32 bits each. The write is its line of ``ahb.hex`` and
-                 the start is the block's lane start in the model. The block may
-                 show the old word only where the transfer did not end before
-                 that start at the engine pins. Only cases with writes placed
-                 about a lane start hold it.
 ===============  ====================================================================
 
 Writes are at least 96 cycles apart, with at least 32 idle input cycles
@@ -680,10 +673,11 @@ Three cases are exceptions. The case ``gdata`` lists the writes of each burst
 at one cycle, so that the testbench sends them back to back, each address
 phase beside the data phase of the write before it. The cases ``gdata_edge``
 and ``gdata_edge_lms`` list their writes while input arrives, each ``G_DATA``
-write up to 110 cycles before a block's lane start in the model, and
-``gates.hex`` names every write whose transfer may end after that start. The
-model takes each transfer as ending at most 85 ``clk`` cycles (22 wait states
-and two ``hclk`` cycles) after its cycle or after the end of the write before
-it, whichever is later.
+write up to 95 cycles before a block's lane start in the model. The model
+takes each transfer as ending at most 85 ``clk`` cycles (22 wait states and
+two ``hclk`` cycles) after its cycle or after the end of the write before it,
+whichever is later. A block whose lane start comes after that bound gets the
+new word in ``expect.hex``, and any other block that the write may meet gets
+the old word in ``either.hex`` as well.
 The final reads start after the last line of ``stim.hex``, which lies at least
 200 cycles after the last output vector.

@@ -1526,19 +1526,16 @@ whichever is later, and stops with an error on a data block that breaks the paci
 of section 5.2, so that no case can hold one. It places each ``G_DATA`` write
 against the lanes by the rule of the Kribi-IRC Interface Specification,
 section 5.2, taking the transfer as ending at most 85 cycles after its cycle
-or after the end of the write before it, and stops with an error on a write
-that could span a lane start or the end of a block's ``LANE_HOLD``, one that
-meets a block with the LMS on, or a second changed word of one subband while
-one block runs. In cases with ``gates.hex`` the testbench places the writes
-that come near a lane start instead. A write that starts within 170 cycles
-before a block's lane start gives that block the new word and also the old
-one, which the testbench allows only where the transfer did not end before
-the start. A write after the lane start meets the block only until the block
-has written that subband back, and the block may use the old or the new
-word. With the LMS on, a word that the memory may hold in either of two
-values after a block stays open until a write that no block can miss, and
-the model stops with an error on a write that meets a subband with another
-value open, or on an LMS update that depends on the written word. It releases each engine's quiet slot at the figure of section
+or after the end of the write before it. A block whose lane start in the
+model comes after that end uses the new word, with the LMS on as well. A
+write that may end after the lane start gives the block the old or the new
+word, and so does a write after the lane start until the block has written
+that subband back. With the LMS on, a word that the memory may hold in
+either of two values after a block stays open, also for the next block,
+until a write that no block can miss. The model stops with an error on a
+write that meets a subband with another value open, a second changed word
+of one subband while one block runs, or an LMS update that depends on the
+written word. It releases each engine's quiet slot at the figure of section
 5.3 for every refresh written with the W port free, which lies inside the
 windows of section 5.4 at every size. It stops with an error on each decision
 that depends on the release and falls inside those windows: a commit point at
@@ -1644,9 +1641,10 @@ gdata_edge      114,907  43      16-QAM with the LMS off, 43 blocks sent as burs
                                  with bin 1023 at the pacing limit, every 4th after
                                  a gap. Before each of blocks 1 to 40 one word of
                                  column e of engine e's subband 0 is written, the
-                                 ``G_DATA`` write listed up to 110 cycles before the
-                                 model's lane start, and ``gates.hex`` names each
-                                 write and start. Also made at 10 lanes
+                                 ``G_DATA`` write listed up to 95 cycles before the
+                                 model's lane start. About half end surely before
+                                 it, and the block must use the new word. Also made
+                                 at 10 lanes
                                  (``tests/cases/L10``, 46,299 cycles)
 gdata_edge_lms  114,907  43      as ``gdata_edge`` with the LMS on. Stream e is zero
                                  in the LMS vectors of that subband, and the word is
