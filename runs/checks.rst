@@ -136,12 +136,17 @@ port shadow                 rebase runs inverted (scratch                   243 
                             (``+during=20``), 3 lanes                       during a rebase, over 20"
 ``kribi_gdata_wait_tb``     bound outside a rebase set to 13 hclk cycles    exit 1, "hreadyout low for 14 hclk cycles
                             (``+outside=13``), 3 lanes                      outside a rebase, over 13"
-top bench, ``gdata_edge``   released RTL (30b02b2), whose block misses a    "BENCH FAIL", "12 of 21 G_DATA writes that
-                            G_DATA write performed after its prefetch       ended before the lane start were missed"
-                            and before s                                    (10 of 21 in ``gdata_edge_lms``)
-top bench, lane start       ``PIN_LATENCY`` one cycle late, probe bound     "BENCH FAIL", "block 1: engine 0 issued its
-check                       (``gdata_edge``)                                first group in cycle 3820, the bench takes s =
-                                                                            3821"
+top bench, ``gdata_edge``   released RTL (30b02b2) with the case made by a  "BENCH FAIL: 10 errors in test
+probe, missed writes        scratch model whose ``WRITE_SPAN`` is 72, so    gdata_edge_lms", probe "write 3 engine 0 word
+                            that a write held to the new word is performed  004: listed -82, bus -77 to -33, performed -51,
+                            after the prefetch                              s 3821: new word, block 1 other (10 vectors)
+                                                                            MISSED"
+top bench probe, end        case made by a scratch model that takes every   exit 1, "write 21: held to the new word, its
+against s                   transfer as ending 5 cycles after its cycle     transfer ended 14 cycles after s"
+                            (``gdata_edge``)
+top bench probe, lane       probe taking s as the cycle of the first        exit 1, "engine 3 block 30: first issue in
+start check                 issue, one cycle early                          cycle 80364, the rule gives 80365"
+                            (``gdata_edge_lms``)
 engine rebase bench, G      released ``kribi_coef.sv`` and                  exit 1 at every size from 3 to 10, 24 to 42
 slot shadow and window      ``kribi_lanes.sv`` (30b02b2) in a scratch copy  slot faults in each window case, "G slot 0
 cases                       of ``rtl/``, which copy no G write into a slot  (subband 0) word 2 holds 00000000, 23943f5c

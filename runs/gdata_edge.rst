@@ -24,90 +24,100 @@ slot as well, between ``blk_go`` and the first issue.
 2 Test
 ======
 
-The new cases ``gdata_edge`` (LMS off) and ``gdata_edge_lms`` (LMS on) send
-43 data blocks as bursts with bin 1023 at the pacing limit, every 4th after a
+The cases ``gdata_edge`` (LMS off) and ``gdata_edge_lms`` (LMS on) send 43
+data blocks as bursts with bin 1023 at the pacing limit, every 4th after a
 gap so that the lanes are idle. Before each of blocks 1 to 40 one word of
 column e of engine e's local subband 0 is written, the ``G_DATA`` write listed
-1 to 110 cycles before the model's lane start. The model gives the block the
-new word and, where the testbench finds that the transfer did not end before
-s, also the old one (``gates.hex``). With the LMS on, stream e is zero in
-the LMS vectors of that subband, so the memory after the block holds either
-the new or the old word and nothing else, the next block shows which, and
-the word is written again after that block's write-back. The last two blocks
-carry no writes and show every word of the memory.
+1 to 95 cycles before the model's lane start. The last two blocks carry no
+writes and show every word of the memory.
 
-The testbench records the case cycle in which each transfer ends and takes
-s as the model's lane start plus the input pipeline to the engine pins (5
-cycles for engines 0 and 1, 7 for engines 2 and 3). A transfer that ends by
-s - 2 is held to the first row of the table, one that ends at s + 1 or later
-to the other rows, and one in between to the other rows too. A block that
-shows the old word after a transfer held to the first row counts as a missed
-write. The probe in ``tb/kribi_tb_probe.sv`` reports each engine's first
-issue of each block, and the bench fails where that differs from its s. It
-differed in none of the 160 lane starts below. Without the probe, as in
-sign-off, the bench says that the starts were not checked.
+The top bench checks them as it checks every case, from ``expect.hex``,
+``either.hex`` and ``final.hex``, since the bench is locked. The model takes
+each transfer as ending at most ``WRITE_SPAN`` (85) cycles after its cycle and
+compares that with its own lane start, which lies 6 cycles (engines 0 and 1)
+or 8 cycles (2 and 3) before s at the engine pins. A write listed 86 to 95
+cycles before the model's start therefore surely ends before s, and the block
+must use the new word, with the LMS on its exact update. A write listed later
+may end after s, and the block may use the old or the new word. With the LMS
+on, stream e is zero in the LMS vectors of that subband, so the memory after
+the block holds the old or the new word, the next block may use either too,
+and the word is written again after that block's write-back.
+
+The probe in ``tb/kribi_tb_probe.sv``, used by ``make gdata-edge`` and not by
+sign-off, lists each write with its transfer and the cycle in which the G port
+took it, both against s, the row that the case gives it and the word that each
+block showed. It takes s as the cycle after the lanes' first issue and checks
+it against Interface Specification section 5.3 (the cycle of the engine's
+last vector plus 30 or 32, or ``BLOCK_CYCLES`` after the previous start). All
+172 lane starts of each case matched, at 3 and at 10 lanes.
 
 3 Results
 =========
 
-The runs of ``make gdata-edge`` (simulator at 4 threads, 14 s for the four
-runs) are listed below, on the released RTL and on the RTL of gfix with the
-same bench and cases. The counts give the transfers that ended before s,
-within a cycle of it and after it. Each time is that of one run of the same
-command with the probe, build included.
+The runs of ``make gdata-edge`` (simulator at 4 threads, 15.5 s for the four
+runs on the RTL of gfix, 14.1 s on the released RTL) are listed below. The
+released RTL is the two files of commit 30b02b2 in a scratch copy of
+``rtl/``. The rows give the writes held to the new word and those with
+either word. The errors are those of the bench, and each time is that of
+one run of the design.json entry without the probe, build included.
 
-=======  ================  ========  ===========  ======  ======  ========
-RTL      case              LANES     before, at,  missed  bench   time
-                                     after s
-=======  ================  ========  ===========  ======  ======  ========
-30b02b2  gdata_edge        3         21, 1, 18    12      FAIL    3.7 s
-30b02b2  gdata_edge_lms    3         21, 1, 18    10      FAIL    2.9 s
-30b02b2  gdata_edge        10        21, 0, 19    0       PASS    2.4 s
-30b02b2  gdata_edge_lms    10        21, 0, 19    0       PASS    2.1 s
-76b0592  gdata_edge        3         21, 1, 18    0       PASS    3.2 s
-76b0592  gdata_edge_lms    3         21, 1, 18    0       PASS    2.6 s
-76b0592  gdata_edge        10        21, 0, 19    0       PASS    2.1 s
-76b0592  gdata_edge_lms    10        21, 0, 19    0       PASS    2.1 s
-=======  ================  ========  ===========  ======  ======  ========
+=======  ================  =====  ==========  ======  ======  ======
+RTL      case              LANES  new word,   errors  bench   time
+                                  either
+=======  ================  =====  ==========  ======  ======  ======
+30b02b2  gdata_edge        3      22, 18      0       PASS    3.2 s
+30b02b2  gdata_edge_lms    3      18, 22      0       PASS
+30b02b2  gdata_edge        10     22, 18      0       PASS    2.4 s
+30b02b2  gdata_edge_lms    10     18, 22      0       PASS
+cd5206f  gdata_edge        3      22, 18      0       PASS    3.7 s
+cd5206f  gdata_edge_lms    3      18, 22      0       PASS
+cd5206f  gdata_edge        10     22, 18      0       PASS    2.3 s
+cd5206f  gdata_edge_lms    10     18, 22      0       PASS
+=======  ================  =====  ==========  ======  ======  ======
 
-Two lines of the released RTL's logs follow, with the LMS off and on. In the
-second the next block reads the old word back from the memory.
+The times at 3 lanes are those of the whole entry ``+test=lane_wait,gdata,
+sm_late_gdata,gdata_edge,gdata_edge_lms``, and at 10 lanes those of both
+cases in one run. The released RTL passes. At 3 lanes the writes held to the
+new word were taken by the G port 75 to 86 cycles before s, before the
+prefetch of subband 0 (reads from 67 to 52 cycles before s), on both RTLs.
+The previous block's write-back of its subband 14 took the port from 113 to
+98 cycles before s (engine 0, block 1, a trace that was not kept), so a write
+that waits for it still goes before the prefetch. A write performed after the
+prefetch is listed at most 82 cycles before s, and the 85-cycle bound holds
+it to either word. The released RTL showed the old word in 11 such blocks
+with the LMS on and 10 with it off, which the case allows, and the RTL of gfix
+showed the new word in all of them. One write on the released RTL and on
+the RTL of gfix follows, the transfer ending 4 cycles before s::
 
-::
+  write   53 engine 0 word 004: listed  -38, bus  -31 to   -4, performed  -21, s 38067: either, block 14 old, block 15 old
+  write   53 engine 0 word 004: listed  -38, bus  -31 to   -4, performed  -21, s 38067: either, block 14 new, block 15 new
 
-  write    3 engine 0 word  12: cycles 3777 to 3804, s 3820, end -16: before s, new word, block 1 old  MISSED
-  write    3 engine 0 word   4: cycles 3767 to 3794, s 3820, end -26: before s, new word, block 1 old, block 2 old  MISSED
-  ERROR at 85194.944 ns, test gdata_edge: 12 of 21 G_DATA writes that ended before the lane start were missed
-
-Every missed write was in a block at the pacing limit and ended 2 to 29
-cycles before s. The design.json run ``+test=gdata_edge,gdata_edge_lms``
-without the probe took 3.4 s on the released RTL and failed with 12 of 21 and
-9 of 20 missed (the second case starts at another phase of the two clocks),
-and 3.8 s on gfix, where it passed. A probe bound into gfix's coefficient
-cache for one run of each case at 3 lanes, and not kept, counted 45 writes
-copied into a slot: 31 into a complete slot and 14 at the fill's last word.
+``make bench-lanes-10`` (six runs) passed in 15.6 s on the RTL of gfix.
 
 4 Limits
 ========
 
-With the lanes idle, at 3 lanes and at 10, ``blk_go`` came 20 cycles and
-the prefetch's read of word 0 18 cycles before s (a probe that was not
-kept), and the one write traced took 17 cycles from the G port to the end of
-its transfer. A write that ends by s - 2 is then
-performed before the prefetch reads any word, so these blocks cannot show
-the fault, and the runs at 10 lanes and the idle blocks at 3 lanes pass on
-both RTLs. They hold the writes to the rows all the same. The prefetch of
-subband 1, which also starts before s when the lanes are idle, was not
-reached by a write that ends before s. At the other sizes the cases were not
-made.
+The locked bench cannot show the fault with the model's bound of 85 cycles.
+In a scratch copy of the model with ``WRITE_SPAN`` at 72 cycles (18 wait
+states, the bench's own limit, plus three ``hclk`` cycles), a write listed 82
+cycles before s was held to the new word, taken by the G port 51 cycles
+before s after the prefetch, ended 33 cycles before s, and the released RTL
+failed::
 
-The other twelve entries of design.json were run with the new bench on the
-released RTL without the probe, and all passed, and so did ``make
-bench-lanes-10`` (six runs in 17 s). Not run: ``make bench-lanes`` at the
-other sizes, sign-off, mutants and the bench on netlists. The model's
-``WRITE_SPAN`` of 85 cycles counts 22 wait states, while Interface
-Specification section 5.2 allows 25 at other sizes than 3 lanes, which
-these runs did not come near (12 at most).
+  write    3 engine 0 word 004: listed  -82, bus  -77 to  -33, performed  -51, s 3821: new word, block 1 other (10 vectors)  MISSED
+  BENCH FAIL: 10 errors in test gdata_edge_lms
+
+That bound was not taken into the model, which keeps the 22 wait states of
+Interface Specification section 5.2. The fault stays covered by the engine's
+rebase bench (sections 5 and 6). With the lanes idle, and at 10 lanes, the
+prefetch starts about 20 cycles before s, so no write held to the new word
+can fall after it. With the LMS off no write-back stands before the prefetch
+at any size.
+
+Sign-off's lock, design and bench checks passed with these cases and the RTL of gfix (89 s for the
+bench at ``-j 3``). The model reproduces every other case byte for byte.
+Not run: ``make bench-lanes`` at the other sizes, mutants and the bench on
+netlists.
 
 5 Engine bench
 ==============

@@ -203,11 +203,12 @@ The records below are in run order.
   where they land at 3 to 10 lanes, and ``hreadyout`` measured at the top
   (longest 21 cycles during a rebase at 3 lanes, as Interface Specification
   section 5.2 states).
-* ``gdata_edge.rst``: ``G_DATA`` writes that end about the lane start, held
-  to the rows of Interface Specification section 5.2 by where the bench
-  measured each transfer's end. The released RTL misses 12 of 21 writes that
-  ended before s with the LMS off and 10 of 21 with it on, at 3 lanes. The
-  repair of branch gfix passes at 3 and 10 lanes. The engine's rebase bench
+* ``gdata_edge.rst``: ``G_DATA`` writes that end about the lane start,
+  checked by the locked top bench from the model's rows (18 to 22 writes a
+  case held to the new word). The released RTL passes these cases, because
+  with the model's 85-cycle bound no write held to the new word is performed
+  after the prefetch, and it shows the old word only where the case allows
+  either. The RTL of gfix passes at 3 and 10 lanes. The engine's rebase bench
   holds each G slot to the copies of Specification section 2.3, and its
   window cases put 24 to 43 writes a case between a prefetch read and s at
   every size from 3 to 10, where the released RTL fails and gfix passes.
