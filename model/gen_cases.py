@@ -40,6 +40,7 @@ class Stimulus:
         self.writes = []
         self.data_end = None
         self.edge = False
+        self.span = km.WRITE_SPAN
 
     def idle(self, cycles):
         self.lines.extend([(0, 0, 0)] * cycles)
@@ -1352,13 +1353,16 @@ EDGE_IDLE    = 4
 EDGE_ADDRESS = 600
 EDGE_SETTLE  = 10
 
-# The write's cycle lies this far before the model's lane start. Half are
-# listed WRITE_SPAN + 1 to WRITE_SPAN + 10 cycles before it, so the transfer
-# surely ends before the start. At 3 lanes with the LMS on such a write reaches
-# a busy engine during the previous block's write-back and is performed after
-# the prefetch of subband 0. The rest may end after the start.
-EDGE_LEADS   = ((0.5, km.WRITE_SPAN + 1, km.WRITE_SPAN + 10), (0.3, 1, 40),
-                (0.2, 41, km.WRITE_SPAN))
+# The cases rely on the testbench's limit on G_DATA wait states. The write's
+# cycle lies this far before the model's lane start. Half are listed
+# BENCH_SPAN + 1 to BENCH_SPAN + EDGE_SURE cycles before it, so the transfer
+# surely ends before the start. At 3 lanes such a write reaches a busy engine
+# as the prefetch of subband 0 begins and is performed after it. The rest may
+# end after the start.
+EDGE_SPAN    = km.BENCH_SPAN
+EDGE_SURE    = 5
+EDGE_LEADS   = ((0.5, EDGE_SPAN + 1, EDGE_SPAN + EDGE_SURE), (0.3, 1, 40),
+                (0.2, 41, EDGE_SPAN))
 
 
 def edge_block(scene):
@@ -1376,6 +1380,7 @@ def edge_stimulus(lms, seed):
     scene = Scene(seed, amplitude=0.4, mixing=0.1, interfered=set(range(8, 24)), qam=1)
     stim = Stimulus()
     stim.edge = True
+    stim.span = EDGE_SPAN
     stim.gap([(km.REG_CTRL, ctrl_word(0, lms, 1)), (km.REG_MU, 6)])
     stim.block(edge_block(scene))
 
@@ -1436,13 +1441,14 @@ def edge_text(lms):
             "%d one word of column e of engine e's local subband 0 is written\n"
             "through G_ADDR and G_DATA, the G_DATA write listed 1 to %d cycles\n"
             "before the engine's lane start in the model. A write listed more than\n"
-            "%d cycles before it surely ends before the start, and the block uses\n"
-            "the new word. A later one may end after it, and the block may use the\n"
-            "old or the new word (either.hex).%s\n"
+            "%d cycles before it surely ends before the start, since the testbench\n"
+            "fails a G_DATA write with more than 18 wait states (span.hex), and the\n"
+            "block uses the new word. A later one may end after it, and the block may\n"
+            "use the old or the new word (either.hex).%s\n"
             "Stream e is zero in the LMS vectors of engine e's subband 0. Two blocks\n"
             "without writes end the case and show the memory.\n"
             % ("on" if lms else "off", EDGE_TRIALS + 3, EDGE_IDLE, EDGE_TRIALS,
-               km.WRITE_SPAN + 10, km.WRITE_SPAN, again if lms else ""))
+               EDGE_SPAN + EDGE_SURE, EDGE_SPAN, again if lms else ""))
 
 
 def edge_lines(stim, model):
@@ -1490,7 +1496,7 @@ SIZE_LIST["gdata_edge_lms"] = (case_gdata_edge_lms, lambda model: [])
 # Writing a case
 # ----------------------------------------------------------------------------
 def write_case(name, stim, text, purpose=None, checks=None):
-    model = km.Kribi()
+    model = km.Kribi(stim.span)
     began = time.time()
     try:
         end, reads = model.run(stim.lines, stim.writes)
@@ -1518,6 +1524,12 @@ def write_case(name, stim, text, purpose=None, checks=None):
     if purpose:
         with open(os.path.join(folder, "lanes.hex"), "w") as handle:
             handle.write("%02x\n" % km.LANES)
+    span = os.path.join(folder, "span.hex")
+    if stim.span != km.WRITE_SPAN:
+        with open(span, "w") as handle:
+            handle.write("%02x\n" % stim.span)
+    elif os.path.exists(span):
+        os.remove(span)
     with open(os.path.join(folder, "stim.hex"), "w") as handle:
         for start, valid, word in stim.lines:
             handle.write("%025x\n" % ((start << 97) | (valid << 96) | word))

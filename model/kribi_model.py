@@ -32,9 +32,20 @@ QUIET_LAG     = 12
 REBASE_SPAN  = 8192
 
 # A register write listed for cycle c starts at c, or behind the write before
-# it, and its transfer ends within WRITE_SPAN cycles of that: two hclk cycles
-# of address phase and start, and 22 of wait (Interface Specification 5.2).
+# it, and its transfer ends within WRITE_SPAN cycles of that. The testbench
+# drives the address after the first hclk edge past cycle c, the next edge
+# takes it, and the data phase ends one hclk cycle after its last wait state.
+# With 22 wait states (Interface Specification 5.2, third synchronizer stage)
+# that is 25 hclk cycles, 62.5 ns or 84.4 cycles of clk at 740.7 ps.
 WRITE_SPAN   = 85
+
+# Bound of the cases that hold span.hex, from the testbench's own limit of 18
+# wait states for a G_DATA write (two synchronizer stages): 21 hclk cycles,
+# 52.5 ns or 70.9 cycles of clk. Interface Specification 5.2 allows 21 wait
+# states during a rebase and at other sizes, but the testbench fails every
+# G_DATA transfer over 18, and the other registers wait at most 6 (section
+# 4.1), so in a passing run the bound holds at every size.
+BENCH_SPAN   = 71
 
 
 # The size constants are module globals, read where they are used, so
@@ -663,7 +674,7 @@ class Block:
 
 class Kribi:
 
-    def __init__(self):
+    def __init__(self, span=WRITE_SPAN):
         self.engines = [Engine(e, self) for e in range(ENGINES)]
         self.seq_en_written = 0
         self.seq_en = 0
@@ -690,6 +701,7 @@ class Kribi:
         self.out_vectors = []
         self.out_either = []
         self.bus_end = 0
+        self.span = span
         self.kinds = []
 
     # configuration
@@ -698,7 +710,7 @@ class Kribi:
 
     def write(self, cycle, address, data, done=None):
         data &= 0xFFFFFFFF
-        done = cycle + WRITE_SPAN if done is None else done
+        done = cycle + self.span if done is None else done
         if address == REG_CTRL:
             self.seq_en_written = data & 1
             self.lms_en = (data >> 1) & 1
@@ -878,9 +890,9 @@ class Kribi:
                 self.out_either.append(pack_vector(y))
 
     # A write starts at its cycle or behind the one before it, so its
-    # transfer ends at the latest WRITE_SPAN after the later of the two.
+    # transfer ends at the latest span cycles after the later of the two.
     def bus_write(self, cycle, address, data):
-        self.bus_end = max(cycle, self.bus_end) + WRITE_SPAN
+        self.bus_end = max(cycle, self.bus_end) + self.span
         self.write(cycle, address, data, self.bus_end)
 
     # whole run
@@ -934,7 +946,11 @@ def check_case(folder):
     stim, writes = read_case(folder)
     with open(folder + "/final.hex") as handle:
         final = [(int(line[:8], 16), int(line[8:16], 16)) for line in handle]
-    model = Kribi()
+    span = WRITE_SPAN
+    if os.path.exists(folder + "/span.hex"):
+        with open(folder + "/span.hex") as handle:
+            span = int(handle.read(), 16)
+    model = Kribi(span)
     try:
         _, reads = model.run(stim, writes, [address for address, _ in final])
     except Undefined as fault:
