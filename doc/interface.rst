@@ -664,6 +664,10 @@ file             content, one line per item, hexadecimal
 ``lanes.hex``    ``LANES`` of the design that the case is made for, 2 digits. Only
                  the cases of ``tests/cases/LN/NAME`` hold it, which are made at N
                  lanes, and a case without it is made at 3.
+``span.hex``     the ``clk`` cycles within which the model takes a register
+                 transfer to end, 2 digits. Only cases that rely on the
+                 testbench's limit on ``G_DATA`` wait states hold it, and a case
+                 without it is made with 85.
 ===============  ====================================================================
 
 Writes are at least 96 cycles apart, with at least 32 idle input cycles
@@ -673,11 +677,13 @@ Three cases are exceptions. The case ``gdata`` lists the writes of each burst
 at one cycle, so that the testbench sends them back to back, each address
 phase beside the data phase of the write before it. The cases ``gdata_edge``
 and ``gdata_edge_lms`` list their writes while input arrives, each ``G_DATA``
-write up to 95 cycles before a block's lane start in the model. The model
+write up to 76 cycles before a block's lane start in the model. The model
 takes each transfer as ending at most 85 ``clk`` cycles (22 wait states and
-two ``hclk`` cycles) after its cycle or after the end of the write before it,
-whichever is later. A block whose lane start comes after that bound gets the
-new word in ``expect.hex``, and any other block that the write may meet gets
-the old word in ``either.hex`` as well.
+three ``hclk`` cycles) after its cycle or after the end of the write before
+it, whichever is later. The two ``gdata_edge`` cases use the testbench's own
+limit of 18 wait states instead, which gives 71 cycles (``span.hex``). A block
+whose lane start comes after that bound gets the new word in ``expect.hex``,
+and any other block that the write may meet gets the old word in
+``either.hex`` as well.
 The final reads start after the last line of ``stim.hex``, which lies at least
 200 cycles after the last output vector.

@@ -1526,13 +1526,15 @@ whichever is later, and stops with an error on a data block that breaks the paci
 of section 5.2, so that no case can hold one. It places each ``G_DATA`` write
 against the lanes by the rule of the Kribi-IRC Interface Specification,
 section 5.2, taking the transfer as ending at most 85 cycles after its cycle
-or after the end of the write before it. A block whose lane start in the
-model comes after that end uses the new word, with the LMS on as well. A
-write that may end after the lane start gives the block the old or the new
-word, and so does a write after the lane start until the block has written
-that subband back. With the LMS on, a word that the memory may hold in
-either of two values after a block stays open, also for the next block,
-until a write that no block can miss. The model stops with an error on a
+or after the end of the write before it. The ``gdata_edge`` cases take 71
+cycles instead, from the testbench's own limit of 18 wait states for a
+``G_DATA`` write, which fails every longer transfer at every size. A block
+whose lane start in the model comes after that end uses the new word, with
+the LMS on as well. A write that may end after the lane start gives the block
+the old or the new word, and so does a write after the lane start until the
+block has written that subband back. With the LMS on, a word that the memory
+may hold in either of two values after a block stays open, also for the next
+block, until a write that no block can miss. The model stops with an error on a
 write that meets a subband with another value open, a second changed word
 of one subband while one block runs, or an LMS update that depends on the
 written word. It releases each engine's quiet slot at the figure of section
@@ -1641,7 +1643,7 @@ gdata_edge      114,907  43      16-QAM with the LMS off, 43 blocks sent as burs
                                  with bin 1023 at the pacing limit, every 4th after
                                  a gap. Before each of blocks 1 to 40 one word of
                                  column e of engine e's subband 0 is written, the
-                                 ``G_DATA`` write listed up to 95 cycles before the
+                                 ``G_DATA`` write listed up to 76 cycles before the
                                  model's lane start. About half end surely before
                                  it, and the block must use the new word. Also made
                                  at 10 lanes
