@@ -136,11 +136,11 @@ port shadow                 rebase runs inverted (scratch                   243 
                             (``+during=20``), 3 lanes                       during a rebase, over 20"
 ``kribi_gdata_wait_tb``     bound outside a rebase set to 13 hclk cycles    exit 1, "hreadyout low for 14 hclk cycles
                             (``+outside=13``), 3 lanes                      outside a rebase, over 13"
-top bench, ``gdata_edge``   released RTL (30b02b2) with the case made by a  "BENCH FAIL: 10 errors in test
-probe, missed writes        scratch model whose ``WRITE_SPAN`` is 72, so    gdata_edge_lms", probe "write 3 engine 0 word
-                            that a write held to the new word is performed  004: listed -82, bus -77 to -33, performed -51,
-                            after the prefetch                              s 3821: new word, block 1 other (10 vectors)
-                                                                            MISSED"
+top bench, ``gdata_edge``   released RTL (30b02b2) with the cases made by   "BENCH FAIL: 10 errors in test gdata_edge"
+probe, missed writes        the bench's bound of 71 cycles, in which        and in ``gdata_edge_lms`` at 3 lanes, probe
+                            writes held to the new word are performed       "write 3 engine 0 word 00c: listed -81, bus -74
+                            after the prefetch                              to -33, performed -51, s 3821: new word, block
+                                                                            1 other (10 vectors) MISSED"
 top bench probe, end        case made by a scratch model that takes every   exit 1, "write 21: held to the new word, its
 against s                   transfer as ending 5 cycles after its cycle     transfer ended 14 cycles after s"
                             (``gdata_edge``)

@@ -28,20 +28,31 @@ The cases ``gdata_edge`` (LMS off) and ``gdata_edge_lms`` (LMS on) send 43
 data blocks as bursts with bin 1023 at the pacing limit, every 4th after a
 gap so that the lanes are idle. Before each of blocks 1 to 40 one word of
 column e of engine e's local subband 0 is written, the ``G_DATA`` write listed
-1 to 95 cycles before the model's lane start. The last two blocks carry no
+1 to 76 cycles before the model's lane start. The last two blocks carry no
 writes and show every word of the memory.
 
 The top bench checks them as it checks every case, from ``expect.hex``,
-``either.hex`` and ``final.hex``, since the bench is locked. The model takes
-each transfer as ending at most ``WRITE_SPAN`` (85) cycles after its cycle and
-compares that with its own lane start, which lies 6 cycles (engines 0 and 1)
-or 8 cycles (2 and 3) before s at the engine pins. A write listed 86 to 95
-cycles before the model's start therefore surely ends before s, and the block
-must use the new word, with the LMS on its exact update. A write listed later
-may end after s, and the block may use the old or the new word. With the LMS
-on, stream e is zero in the LMS vectors of that subband, so the memory after
-the block holds the old or the new word, the next block may use either too,
-and the word is written again after that block's write-back.
+``either.hex`` and ``final.hex``, since the bench is locked. The bench fails
+every ``G_DATA`` write with more than 18 wait states (``G_WAIT_LIMIT``), so
+in a passing run every such transfer ends within 21 ``hclk`` cycles of its
+listed cycle (first edge, address phase, 18 wait states and the last data
+cycle), 52.5 ns or 70.9 cycles of ``clk``. The model takes this bound,
+``BENCH_SPAN`` (71 cycles), for these two cases alone (``span.hex``), and
+every other case keeps the 85 cycles of Interface Specification section 5.2.
+It compares the bound with its own lane start, which lies 6 cycles (engines
+0 and 1) or 8 cycles (2 and 3) before s at the engine pins. A write listed
+72 to 76 cycles before the model's start therefore surely ends before s, and
+the block must use the new word, with the LMS on its exact update. A write
+listed later may end after s, and the block may use the old or the new word.
+With the LMS on, stream e is zero in the LMS vectors of that subband, so the
+memory after the block holds the old or the new word, the next block may use
+either too, and the word is written again after that block's write-back.
+
+At 3 lanes with the lanes busy the G port is free from 97 to 68 cycles before
+s, ``blk_go`` comes 69 cycles before s and the prefetch of subband 0 reads
+from 67 to 52 (engine 0, block 1, a trace that was not kept). A write to
+engine 0 or 1 listed 78 to 82 cycles before s then reaches the engine as the
+prefetch begins and is performed after it, so the released RTL misses it.
 
 The probe in ``tb/kribi_tb_probe.sv``, used by ``make gdata-edge`` and not by
 sign-off, lists each write with its transfer and the cycle in which the G port
@@ -49,73 +60,80 @@ took it, both against s, the row that the case gives it and the word that each
 block showed. It takes s as the cycle after the lanes' first issue and checks
 it against Interface Specification section 5.3 (the cycle of the engine's
 last vector plus 30 or 32, or ``BLOCK_CYCLES`` after the previous start). All
-172 lane starts of each case matched, at 3 and at 10 lanes.
+172 lane starts of each case matched on the RTL of gfix, at 3 and at 10 lanes.
 
 3 Results
 =========
 
-The runs of ``make gdata-edge`` (simulator at 4 threads, 15.5 s for the four
-runs on the RTL of gfix, 14.1 s on the released RTL) are listed below. The
-released RTL is the two files of commit 30b02b2 in a scratch copy of
-``rtl/``. The rows give the writes held to the new word and those with
-either word. The errors are those of the bench, and each time is that of
-one run of the design.json entry without the probe, build included.
+The runs are listed below. The released RTL is the two files of commit
+30b02b2 in a scratch copy of ``rtl/``, and 19b9014 is the RTL of gfix. The
+rows give the writes held to the new word and those with either word. The
+errors are those of the bench, which stops a run at the tenth. Each time is
+that of one simulator run without the probe at 4 threads, build included.
 
 =======  ================  =====  ==========  ======  ======  ======
 RTL      case              LANES  new word,   errors  bench   time
                                   either
 =======  ================  =====  ==========  ======  ======  ======
-30b02b2  gdata_edge        3      22, 18      0       PASS    3.2 s
-30b02b2  gdata_edge_lms    3      18, 22      0       PASS
-30b02b2  gdata_edge        10     22, 18      0       PASS    2.4 s
+30b02b2  gdata_edge        3      22, 18      10      FAIL    2.7 s
+30b02b2  gdata_edge_lms    3      18, 22      10      FAIL    0.7 s
+30b02b2  gdata_edge        10     22, 18      0       PASS    2.8 s
 30b02b2  gdata_edge_lms    10     18, 22      0       PASS
-cd5206f  gdata_edge        3      22, 18      0       PASS    3.7 s
-cd5206f  gdata_edge_lms    3      18, 22      0       PASS
-cd5206f  gdata_edge        10     22, 18      0       PASS    2.3 s
-cd5206f  gdata_edge_lms    10     18, 22      0       PASS
+19b9014  gdata_edge        3      22, 18      0       PASS    4.7 s
+19b9014  gdata_edge_lms    3      18, 22      0       PASS
+19b9014  gdata_edge        10     22, 18      0       PASS    2.7 s
+19b9014  gdata_edge_lms    10     18, 22      0       PASS
 =======  ================  =====  ==========  ======  ======  ======
 
-The times at 3 lanes are those of the whole entry ``+test=lane_wait,gdata,
-sm_late_gdata,gdata_edge,gdata_edge_lms``, and at 10 lanes those of both
-cases in one run. The released RTL passes. At 3 lanes the writes held to the
-new word were taken by the G port 75 to 86 cycles before s, before the
-prefetch of subband 0 (reads from 67 to 52 cycles before s), on both RTLs.
-The previous block's write-back of its subband 14 took the port from 113 to
-98 cycles before s (engine 0, block 1, a trace that was not kept), so a write
-that waits for it still goes before the prefetch. A write performed after the
-prefetch is listed at most 82 cycles before s, and the 85-cycle bound holds
-it to either word. The released RTL showed the old word in 11 such blocks
-with the LMS on and 10 with it off, which the case allows, and the RTL of gfix
-showed the new word in all of them. One write on the released RTL and on
-the RTL of gfix follows, the transfer ending 4 cycles before s::
+The times at 3 lanes are those of the design.json entry ``+test=lane_wait,
+gdata,sm_late_gdata,gdata_edge,gdata_edge_lms``, and at 10 lanes those of
+both cases in one run. On the released RTL the entry stops in ``gdata_edge``
+after passing the three cases before it, so ``gdata_edge_lms`` was run on its
+own. The released RTL fails both cases at 3 lanes in block 1, at the first
+write, which is held to the new word and performed after the prefetch::
 
-  write   53 engine 0 word 004: listed  -38, bus  -31 to   -4, performed  -21, s 38067: either, block 14 old, block 15 old
-  write   53 engine 0 word 004: listed  -38, bus  -31 to   -4, performed  -21, s 38067: either, block 14 new, block 15 new
+  ERROR at 42695.800 ns, test gdata_edge: cycle 5505: block 1 bin 1 out_data ef903afe2fe90dc0f4f2eeff, expected e7022dfe2fe90dc0f4f2eeff
+  BENCH FAIL: 10 errors in test gdata_edge
 
-``make bench-lanes-10`` (six runs) passed in 15.6 s on the RTL of gfix.
+The probe of ``make gdata-edge`` (13.1 s for the four runs, exit 1) shows
+the write, and the same write on the RTL of gfix (16.1 s, all four passing)::
+
+  write    3 engine 0 word 00c: listed  -81, bus  -74 to  -33, performed  -51, s 3821: new word, block 1 other (10 vectors)  MISSED
+  write    3 engine 0 word 00c: listed  -81, bus  -74 to  -33, performed  -51, s 3821: new word, block 1 new
+
+On the RTL of gfix at 3 lanes, 11 of the 22 writes held to the new word with
+the LMS off and 5 of the 18 with it on were taken by the G port 51 cycles
+before s, after the prefetch of subband 0, all to engines 0 and 1 in busy
+blocks, listed 78 to 82 cycles before s. Every block showed the new word.
+The other writes held to the new word were taken 61 to 67 cycles before s:
+those to engines 2 and 3 (listed 80 to 84 cycles before s) and those in
+blocks after a gap. The longest ``G_DATA`` wait in the bench was 12 states.
+
+``make bench-lanes-10`` (six runs) passed in 16.7 s on the RTL of gfix.
+Sign-off's lock, design and bench checks passed with these cases and the RTL
+of gfix (77 s for the bench at ``-j 3``)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 8 s
+  PASS  bench        16 of 16 items passed, 77 s
+
+The generator reproduces every other case byte for byte, at 3 lanes and in
+``tests/cases/L3`` to ``L10``, and ``kribi_model.py check`` passes on every
+case.
 
 4 Limits
 ========
 
-The locked bench cannot show the fault with the model's bound of 85 cycles.
-In a scratch copy of the model with ``WRITE_SPAN`` at 72 cycles (18 wait
-states, the bench's own limit, plus three ``hclk`` cycles), a write listed 82
-cycles before s was held to the new word, taken by the G port 51 cycles
-before s after the prefetch, ended 33 cycles before s, and the released RTL
-failed::
+The cases rest on the bench's limit of 18 wait states, which holds in
+simulation, where each synchronizer takes exactly two stages. They say
+nothing about a transfer of 22 wait states, which Interface Specification
+section 5.2 allows with a third stage. The released RTL stops at the tenth
+error in block 1, so the bench does not show how many later writes it
+misses. At 10 lanes, in blocks after a gap and for engines 2 and 3, no write
+held to the new word is performed after the prefetch, and the released RTL
+passes at 10 lanes. Those cases stay covered by the engine's rebase bench
+(sections 5 and 6).
 
-  write    3 engine 0 word 004: listed  -82, bus  -77 to  -33, performed  -51, s 3821: new word, block 1 other (10 vectors)  MISSED
-  BENCH FAIL: 10 errors in test gdata_edge_lms
-
-That bound was not taken into the model, which keeps the 22 wait states of
-Interface Specification section 5.2. The fault stays covered by the engine's
-rebase bench (sections 5 and 6). With the lanes idle, and at 10 lanes, the
-prefetch starts about 20 cycles before s, so no write held to the new word
-can fall after it. With the LMS off no write-back stands before the prefetch
-at any size.
-
-Sign-off's lock, design and bench checks passed with these cases and the RTL of gfix (89 s for the
-bench at ``-j 3``). The model reproduces every other case byte for byte.
 Not run: ``make bench-lanes`` at the other sizes, mutants and the bench on
 netlists.
 

@@ -205,10 +205,10 @@ The records below are in run order.
   section 5.2 states).
 * ``gdata_edge.rst``: ``G_DATA`` writes that end about the lane start,
   checked by the locked top bench from the model's rows (18 to 22 writes a
-  case held to the new word). The released RTL passes these cases, because
-  with the model's 85-cycle bound no write held to the new word is performed
-  after the prefetch, and it shows the old word only where the case allows
-  either. The RTL of gfix passes at 3 and 10 lanes. The engine's rebase bench
+  case held to the new word). With the bench's own bound of 71 cycles, 16
+  writes held to the new word are performed after the prefetch at 3 lanes,
+  and the released RTL fails both cases there (10 errors each) and passes at
+  10 lanes. The RTL of gfix passes at 3 and 10 lanes. The engine's rebase bench
   holds each G slot to the copies of Specification section 2.3, and its
   window cases put 24 to 43 writes a case between a prefetch read and s at
   every size from 3 to 10, where the released RTL fails and gfix passes.
