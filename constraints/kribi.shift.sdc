@@ -24,8 +24,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# The chains shift in this mode.
-set_case_analysis 1 [get_ports scan_en]
+set scan_en_timed [expr {[info exists ::env(SCAN_EN_TIMED)] && $::env(SCAN_EN_TIMED)}]
+if {!$scan_en_timed} {
+  # The chains shift in this mode. The scan enable check sets SCAN_EN_TIMED
+  # instead, so that scan_en is timed from its port with its input delay.
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads
@@ -104,3 +108,16 @@ set_input_delay  {*}$ahb_outside -max 3000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$ahb_outside -min 0    [get_ports {scan_in[8]}]
 set_output_delay {*}$ahb_outside -max 3000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ahb_outside -min 0    [get_ports {scan_out[8]}]
+
+# Scan enable of chain 8
+if {$scan_en_timed} {
+  # scan_en also enables the hclk flip-flops of chain 8, so it takes the same
+  # budget against hclk.
+  set_input_delay  {*}$ahb_outside -max 3000 -add_delay [get_ports scan_en]
+  set_input_delay  {*}$ahb_outside -min 0    -add_delay [get_ports scan_en]
+
+  # Each SE pin is timed against the budget of its own clock. The pairs of
+  # clocks that would hold scan_en to the 740 ps crossing bound are false.
+  set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
+  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
