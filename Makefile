@@ -493,6 +493,16 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 flat-timing-%:
 	$(call measure_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),flat_timing)
 
+# scan_en from its port to the SE pin of every scan flip-flop and clock gate,
+# at the shift period with its input delay, setup and hold at SS and FF
+.PHONY: scan-en-timing
+measure: scan-en-timing
+
+scan-en-timing: scan-en-timing-SS scan-en-timing-FF
+
+scan-en-timing-%:
+	$(call measure_session,shift,$*,scan_en_timing)
+
 # Clock arrival at the engine pins and SRAM groups, judged at SS
 latency-table: latency-table-SS latency-table-FF
 
