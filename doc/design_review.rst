@@ -1134,3 +1134,103 @@ listed below.
        and 22.
      - ``make gdata-wait`` at 3 and 8 lanes: at most 21 during a rebase
        and 14 outside at 3 lanes.
+
+
+9 Review of release 1.4
+=======================
+
+Release 1.4 changes the engine's coefficient cache so that a ``G_DATA``
+write performed before a block's lane start reaches the block, times the
+``scan_en`` network, and corrects the documents in the places where a
+reader had to guess or where they did not match the design. The change was
+reviewed from Interface Specification 5.2, Specification 2.2, 2.3 and 5.6,
+and the RTL of the coefficient cache and the lanes' issue rule, and run in
+the top bench, the engine's rebase bench at every size from 3 to 10 lanes
+and sign-off. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The lanes prefetch a block's subband 0 (and subband 1 with the lanes
+       idle) at ``blk_go``, up to 2P - 10 cycles before the lane start s
+       (69 at 3 lanes with the lanes busy), and a ``G_DATA`` write went to
+       the memory only. A write performed between that prefetch and s was
+       missed by the block, and with the LMS on overwritten by its
+       write-back, against the first row of Interface Specification 5.2's
+       table.
+     - serious
+     - The lanes pass the lane start to the coefficient cache. From
+       ``blk_go`` to the lane start, a write to a subband that the block
+       has begun to fetch is held and copied into the slot at the fill's
+       last word, or at once into a complete slot (Specification 2.3). The
+       G slots take one clock gate a word.
+     - Top bench cases ``gdata_edge`` and ``gdata_edge_lms`` (sign-off's
+       bench, 3 and 10 lanes): release 1.3's RTL fails both at 3 lanes
+       with 10 errors each. The engine's rebase bench holds every filled
+       slot word to the G port's shadow and runs the ``window`` cases at
+       every size: release 1.3's RTL fails at every size from 3 to 10
+       (``runs/gdata_edge.rst``).
+   * - G2
+     - A write that had waited 40 cycles can fall inside a prefetch that a
+       write-back stretches, and the next write can then reach the port in
+       the two cycles after the prefetch's last read, before the first copy
+       is placed. The second copy would overwrite the first.
+     - minor
+     - The next G write waits while a copy is held (``gwr_ready``), with
+       its age kept.
+     - None: the rebase bench's window cases brought a write to a held copy
+       only at 8 lanes, where the port was busy in every such cycle, and
+       the RTL without the wait passes every bench.
+   * - G3
+     - With the LMS on, a write that falls between an earlier block's read
+       of the subband and its write-back is lost also for the next block,
+       whose lane start can come after the transfer has ended, since a
+       block holds the lanes for ``LANE_HOLD``, longer than
+       ``BLOCK_CYCLES``. The first row of Interface Specification 5.2's
+       table claimed the new word for that block.
+     - minor
+     - The section says that the first row holds with the LMS on only
+       outside an earlier block's third row.
+     - By reading. ``gdata_edge_lms`` writes each word again after the next
+       block's write-back.
+   * - G4
+     - No run timed ``scan_en``: every sign-off mode holds it by case
+       analysis, and the layout flow leaves it without an input delay.
+     - minor
+     - ``make scan-en-timing`` times it flat from its port, with its shift
+       input delay, to the scan enable of every scan flip-flop and clock
+       gate of both levels at SS and FF, and fails on a pin without a path
+       or a negative slack (Integration Notes 1.2).
+     - Run C7 (``runs/c7_release.rst``).
+   * - G5
+     - Sign-off's extraction read the engine's input port paths up to 8.2
+       ps worse than the layout tool's. The first layout of release 1.4
+       ended at -0.6 ps of setup at SS at sign-off (``cfg_g_addr[5]``),
+       where the timing ECO stage had read +3.3 ps and swapped nothing.
+     - minor
+     - The timing ECO stage aims paths from the input ports at 10 ps and
+       takes the capturing flip-flop when no cell of the path can go
+       faster.
+     - Run C7: 13 swaps, sign-off's setup at SS passes.
+   * - D1
+     - The documents stated the bins of a block, the input buffer's slot
+       use, the engines' reset pins and the top's synthesis against the
+       design, and left open the ``LAMBDA`` clamp, the latency of status
+       and counters, the wait of register accesses, an access in flight at
+       ``rst_n``, what stays specified after a pacing break, the delays from
+       the ports to the engines, cycle 0 after ``rst_n``, the ``hclk``
+       periods and writes to read-only registers.
+     - minor
+     - Each is given once, where a reader would look (Interface
+       Specification 3.1, 4.1 to 4.4, 5.1 to 5.3; Specification 2.2, 4.4,
+       5.2, 6, 7.4, 9.3, 10.5; Integration Notes 2.1, 3, 4, 5, 9; tools
+       notes 3).
+     - Figures read off the RTL and confirmed in simulation at 3 lanes
+       with a probe bench that is not in the repository.

@@ -18,7 +18,7 @@ at 3 lanes with the lanes busy, about 20 with the lanes idle), and a
 ``G_DATA`` write goes to the memory only. A write performed after the
 prefetch has read its word and before s is therefore missed by the block,
 and with the LMS on the block's write-back then puts the old word back. The
-repair on branch gfix (commit 76b0592) copies such a write into the fetched
+repair (commit 76b0592, with 19b9014) copies such a write into the fetched
 slot as well, between ``blk_go`` and the first issue.
 
 2 Test
@@ -60,13 +60,13 @@ took it, both against s, the row that the case gives it and the word that each
 block showed. It takes s as the cycle after the lanes' first issue and checks
 it against Interface Specification section 5.3 (the cycle of the engine's
 last vector plus 30 or 32, or ``BLOCK_CYCLES`` after the previous start). All
-172 lane starts of each case matched on the RTL of gfix, at 3 and at 10 lanes.
+172 lane starts of each case matched on the repaired RTL (19b9014), at 3 and at 10 lanes.
 
 3 Results
 =========
 
 The runs are listed below. The released RTL is the two files of commit
-30b02b2 in a scratch copy of ``rtl/``, and 19b9014 is the RTL of gfix. The
+30b02b2 in a scratch copy of ``rtl/``, and 19b9014 is the repaired RTL. The
 rows give the writes held to the new word and those with either word. The
 errors are those of the bench, which stops a run at the tenth. Each time is
 that of one simulator run without the probe at 4 threads, build included.
@@ -96,12 +96,12 @@ write, which is held to the new word and performed after the prefetch::
   BENCH FAIL: 10 errors in test gdata_edge
 
 The probe of ``make gdata-edge`` (13.1 s for the four runs, exit 1) shows
-the write, and the same write on the RTL of gfix (16.1 s, all four passing)::
+the write, and the same write on the repaired RTL (19b9014) (16.1 s, all four passing)::
 
   write    3 engine 0 word 00c: listed  -81, bus  -74 to  -33, performed  -51, s 3821: new word, block 1 other (10 vectors)  MISSED
   write    3 engine 0 word 00c: listed  -81, bus  -74 to  -33, performed  -51, s 3821: new word, block 1 new
 
-On the RTL of gfix at 3 lanes, 11 of the 22 writes held to the new word with
+On the repaired RTL at 3 lanes, 11 of the 22 writes held to the new word with
 the LMS off and 5 of the 18 with it on were taken by the G port 51 cycles
 before s, after the prefetch of subband 0, all to engines 0 and 1 in busy
 blocks, listed 78 to 82 cycles before s. Every block showed the new word.
@@ -109,9 +109,9 @@ The other writes held to the new word were taken 61 to 67 cycles before s:
 those to engines 2 and 3 (listed 80 to 84 cycles before s) and those in
 blocks after a gap. The longest ``G_DATA`` wait in the bench was 12 states.
 
-``make bench-lanes-10`` (six runs) passed in 16.7 s on the RTL of gfix.
+``make bench-lanes-10`` (six runs) passed in 16.7 s on the repaired RTL (19b9014).
 Sign-off's lock, design and bench checks passed with these cases and the RTL
-of gfix (77 s for the bench at ``-j 3``)::
+of the repaired RTL (77 s for the bench at ``-j 3``)::
 
   PASS  lock         3 of 3 items passed, 0 s
   PASS  design       14 of 14 items passed, 8 s
@@ -140,7 +140,7 @@ netlists.
 5 Engine bench
 ==============
 
-On gfix ``make rebase-margins`` failed at 5 to 8 lanes in the ``G_DATA``
+On the repaired RTL ``make rebase-margins`` failed at 5 to 8 lanes in the ``G_DATA``
 cases, because the shadow of the engine's rebase bench still held every
 filled G slot to the words that its prefetch read::
 
@@ -152,7 +152,7 @@ that began the fill must be in the slot from two cycles after its grant, and
 every valid slot is compared in every cycle, so a write at or after s that
 reaches a slot fails as well. The bench takes s from the engine as the cycle
 after the one in which ``u_lanes`` issues group 0 of a block (``boundary``,
-``issue`` and ``stage_group`` 0, the ``blk_start`` of gfix), and the block as
+``issue`` and ``stage_group`` 0, the ``blk_start`` of the repaired RTL), and the block as
 that of the latest ``blk_go`` of ``u_coef`` before the fill started. Every
 other check of the shadow is unchanged.
 
@@ -184,7 +184,7 @@ their word and before s, split into copies at the fill's last word and into a
 complete slot. The urgent column counts the copies at the fill's last word
 that went ahead inside a prefetch after waiting 40 cycles. The last two columns give the slot faults on the released
 RTL (the two files of commit 30b02b2 in a scratch copy of ``rtl/``) and on
-gfix, both with the bench of commit 52a6149.
+the repaired RTL (19b9014), both with the bench of commit 52a6149.
 
 =====  ==========  ==========  ==========  ======  ===========  ==========  ======
 LANES  in the      at the      complete    urgent  at or after  released    gfix
@@ -209,7 +209,7 @@ one write in a window. Two lines of its logs, at 3 and 10 lanes::
   FAIL window, hole, cycle 229092: G slot 0 (subband 0) word 2 holds 00000000, 23943f5c expected (00000000 read, written in cycle 229090)
   FAIL window_lms_off, gapless, cycle 141647: G slot 0 (subband 0) word 2 holds 00000000, 22a00d8c expected (00000000 read, written in cycle 141645)
 
-On gfix every case passes at every size, with the margins of the earlier
+On the repaired RTL every case passes at every size, with the margins of the earlier
 cases unchanged. ``make rebase-margins`` took 6.4 s for the eight sizes, two
 at a time with 4 threads each. The released RTL ran with the same command for
 each size, the RTL folder pointed at the scratch copy, in 6.5 s.
@@ -230,7 +230,7 @@ ahead at the first read of subband 1. The port was busy with that prefetch
 or the rebase in every cycle in which the second write waited while the copy
 was held. At 5 to 7 lanes the first went ahead at the last read of subband
 0, and the second came after the copy had been made. The held column of ``build/rebase_margins.rst`` is 0
-at every size, and a scratch copy of gfix with ``gwr_ready`` equal to
+at every size, and a scratch copy of the repaired RTL with ``gwr_ready`` equal to
 ``gwr_want`` passed the bench at 5 to 8 lanes, so the bench does not show that
 wait to be needed. From the top the case cannot arise, because a write
 reaches the engine at least 27 cycles after the one before was acknowledged,

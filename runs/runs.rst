@@ -208,7 +208,7 @@ The records below are in run order.
   case held to the new word). With the bench's own bound of 71 cycles, 16
   writes held to the new word are performed after the prefetch at 3 lanes,
   and the released RTL fails both cases there (10 errors each) and passes at
-  10 lanes. The RTL of gfix passes at 3 and 10 lanes. The engine's rebase bench
+  10 lanes. The RTL of the repaired RTL passes at 3 and 10 lanes. The engine's rebase bench
   holds each G slot to the copies of Specification section 2.3, and its
   window cases put 24 to 43 writes a case between a prefetch read and s at
-  every size from 3 to 10, where the released RTL fails and gfix passes.
+  every size from 3 to 10, where the released RTL fails and the repaired RTL passes.
