@@ -187,7 +187,7 @@ RTL (the two files of commit 30b02b2 in a scratch copy of ``rtl/``) and on
 the repaired RTL (19b9014), both with the bench of commit 52a6149.
 
 =====  ==========  ==========  ==========  ======  ===========  ==========  ======
-LANES  in the      at the      complete    urgent  at or after  released    gfix
+LANES  in the      at the      complete    urgent  at or after  released    repaired
        window      fill's end  slot                s            faults      faults
 =====  ==========  ==========  ==========  ======  ===========  ==========  ======
 3      41, 41      14, 14      27, 27      0, 0    5, 5         41, 41      0, 0
