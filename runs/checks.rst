@@ -136,4 +136,8 @@ port shadow                 rebase runs inverted (scratch                   243 
                             (``+during=20``), 3 lanes                       during a rebase, over 20"
 ``kribi_gdata_wait_tb``     bound outside a rebase set to 13 hclk cycles    exit 1, "hreadyout low for 14 hclk cycles
                             (``+outside=13``), 3 lanes                      outside a rebase, over 13"
+``make scan-en-timing``     engine netlist of run M1 with the SE pin of     exit 2 at SS, "69523 of 69527 scan flip-flops
+                            ``core_rst_n$_DFF_P_`` tied to 0                ... 4 pins missing", one in each engine
+``make scan-en-timing``     ``scan_en`` input delay of 8 ns on ``clk`` in   exit 1 at SS, setup -1178.9 ps, "not listed
+                            a scratch copy of the constraints, run M1       as kribi_scan_en_SS_setup"
 ==========================  ==============================================  ==============================================

@@ -203,3 +203,7 @@ The records below are in run order.
   where they land at 3 to 10 lanes, and ``hreadyout`` measured at the top
   (longest 21 cycles during a rebase at 3 lanes, as Interface Specification
   section 5.2 states).
+* ``m1_scan_en_timing.rst``: ``scan_en`` timed from its port to every SE
+  pin of both levels on trial layouts (M1): all 69,527 scan flip-flops and
+  500 clock gates reached, setup +3,821.1 ps and settling 3,034.7 ps at SS,
+  hold +5.2 ps at FF.
