@@ -104,15 +104,35 @@ ports                              clock  ``func`` mode          ``shift`` mode
 ``out_data``
 AHB-Lite inputs with ``hresetn``   hclk   input 1.25 ns          input 1.25 ns
 AHB-Lite outputs                   hclk   output 1.25 ns         output 1.25 ns
-``scan_en``, ``scan_in[7:0]``      clk    input 300 ps           input 3 ns
+``scan_in[7:0]``                   clk    input 300 ps           input 3 ns
 ``scan_out[7:0]``                  clk    output 330 ps          output 3 ns
 ``scan_in[8]``, ``scan_out[8]``    hclk   1.25 ns each way       3 ns each way
+``scan_en``                        clk    held at 0, not timed   input 3 ns
 ``rst_n``                          none   asynchronous, 740 ps   asynchronous, 740 ps
                                           to its synchronizers   to its synchronizers
 =================================  =====  =====================  =====================
 
 In the ``func`` mode ``scan_en`` is held at 0, so the scan ports carry no
-data there.
+data there and ``scan_en`` starts no timed path. Sign-off holds it at 1 in
+the ``shift`` mode, and ``make scan-en-timing`` times it instead, from the
+constraints of that mode read with ``SCAN_EN_TIMED`` set. ``scan_en`` then
+keeps its 3 ns input delay, with the same budget against ``hclk`` for the
+``hclk`` flip-flops of chain 8, and both levels are timed flat with their
+parasitics at the 10 ns shift period, from the port to the SE pin of every
+scan flip-flop and clock gate. The settling time is the latest arrival at
+those pins after ``scan_en`` changes at the port, at SS. The earliest
+arrival, at FF, is what hold depends on.
+
+The results of run M1 are given below, in ps. At SS ``scan_en`` settles at
+every SE pin 3,034.7 ps after it changes at the port. M1 timed trial layouts
+of both levels, and the signed-off layouts have not been timed yet.
+
+======  ================  ===========  ===========  ==========  ========  ========
+corner  scan flip-flops   clock gates  setup slack  hold slack  latest    earliest
+======  ================  ===========  ===========  ==========  ========  ========
+SS      69,527 of 69,527  500 of 500   3,821.1      43.8        3,034.7   119.0
+FF      69,527 of 69,527  500 of 500   5,418.2      5.2         1,492.6   60.2
+======  ================  ===========  ===========  ==========  ========  ========
 
 
 2 Clocks
