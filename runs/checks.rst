@@ -155,4 +155,8 @@ cases                       of ``rtl/``, which copy no G write into a slot  (sub
 engine rebase bench,        scratch bench placing each window write 200     exit 1 at 5 lanes, "only 2 G_DATA writes
 window count                cycles later, after every lane start            between a prefetch read and the lane start"
                                                                             (0 with the LMS off)
+``make scan-en-timing``     engine netlist of run M1 with the SE pin of     exit 2 at SS, "69523 of 69527 scan flip-flops
+                            ``core_rst_n$_DFF_P_`` tied to 0                ... 4 pins missing", one in each engine
+``make scan-en-timing``     ``scan_en`` input delay of 8 ns on ``clk`` in   exit 1 at SS, setup -1178.9 ps, "not listed
+                            a scratch copy of the constraints, run M1       as kribi_scan_en_SS_setup"
 ==========================  ==============================================  ==============================================

@@ -208,7 +208,11 @@ The records below are in run order.
   case held to the new word). With the bench's own bound of 71 cycles, 16
   writes held to the new word are performed after the prefetch at 3 lanes,
   and the released RTL fails both cases there (10 errors each) and passes at
-  10 lanes. The RTL of the repaired RTL passes at 3 and 10 lanes. The engine's rebase bench
+  10 lanes. The repaired RTL passes at 3 and 10 lanes. The engine's rebase bench
   holds each G slot to the copies of Specification section 2.3, and its
   window cases put 24 to 43 writes a case between a prefetch read and s at
   every size from 3 to 10, where the released RTL fails and the repaired RTL passes.
+* ``m1_scan_en_timing.rst``: ``scan_en`` timed from its port to every SE
+  pin of both levels on trial layouts (M1): all 69,527 scan flip-flops and
+  500 clock gates reached, setup +3,821.1 ps and settling 3,034.7 ps at SS,
+  hold +5.2 ps at FF.
