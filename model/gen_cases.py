@@ -1364,6 +1364,19 @@ EDGE_SURE    = 5
 EDGE_LEADS   = ((0.5, EDGE_SPAN + 1, EDGE_SPAN + EDGE_SURE), (0.3, 1, 40),
                 (0.2, 41, EDGE_SPAN))
 
+# Further blocks write a word of another subband between the prefetch of
+# subband 0 and the lane start, where a G write must reach the memory only.
+# At 3 lanes with the lanes busy the prefetch of engines 0 and 1 begins about
+# 67 cycles before the start and that of engines 2 and 3 about 20, so the
+# writes to engines 2 and 3 take later leads. With the lanes idle
+# the write reaches the engine during the prefetch and takes the one free
+# cycle before that of subband 1. The previous block still holds subbands
+# 13 to 15, so they are not written.
+EDGE_OTHERS  = 16
+EDGE_NEAR    = ((0.5, EDGE_SPAN + 1, EDGE_SPAN + 3), (0.5, 30, 60))
+EDGE_FAR     = ((1.0, 16, 26),)
+EDGE_FREE    = ((1.0, 20, 30),)
+
 
 def edge_block(scene):
     words = scene.block(False)
@@ -1375,7 +1388,16 @@ def edge_block(scene):
     return words
 
 
-def edge_stimulus(lms, seed):
+def edge_lead(rng, leads):
+    pick = rng.random()
+    for share, low, high in leads:
+        pick -= share
+        if pick < 0:
+            break
+    return rng.randint(low, high)
+
+
+def edge_stimulus(lms, seed, others=0):
     rng = random.Random(seed)
     scene = Scene(seed, amplitude=0.4, mixing=0.1, interfered=set(range(8, 24)), qam=1)
     stim = Stimulus()
@@ -1387,7 +1409,7 @@ def edge_stimulus(lms, seed):
     # Every EDGE_IDLE-th block comes once the lanes have let the previous
     # one go, so that engine 0 completes it with its lanes idle.
     idle = set()
-    for n in range(1, EDGE_TRIALS + 3):
+    for n in range(1, EDGE_TRIALS + others + 3):
         if n % EDGE_IDLE == 0:
             free = stim.data_end + km.LANE_START + km.LANE_HOLD
             stim.idle_until(free + 150 - 975)
@@ -1397,7 +1419,7 @@ def edge_stimulus(lms, seed):
 
     trials = []
     engine = None
-    for n in range(1, EDGE_TRIALS + 1):
+    for n in range(1, EDGE_TRIALS + others + 1):
         if n in idle:
             engine = rng.choice([e for e in (0, 1) if e != engine])
             row = 0
@@ -1406,12 +1428,14 @@ def edge_stimulus(lms, seed):
             row = rng.randrange(4)
         word = 4 * row + engine
         start = starts[engine][n]
-        pick = rng.random()
-        for share, low, high in EDGE_LEADS:
-            pick -= share
-            if pick < 0 or share == EDGE_LEADS[-1][0]:
-                break
-        lead = rng.randint(low, high)
+        if n <= EDGE_TRIALS:
+            lead = edge_lead(rng, EDGE_LEADS)
+        else:
+            word = 16 * rng.randrange(2, 13) + rng.randrange(16)
+            if n in idle or km.LANES >= 8:
+                lead = edge_lead(rng, EDGE_FREE)
+            else:
+                lead = edge_lead(rng, EDGE_NEAR if engine < 2 else EDGE_FAR)
         gi = rng.randint(-3000, 3000)
         gq = rng.randint(-3000, 3000)
         data = ((gq & 0xFFFF) << 16) | (gi & 0xFFFF)
@@ -1422,7 +1446,7 @@ def edge_stimulus(lms, seed):
         # With the LMS on the word is written again once the next block is
         # done with the subband, so the memory holds one value before the
         # block after it.
-        if lms:
+        if lms and n <= EDGE_TRIALS:
             again = starts[engine][n + 1] + (5 * km.SUB_CYCLES) // 4 + 40 + EDGE_SETTLE
             stim.writes.append((again, km.REG_G_ADDR, (engine << 8) | word))
             stim.writes.append((again + 100, km.REG_G_DATA, data))
@@ -1432,7 +1456,13 @@ def edge_stimulus(lms, seed):
     return stim
 
 
-def edge_text(lms):
+def edge_text(lms, others=0):
+    later = ("Before each of blocks %d to %d one word of engine e's local subbands 2 to\n"
+             "12 is written, listed so that the G port takes it after the prefetch of\n"
+             "subband 0 began and before the start (before the prefetch of subband 1\n"
+             "with the lanes idle). The block uses the new word there, or either word\n"
+             "where the transfer may end after the start, and its subbands 0 and 1\n"
+             "keep the memory's words.\n" % (EDGE_TRIALS + 1, EDGE_TRIALS + others))
     again = (" With the LMS on, the\nword is written again once the next block has written the subband back,\n"
              "and the next block may also use either word where the first may.")
     return ("G_DATA writes about the lane start: 16-QAM with the LMS %s, MU 6, %d\n"
@@ -1445,16 +1475,19 @@ def edge_text(lms):
             "fails a G_DATA write with more than 18 wait states (span.hex), and the\n"
             "block uses the new word. A later one may end after it, and the block may\n"
             "use the old or the new word (either.hex).%s\n"
-            "Stream e is zero in the LMS vectors of engine e's subband 0. Two blocks\n"
+            "%sStream e is zero in the LMS vectors of engine e's subband 0. Two blocks\n"
             "without writes end the case and show the memory.\n"
-            % ("on" if lms else "off", EDGE_TRIALS + 3, EDGE_IDLE, EDGE_TRIALS,
-               EDGE_SPAN + EDGE_SURE, EDGE_SPAN, again if lms else ""))
+            % ("on" if lms else "off", EDGE_TRIALS + others + 3, EDGE_IDLE, EDGE_TRIALS,
+               EDGE_SPAN + EDGE_SURE, EDGE_SPAN, again if lms else "", later if others else ""))
 
 
 def edge_lines(stim, model):
     placed = {(engine.index, entry[0]): entry for engine in model.engines for entry in engine.placed}
     lines = ["timed writes     %d, %d of them in blocks after a gap"
              % (len(stim.trials), len([t for t in stim.trials if t[0] in stim.idle_blocks]))]
+    others = len([t for t in stim.trials if t[2] >= 16])
+    if others:
+        lines[0] += ", %d to other subbands" % others
     lines.append("%5s %6s %4s %8s %8s %5s %s" % ("block", "engine", "word", "write", "start",
                                               "lead", "row"))
     rows = {False: 0, True: 0}
@@ -1471,7 +1504,7 @@ def edge_lines(stim, model):
 
 
 def case_gdata_edge():
-    return edge_stimulus(0, 31), edge_text(0)
+    return edge_stimulus(0, 31, EDGE_OTHERS), edge_text(0, EDGE_OTHERS)
 
 
 def case_gdata_edge_lms():
