@@ -1639,17 +1639,22 @@ sm_late_reset   8,971    1       as ``sm_late_short`` to block 9, ending once th
                                  refresh has written every subband, so that the
                                  reset before the next case of a run falls between
                                  ``sm_late`` and the deferred commit
-gdata_edge      114,907  43      16-QAM with the LMS off, 43 blocks sent as bursts
+gdata_edge      157,155  59      16-QAM with the LMS off, 59 blocks sent as bursts
                                  with bin 1023 at the pacing limit, every 4th after
                                  a gap. Before each of blocks 1 to 40 one word of
                                  column e of engine e's subband 0 is written, the
                                  ``G_DATA`` write listed up to 76 cycles before the
                                  model's lane start. About half end surely before
-                                 it, and the block must use the new word. Also made
-                                 at 10 lanes
-                                 (``tests/cases/L10``, 46,299 cycles)
-gdata_edge_lms  114,907  43      as ``gdata_edge`` with the LMS on. Stream e is zero
-                                 in the LMS vectors of that subband, and the word is
+                                 it, and the block must use the new word. Before
+                                 each of blocks 41 to 56 a word of one of the
+                                 engine's subbands 2 to 12 is written so that the
+                                 G port takes it after the prefetch of subband 0
+                                 began and before the lane start, and subbands 0
+                                 and 1 must keep the memory's words. Also made at
+                                 10 lanes (``tests/cases/L10``, 62,947 cycles)
+gdata_edge_lms  114,907  43      as ``gdata_edge`` with the LMS on, without the
+                                 writes to subbands 2 to 12. Stream e is zero in
+                                 the LMS vectors of subband 0, and the word is
                                  written again after the next block's write-back.
                                  Also made at 10 lanes
 ==============  =======  ======  ====================================================
