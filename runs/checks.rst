@@ -155,4 +155,8 @@ cases                       of ``rtl/``, which copy no G write into a slot  (sub
 engine rebase bench,        scratch bench placing each window write 200     exit 1 at 5 lanes, "only 2 G_DATA writes
 window count                cycles later, after every lane start            between a prefetch read and the lane start"
                                                                             (0 with the LMS off)
+top bench, ``gdata_edge``   scratch ``rtl/`` with ``g_sub[q] ==             "BENCH FAIL: 10 errors in test gdata_edge" at
+                            g_addr[7:4]`` of ``kribi_coef.sv:635`` stuck    3 and 10 lanes, first "block 41 bin 32
+                            at 1 (C7 survivor 3)                            out_data f0d0880000000470d70f6f12, expected
+                                                                            f0d08800000010b0a50f6f12" at 3 lanes
 ==========================  ==============================================  ==============================================

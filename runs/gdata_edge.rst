@@ -239,3 +239,59 @@ cycles of its grant.
 
 Not run for this section: the top bench, sign-off and mutants. The RTL was
 not changed.
+
+7 Subband compare of the early copy
+===================================
+
+Sign-off's mutant check in run C7 left ``kribi_coef.sv:635``,
+``g_sub[q] == g_addr[7:4]`` stuck at 1 in ``early_hit`` of ``u_lanes.u_coef``.
+With it every ``G_DATA`` write performed between the prefetch of subband 0
+and s is copied into the fetched slot, whatever its subband, and replaces
+word n of subband 0 (or of subband 1 once both are fetched). The cases
+wrote subband 0 alone in that window, so no run saw the mutant.
+
+``gdata_edge`` now sends 16 more blocks (41 to 56) before its two closing
+blocks. Before each one word of one of subbands 2 to 12 of one engine is
+written, parity 0 and 1 alike, and subbands 0 and 1 of the block must keep
+the memory's words. Subbands 13 to 15 are left out because the previous
+block still reads them in the window. At 3 lanes with the lanes busy the
+prefetch of subband 0 began about 67 cycles before s in engines 0 and 1 and
+about 20 in engines 2 and 3, so the writes to engines 2 and 3 are listed
+later. With the lanes idle the write reaches the engine during the prefetch
+and takes the free cycle 3 cycles before s. A scratch probe bound to
+``kribi_coef``, which was not kept, counted the writes performed in the
+window to another subband than that of a fetched slot: 16 of 16 at 3 lanes
+(3 to 41 cycles before s) and 15 of 16 at 10 lanes, where the write of block
+41 was performed 22 cycles before s, before the prefetch began. All 16 are
+``either`` rows at both sizes, since the transfer may end after the model's
+start, and the G_DATA writes remain at least the bench's back-to-back
+spacing apart (``G_ADDR`` 600 cycles before the start). ``gdata_edge_lms``
+is unchanged, and the first 41 blocks of ``gdata_edge`` keep their writes.
+
+The runs are listed below. The mutant is a scratch copy of ``rtl/`` with the
+compare replaced by ``1'b1``, and the released RTL is that of section 3.
+Each run is one simulator run without the probe at 4 threads, build
+included, of the design.json entry ``+test=lane_wait,gdata,sm_late_gdata,
+gdata_edge,gdata_edge_lms`` at 3 lanes and of both cases at 10 lanes.
+
+=================  =====  =============  ======  ==========  ======
+RTL                LANES  first error    errors  bench       time
+=================  =====  =============  ======  ==========  ======
+mutant             3      block 41       10      FAIL        3.1 s
+mutant             10     block 42       10      FAIL        1.8 s
+30b02b2            3      block 1        10      FAIL        2.1 s
+30b02b2            10                    0       PASS        2.3 s
+current (494a138)  3                     0       PASS        4.1 s
+current (494a138)  10                    0       PASS        3.8 s
+=================  =====  =============  ======  ==========  ======
+
+The mutant's first error at 3 lanes::
+
+  ERROR at 120951.495 ns, test gdata_edge: cycle 111156: block 41 bin 32 out_data f0d0880000000470d70f6f12, expected f0d08800000010b0a50f6f12
+  BENCH FAIL: 10 errors in test gdata_edge
+
+The generator writes every other case byte for byte, at 3 lanes and with
+``--lanes`` 3 to 10, and ``kribi_model.py check`` passes on both cases at 3
+and 10 lanes. The windows of the engine's rebase bench write subbands 0 and 1
+only, and the mutant was not run there. Not run: the mutant check of
+sign-off, ``make bench-lanes`` and the bench on netlists.

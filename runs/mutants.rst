@@ -689,3 +689,24 @@ Summed over the six checks the change adds about 20 s (bench +22 s,
 coverage +51 s, mutants -56 s). The mutant figure depends on the load of the
 machine, and every survivor now pays the 13 to 24 s of the
 ``ceiling_pivot,definiteness`` run.
+
+5 Run C7, new RTL
+=================
+
+Survivor 3 of the whole draw in run C7 lies in the early copy of the
+repaired G slot logic. Its new cover is listed below in the form of section
+1 (T top). It was applied by hand to a scratch copy of ``rtl/`` and run on
+the top bench, and the mutant check itself was not run again.
+
+=========================================  ==============================================  =========
+survivor (C7)                              test, proof or reason                           status
+=========================================  ==============================================  =========
+T ``kribi_coef.sv:635``,                   ``gdata_edge``, blocks 41 to 56, which write    caught by
+``g_sub[q] == g_addr[7:4]`` stuck at 1     subbands 2 to 12 between the prefetch of        hand
+in ``early_hit`` (``u_lanes.u_coef``)      subband 0 and the lane start. The run
+                                           ``lane_wait,gdata,sm_late_gdata,gdata_edge,
+                                           gdata_edge_lms`` fails at 3 lanes from block
+                                           41 (10 errors), and ``gdata_edge`` fails at 10
+                                           lanes from block 42 (``gdata_edge.rst``,
+                                           section 7)
+=========================================  ==============================================  =========
