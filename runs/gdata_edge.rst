@@ -290,6 +290,13 @@ The mutant's first error at 3 lanes::
   ERROR at 120951.495 ns, test gdata_edge: cycle 111156: block 41 bin 32 out_data f0d0880000000470d70f6f12, expected f0d08800000010b0a50f6f12
   BENCH FAIL: 10 errors in test gdata_edge
 
+Sign-off's lock, design and bench checks passed with the new cases on the
+current RTL (``--only lock,design,bench -j 3``, 79 s in all)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 9 s
+  PASS  bench        16 of 16 items passed, 77 s
+
 The generator writes every other case byte for byte, at 3 lanes and with
 ``--lanes`` 3 to 10, and ``kribi_model.py check`` passes on both cases at 3
 and 10 lanes. The windows of the engine's rebase bench write subbands 0 and 1
