@@ -159,4 +159,8 @@ window count                cycles later, after every lane start            betw
                             ``core_rst_n$_DFF_P_`` tied to 0                ... 4 pins missing", one in each engine
 ``make scan-en-timing``     ``scan_en`` input delay of 8 ns on ``clk`` in   exit 1 at SS, setup -1178.9 ps, "not listed
                             a scratch copy of the constraints, run M1       as kribi_scan_en_SS_setup"
+top bench, ``gdata_edge``   scratch ``rtl/`` with ``g_sub[q] ==             "BENCH FAIL: 10 errors in test gdata_edge" at
+                            g_addr[7:4]`` of ``kribi_coef.sv:635`` stuck    3 and 10 lanes, first "block 41 bin 32
+                            at 1 (C7 survivor 3)                            out_data f0d0880000000470d70f6f12, expected
+                                                                            f0d08800000010b0a50f6f12" at 3 lanes
 ==========================  ==============================================  ==============================================
