@@ -163,4 +163,12 @@ top bench, ``gdata_edge``   scratch ``rtl/`` with ``g_sub[q] ==             "BEN
                             g_addr[7:4]`` of ``kribi_coef.sv:635`` stuck    3 and 10 lanes, first "block 41 bin 32
                             at 1 (C7 survivor 3)                            out_data f0d0880000000470d70f6f12, expected
                                                                             f0d08800000010b0a50f6f12" at 3 lanes
+top bench, design.json      scratch ``rtl/`` with C7 survivor 103           "BENCH PASS" at 3 and 10 lanes, a listed miss:
+entry and ``gdata_edge``    (``patch_word == 4'(n)`` inverted in G slot     no defined top stimulus copies a write into
+                            1, ``kribi_coef.sv:684``), 98 or 10 (copy at    slot 1, and 98 and 10 only move a copy by one
+                            the fill's end lost or taken from any fill,     cycle before the first read
+                            ``kribi_coef.sv:637``)
+engine rebase bench, G      the same three scratch copies, 8 lanes          exit 1 for each, 103 "G slot 1 (subband 1)
+slot shadow                                                                 word 0 holds 0058134c, 80bc84ba expected
+                                                                            (0058134c read, written in cycle 88214)"
 ==========================  ==============================================  ==============================================

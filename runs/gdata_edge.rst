@@ -302,3 +302,71 @@ The generator writes every other case byte for byte, at 3 lanes and with
 and 10 lanes. The windows of the engine's rebase bench write subbands 0 and 1
 only, and the mutant was not run there. Not run: the mutant check of
 sign-off, ``make bench-lanes`` and the bench on netlists.
+
+8 Copies into G slot 1
+======================
+
+Run C7 left three survivors in the copy of a write into a fetched slot:
+``kribi_coef.sv:684`` with ``patch_word == 4'(n)`` inverted in slot 1
+(survivor 103, which writes the copied word into the other 15 words of the
+slot), and two at ``kribi_coef.sv:637`` that apply a copy at the fill's last
+word only through ``g_valid`` (98, ``g_return_fetch[1] && (g_return_slot[1]
+== 1'(q))`` stuck at 0) or take any fill's end for slot 0 (10,
+``g_return_slot[1]`` stuck at 0). A copy into slot 1 needs a ``G_DATA`` write
+to subband 1 that the G port takes after subband 1's prefetch has started
+and before s.
+
+No such write could be placed, so the cases were not changed. A scratch
+trace of ``kribi_coef`` (not kept) on the current RTL showed that subband 1
+is prefetched before s only with the lanes idle, in 60 of the 236 lane
+starts of ``gdata_edge`` at 3 lanes and in all 236 at 10 lanes, and in each
+of them the prefetch starts 3 cycles before s. That cycle is the one free
+cycle of the G port between the two prefetches, and the write there reaches
+the memory before subband 1 is read. In the next two cycles the port reads
+subband 1, and only a write that has waited 40 cycles goes ahead of it. At 3
+lanes outside a rebase no write waits that long (Interface Specification
+section 5.2), at 10 lanes no write-back stands before the prefetch, and the
+model leaves a write near a rebase open. None of the 56 writes of the case
+was taken with slot 1 marked as fetched early, at either size.
+
+Each mutant was applied to every engine in a scratch copy of ``rtl/`` (for
+103 to slot 1 alone) and run as in section 7. The engine's rebase bench,
+whose window cases at 8 lanes hold a write that waited 40 cycles and went
+ahead at the first read of subband 1, was run with ``make
+rebase-margins-8`` in the scratch copy.
+
+=======  ============  ======  =============  ===================================
+mutant   top, 3 lanes  time    top, 10 lanes  engine rebase bench, 8 lanes
+=======  ============  ======  =============  ===================================
+103      PASS          3.9 s   PASS           FAIL, 1 fault (``window``)
+98       PASS          4.3 s   PASS           FAIL, 1, 25 and 24 faults
+                                              (``gdata_lms_off``, ``window``,
+                                              ``window_lms_off``)
+10       PASS          3.6 s   PASS           FAIL, 1 fault (``window``)
+current  PASS                  PASS           PASS, 0 faults
+=======  ============  ======  =============  ===================================
+
+The top runs ended with ``BENCH PASS`` and no error line, and the current RTL
+passed ``make gdata-edge`` (16.9 s, both cases at 3 and 10 lanes).
+
+The first fault of 103 at 8 lanes, where word 0 of the slot keeps the word
+that was read while the other 15 take the copy::
+
+  L8 FAIL window, gapless, cycle 88232: G slot 1 (subband 1) word 0 holds 0058134c, 80bc84ba expected (0058134c read, written in cycle 88214)
+
+Survivors 98 and 10 move a copy by one cycle, to the cycle in which
+``g_valid`` rises. The engine bench compares every valid slot in every
+cycle and sees the old word there, but the lanes first read a G slot 3 or
+more cycles after it is valid (Specification section 2.3), and the next
+``G_DATA`` write, which waits one cycle longer behind the held copy, reaches
+the engine at least 27 cycles after the acknowledgement. For slot 0,
+survivor 10 may also apply the copy at the end of a slot 1 fill, but a slot
+0 copy is held only while slot 0 fills, and the next fill starts only after
+its last read. The top bench therefore cannot tell either from the RTL.
+
+Survivor 103 stays uncaught at the top from defined stimulus at 3 and 10
+lanes. A top case at 5 to 8 lanes with the LMS on, where a write-back stands
+before the prefetch, might make a write wait 40 cycles outside a rebase, and
+was not tried. Not run: the mutant check of sign-off, sign-off's lock,
+design and bench checks (no case or RTL changed), ``make bench-lanes`` and
+the bench on netlists.
