@@ -693,10 +693,11 @@ machine, and every survivor now pays the 13 to 24 s of the
 5 Run C7, new RTL
 =================
 
-Survivor 3 of the whole draw in run C7 lies in the early copy of the
-repaired G slot logic. Its new cover is listed below in the form of section
-1 (T top). It was applied by hand to a scratch copy of ``rtl/`` and run on
-the top bench, and the mutant check itself was not run again.
+Survivor 3 of the whole draw in run C7 and survivors 103, 98 (control) and
+10 (whole draw) lie in the early copy of the repaired G slot logic. Their
+cover is listed below in the form of section 1 (T top). Each was applied by
+hand to a scratch copy of ``rtl/``, in every engine, and run on the top
+bench. The mutant check itself was not run again.
 
 =========================================  ==============================================  =========
 survivor (C7)                              test, proof or reason                           status
@@ -709,4 +710,31 @@ in ``early_hit`` (``u_lanes.u_coef``)      subband 0 and the lane start. The run
                                            41 (10 errors), and ``gdata_edge`` fails at 10
                                            lanes from block 42 (``gdata_edge.rst``,
                                            section 7)
+T ``kribi_coef.sv:684``,                   none at the top. A G_DATA write reaches slot    survives
+``patch_word == 4'(n)`` inverted in        1 early only if the G port takes it after
+``patch_here`` of ``g_g_slot[1]``          subband 1's prefetch started and before s.
+(survivor 103, ``u_engine1``, control)     That prefetch starts 3 cycles before s, only
+                                           with the lanes idle, and its reads fill the
+                                           port up to s, so only a write that waited 40
+                                           cycles gets in, which needs a rebase at 3
+                                           and 10 lanes. The engine's rebase bench
+                                           fails it at 8 lanes (``gdata_edge.rst``,
+                                           section 8)
+T ``kribi_coef.sv:637``,                   none at the top. The copy moves from the        survives,
+``g_return_fetch[1] &&``                   fill's last word to the next cycle, the one     redundant
+``(g_return_slot[1] == 1'(q))`` stuck at   in which ``g_valid`` rises. The lanes read a    at the top
+0 in ``patch_apply`` (survivor 98,         G slot 3 or more cycles after it is valid
+``u_engine1``, control)
+                                           (Specification 2.3), and the next G_DATA
+                                           write, which waits one cycle longer,
+                                           reaches the engine 27 or more cycles after
+                                           the acknowledgement. The engine's rebase
+                                           bench fails it at 8 lanes
+T ``kribi_coef.sv:637``,                   none at the top. For slot 1 as survivor 98.     survives,
+``g_return_slot[1]`` stuck at 0 in         For slot 0 the copy may also land on the end    redundant
+``g_return_slot[1] == 1'(q)`` (survivor    of a slot 1 fill, but a slot 0 copy is held     at the top
+10, ``u_engine0``, all)                    only while slot 0 fills, and fills run one
+                                           at a time, the next starting after the last
+                                           read of the one before. The engine's rebase
+                                           bench fails it at 8 lanes
 =========================================  ==============================================  =========
