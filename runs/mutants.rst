@@ -724,8 +724,7 @@ T ``kribi_coef.sv:637``,                   none at the top. The copy moves from 
 ``g_return_fetch[1] &&``                   fill's last word to the next cycle, the one     redundant
 ``(g_return_slot[1] == 1'(q))`` stuck at   in which ``g_valid`` rises. The lanes read a    at the top
 0 in ``patch_apply`` (survivor 98,         G slot 3 or more cycles after it is valid
-``u_engine1``, control)
-                                           (Specification 2.3), and the next G_DATA
+``u_engine1``, control)                    (Specification 2.3), and the next G_DATA
                                            write, which waits one cycle longer,
                                            reaches the engine 27 or more cycles after
                                            the acknowledgement. The engine's rebase
