@@ -110,3 +110,15 @@ set_input_delay  {*}$ahb_outside -max 1250 [get_ports {scan_in[8]}]
 set_input_delay  {*}$ahb_outside -min 0    [get_ports {scan_in[8]}]
 set_output_delay {*}$ahb_outside -max 1250 [get_ports {scan_out[8]}]
 set_output_delay {*}$ahb_outside -min 0    [get_ports {scan_out[8]}]
+
+# ------------------------------------------------------------------------------
+# Scan enable in the layout flow
+# ------------------------------------------------------------------------------
+# Once the tree is built, the free scan_en takes the shift mode's hold budget
+# against both clocks, so that repair pads its short branches to the flip-flops
+# near the port. Run C7 missed that hold by 3.4 ps at FF (rst_west_n). No
+# maximum is set, since scan_en settles within the shift period.
+if {$scan_en_free && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$ahb_outside  -min 0 -add_delay [get_ports scan_en]
+}
