@@ -710,3 +710,60 @@ in ``early_hit`` (``u_lanes.u_coef``)      subband 0 and the lane start. The run
                                            lanes from block 42 (``gdata_edge.rst``,
                                            section 7)
 =========================================  ==============================================  =========
+
+C7, top
+-------
+
+Survivors 1 and 26 of the whole draw at the top lie in the rebase unit of
+``u_engine0`` and are the mutants of C6 at the same lines. Neither can be
+caught by a test, for the reasons below. The draw caught 25 of 30 (83.3%)
+against the limit of 85%, so the top's mutant check still fails.
+
+=========================================  ==============================================  =========
+survivor (C7)                              test, proof or reason                           status
+=========================================  ==============================================  =========
+T ``kribi_chol_mult.sv:63``,               proof ``kribi_rebase_booth``. In the first      survives,
+``b_ext[17]`` stuck at 1 in                term of ``two`` the mutant clears the top       proved
+``~b_ext[2*j+1]`` (``u_mult_m`` of the     digit's double for b[17:15] = 100 only (b
+rebase)                                    below -98,304), where the digit is -2. Both
+                                           multipliers of the rebase take b as a signed
+                                           17-bit W word or its negation (-65,536 to
+                                           65,536), so that digit never occurs
+T ``kribi_divider.sv:103``, bit 1 of the   none. Redundant as in section 1: ``steps``      survives,
+reset multiplexer's output of ``steps``    is loaded with 7 in the prepare step and read   redundant
+inverted (``g_pair[0].u_div_re`` of the    only in the step state, which with the mutant
+rebase)                                    runs 5, 6, 7, 4, 1, 2, 3, 0 and so still lasts
+                                           eight cycles. No other register reads
+                                           ``steps``
+=========================================  ==============================================  =========
+
+Each reason was checked by the runs below, made on a scratch copy of
+``rtl/`` outside the repository with the mutant applied by hand.
+
+===============================================  ==================================
+run                                              result
+===============================================  ==================================
+``make proof-kribi_rebase_booth``                PASS, 13 s
+the same proof made to assert that bits 17 and   FAIL at step 21 in ``u_mult_m`` of
+16 of b are equal                                the rebase with two divider pairs
+multiplier and its mutant, every b with six      products differ for all 196,608
+values of a                                      with b[17:15] = 100 and for no
+                                                 other b
+mutant in ``u_engine0`` only, the twelve bench   PASS, all twelve. Of the 25,536
+runs of ``design.json``                          products of its ``u_mult_m`` none
+                                                 has b below -65,536
+divider and its mutant on the same free          PASS (abc pdr, under 1 s). State,
+inputs, proved after reset                       ``busy`` and ``done`` are equal,
+                                                 and in the step state the
+                                                 mutant's ``steps`` is the
+                                                 original's with bit 1 inverted
+                                                 when bit 0 is set
+the same with only the reset value of ``steps``  PASS (abc pdr, under 1 s)
+inverted
+===============================================  ==================================
+
+The divider's proof leaves out the quotient, since the data registers
+(``mag``, ``rem``, ``quo``, ``negative``, ``saturate`` and ``quotient``) are
+loaded by ``state`` and the inputs alone. Proved with the quotient compared
+after the first ``done``, it gave no answer in 10 minutes and was stopped.
+The two divider proofs are not part of ``make proofs``.
