@@ -74,7 +74,7 @@
    "+test=random_start",
    "+test=reset_edges",
    "+test=pacing",
-   "+test=lane_wait,gdata,sm_late_gdata"
+   "+test=lane_wait,gdata,sm_late_gdata,gdata_edge,gdata_edge_lms"
   ],
   "instance": "dut.u_engine0"
  },
