@@ -187,3 +187,15 @@ unit``) ran ``.ci/run`` the same way and exited 0 in 1,365 s (23 minutes,
 03:34 to 03:57 UTC). ``make bench-lanes`` printed 37 pass lines at every
 size from 3 to 10, the top's placement gate read the listed row and both
 equivalences ended EQUIVALENT. Its ``build/`` held 8.3 GB at the end.
+
+Trial 20 (commit 43409c6, release 1.4: the G copy, the ``gdata_edge``
+cases in the top's bench runs, the window cases of the rebase bench, the
+scan enable timing and the listed mutant row of the top) ran ``.ci/run``
+the same way at priority 10 beside run C8 and exited 0 in 2,629 s (44
+minutes, 17:23 to 18:07 UTC). It read 93 GB free for ``build/``. ``make
+bench-lanes`` printed 39 pass lines at every size from 3 to 10, the top's
+placement gate read the listed row (``OPEN kribi: setup slack -92.2 ps,
+listed as kribi_place_setup``) and both equivalences ended EQUIVALENT. The
+engine's mutant check passed; the top's read ``OPEN  mutants 1 of 2 items
+passed`` with the row ``kribi:mutants:all`` (25 of 30). Its ``build/`` held
+8.4 GB at the end.
