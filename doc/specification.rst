@@ -1377,7 +1377,7 @@ place of a hold multiplexer at every flip-flop, which the kit's flip-flops
 do not have.
 
 The engine's tree builder takes each gate's output net as a net of its own
-below the gate, so the 109 gates of the engine add levels to the tree but
+below the gate, so the 125 gates of the engine add levels to the tree but
 are not balanced against the free branches (section 7.2). The engine's skew
 budget of 60 ps holds the gated and free registers together. In the first
 layout of the recovered RTL (layout I3 of the run records) the register
