@@ -1207,8 +1207,13 @@ and sign-off. The findings are listed below.
      - ``make scan-en-timing`` times it flat from its port, with its shift
        input delay, to the scan enable of every scan flip-flop and clock
        gate of both levels at SS and FF, and fails on a pin without a path
-       or a negative slack (Integration Notes 1.2).
-     - Run C7 (``runs/c7_release.rst``).
+       or a negative slack (Integration Notes 1.2). Run C7 missed its hold
+       at FF by 3.4 ps (``rst_west_n``, 49.8 ps after the port), since the
+       layout flow gave the free ``scan_en`` no input delay and so never
+       repaired it; the top's layout now gives it the shift mode's minimum
+       input delay of 0 once the tree is built.
+     - Run C8 (``runs/c8_release.rst``): every scan enable reached, hold
+       +20.0 ps at FF.
    * - G5
      - Sign-off's extraction read the engine's input port paths up to 8.2
        ps worse than the layout tool's. The first layout of release 1.4
@@ -1218,7 +1223,24 @@ and sign-off. The findings are listed below.
      - The timing ECO stage aims paths from the input ports at 10 ps and
        takes the capturing flip-flop when no cell of the path can go
        faster.
-     - Run C7: 13 swaps, sign-off's setup at SS passes.
+     - Runs C7 and C8: 13 swaps, sign-off's setup at SS +8.0 ps.
+   * - G6
+     - The mutant check of the top, whose draw moved with the new
+       expressions of the coefficient cache, caught 25 of 30 mutants over
+       all modules against the 26 it needs. Survivors 1, 10 and 26 change no
+       output in any reachable state: a Booth digit for an operand that a
+       17-bit W word never gives, a G copy placed one cycle later but three
+       or more cycles before the lanes first read the slot, and the
+       divider's step count permuted over the same eight steps. Survivor 9
+       shows only after a pacing break, where ``STATUS.late`` is free, and
+       16 needs a P word of exactly -2^33 + 1.
+     - minor
+     - None in the design, which is never changed to remove a mutant.
+       Three attempts at better tests caught none of the five, and the
+       engine's rebase bench catches the G copy survivors at 8 lanes. The
+       item stands in ``signoff/pending``, so the top is not signed off.
+     - ``runs/mutants.rst`` section 5, with proofs and reasons for each
+       survivor.
    * - D1
      - The documents stated the bins of a block, the input buffer's slot
        use, the engines' reset pins and the top's synthesis against the

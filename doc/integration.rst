@@ -123,15 +123,16 @@ scan flip-flop and clock gate. The settling time is the latest arrival at
 those pins after ``scan_en`` changes at the port, at SS. The earliest
 arrival, at FF, is what hold depends on.
 
-The results of run M1 are given below, in ps. At SS ``scan_en`` settles at
-every SE pin 3,034.7 ps after it changes at the port. M1 timed trial layouts
-of both levels, and the signed-off layouts have not been timed yet.
+The results of run C8 are given below, in ps. At SS ``scan_en`` settles at
+every SE pin 2,630.0 ps after it changes at the port, so a change of
+``scan_en`` with its 3 ns input delay is settled 4,225.9 ps before the next
+edge of the 10 ns shift clock.
 
 ======  ================  ===========  ===========  ==========  ========  ========
 corner  scan flip-flops   clock gates  setup slack  hold slack  latest    earliest
 ======  ================  ===========  ===========  ==========  ========  ========
-SS      69,527 of 69,527  500 of 500   3,821.1      43.8        3,034.7   119.0
-FF      69,527 of 69,527  500 of 500   5,418.2      5.2         1,492.6   60.2
+SS      69,527 of 69,527  500 of 500   4,225.9      62.5        2,630.0   132.5
+FF      69,527 of 69,527  500 of 500   5,596.6      20.0        1,309.5   70.9
 ======  ================  ===========  ===========  ==========  ========  ========
 
 
@@ -443,7 +444,10 @@ engines only, and with ``scan_en`` high every gate passes every edge, so
 the chains shift through gated and free flip-flops alike. The top has no
 clock gates. The layout flow leaves ``scan_en`` free so that the shift paths
 get hold repair, and only the sign-off modes hold it, at 0 in ``func`` and
-at 1 in ``shift`` (design review R10).
+at 1 in ``shift`` (design review R10). Once the top's tree is built, the
+free ``scan_en`` also takes the shift mode's minimum input delay of 0
+against both clocks, so that repair pads its branches to the flip-flops
+near the port (design review G4). Section 1.2 gives its timing.
 
 6.3 Scan check
 --------------
