@@ -72,6 +72,16 @@ T3   kribi         routed, GDS       dfc4b64   +20.0   0        +12.2     0    0
 C6   kribi_engine  routed, GDS       e78ffbc   +3.1    0        +12.0     0    0.099     20,379   71%
 C6   kribi         routed, GDS       e78ffbc   +25.2   0        +12.7     0    0.098     120,418  88%
 T4   kribi         routed, GDS       e78ffbc   +2.0    0        +12.9     0    0.099     120,490  88%
+G1   kribi_engine  routed, GDS       76b0592   +3.7    0        +12.5     0    --        --       --
+G1   kribi         routed, GDS       76b0592   +20.4   0        +11.8     0    --        --       --
+G2   kribi_engine  routed, GDS       19b9014   -0.6    -0.6     +12.2     0    --        --       --
+G2   kribi         routed, GDS       19b9014   +21.4   0        +10.8     0    --        --       --
+G3   kribi_engine  routed, GDS       19b9014   +8.0    0        +12.2     0    --        20,456   71.7%
+C7   kribi_engine  routed, GDS       b4779bb   +8.0    0        +12.2     0    --        20,456   71.7%
+C7   kribi         routed, GDS       b4779bb   +17.8   0        +12.3     0    --        120,338  87.6%
+T5   kribi         routed, GDS       b4779bb   +16.2   0        +12.6     0    --        --       --
+C8   kribi_engine  routed, GDS       43409c6   +8.0    0        +12.2     0    --        20,456   71.7%
+C8   kribi         routed, GDS       43409c6   +16.2   0        +12.6     0    --        120,339  87.6%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -106,6 +116,19 @@ and placement overflow were not kept. C6 is the ``make signoff`` of release 1.3 
 checkout (``runs/c6_release.rst``), and its slacks are sign-off's, setup
 at SS and hold at FF. Their routed slacks are the
 static timer's, setup at SS and hold at FF, after the timing ECO stage.
+G1 to G3 are the layouts of release 1.4's RTL on the way to C7, each made
+with ``make final-engine`` and ``make final-top`` in one build. G1 is the
+RTL of the G copy (76b0592) and G2 adds the wait of the next write behind a
+held copy (19b9014); their slacks are the routed flow's, setup at SS and
+hold at FF, but G2's engine slacks are sign-off's (setup at
+``cfg_g_addr[5]``, where the flow read +4.0 ps). G3 is G2's engine with the timing ECO stage's port
+target of 10 ps (3edccb4), and its slacks are sign-off's. C7 is ``make
+signoff`` of commit b4779bb from a clean checkout, and T5 the top of 267ece0
+(the free ``scan_en`` with a hold budget after the tree) on C7's engine
+views. C8 is ``make signoff`` of release 1.4 (commit 43409c6) from a clean
+checkout; its engine's final DEF is C7's and its top's T5's, byte for
+byte. The slacks of C7, T5 and C8 are sign-off's
+(``runs/c8_release.rst``).
 T4 is the top of C6's checkout on C6's engine views with one change in its
 constraints: before the tree the engine pins' ideal clock was set 200 ps
 early (``CLOCK_TOP_LATENCY``, the lag at which the tree puts the top's
@@ -203,6 +226,10 @@ The records below are in run order.
   where they land at 3 to 10 lanes, and ``hreadyout`` measured at the top
   (longest 21 cycles during a rebase at 3 lanes, as Interface Specification
   section 5.2 states).
+* ``c8_release.rst``: ``make signoff`` of release 1.4 (C8) and of commit
+  b4779bb (C7): engine SIGNOFF PASS in both, top SIGNOFF OPEN in C8 on its
+  mutant draw (25 of 30 against 26), every project check passing in C8; C7
+  missed the new ``scan_en`` hold check by 3.4 ps at FF.
 * ``gdata_edge.rst``: ``G_DATA`` writes that end about the lane start,
   checked by the locked top bench from the model's rows (18 to 22 writes a
   case held to the new word). With the bench's own bound of 71 cycles, 16
