@@ -20,30 +20,30 @@ sector's combiner to the south and has no pins on those edges. It routes
 signals on M2 to M7 and carries its supply mesh on M8 and M9, so no layer
 over it is left free for the chip's routing.
 
-The engine of release 1.3 is synthesized from RTL whose area was recovered
-with the function of release 1.2 kept, and both levels are laid out afresh.
-The engine keeps its width and is 6.21 um lower than in release 1.2, and its
-signal pins stand where release 1.0 placed them (``make pin-check`` in run
-C6). The cells of both levels in run C6 are listed below.
+Both levels of release 1.4 are laid out afresh from the RTL at the
+outlines of release 1.3, and the engine's signal pins stand where release
+1.0 placed them (``make pin-check`` in run C8). The cells of both levels in
+run C8 are listed below.
 
 ======  =================  ============  ============  ======================
 level   synthesized cells  placed cells  SLVT share    hold buffers
 ======  =================  ============  ============  ======================
-engine  77,503             92,275        24.3%         8,578, 5.05% of area
-top     18,541             24,693        14.3%         2,483, 5.32% of area
+engine  78,477             93,191        23.3%         8,084, 4.65% of area
+top     18,541             25,115        12.4%         2,637, 5.53% of area
 ======  =================  ============  ============  ======================
 
 The synthesized cells are sign-off's count. The SLVT and hold-buffer shares
 are those of ``make measure`` (limits 28% and 7%).
 
-Both levels passed sign-off in run C6, ``make signoff MEASURE_RUN=C6``
-from a clean checkout of commit e78ffbc, which is release 1.3. The engine
-passed 28 checks and the top 29. Every one of the project's own
-checks that ``make signoff`` runs passed as well: the measurements, both
-scan checks, the three equivalence checks and the four-state reset check.
-The engine's final netlist is proved EQUIVALENT to the RTL, where release
-1.2's ECO netlist had left that check INCONCLUSIVE (run C4). Release 1.2
-(commit b4b385c) was signed off in run C4, release 1.1 (commit 68ad5d7) in
+Run C8, ``make signoff MEASURE_RUN=C8`` from a clean checkout of commit
+43409c6, which is release 1.4, gave SIGNOFF PASS at the engine (28 checks)
+and SIGNOFF OPEN at the top: its 28 other checks passed, and its mutant
+draw over all modules caught 25 of 30 against 26, an item listed in
+``signoff/pending``, so the top is not signed off. Every one of the
+project's own checks that ``make signoff`` runs passed: the measurements,
+the scan enable timing, both scan checks, the three equivalence checks and
+the four-state reset check. Release 1.3 (commit e78ffbc) was signed off in
+run C6, release 1.2 (commit b4b385c) in run C4, release 1.1 (commit 68ad5d7) in
 run C3 and release 1.0 (commit 29847e1) in run C2. Each figure below names the
 run that made it, with the run names of the run table, or the document
 section that it comes from. Section 10 lists what has not been checked.
@@ -173,21 +173,21 @@ own, delayed to the engines' register latency, in a window derived from the
 hierarchy's skew budget and the spine hops (Specification 7.2). The
 top's tree is built of SLVT buffers and aimed at the centre of that window.
 The latency budget at the slow corner is listed below with the figures of
-the latency table of run C6 (``runs/latency_table_ss.rst``), timed flat
+the latency table of run C8 (``runs/latency_table_ss.rst``), timed flat
 across both levels.
 
 ==========================================  ============================  ========================  =====
 segment                                     budget at SS                  measured at SS            run
 ==========================================  ============================  ========================  =====
-``clk`` port to each engine clock pin       300 ps, the four within       226.5 to 227.9 ps,        C6
-                                            20 ps                         spread 1.4 ps
-engine clock pin to its registers and       180 to 240 ps, skew 60 ps     193.3 to 230.3 ps,        C6
-SRAM clock pins                             or less                       skew 36.8 ps
-``clk`` port to the top's registers         engine pin arrival plus       178.2 to 199.6 ps after   C6
+``clk`` port to each engine clock pin       300 ps, the four within       228.2 to 230.7 ps,        C8
+                                            20 ps                         spread 2.5 ps
+engine clock pin to its registers and       180 to 240 ps, skew 60 ps     181.9 to 226.4 ps,        C8
+SRAM clock pins                             or less                       skew 44.4 ps
+``clk`` port to the top's registers         engine pin arrival plus       181.7 to 207.6 ps after   C8
                                             150 to 270 ps                 the pins
-longest insertion delay                     600 ps or less (required      458.2 ps                  C6
+longest insertion delay                     600 ps or less (required      457.0 ps                  C8
                                             650 ps or less)
-skew across the hierarchy                   120 ps or less                52.8 ps                   C6
+skew across the hierarchy                   120 ps or less                46.9 ps                   C8
 ==========================================  ============================  ========================  =====
 
 The port budgets of section 1.2 count from the mean clock arrival at the
@@ -197,27 +197,27 @@ as the engine pin arrival plus 150 to 270 ps at the slow corner. With the
 engine pins at their budget of 300 ps the port registers are clocked at most
 570 ps after the ``clk`` port.
 
-In run C6 the top's registers have their mean arrival 187.5 ps after the
-mean engine pin arrival of 227.2 ps, that is 414.7 ps after the ``clk`` port
-at SS (latency table of C6, sections 1 and 3). The FFT's launching registers
+In run C8 the top's registers have their mean arrival 189.8 ps after the
+mean engine pin arrival of 229.4 ps, that is 419.2 ps after the ``clk`` port
+at SS (latency table of C8, sections 1 and 3). The FFT's launching registers
 and the demapper's capturing registers must be clocked at this arrival,
-414.7 ps after the block's ``clk`` port at SS. This is 35.7 ps earlier than
-the 450.4 ps of release 1.2 (run C4), of which 23.5 ps come from the engine
-pins. The 493.4 ps of release 1.0 (run C2, 244.0 ps after the engine pins)
+419.2 ps after the block's ``clk`` port at SS. This is 4.5 ps later than the
+414.7 ps of release 1.3 (run C6) and 31.2 ps earlier than the 450.4 ps of
+release 1.2 (run C4). The 493.4 ps of release 1.0 (run C2, 244.0 ps after the engine pins)
 no longer holds either, because the top's tree is now aimed at the centre of
-its window. At the fast corner the latency table of C6 gives the top's
-registers 127.7 ps after the mean engine pin arrival of 169.7 ps, 297.4 ps
+its window. At the fast corner the latency table of C8 gives the top's
+registers 126.6 ps after the mean engine pin arrival of 171.3 ps, 297.9 ps
 after the ``clk`` port. The specification
 states the window at the slow corner only and derives none at the fast
 corner. The arrival at the AHB port registers on ``hclk`` is not measured.
 
 The engine's window holds for the edge that the top's trunk gives its pin.
 The engine timed alone with the BUFx4 of its constraints at the clock port
-reads its registers about 12 ps later (205.1 to 241.9 ps after the port
-against 193.3 to 230.3 ps flat, engine drive table of C6). The spine hops
+reads its registers about 18 ps later (199.9 to 244.3 ps after the port
+against 181.9 to 226.4 ps flat, engine drive table of C8). The spine hops
 between the top's and the engines' registers are timed flat in all four
-placements and meet, the closest with 78.8 ps of setup margin at SS and
-35.2 ps of hold margin at FF (C6). The mean arrival at the stream port
+placements and meet, the closest with 70.0 ps of setup margin at SS and
+26.8 ps of hold margin at FF (C8). The mean arrival at the stream port
 registers has not been reported on its own, apart from that of all the top's
 registers.
 
@@ -473,17 +473,17 @@ are measured on the testbench's workload and count each SRAM at the
 specification's estimate (1.5 mW for a 256x64 SRAM, 0.9 mW for the others,
 Specification 7.3). Each current is the power divided by the supply of
 0.7 V, so the engine's 94.80 mW gives 94.80 / 0.7 = 135.4 mA. The block's
-power counts each engine at the 94.80 mW of the engine's own run, and the
-top's own logic is the block less four engines (17.24 mW, taken from the
-unrounded figures of 396.42 and 379.19 mW). The figures are listed below.
+power counts each engine at the 94.74 mW of the engine's own run, and the
+top's own logic is the block less four engines (17.30 mW, taken from the
+unrounded figures of 396.27 and 378.97 mW). The figures are listed below.
 
 ==============================  ==================  ======================  =====================
 item                            power               current on each rail    run
 ==============================  ==================  ======================  =====================
-one engine, 3 lanes             94.80 mW            135.4 mA                C6
-four engines                    379.19 mW           541.7 mA                4 x C6
-top's own logic, 3 lanes        17.24 mW            24.6 mA                 C6, block less 4 x C6
-block, 3 lanes                  396.42 mW           566.3 mA                C6
+one engine, 3 lanes             94.74 mW            135.3 mA                C8
+four engines                    378.97 mW           541.4 mA                4 x C8
+top's own logic, 3 lanes        17.30 mW            24.7 mA                 C8, block less 4 x C8
+block, 3 lanes                  396.27 mW           566.1 mA                C8
 block, 8 lanes                  543.3 mW            776 mA                  S5
 ==============================  ==================  ======================  =====================
 
@@ -543,10 +543,10 @@ below.
 =================  =====  ==================  ==========================================
 level              share  drop VDD / VSS      run
 =================  =====  ==================  ==========================================
-engine             0.5%   0.296% / 0.247%     C6, both at the clock buffer
-                                              ``clkbuf_leaf_67_clk``
-top                2.5%   1.936% / 1.884%     C6, at engines 1 and 0
-both levels        3%     2.232% / 2.131%     C6, sum of the two
+engine             0.5%   0.190% / 0.202%     C8, at the SRAM clock buffers
+                                              ``sram_clkbuf_6`` and ``_9``
+top                2.5%   1.934% / 1.883%     C8, at engines 1 and 0
+both levels        3%     2.125% / 2.085%     C8, sum of the two
 =================  =====  ==================  ==========================================
 
 Every drop figure rests on the SRAMs' estimated power.
