@@ -290,7 +290,7 @@ release
 
 The testbench runs ``resets``, ``reset_edges`` and ``random_start`` cover
 these cases at the exact minimum lengths (Specification 10.5), and they
-passed among the bench runs of run C6 (commit e78ffbc). The four-state
+passed among the bench runs of run C8 (commit 43409c6). The four-state
 reset check (``make reset-check``) starts both resets from unknown values.
 
 
@@ -409,21 +409,21 @@ of the die's centre, then through chain k of engines 0, 1, 2 and 3 in turn,
 then through the band's flip-flops east of the centre to ``scan_out[k]``.
 Chain 8 holds the ``hclk`` flip-flops. The twelve flip-flops of the
 synchronizers stay outside the chains. The chains are listed below as the
-trace of section 6.3 found them in the final netlists of run C6, with
-4,259 scan flip-flops in the top and 16,276 in each engine. The engine's
-chains hold 2,034 and 2,035 flip-flops in turn.
+trace of section 6.3 found them in the final netlists of run C8, with
+4,259 scan flip-flops in the top and 16,317 in each engine. The engine's
+chains hold 2,039 or 2,040 flip-flops.
 
 =====  ========  ============  ====================  ======  ========
 chain  clock     top flops     engine flops (each)   length  inverted
 =====  ========  ============  ====================  ======  ========
-0      ``clk``   522           2,034                 8,658   no
-1      ``clk``   522           2,035                 8,662   no
-2      ``clk``   522           2,034                 8,658   no
-3      ``clk``   522           2,035                 8,662   no
-4      ``clk``   522           2,034                 8,658   no
-5      ``clk``   522           2,035                 8,662   no
-6      ``clk``   522           2,034                 8,658   no
-7      ``clk``   523           2,035                 8,663   yes
+0      ``clk``   522           2,039                 8,678   no
+1      ``clk``   522           2,040                 8,682   no
+2      ``clk``   522           2,039                 8,678   no
+3      ``clk``   522           2,040                 8,682   no
+4      ``clk``   522           2,040                 8,682   no
+5      ``clk``   522           2,039                 8,678   no
+6      ``clk``   522           2,040                 8,682   no
+7      ``clk``   523           2,040                 8,683   yes
 8      ``hclk``  82            none                  82      no
 =====  ========  ============  ====================  ======  ========
 
@@ -459,7 +459,7 @@ lies in exactly one chain with its scan enable on ``scan_en``, each chain
 has one clock and each engine chain is passed once. The simulator then
 shifts random bits through every chain at 10 ns (``tb/scan/kribi_scan_tb.sv``)
 and compares 256 bits at ``scan_out`` after each chain is flushed. The
-trace and the shift simulation passed at both levels in run C6.
+trace and the shift simulation passed at both levels in run C8.
 
 
 7 Power
@@ -472,7 +472,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. The power figures
 are measured on the testbench's workload and count each SRAM at the
 specification's estimate (1.5 mW for a 256x64 SRAM, 0.9 mW for the others,
 Specification 7.3). Each current is the power divided by the supply of
-0.7 V, so the engine's 94.80 mW gives 94.80 / 0.7 = 135.4 mA. The block's
+0.7 V, so the engine's 94.74 mW gives 94.74 / 0.7 = 135.3 mA. The block's
 power counts each engine at the 94.74 mW of the engine's own run, and the
 top's own logic is the block less four engines (17.30 mW, taken from the
 unrounded figures of 396.27 and 378.97 mW). The figures are listed below.
@@ -573,11 +573,11 @@ outline. ``make handoff`` writes the same views with the netlists,
 parasitics and constraints of both levels and lists them with the run and
 commit of each (Hand-off Views, sections 2 and 3).
 
-The top of release 1.3 is placed, clocked, routed and signed off on the
-views of the engine laid out in the same run (C6), so the top was built on
+The top of release 1.4 is placed, clocked, routed and signed off on the
+views of the engine laid out in the same run (C8), so the top was built on
 the arcs that it is signed off with. Release 1.2's top was built on release
 1.1's engine and signed off on the ECO engine, and ``make pin-arcs``
-compared the two (run C4). With no ECO in release 1.3 there is no second set
+compared the two (run C4). With no ECO in release 1.4 there is no second set
 of views to compare.
 
 8.2 Checking the model
@@ -588,25 +588,24 @@ the engines read as their model at SS and FF, from the top's netlist and
 parasitics, and compares the worst setup and hold slack through each engine
 pin group with flat timing of the same corner. It fails when a group fails
 flat and passes on the model, or is timed on one of them only (Hand-off
-Views, section 4). Its results on run C6, as the model's slack less the
+Views, section 4). Its results on run C8, as the model's slack less the
 flat slack over the eight pin groups of the four engines, are listed below
 (``runs/model_timing_ss.rst``, ``runs/model_timing_ff.rst``).
 
 ======  ======  ================  ===================  =====
 corner  check   least difference  greatest difference  run
 ======  ======  ================  ===================  =====
-SS      setup   -14.6 ps          +16.3 ps             C6
-SS      hold    -6.0 ps           +4.4 ps              C6
-FF      setup   -9.7 ps           +9.5 ps              C6
-FF      hold    -4.8 ps           +0.8 ps              C6
+SS      setup   -10.6 ps          +5.5 ps              C8
+SS      hold    -3.8 ps           +4.4 ps              C8
+FF      setup   -8.2 ps           +3.6 ps              C8
+FF      hold    -3.6 ps           +4.3 ps              C8
 ======  ======  ================  ===================  =====
 
 A positive difference is optimistic. The model reads hold up to 4.4 ps
-better than flat timing at SS and 0.8 ps at FF, and setup up to 16.3 ps
-better at SS and 9.5 ps at FF, so a top timed on the model must keep at
-least that much margin. The largest differences are +16.3 ps at SS, on setup
-of the configuration group of ``u_engine0``, and -9.7 ps at FF, on setup of
-the input stream group of ``u_engine1``.
+better than flat timing at SS and 4.3 ps at FF, and setup up to 5.5 ps
+better at SS and 3.6 ps at FF, so a top timed on the model must keep at
+least that much margin. The largest differences are -10.6 ps at SS and
+-8.2 ps at FF, both on setup of the input stream group of ``u_engine1``.
 
 8.3 Estimates
 -------------
