@@ -613,14 +613,14 @@ least that much margin. The largest differences are -10.6 ps at SS and
 The SRAMs have a typical view only (read data 218 ps after the clock, 50 ps
 setup and hold), which every corner's model reads with a derate of 10%
 (Specification 8). Every engine port is registered at its pin, so no
-port arc of the model passes an SRAM, and in C6 no pin group's worst path
+port arc of the model passes an SRAM, and in C8 no pin group's worst path
 did. The figures below rest on that view or on the SRAMs' estimated
 power and are estimates:
 
 * the timing of every path that passes an SRAM, which the engine's own
-  slack in C6 (+3.1 ps setup at SS, +12.0 ps hold at FF) includes,
+  slack in C8 (+8.0 ps setup at SS, +12.2 ps hold at FF) includes,
 * the SRAM rows of any latency table,
-* the engine power of C6 and every IR-drop figure of section 7.
+* the engine power of C8 and every IR-drop figure of section 7.
 
 
 9 Undefined inputs
@@ -658,8 +658,9 @@ notes:
   budgets.
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
-* Mutant survivors of C6 stand with their tests, proofs or reasons in
-  ``runs/mutants.rst``.
+* Mutant survivors of C7 and C8 stand with their tests, proofs or reasons
+  in ``runs/mutants.rst``. The top's draw over all modules caught 25 of 30
+  against 26, so the top is not signed off (design review G6).
   The four proofs of ``make proofs`` elaborate and pass and run in CI; the
   restated ``kribi_lms_pair`` no longer covers ``kribi_coef.sv:585``.
 * No layout has been made at sizes other than 3 lanes. The RTL and the
@@ -669,7 +670,10 @@ notes:
 * A ``G_DATA`` write lost between the rebase's read and write of the same
   word is stated but reached by no case (design review V5).
 * ``G_DATA`` writes while the lanes run are checked at 3 lanes with the LMS
-  off (bench case ``gdata``). Writes sent back to back during a rebase are
+  off (bench case ``gdata``), and writes about the lane start at 3 and 10
+  lanes with the LMS off and on (``gdata_edge``, ``gdata_edge_lms``). A
+  copy into G slot 1 is reached by no top case at 3 or 10 lanes, only by
+  the engine's rebase bench at 8 lanes. Writes sent back to back during a rebase are
   run at 3 to 10 lanes with the LMS on and off by ``make rebase-margins``,
   which checks their timing against the lanes' schedule and every G read,
   filled slot and the G memory against a shadow of the G port. The outputs
