@@ -275,8 +275,9 @@ AHB access in flight when ``rst_n`` is asserted    ERROR unless the slave saw th
                                                    acknowledgement first, also for an access
                                                    already performed, whose effect the reset
                                                    clears
-AHB access in flight when ``hresetn`` is           completed before the reset or not           Interface Specification 4.4
-asserted                                           performed, never performed after it
+AHB access in flight when ``hresetn`` is           performed only if its access cycle came     Interface Specification 4.4
+asserted                                           first. A ``G_DATA`` write past its access
+                                                   cycle is still performed at its engine.
 ``G_DATA`` write during an engine's                held until the initialisation is done,      Interface Specification 4.3
 initialisation                                     acknowledged within 64 ``clk`` cycles
                                                    after it

@@ -325,16 +325,26 @@ write while the engine's lanes run are given in section 5.2.
 
 With ``rst_n`` low the core is reset and every access ends with ERROR.
 ``hresetn`` resets only the slave, which accepts a transfer in the first
-``hclk`` cycle after ``hresetn`` is released. No access is performed after
-either reset.
+``hclk`` cycle after ``hresetn`` is released. An access cut short by either
+reset never has its access cycle (section 4.1) after the reset.
 
 An access in flight when ``rst_n`` is asserted ends with ERROR once the slave
 sees the core reset through its synchronizer. This holds also when the
 ``clk`` domain has already performed the access, and the reset then clears
 the effect of such a write. An access whose acknowledgement reaches the slave
 first ends with OKAY. An access in flight when ``hresetn`` is asserted is
-either completed before the reset takes effect or not performed at all. The
-minimum reset lengths are given in the Kribi-IRC Specification, section 6.
+performed only if its access cycle comes before the reset reaches the ``clk``
+domain, about one ``hclk`` and two ``clk`` cycles after the assertion.
+
+A ``G_DATA`` write whose access cycle has passed is still performed at its
+engine, within the wait of section 5.2, even when ``hresetn`` cuts its
+transfer short or has already been released. Once the memories are
+initialised, the engine takes its G port for the write at most 44 ``clk``
+cycles after the access cycle at engines 0 and 1 and 46 at engines 2 and 3,
+so the write can come after the release of an ``hresetn`` of the minimum
+length. The first access after the reset waits for the write
+(section 4.1). The minimum reset lengths are given in the Kribi-IRC
+Specification, section 6.
 
 
 5 Requests that meet
@@ -367,8 +377,8 @@ result. Cases at an engine are placed against the ports by section 5.3.
      - write while a quiet slot is held
      - Held. The last written value applies at the first block start with every quiet slot free.
    * - ``QUIET``, ``CTRL.seq_en``
-     - write in the cycle of a block start
-     - Order free: it applies at that start or at the next free one.
+     - write near a block start
+     - It applies at that start or at the next one with every quiet slot free, by its access cycle against the start's bin 0 (section 5.3).
    * - quiet slot
      - quiet block start while a slot is held
      - The block is dropped and counted.
@@ -428,17 +438,19 @@ result. Cases at an engine are placed against the ports by section 5.3.
      - ERROR, nothing performed.
    * - AHB access
      - reset of either domain during the access
-     - Never performed after the reset. With ``rst_n`` it ends with ERROR unless the slave saw its acknowledgement first, also when it was performed, and the reset clears its effect (section 4.4). With ``hresetn`` it is completed before the reset or not performed.
+     - With ``rst_n`` it ends with ERROR unless the slave saw its acknowledgement first, also when it was performed, and the reset clears its effect. With ``hresetn`` it is performed only if its access cycle comes before the reset reaches ``clk``, and a ``G_DATA`` write past its access cycle is still performed at its engine, also after the release (section 4.4).
 
 5.2 G_DATA writes during traffic
 --------------------------------
 
 A ``G_DATA`` write is performed in one cycle on the G memory port of the
 engine that ``G_ADDR[9:8]`` names, within its bus transfer: after the address
-phase and before ``hreadyout`` rises. The other engines are not affected. For
-each data block the lanes read the 16 G words of a subband once, into a copy
-that all 16 vectors of the subband use, and with the LMS on they write the
-updated copy back at the subband's end. A block holds the lanes from its lane
+phase and before ``hreadyout`` rises. A write whose transfer ``hresetn`` cuts
+short after its access cycle is performed within the same wait for the G
+port, after the transfer has ended (section 4.4). The other engines are not
+affected. For each data block the lanes read the 16 G words of a subband
+once, into a copy that all 16 vectors of the subband use, and with the LMS on
+they write the updated copy back at the subband's end. A block holds the lanes from its lane
 start s (Kribi-IRC Specification, section 2.2) until s + ``LANE_HOLD``
 (2,660 cycles at 3 lanes).
 
@@ -548,11 +560,15 @@ write of ``CTRL``, ``MU``, ``LAMBDA``,            2                   4
 ================================================  ==================  ==================
 
 A ``GAIN_s`` write in access cycle P applies to every vector that is driven
-on ``in_*`` from cycle P + 1 on. Let t be the cycle in which engine e's last
-vector of a block (bin 975 + 16e) is driven on ``in_*``. A write of
-``CTRL.lms_en``, ``CTRL.qam`` or ``MU`` then applies to that data block at
-that engine when its access cycle is t + 4 or earlier, and a ``LAMBDA`` write
-applies to that quiet block at that engine when it is t + 6 or earlier, at
+on ``in_*`` from cycle P + 1 on. A ``QUIET`` or ``CTRL.seq_en`` write applies
+at a block start whose bin 0 is driven on ``in_*`` in cycle t, with every
+quiet slot free, when its access cycle is t or earlier, and otherwise at the
+next start with every quiet slot free.
+
+Let t be the cycle in which engine e's last vector of a block (bin
+975 + 16e) is driven on ``in_*``. A write of ``CTRL.lms_en``, ``CTRL.qam`` or
+``MU`` then applies to that data block at that engine when its access cycle
+is t + 4 or earlier, and a ``LAMBDA`` write applies to that quiet block at that engine when it is t + 6 or earlier, at
 every engine alike. With the lanes free, the lane start s of that data block
 is t + 30 at engines 0 and 1 and t + 32 at engines 2 and 3 (Kribi-IRC
 Specification, section 2.2).
