@@ -1106,3 +1106,30 @@ gdata-wait:
 	  grep "^FAIL" $$log || true; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Delays from the ports to the engines
+# ------------------------------------------------------------------------------
+# The top's port-edge bench at 3 and 10 lanes: the delays from in_* and from
+# register writes to the engine pins, the cycles in which GAIN_s, the lane
+# configuration, LAMBDA, QUIET and CTRL.seq_en take effect, and G_DATA writes
+# cut short by hresetn. Each log holds the table of measured against stated
+# figures, and the target fails unless every log has the pass line.
+# PORT_EDGES_ARGS adds plusargs to both runs.
+PORT_EDGES_SIZES = 3 10
+PORT_EDGES_ARGS  =
+
+.PHONY: port-edges
+
+port-edges:
+	rm -rf build/port-edges
+	mkdir -p build/port-edges
+	status=0; \
+	for lanes in $(PORT_EDGES_SIZES); do \
+	  log=build/port-edges/L$$lanes.log; \
+	  $(call sim_unit_lanes,$$lanes,kribi_port_edges_tb) $(PORT_EDGES_ARGS) > $$log 2>&1; \
+	  grep -q "^UNIT PASS" $$log || status=1; \
+	  sed -n '/^Port edges at/,$$p' $$log | grep -v "^FAIL"; \
+	  grep "^FAIL" $$log || true; \
+	done; \
+	exit $$status
