@@ -243,3 +243,10 @@ The records below are in run order.
   pin of both levels on trial layouts (M1): all 69,527 scan flip-flops and
   500 clock gates reached, setup +3,821.1 ps and settling 3,034.7 ps at SS,
   hold +5.2 ps at FF.
+* ``port_edges.rst``: the delays of Interface Specification section 5.3
+  from ``in_*`` and register writes to each engine's pins, the cycles in
+  which ``GAIN_s``, the lane configuration, ``LAMBDA``, ``QUIET`` and
+  ``CTRL.seq_en`` take effect and the lane start, all as stated at 3 and 10
+  lanes (``make port-edges``), and ``G_DATA`` writes cut short by
+  ``hresetn``, taken by the engine once and at most 44 and 46 cycles after
+  their access cycle, the stated bound, which a write reaches during a rebase.
