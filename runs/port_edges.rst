@@ -207,7 +207,12 @@ refused), but those logs were not kept.
 ===========================
 
 No measured figure differs from the Interface Specification. Three points of
-its text did not match what the runs needed or showed.
+its text at commit 2dc2675, which the bench was written against, did not
+match what the runs needed or showed. Commit 3553c60 then stated the
+boundary of the second point in section 5.3 and the ``G_DATA`` write cut
+short by ``hresetn`` of the third in sections 4.4, 5.1 and 5.2, with the
+figures that the bench measures. The first point is an upper bound, which
+stands.
 
 * Section 5.2 says that the lanes' prefetch and write-back keep the G port
   busy for at most 32 cycles in a row. With data blocks alone they came as
