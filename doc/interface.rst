@@ -342,7 +342,8 @@ transfer short or has already been released. Once the memories are
 initialised, the engine takes its G port for the write at most 44 ``clk``
 cycles after the access cycle at engines 0 and 1 and 46 at engines 2 and 3,
 so the write can come after the release of an ``hresetn`` of the minimum
-length. The first access after the reset waits for the write
+length. ``make port-edges`` reached both bounds during a rebase at 3 lanes
+(``runs/port_edges.rst``). The first access after the reset waits for the write
 (section 4.1). The minimum reset lengths are given in the Kribi-IRC
 Specification, section 6.
 
@@ -571,7 +572,8 @@ Let t be the cycle in which engine e's last vector of a block (bin
 is t + 4 or earlier, and a ``LAMBDA`` write applies to that quiet block at that engine when it is t + 6 or earlier, at
 every engine alike. With the lanes free, the lane start s of that data block
 is t + 30 at engines 0 and 1 and t + 32 at engines 2 and 3 (Kribi-IRC
-Specification, section 2.2).
+Specification, section 2.2). ``make port-edges`` measured every figure of
+this section at each engine at 3 and 10 lanes (``runs/port_edges.rst``).
 
 
 6 Engine ports
