@@ -1106,3 +1106,31 @@ gdata-wait:
 	  grep "^FAIL" $$log || true; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Register delays and transfer waits
+# ------------------------------------------------------------------------------
+# The top's register bench at 3 and 10 lanes: the delay of each row of the
+# Interface Specification's field table, placed reads about a few of them,
+# and the wait states and ERROR responses of its transfers. REG_DELAYS_ARGS
+# passes plusargs to both runs, such as +wrong, which moves every stated
+# figure by one. The target fails if either run fails or lacks the pass line.
+REG_DELAYS_SIZES = 3 10
+REG_DELAYS_ARGS  =
+
+.PHONY: reg-delays
+
+reg-delays:
+	rm -rf build/reg-delays
+	mkdir -p build/reg-delays
+	status=0; \
+	for lanes in $(REG_DELAYS_SIZES); do \
+	  log=build/reg-delays/L$$lanes.log; \
+	  start=$$(date +%s); \
+	  $(call sim_unit_lanes,$$lanes,kribi_reg_delays_tb) $(REG_DELAYS_ARGS) > $$log 2>&1 \
+	    && grep -q "^UNIT PASS" $$log || status=1; \
+	  sed -n '/^Register delays/,$$p' $$log | grep -v "^  \(read\|write\) with hsize\|^  access [0-9]* with\|^  address phase"; \
+	  grep "^FAIL" $$log | head -40 || true; \
+	  echo "reg-delays L$$lanes: $$(grep -c '^FAIL' $$log) failures, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
