@@ -1108,6 +1108,7 @@ module kribi_reg_delays_tb;
   int late_after [2];
   int late_before [2];
   bit late_seen [2];
+  string late_close;
 
   task automatic late_case(input int n);
     pace_free = 1'b1;
@@ -1128,8 +1129,10 @@ module kribi_reg_delays_tb;
     late_measured[n]     = late_delay;
     late_found_b[n]      = late_b;
     late_found_engine[n] = late_engine;
-    // least lead of a report over its read among the subbands before b
+    // least lead of a report over its read among the subbands before b, and
+    // those under 4 cycles
     late_before[n] = 1000000;
+    late_close = "";
     if (late_b >= 0) begin
       late_after[n] = done_at[late_engine][late_k] - pop_at[late_engine][late_k];
       for (int b = 0; b < late_b; b += 16) begin
@@ -1139,6 +1142,11 @@ module kribi_reg_delays_tb;
         k = 16 + b / 64;
         if (pop_at[e][k] - done_at[e][k] < late_before[n])
           late_before[n] = pop_at[e][k] - done_at[e][k];
+        if (pop_at[e][k] - done_at[e][k] < 4) begin
+          if (late_close != "")
+            late_close = {late_close, ","};
+          late_close = {late_close, $sformatf(" b = %0d by %0d", b, pop_at[e][k] - done_at[e][k])};
+        end
       end
     end
     if (!reachable[ROW_LATE])
@@ -1153,8 +1161,8 @@ module kribi_reg_delays_tb;
     // The pins cannot tell a subband reported 1 to 3 cycles before its read,
     // which the merge takes as late.
     if (late_before[n] < 4)
-      fail($sformatf("late case %0d: a subband before b = %0d was reported only %0d cycles before its read", n,
-                     late_b, late_before[n]));
+      fail($sformatf("late case %0d: subbands before b = %0d reported under 4 cycles before their reads:%s", n,
+                     late_b, late_close));
     if (late_measured[n] != MERGE_OFFSET + late_b - late_lead) begin
       wrong[ROW_LATE]++;
       fail($sformatf("STATUS.late shows the event of cycle %0d at t + %0d, stated t + %0d (b = %0d)", late_t[n],
