@@ -176,7 +176,12 @@ and ``hresp`` high, then both high), and performs nothing, for:
   low, or released but not yet seen by the slave through its synchronizer).
 
 An access in flight when ``rst_n`` is asserted can end with ERROR as well
-(section 4.4).
+(section 4.4). One whose address phase comes before the slave has seen the
+``rst_n`` fall through its synchronizer keeps ``hreadyout`` low for one or
+two wait states before its two-cycle ERROR response. ``make reg-delays``
+measured every wait of this section at 3 and 10 lanes, with two-stage
+synchronizers, over 2,000 transfers at 37 phases of the clocks
+(``runs/reg_delays.rst``).
 
 Writes to the read-only registers (``ID``, ``QUIET_DROPS``, ``BLOCKS`` and
 ``PWR_*``) are ignored with OKAY. Addresses outside the map read 0 and ignore
@@ -262,6 +267,8 @@ The delays from an event at the ports to the registers are listed below. An
 event's vector is driven on ``in_*`` in ``clk`` cycle t, and the register
 shows the event to every access whose access cycle (section 4.1) is the one
 given or later. ``QUIET_DROPS`` counts a dropped quiet block at its start.
+``make reg-delays`` measured each row at 3 lanes and the rows that paced
+input reaches at 10 lanes (``runs/reg_delays.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -189,9 +189,9 @@ two-cycle response for every access whose address phase comes while
 ``rst_n`` is low, and does not say whether wait states may come before it.
 AHB-Lite allows them, and the total stays within the 5 cycles of section
 4.1. The bench therefore holds these accesses to ERROR, no access performed
-and the 5-cycle bound, and the 1-cycle figure to all the others. This is a
-gap in the specification rather than a mismatch. The specification was left
-unchanged, and a sentence on this case would close the gap.
+and the 5-cycle bound, and the 1-cycle figure to all the others. This was a
+gap in the specification rather than a mismatch. Section 4.1 was then given
+a sentence on these wait states.
 
 6 Failing input
 ===============

@@ -250,3 +250,8 @@ The records below are in run order.
   lanes (``make port-edges``), and ``G_DATA`` writes cut short by
   ``hresetn``, taken by the engine once and at most 44 and 46 cycles after
   their access cycle, the stated bound, which a write reaches during a rebase.
+* ``reg_delays.rst``: the delay table of Interface Specification section 4.3
+  and the transfer waits and ERROR responses of section 4.1, all reached
+  rows as stated at 3 and 10 lanes (``make reg-delays``); ``STATUS.pace``,
+  ``skip``, ``overflow`` and ``late`` reached at 3 lanes only, since no input
+  breaks the pacing rule at 10.
