@@ -9,8 +9,8 @@ SIM4_SOURCES = -Irtl rtl/kribi_pkg.sv rtl/kribi_lanes_pkg.sv \
 	$(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) tb/models/*.v tb/cells/*.v tb/kribi_tb_ahb.sv tb/kribi_tb.sv tb/kribi_tb_probe.sv
 
 # sim4 TEST: the top bench in four states, with the files of SIM4_EXTRA;
-# exits 1 on $error or an assertion
-sim4 = $(SIM4_TOOL) sim --threads 4 $(SIM4_SOURCES) $(SIM4_EXTRA) --top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
+# exits 1 on $error or an assertion; the build also holds to 4 threads
+sim4 = $(SIM4_TOOL) sim --threads 4 --build-threads 4 $(SIM4_SOURCES) $(SIM4_EXTRA) --top kribi_tb --seed 1 +test=$(1) +period_ns=0.7407
 
 # sim_lanes LANES TEST CASES: as sim4, with the design built at LANES lanes and
 # the case TEST read from the folder CASES; the build also holds to 4 threads
