@@ -416,6 +416,7 @@ ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-$(TOP)-sources
 	$(MAKE) reset-check
 	$(MAKE) unit
+	$(MAKE) port-check
 	$(MAKE) bench-lanes
 	$(MAKE) rebase-margins
 	$(MAKE) proofs
@@ -874,37 +875,36 @@ reset-check:
 # ------------------------------------------------------------------------------
 # Engine port protocol
 # ------------------------------------------------------------------------------
-# The runs of the top's extra bench in signoff/kribi.toml, with the checker of
-# tb/kribi_tb_ports.sv bound to every engine. That bench has no probe, so it is
-# left out here too, and the build holds to 4 threads. Every run goes ahead,
-# and the target fails at the end unless each run exits 0, prints no error and
-# ends with the bench's pass line. PORT_CHECK_ARGS=+port_counts adds a line of
-# the events that each engine's rules saw, after that line.
-.PHONY: port-check
-
+# Six runs of the top bench with the checker of tb/kribi_tb_ports.sv bound to
+# every engine: framing errors, sm_late, G writes in traffic, a pivot fault,
+# a random start, resets in every cycle of a G write, and pacing breaks. The
+# probe is left out, since its lane start report fails on runs that join
+# cases with gdata_edge. Every run goes ahead, and the target fails at the end
+# unless each run exits 0, prints no error and ends with the bench's pass
+# line. PORT_CHECK_ARGS=+port_counts adds a line of the events that each
+# engine's rules saw, after that line.
+PORT_CHECK_RUNS = gaps,sm_late_drop,sm_late_seq_en lane_wait,gdata,sm_late_gdata ceiling_pivot \
+	random_start reset_edges pacing
 PORT_CHECK_ARGS ?=
 
+.PHONY: port-check
+
 port-check: SIM4_SOURCES := $(filter-out tb/kribi_tb_probe.sv,$(SIM4_SOURCES))
-port-check: SIM4_EXTRA = --build-threads 4 tb/kribi_tb_ports.sv
+port-check: SIM4_EXTRA = tb/kribi_tb_ports.sv
 port-check:
 	rm -rf build/port-check
 	mkdir -p build/port-check
-	python3 -c 'import tomllib; config = tomllib.load(open("signoff/kribi.toml", "rb")); \
-	  print("\n".join(run for bench in config.get("extra_bench", []) \
-	                   if "tb/kribi_tb_ports.sv" in bench["files"] for run in bench["plusargs"]))' \
-	  > build/port-check/runs.txt
-	@[ -s build/port-check/runs.txt ] || { echo "port-check: no extra bench with tb/kribi_tb_ports.sv"; exit 1; }
 	status=0; \
-	while read -r test args; do \
-	  log=build/port-check/$$(printf '%s' "$${test#+test=}$${args:+_$$args}" | tr -cs 'A-Za-z0-9_' '_').log; \
+	for test in $(PORT_CHECK_RUNS); do \
+	  log=build/port-check/$$(printf '%s' "$$test" | tr -cs 'A-Za-z0-9_' '_').log; \
 	  start=$$(date +%s); \
-	  $(call sim4,$${test#+test=} $$args $(PORT_CHECK_ARGS)) > $$log 2>&1; \
+	  $(call sim4,$$test $(PORT_CHECK_ARGS)) > $$log 2>&1; \
 	  result=$$?; \
 	  if [ $$result -eq 0 ] && [ "$$(grep -v '^port counts' $$log | tail -n 1)" = "BENCH PASS" ] \
 	    && ! grep -q '^ERROR\|%Error' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
-	  echo "port-check $${test#+test=} $$args $$verdict $$(( $$(date +%s) - start )) s"; \
+	  echo "port-check $$test $$verdict $$(( $$(date +%s) - start )) s"; \
 	  [ $$verdict = pass ] || grep -m 5 '^ERROR\|^BENCH' $$log; \
-	done < build/port-check/runs.txt; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

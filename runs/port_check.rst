@@ -12,12 +12,13 @@ Engine port protocol check
 ``tb/kribi_tb_ports.sv`` holds a checker that a ``bind`` places in every
 ``kribi_engine``, so that ``u_engine0`` to ``u_engine3`` each get their own. It
 reads only the ports of the Kribi-IRC Interface Specification, section 6.1, and
-no internal signal, so it reads the same on any view of the engine. It is the
-third file of an extra bench of the top in ``signoff/kribi.toml``, beside the
-locked testbench, which drives the design from its cases as in its own runs.
-``make port-check`` runs the same runs in the simulator (``sim4`` of
-``tools/sim.mk``) without the probe of ``tb/kribi_tb_probe.sv``, which the extra
-bench does not hold either, with the build held to 4 threads.
+no internal signal, so it reads the same on any view of the engine that
+keeps the engine as a module. The locked testbench drives the design from its
+cases as in its own runs. ``make port-check`` runs six of them in the
+simulator (``sim4`` of ``tools/sim.mk``) without the probe of
+``tb/kribi_tb_probe.sv``, with the build held to 4 threads, and CI runs the
+target. Section 6 gives why the checker is not an extra bench of the
+sign-off.
 
 The checker starts once ``rst_n`` has been low for 16 cycles at the engine pin,
 and it clears its state in every cycle with ``rst_n`` low. From a random start
@@ -123,7 +124,7 @@ Specification (IS) and the Kribi-IRC Specification (S).
 3 Runs
 ======
 
-The extra bench has the runs listed below, each with what it brings to the
+The checker has the runs listed below, each with what it brings to the
 rules and its times. The sign-off time is that of the run in the sign-off's
 coverage check (its simulator with coverage counters), and the simulator time
 is that of ``make port-check``, build included. Four runs are entries of the
@@ -195,11 +196,12 @@ design.json's 12 runs with the checker      12 of 12 pass, 33 s
 L4 and L10 cases with the checker           9 of 9 pass at 4 and 10 lanes
 ==========================================  =============================================
 
-The sign-off's bench check runs only the bench of design.json, so
-``--only bench`` gives no verdict on this checker. The extra bench counts in
-the coverage and mutant checks, and a failing rule fails those runs. The
-sign-off's simulator stops at the first ``$error``, and the team's simulator
-exits 1 at the end of the run.
+These sign-off runs were made at commit 76b135a, with the checker as an
+extra bench (section 7). The sign-off's bench check runs only the bench of
+design.json, so ``--only bench`` gives no verdict on this checker, while its
+coverage check built the extra bench from the RTL with the checker in every
+engine. The sign-off's simulator stops at the first ``$error``, and the
+team's simulator exits 1 at the end of the run.
 
 5 Results on bad input
 ======================
@@ -278,4 +280,25 @@ hold at every size (48 cycles a subband, 6,144 cycles of updates against the
 pulse by less escapes them, and R6 is off from a pacing break to the next
 reset. The 8-cycle spacing of T5 is the checker's own figure, well under the
 spacing of two register accesses through the handshake. The sign-off's mutant
-check was not run with the extra bench.
+check was not run with the extra bench (section 7).
+
+7 Sign-off's mutant build
+=========================
+
+The checker was first entered as an ``[[extra_bench]]`` of the top in
+``signoff/kribi.toml`` at commit 76b135a, to catch the top's mutant of
+``kribi_outbuf.sv`` line 143 (survivor 9 of the draw over all modules). A
+sources run of the top (``--only lock,design,bench,coverage,mutants``, own
+output folder) showed that this cannot work. The sign-off builds each
+mutant from one flattened netlist of ``kribi`` (``mutants/mutated.v``), which
+holds no ``kribi_engine`` module and no engine port names, so the ``bind``
+places no checker there. Its extra bench, built by that run, was run by hand
+with the mutant on::
+
+   bench1/obj/bench +test=pacing +period_ns=0.7407 +signoff_mutant=9 +port_counts
+
+It ended with BENCH PASS and printed no ``port counts`` line, so no checker
+was built into it. The run was stopped there, and the entry was taken out of
+the configuration, since it would only add time to the coverage and mutant
+checks. The top's survivor 9 therefore stays uncaught by the sign-off, and
+the checker stands as a project check (``make port-check``).

@@ -255,3 +255,9 @@ The records below are in run order.
   rows as stated at 3 and 10 lanes (``make reg-delays``); ``STATUS.pace``,
   ``skip``, ``overflow`` and ``late`` reached at 3 lanes only, since no input
   breaks the pacing rule at 10.
+* ``port_check.rst``: the engine port protocol of Interface Specification
+  section 6 checked at all four engines on six top bench runs (``make
+  port-check``), passing on the RTL and failing on four hand faults, three of
+  which the top bench passes; as an extra bench of the sign-off it places no
+  checker in the flattened netlist of the mutant check, so it stands as a
+  project check.
