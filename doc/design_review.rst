@@ -1256,3 +1256,81 @@ and sign-off. The findings are listed below.
        notes 3).
      - Figures read off the RTL and confirmed in simulation at 3 lanes
        with a probe bench that is not in the repository.
+
+
+10 Checks after release 1.4
+===========================
+
+The Interface Specification was checked against the RTL where a host or an
+integrator relies on a cycle count, with benches that measure each stated
+figure at the ports and the engine pins, and the engines' port protocol was
+checked at the top. The RTL is that of release 1.4. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D2
+     - Interface Specification 4.4, 5.1 and 5.2 said that an access in
+       flight when ``hresetn`` is asserted is completed before the reset or
+       not performed, and that a ``G_DATA`` write is performed within its
+       transfer. The engine performs a ``G_DATA`` write whose access cycle
+       has passed even when ``hresetn`` cuts its transfer short, up to 46
+       ``clk`` cycles after the access cycle, which can be after the
+       release of a reset of the minimum length.
+     - minor
+     - The documents state it, with the bound in ``clk`` cycles from the
+       access cycle (Interface Specification 4.4, 5.1, 5.2, Integration
+       Notes). The design meets the requirements, since ``hresetn`` resets
+       the slave alone and the next access waits for the write.
+     - ``make port-edges``: 40 cut-short writes at engines 0 and 3, with
+       the port idle, taken by the lanes and by a rebase, each written
+       once, at most 44 and 46 cycles after the access cycle, the release
+       first in ten (``runs/port_edges.rst``).
+   * - D3
+     - Interface Specification 5.1 left a ``QUIET`` or ``CTRL.seq_en``
+       write at a block start order free, counted at no port.
+     - minor
+     - Section 5.3 gives the access cycle against the cycle of bin 0 on
+       ``in_*``, and the 5.1 row points there.
+     - ``make port-edges``: writes at t and t + 1 against bin 0 at t, at
+       3 and 10 lanes.
+   * - D4
+     - Interface Specification 4.1 gave the two-cycle ERROR response but
+       not the wait states before it for an access taken just before the
+       slave sees ``rst_n`` fall.
+     - minor
+     - Section 4.1 states one or two wait states before the response.
+     - ``make reg-delays``: 16 short resets about the address phase
+       (``runs/reg_delays.rst``, section 5).
+   * - V7
+     - The figures of Interface Specification 4.1, 4.3 and 5.3 rested on
+       a probe bench that was not in the repository.
+     - minor
+     - Two top benches measure each stated figure and fail on any other:
+       ``kribi_port_edges_tb`` (``make port-edges``) and
+       ``kribi_reg_delays_tb`` (``make reg-delays``), at 3 and 10 lanes.
+       Both run in CI at 3 lanes as unit benches.
+     - Every reached figure as stated. Both fail on figures moved by one.
+       ``STATUS.pace``, ``skip``, ``overflow`` and ``late`` are reached at
+       3 lanes only.
+   * - V8
+     - Nothing checked the engines' port protocol (Interface
+       Specification section 6) at the top. A fault that pulses
+       ``sts_sub_done`` in every other cycle, one that holds
+       ``sts_g_ack``, and one that doubles ``out_valid`` passed the top
+       bench.
+     - minor
+     - A checker on every engine's ports (``tb/kribi_tb_ports.sv``), run
+       by ``make port-check`` on six bench runs and in CI. As an extra
+       bench of the sign-off it would place no checker in the flattened
+       netlist of the mutant check, so it is not one, and the top's
+       survivor 9 stays.
+     - ``runs/port_check.rst``: every rule passes on the RTL, and four
+       hand faults fail it, three of which the top bench passes.
