@@ -370,3 +370,108 @@ before the prefetch, might make a write wait 40 cycles outside a rebase, and
 was not tried. Not run: the mutant check of sign-off, sign-off's lock,
 design and bench checks (no case or RTL changed), ``make bench-lanes`` and
 the bench on netlists.
+
+9 Survivor 3 in engine 0 alone
+==============================
+
+The engine's mutant check builds ``u_engine0`` from a flattened netlist of
+``kribi_engine``, in which each copy of a generate loop is logic of its own.
+Mutant 3 of run C8's draw forces the compare of the copy for G slot 1 only.
+In the check's netlist the forced compare is ANDed with bit 1 of
+``g_early``, and the copy for slot 0 keeps its compare::
+
+  assign _06057_ = _06055_ && _06531_[1];
+  assign _06058_ = _06581_ == _06365_[7:4];
+  assign _06063_ = _06057_ && _09594_;
+  assign _09594_ = _06058_ | _09757_[3];
+
+The draw's line names ``kribi_coef.sv:635`` and ``u_lanes.u_coef.early_hit``
+without the bit. Sections 7 and 8 replaced the compare in both copies, so
+their runs tested another mutant than the one that survives. With the real
+mutant a write to another subband is copied into G slot 1 only, and only
+while slot 1 is marked as fetched before s.
+
+A scratch probe bound to ``kribi_coef`` (not kept) listed every write that
+the G port took between ``blk_go`` and the first issue, with ``g_early``,
+and counted the cycles in which slot 1 was marked before s. Its counts on
+the current RTL are listed below. No write met slot 1 marked, in any engine,
+so the mutant never copies a word and nothing is left to overwrite.
+
+===============  =====  ==============  ==============  ===============  =========
+case             LANES  writes in the   with slot 1     cycles slot 1    G port
+                        window (engine  marked          marked, each     free in
+                        0)                              engine           them
+===============  =====  ==============  ==============  ===============  =========
+gdata_edge       3      39 (12)         0               30               0
+gdata_edge_lms   3      17 (7)          0               22               0
+gdata_edge       10     20 (6)          0               118              0
+gdata_edge_lms   10     7 (4)           0               86               0
+===============  =====  ==============  ==============  ===============  =========
+
+Engine 0's write to another subband in block 42 came with the lanes busy and
+was taken 34 cycles before the first issue, while slot 1 still held the
+previous block's subband 15. Those of blocks 48, 52 and 56 came with the
+lanes idle and were taken 18 cycles after ``blk_go``, in the one free cycle
+in which the prefetch of subband 1 starts and one cycle before slot 1 is
+marked. Slot 1 is marked only with the lanes idle, from 19 cycles after
+``blk_go`` to the first issue, and its own 16 reads keep the G port busy
+through that time. Only a write that has waited 40 cycles goes ahead of them,
+and at 3 lanes outside a rebase no write waits that long (Interface
+Specification section 5.2), while the model stops on a G write during a
+rebase. Sign-off's bench runs at 3 lanes, so no legal change to either case
+can make the mutant act, and the cases were left unchanged. The engine's
+rebase bench holds a write that waited 40 cycles and went ahead at the first
+read of subband 1 at 8 lanes (section 8). Aimed at another subband it would
+reach the mutant, but that bench is not part of sign-off and was not tried.
+
+The runs are listed below. The scratch copy of ``rtl/`` replaces the compare
+in the copies and engines given, and runs the design.json entry
+``+test=lane_wait,gdata,sm_late_gdata,gdata_edge,gdata_edge_lms`` at 3 lanes
+without the probe. The sign-off binaries are those of run C8 (release 1.4,
+whose RTL is the current one), run with the cases of this branch.
+
+================================  ==================================  ==========  =======
+run                               mutant                              bench       time
+================================  ==================================  ==========  =======
+scratch copy                      none                                PASS        3.3 s
+scratch copy                      slot 1, ``u_engine0``               PASS        3.5 s
+scratch copy                      slot 1, every engine                PASS        4.9 s
+scratch copy                      slot 0, ``u_engine0``               FAIL, 10    2.8 s
+scratch copy                      both slots, ``u_engine0``           FAIL, 10    2.8 s
+scratch copy                      both slots, every engine            FAIL, 10    3.0 s
+engine check's binary             3                                   PASS        23.4 s
+engine check's binary             150 (none)                          PASS        15.2 s
+top check's binary                150 (none)                          PASS        26.2 s
+================================  ==================================  ==========  =======
+
+With slot 0 mutated in ``u_engine0`` alone the run fails at engine 0's block
+42, and with both slots in every engine it fails as in section 7::
+
+  ERROR at 122823.985 ns, test gdata_edge: cycle 113684: block 42 bin 0 out_data fa104cfa3fa911df63000000, expected fa104cf2ff4711df63000000
+  ERROR at 120951.495 ns, test gdata_edge: cycle 111156: block 41 bin 32 out_data f0d0880000000470d70f6f12, expected f0d08800000010b0a50f6f12
+
+The engine check's binary with mutant 3 ended as with no mutant::
+
+  case gdata_edge done, 0 errors so far
+  case gdata_edge_lms done, 0 errors so far
+  BENCH PASS
+
+``make gdata-edge`` passed on the current RTL in 11.7 s, both cases at 3 and
+10 lanes, with 0 missed writes and 0 lane starts off the rule.
+
+A longer window was sought with a scratch case (a quiet block, then one data
+block after a gap of 180 cycles, not kept) that put engine 0's ``blk_go`` in
+the cycle in which a refresh's W write burst starts. With the lanes idle the
+burst may start (``burst_ok``), and it held off the W prefetch of subband 0
+for 15 cycles. Slot 1 then stayed marked for 16 cycles, all of them taken by
+its reads, so the window stays closed. The first issue came 34 cycles after
+``blk_go`` instead of 20, and the lane start at every engine came 14 cycles
+later than Kribi-IRC Specification section 2.2 gives (3 + 21 cycles after the
+256th vector, lanes free), case cycle 2575 against 2561 at engine 0. The
+bench passed on that case at 3 lanes. This lateness is against the
+specification and is not addressed here.
+
+Not run: sign-off's mutant check, the engine's rebase bench with a write to
+another subband, the late lane start at other sizes (against
+``MERGE_OFFSET``), and the bench on netlists. No case, RTL or test file was
+changed.
