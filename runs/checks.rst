@@ -161,8 +161,8 @@ window count                cycles later, after every lane start            betw
                             a scratch copy of the constraints, run M1       as kribi_scan_en_SS_setup"
 top bench, ``gdata_edge``   scratch ``rtl/`` with ``g_sub[q] ==             "BENCH FAIL: 10 errors in test gdata_edge" at
                             g_addr[7:4]`` of ``kribi_coef.sv:635`` stuck    3 and 10 lanes, first "block 41 bin 32
-                            at 1 (C7 survivor 3)                            out_data f0d0880000000470d70f6f12, expected
-                                                                            f0d08800000010b0a50f6f12" at 3 lanes
+                            at 1 in both G slots (not C7 survivor 3,        out_data f0d0880000000470d70f6f12, expected
+                            which forces slot 1's alone)                    f0d08800000010b0a50f6f12" at 3 lanes
 top bench, design.json      scratch ``rtl/`` with C7 survivor 103           "BENCH PASS" at 3 and 10 lanes, a listed miss:
 entry and ``gdata_edge``    (``patch_word == 4'(n)`` inverted in G slot     no defined top stimulus copies a write into
                             1, ``kribi_coef.sv:684``), 98 or 10 (copy at    slot 1, and 98 and 10 only move a copy by one
