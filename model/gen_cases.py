@@ -998,6 +998,115 @@ CASE_LIST["lambda_latch"] = case_lambda_latch
 
 
 # ----------------------------------------------------------------------------
+# P word one above the floor of its 34-bit format
+# ----------------------------------------------------------------------------
+# The vectors of the last quiet block were found by a search on the model.
+# Bin 0 collapses the direction (1, 1) of streams 2 and 3 at the ceiling, and
+# its rounding leaves P indefinite there, so that bins 5 to 10 can walk word
+# 14 down to exactly -2^33 + 1 with the ceiling holding the scaling back.
+# Bins 11 and 12 make the refresh depend on that unit.
+FLOOR_QUIET  = 6
+FLOOR_LAMBDA = 3
+FLOOR_SWING  = 2047
+FLOOR_WORD   = 14
+FLOOR_BIN    = 10
+FLOOR_LAST   = {
+    0:  ((0, 0), (0, 0), (-1443, -2005), (-1443, -2005)),
+    5:  ((0, 0), (0, 0), (2026, 1997), (2026, 1997)),
+    6:  ((0, 0), (0, 0), (1929, -2043), (1929, -2043)),
+    7:  ((0, 0), (0, 0), (-1825, 1735), (-1825, 1735)),
+    8:  ((0, 0), (0, 0), (27, -32), (27, -32)),
+    9:  ((-1172, 1919), (0, 0), (4, -2), (4, -2)),
+    10: ((354, -13), (0, 0), (0, 0), (0, 0)),
+    11: ((230, -2045), (0, 0), (-1, 0), (-1, 0)),
+    12: ((236, -1223), (0, 0), (0, 0), (0, 0)),
+    13: ((0, 0),) * 4,
+    14: ((0, 0),) * 4,
+    15: ((0, 0),) * 4,
+}
+
+
+def floor_update(number, n):
+    if number == FLOOR_QUIET - 1 and n in FLOOR_LAST:
+        return [tuple(v) for v in FLOOR_LAST[n]]
+    swing = (FLOOR_SWING, 0)
+    return [swing, (0, 0), (0, 0), (0, 0)] if n % 2 == 0 else [(0, 0), swing, (0, 0), (0, 0)]
+
+
+def case_p_floor():
+    scene = Scene(41, amplitude=0.4, noise=0.02)
+    stim = Stimulus()
+    stim.gap([(km.REG_LAMBDA, FLOOR_LAMBDA), (km.REG_CTRL, ctrl_word(1, 0, 0)), (km.REG_QUIET, 0)])
+    for number in range(FLOOR_QUIET):
+        words = [km.pack_vector(floor_update(number, b & 15)) for b in range(km.BINS)]
+        stim.block(words, quiet=True)
+        last = len(stim.lines) - 1
+        if number + 1 < FLOOR_QUIET:
+            stim.gap([(km.REG_QUIET, number + 1)])
+        else:
+            stim.gap([(km.REG_CTRL, ctrl_word(0, 0, 0))])
+        stim.idle_until(last + QUIET_CLEAR)
+
+    # the eighth block after the last quiet block commits its W
+    for _ in range(7):
+        stim.block(scene.block(False), stop=60)
+    stim.block(scene.block(False))
+    text = ("P word at one above its floor: lambda m = %d, LMS off, %d quiet blocks\n"
+            "one after the other with the same 16 updates in every subband. Streams\n"
+            "0 and 1 alternate at full scale until streams 2 and 3 reach the\n"
+            "ceiling, then bin 0 of the last quiet block collapses the direction\n"
+            "(1, 1) of streams 2 and 3, P grows back to the ceiling, and bins 5 to\n"
+            "10 walk word %d (element 23, real part) down to exactly -2^33 + 1,\n"
+            "written by the ceiling rule without scaling. Bins 11 and 12 leave W\n"
+            "dependent on that unit. The sequencer is then switched off and seven\n"
+            "blocks abandoned at bin 60 make the final data block the eighth after\n"
+            "the last quiet block, so it uses the W of that refresh.\n"
+            % (FLOOR_LAMBDA, FLOOR_QUIET, FLOOR_WORD))
+    return stim, text
+
+
+def floor_replay(floor_value):
+    # One subband through every update, with word 14 written as floor_value
+    # wherever the update makes it exactly -2^33 + 1.
+    P = km.identity_words(1 << 18)
+    hits = []
+    for number in range(FLOOR_QUIET):
+        for n in range(16):
+            x = floor_update(number, n)
+            Pp = km.sm_downdate(P, x, FLOOR_LAMBDA)
+            Ps = km.forget(Pp, FLOOR_LAMBDA)
+            ceiling = any(Ps[i] > km.P_CEILING for i in range(4))
+            chosen = Pp if ceiling else Ps
+            if chosen[FLOOR_WORD] == -(1 << 33) + 1:
+                hits.append((number, n, ceiling))
+                chosen = list(chosen)
+                chosen[FLOOR_WORD] = floor_value
+            P = [km.sat(v, 34) for v in chosen]
+    return hits, km.refresh(P)
+
+
+def p_floor_check(model):
+    hits, W = floor_replay(-(1 << 33) + 1)
+    if hits != [(FLOOR_QUIET - 1, FLOOR_BIN, True)]:
+        raise CaseError("p_floor: word %d reaches -2^33 + 1 at %s" % (FLOOR_WORD, hits))
+    _, other = floor_replay(-(1 << 33))
+    changed = [w for w in range(16) if W is None or other is None or W[w] != other[w]]
+    if not changed:
+        raise CaseError("p_floor: the refresh does not depend on the unit above the floor")
+    for engine in model.engines:
+        for j in range(km.SUBBANDS):
+            if [pair[engine.bank[j]] for pair in engine.W[j]] != W:
+                raise CaseError("p_floor: engine %d subband %d holds another W"
+                                % (engine.index, j))
+    return ["word %d at -2^33 + 1  quiet block %d, bin %d, ceiling set"
+            % (FLOOR_WORD, FLOOR_QUIET - 1, FLOOR_BIN),
+            "W words that -2^33 would change  %s" % " ".join(str(w) for w in changed)]
+
+
+CASE_LIST["p_floor"] = case_p_floor
+
+
+# ----------------------------------------------------------------------------
 # Commit points that meet a running refresh
 # ----------------------------------------------------------------------------
 # In both cases the quiet block after quiet block 0 is dropped, so the 8th
@@ -1126,6 +1235,7 @@ CASE_LIST["sm_late_lanes"] = case_sm_late_lanes
 
 CASE_CHECKS = {
     "rebase_pair":   lambda model, reads: rebase_pair_check(model),
+    "p_floor":       lambda model, reads: p_floor_check(model),
     "sm_late_short": lambda model, reads: late_lines(model, reads, False),
     "sm_late_lanes": lambda model, reads: late_lines(model, reads, True),
 }
