@@ -261,3 +261,7 @@ The records below are in run order.
   which the top bench passes; as an extra bench of the sign-off it places no
   checker in the flattened netlist of the mutant check, so it stands as a
   project check.
+* ``pmin.rst``: the case ``p_floor``, in which rounding leaves P indefinite
+  at the ceiling and a P word of engine 2's tail 1 reaches exactly -2^33 + 1,
+  catching survivor 16 of the top's mutant check on the bench (BENCH FAIL
+  with the mutant, BENCH PASS on the RTL).
