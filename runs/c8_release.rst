@@ -155,11 +155,36 @@ scan shift, engine / top                    8 chains / 9 chains, SCAN PASS
 four-state reset check                      passed
 ==========================================  ====================================
 
-5 Not run
+5 Release bars and hand-off
+===========================
+
+After the release, a checkout of 43409c6 was linked to C8's build folder
+and the commands below were run on it, each with its own output folder. The
+top's release run was not made, since its mutant item is open.
+
+::
+
+   signoff run signoff/kribi_engine.toml --release -j 8 --out build/signoff/release-engine
+   make handoff ENGINE_RUN=C8 ENGINE_COMMIT=43409c6 TOP_RUN=C8 TOP_COMMIT=43409c6
+
+The engine's release run ended SIGNOFF FAIL on one item of ``record`` and
+passed its 28 other checks with the figures of C8. Commit 43409c6 holds the
+figures of C6 in ``runs/signoff.csv``, and the engine's wire length moved by
+5.7% between the two layouts::
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail wire_length_um: 6.876e+05, recorded as 6.5048e+05 (within 1.3e+04)
+   SIGNOFF FAIL kribi_engine (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit c0b90f5 put C8's recorded figures into ``runs/signoff.csv``, so the
+release bar can pass only at a commit that holds them. ``make handoff``
+wrote 22 files and its manifest (829 MB) from C8's build, each with run C8
+and commit 43409c6.
+
+6 Not run
 =========
 
-``signoff run --release`` was not run on release 1.4, and ``make handoff``
-was not run on C8's build. The engine's bench runs gained the
+The engine's bench runs gained the
 ``gdata_edge`` cases after C8 (commit fd3f01d); the engine's mutant check
 was run again with them (``--only lock,design,bench,mutants``: all passed,
 survivor 3 unchanged), and the whole engine sign-off was not. No 8-lane
