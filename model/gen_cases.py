@@ -1002,24 +1002,28 @@ CASE_LIST["lambda_latch"] = case_lambda_latch
 # ----------------------------------------------------------------------------
 # The vectors of the last quiet block were found by a search on the model.
 # Bin 0 collapses the direction (1, 1) of streams 2 and 3 at the ceiling, and
-# its rounding leaves P indefinite there, so that bins 5 to 10 can walk word
-# 14 down to exactly -2^33 + 1 with the ceiling holding the scaling back.
-# Bins 11 and 12 make the refresh depend on that unit.
+# its rounding leaves P indefinite there. While P grows back, bin 4 lifts
+# word 14 (element 23, real part) along (1, -1) to just above the preimage
+# of -2^33 + 1 under the forgetting step, and bin 5 lowers it along (1, 1) to
+# that preimage, so that the forgetting step itself writes -2^33 + 1 with the
+# ceiling clear. Bin 6 writes it again with the ceiling set. Bins 7 and 8
+# make the refresh depend on that unit.
 FLOOR_QUIET  = 6
 FLOOR_LAMBDA = 3
 FLOOR_SWING  = 2047
 FLOOR_WORD   = 14
-FLOOR_BIN    = 10
+FLOOR_BIN    = 5
 FLOOR_LAST   = {
     0:  ((0, 0), (0, 0), (-1443, -2005), (-1443, -2005)),
-    5:  ((0, 0), (0, 0), (2026, 1997), (2026, 1997)),
-    6:  ((0, 0), (0, 0), (1929, -2043), (1929, -2043)),
-    7:  ((0, 0), (0, 0), (-1825, 1735), (-1825, 1735)),
-    8:  ((0, 0), (0, 0), (27, -32), (27, -32)),
-    9:  ((-1172, 1919), (0, 0), (4, -2), (4, -2)),
-    10: ((354, -13), (0, 0), (0, 0), (0, 0)),
-    11: ((230, -2045), (0, 0), (-1, 0), (-1, 0)),
-    12: ((236, -1223), (0, 0), (0, 0), (0, 0)),
+    4:  ((1386, 0), (-275, 1112), (-2, 0), (2, 0)),
+    5:  ((0, 0), (0, 0), (944, 552), (944, 552)),
+    6:  ((0, 0),) * 4,
+    7:  ((-1965, -1092), (0, 0), (-2, 3), (3, 3)),
+    8:  ((-17, 821), (0, 0), (0, 0), (0, 0)),
+    9:  ((0, 0),) * 4,
+    10: ((0, 0),) * 4,
+    11: ((0, 0),) * 4,
+    12: ((0, 0),) * 4,
     13: ((0, 0),) * 4,
     14: ((0, 0),) * 4,
     15: ((0, 0),) * 4,
@@ -1055,19 +1059,22 @@ def case_p_floor():
             "one after the other with the same 16 updates in every subband. Streams\n"
             "0 and 1 alternate at full scale until streams 2 and 3 reach the\n"
             "ceiling, then bin 0 of the last quiet block collapses the direction\n"
-            "(1, 1) of streams 2 and 3, P grows back to the ceiling, and bins 5 to\n"
-            "10 walk word %d (element 23, real part) down to exactly -2^33 + 1,\n"
-            "written by the ceiling rule without scaling. Bins 11 and 12 leave W\n"
-            "dependent on that unit. The sequencer is then switched off and seven\n"
-            "blocks abandoned at bin 60 make the final data block the eighth after\n"
-            "the last quiet block, so it uses the W of that refresh.\n"
+            "(1, 1) of streams 2 and 3, and P grows back. Bin 4 lifts word %d\n"
+            "(element 23, real part) along (1, -1) and bin 5 lowers it along (1, 1),\n"
+            "so that the forgetting step of bin 5 writes exactly -2^33 + 1 with the\n"
+            "ceiling clear. Bin 6 writes the same word again with the ceiling set.\n"
+            "Bins 7 and 8 leave W dependent on that unit. The sequencer is then\n"
+            "switched off and seven blocks abandoned at bin 60 make the final data\n"
+            "block the eighth after the last quiet block, so it uses the W of that\n"
+            "refresh.\n"
             % (FLOOR_LAMBDA, FLOOR_QUIET, FLOOR_WORD))
     return stim, text
 
 
-def floor_replay(floor_value):
-    # One subband through every update, with word 14 written as floor_value
-    # wherever the update makes it exactly -2^33 + 1.
+def floor_replay(floor_value=None, ceiling_path=None):
+    # One subband through every update. Where an update makes word 14
+    # exactly -2^33 + 1 with the ceiling flag equal to ceiling_path, the word
+    # is written as floor_value instead.
     P = km.identity_words(1 << 18)
     hits = []
     for number in range(FLOOR_QUIET):
@@ -1076,31 +1083,65 @@ def floor_replay(floor_value):
             Pp = km.sm_downdate(P, x, FLOOR_LAMBDA)
             Ps = km.forget(Pp, FLOOR_LAMBDA)
             ceiling = any(Ps[i] > km.P_CEILING for i in range(4))
-            chosen = Pp if ceiling else Ps
+            chosen = list(Pp if ceiling else Ps)
             if chosen[FLOOR_WORD] == -(1 << 33) + 1:
                 hits.append((number, n, ceiling))
-                chosen = list(chosen)
-                chosen[FLOOR_WORD] = floor_value
+                if ceiling == ceiling_path:
+                    chosen[FLOOR_WORD] = floor_value
             P = [km.sat(v, 34) for v in chosen]
     return hits, km.refresh(P)
 
 
+def floor_outputs(ceiling_path):
+    # The whole case again, with word 14 written as -2^33 wherever an update
+    # makes it exactly -2^33 + 1 with the ceiling flag equal to ceiling_path.
+    def update(P, x, m):
+        Pp = km.sm_downdate(P, x, m)
+        Ps = km.forget(Pp, m)
+        ceiling = any(Ps[i] > km.P_CEILING for i in range(4))
+        chosen = list(Pp if ceiling else Ps)
+        if ceiling == ceiling_path and chosen[FLOOR_WORD] == -(1 << 33) + 1:
+            chosen[FLOOR_WORD] = -(1 << 33)
+        return [km.sat(v, 34) for v in chosen], ceiling
+
+    stim, _ = case_p_floor()
+    model = km.Kribi(stim.span)
+    original = km.sm_update
+    km.sm_update = update
+    try:
+        model.run(stim.lines, stim.writes)
+    finally:
+        km.sm_update = original
+    return model.out_vectors
+
+
 def p_floor_check(model):
-    hits, W = floor_replay(-(1 << 33) + 1)
-    if hits != [(FLOOR_QUIET - 1, FLOOR_BIN, True)]:
+    # The forgetting step must write the word with the ceiling clear, and
+    # the ceiling rule write it again in the next update.
+    last = FLOOR_QUIET - 1
+    hits, W = floor_replay()
+    if hits != [(last, FLOOR_BIN, False), (last, FLOOR_BIN + 1, True)]:
         raise CaseError("p_floor: word %d reaches -2^33 + 1 at %s" % (FLOOR_WORD, hits))
-    _, other = floor_replay(-(1 << 33))
-    changed = [w for w in range(16) if W is None or other is None or W[w] != other[w]]
-    if not changed:
-        raise CaseError("p_floor: the refresh does not depend on the unit above the floor")
     for engine in model.engines:
         for j in range(km.SUBBANDS):
             if [pair[engine.bank[j]] for pair in engine.W[j]] != W:
                 raise CaseError("p_floor: engine %d subband %d holds another W"
                                 % (engine.index, j))
-    return ["word %d at -2^33 + 1  quiet block %d, bin %d, ceiling set"
-            % (FLOOR_WORD, FLOOR_QUIET - 1, FLOOR_BIN),
-            "W words that -2^33 would change  %s" % " ".join(str(w) for w in changed)]
+    lines = ["word %d at -2^33 + 1  quiet block %d, bin %d, ceiling clear"
+             % (FLOOR_WORD, last, FLOOR_BIN),
+             "word %d at -2^33 + 1  quiet block %d, bin %d, ceiling set"
+             % (FLOOR_WORD, last, FLOOR_BIN + 1)]
+
+    # -2^33 from either path must change W and the final block's outputs
+    for ceiling, path in ((False, "forgetting step"), (True, "ceiling rule")):
+        _, other = floor_replay(-(1 << 33), ceiling)
+        changed = [w for w in range(16) if other is None or W[w] != other[w]]
+        outputs = sum(a != b for a, b in zip(model.out_vectors, floor_outputs(ceiling)))
+        if not changed or not outputs:
+            raise CaseError("p_floor: -2^33 from the %s leaves the outputs as they are" % path)
+        lines.append("-2^33 from the %s  W words %s, %d outputs differ"
+                     % (path, " ".join(str(w) for w in changed), outputs))
+    return lines
 
 
 CASE_LIST["p_floor"] = case_p_floor
