@@ -262,6 +262,7 @@ The records below are in run order.
   checker in the flattened netlist of the mutant check, so it stands as a
   project check.
 * ``pmin.rst``: the case ``p_floor``, in which rounding leaves P indefinite
-  at the ceiling and a P word of engine 2's tail 1 reaches exactly -2^33 + 1,
-  catching survivor 16 of the top's mutant check on the bench (BENCH FAIL
-  with the mutant, BENCH PASS on the RTL).
+  at the ceiling and the forgetting step writes a P word of engine 2's tail 1
+  as exactly -2^33 + 1 with the ceiling clear, catching survivor 16 in the
+  sign-off's own mutant build of run C8 (BENCH FAIL with mutant 16, BENCH
+  PASS without a mutant, top and engine).
