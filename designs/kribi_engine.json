@@ -66,7 +66,7 @@
    "+test=workload",
    "+test=gaps,sm_late_drop,sm_late_seq_en",
    "+test=sm_late_reset,quiet_phase,sm_late_short",
-   "+test=gload,saturation,lambda_latch",
+   "+test=gload,saturation,lambda_latch,p_floor",
    "+test=ceiling_pivot,definiteness",
    "+test=rebase,rebase_swing,rebase_pair,sm_late_lanes",
    "+test=registers",

@@ -436,8 +436,12 @@ A direction that the quiet bins never excite grows by 1/lambda at every
 update. Step 9 stops this: when any diagonal word of the scaled result would
 exceed 2^33 - 1, the update keeps the unscaled Pp for all 16 words. Because the
 rank-one downdate of a positive definite P is positive definite and the
-scaling is dropped for the whole matrix, P stays positive definite where a
-rule that held back only the diagonal at the ceiling would not (section 10.2).
+scaling is dropped for the whole matrix, the rule keeps P positive definite
+in exact arithmetic, where a rule that held back only the diagonal at the
+ceiling would not (section 10.2). In the fixed-point update the rounding of
+one large downdate at the ceiling can still leave a small negative
+eigenvalue (-12,727 LSB in the case ``p_floor``, ``runs/pmin.rst``). Nothing
+flags it, and the refresh reports only a pivot below 1 (section 4.6).
 From the reset value, a subband with no quiet power reaches the ceiling in the
 5th quiet block at m = 3, the 21st at m = 5 and the 666th at m = 10.
 
@@ -1657,6 +1661,12 @@ gdata_edge_lms  114,907  43      as ``gdata_edge`` with the LMS on, without the
                                  the LMS vectors of subband 0, and the word is
                                  written again after the next block's write-back.
                                  Also made at 10 lanes
+p_floor         53,721   1       m = 3, LMS off, six quiet blocks that wind streams
+                                 2 and 3 up to the ceiling, lose definiteness along
+                                 (1, 1) by rounding and walk the real part of P23
+                                 of every subband to exactly -2^33 + 1, once with
+                                 the ceiling clear and once with it set, then a W
+                                 that depends on that unit and one data block
 ==============  =======  ======  ====================================================
 
 No case is given for overflow, ``late``, ``skip`` or ``pace``, which paced
@@ -1798,7 +1808,7 @@ run                                                 content and checks
                                                     block's bin 1023 at 3 lanes
 ``gaps,sm_late_drop,sm_late_seq_en``,               the cases named against the model, one after the other,
 ``sm_late_reset,quiet_phase,sm_late_short``,        each with its final register reads. The reset before
-``gload,saturation,lambda_latch``,                  ``quiet_phase`` falls between ``sm_late`` and the
+``gload,saturation,lambda_latch,p_floor``,          ``quiet_phase`` falls between ``sm_late`` and the
 ``ceiling_pivot,definiteness``,                     deferred commit of ``sm_late_reset``, and the final
 ``rebase,rebase_swing,rebase_pair,sm_late_lanes``   ``STATUS`` read of ``quiet_phase`` expects ``sm_late``
                                                     clear
