@@ -1334,3 +1334,19 @@ below.
        survivor 9 stays.
      - ``runs/port_check.rst``: every rule passes on the RTL, and four
        hand faults fail it, three of which the top bench passes.
+   * - V9
+     - The top's survivor 16 (``P_MIN`` in the compare of the scaled P
+       word) needed a P word of exactly -2^33 + 1, which no case reached,
+       and Specification 4.5 said that the ceiling rule keeps P positive
+       definite. The rounding of one large downdate at the ceiling leaves a
+       small negative eigenvalue, from which later updates can walk an
+       off-diagonal word to any value.
+     - minor
+     - Case ``p_floor`` walks the real part of P23 of every subband to
+       exactly -2^33 + 1 with the ceiling clear and then set, and makes W
+       depend on that unit. It joins the run
+       ``gload,saturation,lambda_latch`` at both levels. Specification 4.5
+       states the loss of definiteness by rounding.
+     - The sign-off's own mutant build of C8 fails survivor 16 on the run
+       and passes it without a mutant (``runs/pmin.rst``,
+       ``runs/mutants.rst`` section 6).
