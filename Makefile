@@ -1058,6 +1058,34 @@ pace-lanes:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Lane starts against refresh write bursts
+# ------------------------------------------------------------------------------
+# The top built at each size from 3 to 10 lanes, one run at a time, since each
+# holds 4 threads. LANE_LATE_ARGS passes plusargs to every run (for example
+# +allowed_late=0). Every size runs, and the target fails at the end if any
+# failed or lacks the bench's pass line.
+LANE_LATE_SIZES = 3 4 5 6 7 8 9 10
+LANE_LATE_ARGS  =
+
+.PHONY: lane-late
+
+lane-late:
+	rm -rf build/lane-late
+	mkdir -p build/lane-late
+	status=0; \
+	for lanes in $(LANE_LATE_SIZES); do \
+	  log=build/lane-late/L$$lanes.log; \
+	  start=$$(date +%s); \
+	  $(call sim_unit_lanes,$$lanes,kribi_lane_late_tb) $(LANE_LATE_ARGS) > $$log 2>&1 && grep -q "^UNIT PASS" $$log; \
+	  result=$$?; \
+	  if [ $$result -eq 0 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "lane-late L$$lanes $$verdict $$(( $$(date +%s) - start )) s"; \
+	  grep -m 1 "^SUMMARY" $$log; \
+	  [ $$result -eq 0 ] || grep -m 5 "^FAIL\|^ERROR" $$log; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Rebase margins at every size
 # ------------------------------------------------------------------------------
 # The engine's rebase bench built at each size from 3 to 10 lanes, two sizes
