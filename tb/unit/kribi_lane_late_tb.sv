@@ -320,6 +320,7 @@ module kribi_lane_late_tb;
   int run_met_free;
   int run_met_busy;
   int run_hold;
+  string engine_margins;
 
   // results over all runs
   int worst_free = -1;
@@ -368,8 +369,10 @@ module kribi_lane_late_tb;
     run_met_free = 0;
     run_met_busy = 0;
     run_hold = 0;
+    engine_margins = "";
     for (int e = 0; e < 4; e++) begin
       int delay;
+      int engine_margin;
       int block_margin [$];
       if (lane_start[e].size() != blocks || go_cycle[e].size() != blocks || v256[e].size() != blocks
           || fetch_cycle[e].size() != blocks) begin
@@ -384,6 +387,7 @@ module kribi_lane_late_tb;
       end
 
       // merge reads against the engine's reports, subband by subband
+      engine_margin = 1000000;
       for (int k = 0; k < 16 * blocks; k++) begin
         int margin;
         string place;
@@ -395,6 +399,8 @@ module kribi_lane_late_tb;
           else
             block_margin[k / 16] = margin;
         end
+        if (margin < engine_margin)
+          engine_margin = margin;
         if (margin < run_margin) begin
           run_margin = margin;
           run_margin_at = place;
@@ -403,6 +409,7 @@ module kribi_lane_late_tb;
           fail($sformatf("%s gap %0d: %s reported %0d cycles after the merge read it", name, gap, place,
                          -margin));
       end
+      engine_margins = {engine_margins, $sformatf(" %0d", engine_margin)};
 
       // lane starts against the rule, and against bin 1023 at the ports
       // with the engine's own bus delay added, as the overflow bound counts
@@ -488,8 +495,9 @@ module kribi_lane_late_tb;
       least_without = run_margin;
       least_without_at = $sformatf("%s gap %0d, %s", name, gap, run_margin_at);
     end
-    $display("%s gap %0d: %0d blocks, late %0d idle %0d busy, fetch held %0d, %0d past the bound, least margin %0d (%s)",
-             name, gap, blocks, run_late_free, run_late_busy, run_hold, run_excess, run_margin, run_margin_at);
+    $display("%s gap %0d: %0d blocks, late %0d idle %0d busy, fetch held %0d, %0d past the bound, least margin %0d (%s), by engine%s",
+             name, gap, blocks, run_late_free, run_late_busy, run_hold, run_excess, run_margin, run_margin_at,
+             engine_margins);
   endtask
 
   // ==========================================================================
