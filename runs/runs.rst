@@ -261,3 +261,9 @@ The records below are in run order.
   which the top bench passes; as an extra bench of the sign-off it places no
   checker in the flattened netlist of the mutant check, so it stands as a
   project check.
+* ``lane_late.rst``: lane starts held by a refresh's W write burst that
+  starts in the cycle of ``blk_go`` with the lanes idle, measured at 3 to 10
+  lanes over one period of the refresh pairs (``make lane-late``): at most
+  14 cycles late against Specification section 2.2 at every size, never with
+  the lanes busy, carried through paced blocks below 8 lanes, with a least
+  merge margin of 25 cycles (3 lanes) against 38 without.
