@@ -1350,3 +1350,21 @@ below.
      - The sign-off's own mutant build of C8 fails survivor 16 on the run
        and passes it without a mutant (``runs/pmin.rst``,
        ``runs/mutants.rst`` section 6).
+   * - L6
+     - With the lanes idle a refresh's W write burst may start in the cycle
+       of a block's ``blk_go``, since the W prefetch asks for the port only
+       from the next cycle. The burst then holds the prefetch of subband 0
+       and the lane start comes up to 14 cycles later than Specification
+       2.2 gave, at every size. Blocks that wait for the lanes keep the
+       delay.
+     - minor
+     - Specification 2.2 and 9.2 and Interface Specification 5.3 state the
+       delay and its bound. The RTL was not changed: holding
+       ``burst_ok`` low in the ``blk_go`` cycle would remove the delay, at
+       the cost of a new layout and sign-off of both levels. The model
+       still starts the lanes 24 cycles after a block, so its placing of a
+       ``G_DATA`` write against s can be up to 14 cycles early there.
+     - ``make lane-late``: every alignment over one period of the bursts
+       at 3 to 10 lanes, at most 14 cycles late, never with the lanes
+       busy, least merge margin 25 cycles (3 lanes), ``STATUS`` clear and
+       output as without the bursts (``runs/lane_late.rst``).

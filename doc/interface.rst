@@ -578,7 +578,8 @@ Let t be the cycle in which engine e's last vector of a block (bin
 ``MU`` then applies to that data block at that engine when its access cycle
 is t + 4 or earlier, and a ``LAMBDA`` write applies to that quiet block at that engine when it is t + 6 or earlier, at
 every engine alike. With the lanes free, the lane start s of that data block
-is t + 30 at engines 0 and 1 and t + 32 at engines 2 and 3 (Kribi-IRC
+is t + 30 at engines 0 and 1 and t + 32 at engines 2 and 3, or up to 14
+cycles later when a refresh's burst of W writes holds the W port (Kribi-IRC
 Specification, section 2.2). ``make port-edges`` measured every figure of
 this section at each engine at 3 and 10 lanes (``runs/port_edges.rst``).
 

@@ -100,7 +100,13 @@ control             memory initialisation, port registers, commit of W,
 A data block is processed while the next block arrives. The lanes start it
 3 + 21 cycles after its 256th vector reaches the engine pins, or
 ``BLOCK_CYCLES`` cycles after they started the previous block, whichever is
-later. A block that waits keeps its slot and its lane configuration (section
+later. With the lanes idle, a refresh's burst of W writes (section 5.3) may
+start in the cycle in which the block is taken, and its 15 further writes
+then hold the W prefetch of subband 0, so that the lanes start the block up
+to 14 cycles later. Blocks that then wait for the lanes start
+``BLOCK_CYCLES`` apart and keep that delay, and the next block found with
+the lanes idle starts on time again (``make lane-late``, at every size from
+3 to 10). A block that waits keeps its slot and its lane configuration (section
 4.3) until the lanes start it, unless a later data block replaces it, and the
 lanes release the previous block's slot before they start it. The lanes take
 the subbands in order 0 to 15,
@@ -1458,13 +1464,15 @@ skip           the merge restarted its wait for a data block before it had
 
 Engine e completes data block n with bin 975 + 16e. Its lanes start the block
 3 + 21 cycles later, or ``BLOCK_CYCLES`` cycles after they started block
-n - 1, whichever is later, and they have released the slot of block n - 1 by
+n - 1, whichever is later, each up to 14 cycles more after a refresh burst
+(section 2.2), and they have released the slot of block n - 1 by
 then. Counted at the input ports,
 with the bus delay to the engine taken off, bin 975 + 16e comes at least
 48 - 16e cycles before bin 1023, and the bins 1023 of successive data blocks
 are at least ``BLOCK_CYCLES`` apart. By induction over the blocks, the lanes
 of engine e therefore start every data block at most 16e - 24 cycles after
-its bin 1023, for every pacing that keeps the rule. They
+its bin 1023, or 16e - 10 after a refresh burst, for every pacing that
+keeps the rule. They
 have thus released block n - 1 before the engine's next block start, which
 comes with bin 16e of the next block. At any
 block start an engine then holds at most the slot of the previous data block
@@ -1473,11 +1481,14 @@ reuses its own slot, and a quiet block never meets a held quiet slot at an
 engine, because the top drops it. Overflow therefore cannot occur with input
 that keeps the rules of the Kribi-IRC Interface Specification, section 3.
 
-The lanes of engine 3 start a block at most 24 cycles after its bin 1023 and
-write subband j within (j + 1) x ``SUB_CYCLES`` + 30 cycles of that start,
-while the merge reads it ``MERGE_OFFSET`` + 64j + 48 cycles after bin 1023.
-At 3 lanes the last subband is the nearest (section 5.1), and it is written
-before it is read. At every size the lanes meet no wait for the rebase after
+The lanes of engine 3 start a block at most 24 cycles after its bin 1023
+(38 after a refresh burst) and write subband j within (j + 1) x
+``SUB_CYCLES`` + 30 cycles of that start, while the merge reads it
+``MERGE_OFFSET`` + 64j + 48 cycles after bin 1023. At 3 lanes the last
+subband is the nearest (section 5.1), and it is written before it is read.
+With the burst's delay the least margin of a subband's ``sts_sub_done``
+against the merge's read was 25 cycles at 3 lanes and 33 or more at the
+other sizes, against 38 or more without it (``runs/lane_late.rst``). At every size the lanes meet no wait for the rebase after
 a commit, with or without ``G_DATA`` writes (section 5.6). A commit that ``sm_late`` defers is made at a quiet
 block's start, which is one of the cases there. Each subband is therefore
 written on this schedule and ``late`` cannot occur. ``skip`` needs a spacing
