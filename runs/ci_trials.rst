@@ -199,3 +199,22 @@ listed as kribi_place_setup``) and both equivalences ended EQUIVALENT. The
 engine's mutant check passed; the top's read ``OPEN  mutants 1 of 2 items
 passed`` with the row ``kribi:mutants:all`` (25 of 30). Its ``build/`` held
 8.4 GB at the end.
+
+Trial 21 (commit 90a2c10, with the port, register and engine port benches,
+``make port-check`` in CI and the case ``p_floor`` before it joined the
+bench runs) ran ``.ci/run`` the same way at priority 10 beside helper runs
+and exited 0 in about 38 minutes (22:47 to 23:25 UTC). It read 88 GB free
+for ``build/``. ``make port-check`` passed its six runs, the top's
+placement gate read the listed row and both equivalences ended EQUIVALENT.
+The engine's mutant check passed; the top's read ``OPEN  mutants 1 of 2
+items passed`` with the row ``kribi:mutants:all`` (25 of 30).
+
+Trial 22 (commit 076dd52, with ``p_floor`` in the bench runs of both levels,
+the top's mutant row taken out and the lane-late bench in ``make unit``) ran
+``.ci/run`` the same way at priority 10 beside run C9 and exited 0 in about
+45 minutes (23:29 to 00:14 UTC). It read 79 GB free for ``build/``. Both
+mutant checks passed (``PASS  mutants 2 of 2 items passed``, the top's in
+1,324 s), the top's placement gate read the listed row (``OPEN kribi:
+setup slack -92.2 ps, listed as kribi_place_setup``), both equivalences
+ended EQUIVALENT and the scan shift simulations passed at both levels. Its
+``build/`` held 8.4 GB at the end.
