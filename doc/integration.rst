@@ -22,8 +22,10 @@ over it is left free for the chip's routing.
 
 Both levels of release 1.4 are laid out afresh from the RTL at the
 outlines of release 1.3, and the engine's signal pins stand where release
-1.0 placed them (``make pin-check`` in run C8). The cells of both levels in
-run C8 are listed below.
+1.0 placed them (``make pin-check`` in run C8). Release 1.5 has the same
+RTL, constraints and layout scripts, and its run C9 built both final DEFs
+again with the SHA-256 of C8's. The cells of both levels in run C8 are
+listed below.
 
 ======  =================  ============  ============  ======================
 level   synthesized cells  placed cells  SLVT share    hold buffers
@@ -35,16 +37,18 @@ top     18,541             25,115        12.4%         2,637, 5.53% of area
 The synthesized cells are sign-off's count. The SLVT and hold-buffer shares
 are those of ``make measure`` (limits 28% and 7%).
 
-Run C8, ``make signoff MEASURE_RUN=C8`` from a clean checkout of commit
-43409c6, which is release 1.4, gave SIGNOFF PASS at the engine (28 checks)
-and SIGNOFF OPEN at the top: its 28 other checks passed, and its mutant
-draw over all modules caught 25 of 30 against 26, an item listed in
-``signoff/pending``, so the top is not signed off. Every one of the
-project's own checks that ``make signoff`` runs passed: the measurements,
-the scan enable timing, both scan checks, the three equivalence checks and
-the four-state reset check. Release 1.3 (commit e78ffbc) was signed off in
-run C6, release 1.2 (commit b4b385c) in run C4, release 1.1 (commit 68ad5d7) in
-run C3 and release 1.0 (commit 29847e1) in run C2. Each figure below names the
+Run C9, ``make signoff MEASURE_RUN=C9`` from a clean checkout of commit
+1a675ac, which is release 1.5, gave SIGNOFF PASS at the engine (28 checks)
+and at the top (29 checks), whose mutant draw over all modules caught 26 of
+30 with the case ``p_floor``. Every one of the project's own checks that
+``make signoff`` runs passed: the measurements, the scan enable timing, both
+scan checks, the three equivalence checks and the four-state reset check,
+and every measurement table equals C8's. The engine's release bars passed
+on C9's build. Run C8 (commit 43409c6, release 1.4) gave the same
+figures, with SIGNOFF OPEN at the top on its mutant draw (25 of 30).
+Release 1.3 (commit e78ffbc) was signed off in run C6, release 1.2 (commit
+b4b385c) in run C4, release 1.1 (commit 68ad5d7) in run C3 and release 1.0
+(commit 29847e1) in run C2. Each figure below names the
 run that made it, with the run names of the run table, or the document
 section that it comes from. Section 10 lists what has not been checked.
 
@@ -659,9 +663,10 @@ notes:
   budgets.
 * The top has no clock gates, because its gated trees could not be balanced
   (R22, R23).
-* Mutant survivors of C7 and C8 stand with their tests, proofs or reasons
-  in ``runs/mutants.rst``. The top's draw over all modules caught 25 of 30
-  against 26, so the top is not signed off (design review G6).
+* Mutant survivors of C7 to C9 stand with their tests, proofs or reasons
+  in ``runs/mutants.rst``. The top's draw over all modules caught 26 of 30
+  in C9, the limit, with the case ``p_floor`` (design review V9); its four
+  survivors change no output that the specification fixes.
   The four proofs of ``make proofs`` elaborate and pass and run in CI; the
   restated ``kribi_lms_pair`` no longer covers ``kribi_coef.sv:585``.
 * No layout has been made at sizes other than 3 lanes. The RTL and the

@@ -82,6 +82,8 @@ C7   kribi         routed, GDS       b4779bb   +17.8   0        +12.3     0    -
 T5   kribi         routed, GDS       b4779bb   +16.2   0        +12.6     0    --        --       --
 C8   kribi_engine  routed, GDS       43409c6   +8.0    0        +12.2     0    --        20,456   71.7%
 C8   kribi         routed, GDS       43409c6   +16.2   0        +12.6     0    --        120,339  87.6%
+C9   kribi_engine  routed, GDS       1a675ac   +8.0    0        +12.2     0    --        20,456   71.7%
+C9   kribi         routed, GDS       1a675ac   +16.2   0        +12.6     0    --        120,339  87.6%
 ===  ============  ================  ========  ======  =======  ========  ===  ========  =======  =====
 
 The RTL column names the commit whose RTL was placed. Run P3 was made from the
@@ -128,7 +130,9 @@ signoff`` of commit b4779bb from a clean checkout, and T5 the top of 267ece0
 views. C8 is ``make signoff`` of release 1.4 (commit 43409c6) from a clean
 checkout; its engine's final DEF is C7's and its top's T5's, byte for
 byte. The slacks of C7, T5 and C8 are sign-off's
-(``runs/c8_release.rst``).
+(``runs/c8_release.rst``). C9 is ``make signoff`` of release 1.5 (commit
+1a675ac) from a clean checkout; both final DEFs are C8's byte for byte,
+and its slacks are sign-off's (``runs/c9_release.rst``).
 T4 is the top of C6's checkout on C6's engine views with one change in its
 constraints: before the tree the engine pins' ideal clock was set 200 ps
 early (``CLOCK_TOP_LATENCY``, the lag at which the tree puts the top's
@@ -266,6 +270,10 @@ The records below are in run order.
   as exactly -2^33 + 1 with the ceiling clear, catching survivor 16 in the
   sign-off's own mutant build of run C8 (BENCH FAIL with mutant 16, BENCH
   PASS without a mutant, top and engine).
+* ``c9_release.rst``: ``make signoff`` of release 1.5 (C9): SIGNOFF PASS
+  at both levels, the top's mutant draw 26 of 30 with ``p_floor``, every
+  project check passing with C8's tables, and the engine's release bars
+  passing on C9's build.
 * ``lane_late.rst``: lane starts held by a refresh's W write burst that
   starts in the cycle of ``blk_go`` with the lanes idle, measured at 3 to 10
   lanes over one period of the refresh pairs (``make lane-late``): at most
