@@ -43,8 +43,8 @@ and at the top (29 checks), whose mutant draw over all modules caught 26 of
 30 with the case ``p_floor``. Every one of the project's own checks that
 ``make signoff`` runs passed: the measurements, the scan enable timing, both
 scan checks, the three equivalence checks and the four-state reset check,
-and every measurement table equals C8's. The engine's release bars passed
-on C9's build. Run C8 (commit 43409c6, release 1.4) gave the same
+and every measurement table equals C8's. The release bars of both levels
+passed on C9's build. Run C8 (commit 43409c6, release 1.4) gave the same
 figures, with SIGNOFF OPEN at the top on its mutant draw (25 of 30).
 Release 1.3 (commit e78ffbc) was signed off in run C6, release 1.2 (commit
 b4b385c) in run C4, release 1.1 (commit 68ad5d7) in run C3 and release 1.0

@@ -272,8 +272,8 @@ The records below are in run order.
   PASS without a mutant, top and engine).
 * ``c9_release.rst``: ``make signoff`` of release 1.5 (C9): SIGNOFF PASS
   at both levels, the top's mutant draw 26 of 30 with ``p_floor``, every
-  project check passing with C8's tables, and the engine's release bars
-  passing on C9's build.
+  project check passing with C8's tables, and the release bars of both
+  levels passing on C9's build.
 * ``lane_late.rst``: lane starts held by a refresh's W write burst that
   starts in the cycle of ``blk_go`` with the lanes idle, measured at 3 to 10
   lanes over one period of the refresh pairs (``make lane-late``): at most
