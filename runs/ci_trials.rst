@@ -202,7 +202,7 @@ passed`` with the row ``kribi:mutants:all`` (25 of 30). Its ``build/`` held
 
 Trial 21 (commit 90a2c10, with the port, register and engine port benches,
 ``make port-check`` in CI and the case ``p_floor`` before it joined the
-bench runs) ran ``.ci/run`` the same way at priority 10 beside helper runs
+bench runs) ran ``.ci/run`` the same way at priority 10 beside other simulations
 and exited 0 in about 38 minutes (22:47 to 23:25 UTC). It read 88 GB free
 for ``build/``. ``make port-check`` passed its six runs, the top's
 placement gate read the listed row and both equivalences ended EQUIVALENT.
